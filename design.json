@@ -23,21 +23,55 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 12.86, "target_ns": 12.86},
-    {"port": "clk_cfg", "period_ns": 25.72, "target_ns": 25.72},
-    {"port": "clk_up", "period_ns": 12.8, "target_ns": 12.8},
-    {"port": "scan_clk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk_core",
+      "period_ns": 12.86,
+      "target_ns": 12.86
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 25.72,
+      "target_ns": 25.72
+    },
+    {
+      "port": "clk_up",
+      "period_ns": 12.8,
+      "target_ns": 12.8
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false},
-    {"port": "rst_up_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_up_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "urm_tb",
-    "files": ["tb/urm_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/urm_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -56,9 +90,24 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/urm_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/urm_func.sdc"]},
-  "goal": {"figure": "bench_uplink_mbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/environment.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_uplink_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -473,7 +473,7 @@ module urm
   // completion latency check
   // Without contention the last word of a frame reaches the completion
   // queue (or is dropped there) within 9 clk_core cycles. The check counts
-  // only while no other channel offers data, so it holds in isolation.
+  // only while no other channel offers data, a write slot or an operation.
   logic [CHANNELS-1:0] frame_end_accepted;
   logic [CHANNELS-1:0] latency_armed;
   logic [CHANNELS-1:0] latency_quiet;
@@ -489,13 +489,13 @@ module urm
         latency_cycles[channel] <= '0;
       end else if (!latency_armed[channel]) begin
         latency_armed[channel] <= frame_end_accepted[channel];
-        latency_quiet[channel] <= (axis_tvalid & ~(CHANNELS'(1) << channel)) == '0;
+        latency_quiet[channel] <= ((axis_tvalid | slot_request | op_valid) & ~(CHANNELS'(1) << channel)) == '0;
         latency_cycles[channel] <= 5'd1;
       end else begin
         if (completion_valid[channel] || engine_drop[channel]) begin
           latency_armed[channel] <= 1'b0;
         end
-        if ((axis_tvalid & ~(CHANNELS'(1) << channel)) != '0 || frame_end_accepted[channel]) begin
+        if (((axis_tvalid | slot_request | op_valid) & ~(CHANNELS'(1) << channel)) != '0 || frame_end_accepted[channel]) begin
           latency_quiet[channel] <= 1'b0;
         end
         if (latency_cycles[channel] != 5'd31) begin

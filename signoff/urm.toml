@@ -16,11 +16,11 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/urm_func.sdc"]
+sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/urm_shift.sdc"]
+sdc = ["constraints/shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,158 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements, with
+concrete cases worked through it step by step. Every fault below was shown by
+its failing case, and the plan was fixed as stated before the RTL was
+written. Rows A to C come from a second reading of the fixed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Two channels each send a 2,000-byte frame as 125 fragments of 16
+       bytes. Every fragment takes a page of its own, so they need 250 of 128
+       pages, the intakes wait for pages that only finished frames could
+       return, and all four channels stop for good.
+     - serious
+     - An intake never waits for a page. It cuts the fragment, accepts and
+       drops the rest with tready high, and sends the operation truncated, so
+       the frame is dropped and its pages return. MAX_FRAME is capped at
+       4,096 bytes.
+     - test=exhaust, fragments.m
+   * - DR-2
+     - The reader frees a page every cycle while four failing operations are
+       granted in each of two successive cycles. Eight chain releases reach
+       B2 with four queue entries free, and four chains are lost with their
+       pages.
+     - serious
+     - The crossbar grants only while the release queue's free entries, less
+       the releases that operations in B0 to B2 can still make and the
+       reader's push, are at least four. The reader pushes only when one
+       entry is left over.
+     - test=stall, bank_pipeline.m
+   * - DR-3
+     - Context 37 has taken the first fragment of a frame when rst_core_n is
+       asserted alone. With a sweep that writes IDLE, the rest of the frame
+       opens a new one and is delivered without its start.
+     - serious
+     - The sweep writes STALE, and the first frame of each context after a
+       core reset is dropped and counted.
+     - test=reset_core, fragments.m
+   * - DR-4
+     - With the write pointer at 5 and the read pointer at 3, rst_up_n alone
+       returns the read pointer to 0 and the up side sends five stale
+       entries. Clearing the write pointer instead changes three Gray bits at
+       one edge.
+     - serious
+     - Either reset stops both sides through run flags read across
+       synchronisers. Each side clears its own pointers and restarts only
+       after the other has seen the stop. The up side forms the abort beat
+       itself when the core side is down.
+     - test=reset_up, test=reset_core, crossings check of the sign-off run
+   * - DR-5
+     - Two contexts interleaved on every channel, each 65-byte frame in
+       fragments of 20, 20 and 25 bytes, put two lane collisions in every
+       frame. The reader takes seven cycles a frame (5.78 Gb/s) against
+       6.58 Gb/s in, and the pool fills in about 28 us.
+     - serious
+     - Each lane has its own read address and read-ahead queue, so a
+       collision delays one lane, and the busiest lane over several frames
+       sets the rate (five cycles a frame here).
+     - test=workload (8,000 Mb/s or more, no drops)
+   * - DR-6
+     - 65-byte frames at full line rate on all four channels with FEC off
+       need 20 write slots in 19 cycles, more than the page memory's one a
+       cycle.
+     - serious
+     - A slot never waits for later words, and partial slots of different
+       channels share a cycle when their lanes do not overlap. The
+       specification derives the burst the intake FIFOs absorb (27 cycles
+       from an aligned start). The sustained limit needs 0.95 slots a cycle.
+     - test=peak
+   * - DR-7
+     - A page SRAM turned by 90 degrees has its met4 supply bars parallel to
+       the met5 straps, so they connect only where a strap happens to lie on
+       a bar, about 12% of the time.
+     - serious
+     - Every SRAM keeps vertical bars (R0, MX, MY or R180). The page SRAMs
+       stand in a column, write addresses facing the writer and read
+       addresses facing the reader.
+     - floorplan check, supply-connection check at global placement, grid
+       and macro checks of the sign-off run
+   * - DR-8
+     - The free list holds one page, head = tail = T. An intake pops T and
+       the reader then frees R. The append writes link[T] = R in a page that
+       the intake now owns, and head is left stale.
+     - serious
+     - One anchor page always stays in the list. The list is empty when head
+       equals tail, and 127 pages are usable.
+     - test=exhaust, bank_pipeline.m
+   * - DR-9
+     - A dropped 128-byte frame is two pages as one fragment but four pages
+       as four fragments of 32 bytes. The bank knows head, tail and bytes but
+       not the page count, so the free count drifts by up to two pages a
+       drop.
+     - serious
+     - The pool walks every released chain one page a cycle, appending and
+       counting each page.
+     - test=exhaust (STATUS reads 123 free pages once idle)
+   * - DR-10
+     - Fragments A and B of context 4 come from channel 0, with channel 3's
+       operation on context 8 granted at the same bank between them. When B
+       reads, A's write lands at the same edge and A's value has left the
+       write-back register, so B uses stale data and A's pages are lost.
+     - serious
+     - B3 holds the value written in the previous cycle, and B1 forwards from
+       B2 first, then B3, with the matches found in B0.
+     - bank_pipeline.m, test=same_context
+   * - DR-11
+     - The early SRAM clock branch gives about 1 ns at the slow corner and
+       0.4 ns at the fast one, so a single planned arrival misses its 0.25 ns
+       tolerance by 0.6 ns at one corner.
+     - minor
+     - The skew schedule states each planned arrival per corner.
+     - skew and insertion check of the sign-off run at both corners
+   * - DR-12
+     - The half-cycle read budget used 0.15 ns of setup, but scan flops need
+       0.49 to 0.71 ns at the slow corner, and the schedule tolerance and
+       clock derate also apply. The window is about 5.4 to 5.6 ns, not 6.3.
+     - minor
+     - The budget is restated step by step. It still covers the planned
+       3.8 ns of logic.
+     - placed timing at the slow corner
+   * - A
+     - A frame whose last fragment never arrives holds its pages until a core
+       reset. A few such frames shrink the pool for every channel.
+     - serious
+     - Ageing sweep operations go through the bank pipeline. An IN_FRAME
+       context untouched for three full passes is released on the fourth,
+       counted in AGED_DROPS and set to DISCARD.
+     - test=ageing
+   * - B
+     - Each reset asynchronously cleared FIFO flops that the other clock
+       domain samples, so a reset could change a pointer or flag in the
+       middle of the other side's sample.
+     - serious
+     - A run-flag handshake between the sides, synchronous clears, and
+       exported Gray pointers without an asynchronous reset.
+     - test=reset_core, test=reset_up, crossings check of the sign-off run
+   * - C
+     - After an uplink reset the MAC could join the start of a frame, taken
+       before the reset, to the next frame.
+     - serious
+     - The up side sends an abort beat after every release of rst_up_n, and
+       frames lost from the FIFO are counted as drops.
+     - test=reset_up
+
+Two risks were raised without a failing case and are measured after the
+first clock tree: the 3.5 ns insertion cap against an estimate of 3.1 to
+3.2 ns across this die, and whether the clk_cfg tree can follow clk_core's
+insertion closely enough that the timed crossings need no hold repair.

@@ -1,0 +1,569 @@
+======================
+Yucamane-URM interface
+======================
+
+The block takes XGEM fragments on four 32-bit AXI4-Stream channel inputs on
+its west edge and sends reassembled frames on one 128-bit AXI4-Stream uplink
+on its east edge. Registers and counters are reached through an AXI4-Lite
+slave on the north edge, beside the scan ports. Everything below is what can
+be seen at these ports. All resets are active low.
+
+
+Ports
+=====
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 14 54
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - clk_core
+     - in
+     - 1
+     -
+     - 77.76 MHz main clock
+   * - clk_cfg
+     - in
+     - 1
+     -
+     - 38.88 MHz, clk_core's source divided by two, rising edges on every
+       second clk_core edge
+   * - clk_up
+     - in
+     - 1
+     -
+     - 78.125 MHz uplink clock, asynchronous to the others
+   * - scan_clk
+     - in
+     - 1
+     -
+     - 20 MHz scan shift clock
+   * - rst_core_n
+     - in
+     - 1
+     - clk_core
+     - core reset, asserted asynchronously, released through a synchroniser
+   * - rst_cfg_n
+     - in
+     - 1
+     - clk_cfg
+     - register reset, as above
+   * - rst_up_n
+     - in
+     - 1
+     - clk_up
+     - uplink reset, as above
+
+Channel inputs (N = 0 to 3)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 12 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - sN_axis_tvalid
+     - in
+     - 1
+     - clk_core
+     - beat valid
+   * - sN_axis_tready
+     - out
+     - 1
+     - clk_core
+     - from a flop. Low in core reset, during the context sweep and while
+       the intake FIFO is full.
+   * - sN_axis_tdata
+     - in
+     - 32
+     - clk_core
+     - payload word, byte 0 in [7:0]
+   * - sN_axis_tkeep
+     - in
+     - 4
+     - clk_core
+     - bit i marks byte i as valid
+   * - sN_axis_tlast
+     - in
+     - 1
+     - clk_core
+     - last beat of a fragment
+   * - sN_axis_tuser
+     - in
+     - 12
+     - clk_core
+     - [9:0] context (XGEM port), [10] LF (last fragment of the frame),
+       [11] errored. Read from the fragment's first beat only.
+
+Uplink
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 12 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - m_axis_tvalid
+     - out
+     - 1
+     - clk_up
+     - from a flop, low in uplink reset
+   * - m_axis_tready
+     - in
+     - 1
+     - clk_up
+     - MAC ready
+   * - m_axis_tdata
+     - out
+     - 128
+     - clk_up
+     - four frame words, word j in [32j+31:32j]
+   * - m_axis_tkeep
+     - out
+     - 16
+     - clk_up
+     - bit i marks byte i, contiguous from bit 0
+   * - m_axis_tlast
+     - out
+     - 1
+     - clk_up
+     - last beat of a frame, or an abort beat
+   * - m_axis_tuser
+     - out
+     - 13
+     - clk_up
+     - [9:0] context, [11:10] channel, [12] abort
+
+Registers
+---------
+
+All on clk_cfg. Addresses are byte addresses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - Name
+     - Dir
+     - Width
+     - Description
+   * - s_axil_awvalid
+     - in
+     - 1
+     - write address valid
+   * - s_axil_awready
+     - out
+     - 1
+     - high only in the cycle a write is taken
+   * - s_axil_awaddr
+     - in
+     - 12
+     - write address, bits [1:0] ignored
+   * - s_axil_wvalid
+     - in
+     - 1
+     - write data valid
+   * - s_axil_wready
+     - out
+     - 1
+     - equal to s_axil_awready
+   * - s_axil_wdata
+     - in
+     - 32
+     - write data
+   * - s_axil_wstrb
+     - in
+     - 4
+     - byte enables
+   * - s_axil_bvalid
+     - out
+     - 1
+     - write response valid, from the cycle after the write is taken until
+       s_axil_bready
+   * - s_axil_bready
+     - in
+     - 1
+     - write response ready
+   * - s_axil_bresp
+     - out
+     - 2
+     - OKAY (00) or SLVERR (10)
+   * - s_axil_arvalid
+     - in
+     - 1
+     - read address valid
+   * - s_axil_arready
+     - out
+     - 1
+     - high whenever no read data is pending and the domain is out of reset
+   * - s_axil_araddr
+     - in
+     - 12
+     - read address, bits [1:0] ignored
+   * - s_axil_rvalid
+     - out
+     - 1
+     - read data valid, from the cycle after the read is taken until
+       s_axil_rready
+   * - s_axil_rready
+     - in
+     - 1
+     - read data ready
+   * - s_axil_rdata
+     - out
+     - 32
+     - read data
+   * - s_axil_rresp
+     - out
+     - 2
+     - OKAY (00) or SLVERR (10)
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 14 54
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - scan_in
+     - in
+     - 8
+     - scan_clk
+     - chain inputs. Chains 0 to 5 hold clk_core flops, chain 6 clk_cfg
+       flops and chain 7 clk_up flops.
+   * - scan_out
+     - out
+     - 8
+     - scan_clk
+     - chain outputs, in the same order
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - shift enable, also opens every clock gate. 0 in functional mode.
+   * - test_mode
+     - in
+     - 1
+     - static
+     - 1 selects scan_clk for every domain and bypasses the reset
+       synchronisers. 0 in functional mode.
+
+
+Channel fragments
+=================
+
+A fragment is one AXI4-Stream packet, tlast on its last beat. Its context and
+flags are taken from tuser on the first beat. A frame is a run of fragments
+of one context ending with a fragment that has LF set. XGEM has no
+first-fragment flag, so a fragment on a context with no frame open simply
+starts one.
+
+Each beat carries four bytes. tkeep must be 4'b1111 on every beat except the
+last beat of an LF fragment, where it must be 4'b0001, 4'b0011, 4'b0111 or
+4'b1111. So only a frame's last word can be partial, and non-LF fragments are
+whole words. Any other tkeep marks the fragment errored, as does tuser[11].
+A fragment's byte count is the number of tkeep bits set over its beats,
+saturating at 16,383.
+
+Fragments are expected to be at least 16 bytes (four beats), and at that size
+the block takes a beat on every channel every cycle. Shorter fragments are
+handled correctly, with tready falling when they come faster than the engine
+takes them. Frames are expected to be 64 bytes up to MAX_FRAME. Shorter
+frames are delivered as they are.
+
+A frame is dropped, and counted in its channel's DROPS, when any of its
+fragments is errored, when it grows past MAX_FRAME bytes (a frame of exactly
+MAX_FRAME bytes passes), when the pool runs out of pages while it is being
+written (truncated), or when its channel's completion queue is full as it
+completes. The rest of a dropped frame's fragments are accepted and
+discarded up to its LF fragment. Every page is returned.
+
+After a core reset every context is STALE. Its first fragments are accepted
+and discarded, and its first LF fragment ends a frame that is dropped and
+counted. Its next frame is delivered normally.
+
+
+Uplink frames
+=============
+
+A frame leaves as beats of 16 bytes. Byte ``16k + i`` of the frame is in beat
+``k`` at tdata[8i+7:8i], marked by tkeep[i]. tkeep is all ones except on the
+frame's last beat, where it is contiguous from bit 0 and covers the remaining
+1 to 16 bytes. tlast marks the last beat. tuser carries the context, the
+channel that delivered the frame's LF fragment, and abort = 0 on every beat
+of a good frame. Frames of one channel leave in the order they completed.
+Between channels the order follows the weighted round-robin, by frame.
+
+An abort beat has tlast = 1, tuser[12] = 1, tkeep = 0 and tdata = 0. The MAC
+must discard any frame that an abort beat ends, and ignore an abort beat when
+it has no frame open. It appears in two cases only:
+
+* First after every release of rst_up_n, with context 0 and channel 0, before
+  any frame.
+* After an assertion of rst_core_n while the MAC has taken at least one beat
+  of a frame but not its last. The beat then carries that frame's context and
+  channel, and comes after any beat that was already valid on the port.
+
+A frame that is not delivered is never resent.
+
+
+Registers
+=========
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 13 14 9 13 51
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x55524D01
+     - block identifier
+   * - 0x004
+     - MAX_FRAME
+     - RW
+     - 0x000007D0
+     - [12:0] maximum frame length in bytes (2,000 at reset). A write whose
+       value after the byte strobes exceeds 4,096 stores 4,096.
+   * - 0x008
+     - WRR_WEIGHT
+     - RW
+     - 0x01010101
+     - byte n: frames per turn of channel n, 0 counts as 1
+   * - 0x00C
+     - AGE_TICK
+     - RW
+     - 0x00000400
+     - [15:0] cycles between ageing steps of each bank, 0 turns ageing off
+   * - 0x010
+     - CONTROL
+     - WO
+     - reads 0
+     - [0] write 1 to clear every counter
+   * - 0x014
+     - STATUS
+     - RO
+     - live
+     - [7:0] free pages, [8] contexts ready, [9] uplink running
+   * - 0x018
+     - QUEUE_LEVEL
+     - RO
+     - live
+     - byte n: [6:0] completion-queue entries of channel n
+   * - 0x01C
+     - AGED_DROPS
+     - RO
+     - 0
+     - frames released by ageing
+   * - 0x100 + 0x10 n
+     - FRAMES_n
+     - RO
+     - 0
+     - frames of channel n written to the uplink FIFO
+   * - 0x104 + 0x10 n
+     - BYTES_n
+     - RO
+     - 0
+     - bytes of those frames
+   * - 0x108 + 0x10 n
+     - DROPS_n
+     - RO
+     - 0
+     - frames of channel n that were dropped
+
+Bits not listed read 0. Counters are 32 bits and wrap, and only rst_core_n or
+a CONTROL write clears them. STATUS free pages counts the usable pages in the
+free list (127 at most). With the block idle after reset, no frame open and
+the uplink running, STATUS reads 0x0000037B (123 free pages, because each
+intake holds a spare). QUEUE_LEVEL counts up to CQ_DEPTH/4 per channel (12
+with the default CQ_DEPTH of 48).
+
+DROPS_n counts each frame once, from whichever of these events hit it:
+an errored, truncated or over-length fragment, a full completion queue, the
+first frame of a context after a core reset, a frame cut in the reader by an
+uplink reset, and a frame whose last beat was unread in the uplink FIFO when
+the uplink side stopped. A frame of the last kind was already counted in
+FRAMES_n and BYTES_n when its last beat entered the FIFO, and it stays
+counted there. Frames released by ageing are counted only in AGED_DROPS,
+because the context holds no channel.
+
+A counter adds an event two clk_core edges after the block's internal event
+pulse. Up to three drops of one channel can be counted in one cycle.
+
+AXI4-Lite behaviour
+-------------------
+
+* A write is taken in a cycle when s_axil_awvalid and s_axil_wvalid are both
+  high and no write response is pending. s_axil_awready and s_axil_wready are
+  high in exactly that cycle, so an address waits for its data and the other
+  way round.
+* A read is taken in a cycle when s_axil_arvalid and s_axil_arready are high.
+  Read data is the register's value at that edge.
+* One write and one read can be outstanding at once, and they are
+  independent.
+* wstrb selects the bytes written. For MAX_FRAME the cap applies to the
+  value after the strobes are merged with the old value.
+* The mapped addresses are 0x000 to 0x01C, and 0x100 + 0x10 n + {0x0, 0x4,
+  0x8} for n = 0 to 3. Any other address answers SLVERR, a write there
+  changes nothing and a read returns 0.
+* A write to a RO register is ignored and answers OKAY.
+* A write to MAX_FRAME, WRR_WEIGHT or AGE_TICK takes effect in the core from
+  the clk_core cycle after it is taken. A new WRR weight applies to the turn
+  in progress.
+* A CONTROL write with wstrb[0] = 1 and wdata[0] = 1 clears FRAMES_n,
+  BYTES_n, DROPS_n and AGED_DROPS at the second clk_core edge after the write
+  is taken, which is the next clk_cfg edge. A read taken at that edge still
+  returns the old count, and a read taken later returns only events counted
+  since.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - fragments of one context from two channels
+     - Both go to one bank, which serialises them by round-robin. Each
+       channel's own fragments stay in order, and between the two channels
+       the order is the grant order. The later one sees the earlier one's
+       update through forwarding, so both are appended, in grant order. The
+       frame belongs to the channel of its LF fragment.
+   * - end-of-fragment operations of two channels on one bank in one cycle
+     - The bank grants one by round-robin and the other waits a cycle. Its
+       intake holds the operation and holds back its next fragment's last
+       slot until it is taken. Nothing is lost.
+   * - write slots of several channels in one cycle
+     - One is granted by round-robin, plus at most one more whose lanes do
+       not overlap. The rest wait, and their FIFOs fill (see the peak burst
+       in the specification, section Rates, latency and capacity).
+   * - page requests of several intakes in one cycle
+     - One page a cycle, by round-robin.
+   * - allocation and release in one cycle
+     - Both happen. Allocation takes the head of the free list and the
+       release appends at its tail. The anchor page keeps them apart, even
+       when the list is empty.
+   * - releases from four banks and the reader in one cycle
+     - All five enter the release queue. The reservation rule keeps room for
+       them, and the walker returns one page a cycle.
+   * - failing fragments on every channel while the release queue is busy
+     - The crossbar stops granting until four entries are free beyond the
+       releases already in the bank pipelines. The intakes hold their
+       operations and tready may fall. The reader waits while no entry is
+       free.
+   * - a completion into a full queue
+     - The frame is dropped and counted in its channel's DROPS_n, and its
+       pages are released.
+   * - a fragment and an ageing step on one context
+     - Both go through the bank in order, each seeing the other. A fragment
+       resets the age. If the ageing step releases the frame first, the
+       fragment finds DISCARD, its pages are released, and LF returns the
+       context to IDLE.
+   * - register write and counter update in one cycle
+     - The clear wins, and the event is not counted.
+   * - AXI4-Lite write and read in one cycle
+     - Independent. A read of the register being written returns the value
+       from before the write.
+   * - uplink reset and a frame in flight
+     - The frame is not delivered. The reader releases its pages and counts
+       one drop. Frames wholly in the FIFO are lost and counted. After the
+       release the MAC gets the abort beat, which closes the part it had
+       taken. Later frames wait in the completion queue and are delivered
+       once the uplink runs.
+   * - core reset and a frame in flight on the uplink
+     - A beat already valid on the port is held until taken. If the MAC has
+       part of the frame, an abort beat follows. Unread beats are discarded.
+       Counters restart from 0.
+
+
+Resets at the ports
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Reset
+     - During the reset
+     - First access after it
+   * - rst_core_n
+     - sN_axis_tready low on every channel. Register reads return 0 for the
+       counters, and STATUS shows contexts ready 0 and uplink running 0.
+       The uplink sends no frame, only an abort beat when one is due.
+     - A beat offered in the first cycle after rst_core_n rises is held for
+       the synchroniser (two or three cycles) and the 256-cycle context
+       sweep. sN_axis_tready rises no earlier than the cycle after STATUS
+       bit 8. The fragment lands on a STALE context and is discarded, and
+       with LF the frame is counted as a drop.
+   * - rst_up_n
+     - m_axis_tvalid low. Channels and registers carry on. STATUS shows
+       uplink running 0.
+     - m_axis_tvalid stays low for about three clk_up cycles, then the
+       abort beat is offered. Frames follow once STATUS bit 9 is set.
+   * - rst_cfg_n
+     - s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid and
+       s_axil_rvalid low. Configuration at reset values. Traffic and
+       counters carry on.
+     - An access offered in the first cycle after rst_cfg_n rises is taken
+       two or three clk_cfg cycles later and sees reset values.
+
+Every clock must keep running after its reset is released.
+
+
+Figures the testbench checks
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - Figure
+     - Value
+     - Run
+   * - uplink payload rate, 65-byte frames and 20/20/25-byte fragments
+     - at least 8,000 Mb/s, no drops
+     - test=workload
+   * - cycles from the first beat to the first tready low, 65-byte frames at
+       full rate on four channels from an aligned start
+     - 27 (analytic)
+     - test=peak
+   * - last beat accepted to completion in the queue, no contention
+     - at most 9 clk_core cycles
+     - test=latency, and an assertion in ``urm`` during every run
+   * - last beat accepted to the frame's first uplink beat
+     - measured and reported
+     - test=latency
+   * - sN_axis_tready after rst_core_n rises
+     - low for at least 256 clk_core cycles, until STATUS bit 8
+     - test=reset_core
+   * - STATUS when idle after traffic
+     - 0x0000037B (123 free pages)
+     - test=exhaust, test=stall

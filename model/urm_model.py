@@ -1,0 +1,463 @@
+"""Transaction-level reference model of the URM block."""
+
+from dataclasses import dataclass, field
+import zlib
+
+CHANNELS = 4
+PAGES = 128
+USABLE_PAGES = PAGES - 1
+WORDS_PER_PAGE = 16
+MAX_FRAME_RESET = 2000
+MAX_FRAME_CAP = 4096
+BYTES_SATURATE = (1 << 14) - 1
+STREAMING_MARGIN = 32
+
+IDLE = 0
+IN_FRAME = 1
+DISCARD = 2
+STALE = 3
+
+MASK32 = 0xFFFFFFFF
+GOOD_LAST_KEEPS = (0x1, 0x3, 0x7, 0xF)
+
+
+class TimingDependent(Exception):
+    """Raised when the outcome of a request depends on cycle timing."""
+
+
+# Payload words
+
+def frame_key(channel, context, sequence):
+    return 0x80000000 | (channel << 29) | (context << 19) | (sequence & 0x7FFFF)
+
+
+def data_word(key, index):
+    """Word 0 of a frame is its key; later words are a hash with bit 31 clear."""
+    if index == 0:
+        return key
+    value = (key ^ (index * 0x9E3779B1)) & MASK32
+    value ^= value >> 16
+    value = (value * 0x85EBCA6B) & MASK32
+    value ^= value >> 13
+    value = (value * 0xC2B2AE35) & MASK32
+    value ^= value >> 16
+    return value & 0x7FFFFFFF
+
+
+def popcount(value):
+    return bin(value).count("1")
+
+
+def frame_crc(data):
+    return zlib.crc32(bytes(data)) & MASK32
+
+
+# Fragments and frames
+
+@dataclass
+class Fragment:
+    channel: int
+    context: int
+    last_fragment: bool
+    errored: bool
+    words: list
+    keeps: list
+
+    @property
+    def beats(self):
+        return len(self.words)
+
+    @property
+    def byte_count(self):
+        return min(BYTES_SATURATE, sum(popcount(keep) for keep in self.keeps))
+
+    @property
+    def keep_error(self):
+        for index, keep in enumerate(self.keeps):
+            final = index == len(self.keeps) - 1
+            if final and self.last_fragment:
+                if keep not in GOOD_LAST_KEEPS:
+                    return True
+            elif keep != 0xF:
+                return True
+        return False
+
+    @property
+    def bad_input(self):
+        return self.errored or self.keep_error
+
+    @property
+    def pages_needed(self):
+        return (self.beats + WORDS_PER_PAGE - 1) // WORDS_PER_PAGE
+
+    def payload(self):
+        data = bytearray()
+        for word, keep in zip(self.words, self.keeps):
+            for lane in range(4):
+                if keep >> lane & 1:
+                    data.append(word >> (8 * lane) & 0xFF)
+        return data
+
+
+@dataclass
+class Frame:
+    channel: int
+    context: int
+    data: bytearray
+    abort: bool = False
+    alternate: bytearray = None
+    pages: int = 0
+
+    @property
+    def crc(self):
+        return frame_crc(self.data)
+
+    @property
+    def alternate_crc(self):
+        if self.alternate is None:
+            return self.crc
+        return frame_crc(self.alternate)
+
+
+@dataclass
+class Context:
+    state: int = STALE
+    byte_count: int = 0
+    pages: int = 0
+    segments: list = field(default_factory=list)
+    swap_point: int = None
+    touched: bool = True
+
+
+# Register map
+
+REG_ID = 0x000
+REG_MAX_FRAME = 0x004
+REG_WRR_WEIGHT = 0x008
+REG_AGE_TICK = 0x00C
+REG_CONTROL = 0x010
+REG_STATUS = 0x014
+REG_QUEUE_LEVEL = 0x018
+REG_AGED_DROPS = 0x01C
+REG_FRAMES = 0x100
+REG_BYTES = 0x104
+REG_DROPS = 0x108
+ID_VALUE = 0x55524D01
+AGE_TICK_RESET = 0x0400
+WRR_WEIGHT_RESET = 0x01010101
+RESP_OKAY = 0
+RESP_SLVERR = 2
+
+
+def merge_strobe(old, data, strobe):
+    value = old
+    for lane in range(4):
+        if strobe >> lane & 1:
+            value = (value & ~(0xFF << 8 * lane)) | (data & (0xFF << 8 * lane))
+    return value & MASK32
+
+
+class Registers:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.max_frame = MAX_FRAME_RESET
+        self.wrr_weight = WRR_WEIGHT_RESET
+        self.age_tick = AGE_TICK_RESET
+
+    def weights(self):
+        return [max(1, self.wrr_weight >> (8 * channel) & 0xFF) for channel in range(CHANNELS)]
+
+    @staticmethod
+    def counter_address(address):
+        if 0x100 <= address < 0x100 + 0x10 * CHANNELS:
+            offset = address & 0xF
+            if offset in (0x0, 0x4, 0x8):
+                return (address - 0x100) >> 4, offset
+        return None
+
+    def mapped(self, address):
+        fixed = (REG_ID, REG_MAX_FRAME, REG_WRR_WEIGHT, REG_AGE_TICK, REG_CONTROL,
+                 REG_STATUS, REG_QUEUE_LEVEL, REG_AGED_DROPS)
+        return address in fixed or self.counter_address(address) is not None
+
+    def write(self, address, data, strobe, model):
+        """Returns the write response and applies the write."""
+        if not self.mapped(address):
+            return RESP_SLVERR
+        if address == REG_MAX_FRAME:
+            value = merge_strobe(self.max_frame, data, strobe)
+            if value >> 13:
+                raise ValueError("MAX_FRAME writes must keep bits 31:13 clear")
+            self.max_frame = min(value, MAX_FRAME_CAP)
+        elif address == REG_WRR_WEIGHT:
+            self.wrr_weight = merge_strobe(self.wrr_weight, data, strobe)
+        elif address == REG_AGE_TICK:
+            self.age_tick = merge_strobe(self.age_tick, data, strobe) & 0xFFFF
+        elif address == REG_CONTROL:
+            if strobe & 1 and data & 1:
+                model.clear_counters()
+        return RESP_OKAY
+
+    def read(self, address, model):
+        """Returns (data, response); live fields come from the model."""
+        if not self.mapped(address):
+            return 0, RESP_SLVERR
+        counter = self.counter_address(address)
+        if counter is not None:
+            channel, offset = counter
+            table = {0x0: model.frames, 0x4: model.bytes, 0x8: model.drops}[offset]
+            return table[channel] & MASK32, RESP_OKAY
+        if address == REG_ID:
+            return ID_VALUE, RESP_OKAY
+        if address == REG_MAX_FRAME:
+            return self.max_frame, RESP_OKAY
+        if address == REG_WRR_WEIGHT:
+            return self.wrr_weight, RESP_OKAY
+        if address == REG_AGE_TICK:
+            return self.age_tick, RESP_OKAY
+        if address == REG_CONTROL:
+            return 0, RESP_OKAY
+        if address == REG_STATUS:
+            return model.free_pages() | 1 << 8 | 1 << 9, RESP_OKAY
+        if address == REG_QUEUE_LEVEL:
+            return 0, RESP_OKAY
+        return model.aged_drops & MASK32, RESP_OKAY
+
+
+# The block
+
+class UrmModel:
+    """Context state table, page accounting, counters and completion order.
+
+    The model is fed fragments in the order in which the bench offers them.
+    Fragments of different channels may meet in any order inside the block, so
+    the model refuses a request whose outcome would depend on that order: a
+    page allocation that may or may not find the free list empty. Pages come
+    back at settle(), which stands for the bench waiting until the block is
+    idle. With streaming set, frames leave and pages return at once, which
+    stands for an uplink that keeps up with the input.
+    """
+
+    def __init__(self):
+        self.registers = Registers()
+        self.streaming = False
+        self.core_reset()
+
+    # reset and counters
+
+    def core_reset(self):
+        self.contexts = {}
+        self.frames = [0] * CHANNELS
+        self.bytes = [0] * CHANNELS
+        self.drops = [0] * CHANNELS
+        self.aged_drops = 0
+        self.queues = [[] for _ in range(CHANNELS)]
+        self.delivered = [[] for _ in range(CHANNELS)]
+        self.free = USABLE_PAGES - CHANNELS
+        self.released = 0
+        self.queued_pages = 0
+        self.spare = [True] * CHANNELS
+
+    def cfg_reset(self):
+        self.registers.reset()
+
+    def clear_counters(self):
+        self.frames = [0] * CHANNELS
+        self.bytes = [0] * CHANNELS
+        self.drops = [0] * CHANNELS
+        self.aged_drops = 0
+
+    def context(self, index):
+        if index not in self.contexts:
+            self.contexts[index] = Context()
+        return self.contexts[index]
+
+    def free_pages(self):
+        return self.free
+
+    # page accounting
+
+    def _allocate(self, channel):
+        """One page for a channel's fragment, or None when the pool is empty.
+
+        The intake takes a new spare as soon as it has used one. A spare that
+        may or may not have come from a page still on its way back is None.
+        """
+        in_flight = self.released + self.queued_pages
+        if self.spare[channel] is None:
+            raise TimingDependent("the spare page raced a release")
+        if self.spare[channel]:
+            self.spare[channel] = False
+        elif self.free > 0:
+            self.free -= 1
+        elif in_flight > 0:
+            raise TimingDependent("page allocation races a release")
+        else:
+            return None
+        if self.free > 0:
+            self.free -= 1
+            self.spare[channel] = True
+        elif in_flight > 0:
+            self.spare[channel] = None
+        return True
+
+    def _release(self, pages):
+        self.released += pages
+
+    # fragment processing
+
+    def fragment(self, fragment, queue_full=False, may_swap=False):
+        """Applies one fragment; returns a short outcome label."""
+        outcome = self._fragment(fragment, queue_full, may_swap)
+        if self.streaming:
+            self.settle()
+            if self.free < STREAMING_MARGIN:
+                raise TimingDependent("streaming traffic came near an empty pool")
+        return outcome
+
+    def _fragment(self, fragment, queue_full, may_swap):
+        channel = fragment.channel
+        pages = 0
+        truncated = False
+        for _ in range(fragment.pages_needed):
+            if self._allocate(channel) is None:
+                truncated = True
+                break
+            pages += 1
+
+        entry = self.context(fragment.context)
+        entry.touched = True
+        new_count = min(BYTES_SATURATE, entry.byte_count + fragment.byte_count)
+        if entry.state == IDLE:
+            new_count = fragment.byte_count
+        over = new_count > self.registers.max_frame
+        bad = fragment.bad_input or truncated or over
+
+        if entry.state == STALE or entry.state == DISCARD:
+            self._release(pages)
+            if not fragment.last_fragment:
+                return "discarded"
+            outcome = "discard end"
+            if entry.state == STALE:
+                self.drops[channel] += 1
+                outcome = "stale drop"
+            entry.state = IDLE
+            return outcome
+
+        if bad:
+            held = entry.pages if entry.state == IN_FRAME else 0
+            self._release(held + pages)
+            self.drops[channel] += 1
+            self._clear(entry)
+            entry.state = IDLE if fragment.last_fragment else DISCARD
+            if truncated:
+                return "truncated"
+            return "over length" if over else "errored"
+
+        if entry.state == IDLE:
+            self._clear(entry)
+        if may_swap:
+            if entry.state != IN_FRAME or fragment.last_fragment:
+                raise ValueError("only a non-final fragment of an open frame may swap")
+            entry.swap_point = len(entry.segments) - 1
+        entry.byte_count = new_count
+        entry.pages += pages
+        entry.segments.append(fragment.payload())
+
+        if not fragment.last_fragment:
+            entry.state = IN_FRAME
+            return "open"
+
+        frame = Frame(channel, fragment.context, bytearray().join(entry.segments), pages=entry.pages)
+        if entry.swap_point is not None:
+            segments = list(entry.segments)
+            point = entry.swap_point
+            segments[point], segments[point + 1] = segments[point + 1], segments[point]
+            frame.alternate = bytearray().join(segments)
+        self._clear(entry)
+        entry.state = IDLE
+        if queue_full:
+            self._release(frame.pages)
+            self.drops[channel] += 1
+            return "queue full"
+        self.queues[channel].append(frame)
+        self.queued_pages += frame.pages
+        return "complete"
+
+    @staticmethod
+    def _clear(entry):
+        entry.byte_count = 0
+        entry.pages = 0
+        entry.segments = []
+        entry.swap_point = None
+
+    # ageing
+
+    def age_mark(self):
+        for entry in self.contexts.values():
+            entry.touched = False
+
+    def age_expire(self):
+        """Frames left open since the mark are released and counted."""
+        count = 0
+        for entry in self.contexts.values():
+            if entry.state == IN_FRAME and not entry.touched:
+                self._release(entry.pages)
+                self._clear(entry)
+                entry.state = DISCARD
+                count += 1
+        self.aged_drops += count
+        return count
+
+    # uplink
+
+    def deliver(self, weights=None):
+        """Sends every queued frame, in WRR order, and returns the frames."""
+        sent = []
+        for channel in wrr_order([len(queue) for queue in self.queues],
+                                 weights or self.registers.weights()):
+            frame = self.queues[channel].pop(0)
+            self.frames[channel] += 1
+            self.bytes[channel] += len(frame.data)
+            self.queued_pages -= frame.pages
+            self._release(frame.pages)
+            self.delivered[channel].append(frame)
+            sent.append(frame)
+        return sent
+
+    def settle(self):
+        """Everything in flight finishes: frames leave, pages and spares return."""
+        self.deliver()
+        self.free += self.released
+        self.released = 0
+        waiting = [channel for channel in range(CHANNELS) if self.spare[channel] is not True]
+        if 0 < self.free < len(waiting):
+            raise TimingDependent("several intakes wait for the last pages")
+        for channel in waiting:
+            if self.free > 0:
+                self.free -= 1
+                self.spare[channel] = True
+
+
+def wrr_order(levels, weights, start=0, served=0):
+    """Channel order of frames leaving the completion queues.
+
+    levels gives the frames waiting per channel, weights the frames per turn
+    (0 counts as 1). start is the channel holding the turn and served the
+    frames it has already sent in this turn.
+    """
+    levels = list(levels)
+    weights = [max(1, weight) for weight in weights]
+    order = []
+    current = start
+    while any(levels):
+        if levels[current] and served < weights[current]:
+            order.append(current)
+            levels[current] -= 1
+            served += 1
+            continue
+        current = (current + 1) % CHANNELS
+        served = 0
+    return order

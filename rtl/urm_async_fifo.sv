@@ -1,0 +1,429 @@
+// Uplink beats from core_clk to up_clk through eight entries held in the core
+// domain, read with Gray pointers into a registered AXI4-Stream output. Each
+// side has a run flag and a seen flag, and after its reset a side starts again
+// only when the other no longer reports it as seen, so neither reset has to
+// reach the other clock. The core side counts the frames lost in an up reset,
+// and the up side ends a frame cut by a core reset with its own abort beat.
+module urm_async_fifo
+  import urm_pkg::*;
+(
+  input  logic scan_en,
+
+  // core side
+  input  logic write_clk,
+  input  logic write_rst_n,
+  input  logic write_valid,
+  input  uplink_beat_t write_beat,
+  output logic write_ready,
+  output logic write_running,
+  output logic lost_frame,
+  output logic [1:0] lost_frame_channel,
+
+  // up side
+  input  logic read_clk,
+  input  logic read_rst_n,
+  output logic m_axis_tvalid,
+  input  logic m_axis_tready,
+  output logic [BEAT_W-1:0] m_axis_tdata,
+  output logic [KEEP_W-1:0] m_axis_tkeep,
+  output logic m_axis_tlast,
+  output logic [UPLINK_USER_W-1:0] m_axis_tuser
+);
+
+  localparam int DEPTH = 8;
+  localparam int INDEX_W = 3;
+  localparam int POINTER_W = INDEX_W + 1;
+
+  function automatic logic [POINTER_W-1:0] to_gray(input logic [POINTER_W-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [POINTER_W-1:0] from_gray(input logic [POINTER_W-1:0] value);
+    logic [POINTER_W-1:0] result;
+    result[POINTER_W-1] = value[POINTER_W-1];
+    for (int bit_index = POINTER_W - 2; bit_index >= 0; bit_index--) begin
+      result[bit_index] = result[bit_index + 1] ^ value[bit_index];
+    end
+    return result;
+  endfunction
+
+  // flags and pointers that cross
+  logic write_run;
+  logic write_seen;
+  logic [POINTER_W-1:0] write_gray;
+  logic read_run;
+  logic read_seen;
+  logic [POINTER_W-1:0] read_gray;
+
+  // core side synchronisers
+  logic read_run_at_write;
+  logic read_seen_at_write;
+  logic [POINTER_W-1:0] read_gray_at_write;
+
+  urm_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0)
+  ) u_sync_read_run (
+    .clk(write_clk),
+    .rst_n(write_rst_n),
+    .d(read_run),
+    .q(read_run_at_write)
+  );
+
+  // Reset to 1 so that the reset value itself never reads as an
+  // acknowledgement from the up side.
+  urm_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b1)
+  ) u_sync_read_seen (
+    .clk(write_clk),
+    .rst_n(write_rst_n),
+    .d(read_seen),
+    .q(read_seen_at_write)
+  );
+
+  urm_sync #(
+    .WIDTH(POINTER_W),
+    .RESET_VALUE('0)
+  ) u_sync_read_gray (
+    .clk(write_clk),
+    .rst_n(write_rst_n),
+    .d(read_gray),
+    .q(read_gray_at_write)
+  );
+
+  // core side handshake
+  logic write_stopped_seen;
+  logic write_restart;
+  logic write_linked;
+  logic write_linked_q;
+  logic read_lost;
+  logic walk_arm;
+  logic [INDEX_W-1:0] walk_index;
+  logic [POINTER_W-1:0] walk_count;
+  logic walk_busy;
+
+  assign write_stopped_seen = !write_run && !read_seen_at_write;
+  assign write_linked = write_seen && read_run_at_write && read_seen_at_write;
+  assign read_lost = write_linked_q && !write_linked;
+  assign walk_busy = walk_arm || (walk_count != '0);
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_run <= 1'b0;
+      write_restart <= 1'b0;
+      write_seen <= 1'b0;
+      write_linked_q <= 1'b0;
+    end else begin
+      write_restart <= write_stopped_seen;
+      write_run <= write_run || write_restart;
+      write_seen <= write_run && read_run_at_write && !read_lost && !walk_busy;
+      write_linked_q <= write_linked;
+    end
+  end
+
+  // write pointer
+  logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] read_pointer_at_write;
+  logic [POINTER_W-1:0] write_used;
+  logic write_fire;
+  logic write_clear;
+
+  assign read_pointer_at_write = from_gray(read_gray_at_write);
+  assign write_used = write_pointer - read_pointer_at_write;
+  assign write_ready = write_linked && !write_used[INDEX_W];
+  assign write_running = write_linked;
+  assign write_fire = write_valid && write_ready;
+  assign write_clear = write_stopped_seen || walk_arm;
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_pointer <= '0;
+    end else if (write_clear) begin
+      write_pointer <= '0;
+    end else if (write_fire) begin
+      write_pointer <= write_pointer + 1'b1;
+    end
+  end
+
+  // The exported Gray pointer has no reset, so that a core reset cannot move
+  // it under the up side. It is cleared only while the up side ignores it.
+  always_ff @(posedge write_clk) begin
+    if (write_clear) begin
+      write_gray <= '0;
+    end else if (write_fire) begin
+      write_gray <= to_gray(write_pointer + 1'b1);
+    end
+  end
+
+  // entries
+  logic [DEPTH-1:0] entry_write;
+  logic [DEPTH-1:0] entry_clk;
+  uplink_beat_t entry [DEPTH];
+  logic [DEPTH-1:0] entry_last;
+  logic [1:0] entry_channel [DEPTH];
+
+  // The entries have no reset either. The up side may be copying one when
+  // rst_core_n is asserted, and clearing it then could fake a last beat.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    uplink_beat_t value;
+
+    assign entry_write[index] = write_fire && (write_pointer[INDEX_W-1:0] == INDEX_W'(index));
+
+    urm_clock_gate u_clock_gate (
+      .clk(write_clk),
+      .enable(entry_write[index]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[index])
+    );
+
+    always_ff @(posedge entry_clk[index]) begin
+      value <= write_beat;
+    end
+
+    assign entry[index] = value;
+    assign entry_last[index] = value.last;
+    assign entry_channel[index] = value.user[CONTEXT_W +: 2];
+  end
+
+  // lost frame walk
+  // The read pointer is sampled one cycle after the loss is seen because its
+  // synchroniser can trail the run flag's by a cycle.
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      walk_arm <= 1'b0;
+      walk_index <= '0;
+      walk_count <= '0;
+      lost_frame <= 1'b0;
+      lost_frame_channel <= '0;
+    end else begin
+      walk_arm <= read_lost;
+      if (walk_arm) begin
+        walk_index <= read_pointer_at_write[INDEX_W-1:0];
+        walk_count <= write_pointer - read_pointer_at_write;
+      end else if (walk_count != '0) begin
+        walk_index <= walk_index + 1'b1;
+        walk_count <= walk_count - 1'b1;
+      end
+      lost_frame <= (walk_count != '0) && entry_last[walk_index];
+      if (walk_count != '0) begin
+        lost_frame_channel <= entry_channel[walk_index];
+      end
+    end
+  end
+
+  // up side synchronisers
+  logic write_run_at_read;
+  logic write_seen_at_read;
+  logic [POINTER_W-1:0] write_gray_at_read;
+
+  urm_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b0)
+  ) u_sync_write_run (
+    .clk(read_clk),
+    .rst_n(read_rst_n),
+    .d(write_run),
+    .q(write_run_at_read)
+  );
+
+  urm_sync #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b1)
+  ) u_sync_write_seen (
+    .clk(read_clk),
+    .rst_n(read_rst_n),
+    .d(write_seen),
+    .q(write_seen_at_read)
+  );
+
+  urm_sync #(
+    .WIDTH(POINTER_W),
+    .RESET_VALUE('0)
+  ) u_sync_write_gray (
+    .clk(read_clk),
+    .rst_n(read_rst_n),
+    .d(write_gray),
+    .q(write_gray_at_read)
+  );
+
+  // up side handshake
+  logic read_stopped_seen;
+  logic read_restart;
+  logic read_linked;
+  logic read_linked_q;
+  logic read_clear;
+
+  assign read_stopped_seen = !read_run && !write_seen_at_read;
+  assign read_linked = read_seen && write_run_at_read && write_seen_at_read;
+  assign read_clear = read_stopped_seen || (read_run && !write_run_at_read);
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_run <= 1'b0;
+      read_restart <= 1'b0;
+      read_seen <= 1'b0;
+      read_linked_q <= 1'b0;
+    end else begin
+      read_restart <= read_stopped_seen;
+      read_run <= read_run || read_restart;
+      read_seen <= read_run && write_run_at_read;
+      read_linked_q <= read_linked;
+    end
+  end
+
+  // output register state
+  logic out_valid;
+  logic out_from_fifo;
+  uplink_beat_t out_beat;
+  logic frame_open;
+  logic [CONTEXT_W+1:0] open_user;
+  logic reset_abort;
+  logic down_check;
+
+  // read pointer, in beats taken by the MAC
+  logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W-1:0] write_pointer_at_read;
+  logic [POINTER_W-1:0] read_available;
+  logic accept;
+  logic out_free;
+  logic out_holds_entry;
+  logic read_advance;
+  logic [INDEX_W-1:0] head_index;
+  logic head_ready;
+
+  // The next beat is chosen as if the MAC takes the present one, so that
+  // m_axis_tready reaches only the load enable and not the entry mux.
+  assign write_pointer_at_read = from_gray(write_gray_at_read);
+  assign read_available = write_pointer_at_read - read_pointer;
+  assign accept = out_valid && m_axis_tready;
+  assign out_free = !out_valid || m_axis_tready;
+  assign out_holds_entry = out_valid && out_from_fifo && read_linked;
+  assign read_advance = accept && out_from_fifo && read_linked;
+  assign head_index = out_holds_entry ? read_pointer[INDEX_W-1:0] + 1'b1 : read_pointer[INDEX_W-1:0];
+  assign head_ready = out_holds_entry ? (read_available > POINTER_W'(1)) : (read_available != '0);
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_pointer <= '0;
+    end else if (read_clear) begin
+      read_pointer <= '0;
+    end else if (read_advance) begin
+      read_pointer <= read_pointer + 1'b1;
+    end
+  end
+
+  // no reset, for the same reason as the core side's Gray pointer
+  always_ff @(posedge read_clk) begin
+    if (read_clear) begin
+      read_gray <= '0;
+    end else if (read_advance) begin
+      read_gray <= to_gray(read_pointer + 1'b1);
+    end
+  end
+
+  // abort or entry selection
+  logic open_after;
+  logic [CONTEXT_W+1:0] user_after;
+  logic abort_due;
+  logic load_abort;
+  logic load_entry;
+  logic load;
+  uplink_beat_t abort_beat;
+  uplink_beat_t load_beat;
+
+  assign open_after = out_valid ? !out_beat.last : frame_open;
+  assign user_after = out_valid ? out_beat.user[CONTEXT_W+1:0] : open_user;
+  assign abort_due = reset_abort || (down_check && open_after);
+  assign load_abort = out_free && abort_due;
+  assign load_entry = out_free && !abort_due && read_linked && head_ready;
+  assign load = load_abort || load_entry;
+
+  always_comb begin
+    abort_beat = '0;
+    abort_beat.last = 1'b1;
+    abort_beat.user = {1'b1, user_after};
+  end
+
+  assign load_beat = load_abort ? abort_beat : entry[head_index];
+
+  // output register
+  logic out_clk;
+
+  urm_clock_gate u_clock_gate_out (
+    .clk(read_clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      out_beat <= '0;
+    end else begin
+      out_beat <= load_beat;
+    end
+  end
+
+  // Reset leaves one abort beat pending, which closes whatever frame the MAC
+  // had open when rst_up_n was asserted.
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      out_valid <= 1'b0;
+      out_from_fifo <= 1'b0;
+      frame_open <= 1'b0;
+      open_user <= '0;
+      reset_abort <= 1'b1;
+      down_check <= 1'b0;
+    end else begin
+      out_valid <= load || (out_valid && !m_axis_tready);
+
+      if (load) begin
+        out_from_fifo <= load_entry;
+      end else if (accept || !read_linked) begin
+        out_from_fifo <= 1'b0;
+      end
+
+      if (accept) begin
+        frame_open <= !out_beat.last;
+        open_user <= out_beat.user[CONTEXT_W+1:0];
+      end
+
+      if (load_abort) begin
+        reset_abort <= 1'b0;
+      end
+
+      if (read_linked_q && !read_linked) begin
+        down_check <= 1'b1;
+      end else if (out_free) begin
+        down_check <= 1'b0;
+      end
+    end
+  end
+
+  assign m_axis_tvalid = out_valid;
+  assign m_axis_tdata = out_beat.data;
+  assign m_axis_tkeep = out_beat.keep;
+  assign m_axis_tlast = out_beat.last;
+  assign m_axis_tuser = out_beat.user;
+
+  // invariants
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+    end else begin
+      assert (!write_linked || (write_used <= POINTER_W'(DEPTH)))
+        else $error("async fifo: core side sees more than eight entries");
+      assert (walk_count <= POINTER_W'(DEPTH))
+        else $error("async fifo: lost frame walk longer than the FIFO");
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+    end else begin
+      assert (!read_linked || (read_available <= POINTER_W'(DEPTH)))
+        else $error("async fifo: up side sees more than eight entries");
+    end
+  end
+
+endmodule

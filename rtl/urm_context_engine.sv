@@ -1,0 +1,233 @@
+// Context engine: the crossbar feeds four bank pipelines, one per context
+// memory. After reset every context is written STALE, 256 cycles with all banks
+// in parallel, before the intakes may accept data. Grants and sweep steps are
+// held back unless the release queue has room for every release that the
+// operations already in B0 to B2, the reader and this cycle's grants can make.
+module urm_context_engine
+  import urm_pkg::*;
+(
+  input  logic scan_en,
+  input  logic clk,
+  input  logic rst_n,
+  output logic contexts_ready,
+  input  logic [12:0] max_frame_bytes,
+  input  logic [15:0] age_tick,
+  input  logic [CHANNELS-1:0] op_valid,
+  input  fragment_op_t [CHANNELS-1:0] op,
+  output logic [CHANNELS-1:0] op_ready,
+  output logic [BANKS-1:0] ram_write_enable,
+  output logic [BANKS-1:0][BANK_ADDR_W-1:0] ram_write_address,
+  output logic [BANKS-1:0][31:0] ram_write_data,
+  output logic [BANKS-1:0] ram_read_enable,
+  output logic [BANKS-1:0][BANK_ADDR_W-1:0] ram_read_address,
+  input  logic [BANKS-1:0][31:0] ram_read_data,
+  output logic [CHANNELS-1:0] completion_valid,
+  output completion_t [CHANNELS-1:0] completion,
+  input  logic [CHANNELS-1:0] completion_full,
+  output logic [BANKS-1:0] release_valid,
+  output release_t [BANKS-1:0] release_chain,
+  output logic [BANKS-1:0] link_valid,
+  output logic [BANKS-1:0][PAGE_W-1:0] link_page,
+  output logic [BANKS-1:0][PAGE_W-1:0] link_next,
+  input  logic [3:0] release_queue_free,
+  input  logic reader_release_valid,
+  output logic reader_release_allowed,
+  output logic [CHANNELS-1:0] drop,
+  output logic [2:0] aged_drop_count
+);
+
+  localparam logic [31:0] STALE_CONTEXT = {2'd0, CONTEXT_STALE, 28'd0};
+
+  // reset sweep
+  logic reset_sweep_active;
+  logic [BANK_ADDR_W-1:0] reset_sweep_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_sweep_active <= 1'b1;
+      reset_sweep_address <= '0;
+    end else if (reset_sweep_active) begin
+      reset_sweep_address <= reset_sweep_address + 1'b1;
+      if (reset_sweep_address == '1) begin
+        reset_sweep_active <= 1'b0;
+      end
+    end
+  end
+
+  assign contexts_ready = !reset_sweep_active;
+
+  // ageing tick
+  logic [15:0] age_count;
+  logic age_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_count <= '0;
+      age_step <= 1'b0;
+    end else if (age_tick == '0) begin
+      age_count <= '0;
+      age_step <= 1'b0;
+    end else if (age_count >= age_tick - 1'b1) begin
+      age_count <= '0;
+      age_step <= 1'b1;
+    end else begin
+      age_count <= age_count + 1'b1;
+      age_step <= 1'b0;
+    end
+  end
+
+  // release-queue reservation
+  logic [BANKS-1:0] stage_load;
+  logic [BANKS-1:0][2:0] stage_valid;
+  logic [2:0] loads;
+  logic [2:0] retires;
+  logic [3:0] reserved;
+  logic [3:0] reserved_check;
+  logic room_for_grants;
+  logic room_for_grants_and_reader;
+  logic grant_enable;
+
+  always_comb begin
+    loads = '0;
+    retires = '0;
+    reserved_check = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      loads = loads + 3'(stage_load[bank]);
+      retires = retires + 3'(stage_valid[bank][2]);
+      for (int stage = 0; stage < 3; stage++) begin
+        reserved_check = reserved_check + 4'(stage_valid[bank][stage]);
+      end
+    end
+  end
+
+  // The operations in B0 to B2 are counted in a register, so the grant
+  // decision sees two short compares instead of a popcount of twelve valids.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved + 4'(loads) - 4'(retires);
+      assert (reserved == reserved_check)
+        else $error("reserved count differs from the operations in B0 to B2");
+    end
+  end
+
+  assign reader_release_allowed = release_queue_free > reserved;
+  assign room_for_grants = 5'(release_queue_free) >= 5'(reserved) + 5'd4;
+  assign room_for_grants_and_reader = 5'(release_queue_free) >= 5'(reserved) + 5'd5;
+  assign grant_enable = contexts_ready && (reader_release_valid ? room_for_grants_and_reader : room_for_grants);
+
+  // crossbar
+  logic [BANKS-1:0] bank_op_valid;
+  fragment_op_t [BANKS-1:0] bank_op;
+  logic [BANKS-1:0][1:0] bank_op_channel;
+
+  urm_context_crossbar u_crossbar (
+    .clk(clk),
+    .rst_n(rst_n),
+    .grant_enable(grant_enable),
+    .op_valid(op_valid),
+    .op(op),
+    .op_ready(op_ready),
+    .bank_valid(bank_op_valid),
+    .bank_op(bank_op),
+    .bank_channel(bank_op_channel)
+  );
+
+  // banks
+  logic [BANKS-1:0] bank_write_enable;
+  logic [BANKS-1:0][BANK_ADDR_W-1:0] bank_write_address;
+  logic [BANKS-1:0][31:0] bank_write_data;
+  logic [BANKS-1:0][1:0] event_channel;
+  logic [BANKS-1:0] bank_completion_valid;
+  completion_t [BANKS-1:0] bank_completion;
+  logic [BANKS-1:0] bank_drop;
+  logic [BANKS-1:0] bank_aged_drop;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    urm_context_bank u_bank (
+      .scan_en(scan_en),
+      .clk(clk),
+      .rst_n(rst_n),
+      .bank_index(2'(bank)),
+      .max_frame_bytes(max_frame_bytes),
+      .load_enable(grant_enable),
+      .age_step(age_step),
+      .op_valid(bank_op_valid[bank]),
+      .op(bank_op[bank]),
+      .op_channel(bank_op_channel[bank]),
+      .stage_load(stage_load[bank]),
+      .stage_valid(stage_valid[bank]),
+      .ram_write_enable(bank_write_enable[bank]),
+      .ram_write_address(bank_write_address[bank]),
+      .ram_write_data(bank_write_data[bank]),
+      .ram_read_enable(ram_read_enable[bank]),
+      .ram_read_address(ram_read_address[bank]),
+      .ram_read_data(ram_read_data[bank]),
+      .completion_full(completion_full),
+      .event_channel(event_channel[bank]),
+      .completion_valid(bank_completion_valid[bank]),
+      .completion(bank_completion[bank]),
+      .release_valid(release_valid[bank]),
+      .release_chain(release_chain[bank]),
+      .link_valid(link_valid[bank]),
+      .link_page(link_page[bank]),
+      .link_next(link_next[bank]),
+      .drop(bank_drop[bank]),
+      .aged_drop(bank_aged_drop[bank])
+    );
+  end
+
+  // context memory writes, the reset sweep first
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      ram_write_enable[bank] = reset_sweep_active || bank_write_enable[bank];
+      ram_write_address[bank] = reset_sweep_active ? reset_sweep_address : bank_write_address[bank];
+      ram_write_data[bank] = reset_sweep_active ? STALE_CONTEXT : bank_write_data[bank];
+    end
+  end
+
+  // completions and drops by channel
+  logic [CHANNELS-1:0][2:0] completion_sources;
+  logic [CHANNELS-1:0][2:0] drop_sources;
+
+  always_comb begin
+    completion_valid = '0;
+    completion = '0;
+    drop = '0;
+    completion_sources = '0;
+    drop_sources = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (event_channel[bank] == 2'(channel)) begin
+          if (bank_completion_valid[bank]) begin
+            completion_valid[channel] = 1'b1;
+            completion[channel] = bank_completion[bank];
+          end
+          drop[channel] = drop[channel] || bank_drop[bank];
+          completion_sources[channel] = completion_sources[channel] + 3'(bank_completion_valid[bank]);
+          drop_sources[channel] = drop_sources[channel] + 3'(bank_drop[bank]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    aged_drop_count = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      aged_drop_count = aged_drop_count + 3'(bank_aged_drop[bank]);
+    end
+  end
+
+  // a channel's operations reach B2 in different cycles
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        assert (completion_sources[channel] <= 3'd1 && drop_sources[channel] <= 3'd1)
+          else $error("two banks report an event of channel %0d in one cycle", channel);
+      end
+    end
+  end
+
+endmodule

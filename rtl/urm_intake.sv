@@ -1,0 +1,664 @@
+// One channel intake. Beats enter an 8-word FIFO, and the head words of the
+// current fragment leave as write slots of up to four words that continue the
+// channel's lane rotation and may straddle two pages. A fragment starts on the
+// spare page and is cut, with the rest of it dropped, when no page is left.
+// The last slot loads the end-of-fragment op, and we close each page towards
+// the pool when it is left full or when the fragment ends in it.
+module urm_intake
+  import urm_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic accept_enable,
+
+  // channel input
+  input  logic s_axis_tvalid,
+  output logic s_axis_tready,
+  input  logic [31:0] s_axis_tdata,
+  input  logic [3:0] s_axis_tkeep,
+  input  logic s_axis_tlast,
+  input  logic [11:0] s_axis_tuser,
+
+  // page allocation
+  output logic alloc_request,
+  input  logic alloc_grant,
+  input  logic [PAGE_W-1:0] alloc_page,
+  input  logic pool_empty,
+
+  // write slot
+  output logic slot_request,
+  output write_slot_t slot,
+  input  logic slot_grant,
+
+  // page metadata
+  output logic page_close_valid,
+  output page_close_t page_close,
+
+  // end of fragment
+  output logic op_valid,
+  output fragment_op_t op,
+  input  logic op_ready
+);
+
+  localparam int FIFO_DEPTH = 8;
+  localparam int SLOT_WORDS = 4;
+
+  typedef struct packed {
+    logic [11:0] user;
+    logic last;
+    logic keep_error;
+    logic [2:0] byte_count;
+    logic [31:0] data;
+  } fifo_entry_t;
+
+  // per-word fields needed before the grant
+  typedef struct packed {
+    logic last;
+    logic keep_error;
+    logic [2:0] byte_count;
+  } word_flags_t;
+
+  // fragment fields fixed at its first word
+  typedef struct packed {
+    logic [CONTEXT_W-1:0] context_index;
+    logic last_fragment;
+    logic [PAGE_W-1:0] first_page;
+    logic [1:0] start_lane;
+  } fragment_header_t;
+
+  // fragment fields that move with every word taken
+  typedef struct packed {
+    logic [BYTES_W-1:0] bytes;
+    logic errored;
+    logic [4:0] page_words;
+  } fragment_progress_t;
+
+  // input beat checks
+  logic accept;
+  logic input_in_fragment;
+  logic input_last_fragment;
+  logic beat_last_fragment;
+  logic beat_keep_ok;
+  fifo_entry_t input_entry;
+
+  assign accept = s_axis_tvalid && s_axis_tready;
+  assign beat_last_fragment = input_in_fragment ? input_last_fragment : s_axis_tuser[10];
+
+  always_comb begin
+    if (s_axis_tlast && beat_last_fragment) begin
+      beat_keep_ok = (s_axis_tkeep == 4'b0001) || (s_axis_tkeep == 4'b0011) || (s_axis_tkeep == 4'b0111) || (s_axis_tkeep == 4'b1111);
+    end else begin
+      beat_keep_ok = (s_axis_tkeep == 4'b1111);
+    end
+  end
+
+  always_comb begin
+    input_entry.user = s_axis_tuser;
+    input_entry.last = s_axis_tlast;
+    input_entry.keep_error = !beat_keep_ok;
+    input_entry.byte_count = 3'(s_axis_tkeep[0]) + 3'(s_axis_tkeep[1]) + 3'(s_axis_tkeep[2]) + 3'(s_axis_tkeep[3]);
+    input_entry.data = s_axis_tdata;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_in_fragment <= 1'b0;
+      input_last_fragment <= 1'b0;
+    end else if (accept) begin
+      input_in_fragment <= !s_axis_tlast;
+      if (!input_in_fragment) begin
+        input_last_fragment <= s_axis_tuser[10];
+      end
+    end
+  end
+
+  // input FIFO storage
+  logic [2:0] write_pointer;
+  logic [2:0] read_pointer;
+  logic [3:0] fifo_count;
+  fifo_entry_t fifo_entries [FIFO_DEPTH];
+
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+    fifo_entry_t stored;
+
+    urm_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(accept && (write_pointer == 3'(entry))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= input_entry;
+      end
+    end
+
+    assign fifo_entries[entry] = stored;
+  end
+
+  // fragment state
+  logic fragment_active;
+  logic dropping;
+  logic has_pages;
+  logic [PAGE_W-1:0] current_page;
+  logic [1:0] lane_pointer;
+  logic spare_valid;
+  logic [PAGE_W-1:0] spare_page;
+  logic input_gap;
+  fragment_header_t header;
+  fragment_progress_t progress;
+
+  // head words of the current fragment
+  logic [11:0] head_user;
+  logic [SLOT_WORDS-1:0] word_ok;
+  logic no_last_before;
+  logic [SLOT_WORDS-1:0] word_last;
+  logic fragment_end;
+
+  // The flags of the four head words have a register of their own to keep
+  // the read pointer mux out of the slot request path.
+  word_flags_t [SLOT_WORDS-1:0] window;
+
+  assign head_user = fifo_entries[read_pointer].user;
+
+  always_comb begin
+    no_last_before = 1'b1;
+    for (int j = 0; j < SLOT_WORDS; j++) begin
+      word_ok[j] = no_last_before && (fifo_count > 4'(j));
+      no_last_before = no_last_before && !window[j].last;
+    end
+    for (int j = 0; j < SLOT_WORDS; j++) begin
+      word_last[j] = word_ok[j] && window[j].last;
+    end
+  end
+
+  assign fragment_end = |word_last;
+
+  // Word j of a slot needs the next page when beyond_page[j] is set. It is
+  // registered because it starts the slot request path.
+  logic [4:0] position;
+  logic [SLOT_WORDS-1:0] beyond_page;
+
+  assign position = fragment_active ? progress.page_words : 5'd0;
+
+  // spare page and cut
+  logic crossing;
+  logic spare_missing;
+  logic no_page;
+  logic cut;
+  logic cut_slot;
+  logic cut_now;
+
+  assign crossing = |(word_ok & beyond_page);
+  assign spare_missing = word_ok[0] && !dropping && (!fragment_active || crossing) && !spare_valid;
+  assign no_page = !spare_valid && pool_empty;
+
+  // With no page left the words that still fit are written and the rest of
+  // the fragment is dropped. A cut at a fragment start or on a full page
+  // writes nothing, so it takes effect without a slot.
+  assign cut = spare_missing && pool_empty;
+  assign cut_slot = cut && fragment_active && !beyond_page[0];
+  assign cut_now = cut && !cut_slot;
+
+  // words taken by the slot or the drop
+  logic [SLOT_WORDS-1:0] take;
+  logic [2:0] take_count;
+  logic taken_end;
+
+  assign take = word_ok & ~(beyond_page & {SLOT_WORDS{no_page}});
+  assign take_count = 3'(take[0]) + 3'(take[1]) + 3'(take[2]) + 3'(take[3]);
+  assign taken_end = |(take & word_last);
+
+  // slot request and pops
+  logic slot_taken;
+  logic drop_pop;
+  logic popping;
+  logic fragment_done;
+  logic cross_now;
+  logic start_fragment;
+
+  assign slot_request = cut_slot || (word_ok[0] && !dropping && !spare_missing && (word_ok[3] || fragment_end || input_gap) && !(fragment_end && op_valid));
+  assign slot_taken = slot_request && slot_grant;
+  assign drop_pop = dropping && word_ok[0] && !(fragment_end && op_valid);
+  assign popping = slot_taken || drop_pop;
+  assign fragment_done = popping && taken_end;
+  assign cross_now = crossing && !cut_slot;
+  assign start_fragment = !fragment_active && (slot_taken || cut_now);
+
+  // slot lanes and addresses
+  logic [4:0] new_position;
+
+  assign new_position = position + 5'(take_count);
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [1:0] word_index;
+      logic [2:0] page_line;
+      logic [PAGE_W-1:0] lane_page;
+      word_index = 2'(lane) - lane_pointer;
+      page_line = 3'((position + 5'(word_index)) >> 2);
+      if (!fragment_active || page_line[2]) begin
+        lane_page = spare_page;
+      end else begin
+        lane_page = current_page;
+      end
+      slot.lane_valid[lane] = take[word_index] && !dropping;
+      slot.address[lane] = {lane_page, page_line[1:0]};
+      slot.data[lane] = fifo_entries[3'(read_pointer + 3'(word_index))].data;
+    end
+  end
+
+  // page room after the slot
+  logic [4:0] page_words_after_slot;
+  logic [SLOT_WORDS-1:0] beyond_after_slot;
+
+  assign page_words_after_slot = cross_now ? {1'b0, new_position[3:0]} : new_position;
+
+  always_comb begin
+    for (int j = 0; j < SLOT_WORDS; j++) begin
+      beyond_after_slot[j] = (page_words_after_slot + 5'(j)) >= 5'd16;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beyond_page <= '0;
+    end else if (slot_taken) begin
+      beyond_page <= (fragment_active && !cut_slot && !taken_end) ? beyond_after_slot : '0;
+    end else if (cut_now || fragment_done) begin
+      beyond_page <= '0;
+    end
+  end
+
+  // byte count and errors of the words taken
+  logic [4:0] byte_sum;
+  logic [BYTES_W-1:0] bytes_base;
+  logic [5:0] bytes_low;
+  logic [BYTES_W-6:0] bytes_high;
+  logic [BYTES_W-6:0] bytes_high_next;
+  logic bytes_overflow;
+  logic [BYTES_W-1:0] bytes_total;
+  logic keep_error_any;
+  logic errored_base;
+  logic errored_total;
+  fragment_progress_t progress_next;
+  logic [SLOT_WORDS-1:0][2:0] taken_bytes;
+  logic [3:0] byte_sum_low;
+  logic [3:0] byte_sum_high;
+
+  always_comb begin
+    keep_error_any = 1'b0;
+    for (int j = 0; j < SLOT_WORDS; j++) begin
+      taken_bytes[j] = take[j] ? window[j].byte_count : 3'd0;
+      keep_error_any = keep_error_any || (take[j] && window[j].keep_error);
+    end
+  end
+
+  assign byte_sum_low = 4'(taken_bytes[0]) + 4'(taken_bytes[1]);
+  assign byte_sum_high = 4'(taken_bytes[2]) + 4'(taken_bytes[3]);
+  assign byte_sum = 5'(byte_sum_low) + 5'(byte_sum_high);
+
+  assign bytes_base = fragment_active ? progress.bytes : '0;
+  assign errored_base = fragment_active ? progress.errored : head_user[11];
+  assign errored_total = errored_base || keep_error_any;
+
+  // A slot adds at most 16 bytes. Only the low five bits take a full add,
+  // and the high part picks its precomputed increment.
+  assign bytes_low = {1'b0, bytes_base[4:0]} + {1'b0, byte_sum};
+  assign bytes_high = bytes_base[BYTES_W-1:5];
+  assign bytes_high_next = bytes_high + 1'b1;
+  assign bytes_overflow = bytes_low[5] && (&bytes_high);
+
+  always_comb begin
+    if (bytes_overflow) begin
+      bytes_total = {BYTES_W{1'b1}};
+    end else if (bytes_low[5]) begin
+      bytes_total = {bytes_high_next, bytes_low[4:0]};
+    end else begin
+      bytes_total = {bytes_high, bytes_low[4:0]};
+    end
+  end
+
+  // Sums are formed before the grant arrives, and the grant only selects.
+  always_comb begin
+    progress_next.bytes = bytes_base;
+    progress_next.errored = errored_base;
+    progress_next.page_words = progress.page_words;
+    if (popping) begin
+      progress_next.bytes = bytes_total;
+      progress_next.errored = errored_total;
+    end
+    if (slot_taken) begin
+      progress_next.page_words = page_words_after_slot;
+    end
+  end
+
+  // Register groups behind clock gates load on the request rather than on
+  // the grant, which keeps the late grant off the gate enables. A load that
+  // is not granted writes values that nothing reads.
+  logic header_load;
+  logic progress_load;
+  logic header_clk;
+  logic progress_clk;
+
+  assign header_load = !fragment_active && (slot_request || cut_now);
+  assign progress_load = slot_request || drop_pop || cut_now;
+
+  urm_clock_gate u_header_gate (
+    .clk(clk),
+    .enable(header_load),
+    .test_enable(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  urm_clock_gate u_progress_gate (
+    .clk(clk),
+    .enable(progress_load),
+    .test_enable(scan_en),
+    .gated_clk(progress_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header <= '0;
+    end else begin
+      header.context_index <= head_user[CONTEXT_W-1:0];
+      header.last_fragment <= head_user[10];
+      header.first_page <= spare_page;
+      header.start_lane <= lane_pointer;
+    end
+  end
+
+  always_ff @(posedge progress_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      progress <= '0;
+    end else begin
+      progress <= progress_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fragment_active <= 1'b0;
+      dropping <= 1'b0;
+      has_pages <= 1'b0;
+      current_page <= '0;
+      lane_pointer <= 2'd0;
+    end else begin
+      if (fragment_done) begin
+        fragment_active <= 1'b0;
+      end else if (start_fragment) begin
+        fragment_active <= 1'b1;
+      end
+      if (fragment_done) begin
+        dropping <= 1'b0;
+      end else if (cut_now || (slot_taken && cut_slot)) begin
+        dropping <= 1'b1;
+      end
+      if (start_fragment) begin
+        has_pages <= !cut_now;
+      end
+      if (slot_taken && (!fragment_active || cross_now)) begin
+        current_page <= spare_page;
+      end
+      if (slot_taken) begin
+        lane_pointer <= lane_pointer + 2'(take_count);
+      end
+    end
+  end
+
+  // spare page
+  logic spare_used;
+
+  assign spare_used = slot_taken && (!fragment_active || cross_now);
+  assign alloc_request = !spare_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+      spare_page <= '0;
+    end else begin
+      if (alloc_grant) begin
+        spare_valid <= 1'b1;
+        spare_page <= alloc_page;
+      end else if (spare_used) begin
+        spare_valid <= 1'b0;
+      end
+    end
+  end
+
+  // head window after this cycle
+  word_flags_t [FIFO_DEPTH-1:0] stored_flags;
+  word_flags_t [FIFO_DEPTH-1:0] entry_flags;
+  word_flags_t [FIFO_DEPTH-1:0] rotated_flags;
+  word_flags_t [SLOT_WORDS-1:0] window_after_pop;
+
+  always_comb begin
+    for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+      stored_flags[entry] = {fifo_entries[entry].last, fifo_entries[entry].keep_error, fifo_entries[entry].byte_count};
+      entry_flags[entry] = stored_flags[entry];
+      if (accept && (write_pointer == 3'(entry))) begin
+        entry_flags[entry] = {input_entry.last, input_entry.keep_error, input_entry.byte_count};
+      end
+    end
+    for (int k = 0; k < FIFO_DEPTH; k++) begin
+      rotated_flags[k] = entry_flags[3'(read_pointer + 3'(k))];
+    end
+    for (int j = 0; j < SLOT_WORDS; j++) begin
+      window_after_pop[j] = rotated_flags[3'(take_count + 3'(j))];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= '0;
+    end else if (popping) begin
+      window <= window_after_pop;
+    end else begin
+      window <= rotated_flags[SLOT_WORDS-1:0];
+    end
+  end
+
+  // FIFO pointers and tready. A first word that waits for its spare page
+  // lowers tready only by letting the FIFO fill, which hides the short waits
+  // at fragment starts from the channel.
+  logic [3:0] count_after_accept;
+  logic [3:0] count_after_pop;
+  logic [2:0] read_pointer_after_pop;
+
+  assign count_after_accept = fifo_count + 4'(accept);
+  assign count_after_pop = count_after_accept - 4'(take_count);
+  assign read_pointer_after_pop = read_pointer + take_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
+      fifo_count <= 4'd0;
+      s_axis_tready <= 1'b0;
+      input_gap <= 1'b1;
+    end else begin
+      if (accept) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (popping) begin
+        read_pointer <= read_pointer_after_pop;
+        fifo_count <= count_after_pop;
+      end else begin
+        fifo_count <= count_after_accept;
+      end
+      s_axis_tready <= accept_enable && !(!popping && (count_after_accept == 4'(FIFO_DEPTH)));
+      input_gap <= !accept;
+    end
+  end
+
+  // end-of-fragment op
+  fragment_op_t op_next;
+  logic op_load;
+  logic op_clk;
+
+  assign op_load = (slot_request || drop_pop) && taken_end;
+
+  always_comb begin
+    op_next.context_index = fragment_active ? header.context_index : head_user[CONTEXT_W-1:0];
+    op_next.last_fragment = fragment_active ? header.last_fragment : head_user[10];
+    op_next.errored = errored_total;
+    op_next.truncated = dropping;
+    op_next.has_pages = fragment_active ? has_pages : 1'b1;
+    op_next.first_page = fragment_active ? header.first_page : spare_page;
+    if (!dropping && (!fragment_active || cross_now)) begin
+      op_next.last_page = spare_page;
+    end else begin
+      op_next.last_page = current_page;
+    end
+    op_next.bytes = bytes_total;
+  end
+
+  urm_clock_gate u_op_gate (
+    .clk(clk),
+    .enable(op_load),
+    .test_enable(scan_en),
+    .gated_clk(op_clk)
+  );
+
+  always_ff @(posedge op_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op <= '0;
+    end else begin
+      op <= op_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid <= 1'b0;
+    end else if (fragment_done) begin
+      op_valid <= 1'b1;
+    end else if (op_ready) begin
+      op_valid <= 1'b0;
+    end
+  end
+
+  // page closes offered and made in this cycle
+  logic leave_offer;
+  logic leave_valid;
+  page_close_t leave_close;
+  logic end_offer;
+  logic end_valid;
+  page_close_t end_close;
+
+  assign leave_offer = (slot_request && (cross_now || cut_slot)) || (cut_now && fragment_active);
+  assign leave_valid = (slot_taken && (cross_now || cut_slot)) || (cut_now && fragment_active);
+  assign end_offer = slot_request && !cut_slot && fragment_end;
+  assign end_valid = slot_taken && !cut_slot && fragment_end;
+
+  always_comb begin
+    leave_close.page = current_page;
+    leave_close.start_lane = header.start_lane;
+    leave_close.last_word = 4'd15;
+    leave_close.link_valid = cross_now;
+    leave_close.next = spare_page;
+
+    end_close.page = (!fragment_active || cross_now) ? spare_page : current_page;
+    end_close.start_lane = fragment_active ? header.start_lane : lane_pointer;
+    end_close.last_word = 4'(new_position - 5'd1);
+    end_close.link_valid = 1'b0;
+    end_close.next = '0;
+  end
+
+  // A slot that leaves a full page and ends the fragment in the next one
+  // closes two pages, so the second close waits one cycle in a pending
+  // register. The op register blocks the next fragment end and a new
+  // fragment leaves no page in its first slot, so nothing else closes in
+  // that cycle.
+  logic pending_valid;
+  page_close_t pending_close;
+  logic close_out_valid;
+  logic close_out_load;
+  page_close_t close_out_next;
+  logic pending_load;
+  logic close_out_clk;
+  logic pending_clk;
+
+  assign close_out_valid = pending_valid || leave_valid || end_valid;
+  assign close_out_load = pending_valid || leave_offer || end_offer;
+  assign pending_load = leave_offer && end_offer;
+
+  always_comb begin
+    if (pending_valid) begin
+      close_out_next = pending_close;
+    end else if (leave_offer) begin
+      close_out_next = leave_close;
+    end else begin
+      close_out_next = end_close;
+    end
+  end
+
+  urm_clock_gate u_close_out_gate (
+    .clk(clk),
+    .enable(close_out_load),
+    .test_enable(scan_en),
+    .gated_clk(close_out_clk)
+  );
+
+  urm_clock_gate u_pending_gate (
+    .clk(clk),
+    .enable(pending_load),
+    .test_enable(scan_en),
+    .gated_clk(pending_clk)
+  );
+
+  always_ff @(posedge close_out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_close <= '0;
+    end else begin
+      page_close <= close_out_next;
+    end
+  end
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_close <= '0;
+    end else begin
+      pending_close <= end_close;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_close_valid <= 1'b0;
+      pending_valid <= 1'b0;
+    end else begin
+      page_close_valid <= close_out_valid;
+      pending_valid <= leave_valid && end_valid;
+    end
+  end
+
+  // invariants
+  assert property (@(posedge clk) disable iff (!rst_n) !(pending_valid && (leave_offer || end_offer)))
+    else $error("intake: page close while one is pending");
+  assert property (@(posedge clk) disable iff (!rst_n) !(op_load && op_valid))
+    else $error("intake: op register overwritten");
+  assert property (@(posedge clk) disable iff (!rst_n) !(alloc_grant && spare_valid))
+    else $error("intake: page granted while a spare is held");
+  assert property (@(posedge clk) disable iff (!rst_n) !(spare_used && !spare_valid))
+    else $error("intake: missing spare page used");
+  assert property (@(posedge clk) disable iff (!rst_n) !(accept && (fifo_count == 4'(FIFO_DEPTH))))
+    else $error("intake: FIFO overflow");
+  for (genvar j = 0; j < SLOT_WORDS; j++) begin : g_beyond_check
+    assert property (@(posedge clk) disable iff (!rst_n) beyond_page[j] == (fragment_active && !dropping && ((position + 5'(j)) >= 5'd16)))
+      else $error("intake: page room flags out of step");
+  end
+  for (genvar j = 0; j < SLOT_WORDS; j++) begin : g_window_check
+    assert property (@(posedge clk) disable iff (!rst_n) (fifo_count <= 4'(j)) || (window[j] == stored_flags[3'(read_pointer + 3'(j))]))
+      else $error("intake: head window out of step with the FIFO");
+  end
+  assert property (@(posedge clk) disable iff (!rst_n) !(slot_grant && !slot_request))
+    else $error("intake: slot granted without a request");
+
+endmodule

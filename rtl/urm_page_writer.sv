@@ -1,0 +1,165 @@
+// Page memory write port. Each cycle one requesting channel is chosen by
+// round-robin, and a second channel whose slot uses none of the first one's
+// lanes is added, taking the first such channel after the primary in the
+// round-robin order. Both are granted in the cycle of the request, and their
+// lane writes are registered onto port 0 of the four lane SRAMs.
+module urm_page_writer
+  import urm_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // slots from the intakes
+  input  logic [CHANNELS-1:0] slot_request,
+  input  write_slot_t [CHANNELS-1:0] slot,
+  output logic [CHANNELS-1:0] slot_grant,
+
+  // SRAM port 0
+  output logic [LANES-1:0] ram_write_enable,
+  output logic [LANES-1:0][LANE_ADDR_W-1:0] ram_write_address,
+  output logic [LANES-1:0][31:0] ram_write_data
+);
+
+  // primary by round-robin
+  logic [1:0] first_channel;
+  logic primary_found;
+  logic [1:0] primary;
+  logic [CHANNELS-1:0] primary_grant;
+
+  always_comb begin
+    primary_found = 1'b0;
+    primary = first_channel;
+    for (int step = CHANNELS - 1; step >= 0; step--) begin
+      if (slot_request[2'(first_channel + 2'(step))]) begin
+        primary_found = 1'b1;
+        primary = 2'(first_channel + 2'(step));
+      end
+    end
+    primary_grant = '0;
+    primary_grant[primary] = primary_found;
+  end
+
+  // Partners are chosen for every possible primary in parallel, and the
+  // round-robin result selects among them at the end.
+  logic [CHANNELS-1:0][CHANNELS-1:0] lanes_free;
+  logic [CHANNELS-1:0][CHANNELS-1:0] partner_grant;
+
+  always_comb begin
+    for (int owner = 0; owner < CHANNELS; owner++) begin
+      for (int other = 0; other < CHANNELS; other++) begin
+        lanes_free[owner][other] = slot_request[other] && ((slot[owner].lane_valid & slot[other].lane_valid) == '0);
+      end
+    end
+    for (int owner = 0; owner < CHANNELS; owner++) begin
+      partner_grant[owner] = '0;
+      for (int step = CHANNELS - 1; step >= 1; step--) begin
+        if (lanes_free[owner][2'(owner + step)]) begin
+          partner_grant[owner] = '0;
+          partner_grant[owner][2'(owner + step)] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    slot_grant = primary_grant;
+    for (int owner = 0; owner < CHANNELS; owner++) begin
+      if (primary_grant[owner]) begin
+        slot_grant = slot_grant | partner_grant[owner];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_channel <= 2'd0;
+    end else if (primary_found) begin
+      first_channel <= primary + 2'd1;
+    end
+  end
+
+  // lane writes, at most one granted slot per lane
+  logic [LANES-1:0] lane_requested;
+  logic [LANES-1:0] lane_write;
+  logic [LANES-1:0][LANE_ADDR_W-1:0] lane_address;
+  logic [LANES-1:0][31:0] lane_data;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_requested[lane] = 1'b0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        lane_requested[lane] = lane_requested[lane] || (slot_request[channel] && slot[channel].lane_valid[lane]);
+      end
+      lane_write[lane] = 1'b0;
+      lane_address[lane] = '0;
+      lane_data[lane] = '0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (slot_grant[channel] && slot[channel].lane_valid[lane]) begin
+          lane_write[lane] = 1'b1;
+          lane_address[lane] = lane_address[lane] | slot[channel].address[lane];
+          lane_data[lane] = lane_data[lane] | slot[channel].data[lane];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_write_enable <= '0;
+    end else begin
+      ram_write_enable <= lane_write;
+    end
+  end
+
+  // The address and data registers load on any request for their lane to
+  // keep the grant off the gate enable.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic lane_clk;
+    logic [LANE_ADDR_W-1:0] address;
+    logic [31:0] data;
+
+    urm_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(lane_requested[lane]),
+      .test_enable(scan_en),
+      .gated_clk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        address <= '0;
+        data <= '0;
+      end else begin
+        address <= lane_address[lane];
+        data <= lane_data[lane];
+      end
+    end
+
+    assign ram_write_address[lane] = address;
+    assign ram_write_data[lane] = data;
+  end
+
+  // invariants
+  logic lane_clash;
+  logic empty_request;
+
+  always_comb begin
+    lane_clash = 1'b0;
+    empty_request = 1'b0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      empty_request = empty_request || (slot_request[channel] && (slot[channel].lane_valid == '0));
+      for (int other = channel + 1; other < CHANNELS; other++) begin
+        lane_clash = lane_clash || (slot_grant[channel] && slot_grant[other] && ((slot[channel].lane_valid & slot[other].lane_valid) != '0));
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) (slot_grant & ~slot_request) == '0)
+    else $error("page writer: grant without a request");
+  assert property (@(posedge clk) disable iff (!rst_n) !lane_clash)
+    else $error("page writer: two granted slots share a lane");
+  assert property (@(posedge clk) disable iff (!rst_n) !empty_request)
+    else $error("page writer: slot request without lanes");
+
+endmodule

@@ -1,0 +1,27 @@
+// Two-flop synchroniser, one pair per bit
+module urm_sync #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage_meta;
+  logic [WIDTH-1:0] stage_out;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_meta <= RESET_VALUE;
+      stage_out <= RESET_VALUE;
+    end else begin
+      stage_meta <= d;
+      stage_out <= stage_meta;
+    end
+  end
+
+  assign q = stage_out;
+
+endmodule

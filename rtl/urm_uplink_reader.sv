@@ -1,0 +1,639 @@
+// Uplink reader: turns finished frames back into 128-bit beats.
+// A walker follows each frame's page chain through the pool metadata, one page
+// a cycle, into a descriptor queue. Every lane has its own fetcher that walks
+// the same descriptors, reads its lane's words of each page ahead of need and
+// keeps them in a small queue. The beat builder takes the next four words of
+// the frame in order from the queue heads, writes one beat a cycle and hands
+// back each page once its last word has gone.
+module urm_uplink_reader
+  import urm_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // finished frames
+  input  logic frame_valid,
+  input  completion_t frame,
+  input  logic [1:0] frame_channel,
+  output logic frame_pop,
+
+  // page metadata
+  output logic [PAGE_W-1:0] meta_page,
+  input  page_meta_t meta,
+
+  // page memory, port 1
+  output logic [LANES-1:0] ram_read_enable,
+  output logic [LANES-1:0][LANE_ADDR_W-1:0] ram_read_address,
+  input  logic [LANES-1:0][31:0] ram_read_data,
+
+  // page release
+  output logic release_valid,
+  output logic [PAGE_W-1:0] release_page,
+  input  logic release_allowed,
+
+  // uplink FIFO
+  output logic beat_valid,
+  output uplink_beat_t beat,
+  input  logic beat_ready,
+  input  logic uplink_running,
+
+  // events
+  output logic frame_done,
+  output logic [1:0] frame_done_channel,
+  output logic [BYTES_W-1:0] frame_done_bytes,
+  output logic drop,
+  output logic [1:0] drop_channel
+);
+
+  localparam int DESCRIPTORS = 8;
+  localparam int DESCRIPTOR_W = $clog2(DESCRIPTORS) + 1;
+  localparam int FRAMES = 4;
+  localparam int FRAME_W = $clog2(FRAMES) + 1;
+  localparam int AHEAD = 6;
+  localparam int AHEAD_W = $clog2(AHEAD);
+  localparam int AHEAD_COUNT_W = $clog2(AHEAD + 1);
+  localparam int WORDS_W = BYTES_W - 2;
+
+  typedef struct packed {
+    logic [PAGE_W-1:0] page;
+    logic [1:0] start_lane;
+    logic [3:0] last_word;
+  } descriptor_t;
+
+  typedef struct packed {
+    logic single_beat;
+    logic [BYTES_W-1:0] bytes;
+    logic [1:0] channel;
+    logic [CONTEXT_W-1:0] context_index;
+  } frame_info_t;
+
+  function automatic logic [AHEAD_W-1:0] ahead_index(input logic [AHEAD_W-1:0] base, input logic [2:0] offset);
+    logic [AHEAD_W:0] sum;
+    sum = (AHEAD_W + 1)'(base) + (AHEAD_W + 1)'(offset);
+    if (sum >= (AHEAD_W + 1)'(AHEAD)) begin
+      sum = sum - (AHEAD_W + 1)'(AHEAD);
+    end
+    return sum[AHEAD_W-1:0];
+  endfunction
+
+  // words of the beat placed up to and including a page, capped at four
+  function automatic logic [2:0] next_boundary(input logic [2:0] previous, input logic [3:0] last_word);
+    logic [3:0] sum;
+    sum = 4'(previous) + 4'(last_word[1:0]) + 4'd1;
+    if ((last_word >= 4'd3) || (sum > 4'd4)) begin
+      return 3'd4;
+    end
+    return sum[2:0];
+  endfunction
+
+  // descriptor queue
+  descriptor_t descriptor [DESCRIPTORS];
+  logic [DESCRIPTOR_W-1:0] descriptor_write;
+  logic [DESCRIPTOR_W-1:0] descriptor_build;
+  logic [DESCRIPTOR_W-1:0] descriptor_release;
+  logic [LANES-1:0][DESCRIPTOR_W-1:0] descriptor_lane;
+  logic [DESCRIPTOR_W-1:0] descriptor_held;
+  logic descriptor_room;
+
+  // frame queue, read by the walker and then by the builder
+  frame_info_t frame_entry [FRAMES];
+  logic [PAGE_W-1:0] frame_first_page [FRAMES];
+  logic [FRAME_W-1:0] frame_write;
+  logic [FRAME_W-1:0] frame_walk;
+  logic [FRAME_W-1:0] frame_read;
+  logic [PAGE_W-1:0] walk_first_page;
+  logic [BYTES_W-1:0] walk_bytes;
+  logic frame_room;
+  logic frame_available;
+  frame_info_t frame_head;
+  logic frame_push;
+
+  // walker
+  logic walk_active;
+  logic [PAGE_W-1:0] walk_page;
+  logic [WORDS_W-1:0] walk_left;
+  logic [4:0] page_words;
+  logic walk_step;
+  logic walk_last_page;
+  logic walk_start;
+
+  assign descriptor_held = descriptor_write - descriptor_release;
+  assign descriptor_room = (descriptor_held != DESCRIPTOR_W'(DESCRIPTORS));
+  assign frame_room = ((frame_write - frame_read) != FRAME_W'(FRAMES));
+  assign frame_available = (frame_write != frame_read);
+  assign frame_head = frame_entry[frame_read[FRAME_W-2:0]];
+  assign walk_first_page = frame_first_page[frame_walk[FRAME_W-2:0]];
+  assign walk_bytes = frame_entry[frame_walk[FRAME_W-2:0]].bytes;
+
+  assign meta_page = walk_page;
+  assign page_words = {1'b0, meta.last_word} + 5'd1;
+  assign walk_step = walk_active && descriptor_room;
+  assign walk_last_page = (walk_left[WORDS_W-1:4] == '0) && (walk_left[3:0] <= meta.last_word);
+  assign walk_start = (frame_walk != frame_write) && (!walk_active || (walk_step && walk_last_page));
+  assign frame_pop = frame_valid && frame_room;
+  assign frame_push = frame_pop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_active <= 1'b0;
+      walk_page <= '0;
+      walk_left <= '0;
+      frame_walk <= '0;
+    end else begin
+      if (walk_start) begin
+        walk_active <= 1'b1;
+        walk_page <= walk_first_page;
+        walk_left <= WORDS_W'((walk_bytes - 1'b1) >> 2);
+        frame_walk <= frame_walk + 1'b1;
+      end else if (walk_step) begin
+        if (walk_last_page) begin
+          walk_active <= 1'b0;
+        end else begin
+          walk_page <= meta.next;
+          walk_left <= walk_left - WORDS_W'(page_words);
+        end
+      end
+      assert (!(frame_pop && frame.bytes == '0)) else $error("frame without bytes");
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      descriptor_write <= '0;
+      frame_write <= '0;
+    end else begin
+      if (walk_step) begin
+        descriptor_write <= descriptor_write + 1'b1;
+      end
+      if (frame_push) begin
+        frame_write <= frame_write + 1'b1;
+      end
+    end
+  end
+
+  // descriptors are 13 bits, below the size that gets its own clock gate
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int d = 0; d < DESCRIPTORS; d++) begin
+        descriptor[d] <= '0;
+      end
+    end else begin
+      if (walk_step) begin
+        descriptor[descriptor_write[DESCRIPTOR_W-2:0]].page <= walk_page;
+        descriptor[descriptor_write[DESCRIPTOR_W-2:0]].start_lane <= meta.start_lane;
+        descriptor[descriptor_write[DESCRIPTOR_W-2:0]].last_word <= meta.last_word;
+      end
+    end
+  end
+
+  for (genvar f = 0; f < FRAMES; f++) begin : g_frame
+    logic frame_clk;
+
+    urm_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(frame_push && (frame_write[FRAME_W-2:0] == (FRAME_W - 1)'(f))),
+      .test_enable(scan_en),
+      .gated_clk(frame_clk)
+    );
+
+    frame_info_t stored;
+    logic [PAGE_W-1:0] stored_page;
+
+    always_ff @(posedge frame_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+        stored_page <= '0;
+      end else begin
+        stored.single_beat <= (frame.bytes <= BYTES_W'(16));
+        stored.bytes <= frame.bytes;
+        stored.channel <= frame_channel;
+        stored.context_index <= frame.context_index;
+        stored_page <= frame.head;
+      end
+    end
+
+    assign frame_entry[f] = stored;
+    assign frame_first_page[f] = stored_page;
+  end
+
+  // lane fetchers
+  logic [LANES-1:0] lane_descriptor_valid;
+  descriptor_t [LANES-1:0] lane_descriptor;
+  logic [LANES-1:0][1:0] lane_line;
+  logic [LANES-1:0][3:0] lane_word;
+  logic [LANES-1:0] lane_has_word;
+  logic [LANES-1:0] lane_final;
+  logic [LANES-1:0] lane_credit;
+  logic [LANES-1:0] lane_issue;
+  logic [LANES-1:0] lane_advance;
+  logic [LANES-1:0] read_arriving;
+
+  // read-ahead queues
+  logic [31:0] ahead_entry [LANES][AHEAD];
+  logic [LANES-1:0][AHEAD_W-1:0] ahead_head;
+  logic [LANES-1:0][AHEAD_W-1:0] ahead_tail;
+  logic [LANES-1:0][AHEAD_COUNT_W-1:0] ahead_count;
+  logic [LANES-1:0][2:0] lane_pop;
+  logic [LANES-1:0][3:0][31:0] lane_view;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_descriptor_valid[l] = (descriptor_lane[l] != descriptor_write);
+      lane_descriptor[l] = descriptor[descriptor_lane[l][DESCRIPTOR_W-2:0]];
+
+      // word k of a page sits in lane (start + k) mod 4, line k / 4
+      lane_word[l] = {lane_line[l], 2'(2'(l) - lane_descriptor[l].start_lane)};
+      lane_has_word[l] = (lane_word[l] <= lane_descriptor[l].last_word);
+      lane_final[l] = (lane_line[l] == 2'd3) || ((lane_word[l] + 4'd4) > lane_descriptor[l].last_word);
+
+      // reads in flight count against the queue
+      lane_credit[l] = ((AHEAD_COUNT_W + 1)'(ahead_count[l]) + (AHEAD_COUNT_W + 1)'(ram_read_enable[l]) + (AHEAD_COUNT_W + 1)'(read_arriving[l])) < (AHEAD_COUNT_W + 1)'(AHEAD);
+      lane_issue[l] = lane_descriptor_valid[l] && lane_has_word[l] && lane_credit[l];
+      lane_advance[l] = lane_descriptor_valid[l] && (!lane_has_word[l] || (lane_issue[l] && lane_final[l]));
+
+      for (int i = 0; i < 4; i++) begin
+        lane_view[l][i] = ahead_entry[l][ahead_index(ahead_head[l], 3'(i))];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      descriptor_lane <= '0;
+      lane_line <= '0;
+      ram_read_enable <= '0;
+      ram_read_address <= '0;
+      read_arriving <= '0;
+      ahead_head <= '0;
+      ahead_tail <= '0;
+      ahead_count <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_advance[l]) begin
+          descriptor_lane[l] <= descriptor_lane[l] + 1'b1;
+          lane_line[l] <= '0;
+        end else if (lane_issue[l]) begin
+          lane_line[l] <= lane_line[l] + 1'b1;
+        end
+
+        // the SRAM takes the address at the next edge and its data is registered one edge later
+        ram_read_enable[l] <= lane_issue[l];
+        if (lane_issue[l]) begin
+          ram_read_address[l] <= {lane_descriptor[l].page, lane_line[l]};
+        end
+        read_arriving[l] <= ram_read_enable[l];
+
+        if (read_arriving[l]) begin
+          ahead_tail[l] <= ahead_index(ahead_tail[l], 3'd1);
+        end
+        ahead_head[l] <= ahead_index(ahead_head[l], lane_pop[l]);
+        ahead_count[l] <= ahead_count[l] + AHEAD_COUNT_W'(read_arriving[l]) - AHEAD_COUNT_W'(lane_pop[l]);
+
+        assert ((descriptor_lane[l] - descriptor_release) <= descriptor_held) else $error("lane fetcher outside the descriptor queue");
+        assert (!(read_arriving[l] && ahead_count[l] == AHEAD_COUNT_W'(AHEAD) && lane_pop[l] == '0)) else $error("read-ahead queue overflow");
+        assert ((AHEAD_COUNT_W + 1)'(lane_pop[l]) <= (AHEAD_COUNT_W + 1)'(ahead_count[l])) else $error("read-ahead queue underflow");
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    for (genvar e = 0; e < AHEAD; e++) begin : g_entry
+      logic entry_clk;
+
+      urm_clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(read_arriving[l] && (ahead_tail[l] == AHEAD_W'(e))),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      logic [31:0] stored;
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          stored <= '0;
+        end else begin
+          stored <= ram_read_data[l];
+        end
+      end
+
+      assign ahead_entry[l][e] = stored;
+    end
+  end
+
+  // Beat plan. The placement of the next beat (lane and queue index of
+  // each word, words per lane, keep and the position after it) is worked
+  // out a cycle ahead and registered, so the take decision only compares
+  // the plan with the queue levels. While a plan is held, the logic below
+  // already works on the position after it.
+  logic plan_valid;
+  logic plan_last;
+  logic [KEEP_W-1:0] plan_keep;
+  logic [3:0][1:0] plan_lane;
+  logic [3:0][1:0] plan_index;
+  logic [LANES-1:0][2:0] plan_need;
+  logic [DESCRIPTOR_W-1:0] plan_next_build;
+  logic [3:0] plan_next_word;
+  logic [BYTES_W-1:0] plan_remaining_next;
+  logic plan_single_next;
+
+  // builder position
+  logic [3:0] build_word;
+  logic build_started;
+  logic [BYTES_W-1:0] build_remaining;
+  logic build_single;
+  logic aborting;
+
+  // output register
+  logic out_valid;
+  uplink_beat_t out_beat;
+  logic [BYTES_W-1:0] out_bytes;
+
+  // position the next plan is made for
+  logic [1:0] next_frame_slot;
+  logic [BYTES_W-1:0] next_frame_bytes;
+  logic next_frame_single;
+  logic [DESCRIPTOR_W-1:0] position_build;
+  logic [3:0] position_word;
+  logic [BYTES_W-1:0] position_remaining;
+  logic position_single;
+  logic position_frame;
+
+  assign next_frame_slot = frame_read[FRAME_W-2:0] + 1'b1;
+  assign next_frame_bytes = frame_entry[next_frame_slot].bytes;
+  assign next_frame_single = frame_entry[next_frame_slot].single_beat;
+
+  always_comb begin
+    if (plan_valid) begin
+      position_build = plan_next_build;
+      position_word = plan_next_word;
+      if (plan_last) begin
+        position_remaining = next_frame_bytes;
+        position_single = next_frame_single;
+        position_frame = ((frame_write - frame_read) > FRAME_W'(1));
+      end else begin
+        position_remaining = plan_remaining_next;
+        position_single = plan_single_next;
+        position_frame = 1'b1;
+      end
+    end else begin
+      position_build = descriptor_build;
+      position_word = build_word;
+      position_remaining = build_started ? build_remaining : frame_head.bytes;
+      position_single = build_started ? build_single : frame_head.single_beat;
+      position_frame = frame_available;
+    end
+  end
+
+  // beat shape, with the last-beat test kept in flags to stay off the 14-bit compare
+  logic beat_last;
+  logic [2:0] beat_words;
+  logic [KEEP_W-1:0] beat_keep;
+
+  assign beat_last = position_single;
+  assign beat_words = beat_last ? 3'(position_remaining[4:2] + 3'(position_remaining[1:0] != 2'd0)) : 3'd4;
+  assign beat_keep = beat_last ? ~(KEEP_W'('1) << position_remaining[4:0]) : '1;
+
+  // word placement
+  logic [3:0][DESCRIPTOR_W-1:0] page_slot;
+  descriptor_t [3:0] page_descriptor;
+  logic [3:0] page_present;
+  logic [3:0] left_in_first;
+  logic [2:0] first_boundary;
+  logic [2:0] second_boundary;
+  logic [2:0] third_boundary;
+  logic [3:0][2:0] boundary;
+  logic [3:0][1:0] word_page;
+  logic [3:0][3:0] word_offset;
+  logic [3:0][1:0] word_lane;
+  logic [3:0][1:0] word_index;
+  logic [LANES-1:0][2:0] lane_need;
+  logic [1:0] end_page;
+  logic [3:0] end_offset;
+  logic end_of_page;
+  logic placement_valid;
+
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      page_slot[d] = position_build + DESCRIPTOR_W'(d);
+      page_descriptor[d] = descriptor[page_slot[d][DESCRIPTOR_W-2:0]];
+      page_present[d] = ((descriptor_write - position_build) > DESCRIPTOR_W'(d));
+    end
+    left_in_first = page_descriptor[0].last_word - position_word;
+  end
+
+  // A beat can cross up to three page ends, so the word counts placed
+  // through each page are capped at four.
+  assign first_boundary = (left_in_first >= 4'd3) ? 3'd4 : 3'(left_in_first + 4'd1);
+  assign second_boundary = next_boundary(first_boundary, page_descriptor[1].last_word);
+  assign third_boundary = next_boundary(second_boundary, page_descriptor[2].last_word);
+  assign boundary = {third_boundary, second_boundary, first_boundary, 3'd0};
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      word_page[j] = 2'(3'(3'(j) >= boundary[1]) + 3'(3'(j) >= boundary[2]) + 3'(3'(j) >= boundary[3]));
+      if (word_page[j] == 2'd0) begin
+        word_offset[j] = position_word + 4'(j);
+      end else begin
+        word_offset[j] = 4'(3'(j) - boundary[word_page[j]]);
+      end
+      word_lane[j] = 2'(page_descriptor[word_page[j]].start_lane + word_offset[j][1:0]);
+    end
+
+    // two words of one lane in a beat take that lane's queue entries in order
+    for (int j = 0; j < 4; j++) begin
+      word_index[j] = '0;
+      for (int i = 0; i < j; i++) begin
+        if (word_lane[i] == word_lane[j]) begin
+          word_index[j] = word_index[j] + 1'b1;
+        end
+      end
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      lane_need[l] = '0;
+      for (int j = 0; j < 4; j++) begin
+        if ((3'(j) < beat_words) && (word_lane[j] == 2'(l))) begin
+          lane_need[l] = lane_need[l] + 1'b1;
+        end
+      end
+    end
+
+    end_page = word_page[beat_words - 3'd1];
+    end_offset = word_offset[beat_words - 3'd1];
+    end_of_page = (end_offset == page_descriptor[end_page].last_word);
+    placement_valid = position_frame && page_present[end_page];
+  end
+
+  // take decision
+  logic [LANES-1:0] lane_ready;
+  logic beat_possible;
+  logic out_free;
+  logic take;
+  logic take_send;
+  logic take_drain;
+  logic plan_update;
+  logic abort_event;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_ready[l] = (ahead_count[l] >= AHEAD_COUNT_W'(plan_need[l]));
+      lane_pop[l] = take ? plan_need[l] : 3'd0;
+    end
+  end
+
+  assign out_free = !out_valid || beat_ready;
+  assign beat_possible = plan_valid && (&lane_ready);
+  assign take_send = beat_possible && uplink_running && !aborting && out_free;
+  assign take_drain = beat_possible && aborting;
+  assign take = take_send || take_drain;
+  assign plan_update = take || !plan_valid;
+  assign abort_event = !uplink_running && !aborting && (out_valid || build_started);
+
+  logic plan_clk;
+
+  urm_clock_gate u_plan_clock_gate (
+    .clk(clk),
+    .enable(plan_update),
+    .test_enable(scan_en),
+    .gated_clk(plan_clk)
+  );
+
+  always_ff @(posedge plan_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plan_valid <= 1'b0;
+      plan_last <= 1'b0;
+      plan_keep <= '0;
+      plan_lane <= '0;
+      plan_index <= '0;
+      plan_need <= '0;
+      plan_next_build <= '0;
+      plan_next_word <= '0;
+      plan_remaining_next <= '0;
+      plan_single_next <= 1'b0;
+    end else begin
+      plan_valid <= placement_valid;
+      plan_last <= beat_last;
+      plan_keep <= beat_keep;
+      plan_lane <= word_lane;
+      plan_index <= word_index;
+      plan_need <= lane_need;
+      if (end_of_page) begin
+        plan_next_build <= position_build + DESCRIPTOR_W'(end_page) + 1'b1;
+        plan_next_word <= '0;
+      end else begin
+        plan_next_build <= position_build + DESCRIPTOR_W'(end_page);
+        plan_next_word <= end_offset + 4'd1;
+      end
+      plan_remaining_next <= position_remaining - BYTES_W'(16);
+      plan_single_next <= (position_remaining <= BYTES_W'(32));
+      assert (!(placement_valid && beat_last && !end_of_page)) else $error("frame ends inside a page");
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      descriptor_build <= '0;
+      build_word <= '0;
+      build_started <= 1'b0;
+      build_remaining <= '0;
+      build_single <= 1'b0;
+      aborting <= 1'b0;
+      frame_read <= '0;
+    end else begin
+      if (take) begin
+        descriptor_build <= plan_next_build;
+        build_word <= plan_next_word;
+        build_remaining <= plan_remaining_next;
+        build_single <= plan_single_next;
+        if (plan_last) begin
+          build_started <= 1'b0;
+          aborting <= 1'b0;
+          frame_read <= frame_read + 1'b1;
+        end else begin
+          build_started <= 1'b1;
+        end
+      end else if (abort_event && build_started) begin
+        aborting <= 1'b1;
+      end
+    end
+  end
+
+  // beat data in frame order, bytes past the end of the frame cleared
+  logic [KEEP_W*8-1:0] keep_mask;
+  logic [BEAT_W-1:0] beat_data;
+
+  always_comb begin
+    for (int b = 0; b < KEEP_W; b++) begin
+      keep_mask[8*b +: 8] = {8{plan_keep[b]}};
+    end
+    for (int j = 0; j < 4; j++) begin
+      beat_data[32*j +: 32] = lane_view[plan_lane[j]][plan_index[j]] & keep_mask[32*j +: 32];
+    end
+  end
+
+  logic out_clk;
+
+  urm_clock_gate u_out_clock_gate (
+    .clk(clk),
+    .enable(take_send),
+    .test_enable(scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_beat <= '0;
+      out_bytes <= '0;
+    end else begin
+      out_beat.data <= beat_data;
+      out_beat.keep <= plan_keep;
+      out_beat.last <= plan_last;
+      out_beat.user <= {1'b0, frame_head.channel, frame_head.context_index};
+      out_bytes <= frame_head.bytes;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      if (abort_event) begin
+        out_valid <= 1'b0;
+      end else if (take_send) begin
+        out_valid <= 1'b1;
+      end else if (beat_ready) begin
+        out_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign beat_valid = out_valid && uplink_running;
+  assign beat = out_beat;
+
+  // events
+  assign frame_done = beat_valid && beat_ready && out_beat.last;
+  assign frame_done_channel = out_beat.user[CONTEXT_W +: 2];
+  assign frame_done_bytes = out_bytes;
+  assign drop = abort_event;
+  assign drop_channel = build_started ? frame_head.channel : out_beat.user[CONTEXT_W +: 2];
+
+  // page release behind the builder
+  logic release_pending;
+
+  assign release_pending = (descriptor_release != descriptor_build);
+  assign release_valid = release_pending && release_allowed;
+  assign release_page = descriptor[descriptor_release[DESCRIPTOR_W-2:0]].page;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      descriptor_release <= '0;
+    end else begin
+      if (release_valid) begin
+        descriptor_release <= descriptor_release + 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,250 @@
+"""Checks of the reference model and of the committed bench cases."""
+
+import os
+import pathlib
+import sys
+import unittest
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import make_cases  # noqa: E402
+from urm_model import (  # noqa: E402
+    DISCARD, IDLE, IN_FRAME, STALE, Fragment, TimingDependent, UrmModel,
+    data_word, frame_key, wrr_order,
+    REG_AGED_DROPS, REG_CONTROL, REG_DROPS, REG_FRAMES, REG_ID, REG_MAX_FRAME, REG_STATUS,
+    REG_WRR_WEIGHT, RESP_OKAY, RESP_SLVERR,
+)
+
+
+def fragment(channel, context, size, last, errored=False, key=None, offset=0, keeps=None):
+    key = key if key is not None else frame_key(channel, context, 0)
+    beats = (size + 3) // 4
+    words = [data_word(key, offset + index) for index in range(beats)]
+    if keeps is None:
+        keeps = [0xF] * beats
+        if size % 4:
+            keeps[-1] = (1 << size % 4) - 1
+    return Fragment(channel, context, last, errored, words, keeps)
+
+
+def ready_model(contexts=(5,), channel=0):
+    """A model whose contexts have had their stale first frame."""
+    model = UrmModel()
+    for context in contexts:
+        assert model.fragment(fragment(channel, context, 16, True)) == "stale drop"
+    model.settle()
+    return model
+
+
+class PayloadTest(unittest.TestCase):
+    def test_header_and_hash(self):
+        key = frame_key(2, 37, 5)
+        self.assertEqual(key, 0x80000000 | 2 << 29 | 37 << 19 | 5)
+        self.assertEqual(data_word(key, 0), key)
+        for index in range(1, 64):
+            self.assertEqual(data_word(key, index) >> 31, 0)
+        self.assertNotEqual(data_word(key, 1), data_word(key, 2))
+
+
+class StateTableTest(unittest.TestCase):
+    def test_first_frame_after_reset_is_dropped(self):
+        model = UrmModel()
+        self.assertEqual(model.fragment(fragment(1, 9, 32, False)), "discarded")
+        self.assertEqual(model.fragment(fragment(1, 9, 32, True)), "stale drop")
+        self.assertEqual(model.drops, [0, 1, 0, 0])
+        self.assertEqual(model.fragment(fragment(1, 9, 64, True)), "complete")
+        model.settle()
+        self.assertEqual(model.frames, [0, 1, 0, 0])
+        self.assertEqual(model.bytes, [0, 64, 0, 0])
+
+    def test_frame_is_joined_in_order(self):
+        model = ready_model()
+        key = frame_key(0, 5, 1)
+        first = fragment(0, 5, 20, False, key=key)
+        second = fragment(0, 5, 25, True, key=key, offset=5)
+        model.fragment(first)
+        self.assertEqual(model.contexts[5].state, IN_FRAME)
+        model.fragment(second)
+        model.settle()
+        frame = model.delivered[0][-1]
+        self.assertEqual(bytes(frame.data), bytes(first.payload() + second.payload()))
+        self.assertEqual(len(frame.data), 45)
+
+    def test_errored_fragment_drops_once(self):
+        for errored_at, final_state in ((0, IDLE), (1, IDLE), (2, IDLE)):
+            model = ready_model()
+            outcomes = [model.fragment(fragment(0, 5, 32, index == 2, errored=index == errored_at))
+                        for index in range(3)]
+            self.assertEqual(model.drops[0], 2, outcomes)
+            self.assertEqual(model.contexts[5].state, final_state)
+            model.settle()
+            self.assertEqual(model.frames[0], 0)
+            self.assertEqual(model.free_pages(), 123)
+
+    def test_keep_rules(self):
+        self.assertTrue(fragment(0, 5, 30, False).bad_input)
+        self.assertFalse(fragment(0, 5, 30, True).bad_input)
+        self.assertTrue(fragment(0, 5, 8, True, keeps=[0xF, 0x5]).bad_input)
+        self.assertTrue(fragment(0, 5, 8, True, keeps=[0xF, 0x0]).bad_input)
+        self.assertTrue(fragment(0, 5, 8, True, keeps=[0x7, 0xF]).bad_input)
+        self.assertEqual(fragment(0, 5, 8, True, keeps=[0xF, 0x5]).byte_count, 6)
+
+    def test_orphans_cannot_be_told(self):
+        model = ready_model()
+        self.assertEqual(model.fragment(fragment(0, 5, 40, True, offset=9)), "complete")
+        self.assertEqual(model.fragment(fragment(0, 5, 16, False, offset=3)), "open")
+        self.assertEqual(model.fragment(fragment(0, 5, 16, True)), "complete")
+        model.settle()
+        self.assertEqual([len(frame.data) for frame in model.delivered[0]], [40, 32])
+
+    def test_discard_until_last_fragment(self):
+        model = ready_model()
+        model.fragment(fragment(0, 5, 16, False, errored=True))
+        self.assertEqual(model.contexts[5].state, DISCARD)
+        self.assertEqual(model.fragment(fragment(0, 5, 16, False)), "discarded")
+        self.assertEqual(model.fragment(fragment(0, 5, 16, True)), "discard end")
+        self.assertEqual(model.drops[0], 2)
+
+    def test_over_length(self):
+        model = ready_model(contexts=(5, 6, 7))
+        self.assertEqual(model.fragment(fragment(0, 5, 2000, True)), "complete")
+        self.assertEqual(model.fragment(fragment(0, 6, 2001, True)), "over length")
+        model.settle()
+        model.fragment(fragment(0, 7, 1024, False))
+        self.assertEqual(model.fragment(fragment(0, 7, 1024, False)), "over length")
+        self.assertEqual(model.contexts[7].state, DISCARD)
+        model.settle()
+        self.assertEqual(model.free_pages(), 123)
+
+    def test_queue_full(self):
+        model = ready_model()
+        self.assertEqual(model.fragment(fragment(0, 5, 64, True), queue_full=True), "queue full")
+        model.settle()
+        self.assertEqual((model.frames[0], model.drops[0], model.free_pages()), (0, 2, 123))
+
+    def test_swapped_pair(self):
+        model = ready_model(contexts=(5,))
+        first = fragment(0, 5, 16, False, key=frame_key(0, 5, 1))
+        second = fragment(1, 5, 8, False, key=frame_key(1, 5, 0))
+        last = fragment(0, 5, 17, True, key=frame_key(0, 5, 2))
+        model.fragment(first)
+        model.fragment(second, may_swap=True)
+        model.fragment(last)
+        model.settle()
+        frame = model.delivered[0][-1]
+        self.assertEqual(bytes(frame.alternate), bytes(second.payload() + first.payload() + last.payload()))
+        self.assertNotEqual(frame.crc, frame.alternate_crc)
+
+
+class PoolTest(unittest.TestCase):
+    def test_truncation_when_the_pool_is_empty(self):
+        model = ready_model(contexts=(5, 6, 7))
+        for _ in range(123):
+            model.fragment(fragment(0, 5, 16, False))
+        self.assertEqual(model.free_pages(), 0)
+        self.assertEqual(model.fragment(fragment(1, 6, 16, False)), "open")
+        self.assertEqual(model.fragment(fragment(1, 6, 16, False)), "truncated")
+        self.assertEqual(model.contexts[6].state, DISCARD)
+        model.settle()
+        self.assertEqual((model.free_pages(), model.spare[1]), (0, True))
+
+    def test_refuses_a_race_with_a_release(self):
+        model = ready_model(contexts=(5, 6))
+        for _ in range(122):
+            model.fragment(fragment(0, 5, 16, False))
+        model.fragment(fragment(1, 6, 16, True))
+        with self.assertRaises(TimingDependent):
+            model.fragment(fragment(1, 6, 128, True))
+
+    def test_ageing(self):
+        model = ready_model(contexts=(5, 6))
+        model.fragment(fragment(0, 5, 64, False))
+        model.fragment(fragment(0, 6, 64, False))
+        model.settle()
+        model.age_mark()
+        model.fragment(fragment(0, 6, 16, False))
+        self.assertEqual(model.age_expire(), 1)
+        self.assertEqual(model.contexts[5].state, DISCARD)
+        self.assertEqual(model.contexts[6].state, IN_FRAME)
+        model.settle()
+        self.assertEqual((model.aged_drops, model.drops[0]), (1, 2))
+        self.assertEqual(model.free_pages(), 121)
+
+
+class WrrTest(unittest.TestCase):
+    def test_runs_follow_weights(self):
+        order = wrr_order([20, 20, 20, 20], [3, 0, 2, 5])
+        self.assertEqual(order[:11], [0, 0, 0, 1, 2, 2, 3, 3, 3, 3, 3])
+        self.assertEqual(order[11:22], order[:11])
+
+    def test_empty_channel_is_skipped(self):
+        self.assertEqual(wrr_order([2, 0, 1, 0], [1, 1, 1, 1], start=3), [0, 2, 0])
+
+
+class RegisterTest(unittest.TestCase):
+    def test_map(self):
+        model = UrmModel()
+        registers = model.registers
+        self.assertEqual(registers.read(REG_ID, model), (0x55524D01, RESP_OKAY))
+        self.assertEqual(registers.write(REG_MAX_FRAME, 5000, 0xF, model), RESP_OKAY)
+        self.assertEqual(registers.read(REG_MAX_FRAME, model)[0], 4096)
+        registers.write(REG_MAX_FRAME, 64, 0xF, model)
+        registers.write(REG_MAX_FRAME, 0x555, 0x1, model)
+        self.assertEqual(registers.read(REG_MAX_FRAME, model)[0], 0x055)
+        registers.write(REG_WRR_WEIGHT, 0x00AA0000, 0x4, model)
+        self.assertEqual(registers.read(REG_WRR_WEIGHT, model)[0], 0x01AA0101)
+        self.assertEqual(registers.write(REG_ID, 0, 0xF, model), RESP_OKAY)
+        self.assertEqual(registers.read(REG_ID, model)[0], 0x55524D01)
+        self.assertEqual(registers.read(0x10C, model)[1], RESP_SLVERR)
+        self.assertEqual(registers.write(0x020, 1, 0xF, model), RESP_SLVERR)
+        self.assertEqual(registers.read(REG_STATUS, model)[0], 0x37B)
+
+    def test_counter_clear(self):
+        model = ready_model()
+        model.fragment(fragment(0, 5, 64, True))
+        model.settle()
+        registers = model.registers
+        self.assertEqual(registers.read(REG_FRAMES, model)[0], 1)
+        registers.write(REG_CONTROL, 1, 0x0, model)
+        self.assertEqual(registers.read(REG_DROPS, model)[0], 1)
+        registers.write(REG_CONTROL, 1, 0xF, model)
+        for address in (REG_FRAMES, REG_DROPS, REG_AGED_DROPS):
+            self.assertEqual(registers.read(address, model)[0], 0)
+
+
+class ResetTest(unittest.TestCase):
+    def test_each_reset_alone(self):
+        model = ready_model()
+        model.registers.write(REG_MAX_FRAME, 3000, 0xF, model)
+        model.fragment(fragment(0, 5, 64, True))
+        model.settle()
+        model.cfg_reset()
+        self.assertEqual(model.registers.read(REG_MAX_FRAME, model)[0], 2000)
+        self.assertEqual((model.frames[0], model.drops[0]), (1, 1))
+        model.core_reset()
+        self.assertEqual((model.frames[0], model.drops[0]), (0, 0))
+        self.assertEqual(model.fragment(fragment(0, 5, 64, True)), "stale drop")
+        self.assertEqual(model.contexts[5].state, IDLE)
+        self.assertEqual(model.context(6).state, STALE)
+
+
+class CaseFilesTest(unittest.TestCase):
+    """The committed case files must be what make_cases.py writes today."""
+
+    def test_cases_are_current(self):
+        directory = pathlib.Path(os.environ.get("URM_CASES", ROOT / "tests" / "cases"))
+        for name, build in make_cases.CASES.items():
+            case = build(1)
+            case.barrier()
+            stimulus = [f"{value:032x}" for value in case.script] + [f"{make_cases.record(0):032x}"]
+            expected = [f"{value:032x}" for value in case.expected()] + [f"{make_cases.record(0):032x}"]
+            for suffix, lines in (("stimulus", stimulus), ("expected", expected)):
+                path = directory / f"{name}_{suffix}.hex"
+                text = path.read_text().split("\n")
+                self.assertEqual(text[0], make_cases.HEADER, path)
+                self.assertEqual([line for line in text[1:] if line], lines, f"{path} differs from the model")
+
+
+if __name__ == "__main__":
+    unittest.main()
