@@ -400,8 +400,8 @@ Bits not listed read 0. Counters are 32 bits and wrap, and only rst_core_n or
 a CONTROL write clears them. STATUS free pages counts the usable pages in the
 free list (127 at most). With the block idle after reset, no frame open and
 the uplink running, STATUS reads 0x0000037B (123 free pages, because each
-intake holds a spare). QUEUE_LEVEL counts up to CQ_DEPTH/4 per channel (12
-with the default CQ_DEPTH of 48).
+intake holds a spare). QUEUE_LEVEL counts up to CQ_DEPTH/4 per channel (8
+with CQ_DEPTH at 32, its setting).
 
 DROPS_n counts each frame once, from whichever of these events hit it:
 an errored, truncated or over-length fragment, a full completion queue, the

@@ -81,8 +81,11 @@ FIFO.
      - 500
 
 CQ_DEPTH is a parameter of ``urm``, the total number of completion-queue
-entries. It is 48, and any multiple of 4 from 32 to 64 is accepted. The
-queue depth sets only how many finished frames can wait on a stalled uplink.
+entries, a multiple of 4 from 32 to 64. It was planned at 48 and is set to 32,
+eight entries per channel, because the first synthesis came out far above the
+planned 36,000 instances (68,739 cells at 32 and 69,616 at 48) and 32 comes
+nearest. The queue depth sets only how many finished frames can wait on a
+stalled uplink.
 
 Memories
 --------

@@ -4,7 +4,7 @@
 module urm
   import urm_pkg::*;
 #(
-  parameter int CQ_DEPTH = 48
+  parameter int CQ_DEPTH = 32
 ) (
   // clocks and resets
   input  logic clk_core,
