@@ -518,24 +518,99 @@ Resets at the ports
      - sN_axis_tready low on every channel. Register reads return 0 for the
        counters, and STATUS shows contexts ready 0 and uplink running 0.
        The uplink sends no frame, only an abort beat when one is due.
-     - A beat offered in the first cycle after rst_core_n rises is held for
-       the synchroniser (two or three cycles) and the 256-cycle context
-       sweep. sN_axis_tready rises no earlier than the cycle after STATUS
-       bit 8. The fragment lands on a STALE context and is discarded, and
-       with LF the frame is counted as a drop.
+     - A beat waiting on a channel is taken in the cycle after the
+       256-cycle context sweep has set STATUS bit 8 (see First transfer
+       after reset release). The fragment lands on a STALE context and is
+       discarded, and with LF the frame is counted as a drop.
    * - rst_up_n
      - m_axis_tvalid low. Channels and registers carry on. STATUS shows
        uplink running 0.
-     - m_axis_tvalid stays low for about three clk_up cycles, then the
-       abort beat is offered. Frames follow once STATUS bit 9 is set.
+     - The abort beat is offered first, and frames follow once STATUS
+       bit 9 is set.
    * - rst_cfg_n
      - s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid and
        s_axil_rvalid low. Configuration at reset values. Traffic and
        counters carry on.
-     - An access offered in the first cycle after rst_cfg_n rises is taken
-       two or three clk_cfg cycles later and sees reset values.
+     - An access waiting at the port is taken as soon as the synchronised
+       release allows and sees reset values.
 
 Every clock must keep running after its reset is released.
+
+First transfer after reset release
+----------------------------------
+
+Edges are counted on the port's clock from the release of its reset pin,
+edge 1 being the first rising edge after it. A port is not ready at any
+earlier edge, and it is ready at the edge in the table whether or not a
+transfer is offered, so a transfer that waited through the reset is taken
+exactly there. For the uplink the edge is the first at which the beat is
+valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 12 20 20
+
+   * - Port
+     - Reset
+     - Clock
+     - Functional mode
+     - Test mode
+   * - s_axil_awready, s_axil_wready, s_axil_arready
+     - rst_cfg_n
+     - clk_cfg
+     - 3
+     - 1
+   * - sN_axis_tready
+     - rst_core_n
+     - clk_core
+     - 260
+     - 258
+   * - m_axis_tvalid, abort beat
+     - rst_up_n
+     - clk_up
+     - 4
+     - 2
+   * - m_axis_tvalid, first frame beat with frames waiting
+     - rst_up_n
+     - clk_up
+     - after STATUS bit 9
+     - 13
+
+In functional mode the release passes the domain's two synchroniser flops,
+so the domain leaves reset after edge 2. The register port is then ready for
+edge 3, and the uplink loads the abort beat at edge 3. In the core the sweep
+writes one address of every context bank at each edge from 3 to 258,
+contexts_ready rises after edge 258 and tready is registered high at edge
+259. Test mode bypasses the synchronisers, which takes two edges off each
+figure. A release that comes within a synchroniser flop's recovery time
+before edge 1 can be seen one edge later.
+
+The first frame beat waits for the run handshake of the uplink FIFO, which
+crosses between clk_core and clk_up through synchronisers, so in functional
+mode only its order is fixed. In test mode both sides run on scan_clk and
+the handshake takes a fixed number of edges. The up side raises its run flag
+at edge 4, the core side sees the link after edge 7 and the reader writes
+the first beat into the FIFO at edge 9. The write pointer has crossed after
+edge 11, and the output register loads the beat at edge 12.
+
+
+Test mode
+=========
+
+With test_mode = 1 every clock mux selects scan_clk, so the three domains run
+on one clock and clk_core, clk_cfg and clk_up are not used. Each reset pin
+then acts on its domain directly, on assertion and on release, without the
+synchroniser (see First transfer after reset release for the first
+transfers that follow). With scan_en = 0 the block otherwise works as in
+functional mode at the 20 MHz of scan_clk: registers are read and written
+over AXI4-Lite, the channels accept fragments and frames leave on the
+uplink, all timed by scan_clk. With scan_en = 1 the scan chains shift and
+every clock gate is open, and the block does not operate.
+
+The clock muxes are plain gates and can glitch when test_mode changes, so
+test_mode may change only while all three resets are asserted. A reset pin
+must rise at least a recovery time away from a rising edge of scan_clk,
+because no synchroniser times its release in test mode.
 
 
 Figures the testbench checks
@@ -561,9 +636,11 @@ Figures the testbench checks
    * - last beat accepted to the frame's first uplink beat
      - measured and reported
      - test=latency
-   * - sN_axis_tready after rst_core_n rises
-     - low for at least 256 clk_core cycles, until STATUS bit 8
-     - test=reset_core
+   * - first transfer after the release of each reset, functional and
+       test mode
+     - the edges in First transfer after reset release
+     - every run at power-up, test=reset_core, test=reset_up,
+       test=reset_cfg, test=registers (test mode)
    * - STATUS when idle after traffic
      - 0x0000037B (123 free pages)
-     - test=exhaust, test=stall
+     - test=exhaust, test=stall, test=registers (test mode)

@@ -217,58 +217,70 @@ def workload(seed):
 
 
 def same_context(seed):
-    """Back-to-back operations on one context, with bank 0 kept busy."""
+    """Operations on one context granted back to back or one apart, in every bank."""
     case = Case("same_context", seed)
-    own = {0: [4, 44], 1: [8, 48], 2: [12, 52], 3: [16, 56]}
-    common = {0: 20, 1: 20, 2: 24, 3: 24}
+    banks = range(4)
+    own = {bank: {channel: [64 * channel + 4 + bank, 64 * channel + 36 + bank] for channel in range(CHANNELS)}
+           for bank in banks}
+    shared = {bank: [256 + bank, 272 + bank] for bank in banks}
 
     case.pace(PACE_FULL)
-    for channel in range(CHANNELS):
-        case.prime(channel, own[channel])
-    case.prime(0, [20])
-    case.prime(2, [24])
+    for bank in banks:
+        for channel in range(CHANNELS):
+            case.prime(channel, own[bank][channel])
+        case.prime(0, shared[bank])
     case.barrier()
 
     # One channel: short fragments of one context follow each other closely
     # while the other channels' operations compete for the same bank.
     case.pace(PACE_RANDOM, percent=75)
     case.model.streaming = True
-    for _ in range(24):
-        for channel in range(CHANNELS):
-            first, second = own[channel]
-            sizes = [case.random.choice((4, 8, 12, 16)) for _ in range(case.random.randint(2, 6))]
-            sizes.append(case.random.choice((13, 16, 24, 41)))
-            if case.random.random() < 0.5:
-                case.frame(channel, first, sizes, expect="complete")
-                continue
-            key_first = case.new_key(channel, first)
-            key_second = case.new_key(channel, second)
-            offset = 0
-            for index, size in enumerate(sizes):
-                last = index == len(sizes) - 1
-                case.fragment(channel, first, size, last, key_first, offset)
-                case.fragment(channel, second, size, last, key_second, offset)
-                offset += (size + 3) // 4
+    for bank in banks:
+        for _ in range(12):
+            for channel in range(CHANNELS):
+                first, second = own[bank][channel]
+                sizes = [case.random.choice((4, 8, 12, 16)) for _ in range(case.random.randint(2, 6))]
+                sizes.append(case.random.choice((13, 16, 24, 41)))
+                if case.random.random() < 0.5:
+                    case.frame(channel, first, sizes, expect="complete")
+                    continue
+                key_first = case.new_key(channel, first)
+                key_second = case.new_key(channel, second)
+                offset = 0
+                for index, size in enumerate(sizes):
+                    last = index == len(sizes) - 1
+                    case.fragment(channel, first, size, last, key_first, offset)
+                    case.fragment(channel, second, size, last, key_second, offset)
+                    offset += (size + 3) // 4
     case.model.streaming = False
     case.barrier()
     case.read_status()
 
     # Two channels: both send a fragment of one context at the same time, so
     # either may be granted first. The frame then holds both in either order.
+    # With the pairs on neighbouring channels the round-robin mostly grants
+    # the two back to back, and with the pairs interleaved the other pair's
+    # operation falls between them.
     case.pace(PACE_FULL)
-    for _ in range(24):
-        keys = {}
-        for channel in range(CHANNELS):
-            context = common[channel]
-            keys[channel] = case.new_key(channel, context)
-            size = case.random.choice((4, 8, 16, 20, 24))
-            case.fragment(channel, context, size, False, keys[channel], 0,
-                          may_swap=channel in (1, 3))
-        case.barrier(16)
-        for channel in (0, 2):
-            case.fragment(channel, common[channel], 17, True, case.new_key(channel, common[channel]), 0,
-                          expect="complete")
-        case.barrier(16)
+    # pair of each channel, and the channel of each pair that sends LF
+    pairings = (((0, 0, 1, 1), (0, 2)), ((0, 1, 0, 1), (0, 1)))
+    for bank in banks:
+        for pairing, leaders in pairings:
+            for _ in range(6):
+                if case.random.random() < 0.5:
+                    sizes = [case.random.choice((4, 8, 16, 20, 24))] * CHANNELS
+                else:
+                    sizes = [case.random.choice((4, 8, 16, 20, 24)) for _ in range(CHANNELS)]
+                for channel in range(CHANNELS):
+                    context = shared[bank][pairing[channel]]
+                    case.fragment(channel, context, sizes[channel], False, case.new_key(channel, context), 0,
+                                  may_swap=channel not in leaders)
+                case.barrier(16)
+                for channel in leaders:
+                    context = shared[bank][pairing[channel]]
+                    case.fragment(channel, context, 17, True, case.new_key(channel, context), 0,
+                                  expect="complete")
+                case.barrier(16)
 
     case.barrier(100)
     case.read_counters()

@@ -40,7 +40,7 @@ module urm_tb;
     end
   end
 
-  initial begin : up_clock
+  initial begin : up_source
     #3.7;
     forever begin
       clk_up = ~clk_up;
@@ -54,6 +54,13 @@ module urm_tb;
       scan_clk = ~scan_clk;
     end
   end
+
+  // The bench runs on the clocks that the block's own muxes select, so that
+  // it keeps working in test mode.
+  logic test_mode = 1'b0;
+  wire core_clock = test_mode ? scan_clk : clk_core;
+  wire cfg_clock = test_mode ? scan_clk : clk_cfg;
+  wire up_clock = test_mode ? scan_clk : clk_up;
 
   // Resets start high and fall at 1 ns, so that the asynchronous reset acts
   // on an edge of its own before any clock edge or check.
@@ -174,7 +181,7 @@ module urm_tb;
     .scan_in(8'h00),
     .scan_out(scan_out),
     .scan_en(1'b0),
-    .test_mode(1'b0)
+    .test_mode(test_mode)
   );
 
   // Failure
@@ -215,6 +222,10 @@ module urm_tb;
   always @(posedge rst_up_n) begin
     up_release_count = up_release_count + 1;
   end
+
+  function automatic int first_edge(input int functional_edge);
+    return test_mode ? functional_edge - BYPASSED_EDGES : functional_edge;
+  endfunction
 
   // Channel drivers
 
@@ -305,7 +316,7 @@ module urm_tb;
     endcase
   endfunction
 
-  always @(posedge clk_core) begin : channel_drivers
+  always @(posedge core_clock) begin : channel_drivers
     logic accepted;
     logic present;
     fragment_t fragment;
@@ -327,6 +338,7 @@ module urm_tb;
     // no port takes data in reset or during the context sweep
     if (!rst_core_n) begin
       core_reset_seen = 1'b1;
+      first_ready_cycle = -1;
       if (s_tready != '0) begin
         fail($sformatf("tready %b while rst_core_n is low", s_tready));
       end
@@ -335,11 +347,15 @@ module urm_tb;
       release_cycle = core_cycle;
       first_ready_cycle = -1;
     end
-    if (rst_core_n && first_ready_cycle < 0 && s_tready != '0) begin
-      first_ready_cycle = core_cycle;
-      if (core_cycle - release_cycle < SWEEP_CYCLES) begin
-        fail($sformatf("tready rose %0d cycles after rst_core_n, inside the %0d-cycle context sweep",
-                       core_cycle - release_cycle, SWEEP_CYCLES));
+    // every channel takes its first beat at a fixed edge after the release
+    if (rst_core_n && first_ready_cycle < 0) begin
+      if (s_tready != '0) begin
+        first_ready_cycle = core_cycle;
+      end
+      if ((s_tready != '0 || core_cycle - release_cycle + 1 >= first_edge(CORE_FIRST_EDGE))
+          && (s_tready != '1 || core_cycle - release_cycle + 1 != first_edge(CORE_FIRST_EDGE))) begin
+        fail($sformatf("tready %b at edge %0d after rst_core_n rose, expected every channel ready from edge %0d",
+                       s_tready, core_cycle - release_cycle + 1, first_edge(CORE_FIRST_EDGE)));
       end
     end
 
@@ -432,6 +448,8 @@ module urm_tb;
   expected_frame_t expected_queue [CHANNELS][$];
 
   longint up_cycle = 0;
+  longint up_release_cycle = 0;
+  longint first_frame_edge = -1;
   longint uplink_idle = 0;
   longint uplink_bytes = 0;
   int abort_release_mark = 0;
@@ -465,6 +483,11 @@ module urm_tb;
   int file_frames_checked = 0;
   real latency_cycles = -1.0;
   logic [31:0] latency_key = '0;
+
+  always @(posedge rst_up_n) begin
+    up_release_cycle = up_cycle;
+    first_frame_edge = -1;
+  end
 
   initial begin : monitor_defaults
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -664,7 +687,7 @@ module urm_tb;
     end
   endfunction
 
-  always @(posedge clk_up) begin : uplink_monitor
+  always @(posedge up_clock) begin : uplink_monitor
     logic ready;
     up_cycle = up_cycle + 1;
 
@@ -679,6 +702,16 @@ module urm_tb;
 
     if (!rst_up_n && m_tvalid) begin
       fail("m_axis_tvalid high while rst_up_n is low");
+    end
+
+    // abort beat at a fixed edge after the release
+    if (rst_up_n && up_cycle - up_release_cycle <= longint'(first_edge(UP_FIRST_EDGE))
+        && m_tvalid != (up_cycle - up_release_cycle == longint'(first_edge(UP_FIRST_EDGE)))) begin
+      fail($sformatf("m_axis_tvalid %b at edge %0d after rst_up_n rose, expected the abort beat from edge %0d",
+                     m_tvalid, up_cycle - up_release_cycle, first_edge(UP_FIRST_EDGE)));
+    end
+    if (rst_up_n && m_tvalid && !m_tuser[12] && first_frame_edge < 0) begin
+      first_frame_edge = up_cycle - up_release_cycle;
     end
 
     // a beat on offer stays, unchanged, until it is taken
@@ -733,6 +766,7 @@ module urm_tb;
   int read_phase = 0;
   logic response_backpressure = 1'b0;
   longint cfg_cycle = 0;
+  longint cfg_release_cycle = 0;
   longint write_taken_cycle = 0;
   longint read_taken_cycle = 0;
   logic previous_bvalid = 1'b0;
@@ -743,11 +777,29 @@ module urm_tb;
   logic [31:0] previous_rdata = '0;
   logic [1:0] previous_rresp = '0;
 
-  always @(posedge clk_cfg) begin : register_master
+  always @(posedge rst_cfg_n) begin
+    cfg_release_cycle = cfg_cycle;
+  end
+
+  always @(posedge cfg_clock) begin : register_master
+    longint edge_index;
     cfg_cycle = cfg_cycle + 1;
     if (!rst_cfg_n && (awready || wready || arready || bvalid || rvalid)) begin
       fail($sformatf("register port active in reset: awready %b wready %b arready %b bvalid %b rvalid %b",
                      awready, wready, arready, bvalid, rvalid));
+    end
+
+    // readies from a fixed edge after the release
+    edge_index = cfg_cycle - cfg_release_cycle;
+    if (rst_cfg_n && edge_index < longint'(first_edge(CFG_FIRST_EDGE))
+        && (awready || wready || arready)) begin
+      fail($sformatf("register port ready at edge %0d after rst_cfg_n rose, expected from edge %0d", edge_index,
+                     first_edge(CFG_FIRST_EDGE)));
+    end
+    if (rst_cfg_n && edge_index == longint'(first_edge(CFG_FIRST_EDGE))
+        && (!arready || awready != (awvalid && wvalid))) begin
+      fail($sformatf("edge %0d after rst_cfg_n rose: arready %b, awready %b with awvalid %b and wvalid %b",
+                     edge_index, arready, awready, awvalid, wvalid));
     end
 
     // handshake rules: address and data are taken together, a response waits for its ready
@@ -888,14 +940,14 @@ module urm_tb;
   // Waiting
 
   task automatic core_cycles(input int count);
-    repeat (count) @(posedge clk_core);
+    repeat (count) @(posedge core_clock);
   endtask
 
   // Channels drained, then the given cycles, then the uplink quiet (unless stalled).
   task automatic barrier(input int cycles);
     longint mark;
     while (!channels_idle()) begin
-      @(posedge clk_core);
+      @(posedge core_clock);
     end
     core_cycles(cycles);
     mark = up_cycle;
@@ -1166,7 +1218,7 @@ module urm_tb;
     last_key = key;
   endfunction
 
-  always @(posedge clk_core) begin : frame_generator
+  always @(posedge core_clock) begin : frame_generator
     while (frame_requests.size() > 0) begin
       expand_request(frame_requests.pop_front());
     end
@@ -1174,7 +1226,7 @@ module urm_tb;
 
   task automatic drain_requests();
     while (frame_requests.size() > 0) begin
-      @(posedge clk_core);
+      @(posedge core_clock);
     end
   endtask
 
@@ -1242,7 +1294,7 @@ module urm_tb;
       end
     end
     drain_requests();
-    @(posedge clk_core);
+    @(posedge core_clock);
     burst_start_cycle = core_cycle + 1;
     first_stall_cycle = -1;
     channel_hold = '0;
@@ -1379,7 +1431,60 @@ module urm_tb;
     core_cycles(100);
     uplink_mode = UPLINK_READY;
     barrier(300);
+    release_burst();
     accounting = ACCOUNT_EXACT;
+  endtask
+
+  // a frame pushed straight into a channel queue, with one errored fragment unless errored_at is negative
+  function automatic void push_frame(input int channel, input int context_index, input int first_size,
+                                     input int pieces, input int piece_size, input int errored_at,
+                                     input logic must_deliver);
+    logic [31:0] key;
+    int offset;
+    int size;
+    key = next_key(channel, context_index);
+    register_frame(key, channel, context_index, first_size + (pieces - 1) * piece_size, errored_at >= 0,
+                   must_deliver);
+    offset = 0;
+    for (int index = 0; index < pieces; index++) begin
+      size = index == 0 ? first_size : piece_size;
+      push_fragment(channel, context_index, size, offset, index == pieces - 1, index == errored_at, key);
+      offset = offset + (size + 3) / 4;
+    end
+  endfunction
+
+  // Release queue kept near full while every bank has operations in flight
+  task automatic release_burst();
+    int long_context;
+    int discard_context;
+    int short_context;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        prime(channel, 800 + 16 * channel + bank);
+      end
+      prime(channel, 804 + 16 * channel + channel);
+      prime(channel, 808 + 16 * channel + (channel + 1) % BANKS);
+    end
+    barrier(64);
+
+    // Each channel drops a five-page frame in one chain, then a frame of
+    // eight one-beat fragments that release a page each, and sends a short
+    // frame that the reader frees after it is delivered. The tiny fragments
+    // come faster than the walker returns pages, so the queue fills and the
+    // reservation has to hold the grants back.
+    set_pace(PACE_FULL, 0, 100, 0);
+    for (int round = 0; round < 12; round++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        long_context = 800 + 16 * channel + (round + channel) % BANKS;
+        discard_context = 804 + 16 * channel + channel;
+        short_context = 808 + 16 * channel + (channel + 1) % BANKS;
+        push_frame(channel, long_context, 256, 2, 4, 1, 1'b0);
+        push_frame(channel, discard_context, 4, 8, 4, 0, 1'b0);
+        push_frame(channel, short_context, 64, 1, 0, -1, 1'b1);
+      end
+    end
+    barrier(200);
+    expect_register(REG_STATUS, 32'h300 | IDLE_FREE_PAGES, 32'h3FF, "every page back after the release bursts");
   endtask
 
   // Background traffic for the reset tests
@@ -1420,7 +1525,7 @@ module urm_tb;
     wait_cycles = 0;
     while (!(loaded[1] && current[1].key == key && current[1].offset == 16'd100 && beat_index[1] > 20)
            && wait_cycles < 20000) begin
-      @(posedge clk_core);
+      @(posedge core_clock);
       wait_cycles = wait_cycles + 1;
     end
     if (wait_cycles >= 20000) begin
@@ -1428,7 +1533,7 @@ module urm_tb;
     end
     wait_cycles = 0;
     while (!frame_open && wait_cycles < 40) begin
-      @(posedge clk_core);
+      @(posedge core_clock);
       wait_cycles = wait_cycles + 1;
     end
     $display("%0.1f ns: rst_core_n asserted in fragment 2 of context 37, %s frame open on the uplink", $realtime,
@@ -1460,6 +1565,7 @@ module urm_tb;
     #(core_period * 0.61);
     rst_core_n = 1'b0;
     core_cycles(3);
+    #(core_period * 0.45);
     rst_core_n = 1'b1;
     core_cycles(40);
     uplink_mode = UPLINK_READY;
@@ -1476,14 +1582,14 @@ module urm_tb;
     #(width_ns);
     rst_up_n = 1'b1;
     $display("%0.1f ns: rst_up_n pulse of %0.1f ns", $realtime, width_ns);
-    @(posedge clk_up);
+    @(posedge up_clock);
   endtask
 
   task automatic wait_open_frame();
     int wait_cycles;
     wait_cycles = 0;
     while (!(abort_release_mark == up_release_count && frame_open && open_bytes > 32) && wait_cycles < 20000) begin
-      @(posedge clk_up);
+      @(posedge up_clock);
       wait_cycles = wait_cycles + 1;
     end
     if (wait_cycles >= 20000) begin
@@ -1575,9 +1681,9 @@ module urm_tb;
       read_register(REG_FRAMES + 12'(16 * channel), frames_before[channel]);
     end
 
-    // A write and a read wait at the ports through the reset and complete
-    // in the first cycles after it.
-    @(posedge clk_cfg);
+    // A write and a read wait at the ports through the reset and are taken
+    // at the first edge that the release allows.
+    @(posedge cfg_clock);
     #(core_period * 0.6);
     rst_cfg_n = 1'b0;
     write_address = REG_MAX_FRAME;
@@ -1586,13 +1692,18 @@ module urm_tb;
     write_requests = write_requests + 1;
     read_address = REG_AGE_TICK;
     read_requests = read_requests + 1;
-    repeat (4) @(posedge clk_cfg);
+    repeat (4) @(posedge cfg_clock);
     #(core_period * 0.3);
     rst_cfg_n = 1'b1;
     wait (write_completions == write_requests && read_completions == read_requests);
     if (write_response != RESP_OKAY || read_response != RESP_OKAY || read_data != 32'h0400) begin
       fail($sformatf("first accesses after rst_cfg_n: write answered %0d, AGE_TICK read %08h answered %0d",
                      write_response, read_data, read_response));
+    end
+    if (write_taken_cycle - cfg_release_cycle != CFG_FIRST_EDGE
+        || read_taken_cycle - cfg_release_cycle != CFG_FIRST_EDGE) begin
+      fail($sformatf("first write and read taken at edges %0d and %0d after rst_cfg_n rose, expected %0d",
+                     write_taken_cycle - cfg_release_cycle, read_taken_cycle - cfg_release_cycle, CFG_FIRST_EDGE));
     end
     expect_register(REG_MAX_FRAME, 32'd1800, 32'hFFFFFFFF, "first write after rst_cfg_n");
     expect_register(REG_WRR_WEIGHT, 32'h01010101, 32'hFFFFFFFF, "WRR_WEIGHT default after rst_cfg_n");
@@ -1648,7 +1759,7 @@ module urm_tb;
           request_fixed(channel, first_context + channel, 1, {16'd0, 16'd0, 16'd0, 16'd64}, 1'b1);
         end
       end
-      @(posedge clk_core);
+      @(posedge core_clock);
     end
     record_channels = 1'b0;
     uplink_mode = UPLINK_READY;
@@ -1736,6 +1847,82 @@ module urm_tb;
     accounting = ACCOUNT_EXACT;
   endtask
 
+  // Test mode with scan_en low: every domain on scan_clk, no reset synchronisers
+  task automatic test_scan_clock();
+    int polls;
+    barrier(64);
+
+    // The clock muxes are plain gates and can glitch, so test_mode changes
+    // only while every domain is held in reset.
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    rst_up_n = 1'b0;
+    #(core_period * 2.0);
+    test_mode = 1'b1;
+
+    // a write and a read wait at the port through the release
+    @(posedge scan_clk);
+    write_address = REG_MAX_FRAME;
+    write_data = 32'd1500;
+    write_strobe = 4'hF;
+    write_requests = write_requests + 1;
+    read_address = REG_ID;
+    read_requests = read_requests + 1;
+    repeat (2) @(posedge scan_clk);
+    #(10.0);
+    rst_cfg_n = 1'b1;
+    rst_core_n = 1'b1;
+    polls = 0;
+    while (!(write_completions == write_requests && read_completions == read_requests) && polls < 20) begin
+      @(posedge scan_clk);
+      polls = polls + 1;
+    end
+    if (!(write_completions == write_requests && read_completions == read_requests)) begin
+      fail("test mode: no answer on the register port within 20 scan_clk cycles");
+    end
+    if (write_response != RESP_OKAY || read_response != RESP_OKAY || read_data != ID_VALUE) begin
+      fail($sformatf("test mode: write answered %0d, ID read %08h answered %0d", write_response, read_data,
+                     read_response));
+    end
+    if (write_taken_cycle - cfg_release_cycle != first_edge(CFG_FIRST_EDGE)
+        || read_taken_cycle - cfg_release_cycle != first_edge(CFG_FIRST_EDGE)) begin
+      fail($sformatf("test mode: first write and read taken at edges %0d and %0d after rst_cfg_n rose, expected %0d",
+                     write_taken_cycle - cfg_release_cycle, read_taken_cycle - cfg_release_cycle,
+                     first_edge(CFG_FIRST_EDGE)));
+    end
+    expect_register(REG_MAX_FRAME, 32'd1500, 32'hFFFFFFFF, "test mode: MAX_FRAME written on scan_clk");
+    expect_register(REG_STATUS, 32'h000, 32'h300, "test mode: sweep running and uplink in reset");
+
+    // frames wait for the uplink, which is still in reset
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      prime(channel, 970 + channel);
+    end
+    barrier(64);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      request_fixed(channel, 970 + channel, 2, {16'd0, 16'd0, 16'd37, 16'd64}, 1'b1);
+    end
+    barrier(64);
+    expect_register(REG_STATUS, 32'h100, 32'h300, "test mode: contexts ready and uplink in reset");
+
+    @(posedge scan_clk);
+    #(10.0);
+    rst_up_n = 1'b1;
+    barrier(64);
+    if (first_frame_edge != TEST_FIRST_FRAME_EDGE) begin
+      fail($sformatf("test mode: first frame beat at edge %0d after rst_up_n rose, expected %0d", first_frame_edge,
+                     TEST_FIRST_FRAME_EDGE));
+    end
+    check_accounting();
+
+    // back to functional mode through a reset of every domain
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    rst_up_n = 1'b0;
+    #(core_period * 2.0);
+    test_mode = 1'b0;
+    power_up();
+  endtask
+
   // Power-up
 
   task automatic power_up();
@@ -1796,6 +1983,7 @@ module urm_tb;
         for (int round = 0; round < 2; round++) begin
           test_weights(round == 0 ? 32'h05020003 : 32'h02010401, 900 + 4 * round);
         end
+        test_scan_clock();
       end
       "peak": test_peak();
       "exhaust": test_exhaust();

@@ -2,9 +2,23 @@
 package urm_tb_pkg;
 
   localparam int CHANNELS = 4;
+  localparam int BANKS = 4;
   localparam int SWEEP_CYCLES = 256;
   localparam int USABLE_PAGES = 127;
   localparam int IDLE_FREE_PAGES = USABLE_PAGES - CHANNELS;
+
+  // Clock edge at which a port first takes a transfer after its reset pin
+  // rises, edge 1 being the first edge after the release. Test mode bypasses
+  // the two synchroniser flops.
+  localparam int CFG_FIRST_EDGE = 3;
+  localparam int CORE_FIRST_EDGE = SWEEP_CYCLES + 4;
+  localparam int UP_FIRST_EDGE = 4;
+  localparam int BYPASSED_EDGES = 2;
+
+  // In test mode every domain runs on scan_clk, so the handshake between the
+  // two sides of the uplink FIFO takes a fixed number of edges. With frames
+  // waiting, the first frame beat follows rst_up_n at this edge.
+  localparam int TEST_FIRST_FRAME_EDGE = 13;
 
   // registers
   localparam logic [11:0] REG_ID = 12'h000;
