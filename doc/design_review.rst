@@ -75,7 +75,9 @@ written. Rows A to C come from a second reading of the fixed plan.
      - A slot never waits for later words, and partial slots of different
        channels share a cycle when their lanes do not overlap. The
        specification derives the burst the intake FIFOs absorb (27 cycles
-       from an aligned start). The sustained limit needs 0.95 slots a cycle.
+       from an aligned start, 28 measured), far short of the plan's estimate
+       of 150, so the TC block must hold its data during a longer burst. The
+       sustained limit needs 0.95 slots a cycle.
      - test=peak
    * - DR-7
      - A page SRAM turned by 90 degrees has its met4 supply bars parallel to
@@ -151,6 +153,19 @@ written. Rows A to C come from a second reading of the fixed plan.
      - The up side sends an abort beat after every release of rst_up_n, and
        frames lost from the FIFO are counted as drops.
      - test=reset_up
+   * - D
+     - The walker works through a 10-page chain while the reader frees a page
+       every cycle. The release queue fills, then stays one entry short of
+       the grant threshold, and the crossbar grants nothing for about 100
+       cycles, so every channel's tready falls.
+     - serious
+     - Open. The reservation rule is safe and stays. Alternating the last
+       entries between the crossbar and the reader, or giving the reader's
+       single pages their own append port, are the candidate fixes.
+     - found by a run of the rule at full size; no bench run measures it yet
+
+Row D came from checking the reservation rule at full size beside the
+protocol models, and is the only one still open.
 
 Two risks were raised without a failing case and are measured after the
 first clock tree: the 3.5 ns insertion cap against an estimate of 3.1 to

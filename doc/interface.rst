@@ -628,13 +628,14 @@ Figures the testbench checks
      - test=workload
    * - cycles from the first beat to the first tready low, 65-byte frames at
        full rate on four channels from an aligned start
-     - 27 (analytic)
+     - at least 27 (analytic 27, measured 28)
      - test=peak
    * - last beat accepted to completion in the queue, no contention
      - at most 9 clk_core cycles
      - test=latency, and an assertion in ``urm`` during every run
-   * - last beat accepted to the frame's first uplink beat
-     - measured and reported
+   * - last beat accepted to the frame's first uplink beat, everything idle
+     - at most 20 clk_core cycles (measured 17, the rest is the clk_up
+       crossing's phase)
      - test=latency
    * - first transfer after the release of each reset, functional and
        test mode

@@ -287,6 +287,17 @@ a burst of errored fragments on every channel cannot overflow the queue while
 the reader frees a page every cycle. Ageing sweep operations obey the same
 rule.
 
+The rule is safe but can starve the crossbar. Suppose the walker is busy on a
+10-page chain while the reader frees a page every cycle (frames of 16-byte
+fragments, one beat a page). The queue fills, and from then on the walker
+retires one single-page entry a cycle while the reader adds one, so available
+stays at 1 and no operation is granted until the reader runs out of pages,
+about 100 cycles later. The intake FIFOs fill within a few cycles, so tready
+falls for that long. This is a known weakness of the current design and is
+listed as open in the design review. Two cures are under study: alternating
+the last entries between the crossbar and the reader, or a second append port
+on the free list for the reader's single pages.
+
 Completion queue and weighted round-robin
 -----------------------------------------
 
@@ -445,7 +456,10 @@ channel's tready is low in a cycle that starts with 8 words in its FIFO.
    the ninth word of its second frame is due.
 
 So the intake FIFOs absorb about 27 cycles, one frame and eight words, of
-peak input from an aligned start. This figure assumes the slot timing above,
+peak input from an aligned start. The testbench measures 28 (test=peak) and
+fails below 27. The plan's first estimate of about 150 cycles took the whole
+FIFO as headroom, but the round-robin already keeps up to 7 words in a
+streaming channel's FIFO. This figure assumes the slot timing above,
 and each extra cycle between a word's acceptance and its slot request takes
 one word of headroom. When the channels start out of step the round-robin
 wait is shorter. When their lane pointers differ, the 1-word slots of two
@@ -539,6 +553,90 @@ fragments that fill their pages takes 64 pages, which leaves 59 for the other
 channels and the frames waiting in the queues. A frame above 123 pages could
 never be stored at all. The 14-bit byte count saturates at 16,383, far above
 any frame the pool can hold, so over-length is always detected.
+
+
+Protocol models
+===============
+
+We checked the message protocol and the bank pipeline with two Murphi models
+(rumur) before the RTL was written. ``make model`` runs them outside CI, and
+each must finish within five minutes.
+
+The message model (``protocol/fragments.m``) has two channels and two
+contexts on one bank, and a pool of four pages (the anchor and three usable).
+Fragments take one or two pages and can be LF, errored, truncated or over
+length, with the largest frame at two pages. The completion queue holds one
+entry per channel and can be full, the release queue holds two entries, the
+reader frees a frame's pages one at a time and ageing releases a frame after
+one idle visit. Every context starts STALE, with the source anywhere in a
+frame, as a core reset leaves it. A message that a state does not expect is
+an error (a good fragment without pages, a push into a full queue, a read of
+an undefined link or field).
+
+The pipeline model (``protocol/bank_pipeline.m``) steps one clk_core cycle at
+a time through X, B0, B1, B2 and B3 of one bank, with the matches registered
+in B0, forwarding from B2 first and then B3, and the SRAM write landing at the
+end of B2 so that a read at the same edge returns the old word. It has the
+release queue (three entries) with the reservation rule, the walker, the free
+list with its anchor at three pages, a reader that frees a page a cycle and
+ageing sweeps in idle grant cycles. Channel 0 sends fragments of context 4
+and channel 1 whole frames of context 8 on the same bank.
+
+Both models check that every page has exactly one owner and that the free
+count matches the list, that a delivered frame holds exactly its fragments'
+pages in order and never an errored page, that a context's frames leave in
+order, and that from every state all pages can return to the free list (no
+deadlock and no lost page). The pipeline model also checks that B1 uses the
+latest value of its context, that the reservation invariant holds and no push
+finds the queue full, and that no link has two writers in a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time (2 threads)
+   * - fragments.m
+     - 1,031,801
+     - 52 s
+   * - bank_pipeline.m
+     - 588,252
+     - 156 s
+
+Each model was seen to fail on a planted fault: the reset sweep writing IDLE
+(DR-3), a drop that releases the frame without linking the fragment, a walker
+that runs only when its queue is full, forwarding from B2 only or from B3
+first (DR-10), a reader or crossbar that ignores the reservation (DR-2), and a
+free list without the anchor page (DR-8).
+
+The models leave out the real sizes (128 pages, four channels and banks,
+1,024 contexts, an 8-entry release queue), count bytes in whole pages and use
+an age limit of 1. Lane rotation, write slots, the intake FIFO, the
+asynchronous FIFO, uplink resets, counters and the initialisation sweep are
+not modelled, and round-robin and WRR choices are left free. The pipeline
+model has one bank, so grants in several banks in one cycle are not covered
+by it; the testbench covers them.
+
+What the models made us decide:
+
+- The engine applies a context's operations in grant order. When one context
+  arrives on two channels at once, the order between them is free, and the
+  result follows the grant order (the model found a frame made of an old
+  tail after a core reset when the second channel's whole frame was granted
+  first).
+- A context's frames leave in order only while it stays on one channel. Once
+  it moves, its frames sit in two completion queues and the WRR order
+  decides.
+- A full completion queue is judged at the start of the B2 cycle, so a pop
+  in the same cycle does not save the frame.
+- A fragment without pages must be truncated, and a sweep writes back any
+  context that is not IN_FRAME unchanged.
+- The walker reads a page's link in the cycle it appends the page and never
+  reads the link of a chain's tail. The reader reads a page's link before it
+  frees the page.
+
+A short run of the reservation rule at full size found the starvation case
+described under Release queue and its reservation. It is not yet fixed.
 
 
 Clocks

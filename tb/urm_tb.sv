@@ -1305,6 +1305,10 @@ module urm_tb;
     end else begin
       $display("first tready low on channel %0d", first_stall_channel);
       $display("FIGURE peak_burst_cycles %0d", first_stall_cycle - burst_start_cycle);
+      if (first_stall_cycle - burst_start_cycle < 27) begin
+        fail($sformatf("tready fell %0d cycles into the peak burst, before the 27 specified",
+                       first_stall_cycle - burst_start_cycle));
+      end
     end
     burst_start_cycle = -1;
     accounting = ACCOUNT_EXACT;
@@ -1844,6 +1848,9 @@ module urm_tb;
       end
     end
     $display("FIGURE latency_worst_cycles %0d", int'($ceil(worst)));
+    if (worst > 20.0) begin
+      fail($sformatf("last beat in to first uplink beat took %0.2f clk_core cycles, over the 20 specified", worst));
+    end
     accounting = ACCOUNT_EXACT;
   endtask
 
