@@ -1,7 +1,8 @@
 // One context bank of 256 contexts. An operation granted by the crossbar, or an
 // ageing sweep step in a cycle the crossbar leaves free, reads its context in
-// B0, applies the state table in B1 and writes the result back in B2, where it
-// also pushes the completion or release and links the old tail page to the
+// B0. B1 picks the newest value of the context, adds the fragment's bytes and
+// compares the length, and B2 applies the state table, writes the result back,
+// pushes the completion or release and links the old tail page to the
 // fragment. B1 takes a newer value of the same context from B2 or B3 when the
 // memory has not written it yet, and the matches for that are found in B0.
 module urm_context_bank
@@ -132,7 +133,7 @@ module urm_context_bank
   // B2 and B3 registers, declared here for the forward matches
   logic b2_valid;
   logic [BANK_ADDR_W-1:0] b2_address;
-  context_word_t b2_word;
+  context_word_t b2_result;
   context_word_t b3_word;
 
   urm_clock_gate u_b1_gate (
@@ -172,89 +173,38 @@ module urm_context_bank
     end
   end
 
-  // B1: forward select on the half-cycle path after the read data
+  // B1: forward select on the half-cycle path after the read data. Only the
+  // forward mux, the add and the length compare sit between the read data and
+  // the B2 registers; the state table waits for B2.
   context_word_t forward_word;
   context_word_t current;
   logic [BYTES_W-1:0] frame_bytes;
-  logic in_frame;
-  logic frame_bad;
-  logic aged;
+  logic frame_over;
 
-  assign forward_word = b1_forward_b2 ? b2_word : b3_word;
+  assign forward_word = b1_forward_b2 ? b2_result : b3_word;
   assign current = b1_forward ? forward_word : context_word_t'(ram_read_data);
-  assign in_frame = current.state == CONTEXT_IN_FRAME;
-  assign aged = b1_sweep && in_frame && current.age == 2'd3;
 
   // A frame that is kept never exceeds 4096 bytes, so we add only 13 bits to
   // shorten the carry chain on this path.
   assign frame_bytes = {1'b0, current.bytes[12:0] + b1_bytes[12:0]};
 
   // The room left by the fragment is compared instead of the sum, so the
-  // length check runs beside the add. b1_bad already covers a fragment that
-  // alone is too long, where b1_room is meaningless.
-  assign frame_bad = b1_bad || (in_frame && current.bytes > BYTES_W'(b1_room));
-
-  // B1: state table. Whatever the outcome, head and tail are left holding the
-  // chain to complete or release, so B2 takes the chain from the written word.
-  context_word_t result;
-  logic result_complete;
-  logic result_release;
-  logic result_link;
-  logic result_drop;
-
-  always_comb begin
-    result = current;
-    result_complete = 1'b0;
-    result_release = 1'b0;
-    result_link = 1'b0;
-    result_drop = 1'b0;
-    if (b1_sweep) begin
-      if (aged) begin
-        result.state = CONTEXT_DISCARD;
-        result_release = 1'b1;
-      end else if (in_frame) begin
-        result.age = current.age + 2'd1;
-      end
-    end else begin
-      result.age = 2'd0;
-      result.head = in_frame ? current.head : b1_first_page;
-      result.tail = (in_frame && !b1_has_pages) ? current.tail : b1_last_page;
-      result.bytes = in_frame ? frame_bytes : b1_bytes;
-      case (current.state)
-        CONTEXT_IDLE, CONTEXT_IN_FRAME: begin
-          result_link = in_frame && b1_has_pages;
-          if (frame_bad) begin
-            result.state = b1_last_fragment ? CONTEXT_IDLE : CONTEXT_DISCARD;
-            result_release = in_frame || b1_has_pages;
-            result_drop = 1'b1;
-          end else begin
-            result.state = b1_last_fragment ? CONTEXT_IDLE : CONTEXT_IN_FRAME;
-            result_complete = b1_last_fragment;
-          end
-        end
-        CONTEXT_DISCARD: begin
-          result.state = b1_last_fragment ? CONTEXT_IDLE : CONTEXT_DISCARD;
-          result_release = b1_has_pages;
-        end
-        default: begin
-          result.state = b1_last_fragment ? CONTEXT_IDLE : CONTEXT_STALE;
-          result_release = b1_has_pages;
-          result_drop = b1_last_fragment;
-        end
-      endcase
-    end
-  end
+  // length check runs beside the add.
+  assign frame_over = current.bytes > BYTES_W'(b1_room);
 
   // B2 registers
   logic b2_clk;
   logic [1:0] b2_channel;
-  logic [PAGE_W-1:0] b2_link_page;
-  logic [PAGE_W-1:0] b2_link_next;
-  logic b2_complete;
-  logic b2_release;
-  logic b2_link;
-  logic b2_drop;
-  logic b2_aged;
+  context_word_t b2_current;
+  logic [BYTES_W-1:0] b2_frame_bytes;
+  logic b2_over;
+  logic b2_sweep;
+  logic b2_last_fragment;
+  logic b2_bad;
+  logic b2_has_pages;
+  logic [PAGE_W-1:0] b2_first_page;
+  logic [PAGE_W-1:0] b2_last_page;
+  logic [BYTES_W-1:0] b2_bytes;
 
   urm_clock_gate u_b2_gate (
     .clk(clk),
@@ -267,15 +217,88 @@ module urm_context_bank
     if (!rst_n) begin
       b2_channel <= '0;
       b2_address <= '0;
-      b2_word <= '0;
-      b2_link_page <= '0;
-      b2_link_next <= '0;
+      b2_current <= '0;
+      b2_frame_bytes <= '0;
+      b2_over <= 1'b0;
+      b2_sweep <= 1'b0;
+      b2_last_fragment <= 1'b0;
+      b2_bad <= 1'b0;
+      b2_has_pages <= 1'b0;
+      b2_first_page <= '0;
+      b2_last_page <= '0;
+      b2_bytes <= '0;
     end else begin
       b2_channel <= b1_channel;
       b2_address <= b1_address;
-      b2_word <= result;
-      b2_link_page <= current.tail;
-      b2_link_next <= b1_first_page;
+      b2_current <= current;
+      b2_frame_bytes <= frame_bytes;
+      b2_over <= frame_over;
+      b2_sweep <= b1_sweep;
+      b2_last_fragment <= b1_last_fragment;
+      b2_bad <= b1_bad;
+      b2_has_pages <= b1_has_pages;
+      b2_first_page <= b1_first_page;
+      b2_last_page <= b1_last_page;
+      b2_bytes <= b1_bytes;
+    end
+  end
+
+  // B2: state table. Whatever the outcome, head and tail are left holding the
+  // chain to complete or release, so the actions take the chain from the
+  // written word. b2_bad already covers a fragment that alone is too long,
+  // where the room compare is meaningless.
+  logic in_frame;
+  logic frame_bad;
+  logic aged;
+  logic result_complete;
+  logic result_release;
+  logic result_link;
+  logic result_drop;
+
+  assign in_frame = b2_current.state == CONTEXT_IN_FRAME;
+  assign frame_bad = b2_bad || (in_frame && b2_over);
+  assign aged = b2_sweep && in_frame && b2_current.age == 2'd3;
+
+  always_comb begin
+    b2_result = b2_current;
+    result_complete = 1'b0;
+    result_release = 1'b0;
+    result_link = 1'b0;
+    result_drop = 1'b0;
+    if (b2_sweep) begin
+      if (aged) begin
+        b2_result.state = CONTEXT_DISCARD;
+        result_release = 1'b1;
+      end else if (in_frame) begin
+        b2_result.age = b2_current.age + 2'd1;
+      end
+    end else begin
+      b2_result.age = 2'd0;
+      b2_result.head = in_frame ? b2_current.head : b2_first_page;
+      b2_result.tail = (in_frame && !b2_has_pages) ? b2_current.tail : b2_last_page;
+      b2_result.bytes = in_frame ? b2_frame_bytes : b2_bytes;
+      case (b2_current.state)
+        CONTEXT_IDLE, CONTEXT_IN_FRAME: begin
+          result_link = in_frame && b2_has_pages;
+          if (frame_bad) begin
+            b2_result.state = b2_last_fragment ? CONTEXT_IDLE : CONTEXT_DISCARD;
+            result_release = in_frame || b2_has_pages;
+            result_drop = 1'b1;
+          end else begin
+            b2_result.state = b2_last_fragment ? CONTEXT_IDLE : CONTEXT_IN_FRAME;
+            result_complete = b2_last_fragment;
+          end
+        end
+        CONTEXT_DISCARD: begin
+          b2_result.state = b2_last_fragment ? CONTEXT_IDLE : CONTEXT_DISCARD;
+          result_release = b2_has_pages;
+        end
+        default: begin
+          b2_result.state = b2_last_fragment ? CONTEXT_IDLE : CONTEXT_STALE;
+          result_release = b2_has_pages;
+          result_drop = b2_last_fragment;
+        end
+      endcase
     end
   end
 
@@ -293,30 +316,20 @@ module urm_context_bank
     if (!rst_n) begin
       b3_word <= '0;
     end else begin
-      b3_word <= b2_word;
+      b3_word <= b2_result;
     end
   end
 
-  // stage valids and B2 actions
+  // stage valids
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b0_valid <= 1'b0;
       b1_valid <= 1'b0;
       b2_valid <= 1'b0;
-      b2_complete <= 1'b0;
-      b2_release <= 1'b0;
-      b2_link <= 1'b0;
-      b2_drop <= 1'b0;
-      b2_aged <= 1'b0;
     end else begin
       b0_valid <= b0_load;
       b1_valid <= b0_valid;
       b2_valid <= b1_valid;
-      b2_complete <= b1_valid && result_complete;
-      b2_release <= b1_valid && result_release;
-      b2_link <= b1_valid && result_link;
-      b2_drop <= b1_valid && result_drop;
-      b2_aged <= b1_valid && aged;
     end
   end
 
@@ -326,26 +339,28 @@ module urm_context_bank
   // B2: write back
   assign ram_write_enable = b2_valid;
   assign ram_write_address = b2_address;
-  assign ram_write_data = b2_word;
+  assign ram_write_data = b2_result;
 
   // B2: completion, or release and drop when the channel's queue is full
+  logic b2_complete;
   logic queue_full;
 
+  assign b2_complete = b2_valid && result_complete;
   assign queue_full = completion_full[b2_channel];
   assign event_channel = b2_channel;
   assign completion_valid = b2_complete && !queue_full;
-  assign completion.head = b2_word.head;
-  assign completion.bytes = b2_word.bytes;
+  assign completion.head = b2_result.head;
+  assign completion.bytes = b2_result.bytes;
   assign completion.context_index = {b2_address, bank_index};
-  assign release_valid = b2_release || (b2_complete && queue_full);
-  assign release_chain.head = b2_word.head;
-  assign release_chain.tail = b2_word.tail;
-  assign drop = b2_drop || (b2_complete && queue_full);
-  assign aged_drop = b2_aged;
+  assign release_valid = (b2_valid && result_release) || (b2_complete && queue_full);
+  assign release_chain.head = b2_result.head;
+  assign release_chain.tail = b2_result.tail;
+  assign drop = (b2_valid && result_drop) || (b2_complete && queue_full);
+  assign aged_drop = b2_valid && aged;
 
-  // B2: link the frame's old tail page to the fragment
-  assign link_valid = b2_link;
-  assign link_page = b2_link_page;
-  assign link_next = b2_link_next;
+  // B2: link the old tail to the fragment
+  assign link_valid = b2_valid && result_link;
+  assign link_page = b2_current.tail;
+  assign link_next = b2_first_page;
 
 endmodule
