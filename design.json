@@ -98,8 +98,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/environment.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

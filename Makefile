@@ -1,0 +1,129 @@
+# Yucamane-URM implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD ?= build/urm
+THREADS ?= 8
+
+# Completion queue entries, as the RTL sets them unless given (make CQ_DEPTH=40).
+CQ_DEPTH ?=
+MACRO_HALO ?= 10
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+
+export BUILD THREADS CQ_DEPTH RTL_FILES MACRO_HALO
+
+OPENROAD := openroad -no_init -no_splash -exit
+PYROAD := openroad -python -no_splash -exit
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIBERTY := $(foreach master,$(SRAMS),$(BUILD)/lib/$(master)_TT_1p8V_25C.lib)
+SDC := constraints/func.sdc constraints/shift.sdc constraints/environment.sdc
+PLACED := $(BUILD)/3_3_detail.odb
+
+.PHONY: all synth floorplan place placed reports check-floorplan early clean
+
+all: reports check-floorplan
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_6_power.odb
+place: $(BUILD)/3_1_global.odb
+placed: $(PLACED)
+
+$(BUILD)/.folders:
+	mkdir -p $(BUILD)/lib $(BUILD)/logs $(BUILD)/reports
+	touch $@
+
+# The SRAMs' Liberty limits input slew to 0.04 ns, which no driver meets, so
+# the flow reads copies without it and the SDC sets the limit.
+$(BUILD)/lib/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.lib | $(BUILD)/.folders
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# synthesis
+$(BUILD)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc.script flow/kit.tcl | $(BUILD)/.folders
+	yosys -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl
+
+# floorplan
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v $(SRAM_LIBERTY) $(SDC) flow/floorplan.tcl flow/setup.tcl flow/rc.tcl
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_1_floorplan.log
+
+$(BUILD)/2_2_macros.odb: $(BUILD)/2_1_floorplan.odb flow/macro_place.py
+	$(PYROAD) flow/macro_place.py 2>&1 | tee $(BUILD)/logs/2_2_macros.log
+
+$(BUILD)/2_3_pins.odb: $(BUILD)/2_2_macros.odb flow/pin_place.py
+	$(PYROAD) flow/pin_place.py 2>&1 | tee $(BUILD)/logs/2_3_pins.log
+
+$(BUILD)/2_4_scan.odb: $(BUILD)/2_3_pins.odb flow/scan_replace.py
+	$(PYROAD) flow/scan_replace.py 2>&1 | tee $(BUILD)/logs/2_4_scan.log
+
+$(BUILD)/2_5_taps.odb: $(BUILD)/2_4_scan.odb flow/tapcell.tcl
+	$(OPENROAD) flow/tapcell.tcl 2>&1 | tee $(BUILD)/logs/2_5_taps.log
+
+$(BUILD)/2_6_power.odb: $(BUILD)/2_5_taps.odb flow/power.tcl
+	$(OPENROAD) flow/power.tcl 2>&1 | tee $(BUILD)/logs/2_6_power.log
+
+# the shift mode's constraints, on the scan flops
+$(BUILD)/reports/shift_setup.txt: $(BUILD)/2_6_power.odb $(SDC) flow/check_mode.tcl
+	DATABASE=$< MODE=shift $(OPENROAD) flow/check_mode.tcl 2>&1 | tee $@
+
+# placement
+$(BUILD)/3_1_global.odb: $(BUILD)/2_6_power.odb $(BUILD)/reports/shift_setup.txt flow/global_place.tcl
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/3_1_global.log
+
+$(BUILD)/3_2_repair.odb: $(BUILD)/3_1_global.odb flow/repair.tcl
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(BUILD)/logs/3_2_repair.log
+
+$(BUILD)/3_3_detail.odb: $(BUILD)/3_2_repair.odb flow/detail_place.tcl
+	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/logs/3_3_detail.log
+
+# reports and checks
+LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(foreach master,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(master).lef)
+
+reports: $(BUILD)/reports/placed_timing.txt $(BUILD)/reports/placed.png
+
+$(BUILD)/reports/placed_timing.txt $(BUILD)/3_3_detail.def &: $(PLACED) flow/report.tcl
+	$(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/logs/4_report.log
+
+$(BUILD)/reports/placed.png: $(BUILD)/3_3_detail.def flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd def_file=$< -rd png=$@ -rd lefs="$(LEFS)"
+
+check-floorplan: $(PLACED)
+	$(PYROAD) scripts/check_floorplan.py $(PLACED)
+
+early: $(PLACED)
+	signoff run signoff/urm.toml --early $(PLACED)
+
+clean:
+	rm -rf $(BUILD)
+
+# verification
+SIGNOFF_RUN := signoff run signoff/urm.toml -j $(THREADS)
+
+.PHONY: bench function model model-test ci
+
+bench:
+	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/signoff/function
+
+model:
+	$(MAKE) -C protocol model
+
+model-test:
+	python3 -m unittest discover -s tests/model
+
+# the test command of CI
+ci: function model-test
+	$(MAKE) placed
+	$(MAKE) reports
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+# four-state check of a netlist: no control output unknown after reset
+NETLIST ?= $(BUILD)/1_synth.v
+.PHONY: xcheck
+xcheck: $(NETLIST)
+	scripts/xcheck/xcheck.sh $(NETLIST)

@@ -1,0 +1,114 @@
+# Pin placement: channels west, uplink east, registers, scan and clocks north
+import fnmatch
+import os
+import re
+import sys
+
+from openroad import Design, Tech
+import odb
+
+build = os.environ["BUILD"]
+
+tech = Tech()
+design = Design(tech)
+design.readDb(f"{build}/2_2_macros.odb")
+block = design.getBlock()
+technology = design.getDb().getTech()
+
+
+def microns(value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def dbu(value):
+    return int(round(value * block.getDbUnitsPerMicron()))
+
+
+def bit_order(name):
+    match = re.match(r"(.*?)(?:\[(\d+)\])?$", name)
+    return match.group(1), int(match.group(2) or 0)
+
+
+def ports(*patterns):
+    found = []
+    for pattern in patterns:
+        matched = sorted((term for term in block.getBTerms() if fnmatch.fnmatchcase(term.getName(), pattern)),
+                         key=lambda term: bit_order(term.getName()))
+        if not matched:
+            sys.exit(f"no port matches {pattern}")
+        found += [term for term in matched if term not in found]
+    return found
+
+
+die = block.getDieArea()
+core = block.getCoreArea()
+srams = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()), key=lambda inst: inst.getBBox().xMin())
+columns_gap = (srams[0].getBBox().xMax(), srams[-1].getBBox().xMin())
+
+# Pins sit on the routing tracks of met3 on the west and east edges and of
+# met2 on the north edge, 1 um deep into the die.
+pin_depth = dbu(1.0)
+horizontal = technology.findLayer("met3")
+vertical = technology.findLayer("met2")
+
+
+def track_grid(layer, direction):
+    grid = block.findTrackGrid(layer)
+    return grid.getGridX() if direction == "x" else grid.getGridY()
+
+
+def spread(terms, side, start, end):
+    """Places terms in order, evenly from start to end along one edge, each on the nearest free track."""
+    layer = vertical if side == "north" else horizontal
+    tracks = track_grid(layer, "x" if side == "north" else "y")
+    tracks = [track for track in tracks if start <= track <= end]
+    if len(tracks) < len(terms):
+        sys.exit(f"{side}: {len(terms)} pins do not fit {len(tracks)} tracks")
+    step = len(tracks) / len(terms)
+    half = layer.getWidth() // 2
+    for position, term in enumerate(terms):
+        track = tracks[int((position + 0.5) * step)]
+        for pin in list(term.getBPins()):
+            odb.dbBPin_destroy(pin)
+        pin = odb.dbBPin_create(term)
+        if side == "west":
+            odb.dbBox_create(pin, layer, die.xMin(), track - half, die.xMin() + pin_depth, track + half)
+        elif side == "east":
+            odb.dbBox_create(pin, layer, die.xMax() - pin_depth, track - half, die.xMax(), track + half)
+        else:
+            odb.dbBox_create(pin, layer, track - half, die.yMax() - pin_depth, track + half, die.yMax())
+        pin.setPlacementStatus("FIRM")
+
+
+def channel_ports(channel):
+    prefix = f"s{channel}_axis_"
+    return ports(prefix + "tvalid", prefix + "tready", prefix + "tlast", prefix + "tuser*", prefix + "tkeep*", prefix + "tdata*")
+
+
+# West: the four channels in quarters of the edge, channel 0 at the bottom.
+quarter = core.dy() // 4
+for channel in range(4):
+    bottom = core.yMin() + channel * quarter
+    spread(channel_ports(channel), "west", bottom + quarter // 8, bottom + quarter - quarter // 8)
+
+# East: the uplink over the middle three quarters, clock and reset at its centre.
+uplink = ports("m_axis_tvalid", "m_axis_tready", "m_axis_tlast", "m_axis_tuser*", "m_axis_tkeep*")
+data = ports("m_axis_tdata*")
+half_data = len(data) // 2
+east = uplink + data[:half_data] + ports("clk_up", "rst_up_n") + data[half_data:]
+spread(east, "east", core.yMin() + core.dy() // 8, core.yMax() - core.dy() // 8)
+
+# North, between the SRAM columns above the registers: AXI4-Lite, then the
+# clocks and resets in the middle, then the scan ports.
+registers = ports("s_axil_aw*", "s_axil_w*", "s_axil_b*", "s_axil_ar*", "s_axil_r*")
+clocks = ports("clk_core", "clk_cfg", "scan_clk", "rst_core_n", "rst_cfg_n")
+scan = ports("test_mode", "scan_en", "scan_in*", "scan_out*")
+spread(registers + clocks + scan, "north", columns_gap[0], columns_gap[1])
+
+# Every port must now have exactly one pin.
+unplaced = [term.getName() for term in block.getBTerms() if len(list(term.getBPins())) != 1]
+if unplaced:
+    sys.exit(f"ports without a pin: {' '.join(unplaced)}")
+print(f"placed {len(list(block.getBTerms()))} pins")
+
+design.writeDb(f"{build}/2_3_pins.odb")
