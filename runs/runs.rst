@@ -49,3 +49,13 @@ exist. Cell area includes taps.
      -
      - 851,812 (86,234 cells)
      - 02-first-placement.rst
+   * - place-2
+     - 688e358
+     - detailed placement
+     - -0.216
+     - -0.216
+     -
+     -
+     -
+     - 852,898 (84,947 cells)
+     - 03-second-placement.rst
