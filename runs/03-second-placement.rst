@@ -66,6 +66,13 @@ to register the metadata read on the pool side, which costs the walker one
 cycle a page and is covered by the descriptor queue's read-ahead, or to move
 the walker next to the pool.
 
+The floorplan check (make check-floorplan) passes on this database, with the
+note that the scan chains are not stitched yet. It was seen to fail on a copy
+in which one page SRAM was turned to R90: six items failed (orientation,
+fixed status, column position, two channels and 16,572 cells inside a
+keep-out) and it exited with status 1. signoff --early on this database
+passes every item it judges (lock, taps, constrained, exceptions, sdc).
+
 One slew miss remains on page_write_data[102] (1.12 ns against the 0.75 ns
 limit), a page memory write data register whose input crosses the same
 column. The shift mode's constraints check clean on this database. Not
