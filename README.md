@@ -38,14 +38,16 @@ on the kit's typical-only views, so every SRAM path figure is an estimate.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst,
 doc/design_review.rst, doc/integration.rst), the Murphi models, the full RTL
-at its planned size, the testbench with twelve runs against the reference
+at full size, the testbench with twelve runs against the reference
 model, mutants and coverage, the constraints for both modes, and the flow
 through detailed placement on a designed floorplan.
 
 Open: clock trees with the skew schedule, scan stitching, routing, GDS and a
-full sign-off run; the reservation starvation case (row D of the design
-review); the instance count, about twice the plan. Every check that is not
-met stands in signoff/pending with its reason.
+full sign-off run; the last placed miss (0.216 ns on the uplink reader's
+metadata read across the page column); the reservation starvation case (row D
+of the design review); the instance count, about twice the plan; and the CI
+run time, about 110 minutes, most of it in timing-driven global placement.
+Every check that is not met stands in signoff/pending with its reason.
 
 ## Tools
 
