@@ -6,6 +6,7 @@ options = pya.LoadLayoutOptions()
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.produce_cell_outlines = True
+# Every macro takes its size from the LEF, since no GDS is read.
 options.lefdef_config.macro_resolution_mode = 1
 design = pya.Layout()
 design.read(def_file, options)
