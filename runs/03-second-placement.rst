@@ -73,7 +73,7 @@ fixed status, column position, two channels and 16,572 cells inside a
 keep-out) and it exited with status 1. signoff --early on this database
 passes every item it judges (lock, taps, constrained, exceptions, sdc).
 
-One slew miss remains on page_write_data[102] (1.12 ns against the 0.75 ns
-limit), a page memory write data register whose input crosses the same
-column. The shift mode's constraints check clean on this database. Not
+After legalisation 68 pins are over the 0.75 ns slew limit, the worst on
+page_write_data[102] (1.12 ns), a page memory write data register whose input
+crosses the same column. No repair runs after detailed placement yet. The shift mode's constraints check clean on this database. Not
 checked in this run: clock tree, hold, routing, congestion and IR.
