@@ -14,6 +14,10 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 export BUILD THREADS CQ_DEPTH RTL_FILES MACRO_HALO
 
+# A stage is redone when the content of an input changes, not its date.
+FLOW_INPUTS := $(RTL_FILES) $(wildcard flow/* constraints/*.sdc scripts/*/*) design.json
+$(shell python3 scripts/restamp.py $(BUILD)/.inputs.json $(FLOW_INPUTS))
+
 OPENROAD := openroad -no_init -no_splash -exit
 PYROAD := openroad -python -no_splash -exit
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
@@ -21,7 +25,7 @@ SRAM_LIBERTY := $(foreach master,$(SRAMS),$(BUILD)/lib/$(master)_TT_1p8V_25C.lib
 SDC := constraints/func.sdc constraints/shift.sdc constraints/environment.sdc
 PLACED := $(BUILD)/3_3_detail.odb
 
-.PHONY: all synth floorplan place placed reports check-floorplan early clean
+.PHONY: all synth floorplan place placed stitched clock route final gds reports check-floorplan early clean
 
 all: reports check-floorplan
 
@@ -29,6 +33,11 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_6_power.odb
 place: $(BUILD)/3_1_global.odb
 placed: $(PLACED)
+stitched: $(BUILD)/3_4_stitch.odb
+clock: $(BUILD)/4_2_repair.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 $(BUILD)/.folders:
 	mkdir -p $(BUILD)/lib $(BUILD)/logs $(BUILD)/reports
@@ -76,6 +85,50 @@ $(BUILD)/3_2_repair.odb: $(BUILD)/3_1_global.odb flow/repair.tcl
 $(BUILD)/3_3_detail.odb: $(BUILD)/3_2_repair.odb flow/detail_place.tcl
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/logs/3_3_detail.log
 
+# scan chains, clock trees and timing repair
+$(BUILD)/3_4_stitch.odb $(BUILD)/reports/scan_chains.txt &: $(PLACED) flow/scan_stitch.py
+	$(PYROAD) flow/scan_stitch.py 2>&1 | tee $(BUILD)/logs/3_4_stitch.log
+
+$(BUILD)/4_1_clock.odb: $(BUILD)/3_4_stitch.odb flow/clock_tree.tcl
+	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(BUILD)/logs/4_1_clock.log
+
+$(BUILD)/4_2_repair.odb: $(BUILD)/4_1_clock.odb flow/clock_repair.tcl
+	$(OPENROAD) flow/clock_repair.tcl 2>&1 | tee $(BUILD)/logs/4_2_repair.log
+
+# routing
+SRAM_ANTENNA_GATE_AREA := 0.06
+export SRAM_ANTENNA_GATE_AREA
+
+$(BUILD)/5_1_groute.odb: $(BUILD)/4_2_repair.odb flow/global_route.tcl
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/5_1_groute.log
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_groute.odb flow/detail_route.tcl
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/5_2_route.log
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_2_route.odb flow/finish.tcl
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
+
+# The SRAM LEFs lack antenna values: sign-off reads copies that give each
+# input pin the gate area that the flow assumed.
+SRAM_LEF_COPIES := $(foreach master,$(SRAMS),$(BUILD)/lib/$(master).lef)
+$(BUILD)/lib/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef flow/antenna_lef.py | $(BUILD)/.folders
+	python3 flow/antenna_lef.py $< $(SRAM_ANTENNA_GATE_AREA) > $@
+
+# GDS
+GDS_FILES := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
+	$(foreach master,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(master).gds)
+
+$(BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt | $(BUILD)/.folders
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+			$(foreach master,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(master).lef) \
+		--reference-dir $(BUILD)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/klayout.lyt $(SRAM_LEF_COPIES)
+	klayout -zz -rd design_name=urm -rd in_def=$(BUILD)/6_final.def -rd in_files="$(GDS_FILES)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log
+
 # reports and checks
 LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
@@ -121,6 +174,40 @@ ci: function model-test
 	$(MAKE) reports
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# own checks of the final layout: scan shift through every chain, the clock
+# arrivals and schedule at each corner, and the four-state check
+.PHONY: scan-shift clock-report xcheck-final own-checks signoff
+CLOCK_OUT := $(BUILD)/reports/clock
+SIGNOFF_OUT := build/signoff/urm
+
+scan-shift: $(BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt
+	scripts/scan/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt
+
+# With SPEF from a sign-off run the arrivals use extracted parasitics,
+# otherwise the routing estimate.
+clock-report: $(BUILD)/6_final.odb
+	for corner in slow fast; do \
+		spef=$$(ls $(SIGNOFF_OUT)/parasitics/*$$corner*.spef 2>/dev/null | head -n 1); \
+		DATABASE=$< CORNER=$$corner OUT=$(CLOCK_OUT) SPEF=$$spef \
+			$(OPENROAD) scripts/clock/clock_report.tcl 2>&1 | tee $(CLOCK_OUT)_$$corner.log || status=1; \
+	done; \
+	python3 scripts/clock/schedule_table.py runs/clock_schedule.rst --reports $(CLOCK_OUT) || status=1; \
+	exit $${status:-0}
+
+xcheck-final: $(BUILD)/6_final.v
+	scripts/xcheck/xcheck.sh $(BUILD)/6_final.v
+
+own-checks:
+	$(MAKE) -k scan-shift xcheck-final clock-report
+
+# Everything from a clean checkout to GDS, the full sign-off run and the own
+# checks. The own checks run even when sign-off fails.
+signoff: $(BUILD)/6_final.gds $(SRAM_LEF_COPIES)
+	mkdir -p $(CLOCK_OUT)
+	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $${status:-0}
 
 # four-state check of a netlist: no control output unknown after reset
 NETLIST ?= $(BUILD)/1_synth.v

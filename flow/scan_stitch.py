@@ -1,0 +1,206 @@
+# Scan stitching by placement: six chains on clk_core, one on clk_cfg, one on clk_up
+import os
+import re
+import sys
+
+from openroad import Design, Tech
+import odb
+
+build = os.environ["BUILD"]
+source = os.environ.get("SOURCE", f"{build}/3_3_detail.odb")
+
+tech = Tech()
+design = Design(tech)
+design.readDb(source)
+block = design.getBlock()
+db = design.getDb()
+
+chains_per_domain = {"core": 6, "cfg": 1, "up": 1}
+band_height = 60.0
+
+scan_flop = re.compile(r"^sky130_fd_sc_hd__sdf[a-z]+_\d+$")
+clock_gate = re.compile(r"^sky130_fd_sc_hd__sdlclkp_\d+$")
+# A synchroniser's first stage must see only its foreign input, so it leaves
+# the chains and goes back to its plain flop.
+first_stage = re.compile(r"\.stage_meta(\\?\[\d+\\?\])?\$")
+
+
+def microns(value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def find_inst(name):
+    inst = block.findInst(name)
+    if inst is None:
+        sys.exit(f"no instance {name}")
+    return inst
+
+
+def output_net(inst, pin):
+    net = inst.findITerm(pin).getNet()
+    if net is None:
+        sys.exit(f"{inst.getName()}/{pin} drives no net")
+    return net
+
+
+def new_net(name):
+    net = odb.dbNet_create(block, name)
+    if net is None:
+        sys.exit(f"cannot create net {name}")
+    return net
+
+
+# registers of each domain, traced from its clock mux through the clock gates
+def domain_flops(mux_name):
+    flops = []
+    pending = [output_net(find_inst(mux_name), "X")]
+    while pending:
+        net = pending.pop()
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            pin = iterm.getMTerm().getName()
+            if master.isBlock():
+                continue
+            if clock_gate.match(master.getName()) and pin == "CLK":
+                pending.append(output_net(inst, "GCLK"))
+            elif pin == "CLK" and master.getName().startswith("sky130_fd_sc_hd__"):
+                flops.append(inst)
+            else:
+                sys.exit(f"unexpected clock load {inst.getName()}/{pin} ({master.getName()})")
+    return flops
+
+
+# plain twin of a scan flop, in the same place and on the same nets
+def unscan(inst):
+    master = inst.getMaster()
+    plain = db.findMaster(master.getName().replace("__sdf", "__df"))
+    if plain is None:
+        sys.exit(f"{inst.getName()}: {master.getName()} has no plain twin")
+    name = inst.getName()
+    connections = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms()
+                   if iterm.getNet() is not None and iterm.getMTerm().getName() not in ("SCD", "SCE")}
+    location = inst.getLocation()
+    orient = inst.getOrient()
+    replacement = odb.dbInst_create(block, plain, name + "_plain")
+    for pin, net in connections.items():
+        replacement.findITerm(pin).connect(net)
+    odb.dbInst_destroy(inst)
+    replacement.rename(name)
+    replacement.setOrient(orient)
+    replacement.setLocation(*location)
+    replacement.setPlacementStatus("PLACED")
+    return replacement
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return microns((box.xMin() + box.xMax()) / 2), microns((box.yMin() + box.yMax()) / 2)
+
+
+# Bands of 60 um run west to east and east to west in turn, so that
+# neighbours in a chain are neighbours on the die.
+def serpentine(flops):
+    def key(inst):
+        x, y = centre(inst)
+        band = int(y // band_height)
+        return band, x if band % 2 == 0 else -x
+    return sorted(flops, key=key)
+
+
+def port_net(name):
+    term = block.findBTerm(name)
+    if term is None:
+        sys.exit(f"no port {name}")
+    return term
+
+
+buffer_master = db.findMaster("sky130_fd_sc_hd__buf_4")
+
+domains = {}
+unscanned = []
+for domain in chains_per_domain:
+    flops = domain_flops(f"u_clock_mux_{domain}.u_mux")
+    stitched = []
+    for inst in flops:
+        if first_stage.search(inst.getName()):
+            if scan_flop.match(inst.getMaster().getName()):
+                unscanned.append(unscan(inst).getName())
+        elif scan_flop.match(inst.getMaster().getName()):
+            stitched.append(inst)
+        else:
+            sys.exit(f"{inst.getName()} is not a scan flop")
+    domains[domain] = serpentine(stitched)
+    print(f"{domain}: {len(flops)} registers, {len(stitched)} in chains")
+
+print(f"{len(unscanned)} synchroniser first stages returned to plain flops")
+
+# six equal core chains cut from the serpentine, then cfg and up
+chains = []
+for domain, count in chains_per_domain.items():
+    flops = domains[domain]
+    for index in range(count):
+        chains.append((domain, flops[index * len(flops) // count:(index + 1) * len(flops) // count]))
+
+report = []
+for index, (domain, flops) in enumerate(chains):
+    if not flops:
+        sys.exit(f"chain {index} is empty")
+
+    # scan_in through its own port buffer
+    term = port_net(f"scan_in[{index}]")
+    net = term.getNet()
+    if net is None:
+        net = new_net(f"scan_in[{index}]")
+        term.connect(net)
+    if list(net.getITerms()):
+        sys.exit(f"scan_in[{index}] already has a load")
+    buffer = odb.dbInst_create(block, buffer_master, f"scan_in_buffer_{index}")
+    pin_box = term.getBBox()
+    buffer.setLocation(pin_box.xMin(), min(pin_box.yMin(), block.getCoreArea().yMax() - 20000))
+    buffer.setPlacementStatus("PLACED")
+    buffer.findITerm("A").connect(net)
+    previous = new_net(f"scan_chain_{index}_in")
+    buffer.findITerm("X").connect(previous)
+
+    for inst in flops:
+        scd = inst.findITerm("SCD")
+        scd.disconnect()
+        scd.connect(previous)
+        previous = output_net(inst, "Q")
+
+    # scan_out from the last Q, through the port buffer that held it low
+    out_term = port_net(f"scan_out[{index}]")
+    drivers = [iterm for iterm in out_term.getNet().getITerms() if iterm.isOutputSignal()]
+    if len(drivers) != 1:
+        sys.exit(f"scan_out[{index}] has {len(drivers)} drivers")
+    out_buffer = drivers[0].getInst()
+    tie_net = out_buffer.findITerm("A").getNet()
+    out_buffer.findITerm("A").disconnect()
+    out_buffer.findITerm("A").connect(previous)
+    if tie_net is not None and not [iterm for iterm in tie_net.getITerms() if iterm.isInputSignal()]:
+        for iterm in list(tie_net.getITerms()):
+            tie = iterm.getInst()
+            if tie.getMaster().getName().startswith("sky130_fd_sc_hd__conb"):
+                if not [other for other in tie.getITerms() if other.getNet() not in (None, tie_net) and other.getMTerm().getSigType() == "SIGNAL"]:
+                    odb.dbInst_destroy(tie)
+        odb.dbNet_destroy(tie_net)
+
+    first_x, first_y = centre(flops[0])
+    last_x, last_y = centre(flops[-1])
+    report.append(f"{index} {domain} {len(flops)} {flops[0].getName()} {flops[-1].getName()}")
+    print(f"chain {index} ({domain}): {len(flops)} flops, from ({first_x:.0f}, {first_y:.0f}) to ({last_x:.0f}, {last_y:.0f})")
+
+# every scan flop in a chain, none left holding its own output or unclocked
+loops = [inst.getName() for inst in block.getInsts() if scan_flop.match(inst.getMaster().getName())
+         and inst.findITerm("SCD").getNet() == inst.findITerm("Q").getNet()]
+if loops:
+    sys.exit(f"{len(loops)} scan flops are in no chain, such as {loops[0]}")
+
+with open(f"{build}/reports/scan_chains.txt", "w") as output:
+    output.write("# chain domain length first last\n")
+    output.write("\n".join(report) + "\n")
+
+design.writeDb(f"{build}/3_4_stitch.odb")

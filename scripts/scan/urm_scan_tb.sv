@@ -1,0 +1,230 @@
+// Shift-mode testbench for a stitched urm netlist
+`timescale 1ns / 1ps
+
+module urm_scan_tb;
+
+  localparam int CHAINS = 8;
+  localparam int MAX_CYCLES = 8192;
+  localparam int EXTRA_CYCLES = 64;
+  localparam int RESET_CYCLES = 4;
+  localparam real SCAN_PERIOD = 50.0;
+
+  int lengths [CHAINS];
+  string domains [CHAINS];
+  int cycles;
+  logic sent [CHAINS][MAX_CYCLES];
+  logic seen [CHAINS][MAX_CYCLES];
+  logic [31:0] patterns [CHAINS];
+
+  // ports
+  logic scan_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [7:0] scan_in = 8'h0;
+  wire [7:0] scan_out;
+  wire s0_axis_tready;
+  wire s1_axis_tready;
+  wire s2_axis_tready;
+  wire s3_axis_tready;
+  wire m_axis_tvalid;
+  wire [127:0] m_axis_tdata;
+  wire [15:0] m_axis_tkeep;
+  wire m_axis_tlast;
+  wire [12:0] m_axis_tuser;
+  wire s_axil_awready;
+  wire s_axil_wready;
+  wire s_axil_bvalid;
+  wire [1:0] s_axil_bresp;
+  wire s_axil_arready;
+  wire s_axil_rvalid;
+  wire [31:0] s_axil_rdata;
+  wire [1:0] s_axil_rresp;
+
+  initial begin : scan_clock
+    forever begin
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // design, in shift mode with the functional clocks stopped
+  urm dut (
+    .clk_core(1'b0),
+    .clk_cfg(1'b0),
+    .clk_up(1'b0),
+    .scan_clk(scan_clk),
+    .rst_core_n(rst_n),
+    .rst_cfg_n(rst_n),
+    .rst_up_n(rst_n),
+    .s0_axis_tvalid(1'b0),
+    .s0_axis_tready(s0_axis_tready),
+    .s0_axis_tdata(32'h0),
+    .s0_axis_tkeep(4'h0),
+    .s0_axis_tlast(1'b0),
+    .s0_axis_tuser(12'h0),
+    .s1_axis_tvalid(1'b0),
+    .s1_axis_tready(s1_axis_tready),
+    .s1_axis_tdata(32'h0),
+    .s1_axis_tkeep(4'h0),
+    .s1_axis_tlast(1'b0),
+    .s1_axis_tuser(12'h0),
+    .s2_axis_tvalid(1'b0),
+    .s2_axis_tready(s2_axis_tready),
+    .s2_axis_tdata(32'h0),
+    .s2_axis_tkeep(4'h0),
+    .s2_axis_tlast(1'b0),
+    .s2_axis_tuser(12'h0),
+    .s3_axis_tvalid(1'b0),
+    .s3_axis_tready(s3_axis_tready),
+    .s3_axis_tdata(32'h0),
+    .s3_axis_tkeep(4'h0),
+    .s3_axis_tlast(1'b0),
+    .s3_axis_tuser(12'h0),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(1'b0),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .s_axil_awvalid(1'b0),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_awaddr(12'h0),
+    .s_axil_wvalid(1'b0),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_wdata(32'h0),
+    .s_axil_wstrb(4'h0),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(1'b1),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_arvalid(1'b0),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_araddr(12'h0),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(1'b1),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(1'b1),
+    .test_mode(1'b1)
+  );
+
+  // Galois LFSR, x^32 + x^22 + x^2 + x + 1
+  function automatic logic [31:0] advance(input logic [31:0] state);
+    if (state[0]) begin
+      return (state >> 1) ^ 32'h80200003;
+    end
+    return state >> 1;
+  endfunction
+
+  // first delay at which the output repeats the input over at least 32 bits
+  function automatic int matching_delay(input int chain);
+    bit same;
+    for (int delay = 0; delay + 32 <= cycles; delay++) begin
+      same = 1'b1;
+      for (int index = delay; index < cycles && same; index++) begin
+        same = seen[chain][index] === sent[chain][index - delay];
+      end
+      if (same) begin
+        return delay;
+      end
+    end
+    return -1;
+  endfunction
+
+  // chain lengths
+  initial begin : setup
+    int longest;
+    int length;
+    string domain;
+    longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length) || length < 1) begin
+        $display("no length given for chain %0d", chain);
+        $display("SCAN FAIL");
+        $finish;
+      end
+      lengths[chain] = length;
+      domain = "?";
+      void'($value$plusargs($sformatf("domain%0d=%%s", chain), domain));
+      domains[chain] = domain;
+      if (lengths[chain] > longest) begin
+        longest = lengths[chain];
+      end
+      patterns[chain] = 32'h1234567 * (chain + 1) ^ 32'h9e3779b9;
+    end
+    cycles = longest + EXTRA_CYCLES;
+    if (cycles > MAX_CYCLES) begin
+      $display("chains longer than %0d cycles are not supported", MAX_CYCLES - EXTRA_CYCLES);
+      $display("SCAN FAIL");
+      $finish;
+    end
+  end
+
+  // Inputs change and outputs are sampled at the falling edge of scan_clk,
+  // half a period away from the flops. The resets rise there too, because
+  // no synchroniser times their release in test mode.
+  initial begin : shift
+    repeat (RESET_CYCLES) begin
+      @(negedge scan_clk);
+    end
+    rst_n = 1'b1;
+    $display("reset released at %.1f ns, shifting %0d cycles", $realtime, cycles);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge scan_clk);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        seen[chain][cycle] = scan_out[chain];
+        patterns[chain] = advance(patterns[chain]);
+        sent[chain][cycle] = patterns[chain][0];
+        scan_in[chain] = patterns[chain][0];
+      end
+    end
+    @(negedge scan_clk);
+    report();
+  end
+
+  // report
+  task automatic report();
+    int failures;
+    failures = 0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int compared;
+      int mismatches;
+      int unknown;
+      string verdict;
+      compared = 0;
+      mismatches = 0;
+      unknown = 0;
+      for (int cycle = lengths[chain]; cycle < cycles; cycle++) begin
+        compared++;
+        if (seen[chain][cycle] !== 1'b0 && seen[chain][cycle] !== 1'b1) begin
+          unknown++;
+        end
+        if (seen[chain][cycle] !== sent[chain][cycle - lengths[chain]]) begin
+          mismatches++;
+        end
+      end
+      verdict = "PASS";
+      if (compared < EXTRA_CYCLES || mismatches > 0 || unknown > 0) begin
+        verdict = "FAIL";
+        failures++;
+      end
+      $display("chain %0d %-4s length %4d, bits compared %4d, mismatches %4d, X or Z %4d  %s", chain, domains[chain], lengths[chain], compared, mismatches, unknown, verdict);
+      if (mismatches > 0) begin
+        int delay;
+        delay = matching_delay(chain);
+        if (delay < 0) begin
+          $display("  chain %0d output repeats its input at no delay", chain);
+        end else begin
+          $display("  chain %0d output repeats its input at a delay of %0d", chain, delay);
+        end
+      end
+    end
+    if (failures == 0) begin
+      $display("SCAN PASS");
+    end else begin
+      $display("SCAN FAIL");
+    end
+    $finish;
+  endtask
+
+endmodule
