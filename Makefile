@@ -6,13 +6,14 @@ SHELL := /bin/bash
 
 BUILD ?= build/urm
 THREADS ?= 8
+ROUTE_THREADS ?= 14
 
 # Completion queue entries, as the RTL sets them unless given (make CQ_DEPTH=40).
 CQ_DEPTH ?=
 MACRO_HALO ?= 10
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
-export BUILD THREADS CQ_DEPTH RTL_FILES MACRO_HALO
+export BUILD THREADS ROUTE_THREADS CQ_DEPTH RTL_FILES MACRO_HALO
 
 # A stage is redone when the content of an input changes, not its date.
 FLOW_INPUTS := $(RTL_FILES) $(wildcard flow/* constraints/*.sdc scripts/*/*) design.json
@@ -136,6 +137,9 @@ LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 
 reports: $(BUILD)/reports/placed_timing.txt $(BUILD)/reports/placed.png
 
+$(BUILD)/reports/routed.png: $(BUILD)/6_final.def flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd def_file=$< -rd png=$@ -rd lefs="$(LEFS)"
+
 $(BUILD)/reports/placed_timing.txt $(BUILD)/3_3_detail.def &: $(PLACED) flow/report.tcl
 	$(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/logs/4_report.log
 
@@ -145,7 +149,7 @@ $(BUILD)/reports/placed.png: $(BUILD)/3_3_detail.def flow/layout_image.py
 check-floorplan: $(PLACED)
 	$(PYROAD) scripts/check_floorplan.py $(PLACED)
 
-early: $(PLACED)
+early: $(PLACED) $(SRAM_LEF_COPIES)
 	signoff run signoff/urm.toml --early $(PLACED)
 
 clean:
@@ -156,10 +160,10 @@ SIGNOFF_RUN := signoff run signoff/urm.toml -j $(THREADS)
 
 .PHONY: bench function model model-test ci
 
-bench:
+bench: $(SRAM_LEF_COPIES)
 	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff/bench
 
-function:
+function: $(SRAM_LEF_COPIES)
 	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 model:
@@ -187,8 +191,9 @@ scan-shift: $(BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt
 # With SPEF from a sign-off run the arrivals use extracted parasitics,
 # otherwise the routing estimate.
 clock-report: $(BUILD)/6_final.odb
-	for corner in slow fast; do \
-		spef=$$(ls $(SIGNOFF_OUT)/parasitics/*$$corner*.spef 2>/dev/null | head -n 1); \
+	for pair in slow:ss fast:ff; do \
+		corner=$${pair%%:*}; \
+		spef=$$(ls $(SIGNOFF_OUT)/parasitics/$${pair##*:}_*.spef 2>/dev/null | head -n 1); \
 		DATABASE=$< CORNER=$$corner OUT=$(CLOCK_OUT) SPEF=$$spef \
 			$(OPENROAD) scripts/clock/clock_report.tcl 2>&1 | tee $(CLOCK_OUT)_$$corner.log || status=1; \
 	done; \
@@ -202,12 +207,13 @@ own-checks:
 	$(MAKE) -k scan-shift xcheck-final clock-report
 
 # Everything from a clean checkout to GDS, the full sign-off run and the own
-# checks. The own checks run even when sign-off fails.
+# checks. The own checks run even when sign-off fails, and the target fails
+# if either does.
 signoff: $(BUILD)/6_final.gds $(SRAM_LEF_COPIES)
 	mkdir -p $(CLOCK_OUT)
-	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	exit $${status:-0}
+	$(SIGNOFF_RUN) --out $(SIGNOFF_OUT) || status=$$?; echo $${status:-0} > $(BUILD)/reports/signoff.status
+	$(MAKE) own-checks
+	exit $$(cat $(BUILD)/reports/signoff.status)
 
 # four-state check of a netlist: no control output unknown after reset
 NETLIST ?= $(BUILD)/1_synth.v

@@ -12,8 +12,8 @@ design = pya.Layout()
 design.read(def_file, options)
 top = design.top_cell()
 
-# The picture is a flat layout of its own: a box for each SRAM, tap and
-# other cell, and the top level's met4 and met5 straps.
+# The picture is a flat layout of its own: a box for each SRAM, tap or fill
+# and other cell, and the top level's met4 and met5 shapes.
 picture = pya.Layout()
 picture.dbu = design.dbu
 canvas = picture.create_cell("urm")
@@ -33,7 +33,8 @@ for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith("VIA"):
         continue
-    kind = "srams" if name.startswith("sky130_sram") else "taps" if "tapvpwrvgnd" in name else "cells"
+    filler = any(part in name for part in ("tapvpwrvgnd", "__fill_", "__decap_"))
+    kind = "srams" if name.startswith("sky130_sram") else "taps" if filler else "cells"
     regions[kind].insert(instance.bbox())
 for kind, region in regions.items():
     canvas.shapes(layers[kind]).insert(region.merged())
