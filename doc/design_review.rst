@@ -121,7 +121,8 @@ written. Rows A to C come from a second reading of the fixed plan.
        tolerance by 0.6 ns at one corner.
      - minor
      - The skew schedule states each planned arrival per corner.
-     - skew and insertion check of the sign-off run at both corners
+     - scripts/clock/clock_report.tcl at both corners; the first tree put
+       the context SRAM clocks within 0.05 ns of the plan at both
    * - DR-12
      - The half-cycle read budget used 0.15 ns of setup, but scan flops need
        0.49 to 0.71 ns at the slow corner, and the schedule tolerance and
@@ -167,7 +168,11 @@ written. Rows A to C come from a second reading of the fixed plan.
 Row D came from checking the reservation rule at full size beside the
 protocol models, and is the only one still open.
 
-Two risks were raised without a failing case and are measured after the
-first clock tree: the 3.5 ns insertion cap against an estimate of 3.1 to
-3.2 ns across this die, and whether the clk_cfg tree can follow clk_core's
-insertion closely enough that the timed crossings need no hold repair.
+Two risks were raised without a failing case and were measured on the
+first clock tree. The 3.5 ns insertion cap, against an estimate of 3.1 to
+3.2 ns across this die, is missed: clk_core reaches its registers 4.3 to
+5.9 ns after the port at the slow corner, because the tree balances its
+registers against the branches behind 153 clock gates. The clk_cfg tree
+follows clk_core's mean within 0.01 ns at the fast corner and is 0.25 ns late
+at the slow one, against the 0.2 ns asked for. Both are open, and the first
+full pass in the run records gives the breakdown.

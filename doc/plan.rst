@@ -737,10 +737,34 @@ and flags settle through synchronous clears.
 Test
 ====
 
-Scan replaces every flop. There are eight chains, each within one domain: six
-on clk_core, one on clk_cfg and one on clk_up. They are stitched in placement
-order and never end on a synchroniser's first stage. In shift mode every
-chain runs on scan_clk at 20 MHz.
+Scan replaces every flop but the synchronisers' first stages. There are
+eight chains, each within one domain: six on clk_core, one on clk_cfg and one
+on clk_up. They are stitched after detailed placement in bands of 60 um that
+run west to east and back, and the clk_core order is cut into six equal
+chains. The 15 first stages stay plain flops outside the chains, so that
+each sees only its foreign input. In shift mode every chain runs on scan_clk
+at 20 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 56
+
+   * - Chain
+     - Domain
+     - Flops
+     - Ports
+   * - 0 to 5
+     - clk_core
+     - 1,568 or 1,569
+     - scan_in[0..5], scan_out[0..5]
+   * - 6
+     - clk_cfg
+     - 99
+     - scan_in[6], scan_out[6]
+   * - 7
+     - clk_up
+     - 194
+     - scan_in[7], scan_out[7]
 
 .. list-table::
    :header-rows: 1
@@ -761,7 +785,9 @@ chain runs on scan_clk at 20 MHz.
        synchronisers, every clock gate is forced open
 
 Each clock mux (``u_mux`` inside ``urm_clock_mux``) is one
-sky130_fd_sc_hd__mux2_2 with test_mode on its select. Register groups of 16
+sky130_fd_sc_hd__mux2_2 with test_mode on its select, which the flow sizes up
+to mux2_8 before the clock tree, because the mux2_2 took 1 ns at the slow
+corner to drive the tree's root buffers. Register groups of 16
 bits or more with one enable are clocked through ``urm_clock_gate``, a
 sky130_fd_sc_hd__sdlclkp_2 whose SCE pin is scan_en. Kit cells are
 instantiated only inside these wrappers.
@@ -792,7 +818,30 @@ OpenROAD's initialize_floorplan does, and starts at 45% at 1.3:1.
    * - width x height at 1.3:1 (height = sqrt(5.180 / 1.3))
      - 2,595 x 1,996 um
 
-The outline is fixed at RTL freeze from the frozen netlist's cell area.
+RTL freeze
+----------
+
+The RTL is frozen at commit 688e358. Its synthesised netlist (CQ_DEPTH 32)
+has 67,565 standard cells of 525,490 um2 and the eight SRAMs of
+1,901,004 um2. At 45% utilisation and 1.3:1 that gives the outline below,
+which initialize_floorplan snaps to whole rows and sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Width x height (um)
+     - Area (um2)
+   * - core
+     - 2,647.30 x 2,034.56
+     - 5,386,091
+   * - die, 10 um around the core
+     - 2,667.615 x 2,056.63
+     - 5,486,297
+
+After freeze an RTL change needs a reason from a report, a review or a
+failing test.
 
 Data flows west to east and the SRAMs stand in two columns across it, each
 inset 18% of the core width from its own edge. From west to east that gives a
@@ -879,6 +928,9 @@ run with the workload's activity confirms or changes these sizes.
 
 Timing budgets
 ==============
+
+The block is timed flat, as one level, so there is no hierarchy to time
+across and no block timing model inside it.
 
 All figures are at the slow corner (ss, 1.60 V, 100 C, 12.86 ns) with 3%
 setup uncertainty and a 5% derate, 10% on the SRAMs. Hold is also checked at
@@ -974,6 +1026,14 @@ the fast one, and the schedule states each corner's arrival on its own.
      - clk_core mean
      - clk_core mean
      - 0.2 ns
+
+Each SRAM column has a branch of its own from the clk_core mux: a root
+buffer, a column buffer in the middle channel and one buffer under each SRAM
+that drives both of its clock pins. The branch is built after the register
+tree and then lengthened by clkbuf_4 stages at its root until it reaches its
+planned arrival at the slow corner. The clk_cfg tree is lengthened in the
+same way to the clk_core mean. The page SRAMs are planned at the clk_core
+mean. The achieved arrivals are in the run records.
 
 Insertion delay stays at or below 3.5 ns at every clk_core and clk_up sink,
 the scheduled ones included. A first estimate across this die is 3.1 to
