@@ -171,7 +171,10 @@ Hand-off views
      - the planned and achieved arrival of each scheduled clock pin per
        corner, with the reason for each offset
 
-All views are built from the routed database by the project's Makefile.
+The project's Makefile builds the GDS, the netlist and the skew schedule
+table from the routed database (make gds, make final, make clock-report),
+and sign-off extracts the SPEF. The LEF abstract and the Liberty model are
+not built yet.
 
 The block is one level, so flat timing across a hierarchy of our own does not
 apply. At chip level the block is timed either by its Liberty model or by

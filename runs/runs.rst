@@ -2,9 +2,10 @@ Runs
 ====
 
 One row for each run that decided something. WNS and TNS are clk_core setup
-at the slow corner (ss_100C_1v60, maximum RC) with ideal clocks before the
-tree. Hold, overflow and DRC stay empty until the clock tree and routing
-exist. Cell area includes taps.
+at the slow corner (ss_100C_1v60, maximum RC), with ideal clocks before the
+tree and propagated after it. Hold is the worst hold slack at the fast
+corner. Overflow is the global router's after its congestion rounds, and DRC
+the detailed router's markers. Cell area includes taps.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +60,23 @@ exist. Cell area includes taps.
      -
      - 852,898 (84,947 cells)
      - 03-second-placement.rst
+   * - route-1, clock tree
+     - 688e358
+     - clock tree and repair
+     - -1.080
+     - -6.224
+     - 0.049
+     -
+     -
+     -
+     - 04-first-full-pass.rst
+   * - route-1, global route
+     - 688e358
+     - global route
+     - -7.351
+     -
+     - -1.671
+     - 2,444
+     -
+     -
+     - 04-first-full-pass.rst
