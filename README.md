@@ -9,10 +9,22 @@ sky130_fd_sc_hd with eight SRAM macros, running at 77.76 MHz (clk_core),
 38.88 MHz (clk_cfg, timed against clk_core) and 78.125 MHz (clk_up,
 asynchronous).
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The design is **not signed off**. It is placed, not yet routed: the clock
-trees, routing, GDS and a full sign-off run come next.
+The design is **not signed off**. The first full pass has gone from the
+frozen RTL to a routed GDS and through a sign-off run in both modes at
+every corner, in which every check but the kit's DRC deck finished. It misses
+on the clock trees, routing congestion, antennas, LVS shorts and timing. runs/04-first-full-pass.rst says why and what the next run
+changes.
+
+## RTL freeze
+
+The RTL is frozen at commit 688e358. Its synthesised netlist has 67,565
+standard cells of 525,490 um2 beside 1,901,004 um2 of SRAM. At 45%
+utilisation and 1.3:1 that gives a core of 2,647.30 x 2,034.56 um
+(5,386,091 um2) and a die of 2,667.615 x 2,056.63 um (5,486,297 um2). After
+freeze an RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Targets and results
 
@@ -24,36 +36,52 @@ trees, routing, GDS and a full sign-off run come next.
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants |
 | coverage, lines and branches | 90% | 99.7% and 99.5% | signoff coverage |
 | planned size | about 36,000 instances | 67,565 cells at synthesis (CQ_DEPTH 32) | runs/03-second-placement.rst |
-| utilisation at the floorplan | 45% at 1.3:1 | 45.0% at floorplan, 2,666.5 x 2,055.8 um die; 51.1% after placement repair | runs/03-second-placement.rst |
-| placed clk_core setup, slow corner | within about 5% of 12.86 ns (WNS -0.64 ns) | -0.216 ns, 1 endpoint (clk_cfg +2.846, clk_up +0.752) | runs/03-second-placement.rst |
-| setup and hold at both corners, routed | no negative slack | not run yet | |
-| insertion delay, skew, skew schedule | 3.5 ns, 0.6 ns, 0.25 ns | no clock tree yet | |
-| static IR drop | 3% per rail | not run yet | |
-
-Figures come from the runs named, on the RTL of commit 688e358 and the flow
-of commit f6ce564, and the run table is runs/runs.rst. SRAM timing rests
-on the kit's typical-only views, so every SRAM path figure is an estimate.
+| utilisation at the floorplan | 45% at 1.3:1 | 45.0%, 2,667.6 x 2,056.6 um die | runs/03-second-placement.rst |
+| setup, slow corner, routed | no negative slack | -9.51 ns on clk_core (1,394 of 19,988 endpoints), -15.66 ns on chain 7's scan input | route-1 sign-off |
+| hold, routed | no negative slack | -2.11 ns at ss and -0.81 ns at ff, on scan paths into the page writer's data registers | route-1 sign-off |
+| insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 5.29 to 9.22 ns at ss, clk_up 2.98 ns | route-1, make clock-report |
+| skew outside the schedule | at most 0.6 ns | 3.93 ns at ss, 1.62 ns at ff | route-1, make clock-report |
+| context SRAM clocks against their plan | within 0.25 ns | +0.05 after the tree, up to +1.25 ns (ss) and +0.47 ns (ff) routed | route-1, runs/clock_schedule.rst |
+| hold-buffer area | under 8% of cell area | 504 buffers, 5,040 um2, about 0.6% of the logic cells | route-1, make clock-report |
+| scan shift through every chain | every chain shifts | all 8 pass on the final netlist | route-1, make scan-shift |
+| no control output unknown after reset | none | scan_out[0] unknown (chain 0 ends on an unreset flop) | route-1, make xcheck-final |
+| static IR drop, fed at the met5 strap ends | 3% per rail | 0.52% on vccd1, 0.48% on vssd1 (estimate, SRAMs at 8 mW each) | route-1 sign-off |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst,
 doc/design_review.rst, doc/integration.rst), the Murphi models, the full RTL
-at full size, the testbench with twelve runs against the reference
-model, mutants and coverage, the constraints for both modes, and the flow
-through detailed placement on a designed floorplan.
+at full size, the testbench with twelve runs against the reference model,
+mutants and coverage, the constraints for both modes, and a flow that goes
+from a clean checkout to GDS and a full sign-off run (`make signoff`). In the
+first full pass these sign-off checks pass: lock, design, bench, coverage,
+mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
+macros, grid, power, ir, corners, parasitics, sdc, constrained and
+exceptions. The scan shift simulation passes on every chain.
 
-Open: clock trees with the skew schedule, scan stitching, routing, GDS and a
-full sign-off run; the last placed miss (0.216 ns on the uplink reader's
-metadata read across the page column); the reservation starvation case (row D
-of the design review); the instance count, about twice the plan; and the CI
-run time, about 110 minutes, most of it in timing-driven global placement.
-Every check that is not met stands in signoff/pending with its reason.
+Open, each with its figure in signoff/pending: routing, antenna, lvs,
+electrical, slack and clocks, and of the own checks the clock report and the
+four-state check. The kit's DRC deck had not finished when this was
+written (see the run record). The causes are in
+runs/04-first-full-pass.rst. The clock tree balances the registers against
+153 clock-gate branches and comes out about twice as deep as planned, the
+channel between the SRAM columns overflows and detours the clock and data
+nets, antenna repair and the detailed router's repair rounds were left out
+to finish the pass, and the functional SDC times chain 7's scan ports
+against clk_cfg. Row D of the design review (reservation starvation), the
+instance count (about twice the plan) and the CI run time (about 70 minutes)
+also stay open.
+
+The block is timed flat, as one level, so no timing across a hierarchy
+applies.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only
-SIGNOFF PASS is signed off. It also uses Yosys (with read_slang), OpenROAD,
-Verilator, KLayout and Python 3, and rumur for `make model`. The PDK is
+SIGNOFF PASS is signed off. Its own checks (scan shift, clock arrivals and
+schedule, four-state netlist, floorplan) cover what the command does not
+measure. It also uses Yosys (with read_slang), OpenROAD,
+Verilator, Icarus Verilog, KLayout and Python 3, and rumur for `make model`. The PDK is
 sky130A from $PDK_ROOT (sky130_fd_sc_hd and sky130_sram_macros), used in place.
 
 ## Use
@@ -71,14 +99,21 @@ the floorplan check.
 | target | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make placed` | flow stages into build/urm/, one database each |
+| `make stitched`, `make clock`, `make route`, `make final`, `make gds` | scan chains, clock trees with the schedule and timing repair, global and detailed routing, the final database, DEF and netlist, and the GDS |
+| `make signoff` | everything from a clean checkout to GDS, the full `signoff run signoff/urm.toml`, then the own checks below; fails if either fails |
+| `make scan-shift` | scan shift simulation through every chain of the final netlist (own check) |
+| `make clock-report` | insertion, skew, schedule and hold-buffer share at each corner of the final database, and runs/clock_schedule.rst (own check) |
+| `make xcheck-final`, `make xcheck NETLIST=...` | four-state Icarus run of the final or a given netlist: no control output unknown after reset (own check) |
 | `make reports` | placed timing, size and the layout picture |
 | `make check-floorplan` | utilisation, halos, pin sides, orientations and layers of the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make bench` | lock, design and bench checks of the sign-off command |
 | `make model` | the two Murphi models (not in CI) |
-| `make xcheck NETLIST=...` | four-state Icarus run of a netlist: no control output unknown after reset (not in CI) |
 
-Settings: `THREADS` (8), `CQ_DEPTH` (32), `BUILD` (build/urm).
+Settings: `THREADS` (8), `ROUTE_THREADS` (14, detailed routing only),
+`CQ_DEPTH` (32), `BUILD` (build/urm). Results repeat exactly at these thread
+counts. A stage is redone when the content of one of its inputs changes, not
+its date (scripts/restamp.py keeps the record in the build folder).
 
 ## Layout of the repository
 
@@ -89,8 +124,8 @@ Settings: `THREADS` (8), `CQ_DEPTH` (32), `BUILD` (build/urm).
 | model/ | the Python reference model and the generator of tests/cases/ |
 | protocol/ | Murphi models of the fragment protocol and the bank pipeline |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | Yosys and OpenROAD stages, OpenDB scripts for macros, pins and scan |
-| scripts/ | the floorplan check and the four-state netlist check |
+| flow/ | Yosys and OpenROAD stages, OpenDB scripts for macros, pins, scan replacement and stitching |
+| scripts/ | own checks (floorplan, scan shift, clock arrivals, four-state netlist), the IR feed-point generator and the stage record |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table, run records, layout picture and report excerpts |
