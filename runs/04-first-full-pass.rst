@@ -170,8 +170,8 @@ The own checks on the final netlist: the scan shift simulation passes on all
 eight chains. The four-state check fails, because scan_out[0] shows the last
 flop of chain 0, an async FIFO entry without a reset, and is unknown after
 reset. The clock script fails at both corners on insertion, skew, schedule
-and the clk_cfg offset. The hold-buffer share it prints (0.16%) is taken
-over all standard cells including decap, and is 0.6% of the logic cells.
+and the clk_cfg offset. Its hold-buffer share first counted decap cells in
+the base (0.16%). Without them it is 0.59% of the standard-cell area.
 
 Next run
 --------

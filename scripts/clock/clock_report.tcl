@@ -232,7 +232,9 @@ set delay_count 0
 set delay_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+  # Decap cells are class CORE in the kit's LEF, so they go by name.
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
+      || [string match sky130_fd_sc_hd__decap_* [$master getName]]} {
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
@@ -336,7 +338,7 @@ puts $handle [format "%-44s %6s %12s" cells count "area (um2)"]
 puts $handle [format "%-44s %6d %12.1f" "named hold<N> by repair_timing -hold" $hold_count $hold_area]
 puts $handle [format "%-44s %6d %12.1f" "other dlygate* and clkdlybuf* cells" $delay_count $delay_area]
 puts $handle [format "%-44s %6d %12.1f" "together" [expr {$hold_count + $delay_count}] [expr {$hold_area + $delay_area}]]
-puts $handle [format "%-44s %6s %12.1f" "standard cells, taps and fill aside" "" $cell_area]
+puts $handle [format "%-44s %6s %12.1f" "standard cells, taps, fill and decap aside" "" $cell_area]
 puts $handle [format "%-44s %6s %12.2f" "share (%)" "" $buffer_share]
 puts $handle ""
 puts $handle [join $verdicts "\n"]

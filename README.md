@@ -42,7 +42,7 @@ test.
 | insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 5.29 to 9.22 ns at ss, clk_up 2.98 ns | route-1, make clock-report |
 | skew outside the schedule | at most 0.6 ns | 3.93 ns at ss, 1.62 ns at ff | route-1, make clock-report |
 | context SRAM clocks against their plan | within 0.25 ns | +0.05 after the tree, up to +1.25 ns (ss) and +0.47 ns (ff) routed | route-1, runs/clock_schedule.rst |
-| hold-buffer area | under 8% of cell area | 504 buffers, 5,040 um2, about 0.6% of the logic cells | route-1, make clock-report |
+| hold-buffer area | under 8% of cell area | 504 buffers, 5,040 um2, 0.59% of the standard-cell area | route-1, make clock-report |
 | scan shift through every chain | every chain shifts | all 8 pass on the final netlist | route-1, make scan-shift |
 | no control output unknown after reset | none | scan_out[0] unknown (chain 0 ends on an unreset flop) | route-1, make xcheck-final |
 | static IR drop, fed at the met5 strap ends | 3% per rail | 0.52% on vccd1, 0.48% on vssd1 (estimate, SRAMs at 8 mW each) | route-1 sign-off |
