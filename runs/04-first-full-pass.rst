@@ -120,13 +120,20 @@ Sign-off run
 ------------
 
 ``signoff run signoff/urm.toml -j 14 --record`` ran on the routed database
-and GDS, in the func and shift modes at the slow, typical and fast corners.
-These passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, corners, parasitics, sdc, constrained and exceptions. These failed, each with a row in signoff/pending: routing
-(the router's first pass left its markers), antenna (no repair in this
-pass), lvs (2,220 shorts), electrical, slack and clocks. The kit's DRC deck
-was still running when this record was written, after 45 minutes at about
-three fifths of its rules, so the run has no verdict yet, and neither drc
-nor the record of the run's figures (runs/signoff.csv) is in this record.
+and GDS, in the func and shift modes at the slow, typical and fast corners,
+in 67 minutes, all but a few of them in the kit's DRC deck (4,023 s). Its
+verdict was SIGNOFF FAIL. These checks passed on the design, and failed only because the
+pending list of the run's start still held a row for them: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, corners, parasitics, sdc, constrained and exceptions. These
+failed on the design, each now with a row in signoff/pending: routing (the
+router's first pass left its markers), antenna (no repair in this pass),
+drc (9,526 met1 and 3,473 met2 spacing errors lead), lvs (2,220 shorts),
+electrical, slack and clocks. Goals passed (8,038 Mb/s), and the run wrote
+its figures to runs/signoff.csv, among them 173.0 mW of power (an estimate,
+since the SRAMs' power is the planned 8 mW each).
+
+In shift mode the worst hold is -4.16 ns at the slow corner, into the
+synchronisers' plain first stages, which scan_clk times against the other
+domain's flops, whose tree is 3.6 ns shorter.
 
 Worst setup paths, func mode, ss_100C_1v60, extracted:
 

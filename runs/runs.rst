@@ -80,3 +80,13 @@ the detailed router's markers. Cell area includes taps.
      -
      -
      - 04-first-full-pass.rst
+   * - route-1, sign-off
+     - 688e358
+     - GDS and full sign-off run
+     - -9.511
+     -
+     - -0.807
+     - 2,444
+     - 128,127
+     - 852,765 (taps, fill and decap aside)
+     - 04-first-full-pass.rst

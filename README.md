@@ -12,9 +12,9 @@ asynchronous).
 ![Routed layout](runs/routed.png)
 
 The design is **not signed off**. The first full pass has gone from the
-frozen RTL to a routed GDS and through a sign-off run in both modes at
-every corner, in which every check but the kit's DRC deck finished. It misses
-on the clock trees, routing congestion, antennas, LVS shorts and timing. runs/04-first-full-pass.rst says why and what the next run
+frozen RTL to a routed GDS and through a full sign-off run in both modes at
+every corner, whose verdict is SIGNOFF FAIL. It misses on the clock trees,
+routing congestion, antennas, DRC and LVS, and timing. runs/04-first-full-pass.rst says why and what the next run
 changes.
 
 ## RTL freeze
@@ -59,10 +59,9 @@ mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
 macros, grid, power, ir, corners, parasitics, sdc, constrained and
 exceptions. The scan shift simulation passes on every chain.
 
-Open, each with its figure in signoff/pending: routing, antenna, lvs,
+Open, each with its figure in signoff/pending: routing, antenna, drc, lvs,
 electrical, slack and clocks, and of the own checks the clock report and the
-four-state check. The kit's DRC deck had not finished when this was
-written (see the run record). The causes are in
+four-state check. The causes are in
 runs/04-first-full-pass.rst. The clock tree balances the registers against
 153 clock-gate branches and comes out about twice as deep as planned, the
 channel between the SRAM columns overflows and detours the clock and data
