@@ -86,3 +86,10 @@ output_ns = [0.0, 10.3]
 [[goal]]
 figure = "bench_uplink_mbps"
 min = 8000
+
+# outline fixed at RTL freeze: 45% starting utilisation at 1.3:1,
+# die 2,667.615 x 2,056.63 um
+[[goal]]
+figure = "die_area_um2"
+min = 5486000
+max = 5486600
