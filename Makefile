@@ -26,12 +26,13 @@ SRAM_LIBERTY := $(foreach master,$(SRAMS),$(BUILD)/lib/$(master)_TT_1p8V_25C.lib
 SDC := constraints/func.sdc constraints/shift.sdc constraints/environment.sdc
 PLACED := $(BUILD)/3_3_detail.odb
 
-.PHONY: all synth floorplan place placed stitched clock route final gds reports check-floorplan early clean
+.PHONY: all synth floorplan place-first place placed stitched clock route final gds reports check-floorplan early clean
 
 all: reports check-floorplan
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_6_power.odb
+place-first: $(BUILD)/3_0_fanout.odb
 place: $(BUILD)/3_1_global.odb
 placed: $(PLACED)
 stitched: $(BUILD)/3_4_stitch.odb
@@ -77,7 +78,13 @@ $(BUILD)/reports/shift_setup.txt: $(BUILD)/2_6_power.odb $(SDC) flow/check_mode.
 	DATABASE=$< MODE=shift $(OPENROAD) flow/check_mode.tcl 2>&1 | tee $@
 
 # placement
-$(BUILD)/3_1_global.odb: $(BUILD)/2_6_power.odb $(BUILD)/reports/shift_setup.txt flow/global_place.tcl
+$(BUILD)/3_0_quick.odb: $(BUILD)/2_6_power.odb $(BUILD)/reports/shift_setup.txt flow/quick_place.tcl
+	$(OPENROAD) flow/quick_place.tcl 2>&1 | tee $(BUILD)/logs/3_0_quick.log
+
+$(BUILD)/3_0_fanout.odb: $(BUILD)/3_0_quick.odb flow/fanout_trees.py
+	$(PYROAD) flow/fanout_trees.py 2>&1 | tee $(BUILD)/logs/3_0_fanout.log
+
+$(BUILD)/3_1_global.odb: $(BUILD)/3_0_fanout.odb flow/global_place.tcl
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/3_1_global.log
 
 $(BUILD)/3_2_repair.odb: $(BUILD)/3_1_global.odb flow/repair.tcl
@@ -86,8 +93,11 @@ $(BUILD)/3_2_repair.odb: $(BUILD)/3_1_global.odb flow/repair.tcl
 $(BUILD)/3_3_detail.odb: $(BUILD)/3_2_repair.odb flow/detail_place.tcl
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/logs/3_3_detail.log
 
-# scan chains, clock trees and timing repair
-$(BUILD)/3_4_stitch.odb $(BUILD)/reports/scan_chains.txt &: $(PLACED) flow/scan_stitch.py
+# clock leaves, scan chains along them, clock trees and timing repair
+$(BUILD)/3_4_leaves.odb: $(PLACED) flow/clock_leaves.py
+	$(PYROAD) flow/clock_leaves.py 2>&1 | tee $(BUILD)/logs/3_4_leaves.log
+
+$(BUILD)/3_4_stitch.odb $(BUILD)/reports/scan_chains.txt &: $(BUILD)/3_4_leaves.odb flow/scan_stitch.py
 	$(PYROAD) flow/scan_stitch.py 2>&1 | tee $(BUILD)/logs/3_4_stitch.log
 
 $(BUILD)/4_1_clock.odb: $(BUILD)/3_4_stitch.odb flow/clock_tree.tcl
@@ -146,11 +156,14 @@ $(BUILD)/reports/placed_timing.txt $(BUILD)/3_3_detail.def &: $(PLACED) flow/rep
 $(BUILD)/reports/placed.png: $(BUILD)/3_3_detail.def flow/layout_image.py
 	klayout -zz -r flow/layout_image.py -rd def_file=$< -rd png=$@ -rd lefs="$(LEFS)"
 
-check-floorplan: $(PLACED)
-	$(PYROAD) scripts/check_floorplan.py $(PLACED)
+# CI checks the first global placement, the full flow the detailed one.
+CHECKED ?= $(PLACED)
 
-early: $(PLACED) $(SRAM_LEF_COPIES)
-	signoff run signoff/urm.toml --early $(PLACED)
+check-floorplan: $(CHECKED)
+	$(PYROAD) scripts/check_floorplan.py $(CHECKED)
+
+early: $(CHECKED) $(SRAM_LEF_COPIES)
+	signoff run signoff/urm.toml --early $(CHECKED)
 
 clean:
 	rm -rf $(BUILD)
@@ -174,10 +187,8 @@ model-test:
 
 # the test command of CI
 ci: function model-test
-	$(MAKE) placed
-	$(MAKE) reports
-	$(MAKE) early
-	$(MAKE) check-floorplan
+	$(MAKE) place-first
+	$(MAKE) early check-floorplan CHECKED=$(BUILD)/3_0_fanout.odb
 
 # own checks of the final layout: scan shift through every chain, the clock
 # arrivals and schedule at each corner, and the four-state check

@@ -1,12 +1,12 @@
 # Global placement, timing-driven
 source flow/setup.tcl
-load_design $build/2_6_power.odb
+load_design $build/3_0_fanout.odb
 read_flow_constraints
 
-# Logic is about 15% of the free core, so a target density of 0.5 keeps
-# each unit compact without crowding the channel mouths. Each timing-driven
-# step runs a full repair_design, about an hour on the synthesised netlist
-# of 69,000 cells, so there is only one, once the overflow is down to 30%.
+# Logic is about 20% of the region between the columns, so a target density
+# of 0.5 keeps each unit compact. Each timing-driven step runs a full
+# repair_design; with scan_en and the core reset already on their trees it
+# has only ordinary nets left, and one step at 30% overflow is enough.
 global_placement -timing_driven -timing_driven_net_reweight_overflow {30} \
   -density 0.5 -pad_left 1 -pad_right 1
 

@@ -1,4 +1,4 @@
-# SRAM placement: context column west of centre, page column east of centre
+# SRAM placement: context column on the west edge, page column on the east edge
 import os
 import re
 import sys
@@ -45,42 +45,56 @@ row = block.getRows()[0]
 site_width = row.getSite().getWidth()
 row_height = row.getSite().getHeight()
 
-# Each column sits 18% of the core width in from its own edge. That leaves
-# the intakes a west strip and the reader, queue and FIFO an east strip of
-# about 450 um, and puts the banks, pool, writer and registers between the
-# columns.
-column_inset = 0.18
-context_x = core.xMin() + column_inset * core.dx()
-page_x = core.xMax() - column_inset * core.dx() - page_column[0].getMaster().getWidth()
 
-# Bank 0 and lane 0 are at the bottom. Channels above, below and between
-# the SRAMs of a column share the spare height equally, and must keep the
-# 40 um that the pins on the north and south edges need for routing.
+def snap_x(value):
+    return core.xMin() + (int(value) - core.xMin()) // site_width * site_width
+
+
+def snap_y(value):
+    return core.yMin() + (int(value) - core.yMin()) // row_height * row_height
+
+
+# The columns stand against the west and east edges, so that the logic
+# between them is one open region and no bus between units has to pass
+# through a column. A 40 um strip outside each column takes the few SRAM
+# pins on its outer edge and the port wires on their way to the channels
+# between the SRAMs, and keeps the 40 um that every SRAM edge gets.
+edge_strip_um = 40.0
+context_x = snap_x(core.xMin() + dbu(edge_strip_um))
+page_width = page_column[0].getMaster().getWidth()
+page_x = snap_x(core.xMax() - dbu(edge_strip_um) - page_width)
+
+# Port 1 (read) must face the logic for both types, since its data comes
+# back after the falling edge. The context SRAMs are mirrored (MY), which
+# turns their write address and selects to the logic too and leaves four
+# read-address pins on the outer edge; the page SRAMs stay in R0 with their
+# write pins to the logic and six read-address pins on the outer edge. MY
+# keeps the supply bars upright.
+orientations = {"context": "MY", "page": "R0"}
+
+# The three channels between SRAMs carry the pins of two SRAM edges each,
+# the channels at the ends only one, so the end channels get half the height
+# of the middle ones. Bank 0 and lane 0 are at the bottom.
 minimum_channel_um = 40.0
 channels = {}
 for name, column, x in (("context", context_column, context_x), ("page", page_column, page_x)):
     height = column[0].getMaster().getHeight()
-    channel = (core.dy() - len(column) * height) / (len(column) + 1)
-    if microns(channel) < minimum_channel_um:
-        sys.exit(f"{name} column: channels of {microns(channel):.1f} um, under {minimum_channel_um} um")
-    channels[name] = channel
-    left = core.xMin() + (int(x) - core.xMin()) // site_width * site_width
+    middle = (core.dy() - len(column) * height) / len(column)
+    end = middle / 2
+    if microns(end) < minimum_channel_um:
+        sys.exit(f"{name} column: end channels of {microns(end):.1f} um, under {minimum_channel_um} um")
+    channels[name] = (end, middle)
     for position, inst in enumerate(column):
-        bottom = core.yMin() + position * (height + channel) + channel
-        bottom = core.yMin() + (int(bottom) - core.yMin()) // row_height * row_height
-
-        # R0 keeps the supply bars upright for the met5 straps, and puts the
-        # read address (port 1) on the east edge, facing the banks for the
-        # context SRAMs and the reader for the page SRAMs.
-        inst.setOrient("R0")
-        inst.setLocation(left, bottom)
+        bottom = snap_y(core.yMin() + end + position * (height + middle))
+        inst.setOrient(orientations[name])
+        inst.setLocation(x, bottom)
         inst.setPlacementStatus("FIRM")
         inst.setHalo(dbu(halo_um), dbu(halo_um), dbu(halo_um), dbu(halo_um), False)
-        print(f"{inst.getName():40s} {name:8s} ({microns(left):8.2f}, {microns(bottom):8.2f}) R0")
+        print(f"{inst.getName():40s} {name:8s} ({microns(x):8.2f}, {microns(bottom):8.2f}) {orientations[name]}")
 
-# Soft blockages over the channels keep the global placer from filling them
-# with logic, which would choke the routing at their mouths. Buffers and
-# legalisation may still use them.
+# Soft blockages over each column's channels and its outer strip keep the
+# global placer's logic out, so their tracks stay free for SRAM pins and
+# ports. Buffers and legalisation may still use them.
 for name, column in (("context", context_column), ("page", page_column)):
     boxes = [inst.getBBox() for inst in column]
     left = boxes[0].xMin()
@@ -92,7 +106,13 @@ for name, column in (("context", context_column), ("page", page_column)):
     for bottom, top in zip(edges[0::2], edges[1::2]):
         blockage = odb.dbBlockage_create(block, left, bottom, right, top)
         blockage.setSoft()
-    print(f"{name} column: channels of {microns(channels[name]):.1f} um")
+    if name == "context":
+        strip = odb.dbBlockage_create(block, core.xMin(), core.yMin(), left, core.yMax())
+    else:
+        strip = odb.dbBlockage_create(block, right, core.yMin(), core.xMax(), core.yMax())
+    strip.setSoft()
+    end, middle = channels[name]
+    print(f"{name} column: end channels {microns(end):.1f} um, middle channels {microns(middle):.1f} um")
 
 # legality
 macros = context_column + page_column

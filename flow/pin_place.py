@@ -1,4 +1,5 @@
-# Pin placement: channels west, uplink east, registers, scan and clocks north
+# Pin placement: channels west, uplink east, registers, scan and clocks north,
+# the west and east pins in front of the channels between the SRAMs
 import fnmatch
 import os
 import re
@@ -42,8 +43,10 @@ def ports(*patterns):
 
 die = block.getDieArea()
 core = block.getCoreArea()
-srams = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()), key=lambda inst: inst.getBBox().xMin())
-columns_gap = (srams[0].getBBox().xMax(), srams[-1].getBBox().xMin())
+srams = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+west_column = [inst for inst in srams if inst.getBBox().xMin() < core.xCenter()]
+east_column = [inst for inst in srams if inst.getBBox().xMin() >= core.xCenter()]
+columns_gap = (max(inst.getBBox().xMax() for inst in west_column), min(inst.getBBox().xMin() for inst in east_column))
 
 # Pins sit on the routing tracks of met3 on the west and east edges and of
 # met2 on the north edge, 1 um deep into the die.
@@ -57,11 +60,11 @@ def track_grid(layer, direction):
     return grid.getGridX() if direction == "x" else grid.getGridY()
 
 
-def spread(terms, side, start, end):
-    """Places terms in order, evenly from start to end along one edge, each on the nearest free track."""
+def spread(terms, side, spans):
+    """Places terms in order, evenly over the spans along one edge, each on a track."""
     layer = vertical if side == "north" else horizontal
     tracks = track_grid(layer, "x" if side == "north" else "y")
-    tracks = [track for track in tracks if start <= track <= end]
+    tracks = [track for track in tracks if any(start <= track <= end for start, end in spans)]
     if len(tracks) < len(terms):
         sys.exit(f"{side}: {len(terms)} pins do not fit {len(tracks)} tracks")
     step = len(tracks) / len(terms)
@@ -80,30 +83,49 @@ def spread(terms, side, start, end):
         pin.setPlacementStatus("FIRM")
 
 
+def channels_beside(column, margin):
+    """The y spans of the channels between one column's SRAMs, less a margin at each SRAM."""
+    boxes = sorted((inst.getBBox() for inst in column), key=lambda box: box.yMin())
+    edges = [core.yMin()]
+    for box in boxes:
+        edges += [box.yMin() - margin, box.yMax() + margin]
+    edges.append(core.yMax())
+    return [(bottom, top) for bottom, top in zip(edges[0::2], edges[1::2])]
+
+
 def channel_ports(channel):
     prefix = f"s{channel}_axis_"
     return ports(prefix + "tvalid", prefix + "tready", prefix + "tlast", prefix + "tuser*", prefix + "tkeep*", prefix + "tdata*")
 
 
-# West: the four channels in quarters of the edge, channel 0 at the bottom.
-quarter = core.dy() // 4
+# West: the four channels in order, channel 0 at the bottom, on the tracks
+# in front of the channels between the context SRAMs, so that each wire
+# runs straight in on met3. The SRAM edges keep 15 um clear for their pins.
+sram_margin = dbu(15.0)
+west_spans = channels_beside(west_column, sram_margin)
+west = []
 for channel in range(4):
-    bottom = core.yMin() + channel * quarter
-    spread(channel_ports(channel), "west", bottom + quarter // 8, bottom + quarter - quarter // 8)
+    west += channel_ports(channel)
+spread(west, "west", west_spans)
 
-# East: the uplink over the middle three quarters, clock and reset at its centre.
+# East: the uplink in front of the page column's channels, clock and reset
+# at the centre.
 uplink = ports("m_axis_tvalid", "m_axis_tready", "m_axis_tlast", "m_axis_tuser*", "m_axis_tkeep*")
 data = ports("m_axis_tdata*")
 half_data = len(data) // 2
 east = uplink + data[:half_data] + ports("clk_up", "rst_up_n") + data[half_data:]
-spread(east, "east", core.yMin() + core.dy() // 8, core.yMax() - core.dy() // 8)
+spread(east, "east", channels_beside(east_column, sram_margin))
 
-# North, between the SRAM columns above the registers: AXI4-Lite, then the
-# clocks and resets in the middle, then the scan ports.
+# North, over the logic between the columns: the clocks and resets right
+# above the centre of that region, where the clock trunk runs down to the
+# tree, AXI4-Lite to the west of them and the scan ports to the east.
+middle = (columns_gap[0] + columns_gap[1]) // 2
 registers = ports("s_axil_aw*", "s_axil_w*", "s_axil_b*", "s_axil_ar*", "s_axil_r*")
 clocks = ports("clk_core", "clk_cfg", "scan_clk", "rst_core_n", "rst_cfg_n")
 scan = ports("test_mode", "scan_en", "scan_in*", "scan_out*")
-spread(registers + clocks + scan, "north", columns_gap[0], columns_gap[1])
+spread(registers, "north", [(columns_gap[0], middle - dbu(30))])
+spread(clocks, "north", [(middle - dbu(15), middle + dbu(15))])
+spread(scan, "north", [(middle + dbu(30), columns_gap[1])])
 
 # Every port must now have exactly one pin.
 unplaced = [term.getName() for term in block.getBTerms() if len(list(term.getBPins())) != 1]

@@ -7,7 +7,7 @@ from openroad import Design, Tech
 import odb
 
 build = os.environ["BUILD"]
-source = os.environ.get("SOURCE", f"{build}/3_3_detail.odb")
+source = os.environ.get("SOURCE", f"{build}/3_4_leaves.odb")
 
 tech = Tech()
 design = Design(tech)
@@ -16,10 +16,12 @@ block = design.getBlock()
 db = design.getDb()
 
 chains_per_domain = {"core": 6, "cfg": 1, "up": 1}
-band_height = 60.0
+band_height = 120.0
 
 scan_flop = re.compile(r"^sky130_fd_sc_hd__sdf[a-z]+_\d+$")
 clock_gate = re.compile(r"^sky130_fd_sc_hd__sdlclkp_\d+$")
+clock_buffer = re.compile(r"^sky130_fd_sc_hd__clkbuf_\d+$")
+reset_pins = ("RESET_B", "SET_B")
 # A synchroniser's first stage must see only its foreign input, so it leaves
 # the chains and goes back to its plain flop.
 first_stage = re.compile(r"\.stage_meta(\\?\[\d+\\?\])?\$")
@@ -50,7 +52,8 @@ def new_net(name):
     return net
 
 
-# registers of each domain, traced from its clock mux through the clock gates
+# registers of each domain with the leaf net that clocks them, traced from
+# the clock mux through the clock gates and the clock buffers
 def domain_flops(mux_name):
     flops = []
     pending = [output_net(find_inst(mux_name), "X")]
@@ -66,8 +69,10 @@ def domain_flops(mux_name):
                 continue
             if clock_gate.match(master.getName()) and pin == "CLK":
                 pending.append(output_net(inst, "GCLK"))
+            elif clock_buffer.match(master.getName()) and pin == "A":
+                pending.append(output_net(inst, "X"))
             elif pin == "CLK" and master.getName().startswith("sky130_fd_sc_hd__"):
-                flops.append(inst)
+                flops.append((inst, net))
             else:
                 sys.exit(f"unexpected clock load {inst.getName()}/{pin} ({master.getName()})")
     return flops
@@ -100,14 +105,39 @@ def centre(inst):
     return microns((box.xMin() + box.xMax()) / 2), microns((box.yMin() + box.yMax()) / 2)
 
 
-# Bands of 60 um run west to east and east to west in turn, so that
-# neighbours in a chain are neighbours on the die.
-def serpentine(flops):
-    def key(inst):
-        x, y = centre(inst)
+# Chains follow the leaf nets of the clock tree, so that neighbours in a
+# chain share a leaf buffer and their shift paths see almost no skew. The
+# leaves are visited in bands of 120 um that run west to east and east to
+# west in turn, and each leaf's flops in the same way.
+def serpentine(items, position):
+    def key(item):
+        x, y = position(item)
         band = int(y // band_height)
         return band, x if band % 2 == 0 else -x
-    return sorted(flops, key=key)
+    return sorted(items, key=key)
+
+
+def along_leaves(flops):
+    leaves = {}
+    for inst, net in flops:
+        leaves.setdefault(net.getName(), []).append(inst)
+
+    def leaf_centre(name):
+        points = [centre(inst) for inst in leaves[name]]
+        return sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points)
+
+    ordered = []
+    for name in serpentine(list(leaves), leaf_centre):
+        ordered += serpentine(leaves[name], centre)
+    return ordered
+
+
+def ends_on_reset(flops):
+    """Moves the chain's last flop with a reset or set to its end, so that scan_out is known after reset."""
+    for position in range(len(flops) - 1, -1, -1):
+        if any(flops[position].findITerm(pin) is not None for pin in reset_pins):
+            return flops[:position] + flops[position + 1:] + [flops[position]]
+    sys.exit(f"no flop with a reset in the chain from {flops[0].getName()}")
 
 
 def port_net(name):
@@ -124,25 +154,25 @@ unscanned = []
 for domain in chains_per_domain:
     flops = domain_flops(f"u_clock_mux_{domain}.u_mux")
     stitched = []
-    for inst in flops:
+    for inst, net in flops:
         if first_stage.search(inst.getName()):
             if scan_flop.match(inst.getMaster().getName()):
                 unscanned.append(unscan(inst).getName())
         elif scan_flop.match(inst.getMaster().getName()):
-            stitched.append(inst)
+            stitched.append((inst, net))
         else:
             sys.exit(f"{inst.getName()} is not a scan flop")
-    domains[domain] = serpentine(stitched)
+    domains[domain] = along_leaves(stitched)
     print(f"{domain}: {len(flops)} registers, {len(stitched)} in chains")
 
 print(f"{len(unscanned)} synchroniser first stages returned to plain flops")
 
-# six equal core chains cut from the serpentine, then cfg and up
+# six equal core chains cut from the leaf order, then cfg and up
 chains = []
 for domain, count in chains_per_domain.items():
     flops = domains[domain]
     for index in range(count):
-        chains.append((domain, flops[index * len(flops) // count:(index + 1) * len(flops) // count]))
+        chains.append((domain, ends_on_reset(flops[index * len(flops) // count:(index + 1) * len(flops) // count])))
 
 report = []
 for index, (domain, flops) in enumerate(chains):

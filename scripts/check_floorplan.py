@@ -33,8 +33,7 @@ def load(path):
 
 
 # targets
-utilisation_target = 45.0
-utilisation_tolerance = 1.0
+die_target_um = (2667.615, 2056.63)
 aspect_target = 1.3
 aspect_tolerance = 0.02
 halo_um = 10.0
@@ -56,13 +55,18 @@ pin_sides = [
 ]
 scan_chains = 8
 
-# utilisation at the floorplan, standard cells and SRAMs over the core
+# The outline was fixed at RTL freeze from 45% utilisation at 1.3:1, so the
+# die must equal it and the utilisation is only reported.
 floorplan_tech, floorplan_design, floorplan = load(floorplan_path)
 core = floorplan.getCoreArea()
+die = floorplan.getDieArea()
+floorplan_units = floorplan.getDbUnitsPerMicron()
+die_um = (die.dx() / floorplan_units, die.dy() / floorplan_units)
+check(all(abs(size - target) < 0.001 for size, target in zip(die_um, die_target_um)),
+      f"die {die_um[0]:.3f} x {die_um[1]:.3f} um (frozen outline {die_target_um[0]} x {die_target_um[1]})")
 cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in floorplan.getInsts())
 utilisation = 100.0 * cell_area / (core.dx() * core.dy())
-check(abs(utilisation - utilisation_target) <= utilisation_tolerance,
-      f"utilisation at the floorplan {utilisation:.2f}% (target {utilisation_target} +- {utilisation_tolerance})")
+print(f"info  utilisation at the floorplan {utilisation:.2f}%")
 aspect = core.dx() / core.dy()
 check(abs(aspect - aspect_target) <= aspect_tolerance, f"core width to height {aspect:.3f} (target {aspect_target})")
 

@@ -1,0 +1,136 @@
+# Clock leaves: a gate or a leaf buffer directly above every register
+import os
+import sys
+
+from openroad import Design, Tech
+import odb
+
+build = os.environ["BUILD"]
+
+tech = Tech()
+design = Design(tech)
+design.readDb(f"{build}/3_3_detail.odb")
+block = design.getBlock()
+library = design.getDb()
+
+# Every register hangs directly on a level-A cell: its group's clock gate
+# or, for registers without one, a leaf buffer. The tree above then sees
+# only level-A pins, all one cell from the registers, so nothing below the
+# taps needs balancing. A gate (sdlclkp_4) keeps its slew near 0.1 ns at the
+# typical corner with at most ten registers, so larger groups get copies of
+# their gate on the same enable, each placed with its registers. A clkbuf_8
+# with twenty registers is as fast as such a gate.
+gate_fanout = 10
+leaf_fanout = 20
+
+# Smaller groups get smaller cells, so that a level-A cell takes about the
+# same time whatever its load: (largest group, cell).
+gate_cells = [(4, "sky130_fd_sc_hd__sdlclkp_2"), (gate_fanout, "sky130_fd_sc_hd__sdlclkp_4")]
+leaf_cells = [(8, "sky130_fd_sc_hd__clkbuf_4"), (leaf_fanout, "sky130_fd_sc_hd__clkbuf_8")]
+
+
+def cell_for(sizes, count):
+    return next(name for largest, name in sizes if count <= largest)
+roots = {
+    "core": "u_clock_mux_core.u_mux",
+    "cfg": "u_clock_mux_cfg.u_mux",
+    "up": "u_clock_mux_up.u_mux",
+}
+
+
+# A group also splits while it spans more than 80 um, since a gated
+# register group can be spread over the die.
+max_span = 80 * block.getDbUnitsPerMicron()
+
+
+def master(name):
+    found = library.findMaster(name)
+    if found is None:
+        sys.exit(f"no master {name}")
+    return found
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+def clusters(items, limit):
+    """Splits (x, y, payload) items at the median of the longer side until each part has at most
+    limit items within max_span."""
+    xs = [item[0] for item in items]
+    ys = [item[1] for item in items]
+    span = max(max(xs) - min(xs), max(ys) - min(ys))
+    if len(items) <= limit and (len(items) == 1 or span <= max_span):
+        return [items]
+    axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
+    ordered = sorted(items, key=lambda item: item[axis])
+    half = len(ordered) // 2
+    return clusters(ordered[:half], limit) + clusters(ordered[half:], limit)
+
+
+def group_centre(group):
+    return sum(item[0] for item in group) // len(group), sum(item[1] for item in group) // len(group)
+
+
+def register_pins(net):
+    return [(*centre(iterm.getInst()), iterm) for iterm in net.getITerms()
+            if iterm.isInputSignal() and not iterm.getInst().getMaster().isBlock()]
+
+
+def is_gate(inst):
+    return "dlclkp" in inst.getMaster().getName()
+
+
+def split_gate(gate):
+    """Gives each group of the gate's registers a gate of its own; returns the number of gates."""
+    gated = gate.findITerm("GCLK").getNet()
+    groups = clusters(register_pins(gated), gate_fanout)
+    connections = {pin: gate.findITerm(pin).getNet() for pin in ("CLK", "GATE", "SCE")}
+    for index, group in enumerate(groups):
+        cell = master(cell_for(gate_cells, len(group)))
+        if index == 0:
+            copy = gate
+            gate.swapMaster(cell)
+        else:
+            copy = odb.dbInst_create(block, cell, f"{gate.getName()}_copy_{index}")
+            for pin, net in connections.items():
+                copy.findITerm(pin).connect(net)
+            output = odb.dbNet_create(block, f"{gated.getName()}_copy_{index}")
+            output.setSigType("CLOCK")
+            for _, _, iterm in group:
+                iterm.disconnect()
+                iterm.connect(output)
+            copy.findITerm("GCLK").connect(output)
+        copy.setLocation(*group_centre(group))
+        copy.setPlacementStatus("PLACED")
+    return len(groups)
+
+
+for domain, mux_name in roots.items():
+    mux = block.findInst(mux_name)
+    if mux is None:
+        sys.exit(f"no clock mux {mux_name}")
+    root = mux.findITerm("X").getNet()
+
+    gates = [iterm.getInst() for iterm in root.getITerms() if iterm.isInputSignal() and is_gate(iterm.getInst())]
+    gate_count = sum(split_gate(gate) for gate in gates)
+
+    # ungated registers: a leaf buffer for each group
+    ungated = [item for item in register_pins(root) if not is_gate(item[2].getInst())]
+    groups = clusters(ungated, leaf_fanout)
+    for index, group in enumerate(groups):
+        name = f"clock_{domain}_leaf_{index}"
+        leaf = odb.dbInst_create(block, master(cell_for(leaf_cells, len(group))), name)
+        output = odb.dbNet_create(block, name)
+        output.setSigType("CLOCK")
+        for _, _, iterm in group:
+            iterm.disconnect()
+            iterm.connect(output)
+        leaf.findITerm("X").connect(output)
+        leaf.findITerm("A").connect(root)
+        leaf.setLocation(*group_centre(group))
+        leaf.setPlacementStatus("PLACED")
+    print(f"{domain}: {len(gates)} clock gates in {gate_count} copies, {len(groups)} leaf buffers for {len(ungated)} registers")
+
+design.writeDb(f"{build}/3_4_leaves.odb")
