@@ -1930,6 +1930,8 @@ module urm_tb;
     power_up();
   endtask
 
+  `include "urm_tb_reset_writes.svh"
+
   // Power-up
 
   task automatic power_up();
@@ -1998,6 +2000,7 @@ module urm_tb;
       "reset_core": test_reset_core();
       "reset_up": test_reset_up();
       "reset_cfg": test_reset_cfg();
+      "reset_writes": test_reset_writes();
       "latency": test_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
