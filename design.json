@@ -83,6 +83,7 @@
       "+test=reset_core",
       "+test=reset_up",
       "+test=reset_cfg",
+      "+test=reset_writes",
       "+test=registers",
       "+test=ageing",
       "+test=latency"

@@ -164,9 +164,24 @@ written. Rows A to C come from a second reading of the fixed plan.
        entries between the crossbar and the reader, or giving the reader's
        single pages their own append port, are the candidate fixes.
      - found by a run of the rule at full size; no bench run measures it yet
+   * - E
+     - A CONTROL clear is taken at a clk_cfg edge and rst_cfg_n is asserted
+       half a clk_core cycle later. The asynchronous reset ends the clear
+       pulse before clk_core samples it, so the counters keep their counts
+       although the port took the write. The same reset changes MAX_FRAME,
+       WRR_WEIGHT and AGE_TICK between clk_core edges, where the paths into
+       the core are not timed.
+     - serious
+     - The flops that drive the core (the three registers and the clear
+       pulse) have no asynchronous reset and load their reset values at
+       clk_cfg edges in the reset. A write that was taken acts once, and
+       only its response is dropped.
+     - test=reset_writes (on the earlier RTL it read FRAMES_3 = 3 after
+       the cut clear, expected 0)
 
 Row D came from checking the reservation rule at full size beside the
-protocol models, and is the only one still open.
+protocol models, and is the only one still open. Row E came from a directed
+test of register writes across a reset of each domain after the RTL freeze.
 
 Two risks were raised without a failing case and were measured on the
 first clock tree. The 3.5 ns insertion cap, against an estimate of 3.1 to

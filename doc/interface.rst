@@ -489,6 +489,15 @@ Where requests meet
        context to IDLE.
    * - register write and counter update in one cycle
      - The clear wins, and the event is not counted.
+   * - rst_cfg_n asserted while a write response is pending
+     - The write acts once and its response is dropped. A clear still clears the
+       counters at the second clk_core edge after the write was taken. A
+       MAX_FRAME, WRR_WEIGHT or AGE_TICK write holds in the core until the
+       first clk_cfg edge in the reset, where the reset values take over.
+   * - register writes during a core reset
+     - Taken and answered as usual. A MAX_FRAME, WRR_WEIGHT or AGE_TICK write
+       is kept and applies once the core leaves reset. A clear has no visible
+       effect, because the counters are held at 0.
    * - AXI4-Lite write and read in one cycle
      - Independent. A read of the register being written returns the value
        from before the write.
@@ -515,13 +524,16 @@ Resets at the ports
      - During the reset
      - First access after it
    * - rst_core_n
-     - sN_axis_tready low on every channel. Register reads return 0 for the
+     - sN_axis_tready low on every channel. The register port works as
+       usual and configuration is kept. Register reads return 0 for the
        counters, and STATUS shows contexts ready 0 and uplink running 0.
        The uplink sends no frame, only an abort beat when one is due.
      - A beat waiting on a channel is taken in the cycle after the
        256-cycle context sweep has set STATUS bit 8 (see First transfer
        after reset release). The fragment lands on a STALE context and is
-       discarded, and with LF the frame is counted as a drop.
+       discarded, and with LF the frame is counted as a drop. The register
+       port takes an access at any edge, the first after the release
+       included.
    * - rst_up_n
      - m_axis_tvalid low. Channels and registers carry on. STATUS shows
        uplink running 0.
@@ -529,8 +541,10 @@ Resets at the ports
        bit 9 is set.
    * - rst_cfg_n
      - s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid and
-       s_axil_rvalid low. Configuration at reset values. Traffic and
-       counters carry on.
+       s_axil_rvalid low from the assertion, and a pending response is
+       dropped. Configuration at reset values from the first clk_cfg edge
+       in the reset. Traffic and counters carry on, and no counter is
+       cleared by the reset itself.
      - An access waiting at the port is taken as soon as the synchronised
        release allows and sees reset values.
 
@@ -610,7 +624,9 @@ every clock gate is open, and the block does not operate.
 The clock muxes are plain gates and can glitch when test_mode changes, so
 test_mode may change only while all three resets are asserted. A reset pin
 must rise at least a recovery time away from a rising edge of scan_clk,
-because no synchroniser times its release in test mode.
+because no synchroniser times its release in test mode. MAX_FRAME,
+WRR_WEIGHT and AGE_TICK take their reset values at a rising edge of scan_clk
+while rst_cfg_n is low, so a cfg reset must span at least one such edge.
 
 
 Figures the testbench checks
@@ -641,7 +657,7 @@ Figures the testbench checks
        test mode
      - the edges in First transfer after reset release
      - every run at power-up, test=reset_core, test=reset_up,
-       test=reset_cfg, test=registers (test mode)
+       test=reset_cfg, test=reset_writes, test=registers (test mode)
    * - STATUS when idle after traffic
      - 0x0000037B (123 free pages)
      - test=exhaust, test=stall, test=registers (test mode)

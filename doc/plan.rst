@@ -379,6 +379,24 @@ on its rising edge, once even though clk_core sees each clk_cfg cycle twice.
 We use a pulse rather than a toggle because a toggle would return to 0 in a
 reset of clk_cfg alone and clear the counters.
 
+The flops behind these four signals have no asynchronous reset. They load
+their reset values at every clk_cfg edge while the domain is in reset, so the
+core sees a cfg reset only at a clk_cfg edge, where the crossing is timed. An
+asynchronous clear would change them at any point of a clk_core cycle and
+could cut a clear pulse before the core had sampled it. Take a clear taken at
+a clk_cfg edge, with rst_cfg_n falling half a clk_core cycle later. It still
+clears the counters at the second clk_core edge, and only its response is
+dropped. A MAX_FRAME write taken at that edge holds for one clk_cfg cycle
+before the reset value replaces it. The falling reset still reaches the data
+inputs of these flops at any time, so one of them can be caught at a clk_cfg
+edge, but it then has the slack of its path into the core to settle. If
+clk_cfg is stopped during the reset, the reset values load at the first two
+edges after the release, which the synchroniser still holds in reset. Test
+mode bypasses the synchroniser, so there scan_clk must give at least one
+edge while rst_cfg_n is low. The
+write response and read channel keep their asynchronous reset, so the port
+falls quiet as soon as rst_cfg_n is asserted.
+
 The counters are 32 bits, wrap, and are reset only by rst_core_n. Events are
 registered first and counted one cycle later, and a clear at the same edge as
 a count wins. The register read mux reads the counters straight from their
@@ -705,7 +723,9 @@ low, and in an uplink reset m_axis_tvalid is low.
        first frame of each context is then dropped and counted. On the
        uplink, a beat already valid stays until the MAC takes it. If the MAC
        had taken part of a frame, the up side then sends an abort beat for it.
-       Unread entries are discarded. The registers keep their values.
+       Unread entries are discarded. The registers keep their values and
+       go on taking writes, and a configuration write made during the
+       reset applies once the core leaves it.
    * - rst_up_n
      - Clears the up side of the FIFO and the output register, so
        m_axis_tvalid is low. The reader aborts the frame in flight, releases
@@ -716,9 +736,11 @@ low, and in an uplink reset m_axis_tvalid is low.
        abort beat first, and frames follow once the handshake with the core
        side is done.
    * - rst_cfg_n
-     - Returns MAX_FRAME, WRR_WEIGHT and AGE_TICK to their reset values and
-       drops any pending AXI4-Lite response. Counters and traffic go on, now
-       with the default configuration. No counter is cleared.
+     - Returns MAX_FRAME, WRR_WEIGHT and AGE_TICK to their reset values at
+       the first clk_cfg edge in the reset and drops any pending AXI4-Lite
+       response. A write already taken still acts, so a clear taken before
+       the reset clears the counters. Counters and traffic go on, now with
+       the default configuration. The reset itself clears no counter.
 
 An access in the first cycle after a reset pin rises waits for the
 synchronised release, two or three edges of that domain's clock. A beat

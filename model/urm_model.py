@@ -261,6 +261,8 @@ class UrmModel:
         self.spare = [True] * CHANNELS
 
     def cfg_reset(self):
+        """A write taken before the reset has already acted here, and only its
+        response is lost. The counters and the core are not touched."""
         self.registers.reset()
 
     def clear_counters(self):

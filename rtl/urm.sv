@@ -158,7 +158,7 @@ module urm
   logic [12:0] max_frame_bytes;
   logic [15:0] age_tick;
   logic [CHANNELS-1:0][7:0] wrr_weight;
-  logic counter_clear_toggle;
+  logic counter_clear;
 
   // intake to pool, writer and engine
   logic [CHANNELS-1:0] alloc_request;
@@ -419,7 +419,7 @@ module urm
     .scan_en(scan_en),
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .clear_toggle(counter_clear_toggle),
+    .clear_pulse(counter_clear),
     .frame_done(frame_done),
     .frame_done_channel(frame_done_channel),
     .frame_done_bytes(frame_done_bytes),
@@ -459,7 +459,7 @@ module urm
     .max_frame_bytes(max_frame_bytes),
     .age_tick(age_tick),
     .wrr_weight(wrr_weight),
-    .counter_clear_toggle(counter_clear_toggle),
+    .counter_clear(counter_clear),
     .frame_count(frame_count),
     .byte_count(byte_count),
     .drop_count(drop_count),

@@ -7,7 +7,7 @@ module urm_counters
   input  logic scan_en,
   input  logic clk,
   input  logic rst_n,
-  input  logic clear_toggle,
+  input  logic clear_pulse,
   input  logic frame_done,
   input  logic [1:0] frame_done_channel,
   input  logic [BYTES_W-1:0] frame_done_bytes,
@@ -42,8 +42,8 @@ module urm_counters
       drop_increment <= '0;
       aged_increment <= '0;
     end else begin
-      clear_seen <= clear_toggle;
-      clear_now <= clear_toggle && !clear_seen;
+      clear_seen <= clear_pulse;
+      clear_now <= clear_pulse && !clear_seen;
       for (int channel = 0; channel < CHANNELS; channel++) begin
         frame_event[channel] <= frame_done && (frame_done_channel == 2'(channel));
         drop_increment[channel] <= 2'(engine_drop[channel])

@@ -32,7 +32,7 @@ module urm_registers
   output logic [12:0] max_frame_bytes,
   output logic [15:0] age_tick,
   output logic [CHANNELS-1:0][7:0] wrr_weight,
-  output logic counter_clear_toggle,
+  output logic counter_clear,
 
   // counters and status
   input  logic [CHANNELS-1:0][31:0] frame_count,
@@ -96,7 +96,9 @@ module urm_registers
   end
 
   // configuration registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // No asynchronous reset here. An asynchronous clear would change these
+  // levels between clk_core edges, where the core's paths are not timed.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       max_frame_bytes <= 13'(MAX_FRAME_RESET);
     end else if (write_take && (write_word == MAX_FRAME_WORD)) begin
@@ -109,7 +111,7 @@ module urm_registers
   end
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_weight
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         wrr_weight[channel] <= 8'd1;
       end else if (write_take && (write_word == WRR_WEIGHT_WORD) && s_axil_wstrb[channel]) begin
@@ -119,7 +121,7 @@ module urm_registers
   end
 
   for (genvar byte_index = 0; byte_index < 2; byte_index++) begin : g_age_tick
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         age_tick[8*byte_index +: 8] <= byte_index == 1 ? 8'h04 : 8'h00;
       end else if (write_take && (write_word == AGE_TICK_WORD) && s_axil_wstrb[byte_index]) begin
@@ -129,12 +131,14 @@ module urm_registers
   end
 
   // The clear goes out as a one-cycle pulse, not as a toggle. A toggle would
-  // return to 0 in a cfg reset and clear the counters by itself.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // return to 0 in a cfg reset and clear the counters by itself. The pulse
+  // has no asynchronous reset either, so that a cfg reset cannot cut it
+  // before the core has sampled it.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      counter_clear_toggle <= 1'b0;
+      counter_clear <= 1'b0;
     end else begin
-      counter_clear_toggle <= write_take && (write_word == CONTROL_WORD) && s_axil_wstrb[0] && s_axil_wdata[0];
+      counter_clear <= write_take && (write_word == CONTROL_WORD) && s_axil_wstrb[0] && s_axil_wdata[0];
     end
   end
 

@@ -228,6 +228,25 @@ class ResetTest(unittest.TestCase):
         self.assertEqual(model.contexts[5].state, IDLE)
         self.assertEqual(model.context(6).state, STALE)
 
+    def test_writes_across_resets(self):
+        model = ready_model()
+        registers = model.registers
+        model.fragment(fragment(0, 5, 64, True))
+        model.settle()
+        registers.write(REG_WRR_WEIGHT, 0x02030405, 0xF, model)
+        registers.write(REG_CONTROL, 1, 0x1, model)
+        model.cfg_reset()
+        self.assertEqual((model.frames[0], model.bytes[0], model.drops[0]), (0, 0, 0))
+        self.assertEqual(registers.read(REG_WRR_WEIGHT, model)[0], 0x01010101)
+        registers.write(REG_MAX_FRAME, 1800, 0xF, model)
+        model.core_reset()
+        registers.write(REG_WRR_WEIGHT, 0x04030201, 0xF, model)
+        registers.write(REG_CONTROL, 1, 0x1, model)
+        self.assertEqual(registers.read(REG_MAX_FRAME, model)[0], 1800)
+        self.assertEqual(registers.weights(), [1, 2, 3, 4])
+        self.assertEqual(model.fragment(fragment(0, 5, 64, True)), "stale drop")
+        self.assertEqual(model.drops[0], 1)
+
 
 class CaseFilesTest(unittest.TestCase):
     """The committed case files must be what make_cases.py writes today."""
