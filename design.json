@@ -82,7 +82,6 @@
       "+test=stall",
       "+test=reset_core",
       "+test=reset_up",
-      "+test=reset_cfg",
       "+test=reset_writes",
       "+test=registers",
       "+test=ageing",
