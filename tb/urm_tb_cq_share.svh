@@ -1,0 +1,152 @@
+// Completion queue shared by the channels
+
+  // CQ_DEPTH as urm sets it
+  localparam int QUEUE_ENTRIES = 32;
+
+  task automatic read_drops(output int drops [CHANNELS]);
+    logic [31:0] value;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      read_register(REG_DROPS + 12'(16 * channel), value);
+      drops[channel] = int'(value);
+    end
+  endtask
+
+  // Sampled QUEUE_LEVEL until every channel has sent its frames
+  task automatic watch_levels(output int peak [CHANNELS], output int peak_total);
+    logic [31:0] levels;
+    int total;
+    peak_total = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      peak[channel] = 0;
+    end
+    while (!channels_idle()) begin
+      read_register(REG_QUEUE_LEVEL, levels);
+      total = 0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        total = total + int'(levels[8*channel +: 7]);
+        if (int'(levels[8*channel +: 7]) > peak[channel]) begin
+          peak[channel] = int'(levels[8*channel +: 7]);
+        end
+      end
+      if (total > peak_total) begin
+        peak_total = total;
+      end
+    end
+  endtask
+
+  // One channel's short frames finish while the uplink sends three long ones
+  task automatic test_cq_share();
+    int drops_before [CHANNELS];
+    int drops_after [CHANNELS];
+    int drops_round [CHANNELS];
+    int sent_before [CHANNELS];
+    int peak [CHANNELS];
+    int peak_total;
+    int running_drops;
+    int stalled_total;
+    int delivered_before;
+    logic [31:0] levels;
+    string misses;
+    misses = "";
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      prime(channel, 1008 + channel);
+    end
+    prime(0, 1012);
+    barrier(64);
+
+    // Running uplink, 8 Gb/s in, equal weights. Channel 0 finishes a
+    // 64-byte frame every 20 cycles. Channels 1 to 3 each finish a
+    // 2,000-byte frame, and the WRR then spends 375 cycles on them while
+    // channel 0's frames wait. In the second round channel 0 starts 10
+    // cycles ahead, so its frames finish at another phase.
+    uplink_mode = UPLINK_READY;
+    set_pace(PACE_RATE, 8000, 100, 0);
+    read_drops(drops_before);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      sent_before[channel] = sent_count[channel];
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int frame = 0; frame < 50; frame++) begin
+        request_fixed(0, 1008, 1, {16'd0, 16'd0, 16'd0, 16'd64}, 1'b1);
+      end
+      if (round == 1) begin
+        core_cycles(10);
+      end
+      for (int channel = 1; channel < CHANNELS; channel++) begin
+        request_fixed(channel, 1008 + channel, 1, {16'd0, 16'd0, 16'd0, 16'd2000}, 1'b1);
+      end
+      watch_levels(peak, peak_total);
+      barrier(100);
+      read_drops(drops_round);
+      $display("round %0d: QUEUE_LEVEL peaks %0d %0d %0d %0d, total %0d (sampled), channel 0 drops so far %0d", round,
+               peak[0], peak[1], peak[2], peak[3], peak_total, drops_round[0] - drops_before[0]);
+      if (round == 0) begin
+        $display("FIGURE cq_share_level0_peak %0d", peak[0]);
+      end
+    end
+    read_drops(drops_after);
+    running_drops = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      $display("running uplink: channel %0d sent %0d frames, dropped %0d", channel,
+               sent_count[channel] - sent_before[channel], drops_after[channel] - drops_before[channel]);
+      running_drops = running_drops + drops_after[channel] - drops_before[channel];
+    end
+    $display("FIGURE cq_share_running_drops %0d", running_drops);
+    if (running_drops != 0) begin
+      misses = {misses, $sformatf(" %0d of %0d frames dropped with the uplink running;", running_drops,
+                                  sent_count[0] - sent_before[0] + 3 * 2)};
+    end
+
+    // Stalled uplink, one channel. Every entry of the queue can hold that
+    // channel's frames, and only the frames beyond them are dropped.
+    uplink_mode = UPLINK_STALLED;
+    set_pace(PACE_FULL, 0, 100, 2);
+    delivered_before = delivered_count[0];
+    for (int frame = 0; frame < QUEUE_ENTRIES + 16; frame++) begin
+      request_fixed(0, 1012, 1, {16'd0, 16'd0, 16'd0, 16'd64}, 1'b0);
+    end
+    barrier(200);
+    read_register(REG_QUEUE_LEVEL, levels);
+    $display("stalled, channel 0 alone: QUEUE_LEVEL %08h", levels);
+    $display("FIGURE cq_share_one_channel_level %0d", levels[6:0]);
+    if (levels != 32'(QUEUE_ENTRIES)) begin
+      misses = {misses, $sformatf(" QUEUE_LEVEL %08h with channel 0 alone behind a stalled uplink, expected %08h;",
+                                  levels, 32'(QUEUE_ENTRIES))};
+    end
+    uplink_mode = UPLINK_READY;
+    barrier(100);
+    if (delivered_count[0] - delivered_before < QUEUE_ENTRIES) begin
+      misses = {misses, $sformatf(" %0d of %0d frames of channel 0 delivered after the stall, expected %0d or more;",
+                                  delivered_count[0] - delivered_before, QUEUE_ENTRIES + 16, QUEUE_ENTRIES)};
+    end
+
+    // Stalled uplink, uneven load. The channels share the entries, so the
+    // levels add up to the queue's size whatever their split.
+    uplink_mode = UPLINK_STALLED;
+    for (int frame = 0; frame < 24; frame++) begin
+      request_fixed(0, 1008, 1, {16'd0, 16'd0, 16'd0, 16'd64}, 1'b0);
+      if (frame % 2 == 0) begin
+        request_fixed(1, 1009, 1, {16'd0, 16'd0, 16'd0, 16'd48}, 1'b0);
+      end
+      if (frame % 4 == 0) begin
+        request_fixed(3, 1011, 1, {16'd0, 16'd0, 16'd0, 16'd100}, 1'b0);
+      end
+    end
+    barrier(200);
+    read_register(REG_QUEUE_LEVEL, levels);
+    stalled_total = int'(levels[6:0]) + int'(levels[14:8]) + int'(levels[22:16]) + int'(levels[30:24]);
+    $display("stalled, uneven load: QUEUE_LEVEL %08h, %0d entries in use", levels, stalled_total);
+    $display("FIGURE cq_share_stalled_total %0d", stalled_total);
+    if (stalled_total != QUEUE_ENTRIES || levels[23:16] != 8'd0) begin
+      misses = {misses, $sformatf(" QUEUE_LEVEL %08h with an uneven load behind a stalled uplink, expected %0d entries in use;",
+                                  levels, QUEUE_ENTRIES)};
+    end
+    uplink_mode = UPLINK_READY;
+    barrier(100);
+
+    if (misses != "") begin
+      fail({"completion queue:", misses});
+    end
+    accounting = ACCOUNT_EXACT;
+  endtask
