@@ -11,6 +11,8 @@ MAX_FRAME_RESET = 2000
 MAX_FRAME_CAP = 4096
 BYTES_SATURATE = (1 << 14) - 1
 STREAMING_MARGIN = 32
+QUEUE_ENTRIES = 32
+BEAT_BYTES = 16
 
 IDLE = 0
 IN_FRAME = 1
@@ -439,6 +441,100 @@ class UrmModel:
             if self.free > 0:
                 self.free -= 1
                 self.spare[channel] = True
+
+
+# Completion queue and uplink, cycle by cycle
+
+class CompletionQueue:
+    """Finished frames per channel, in the order they were pushed.
+
+    Shared, every entry can hold any channel's frame and the queue is full
+    only when all entries are in use. Otherwise each channel has a FIFO of a
+    quarter of the entries, as the queue had before it was shared.
+    """
+
+    def __init__(self, entries=QUEUE_ENTRIES, shared=True):
+        self.entries = entries
+        self.shared = shared
+        self.frames = [[] for _ in range(CHANNELS)]
+
+    def levels(self):
+        return [len(frames) for frames in self.frames]
+
+    def used(self):
+        return sum(self.levels())
+
+    def full(self, channel):
+        if self.shared:
+            return self.used() >= self.entries
+        return len(self.frames[channel]) >= self.entries // CHANNELS
+
+    def push(self, channel, frame):
+        if self.full(channel):
+            return False
+        self.frames[channel].append(frame)
+        return True
+
+    def pop(self, channel):
+        return self.frames[channel].pop(0)
+
+
+class WrrTurn:
+    """The channel holding the uplink, kept for up to its weight in frames."""
+
+    def __init__(self, weights):
+        self.weights = [max(1, weight) for weight in weights]
+        self.current = 0
+        self.served = 0
+
+    def pick(self, levels):
+        """Channel whose head frame leaves next, or None when all are empty."""
+        if not (levels[self.current] and self.served < self.weights[self.current]):
+            for step in range(1, CHANNELS + 1):
+                channel = (self.current + step) % CHANNELS
+                if levels[channel]:
+                    self.current = channel
+                    self.served = 0
+                    break
+            else:
+                return None
+        self.served += 1
+        return self.current
+
+
+def uplink_run(finishes, queue, weights=(1, 1, 1, 1)):
+    """Frames pushed into the queue and sent one beat a cycle.
+
+    finishes lists (cycle, channel, bytes) for every frame as its LF fragment
+    reaches B2. The MAC takes every beat, and the next frame's first beat
+    follows the last beat of the one before. A full queue is judged at the
+    start of the cycle, so a pop in the same cycle makes no room. The reader's
+    read-ahead into the next frame is left out. Returns the frames dropped
+    per channel and the most entries in use.
+    """
+    pending = sorted(finishes)
+    turn = WrrTurn(weights)
+    dropped = [0] * CHANNELS
+    most = 0
+    beats_left = 0
+    cycle = 0
+    index = 0
+    while index < len(pending) or queue.used() or beats_left:
+        full_at_start = [queue.full(channel) for channel in range(CHANNELS)]
+        if beats_left == 0:
+            channel = turn.pick(queue.levels())
+            if channel is not None:
+                beats_left = (queue.pop(channel) + BEAT_BYTES - 1) // BEAT_BYTES
+        while index < len(pending) and pending[index][0] <= cycle:
+            _, channel, size = pending[index]
+            index += 1
+            if full_at_start[channel] or not queue.push(channel, size):
+                dropped[channel] += 1
+        most = max(most, queue.used())
+        if beats_left:
+            beats_left -= 1
+        cycle += 1
+    return dropped, most
 
 
 def wrr_order(levels, weights, start=0, served=0):

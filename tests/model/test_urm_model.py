@@ -10,8 +10,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import make_cases  # noqa: E402
 from urm_model import (  # noqa: E402
-    DISCARD, IDLE, IN_FRAME, STALE, Fragment, TimingDependent, UrmModel,
-    data_word, frame_key, wrr_order,
+    DISCARD, IDLE, IN_FRAME, STALE, CompletionQueue, Fragment, TimingDependent, UrmModel,
+    data_word, frame_key, uplink_run, wrr_order,
     REG_AGED_DROPS, REG_CONTROL, REG_DROPS, REG_FRAMES, REG_ID, REG_MAX_FRAME, REG_STATUS,
     REG_WRR_WEIGHT, RESP_OKAY, RESP_SLVERR,
 )
@@ -180,6 +180,43 @@ class WrrTest(unittest.TestCase):
 
     def test_empty_channel_is_skipped(self):
         self.assertEqual(wrr_order([2, 0, 1, 0], [1, 1, 1, 1], start=3), [0, 2, 0])
+
+
+class CompletionQueueTest(unittest.TestCase):
+    @staticmethod
+    def short_behind_long():
+        """Channel 0 finishes a 64-byte frame every 20 cycles, channels 1 to 3
+        a 2,000-byte frame each just after channel 0's turn."""
+        finishes = [(20 * index, 0, 64) for index in range(50)]
+        finishes += [(621, 1, 2000), (622, 2, 2000), (623, 3, 2000)]
+        return finishes
+
+    def test_short_frames_behind_long_ones(self):
+        self.assertEqual(uplink_run(self.short_behind_long(), CompletionQueue(shared=False)),
+                         ([10, 0, 0, 0], 9))
+        self.assertEqual(uplink_run(self.short_behind_long(), CompletionQueue()), ([0, 0, 0, 0], 18))
+
+    def test_running_uplink_can_still_overflow(self):
+        # 64-byte frames at 8 Gb/s on every channel after three 2,000-byte frames
+        finishes = [(0, 1, 2000), (1, 2, 2000), (2, 3, 2000)]
+        finishes += [(5 + 5 * channel + 20 * index, channel, 64) for channel in range(4) for index in range(100)]
+        dropped, most = uplink_run(finishes, CompletionQueue())
+        self.assertEqual((sum(dropped), most), (43, 32))
+        self.assertEqual(uplink_run(finishes, CompletionQueue(entries=123)), ([0, 0, 0, 0], 75))
+
+    def test_one_channel_fills_every_entry(self):
+        queue = CompletionQueue()
+        accepted = [queue.push(2, 64) for _ in range(40)]
+        self.assertEqual((accepted.count(True), queue.levels()), (32, [0, 0, 32, 0]))
+        self.assertFalse(queue.push(0, 64))
+        split = CompletionQueue(shared=False)
+        self.assertEqual([split.push(2, 64) for _ in range(9)].count(True), 8)
+        self.assertTrue(split.push(0, 64))
+
+    def test_full_is_judged_before_the_pop(self):
+        finishes = [(0, 0, 16)] * 32
+        self.assertEqual(uplink_run(finishes + [(1, 1, 16)], CompletionQueue()), ([0, 1, 0, 0], 32))
+        self.assertEqual(uplink_run(finishes + [(2, 1, 16)], CompletionQueue()), ([0, 0, 0, 0], 32))
 
 
 class RegisterTest(unittest.TestCase):
