@@ -145,6 +145,54 @@
     uplink_mode = UPLINK_READY;
     barrier(100);
 
+    // Every channel finishes a frame in the same cycle, on four banks. The LF
+    // slot orders the four pushes.
+    uplink_mode = UPLINK_READY;
+    set_pace(PACE_FULL, 0, 100, 0);
+    read_drops(drops_before);
+    $display("aligned frames on four banks from %0.1f ns", $realtime);
+    for (int round = 0; round < 24; round++) begin
+      channel_hold = '1;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        request_fixed(channel, 1008 + channel, 1, {16'd0, 16'd0, 16'd0, 16'(16 + 16 * (round % 4))},
+                      1'b1);
+      end
+      drain_requests();
+      @(posedge core_clock);
+      channel_hold = '0;
+      core_cycles(12 + round % 5);
+    end
+    barrier(100);
+
+    read_drops(drops_after);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (drops_after[channel] != drops_before[channel]) begin
+        misses = {misses, $sformatf(" channel %0d dropped %0d aligned frames;", channel,
+                                    drops_after[channel] - drops_before[channel])};
+      end
+    end
+
+    // Channel 0 alone, with the reader full and the MAC taking about as many
+    // beats as frames arrive, so the channel's list hovers around one frame
+    // and its only frame is now and then popped as the next one is pushed.
+    $display("channel 0 alone behind a full reader from %0.1f ns", $realtime);
+    set_pace(PACE_FULL, 0, 100, 6);
+    for (int round = 0; round < 8; round++) begin
+      uplink_mode = UPLINK_STALLED;
+      for (int frame = 0; frame < 13; frame++) begin
+        request_fixed(0, 1008, 1, {16'd0, 16'd0, 16'd0, 16'd16}, 1'b0);
+      end
+      barrier(60);
+      uplink_mode = UPLINK_RANDOM;
+      uplink_percent = 10;
+      for (int frame = 0; frame < 24; frame++) begin
+        request_fixed(0, 1008, 1, {16'd0, 16'd0, 16'd0, 16'd16}, 1'b0);
+      end
+      barrier(0);
+      uplink_mode = UPLINK_READY;
+      barrier(20);
+    end
+
     if (misses != "") begin
       fail({"completion queue:", misses});
     end
