@@ -1,4 +1,5 @@
-// Four channels onto four context banks, round-robin per bank
+// Four channels onto four context banks, round-robin per bank, with at most
+// one LF operation granted a cycle over all banks
 module urm_context_crossbar
   import urm_pkg::*;
 (
@@ -18,22 +19,60 @@ module urm_context_crossbar
   logic [BANKS-1:0][1:0] last_winner;
   logic [1:0] candidate;
 
+  // LF slot
+  // The completion queue takes one push a cycle, so only the channel holding
+  // the slot may offer an LF operation to its bank, where it goes ahead of the
+  // bank's round-robin. The slot passes by round-robin among the channels
+  // waiting with LF operations.
+  logic [CHANNELS-1:0] last_waiting;
+  logic [1:0] last_granted;
+  logic [1:0] slot_channel;
+  logic slot_found;
+  logic [1:0] slot_candidate;
+  logic [CHANNELS-1:0] offered;
+
+  always_comb begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      last_waiting[channel] = op_valid[channel] && op[channel].last_fragment;
+    end
+
+    slot_found = 1'b0;
+    slot_channel = last_granted;
+    slot_candidate = '0;
+    for (int offset = 1; offset <= CHANNELS; offset++) begin
+      slot_candidate = last_granted + 2'(offset);
+      if (!slot_found && last_waiting[slot_candidate]) begin
+        slot_found = 1'b1;
+        slot_channel = slot_candidate;
+      end
+    end
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      offered[channel] = op_valid[channel] && (!op[channel].last_fragment || slot_channel == 2'(channel));
+    end
+  end
+
   // requests by target bank
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        request[bank][channel] = op_valid[channel] && op[channel].context_index[1:0] == 2'(bank);
+        request[bank][channel] = offered[channel] && op[channel].context_index[1:0] == 2'(bank);
       end
     end
   end
 
-  // round-robin from the channel after the last winner
+  // the slot's LF operation first, then round-robin from the channel after the last winner
   always_comb begin
     grant = '0;
     bank_valid = '0;
     bank_channel = '0;
     candidate = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
+      if (grant_enable && slot_found && request[bank][slot_channel]) begin
+        grant[bank][slot_channel] = 1'b1;
+        bank_valid[bank] = 1'b1;
+        bank_channel[bank] = slot_channel;
+      end
       for (int offset = 1; offset <= CHANNELS; offset++) begin
         candidate = last_winner[bank] + 2'(offset);
         if (grant_enable && !bank_valid[bank] && request[bank][candidate]) begin
@@ -63,10 +102,37 @@ module urm_context_crossbar
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_winner <= '0;
+      last_granted <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
         if (bank_valid[bank]) begin
           last_winner[bank] <= bank_channel[bank];
+        end
+      end
+      if ((op_ready & last_waiting) != '0) begin
+        last_granted <= slot_channel;
+      end
+    end
+  end
+
+  // LF wait bound
+  // The slot's holder is granted at once, and the slot reaches every channel
+  // waiting with an LF operation within three grants, so no LF operation
+  // waits more than three cycles in which grants are enabled.
+  logic [CHANNELS-1:0][2:0] last_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_wait <= '0;
+    end else begin
+      assert ($countones(op_ready & last_waiting) <= 1) else $error("two LF operations granted in one cycle");
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (!last_waiting[channel] || op_ready[channel]) begin
+          last_wait[channel] <= '0;
+        end else if (grant_enable) begin
+          last_wait[channel] <= last_wait[channel] + 3'd1;
+          assert (last_wait[channel] < 3'd3)
+            else $error("channel %0d: LF operation waited more than three cycles for its grant", channel);
         end
       end
     end

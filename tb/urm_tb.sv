@@ -1276,6 +1276,8 @@ module urm_tb;
 
   // Tests
 
+  `include "urm_tb_cq_share.svh"
+
   task automatic test_peak();
     int frames;
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -1420,9 +1422,11 @@ module urm_tb;
     read_register(REG_QUEUE_LEVEL, levels);
     read_register(REG_STATUS, status);
     $display("stalled: QUEUE_LEVEL %08h, free pages %0d", levels, status[7:0]);
-    depth = int'(levels[7:0]);
-    if (levels != {4{levels[7:0]}} || depth < 8 || depth > 16) begin
-      fail($sformatf("QUEUE_LEVEL %08h with the uplink stalled: every queue should be full", levels));
+    depth = int'(levels[6:0]) + int'(levels[14:8]) + int'(levels[22:16]) + int'(levels[30:24]);
+    if (depth != QUEUE_ENTRIES || levels[7:0] == '0 || levels[15:8] == '0 || levels[23:16] == '0
+        || levels[31:24] == '0) begin
+      fail($sformatf("QUEUE_LEVEL %08h with the uplink stalled: the queue should be full with every channel in it",
+                     levels));
     end
 
     // release while the errored bursts go on
@@ -1929,8 +1933,6 @@ module urm_tb;
     test_mode = 1'b0;
     power_up();
   endtask
-
-  `include "urm_tb_cq_share.svh"
 
   // Power-up
 
