@@ -165,8 +165,122 @@ written. Rows A to C come from a second reading of the fixed plan.
        single pages their own append port, are the candidate fixes.
      - found by a run of the rule at full size; no bench run measures it yet
 
+   * - CQ
+     - 8 Gb/s in, equal weights, m_axis_tready high. Channel 0 finishes a
+       64-byte frame every 20 cycles, and channels 1 to 3 each finish a
+       2,000-byte frame just after channel 0's turn. The WRR sends those
+       three first (375 cycles), channel 0 finishes 18 or 19 frames
+       meanwhile, and about 10 find its 8-entry FIFO full and are dropped
+       with the uplink running (8 a round measured).
+     - serious
+     - The CQ_DEPTH entries are shared, with a linked list per channel, and
+       a frame is dropped only when every entry is in use. The crossbar
+       grants one LF operation a cycle so that the queue takes one push a
+       cycle.
+     - test=cq_share (no drops, 32 entries for one channel or an uneven load
+       behind a stalled uplink), test=stall
+   * - CQ-1
+     - With the uplink running, three 2,000-byte frames finish together and
+       then all four channels send 64-byte frames at 8 Gb/s. About 75 frames
+       wait at once, so 43 are dropped at CQ_DEPTH 32, about 27 at 48 and 11
+       at 64. The depth still decides drops on a running uplink.
+     - serious
+     - Open. It conflicts with the requirement that queue depth sets only
+       how many frames wait on a stalled uplink. A store bounded by the pool
+       (frames chained through their last page's link, byte count and
+       context per head page, 3,072 flops) would cure it at three to four
+       times the old queue's flops. The specification states the case and
+       its figures.
+     - reference model (test_running_uplink_can_still_overflow); no bench run
+   * - CQ-2
+     - Four channels take the last word of one-fragment frames on four banks
+       in one cycle. The LF slot serialises their grants, so the last push
+       lands up to three cycles later than the first.
+     - minor
+     - None in the design. Simultaneous last words of several channels are
+       contention, and the page writer already spreads their last slots.
+       The slot's holder now goes ahead of its bank's round-robin, so an LF
+       operation waits at most three cycles. The aligned rounds measured 5
+       to 9 cycles before and 5 to 10 after (one completion of 77 at 10).
+       Without contention the 8-cycle budget is unchanged.
+     - test=cq_share (aligned rounds), the latency assertion in ``urm`` and
+       the LF wait assertion in the crossbar during every run
+   * - CQ-3
+     - 17-byte frames at 8 Gb/s need two beats each, so the reader sends
+       5.3 Gb/s and any queue overflows. Sizes of 17 to 25, 33 to 38 and 49
+       to 51 bytes fail the same way.
+     - minor
+     - None in the design. The interface document expects frames of 64
+       bytes or more, where the worst size (65 bytes) needs 8.09 Gb/s of
+       beats. The capacity section now states this range. The requirement's
+       "any frame size" is listed with CQ-1 for the owner of the
+       requirements.
+     - test=workload (65-byte frames)
+   * - CQ-4
+     - Channel 0 holds the LF slot on bank 0 and loses it to channel 1's
+       non-LF operation there, while channel 2's LF operation on bank 2 is
+       hidden. No LF operation is granted, against the draft's "the others
+       wait a cycle".
+     - minor
+     - The holder's LF operation is now granted ahead of its bank's
+       round-robin, so every cycle with grants enabled grants exactly one LF
+       operation while any waits. The interface row gives the three-cycle
+       bound.
+     - LF wait assertion in the crossbar, test=cq_share, test=same_context
+   * - CQ-5
+     - The draft's 768-cycle wait at the 4,096-byte cap needs 192 pages of
+       123, and its "one frame of each other channel" ignored a frame's own
+       channel.
+     - minor
+     - The wait is bounded by the pool, (123 - 1) x 4 = 488 cycles, and
+       counts every frame ahead.
+     - specification only
+   * - CQ-6
+     - The new entry's index went through the find-first and a binary encode
+       into the head, tail and link inputs, about 10.5 ns at CQ_DEPTH 32 and
+       12.9 ns at 64. The head read to the reader grew by two mux levels.
+     - serious
+     - A spare entry is taken from the vacant ones a cycle ahead, so pushes
+       use a registered index, and a registered copy of the current head
+       index drives the head read (five levels, as before).
+     - synthesis; placed timing of the next full pass
+   * - CQ-7
+     - The draft's cost of about 3,200 cells did not add up, and 123 entries
+       need 7-bit links (39 flops each).
+     - minor
+     - Replaced by synthesis: 2,649 to 4,128 cells and 35,734 to
+       47,394 um2 for the queue alone, and 4,797 flops for 123 entries.
+     - make synth
+   * - CQ-8
+     - With 4-page frames on a stalled uplink, 32 frames need 128 pages, so
+       the pool truncates first and QUEUE_LEVEL stops near 30.
+     - minor
+     - The specification states that the queue fills for frames of up to
+       three pages. The test uses frames of one and two pages.
+     - test=cq_share
+   * - CQ-9
+     - CQ_DEPTH 32 was chosen before the shared queue was synthesised. At 48
+       the burst of CQ-1 drops 27 frames instead of 43.
+     - minor
+     - None. The trial synthesis gave 68,739 cells at 32 and 69,616 at 48,
+       the requirements accept 32 to 64 after it, and no depth in that range
+       cures CQ-1.
+     - make synth
+   * - CQ-10
+     - The protocol models do not state the LF slot, the queue's links or its
+       lone-frame bypass, and no test covers the bypass or the worst LF wait.
+       Sweeps might compete for a bank.
+     - minor
+     - A hidden LF operation waits as if offered a cycle later, which the
+       models already allow, and the queue holds no page or context state,
+       which the specification now says. Sweeps take only cycles in which
+       their bank gets no grant. The crossbar asserts the three-cycle bound,
+       and test=cq_share pops a lone frame as its successor is pushed.
+     - test=cq_share, LF wait assertion
+
 Row D came from checking the reservation rule at full size beside the
-protocol models, and is the only one still open.
+protocol models. Rows CQ to CQ-10 come from the review of the shared
+completion queue. D and CQ-1 are still open.
 
 Two risks were raised without a failing case and were measured on the
 first clock tree. The 3.5 ns insertion cap, against an estimate of 3.1 to

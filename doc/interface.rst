@@ -294,8 +294,9 @@ frames are delivered as they are.
 A frame is dropped, and counted in its channel's DROPS, when any of its
 fragments is errored, when it grows past MAX_FRAME bytes (a frame of exactly
 MAX_FRAME bytes passes), when the pool runs out of pages while it is being
-written (truncated), or when its channel's completion queue is full as it
-completes. The rest of a dropped frame's fragments are accepted and
+written (truncated), or when the completion queue is full as it completes.
+The queue is full only when all CQ_DEPTH entries (32) hold finished frames,
+whatever their channels. The rest of a dropped frame's fragments are accepted and
 discarded up to its LF fragment. Every page is returned.
 
 After a core reset every context is STALE. Its first fragments are accepted
@@ -374,7 +375,7 @@ Registers
      - QUEUE_LEVEL
      - RO
      - live
-     - byte n: [6:0] completion-queue entries of channel n
+     - byte n: [6:0] completion-queue entries held by channel n
    * - 0x01C
      - AGED_DROPS
      - RO
@@ -400,8 +401,10 @@ Bits not listed read 0. Counters are 32 bits and wrap, and only rst_core_n or
 a CONTROL write clears them. STATUS free pages counts the usable pages in the
 free list (127 at most). With the block idle after reset, no frame open and
 the uplink running, STATUS reads 0x0000037B (123 free pages, because each
-intake holds a spare). QUEUE_LEVEL counts up to CQ_DEPTH/4 per channel (8
-with CQ_DEPTH at 32, its setting).
+intake holds a spare). The four levels of QUEUE_LEVEL add up to at most
+CQ_DEPTH (32, its setting), and one channel alone can hold all of them. With
+the uplink stalled they reach CQ_DEPTH in any split, for frames of up to three
+pages (192 bytes).
 
 DROPS_n counts each frame once, from whichever of these events hit it:
 an errored, truncated or over-length fragment, a full completion queue, the
@@ -479,9 +482,18 @@ Where requests meet
        releases already in the bank pipelines. The intakes hold their
        operations and tready may fall. The reader waits while no entry is
        free.
+   * - LF operations of several channels in one cycle, on any banks
+     - Exactly one is granted in every cycle in which grants are enabled, by
+       round-robin among those channels and ahead of its bank's other
+       requests. The others wait, at most three cycles each. Nothing is
+       lost, and each channel's operations stay in order.
    * - a completion into a full queue
      - The frame is dropped and counted in its channel's DROPS_n, and its
-       pages are released.
+       pages are released. The queue is full only when every entry holds a
+       frame, and a pop in the same cycle does not make room.
+   * - a push and a pop of one channel's only frame in one cycle
+     - Both happen. The popped frame leaves, and the pushed frame becomes the
+       channel's only frame.
    * - a fragment and an ageing step on one context
      - Both go through the bank in order, each seeing the other. A fragment
        resets the age. If the ageing step releases the frame first, the
@@ -630,6 +642,14 @@ Figures the testbench checks
        full rate on four channels from an aligned start
      - at least 27 (analytic 27, measured 28)
      - test=peak
+   * - frames dropped with the uplink running, 8 Gb/s in, equal weights,
+       one channel's 64-byte frames behind three 2,000-byte frames
+     - 0 (8 a round with per-channel FIFOs)
+     - test=cq_share
+   * - QUEUE_LEVEL behind a stalled uplink, one channel alone and an uneven
+       load of three channels
+     - 32 entries in use in both, with frames of up to three pages
+     - test=cq_share
    * - last beat accepted to completion in the queue, no contention
      - at most 9 clk_core cycles
      - test=latency, and an assertion in ``urm`` during every run

@@ -24,8 +24,9 @@ writer as one write slot. The writer puts the slot into the page memory, one
 32-bit lane SRAM per word. When the fragment's last word has been written, the
 intake sends one end-of-fragment operation to the context engine. The engine
 reads the context, links the fragment's pages onto the frame, and, on the last
-fragment of a frame, pushes a completion into channel 2's completion queue.
-The uplink reader picks frames from the four queues by weighted round-robin,
+fragment of a frame, appends a completion to channel 2's list in the
+completion queue, whose entries every channel shares. The uplink reader picks
+frames from the four lists by weighted round-robin,
 reads their pages back four words a cycle, builds 128-bit beats and frees
 each page after its last word. The beats cross to clk_up in an asynchronous
 FIFO.
@@ -59,8 +60,9 @@ FIFO.
      - 7,500
    * - ``urm_completion_queue``
      - core
-     - four per-channel FIFOs of CQ_DEPTH/4 entries, weighted round-robin
-     - 4,000
+     - CQ_DEPTH entries shared by the channels, one linked list per
+       channel, weighted round-robin
+     - 4,100
    * - ``urm_uplink_reader``
      - core
      - page walk, per-lane fetch and read-ahead, beat building, page release
@@ -82,10 +84,10 @@ FIFO.
 
 CQ_DEPTH is a parameter of ``urm``, the total number of completion-queue
 entries, a multiple of 4 from 32 to 64. It was planned at 48 and is set to 32,
-eight entries per channel, because the first synthesis came out far above the
-planned 36,000 instances (68,739 cells at 32 and 69,616 at 48) and 32 comes
-nearest. The queue depth sets only how many finished frames can wait on a
-stalled uplink.
+because the first synthesis came out far above the planned 36,000 instances
+(68,739 cells at 32 and 69,616 at 48) and 32 comes nearest. Any channel can
+use every entry. How far 32 entries cover a running uplink is derived under
+Completion queue capacity.
 
 Memories
 --------
@@ -173,6 +175,30 @@ The crossbar sends each operation to bank context[1:0]. Each bank takes one
 operation a cycle and grants by round-robin among the channels that target
 it. A conflict costs the loser one cycle. Every bank runs the same pipeline.
 
+At most one LF operation is granted per cycle over all four banks, so that
+the completion queue gets at most one push a cycle. This LF slot goes by
+round-robin among the channels whose waiting operation has LF set, starting
+after the channel whose LF operation was granted last. The holder's operation
+is granted ahead of its bank's round-robin, and the other channels' LF
+operations are hidden from their banks for that cycle, so those banks can
+still grant a non-LF operation. Every cycle in which grants are enabled and
+an LF operation waits therefore grants exactly one, and an LF operation waits
+at most three cycles, one for each other channel ahead of it. A non-LF
+operation can lose its bank to the holder as well as to the round-robin.
+Sweep operations take only cycles in which the crossbar gives their bank
+nothing, so they never compete for a grant.
+
+For example, channels 0 and 2 both wait with LF operations on banks 0 and 2,
+channel 1 waits with a non-LF operation on bank 0, and channel 3 had the last
+LF grant. Channel 0 holds the slot and is granted at bank 0 ahead of
+channel 1, while channel 2's operation is hidden and bank 2 grants nothing.
+In the next cycle channel 2 holds the slot and is granted, and bank 0 grants
+channel 1.
+
+The slot is decided from the LF bits of the intakes' operation registers, so
+it adds a four-way round-robin, a mask and a priority select in front of the
+banks' own round-robin, about four gate levels.
+
 .. list-table:: Bank pipeline
    :header-rows: 1
    :widths: 10 90
@@ -237,8 +263,8 @@ the fragment's last page.
 
 A fragment without pages (has_pages = 0, cut before its first word) releases
 nothing of its own, but a bad one still releases the frame it ends. Every
-operation sets age to 0. When a completion finds its channel's queue full in
-B2, the bank releases the frame instead and counts a drop. A drop is counted
+operation sets age to 0. When a completion finds the completion queue full
+in B2, the bank releases the frame instead and counts a drop. A drop is counted
 once per frame, against the channel of the fragment that caused it.
 
 After rst_core_n the sweep writes every context to STALE, all four banks in
@@ -301,14 +327,100 @@ on the free list for the reader's single pages.
 Completion queue and weighted round-robin
 -----------------------------------------
 
-A completion ``{head page, byte count, context}`` goes to the FIFO of the
-channel whose fragment finished the frame. Operations of one channel reach B2
-in different cycles, so each FIFO takes at most one push a cycle. The weighted
-round-robin works by frame. The current channel keeps the head for up to its
-weight in frames (a weight of 0 counts as 1), and then the next channel
-holding a frame takes over. A channel with nothing queued is skipped at once.
-With weights 3, 1, 1, 1 and all channels backlogged, channel 0 sends three of
-every six frames.
+The completion queue has CQ_DEPTH entries, each holding one completion
+``{head page, byte count, context}`` of 31 bits, and every channel can use any
+of them. Each channel keeps its frames as a linked list through the entries,
+with a head index, a tail index and a frame count. Every entry also has a link
+to the next entry of its list and a vacant bit.
+
+One entry is always set aside as the spare, taken from the vacant ones a cycle
+before it is needed. A push writes the completion into the spare. The spare
+becomes the head of an empty list or is written into the link of the list's
+tail, and it becomes the tail in both cases. In the same cycle the lowest
+vacant entry becomes the next spare. A pop takes the current channel's head,
+marks it vacant and moves the head to the head's link. When no entry is vacant
+and a pop and a push meet, the popped entry becomes the spare directly. The
+queue is full when it has no spare, which happens only when every entry holds
+a frame. Because the crossbar grants at most one LF operation a cycle, at most
+one push arrives in a cycle, and the reader pops at most one.
+
+When a channel's only frame is popped in the cycle in which the same channel
+pushes, the spare becomes the head at once, because the link that would lead
+to it is only being written in that cycle.
+
+For example, with the queue empty and entry 0 the spare, channel 0 finishes
+frames A and B, then channel 2 finishes C, then channel 0 finishes D. They
+take entries 0, 1, 2 and 3, and entry 4 is the spare. Channel 0's list is 0,
+1, 3 (links 0 to 1 and 1 to 3), channel 2's list is entry 2, and QUEUE_LEVEL
+reads 3 for channel 0 and 1 for channel 2. If the reader then takes A and C,
+entries 0 and 2 become vacant, and after the next push entry 0 is the spare
+again.
+
+The weighted round-robin works by frame on the four lists. The current channel
+keeps the head for up to its weight in frames (a weight of 0 counts as 1), and
+then the next channel holding a frame takes over. A channel with nothing
+queued is skipped at once. With weights 3, 1, 1, 1 and all channels
+backlogged, channel 0 sends three of every six frames. Frames of one channel
+leave in the order they were pushed.
+
+.. list-table:: Queue state at CQ_DEPTH 32
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - State
+     - Flops
+     - Use
+   * - entries
+     - 32 x 31
+     - completions, one clock gate per entry
+   * - links
+     - 32 x 5
+     - next entry of the same list, written when a frame is appended behind
+   * - vacant
+     - 32
+     - entries without a frame and not the spare, set by reset but for
+       entry 0
+   * - spare
+     - 5 + 1
+     - entry for the next push, and whether there is one
+   * - head, tail
+     - 4 x 2 x 5
+     - each list's first and last entry
+   * - current head
+     - 5
+     - copy of the current channel's head index
+   * - level
+     - 4 x 7
+     - frames in each list, read as QUEUE_LEVEL
+   * - turn
+     - 2 + 8
+     - current channel and frames served in its turn
+
+The queue keeps the 992 entry flops and 32 clock gates of the four FIFOs it
+replaces and adds the links, the vacant bits and the list indices.
+Synthesised alone with the project's settings (CQ_DEPTH 32, slow corner, no
+scan), the old queue had 1,042 flops, 2,649 cells and 35,734 um2, and the
+shared one has 1,273 flops, 4,128 cells and 47,394 um2, so 231 flops,
+1,479 cells and 11,660 um2 more. Most of the extra cells are the enable muxes
+of the links and their write decode, which register groups of five bits get
+instead of clock gates.
+
+The paths at the slow corner (12.86 ns less 0.39 ns uncertainty and about
+0.6 ns setup, 11.9 ns, at about 1.2 ns a mux level) stay inside the cycle:
+
+* A push writes the spare, whose index comes from a register, so the entry's
+  clock-gate enable and the head, tail and link inputs see no find-first
+  (about 4 ns from the B2 registers).
+* A link write selects the pushing channel's tail, compares it with each
+  entry index and enables that link (about 7 ns).
+* The next spare comes from a find-first over the vacant flops that ends in
+  the spare register, five levels and a binary encode at CQ_DEPTH 32 (about
+  8.5 ns), six levels and a wider encode at 64 (about 11 ns).
+* A pop reads the current head's link through a 32:1 mux of 5 bits from
+  registers, then the pop select and the select by the next current channel
+  into the current head copy (about 9.5 ns).
+* The head seen by the reader is one 32:1 mux of 31 bits from the current
+  head copy, five levels, as many as the 8:1 and 4:1 pair it replaces.
 
 Uplink reader
 -------------
@@ -532,7 +644,78 @@ edge at which the last beat is accepted (edge 0):
 
 That is 8 cycles at most, one under the limit. A step may take less, but none
 may take more. The second slot cycle is for a last word that arrives behind a
-full slot of the same fragment.
+full slot of the same fragment. Other channels' LF operations waiting for the
+crossbar's LF slot count as contention, as other channels' slots at the page
+writer do. When four channels finish frames of one size in the same cycle,
+the page writer already spreads their last slots over several cycles, and
+the aligned rounds of test=cq_share take 5 to 9 cycles on the per-channel
+FIFOs and 5 to 10 with the LF slot (one completion of 77 at 10).
+
+Completion queue capacity
+-------------------------
+
+The queue holds frames that have finished but have not yet been taken by the
+reader. While the MAC takes a beat every cycle, a frame waits only for the
+frames ahead of it in the WRR order, its own channel's included. Every frame
+ahead holds pages, at most four beats a page, and 123 pages are left for
+frames, so no frame waits more than (123 - 1) x 4 = 488 cycles. With equal
+weights and MAX_FRAME at its reset value of 2,000 bytes, one frame of each
+other channel takes 3 x 125 = 375 cycles. The figures here take frames of
+64 bytes or more, as the interface document expects. Below that the reader's
+beat a cycle falls short of 8 Gb/s for some sizes (a 17-byte frame takes two
+beats, 5.3 Gb/s), and no queue depth helps.
+
+Take 8 Gb/s in, equal weights and m_axis_tready always high. Channel 0
+finishes a 64-byte frame every 20 cycles, and channels 1 to 3 each finish a
+2,000-byte frame just after channel 0's turn:
+
+#. The WRR sends the three long frames first, for 375 cycles, and channel 0
+   finishes 18 or 19 frames in that time.
+#. With a FIFO of 8 entries per channel, about 10 of them found channel 0's
+   FIFO full and were dropped. The reference model gives 10, and the testbench
+   measured 8 a round (test=cq_share), because the reader had already taken
+   two frames ahead.
+#. With the shared queue, the model has at most 18 entries in use and no
+   drop, and the testbench measures none.
+
+The shared queue drops a frame with the uplink running only when more than
+CQ_DEPTH frames are finished and unsent at once. For the three long frames
+above, that takes more than 29 other frames finishing within 375 cycles, so
+the other traffic's frames must average below 375 x 12.86 / 29 = 166 bytes
+at 8 Gb/s (12.86 bytes a cycle). Such traffic exists. If all four channels
+send 64-byte frames at 8 Gb/s right after the three long frames finish, about
+75 frames wait at once, while the pages in use stay near 100:
+
+.. list-table:: Drops in that burst, reference model
+   :header-rows: 1
+
+   * - CQ_DEPTH
+     - Frames dropped
+   * - 32
+     - 43
+   * - 48
+     - about 27
+   * - 64
+     - about 11
+   * - 76 or more
+     - 0
+
+So with the uplink running, the depth still decides drops in this burst at
+every CQ_DEPTH that the requirements allow, which conflicts with the rule that
+queue depth sets only how many finished frames wait on a stalled uplink. It
+is listed as open in the design review. A queue is never the limit once it
+can hold every frame the pool can. One way is to chain each channel's finished
+frames through the unused link of each frame's last page and to keep the byte
+count and context per head page, 128 x 24 = 3,072 flops. A queue of 123
+entries with 7-bit links costs 123 x 39 = 4,797 flops. Both are three to four
+times the old queue, so we keep 32 entries until the requirement is settled.
+
+With the uplink stalled the queue fills to exactly CQ_DEPTH frames, in any
+split between the channels, as long as the pool does not run out first. That
+holds for frames of up to three pages (192 bytes). The 32 frames then take at
+most 96 pages, and up to 3 pages in the reader and 12 in the four intakes
+still fit in the 123. With 4-page frames the pool truncates first and
+QUEUE_LEVEL stops near 30.
 
 Pool capacity and the frame length cap
 --------------------------------------
@@ -615,7 +798,16 @@ an age limit of 1. Lane rotation, write slots, the intake FIFO, the
 asynchronous FIFO, uplink resets, counters and the initialisation sweep are
 not modelled, and round-robin and WRR choices are left free. The pipeline
 model has one bank, so grants in several banks in one cycle are not covered
-by it; the testbench covers them.
+by it; the testbench covers them. The crossbar's LF slot is not modelled
+either. A hidden LF operation waits in X exactly as if its intake had offered
+it a cycle later, and the models' channels may offer an operation in any
+cycle, so the slot adds no behaviour that they lack. The message model keeps
+one completion entry per channel, as the queue had before its entries were
+shared. A full shared queue drops a frame in the same way. The queue's links,
+spare and lone-frame bypass hold no page or context state, and the testbench
+checks them (test=cq_share checks every frame's content and order, and its
+last phase pops a lone frame in the cycle its successor is pushed three
+times with seed 1).
 
 What the models made us decide:
 
@@ -625,10 +817,11 @@ What the models made us decide:
   tail after a core reset when the second channel's whole frame was granted
   first).
 - A context's frames leave in order only while it stays on one channel. Once
-  it moves, its frames sit in two completion queues and the WRR order
-  decides.
+  it moves, its frames sit in two channels' lists of the completion queue
+  and the WRR order decides.
 - A full completion queue is judged at the start of the B2 cycle, so a pop
-  in the same cycle does not save the frame.
+  in the same cycle does not save the frame. The queue is full only when all
+  CQ_DEPTH entries are in use, whatever their channels.
 - A fragment without pages must be truncated, and a sweep writes back any
   context that is not IN_FRAME unchanged.
 - The walker reads a page's link in the cycle it appends the page and never

@@ -341,7 +341,7 @@ module urm_context_bank
   assign ram_write_address = b2_address;
   assign ram_write_data = b2_result;
 
-  // B2: completion, or release and drop when the channel's queue is full
+  // B2: completion, or release and drop when the completion queue is full
   logic b2_complete;
   logic queue_full;
 

@@ -1754,8 +1754,8 @@ module urm_tb;
       base[channel] = requested[channel] - delivered_total[channel];
     end
 
-    // At most seven frames of a channel are out at a time, fewer than the
-    // eight entries a queue has at the smallest CQ_DEPTH of 32.
+    // At most seven frames of a channel are out at a time, so 28 at most
+    // fill the queue's 32 shared entries.
     set_pace(PACE_FULL, 0, 100, 0);
     uplink_mode = UPLINK_RANDOM;
     uplink_percent = 25;
