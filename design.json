@@ -79,14 +79,13 @@
       "+test=same_context",
       "+test=errors",
       "+test=exhaust",
-      "+test=stall",
+      "+test=stall +cq_share",
       "+test=reset_core",
       "+test=reset_up",
       "+test=reset_cfg",
       "+test=registers",
       "+test=ageing",
-      "+test=latency",
-      "+test=cq_share"
+      "+test=latency"
     ]
   },
   "spec": "doc/plan.rst",

@@ -645,11 +645,11 @@ Figures the testbench checks
    * - frames dropped with the uplink running, 8 Gb/s in, equal weights,
        one channel's 64-byte frames behind three 2,000-byte frames
      - 0 (8 a round with per-channel FIFOs)
-     - test=cq_share
+     - test=cq_share, which the bench runs after test=stall
    * - QUEUE_LEVEL behind a stalled uplink, one channel alone and an uneven
        load of three channels
      - 32 entries in use in both, with frames of up to three pages
-     - test=cq_share
+     - test=cq_share, which the bench runs after test=stall
    * - last beat accepted to completion in the queue, no contention
      - at most 9 clk_core cycles
      - test=latency, and an assertion in ``urm`` during every run

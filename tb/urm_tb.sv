@@ -2006,6 +2006,10 @@ module urm_tb;
       "cq_share": test_cq_share();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    // The sign-off allows twelve runs, so the stall run also carries cq_share.
+    if ($test$plusargs("cq_share")) begin
+      test_cq_share();
+    end
 
     if (accounting != ACCOUNT_NONE) begin
       check_accounting();
