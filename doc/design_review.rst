@@ -242,14 +242,19 @@ written. Rows A to C come from a second reading of the fixed plan.
      - serious
      - A spare entry is taken from the vacant ones a cycle ahead, so pushes
        use a registered index, and a registered copy of the current head
-       index drives the head read (five levels, as before).
-     - synthesis; placed timing of the next full pass
+       index drives the head read (five levels, as before). Static timing
+       of the synthesised netlist (ideal clocks, no wires) puts the queue's
+       worst path at 7.28 ns against about 12.2 ns required.
+     - make synth with static timing of its netlist; placed timing of the
+       next full pass
    * - CQ-7
      - The draft's cost of about 3,200 cells did not add up, and 123 entries
        need 7-bit links (39 flops each).
      - minor
      - Replaced by synthesis: 2,649 to 4,128 cells and 35,734 to
-       47,394 um2 for the queue alone, and 4,797 flops for 123 entries.
+       47,394 um2 for the queue alone, and 67,565 to 70,475 cells and
+       525,490 to 539,544 um2 for the block. 123 entries would take 4,797
+       flops.
      - make synth
    * - CQ-8
      - With 4-page frames on a stalled uplink, 32 frames need 128 pages, so

@@ -400,27 +400,63 @@ The queue keeps the 992 entry flops and 32 clock gates of the four FIFOs it
 replaces and adds the links, the vacant bits and the list indices.
 Synthesised alone with the project's settings (CQ_DEPTH 32, slow corner, no
 scan), the old queue had 1,042 flops, 2,649 cells and 35,734 um2, and the
-shared one has 1,273 flops, 4,128 cells and 47,394 um2, so 231 flops,
-1,479 cells and 11,660 um2 more. Most of the extra cells are the enable muxes
-of the links and their write decode, which register groups of five bits get
-instead of clock gates.
+shared one has 1,273 flops, 4,128 cells and 47,394 um2. Most of the extra
+cells are the enable muxes of the links and their write decode, which
+register groups of five bits get instead of clock gates. With ``make synth``
+the whole block goes from 67,565 cells and 525,490 um2 at RTL freeze to
+70,475 cells and 539,544 um2, 233 flops and 2.7% of the standard-cell area
+more, because the mapper also spends cells on the wider push and head
+fan-outs.
 
-The paths at the slow corner (12.86 ns less 0.39 ns uncertainty and about
-0.6 ns setup, 11.9 ns, at about 1.2 ns a mux level) stay inside the cycle:
+No path of the queue comes near the cycle. We give the paths as we planned
+them (at about 1.2 ns a mux level) and as static timing finds them on the
+synthesised netlist at the slow corner, with ideal clocks and no wires, so
+the figures are estimates until placement. The required time is about
+12.2 ns.
 
-* A push writes the spare, whose index comes from a register, so the entry's
-  clock-gate enable and the head, tail and link inputs see no find-first
-  (about 4 ns from the B2 registers).
-* A link write selects the pushing channel's tail, compares it with each
-  entry index and enables that link (about 7 ns).
-* The next spare comes from a find-first over the vacant flops that ends in
-  the spare register, five levels and a binary encode at CQ_DEPTH 32 (about
-  8.5 ns), six levels and a wider encode at 64 (about 11 ns).
-* A pop reads the current head's link through a 32:1 mux of 5 bits from
-  registers, then the pop select and the select by the next current channel
-  into the current head copy (about 9.5 ns).
-* The head seen by the reader is one 32:1 mux of 31 bits from the current
-  head copy, five levels, as many as the 8:1 and 4:1 pair it replaces.
+.. list-table:: Queue paths, slow corner
+   :header-rows: 1
+   :widths: 46 30 12 12
+
+   * - Path
+     - Logic
+     - Frozen RTL (ns)
+     - Shared queue (ns)
+   * - B2 registers to an entry's data input (push)
+     - one-hot push select, fan-out to 32 entries
+     - 5.58
+     - 7.14
+   * - spare register to an entry's clock gate
+     - index decode
+     -
+     - 4.64
+   * - B2 registers to a link
+     - tail select, index compare, enable mux
+     -
+     - 6.10
+   * - vacant flops to the spare register
+     - find-first and encode
+     -
+     - 5.22
+   * - current head copy to itself (pop)
+     - 32:1 link read, pop select, select by the next current channel
+     -
+     - 7.28
+   * - current head copy to the reader's frame store
+     - 32:1 entry read
+     - 5.87
+     - 5.56
+   * - WRR turn
+     - pop, levels, next channel
+     - 6.69
+     - 6.56
+   * - intake operations to the crossbar and B0
+     - LF slot, mask and priority, bank round-robin
+     - 6.56
+     - 6.97
+
+At CQ_DEPTH 64 the find-first and the read muxes each gain a level, about
+1.2 ns by the plan's count. That depth has not been synthesised.
 
 Uplink reader
 -------------
