@@ -674,7 +674,7 @@ edge at which the last beat is accepted (edge 0):
    * - B1, read, forward, add and state into B2
      - 1
      - 6 to 7
-   * - B2, completion into its queue
+   * - B2, completion into the queue
      - 1
      - 7 to 8
 
