@@ -1276,6 +1276,8 @@ module urm_tb;
 
   // Tests
 
+  `include "urm_tb_cq_share.svh"
+
   task automatic test_peak();
     int frames;
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -1420,9 +1422,11 @@ module urm_tb;
     read_register(REG_QUEUE_LEVEL, levels);
     read_register(REG_STATUS, status);
     $display("stalled: QUEUE_LEVEL %08h, free pages %0d", levels, status[7:0]);
-    depth = int'(levels[7:0]);
-    if (levels != {4{levels[7:0]}} || depth < 8 || depth > 16) begin
-      fail($sformatf("QUEUE_LEVEL %08h with the uplink stalled: every queue should be full", levels));
+    depth = int'(levels[6:0]) + int'(levels[14:8]) + int'(levels[22:16]) + int'(levels[30:24]);
+    if (depth != QUEUE_ENTRIES || levels[7:0] == '0 || levels[15:8] == '0 || levels[23:16] == '0
+        || levels[31:24] == '0) begin
+      fail($sformatf("QUEUE_LEVEL %08h with the uplink stalled: the queue should be full with every channel in it",
+                     levels));
     end
 
     // release while the errored bursts go on
@@ -1750,8 +1754,8 @@ module urm_tb;
       base[channel] = requested[channel] - delivered_total[channel];
     end
 
-    // At most seven frames of a channel are out at a time, fewer than the
-    // eight entries a queue has at the smallest CQ_DEPTH of 32.
+    // At most seven frames of a channel are out at a time, so 28 at most
+    // fill the queue's 32 shared entries.
     set_pace(PACE_FULL, 0, 100, 0);
     uplink_mode = UPLINK_RANDOM;
     uplink_percent = 25;
@@ -2002,8 +2006,13 @@ module urm_tb;
       "reset_cfg": test_reset_cfg();
       "reset_writes": test_reset_writes();
       "latency": test_latency();
+      "cq_share": test_cq_share();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    // The sign-off allows twelve runs, so the stall run also carries cq_share.
+    if ($test$plusargs("cq_share")) begin
+      test_cq_share();
+    end
 
     if (accounting != ACCOUNT_NONE) begin
       check_accounting();
