@@ -189,7 +189,9 @@ scan-shift: $(BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt
 	scripts/scan/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt
 
 # With SPEF from a sign-off run the arrivals use extracted parasitics,
-# otherwise the routing estimate.
+# otherwise the routing estimate. The skew schedule names the run that made
+# its figures (make clock-report CLOCK_RUN="route-2").
+CLOCK_RUN ?= the run in $(BUILD)
 clock-report: $(BUILD)/6_final.odb
 	for pair in slow:ss fast:ff; do \
 		corner=$${pair%%:*}; \
@@ -197,7 +199,8 @@ clock-report: $(BUILD)/6_final.odb
 		DATABASE=$< CORNER=$$corner OUT=$(CLOCK_OUT) SPEF=$$spef \
 			$(OPENROAD) scripts/clock/clock_report.tcl 2>&1 | tee $(CLOCK_OUT)_$$corner.log || status=1; \
 	done; \
-	python3 scripts/clock/schedule_table.py runs/clock_schedule.rst --reports $(CLOCK_OUT) || status=1; \
+	python3 scripts/clock/schedule_table.py runs/clock_schedule.rst --reports $(CLOCK_OUT) \
+		--document doc/skew_schedule.rst --run "$(CLOCK_RUN)" || status=1; \
 	exit $${status:-0}
 
 xcheck-final: $(BUILD)/6_final.v
