@@ -223,3 +223,44 @@ NETLIST ?= $(BUILD)/1_synth.v
 .PHONY: xcheck
 xcheck: $(NETLIST)
 	scripts/xcheck/xcheck.sh $(NETLIST)
+
+# Hand-off views of the final database: GDS, abstract LEF, netlists, SPEF,
+# constraints by mode and Liberty models, then their read-back
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_ENV := DATABASE=$(BUILD)/6_final.odb HANDOFF=$(HANDOFF)
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/urm_$(corner).spef)
+HANDOFF_VIEWS := $(HANDOFF)/urm.gds $(HANDOFF)/urm.lef $(HANDOFF)/urm.v $(HANDOFF)/urm_power.v $(HANDOFF_SPEF) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/urm_$(mode).sdc) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/urm_$(corner).lib)
+
+.PHONY: handoff
+
+$(HANDOFF)/logs:
+	mkdir -p $@
+
+$(HANDOFF)/urm.lef $(HANDOFF)/urm.v $(HANDOFF)/urm_power.v &: $(BUILD)/6_final.odb flow/handoff/views.tcl flow/handoff/corners.tcl | $(HANDOFF)/logs
+	$(HANDOFF_ENV) $(OPENROAD) flow/handoff/views.tcl 2>&1 | tee $(HANDOFF)/logs/views.log
+
+# The flow's GDS already holds the SRAMs and cells, as sign-off read it.
+$(HANDOFF)/urm.gds: $(BUILD)/6_final.gds $(HANDOFF)/urm.v flow/handoff/gds_check.py | $(HANDOFF)/logs
+	python3 flow/handoff/gds_check.py $< $(HANDOFF)/urm.v $(SRAMS) 2>&1 | tee $(HANDOFF)/logs/gds.log
+	cp $< $@
+
+$(HANDOFF)/urm_%.spef: $(BUILD)/6_final.odb flow/handoff/extract.tcl flow/handoff/corners.tcl | $(HANDOFF)/logs
+	$(HANDOFF_ENV) CORNER=$* $(OPENROAD) flow/handoff/extract.tcl 2>&1 | tee $(HANDOFF)/logs/extract_$*.log
+
+$(HANDOFF)/urm_%.sdc: constraints/%.sdc constraints/environment.sdc $(HANDOFF_SPEF) $(SRAM_LIBERTY) flow/handoff/constraints.tcl
+	$(HANDOFF_ENV) MODE=$* $(OPENROAD) flow/handoff/constraints.tcl 2>&1 | tee $(HANDOFF)/logs/constraints_$*.log
+
+$(HANDOFF)/urm_%.lib: $(HANDOFF)/urm_%.spef $(HANDOFF)/urm_func.sdc flow/handoff/model.tcl
+	$(HANDOFF_ENV) CORNER=$* $(OPENROAD) flow/handoff/model.tcl 2>&1 | tee $(HANDOFF)/logs/model_$*.log
+
+handoff: $(HANDOFF_VIEWS) flow/handoff/readback_block.tcl flow/handoff/readback_model.tcl flow/handoff/measure.tcl
+	$(HANDOFF_ENV) $(OPENROAD) flow/handoff/readback_block.tcl 2>&1 | tee $(HANDOFF)/logs/readback_block.log
+	for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF=$(HANDOFF) CORNER=$$corner sta -no_init -no_splash -exit flow/handoff/readback_model.tcl 2>&1 \
+			| tee $(HANDOFF)/logs/readback_$$corner.log || status=1; \
+	done; \
+	exit $${status:-0}
