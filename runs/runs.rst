@@ -90,3 +90,13 @@ the detailed router's markers. Cell area includes taps.
      - 128,127
      - 852,765 (taps, fill and decap aside)
      - 04-first-full-pass.rst
+   * - handoff-1
+     - 688e358
+     - hand-off views of route-1 and their read-back
+     -
+     -
+     -
+     -
+     -
+     -
+     - 05-handoff-views.rst

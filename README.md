@@ -101,7 +101,8 @@ the floorplan check.
 | `make stitched`, `make clock`, `make route`, `make final`, `make gds` | scan chains, clock trees with the schedule and timing repair, global and detailed routing, the final database, DEF and netlist, and the GDS |
 | `make signoff` | everything from a clean checkout to GDS, the full `signoff run signoff/urm.toml`, then the own checks below; fails if either fails |
 | `make scan-shift` | scan shift simulation through every chain of the final netlist (own check) |
-| `make clock-report` | insertion, skew, schedule and hold-buffer share at each corner of the final database, and runs/clock_schedule.rst (own check) |
+| `make clock-report` | insertion, skew, schedule and hold-buffer share at each corner of the final database, runs/clock_schedule.rst and the hand-off skew schedule doc/skew_schedule.rst (own check) |
+| `make handoff` | the hand-off views of the final database in build/urm/handoff/ (GDS, abstract LEF, netlists, SPEF, SDC by mode, Liberty at ss, tt and ff) and their read-back; doc/integration.rst lists them |
 | `make xcheck-final`, `make xcheck NETLIST=...` | four-state Icarus run of the final or a given netlist: no control output unknown after reset (own check) |
 | `make reports` | placed timing, size and the layout picture |
 | `make check-floorplan` | utilisation, halos, pin sides, orientations and layers of the placed design |
@@ -123,8 +124,8 @@ its date (scripts/restamp.py keeps the record in the build folder).
 | model/ | the Python reference model and the generator of tests/cases/ |
 | protocol/ | Murphi models of the fragment protocol and the bank pipeline |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | Yosys and OpenROAD stages, OpenDB scripts for macros, pins, scan replacement and stitching |
+| flow/ | Yosys and OpenROAD stages, OpenDB scripts for macros, pins, scan replacement and stitching, and the hand-off views (flow/handoff/) |
 | scripts/ | own checks (floorplan, scan shift, clock arrivals, four-state netlist), the IR feed-point generator and the stage record |
 | signoff/ | sign-off configuration, locked limits and open items |
-| doc/ | specification, interface, design review, integration notes |
+| doc/ | specification, interface, design review, integration notes, skew schedule |
 | runs/ | run table, run records, layout picture and report excerpts |
