@@ -200,7 +200,9 @@ scan-shift: $(BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt
 	scripts/scan/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/reports/scan_chains.txt
 
 # With SPEF from a sign-off run the arrivals use extracted parasitics,
-# otherwise the routing estimate.
+# otherwise the routing estimate. The skew schedule names the run that made
+# its figures (make clock-report CLOCK_RUN="route-2").
+CLOCK_RUN ?= the run in $(BUILD)
 clock-report: $(BUILD)/6_final.odb
 	for pair in slow:ss fast:ff; do \
 		corner=$${pair%%:*}; \
@@ -208,7 +210,8 @@ clock-report: $(BUILD)/6_final.odb
 		DATABASE=$< CORNER=$$corner OUT=$(CLOCK_OUT) SPEF=$$spef \
 			$(OPENROAD) scripts/clock/clock_report.tcl 2>&1 | tee $(CLOCK_OUT)_$$corner.log || status=1; \
 	done; \
-	python3 scripts/clock/schedule_table.py runs/clock_schedule.rst --reports $(CLOCK_OUT) || status=1; \
+	python3 scripts/clock/schedule_table.py runs/clock_schedule.rst --reports $(CLOCK_OUT) \
+		--document doc/skew_schedule.rst --run "$(CLOCK_RUN)" || status=1; \
 	exit $${status:-0}
 
 xcheck-final: $(BUILD)/6_final.v
@@ -231,3 +234,44 @@ NETLIST ?= $(BUILD)/1_synth.v
 .PHONY: xcheck
 xcheck: $(NETLIST)
 	scripts/xcheck/xcheck.sh $(NETLIST)
+
+# Hand-off views of the final database: GDS, abstract LEF, netlists, SPEF,
+# constraints by mode and Liberty models, then their read-back
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func shift
+HANDOFF_ENV := DATABASE=$(BUILD)/6_final.odb HANDOFF=$(HANDOFF)
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/urm_$(corner).spef)
+HANDOFF_VIEWS := $(HANDOFF)/urm.gds $(HANDOFF)/urm.lef $(HANDOFF)/urm.v $(HANDOFF)/urm_power.v $(HANDOFF_SPEF) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/urm_$(mode).sdc) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/urm_$(corner).lib)
+
+.PHONY: handoff
+
+$(HANDOFF)/logs:
+	mkdir -p $@
+
+$(HANDOFF)/urm.lef $(HANDOFF)/urm.v $(HANDOFF)/urm_power.v &: $(BUILD)/6_final.odb flow/handoff/views.tcl flow/handoff/corners.tcl | $(HANDOFF)/logs
+	$(HANDOFF_ENV) $(OPENROAD) flow/handoff/views.tcl 2>&1 | tee $(HANDOFF)/logs/views.log
+
+# The flow's GDS already holds the SRAMs and cells, as sign-off read it.
+$(HANDOFF)/urm.gds: $(BUILD)/6_final.gds $(HANDOFF)/urm.v flow/handoff/gds_check.py | $(HANDOFF)/logs
+	python3 flow/handoff/gds_check.py $< $(HANDOFF)/urm.v $(SRAMS) 2>&1 | tee $(HANDOFF)/logs/gds.log
+	cp $< $@
+
+$(HANDOFF)/urm_%.spef: $(BUILD)/6_final.odb flow/handoff/extract.tcl flow/handoff/corners.tcl | $(HANDOFF)/logs
+	$(HANDOFF_ENV) CORNER=$* $(OPENROAD) flow/handoff/extract.tcl 2>&1 | tee $(HANDOFF)/logs/extract_$*.log
+
+$(HANDOFF)/urm_%.sdc: constraints/%.sdc constraints/environment.sdc $(HANDOFF_SPEF) $(SRAM_LIBERTY) flow/handoff/constraints.tcl
+	$(HANDOFF_ENV) MODE=$* $(OPENROAD) flow/handoff/constraints.tcl 2>&1 | tee $(HANDOFF)/logs/constraints_$*.log
+
+$(HANDOFF)/urm_%.lib: $(HANDOFF)/urm_%.spef $(HANDOFF)/urm_func.sdc flow/handoff/model.tcl
+	$(HANDOFF_ENV) CORNER=$* $(OPENROAD) flow/handoff/model.tcl 2>&1 | tee $(HANDOFF)/logs/model_$*.log
+
+handoff: $(HANDOFF_VIEWS) flow/handoff/readback_block.tcl flow/handoff/readback_model.tcl flow/handoff/measure.tcl
+	$(HANDOFF_ENV) $(OPENROAD) flow/handoff/readback_block.tcl 2>&1 | tee $(HANDOFF)/logs/readback_block.log
+	for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF=$(HANDOFF) CORNER=$$corner sta -no_init -no_splash -exit flow/handoff/readback_model.tcl 2>&1 \
+			| tee $(HANDOFF)/logs/readback_$$corner.log || status=1; \
+	done; \
+	exit $${status:-0}
