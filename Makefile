@@ -103,14 +103,14 @@ $(BUILD)/3_4_stitch.odb $(BUILD)/reports/scan_chains.txt &: $(BUILD)/3_4_leaves.
 $(BUILD)/4_1_clock.odb: $(BUILD)/3_4_stitch.odb flow/clock_tree.tcl
 	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(BUILD)/logs/4_1_clock.log
 
-$(BUILD)/4_2_repair.odb: $(BUILD)/4_1_clock.odb flow/clock_repair.tcl flow/scan_ports.tcl
+$(BUILD)/4_2_repair.odb: $(BUILD)/4_1_clock.odb flow/clock_repair.tcl
 	$(OPENROAD) flow/clock_repair.tcl 2>&1 | tee $(BUILD)/logs/4_2_repair.log
 
 # routing
 SRAM_ANTENNA_GATE_AREA := 0.06
 export SRAM_ANTENNA_GATE_AREA
 
-$(BUILD)/5_1_groute.odb: $(BUILD)/4_2_repair.odb flow/global_route.tcl flow/scan_ports.tcl
+$(BUILD)/5_1_groute.odb: $(BUILD)/4_2_repair.odb flow/global_route.tcl
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/5_1_groute.log
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_groute.odb flow/detail_route.tcl

@@ -49,14 +49,24 @@ set_input_delay {*}$outside -min 0.0 $uplink_inputs
 set_output_delay {*}$outside -max 6.4 $uplink_outputs
 set_output_delay {*}$outside -min 0.0 $uplink_outputs
 
-# north registers and scan ports, on clk_cfg
-set register_inputs [get_ports -filter "direction == input" {s_axil_* scan_*}]
-set register_outputs [get_ports -filter "direction == output" {s_axil_* scan_*}]
+# north registers and the scan ports of chains 0 to 6, on clk_cfg
+set register_inputs [get_ports -filter "direction == input" {s_axil_* scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set register_outputs [get_ports -filter "direction == output" {s_axil_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set outside [at_mean_arrival clk_cfg]
 set_input_delay {*}$outside -max 10.3 $register_inputs
 set_input_delay {*}$outside -min 0.0 $register_inputs
 set_output_delay {*}$outside -max 10.3 $register_outputs
 set_output_delay {*}$outside -min 0.0 $register_outputs
+
+# Chain 7 runs on clk_up, so its scan ports keep the north budget against
+# that clock.
+set up_scan_input [get_ports {scan_in[7]}]
+set up_scan_output [get_ports {scan_out[7]}]
+set outside [at_mean_arrival clk_up]
+set_input_delay {*}$outside -max 10.3 $up_scan_input
+set_input_delay {*}$outside -min 0.0 $up_scan_input
+set_output_delay {*}$outside -max 10.3 $up_scan_output
+set_output_delay {*}$outside -min 0.0 $up_scan_output
 
 # resets
 set resets [get_ports {rst_core_n rst_cfg_n rst_up_n}]

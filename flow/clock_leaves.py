@@ -16,11 +16,11 @@ library = design.getDb()
 # Every register hangs directly on a level-A cell: its group's clock gate
 # or, for registers without one, a leaf buffer. The tree above then sees
 # only level-A pins, all one cell from the registers, so nothing below the
-# taps needs balancing. A gate (sdlclkp_4) keeps its slew near 0.1 ns at the
-# typical corner with at most ten registers, so larger groups get copies of
+# taps needs balancing. A gate (sdlclkp_4) keeps its slew under 0.15 ns at
+# the typical corner with at most eight registers, so larger groups get copies of
 # their gate on the same enable, each placed with its registers. A clkbuf_8
 # with twenty registers is as fast as such a gate.
-gate_fanout = 10
+gate_fanout = 8
 leaf_fanout = 20
 
 # Smaller groups get smaller cells, so that a level-A cell takes about the

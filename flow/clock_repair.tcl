@@ -5,7 +5,6 @@ load_design $build/4_1_clock.odb
 # The port budgets count from the trees' mean arrival once they are built.
 set ::clock_tree_built 1
 read_flow_constraints
-source flow/scan_ports.tcl
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -68,18 +68,17 @@ dict for {domain place} $mux_places {
   place_at $mux {*}$place
 }
 
-# The trunk from the muxes ends at the centre of the logic region between
-# the SRAM columns. An H-tree of clkinv_16 in four inverter levels, which
-# keep the polarity, shares it out to the gates and leaf buffers (level A).
-# Each level cuts its pins at the median of their longer side, so that
-# every cell of a level drives the same number of pins. Four quadrant
-# cells stand together at the centre of the domain's pins, each drives two
-# cells in its quadrant, each of those two sub-quadrant cells, and each
-# sub-quadrant cell four taps. That gives 64 taps of about 16 level-A pins.
-# Every cell below the quadrant level stands at the centre of the pins
-# that it serves. The loads stay near 0.2 to 0.4 pF a stage, about 0.3 to
-# 0.7 ns at the slow corner, which keeps the insertion under 3.5 ns (the
-# specification gives the budget).
+# The trunk from each mux ends at the centre of its domain's sinks. An
+# H-tree of clkinv_16 in four inverter levels, which keep the polarity,
+# shares it out to the gates and leaf buffers (level A). Each level cuts its
+# pins at the median of their longer side, so that every cell of a level
+# drives the same number of pins: four quadrant cells together at the
+# centre, each driving two pair cells, each pair cell four sub-quadrant
+# cells and each of those four taps. For clk_core that gives 128 taps of
+# about 17 level-A pins. Every cell below the quadrant level stands at the
+# centre of the pins that it serves. The loads stay near 0.15 to 0.35 pF a
+# stage, 0.3 to 0.9 ns at the slow corner, and the specification gives the
+# budget against the 3.5 ns cap.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

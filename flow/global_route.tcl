@@ -3,7 +3,6 @@ source flow/setup.tcl
 load_design $build/4_2_repair.odb
 set ::clock_tree_built 1
 read_flow_constraints
-source flow/scan_ports.tcl
 
 # The SRAM LEFs give no antenna values, so their input pins get the gate area
 # that the run-time LEF copies state (SRAM_ANTENNA_GATE_AREA in the Makefile),

@@ -108,13 +108,14 @@ for channel in range(4):
     west += channel_ports(channel)
 spread(west, "west", west_spans)
 
-# East: the uplink in front of the page column's channels, clock and reset
-# at the centre.
+# East: the uplink in front of the page column's three middle channels,
+# clock and reset at the centre. The end channels lie over 1 mm from the
+# FIFO's output register, too far for the 6.4 ns budget.
 uplink = ports("m_axis_tvalid", "m_axis_tready", "m_axis_tlast", "m_axis_tuser*", "m_axis_tkeep*")
 data = ports("m_axis_tdata*")
 half_data = len(data) // 2
 east = uplink + data[:half_data] + ports("clk_up", "rst_up_n") + data[half_data:]
-spread(east, "east", channels_beside(east_column, sram_margin))
+spread(east, "east", channels_beside(east_column, sram_margin)[1:-1])
 
 # North, over the logic between the columns: the clocks and resets right
 # above the centre of that region, where the clock trunk runs down to the

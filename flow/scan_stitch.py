@@ -132,6 +132,28 @@ def along_leaves(flops):
     return ordered
 
 
+# Chain 7 runs on clk_up, whose period leaves its north scan ports about
+# 2 ns inside the block in the functional mode, while its flops stand along
+# the east side over the full height. It runs down the western half of its
+# leaves and back up the eastern half, so that both ends lie near the
+# north edge.
+def down_and_up(flops):
+    leaves = {}
+    for inst, net in flops:
+        leaves.setdefault(net.getName(), []).append(inst)
+    centres = {}
+    for name, insts in leaves.items():
+        points = [centre(inst) for inst in insts]
+        centres[name] = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+    by_x = sorted(leaves, key=lambda name: centres[name][0])
+    west = sorted(by_x[:len(by_x) // 2], key=lambda name: -centres[name][1])
+    east = sorted(by_x[len(by_x) // 2:], key=lambda name: centres[name][1])
+    ordered = []
+    for name in west + east:
+        ordered += serpentine(leaves[name], centre)
+    return ordered
+
+
 def ends_on_reset(flops):
     """Moves the chain's last flop with a reset or set to its end, so that scan_out is known after reset."""
     for position in range(len(flops) - 1, -1, -1):
@@ -162,7 +184,7 @@ for domain in chains_per_domain:
             stitched.append((inst, net))
         else:
             sys.exit(f"{inst.getName()} is not a scan flop")
-    domains[domain] = along_leaves(stitched)
+    domains[domain] = down_and_up(stitched) if domain == "up" else along_leaves(stitched)
     print(f"{domain}: {len(flops)} registers, {len(stitched)} in chains")
 
 print(f"{len(unscanned)} synchroniser first stages returned to plain flops")
