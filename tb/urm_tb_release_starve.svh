@@ -1,0 +1,150 @@
+// Release starvation: a long chain released while the reader frees a page every cycle
+
+  localparam int STARVE_RATE_MBPS = 8000;
+  localparam int STARVE_CHAIN_PAGES = 10;
+  localparam int STARVE_BACKLOG_FRAMES = 9;
+  localparam int STARVE_FRAMES = 80;
+  localparam int STARVE_ROUNDS = 2;
+
+  // Longest crossbar stop that the intake FIFOs absorb at the sustained rate
+  localparam int STARVE_ABSORB_CYCLES = 5;
+
+  logic starve_measure = 1'b0;
+  longint starve_refused_run [CHANNELS];
+  longint starve_refused_longest = 0;
+  longint starve_blocked_run = 0;
+  longint starve_blocked_longest = 0;
+  longint starve_accepted_bytes = 0;
+  longint starve_refused_total = 0;
+
+  initial begin : starve_defaults
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      starve_refused_run[channel] = 0;
+    end
+  end
+
+  // Refusals seen at the ports. The crossbar is out of sight, so a stop shows
+  // as tready low on a channel that offers a beat, once its FIFO is full.
+  always @(posedge core_clock) begin : starve_monitor
+    logic blocked;
+    if (starve_measure) begin
+      blocked = 1'b1;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (s_tvalid[channel] && s_tready[channel]) begin
+          starve_accepted_bytes = starve_accepted_bytes + longint'(keep_bytes({12'h0, s_tkeep[channel]}));
+        end
+        if (s_tvalid[channel] && !s_tready[channel]) begin
+          starve_refused_run[channel] = starve_refused_run[channel] + 1;
+          starve_refused_total = starve_refused_total + 1;
+          if (starve_refused_run[channel] > starve_refused_longest) begin
+            starve_refused_longest = starve_refused_run[channel];
+          end
+        end else begin
+          starve_refused_run[channel] = 0;
+        end
+        if (!s_tvalid[channel] || s_tready[channel]) begin
+          blocked = 1'b0;
+        end
+      end
+      starve_blocked_run = blocked ? starve_blocked_run + 1 : 0;
+      if (starve_blocked_run > starve_blocked_longest) begin
+        starve_blocked_longest = starve_blocked_run;
+      end
+    end
+  end
+
+  task automatic test_release_starve();
+    int chain_context;
+    logic [31:0] chain_key;
+    longint start_cycle;
+    longint window_cycles;
+    longint window_bytes;
+    longint offered_bytes;
+    real input_mbps;
+    real worst_mbps;
+    longint idle_cycles;
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        prime(channel, 980 + 8 * channel + bank);
+      end
+    end
+    chain_context = 1016;
+    prime(0, chain_context);
+    barrier(64);
+
+    worst_mbps = 1.0e9;
+    for (int round = 0; round < STARVE_ROUNDS; round++) begin
+      // Backlog: two-page frames wait behind a stalled uplink, and channel 0
+      // holds an open frame of nine full pages.
+      uplink_mode = UPLINK_STALLED;
+      set_pace(PACE_FULL, 0, 100, 0);
+      chain_key = next_key(0, chain_context);
+      register_frame(chain_key, 0, chain_context, 64 * (STARVE_CHAIN_PAGES - 1) + 16, 1'b1, 1'b0);
+      for (int index = 0; index < STARVE_CHAIN_PAGES - 1; index++) begin
+        push_fragment(0, chain_context, 64, 16 * index, 1'b0, 1'b0, chain_key);
+      end
+      for (int frame = 0; frame < STARVE_BACKLOG_FRAMES; frame++) begin
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          request_fixed(channel, 980 + 8 * channel + frame % BANKS, 2, {16'd0, 16'd0, 16'd16, 16'd16}, 1'b1);
+        end
+      end
+      barrier(64);
+
+      // The uplink runs again, so the reader frees a page every cycle, and
+      // the errored last fragment releases the open frame as one chain of
+      // ten pages. Every channel then carries 16-byte fragments at the
+      // sustained rate.
+      drain_requests();
+      @(posedge core_clock);
+      set_pace(PACE_RATE, STARVE_RATE_MBPS, 100, 0);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        credit[channel] = 0.0;
+      end
+      push_fragment(0, chain_context, 16, 16 * (STARVE_CHAIN_PAGES - 1), 1'b1, 1'b1, chain_key);
+      for (int frame = 0; frame < STARVE_FRAMES; frame++) begin
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          request_fixed(channel, 980 + 8 * channel + (frame + channel) % BANKS, 2, {16'd0, 16'd0, 16'd16, 16'd16},
+                        1'b1);
+        end
+      end
+      offered_bytes = longint'(16 + CHANNELS * STARVE_FRAMES * 32);
+      uplink_mode = UPLINK_READY;
+      starve_accepted_bytes = 0;
+      start_cycle = core_cycle;
+      starve_measure = 1'b1;
+      while (!channels_idle()) begin
+        @(posedge core_clock);
+      end
+      @(posedge core_clock);
+      starve_measure = 1'b0;
+      window_cycles = core_cycle - start_cycle;
+      window_bytes = starve_accepted_bytes;
+      input_mbps = real'(window_bytes) * 8.0e3 / (real'(window_cycles) * core_period);
+      $display("round %0d: %0d of %0d bytes in %0d cycles, %0.0f Mb/s in", round, window_bytes, offered_bytes,
+               window_cycles, input_mbps);
+      if (window_bytes != offered_bytes) begin
+        fail($sformatf("round %0d: %0d bytes accepted, %0d offered", round, window_bytes, offered_bytes));
+      end
+      if (input_mbps < worst_mbps) begin
+        worst_mbps = input_mbps;
+      end
+      barrier(200);
+    end
+
+    // A stop longer than the FIFOs absorb leaves a channel refused for the
+    // rest of it, so the stop is at least the absorbed part plus the refusal.
+    idle_cycles = starve_refused_longest == 0 ? 0 : starve_refused_longest + STARVE_ABSORB_CYCLES;
+    $display("refused beats %0d, longest refusal %0d cycles, every channel refused for %0d cycles at most",
+             starve_refused_total, starve_refused_longest, starve_blocked_longest);
+    $display("FIGURE crossbar_idle_cycles %0d", idle_cycles);
+    $display("FIGURE release_input_mbps %0d", longint'(worst_mbps));
+    if (starve_refused_longest != 0) begin
+      fail($sformatf("tready fell for up to %0d cycles at the sustained rate: the crossbar stopped for %0d cycles or more, over the %0d that the intake FIFOs absorb",
+                     starve_refused_longest, idle_cycles, STARVE_ABSORB_CYCLES));
+    end
+    if (worst_mbps < real'(STARVE_RATE_MBPS) * 0.99) begin
+      fail($sformatf("input rate %0.0f Mb/s, below the sustained %0d", worst_mbps, STARVE_RATE_MBPS));
+    end
+    accounting = ACCOUNT_EXACT;
+  endtask
