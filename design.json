@@ -79,7 +79,7 @@
       "+test=same_context",
       "+test=errors",
       "+test=exhaust",
-      "+test=stall",
+      "+test=stall,release_starve",
       "+test=reset_core",
       "+test=reset_up",
       "+test=reset_cfg",

@@ -2002,6 +2002,11 @@ module urm_tb;
       "reset_cfg": test_reset_cfg();
       "latency": test_latency();
       "release_starve": test_release_starve();
+      // The bench is limited to twelve runs, so the two release-queue tests share one.
+      "stall,release_starve": begin
+        test_stall();
+        test_release_starve();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
