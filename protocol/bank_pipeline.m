@@ -106,6 +106,7 @@ var
   free_head: page_t;
   free_tail: page_t;
   free_count: 0..PAGES-1;
+  count_page: page_t;
   release_queue: array [0..RELEASE_DEPTH-1] of chain_t;
   release_count: 0..RELEASE_DEPTH;
 
@@ -356,6 +357,25 @@ begin
   end;
 end;
 
+-- Pages from the head to the count pointer, less one, or PAGES when the
+-- pointer is not in the list.
+function count_position(): 0..PAGES;
+var
+  page: page_t;
+  steps: 0..PAGES;
+begin
+  page := free_head;
+  steps := 0;
+  while page != count_page & page != free_tail & steps < PAGES do
+    page := link[page];
+    steps := steps + 1;
+  end;
+  if page != count_page then
+    return PAGES;
+  end;
+  return steps;
+end;
+
 -- A context's frame is the value in B2 when B2 holds that context, else the
 -- SRAM word, which already contains the write from B3.
 function latest_word(k: context_t): word_t;
@@ -377,7 +397,7 @@ begin
   end;
 
   length := claim_chain(owners, free_head, free_tail);
-  if length != free_count + 1 then
+  if length > PAGES | count_position() != free_count then
     return false;
   end;
 
@@ -421,9 +441,6 @@ var
   available: -3..RELEASE_DEPTH;
 begin
   available := (RELEASE_DEPTH - release_count) - ops_in_flight();
-  if reader.busy then
-    available := available - 1;
-  end;
   return available >= GRANT_LIMIT;
 end;
 
@@ -460,6 +477,7 @@ ruleset first_position: position_t; second_position: position_t do
     end;
     free_tail := previous;
     free_count := PAGES - 1;
+    count_page := previous;
     undefine release_queue;
     release_count := 0;
 
@@ -493,8 +511,7 @@ end;
 
 -- Channel 0 sends fragments of context 4, channel 1 single-fragment frames
 -- of context 8. The uplink can hold the reader off between frames for any
--- number of cycles, and within a frame the reader frees a page in every
--- cycle that the reservation allows.
+-- number of cycles, and within a frame the reader frees a page every cycle.
 ruleset request0: request_t; request1: request_t; uplink_ready: boolean; tick: boolean; priority: channel_t do
   rule "cycle"
     (!uplink_ready | (!reader.busy & (completion[0].valid | completion[1].valid))) &
@@ -506,7 +523,6 @@ ruleset request0: request_t; request1: request_t; uplink_ready: boolean; tick: b
   ==>
   var
     available: -3..RELEASE_DEPTH;
-    reader_request: boolean;
     reader_push: boolean;
     grants_open: boolean;
 
@@ -517,9 +533,10 @@ ruleset request0: request_t; request1: request_t; uplink_ready: boolean; tick: b
     data: word_t;
     expected: word_t;
 
-    walker_page: page_t;
-    walker_done: boolean;
-    walker_next: page_t;
+    splice: boolean;
+    splice_chain: chain_t;
+    counting: boolean;
+    count_next: page_t;
 
     reader_page: page_t;
     reader_next: page_t;
@@ -536,13 +553,8 @@ ruleset request0: request_t; request1: request_t; uplink_ready: boolean; tick: b
   begin
     -- reservation
     available := (RELEASE_DEPTH - release_count) - ops_in_flight();
-    reader_request := reader.busy;
-    reader_push := reader_request & available >= 1;
-    if reader_request then
-      grants_open := available - 1 >= GRANT_LIMIT;
-    else
-      grants_open := available >= GRANT_LIMIT;
-    end;
+    grants_open := available >= GRANT_LIMIT;
+    reader_push := reader.busy;
 
     -- crossbar grant or sweep op
     granted[0] := false;
@@ -596,16 +608,16 @@ ruleset request0: request_t; request1: request_t; uplink_ready: boolean; tick: b
       next_b2 := apply_op(b1.op, data);
     end;
 
-    -- walker
-    walker_done := false;
-    undefine walker_page;
-    undefine walker_next;
-    if release_count > 0 then
-      walker_page := release_queue[0].page;
-      walker_done := walker_page = release_queue[0].tail;
-      if !walker_done then
-        walker_next := link[walker_page];
-      end;
+    -- splice of the oldest chain, and the count pointer behind the appends
+    splice := release_count > 0;
+    undefine splice_chain;
+    if splice then
+      splice_chain := release_queue[0];
+    end;
+    counting := count_page != free_tail;
+    undefine count_next;
+    if counting then
+      count_next := link[count_page];
     end;
 
     -- reader
@@ -672,36 +684,50 @@ ruleset request0: request_t; request1: request_t; uplink_ready: boolean; tick: b
 
     -- edge: link table, where only a page's owner writes its link
     if b2.valid & b2.link_valid then
-      assert release_count = 0 | b2.link_from != free_tail "link written by two owners";
+      assert !(reader_push | splice) | b2.link_from != free_tail "link written by two owners";
+      assert !reader_push | b2.link_from != reader_page "link written by two owners";
       assert !allocated | b2.link_from != allocated_page "link written by two owners";
       link[b2.link_from] := b2.link_to;
     end;
-    assert !(allocated & release_count > 0 & allocated_page = free_tail) "page allocated while the free list appends to it";
-    if release_count > 0 then
-      link[free_tail] := walker_page;
-      undefine link[walker_page];
+    assert !(allocated & allocated_page = free_tail) "page allocated while the free list appends to it";
+    assert !(allocated & counting & allocated_page = count_page) | count_next = new_head "count pointer left behind the head";
+    if reader_push then
+      link[free_tail] := reader_page;
+      if splice then
+        link[reader_page] := splice_chain.page;
+      else
+        undefine link[reader_page];
+      end;
+    elsif splice then
+      link[free_tail] := splice_chain.page;
+    end;
+    if splice then
+      undefine link[splice_chain.tail];
     end;
     if allocated then
       undefine link[allocated_page];
     end;
 
-    -- edge: free list
+    -- edge: count pointer, free list and release queue. The count rises
+    -- before it falls, because an allocation of the counted head comes with
+    -- a step of the pointer.
+    if counting then
+      count_page := count_next;
+      free_count := free_count + 1;
+    end;
     if allocated then
       free_head := new_head;
       free_count := free_count - 1;
     end;
-    if release_count > 0 then
-      free_tail := walker_page;
-      free_count := free_count + 1;
-      if walker_done then
-        for i := 1 to RELEASE_DEPTH-1 do
-          release_queue[i-1] := release_queue[i];
-        end;
-        undefine release_queue[RELEASE_DEPTH-1];
-        release_count := release_count - 1;
-      else
-        release_queue[0].page := walker_next;
+    if splice then
+      free_tail := splice_chain.tail;
+      for i := 1 to RELEASE_DEPTH-1 do
+        release_queue[i-1] := release_queue[i];
       end;
+      undefine release_queue[RELEASE_DEPTH-1];
+      release_count := release_count - 1;
+    elsif reader_push then
+      free_tail := reader_page;
     end;
 
     -- edge: reader takes a frame
@@ -736,7 +762,7 @@ ruleset request0: request_t; request1: request_t; uplink_ready: boolean; tick: b
       end;
     end;
 
-    -- edge: reader frees a page
+    -- edge: reader hands its page to the free list
     if reader_push then
       if reader.index + 1 < reader.bytes then
         reader.page := reader_next;
@@ -745,7 +771,7 @@ ruleset request0: request_t; request1: request_t; uplink_ready: boolean; tick: b
         undefine reader;
         reader.busy := false;
       end;
-      push_release(reader_page, reader_page);
+      undefine tag[reader_page];
     end;
 
     -- edge: pipeline registers

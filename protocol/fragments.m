@@ -77,6 +77,7 @@ var
   free_head: page_t;
   free_tail: page_t;
   free_count: 0..PAGES-1;
+  count_page: page_t;
   release_queue: array [0..RELEASE_DEPTH-1] of chain_t;
   release_count: 0..RELEASE_DEPTH;
   source: array [context_t] of source_t;
@@ -170,7 +171,12 @@ begin
         page := free_head;
         free_head := link[page];
         undefine link[page];
-        free_count := free_count - 1;
+        -- the count pointer never falls behind the head
+        if count_page = page then
+          count_page := free_head;
+        else
+          free_count := free_count - 1;
+        end;
 
         if op.has_pages then
           link[op.last] := page;
@@ -340,6 +346,25 @@ begin
   end;
 end;
 
+-- Pages from the head to the count pointer, less one, or PAGES when the
+-- pointer is not in the list.
+function count_position(): 0..PAGES;
+var
+  page: page_t;
+  steps: 0..PAGES;
+begin
+  page := free_head;
+  steps := 0;
+  while page != count_page & page != free_tail & steps < PAGES do
+    page := link[page];
+    steps := steps + 1;
+  end;
+  if page != count_page then
+    return PAGES;
+  end;
+  return steps;
+end;
+
 function ownership_ok(): boolean;
 var
   owners: owners_t;
@@ -350,7 +375,7 @@ begin
   end;
 
   length := claim_chain(owners, free_head, free_tail);
-  if length != free_count + 1 then
+  if length > PAGES | count_position() != free_count then
     return false;
   end;
 
@@ -403,6 +428,7 @@ ruleset first_position: position_t; second_position: position_t do
     end;
     free_tail := previous;
     free_count := PAGES - 1;
+    count_page := previous;
 
     undefine release_queue;
     release_count := 0;
@@ -499,8 +525,9 @@ ruleset c: channel_t do
   end;
 end;
 
+-- The reader hands each page straight to the free list.
 rule "reader sends page"
-  reader.busy & release_count < RELEASE_DEPTH
+  reader.busy
 ==>
 var
   page: page_t;
@@ -520,34 +547,36 @@ begin
     undefine reader;
     reader.busy := false;
   end;
-  release(page, page);
-end;
-
--- free list walker
-
-rule "walker appends page"
-  release_count > 0
-==>
-var
-  page: page_t;
-begin
-  page := release_queue[0].head;
+  forget_contents(page, page);
   link[free_tail] := page;
   free_tail := page;
-  free_count := free_count + 1;
-
-  if page = release_queue[0].tail then
-    if RELEASE_DEPTH > 1 then
-      for i := 1 to RELEASE_DEPTH-1 do
-        release_queue[i-1] := release_queue[i];
-      end;
-    end;
-    undefine release_queue[RELEASE_DEPTH-1];
-    release_count := release_count - 1;
-  else
-    release_queue[0].head := link[page];
-  end;
   undefine link[page];
+end;
+
+-- free list splice and count pointer
+
+rule "splice appends chain"
+  release_count > 0
+==>
+begin
+  link[free_tail] := release_queue[0].head;
+  free_tail := release_queue[0].tail;
+  undefine link[free_tail];
+  if RELEASE_DEPTH > 1 then
+    for i := 1 to RELEASE_DEPTH-1 do
+      release_queue[i-1] := release_queue[i];
+    end;
+  end;
+  undefine release_queue[RELEASE_DEPTH-1];
+  release_count := release_count - 1;
+end;
+
+rule "count pointer steps"
+  count_page != free_tail
+==>
+begin
+  count_page := link[count_page];
+  free_count := free_count + 1;
 end;
 
 -- properties
