@@ -2,12 +2,16 @@
 
   localparam int STARVE_RATE_MBPS = 8000;
   localparam int STARVE_CHAIN_PAGES = 10;
-  localparam int STARVE_BACKLOG_FRAMES = 9;
+  localparam int STARVE_BACKLOG_FRAMES = 8;
+  localparam int STARVE_DISCARD_FRAGMENTS = 48;
+  localparam int STARVE_AGED_ROWS = 6;
+  localparam int STARVE_AGED_FIRST = 520;
+  localparam int STARVE_AGED_CHUNKS = 16;
   localparam int STARVE_FRAMES = 80;
   localparam int STARVE_ROUNDS = 2;
 
   // Longest crossbar stop that the intake FIFOs absorb at the sustained rate
-  localparam int STARVE_ABSORB_CYCLES = 5;
+  localparam int STARVE_ABSORB_CYCLES = 2;
 
   logic starve_measure = 1'b0;
   longint starve_refused_run [CHANNELS];
@@ -53,6 +57,87 @@
     end
   end
 
+  // Every channel at full rate with 16-byte fragments that each release a
+  // page, on the given contexts
+  task automatic release_discard_burst(input int contexts [CHANNELS], input int fragments);
+    logic [31:0] key;
+    set_pace(PACE_FULL, 0, 100, 0);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      key = next_key(channel, contexts[channel]);
+      register_frame(key, channel, contexts[channel], 16 * fragments, 1'b1, 1'b0);
+      for (int index = 0; index < fragments; index++) begin
+        push_fragment(channel, contexts[channel], 16, 4 * index, index == fragments - 1, index == 0, key);
+      end
+    end
+    starve_measure = 1'b1;
+    while (!channels_idle()) begin
+      @(posedge core_clock);
+    end
+    @(posedge core_clock);
+    starve_measure = 1'b0;
+    barrier(100);
+  endtask
+
+  // Ageing releases in every bank beside channel releases. Frames left open
+  // on four banks age out while every channel sends fragments at the
+  // sustained rate that each release a page, in frames of 128 fragments that
+  // follow each other without a gap.
+  task automatic release_with_ageing(input int contexts [CHANNELS]);
+    logic [31:0] key;
+    logic [31:0] aged;
+    int chunk;
+    check_accounting();
+    for (int index = 0; index < 4 * STARVE_AGED_ROWS; index++) begin
+      key = next_key(index % CHANNELS, STARVE_AGED_FIRST + index);
+      register_frame(key, index % CHANNELS, STARVE_AGED_FIRST + index, 16, 1'b0, 1'b0);
+      push_fragment(index % CHANNELS, STARVE_AGED_FIRST + index, 16, 0, 1'b0, 1'b0, key);
+    end
+    barrier(16);
+    write_register(REG_AGE_TICK, 32'd1);
+    set_pace(PACE_RATE, STARVE_RATE_MBPS, 100, 0);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      credit[channel] = 0.0;
+    end
+    starve_measure = 1'b1;
+    aged = '0;
+    chunk = 0;
+    while (int'(aged) < 4 * STARVE_AGED_ROWS && chunk < STARVE_AGED_CHUNKS) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        key = next_key(channel, contexts[channel]);
+        register_frame(key, channel, contexts[channel], 16 * 128, 1'b1, 1'b0);
+        for (int index = 0; index < 128; index++) begin
+          push_fragment(channel, contexts[channel], 16, 4 * index, index == 127, index == 0, key);
+        end
+      end
+      core_cycles(600);
+      read_register(REG_AGED_DROPS, aged);
+      chunk = chunk + 1;
+    end
+    while (!channels_idle()) begin
+      @(posedge core_clock);
+    end
+    starve_measure = 1'b0;
+    barrier(100);
+    write_register(REG_AGE_TICK, 32'h0400);
+    read_register(REG_AGED_DROPS, aged);
+    $display("frames aged out during %0d frames of channel releases: %0d, longest refusal %0d cycles", chunk, aged,
+             starve_refused_longest);
+    if (int'(aged) != 4 * STARVE_AGED_ROWS) begin
+      fail($sformatf("AGED_DROPS %0d after the ageing releases, expected %0d", aged, 4 * STARVE_AGED_ROWS));
+    end
+    if (starve_refused_longest != 0) begin
+      fail($sformatf("tready fell for up to %0d cycles while ageing and channel releases met", starve_refused_longest));
+    end
+
+    // Ageing is out of the bench's accounting, so the counters start afresh.
+    write_register(REG_CONTROL, 32'h1);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      sent_count[channel] = 0;
+      delivered_count[channel] = 0;
+      delivered_bytes[channel] = 0;
+    end
+  endtask
+
   task automatic test_release_starve();
     int chain_context;
     logic [31:0] chain_key;
@@ -63,6 +148,12 @@
     real input_mbps;
     real worst_mbps;
     longint idle_cycles;
+    int spread_contexts [CHANNELS];
+    int shared_contexts [CHANNELS];
+
+    // contexts on banks 0 to 3, and four contexts on bank 2
+    spread_contexts = '{1008, 1009, 1010, 1011};
+    shared_contexts = '{1002, 1014, 1018, 1022};
 
     for (int channel = 0; channel < CHANNELS; channel++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -71,7 +162,15 @@
     end
     chain_context = 1016;
     prime(0, chain_context);
+    for (int index = 0; index < 4 * STARVE_AGED_ROWS; index++) begin
+      prime(index % CHANNELS, STARVE_AGED_FIRST + index);
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      prime(channel, spread_contexts[channel]);
+      prime(channel, shared_contexts[channel]);
+    end
     barrier(64);
+    release_with_ageing(spread_contexts);
 
     worst_mbps = 1.0e9;
     for (int round = 0; round < STARVE_ROUNDS; round++) begin
@@ -145,6 +244,22 @@
     end
     if (worst_mbps < real'(STARVE_RATE_MBPS) * 0.99) begin
       fail($sformatf("input rate %0.0f Mb/s, below the sustained %0d", worst_mbps, STARVE_RATE_MBPS));
+    end
+
+    // The peak rate with a release from every fragment, first with the
+    // channels on four banks, then on one. The FIFOs absorb three cycles of
+    // waiting at this rate, and the engine's own assertion holds every stop
+    // to one cycle.
+    starve_refused_longest = 0;
+    starve_refused_total = 0;
+    release_discard_burst(spread_contexts, STARVE_DISCARD_FRAGMENTS);
+    release_discard_burst(shared_contexts, STARVE_DISCARD_FRAGMENTS);
+    $display("full rate, every fragment released: refused beats %0d, longest refusal %0d cycles",
+             starve_refused_total, starve_refused_longest);
+    $display("FIGURE release_peak_refused_cycles %0d", starve_refused_longest);
+    if (starve_refused_longest != 0) begin
+      fail($sformatf("tready fell for up to %0d cycles at full rate with every fragment released",
+                     starve_refused_longest));
     end
     accounting = ACCOUNT_EXACT;
   endtask
