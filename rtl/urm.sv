@@ -247,9 +247,8 @@ module urm
   logic [BANKS-1:0] bank_link_valid;
   logic [BANKS-1:0][PAGE_W-1:0] bank_link_page;
   logic [BANKS-1:0][PAGE_W-1:0] bank_link_next;
-  logic [3:0] release_queue_free;
+  logic [4:0] release_queue_free;
   logic reader_release_valid;
-  logic reader_release_allowed;
   logic [PAGE_W-1:0] reader_release_page;
   logic [CHANNELS-1:0] engine_drop;
   logic [2:0] aged_drop_count;
@@ -279,8 +278,6 @@ module urm
     .link_page(bank_link_page),
     .link_next(bank_link_next),
     .release_queue_free(release_queue_free),
-    .reader_release_valid(reader_release_valid),
-    .reader_release_allowed(reader_release_allowed),
     .drop(engine_drop),
     .aged_drop_count(aged_drop_count)
   );
@@ -373,7 +370,6 @@ module urm
     .ram_read_data(page_read_data),
     .release_valid(reader_release_valid),
     .release_page(reader_release_page),
-    .release_allowed(reader_release_allowed),
     .beat_valid(beat_valid),
     .beat(beat),
     .beat_ready(beat_ready),

@@ -13,7 +13,7 @@ module urm_context_bank
   input  logic rst_n,
   input  logic [1:0] bank_index,
   input  logic [12:0] max_frame_bytes,
-  input  logic load_enable,
+  input  logic sweep_enable,
   input  logic age_step,
   input  logic op_valid,
   input  fragment_op_t op,
@@ -44,7 +44,7 @@ module urm_context_bank
   logic sweep_insert;
   logic [BANK_ADDR_W-1:0] sweep_address;
 
-  assign sweep_insert = sweep_pending && load_enable && !op_valid;
+  assign sweep_insert = sweep_pending && sweep_enable && !op_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,10 +1,12 @@
-// Four channels onto four context banks, round-robin per bank
+// Four channels onto four context banks, round-robin per bank, at most
+// grant_limit banks a cycle. When the limit holds a bank back, that bank comes
+// first in the next cycle.
 module urm_context_crossbar
   import urm_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic grant_enable,
+  input  logic [2:0] grant_limit,
   input  logic [CHANNELS-1:0] op_valid,
   input  fragment_op_t [CHANNELS-1:0] op,
   output logic [CHANNELS-1:0] op_ready,
@@ -14,6 +16,7 @@ module urm_context_crossbar
 );
 
   logic [BANKS-1:0][CHANNELS-1:0] request;
+  logic [BANKS-1:0] bank_request;
   logic [BANKS-1:0][CHANNELS-1:0] grant;
   logic [BANKS-1:0][1:0] last_winner;
   logic [1:0] candidate;
@@ -23,6 +26,35 @@ module urm_context_crossbar
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
         request[bank][channel] = op_valid[channel] && op[channel].context_index[1:0] == 2'(bank);
+      end
+      bank_request[bank] = request[bank] != '0;
+    end
+  end
+
+  // banks allowed under the limit, from the first bank on
+  logic [1:0] first_bank;
+  logic [1:0] next_first_bank;
+  logic [BANKS-1:0] bank_allowed;
+  logic [2:0] allowed_count;
+  logic held_back;
+  logic [1:0] bank_index;
+
+  always_comb begin
+    bank_allowed = '0;
+    allowed_count = '0;
+    held_back = 1'b0;
+    next_first_bank = first_bank;
+    bank_index = '0;
+    for (int offset = 0; offset < BANKS; offset++) begin
+      bank_index = first_bank + 2'(offset);
+      if (bank_request[bank_index]) begin
+        if (allowed_count < grant_limit) begin
+          bank_allowed[bank_index] = 1'b1;
+          allowed_count = allowed_count + 1'b1;
+        end else if (!held_back) begin
+          held_back = 1'b1;
+          next_first_bank = bank_index;
+        end
       end
     end
   end
@@ -36,7 +68,7 @@ module urm_context_crossbar
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int offset = 1; offset <= CHANNELS; offset++) begin
         candidate = last_winner[bank] + 2'(offset);
-        if (grant_enable && !bank_valid[bank] && request[bank][candidate]) begin
+        if (bank_allowed[bank] && !bank_valid[bank] && request[bank][candidate]) begin
           grant[bank][candidate] = 1'b1;
           bank_valid[bank] = 1'b1;
           bank_channel[bank] = candidate;
@@ -63,12 +95,14 @@ module urm_context_crossbar
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_winner <= '0;
+      first_bank <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
         if (bank_valid[bank]) begin
           last_winner[bank] <= bank_channel[bank];
         end
       end
+      first_bank <= next_first_bank;
     end
   end
 

@@ -1,8 +1,9 @@
 // Context engine: the crossbar feeds four bank pipelines, one per context
 // memory. After reset every context is written STALE, 256 cycles with all banks
-// in parallel, before the intakes may accept data. Grants and sweep steps are
-// held back unless the release queue has room for every release that the
-// operations already in B0 to B2, the reader and this cycle's grants can make.
+// in parallel, before the intakes may accept data. The crossbar grants no more
+// operations in a cycle than the release queue has entries left after the
+// releases that the operations already in B0 to B2 can make, and sweep steps
+// go in only while at least eight are left.
 module urm_context_engine
   import urm_pkg::*;
 (
@@ -29,9 +30,7 @@ module urm_context_engine
   output logic [BANKS-1:0] link_valid,
   output logic [BANKS-1:0][PAGE_W-1:0] link_page,
   output logic [BANKS-1:0][PAGE_W-1:0] link_next,
-  input  logic [3:0] release_queue_free,
-  input  logic reader_release_valid,
-  output logic reader_release_allowed,
+  input  logic [4:0] release_queue_free,
   output logic [CHANNELS-1:0] drop,
   output logic [2:0] aged_drop_count
 );
@@ -83,9 +82,9 @@ module urm_context_engine
   logic [2:0] retires;
   logic [3:0] reserved;
   logic [3:0] reserved_check;
-  logic room_for_grants;
-  logic room_for_grants_and_reader;
-  logic grant_enable;
+  logic [5:0] available;
+  logic [2:0] grant_limit;
+  logic sweep_enable;
 
   always_comb begin
     loads = '0;
@@ -112,10 +111,21 @@ module urm_context_engine
     end
   end
 
-  assign reader_release_allowed = release_queue_free > reserved;
-  assign room_for_grants = 5'(release_queue_free) >= 5'(reserved) + 5'd4;
-  assign room_for_grants_and_reader = 5'(release_queue_free) >= 5'(reserved) + 5'd5;
-  assign grant_enable = contexts_ready && (reader_release_valid ? room_for_grants_and_reader : room_for_grants);
+  // The queue holds 16 entries and B0 to B2 at most 12 operations, so
+  // available never goes below zero.
+  assign available = 6'(release_queue_free) - 6'(reserved);
+
+  always_comb begin
+    if (!contexts_ready) begin
+      grant_limit = '0;
+    end else if (available >= 6'd4) begin
+      grant_limit = 3'd4;
+    end else begin
+      grant_limit = available[2:0];
+    end
+  end
+
+  assign sweep_enable = contexts_ready && available >= 6'd8;
 
   // crossbar
   logic [BANKS-1:0] bank_op_valid;
@@ -125,7 +135,7 @@ module urm_context_engine
   urm_context_crossbar u_crossbar (
     .clk(clk),
     .rst_n(rst_n),
-    .grant_enable(grant_enable),
+    .grant_limit(grant_limit),
     .op_valid(op_valid),
     .op(op),
     .op_ready(op_ready),
@@ -151,7 +161,7 @@ module urm_context_engine
       .rst_n(rst_n),
       .bank_index(2'(bank)),
       .max_frame_bytes(max_frame_bytes),
-      .load_enable(grant_enable),
+      .sweep_enable(sweep_enable),
       .age_step(age_step),
       .op_valid(bank_op_valid[bank]),
       .op(bank_op[bank]),
@@ -219,10 +229,29 @@ module urm_context_engine
     end
   end
 
+  // A stop leaves at least four chains in the queue, one of which is spliced,
+  // so the crossbar never grants nothing for two cycles in a row.
+  logic stopped;
+  logic stopped_before;
+
+  assign stopped = contexts_ready && op_valid != '0 && op_ready == '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stopped_before <= 1'b0;
+    end else begin
+      stopped_before <= stopped;
+    end
+  end
+
   // a channel's operations reach B2 in different cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
+      assert (!(stopped && stopped_before))
+        else $error("crossbar granted nothing for two cycles with operations waiting");
+      assert (!available[5])
+        else $error("release reservations exceed the free entries");
       for (int channel = 0; channel < CHANNELS; channel++) begin
         assert (completion_sources[channel] <= 3'd1 && drop_sources[channel] <= 3'd1)
           else $error("two banks report an event of channel %0d in one cycle", channel);

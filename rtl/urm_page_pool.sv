@@ -1,8 +1,10 @@
 // Page pool: the link table and page metadata in flops, and the free list
 // linked through the same table. Allocation pops the head page, one a cycle,
-// and never the tail, which stays in the list as its anchor. Released chains
-// wait in an 8-entry queue, and the walker appends them to the tail one page a
-// cycle, so that the free count stays exact without knowing a chain's length.
+// and never the tail, which stays in the list as its anchor. Each cycle the
+// reader's freed page and the oldest chain of the 16-entry release queue are
+// appended at the tail, the chain whole. A count pointer follows the list
+// behind the appends and counts each page it passes, because a chain does not
+// carry its length.
 module urm_page_pool
   import urm_pkg::*;
 (
@@ -25,15 +27,14 @@ module urm_page_pool
   input  release_t [BANKS-1:0] bank_release,
   input  logic reader_release_valid,
   input  logic [PAGE_W-1:0] reader_release_page,
-  output logic [3:0] release_queue_free,
+  output logic [4:0] release_queue_free,
   input  logic [PAGE_W-1:0] meta_page,
   output page_meta_t meta,
   output logic [PAGE_W:0] free_pages
 );
 
-  localparam int QUEUE_DEPTH = 8;
-  localparam int PUSH_PORTS = BANKS + 1;
-  localparam int LINK_PORTS = CHANNELS + BANKS + 1;
+  localparam int QUEUE_DEPTH = 16;
+  localparam int LINK_PORTS = CHANNELS + BANKS + 2;
 
   // link table and metadata
   logic [PAGES-1:0][PAGE_W-1:0] link;
@@ -44,19 +45,18 @@ module urm_page_pool
   logic [PAGE_W-1:0] free_head;
   logic [PAGE_W-1:0] free_tail;
   logic [PAGE_W:0] free_count;
+  logic [PAGE_W-1:0] count_page;
 
-  // release queue and walker
+  // release queue
   release_t [QUEUE_DEPTH-1:0] queue;
-  logic [2:0] queue_write_pointer;
-  logic [2:0] queue_read_pointer;
-  logic [3:0] queue_count;
-  logic walk_active;
-  logic [PAGE_W-1:0] walk_page;
+  logic [3:0] queue_write_pointer;
+  logic [3:0] queue_read_pointer;
+  logic [4:0] queue_count;
 
   assign pool_empty = free_head == free_tail;
   assign alloc_page = free_head;
   assign free_pages = free_count;
-  assign release_queue_free = 4'(QUEUE_DEPTH) - queue_count;
+  assign release_queue_free = 5'(QUEUE_DEPTH) - queue_count;
 
   // allocation round-robin
   logic [1:0] alloc_last_winner;
@@ -79,38 +79,35 @@ module urm_page_pool
     end
   end
 
-  // release queue pushes, banks first, then the reader
-  logic [PUSH_PORTS-1:0] push_valid;
-  release_t [PUSH_PORTS-1:0] push_chain;
-  logic [PUSH_PORTS-1:0][2:0] push_slot;
+  // release queue pushes, in bank order
+  logic [BANKS-1:0][3:0] push_slot;
   logic [2:0] push_count;
 
   always_comb begin
-    push_valid = {reader_release_valid, bank_release_valid};
-    for (int bank = 0; bank < BANKS; bank++) begin
-      push_chain[bank] = bank_release[bank];
-    end
-    push_chain[BANKS].head = reader_release_page;
-    push_chain[BANKS].tail = reader_release_page;
     push_count = '0;
-    for (int port = 0; port < PUSH_PORTS; port++) begin
-      push_slot[port] = queue_write_pointer + push_count;
-      push_count = push_count + 3'(push_valid[port]);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      push_slot[bank] = queue_write_pointer + 4'(push_count);
+      push_count = push_count + 3'(bank_release_valid[bank]);
     end
   end
 
-  // walker on the oldest chain
-  release_t queue_head;
-  logic walk_valid;
-  logic walk_done;
-  logic [PAGE_W-1:0] walk_source;
+  // appends: the reader's page first, then the oldest chain
+  release_t splice_chain;
+  logic splice_valid;
+  logic append_valid;
+  logic [PAGE_W-1:0] append_first;
 
-  assign queue_head = queue[queue_read_pointer];
-  assign walk_valid = queue_count != '0;
-  assign walk_source = walk_active ? walk_page : queue_head.head;
-  assign walk_done = walk_valid && walk_source == queue_head.tail;
+  assign splice_chain = queue[queue_read_pointer];
+  assign splice_valid = queue_count != '0;
+  assign append_valid = reader_release_valid || splice_valid;
+  assign append_first = reader_release_valid ? reader_release_page : splice_chain.head;
 
-  // link writers: page close, banks, walker
+  // count pointer
+  logic counting;
+
+  assign counting = count_page != free_tail;
+
+  // link writers: page close, banks, tail append, reader page
   logic [LINK_PORTS-1:0] link_port_valid;
   logic [LINK_PORTS-1:0][PAGE_W-1:0] link_port_page;
   logic [LINK_PORTS-1:0][PAGE_W-1:0] link_port_next;
@@ -126,9 +123,12 @@ module urm_page_pool
       link_port_page[CHANNELS + bank] = link_page[bank];
       link_port_next[CHANNELS + bank] = link_next[bank];
     end
-    link_port_valid[LINK_PORTS - 1] = walk_valid;
-    link_port_page[LINK_PORTS - 1] = free_tail;
-    link_port_next[LINK_PORTS - 1] = walk_source;
+    link_port_valid[LINK_PORTS - 2] = append_valid;
+    link_port_page[LINK_PORTS - 2] = free_tail;
+    link_port_next[LINK_PORTS - 2] = append_first;
+    link_port_valid[LINK_PORTS - 1] = reader_release_valid && splice_valid;
+    link_port_page[LINK_PORTS - 1] = reader_release_page;
+    link_port_next[LINK_PORTS - 1] = splice_chain.head;
   end
 
   // write decode, one writer per page at a time
@@ -195,39 +195,43 @@ module urm_page_pool
     end
   end
 
-  // free list, release queue and walker
+  // free list, count pointer and release queue. The count pointer is never
+  // the tail when an allocation takes the page it stands on, so it steps to
+  // the new head in the same cycle and never reads a link outside the list.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_head <= '0;
       free_tail <= PAGE_W'(PAGES - 1);
       free_count <= (PAGE_W + 1)'(PAGES - 1);
+      count_page <= PAGE_W'(PAGES - 1);
       alloc_last_winner <= '0;
       queue <= '0;
       queue_write_pointer <= '0;
       queue_read_pointer <= '0;
       queue_count <= '0;
-      walk_active <= 1'b0;
-      walk_page <= '0;
     end else begin
       if (alloc_taken) begin
         free_head <= link[free_head];
         alloc_last_winner <= alloc_channel;
       end
-      if (walk_valid) begin
-        free_tail <= walk_source;
-        walk_page <= link[walk_source];
+      if (splice_valid) begin
+        free_tail <= splice_chain.tail;
+      end else if (reader_release_valid) begin
+        free_tail <= reader_release_page;
       end
-      free_count <= free_count + (PAGE_W + 1)'(walk_valid) - (PAGE_W + 1)'(alloc_taken);
-      walk_active <= walk_valid && !walk_done;
+      if (counting) begin
+        count_page <= link[count_page];
+      end
+      free_count <= free_count + (PAGE_W + 1)'(counting) - (PAGE_W + 1)'(alloc_taken);
 
-      for (int port = 0; port < PUSH_PORTS; port++) begin
-        if (push_valid[port]) begin
-          queue[push_slot[port]] <= push_chain[port];
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (bank_release_valid[bank]) begin
+          queue[push_slot[bank]] <= bank_release[bank];
         end
       end
-      queue_write_pointer <= queue_write_pointer + push_count;
-      queue_read_pointer <= queue_read_pointer + 3'(walk_done);
-      queue_count <= queue_count + 4'(push_count) - 4'(walk_done);
+      queue_write_pointer <= queue_write_pointer + 4'(push_count);
+      queue_read_pointer <= queue_read_pointer + 4'(splice_valid);
+      queue_count <= queue_count + 5'(push_count) - 5'(splice_valid);
     end
   end
 
@@ -255,8 +259,10 @@ module urm_page_pool
     end else begin
       assert (!link_conflict)
         else $error("two link writes to one page in a cycle");
-      assert (4'(push_count) <= release_queue_free)
+      assert (5'(push_count) <= release_queue_free)
         else $error("release queue overflow");
+      assert (!(alloc_taken && free_head == count_page) || counting)
+        else $error("count pointer left behind the head");
       assert (free_count <= (PAGE_W + 1)'(PAGES - 1))
         else $error("free count above the usable pages");
       assert (!(alloc_taken && pool_empty))

@@ -30,7 +30,6 @@ module urm_uplink_reader
   // page release
   output logic release_valid,
   output logic [PAGE_W-1:0] release_page,
-  input  logic release_allowed,
 
   // uplink FIFO
   output logic beat_valid,
@@ -620,10 +619,7 @@ module urm_uplink_reader
   assign drop_channel = build_started ? frame_head.channel : out_beat.user[CONTEXT_W +: 2];
 
   // page release behind the builder
-  logic release_pending;
-
-  assign release_pending = (descriptor_release != descriptor_build);
-  assign release_valid = release_pending && release_allowed;
+  assign release_valid = (descriptor_release != descriptor_build);
   assign release_page = descriptor[descriptor_release[DESCRIPTOR_W-2:0]].page;
 
   always_ff @(posedge clk or negedge rst_n) begin
