@@ -158,15 +158,99 @@ written. Rows A to C come from a second reading of the fixed plan.
      - The walker works through a 10-page chain while the reader frees a page
        every cycle. The release queue fills, then stays one entry short of
        the grant threshold, and the crossbar grants nothing for about 100
-       cycles, so every channel's tready falls.
+       cycles, so every channel's tready falls. test=release_starve on the
+       RTL before the fix: tready low for up to 56 cycles, 7,488 of
+       8,000 Mb/s in, crossbar_idle_cycles 58.
      - serious
-     - Open. The reservation rule is safe and stays. Alternating the last
-       entries between the crossbar and the reader, or giving the reader's
-       single pages their own append port, are the candidate fixes.
-     - found by a run of the rule at full size; no bench run measures it yet
+     - The reader hands its pages straight to the free list, the oldest
+       chain is spliced whole in the same cycle, and a count pointer counts
+       the free pages behind the appends. The queue has 16 entries and takes
+       bank chains only. After the fix: no tready low, 7,955 Mb/s in (the
+       pace itself), crossbar_idle_cycles 0.
+     - test=release_starve (in the run test=stall,release_starve),
+       bank_pipeline.m, fragments.m
+   * - D.1
+     - All four channels on bank 2 and ageing sweeps in the other banks keep
+       the queue and the operations in flight at 16. With grants all or
+       nothing at four free, the crossbar stops four cycles at a time and a
+       channel that loses a conflict waits eight cycles or more.
+     - serious
+     - The crossbar grants as many operations as there are free entries, up
+       to four, a bank held back goes first in the next cycle, and sweeps go
+       in only with eight entries available. A stop now lasts one cycle, and
+       an assertion in the engine checks it in every run.
+     - test=release_starve (ageing beside releases, one bank at full rate),
+       assertion in ``urm_context_engine``
+   * - D.2
+     - At the full input rate a channel brings a word every cycle, so the
+       FIFO absorbs less waiting than at 8 Gb/s, and a four-cycle stop makes
+       tready fall.
+     - serious
+     - Stops last one cycle. The specification derives the wait that the
+       FIFOs absorb at both rates (two cycles at 8 Gb/s, none at the peak,
+       because the write slot round-robin already keeps up to 7 words there).
+       A one-cycle stop at the peak needs ageing releases beside heavy
+       traffic.
+     - test=release_starve, full rate with every fragment released
+   * - D.3
+     - The first version of test=release_starve released one chain, so it
+       could not bring the queue near full, and inferring a stop from tready
+       counts conflict waits too.
+     - medium
+     - The run now adds ageing in all four banks beside releasing traffic,
+       and full-rate releases on four banks and on one. The stop limit is
+       checked by an assertion inside the engine, and the printed figure is
+       called a lower bound. No run brings the grant limit below four.
+     - test=release_starve, assertions in ``urm_context_engine`` and
+       ``urm_page_pool``
+   * - D.4
+     - With the free list empty, an allocation and a returned page in one
+       cycle do not both happen, and a returned page is not allocatable at
+       once.
+     - medium
+     - The specification and the interface say that the allocation waits a
+       cycle and that the append frees the old anchor.
+     - test=exhaust
+   * - D.5
+     - With three pages the pipeline model's three-entry queue is never
+       full, so its overflow check cannot fail, and one bank never pushes
+       two chains in a cycle.
+     - medium
+     - Not enlarged, because the model already takes 246 of its 300 seconds.
+       Its reservation invariant fails at once with the rule switched off
+       (planted), and the RTL assertions check the four-bank queue in every
+       bench run. The specification states what the model leaves out.
+     - bank_pipeline.m, bench assertions
+   * - D.6
+     - The free count was described as the pages from head to C less the
+       anchor, which is wrong while C is not the tail.
+     - minor
+     - It is the pages from the head up to but not including C, as the
+       models check.
+     - bank_pipeline.m, fragments.m
+   * - D.7
+     - The list of page owners left out end-of-fragment operations that wait
+       or are in B0 to B2.
+     - minor
+     - Added to the owners.
+     - bank_pipeline.m
+   * - D.8
+     - The one-cycle loop through the reservation count into the grants, and
+       the area, were not stated.
+     - minor
+     - The timing budget lists the grant limit, splice and count pointer
+       loops, and the synthesis figures give the area.
+     - synthesis, placed timing at the slow corner
+   * - D.9
+     - The draft gave STATUS as 0x0000037B without defining bits 9 and 8.
+     - minor
+     - None needed: the interface defines them (contexts ready, uplink
+       running).
+     - test=exhaust, test=stall
 
 Row D came from checking the reservation rule at full size beside the
-protocol models, and is the only one still open.
+protocol models. Its fix changed the release path after RTL freeze, and rows
+D.1 to D.9 are the findings of the review of that change.
 
 Two risks were raised without a failing case and were measured on the
 first clock tree. The 3.5 ns insertion cap, against an estimate of 3.1 to

@@ -398,10 +398,12 @@ Registers
 
 Bits not listed read 0. Counters are 32 bits and wrap, and only rst_core_n or
 a CONTROL write clears them. STATUS free pages counts the usable pages in the
-free list (127 at most). With the block idle after reset, no frame open and
-the uplink running, STATUS reads 0x0000037B (123 free pages, because each
-intake holds a spare). QUEUE_LEVEL counts up to CQ_DEPTH/4 per channel (8
-with CQ_DEPTH at 32, its setting).
+free list (127 at most). A returned page is counted up to 127 cycles after it
+comes back, so the field can read low while pages return, and it is exact
+once none has come back for 127 cycles. With the block idle after reset or
+traffic, no frame open and the uplink running, STATUS reads 0x0000037B (123
+free pages, because each intake holds a spare). QUEUE_LEVEL counts up to
+CQ_DEPTH/4 per channel (8 with CQ_DEPTH at 32, its setting).
 
 DROPS_n counts each frame once, from whichever of these events hit it:
 an errored, truncated or over-length fragment, a full completion queue, the
@@ -468,17 +470,20 @@ Where requests meet
    * - page requests of several intakes in one cycle
      - One page a cycle, by round-robin.
    * - allocation and release in one cycle
-     - Both happen. Allocation takes the head of the free list and the
-       release appends at its tail. The anchor page keeps them apart, even
-       when the list is empty.
+     - Both happen, allocation at the head of the free list and the release
+       at its tail. When the list is empty (only the anchor left), the
+       allocation waits a cycle, and the page that the release puts behind
+       the anchor makes the old anchor allocatable.
    * - releases from four banks and the reader in one cycle
-     - All five enter the release queue. The reservation rule keeps room for
-       them, and the walker returns one page a cycle.
+     - The four chains enter the release queue, which the reservation keeps
+       room for. The reader's page goes straight to the free list, followed
+       in the same cycle by the oldest chain in the queue, whole.
    * - failing fragments on every channel while the release queue is busy
-     - The crossbar stops granting until four entries are free beyond the
-       releases already in the bank pipelines. The intakes hold their
-       operations and tready may fall. The reader waits while no entry is
-       free.
+     - The crossbar grants no more operations than the queue has room for
+       beyond the releases already in the bank pipelines, and a bank held
+       back goes first in the next cycle. It grants nothing for one cycle at
+       most. The intakes hold their operations, and at 8 Gb/s their FIFOs
+       absorb the wait. The reader never waits.
    * - a completion into a full queue
      - The frame is dropped and counted in its channel's DROPS_n, and its
        pages are released.
@@ -645,3 +650,12 @@ Figures the testbench checks
    * - STATUS when idle after traffic
      - 0x0000037B (123 free pages)
      - test=exhaust, test=stall, test=registers (test mode)
+   * - tready at 8,000 Mb/s in 16-byte fragments, while a 10-page chain is
+       released and the reader frees a page every cycle, and beside ageing
+       releases in every bank
+     - never low with a beat offered, input at least 7,920 Mb/s
+     - test=release_starve (run as test=stall,release_starve)
+   * - tready at full rate with every 16-byte fragment released, channels on
+       four banks and on one
+     - never low with a beat offered
+     - test=release_starve

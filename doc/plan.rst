@@ -55,7 +55,8 @@ FIFO.
      - 5,000
    * - ``urm_page_pool``
      - core
-     - page links and metadata in flops, free list, release queue and walker
+     - page links and metadata in flops, free list and its count pointer,
+       release queue
      - 7,500
    * - ``urm_completion_queue``
      - core
@@ -251,52 +252,101 @@ Page pool and free list
 -----------------------
 
 The free list is linked through the same link table as the frames, with head
-and tail registers and a count of usable pages. After reset page ``i`` links
-to ``i + 1``, the head is page 0, the tail page 127 and the count 127. One
-page, the anchor, always stays in the list and is never handed out, so the
-list's tail is always owned by the list and the list is empty when head
-equals tail. Without the anchor, an intake could pop the last page while the
-walker appends a released page behind it, writing a link in a page the
-intake now owns.
+and tail registers. After reset page ``i`` links to ``i + 1``, the head is
+page 0 and the tail page 127. One page, the anchor, always stays in the list
+and is never handed out, so the list's tail is always owned by the list and
+the list is empty when head equals tail. Without the anchor, an intake could
+pop the last page while a release appends behind it, writing a link in a
+page the intake now owns.
 
 Allocation gives one page a cycle, by round-robin among the intakes that
-ask, and sets head to link[head]. The walker appends one released page a
-cycle at the tail (link[tail] = page, tail = page, count + 1). Both can happen
-in one cycle, at opposite ends of the list.
+ask, and sets head to link[head]. Pages come back at the tail, up to two
+appends a cycle: the page that the reader hands back, and the oldest chain in
+the release queue, spliced whole whatever its length. When both come in one
+cycle the reader's page goes first.
+
+.. list-table:: Appends in one cycle
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Appended
+     - Writes
+   * - reader page R
+     - link[tail] = R, tail = R
+   * - chain {F, L}
+     - link[tail] = F, tail = L
+   * - both
+     - link[tail] = R, link[R] = F, tail = L
+
+Allocation and appends can happen in the same cycle, at opposite ends of the
+list. Allocation never takes the tail, and the appends write only link[tail]
+and the link of the reader's page, which is not in the list yet. When the
+list is empty (head = tail = T), an allocation waits, and an append in that
+cycle makes T the next page to hand out. So a returned page is not itself
+allocatable at once. It becomes the anchor, and the page before it (the old
+tail) is the one that the append frees for allocation, one cycle later.
 
 Every page has one owner at a time: the free list, an intake (its spare and
-the pages of its current fragment), a frame (in a context or a completion),
-the release queue, or the reader. Only the owner writes a page's link, so two
-writes never reach one link in a cycle.
+the pages of its current fragment), an end-of-fragment operation (waiting or
+in B0 to B2), a frame (in a context or a completion), the release queue, or
+the reader. Only the owner writes a page's link, and the free list writes the
+links of the pages that it takes in, so two writes never reach one link in a
+cycle.
+
+The free count is kept by a count pointer ``C``, because a spliced chain does
+not say how many pages it brought (a frame's page count is not stored). C
+follows the list behind the appends. In each cycle where C is not the tail,
+C moves to link[C] and the count rises by one, and each allocation lowers the
+count by one. The count is therefore the number of pages from the head up to
+but not including C. After reset C is page 127 and the count is 127.
+
+When an allocation takes the page that C stands on, C is not the tail
+(allocation needs head and tail to differ), so C moves in the same cycle to
+link[C], the new head, and the count stays the same. So C is never behind
+the head, and it never reads the link of the tail, which an append may be
+writing, nor of a page that has left the list. A returned page is counted
+when C reaches it, one page a cycle, so STATUS can read low while pages come
+back. It is exact once no page has come back for 127 cycles.
 
 Release queue and its reservation
 ---------------------------------
 
-Released chains ``{head, tail}`` wait in an 8-entry release queue. The four
-banks (chains) and the reader (single pages) can push in one cycle, up to
-five entries. The walker takes one chain and appends it page by page,
-following the links, because a frame's page count is not stored. An entry
-counts as occupied until its last page is appended.
+Released chains ``{head, tail}`` wait in a 16-entry release queue. The four
+banks push into it, up to four chains a cycle, and the splice takes the
+oldest entry out each cycle. The reader does not use the queue. It hands its
+pages straight to the free list, one a cycle, and never waits.
 
 Every operation makes at most one release, when it reaches B2. We define
-available as the queue's free entries less the valid operations in B0, B1
-and B2 of all four banks, sweep operations included. The reader may push only
-when available is at least 1, and the crossbar grants (up to four operations)
-only when available, less the reader's push in that cycle, is at least 4. So
-a burst of errored fragments on every channel cannot overflow the queue while
-the reader frees a page every cycle. Ageing sweep operations obey the same
-rule.
+available as the queue's free entries less the valid operations in B0, B1 and
+B2 of all four banks, sweep operations included. The crossbar grants at most
+available operations in a cycle (at most four, one per bank), so the queue
+never overflows. When the limit holds back a bank that has a request, that
+bank is served first in the next cycle. A bank inserts an ageing sweep
+operation only when available is at least 8, so sweeps never take a grant
+from a channel.
 
-The rule is safe but can starve the crossbar. Suppose the walker is busy on a
-10-page chain while the reader frees a page every cycle (frames of 16-byte
-fragments, one beat a page). The queue fills, and from then on the walker
-retires one single-page entry a cycle while the reader adds one, so available
-stays at 1 and no operation is granted until the reader runs out of pages,
-about 100 cycles later. The intake FIFOs fill within a few cycles, so tready
-falls for that long. This is a known weakness of the current design and is
-listed as open in the design review. Two cures are under study: alternating
-the last entries between the crossbar and the reader, or a second append port
-on the free list for the reader's single pages.
+The crossbar grants nothing only when available is 0, that is when the queue
+entries and the operations in flight add up to 16. At most 12 operations can
+be in B0 to B2, so at least four entries are then queued. One is spliced in
+that cycle, and the crossbar grants again in the next. A stop therefore lasts
+one cycle, and an assertion in ``urm_context_engine`` checks this in every
+bench run.
+
+In practice the limit stays at four. A release needs a page that was
+allocated (one a cycle) or an ageing sweep, and each channel has at most one
+operation in B0 to B2, so the channels alone keep available at 4 or more.
+Sweep steps, for their part, wait for a cycle with at least eight entries
+available, so under heavy release traffic a small AGE_TICK gives passes
+longer than 256 x AGE_TICK cycles.
+
+Under the previous rule (an 8-entry queue, a walker that appended one page a
+cycle, the reader's pages in the same queue, and grants all or nothing at
+four) the crossbar could starve. With the walker on a 10-page chain and the
+reader freeing a page every cycle, the queue filled, the reader took each
+entry as soon as the walker freed it, and the crossbar granted nothing for as
+long as the reader had pages. In test=release_starve on that RTL, tready fell
+for up to 56 cycles and the input reached 7,488 of the 8,000 Mb/s offered.
+Now the chain is spliced in one cycle beside the reader's page.
 
 Completion queue and weighted round-robin
 -----------------------------------------
@@ -469,6 +519,76 @@ runs at one slot a cycle, which for this frame size is also the reader's one
 beat a cycle, so the backlog does not grow elsewhere. At the sustained limit
 (0.95 slots a cycle) tready does not fall in steady state.
 
+Crossbar stops and the intake FIFOs
+-----------------------------------
+
+While a channel's end-of-fragment operation waits, its intake cannot write
+the next fragment's last slot. With 16-byte fragments that slot is the whole
+fragment, so every word that arrives after the waiting fragment stays in the
+FIFO. This is the worst case, and the FIFO's room for it follows from its
+depth and the input rate:
+
+#. At the 8 Gb/s sustained limit a channel brings 2 Gb/s, or
+   2 x 10^9 x 12.86 ns / 32 = 0.804 words a cycle.
+#. A fragment's four words leave the FIFO in one write slot. When all four
+   channels ask for a slot in the same cycle, the last one waits three
+   cycles (see the peak burst above) and meanwhile takes 3 x 0.804 = 2.4
+   more words. So a streaming channel's FIFO can hold 6.4 of its 8 words
+   when the slot is written.
+#. The 1.6 words left last 1.6 / 0.804 = 2.0 cycles. So an operation may
+   wait two cycles beyond its usual grant without tready falling at the
+   sustained rate.
+#. At the 9.95 Gb/s peak a channel brings a word every cycle, the FIFO holds
+   7 words when the last slot is written, and no extra wait is absorbed.
+
+Forcing stops into a copy of the RTL (every 61 cycles, in test=release_starve,
+once and outside the bench) agrees: stops of two cycles leave tready high at
+the sustained rate and stops of three lower it, and at full rate a stop of
+one cycle lowers it. Longer fragments do better, because their earlier slots
+leave the FIFO while the operation waits.
+
+An operation waits for two reasons. A crossbar stop lasts one cycle at most,
+and it needs sixteen releases queued or in flight, which only ageing sweeps
+beside heavy releases can bring. A bank conflict costs one cycle, which the
+FIFO absorbs, but with all four channels on one bank a channel can lose three
+in a row, more than the two cycles. No bench run has shown that, because
+channels that lose a conflict fall out of step and then take turns.
+
+test=release_starve drives the row D case. A stalled uplink queues 32
+frames, so that when it runs again the reader frees a page every cycle, while
+channel 0 drops an open frame of ten pages in one chain and every channel
+sends frames of two 16-byte fragments at 8,000 Mb/s. The crossbar is out of
+the bench's sight, so the bench reads a stop from its effect: a channel
+refused for N cycles in a row (tready low with a beat offered) means a stop
+of at least N + 2 cycles, which it prints as crossbar_idle_cycles. The
+figure is a lower bound, and it counts bank conflicts as stop cycles. The run
+also drives frames that age out in all four banks beside releasing traffic at
+the sustained rate, and every channel at full rate with each 16-byte
+fragment released, on four banks and then on one. It fails on any refusal,
+on an input rate below 99% of 8,000 Mb/s (7,920), and on any lost page or
+miscounted frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - test=release_starve
+     - RTL before the change
+     - RTL after the change
+   * - longest refusal at 8,000 Mb/s
+     - 56 cycles
+     - 0
+   * - crossbar_idle_cycles
+     - 58
+     - 0
+   * - input rate
+     - 7,488 Mb/s
+     - 7,955 Mb/s (the pace itself)
+   * - refusals beside ageing, and at full rate
+     - none beside ageing (the run stops at the first failure, before the
+       full-rate part)
+     - none
+
 Reader rate
 -----------
 
@@ -566,9 +686,10 @@ The message model (``protocol/fragments.m``) has two channels and two
 contexts on one bank, and a pool of four pages (the anchor and three usable).
 Fragments take one or two pages and can be LF, errored, truncated or over
 length, with the largest frame at two pages. The completion queue holds one
-entry per channel and can be full, the release queue holds two entries, the
-reader frees a frame's pages one at a time and ageing releases a frame after
-one idle visit. Every context starts STALE, with the source anywhere in a
+entry per channel and can be full, the release queue holds two entries and
+is spliced one chain at a time, the reader hands a frame's pages to the free
+list one at a time, a count pointer counts the free pages behind the
+appends, and ageing releases a frame after one idle visit. Every context starts STALE, with the source anywhere in a
 frame, as a core reset leaves it. A message that a state does not expect is
 an error (a good fragment without pages, a push into a full queue, a read of
 an undefined link or field).
@@ -577,13 +698,16 @@ The pipeline model (``protocol/bank_pipeline.m``) steps one clk_core cycle at
 a time through X, B0, B1, B2 and B3 of one bank, with the matches registered
 in B0, forwarding from B2 first and then B3, and the SRAM write landing at the
 end of B2 so that a read at the same edge returns the old word. It has the
-release queue (three entries) with the reservation rule, the walker, the free
-list with its anchor at three pages, a reader that frees a page a cycle and
-ageing sweeps in idle grant cycles. Channel 0 sends fragments of context 4
+release queue (three entries) with the reservation rule scaled to one bank
+(a grant needs one entry available), the splice of one chain a cycle, the
+reader's page appended first, the count pointer, the free list with its
+anchor at three pages, a reader that frees a page every cycle and ageing
+sweeps in idle grant cycles. Channel 0 sends fragments of context 4
 and channel 1 whole frames of context 8 on the same bank.
 
 Both models check that every page has exactly one owner and that the free
-count matches the list, that a delivered frame holds exactly its fragments'
+count equals the pages from the head up to but not including the count
+pointer, which must be in the list, that a delivered frame holds exactly its fragments'
 pages in order and never an errored page, that a context's frames leave in
 order, and that from every state all pages can return to the free list (no
 deadlock and no lost page). The pipeline model also checks that B1 uses the
@@ -597,20 +721,33 @@ finds the queue full, and that no link has two writers in a cycle.
      - States
      - Time (2 threads)
    * - fragments.m
-     - 1,031,801
-     - 52 s
+     - 1,170,362
+     - 72 s
    * - bank_pipeline.m
-     - 588,252
-     - 156 s
+     - 679,204
+     - 246 s
 
 Each model was seen to fail on a planted fault: the reset sweep writing IDLE
 (DR-3), a drop that releases the frame without linking the fragment, a walker
 that runs only when its queue is full, forwarding from B2 only or from B3
 first (DR-10), a reader or crossbar that ignores the reservation (DR-2), and a
-free list without the anchor page (DR-8).
+free list without the anchor page (DR-8). The release path of row D was
+checked the same way: a crossbar that ignores the reservation, a cycle with
+both appends that drops the link from the reader's page to the chain, a count
+pointer that stays behind when its page is allocated (both models), all
+found.
+
+With three pages, at most two chains are ever outside the list, so the
+pipeline model's three-entry queue is never full, and what it checks of the
+reservation is its invariant (the operations in flight never exceed the free
+entries), which fails at once when the rule is switched off. The grant limit
+across four banks and a queue that really fills are beyond its size. The
+assertions in the RTL check them in every bench run (no push into a full
+queue, available never below zero, no two cycles in a row without a grant),
+but no bench run brings the limit below four.
 
 The models leave out the real sizes (128 pages, four channels and banks,
-1,024 contexts, an 8-entry release queue), count bytes in whole pages and use
+1,024 contexts, a 16-entry release queue), count bytes in whole pages and use
 an age limit of 1. Lane rotation, write slots, the intake FIFO, the
 asynchronous FIFO, uplink resets, counters and the initialisation sweep are
 not modelled, and round-robin and WRR choices are left free. The pipeline
@@ -631,12 +768,13 @@ What the models made us decide:
   in the same cycle does not save the frame.
 - A fragment without pages must be truncated, and a sweep writes back any
   context that is not IN_FRAME unchanged.
-- The walker reads a page's link in the cycle it appends the page and never
-  reads the link of a chain's tail. The reader reads a page's link before it
-  frees the page.
+- The count pointer never reads the link of the list's tail, and it steps
+  with an allocation that takes its page. The reader reads a page's link
+  before it frees the page.
 
-A short run of the reservation rule at full size found the starvation case
-described under Release queue and its reservation. It is not yet fixed.
+A short run of the earlier reservation rule at full size found the
+starvation case described under Release queue and its reservation (design
+review row D). The release path was changed after RTL freeze to remove it.
 
 
 Clocks
@@ -948,9 +1086,16 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
    * - free-list pop
      - one cycle from the head register, through the 128:1 mux of 7 bits
        that reads link[head] and the allocation grant, back into head
-   * - release walk
-     - one cycle from the walker's page register through link[page] and the
-       tail append, back into the walker
+   * - release splice
+     - one cycle from the queue's read pointer and the tail register, through
+       the oldest entry and the reader's page, into link[tail], link[R] and
+       the tail
+   * - count pointer
+     - one cycle from C through link[C], a 128:1 mux of 7 bits, back into C
+   * - grant limit
+     - one cycle from the queue count and the count of operations in B0 to
+       B2 (both registers), through the subtraction, the limit and the bank
+       order, into the grants and the B0 registers
    * - last word in to completion queue
      - 9 clk_core cycles without contention (at most 8 budgeted, see above)
    * - west ports

@@ -67,9 +67,10 @@ runs/04-first-full-pass.rst. The clock tree balances the registers against
 channel between the SRAM columns overflows and detours the clock and data
 nets, antenna repair and the detailed router's repair rounds were left out
 to finish the pass, and the functional SDC times chain 7's scan ports
-against clk_cfg. Row D of the design review (reservation starvation), the
-instance count (about twice the plan) and the CI run time (about 70 minutes)
-also stay open.
+against clk_cfg. The instance count (about twice the plan) and the CI run
+time (about 70 minutes) also stay open. Row D of the design review
+(reservation starvation) is fixed in the RTL after the first full pass, and
+the layout figures above predate that change.
 
 The block is timed flat, as one level, so no timing across a hierarchy
 applies.
