@@ -239,8 +239,9 @@ written. Rows A to C come from a second reading of the fixed plan.
        the area, were not stated.
      - minor
      - The timing budget lists the grant limit, splice and count pointer
-       loops, and the synthesis figures give the area.
-     - synthesis, placed timing at the slow corner
+       loops. Synthesis after the change gives 70,808 cells and
+       539,467 um2, 3,243 cells and 2.7% of area more than the frozen RTL.
+     - synthesis; placed timing not yet rerun after the change
    * - D.9
      - The draft gave STATUS as 0x0000037B without defining bits 9 and 8.
      - minor

@@ -979,7 +979,12 @@ which initialize_floorplan snaps to whole rows and sites.
      - 5,486,297
 
 After freeze an RTL change needs a reason from a report, a review or a
-failing test.
+failing test. The release path changed after freeze to fix design review row
+D. Synthesis of the changed RTL (CQ_DEPTH 32) gives 70,808 cells of
+539,467 um2, 3,243 cells and 13,977 um2 more than the frozen netlist, mostly
+the second append's write port into the link table and the 16-entry release
+queue. The outline stays as above, and the layout runs in the run records
+predate the change.
 
 Data flows west to east and the SRAMs stand in two columns across it, each
 inset 18% of the core width from its own edge. From west to east that gives a
