@@ -200,7 +200,9 @@ written. Rows A to C come from a second reading of the fixed plan.
      - The run now adds ageing in all four banks beside releasing traffic,
        and full-rate releases on four banks and on one. The stop limit is
        checked by an assertion inside the engine, and the printed figure is
-       called a lower bound. No run brings the grant limit below four.
+       called a lower bound. No run brings the grant limit below four, so
+       coverage lists the crossbar's held-back branch as unreached and a
+       mutant there survives.
      - test=release_starve, assertions in ``urm_context_engine`` and
        ``urm_page_pool``
    * - D.4
