@@ -110,11 +110,17 @@ $(BUILD)/4_2_repair.odb: $(BUILD)/4_1_clock.odb flow/clock_repair.tcl
 SRAM_ANTENNA_GATE_AREA := 0.06
 export SRAM_ANTENNA_GATE_AREA
 
-$(BUILD)/5_1_groute.odb: $(BUILD)/4_2_repair.odb flow/global_route.tcl
+$(BUILD)/5_1_groute.odb: $(BUILD)/4_2_repair.odb flow/global_route.tcl flow/route_layers.tcl
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/5_1_groute.log
 
-$(BUILD)/5_2_route.odb: $(BUILD)/5_1_groute.odb flow/detail_route.tcl
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_groute.odb flow/detail_route.tcl flow/route_layers.tcl
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/5_2_route.log
+
+# congestion map of the repaired placement's global route; the heat map
+# needs OpenROAD's GUI, which runs without a display
+$(BUILD)/reports/congestion.png: $(BUILD)/4_2_repair.odb flow/congestion_map.tcl flow/route_layers.tcl scripts/floorplan/congestion_png.py
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/congestion_map.tcl 2>&1 | tee $(BUILD)/logs/congestion_map.log
+	python3 scripts/floorplan/congestion_png.py $(BUILD)/reports/congestion.csv $@
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_2_route.odb flow/finish.tcl
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/6_final.log

@@ -79,7 +79,7 @@
       "+test=same_context",
       "+test=errors",
       "+test=exhaust",
-      "+test=stall +cq_share",
+      "+test=stall,release_starve +cq_share",
       "+test=reset_core",
       "+test=reset_up",
       "+test=reset_writes",

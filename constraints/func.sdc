@@ -50,7 +50,7 @@ set_output_delay {*}$outside -max 6.4 $uplink_outputs
 set_output_delay {*}$outside -min 0.0 $uplink_outputs
 
 # north registers and the scan ports of chains 0 to 6, on clk_cfg
-set register_inputs [get_ports -filter "direction == input" {s_axil_* scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set register_inputs [get_ports -filter "direction == input" {s_axil_* scan_clk scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set register_outputs [get_ports -filter "direction == output" {s_axil_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set outside [at_mean_arrival clk_cfg]
 set_input_delay {*}$outside -max 10.3 $register_inputs

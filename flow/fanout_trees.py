@@ -91,4 +91,10 @@ for name in trees:
         iterm.connect(net)
     print(f"{name}: {len(inputs)} buffers on the original net")
 
+# The buffers went to their clusters' centres, some inside an SRAM halo, so
+# the placement is legalised before it is checked and saved.
+design.evalTclString("set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1")
+design.evalTclString("detailed_placement")
+design.evalTclString("check_placement")
+
 design.writeDb(f"{build}/3_0_fanout.odb")

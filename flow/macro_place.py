@@ -50,6 +50,10 @@ def snap_x(value):
     return core.xMin() + (int(value) - core.xMin()) // site_width * site_width
 
 
+def snap_x_up(value):
+    return core.xMin() - (core.xMin() - int(value)) // site_width * site_width
+
+
 def snap_y(value):
     return core.yMin() + (int(value) - core.yMin()) // row_height * row_height
 
@@ -60,7 +64,7 @@ def snap_y(value):
 # pins on its outer edge and the port wires on their way to the channels
 # between the SRAMs, and keeps the 40 um that every SRAM edge gets.
 edge_strip_um = 40.0
-context_x = snap_x(core.xMin() + dbu(edge_strip_um))
+context_x = snap_x_up(core.xMin() + dbu(edge_strip_um))
 page_width = page_column[0].getMaster().getWidth()
 page_x = snap_x(core.xMax() - dbu(edge_strip_um) - page_width)
 

@@ -1935,6 +1935,7 @@ module urm_tb;
   endtask
 
   `include "urm_tb_reset_writes.svh"
+  `include "urm_tb_release_starve.svh"
 
   // Power-up
 
@@ -2007,6 +2008,12 @@ module urm_tb;
       "reset_writes": test_reset_writes();
       "latency": test_latency();
       "cq_share": test_cq_share();
+      "release_starve": test_release_starve();
+      // The bench is limited to twelve runs, so the two release-queue tests share one.
+      "stall,release_starve": begin
+        test_stall();
+        test_release_starve();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     // The sign-off allows twelve runs, so the stall run also carries cq_share.
