@@ -19,10 +19,12 @@ foreach {name variable value} $limits {
   }
 }
 
-# context SRAM clock pins, scheduled ahead of the clk_core mean
+# Context SRAM clock pins, scheduled ahead of the clk_core mean. Their
+# branch leaves the tree two inverter levels above the taps, and the plan is
+# what those levels and level A take less the SRAM buffer, at each corner.
 set scheduled_pattern {^u_context_ram\.g_bank\[[0-3]\]\.u_sram/clk[01]$}
 set scheduled_count 8
-array set schedule_offset {slow -1.0 fast -0.4}
+array set schedule_offset {slow -0.6 fast -0.25}
 
 # inputs
 foreach variable {DATABASE CORNER OUT} {
