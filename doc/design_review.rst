@@ -296,11 +296,124 @@ written. Rows A to C come from a second reading of the fixed plan.
        their bank gets no grant. The crossbar asserts the three-cycle bound,
        and test=cq_share pops a lone frame as its successor is pushed.
      - test=cq_share, LF wait assertion
+   * - FP
+     - The first layout set each SRAM column 18% of the core width in from
+       its edge, so the logic lay in three strips and every large bus
+       between them ran through the channels between the SRAMs. Global
+       routing overflowed by 60,658 with ordinary layer adjustments.
+     - serious
+     - The columns stand against the west and east edges, all logic lies in
+       one open region between them, and the pins stand in front of the
+       channels.
+     - global routing of the timing-driven placement before the clock tree
+       (0.2 on every layer): no overflow after four extra iterations
+   * - FP-1
+     - Mux, four inverter levels and level A compute to 3.33 ns at the slow
+       corner, 3.49 ns with the 5% derate, so a clk_core sink at the nominal
+       depth uses the whole 3.5 ns cap and any later one exceeds it.
+     - serious
+     - Open. The structure is at its minimum depth for the load. At the
+       placement estimate clk_core flops reach 2.90 to 3.72 ns (median
+       3.36 ns, 17% over 3.5 ns).
+     - clock-tree step and clock report at both corners
+   * - FP-2
+     - One clkbuf_8 beside each page SRAM drove clk0 on the west face and
+       clk1 at the east end of the north edge, about 1 mm of net, and the
+       pins arrived at 3.51 to 3.85 ns.
+     - serious
+     - Each SRAM clock pin has a clkbuf_8 of its own 10 um out from the pin.
+       The page pins still reach 3.29 to 3.56 ns at the placement estimate,
+       so the latest are over the cap.
+     - clock report at both corners
+   * - FP-3
+     - clk_up's mux stood on the north edge, so its clock ran from the east
+       pin to the north and back, about 2.4 mm further, and its flops
+       arrived at 4.33 to 4.85 ns.
+     - serious
+     - The mux stands at the clk_up port on the east edge and the tree
+       starts at the centre of its sinks. clk_up flops arrive at 2.66 to
+       3.17 ns at the placement estimate.
+     - clock report at both corners
+   * - FP-4
+     - clk_cfg's four levels carry far lighter loads, so its registers were
+       1.35 ns ahead of the clk_core mean and each crossing bit needed about
+       0.6 ns of hold delay at the fast corner.
+     - serious
+     - Each level's inverters are sized down until it arrives with clk_core's
+       at the slow corner. At the placement estimate clk_cfg's mean is
+       3.61 ns slow and 1.25 ns fast against clk_core's 3.36 and 1.28 ns, so
+       the slow corner is still 0.25 ns late against the 0.2 ns asked.
+     - clock report at both corners, hold on the crossings at sign-off
+   * - FP-5
+     - The budget table's stage delays did not match the Liberty tables (the
+       port 0.09 ns against 0.21 ns, the mux2_8 0.77 ns against 0.92 ns), it
+       had no derate or wire delay, and it left out the SRAM branches on the
+       pair and tap nets.
+     - minor
+     - The budget table is recomputed from the ss_100C_1v60 tables with the
+       wire, the derate and the SRAM branches.
+     - specification only
+   * - FP-6
+     - With the uplink pins over all five page channels, a pin in the bottom
+       channel is about 2.3 mm of wire from the FIFO's output registers,
+       which leaves -0.08 ns on the 6.4 ns output budget at the cap.
+     - serious
+     - The uplink pins stand only in front of the page column's three middle
+       channels, at most about 1.8 mm from the FIFO.
+     - floorplan check of pin sides, port budgets of the sign-off run
+   * - FP-7
+     - The early context SRAM clock gains only against the B2 registers,
+       which are ordinary clk_core sinks, so the gain ranges from -0.02 to
+       +1.12 ns with the tap that feeds each bank's B2 group.
+     - serious
+     - Open. The read path is judged by its setup slack.
+     - setup slack of the B1 read path at sign-off
+   * - FP-8
+     - A gate with 10 flops within 80 um drives about 53 fF, which gives
+       0.167 ns of slew at the typical corner against the 0.15 ns planned.
+     - minor
+     - Gates drive at most 8 flops.
+     - clock-pin slew of the sign-off run after routing
+   * - FP-9
+     - Scan links between domains and between quadrants of clk_core could
+       need up to 2,176 hold buffers at the fast corner, 4.1% of the cell
+       area and half of the 8% limit before any functional hold repair.
+     - minor
+     - Chains stay within one domain and follow the level-A nets. The
+       hold-buffer share is measured after repair.
+     - hold-buffer share in the clock report after repair
+   * - FP-10
+     - The scan_en tree is built before the clock gates are copied, so at
+       least 539 new SCE pins hang outside it.
+     - minor
+     - Accepted. repair_design rebuffers the scan-enable leaves that the gate
+       copies load.
+     - slew, capacitance and fanout checks after clock repair and at
+       sign-off
+   * - FP-11
+     - The draft stated no met4 strap offset for the 30 um strips beside the
+       columns, no keep-off at the SRAM pins and no share of the 3% IR limit
+       for the block.
+     - minor
+     - IR drop is judged at the met5 strap ends, where the chip's grid feeds
+       the block.
+     - IR check of the sign-off run
+   * - FP-12
+     - The text said that only port wires cross the columns, but each page
+       SRAM has six read-address pins, csb1 and clk1 on its outer side, and
+       each context SRAM has four read-address pins, csb1 and clk1.
+     - minor
+     - Text corrected.
+     - specification only
+
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Row E came from a directed test of register writes across
 a reset of each domain after the RTL freeze. Rows CQ to CQ-10 come from the
-review of the shared completion queue. D and CQ-1 are still open.
+review of the shared completion queue. Rows FP to FP-12 come from the review
+of the redesigned floorplan and clock structure, and the figures in their
+fixes from the placement estimate of the frozen RTL. D, CQ-1, FP-1 and FP-7
+are still open.
 
 Two risks were raised without a failing case and were measured on the
 first clock tree. The 3.5 ns insertion cap, against an estimate of 3.1 to

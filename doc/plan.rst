@@ -916,11 +916,16 @@ Clocks
      - scan shift only
 
 Paths between clk_cfg and clk_core are timed with no synchronisers, and each
-gets one clk_core period. We build the clk_cfg tree to clk_core's mean
-insertion delay within 0.2 ns, so these paths need no hold repair. clk_up
-crosses only through the asynchronous FIFO and ``urm_sync`` synchronisers,
-and those paths are bounded by one clk_up period with no hold check. Each
-functional clock passes one ``urm_clock_mux`` before its tree.
+gets one clk_core period. clk_up crosses only through the asynchronous FIFO
+and ``urm_sync`` synchronisers, and those paths are bounded by one clk_up
+period with no hold check.
+
+Each functional clock passes one ``urm_clock_mux`` and then a planned tree of
+its own, laid out with the floorplan (Clock trees, under Floorplan). The
+clk_core and clk_cfg trees start at the north edge and clk_up's at its port on
+the east edge. The clk_cfg tree has clk_core's levels with smaller
+inverters, sized so that its registers arrive at clk_core's mean within
+0.2 ns and the timed crossings need no hold repair.
 
 Insertion delay must stay at or below 3.5 ns at every clk_core and clk_up
 sink, scheduled ones included, to match the TC and MAC blocks. Skew must stay
@@ -990,11 +995,21 @@ Test
 
 Scan replaces every flop but the synchronisers' first stages. There are
 eight chains, each within one domain: six on clk_core, one on clk_cfg and one
-on clk_up. They are stitched after detailed placement in bands of 60 um that
-run west to east and back, and the clk_core order is cut into six equal
-chains. The 15 first stages stay plain flops outside the chains, so that
-each sees only its foreign input. In shift mode every chain runs on scan_clk
-at 20 MHz.
+on clk_up. They are stitched after the clock leaves are built, along the
+level-A nets, so that neighbours in a chain share a level-A cell and their
+shift paths see almost no skew. The leaves are visited in bands of 120 um
+that run west to east and back, and each leaf's flops in the same way, and
+the clk_core order is cut into six equal chains. Every chain ends on a flop
+with a reset or set, so that scan_out is known after reset. The 15 first
+stages stay plain flops outside the chains, so that each sees only its
+foreign input. In shift mode every chain runs on scan_clk at 20 MHz.
+
+Chain 7 runs down the western half of the clk_up leaves and back up the
+eastern half, so that both of its ends lie near the north scan ports while
+its flops stand along the east side over the full height. In the functional
+mode the scan ports of chains 0 to 6 are timed against clk_cfg, and those of
+chain 7 against clk_up, both with the north ports' 10.3 ns. That leaves
+chain 7 12.8 - 10.3 - 0.38 = 2.1 ns inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -1094,59 +1109,458 @@ which initialize_floorplan snaps to whole rows and sites.
 After freeze an RTL change needs a reason from a report, a review or a
 failing test.
 
-Data flows west to east and the SRAMs stand in two columns across it, each
-inset 18% of the core width from its own edge. From west to east that gives a
-467 um strip for the intakes next to the channel pins, the context column
-(480 um), a 498 um strip for the crossbar, banks, pool, writer and registers,
-the page column (683 um), and a 467 um strip for the reader, completion queue
-and FIFO next to the uplink pins. Bank 0 and lane 0 are at the bottom of
-their columns.
+SRAM columns
+------------
 
-Both SRAM types have pins on all four edges. Port 0's data is on the south
-edge and its address mostly on the west, port 1's data is on the north edge
-and its address mostly on the east. In R0 the page column's write addresses
-face the writer and its read addresses face the reader. Each column shares
-its spare height equally among the five gaps above, below and between its
-SRAMs:
+Data flows west to east, from the four channel inputs on the west edge to the
+uplink on the east edge, with AXI4-Lite and scan on the north edge. The
+context SRAMs stand in a column against the west edge and the page SRAMs in a
+column against the east edge. All the logic then lies in one open region
+between the columns, 1,404.8 um wide and the full core height, and no bus
+between two units has to pass a column.
 
-* context column: (1,996 - 4 x 397.5) / 5 = 81 um per channel
-* page column: (1,996 - 4 x 416.54) / 5 = 66 um per channel
+We came to this from a first layout that set each column 18% of the core
+width in from its edge. That split the logic into three strips, every large
+bus between them ran through the channels between the SRAMs, and global
+routing overflowed by 60,658.
 
-Every SRAM keeps at least 40 um of routing channel on each edge with pins,
-and the data buses run through the channels. Each bank's B1 logic must stay
-within about 100 um of its SRAM's read data pins, which lie on the north edge
-between 141 and 335 um from the macro's west edge. That logic is therefore
-placed in the channel above its SRAM, next to those pins. Soft blockages keep
-the global placer out of the rest of the channels, so that cells do not choke
-the routing at their mouths. The columns and channels are refined from
-the first placement's congestion map and timing.
+.. list-table:: SRAM columns
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * -
+     - Context column
+     - Page column
+   * - SRAMs
+     - four sky130_sram_1kbyte_1rw1r_32x256_8, bank 0 at the bottom
+     - four sky130_sram_2kbyte_1rw1r_32x512_8, lane 0 at the bottom
+   * - x (um)
+     - 49.7 to 529.5
+     - 1,934.3 to 2,617.4
+   * - strip to the core edge
+     - 39.7 um
+     - 39.9 um
+   * - orientation
+     - MY
+     - R0
+   * - channels at the ends, between SRAMs
+     - 55.6 um, 111.1 um
+     - 46.0 um, 92.1 um
+   * - pins on the outer side
+     - four read-address pins, csb1, clk1
+     - six read-address pins, csb1, clk1
+
+Both SRAM types have pins on all four edges. In R0, port 0's data is on the
+south edge and its address mostly on the west, port 1's data is on the north
+edge and its address is split over the north, east and south edges. clk0 is
+on the south edge of the context macro and on the west edge of the page
+macro, and clk1 is at the east end of the north edge on both. Read data
+leaves the north edge into a channel in every allowed
+orientation, so the choice is about the address pins. Mirrored (MY), a
+context SRAM turns its write address, csb0 and web0 to the logic, and a page
+SRAM in R0 already has its write address and clk0 there. The pins listed for
+the outer side are all that is left on that side, and their wires run round
+through the channels together with the port wires.
 
 The SRAMs' supply pins are met4 bars on their west and east sides, which only
 met5 straps running east to west can reach. Every SRAM therefore keeps an
-orientation with vertical bars (R0, MX, MY or R180), and we place all eight
-R0. A macro turned by 90 degrees would meet a strap only where one happens to
-lie on a bar.
+orientation with vertical bars (R0, MX, MY or R180). A macro turned by
+90 degrees would meet a strap only where one happens to lie on a bar.
+
+Each column shares its spare height among its five channels. A channel
+between two SRAMs takes the pins of two SRAM edges and an end channel those of
+one, so the end channels get half the height of the others. For the context
+column that is (2,034.6 - 4 x 397.5) / 4 = 111.1 um between SRAMs and 55.6 um
+at the ends, and for the page column (2,034.6 - 4 x 416.54) / 4 = 92.1 um and
+46.0 um. The strip between each column and the core edge is 40 um before the
+column is snapped to the site grid. Every SRAM has a 10 um halo. Soft
+placement blockages over each column's channels and over its outer strip keep
+the global placer's logic out, so their tracks stay free for SRAM pins and
+port wires. Buffers and legalisation may still use them.
+
+Pins
+----
+
+The west and east pins are on met3 tracks in front of the channels, so that
+each port wire runs straight in between two SRAMs. They keep 15 um clear of
+every SRAM edge. The north pins are on met2 above the logic region.
 
 .. list-table:: Pin sides
    :header-rows: 1
-   :widths: 12 62 26
+   :widths: 10 46 32 12
 
    * - Side
      - Ports
+     - Placed
      - Pins
    * - west
-     - s0_axis_* to s3_axis_*, channel 0 at the bottom, in quarters
+     - s0_axis_* to s3_axis_*, channel 0 at the bottom
+     - the context column's five channels, 324.5 um of span
      - 204
    * - east
-     - m_axis_*, clk_up, rst_up_n
+     - m_axis_*, with clk_up and rst_up_n between the two halves of tdata
+     - the page column's three middle channels, 186 um of span
      - 162
    * - north
-     - s_axil_*, clk_core, clk_cfg, scan_clk, rst_core_n, rst_cfg_n,
-       scan_in, scan_out, scan_en, test_mode, between the SRAM columns
-     - 129
+     - s_axil_*
+     - west of the logic region's centre
+     - 106
+   * - north
+     - clk_core, clk_cfg, scan_clk, rst_core_n, rst_cfg_n
+     - within 15 um of the centre
+     - 5
+   * - north
+     - test_mode, scan_en, scan_in[7:0], scan_out[7:0]
+     - east of the centre
+     - 18
 
-That is 495 signal pins. The registers sit at the north edge between the
-columns, under their pins.
+That is 495 signal pins. The uplink keeps out of the page column's end
+channels because a pin there would be about 2.3 mm of wire from the FIFO's
+output registers, which the 6.4 ns output budget cannot carry at the
+insertion cap. In the middle channels the longest run is about 1.8 mm, and
+the 162 pins have about 270 met3 tracks.
+
+Unit areas and buses
+--------------------
+
+Unit areas come from a separate synthesis of the frozen RTL that keeps the
+hierarchy, mapped as the flow maps at the slow corner. The flow's netlist is
+flat, with 67,565 cells of 525,490 um2. The units below add up to
+493,702 um2.
+
+.. list-table:: Unit areas
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Unit
+     - Area (um2)
+   * - page pool (128 pages, link table with nine write ports, free list,
+       release queue)
+     - 150,521
+   * - four intakes
+     - 108,547
+   * - uplink reader
+     - 75,831
+   * - context engine (crossbar, four bank pipelines)
+     - 47,229
+   * - asynchronous FIFO
+     - 41,945
+   * - completion queue
+     - 34,601
+   * - counters
+     - 19,372
+   * - page writer
+     - 8,547
+   * - registers (AXI4-Lite)
+     - 7,109
+
+The same synthesis gives the width of every bus between units, counted in
+bits from driver to load. Those over 30 bits are listed. The widest buses
+join units that all sit in the open region. Only the SRAM buses reach the
+columns, and they end on the columns' inner edges and in the channels.
+
+.. list-table:: Buses between units
+   :header-rows: 1
+   :widths: 38 42 20
+
+   * - From
+     - To
+     - Bits
+   * - intakes
+     - page writer (write slots)
+     - 676
+   * - counters
+     - registers
+     - 416
+   * - west ports
+     - intakes
+     - 204
+   * - context engine
+     - context SRAMs
+     - 200
+   * - intakes
+     - context engine (operations)
+     - 172
+   * - page writer
+     - page SRAMs
+     - 168
+   * - asynchronous FIFO
+     - east ports
+     - 159
+   * - uplink reader
+     - asynchronous FIFO
+     - 159
+   * - context engine
+     - completion queue
+     - 128
+   * - context SRAMs
+     - context engine
+     - 128
+   * - page SRAMs
+     - uplink reader
+     - 128
+   * - context engine
+     - page pool
+     - 120
+   * - intakes
+     - page pool
+     - 92
+   * - north ports
+     - registers
+     - 66
+   * - registers
+     - north ports
+     - 41
+   * - uplink reader
+     - page SRAMs
+     - 40
+   * - page pool
+     - intakes
+     - 36
+   * - completion queue
+     - uplink reader
+     - 34
+   * - registers
+     - completion queue
+     - 32
+
+Placement
+---------
+
+Logic fills about 20% of the region between the columns, so global placement
+runs at a target density of 0.5, which keeps each unit compact. It runs in
+three steps:
+
+#. A wirelength-driven global placement, which is the ground for the fanout
+   trees.
+#. Fixed buffer trees for scan_en (9,874 pins) and the synchronised core
+   reset (8,158 pins). Each net's pins are cut at the median of their longer
+   side into clusters of at most 24, with a buf_4 at each cluster's centre,
+   and the buffers are clustered again by 12 under buf_8 levels. On the
+   frozen RTL that gives 512 leaf buffers, then 64 and 8 buf_8, for each net.
+#. Timing-driven global placement with one timing step at 30% overflow.
+   Placement moves the tree buffers with their loads.
+
+We build the two trees before the timing-driven pass because its
+repair_design otherwise rebuffers both nets from scratch at every timing
+step, which took an hour. The clock gates are copied later (Clock trees,
+below), and repair_design after the clock tree rebuffers the scan-enable
+leaves that the copies load. Port buffers, tie cells, slew and load repair,
+setup repair and detailed placement follow.
+
+Global routing of the timing-driven placement of the frozen RTL in this
+floorplan, before the clock tree and with an adjustment of 0.2 on every
+layer, reports no overflow after four extra iterations. It took 75 s. That
+placement still had the uplink pins spread over all five page channels.
+
+.. list-table:: Global routing before the clock tree
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Layer
+     - Use of derated resources
+   * - met1
+     - 32.8%
+   * - met2
+     - 33.1%
+   * - met3
+     - 22.5%
+   * - met4
+     - 17.6%
+   * - met5
+     - 5.3%
+   * - wire
+     - 6.83 m
+   * - overflow
+     - 0 (first layout 60,658)
+
+Clock trees
+-----------
+
+Each functional clock has a planned tree, built by the flow on the detailed
+placement. Its sinks are these:
+
+* clk_core: 2,543 ungated flops, 151 clock gates of 13 to 171 flops (about
+  6,900 flops in all) and the 16 SRAM clock pins.
+* clk_cfg: 67 flops and one gate of 33.
+* clk_up: 43 flops and one gate of 158.
+
+A clk_core flop is reached through these stages:
+
+#. The test clock mux (mux2_8). The clk_core and clk_cfg muxes stand at the
+   north edge right under their ports, 20 um inside the core, so both trees
+   start from a point above the centre of the logic region.
+#. A trunk of about 1 mm from the mux to the centre of the domain's level-A
+   pins.
+#. An H-tree of clkinv_16 in four levels. Four quadrant cells stand together
+   at the centre, each drives two pair cells, each pair cell drives four
+   sub-quadrant cells and each of those drives four taps. For clk_core that
+   is 128 taps of about 17 level-A pins. Each level cuts its pins at the
+   median of their longer side, so every cell of a level drives the same
+   number of pins, and each cell below the quadrant level stands at the
+   centre of the pins that it serves. Four inverters keep the polarity.
+#. Level A, one cell directly above every register. That is the register's
+   clock gate, or for an ungated register a leaf buffer. A gate drives at
+   most 8 flops, so a larger gated group gets copies of its gate on the same
+   enable, each placed with its flops. Ungated flops get a leaf buffer for
+   each group of at most 20. A group also splits while it is wider than
+   80 um. Smaller groups get smaller cells (sdlclkp_2 for up to 4 flops,
+   sdlclkp_4 above, clkbuf_4 for up to 8 flops, clkbuf_8 above), so that a
+   level-A cell takes about the same time whatever its load.
+
+Every path from a mux to a register therefore passes the same cells, and no
+branch is balanced with delay cells.
+
+The budget below follows a clk_core flop behind a full gate. Delays are
+interpolated in the sky130_fd_sc_hd ss_100C_1v60 tables. Wire is taken at
+0.213 ohm/um and 0.19 fF/um (the flow's clock-wire estimate, the mean of met3
+and met4), with the Elmore delay to the farthest pin. The loads assume that
+the level-A pins are spread evenly over the region inside the halos
+(1,384.8 x 2,034.6 um).
+
+.. list-table:: Insertion budget at the slow corner
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Stage
+     - Load (fF)
+     - Cell (ns)
+     - Wire (ns)
+     - Arrival (ns)
+   * - port, buf_4 driver of the constraints, 30 um to the mux
+     - 11
+     - 0.17
+     - 0.00
+     - 0.17
+   * - mux2_8, 1 mm trunk, four clkinv_16 inputs
+     - 343
+     - 0.90
+     - 0.05
+     - 1.12
+   * - quadrant inverter, 1,109 um to two pair cells
+     - 287
+     - 0.61
+     - 0.04
+     - 1.77
+   * - pair inverter, 854 um to four sub-quadrant cells
+     - 316
+     - 0.44
+     - 0.01
+     - 2.22
+   * - sub-quadrant inverter, 427 um to four taps
+     - 235
+     - 0.36
+     - 0.01
+     - 2.59
+   * - tap inverter, about 17 level-A pins
+     - 155
+     - 0.26
+     - 0.00
+     - 2.85
+   * - sdlclkp_4, 8 flops within 80 um
+     - 48
+     - 0.49
+     - 0.00
+     - 3.34
+   * - 5% OCV derate
+     -
+     -
+     -
+     - 3.51
+
+An ungated flop behind a clkbuf_8 with 20 flops (85 fF, 0.41 ns) arrives at
+3.26 ns, 3.42 ns with the derate. Some nets carry more than the even spread.
+Under the four western pair cells the context SRAM branches add up to about
+850 um of wire, which takes a pair net to 485 fF and its cell to 0.55 ns. A
+tap net that feeds a page SRAM's clk1 carries up to 800 um more, which takes
+its cell to 0.37 ns. Registers under those nets come to 3.6 to 3.7 ns with
+the derate.
+
+A flop at the nominal depth therefore uses the whole 3.5 ns cap, and later
+sinks exceed it. At the placement estimate the cap is missed for about a
+sixth of the clk_core flops (table below). The depth is at its minimum for
+the load. An odd number of inverter levels would invert the clock, and with
+two levels the mux would have to drive about 47 clkinv_16 inputs (1.8 pF)
+and each of them about 47 level-A pins. The path of mux, four inverter
+levels and level A is the shortest that about 2,200 level-A pins allow.
+
+SRAM branches
+~~~~~~~~~~~~~
+
+Every SRAM clock pin gets a clkbuf_8 of its own, 10 um out from the pin in
+the channel or strip. clk0 and clk1 lie at opposite corners of each macro,
+over 650 um apart on a page SRAM, so one buffer for both pins would drive
+about 1 mm of wire. Each branch leaves the clk_core tree at the depth that
+gives its planned arrival:
+
+* A context SRAM pin takes the nearest pair net, two inverters short of the
+  taps. The pair net's 2.21 ns and the buffer's 0.33 to 0.36 ns give 2.54 to
+  2.67 ns, 2.67 to 2.81 ns with the derate.
+* A page SRAM pin takes the nearest tap net and so stands with level A. The
+  tap net and the buffer give 3.13 to 3.29 ns, 3.29 to 3.45 ns with the
+  derate. The later figure is for clk1, whose branch runs about 800 um round
+  the macro.
+
+clk_cfg and clk_up
+~~~~~~~~~~~~~~~~~~
+
+clk_cfg has the same four levels over its 12 level-A pins, so each of its
+taps drives one pin. Its loads are far lighter than clk_core's, so the flow
+sizes each level's inverters down from the top, through clkinv_8, 4, 2 and 1,
+until the level arrives with clk_core's at the slow corner. Smaller
+inverters slow both corners alike, where added stages would not. At the
+placement estimate the quadrant and sub-quadrant levels ended at clkinv_1,
+and the pair and tap levels kept clkinv_16.
+
+clk_up's mux stands at its own port on the east edge, next to the FIFO's
+read side. Its trunk runs to the centre of the clk_up sinks, and the same
+four levels serve its 99 level-A pins. scan_clk reaches that mux on the east
+edge in shift mode.
+
+Arrivals at the placement estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from the placement estimate of the frozen RTL with this
+floorplan, taken by the clock-tree step on the detailed placement with wires
+estimated from placement, before repair and routing. That run still let a
+gate drive up to ten flops and had the uplink pins in all five page
+channels. The SRAM pins rest on the typical-only SRAM views and are
+estimates.
+
+.. list-table:: Clock arrivals at the placement estimate (ns)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sinks
+     - Slow corner
+     - Fast corner
+   * - clk_core flops
+     - 2.90 to 3.72 (median 3.36, 10% at 3.18 or less, 90% at 3.53 or
+       less, 17% over 3.5)
+     - 1.00 to 1.43
+   * - clk_core registers, mean
+     - 3.36
+     - 1.28
+   * - clk_cfg registers, mean
+     - 3.61
+     - 1.25
+   * - clk_up flops
+     - 2.66 to 3.17
+     - 1.00 to 1.19
+   * - context SRAM clock pins (estimate)
+     - 2.68 to 2.81 (mean 2.77)
+     - 1.00 to 1.05
+   * - page SRAM clock pins (estimate)
+     - 3.29 to 3.56
+     - 1.26 to 1.36
+
+The budget agrees with the SRAM pins (2.67 to 2.81 ns computed for the
+context pins). clk_up is well inside the cap. clk_cfg matches clk_core's mean
+within 0.03 ns at the fast corner but is 0.25 ns late at the slow one,
+against the 0.2 ns asked. Its taps match clk_core's (2.85 against 2.89 ns),
+so the difference comes from its level-A cells, which carry larger groups.
+The insertion cap is missed by the latest clk_core flops and the latest page
+SRAM pins. Both are open in the design review.
 
 
 Power
@@ -1194,7 +1608,7 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
    * - Path
      - Budget
    * - context SRAM read to the B2 register
-     - half a cycle plus the 1 ns schedule, about 5.4 to 5.6 ns for the
+     - half a cycle plus the 0.6 ns schedule, about 5.0 to 5.2 ns for the
        forward mux, the 14-bit add and the state select (derived below)
    * - free-list pop
      - one cycle from the head register, through the 128:1 mux of 7 bits
@@ -1233,61 +1647,73 @@ register captures at the next rising edge. Step by step:
    4.80 to 5.02 ns left.
 #. Less the schedule's 0.25 ns tolerance. 4.55 to 4.77 ns left.
 #. Less the clock derate, 5% of about 3.5 ns, 0.18 ns. 4.37 to 4.59 ns left.
-#. Plus the SRAM clock scheduled 1 ns early at the slow corner. 5.37 to
-   5.59 ns left.
+#. Plus the SRAM clock scheduled 0.6 ns early at the slow corner. 4.97 to
+   5.19 ns left.
 
 The forward mux, the 14-bit add and the state select are planned at about
-3.8 ns after derate, so the path keeps 1.5 ns or more. Without the schedule
+3.8 ns after derate, so the path keeps about 1.2 ns. Without the schedule
 the margin would be about 0.6 ns on a typical-only model, which is why we
-schedule. Placed timing at the slow corner reports this path's slack.
+schedule. The 0.6 ns holds against the clk_core mean, and a bank whose B2
+registers sit on a late tap gains more, one on an early tap less. The
+sign-off run's setup slack on this path is what counts.
 
 
 Skew schedule
 =============
 
-The clock pins of the four context SRAMs (clk0 and clk1 of
-``u_context_ram.g_bank[0..3].u_sram``, eight pins) are scheduled early
-against the bank registers. That turns the SRAM's typical-only read into
-margin on the half-cycle path. The writes and addresses into those SRAMs
-start from registers and have most of a cycle to spare, so they can give up
-the 1 ns. On the read side the data leaves after the falling edge, so an
-early clock adds no hold risk.
+Every clock sink is planned at its clock's mean insertion delay, with two
+exceptions. The clock pins of the four context SRAMs (clk0 and clk1 of
+``u_context_ram.g_bank[0..3].u_sram``, eight pins) are scheduled early, and
+the clk_cfg registers are planned at the clk_core mean.
 
-The early branch is the same tree with fewer stages, so its offset scales with
-cell delay. It gives about 1 ns at the slow corner and only about 0.4 ns at
-the fast one, and the schedule states each corner's arrival on its own.
+The context SRAMs are early because the bank's read is a half-cycle path.
+The SRAM gives its data after the falling edge, and the early clock turns its
+typical-only read delay into margin before the B2 register. The writes and
+addresses into those SRAMs start from registers and have most of a cycle to
+spare and can give the offset up. On the read side the data leaves after
+the falling edge, so an early clock adds no hold risk. Note that the gain is
+measured against the B2 registers, which are ordinary clk_core sinks, and it
+moves with the tap that feeds each bank's B2 group.
+
+The offset comes from the branch depth, since the context pins leave the tree
+at the pair nets (Clock trees, under Floorplan). It scales with cell delay, so
+the plan is stated per corner. The plans were fixed from the placement
+estimate and hold from then on.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 18 30
+   :widths: 28 20 20 14 18
 
    * - Sinks
      - Planned, slow corner
      - Planned, fast corner
      - Tolerance
-   * - context SRAM clk0 and clk1, 8 pins
-     - 1.0 ns before the clk_core mean
-     - 0.4 ns before the clk_core mean
-     - 0.25 ns of the plan
-   * - every other clk_core and clk_up sink
-     - at its clock's mean
-     - at its clock's mean
-     - skew 0.6 ns at most
-   * - clk_cfg sinks
+     - Placement estimate
+   * - context SRAM clk0 and clk1, 8 pins (estimate)
+     - 0.6 ns before the clk_core mean
+     - 0.25 ns before the clk_core mean
+     - 0.25 ns
+     - 2.68 to 2.81 ns against 3.36 ns, 1.00 to 1.05 ns against 1.28 ns
+   * - clk_cfg registers
      - clk_core mean
      - clk_core mean
      - 0.2 ns
+     - mean 3.61 ns slow (miss), 1.25 ns fast
+   * - page SRAM clk0 and clk1, 8 pins (estimate)
+     - clk_core mean
+     - clk_core mean
+     - skew 0.6 ns
+     - 3.29 to 3.56 ns, 1.26 to 1.36 ns
+   * - every other clk_core and clk_up sink
+     - its clock's mean
+     - its clock's mean
+     - skew 0.6 ns
+     - clk_core flops 2.90 to 3.72 ns slow
 
-Each SRAM column has a branch of its own from the clk_core mux: a root
-buffer, a column buffer in the middle channel and one buffer under each SRAM
-that drives both of its clock pins. The branch is built after the register
-tree and then lengthened by clkbuf_4 stages at its root until it reaches its
-planned arrival at the slow corner. The clk_cfg tree is lengthened in the
-same way to the clk_core mean. The page SRAMs are planned at the clk_core
-mean. The achieved arrivals are in the run records.
+clk_cfg is planned at the clk_core mean because the paths between the two
+clocks are timed with hold, and an offset there would need hold delay on
+every crossing bit at the fast corner. The page SRAMs stand with level A
+because both of their ports are fed and read by ordinary full-cycle paths.
 
-Insertion delay stays at or below 3.5 ns at every clk_core and clk_up sink,
-the scheduled ones included. A first estimate across this die is 3.1 to
-3.2 ns, so the tree is planned rather than left to defaults. The absolute
-arrivals are fixed from the first placed timing and handed off with each
-offset's reason and the achieved arrival.
+The cap on insertion delay covers the scheduled sinks too. The achieved
+arrivals of each run are handed off with each offset's reason.
