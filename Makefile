@@ -122,7 +122,23 @@ $(BUILD)/reports/congestion.png: $(BUILD)/4_2_repair.odb flow/congestion_map.tcl
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/congestion_map.tcl 2>&1 | tee $(BUILD)/logs/congestion_map.log
 	python3 scripts/floorplan/congestion_png.py $(BUILD)/reports/congestion.csv $@
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/5_2_route.odb flow/finish.tcl
+# ECO round on the routed database against its own extracted parasitics
+# (make eco, then make final ROUTED=6_1_eco).
+ROUTED ?= 5_2_route
+export ROUTED
+ECO_SPEF := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(BUILD)/eco/urm_$(corner).spef)
+
+$(BUILD)/eco/urm_%.spef: $(BUILD)/5_2_route.odb flow/handoff/extract.tcl flow/handoff/corners.tcl
+	mkdir -p $(BUILD)/eco
+	HANDOFF=$(BUILD)/eco CORNER=$* DATABASE=$< $(OPENROAD) flow/handoff/extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract_$*.log
+
+$(BUILD)/6_1_eco.odb: $(BUILD)/5_2_route.odb $(ECO_SPEF) flow/eco.tcl
+	SPEF_SLOW=$(word 1,$(ECO_SPEF)) SPEF_FAST=$(word 2,$(ECO_SPEF)) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/6_1_eco.log
+
+.PHONY: eco
+eco: $(BUILD)/6_1_eco.odb
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/$(ROUTED).odb flow/finish.tcl
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 
 # The SRAM LEFs lack antenna values: sign-off reads copies that give each

@@ -1,6 +1,6 @@
 # Final database, DEF and netlist
 source flow/setup.tcl
-load_design $build/5_2_route.odb
+load_design $build/$::env(ROUTED).odb
 
 global_connect
 check_supply_pins

@@ -1,4 +1,4 @@
-# Placement repair: port buffers, ties, slew and load, then setup at the slow corner
+# Placement repair: port buffers, ties, slew and load
 source flow/setup.tcl
 load_design $build/3_1_global.odb
 read_flow_constraints
@@ -10,9 +10,10 @@ buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 repair_tie_fanout -separation 5 $tie_cell/LO
 repair_tie_fanout -separation 5 $tie_cell/HI
 
+# Setup is repaired once the clock trees are built; here repair_timing took
+# over ten minutes on ideal clocks without reaching its first pass.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1
 report_worst_slack -max -digits 3
 report_tns -digits 3
 

@@ -100,3 +100,13 @@ the detailed router's markers. Cell area includes taps.
      -
      -
      - 05-handoff-views.rst
+   * - fp-1
+     - 688e358
+     - timing-driven global placement, global route before the tree
+     -
+     -
+     -
+     - 0
+     -
+     - 881,226 placed (before repair)
+     - 06-floorplan-redesign.rst
