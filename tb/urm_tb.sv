@@ -1930,6 +1930,8 @@ module urm_tb;
     power_up();
   endtask
 
+  `include "urm_tb_interleave.svh"
+
   // Power-up
 
   task automatic power_up();
@@ -1999,6 +2001,7 @@ module urm_tb;
       "reset_up": test_reset_up();
       "reset_cfg": test_reset_cfg();
       "latency": test_latency();
+      "interleave": test_interleave();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,0 +1,122 @@
+  // Reader rate on interleaved 20-byte fragments
+
+  localparam int INTERLEAVE_CONTEXTS = 4;
+  localparam int INTERLEAVE_FRAGMENT = 20;
+  localparam int INTERLEAVE_ROUNDS = 240;
+  localparam int INTERLEAVE_INPUT_MBPS = 8040;
+  localparam int INTERLEAVE_GOAL_MBPS = 8000;
+
+  // Context j of a channel is on bank j, so the four banks share the load.
+  function automatic int interleave_context(input int channel, input int index);
+    return 400 + 32 * channel + index;
+  endfunction
+
+  // Every channel sends one 20-byte fragment of each of its four contexts in
+  // turn, so a context's fragments always start in the same lane and hold
+  // two of their five words there. A frame is frame_fragments fragments.
+  // With stagger, context j's first frame is longer by j quarters of a frame,
+  // so one context of every channel ends a frame every quarter period and the
+  // reader gets four frames crowded in one lane at a time.
+  task automatic interleave_pattern(input string name, input int frame_fragments, input logic stagger,
+                                    output int mbps);
+    logic [31:0] keys [CHANNELS][INTERLEAVE_CONTEXTS];
+    int taken [CHANNELS][INTERLEAVE_CONTEXTS];
+    int target [CHANNELS][INTERLEAVE_CONTEXTS];
+    logic [CHANNELS-1:0][INTERLEAVE_CONTEXTS-1:0] open;
+    int context_index;
+    int round;
+    real round_cycles;
+    int warm_cycles;
+    int window_cycles;
+    longint start_bytes;
+    real start_time;
+    real elapsed;
+
+    open = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int index = 0; index < INTERLEAVE_CONTEXTS; index++) begin
+        taken[channel][index] = 0;
+        target[channel][index] = frame_fragments + (stagger ? index * frame_fragments / 4 : 0);
+      end
+    end
+
+    // Rounds go on past the last one until every open frame is closed.
+    round = 0;
+    while (round < INTERLEAVE_ROUNDS || open != '0) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        for (int index = 0; index < INTERLEAVE_CONTEXTS; index++) begin
+          if (round >= INTERLEAVE_ROUNDS && !open[channel][index]) begin
+            continue;
+          end
+          context_index = interleave_context(channel, index);
+          if (!open[channel][index]) begin
+            keys[channel][index] = next_key(channel, context_index);
+            register_frame(keys[channel][index], channel, context_index,
+                           INTERLEAVE_FRAGMENT * target[channel][index], 1'b0, 1'b1);
+            open[channel][index] = 1'b1;
+          end
+          push_fragment(channel, context_index, INTERLEAVE_FRAGMENT, taken[channel][index] * INTERLEAVE_FRAGMENT / 4,
+                        taken[channel][index] + 1 == target[channel][index], 1'b0, keys[channel][index]);
+          taken[channel][index] = taken[channel][index] + 1;
+          if (taken[channel][index] == target[channel][index]) begin
+            open[channel][index] = 1'b0;
+            taken[channel][index] = 0;
+            target[channel][index] = frame_fragments;
+          end
+        end
+      end
+      round = round + 1;
+    end
+
+    // The window is a whole number of periods of frame_fragments rounds,
+    // starting after the first quarter of the pattern and ending before its
+    // regular part does, so that it sees the same mix of frames as the input.
+    round_cycles = real'(CHANNELS * INTERLEAVE_CONTEXTS * INTERLEAVE_FRAGMENT) / (pace_bytes * real'(CHANNELS));
+    warm_cycles = int'(round_cycles * real'(INTERLEAVE_ROUNDS) / 4.0);
+    window_cycles = int'(round_cycles * real'(frame_fragments
+                                               * ((INTERLEAVE_ROUNDS * 5 / 8) / frame_fragments)));
+    core_cycles(warm_cycles);
+    start_bytes = uplink_bytes;
+    start_time = $realtime;
+    core_cycles(window_cycles);
+    elapsed = $realtime - start_time;
+    mbps = int'(real'(uplink_bytes - start_bytes) * 8.0e3 / elapsed);
+    $display("interleave %s: %0d-fragment frames, staggered %b, %0d bytes in %0d cycles, %0d Mb/s", name,
+             frame_fragments, stagger, uplink_bytes - start_bytes, window_cycles, mbps);
+    barrier(200);
+  endtask
+
+  task automatic test_interleave();
+    int mbps;
+    int slowest;
+    logic [31:0] drops;
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int index = 0; index < INTERLEAVE_CONTEXTS; index++) begin
+        prime(channel, interleave_context(channel, index));
+      end
+    end
+    barrier(64);
+
+    set_pace(PACE_RATE, INTERLEAVE_INPUT_MBPS, 100, 0);
+    interleave_pattern("in step", 4, 1'b0, mbps);
+    slowest = mbps;
+    interleave_pattern("worst", 10, 1'b1, mbps);
+    if (mbps < slowest) begin
+      slowest = mbps;
+    end
+    set_pace(PACE_FULL, 0, 100, 0);
+
+    // drops shown before the rate verdict, which ends the run
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      read_register(REG_DROPS + 12'(16 * channel), drops);
+      $display("channel %0d: %0d frames sent, %0d delivered, DROPS %0d", channel, sent_count[channel],
+               delivered_count[channel], drops);
+    end
+    $display("FIGURE interleave_mbps %0d", slowest);
+    if (slowest < INTERLEAVE_GOAL_MBPS) begin
+      fail($sformatf("uplink carried %0d Mb/s on interleaved fragments offered at %0d Mb/s, below %0d",
+                     slowest, INTERLEAVE_INPUT_MBPS, INTERLEAVE_GOAL_MBPS));
+    end
+    accounting = ACCOUNT_EXACT;
+  endtask
