@@ -6,7 +6,23 @@
   localparam int INTERLEAVE_INPUT_MBPS = 8040;
   localparam int INTERLEAVE_GOAL_MBPS = 8000;
 
+  // input bytes taken and cycles with a beat held back, for the window
+  longint interleave_input_bytes = 0;
+  longint interleave_held_cycles = 0;
+
+  always @(posedge core_clock) begin : interleave_input_count
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (s_tvalid[channel] && s_tready[channel]) begin
+        interleave_input_bytes = interleave_input_bytes + longint'(keep_bytes({12'h0, s_tkeep[channel]}));
+      end
+    end
+    if ((s_tvalid & ~s_tready) != '0) begin
+      interleave_held_cycles = interleave_held_cycles + 1;
+    end
+  end
+
   // Context j of a channel is on bank j, so the four banks share the load.
+  // Context 4 carries the lead-in.
   function automatic int interleave_context(input int channel, input int index);
     return 400 + 32 * channel + index;
   endfunction
@@ -14,11 +30,16 @@
   // Every channel sends one 20-byte fragment of each of its four contexts in
   // turn, so a context's fragments always start in the same lane and hold
   // two of their five words there. A frame is frame_fragments fragments.
-  // With stagger, context j's first frame is longer by j quarters of a frame,
-  // so one context of every channel ends a frame every quarter period and the
-  // reader gets four frames crowded in one lane at a time.
+  // With stagger, context j's first frame is shorter by j quarters of a
+  // frame, so one context of every channel ends a frame every quarter period
+  // and the reader gets four frames crowded in one lane at a time.
+  // With apart, channel c first sends a frame of c 16-byte fragments, which
+  // delays it by about c fragments without moving its lanes. The one-word
+  // ends of the channels' fragments then reach the page writer in different
+  // lanes and can share a cycle, while the reader still gets the four
+  // channels' frames crowded in one lane back to back.
   task automatic interleave_pattern(input string name, input int frame_fragments, input logic stagger,
-                                    output int mbps);
+                                    input logic apart, output int mbps);
     logic [31:0] keys [CHANNELS][INTERLEAVE_CONTEXTS];
     int taken [CHANNELS][INTERLEAVE_CONTEXTS];
     int target [CHANNELS][INTERLEAVE_CONTEXTS];
@@ -29,6 +50,10 @@
     int warm_cycles;
     int window_cycles;
     longint start_bytes;
+    longint start_input;
+    longint start_held;
+    logic [31:0] drops;
+    int total_drops;
     real start_time;
     real elapsed;
 
@@ -36,7 +61,13 @@
     for (int channel = 0; channel < CHANNELS; channel++) begin
       for (int index = 0; index < INTERLEAVE_CONTEXTS; index++) begin
         taken[channel][index] = 0;
-        target[channel][index] = frame_fragments + (stagger ? index * frame_fragments / 4 : 0);
+        target[channel][index] = frame_fragments - (stagger ? index * frame_fragments / 4 : 0);
+      end
+    end
+
+    if (apart) begin
+      for (int channel = 1; channel < CHANNELS; channel++) begin
+        push_frame(channel, interleave_context(channel, 4), 16, channel, 16, -1, 1'b1);
       end
     end
 
@@ -77,46 +108,61 @@
                                                * ((INTERLEAVE_ROUNDS * 5 / 8) / frame_fragments)));
     core_cycles(warm_cycles);
     start_bytes = uplink_bytes;
+    start_input = interleave_input_bytes;
+    start_held = interleave_held_cycles;
     start_time = $realtime;
     core_cycles(window_cycles);
     elapsed = $realtime - start_time;
     mbps = int'(real'(uplink_bytes - start_bytes) * 8.0e3 / elapsed);
-    $display("interleave %s: %0d-fragment frames, staggered %b, %0d bytes in %0d cycles, %0d Mb/s", name,
-             frame_fragments, stagger, uplink_bytes - start_bytes, window_cycles, mbps);
+    $display("interleave %s: %0d-fragment frames, staggered %b, apart %b, %0d bytes in %0d cycles, %0d Mb/s",
+             name, frame_fragments, stagger, apart, uplink_bytes - start_bytes, window_cycles, mbps);
+    $display("interleave %s: input %0d Mb/s, a beat held back in %0d cycles", name,
+             longint'(real'(interleave_input_bytes - start_input) * 8.0e3 / elapsed),
+             interleave_held_cycles - start_held);
     barrier(200);
+
+    total_drops = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      read_register(REG_DROPS + 12'(16 * channel), drops);
+      total_drops = total_drops + int'(drops);
+    end
+    $display("interleave %s: DROPS %0d on all channels so far", name, total_drops);
   endtask
 
   task automatic test_interleave();
     int mbps;
     int slowest;
-    logic [31:0] drops;
+    string slow_patterns;
 
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      for (int index = 0; index < INTERLEAVE_CONTEXTS; index++) begin
+      for (int index = 0; index <= INTERLEAVE_CONTEXTS; index++) begin
         prime(channel, interleave_context(channel, index));
       end
     end
     barrier(64);
 
     set_pace(PACE_RATE, INTERLEAVE_INPUT_MBPS, 100, 0);
-    interleave_pattern("in step", 4, 1'b0, mbps);
-    slowest = mbps;
-    interleave_pattern("worst", 10, 1'b1, mbps);
-    if (mbps < slowest) begin
-      slowest = mbps;
+    slow_patterns = "";
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      case (pattern)
+        0: interleave_pattern("in step", 4, 1'b0, 1'b0, mbps);
+        1: interleave_pattern("apart", 4, 1'b0, 1'b1, mbps);
+        default: interleave_pattern("worst", 10, 1'b1, 1'b1, mbps);
+      endcase
+      if (pattern == 0 || mbps < slowest) begin
+        slowest = mbps;
+      end
+      if (mbps < INTERLEAVE_GOAL_MBPS) begin
+        slow_patterns = {slow_patterns, $sformatf(" %0d Mb/s (pattern %0d)", mbps, pattern)};
+      end
     end
     set_pace(PACE_FULL, 0, 100, 0);
 
-    // drops shown before the rate verdict, which ends the run
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      read_register(REG_DROPS + 12'(16 * channel), drops);
-      $display("channel %0d: %0d frames sent, %0d delivered, DROPS %0d", channel, sent_count[channel],
-               delivered_count[channel], drops);
-    end
+    // drops are judged before the rates
     $display("FIGURE interleave_mbps %0d", slowest);
-    if (slowest < INTERLEAVE_GOAL_MBPS) begin
-      fail($sformatf("uplink carried %0d Mb/s on interleaved fragments offered at %0d Mb/s, below %0d",
-                     slowest, INTERLEAVE_INPUT_MBPS, INTERLEAVE_GOAL_MBPS));
+    check_accounting();
+    if (slow_patterns != "") begin
+      fail($sformatf("uplink carried%s on interleaved fragments offered at %0d Mb/s, below %0d", slow_patterns,
+                     INTERLEAVE_INPUT_MBPS, INTERLEAVE_GOAL_MBPS));
     end
-    accounting = ACCOUNT_EXACT;
   endtask
