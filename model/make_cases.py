@@ -169,32 +169,94 @@ class Case:
 
 # Cases
 
+# The workload offers each channel a quarter of this payload rate, counted
+# on the words carried with no time for the XGEM headers.
+WORKLOAD_MBPS = 8040
+CLK_CORE_NS = 12.86
+CHANNEL_BYTES_PER_CYCLE = WORKLOAD_MBPS / CHANNELS * CLK_CORE_NS / 8000
+
+
+def measured(case, round_bytes, rounds, warm_rounds, period_rounds=1):
+    """Measures the uplink over whole periods of a pattern that is under way.
+
+    A round is round_bytes on every channel, and the pattern repeats every
+    period_rounds. The window starts after warm_rounds and ends before the
+    last round has been offered, so it sees the same mix of frames as the
+    input.
+    """
+    round_cycles = round_bytes / CHANNEL_BYTES_PER_CYCLE
+    window_rounds = (rounds - warm_rounds - 2) * 7 // 8 // period_rounds * period_rounds
+    case.wait(round(warm_rounds * round_cycles))
+    case.measure(True)
+    case.wait(round(window_rounds * round_cycles))
+    case.measure(False)
+    case.barrier(200)
+
+
+def interleave(case, contexts, frame_fragments, stagger, rounds, lead_in=None):
+    """Every channel sends a 20-byte fragment of each of its four contexts in turn.
+
+    A context's fragments then always start in the same lane and hold two of
+    their five words there. With stagger, context j's first frame is shorter
+    by j quarters of a frame, so one context of every channel ends a frame
+    every quarter period. With lead_in contexts, channel c first sends a frame
+    of c 16-byte fragments, which puts it about c fragments behind channel 0
+    without moving its lanes, so that the page writer can pair the one-word
+    ends of the channels' fragments.
+    """
+    if lead_in is not None:
+        for channel in range(1, CHANNELS):
+            case.frame(channel, lead_in[channel], [16] * channel, expect="complete")
+    for channel in range(CHANNELS):
+        taken = [0] * 4
+        target = [frame_fragments - (index * frame_fragments // 4 if stagger else 0) for index in range(4)]
+        keys = [None] * 4
+        round_index = 0
+        while round_index < rounds or any(taken):
+            for index, context in enumerate(contexts[channel]):
+                if round_index >= rounds and not taken[index]:
+                    continue
+                if not taken[index]:
+                    keys[index] = case.new_key(channel, context)
+                last = taken[index] + 1 == target[index]
+                case.fragment(channel, context, 20, last, keys[index], 5 * taken[index])
+                taken[index] += 1
+                if last:
+                    taken[index] = 0
+                    target[index] = frame_fragments
+            round_index += 1
+
+
 def workload(seed):
-    """65-byte frames, whole and as 20/20/25 fragments of two interleaved contexts."""
+    """Sustained patterns at 8,040 Mb/s, each measured on its own window."""
     case = Case("workload", seed)
     singles = {channel: [257 * channel + 3, 257 * channel + 10] for channel in range(CHANNELS)}
     pairs = {channel: [257 * channel + 21, 257 * channel + 40] for channel in range(CHANNELS)}
+    fours = {channel: [64 * channel + 768 + index for index in range(4)] for channel in range(CHANNELS)}
+    lead_in = {channel: 64 * channel + 772 for channel in range(CHANNELS)}
 
     case.pace(PACE_FULL)
     for channel in range(CHANNELS):
-        case.prime(channel, singles[channel] + pairs[channel])
+        case.prime(channel, singles[channel] + pairs[channel] + fours[channel] + [lead_in[channel]])
     case.barrier()
     case.read_counters()
-
-    # Each channel offers a quarter of 8,040 Mb/s, below the 8,087 Mb/s that
-    # five beats per 65-byte frame allow, so no completion queue fills.
+    case.pace(PACE_RATE, rate=WORKLOAD_MBPS)
     case.model.streaming = True
-    case.pace(PACE_RATE, rate=8040)
-    frames_per_channel = 424
+
+    # 65-byte frames, the worst whole size, on two contexts a channel
+    rounds = 200
     for channel in range(CHANNELS):
-        sent = 0
-        while sent < frames_per_channel:
-            if case.random.random() < 0.5:
-                context = case.random.choice(singles[channel])
-                case.frame(channel, context, [65], expect="complete")
-                sent += 1
-                continue
-            first, second = pairs[channel]
+        for index in range(rounds):
+            context = case.random.choice(singles[channel])
+            case.frame(channel, context, [65], expect="complete")
+    measured(case, 65, rounds, 25)
+
+    # Two contexts interleaved in 20, 20 and 25-byte fragments, so that
+    # every frame has two lane collisions
+    rounds = 100
+    for channel in range(CHANNELS):
+        first, second = pairs[channel]
+        for _ in range(rounds):
             key_first = case.new_key(channel, first)
             key_second = case.new_key(channel, second)
             offset = 0
@@ -203,14 +265,20 @@ def workload(seed):
                 case.fragment(channel, first, size, last, key_first, offset)
                 case.fragment(channel, second, size, last, key_second, offset)
                 offset += (size + 3) // 4
-            sent += 2
-    case.model.streaming = False
+    measured(case, 130, rounds, 12)
 
-    case.wait(1500)
-    case.measure(True)
-    case.wait(6000)
-    case.measure(False)
-    case.barrier(200)
+    # Four contexts in 20-byte fragments, 80-byte frames, all channels in step
+    rounds = 160
+    interleave(case, fours, 4, False, rounds)
+    measured(case, 80, rounds, 20, 4)
+
+    # 160-byte frames staggered by a quarter frame, with the channels a
+    # fragment apart, so that the reader gets four frames crowded in one lane
+    # every two rounds and the page writer takes the whole input
+    interleave(case, fours, 8, True, rounds, lead_in)
+    measured(case, 80, rounds, 20, 8)
+
+    case.model.streaming = False
     case.read_counters()
     case.read_status()
     return case

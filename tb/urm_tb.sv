@@ -6,8 +6,8 @@
 module urm_tb;
   import urm_tb_pkg::*;
 
-  localparam int SCRIPT_SIZE = 8192;
-  localparam int EXPECTED_SIZE = 4096;
+  localparam int SCRIPT_SIZE = 16384;
+  localparam int EXPECTED_SIZE = 8192;
   localparam int STUCK_LIMIT = 128;
   localparam int UPLINK_IDLE_CYCLES = 48;
   localparam real RESET_GRACE_NS = 10.0 * 12.8;
@@ -252,6 +252,7 @@ module urm_tb;
   int gap_left [CHANNELS];
   int stuck_cycles [CHANNELS];
   real credit [CHANNELS];
+  longint input_bytes = 0;
 
   int pace_mode = PACE_FULL;
   real pace_bytes = 0.0;
@@ -381,6 +382,7 @@ module urm_tb;
       end
 
       if (accepted) begin
+        input_bytes = input_bytes + longint'(keep_bytes({12'h0, s_tkeep[channel]}));
         credit[channel] = credit[channel] - real'(keep_bytes({12'h0, s_tkeep[channel]}));
         beat_index[channel] = beat_index[channel] + 1;
         if (beat_index[channel] == fragment_beats(current[channel])) begin
@@ -968,6 +970,7 @@ module urm_tb;
   logic [127:0] script [SCRIPT_SIZE];
   logic [127:0] expected_records [EXPECTED_SIZE];
   longint measure_bytes = 0;
+  longint measure_input = 0;
   real measure_time = 0.0;
 
   task automatic load_expected(input string name);
@@ -1008,6 +1011,9 @@ module urm_tb;
     logic [1:0] response;
     real elapsed;
     int records;
+    int windows;
+    longint window_mbps;
+    longint slowest_mbps;
 
     for (int index = 0; index < SCRIPT_SIZE; index++) begin
       script[index] = '0;
@@ -1022,6 +1028,8 @@ module urm_tb;
     end
     load_expected(name);
     check_files = 1'b1;
+    windows = 0;
+    slowest_mbps = 0;
 
     records = 0;
     for (int index = 0; index < SCRIPT_SIZE; index++) begin
@@ -1067,11 +1075,18 @@ module urm_tb;
         OP_MEASURE: begin
           if (entry[0]) begin
             measure_bytes = uplink_bytes;
+            measure_input = input_bytes;
             measure_time = $realtime;
           end else begin
             elapsed = $realtime - measure_time;
-            $display("uplink window: %0d bytes in %0.0f ns", uplink_bytes - measure_bytes, elapsed);
-            $display("FIGURE uplink_mbps %0d", longint'(real'(uplink_bytes - measure_bytes) * 8.0e3 / elapsed));
+            window_mbps = longint'(real'(uplink_bytes - measure_bytes) * 8.0e3 / elapsed);
+            windows = windows + 1;
+            $display("uplink window %0d: %0d bytes in %0.0f ns, %0d Mb/s out, %0d Mb/s in", windows,
+                     uplink_bytes - measure_bytes, elapsed, window_mbps,
+                     longint'(real'(input_bytes - measure_input) * 8.0e3 / elapsed));
+            if (windows == 1 || window_mbps < slowest_mbps) begin
+              slowest_mbps = window_mbps;
+            end
           end
         end
         default: fail($sformatf("%s record %0d: unknown opcode %02h", name, index, entry[127:120]));
@@ -1079,6 +1094,10 @@ module urm_tb;
     end
 
     barrier(64);
+    // the slowest pattern of the run
+    if (windows > 0) begin
+      $display("FIGURE uplink_mbps %0d", slowest_mbps);
+    end
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (expected_queue[channel].size() != 0) begin
         fail($sformatf("channel %0d: %0d expected frames never arrived", channel, expected_queue[channel].size()));

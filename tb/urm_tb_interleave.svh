@@ -6,16 +6,10 @@
   localparam int INTERLEAVE_INPUT_MBPS = 8040;
   localparam int INTERLEAVE_GOAL_MBPS = 8000;
 
-  // input bytes taken and cycles with a beat held back, for the window
-  longint interleave_input_bytes = 0;
+  // cycles with a beat held back, for the window
   longint interleave_held_cycles = 0;
 
-  always @(posedge core_clock) begin : interleave_input_count
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (s_tvalid[channel] && s_tready[channel]) begin
-        interleave_input_bytes = interleave_input_bytes + longint'(keep_bytes({12'h0, s_tkeep[channel]}));
-      end
-    end
+  always @(posedge core_clock) begin : interleave_held_count
     if ((s_tvalid & ~s_tready) != '0) begin
       interleave_held_cycles = interleave_held_cycles + 1;
     end
@@ -108,7 +102,7 @@
                                                * ((INTERLEAVE_ROUNDS * 5 / 8) / frame_fragments)));
     core_cycles(warm_cycles);
     start_bytes = uplink_bytes;
-    start_input = interleave_input_bytes;
+    start_input = input_bytes;
     start_held = interleave_held_cycles;
     start_time = $realtime;
     core_cycles(window_cycles);
@@ -117,7 +111,7 @@
     $display("interleave %s: %0d-fragment frames, staggered %b, apart %b, %0d bytes in %0d cycles, %0d Mb/s",
              name, frame_fragments, stagger, apart, uplink_bytes - start_bytes, window_cycles, mbps);
     $display("interleave %s: input %0d Mb/s, a beat held back in %0d cycles", name,
-             longint'(real'(interleave_input_bytes - start_input) * 8.0e3 / elapsed),
+             longint'(real'(input_bytes - start_input) * 8.0e3 / elapsed),
              interleave_held_cycles - start_held);
     barrier(200);
 
