@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from urm_model import (  # noqa: E402
-    CHANNELS, Fragment, UrmModel, data_word, frame_key,
+    CHANNELS, Fragment, LanePlacement, UrmModel, busiest_lane, data_word, frame_key,
     REG_ID, REG_MAX_FRAME, REG_WRR_WEIGHT, REG_AGE_TICK, REG_CONTROL, REG_STATUS,
     REG_QUEUE_LEVEL, REG_AGED_DROPS, REG_FRAMES, REG_BYTES, REG_DROPS,
 )
@@ -63,6 +63,8 @@ class Case:
         self.name = name
         self.random = random.Random(seed)
         self.model = UrmModel()
+        self.lanes = LanePlacement()
+        self.frame_lanes = []
         self.script = []
         self.sequence = {}
 
@@ -88,6 +90,9 @@ class Case:
         self.script.append(record(OP_FRAGMENT, channel=channel, tuser=tuser, size=size, offset=offset,
                                   key=key, bad_beat=bad_beat, bad_keep=bad_value, steady=int(steady)))
         piece = Fragment(channel, context, last, errored, words, keeps)
+        lanes = self.lanes.fragment(channel, context, beats, last)
+        if lanes is not None:
+            self.frame_lanes.append(lanes)
         outcome = self.model.fragment(piece, queue_full=queue_full, may_swap=may_swap)
         if expect is not None and outcome != expect:
             raise AssertionError(f"{self.name}: context {context} gave {outcome}, wanted {expect}")
@@ -208,11 +213,15 @@ def interleave(case, contexts, frame_fragments, stagger, rounds, lead_in=None):
         for channel in range(1, CHANNELS):
             case.frame(channel, lead_in[channel], [16] * channel, expect="complete")
     for channel in range(CHANNELS):
+        first_frame = len(case.frame_lanes)
         taken = [0] * 4
         target = [frame_fragments - (index * frame_fragments // 4 if stagger else 0) for index in range(4)]
         keys = [None] * 4
         round_index = 0
+        regular_frames = None
         while round_index < rounds or any(taken):
+            if round_index == rounds:
+                regular_frames = case.frame_lanes[first_frame:]
             for index, context in enumerate(contexts[channel]):
                 if round_index >= rounds and not taken[index]:
                     continue
@@ -225,6 +234,14 @@ def interleave(case, contexts, frame_fragments, stagger, rounds, lead_in=None):
                     taken[index] = 0
                     target[index] = frame_fragments
             round_index += 1
+
+        # Up to the last round, every frame holds two of each fragment's five
+        # words in one lane. The frames closed after it are not interleaved.
+        if regular_frames is None:
+            regular_frames = case.frame_lanes[first_frame:]
+        for lanes in regular_frames:
+            if busiest_lane(lanes) != 2 * len(lanes) // 5:
+                raise AssertionError(f"{case.name}: a four-context frame is not crowded in one lane")
 
 
 def workload(seed):

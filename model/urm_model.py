@@ -441,6 +441,70 @@ class UrmModel:
                 self.spare[channel] = True
 
 
+# Page memory lanes and the reader's rate
+
+LANES = 4
+
+
+class LanePlacement:
+    """Lanes of each frame's words, as the channels' lane pointers put them.
+
+    Every fragment starts a page at its channel's lane pointer, and the
+    pointer moves on by the fragment's words, so the lanes of a frame depend
+    on what its channel sent between its fragments.
+    """
+
+    def __init__(self):
+        self.pointer = [0] * CHANNELS
+        self.open = {}
+
+    def fragment(self, channel, context, words, last):
+        """Places a fragment; returns the lanes of the frame's words at its end."""
+        lanes = self.open.setdefault(context, [])
+        lanes.extend((self.pointer[channel] + index) % LANES for index in range(words))
+        self.pointer[channel] = (self.pointer[channel] + words) % LANES
+        if not last:
+            return None
+        return self.open.pop(context)
+
+
+def busiest_lane(lanes):
+    return max(lanes.count(lane) for lane in range(LANES))
+
+
+def reader_cycles(frames, ahead):
+    """Cycles the reader takes for frames that all wait, read back to back.
+
+    frames holds the lanes of each frame's words in frame order. Each lane
+    reads one word a cycle and holds at most ahead words that the builder has
+    not taken. The builder takes the frame's next four words (fewer at its
+    end) in a cycle once all of them were read in earlier cycles. The SRAM's
+    two cycles of latency are left out, so this is a bound from below.
+    """
+    beats = []
+    for lanes in frames:
+        for start in range(0, len(lanes), 4):
+            beats.append(lanes[start:start + 4])
+    if any(beat.count(lane) > ahead for beat in beats for lane in range(LANES)):
+        raise ValueError("a beat needs more words of one lane than the read-ahead holds")
+    total = [sum(beat.count(lane) for beat in beats) for lane in range(LANES)]
+    fetched = [0] * LANES
+    taken = [0] * LANES
+    cycles = 0
+    beat = 0
+    while beat < len(beats):
+        need = [beats[beat].count(lane) for lane in range(LANES)]
+        if all(fetched[lane] - taken[lane] >= need[lane] for lane in range(LANES)):
+            for lane in range(LANES):
+                taken[lane] += need[lane]
+            beat += 1
+        for lane in range(LANES):
+            if fetched[lane] < total[lane] and fetched[lane] - taken[lane] < ahead:
+                fetched[lane] += 1
+        cycles += 1
+    return cycles
+
+
 def wrr_order(levels, weights, start=0, served=0):
     """Channel order of frames leaving the completion queues.
 

@@ -10,8 +10,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import make_cases  # noqa: E402
 from urm_model import (  # noqa: E402
-    DISCARD, IDLE, IN_FRAME, STALE, Fragment, TimingDependent, UrmModel,
-    data_word, frame_key, wrr_order,
+    DISCARD, IDLE, IN_FRAME, STALE, Fragment, LanePlacement, TimingDependent, UrmModel,
+    busiest_lane, data_word, frame_key, reader_cycles, wrr_order,
     REG_AGED_DROPS, REG_CONTROL, REG_DROPS, REG_FRAMES, REG_ID, REG_MAX_FRAME, REG_STATUS,
     REG_WRR_WEIGHT, RESP_OKAY, RESP_SLVERR,
 )
@@ -227,6 +227,53 @@ class ResetTest(unittest.TestCase):
         self.assertEqual(model.fragment(fragment(0, 5, 64, True)), "stale drop")
         self.assertEqual(model.contexts[5].state, IDLE)
         self.assertEqual(model.context(6).state, STALE)
+
+
+def four_context_frames(rounds):
+    """Each channel sends a 5-word fragment of each of four contexts in turn,
+    4 fragments to a frame; returns the frames in the round-robin's order."""
+    lanes = LanePlacement()
+    finished = []
+    for round_index in range(rounds):
+        for channel in range(4):
+            for index in range(4):
+                frame = lanes.fragment(channel, 8 * channel + index, 5, round_index % 4 == 3)
+                if frame is not None:
+                    finished.append((round_index // 4, index, channel, frame))
+    return [frame for _, _, _, frame in sorted(finished, key=lambda entry: entry[:3])]
+
+
+class LaneTest(unittest.TestCase):
+    def test_whole_frames_go_round_the_lanes(self):
+        lanes = LanePlacement()
+        frames = [lanes.fragment(0, 5, 17, True) for _ in range(16)]
+        self.assertEqual(busiest_lane(frames[0]), 5)
+        # 17 words take 5 beats each, and a read-ahead of 6 loses no cycle
+        self.assertLessEqual(reader_cycles(frames, 6), 16 * 5 + 1)
+
+    def test_four_contexts_crowd_one_lane(self):
+        frames = four_context_frames(4)
+        self.assertEqual(len(frames), 16)
+        for frame in frames:
+            self.assertEqual(len(frame), 20)
+            self.assertEqual(busiest_lane(frame), 8)
+        # The first four frames are crowded in one lane and the next four in another.
+        self.assertEqual(max(range(4), key=frames[0].count), max(range(4), key=frames[3].count))
+        self.assertNotEqual(max(range(4), key=frames[3].count), max(range(4), key=frames[4].count))
+
+    def test_read_ahead_against_the_arrival_time(self):
+        # 16 frames of 80 bytes arrive in 1,280 ns at 8,000 Mb/s, 99.5 cycles
+        frames = four_context_frames(4)
+        self.assertGreater(reader_cycles(frames, 6), 99.5)
+        self.assertLessEqual(reader_cycles(frames, 24), 99.5)
+
+    def test_read_ahead_must_hold_a_beat(self):
+        lanes = LanePlacement()
+        frame = lanes.fragment(0, 5, 5, False)
+        frame = lanes.fragment(0, 6, 7, True)
+        frame = lanes.fragment(0, 5, 5, True)
+        with self.assertRaises(ValueError):
+            reader_cycles([frame], 1)
 
 
 class CaseFilesTest(unittest.TestCase):
