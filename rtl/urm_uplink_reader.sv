@@ -46,13 +46,17 @@ module urm_uplink_reader
   output logic [1:0] drop_channel
 );
 
-  localparam int DESCRIPTORS = 8;
+  // A lane must hold 24 words to carry four frames crowded in one lane back
+  // to back, and 16 descriptors let it reach them. The read-ahead is a
+  // multiple of four so that its four oldest words lie in four banks.
+  localparam int DESCRIPTORS = 16;
   localparam int DESCRIPTOR_W = $clog2(DESCRIPTORS) + 1;
   localparam int FRAMES = 4;
   localparam int FRAME_W = $clog2(FRAMES) + 1;
-  localparam int AHEAD = 6;
+  localparam int AHEAD = 24;
   localparam int AHEAD_W = $clog2(AHEAD);
   localparam int AHEAD_COUNT_W = $clog2(AHEAD + 1);
+  localparam int AHEAD_ROWS = AHEAD / 4;
   localparam int WORDS_W = BYTES_W - 2;
 
   typedef struct packed {
@@ -229,12 +233,15 @@ module urm_uplink_reader
   logic [LANES-1:0] lane_advance;
   logic [LANES-1:0] read_arriving;
 
-  // read-ahead queues
-  logic [31:0] ahead_entry [LANES][AHEAD];
+  // read-ahead queues, entry e in bank e mod 4 and row e / 4
+  logic [31:0] ahead_entry [LANES][4][AHEAD_ROWS];
   logic [LANES-1:0][AHEAD_W-1:0] ahead_head;
   logic [LANES-1:0][AHEAD_W-1:0] ahead_tail;
   logic [LANES-1:0][AHEAD_COUNT_W-1:0] ahead_count;
   logic [LANES-1:0][2:0] lane_pop;
+  logic [LANES-1:0][AHEAD_W-3:0] head_row;
+  logic [LANES-1:0][AHEAD_W-3:0] head_next_row;
+  logic [LANES-1:0][3:0][31:0] bank_word;
   logic [LANES-1:0][3:0][31:0] lane_view;
 
   always_comb begin
@@ -252,8 +259,14 @@ module urm_uplink_reader
       lane_issue[l] = lane_descriptor_valid[l] && lane_has_word[l] && lane_credit[l];
       lane_advance[l] = lane_descriptor_valid[l] && (!lane_has_word[l] || (lane_issue[l] && lane_final[l]));
 
+      // the four oldest entries, one per bank, in queue order
+      head_row[l] = ahead_head[l][AHEAD_W-1:2];
+      head_next_row[l] = (head_row[l] == (AHEAD_W - 2)'(AHEAD_ROWS - 1)) ? '0 : head_row[l] + 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        bank_word[l][b] = ahead_entry[l][b][(2'(b) >= ahead_head[l][1:0]) ? head_row[l] : head_next_row[l]];
+      end
       for (int i = 0; i < 4; i++) begin
-        lane_view[l][i] = ahead_entry[l][ahead_index(ahead_head[l], 3'(i))];
+        lane_view[l][i] = bank_word[l][2'(ahead_head[l][1:0] + 2'(i))];
       end
     end
   end
@@ -318,7 +331,7 @@ module urm_uplink_reader
         end
       end
 
-      assign ahead_entry[l][e] = stored;
+      assign ahead_entry[l][e % 4][e / 4] = stored;
     end
   end
 
