@@ -85,7 +85,8 @@
       "+test=reset_cfg",
       "+test=registers",
       "+test=ageing",
-      "+test=latency"
+      "+test=latency",
+      "+test=interleave"
     ]
   },
   "spec": "doc/plan.rst",

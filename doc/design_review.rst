@@ -66,7 +66,8 @@ written. Rows A to C come from a second reading of the fixed plan.
      - Each lane has its own read address and read-ahead queue, so a
        collision delays one lane, and the busiest lane over several frames
        sets the rate (five cycles a frame here).
-     - test=workload (8,000 Mb/s or more, no drops)
+     - test=workload, no drops (its window of this pattern, in step on all
+       channels, is held to 6,739 Mb/s by the write port, row E2)
    * - DR-6
      - 65-byte frames at full line rate on all four channels with FEC off
        need 20 write slots in 19 cycles, more than the page memory's one a
@@ -165,8 +166,94 @@ written. Rows A to C come from a second reading of the fixed plan.
        single pages their own append port, are the candidate fixes.
      - found by a run of the rule at full size; no bench run measures it yet
 
+   * - E
+     - Each channel sends 20-byte fragments of four contexts in turn, so every
+       fragment of a context starts in the same lane and an 80-byte frame
+       holds 8 of its 20 words there. With the channels in step the
+       round-robin reads four such frames back to back, 32 words of one lane
+       in 20 beats, about 26 cycles with 6 words of read-ahead against the
+       25 in which they arrive. With 200-byte frames staggered the runs are
+       50 beats long. The frozen reader carried 7,872 and 6,834 Mb/s of
+       8,040 offered and lost 78 frames.
+     - serious
+     - The specification derives the worst pattern (five-word fragments,
+       runs bounded by the pool at 50 beats, read-ahead of 17.8 words). The
+       reader's read-ahead grows to 24 words a lane and its descriptor queue
+       to 16 pages.
+     - test=interleave (8,044 and 8,032 Mb/s, no drops), test=workload
+   * - E1
+     - Counting 8 Gb/s on payload alone, 17 to 25-byte and some other frames
+       under 65 bytes cannot leave at 8 Gb/s at any reader rate, because a
+       frame takes whole beats. With the header counted as channel time no
+       steady pattern runs the reader short, so the added area rests on the
+       convention.
+     - serious
+     - The convention stays, because the uplink goal is measured on payload,
+       and is stated once. The rate is stated for frames of 64 bytes or
+       more, as the interface already expects them. Under the header-counted
+       reading a 50-beat run at the 9.95 Gb/s peak is still short by 10
+       words, so a larger read-ahead is needed either way. No rate runs were
+       added for frames under 64 bytes, which the block only delivers.
+     - test=interleave
+   * - E2
+     - The in-step four-context pattern enters at no more than 6.22 Gb/s,
+       because the four channels' one-word fragment ends meet in one lane at
+       the page writer. A run that asks 8,000 Mb/s of it fails whatever the
+       reader does.
+     - serious
+     - Open. The write port is outside this change, and lifting it needs a
+       write slot that carries the end of one fragment with the start of the
+       next. The workload keeps the in-step pattern and reports 6,201 Mb/s
+       against the 8,000 goal. Its 20, 20 and 25-byte pattern of row DR-5,
+       now measured on its own and in step, is held the same way to
+       6,739 Mb/s. test=interleave holds the in-step four-context pattern to
+       delivering what was taken in, and asks 8,000 Mb/s of the patterns a
+       fragment apart.
+     - test=workload (uplink_mbps 6,201, in 6,220), test=interleave
+   * - E3
+     - The added area moves the frozen outline off its 45% utilisation.
+     - serious
+     - Open. The review's figure left the SRAMs out of the utilisation. With
+       them, the synthesised netlist puts the frozen outline at the figure
+       given in the specification's RTL freeze section, outside the
+       floorplan check's 45 +- 1%. The floorplan script sizes the core from
+       45%, so it would also grow the die past the frozen outline. Either
+       the outline is re-derived or the read-ahead is cut to the 12 words
+       that the header-counted reading needs.
+     - make synth; floorplan check
+   * - E4
+     - The read side's mux count was understated, and two head words would
+       do.
+     - minor
+     - The count is replaced by the synthesised area. The frozen reader
+       already had four head words a lane, not two, and four stay, because
+       fragments under 16 bytes, which the block must still deliver, can put
+       up to four words of a beat in one lane. The queue is banked so that
+       each head needs a 6:1 row select and a 4:1 rotation.
+     - make synth, test=errors, test=same_context
+   * - E5
+     - Runs are not limited to four frames. A channel sending contexts of 5,
+       7, 5 and 7 words in turn puts two contexts in one lane, and the
+       round-robin reads eight such frames back to back. The pool bound also
+       added words to pages.
+     - minor
+     - The derivation is stated over a period, with this case worked
+       (``D >= 1.07 n``, ``n <= 9``, ``D >= 9.6``) and the units of the pool
+       bound given.
+     - test=interleave
+   * - E6
+     - The reset behaviour of the reader's larger queues was not stated.
+     - minor
+     - The existing rules cover them. An uplink stop aborts the frame in
+       flight and keeps the following frames queued, and a core reset clears
+       every queue and returns every page. The specification now says so for
+       the frame queue.
+     - test=reset_up, test=reset_core
+
 Row D came from checking the reservation rule at full size beside the
-protocol models, and is the only one still open.
+protocol models. Rows E to E6 come from a review of the reader's rate, E
+being the case that started it and E1 to E6 what the review of the revised
+derivation found. D, E2 and E3 are open.
 
 Two risks were raised without a failing case and were measured on the
 first clock tree. The 3.5 ns insertion cap, against an estimate of 3.1 to

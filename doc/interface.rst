@@ -623,9 +623,24 @@ Figures the testbench checks
    * - Figure
      - Value
      - Run
-   * - uplink payload rate, 65-byte frames and 20/20/25-byte fragments
-     - at least 8,000 Mb/s, no drops
+   * - uplink payload rate, the slowest of four patterns offered at
+       8,040 Mb/s for about 4,000 cycles each: 65-byte frames, 20/20/25-byte
+       fragments of two interleaved contexts, 20-byte fragments of four
+       interleaved contexts in 80-byte frames with all channels in step, and
+       the same in 160-byte frames staggered a quarter frame with the
+       channels a fragment apart
+     - at least 8,000 Mb/s, no drops (measured 6,201 Mb/s, in the in-step
+       window, where the page write port takes only 6,220 Mb/s in)
      - test=workload
+   * - uplink payload rate, 20-byte fragments of four interleaved contexts
+       offered at 8,040 Mb/s for about 6,000 cycles, channels a fragment
+       apart, in 80-byte frames and in 200-byte frames staggered a quarter
+       frame
+     - at least 8,000 Mb/s each, no drops
+     - test=interleave
+   * - the same in 80-byte frames with all channels in step
+     - the uplink carries at least 99% of the rate taken in, no drops
+     - test=interleave
    * - cycles from the first beat to the first tready low, 65-byte frames at
        full rate on four channels from an aligned start
      - at least 27 (analytic 27, measured 28)

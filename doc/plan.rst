@@ -64,7 +64,7 @@ FIFO.
    * - ``urm_uplink_reader``
      - core
      - page walk, per-lane fetch and read-ahead, beat building, page release
-     - 2,500
+     - 2,500 (planned before the read-ahead grew to 24 words)
    * - ``urm_async_fifo``
      - core, up
      - 8 beats of 158 bits, Gray pointers, run handshake, ``m_axis_`` output
@@ -313,12 +313,15 @@ every six frames.
 Uplink reader
 -------------
 
-The reader pops a frame and a page walker follows its chain through the pool
-metadata, one page a cycle, into a descriptor queue. It walks on into the
-next frames while the queue has room. Each lane has its own fetcher with its
-own read address and a read-ahead queue. A fetcher reads its lane's next word
-of the frame, or of the next frame, whenever its queue has room. A page's
-words in lane ``L`` are words ``(L - S) mod 4 + 4m``.
+The reader pops a frame into a frame queue of four, and a page walker follows
+its chain through the pool metadata, one page a cycle, into a descriptor
+queue of 16 pages. It walks on into the next frames while both queues have
+room. Each lane has its own fetcher with its own read address and a
+read-ahead queue of 24 words, in which the reads still in flight (two cycles)
+count. A fetcher reads its lane's next word of the frame, or of a later frame
+in the descriptor queue, whenever its queue has room. A page's words in lane
+``L`` are words ``(L - S) mod 4 + 4m``. The sizes come from the reader rate
+(see Rates, latency and capacity).
 
 The beat builder takes the frame's next four words (fewer at its end) from the
 queue heads in frame order, and two words of one beat in one lane simply take
@@ -330,8 +333,9 @@ beat enters the FIFO.
 
 When the uplink side stops (uplink_running low), the reader writes no more
 beats, aborts the frame in flight, releases its remaining pages and counts one
-drop for it. The following frames stay in the completion queue until the
-uplink runs again.
+drop for it. The following frames stay in the frame and completion queues
+until the uplink runs again. A core reset clears every queue of the reader,
+and the free list gets all its pages back.
 
 Asynchronous FIFO and its reset handshake
 -----------------------------------------
@@ -476,23 +480,204 @@ The uplink must carry 8 Gb/s at any frame size. A 65-byte frame takes five
 beats (4 x 16 bytes and 1 byte), so at one beat a cycle it sends 520 bits in
 5 x 12.86 ns, which is 8.09 Gb/s. The reader may therefore lose no cycle
 between frames, and the next frame's first beat follows the previous frame's
-last beat in the next cycle.
+last beat in the next cycle. The words of a whole frame go round the four
+lanes, so each beat finds its four words in four lanes.
 
-Fragments of one frame start in whatever lane their channel had reached.
-Take two contexts A and B interleaved on one channel, each with 65-byte frames
-in fragments of 20, 20 and 25 bytes (5, 5 and 7 words). If A's first fragment
-starts in lane 0, its fragments start in lanes 0, 2 and 0, because B's
-fragments of 5 words come in between. The frame's 17 words then lie 5, 4, 5
-and 3 in lanes 0 to 3. Its second and third beats each need two words from
-one lane. A reader that fetches a beat's four words together would take
-seven cycles for the frame (5.78 Gb/s).
+We count the 8 Gb/s on the payload words carried and give the 8-byte XGEM
+header no time on the channel, as for the write port. The uplink rate in the
+workload run is measured the same way. This is the stricter reading, and
+where the other one matters it is given below. The rate holds for frames of
+64 bytes or more. A shorter frame still takes whole beats, so a stream of
+17-byte frames could not leave faster than 5.3 Gb/s at any reader rate.
 
-With per-lane read-ahead, a lane holding two words of one beat has already
-fetched the second, so only the busiest lane over several frames sets the
-rate. In the example that is 5 words, the same five cycles per frame as an
-unfragmented frame, so the rate stays at 8.09 Gb/s. The testbench measures
-this pattern and the 65-byte frames in its workload run, and the uplink must
-reach 8,000 Mb/s there.
+At 8,000 Mb/s a 16-byte beat arrives every 16 ns, or 1.244 clk_core cycles.
+That is the reader's time per beat, on average, at the sustained limit.
+
+**Where a fragmented frame's words lie.** Inside a fragment the words go
+round the lanes from its start lane, so a fragment of ``w = 4q + r`` words
+puts ``q + 1`` words in ``r`` lanes and ``q`` in the others. It starts in
+whatever lane its channel had reached, which depends on the fragments of
+other contexts sent in between. When those add up to a multiple of four
+words, the frame's next fragment starts in the same lane as its last one and
+their extra words pile up there. We call such a frame crowded. Each lane
+gives the reader one word a cycle, so a crowded frame needs ``4 (q + 1) / w``
+cycles a beat from its busiest lane:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Fragment
+     - Busiest lane
+     - Cycles a beat
+   * - 5 words (17 to 20 bytes)
+     - 2 of 5
+     - 1.60
+   * - 6 words
+     - 2 of 6
+     - 1.33
+   * - 7 words
+     - 2 of 7
+     - 1.14
+   * - 9 words
+     - 3 of 9
+     - 1.33
+   * - 13 words
+     - 4 of 13
+     - 1.23
+   * - whole lines
+     - w / 4
+     - 1.00
+
+A fragment never puts more than one extra word in a lane, so no frame needs
+more than 1.6 cycles a beat. Two words of one beat in one lane cost nothing
+extra, because the read-ahead holds the second. In the example of two
+contexts A and B with 65-byte frames in fragments of 20, 20 and 25 bytes, A's
+fragments start in lanes 0, 2 and 0, its 17 words lie 5, 4, 5 and 3 in lanes
+0 to 3, and the frame takes its five beats.
+
+**Runs.** A crowded frame alone costs nothing, because its busy lane fetches
+ahead during the frames before it. What costs is a run, crowded frames of one
+lane read back to back. Take each channel sending one 20-byte fragment of
+each of four contexts in turn. Between two fragments of context A come 15
+words of the other three, which with A's own 5 make 20, so every fragment of
+A starts in the same lane and an 80-byte frame of A has 8 of its 20 words
+there. When the four channels have the same lane pointers, the round-robin
+reads A of channels 0 to 3 back to back: 32 words of one lane in 20 beats.
+The B frames follow, crowded in the next lane, and so on round the lanes.
+Runs can be longer. A channel sending A (5 words), X (7), B (5) and Y (7) in
+turn has A and B crowded in the same lane, and at the reset weights the
+round-robin reads eight such frames in a row.
+
+A lane can fetch a run's words only once the run's frames are in the reader,
+and then at most ``D`` words ahead of the builder, where ``D`` is its
+read-ahead. A run of ``b`` beats crowded in one lane therefore takes at least
+``1.6 b - D`` cycles. Over any period of the input the runs must fit in its
+arrival time. When every frame is crowded and the runs take the lanes in
+turn, no run leaves time to spare for the next, and each must fit on its
+own:
+
+   1.6 b - D <= 1.244 b, that is D >= 0.356 b.
+
+For the 20-beat runs of 80-byte frames that asks for 7.1 words. In the A, X,
+B, Y case the X and Y frames are crowded less (2 of 7 words), and over a
+period the two runs of ``n``-fragment frames need ``32 n - 2 D`` cycles
+against ``29.9 n``, that is ``D >= 1.07 n``.
+
+**Longest run.** Longer frames make longer runs, and the pool bounds them,
+because every fragment holds its own page until its frame is read. Take the
+four-context pattern with frames of ``n`` fragments and the contexts of each
+channel a quarter frame apart, so that each quarter period one context of
+every channel ends a frame.
+
+#. When a run's four frames are complete, each channel holds its run frame
+   (``n`` pages) and the open frames of its other three contexts
+   (``3n/4``, ``n/2`` and ``n/4`` pages), 10n pages for the four channels.
+#. The next run's busy lane can reach its first words only while that run is
+   complete and about ``D`` pages of the current run are still unread, since
+   the lane has one word in each of those pages. So the pool holds about
+   ``10 n + D`` pages of the 123 that the anchor and the four spares leave.
+#. A run is ``b = 5 n`` beats, so ``D = 1.78 n`` and ``11.78 n <= 123``,
+   which gives ``n <= 10``.
+#. The longest run that the pool lets through is therefore four 200-byte
+   frames, 50 beats, and needs ``D >= 17.8``.
+
+If all four contexts end their frames in the same round, the pool holds
+``16 n`` pages and ``n <= 7``. The first run of each period then has no
+read-ahead, and ``8 n + 3 (8 n - D) <= 24.9 n`` gives ``D >= 16.6``. In the
+A, X, B, Y case the pool holds about ``12 n`` pages, so ``n <= 9`` and
+``D >= 9.6``. Traffic with longer runs than these cannot stay in the pool at
+8 Gb/s whatever the reader does, and loses frames to cut fragments. The
+240-byte frames of the four-context pattern are such traffic.
+
+**The other reading.** If the header counts as channel time, a fragment of
+``w`` words arrives in ``w + 2`` word times, so beats arrive every
+``1.244 (w + 2) / w`` cycles at 8 Gb/s, 1.74 for five-word fragments against
+the 1.6 that a crowded run needs, and no steady pattern runs short. At the
+9.95 Gb/s peak a beat of five-word fragments arrives every 1.4 cycles,
+though, and a 50-beat run is short by ``0.2 x 50 = 10`` words. With the old
+6 words the reader would fall behind for as long as a peak burst of such
+traffic lasts, until the pool ran out. So a read-ahead larger than 6 words is
+needed under either reading, and ours sets its size.
+
+**Sizes.** The read-ahead is 24 words a lane. That covers the 17.8 with the
+two reads in flight, which count against the queue but are not yet usable,
+and a little margin. The descriptor queue must let the busy lane of the next
+run fetch its first 24 words before that run starts. It holds two words of
+every page there, so they lie in 12 pages, and with the pages of the beat in
+hand and those waiting for release that makes 16 descriptors. While the lane
+is light it cannot run a full 24 words ahead within 16 pages, but it does
+not need to, because its queue refills as fast as the builder moves on. Four
+frame entries cover 16 pages of 80-byte frames, so the frame queue stays at
+four. Each read-ahead queue is built as four banks of six entries, entry
+``e`` in bank ``e mod 4``, so that its four oldest entries lie in four banks
+and need a 6:1 row select and a 4:1 rotation rather than four 24:1 muxes.
+
+**Cost.** make synth gives 76,436 cells and 615,015 um2 for the block,
+against 67,565 and 525,490 um2 at freeze, so these sizes cost 8,871 cells
+and 89,525 um2 (17%). Most of it is the 2,304 flops of the added read-ahead
+words, about 46,000 um2, and the head and descriptor muxes. The floorplan
+consequence is given under RTL freeze. On the synthesised netlist with ideal
+clocks at the slow corner, the reader's worst path into a register is the
+beat plan (7.43 ns, 4.74 ns of slack), so the larger queues do not set the
+clock. Placed timing remains to be run. The header-counted reading would
+need only about 12 words, which would roughly halve the added area.
+
+A start-lane rule that spreads every frame evenly over the lanes would have
+made the read-ahead unnecessary, but it needs the frame's last lane before
+the fragment's first word is written. That is the context's state, which the
+bank reads only at the fragment's end. A rule that uses only what the channel
+has seen can be matched by an interleave, as the four-context pattern matches
+the lane pointer. A lookup at every fragment's start would double the bank
+operations (16-byte fragments on four channels would need two a cycle on one
+bank), and a per-context lane table in flops costs more than the read-ahead.
+
+**Measured.** test=interleave offers 8,040 Mb/s of the four-context pattern
+for about 6,000 cycles in three ways, and test=workload has two of them
+among its four patterns (see the Yucamane-URM interface document,
+Figures the testbench checks). On the interleave run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Pattern
+     - Frozen reader (6, 8)
+     - Reader (24, 16)
+     - Taken in
+   * - all channels in step, 80-byte frames
+     - 6,218 Mb/s
+     - 6,191 Mb/s
+     - 6,221 Mb/s
+   * - a fragment apart, 80-byte frames
+     - 7,872 Mb/s
+     - 8,044 Mb/s
+     - 8,041 Mb/s
+   * - a fragment apart, 200-byte frames staggered
+     - 6,834 Mb/s
+     - 8,032 Mb/s
+     - 8,040 Mb/s
+   * - frames dropped
+     - 78
+     - 0
+     -
+
+Sizing runs of the same test on copies of the reader with other sizes
+(read-ahead, descriptors, frames) gave, for the 200-byte frames staggered: 16, 32, 8 and 20, 32, 8 dropped 2 frames each, 24, 8, 4 dropped
+6, and 24, 16, 4 (the sizes chosen) dropped none. With 240-byte frames every
+size dropped 23 to 38 frames, as the pool bound says.
+
+**Write port.** The in-step pattern does not reach the reader at 8 Gb/s.
+Each 20-byte fragment needs a 4-word and a 1-word write slot, and with equal
+lane pointers the four channels' 1-word slots come in the same cycles and in
+the same lane, so none can share a cycle. A round of 80 words takes 32 write
+cycles, 2.5 words a cycle or 6.22 Gb/s, and tready falls (in 2,748 of 3,664
+cycles of the run above). The same holds for the in-step 20, 20 and 25-byte
+pattern of the workload, which goes in at 6,738 Mb/s. A fragment apart, the
+1-word slots fall in different lanes and pair up. This limit is the write
+port's, and it is open. Lifting it needs a slot that carries the end of one
+fragment with the start of the next. Under the other reading the in-step
+pattern needs only 0.92 slots a cycle.
 
 Completion latency
 ------------------
@@ -842,6 +1027,14 @@ which initialize_floorplan snaps to whole rows and sites.
 
 After freeze an RTL change needs a reason from a report, a review or a
 failing test.
+
+One change has been made since, the reader's read-ahead and descriptor queue
+(see Reader rate). With it the synthesised netlist has 76,436 cells of
+615,015 um2, and the floorplan stage, which sizes the core from 45%
+utilisation, makes a die of 2,716.015 x 2,093.86 um (5,686,963 um2), 3.7%
+above the frozen outline. Kept at the frozen outline, the same netlist would
+start at 46.7% utilisation, outside the floorplan check's 45 +- 1%. Which of
+the two gives way is open.
 
 Data flows west to east and the SRAMs stand in two columns across it, each
 inset 18% of the core width from its own edge. From west to east that gives a

@@ -30,7 +30,8 @@ test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| uplink payload rate, 65-byte frames and 20/20/25-byte fragments | at least 8,000 Mb/s | 8,038 Mb/s | bench test=workload |
+| uplink payload rate, slowest of four sustained patterns | at least 8,000 Mb/s | 6,201 Mb/s, in the in-step four-context pattern that the page write port takes in at 6,220 Mb/s | bench test=workload |
+| uplink payload rate, four-context fragments with channels a fragment apart | at least 8,000 Mb/s | 8,044 and 8,032 Mb/s, no drops | bench test=interleave |
 | last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run | bench |
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | bench test=peak |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants |
@@ -51,7 +52,7 @@ test.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst,
 doc/design_review.rst, doc/integration.rst), the Murphi models, the full RTL
-at full size, the testbench with twelve runs against the reference model,
+at full size, the testbench with thirteen runs against the reference model,
 mutants and coverage, the constraints for both modes, and a flow that goes
 from a clean checkout to GDS and a full sign-off run (`make signoff`). In the
 first full pass these sign-off checks pass: lock, design, bench, coverage,
@@ -69,7 +70,10 @@ nets, antenna repair and the detailed router's repair rounds were left out
 to finish the pass, and the functional SDC times chain 7's scan ports
 against clk_cfg. Row D of the design review (reservation starvation), the
 instance count (about twice the plan) and the CI run time (about 70 minutes)
-also stay open.
+also stay open. So do rows E2 and E3: the page write port holds 20-byte
+fragments sent in step on all four channels to about 6.2 Gb/s, which keeps
+the workload's uplink rate below its goal, and the reader's larger read-ahead
+no longer fits the frozen outline at 45% utilisation.
 
 The block is timed flat, as one level, so no timing across a hierarchy
 applies.
