@@ -75,7 +75,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=peak",
+      "+test=peak +and=interleave",
       "+test=same_context",
       "+test=errors",
       "+test=exhaust",
@@ -85,8 +85,7 @@
       "+test=reset_cfg",
       "+test=registers",
       "+test=ageing",
-      "+test=latency",
-      "+test=interleave"
+      "+test=latency"
     ]
   },
   "spec": "doc/plan.rst",

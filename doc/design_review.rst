@@ -173,14 +173,15 @@ written. Rows A to C come from a second reading of the fixed plan.
        round-robin reads four such frames back to back, 32 words of one lane
        in 20 beats, about 26 cycles with 6 words of read-ahead against the
        25 in which they arrive. With 200-byte frames staggered the runs are
-       50 beats long. The frozen reader carried 7,872 and 6,834 Mb/s of
-       8,040 offered and lost 78 frames.
+       50 beats long. The frozen reader carried 7,090 and 6,770 Mb/s of
+       8,040 offered and lost 144 frames.
      - serious
      - The specification derives the worst pattern (five-word fragments,
        runs bounded by the pool at 50 beats, read-ahead of 17.8 words). The
        reader's read-ahead grows to 24 words a lane and its descriptor queue
        to 16 pages.
-     - test=interleave (8,044 and 8,032 Mb/s, no drops), test=workload
+     - test=interleave, run after test=peak (8,041 and 8,047 Mb/s, no
+       drops), test=workload
    * - E1
      - Counting 8 Gb/s on payload alone, 17 to 25-byte and some other frames
        under 65 bytes cannot leave at 8 Gb/s at any reader rate, because a

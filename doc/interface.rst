@@ -637,10 +637,11 @@ Figures the testbench checks
        apart, in 80-byte frames and in 200-byte frames staggered a quarter
        frame
      - at least 8,000 Mb/s each, no drops
-     - test=interleave
+     - test=interleave, run after test=peak (+and=interleave)
    * - the same in 80-byte frames with all channels in step
-     - the uplink carries at least 99% of the rate taken in, no drops
-     - test=interleave
+     - no drops, and the uplink carries at least 95% of the rate taken in
+       over the window (the page write port sets the input rate)
+     - test=interleave, run after test=peak
    * - cycles from the first beat to the first tready low, 65-byte frames at
        full rate on four channels from an aligned start
      - at least 27 (analytic 27, measured 28)

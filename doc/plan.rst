@@ -635,35 +635,35 @@ bank), and a per-context lane table in flops costs more than the read-ahead.
 **Measured.** test=interleave offers 8,040 Mb/s of the four-context pattern
 for about 6,000 cycles in three ways, and test=workload has two of them
 among its four patterns (see the Yucamane-URM interface document,
-Figures the testbench checks). On the interleave run:
+Figures the testbench checks). The bench runs test=interleave after
+test=peak in one run, because the sign-off bench takes at most twelve runs.
+In that run:
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 20 20 20
 
    * - Pattern
-     - Frozen reader (6, 8)
-     - Reader (24, 16)
-     - Taken in
+     - Frozen reader (6, 8), out and in
+     - Reader (24, 16), out and in
+     - Frames dropped, frozen and now
    * - all channels in step, 80-byte frames
-     - 6,218 Mb/s
-     - 6,191 Mb/s
-     - 6,221 Mb/s
+     - 6,215 of 6,221 Mb/s
+     - 6,180 of 6,221 Mb/s
+     - 0 and 0
    * - a fragment apart, 80-byte frames
-     - 7,872 Mb/s
-     - 8,044 Mb/s
-     - 8,041 Mb/s
+     - 7,090 of 7,999 Mb/s
+     - 8,041 of 8,041 Mb/s
+     - 144 over both, and 0
    * - a fragment apart, 200-byte frames staggered
-     - 6,834 Mb/s
-     - 8,032 Mb/s
-     - 8,040 Mb/s
-   * - frames dropped
-     - 78
-     - 0
+     - 6,770 of 7,890 Mb/s
+     - 8,047 of 8,040 Mb/s
      -
 
-Sizing runs of the same test on copies of the reader with other sizes
-(read-ahead, descriptors, frames) gave, for the 200-byte frames staggered: 16, 32, 8 and 20, 32, 8 dropped 2 frames each, 24, 8, 4 dropped
+Sizing runs of an earlier form of the same test (alone, and without the
+pacing reset at each pattern's start) on copies of the reader with other
+sizes (read-ahead, descriptors, frames) gave, for the 200-byte frames
+staggered: 16, 32, 8 and 20, 32, 8 dropped 2 frames each, 24, 8, 4 dropped
 6, and 24, 16, 4 (the sizes chosen) dropped none. With 240-byte frames every
 size dropped 23 to 38 frames, as the pool bound says.
 

@@ -14,6 +14,7 @@ module urm_tb;
 
   // run options
   string test_name = "workload";
+  string second_test = "";
   string cases_dir = "tests/cases";
   int unsigned seed = 1;
   real core_period = 12.86;
@@ -2023,6 +2024,14 @@ module urm_tb;
       "interleave": test_interleave();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // The sign-off bench allows twelve runs, so a run may carry a second test.
+    if ($value$plusargs("and=%s", second_test)) begin
+      case (second_test)
+        "interleave": test_interleave();
+        default: fail($sformatf("unknown test %s", second_test));
+      endcase
+    end
 
     if (accounting != ACCOUNT_NONE) begin
       check_accounting();
