@@ -54,8 +54,8 @@ Closed: the specification (doc/plan.rst, doc/interface.rst,
 doc/design_review.rst, doc/integration.rst), the Murphi models, the full RTL
 at full size, the testbench with thirteen tests in twelve runs against the
 reference model, mutants and coverage, the constraints for both modes, and a
-flow that goes
-from a clean checkout to GDS and a full sign-off run (`make signoff`). In the
+flow that goes from a clean checkout to GDS and a full sign-off run
+(`make signoff`). In the
 first full pass these sign-off checks pass: lock, design, bench, coverage,
 mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
 macros, grid, power, ir, corners, parasitics, sdc, constrained and
