@@ -603,8 +603,9 @@ needed under either reading, and ours sets its size.
 **Sizes.** The read-ahead is 24 words a lane. That covers the 17.8 with the
 two reads in flight, which count against the queue but are not yet usable,
 and a little margin. The descriptor queue must let the busy lane of the next
-run fetch its first 24 words before that run starts. It holds two words of
-every page there, so they lie in 12 pages, and with the pages of the beat in
+run fetch its first 24 words before that run starts. That lane holds two
+words of every page of its run, so they lie in 12 pages, and with the pages
+of the beat in
 hand and those waiting for release that makes 16 descriptors. While the lane
 is light it cannot run a full 24 words ahead within 16 pages, but it does
 not need to, because its queue refills as fast as the builder moves on. Four
