@@ -605,10 +605,10 @@ two reads in flight, which count against the queue but are not yet usable,
 and a little margin. The descriptor queue must let the busy lane of the next
 run fetch its first 24 words before that run starts. That lane holds two
 words of every page of its run, so they lie in 12 pages, and with the pages
-of the beat in
-hand and those waiting for release that makes 16 descriptors. While the lane
-is light it cannot run a full 24 words ahead within 16 pages, but it does
-not need to, because its queue refills as fast as the builder moves on. Four
+of the beat in hand and those waiting for release that makes 16
+descriptors. While the lane is light it cannot run a full 24 words ahead
+within 16 pages, but it does not need to, because its queue refills as fast
+as the builder moves on. Four
 frame entries cover 16 pages of 80-byte frames, so the frame queue stays at
 four. Each read-ahead queue is built as four banks of six entries, entry
 ``e`` in bank ``e mod 4``, so that its four oldest entries lie in four banks
