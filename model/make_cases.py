@@ -202,20 +202,26 @@ def interleave(case, contexts, frame_fragments, stagger, rounds, lead_in=None):
     """Every channel sends a 20-byte fragment of each of its four contexts in turn.
 
     A context's fragments then always start in the same lane and hold two of
-    their five words there. With stagger, context j's first frame is shorter
-    by j quarters of a frame, so one context of every channel ends a frame
-    every quarter period. With lead_in contexts, channel c first sends a frame
-    of c 16-byte fragments, which puts it about c fragments behind channel 0
-    without moving its lanes, so that the page writer can pair the one-word
-    ends of the channels' fragments.
+    their five words there. With stagger, the first frames are shortened so
+    that each quarter period one context of every channel ends a frame, all
+    crowded in the same lane. With lead_in contexts, channel c first sends a
+    one-fragment frame that moves its lane pointer to c, so that the page
+    writer can pair the one-word ends of the channels' fragments however the
+    channels line up in time.
     """
-    if lead_in is not None:
-        for channel in range(1, CHANNELS):
-            case.frame(channel, lead_in[channel], [16] * channel, expect="complete")
+    for channel in range(CHANNELS):
+        if lead_in is not None:
+            words = 4 + (channel - case.lanes.pointer[channel]) % 4
+            case.frame(channel, lead_in[channel], [4 * words], expect="complete")
+        elif case.lanes.pointer[channel] != case.lanes.pointer[0]:
+            raise AssertionError(f"{case.name}: channel {channel} lane pointer is not in step")
     for channel in range(CHANNELS):
         first_frame = len(case.frame_lanes)
         taken = [0] * 4
-        target = [frame_fragments - (index * frame_fragments // 4 if stagger else 0) for index in range(4)]
+        target = []
+        for index in range(4):
+            quarter = (channel + index) % 4 if lead_in is not None else index
+            target.append(frame_fragments - (quarter * frame_fragments // 4 if stagger else 0))
         keys = [None] * 4
         round_index = 0
         regular_frames = None
@@ -289,9 +295,9 @@ def workload(seed):
     interleave(case, fours, 4, False, rounds)
     measured(case, 80, rounds, 20, 4)
 
-    # 160-byte frames staggered by a quarter frame, with the channels a
-    # fragment apart, so that the reader gets four frames crowded in one lane
-    # every two rounds and the page writer takes the whole input
+    # 160-byte frames staggered by a quarter frame, with the channels' lane
+    # pointers a lane apart, so that the reader gets four frames crowded in
+    # one lane every two rounds and the page writer takes the whole input
     interleave(case, fours, 8, True, rounds, lead_in)
     measured(case, 80, rounds, 20, 8)
 

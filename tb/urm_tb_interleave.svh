@@ -6,12 +6,21 @@
   localparam int INTERLEAVE_INPUT_MBPS = 8040;
   localparam int INTERLEAVE_GOAL_MBPS = 8000;
 
-  // cycles with a beat held back, for the window
+  // Cycles with a beat held back, for the window, and the words each channel
+  // has sent since the last core reset, which give its lane pointer.
   longint interleave_held_cycles = 0;
+  longint channel_words [CHANNELS];
 
-  always @(posedge core_clock) begin : interleave_held_count
+  always @(posedge core_clock) begin : interleave_counts
     if ((s_tvalid & ~s_tready) != '0) begin
       interleave_held_cycles = interleave_held_cycles + 1;
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (!rst_core_n) begin
+        channel_words[channel] = 0;
+      end else if (s_tvalid[channel] && s_tready[channel]) begin
+        channel_words[channel] = channel_words[channel] + 1;
+      end
     end
   end
 
@@ -24,14 +33,12 @@
   // Every channel sends one 20-byte fragment of each of its four contexts in
   // turn, so a context's fragments always start in the same lane and hold
   // two of their five words there. A frame is frame_fragments fragments.
-  // With stagger, context j's first frame is shorter by j quarters of a
-  // frame, so one context of every channel ends a frame every quarter period
-  // and the reader gets four frames crowded in one lane at a time.
-  // With apart, channel c first sends a frame of c 16-byte fragments, which
-  // delays it by about c fragments without moving its lanes. The one-word
-  // ends of the channels' fragments then reach the page writer in different
-  // lanes and can share a cycle, while the reader still gets the four
-  // channels' frames crowded in one lane back to back.
+  // With stagger, the first frames are shortened so that each quarter period
+  // one context of every channel ends a frame, all crowded in the same lane,
+  // and the reader gets them back to back. With apart, channel c first sends
+  // a one-fragment frame that moves its lane pointer to c. The one-word ends
+  // of the channels' fragments then reach the page writer in different lanes
+  // and can share a cycle however the channels line up in time.
   task automatic interleave_pattern(input string name, input int frame_fragments, input logic stagger,
                                     input logic apart, output int mbps, output int input_mbps);
     logic [31:0] keys [CHANNELS][INTERLEAVE_CONTEXTS];
@@ -48,24 +55,33 @@
     longint start_held;
     logic [31:0] drops;
     int total_drops;
+    int lead_words;
+    int quarter;
     real start_time;
     real elapsed;
 
-    // Earlier tests leave the pacing credit in debt, which would hold the
-    // channels back into the window.
+    // Context j of channel c is crowded in lane c + j with apart, else in
+    // lane j, counted from channel 0's pointer, and it ends its first frame
+    // in that quarter.
     open = '0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      credit[channel] = 0.0;
+      lead_words = 4 + int'((longint'(channel) - channel_words[channel]) & 3);
+      if (apart) begin
+        push_frame(channel, interleave_context(channel, 4), 4 * lead_words, 1, 0, -1, 1'b1);
+      end else if (((channel_words[channel] - channel_words[0]) & 3) != 0) begin
+        fail($sformatf("channel %0d lane pointer is not in step with channel 0", channel));
+      end
       for (int index = 0; index < INTERLEAVE_CONTEXTS; index++) begin
+        quarter = apart ? (channel + index) % 4 : index;
         taken[channel][index] = 0;
-        target[channel][index] = frame_fragments - (stagger ? index * frame_fragments / 4 : 0);
+        target[channel][index] = frame_fragments - (stagger ? quarter * frame_fragments / 4 : 0);
       end
     end
 
-    if (apart) begin
-      for (int channel = 1; channel < CHANNELS; channel++) begin
-        push_frame(channel, interleave_context(channel, 4), 16, channel, 16, -1, 1'b1);
-      end
+    // Earlier tests leave the pacing credit in debt, which would hold the
+    // channels back into the window.
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      credit[channel] = 0.0;
     end
 
     // Rounds go on past the last one until every open frame is closed.
@@ -151,7 +167,7 @@
     for (int pattern = 0; pattern < 3; pattern++) begin
       case (pattern)
         0: interleave_pattern("in step", 4, 1'b0, 1'b0, mbps, input_mbps);
-        1: interleave_pattern("apart", 4, 1'b0, 1'b1, mbps, input_mbps);
+        1: interleave_pattern("apart", 4, 1'b1, 1'b1, mbps, input_mbps);
         default: interleave_pattern("worst", 10, 1'b1, 1'b1, mbps, input_mbps);
       endcase
       if (pattern == 0) begin
