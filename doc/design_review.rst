@@ -173,14 +173,14 @@ written. Rows A to C come from a second reading of the fixed plan.
        round-robin reads four such frames back to back, 32 words of one lane
        in 20 beats, about 26 cycles with 6 words of read-ahead against the
        25 in which they arrive. With 200-byte frames staggered the runs are
-       50 beats long. The frozen reader carried 7,090 and 6,770 Mb/s of
-       8,040 offered and lost 144 frames.
+       50 beats long. The frozen reader carried 7,894 and 6,719 Mb/s of
+       8,040 offered and lost 63 frames.
      - serious
      - The specification derives the worst pattern (five-word fragments,
        runs bounded by the pool at 50 beats, read-ahead of 17.8 words). The
        reader's read-ahead grows to 24 words a lane and its descriptor queue
        to 16 pages.
-     - test=interleave, run after test=peak (8,041 and 8,047 Mb/s, no
+     - test=interleave, run after test=peak (8,041 and 8,045 Mb/s, no
        drops), test=workload
    * - E1
      - Counting 8 Gb/s on payload alone, 17 to 25-byte and some other frames
@@ -208,8 +208,8 @@ written. Rows A to C come from a second reading of the fixed plan.
        against the 8,000 goal. Its 20, 20 and 25-byte pattern of row DR-5,
        now measured on its own and in step, is held the same way to
        6,739 Mb/s. test=interleave holds the in-step four-context pattern to
-       delivering what was taken in, and asks 8,000 Mb/s of the patterns a
-       fragment apart.
+       delivering what was taken in, and asks 8,000 Mb/s of the patterns
+       whose channels are a lane apart.
      - test=workload (uplink_mbps 6,201, in 6,220), test=interleave
    * - E3
      - The added area moves the frozen outline off its 45% utilisation.

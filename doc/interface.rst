@@ -628,14 +628,14 @@ Figures the testbench checks
        fragments of two interleaved contexts, 20-byte fragments of four
        interleaved contexts in 80-byte frames with all channels in step, and
        the same in 160-byte frames staggered a quarter frame with the
-       channels a fragment apart
+       channels' lane pointers a lane apart
      - at least 8,000 Mb/s, no drops (measured 6,201 Mb/s, in the in-step
        window, where the page write port takes only 6,220 Mb/s in)
      - test=workload
    * - uplink payload rate, 20-byte fragments of four interleaved contexts
-       offered at 8,040 Mb/s for about 6,000 cycles, channels a fragment
-       apart, in 80-byte frames and in 200-byte frames staggered a quarter
-       frame
+       offered at 8,040 Mb/s for about 6,000 cycles, the channels' lane
+       pointers a lane apart, in 80-byte and in 200-byte frames staggered a
+       quarter frame
      - at least 8,000 Mb/s each, no drops
      - test=interleave, run after test=peak (+and=interleave)
    * - the same in 80-byte frames with all channels in step

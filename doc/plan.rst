@@ -635,8 +635,11 @@ bank), and a per-context lane table in flops costs more than the read-ahead.
 
 **Measured.** test=interleave offers 8,040 Mb/s of the four-context pattern
 for about 6,000 cycles in three ways, and test=workload has two of them
-among its four patterns (see the Yucamane-URM interface document,
-Figures the testbench checks). The bench runs test=interleave after
+among its four patterns (see the Yucamane-URM interface document, Figures
+the testbench checks). In the two that must reach 8,000 Mb/s a short frame
+first moves channel ``c``'s lane pointer to ``c``, so that the channels' runs
+are crowded in the same lane while their fragment ends reach the page writer
+in different lanes. The bench runs test=interleave after
 test=peak in one run, because the sign-off bench takes at most twelve runs.
 In that run:
 
@@ -652,17 +655,17 @@ In that run:
      - 6,215 of 6,221 Mb/s
      - 6,180 of 6,221 Mb/s
      - 0 and 0
-   * - a fragment apart, 80-byte frames
-     - 7,090 of 7,999 Mb/s
+   * - lane pointers a lane apart, 80-byte frames staggered
+     - 7,894 of 8,041 Mb/s
      - 8,041 of 8,041 Mb/s
-     - 144 over both, and 0
-   * - a fragment apart, 200-byte frames staggered
-     - 6,770 of 7,890 Mb/s
-     - 8,047 of 8,040 Mb/s
+     - 63 over both, and 0
+   * - lane pointers a lane apart, 200-byte frames staggered
+     - 6,719 of 7,497 Mb/s
+     - 8,045 of 8,040 Mb/s
      -
 
-Sizing runs of an earlier form of the same test (alone, and without the
-pacing reset at each pattern's start) on copies of the reader with other
+Sizing runs of an earlier form of the same test (alone, with the channels
+set apart in time rather than by lane) on copies of the reader with other
 sizes (read-ahead, descriptors, frames) gave, for the 200-byte frames
 staggered: 16, 32, 8 and 20, 32, 8 dropped 2 frames each, 24, 8, 4 dropped
 6, and 24, 16, 4 (the sizes chosen) dropped none. With 240-byte frames every
@@ -674,8 +677,8 @@ lane pointers the four channels' 1-word slots come in the same cycles and in
 the same lane, so none can share a cycle. A round of 80 words takes 32 write
 cycles, 2.5 words a cycle or 6.22 Gb/s, and tready falls (in 2,748 of 3,664
 cycles of the run above). The same holds for the in-step 20, 20 and 25-byte
-pattern of the workload, which goes in at 6,738 Mb/s. A fragment apart, the
-1-word slots fall in different lanes and pair up. This limit is the write
+pattern of the workload, which goes in at 6,738 Mb/s. With the lane pointers
+a lane apart, the 1-word slots fall in different lanes and pair up. This limit is the write
 port's, and it is open. Lifting it needs a slot that carries the end of one
 fragment with the start of the next. Under the other reading the in-step
 pattern needs only 0.92 slots a cycle.

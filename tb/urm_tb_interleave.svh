@@ -147,8 +147,8 @@
   // shortfall is the write port's and shows in the workload's uplink_mbps.
   // Here the in-step run must drop nothing and carry 95% of what it took in
   // the window, whose ends can cut a run of 16 frames because the writer sets
-  // the period. The patterns a fragment apart, which go in whole, must reach
-  // 8,000 Mb/s.
+  // the period. The patterns with the channels' lanes apart, which go in
+  // whole, must reach 8,000 Mb/s.
   task automatic test_interleave();
     int mbps;
     int input_mbps;

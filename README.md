@@ -31,7 +31,7 @@ test.
 | target | specification | measured | run |
 |---|---|---|---|
 | uplink payload rate, slowest of four sustained patterns | at least 8,000 Mb/s | 6,201 Mb/s, in the in-step four-context pattern that the page write port takes in at 6,220 Mb/s | bench test=workload |
-| uplink payload rate, four-context fragments with channels a fragment apart | at least 8,000 Mb/s | 8,041 and 8,047 Mb/s, no drops | bench test=peak +and=interleave |
+| uplink payload rate, four-context fragments with the channels' lanes apart | at least 8,000 Mb/s | 8,041 and 8,045 Mb/s, no drops | bench test=peak +and=interleave |
 | last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run | bench |
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | bench test=peak |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants |
