@@ -51,12 +51,15 @@ module urm_page_writer
         lanes_free[owner][other] = slot_request[other] && ((slot[owner].lane_valid & slot[other].lane_valid) == '0);
       end
     end
+    // The index stays an int. A size cast of owner + step is signed, so
+    // Yosys read channels 2 and 3 as -2 and -1, out of range, and never took
+    // them as partners, while the simulator did.
     for (int owner = 0; owner < CHANNELS; owner++) begin
       partner_grant[owner] = '0;
       for (int step = CHANNELS - 1; step >= 1; step--) begin
-        if (lanes_free[owner][2'(owner + step)]) begin
+        if (lanes_free[owner][(owner + step) % CHANNELS]) begin
           partner_grant[owner] = '0;
-          partner_grant[owner][2'(owner + step)] = 1'b1;
+          partner_grant[owner][(owner + step) % CHANNELS] = 1'b1;
         end
       end
     end
