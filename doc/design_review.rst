@@ -251,10 +251,24 @@ written. Rows A to C come from a second reading of the fixed plan.
        the frame queue.
      - test=reset_up, test=reset_core
 
+   * - F
+     - The page writer searched for a partner with ``2'(owner + step)``, a
+       signed size cast. Yosys read channels 2 and 3 as -2 and -1, out of
+       range, so the synthesised writer never paired them, while the
+       simulator did. The RTL simulation showed 8,041 Mb/s where the RTL as
+       Yosys reads it took 6,221 Mb/s in, and on random requests the two
+       readings gave different grants in 2,348 of 20,000 cycles.
+     - serious
+     - The index is kept as an int, ``(owner + step) % CHANNELS``. Both
+       readings then agree on every cycle.
+     - make function (the bench on the RTL as Yosys reads it),
+       test=interleave
+
 Row D came from checking the reservation rule at full size beside the
 protocol models. Rows E to E6 come from a review of the reader's rate, E
 being the case that started it and E1 to E6 what the review of the revised
-derivation found. D, E2 and E3 are open.
+derivation found. Row F was found when the interleave run failed on the RTL
+as Yosys reads it. D, E2 and E3 are open.
 
 Two risks were raised without a failing case and were measured on the
 first clock tree. The 3.5 ns insertion cap, against an estimate of 3.1 to

@@ -1032,8 +1032,11 @@ which initialize_floorplan snaps to whole rows and sites.
 After freeze an RTL change needs a reason from a report, a review or a
 failing test.
 
-One change has been made since, the reader's read-ahead and descriptor queue
-(see Reader rate). With it the synthesised netlist has 76,436 cells of
+Two changes have been made since. The reader's read-ahead and descriptor
+queue grew (see Reader rate), and the page writer's partner search now
+indexes the channels with unsigned values, because Yosys read the signed
+index that it had as out of range for channels 2 and 3 and never paired them.
+With the reader's change the synthesised netlist has 76,436 cells of
 615,015 um2, and the floorplan stage, which sizes the core from 45%
 utilisation, makes a die of 2,716.015 x 2,093.86 um (5,686,963 um2), 3.7%
 above the frozen outline. Kept at the frozen outline, the same netlist would
