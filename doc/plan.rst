@@ -614,13 +614,13 @@ four. Each read-ahead queue is built as four banks of six entries, entry
 ``e`` in bank ``e mod 4``, so that its four oldest entries lie in four banks
 and need a 6:1 row select and a 4:1 rotation rather than four 24:1 muxes.
 
-**Cost.** make synth gives 76,436 cells and 615,015 um2 for the block,
-against 67,565 and 525,490 um2 at freeze, so these sizes cost 8,871 cells
-and 89,525 um2 (17%). Most of it is the 2,304 flops of the added read-ahead
+**Cost.** make synth gives 75,980 cells and 613,735 um2 for the block,
+against 67,565 and 525,490 um2 at freeze, so these sizes cost 8,415 cells
+and 88,245 um2 (17%), the page writer's index fix included. Most of it is the 2,304 flops of the added read-ahead
 words, about 46,000 um2, and the head and descriptor muxes. The floorplan
 consequence is given under RTL freeze. On the synthesised netlist with ideal
 clocks at the slow corner, the reader's worst path into a register is the
-beat plan (7.43 ns, 4.74 ns of slack), so the larger queues do not set the
+beat plan (7.74 ns, 4.43 ns of slack), so the larger queues do not set the
 clock. Placed timing remains to be run. The header-counted reading would
 need only about 12 words, which would roughly halve the added area.
 
@@ -1036,10 +1036,9 @@ Two changes have been made since. The reader's read-ahead and descriptor
 queue grew (see Reader rate), and the page writer's partner search now
 indexes the channels with unsigned values, because Yosys read the signed
 index that it had as out of range for channels 2 and 3 and never paired them.
-With the reader's change the synthesised netlist has 76,436 cells of
-615,015 um2, and the floorplan stage, which sizes the core from 45%
-utilisation, makes a die of 2,716.015 x 2,093.86 um (5,686,963 um2), 3.7%
-above the frozen outline. Kept at the frozen outline, the same netlist would
+With both the synthesised netlist has 75,980 cells of 613,735 um2, and the
+floorplan stage, which sizes the core from 45% utilisation, makes a die of
+2,715.33 x 2,093.33 um (5,684,082 um2), 3.6% above the frozen outline. Kept at the frozen outline, the same netlist would
 start at 46.7% utilisation, outside the floorplan check's 45 +- 1%. Which of
 the two gives way is open.
 
