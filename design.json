@@ -75,7 +75,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=peak",
+      "+test=peak +and=interleave",
       "+test=same_context",
       "+test=errors",
       "+test=exhaust",

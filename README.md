@@ -30,7 +30,8 @@ test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| uplink payload rate, 65-byte frames and 20/20/25-byte fragments | at least 8,000 Mb/s | 8,038 Mb/s | bench test=workload |
+| uplink payload rate, slowest of four sustained patterns | at least 8,000 Mb/s | 6,201 Mb/s, in the in-step four-context pattern that the page write port takes in at 6,220 Mb/s | bench test=workload |
+| uplink payload rate, four-context fragments with the channels' lanes apart | at least 8,000 Mb/s | 8,041 and 8,045 Mb/s, no drops | bench test=peak +and=interleave |
 | last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run | bench |
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | bench test=peak |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants |
@@ -51,9 +52,10 @@ test.
 
 Closed: the specification (doc/plan.rst, doc/interface.rst,
 doc/design_review.rst, doc/integration.rst), the Murphi models, the full RTL
-at full size, the testbench with twelve runs against the reference model,
-mutants and coverage, the constraints for both modes, and a flow that goes
-from a clean checkout to GDS and a full sign-off run (`make signoff`). In the
+at full size, the testbench with thirteen tests in twelve runs against the
+reference model, mutants and coverage, the constraints for both modes, and a
+flow that goes from a clean checkout to GDS and a full sign-off run
+(`make signoff`). In the
 first full pass these sign-off checks pass: lock, design, bench, coverage,
 mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
 macros, grid, power, ir, corners, parasitics, sdc, constrained and
@@ -67,10 +69,12 @@ runs/04-first-full-pass.rst. The clock tree balances the registers against
 channel between the SRAM columns overflows and detours the clock and data
 nets, antenna repair and the detailed router's repair rounds were left out
 to finish the pass, and the functional SDC times chain 7's scan ports
-against clk_cfg. The instance count (about twice the plan) and the CI run
-time (about 70 minutes) also stay open. Row D of the design review
-(reservation starvation) is fixed in the RTL after the first full pass, and
-the layout figures above predate that change.
+against clk_cfg. The instance count (about twice the plan) also stays open.
+Row D of the design review (reservation starvation) is fixed in the RTL
+after the first full pass, and the layout figures above predate that
+change. Row R2 stays open: the page write port holds 20-byte fragments sent
+in step on all four channels to about 6.2 Gb/s, which keeps the workload's
+uplink rate below its goal.
 
 The block is timed flat, as one level, so no timing across a hierarchy
 applies.
