@@ -121,8 +121,10 @@ spread(east, "east", channels_beside(east_column, sram_margin)[1:-1])
 # above the centre of that region, where the clock trunk runs down to the
 # tree, AXI4-Lite to the west of them and the scan ports to the east.
 middle = (columns_gap[0] + columns_gap[1]) // 2
-registers = ports("s_axil_aw*", "s_axil_w*", "s_axil_b*", "s_axil_ar*", "s_axil_r*")
-clocks = ports("clk_core", "clk_cfg", "scan_clk", "rst_core_n", "rst_cfg_n")
+# rst_cfg_n stands among the AXI4-Lite pins, since it clears their readies
+# within the port budget.
+registers = ports("s_axil_aw*", "s_axil_w*", "s_axil_b*", "rst_cfg_n", "s_axil_ar*", "s_axil_r*")
+clocks = ports("clk_core", "clk_cfg", "scan_clk", "rst_core_n")
 scan = ports("test_mode", "scan_en", "scan_in*", "scan_out*")
 spread(registers, "north", [(columns_gap[0], middle - dbu(30))])
 spread(clocks, "north", [(middle - dbu(15), middle + dbu(15))])
