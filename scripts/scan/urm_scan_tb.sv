@@ -7,7 +7,6 @@ module urm_scan_tb;
   localparam int MAX_CYCLES = 8192;
   localparam int EXTRA_CYCLES = 64;
   localparam int RESET_CYCLES = 4;
-  localparam real SCAN_PERIOD = 50.0;
 
   int lengths [CHAINS];
   string domains [CHAINS];
@@ -16,97 +15,20 @@ module urm_scan_tb;
   logic seen [CHAINS][MAX_CYCLES];
   logic [31:0] patterns [CHAINS];
 
-  // ports
-  logic scan_clk = 1'b0;
+  // design, in shift mode with the functional clocks stopped
   logic rst_n = 1'b0;
   logic [7:0] scan_in = 8'h0;
-  wire [7:0] scan_out;
-  wire s0_axis_tready;
-  wire s1_axis_tready;
-  wire s2_axis_tready;
-  wire s3_axis_tready;
-  wire m_axis_tvalid;
-  wire [127:0] m_axis_tdata;
-  wire [15:0] m_axis_tkeep;
-  wire m_axis_tlast;
-  wire [12:0] m_axis_tuser;
-  wire s_axil_awready;
-  wire s_axil_wready;
-  wire s_axil_bvalid;
-  wire [1:0] s_axil_bresp;
-  wire s_axil_arready;
-  wire s_axil_rvalid;
-  wire [31:0] s_axil_rdata;
-  wire [1:0] s_axil_rresp;
+  wire clk_core = 1'b0;
+  wire clk_cfg = 1'b0;
+  wire clk_up = 1'b0;
+  wire rst_core_n = rst_n;
+  wire rst_cfg_n = rst_n;
+  wire rst_up_n = rst_n;
+  wire m_axis_tready = 1'b0;
+  wire scan_en = 1'b1;
+  wire test_mode = 1'b1;
 
-  initial begin : scan_clock
-    forever begin
-      #(SCAN_PERIOD / 2.0);
-      scan_clk = ~scan_clk;
-    end
-  end
-
-  // design, in shift mode with the functional clocks stopped
-  urm dut (
-    .clk_core(1'b0),
-    .clk_cfg(1'b0),
-    .clk_up(1'b0),
-    .scan_clk(scan_clk),
-    .rst_core_n(rst_n),
-    .rst_cfg_n(rst_n),
-    .rst_up_n(rst_n),
-    .s0_axis_tvalid(1'b0),
-    .s0_axis_tready(s0_axis_tready),
-    .s0_axis_tdata(32'h0),
-    .s0_axis_tkeep(4'h0),
-    .s0_axis_tlast(1'b0),
-    .s0_axis_tuser(12'h0),
-    .s1_axis_tvalid(1'b0),
-    .s1_axis_tready(s1_axis_tready),
-    .s1_axis_tdata(32'h0),
-    .s1_axis_tkeep(4'h0),
-    .s1_axis_tlast(1'b0),
-    .s1_axis_tuser(12'h0),
-    .s2_axis_tvalid(1'b0),
-    .s2_axis_tready(s2_axis_tready),
-    .s2_axis_tdata(32'h0),
-    .s2_axis_tkeep(4'h0),
-    .s2_axis_tlast(1'b0),
-    .s2_axis_tuser(12'h0),
-    .s3_axis_tvalid(1'b0),
-    .s3_axis_tready(s3_axis_tready),
-    .s3_axis_tdata(32'h0),
-    .s3_axis_tkeep(4'h0),
-    .s3_axis_tlast(1'b0),
-    .s3_axis_tuser(12'h0),
-    .m_axis_tvalid(m_axis_tvalid),
-    .m_axis_tready(1'b0),
-    .m_axis_tdata(m_axis_tdata),
-    .m_axis_tkeep(m_axis_tkeep),
-    .m_axis_tlast(m_axis_tlast),
-    .m_axis_tuser(m_axis_tuser),
-    .s_axil_awvalid(1'b0),
-    .s_axil_awready(s_axil_awready),
-    .s_axil_awaddr(12'h0),
-    .s_axil_wvalid(1'b0),
-    .s_axil_wready(s_axil_wready),
-    .s_axil_wdata(32'h0),
-    .s_axil_wstrb(4'h0),
-    .s_axil_bvalid(s_axil_bvalid),
-    .s_axil_bready(1'b1),
-    .s_axil_bresp(s_axil_bresp),
-    .s_axil_arvalid(1'b0),
-    .s_axil_arready(s_axil_arready),
-    .s_axil_araddr(12'h0),
-    .s_axil_rvalid(s_axil_rvalid),
-    .s_axil_rready(1'b1),
-    .s_axil_rdata(s_axil_rdata),
-    .s_axil_rresp(s_axil_rresp),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
-    .scan_en(1'b1),
-    .test_mode(1'b1)
-  );
+  `include "urm_dut.svh"
 
   // Galois LFSR, x^32 + x^22 + x^2 + x + 1
   function automatic logic [31:0] advance(input logic [31:0] state);
