@@ -33,55 +33,85 @@ FIFO.
 
 .. list-table:: Units
    :header-rows: 1
-   :widths: 24 8 56 12
+   :widths: 22 8 46 12 12
 
    * - Unit (module)
      - Clock
      - Job
-     - Cells (estimate)
+     - Cells
+     - Area (um2)
    * - ``urm_intake`` x4
      - core
      - 8-word input FIFO, fragment byte count and error flag, one spare page,
        lane rotation, write slots, page close, end-of-fragment operation
-     - 4 x 1,900
+     - 14,103
+     - 115,073
    * - ``urm_page_writer``
      - core
      - round-robin of the four channels' slots onto the page memory write
        port, with lane merging
-     - 600
+     - 1,646
+     - 11,710
    * - ``urm_context_engine``
      - core
      - ``urm_context_crossbar``, four ``urm_context_bank`` pipelines, reset
        sweep, ageing, release-queue reservation
-     - 5,000
+     - 7,265
+     - 55,414
    * - ``urm_page_pool``
      - core
      - page links and metadata in flops, free list and its count pointer,
        release queue
-     - 7,500
+     - 28,948
+     - 183,890
    * - ``urm_completion_queue``
      - core
      - CQ_DEPTH entries shared by the channels, one linked list per
        channel, weighted round-robin
-     - 4,100
+     - 4,460
+     - 48,092
    * - ``urm_uplink_reader``
      - core
-     - page walk, per-lane fetch and read-ahead, beat building, page release
-     - 2,500 (planned before the read-ahead grew to 24 words)
+     - page walk, per-lane fetch and 24-word read-ahead, beat building, page
+       release
+     - 18,860
+     - 170,968
    * - ``urm_async_fifo``
      - core, up
      - 8 beats of 158 bits, Gray pointers, run handshake, ``m_axis_`` output
        register, abort beat
-     - 3,500
+     - 4,197
+     - 44,514
    * - ``urm_registers``, ``urm_counters``
      - cfg, core
      - AXI4-Lite slave, configuration, status, frame, byte and drop counters
-     - 3,000
+     - 4,426
+     - 30,976
    * - wrappers
      -
      - ``urm_context_ram``, ``urm_page_ram``, ``urm_clock_gate``,
        ``urm_clock_mux``, ``urm_sync``, ``urm_reset_sync``
-     - 500
+     - 45
+     - 288
+   * - total, unit by unit
+     -
+     -
+     - 83,950
+     - 660,926
+   * - total, flat netlist of the flow
+     -
+     -
+     - 80,379
+     - 641,141
+
+The planned size was about 36,000 instances. The full-size design
+synthesises to the figures above, which replace that plan. The unit rows
+come from a synthesis that keeps the hierarchy
+(scripts/floorplan/unit_measure.tcl, with the flow's ABC script); the flow's
+own netlist is flat, where synthesis shares logic across the units, and
+comes out 4% smaller. The page pool's link table with its write ports from
+every bank and intake, the reader's read-ahead and the intakes make up three
+quarters of it. The run records give each count with its commit.
 
 CQ_DEPTH is a parameter of ``urm``, the total number of completion-queue
 entries, a multiple of 4 from 32 to 64. It was planned at 48 and is set to 32,

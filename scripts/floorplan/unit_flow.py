@@ -13,14 +13,18 @@ args = parser.parse_args()
 design = json.load(open(f"{args.measure}/top.json"))
 top = design["modules"]["urm"]
 
-# local area of every module copy, keyed by its instance path
+# local cells and area of every module copy, keyed by its instance path
 local_area = {}
+local_cells = {}
 module = None
 for line in open(f"{args.measure}/unit_area.txt"):
     match = re.match(r"=== (\S+) ===", line)
     if match:
         module = match.group(1)
         continue
+    match = re.match(r"\s+(\d+)\s+\S+\s+cells$", line)
+    if match and module is not None and module not in local_cells:
+        local_cells[module] = int(match.group(1))
     match = re.match(r"\s+Chip area for module '\\?(\S+)': ([\d.]+)", line)
     if match:
         local_area[match.group(1)] = float(match.group(2))
@@ -33,6 +37,7 @@ def unit_of(instance):
 
 
 units = collections.defaultdict(float)
+unit_cells = collections.Counter()
 counted = 0.0
 for name, area in local_area.items():
     path = name.split("$", 1)[1] if "$" in name else ""
@@ -43,6 +48,7 @@ for name, area in local_area.items():
     if instance.startswith("g_channel"):
         instance = ".".join(parts[1:3])
     units[unit_of(instance)] += area
+    unit_cells[unit_of(instance)] += local_cells.get(name, 0)
     counted += area
 
 # Bus widths: every bit of a top-level net counts once for each pair of
@@ -76,10 +82,10 @@ for bit, driver in drivers.items():
         if source != sink:
             buses[(source, sink)] += 1
 
-print("Unit areas (um2, slow-corner mapping, hierarchy kept)")
+print("Unit cells and areas (um2, slow-corner mapping, hierarchy kept)")
 for unit, area in sorted(units.items(), key=lambda item: -item[1]):
-    print(f"  {unit:32s} {area:12.0f}")
-print(f"  {'total':32s} {counted:12.0f}")
+    print(f"  {unit:32s} {unit_cells[unit]:8d} {area:12.0f}")
+print(f"  {'total':32s} {sum(unit_cells.values()):8d} {counted:12.0f}")
 print()
 print("Buses between units (bits, driver to load)")
 for (source, sink), width in sorted(buses.items(), key=lambda item: -item[1]):

@@ -25,7 +25,7 @@ proc_clean
 opt_clean
 write_json $out/top.json
 
-# per-unit area, mapped as the flow maps
+# per-unit area, mapped with the flow's ABC script
 synth -top urm -noabc
 set dont_use_args {}
 foreach pattern $dont_use {
@@ -33,6 +33,11 @@ foreach pattern $dont_use {
 }
 dfflibmap -liberty $lib {*}$dont_use_args
 opt
-abc -liberty $lib {*}$dont_use_args
+set constraints $out/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell sky130_fd_sc_hd__buf_1"
+puts $file "set_load 5"
+close $file
+abc -script flow/abc.script -liberty $lib {*}$dont_use_args -constr $constraints
 opt_clean -purge
 tee -o $out/unit_area.txt stat -liberty $lib
