@@ -11,7 +11,9 @@ report_worst_slack -min -digits 3
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# Its last-gasp phase ran for over 25 minutes on a -6.7 ns path without a
+# gain, so it is left out.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 8
 
 detailed_placement
