@@ -110,3 +110,23 @@ the detailed router's markers. Cell area includes taps.
      -
      - 881,226 placed (before repair)
      - 06-floorplan-redesign.rst
+   * - route-2
+     - 9694e2c
+     - planned clock tree, placement estimate
+     - -6.689
+     - -898.5
+     - -0.032
+     -
+     -
+     - 552,000 at synthesis (72,631 cells)
+     - 07-clock-tree-trial.rst
+   * - route-2b
+     - 9694e2c
+     - hold repair and a global route probe after the tree
+     - -6.698
+     - -1,636.971
+     - -0.048
+     - 15,566 after 3 rounds
+     -
+     -
+     - 07-clock-tree-trial.rst
