@@ -547,7 +547,7 @@ written. Rows A to C come from a second reading of the fixed plan.
      - Fixed in the flow. The outline was frozen with the RTL, and the
        floorplan stage now takes it as given instead of sizing the core
        from 45%, so added cells raise the utilisation at the floorplan
-       (46.7% with the 24-word read-ahead, a figure the floorplan check
+       (47.2% with every change of the second review, a figure the floorplan check
        reports) and leave the die as it is. The review's 52% left the SRAMs
        out of the utilisation.
      - make synth; floorplan check

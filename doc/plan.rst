@@ -1475,9 +1475,9 @@ Two changes have been made since. The reader's read-ahead and descriptor
 queue grew (see Reader rate), and the page writer's partner search now
 indexes the channels with unsigned values, because Yosys read the signed
 index that it had as out of range for channels 2 and 3 and never paired them.
-With both the synthesised netlist has 75,980 cells of 613,735 um2. The
-outline stays the frozen one, so the utilisation at the floorplan rises to
-46.7%.
+With every change of the second review in, the flow's synthesised netlist
+has 80,379 cells of 641,141 um2 (the unit table above). The outline stays the
+frozen one, so the utilisation at the floorplan rises to 47.2%.
 
 SRAM columns
 ------------

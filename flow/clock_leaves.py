@@ -122,7 +122,7 @@ for domain, mux_name in roots.items():
     for index, group in enumerate(groups):
         name = f"clock_{domain}_leaf_{index}"
         leaf = odb.dbInst_create(block, master(cell_for(leaf_cells, len(group))), name)
-        output = odb.dbNet_create(block, name)
+        output = odb.dbNet_create(block, f"{name}_net")
         output.setSigType("CLOCK")
         for _, _, iterm in group:
             iterm.disconnect()

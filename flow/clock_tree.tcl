@@ -24,12 +24,14 @@ proc centre_of {inst} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# One tree cell, buffer or inverter, driving a new net from input_net.
+# One tree cell, buffer or inverter, driving a new net from input_net. The
+# net takes the cell's name with _net, since a netlist may not give a wire
+# and an instance one name.
 proc add_buffer {name master x y input_net} {
   global block
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   place_at $inst $x $y
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -57,7 +57,7 @@ def drive(net_name, level, group, cell):
     x = sum(item[0] for item in group) // len(group)
     y = sum(item[1] for item in group) // len(group)
     buffer = odb.dbInst_create(block, master(cell), f"fanout_{net_name}_{level}_{index}")
-    output = odb.dbNet_create(block, f"fanout_{net_name}_{level}_{index}")
+    output = odb.dbNet_create(block, f"fanout_{net_name}_{level}_{index}_net")
     for _, _, iterm in group:
         iterm.disconnect()
         iterm.connect(output)

@@ -9,72 +9,84 @@ sky130_fd_sc_hd with eight SRAM macros, running at 77.76 MHz (clk_core),
 38.88 MHz (clk_cfg, timed against clk_core) and 78.125 MHz (clk_up,
 asynchronous).
 
-![Routed layout](runs/routed.png)
+![Placed layout, edge-column floorplan (route-2b)](runs/placed_route2.png)
 
-The design is **not signed off**. The first full pass has gone from the
-frozen RTL to a routed GDS and through a full sign-off run in both modes at
-every corner, whose verdict is SIGNOFF FAIL. It misses on the clock trees,
-routing congestion, antennas, DRC and LVS, and timing. runs/04-first-full-pass.rst says why and what the next run
-changes.
-
-## RTL freeze
-
-The RTL is frozen at commit 688e358. Its synthesised netlist has 67,565
-standard cells of 525,490 um2 beside 1,901,004 um2 of SRAM. At 45%
-utilisation and 1.3:1 that gives a core of 2,647.30 x 2,034.56 um
-(5,386,091 um2) and a die of 2,667.615 x 2,056.63 um (5,486,297 um2). After
-freeze an RTL change needs a reason from a report, a review or a failing
-test.
+The design is **not signed off**. The last full sign-off run (route-1, on
+the first floorplan) gave SIGNOFF FAIL. Since then the last RTL changes of
+the second design review went in, the floorplan was redesigned from the
+data flow, the clock tree was replaced by a planned one, and CI stops at
+global placement. The new floorplan routes globally without overflow before
+the clock tree, but after the tree and repair the east half of the logic
+region overflowed (route-2b), and no run of the current RTL has been routed
+in detail or signed off yet. signoff/pending lists every open item with its
+figure.
 
 ## Targets and results
 
+Figures name the run and the commit that made them; runs/runs.rst has the
+table of runs and runs/ a record of each.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| uplink payload rate, slowest of four sustained patterns | at least 8,000 Mb/s | 6,201 Mb/s, in the in-step four-context pattern that the page write port takes in at 6,220 Mb/s | bench test=workload |
-| uplink payload rate, four-context fragments with the channels' lanes apart | at least 8,000 Mb/s | 8,041 and 8,045 Mb/s, no drops | bench test=peak +and=interleave |
+| uplink payload rate, slowest workload pattern | at least 8,000 Mb/s | 6,201 Mb/s (four contexts a channel in 20-byte fragments, all channels in step: the page write port takes only 6,221 Mb/s in); 8,040 to 8,042 Mb/s on the other patterns | bench test=workload, RTL of this commit |
+| frames dropped with the uplink running, completion queue case | none | 0 (16 before the shared queue) | bench test=stall +cq_share |
+| longest crossbar stop, release case | within what the intake FIFOs absorb (2 cycles at 8 Gb/s) | 0 cycles beyond one | bench test=stall,release_starve |
 | last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run | bench |
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | bench test=peak |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants |
-| coverage, lines and branches | 90% | 99.7% and 99.5% | signoff coverage |
-| planned size | about 36,000 instances | 67,565 cells at synthesis (CQ_DEPTH 32) | runs/03-second-placement.rst |
-| utilisation at the floorplan | 45% at 1.3:1 | 45.0%, 2,667.6 x 2,056.6 um die | runs/03-second-placement.rst |
-| setup, slow corner, routed | no negative slack | -9.51 ns on clk_core (1,394 of 19,988 endpoints), -15.66 ns on chain 7's scan input | route-1 sign-off |
-| hold, routed | no negative slack | -2.11 ns at ss and -0.81 ns at ff, on scan paths into the page writer's data registers | route-1 sign-off |
-| insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 5.29 to 9.22 ns at ss, clk_up 2.98 ns | route-1, make clock-report |
-| skew outside the schedule | at most 0.6 ns | 3.93 ns at ss, 1.62 ns at ff | route-1, make clock-report |
-| context SRAM clocks against their plan | within 0.25 ns | +0.05 after the tree, up to +1.25 ns (ss) and +0.47 ns (ff) routed | route-1, runs/clock_schedule.rst |
-| hold-buffer area | under 8% of cell area | 504 buffers, 5,040 um2, 0.59% of the standard-cell area | route-1, make clock-report |
-| scan shift through every chain | every chain shifts | all 8 pass on the final netlist | route-1, make scan-shift |
-| no control output unknown after reset | none | scan_out[0] unknown (chain 0 ends on an unreset flop) | route-1, make xcheck-final |
-| static IR drop, fed at the met5 strap ends | 3% per rail | 0.52% on vccd1, 0.48% on vssd1 (estimate, SRAMs at 8 mW each) | route-1 sign-off |
+| size | planned about 36,000 instances | 80,379 cells, 641,141 um2 at synthesis; the specification's unit table replaces the plan | route-3, 9054902 |
+| outline | frozen at 2,667.615 x 2,056.63 um | held; 47.2% utilisation at the floorplan | route-3, 9054902 |
+| global route overflow, usual 0.2 layer reserve | none | 0 before the tree (fp-1); 15,566 after the tree and repair at a density of 0.5 (route-2b) | runs/06, runs/07 |
+| setup, slow corner | no negative slack | -6.70 ns after the tree (route-2b), -1.59 ns after setup repair on the same database; routed and extracted only on the first floorplan (-9.51 ns, route-1) | runs/07, runs/04 |
+| hold, fast corner | no negative slack | -0.05 ns after the tree and 17 hold buffers (route-2b) | runs/07 |
+| insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 2.61 to 3.77 ns, clk_up 2.31 to 2.65 ns at ss (placement estimate) | route-2, runs/07 |
+| skew outside the schedule | at most 0.6 ns | about 1.1 ns at ss (placement estimate) | route-2 |
+| context SRAM clocks against their plan | within 0.25 ns of 0.6 ns (ss) and 0.25 ns (ff) early | 0.63 ns early at ss (placement estimate) | route-2 |
+| clk_cfg against the clk_core mean | within 0.2 ns | -0.04 ns at ss (placement estimate) | route-2 |
+| hold-buffer area | under 8% of cell area | 17 hold buffers after the tree (route-2b); 0.59% routed on the first floorplan (route-1) | runs/07, runs/04 |
+| scan shift through every chain | every chain shifts | see the four-state row | route-2c |
+| no control output unknown after reset | none | see runs/07 | route-2c |
+| static IR drop, fed at the met5 strap ends | 3% per rail | 0.52% on vccd1, 0.48% on vssd1 (estimate, SRAMs at 8 mW each, first floorplan) | route-1 sign-off |
+| CI time | about 20 minutes | 15 min 40 s on this machine | make ci on a clean clone |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst,
 doc/design_review.rst, doc/integration.rst), the Murphi models, the full RTL
-at full size, the testbench with thirteen tests in twelve runs against the
-reference model, mutants and coverage, the constraints for both modes, and a
-flow that goes from a clean checkout to GDS and a full sign-off run
-(`make signoff`). In the
-first full pass these sign-off checks pass: lock, design, bench, coverage,
-mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
-macros, grid, power, ir, corners, parasitics, sdc, constrained and
-exceptions. The scan shift simulation passes on every chain.
+with the shared completion queue, the direct page release of row D, register
+writes that act once across a reset of either domain and the reader's
+24-word read-ahead, each with its directed test and review rows; the
+testbench with twelve runs against the reference model, mutants and
+coverage; the constraints for both modes, with chain 7's scan ports timed
+against clk_up; the edge-column floorplan with pins in front of the SRAM
+channels and planned fanout trees for scan_en and the core reset; the
+planned clock structure (gates and leaf buffers directly above the
+registers, an inverter H-tree, SRAM branches taken at their planned depth,
+clk_cfg sized to the clk_core mean); chains along the clock leaves that end
+on flops with a reset; timing and diode repair after global routing, diode
+rounds after detailed routing and an ECO stage (`make eco`); the hand-off
+views and their read-back (`make handoff`, built so far from route-1); and a
+CI that runs in about 16 minutes.
 
-Open, each with its figure in signoff/pending: routing, antenna, drc, lvs,
-electrical, slack and clocks, and of the own checks the clock report and the
-four-state check. The causes are in
-runs/04-first-full-pass.rst. The clock tree balances the registers against
-153 clock-gate branches and comes out about twice as deep as planned, the
-channel between the SRAM columns overflows and detours the clock and data
-nets, antenna repair and the detailed router's repair rounds were left out
-to finish the pass, and the functional SDC times chain 7's scan ports
-against clk_cfg. The instance count (about twice the plan) also stays open.
-Row D of the design review (reservation starvation) is fixed in the RTL
-after the first full pass, and the layout figures above predate that
-change. Row R2 stays open: the page write port holds 20-byte fragments sent
-in step on all four channels to about 6.2 Gb/s, which keeps the workload's
-uplink rate below its goal.
+Open, with their figures in signoff/pending:
+
+* Routing of the current RTL. After the clock tree the pool, reader, queue
+  and FIFO packed into the east half of the logic region at a placement
+  density of 0.5 and overflowed there; the flow now places at 0.4 with
+  routability-driven placement, which no run has taken through global
+  routing yet.
+* Setup. The worst path ran from the pool's free list through the intakes'
+  page allocation into the writer's output register; the pool, intakes and
+  writer were changed for it (design review row G), but no layout of that
+  RTL exists yet.
+* The clock tree's spread (about 1.1 ns at the placement estimate) and its
+  slowest sinks, up to 0.27 ns over the insertion cap.
+* The workload rate (row R2): 20-byte fragments sent in step on all four
+  channels reach only about 6.2 Gb/s through the page write port.
+* The completion queue still drops frames in the review's worst burst at
+  32 entries (row CQ-1).
+* Detailed routing, DRC, LVS, antennas, extracted timing, electrical and
+  clock checks of the new floorplan, the skew schedule document and the
+  release 1.0, which waits for closure.
 
 The block is timed flat, as one level, so no timing across a hierarchy
 applies.
@@ -84,9 +96,10 @@ applies.
 The project needs the machine's `signoff` command, which is its sign-off: only
 SIGNOFF PASS is signed off. Its own checks (scan shift, clock arrivals and
 schedule, four-state netlist, floorplan) cover what the command does not
-measure. It also uses Yosys (with read_slang), OpenROAD,
-Verilator, Icarus Verilog, KLayout and Python 3, and rumur for `make model`. The PDK is
-sky130A from $PDK_ROOT (sky130_fd_sc_hd and sky130_sram_macros), used in place.
+measure. It also uses Yosys (with read_slang), OpenROAD (its GUI, without a
+display, draws the congestion map), Verilator, Icarus Verilog, KLayout and
+Python 3, and rumur for `make model`. The PDK is sky130A from $PDK_ROOT
+(sky130_fd_sc_hd and sky130_sram_macros), used in place.
 
 ## Use
 
@@ -95,42 +108,44 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/urm.toml --only lock,design,bench,mutants,coverage`,
-the model's self-test, the flow through detailed placement (which fails on an
-unconstrained endpoint, an SDC object that matches nothing, an illegal macro or
-an unconnected supply pin), `signoff run --early` on the placed database and
-the floorplan check.
+the model's self-test, the flow through the first global placement with the
+fanout trees (which fails on an unconstrained endpoint, an SDC object that
+matches nothing, an illegal macro or an unconnected supply pin),
+`signoff run --early` on that database and the floorplan check.
 
 | target | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make placed` | flow stages into build/urm/, one database each |
-| `make stitched`, `make clock`, `make route`, `make final`, `make gds` | scan chains, clock trees with the schedule and timing repair, global and detailed routing, the final database, DEF and netlist, and the GDS |
+| `make synth`, `make floorplan`, `make place-first`, `make place`, `make placed` | flow stages into build/urm/, one database each |
+| `make stitched`, `make clock`, `make route`, `make final`, `make gds` | clock leaves and scan chains, clock trees and timing repair, global and detailed routing, the final database, DEF and netlist, and the GDS |
+| `make eco`, then `make final ROUTED=6_1_eco` | an ECO round on the routed database against its own extracted parasitics |
 | `make signoff` | everything from a clean checkout to GDS, the full `signoff run signoff/urm.toml`, then the own checks below; fails if either fails |
 | `make scan-shift` | scan shift simulation through every chain of the final netlist (own check) |
 | `make clock-report` | insertion, skew, schedule and hold-buffer share at each corner of the final database, runs/clock_schedule.rst and the hand-off skew schedule doc/skew_schedule.rst (own check) |
 | `make handoff` | the hand-off views of the final database in build/urm/handoff/ (GDS, abstract LEF, netlists, SPEF, SDC by mode, Liberty at ss, tt and ff) and their read-back; doc/integration.rst lists them |
 | `make xcheck-final`, `make xcheck NETLIST=...` | four-state Icarus run of the final or a given netlist: no control output unknown after reset (own check) |
+| `build/urm/reports/congestion.png` | the global router's congestion map of the repaired placement |
 | `make reports` | placed timing, size and the layout picture |
-| `make check-floorplan` | utilisation, halos, pin sides, orientations and layers of the placed design |
-| `make early` | `signoff run --early` on the placed database |
-| `make bench` | lock, design and bench checks of the sign-off command |
+| `make check-floorplan`, `make early` | the floorplan check and `signoff run --early` on the detailed placement (CI gives them the first global placement) |
+| `make bench`, `make function` | the sign-off command's lock, design and bench checks, then mutants and coverage too |
 | `make model` | the two Murphi models (not in CI) |
 
 Settings: `THREADS` (8), `ROUTE_THREADS` (14, detailed routing only),
-`CQ_DEPTH` (32), `BUILD` (build/urm). Results repeat exactly at these thread
-counts. A stage is redone when the content of one of its inputs changes, not
-its date (scripts/restamp.py keeps the record in the build folder).
+`CQ_DEPTH` (32), `BUILD` (build/urm), `ROUTED` (5_2_route). Results repeat
+exactly at these thread counts. A stage is redone when the content of one of
+its inputs changes, not its date (scripts/restamp.py keeps the record in the
+build folder).
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file, top `urm` |
-| tb/ | the top-level testbench `urm_tb` |
+| tb/ | the top-level testbench `urm_tb` and its directed tests |
 | model/ | the Python reference model and the generator of tests/cases/ |
 | protocol/ | Murphi models of the fragment protocol and the bank pipeline |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | Yosys and OpenROAD stages, OpenDB scripts for macros, pins, scan replacement and stitching, and the hand-off views (flow/handoff/) |
-| scripts/ | own checks (floorplan, scan shift, clock arrivals, four-state netlist), the IR feed-point generator and the stage record |
+| flow/ | Yosys and OpenROAD stages, OpenDB scripts for macros, pins, fanout trees, clock leaves, scan replacement and stitching, and the hand-off views (flow/handoff/) |
+| scripts/ | own checks (floorplan, scan shift, clock arrivals, four-state netlist) with their shared gate-level set-up, the unit and congestion measurements, the IR feed-point generator and the stage record |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, design review, integration notes, skew schedule |
-| runs/ | run table, run records, layout picture and report excerpts |
+| runs/ | run table, run records, layout pictures, congestion maps and report excerpts |
