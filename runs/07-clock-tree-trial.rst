@@ -112,4 +112,25 @@ tracks there, while the north and south of the region stay empty.
 Fix for the next run: a target density of 0.4 with routability-driven
 placement, so that the units spread over the whole region.
 
+Own checks on the stitched netlist
+==================================
+
+``route-2c`` rebuilt the clock leaves, chains and tree on route-2's detailed
+placement and wrote the netlist of the tree stage. Its first four-state run
+did not compile: the tree, leaf and fanout cells had nets of their own
+names, which a netlist cannot hold (1,168 clashes left from the fanout
+trees, the rest from the tree). The flow now names those nets with _net;
+for this check the trial's fanout nets were renamed in its database.
+
+::
+
+   chain 0 core length 1627, bits compared   64, mismatches    0, X or Z    0  PASS
+   ...
+   chain 7 up   length  194, bits compared 1497, mismatches    0, X or Z    0  PASS
+   SCAN PASS
+   XCHECK PASS
+
+Every chain now ends on a flop with a reset, so the four-state check passes
+where route-1's chain 0 ended on an unreset FIFO entry.
+
 Not run: detailed routing, extraction and sign-off of this RTL.

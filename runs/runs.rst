@@ -130,3 +130,13 @@ the detailed router's markers. Cell area includes taps.
      -
      -
      - 07-clock-tree-trial.rst
+   * - route-2c
+     - 9694e2c
+     - clock leaves, chains and tree again, netlist for the own checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - 07-clock-tree-trial.rst

@@ -43,8 +43,8 @@ table of runs and runs/ a record of each.
 | context SRAM clocks against their plan | within 0.25 ns of 0.6 ns (ss) and 0.25 ns (ff) early | 0.63 ns early at ss (placement estimate) | route-2 |
 | clk_cfg against the clk_core mean | within 0.2 ns | -0.04 ns at ss (placement estimate) | route-2 |
 | hold-buffer area | under 8% of cell area | 17 hold buffers after the tree (route-2b); 0.59% routed on the first floorplan (route-1) | runs/07, runs/04 |
-| scan shift through every chain | every chain shifts | see the four-state row | route-2c |
-| no control output unknown after reset | none | see runs/07 | route-2c |
+| scan shift through every chain | every chain shifts | all 8 chains pass on the stitched netlist of the trial | route-2c, runs/07 |
+| no control output unknown after reset | none | passes on the stitched netlist of the trial, every chain ending on a flop with a reset | route-2c, runs/07 |
 | static IR drop, fed at the met5 strap ends | 3% per rail | 0.52% on vccd1, 0.48% on vssd1 (estimate, SRAMs at 8 mW each, first floorplan) | route-1 sign-off |
 | CI time | about 20 minutes | 15 min 40 s on this machine | make ci on a clean clone |
 
