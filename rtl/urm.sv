@@ -164,7 +164,7 @@ module urm
   logic [CHANNELS-1:0] alloc_request;
   logic [CHANNELS-1:0] alloc_grant;
   logic [PAGE_W-1:0] alloc_page;
-  logic pool_empty;
+  logic pool_empty_next;
   logic [CHANNELS-1:0] slot_request;
   write_slot_t [CHANNELS-1:0] slot;
   logic [CHANNELS-1:0] slot_grant;
@@ -190,7 +190,7 @@ module urm
       .alloc_request(alloc_request[channel]),
       .alloc_grant(alloc_grant[channel]),
       .alloc_page(alloc_page),
-      .pool_empty(pool_empty),
+      .pool_empty_next(pool_empty_next),
       .slot_request(slot_request[channel]),
       .slot(slot[channel]),
       .slot_grant(slot_grant[channel]),
@@ -304,7 +304,7 @@ module urm
     .alloc_request(alloc_request),
     .alloc_grant(alloc_grant),
     .alloc_page(alloc_page),
-    .pool_empty(pool_empty),
+    .pool_empty_next(pool_empty_next),
     .page_close_valid(page_close_valid),
     .page_close(page_close),
     .link_valid(bank_link_valid),

@@ -24,7 +24,7 @@ module urm_intake
   output logic alloc_request,
   input  logic alloc_grant,
   input  logic [PAGE_W-1:0] alloc_page,
-  input  logic pool_empty,
+  input  logic pool_empty_next,
 
   // write slot
   output logic slot_request,
@@ -196,12 +196,11 @@ module urm_intake
 
   assign crossing = |(word_ok & beyond_page);
   assign spare_missing = word_ok[0] && !dropping && (!fragment_active || crossing) && !spare_valid;
-  assign no_page = !spare_valid && pool_empty;
 
   // With no page left the words that still fit are written and the rest of
   // the fragment is dropped. A cut at a fragment start or on a full page
   // writes nothing, so it takes effect without a slot.
-  assign cut = spare_missing && pool_empty;
+  assign cut = spare_missing && no_page;
   assign cut_slot = cut && fragment_active && !beyond_page[0];
   assign cut_now = cut && !cut_slot;
 
@@ -414,20 +413,33 @@ module urm_intake
 
   // spare page
   logic spare_used;
+  logic spare_valid_next;
 
   assign spare_used = slot_taken && (!fragment_active || cross_now);
   assign alloc_request = !spare_valid;
 
+  always_comb begin
+    spare_valid_next = spare_valid;
+    if (alloc_grant) begin
+      spare_valid_next = 1'b1;
+    end else if (spare_used) begin
+      spare_valid_next = 1'b0;
+    end
+  end
+
+  // The pool's empty flag comes from across the die. It is registered here
+  // together with the spare, so that the cut and the slot request start
+  // from a flop of this intake.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spare_valid <= 1'b0;
       spare_page <= '0;
+      no_page <= 1'b0;
     end else begin
+      spare_valid <= spare_valid_next;
+      no_page <= !spare_valid_next && pool_empty_next;
       if (alloc_grant) begin
-        spare_valid <= 1'b1;
         spare_page <= alloc_page;
-      end else if (spare_used) begin
-        spare_valid <= 1'b0;
       end
     end
   end

@@ -17,7 +17,7 @@ module urm_page_pool
   input  logic [CHANNELS-1:0] alloc_request,
   output logic [CHANNELS-1:0] alloc_grant,
   output logic [PAGE_W-1:0] alloc_page,
-  output logic pool_empty,
+  output logic pool_empty_next,
   input  logic [CHANNELS-1:0] page_close_valid,
   input  page_close_t [CHANNELS-1:0] page_close,
   input  logic [BANKS-1:0] link_valid,
@@ -46,6 +46,7 @@ module urm_page_pool
   logic [PAGE_W-1:0] free_tail;
   logic [PAGE_W:0] free_count;
   logic [PAGE_W-1:0] count_page;
+  logic pool_empty;
 
   // release queue
   release_t [QUEUE_DEPTH-1:0] queue;
@@ -53,7 +54,6 @@ module urm_page_pool
   logic [3:0] queue_read_pointer;
   logic [4:0] queue_count;
 
-  assign pool_empty = free_head == free_tail;
   assign alloc_page = free_head;
   assign free_pages = free_count;
   assign release_queue_free = 5'(QUEUE_DEPTH) - queue_count;
@@ -106,6 +106,33 @@ module urm_page_pool
   logic counting;
 
   assign counting = count_page != free_tail;
+
+  // The empty flag is registered from the next head and tail, so that it
+  // still equals head == tail while allocation and the intakes' cut decision
+  // start from a flop. Each intake registers it again with its spare.
+  logic [PAGE_W-1:0] free_head_next;
+  logic [PAGE_W-1:0] free_tail_next;
+
+  assign free_head_next = alloc_taken ? link[free_head] : free_head;
+
+  always_comb begin
+    if (splice_valid) begin
+      free_tail_next = splice_chain.tail;
+    end else if (reader_release_valid) begin
+      free_tail_next = reader_release_page;
+    end else begin
+      free_tail_next = free_tail;
+    end
+  end
+
+  // Both outcomes of the allocation are compared with the next tail, and
+  // the grant selects between them at the end.
+  logic empty_after_alloc;
+  logic empty_without_alloc;
+
+  assign empty_after_alloc = link[free_head] == free_tail_next;
+  assign empty_without_alloc = free_head == free_tail_next;
+  assign pool_empty_next = alloc_taken ? empty_after_alloc : empty_without_alloc;
 
   // link writers: page close, banks, tail append, reader page
   logic [LINK_PORTS-1:0] link_port_valid;
@@ -202,6 +229,7 @@ module urm_page_pool
     if (!rst_n) begin
       free_head <= '0;
       free_tail <= PAGE_W'(PAGES - 1);
+      pool_empty <= 1'b0;
       free_count <= (PAGE_W + 1)'(PAGES - 1);
       count_page <= PAGE_W'(PAGES - 1);
       alloc_last_winner <= '0;
@@ -210,14 +238,11 @@ module urm_page_pool
       queue_read_pointer <= '0;
       queue_count <= '0;
     end else begin
+      free_head <= free_head_next;
+      free_tail <= free_tail_next;
+      pool_empty <= pool_empty_next;
       if (alloc_taken) begin
-        free_head <= link[free_head];
         alloc_last_winner <= alloc_channel;
-      end
-      if (splice_valid) begin
-        free_tail <= splice_chain.tail;
-      end else if (reader_release_valid) begin
-        free_tail <= reader_release_page;
       end
       if (counting) begin
         count_page <= link[count_page];
@@ -267,6 +292,8 @@ module urm_page_pool
         else $error("free count above the usable pages");
       assert (!(alloc_taken && pool_empty))
         else $error("allocation from an empty free list");
+      assert (pool_empty == (free_head == free_tail))
+        else $error("empty flag out of step with the free list");
     end
   end
 
