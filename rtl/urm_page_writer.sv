@@ -1,8 +1,9 @@
 // Page memory write port. Each cycle one requesting channel is chosen by
 // round-robin, and a second channel whose slot uses none of the first one's
 // lanes is added, taking the first such channel after the primary in the
-// round-robin order. Both are granted in the cycle of the request, and their
-// lane writes are registered onto port 0 of the four lane SRAMs.
+// round-robin order. Both are granted in the cycle of the request. Their lane
+// writes are registered here and once more beside the four lane SRAMs, which
+// takes them to port 0 a cycle later.
 module urm_page_writer
   import urm_pkg::*;
 (
@@ -107,40 +108,67 @@ module urm_page_writer
     end
   end
 
+  // The merge registers stand beside the writer and the port registers
+  // beside the SRAMs, so the run across the die to the page column has a
+  // cycle of its own.
+  logic [LANES-1:0] merge_write;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      merge_write <= '0;
       ram_write_enable <= '0;
     end else begin
-      ram_write_enable <= lane_write;
+      merge_write <= lane_write;
+      ram_write_enable <= merge_write;
     end
   end
 
-  // The address and data registers load on any request for their lane to
-  // keep the grant off the gate enable.
+  // The merge registers load on any request for their lane to keep the
+  // grant off the gate enable. The port registers load only on a write.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic lane_clk;
-    logic [LANE_ADDR_W-1:0] address;
-    logic [31:0] data;
+    logic merge_clk;
+    logic port_clk;
+    logic [LANE_ADDR_W-1:0] merge_address;
+    logic [31:0] merge_data;
+    logic [LANE_ADDR_W-1:0] port_address;
+    logic [31:0] port_data;
 
     urm_clock_gate u_clock_gate (
       .clk(clk),
       .enable(lane_requested[lane]),
       .test_enable(scan_en),
-      .gated_clk(lane_clk)
+      .gated_clk(merge_clk)
     );
 
-    always_ff @(posedge lane_clk or negedge rst_n) begin
+    always_ff @(posedge merge_clk or negedge rst_n) begin
       if (!rst_n) begin
-        address <= '0;
-        data <= '0;
+        merge_address <= '0;
+        merge_data <= '0;
       end else begin
-        address <= lane_address[lane];
-        data <= lane_data[lane];
+        merge_address <= lane_address[lane];
+        merge_data <= lane_data[lane];
       end
     end
 
-    assign ram_write_address[lane] = address;
-    assign ram_write_data[lane] = data;
+    urm_clock_gate u_port_gate (
+      .clk(clk),
+      .enable(merge_write[lane]),
+      .test_enable(scan_en),
+      .gated_clk(port_clk)
+    );
+
+    always_ff @(posedge port_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_address <= '0;
+        port_data <= '0;
+      end else begin
+        port_address <= merge_address;
+        port_data <= merge_data;
+      end
+    end
+
+    assign ram_write_address[lane] = port_address;
+    assign ram_write_data[lane] = port_data;
   end
 
   // invariants
