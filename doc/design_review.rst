@@ -592,6 +592,23 @@ written. Rows A to C come from a second reading of the fixed plan.
        readings then agree on every cycle.
      - make function (the bench on the RTL as Yosys reads it),
        test=interleave
+   * - G
+     - The placement estimate of the RTL after the release-path change
+       misses setup on clk_core by 6.0 ns at the slow corner with ideal
+       clocks. The path starts at the pool's tail register, compares head and
+       tail for the empty flag, crosses to the intakes, runs through the
+       cut and the slot's lanes, the writer's grant and the lane merge, and
+       crosses the die again to the write registers beside the page column.
+       Wire repeaters take 1.7 ns after the compare and 2.7 ns before the
+       write registers.
+     - serious
+     - The empty flag is registered from the next head and tail, and each
+       intake registers no_page from it, so no path leads from the free
+       list to the writer in one cycle. The merged writes are registered
+       once more beside the page column, which moves every page write one
+       cycle later. Nothing seen at the ports changes.
+     - make bench, make synth and a slow-corner STA of its netlist, the
+       next placement run
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows
@@ -601,7 +618,8 @@ freeze. Rows CQ to CQ-10 come from the review of the shared completion
 queue. Rows R to R6 come from a review of the reader's rate, R being the case
 that started it and R1 to R6 what the review of the revised derivation
 found. Row F was found when the interleave run failed on the RTL as Yosys
-reads it. Rows FP to FP-12 come from the review of the redesigned floorplan
+reads it. Row G was found on the placement estimate of the RTL after the
+release-path change. Rows FP to FP-12 come from the review of the redesigned floorplan
 and clock structure, and the figures in their fixes from the placement
 estimate of the frozen RTL. CQ-1, R2, FP-1 and FP-7 are still open.
 

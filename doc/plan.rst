@@ -152,9 +152,19 @@ a fragment moves from a full page onto its next.
 Each cycle the writer picks one requesting channel by round-robin and adds at
 most one more whose lanes do not overlap the first one's, taking the first
 such channel after it in round-robin order. Both are granted in the cycle of
-the request, and the merged lane writes are registered onto port 0 of the
-four lane SRAMs. Partial slots appear only after an input gap or at a
+the request. Partial slots appear only after an input gap or at a
 fragment's end, so merging mostly pairs the short last slots of frames.
+
+The merged lane writes are registered twice: in the merge registers beside
+the writer and in the port registers beside the page column, which drive
+port 0 of the four lane SRAMs. A word granted in cycle ``n`` is therefore
+written into its SRAM at edge ``n + 3``. The second register gives the run
+from the writer to the page column a cycle of its own (see Timing budgets).
+The write is still far ahead of any read of the word, because the reader only
+reads frames from the completion queue. The fragment's operation is
+registered at edge ``n + 1`` and its completion is pushed in B2 at edge
+``n + 5`` at the earliest, so the reader can present the word's address at
+edge ``n + 6`` at the earliest.
 
 An intake never waits for a page. It holds one spare page and asks the pool
 for another as soon as it has used it. When a word needs a new page and the
@@ -284,6 +294,13 @@ and is never handed out, so the list's tail is always owned by the list and
 the list is empty when head equals tail. Without the anchor, an intake could
 pop the last page while a release appends behind it, writing a link in a
 page the intake now owns.
+
+The empty flag is registered. The pool compares the head and tail that it
+is about to load, so the flag equals head = tail in every cycle, but
+allocation and the intakes start from a flop. Each intake registers the
+next flag again together with its next spare state, as no_page (no spare
+and the list empty), and its cut decision and slot request start from that
+flop. Nothing seen at the ports changes.
 
 Allocation gives one page a cycle, by round-robin among the intakes that
 ask, and sets head to link[head]. Pages come back at the tail, up to two
@@ -1449,6 +1466,45 @@ With both the synthesised netlist has 75,980 cells of 613,735 um2. The
 outline stays the frozen one, so the utilisation at the floorplan rises to
 46.7%.
 
+A third change cuts a path that the placement estimate of the release-path
+RTL (slow corner, ideal clocks) found 6.0 ns too long on clk_core. It ran
+from the pool's tail register through the empty compare, across to the
+intakes' cut and slot lanes, through the writer's grant and lane merge, and
+across the die again to the write registers beside the page column. Wire
+repeaters took 1.7 ns after the compare and 2.7 ns before the registers.
+The empty flag is now registered (see Page pool and free list), and the
+merged writes are registered a second time beside the page column (see
+Write slots and the page writer). Nothing seen at the ports changes, and the
+bench gives the same figures. On the synthesised netlists, timed by OpenSTA
+at the slow corner with ideal clocks and without wires, the paths compare as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - Before
+     - After
+   * - pool tail register to the write registers
+     - 25 cells, 8.19 ns
+     - none
+   * - pool to the intakes' no_page
+     -
+     - 16 cells, 6.07 ns
+   * - intake registers to the write registers (merge registers after)
+     - 34 cells, 7.95 ns
+     - 25 cells, 7.74 ns
+   * - merge registers to the port registers
+     -
+     - no logic
+   * - synthesised netlist
+     - 80,379 cells, 641,141 um2
+     - 80,160 cells, 644,049 um2
+
+The before column is a synthesis of the commit ahead of the change with
+the same tools. The layout has not been run on the changed RTL.
+
 SRAM columns
 ------------
 
@@ -1959,6 +2015,18 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        the tail
    * - count pointer
      - one cycle from C through link[C], a 128:1 mux of 7 bits, back into C
+   * - empty flag
+     - one cycle from the head, the tail and the queue's read pointer,
+       through link[head] and two 7-bit compares with the next tail, which
+       the allocation grant selects between, into the pool's flag and across
+       the die into each intake's no_page
+   * - write slot
+     - one cycle from the intake's registers (FIFO head window, spare and
+       no_page, page room) through the slot's lanes, the writer's grant and
+       the lane merge into the merge registers
+   * - write port
+     - one cycle from the merge registers, a wire across the die, into the
+       port registers beside the page column
    * - grant limit
      - one cycle from the queue count and the count of operations in B0 to
        B2 (both registers), through the subtraction, the limit and the bank
