@@ -947,9 +947,10 @@ four. Each read-ahead queue is built as four banks of six entries, entry
 ``e`` in bank ``e mod 4``, so that its four oldest entries lie in four banks
 and need a 6:1 row select and a 4:1 rotation rather than four 24:1 muxes.
 
-**Cost.** make synth gives 75,980 cells and 613,735 um2 for the block,
-against 67,565 and 525,490 um2 at freeze, so these sizes cost 8,415 cells
-and 88,245 um2 (17%), the page writer's index fix included. Most of it is the 2,304 flops of the added read-ahead
+**Cost.** On the frozen RTL with only this change, make synth gave 75,980
+cells and 613,735 um2 against 67,565 and 525,490 um2 at freeze, so these
+sizes cost 8,415 cells and 88,245 um2 (17%), the page writer's index fix
+included. Most of it is the 2,304 flops of the added read-ahead
 words, about 46,000 um2, and the head and descriptor muxes. The floorplan
 consequence is given under RTL freeze. On the synthesised netlist with ideal
 clocks at the slow corner, the reader's worst path into a register is the
@@ -1493,8 +1494,9 @@ queue grew (see Reader rate), and the page writer's partner search now
 indexes the channels with unsigned values, because Yosys read the signed
 index that it had as out of range for channels 2 and 3 and never paired them.
 With every change of the second review in, the flow's synthesised netlist
-has 80,379 cells of 641,141 um2 (the unit table above). The outline stays the
-frozen one, so the utilisation at the floorplan rises to 47.2%.
+had 80,379 cells of 641,141 um2 (the unit table above), and 80,160 cells of
+644,049 um2 after the third change below. The outline stays the frozen one,
+so the utilisation at the floorplan rises to about 47%.
 
 A third change cuts a path that the placement estimate of the release-path
 RTL (slow corner, ideal clocks) found 6.0 ns too long on clk_core. It ran
