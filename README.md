@@ -33,7 +33,7 @@ table of runs and runs/ a record of each.
 | longest crossbar stop, release case | within what the intake FIFOs absorb (2 cycles at 8 Gb/s) | 0 cycles beyond one | bench test=stall,release_starve |
 | last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run | bench |
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | bench test=peak |
-| size | planned about 36,000 instances | 80,379 cells, 641,141 um2 at synthesis; the specification's unit table replaces the plan | route-3, 9054902 |
+| size | planned about 36,000 instances | 80,160 cells, 644,049 um2 at synthesis of this RTL (80,379 and 641,141 before the allocation path was cut, route-3); the specification's unit table replaces the plan | make synth; route-3, 9054902 |
 | outline | frozen at 2,667.615 x 2,056.63 um | held; 47.2% utilisation at the floorplan | route-3, 9054902 |
 | global route overflow, usual 0.2 layer reserve | none | 0 before the tree (fp-1); 15,566 after the tree and repair at a density of 0.5 (route-2b) | runs/06, runs/07 |
 | setup, slow corner | no negative slack | -6.70 ns after the tree (route-2b), -1.59 ns after setup repair on the same database; routed and extracted only on the first floorplan (-9.51 ns, route-1) | runs/07, runs/04 |
