@@ -33,6 +33,8 @@ table of runs and runs/ a record of each.
 | longest crossbar stop, release case | within what the intake FIFOs absorb (2 cycles at 8 Gb/s) | 0 cycles beyond one | bench test=stall,release_starve |
 | last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run | bench |
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | bench test=peak |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants, CI run of this commit's RTL |
+| coverage, lines and branches | 90% | 99.3% and 98.8% | signoff coverage, CI run of this commit's RTL |
 | size | planned about 36,000 instances | 80,160 cells, 644,049 um2 at synthesis of this RTL (80,379 and 641,141 before the allocation path was cut, route-3); the specification's unit table replaces the plan | make synth; route-3, 9054902 |
 | outline | frozen at 2,667.615 x 2,056.63 um | held; 47.2% utilisation at the floorplan | route-3, 9054902 |
 | global route overflow, usual 0.2 layer reserve | none | 0 before the tree (fp-1); 15,566 after the tree and repair at a density of 0.5 (route-2b) | runs/06, runs/07 |
