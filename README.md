@@ -48,7 +48,7 @@ table of runs and runs/ a record of each.
 | scan shift through every chain | every chain shifts | all 8 chains pass on the stitched netlist of the trial | route-2c, runs/07 |
 | no control output unknown after reset | none | passes on the stitched netlist of the trial, every chain ending on a flop with a reset | route-2c, runs/07 |
 | static IR drop, fed at the met5 strap ends | 3% per rail | 0.52% on vccd1, 0.48% on vssd1 (estimate, SRAMs at 8 mW each, first floorplan) | route-1 sign-off |
-| CI time | about 20 minutes | 15 min 40 s on this machine | make ci on a clean clone |
+| CI time | about 20 minutes | 17 min 45 s on this machine (15 min 40 s before the last RTL change) | make ci on a clean clone of 6bc8872 |
 
 ## What is closed and what is open
 
@@ -67,7 +67,7 @@ clk_cfg sized to the clk_core mean); chains along the clock leaves that end
 on flops with a reset; timing and diode repair after global routing, diode
 rounds after detailed routing and an ECO stage (`make eco`); the hand-off
 views and their read-back (`make handoff`, built so far from route-1); and a
-CI that runs in about 16 minutes.
+CI that runs in about 18 minutes.
 
 Open, with their figures in signoff/pending:
 
