@@ -5,6 +5,8 @@ import sys
 from openroad import Design, Tech
 import odb
 
+from clusters import clusters
+
 build = os.environ["BUILD"]
 
 tech = Tech()
@@ -55,20 +57,6 @@ def centre(inst):
     return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
 
 
-def clusters(items, limit):
-    """Splits (x, y, payload) items at the median of the longer side until each part has at most
-    limit items within max_span."""
-    xs = [item[0] for item in items]
-    ys = [item[1] for item in items]
-    span = max(max(xs) - min(xs), max(ys) - min(ys))
-    if len(items) <= limit and (len(items) == 1 or span <= max_span):
-        return [items]
-    axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
-    ordered = sorted(items, key=lambda item: item[axis])
-    half = len(ordered) // 2
-    return clusters(ordered[:half], limit) + clusters(ordered[half:], limit)
-
-
 def group_centre(group):
     return sum(item[0] for item in group) // len(group), sum(item[1] for item in group) // len(group)
 
@@ -85,7 +73,7 @@ def is_gate(inst):
 def split_gate(gate):
     """Gives each group of the gate's registers a gate of its own; returns the number of gates."""
     gated = gate.findITerm("GCLK").getNet()
-    groups = clusters(register_pins(gated), gate_fanout)
+    groups = clusters(register_pins(gated), gate_fanout, max_span)
     connections = {pin: gate.findITerm(pin).getNet() for pin in ("CLK", "GATE", "SCE")}
     for index, group in enumerate(groups):
         cell = master(cell_for(gate_cells, len(group)))
@@ -118,7 +106,7 @@ for domain, mux_name in roots.items():
 
     # ungated registers: a leaf buffer for each group
     ungated = [item for item in register_pins(root) if not is_gate(item[2].getInst())]
-    groups = clusters(ungated, leaf_fanout)
+    groups = clusters(ungated, leaf_fanout, max_span)
     for index, group in enumerate(groups):
         name = f"clock_{domain}_leaf_{index}"
         leaf = odb.dbInst_create(block, master(cell_for(leaf_cells, len(group))), name)

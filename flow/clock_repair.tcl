@@ -10,11 +10,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
-repair_design -slew_margin 10 -cap_margin 10
-# Its last-gasp phase ran for over 25 minutes on a -6.7 ns path without a
-# gain, so it is left out.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 8
+repair_stage 0.05
 
 detailed_placement
 check_placement -verbose

@@ -27,9 +27,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 0.02 -setup_margin 0.0 -max_buffer_percent 8
+repair_stage 0.02
 detailed_placement
 
 set touched 0

@@ -5,6 +5,8 @@ import sys
 from openroad import Design, Tech
 import odb
 
+from clusters import clusters
+
 build = os.environ["BUILD"]
 
 tech = Tech()
@@ -36,18 +38,6 @@ def master(name):
 def location(iterm):
     box = iterm.getInst().getBBox()
     return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
-
-
-def clusters(items, limit):
-    """Splits (x, y, payload) items at the median of the longer side until each part has at most limit items."""
-    if len(items) <= limit:
-        return [items]
-    xs = [item[0] for item in items]
-    ys = [item[1] for item in items]
-    axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
-    ordered = sorted(items, key=lambda item: item[axis])
-    half = len(ordered) // 2
-    return clusters(ordered[:half], limit) + clusters(ordered[half:], limit)
 
 
 def drive(net_name, level, group, cell):

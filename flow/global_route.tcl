@@ -27,9 +27,7 @@ report_worst_slack -min -digits 3
 # repair against the routed wire
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 8
+repair_stage 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 

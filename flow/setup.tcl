@@ -99,3 +99,12 @@ proc read_flow_constraints {} {
   unset_case_analysis $enables
   set_false_path -from $enables
 }
+
+# Slew and load, setup and hold repair, as each stage after the clock tree
+# runs it. Setup repair leaves out its last-gasp phase, which ran for over
+# 25 minutes on a -6.7 ns path without a gain.
+proc repair_stage {margin} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_last_gasp -verbose
+  repair_timing -hold -hold_margin $margin -setup_margin 0.0 -max_buffer_percent 8
+}
