@@ -140,3 +140,13 @@ the detailed router's markers. Cell area includes taps.
      -
      -
      - 07-clock-tree-trial.rst
+   * - route-3
+     - 9054902
+     - clock tree and repair, three-round global route probe
+     - -1.089
+     - -1,119.555
+     - 0.050
+     - 600 after 3 rounds
+     -
+     - 641,141 at synthesis (80,379 cells)
+     - 08-spread-placement.rst

@@ -37,14 +37,14 @@ table of runs and runs/ a record of each.
 | coverage, lines and branches | 90% | 99.3% and 98.8% | signoff coverage, CI run of this commit's RTL |
 | size | planned about 36,000 instances | 80,160 cells, 644,049 um2 at synthesis of this RTL (80,379 and 641,141 before the allocation path was cut, route-3); the specification's unit table replaces the plan | make synth; route-3, 9054902 |
 | outline | frozen at 2,667.615 x 2,056.63 um | held; 47.2% utilisation at the floorplan | route-3, 9054902 |
-| global route overflow, usual 0.2 layer reserve | none | 0 before the tree (fp-1); 15,566 after the tree and repair at a density of 0.5 (route-2b) | runs/06, runs/07 |
-| setup, slow corner | no negative slack | -6.70 ns after the tree (route-2b), -1.59 ns after setup repair on the same database; routed and extracted only on the first floorplan (-9.51 ns, route-1) | runs/07, runs/04 |
-| hold, fast corner | no negative slack | -0.05 ns after the tree and 17 hold buffers (route-2b) | runs/07 |
-| insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 2.61 to 3.77 ns, clk_up 2.31 to 2.65 ns at ss (placement estimate) | route-2, runs/07 |
-| skew outside the schedule | at most 0.6 ns | about 1.1 ns at ss (placement estimate) | route-2 |
-| context SRAM clocks against their plan | within 0.25 ns of 0.6 ns (ss) and 0.25 ns (ff) early | 0.63 ns early at ss (placement estimate) | route-2 |
-| clk_cfg against the clk_core mean | within 0.2 ns | -0.04 ns at ss (placement estimate) | route-2 |
-| hold-buffer area | under 8% of cell area | 17 hold buffers after the tree (route-2b); 0.59% routed on the first floorplan (route-1) | runs/07, runs/04 |
+| global route overflow, usual 0.2 layer reserve | none | 0 before the tree (fp-1); after the tree, 15,566 after three rounds at a density of 0.5 (route-2b) and 600 at 0.4, routability-driven (route-3) | runs/06, runs/07, runs/08 |
+| setup, slow corner | no negative slack | -1.09 ns after the tree and its repair (route-3, placement estimate, before the allocation path was cut); routed and extracted only on the first floorplan (-9.51 ns, route-1) | runs/08, runs/04 |
+| hold, fast corner | no negative slack | met at a 0.05 ns margin after 17 hold buffers (route-3, placement estimate) | runs/08 |
+| insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 2.40 to 3.90 ns, clk_up 2.61 to 3.00 ns at ss (placement estimate); 2.61 to 3.77 ns at density 0.5 (route-2) | route-3, runs/08 |
+| skew outside the schedule | at most 0.6 ns | about 1.5 ns at ss (placement estimate) | route-3 |
+| context SRAM clocks against their plan | within 0.25 ns of 0.6 ns (ss) and 0.25 ns (ff) early | 0.70 ns early at ss, 0.29 ns at ff (placement estimate) | route-3 |
+| clk_cfg against the clk_core mean | within 0.2 ns | +0.19 ns at ss, -0.06 ns at ff (placement estimate) | route-3 |
+| hold-buffer area | under 8% of cell area | 17 hold buffers after the tree (route-3); 0.59% routed on the first floorplan (route-1) | runs/08, runs/04 |
 | scan shift through every chain | every chain shifts | all 8 chains pass on the stitched netlist of the trial | route-2c, runs/07 |
 | no control output unknown after reset | none | passes on the stitched netlist of the trial, every chain ending on a flop with a reset | route-2c, runs/07 |
 | static IR drop, fed at the met5 strap ends | 3% per rail | 0.52% on vccd1, 0.48% on vssd1 (estimate, SRAMs at 8 mW each, first floorplan) | route-1 sign-off |
@@ -73,15 +73,17 @@ Open, with their figures in signoff/pending:
 
 * Routing of the current RTL. After the clock tree the pool, reader, queue
   and FIFO packed into the east half of the logic region at a placement
-  density of 0.5 and overflowed there; the flow now places at 0.4 with
-  routability-driven placement, which no run has taken through global
-  routing yet.
+  density of 0.5 and overflowed there; at 0.4 with routability-driven
+  placement three global-route rounds leave 600 of overflow at met1 and
+  met2 loads near 60% (route-3), and no full global or detailed route of it
+  has ended.
 * Setup. The worst path ran from the pool's free list through the intakes'
   page allocation into the writer's output register; the pool, intakes and
   writer were changed for it (design review row G), but no layout of that
   RTL exists yet.
-* The clock tree's spread (about 1.1 ns at the placement estimate) and its
-  slowest sinks, up to 0.27 ns over the insertion cap.
+* The clock tree's spread (about 1.5 ns at the placement estimate of the
+  spread placement) and its slowest sinks, up to 0.4 ns over the insertion
+  cap.
 * The workload rate (row R2): 20-byte fragments sent in step on all four
   channels reach only about 6.2 Gb/s through the page write port.
 * The completion queue still drops frames in the review's worst burst at
