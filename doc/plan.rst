@@ -1755,9 +1755,12 @@ columns, and they end on the columns' inner edges and in the channels.
 Placement
 ---------
 
-Logic fills about 20% of the region between the columns, so global placement
-runs at a target density of 0.5, which keeps each unit compact. It runs in
-three steps:
+Logic fills about 30% of the region between the columns once it is
+repaired. Global placement runs at a target density of 0.4 and inflates
+cells where its routing estimate is congested. At 0.5 the pool, reader,
+queue and FIFO packed into the east half of the region, and the global
+route after the clock tree overflowed there while the north and south of
+the region stayed empty (run records). It runs in three steps:
 
 #. A wirelength-driven global placement, which is the ground for the fanout
    trees.
@@ -1766,15 +1769,18 @@ three steps:
    side into clusters of at most 24, with a buf_4 at each cluster's centre,
    and the buffers are clustered again by 12 under buf_8 levels. On the
    frozen RTL that gives 512 leaf buffers, then 64 and 8 buf_8, for each net.
-#. Timing-driven global placement with one timing step at 30% overflow.
-   Placement moves the tree buffers with their loads.
+#. Timing-driven global placement with one timing step at 30% overflow,
+   whose buffers are not kept, since they land in chains on short wires
+   once the cells have spread. Placement moves the tree buffers with their
+   loads.
 
 We build the two trees before the timing-driven pass because its
 repair_design otherwise rebuffers both nets from scratch at every timing
 step, which took an hour. The clock gates are copied later (Clock trees,
 below), and repair_design after the clock tree rebuffers the scan-enable
-leaves that the copies load. Port buffers, tie cells, slew and load repair,
-setup repair and detailed placement follow.
+leaves that the copies load. Port buffers, tie cells, slew and load repair
+and detailed placement follow; setup is repaired once the clock trees are
+built.
 
 Global routing of the timing-driven placement of the frozen RTL in this
 floorplan, before the clock tree and with an adjustment of 0.2 on every
