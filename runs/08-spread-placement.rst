@@ -7,9 +7,9 @@ the cut of the allocation path (commit 9054902: shared completion queue,
 release path, register writes, 24-word read-ahead), with the placement
 changed after route-2b: a target density of 0.4 instead of 0.5,
 routability-driven, and none of the timing-driven step's buffers kept.
-It went through the clock tree and its repair; its global route had not
-ended when this record was written, so its congestion is judged by a
-three-round probe on the tree's database.
+It went through the clock tree and its repair and a full global route; the
+repair against the global route's parasitics was still running when this
+record was written.
 
 Synthesis gave 80,379 cells of 641,141 um2, 47.2% utilisation at the
 frozen outline.
@@ -98,6 +98,29 @@ the spread and the larger reader, so met1 and met2 run at 56 to 60% of their
 tracks on average: the full route's rounds have to remove the rest, and a
 detailed route at that load will be long.
 
-Not run: the full global route with repair and diodes to its end, detailed
-routing, extraction and sign-off. The cut of the allocation path (design
+Full global route
+=================
+
+The full route on the repaired database (flow/global_route.tcl) removed the
+rest in its congestion rounds, 8 minutes 43 seconds in all:
+
+::
+
+   met1            818384        498647           60.93%             0 /  0 /  0
+   met2            821242        467297           56.90%             0 /  0 /  0
+   met3            575635        264439           45.94%             0 /  0 /  0
+   met4            379604        117596           30.98%             0 /  0 /  0
+   met5             75132         22317           29.70%             0 /  0 /  0
+   Total          2669997       1370296           51.32%             0 /  0 /  0
+   worst slack max -2.109
+   worst slack min 0.004
+
+That meets the floorplan's test: no overflow with the kit's usual reserve.
+Whether a clock net took a detour was not measured. Setup against the
+global routes' parasitics starts at -2.11 ns, 1.0 ns worse than the
+placement estimate, and repair against them was at -1.52 ns when this
+record was written.
+
+Not run: the end of that repair, diode repair, detailed routing, extraction
+and sign-off. The cut of the allocation path (design
 review row G) came after this run.

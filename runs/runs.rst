@@ -150,3 +150,13 @@ the detailed router's markers. Cell area includes taps.
      -
      - 641,141 at synthesis (80,379 cells)
      - 08-spread-placement.rst
+   * - route-3, global route
+     - 9054902
+     - full global route after the tree and its repair
+     - -2.109
+     -
+     - 0.004
+     - 0
+     -
+     -
+     - 08-spread-placement.rst

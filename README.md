@@ -37,8 +37,8 @@ table of runs and runs/ a record of each.
 | coverage, lines and branches | 90% | 99.3% and 98.8% | signoff coverage, CI run of this commit's RTL |
 | size | planned about 36,000 instances | 80,160 cells, 644,049 um2 at synthesis of this RTL (80,379 and 641,141 before the allocation path was cut, route-3); the specification's unit table replaces the plan | make synth; route-3, 9054902 |
 | outline | frozen at 2,667.615 x 2,056.63 um | held; 47.2% utilisation at the floorplan | route-3, 9054902 |
-| global route overflow, usual 0.2 layer reserve | none | 0 before the tree (fp-1); after the tree, 15,566 after three rounds at a density of 0.5 (route-2b) and 600 at 0.4, routability-driven (route-3) | runs/06, runs/07, runs/08 |
-| setup, slow corner | no negative slack | -1.09 ns after the tree and its repair (route-3, placement estimate, before the allocation path was cut); routed and extracted only on the first floorplan (-9.51 ns, route-1) | runs/08, runs/04 |
+| global route overflow, usual 0.2 layer reserve | none | 0 after the tree and repair at a density of 0.4, routability-driven, met1 at 61% (route-3); 15,566 after three rounds at 0.5 (route-2b); 0 before the tree (fp-1) | runs/08, runs/07, runs/06 |
+| setup, slow corner | no negative slack | -2.11 ns against the global routes after the tree and its repair, -1.09 ns at the placement estimate (route-3, before the allocation path was cut); routed and extracted only on the first floorplan (-9.51 ns, route-1) | runs/08, runs/04 |
 | hold, fast corner | no negative slack | met at a 0.05 ns margin after 17 hold buffers (route-3, placement estimate) | runs/08 |
 | insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 2.40 to 3.90 ns, clk_up 2.61 to 3.00 ns at ss (placement estimate); 2.61 to 3.77 ns at density 0.5 (route-2) | route-3, runs/08 |
 | skew outside the schedule | at most 0.6 ns | about 1.5 ns at ss (placement estimate) | route-3 |
@@ -74,9 +74,8 @@ Open, with their figures in signoff/pending:
 * Routing of the current RTL. After the clock tree the pool, reader, queue
   and FIFO packed into the east half of the logic region at a placement
   density of 0.5 and overflowed there; at 0.4 with routability-driven
-  placement three global-route rounds leave 600 of overflow at met1 and
-  met2 loads near 60% (route-3), and no full global or detailed route of it
-  has ended.
+  placement the global route ends without overflow, with met1 and met2
+  near 60% of their tracks (route-3), but no detailed route of it has run.
 * Setup. The worst path ran from the pool's free list through the intakes'
   page allocation into the writer's output register; the pool, intakes and
   writer were changed for it (design review row G), but no layout of that
