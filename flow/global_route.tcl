@@ -24,10 +24,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# repair against the routed wire
+# Repair against the routed wire. The resizer reroutes the nets that it
+# changes itself; only the legalisation after it runs inside an incremental
+# block (wrapping the repair too counted its reroutes twice: GRT-0228, an edge
+# usage of 65535, in route-3).
+repair_stage 0.05
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_route -start_incremental
-repair_stage 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 
