@@ -154,12 +154,25 @@ def down_and_up(flops):
     return ordered
 
 
-def ends_on_reset(flops):
-    """Moves the chain's last flop with a reset or set to its end, so that scan_out is known after reset."""
-    for position in range(len(flops) - 1, -1, -1):
-        if any(flops[position].findITerm(pin) is not None for pin in reset_pins):
-            return flops[:position] + flops[position + 1:] + [flops[position]]
-    sys.exit(f"no flop with a reset in the chain from {flops[0].getName()}")
+# A chain ends on the flop with a reset or set that lies nearest its
+# scan_out port, so that scan_out is known after reset and its functional
+# mode output budget (10.3 ns of the clk_cfg period) leaves the last flop
+# enough time. Ending on the last such flop in leaf order left route-3's
+# chain 0 ending in the middle of the die, 0.92 ns short of that budget.
+def ends_on_reset(flops, port):
+    box = port_net(port).getBBox()
+    port_x, port_y = microns((box.xMin() + box.xMax()) / 2), microns((box.yMin() + box.yMax()) / 2)
+    best = None
+    for position, inst in enumerate(flops):
+        if any(inst.findITerm(pin) is not None for pin in reset_pins):
+            x, y = centre(inst)
+            distance = abs(x - port_x) + abs(y - port_y)
+            if best is None or distance < best[0]:
+                best = (distance, position)
+    if best is None:
+        sys.exit(f"no flop with a reset in the chain from {flops[0].getName()}")
+    position = best[1]
+    return flops[:position] + flops[position + 1:] + [flops[position]]
 
 
 def port_net(name):
@@ -184,17 +197,37 @@ for domain in chains_per_domain:
             stitched.append((inst, net))
         else:
             sys.exit(f"{inst.getName()} is not a scan flop")
-    domains[domain] = down_and_up(stitched) if domain == "up" else along_leaves(stitched)
+    domains[domain] = stitched
     print(f"{domain}: {len(flops)} registers, {len(stitched)} in chains")
 
 print(f"{len(unscanned)} synchroniser first stages returned to plain flops")
 
-# six equal core chains cut from the leaf order, then cfg and up
+# Six core chains in vertical stripes of whole leaves with about equal
+# flop counts, then cfg and up. Every chain runs down and up its stripe, so
+# that its end lies near the north edge with its scan_out port. Chains cut
+# from one serpentine over the die ended their southern chains up to 1.4 mm
+# from their ports.
+def stripes(flops, count):
+    leaves = {}
+    for inst, net in flops:
+        leaves.setdefault(net.getName(), []).append((inst, net))
+
+    def leaf_x(name):
+        return sum(centre(inst)[0] for inst, _ in leaves[name]) / len(leaves[name])
+
+    groups = [[] for _ in range(count)]
+    taken = 0
+    for name in sorted(leaves, key=leaf_x):
+        groups[min(count - 1, taken * count // len(flops))] += leaves[name]
+        taken += len(leaves[name])
+    return groups
+
+
 chains = []
 for domain, count in chains_per_domain.items():
-    flops = domains[domain]
-    for index in range(count):
-        chains.append((domain, ends_on_reset(flops[index * len(flops) // count:(index + 1) * len(flops) // count])))
+    for stripe in stripes(domains[domain], count):
+        chain = along_leaves(stripe) if domain == "cfg" else down_and_up(stripe)
+        chains.append((domain, ends_on_reset(chain, f"scan_out[{len(chains)}]")))
 
 report = []
 for index, (domain, flops) in enumerate(chains):
