@@ -28,7 +28,12 @@ report_worst_slack -min -digits 3
 # changes itself; only the legalisation after it runs inside an incremental
 # block (wrapping the repair too counted its reroutes twice: GRT-0228, an edge
 # usage of 65535, in route-3).
-repair_stage 0.05
+# Setup repair stops after 1,500 iterations here: on route-3 it spent 30
+# minutes and 1,900 iterations against the global routes with the worst path
+# stuck at -1.50 ns.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -max_iterations 1500 -verbose
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 8
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_route -start_incremental
 detailed_placement
