@@ -110,10 +110,13 @@ $(BUILD)/4_2_repair.odb: $(BUILD)/4_1_clock.odb flow/clock_repair.tcl
 SRAM_ANTENNA_GATE_AREA := 0.06
 export SRAM_ANTENNA_GATE_AREA
 
-$(BUILD)/5_1_groute.odb: $(BUILD)/4_2_repair.odb flow/global_route.tcl flow/route_layers.tcl
+$(BUILD)/5_1_repaired.odb: $(BUILD)/4_2_repair.odb flow/global_route.tcl flow/route_layers.tcl flow/sram_antenna.tcl
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/5_1_groute.log
 
-$(BUILD)/5_2_route.odb: $(BUILD)/5_1_groute.odb flow/detail_route.tcl flow/route_layers.tcl
+$(BUILD)/5_1_groute.odb: $(BUILD)/5_1_repaired.odb flow/route_prepare.tcl flow/route_layers.tcl flow/sram_antenna.tcl
+	$(OPENROAD) flow/route_prepare.tcl 2>&1 | tee $(BUILD)/logs/5_1_prepare.log
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_groute.odb flow/detail_route.tcl flow/route_layers.tcl flow/fill.tcl
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/5_2_route.log
 
 # congestion map of the repaired placement's global route; the heat map
@@ -132,7 +135,7 @@ $(BUILD)/eco/urm_%.spef: $(BUILD)/5_2_route.odb flow/handoff/extract.tcl flow/ha
 	mkdir -p $(BUILD)/eco
 	HANDOFF=$(BUILD)/eco CORNER=$* DATABASE=$< $(OPENROAD) flow/handoff/extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract_$*.log
 
-$(BUILD)/6_1_eco.odb: $(BUILD)/5_2_route.odb $(ECO_SPEF) flow/eco.tcl
+$(BUILD)/6_1_eco.odb: $(BUILD)/5_2_route.odb $(ECO_SPEF) flow/eco.tcl flow/fill.tcl
 	SPEF_SLOW=$(word 1,$(ECO_SPEF)) SPEF_FAST=$(word 2,$(ECO_SPEF)) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/6_1_eco.log
 
 .PHONY: eco

@@ -16,4 +16,7 @@ for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
 }
 check_antennas
 
+source flow/fill.tcl
+global_connect
+check_supply_pins
 write_db $build/5_2_route.odb

@@ -56,7 +56,7 @@ for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
 }
 check_antennas
 
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+source flow/fill.tcl
 global_connect
 check_supply_pins
 write_db $build/6_1_eco.odb
