@@ -160,3 +160,33 @@ the detailed router's markers. Cell area includes taps.
      -
      -
      - 08-spread-placement.rst
+   * - route-4
+     - a1b30bf
+     - second planned tree and striped chains; cut during the clock repair
+     - -4.051 (ideal clocks)
+     - -1,397.566
+     -
+     -
+     -
+     - 644,049 at synthesis (80,160 cells)
+     - 09-tree-v2-and-route-5.rst
+   * - route-5, global route
+     - c792dd3
+     - global route after the tree and its repair
+     - -1.470
+     - -164.076
+     - 0.052
+     - 0
+     -
+     - 644,049 at synthesis (80,160 cells)
+     - 09-tree-v2-and-route-5.rst
+   * - route-5, detailed route on 0.2 guides
+     - bec2a35
+     - detailed routing, stopped in its third pass
+     -
+     -
+     -
+     - 0
+     - 153,650 after the second pass
+     -
+     - 09-tree-v2-and-route-5.rst
