@@ -400,9 +400,11 @@ written. Rows A to C come from a second reading of the fixed plan.
        corner, 3.49 ns with the 5% derate, so a clk_core sink at the nominal
        depth uses the whole 3.5 ns cap and any later one exceeds it.
      - serious
-     - Open. The structure is at its minimum depth for the load. At the
-       placement estimate clk_core flops reach 2.90 to 3.72 ns (median
-       3.36 ns, 17% over 3.5 ns).
+     - Open. The structure is at its minimum depth for the load. With a
+       clkbuf_16 after each mux, taps wider than 400 um cut and the early
+       taps' inverters downsized, clk_core flops reach 2.30 to 3.59 ns at
+       the placement estimate of route-5 (mean 3.10 ns), so the latest are
+       0.09 ns over the cap.
      - clock-tree step and clock report at both corners
    * - FP-2
      - One clkbuf_8 beside each page SRAM drove clk0 on the west face and
@@ -427,10 +429,12 @@ written. Rows A to C come from a second reading of the fixed plan.
        1.35 ns ahead of the clk_core mean and each crossing bit needed about
        0.6 ns of hold delay at the fast corner.
      - serious
-     - Each level's inverters are sized down until it arrives with clk_core's
-       at the slow corner. At the placement estimate clk_cfg's mean is
-       3.61 ns slow and 1.25 ns fast against clk_core's 3.36 and 1.28 ns, so
-       the slow corner is still 0.25 ns late against the 0.2 ns asked.
+     - Each level's inverters are sized down, under a slew floor of
+       0.45 ns, until it arrives with clk_core's at the slow corner, and
+       delay cells after the clk_cfg mux take up the rest. At the placement
+       estimate of route-5 clk_cfg's mean is 3.22 ns slow and 1.21 ns fast
+       against clk_core's 3.10 and 1.21 ns, 0.13 ns late at the slow corner
+       against the 0.2 ns asked. The routed figure is still open.
      - clock report at both corners, hold on the crossings at sign-off
    * - FP-5
      - The budget table's stage delays did not match the Liberty tables (the

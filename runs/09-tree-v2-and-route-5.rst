@@ -202,3 +202,16 @@ layers, so the detailed router has little room left there. The guides are
 now routed again before the diodes with 0.6 on met1, 0.45 on met2, 0.2 on
 met3 and 0.15 on met4 and met5, on the repaired placement, while the timing
 repair keeps its 0.2 routes.
+
+Own checks on the netlist after the tree
+----------------------------------------
+
+The netlist written from route-5's database after the tree and its repair
+(4_2) passes the scan shift through all eight chains (304 s) and the
+four-state check (41 s). The chains, in six stripes on clk_core, one on
+clk_cfg and one on clk_up:
+
+::
+
+   0 core 2063     1 core 2062     2 core 2071     3 core 2057
+   4 core 2060     5 core 2062     6 cfg    99     7 up    194

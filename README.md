@@ -15,11 +15,13 @@ The design is **not signed off**. The last full sign-off run (route-1, on
 the first floorplan) gave SIGNOFF FAIL. Since then the last RTL changes of
 the second design review went in, the floorplan was redesigned from the
 data flow, the clock tree was replaced by a planned one, and CI stops at
-global placement. The new floorplan routes globally without overflow before
-the clock tree, but after the tree and repair the east half of the logic
-region overflowed (route-2b), and no run of the current RTL has been routed
-in detail or signed off yet. signoff/pending lists every open item with its
-figure.
+global placement. The latest layout run, route-5, reached global routing
+without overflow after the tree and its repair, with setup 1.47 ns short at
+the slow corner; its detailed route on those guides did not converge and
+was stopped, and a second one on guides with more room on met1 and met2
+had not finished when this was written. The RTL has since changed for the
+two worst setup paths (design review row T), with no layout of it yet.
+signoff/pending lists every open item with its figure.
 
 ## Targets and results
 
@@ -33,20 +35,20 @@ table of runs and runs/ a record of each.
 | longest crossbar stop, release case | within what the intake FIFOs absorb (2 cycles at 8 Gb/s) | 0 cycles beyond one | bench test=stall,release_starve |
 | last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run | bench |
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | bench test=peak |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | signoff mutants, CI run of this commit's RTL |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants on the RTL of design review row T |
 | coverage, lines and branches | 90% | 99.3% and 98.8% | signoff coverage, CI run of this commit's RTL |
-| size | planned about 36,000 instances | 80,160 cells, 644,049 um2 at synthesis of this RTL (80,379 and 641,141 before the allocation path was cut, route-3); the specification's unit table replaces the plan | make synth; route-3, 9054902 |
+| size | planned about 36,000 instances | 80,561 cells, 646,518 um2 at synthesis of this RTL (80,160 and 644,049 before row T, route-5); the specification's unit table replaces the plan | make synth; route-5, c792dd3 |
 | outline | frozen at 2,667.615 x 2,056.63 um | held; 47.2% utilisation at the floorplan | route-3, 9054902 |
-| global route overflow, usual 0.2 layer reserve | none | 0 after the tree and repair at a density of 0.4, routability-driven, met1 at 61% (route-3); 15,566 after three rounds at 0.5 (route-2b); 0 before the tree (fp-1) | runs/08, runs/07, runs/06 |
-| setup, slow corner | no negative slack | -2.11 ns against the global routes after the tree and its repair, -1.09 ns at the placement estimate (route-3, before the allocation path was cut); routed and extracted only on the first floorplan (-9.51 ns, route-1) | runs/08, runs/04 |
-| hold, fast corner | no negative slack | met at a 0.05 ns margin after 17 hold buffers (route-3, placement estimate) | runs/08 |
-| insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 2.40 to 3.90 ns, clk_up 2.61 to 3.00 ns at ss (placement estimate); 2.61 to 3.77 ns at density 0.5 (route-2) | route-3, runs/08 |
-| skew outside the schedule | at most 0.6 ns | about 1.5 ns at ss (placement estimate) | route-3 |
-| context SRAM clocks against their plan | within 0.25 ns of 0.6 ns (ss) and 0.25 ns (ff) early | 0.70 ns early at ss, 0.29 ns at ff (placement estimate) | route-3 |
-| clk_cfg against the clk_core mean | within 0.2 ns | +0.19 ns at ss, -0.06 ns at ff (placement estimate) | route-3 |
-| hold-buffer area | under 8% of cell area | 17 hold buffers after the tree (route-3); 0.59% routed on the first floorplan (route-1) | runs/08, runs/04 |
-| scan shift through every chain | every chain shifts | all 8 chains pass on the stitched netlist of the trial | route-2c, runs/07 |
-| no control output unknown after reset | none | passes on the stitched netlist of the trial, every chain ending on a flop with a reset | route-2c, runs/07 |
+| global route overflow, usual 0.2 layer reserve | none | 0 after the tree and repair, met1 at 59% and met2 at 56% of their tracks (route-5); 15,566 after three rounds at a density of 0.5 (route-2b) | runs/09, runs/07 |
+| setup, slow corner | no negative slack | -1.47 ns (TNS -164 ns) against the global routes after the tree and its repair, -1.34 ns at the placement estimate (route-5, RTL before row T); routed and extracted only on the first floorplan (-9.51 ns, route-1) | runs/09, runs/04 |
+| hold, fast corner | no negative slack | +0.052 ns against the global routes after 2 hold buffers (route-5) | runs/09 |
+| insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 2.30 to 3.59 ns, clk_up 2.46 to 2.82 ns at ss (placement estimate) | route-5, runs/09 |
+| skew outside the schedule | at most 0.6 ns | 1.29 ns spread of clk_core at ss (placement estimate) | route-5 |
+| context SRAM clocks against their plan | within 0.25 ns of 0.6 ns (ss) and 0.25 ns (ff) early | 0.70 ns early at ss, 0.28 ns at ff (placement estimate) | route-5 |
+| clk_cfg against the clk_core mean | within 0.2 ns | +0.13 ns at ss, +0.005 ns at ff (placement estimate) | route-5 |
+| hold-buffer area | under 8% of cell area | 2 hold buffers against the global routes (route-5); 0.59% routed on the first floorplan (route-1) | runs/09, runs/04 |
+| scan shift through every chain | every chain shifts | all 8 chains pass on route-5's netlist after the tree and its repair | route-5, runs/09 |
+| no control output unknown after reset | none | passes on route-5's netlist after the tree and its repair, every chain ending on a flop with a reset | route-5, runs/09 |
 | static IR drop, fed at the met5 strap ends | 3% per rail | 0.52% on vccd1, 0.48% on vssd1 (estimate, SRAMs at 8 mW each, first floorplan) | route-1 sign-off |
 | CI time | about 20 minutes | 17 min 45 s on this machine (15 min 40 s before the last RTL change) | make ci on a clean clone of 6bc8872 |
 
@@ -67,29 +69,29 @@ clk_cfg sized to the clk_core mean); chains along the clock leaves that end
 on flops with a reset; timing and diode repair after global routing, diode
 rounds after detailed routing and an ECO stage (`make eco`); the hand-off
 views and their read-back (`make handoff`, built so far from route-1); and a
-CI that runs in about 18 minutes.
+CI that runs in about 14 minutes.
 
 Open, with their figures in signoff/pending:
 
-* Routing of the current RTL. After the clock tree the pool, reader, queue
-  and FIFO packed into the east half of the logic region at a placement
-  density of 0.5 and overflowed there; at 0.4 with routability-driven
-  placement the global route ends without overflow, with met1 and met2
-  near 60% of their tracks (route-3), but no detailed route of it has run.
-* Setup. The worst path ran from the pool's free list through the intakes'
-  page allocation into the writer's output register; the pool, intakes and
-  writer were changed for it (design review row G), but no layout of that
-  RTL exists yet.
-* The clock tree's spread (about 1.5 ns at the placement estimate of the
-  spread placement) and its slowest sinks, up to 0.4 ns over the insertion
-  cap.
+* Detailed routing. Route-5's global route after the tree and its repair
+  ends without overflow at the usual reserve, but with met1 and met2 near
+  60% of their tracks, and the detailed router on those guides left 153,650
+  markers after two passes of 20 minutes. The guides are now routed again
+  with 0.6 and 0.45 reserve on met1 and met2 (runs/09).
+* Setup. After the tree and its repair against the global routes, the
+  intakes' head window (from sN_axis_tvalid, 5.8 ns into the cycle) and the
+  reader's walk page loop miss by up to 1.47 ns at the slow corner. Design
+  review row T changed both in the RTL, proved equal at every register and
+  port, but no layout of that RTL exists yet.
+* The clock tree's spread (1.29 ns at the placement estimate) and its
+  slowest sinks, 0.09 ns over the insertion cap.
 * The workload rate (row R2): 20-byte fragments sent in step on all four
   channels reach only about 6.2 Gb/s through the page write port.
 * The completion queue still drops frames in the review's worst burst at
   32 entries (row CQ-1).
-* Detailed routing, DRC, LVS, antennas, extracted timing, electrical and
-  clock checks of the new floorplan, the skew schedule document and the
-  release 1.0, which waits for closure.
+* DRC, LVS, antennas, extracted timing, electrical and clock checks of the
+  new floorplan, hand-off views of it, and the release 1.0, which waits for
+  closure.
 
 The block is timed flat, as one level, so no timing across a hierarchy
 applies.
