@@ -444,25 +444,35 @@ module urm_intake
     end
   end
 
-  // head window after this cycle
+  // Head window after this cycle. The beat on the port arrives 5.8 ns into
+  // the cycle, so the stored entries are rotated on their own and the beat's
+  // flags replace one position of the result in a last 2:1 mux.
+  word_flags_t input_flags;
   word_flags_t [FIFO_DEPTH-1:0] stored_flags;
-  word_flags_t [FIFO_DEPTH-1:0] entry_flags;
   word_flags_t [FIFO_DEPTH-1:0] rotated_flags;
+  logic [2:0] input_offset;
+  word_flags_t [SLOT_WORDS-1:0] window_kept;
   word_flags_t [SLOT_WORDS-1:0] window_after_pop;
+
+  assign input_flags = {input_entry.last, input_entry.keep_error, input_entry.byte_count};
+  assign input_offset = write_pointer - read_pointer;
 
   always_comb begin
     for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
       stored_flags[entry] = {fifo_entries[entry].last, fifo_entries[entry].keep_error, fifo_entries[entry].byte_count};
-      entry_flags[entry] = stored_flags[entry];
-      if (accept && (write_pointer == 3'(entry))) begin
-        entry_flags[entry] = {input_entry.last, input_entry.keep_error, input_entry.byte_count};
-      end
     end
     for (int k = 0; k < FIFO_DEPTH; k++) begin
-      rotated_flags[k] = entry_flags[3'(read_pointer + 3'(k))];
+      rotated_flags[k] = stored_flags[3'(read_pointer + 3'(k))];
     end
     for (int j = 0; j < SLOT_WORDS; j++) begin
+      window_kept[j] = rotated_flags[j];
+      if (accept && (input_offset == 3'(j))) begin
+        window_kept[j] = input_flags;
+      end
       window_after_pop[j] = rotated_flags[3'(take_count + 3'(j))];
+      if (accept && (input_offset == 3'(take_count + 3'(j)))) begin
+        window_after_pop[j] = input_flags;
+      end
     end
   end
 
@@ -472,7 +482,7 @@ module urm_intake
     end else if (popping) begin
       window <= window_after_pop;
     end else begin
-      window <= rotated_flags[SLOT_WORDS-1:0];
+      window <= window_kept;
     end
   end
 
