@@ -293,7 +293,7 @@ module urm
   );
 
   // page pool
-  logic [PAGE_W-1:0] meta_page;
+  logic [META_COPIES-1:0][PAGE_W-1:0] meta_page;
   page_meta_t meta;
   logic [PAGE_W:0] free_pages;
 

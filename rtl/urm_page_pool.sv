@@ -28,7 +28,7 @@ module urm_page_pool
   input  logic reader_release_valid,
   input  logic [PAGE_W-1:0] reader_release_page,
   output logic [4:0] release_queue_free,
-  input  logic [PAGE_W-1:0] meta_page,
+  input  logic [META_COPIES-1:0][PAGE_W-1:0] meta_page,
   output page_meta_t meta,
   output logic [PAGE_W:0] free_pages
 );
@@ -260,10 +260,40 @@ module urm_page_pool
     end
   end
 
-  // metadata read for the reader
-  assign meta.next = link[meta_page];
-  assign meta.start_lane = start_lane[meta_page];
-  assign meta.last_word = last_word[meta_page];
+  // Metadata read for the reader. Each copy of the walk page selects in its
+  // own slice of 16 pages, and the copy whose upper bits name that slice
+  // gives the result.
+  localparam int SLICE_PAGES = PAGES / META_COPIES;
+  localparam int SLICE_W = $clog2(SLICE_PAGES);
+
+  page_meta_t [META_COPIES-1:0] slice_meta;
+  logic [META_COPIES-1:0] slice_hit;
+
+  for (genvar slice = 0; slice < META_COPIES; slice++) begin : g_meta_slice
+    logic [SLICE_PAGES-1:0][PAGE_W-1:0] slice_link;
+    logic [SLICE_PAGES-1:0][1:0] slice_start_lane;
+    logic [SLICE_PAGES-1:0][3:0] slice_last_word;
+    logic [SLICE_W-1:0] offset;
+
+    assign slice_link = link[slice * SLICE_PAGES +: SLICE_PAGES];
+    assign slice_start_lane = start_lane[slice * SLICE_PAGES +: SLICE_PAGES];
+    assign slice_last_word = last_word[slice * SLICE_PAGES +: SLICE_PAGES];
+    assign offset = meta_page[slice][SLICE_W-1:0];
+
+    assign slice_hit[slice] = (meta_page[slice][PAGE_W-1:SLICE_W] == (PAGE_W - SLICE_W)'(slice));
+    assign slice_meta[slice].next = slice_link[offset];
+    assign slice_meta[slice].start_lane = slice_start_lane[offset];
+    assign slice_meta[slice].last_word = slice_last_word[offset];
+  end
+
+  always_comb begin
+    meta = '0;
+    for (int slice = 0; slice < META_COPIES; slice++) begin
+      if (slice_hit[slice]) begin
+        meta = meta | slice_meta[slice];
+      end
+    end
+  end
 
   // pool invariants
   logic link_conflict;

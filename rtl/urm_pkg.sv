@@ -12,6 +12,10 @@ package urm_pkg;
   localparam int LINES_PER_PAGE = 4;
   localparam int LANE_ADDR_W = 9;
 
+  // copies of the reader's walk page, each selecting in one slice of the
+  // pool's page tables
+  localparam int META_COPIES = 8;
+
   // contexts
   localparam int CONTEXTS = 1024;
   localparam int CONTEXT_W = 10;

@@ -19,7 +19,7 @@ module urm_uplink_reader
   output logic frame_pop,
 
   // page metadata
-  output logic [PAGE_W-1:0] meta_page,
+  output logic [META_COPIES-1:0][PAGE_W-1:0] meta_page,
   input  page_meta_t meta,
 
   // page memory, port 1
@@ -114,12 +114,16 @@ module urm_uplink_reader
 
   // walker
   logic walk_active;
-  logic [PAGE_W-1:0] walk_page;
+  logic [META_COPIES-1:0][PAGE_W-1:0] walk_page;
   logic [WORDS_W-1:0] walk_left;
   logic [4:0] page_words;
   logic walk_step;
   logic walk_last_page;
+  logic walk_pending;
   logic walk_start;
+  logic [PAGE_W-1:0] page_if_last;
+  logic [PAGE_W-1:0] page_if_more;
+  logic [PAGE_W-1:0] walk_page_next;
 
   assign descriptor_held = descriptor_write - descriptor_release;
   assign descriptor_room = (descriptor_held != DESCRIPTOR_W'(DESCRIPTORS));
@@ -133,31 +137,60 @@ module urm_uplink_reader
   assign page_words = {1'b0, meta.last_word} + 5'd1;
   assign walk_step = walk_active && descriptor_room;
   assign walk_last_page = (walk_left[WORDS_W-1:4] == '0) && (walk_left[3:0] <= meta.last_word);
-  assign walk_start = (frame_walk != frame_write) && (!walk_active || (walk_step && walk_last_page));
+  assign walk_pending = (frame_walk != frame_write);
+  assign walk_start = walk_pending && (!walk_active || (walk_step && walk_last_page));
   assign frame_pop = frame_valid && frame_room;
   assign frame_push = frame_pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_active <= 1'b0;
-      walk_page <= '0;
       walk_left <= '0;
       frame_walk <= '0;
     end else begin
       if (walk_start) begin
         walk_active <= 1'b1;
-        walk_page <= walk_first_page;
         walk_left <= WORDS_W'((walk_bytes - 1'b1) >> 2);
         frame_walk <= frame_walk + 1'b1;
       end else if (walk_step) begin
         if (walk_last_page) begin
           walk_active <= 1'b0;
         end else begin
-          walk_page <= meta.next;
           walk_left <= walk_left - WORDS_W'(page_words);
         end
       end
       assert (!(frame_pop && frame.bytes == '0)) else $error("frame without bytes");
+    end
+  end
+
+  // The last-page compare comes after the metadata read, so both next walk
+  // pages are formed first and the compare only selects.
+  always_comb begin
+    page_if_last = walk_page[0];
+    if (walk_pending && (!walk_active || walk_step)) begin
+      page_if_last = walk_first_page;
+    end
+    page_if_more = walk_page[0];
+    if (walk_pending && !walk_active) begin
+      page_if_more = walk_first_page;
+    end else if (walk_step) begin
+      page_if_more = meta.next;
+    end
+  end
+
+  assign walk_page_next = walk_last_page ? page_if_last : page_if_more;
+
+  // The walk page selects in the pool's 128-entry page tables, and as one
+  // register it needed a deep buffer tree. Each copy drives one slice of the
+  // tables instead, and the keep attribute stops synthesis from merging them.
+  for (genvar copy = 0; copy < META_COPIES; copy++) begin : g_walk_page
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        walk_page[copy] <= '0;
+      end else begin
+        walk_page[copy] <= walk_page_next;
+      end
     end
   end
 
@@ -183,7 +216,7 @@ module urm_uplink_reader
       end
     end else begin
       if (walk_step) begin
-        descriptor[descriptor_write[DESCRIPTOR_W-2:0]].page <= walk_page;
+        descriptor[descriptor_write[DESCRIPTOR_W-2:0]].page <= walk_page[0];
         descriptor[descriptor_write[DESCRIPTOR_W-2:0]].start_lane <= meta.start_lane;
         descriptor[descriptor_write[DESCRIPTOR_W-2:0]].last_word <= meta.last_word;
       end
