@@ -179,6 +179,18 @@ which the channel took no beat. A slot never waits for later words and never
 mixes two fragments. It may straddle two pages of one fragment, which is how
 a fragment moves from a full page onto its next.
 
+The slot decision starts from flops. Each intake keeps the flags of its four
+head words (last, keep error and byte count) in a head window register, which
+is loaded every cycle with the FIFO entries from the read pointer on, moved
+past the words that the slot or a drop takes. A beat accepted in the same
+cycle can land in the window. It arrives 5.8 ns into the cycle, so its flags
+(the keep check and the byte count) are formed from the port while the stored
+entries are rotated, and they enter through one 2:1 mux at each window
+position. The mux selects the beat where the write pointer's distance from
+the read pointer equals the position plus the words taken, which depends on
+flops and the slot only. For example, with three words in the FIFO and a slot
+that takes two, a beat accepted in that cycle goes to window position 1.
+
 Each cycle the writer picks one requesting channel by round-robin and adds at
 most one more whose lanes do not overlap the first one's, taking the first
 such channel after it in round-robin order. Both are granted in the cycle of
@@ -567,6 +579,15 @@ count. A fetcher reads its lane's next word of the frame, or of a later frame
 in the descriptor queue, whenever its queue has room. A page's words in lane
 ``L`` are words ``(L - S) mod 4 + 4m``. The sizes come from the reader rate
 (see Rates, latency and capacity).
+
+The walker holds its page in eight copies, passed to the pool as
+``meta_page``. Copy ``c`` selects among pages 16c to 16c + 15 of the link,
+start lane and last word tables, and the copy whose upper three bits equal
+``c`` gives the metadata, so each select bit drives one slice of the tables
+instead of all 128 entries. For example, page 37 is read by copy 2 at offset
+5. The copies are ordinary flops with the reader's reset, and they all load
+the same next page. The last-page compare comes after the metadata read, so
+both possible next pages are formed first and the compare only selects.
 
 The beat builder takes the frame's next four words (fewer at its end) from the
 queue heads in frame order, and two words of one beat in one lane simply take
@@ -1494,9 +1515,10 @@ queue grew (see Reader rate), and the page writer's partner search now
 indexes the channels with unsigned values, because Yosys read the signed
 index that it had as out of range for channels 2 and 3 and never paired them.
 With every change of the second review in, the flow's synthesised netlist
-had 80,379 cells of 641,141 um2 (the unit table above), and 80,160 cells of
-644,049 um2 after the third change below. The outline stays the frozen one,
-so the utilisation at the floorplan rises to about 47%.
+had 80,379 cells of 641,141 um2 (the unit table above), 80,160 cells of
+644,049 um2 after the third change below and 80,561 cells of 646,518 um2
+after the fourth. The outline stays the frozen one, so the utilisation at the
+floorplan rises to about 47%.
 
 A third change cuts a path that the placement estimate of the release-path
 RTL (slow corner, ideal clocks) found 6.0 ns too long on clk_core. It ran
@@ -1536,6 +1558,54 @@ follows.
 
 The before column is a synthesis of the commit ahead of the change with
 the same tools. The layout has not been run on the changed RTL.
+
+A fourth change shortens the two worst setup paths of the layout run with
+the third change, which missed by 1.2 to 1.5 ns at the slow corner after the
+clock tree and its repair. In each intake, sN_axis_tvalid reached the head
+window through the FIFO entry write, two 8:1 rotations and the pop mux, and
+the beat's flags now go in last (see Write slots and the page writer). In
+the reader, about nine buffer levels on the seven walk page bits took 6.1 ns
+of the walk loop before the pool's 128:1 metadata muxes. The walk page now
+has eight copies, one for each slice of 16 pages (see Uplink reader), and its
+busiest bit drives 226 pins where it drove 1,680. Nothing seen at the ports
+changes. A Yosys proof of the whole block against the RTL before the change,
+with the registers matched by name and each walk page copy matched to the
+old walk page, proves all 38,264 compared signals equal, and the bench gives
+the same figures. The same timing setup as above gives the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - Before
+     - After
+   * - sN_axis_tvalid to the head window
+     - 19 cells, 10.73 ns
+     - 7 cells, 8.54 ns
+   * - any input to the head window (from sN_axis_tkeep)
+     - 21 cells, 11.01 ns
+     - 11 cells, 9.26 ns
+   * - walk page loop
+     - 27 cells (6 buffers and inverters), 7.55 ns
+     - 15 cells (8 buffers), 7.37 ns
+   * - walk page loop, synthesis buffers removed
+     - 25 cells, 18.23 ns
+     - 25 cells, 8.64 ns
+   * - walk page to walk_left
+     - 29 cells, 7.75 ns
+     - 29 cells, 8.04 ns
+   * - synthesised netlist
+     - 80,160 cells, 644,049 um2
+     - 80,561 cells, 646,518 um2
+
+Without wires the walk loop hardly changes, because ABC, which sees no
+clock, buffers each copy bit in a chain of up to eight buffers. With the
+synthesis buffers removed, each bit drives its loads directly, and the loop
+falls from 18.23 to 8.64 ns. The longest path of the walk loop now ends at
+walk_left, through the 12-bit subtraction of the page's words. The worst path
+from the channel ports now ends at the FIFO count (10 cells, 8.47 ns). The
+layout has not been run on this RTL.
 
 SRAM columns
 ------------
@@ -2053,6 +2123,10 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        the tail
    * - count pointer
      - one cycle from C through link[C], a 128:1 mux of 7 bits, back into C
+   * - page walk
+     - one cycle from the walk page copies through a 16:1 mux of 13 bits in
+       each slice, the slice select and the last-page compare, back into the
+       copies
    * - empty flag
      - one cycle from the head, the tail and the queue's read pointer,
        through link[head] and two 7-bit compares with the next tail, which
@@ -2073,8 +2147,9 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
      - 9 clk_core cycles without contention (at most 8 budgeted, see above)
    * - west ports
      - 5.8 ns in and out against clk_core, leaving 12.86 - 5.8 - 0.39 =
-       6.67 ns inside. Inputs go straight into the intake FIFO and
-       sN_axis_tready comes from a flop.
+       6.67 ns inside. Inputs go straight into the intake FIFO, and into
+       its head window through the keep check and byte count and one 2:1
+       mux. sN_axis_tready comes from a flop.
    * - east ports
      - 6.4 ns against clk_up, leaving 12.8 - 6.4 - 0.38 = 6.0 ns inside. The
        outputs come straight from flops, and m_axis_tready feeds only the
