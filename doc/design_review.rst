@@ -609,6 +609,27 @@ written. Rows A to C come from a second reading of the fixed plan.
        cycle later. Nothing seen at the ports changes.
      - make bench, make synth and a slow-corner STA of its netlist, the
        next placement run
+   * - T
+     - The slow-corner setup report of the layout run on the RTL with row
+       G's fix, after the clock tree and its repair, misses by 1.2 to 1.5 ns
+       at two endpoint groups. Each intake's head window is reached from
+       sN_axis_tvalid, 5.8 ns into the cycle, through the accept gate, the
+       FIFO entry write, two 8:1 rotations and the pop mux, about 17 levels
+       (15.78 ns against 14.55 ns required).
+       The reader's walk page drives the 128:1 muxes of the pool's link,
+       start lane and last word tables, and about nine buffer levels on its
+       seven bits take 6.1 ns of its loop (16.43 ns against 15.27 ns).
+     - serious
+     - The head window is built from the stored entries alone, and the
+       accepted beat's flags go in through a last 2:1 mux at each position,
+       selected from flops and the words taken. The walk page has eight
+       copies, each selecting in its own slice of 16 pages, and the
+       last-page compare selects between two prepared next pages. Nothing
+       seen at the ports changes.
+     - equivalence proof of the block against the RTL before the change
+       (Yosys, registers matched by name, the copies matched to the old walk
+       page), make bench, make synth and a slow-corner STA of its netlist,
+       the next layout run
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows
@@ -619,7 +640,8 @@ queue. Rows R to R6 come from a review of the reader's rate, R being the case
 that started it and R1 to R6 what the review of the revised derivation
 found. Row F was found when the interleave run failed on the RTL as Yosys
 reads it. Row G was found on the placement estimate of the RTL after the
-release-path change. Rows FP to FP-12 come from the review of the redesigned floorplan
+release-path change. Row T was found in the setup report of a layout run
+with row G's fix. Rows FP to FP-12 come from the review of the redesigned floorplan
 and clock structure, and the figures in their fixes from the placement
 estimate of the frozen RTL. CQ-1, R2, FP-1 and FP-7 are still open.
 
