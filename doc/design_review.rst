@@ -626,10 +626,10 @@ written. Rows A to C come from a second reading of the fixed plan.
        copies, each selecting in its own slice of 16 pages, and the
        last-page compare selects between two prepared next pages. Nothing
        seen at the ports changes.
-     - equivalence proof of the block against the RTL before the change
-       (Yosys, registers matched by name, the copies matched to the old walk
-       page), make bench, make synth and a slow-corner STA of its netlist,
-       the next layout run
+     - an equivalence proof of the block against the RTL before the change,
+       run once outside the flow (Yosys, registers matched by name, the
+       copies matched to the old walk page), make bench, make synth and a
+       slow-corner STA of its netlist, the next layout run
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows

@@ -1569,9 +1569,11 @@ of the walk loop before the pool's 128:1 metadata muxes. The walk page now
 has eight copies, one for each slice of 16 pages (see Uplink reader), and its
 busiest bit drives 226 pins where it drove 1,680. Nothing seen at the ports
 changes. A Yosys proof of the whole block against the RTL before the change,
-with the registers matched by name and each walk page copy matched to the
-old walk page, proves all 38,264 compared signals equal, and the bench gives
-the same figures. The same timing setup as above gives the following.
+run once outside the flow with the registers matched by name and each walk
+page copy matched to the old walk page, proves all 38,264 compared signals
+equal. On a copy of the new RTL whose pool compares each copy's upper bits
+with the wrong slice, the same proof leaves 39 signals unproven. The bench
+gives the same figures as before. The same timing setup as above gives the following.
 
 .. list-table::
    :header-rows: 1
