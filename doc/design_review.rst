@@ -610,9 +610,9 @@ written. Rows A to C come from a second reading of the fixed plan.
      - make bench, make synth and a slow-corner STA of its netlist, the
        next placement run
    * - T
-     - The slow-corner setup report of the layout run on the RTL with row
-       G's fix, after the clock tree and its repair, misses by 1.2 to 1.5 ns
-       at two endpoint groups. Each intake's head window is reached from
+     - The slow-corner setup report of route-5, the layout run on the RTL
+       with row G's fix, after the clock tree and its repair, misses by 1.2
+       to 1.5 ns at two endpoint groups. Each intake's head window is reached from
        sN_axis_tvalid, 5.8 ns into the cycle, through the accept gate, the
        FIFO entry write, two 8:1 rotations and the pop mux, about 17 levels
        (15.78 ns against 14.55 ns required).
@@ -640,8 +640,8 @@ queue. Rows R to R6 come from a review of the reader's rate, R being the case
 that started it and R1 to R6 what the review of the revised derivation
 found. Row F was found when the interleave run failed on the RTL as Yosys
 reads it. Row G was found on the placement estimate of the RTL after the
-release-path change. Row T was found in the setup report of a layout run
-with row G's fix. Rows FP to FP-12 come from the review of the redesigned floorplan
+release-path change. Row T was found in the setup report of route-5, the
+layout run with row G's fix. Rows FP to FP-12 come from the review of the redesigned floorplan
 and clock structure, and the figures in their fixes from the placement
 estimate of the frozen RTL. CQ-1, R2, FP-1 and FP-7 are still open.
 

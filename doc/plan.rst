@@ -1559,8 +1559,8 @@ follows.
 The before column is a synthesis of the commit ahead of the change with
 the same tools. The layout has not been run on the changed RTL.
 
-A fourth change shortens the two worst setup paths of the layout run with
-the third change, which missed by 1.2 to 1.5 ns at the slow corner after the
+A fourth change shortens the two worst setup paths of route-5, the layout
+run with the third change, which missed by 1.2 to 1.5 ns at the slow corner after the
 clock tree and its repair. In each intake, sN_axis_tvalid reached the head
 window through the FIFO entry write, two 8:1 rotations and the pop mux, and
 the beat's flags now go in last (see Write slots and the page writer). In
