@@ -50,7 +50,7 @@ table of runs and runs/ a record of each.
 | scan shift through every chain | every chain shifts | all 8 chains pass on route-5's netlist after the tree and its repair | route-5, runs/09 |
 | no control output unknown after reset | none | passes on route-5's netlist after the tree and its repair, every chain ending on a flop with a reset | route-5, runs/09 |
 | static IR drop, fed at the met5 strap ends | 3% per rail | 0.52% on vccd1, 0.48% on vssd1 (estimate, SRAMs at 8 mW each, first floorplan) | route-1 sign-off |
-| CI time | about 20 minutes | 17 min 45 s on this machine (15 min 40 s before the last RTL change) | make ci on a clean clone of 6bc8872 |
+| CI time | about 20 minutes | 13 min 24 s on this machine at 6 threads (c792dd3); 18 min 36 s at 4 threads with a layout run beside it (the RTL of row T) | make ci on clean clones |
 
 ## What is closed and what is open
 
@@ -69,7 +69,7 @@ clk_cfg sized to the clk_core mean); chains along the clock leaves that end
 on flops with a reset; timing and diode repair after global routing, diode
 rounds after detailed routing and an ECO stage (`make eco`); the hand-off
 views and their read-back (`make handoff`, built so far from route-1); and a
-CI that runs in about 14 minutes.
+CI that runs in 13 to 19 minutes.
 
 Open, with their figures in signoff/pending:
 
