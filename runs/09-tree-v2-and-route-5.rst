@@ -203,6 +203,33 @@ now routed again before the diodes with 0.6 on met1, 0.45 on met2, 0.2 on
 met3 and 0.15 on met4 and met5, on the repaired placement, while the timing
 repair keeps its 0.2 routes.
 
+Guides with 0.6 and 0.45 reserve
+--------------------------------
+
+The guides routed again on the repaired placement with 0.6, 0.45, 0.2, 0.15
+and 0.15 on met1 to met5 did not fit. After its 30 congestion rounds, 85
+minutes in all, the global router stopped:
+
+::
+
+   met1            373924        327297           87.53%             7 /  2 / 10848
+   met2            556694        486770           87.44%             1 /  7 / 19497
+   met3            575635        474777           82.48%             9 /  2 / 14550
+   met4            390277        273348           70.04%             2 /  6 / 8154
+   met5             75132         47207           62.83%             2 /  1 / 1964
+   Total          1971662       1609399           81.63%            21 / 18 / 55013
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The wire length grew from 11.56 to 14.98 m as the router pushed the met1
+and met2 demand up and around, and met3 then filled as well. The demand of
+this placement is too high for that reserve, and the 0.2 guides leave the
+detailed router too little room on met1 and met2, so neither reached a
+detailed route. The next run needs less demand in the logic region as well
+as an intermediate reserve: fewer buffers (the synthesis buffers that ABC
+adds before placement are kept today, and the resizer adds its own trees
+around them, as on the walk page path) and the shorter paths of design
+review row T, which need less repair.
+
 Own checks on the netlist after the tree
 ----------------------------------------
 

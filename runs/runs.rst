@@ -190,3 +190,13 @@ the detailed router's markers. Cell area includes taps.
      - 153,650 after the second pass
      -
      - 09-tree-v2-and-route-5.rst
+   * - route-5, guides at 0.6 and 0.45
+     - 248aac2
+     - global route of the guides with more reserve on met1 and met2; failed
+     -
+     -
+     -
+     - 55,013 after 30 rounds
+     -
+     -
+     - 09-tree-v2-and-route-5.rst

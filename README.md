@@ -18,8 +18,8 @@ data flow, the clock tree was replaced by a planned one, and CI stops at
 global placement. The latest layout run, route-5, reached global routing
 without overflow after the tree and its repair, with setup 1.47 ns short at
 the slow corner; its detailed route on those guides did not converge and
-was stopped, and a second one on guides with more room on met1 and met2
-had not finished when this was written. The RTL has since changed for the
+was stopped, and guides with more room on met1 and met2 overflowed. The
+logic region needs less routing demand before it routes in detail. The RTL has since changed for the
 two worst setup paths (design review row T), with no layout of it yet.
 signoff/pending lists every open item with its figure.
 
@@ -76,8 +76,8 @@ Open, with their figures in signoff/pending:
 * Detailed routing. Route-5's global route after the tree and its repair
   ends without overflow at the usual reserve, but with met1 and met2 near
   60% of their tracks, and the detailed router on those guides left 153,650
-  markers after two passes of 20 minutes. The guides are now routed again
-  with 0.6 and 0.45 reserve on met1 and met2 (runs/09).
+  markers after two passes of 20 minutes. Guides with 0.6 and 0.45
+  reserve on met1 and met2 overflowed by 55,013 (runs/09).
 * Setup. After the tree and its repair against the global routes, the
   intakes' head window (from sN_axis_tvalid, 5.8 ns into the cycle) and the
   reader's walk page loop miss by up to 1.47 ns at the slow corner. Design
