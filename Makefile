@@ -113,7 +113,7 @@ export SRAM_ANTENNA_GATE_AREA
 $(BUILD)/5_1_repaired.odb: $(BUILD)/4_2_repair.odb flow/global_route.tcl flow/route_layers.tcl flow/sram_antenna.tcl
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/5_1_groute.log
 
-$(BUILD)/5_1_groute.odb: $(BUILD)/5_1_repaired.odb flow/route_prepare.tcl flow/sram_antenna.tcl
+$(BUILD)/5_1_groute.odb: $(BUILD)/5_1_repaired.odb flow/route_prepare.tcl flow/route_layers.tcl flow/sram_antenna.tcl
 	$(OPENROAD) flow/route_prepare.tcl 2>&1 | tee $(BUILD)/logs/5_1_prepare.log
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_groute.odb flow/detail_route.tcl flow/route_layers.tcl flow/fill.tcl

@@ -2,7 +2,7 @@
 Second planned tree, chains by stripes, and route-5
 =========================================================
 
-Three runs on the way from route-3 to a detailed route of the current RTL.
+The runs on the way from route-3 towards a detailed route of the current floorplan.
 
 Route-3: the end of the repair against the global routes
 ========================================================
@@ -221,7 +221,20 @@ minutes in all, the global router stopped:
    [ERROR GRT-0116] Global routing finished with congestion.
 
 The wire length grew from 11.56 to 14.98 m as the router pushed the met1
-and met2 demand up and around, and met3 then filled as well. The demand of
+and met2 demand up and around, and met3 then filled as well. A probe with
+0.45, 0.35, 0.2, 0.1 and 0.1 (the same placement, 55 minutes) came closer
+but did not fit either:
+
+::
+
+   met1            542855        402783           74.20%             2 /  1 / 378
+   met2            633006        456425           72.10%             1 /  2 / 910
+   met3            575635        380863           66.16%             2 /  1 / 670
+   met4            445495        242904           54.52%             1 /  2 / 741
+   met5             75132         32554           43.33%             1 /  0 / 65
+   Total          2272123       1515529           66.70%             7 /  6 / 2764
+
+The diode stage is back on the repair's own 0.2 routes. The demand of
 this placement is too high for that reserve, and the 0.2 guides leave the
 detailed router too little room on met1 and met2, so neither reached a
 detailed route. The next run needs less demand in the logic region as well

@@ -200,3 +200,13 @@ the detailed router's markers. Cell area includes taps.
      -
      -
      - 09-tree-v2-and-route-5.rst
+   * - route-5, guides at 0.45 and 0.35 (probe)
+     - 248aac2
+     - global route of the guides with an intermediate reserve
+     -
+     -
+     -
+     - 2,764 after 30 rounds
+     -
+     -
+     - 09-tree-v2-and-route-5.rst

@@ -77,7 +77,8 @@ Open, with their figures in signoff/pending:
   ends without overflow at the usual reserve, but with met1 and met2 near
   60% of their tracks, and the detailed router on those guides left 153,650
   markers after two passes of 20 minutes. Guides with 0.6 and 0.45
-  reserve on met1 and met2 overflowed by 55,013 (runs/09).
+  reserve on met1 and met2 overflowed by 55,013, and with 0.45 and 0.35 by
+  2,764 (runs/09).
 * Setup. After the tree and its repair against the global routes, the
   intakes' head window (from sN_axis_tvalid, 5.8 ns into the cycle) and the
   reader's walk page loop miss by up to 1.47 ns at the slow corner. Design
