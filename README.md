@@ -50,7 +50,7 @@ table of runs and runs/ a record of each.
 | scan shift through every chain | every chain shifts | all 8 chains pass on route-5's netlist after the tree and its repair | route-5, runs/09 |
 | no control output unknown after reset | none | passes on route-5's netlist after the tree and its repair, every chain ending on a flop with a reset | route-5, runs/09 |
 | static IR drop, fed at the met5 strap ends | 3% per rail | 0.52% on vccd1, 0.48% on vssd1 (estimate, SRAMs at 8 mW each, first floorplan) | route-1 sign-off |
-| CI time | about 20 minutes | 13 min 24 s on this machine at 6 threads (c792dd3); 18 min 36 s at 4 threads with a layout run beside it (the RTL of row T) | make ci on clean clones |
+| CI time | about 20 minutes | 14 min 2 s on this machine at the default 8 threads | make ci on a clean clone of 451d4ff (the RTL of row T) |
 
 ## What is closed and what is open
 
