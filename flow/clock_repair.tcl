@@ -9,7 +9,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_padding
 repair_stage 0.05
 
 detailed_placement

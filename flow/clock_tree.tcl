@@ -326,7 +326,7 @@ proc summary {values} {
     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted end]]
 }
 
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_padding
 detailed_placement
 check_placement -verbose
 

@@ -2,8 +2,8 @@
 source flow/setup.tcl
 load_design $build/3_2_repair.odb
 
-# A conb_1 beside some cells (o21ai_0, and3_1) breaks npc.2 in the GDS.
-set_placement_padding -masters $tie_cell -left 1 -right 1
+# One free site beside every cell, and the tie cells' padding (setup.tcl)
+set_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_padding
 global_route -start_incremental
 repair_stage 0.02
 detailed_placement

@@ -51,5 +51,6 @@ proc fill_tie_padding {tie_master} {
 
 fill_tie_padding $tie_cell
 set_placement_padding -masters $tie_cell -left 0 -right 0
+set_placement_padding -global -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose

@@ -7,8 +7,11 @@ read_flow_constraints
 # target density of 0.5 the pool, reader, queue and FIFO packed into the
 # middle of the region's east half, and the global route after the clock
 # tree overflowed there by 15,566 while the north and south of the region
-# stayed empty, so the target is 0.4 and placement inflates cells where
-# the routing estimate is congested. Each timing-driven step runs a full
+# stayed empty, so the target became 0.4 and placement inflates cells where
+# the routing estimate is congested. At 0.4 (route-5) the south half of the
+# region still ran hot on met1 and met2 while its north third stayed cool,
+# and the cells, padded by a site on each side, are about a third of the
+# region, so the target is now 0.35. Each timing-driven step runs a full
 # repair_design; with scan_en and the core reset already on their trees it
 # has only ordinary nets left, and one step at 30% overflow is enough.
 # The timing-driven step's repair only weights the nets: its buffers, put in
@@ -16,7 +19,7 @@ read_flow_constraints
 # (eight buf_2 on one input path, 2.8 ns), so none is kept and the repair
 # after placement buffers the final wires.
 global_placement -timing_driven -timing_driven_net_reweight_overflow {30} \
-  -keep_resize_below_overflow 0 -routability_driven -density 0.4 -pad_left 1 -pad_right 1
+  -keep_resize_below_overflow 0 -routability_driven -density 0.35 -pad_left 1 -pad_right 1
 
 # supplies of the buffers that placement kept
 global_connect

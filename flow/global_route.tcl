@@ -23,7 +23,7 @@ report_worst_slack -min -digits 3
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -max_iterations 1500 -verbose
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 8
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_padding
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt

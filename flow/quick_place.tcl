@@ -3,5 +3,5 @@ source flow/setup.tcl
 load_design $build/2_6_power.odb
 read_flow_constraints
 
-global_placement -density 0.4 -pad_left 1 -pad_right 1
+global_placement -density 0.35 -pad_left 1 -pad_right 1
 write_db $build/3_0_quick.odb

@@ -9,8 +9,8 @@ source flow/route_layers.tcl
 # with 0.45 and 0.35 by 2,764, so the placement's demand has to fall before
 # the reserve can rise.
 
+set_padding
 # A 30% margin, since the detailed routes differ from the global ones
-set_placement_padding -masters $tie_cell -left 1 -right 1
 repair_antennas -iterations 5 -ratio_margin 30
 check_antennas
 check_placement -verbose

@@ -20,6 +20,18 @@ proc prepare_design {} {
   source flow/rc.tcl
 }
 
+# Padding for every legalisation, set in each session since the database
+# does not keep it. Route-5's detailed router ended its first pass with
+# 193,730 markers, 121,059 of them met1 shorts, on abutted rows of small
+# cells (nand2_1, o21ai_0 and nor2_1 are a third of the netlist), so every
+# cell keeps one free site on each side for its pins' met1 access. A conb_1
+# beside some cells (o21ai_0, and3_1) breaks npc.2 in the GDS, so tie cells
+# keep theirs as well.
+proc set_padding {} {
+  set_placement_padding -global -left 1 -right 1
+  set_placement_padding -masters $::tie_cell -left 1 -right 1
+}
+
 proc load_design {database} {
   read_db $database
   prepare_design
