@@ -10,8 +10,9 @@ read_flow_constraints
 # stayed empty, so the target became 0.4 and placement inflates cells where
 # the routing estimate is congested. At 0.4 (route-5) the south half of the
 # region still ran hot on met1 and met2 while its north third stayed cool,
-# and the cells, padded by a site on each side, are about a third of the
-# region, so the target is now 0.35. Each timing-driven step runs a full
+# so the target is 0.35; the placer raises it to 0.39 (GPL-0302), the
+# floor that the padded cells leave in the free area, and so it spreads the
+# cells over the whole region (route-6). Each timing-driven step runs a full
 # repair_design; with scan_en and the core reset already on their trees it
 # has only ordinary nets left, and one step at 30% overflow is enough.
 # The timing-driven step's repair only weights the nets: its buffers, put in
