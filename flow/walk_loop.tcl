@@ -16,10 +16,14 @@
 # found by query (the forward cone of their outputs meets the backward cone
 # of their inputs), and their places are drawn towards their centroid by
 # SCALE; the legalisation after the placement repair then spreads them.
+# Drawn half way (route-7), the loop's cells crowded each other and the
+# tree's repair ended at -0.745 ns with 177 pins over the slew limit; drawn
+# 0.7 of the way back from the same placement (route-8) it ended at
+# -0.533 ns (TNS -30.2 against -109.8) with 79, so SCALE is 0.7.
 source flow/setup.tcl
 load_design $build/3_1_global.odb
 set block [ord::get_db_block]
-set scale 0.5
+set scale 0.7
 
 proc is_sequential {inst} {
   return [regexp {__(s?df|s?dl|edf|sdlclkp|dlclkp|conb)} [[$inst getMaster] getName]]

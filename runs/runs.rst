@@ -210,3 +210,33 @@ the detailed router's markers. Cell area includes taps.
      -
      -
      - 09-tree-v2-and-route-5.rst
+   * - route-6, global route
+     - fc6d1b6
+     - global route after the tree and its repair, every cell padded by a site
+     - -2.807
+     - -371.8
+     - 0.069
+     - 0
+     -
+     - 646,518 at synthesis (80,561 cells)
+     - 10-route-6-and-7.rst
+   * - route-6, detailed route
+     - fc6d1b6
+     - detailed routing, stopped after its second pass
+     -
+     -
+     -
+     - 0
+     - 146,491 after the second pass (194,009 after the first)
+     -
+     - 10-route-6-and-7.rst
+   * - route-7, clock repair
+     - 9666ef5
+     - walk loop drawn together after global placement; tree and its repair
+     - -0.745
+     - -109.8
+     - 0.051
+     -
+     -
+     - 646,518 at synthesis (80,561 cells)
+     - 10-route-6-and-7.rst

@@ -15,12 +15,16 @@ The design is **not signed off**. The last full sign-off run (route-1, on
 the first floorplan) gave SIGNOFF FAIL. Since then the last RTL changes of
 the second design review went in, the floorplan was redesigned from the
 data flow, the clock tree was replaced by a planned one, and CI stops at
-global placement. The latest layout run, route-5, reached global routing
-without overflow after the tree and its repair, with setup 1.47 ns short at
-the slow corner; its detailed route on those guides did not converge and
-was stopped, and guides with more room on met1 and met2 overflowed. The
-logic region needs less routing demand before it routes in detail. The RTL has since changed for the
-two worst setup paths (design review row T), with no layout of it yet.
+global placement. The latest layout runs, route-6 and route-7, ran the RTL
+of design review row T. Route-6 reached global routing without overflow
+after the tree and its repair, but its detailed route did not converge
+(146,491 markers after two passes), as route-5's had not: half of all the
+routing tracks of the logic region are in use, with the pool's south half
+the hottest, and neither more reserve on met1 and met2 nor a free site
+beside every cell gives the detailed router the room. Route-7 drew the
+reader's walk loop together after global placement and took setup after
+the tree from -2.49 to -0.75 ns at the slow corner. The routing demand has
+to fall, which now needs changes to the logic (runs/10).
 signoff/pending lists every open item with its figure.
 
 ## Targets and results
@@ -37,20 +41,20 @@ table of runs and runs/ a record of each.
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | bench test=peak |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants on the RTL of design review row T |
 | coverage, lines and branches | 90% | 99.3% and 98.8% | signoff coverage, CI run of this commit's RTL |
-| size | planned about 36,000 instances | 80,561 cells, 646,518 um2 at synthesis of this RTL (80,160 and 644,049 before row T, route-5); the specification's unit table replaces the plan | make synth; route-5, c792dd3 |
+| size | planned about 36,000 instances | 80,561 cells, 646,518 um2 at synthesis of this RTL; the specification's unit table replaces the plan | make synth; route-6, fc6d1b6 |
 | outline | frozen at 2,667.615 x 2,056.63 um | held; 47.2% utilisation at the floorplan | route-3, 9054902 |
-| global route overflow, usual 0.2 layer reserve | none | 0 after the tree and repair, met1 at 59% and met2 at 56% of their tracks (route-5); 15,566 after three rounds at a density of 0.5 (route-2b) | runs/09, runs/07 |
-| setup, slow corner | no negative slack | -1.47 ns (TNS -164 ns) against the global routes after the tree and its repair, -1.34 ns at the placement estimate (route-5, RTL before row T); routed and extracted only on the first floorplan (-9.51 ns, route-1) | runs/09, runs/04 |
-| hold, fast corner | no negative slack | +0.052 ns against the global routes after 2 hold buffers (route-5) | runs/09 |
-| insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 2.30 to 3.59 ns, clk_up 2.46 to 2.82 ns at ss (placement estimate) | route-5, runs/09 |
-| skew outside the schedule | at most 0.6 ns | 1.29 ns spread of clk_core at ss (placement estimate) | route-5 |
-| context SRAM clocks against their plan | within 0.25 ns of 0.6 ns (ss) and 0.25 ns (ff) early | 0.70 ns early at ss, 0.28 ns at ff (placement estimate) | route-5 |
-| clk_cfg against the clk_core mean | within 0.2 ns | +0.13 ns at ss, +0.005 ns at ff (placement estimate) | route-5 |
-| hold-buffer area | under 8% of cell area | 2 hold buffers against the global routes (route-5); 0.59% routed on the first floorplan (route-1) | runs/09, runs/04 |
-| scan shift through every chain | every chain shifts | all 8 chains pass on route-5's netlist after the tree and its repair | route-5, runs/09 |
-| no control output unknown after reset | none | passes on route-5's netlist after the tree and its repair, every chain ending on a flop with a reset | route-5, runs/09 |
+| global route overflow, usual 0.2 layer reserve | none | 0 after the tree and repair, met1 at 62% and met2 at 55% of their tracks, 50% of all tracks (route-6); 15,566 after three rounds at a density of 0.5 (route-2b) | runs/10, runs/07 |
+| setup, slow corner | no negative slack | -0.745 ns (TNS -110 ns) after the tree and its repair at the placement estimate (route-7, walk loop drawn together); -2.807 ns (TNS -372 ns) against the global routes after repair without it (route-6); routed and extracted only on the first floorplan (-9.51 ns, route-1) | runs/10, runs/04 |
+| hold, fast corner | no negative slack | +0.051 ns after the tree and 8 hold buffers (route-7); +0.069 ns against the global routes (route-6) | runs/10 |
+| insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 2.27 to 3.55 ns, clk_up 2.56 to 2.91 ns at ss (placement estimate) | route-7, runs/10 |
+| skew outside the schedule | at most 0.6 ns | 1.28 ns spread of clk_core at ss (placement estimate) | route-7 |
+| context SRAM clocks against their plan | within 0.25 ns of 0.6 ns (ss) and 0.25 ns (ff) early | 0.65 ns early at ss, 0.26 ns at ff (placement estimate) | route-7 |
+| clk_cfg against the clk_core mean | within 0.2 ns | +0.008 ns at ss, -0.03 ns at ff (placement estimate) | route-7 |
+| hold-buffer area | under 8% of cell area | 8 hold buffers after the tree (route-7); 0.59% routed on the first floorplan (route-1) | runs/10, runs/04 |
+| scan shift through every chain | every chain shifts | all 8 chains pass on route-6's netlist after the tree and its repair | route-6, runs/10 |
+| no control output unknown after reset | none | passes on route-6's netlist after the tree and its repair, every chain ending on a flop with a reset | route-6, runs/10 |
 | static IR drop, fed at the met5 strap ends | 3% per rail | 0.52% on vccd1, 0.48% on vssd1 (estimate, SRAMs at 8 mW each, first floorplan) | route-1 sign-off |
-| CI time | about 20 minutes | 14 min 2 s on this machine at the default 8 threads | make ci on a clean clone of 451d4ff (the RTL of row T) |
+| CI time | about 20 minutes | 18 min 54 s on this machine at the default 8 threads, beside two layout runs | make ci on a clean clone of 9666ef5 |
 
 ## What is closed and what is open
 
@@ -73,19 +77,22 @@ CI that runs in 13 to 19 minutes.
 
 Open, with their figures in signoff/pending:
 
-* Detailed routing. Route-5's global route after the tree and its repair
-  ends without overflow at the usual reserve, but with met1 and met2 near
-  60% of their tracks, and the detailed router on those guides left 153,650
-  markers after two passes of 20 minutes. Guides with 0.6 and 0.45
-  reserve on met1 and met2 overflowed by 55,013, and with 0.45 and 0.35 by
-  2,764 (runs/09).
-* Setup. After the tree and its repair against the global routes, the
-  intakes' head window (from sN_axis_tvalid, 5.8 ns into the cycle) and the
-  reader's walk page loop miss by up to 1.47 ns at the slow corner. Design
-  review row T changed both in the RTL, proved equal at every register and
-  port, but no layout of that RTL exists yet.
-* The clock tree's spread (1.29 ns at the placement estimate) and its
-  slowest sinks, 0.09 ns over the insertion cap.
+* Detailed routing. Route-6's global route after the tree and its repair
+  ends without overflow at the usual reserve, with half of all tracks in
+  use (met1 62%, met2 55%), and the detailed router on those guides left
+  146,491 markers after two passes of 25 minutes, most of them met1
+  shorts. A free site beside every cell changed nothing against route-5,
+  and guides with more reserve on met1 and met2 overflow (runs/09,
+  runs/10). The demand of the logic region, hottest over the page pool,
+  has to fall: the link table's nine write ports, the read-ahead and the
+  walk page copies are the candidates, each an RTL change that needs a
+  review first.
+* Setup. After the tree and its repair the reader's walk loop no longer
+  leads once it is drawn together after global placement (route-7,
+  -0.745 ns at the placement estimate); SRAM read data into the reader's
+  read-ahead and the banks' B2 registers lead now.
+* The clock tree's spread (1.28 ns at the placement estimate) and its
+  slowest sinks, 0.05 ns over the insertion cap.
 * The workload rate (row R2): 20-byte fragments sent in step on all four
   channels reach only about 6.2 Gb/s through the page write port.
 * The completion queue still drops frames in the review's worst burst at
