@@ -172,12 +172,14 @@ moves on to lane 0.
 Write slots and the page writer
 -------------------------------
 
-A write slot holds the next words of one channel's current fragment, up to
-four, with one lane address each. The intake offers a slot when it holds four
-words, or the fragment's last word, or at least one word after a cycle in
-which the channel took no beat. A slot never waits for later words and never
-mixes two fragments. It may straddle two pages of one fragment, which is how
-a fragment moves from a full page onto its next.
+A write slot holds up to four words of one channel, taken from the head of
+its FIFO in arrival order, with one lane address each. The words of a channel
+go round the lanes, so the words of one slot never share a lane. The intake
+offers a slot when it holds four words, or a fragment's last word, or at
+least one word after a cycle in which the channel took no beat. A slot never
+waits for later words. It may straddle two pages of one fragment, which is
+how a fragment moves from a full page onto its next, and it may carry the end
+of one fragment together with the start of the next (below).
 
 The slot decision starts from flops. Each intake keeps the flags of its four
 head words (last, keep error and byte count) in a head window register, which
@@ -190,12 +192,119 @@ position. The mux selects the beat where the write pointer's distance from
 the read pointer equals the position plus the words taken, which depends on
 flops and the slot only. For example, with three words in the FIFO and a slot
 that takes two, a beat accepted in that cycle goes to window position 1.
+The window holds no tuser, so a carried start reads its context and flags
+from the FIFO entry of its first word, which only loads registers.
+
+**The next fragment in the same slot.** A slot holds at most one fragment
+end. When its words reach the last word of a fragment F, the slot goes on
+with the first words of the channel's next fragment G that are already in the
+FIFO, up to four words in all, if all of these hold:
+
+#. F was under way before this slot, so its first words went out in an
+   earlier slot.
+#. The slot takes no new page for F, that is, none of F's words in it lies
+   beyond F's current page.
+#. F is not being dropped after a cut.
+#. The intake holds its spare page.
+
+The slot never takes G's last word, so that it never holds two ends. Since a
+fragment of 16 bytes or more has four words or more, this matters only for
+shorter ones. If a condition fails, the slot stops at F's end, and G starts
+in a later slot as any fragment does.
+
+G starts on the spare page. Its start lane is the lane after F's last word,
+where the lane pointer stands anyway, and its carried words lie on line 0 of
+that page. The slot's lane addresses then point into two pages, the line of
+F's last word and G's first line. When the slot is granted the intake books
+both fragments:
+
+- F's page is closed with its start lane and last word index, and F's
+  operation is loaded with the bytes and error flag of F's words alone,
+  exactly as for a slot that ends F on its own.
+- G's fields are loaded from the carried words: context and LF from the
+  tuser of G's first beat, the error flag from its bit 11 and the keep
+  checks of the carried words, their bytes, the spare as first and current
+  page, and the words on that page.
+- The spare is used, and the intake asks the pool for another from the next
+  cycle, as after any fragment start.
+
+A slot that is offered but not granted is formed again in the next cycle from
+the words then in the FIFO. A waiting end slot therefore picks up G's words
+as they arrive, while an end slot that the writer grants at once goes out
+with only what was there.
+
+The conditions come from what an intake holds. It has one spare page, so a
+slot cannot open a page for F and another for G, and one operation register,
+so one end per slot. The other cases stay as they were:
+
+- Without a spare, F's end slot carries nothing. G's first slot then waits
+  for the spare as a fragment start always has, and with the pool empty G is
+  cut at its start, writes nothing, and its beats are dropped with tready
+  high.
+- An errored F (tuser[11] or a bad tkeep) is written as usual and may carry
+  G, and the bank drops F's frame when the operation arrives. An errored G is
+  flagged from its first beat as before.
+- A cut F is dropping. Its remaining words are popped up to its end with
+  nothing written, and G starts in a later cycle.
+- While F's predecessor's operation waits for the crossbar, F's end slot is
+  not offered, carry or not.
+- rst_core_n clears the FIFO, the fragment registers, the spare and the lane
+  pointer, so no part of a carry outlives the reset.
+
+**Worked cases.** The intake's FIFO is taken to hold enough words at each
+grant (the writer is busy), except in the last case. Each word is named by
+its fragment and its index in it.
+
+#. 20-byte fragments, four contexts in turn on every channel, all channels
+   in step with their lane pointers at 0. Channel 1 sends A, B, C and D of
+   five words each. Its slots are A0 to A3 in lanes 0 to 3; A4 in lane 0
+   (A's page, line 1) with B0 to B2 in lanes 1 to 3 (a new page with start
+   lane 1); B3 and B4 in lanes 0 and 1 with C0 and C1 in lanes 2 and 3; C2
+   to C4 in lanes 0 to 2 with D0 in lane 3; D1 to D4 in lanes 0 to 3, where
+   D ends on a full slot and nothing more is carried. The 20 words take five
+   slots instead of eight, and each of the last four slots closes one page
+   and loads one operation. The other channels do the same in the same
+   lanes, but every slot is full, so the writer needs one slot a cycle for
+   four words of input. When the channels start together, channel 0's A4
+   goes out alone as before, but channels 1 to 3 wait one to three cycles
+   behind it and take one to three of their B words along.
+#. 16-byte fragments. While a channel's slots line up with its fragments,
+   each slot holds one whole fragment and nothing is carried. An input gap
+   that leaves a slot of E0 and E1 shifts the channel by two words, and
+   from then on each slot holds the end of one fragment and the start of
+   the next (E2, E3, F0, F1, then F2, F3, G0, G1). Every slot then takes the
+   spare. The spare used at cycle n is asked for at n + 1 and, with no other
+   intake asking, granted then and held from n + 2. The operation register
+   keeps the channel's next fragment end out of cycle n + 1, so the next
+   carry finds the spare. If another intake wins the pool in cycle n + 1, a
+   slot in cycle n + 2 ends at F3, and the channel's slots line up with its
+   fragments again.
+#. A 17-byte fragment. Only an LF fragment can end in a partial word, so a
+   17-byte fragment is the end of a frame, five words with one byte in the
+   last. Its slots are those of a 20-byte fragment, since slots count words.
+   A 65-byte frame in fragments of 16, 16, 16 and 17 bytes is 17 words,
+   which go out in full slots, four and a quarter slots a frame. The same
+   frame sent whole is also 17 words, but its word 16 opens the frame's
+   second page, so its end slot cannot carry and holds that word alone, five
+   slots a frame (see Write port load).
+#. An input gap. Channel 2 sends a 20-byte fragment H and then nothing for
+   three cycles. H4 reaches the FIFO alone, the slot is offered with H4 only
+   and, with the writer free, goes out as a 1-word slot, as it did before.
+   The next fragment's first words arrive later and start a slot of their
+   own.
+
+**Latency.** The end slot is offered in the same cycle as before, and
+without contention it is granted in that cycle, so F's operation is
+registered at the same edge and the completion latency budget below is
+unchanged. Carrying adds no cycle to F, and it moves G's first words out
+earlier.
 
 Each cycle the writer picks one requesting channel by round-robin and adds at
 most one more whose lanes do not overlap the first one's, taking the first
 such channel after it in round-robin order. Both are granted in the cycle of
-the request. Partial slots appear only after an input gap or at a
-fragment's end, so merging mostly pairs the short last slots of frames.
+the request. A slot is partial after an input gap, at a fragment end that
+the next fragment's words have not reached, and at an end that cannot carry,
+so merging mostly pairs the short slots of channels that have caught up.
 
 The merged lane writes are registered twice: in the merge registers beside
 the writer and in the port registers beside the page column, which drive
@@ -216,10 +325,12 @@ set, so that the frame is dropped and its pages come back.
 
 When a page fills or the fragment ends in it, the intake writes the page's
 start lane and last word index to the pool, with the link to the next page if
-the fragment continues. When the fragment's last slot has been granted, the
-intake offers the operation ``{context, LF, errored, truncated, has_pages,
-first page, last page, bytes}`` and holds it until the crossbar takes it. Only
-one operation waits per intake, so a channel's operations stay in order.
+the fragment continues. A carried start closes no page, because G's carried
+words fill at most three words of its first page. When the fragment's last
+slot has been granted, the intake offers the operation ``{context, LF,
+errored, truncated, has_pages, first page, last page, bytes}`` and holds it
+until the crossbar takes it. Only one operation waits per intake, so a
+channel's operations stay in order.
 
 Context engine
 --------------
@@ -696,16 +807,89 @@ Rates, latency and capacity
 Write port load
 ---------------
 
-A 65-byte frame, the worst size for us, is 17 words (16 full and one with a
-single byte), so it needs five slots of 4, 4, 4, 4 and 1 words. The page
-memory takes one slot a cycle.
+The page memory takes one slot a cycle, or two whose lanes do not overlap. We
+derive the need against the worst traffic that the requirements allow:
+fragments of 16 bytes or more, contexts interleaved in any order, channels in
+step or apart, and frames of 64 bytes or more. We count the 8 Gb/s on
+payload bytes, as the testbench measures it, which is 12.86 bytes a cycle
+over the four channels and 3.215 bytes a cycle on each, and give the 8-byte
+XGEM header no time (the stricter reading, see Reader rate).
 
-At the 8 Gb/s sustained limit, counted on the words carried:
+#. The writer grants a requesting channel within three cycles, because every
+   grant moves the round-robin pointer past the channel granted. A channel
+   that keeps a slot waiting is therefore granted at least once in every four
+   cycles, whatever the other channels do.
+#. A slot that waits holds four words as soon as four are in the FIFO. It
+   stops short of four only at a fragment end that cannot carry, or before
+   the next fragment's end, which needs a fragment under 16 bytes.
+#. With the spare at hand (step 7), an end cannot carry only when its slot
+   takes the fragment onto a new page. That needs the fragment's last page
+   to hold one to three words, in a fragment of 16m + 1 to 16m + 3 words
+   with m of 1 or more, and it happens at most once per such fragment. If
+   the last page holds four words, the slot that opens it holds exactly
+   those four.
+#. A channel's words therefore go out in full slots from one such end to the
+   next. Each stretch between two of them ends with a fragment of at least 17
+   words, and a stretch of L words takes L / 4 slots rounded up.
+#. Per payload byte, the worst stretch is a 65-byte frame sent as one
+   fragment. It has 17 words (16 full and one with a byte), takes five slots
+   and carries 13 bytes a slot. A 68-byte fragment carries 13.6, and a stretch
+   with more fragments in it carries more, because their words fill slots.
+#. At 8 Gb/s all four channels together then need 12.86 / 13 = 0.989 slots a
+   cycle, and at the 8,040 Mb/s that the testbench offers 0.994. With the
+   channels in step their 1-word slots fall in the same lane and cannot
+   share a cycle, so this is the worst case, and it is below one. For one
+   channel, the frame arrives in 65 / 3.215 = 20.2 cycles and its five slots
+   are granted within 20 by step 1.
+#. A carry uses the spare page. The intake asks for the next one in the
+   following cycle, and the pool hands out one page a cycle by round-robin,
+   so the spare is back two cycles after it was used unless another intake
+   asks in the same cycle. The operation register keeps a channel's next
+   fragment end at least two cycles after its last one. While the writer is
+   saturated, every slot is full and leaves no lane for a partner, so at most
+   one fragment starts in a cycle, the page requests come one a cycle and
+   each is served in the cycle it is made. A late spare needs two starts in
+   one cycle, which only a merge of two partial slots gives, and it costs at
+   most the lanes beside one fragment end, after which the channel's slots
+   line up with its fragments. Fragment starts come at most once per 16 bytes,
+   0.80 a cycle at 8 Gb/s, against the pool's one a cycle.
 
-#. 8 Gb/s x 12.86 ns = 102.9 bits a cycle, or 3.215 words a cycle over the
-   four channels.
-#. 3.215 / 17 = 0.189 frames a cycle.
-#. 0.189 x 5 = 0.95 slots a cycle, below one.
+Partial slots that steps 2 and 3 do not name come from channels that have
+caught up: a slot offered after an input gap, or at an end that the next
+fragment's words have not yet reached. Such a slot empties its channel's
+FIFO, so it takes nothing from that channel's rate, and step 1 still grants
+every channel that has fallen behind within three cycles. The port's rate per
+channel therefore follows from steps 1 to 6 alone, and not from how the
+channels line up.
+
+.. list-table:: Slots a cycle at 8 Gb/s, channels in step
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Pattern
+     - Bytes a slot
+     - Slots a cycle
+   * - 65-byte frames, one fragment each
+     - 13.0
+     - 0.989
+   * - 20-byte fragments, four contexts in turn (design review row R2)
+     - 16.0
+     - 0.804
+   * - 20, 20 and 25-byte fragments of two contexts
+     - 15.3
+     - 0.841
+   * - 16-byte fragments, 64-byte frames
+     - 16.0
+     - 0.804
+   * - 16, 16, 16 and 17-byte fragments, 65-byte frames
+     - 15.3
+     - 0.841
+
+Before slots carried the next fragment, every fragment end stopped its slot.
+A fragment of ``w`` words then took ``w / 4`` slots rounded up, and a
+20-byte fragment two slots for five words, 1.29 slots a cycle with the
+channels in step (see Reader rate, Write port). That rule is what the
+design review's row R2 records.
 
 At the 9.95 Gb/s peak (4 x 32 bits x 77.76 MHz) with FEC off, each channel
 carries one word a cycle except during the 8-byte XGEM header, which the TC
@@ -715,7 +899,9 @@ block strips:
    times of header).
 #. Four channels need 4 x 5 = 20 slots in those 19 cycles, 1.053 a cycle.
 
-So the intake FIFOs fill at peak and must carry the burst.
+Fragments in full slots at the peak need exactly one slot a cycle, because
+four channels bring four words a cycle. So the intake FIFOs fill at the peak
+and must carry the burst.
 
 Peak burst before tready falls
 ------------------------------
@@ -735,7 +921,9 @@ channel's tready is low in a cycle that starts with 8 words in its FIFO.
    every slot. Its FIFO peaks at 7 words in the first frame.
 #. The 4-word slots keep the writer exactly busy during the 17 words of a
    frame. The four 1-word slots at the frame ends all fall in the same lane,
-   because the lane pointers are equal, so none can merge. They take 4 cycles
+   because the lane pointers are equal, so none can merge. Word 16 opens the
+   frame's second page, so these slots cannot carry the next frame's
+   start. They take 4 cycles
    against the 2 cycles of header gap, and each frame leaves the writer one
    cycle later than the last (20 slots in 19 cycles).
 #. In the second frame the writer therefore reaches channel 3 after 4 cycles
@@ -755,7 +943,7 @@ channels can share a cycle, which brings the need down to 19 or 18 slots per
 19 cycles, and then the FIFOs may never fill. After tready falls the input
 runs at one slot a cycle, which for this frame size is also the reader's one
 beat a cycle, so the backlog does not grow elsewhere. At the sustained limit
-(0.95 slots a cycle) tready does not fall in steady state.
+(0.989 slots a cycle at most) tready does not fall in steady state.
 
 Crossbar stops and the intake FIFOs
 -----------------------------------
@@ -1026,17 +1214,16 @@ staggered: 16, 32, 8 and 20, 32, 8 dropped 2 frames each, 24, 8, 4 dropped
 6, and 24, 16, 4 (the sizes chosen) dropped none. With 240-byte frames every
 size dropped 23 to 38 frames, as the pool bound says.
 
-**Write port.** The in-step pattern does not reach the reader at 8 Gb/s.
-Each 20-byte fragment needs a 4-word and a 1-word write slot, and with equal
-lane pointers the four channels' 1-word slots come in the same cycles and in
-the same lane, so none can share a cycle. A round of 80 words takes 32 write
-cycles, 2.5 words a cycle or 6.22 Gb/s, and tready falls (in 2,748 of 3,664
-cycles of the run above). The same holds for the in-step 20, 20 and 25-byte
-pattern of the workload, which goes in at 6,738 Mb/s. With the lane pointers
-a lane apart, the 1-word slots fall in different lanes and pair up. This limit is the write
-port's, and it is open. Lifting it needs a slot that carries the end of one
-fragment with the start of the next. Under the other reading the in-step
-pattern needs only 0.92 slots a cycle.
+**Write port.** Before the slot could carry the next fragment, the in-step
+pattern did not reach the reader at 8 Gb/s. Each 20-byte fragment needed a
+4-word and a 1-word write slot, and with equal lane pointers the four
+channels' 1-word slots came in the same cycles and in the same lane, so none
+could share a cycle. A round of 80 words took 32 write cycles, 2.5 words a
+cycle or 6.22 Gb/s, and tready fell (in 2,748 of 3,664 cycles of the run
+above). The in-step 20, 20 and 25-byte pattern of the workload went in at
+6,738 Mb/s for the same reason. A slot now carries the next fragment's start
+beside a fragment end (see Write slots and the page writer), so these
+patterns need 0.80 and 0.84 slots a cycle (see Write port load).
 
 Completion latency
 ------------------
