@@ -656,14 +656,16 @@ Figures the testbench checks
    * - Figure
      - Value
      - Run
-   * - uplink payload rate, the slowest of four patterns offered at
-       8,040 Mb/s for about 4,000 cycles each: 65-byte frames, 20/20/25-byte
-       fragments of two interleaved contexts, 20-byte fragments of four
-       interleaved contexts in 80-byte frames with all channels in step, and
-       the same in 160-byte frames staggered a quarter frame with the
-       channels' lane pointers a lane apart
-     - at least 8,000 Mb/s, no drops (measured 6,201 Mb/s, in the in-step
-       window, where the page write port takes only 6,220 Mb/s in)
+   * - uplink payload rate of each of six patterns offered at 8,040 Mb/s
+       for about 4,000 cycles each: 65-byte frames, 20/20/25-byte fragments
+       of two interleaved contexts, four interleaved contexts with all
+       channels in step in 20-byte fragments (80-byte frames), in 16-byte
+       fragments (64-byte frames) and in 16/16/16/17-byte fragments (65-byte
+       frames), and 20-byte fragments of four contexts in 160-byte frames
+       staggered a quarter frame with the channels' lane pointers a lane
+       apart
+     - at least 8,000 Mb/s on every pattern, no drops. The run fails below
+       that and prints the slowest as uplink_mbps.
      - test=workload
    * - uplink payload rate, 20-byte fragments of four interleaved contexts
        offered at 8,040 Mb/s for about 6,000 cycles, the channels' lane

@@ -198,17 +198,21 @@ def measured(case, round_bytes, rounds, warm_rounds, period_rounds=1):
     case.barrier(200)
 
 
-def interleave(case, contexts, frame_fragments, stagger, rounds, lead_in=None):
-    """Every channel sends a 20-byte fragment of each of its four contexts in turn.
+def interleave(case, contexts, frame_fragments, stagger, rounds, lead_in=None, sizes=None):
+    """Every channel sends a fragment of each of its four contexts in turn.
 
-    A context's fragments then always start in the same lane and hold two of
-    their five words there. With stagger, the first frames are shortened so
-    that each quarter period one context of every channel ends a frame, all
-    crowded in the same lane. With lead_in contexts, channel c first sends a
-    one-fragment frame that moves its lane pointer to c, so that the page
-    writer can pair the one-word ends of the channels' fragments however the
-    channels line up in time.
+    sizes gives the bytes of each fragment by its place in the frame, 20 for
+    every fragment unless given. With 20-byte fragments a context's fragments
+    always start in the same lane and hold two of their five words there.
+    With stagger, the first frames are shortened so that each quarter period
+    one context of every channel ends a frame, all crowded in the same lane.
+    With lead_in contexts, channel c first sends a one-fragment frame that
+    moves its lane pointer to c, so that the page writer can pair the
+    one-word ends of the channels' fragments however the channels line up in
+    time.
     """
+    if sizes is None:
+        sizes = [20] * frame_fragments
     for channel in range(CHANNELS):
         if lead_in is not None:
             words = 4 + (channel - case.lanes.pointer[channel]) % 4
@@ -223,6 +227,7 @@ def interleave(case, contexts, frame_fragments, stagger, rounds, lead_in=None):
             quarter = (channel + index) % 4 if lead_in is not None else index
             target.append(frame_fragments - (quarter * frame_fragments // 4 if stagger else 0))
         keys = [None] * 4
+        offsets = [0] * 4
         round_index = 0
         regular_frames = None
         while round_index < rounds or any(taken):
@@ -233,8 +238,11 @@ def interleave(case, contexts, frame_fragments, stagger, rounds, lead_in=None):
                     continue
                 if not taken[index]:
                     keys[index] = case.new_key(channel, context)
+                    offsets[index] = 0
                 last = taken[index] + 1 == target[index]
-                case.fragment(channel, context, 20, last, keys[index], 5 * taken[index])
+                size = sizes[frame_fragments - target[index] + taken[index]]
+                case.fragment(channel, context, size, last, keys[index], offsets[index])
+                offsets[index] += (size + 3) // 4
                 taken[index] += 1
                 if last:
                     taken[index] = 0
@@ -245,6 +253,8 @@ def interleave(case, contexts, frame_fragments, stagger, rounds, lead_in=None):
         # words in one lane. The frames closed after it are not interleaved.
         if regular_frames is None:
             regular_frames = case.frame_lanes[first_frame:]
+        if set(sizes) != {20}:
+            continue
         for lanes in regular_frames:
             if busiest_lane(lanes) != 2 * len(lanes) // 5:
                 raise AssertionError(f"{case.name}: a four-context frame is not crowded in one lane")
@@ -294,6 +304,18 @@ def workload(seed):
     rounds = 160
     interleave(case, fours, 4, False, rounds)
     measured(case, 80, rounds, 20, 4)
+
+    # Four contexts in 16-byte fragments, 64-byte frames, all channels in
+    # step. Every fragment takes a page, the most page requests per byte.
+    rounds = 200
+    interleave(case, fours, 4, False, rounds, sizes=[16, 16, 16, 16])
+    measured(case, 64, rounds, 25, 4)
+
+    # Four contexts in 16, 16, 16 and 17-byte fragments, 65-byte frames, all
+    # channels in step. Each LF fragment has five words, the last with one
+    # byte, so the frames carry the fewest bytes a word.
+    interleave(case, fours, 4, False, rounds, sizes=[16, 16, 16, 17])
+    measured(case, 65, rounds, 25, 4)
 
     # 160-byte frames staggered by a quarter frame, with the channels' lane
     # pointers a lane apart, so that the reader gets four frames crowded in

@@ -11,6 +11,7 @@ module urm_tb;
   localparam int STUCK_LIMIT = 128;
   localparam int UPLINK_IDLE_CYCLES = 48;
   localparam real RESET_GRACE_NS = 10.0 * 12.8;
+  localparam int UPLINK_GOAL_MBPS = 8000;
 
   // run options
   string test_name = "workload";
@@ -1095,9 +1096,13 @@ module urm_tb;
     end
 
     barrier(64);
-    // the slowest pattern of the run
+    // the slowest pattern of the run, which every pattern must reach
     if (windows > 0) begin
       $display("FIGURE uplink_mbps %0d", slowest_mbps);
+      if (slowest_mbps < UPLINK_GOAL_MBPS) begin
+        fail($sformatf("%s: the slowest uplink window carried %0d Mb/s, below %0d", name, slowest_mbps,
+                       UPLINK_GOAL_MBPS));
+      end
     end
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (expected_queue[channel].size() != 0) begin
