@@ -566,6 +566,36 @@ class LanePlacement:
         return self.open.pop(context)
 
 
+def write_slots(fragments):
+    """Words of each write slot of one channel whose FIFO never runs short.
+
+    fragments gives each fragment's words in the channel's order. A slot
+    takes up to four words and holds at most one fragment end. After an end
+    it carries the next fragment's words, but never that fragment's last one,
+    unless the ending fragment started in the slot or opened a page in it,
+    where its spare page is taken. The spare is taken to be back for every
+    other carry, so this is the port's load when the writer is saturated.
+    """
+    slots = []
+    words = 0
+    ended = False
+    opened = False
+    for size in fragments:
+        for index in range(size):
+            last = index == size - 1
+            if words == 4 or (ended and (opened or last)):
+                slots.append(words)
+                words, ended, opened = 0, False, False
+            words += 1
+            if not ended and index % WORDS_PER_PAGE == 0:
+                opened = True
+            if last:
+                ended = True
+    if words:
+        slots.append(words)
+    return slots
+
+
 def busiest_lane(lanes):
     return max(lanes.count(lane) for lane in range(LANES))
 

@@ -1,9 +1,11 @@
-// One channel intake. Beats enter an 8-word FIFO, and the head words of the
-// current fragment leave as write slots of up to four words that continue the
-// channel's lane rotation and may straddle two pages. A fragment starts on the
-// spare page and is cut, with the rest of it dropped, when no page is left.
-// The last slot loads the end-of-fragment op, and we close each page towards
-// the pool when it is left full or when the fragment ends in it.
+// One channel intake. Beats enter an 8-word FIFO, and the head words leave
+// as write slots of up to four words that continue the channel's lane
+// rotation and may straddle two pages of a fragment. A slot that ends a
+// fragment also carries the next fragment's first words when they are in the
+// FIFO and the spare page is at hand. A fragment starts on the spare page and
+// is cut, with the rest of it dropped, when no page is left. The last slot
+// loads the end-of-fragment op, and we close each page towards the pool when
+// it is left full or when the fragment ends in it.
 module urm_intake
   import urm_pkg::*;
 (
@@ -197,6 +199,32 @@ module urm_intake
   assign crossing = |(word_ok & beyond_page);
   assign spare_missing = word_ok[0] && !dropping && (!fragment_active || crossing) && !spare_valid;
 
+  // The next fragment can follow the end in the same slot only while the
+  // spare is free for it, so not when the ending fragment opened a page in
+  // this slot or started in it. Its own last word always waits for a later
+  // slot, which keeps one op per slot.
+  logic carry;
+  logic [SLOT_WORDS-1:0] next_ok;
+  logic carrying;
+
+  assign carry = fragment_end && fragment_active && !dropping && !crossing && spare_valid;
+
+  always_comb begin
+    logic end_seen;
+    logic next_open;
+    end_seen = 1'b0;
+    next_open = 1'b1;
+    for (int j = 0; j < SLOT_WORDS; j++) begin
+      next_ok[j] = carry && end_seen && next_open && (fifo_count > 4'(j)) && !window[j].last;
+      if (end_seen && window[j].last) begin
+        next_open = 1'b0;
+      end
+      end_seen = end_seen || word_last[j];
+    end
+  end
+
+  assign carrying = |next_ok;
+
   // With no page left the words that still fit are written and the rest of
   // the fragment is dropped. A cut at a fragment start or on a full page
   // writes nothing, so it takes effect without a slot.
@@ -205,13 +233,19 @@ module urm_intake
   assign cut_now = cut && !cut_slot;
 
   // words taken by the slot or the drop
+  logic [SLOT_WORDS-1:0] own_take;
   logic [SLOT_WORDS-1:0] take;
+  logic [2:0] own_count;
+  logic [2:0] next_count;
   logic [2:0] take_count;
   logic taken_end;
 
-  assign take = word_ok & ~(beyond_page & {SLOT_WORDS{no_page}});
-  assign take_count = 3'(take[0]) + 3'(take[1]) + 3'(take[2]) + 3'(take[3]);
-  assign taken_end = |(take & word_last);
+  assign own_take = word_ok & ~(beyond_page & {SLOT_WORDS{no_page}});
+  assign take = own_take | next_ok;
+  assign own_count = 3'(own_take[0]) + 3'(own_take[1]) + 3'(own_take[2]) + 3'(own_take[3]);
+  assign next_count = 3'(next_ok[1]) + 3'(next_ok[2]) + 3'(next_ok[3]);
+  assign take_count = own_count + next_count;
+  assign taken_end = |(own_take & word_last);
 
   // slot request and pops
   logic slot_taken;
@@ -232,7 +266,7 @@ module urm_intake
   // slot lanes and addresses
   logic [4:0] new_position;
 
-  assign new_position = position + 5'(take_count);
+  assign new_position = position + 5'(own_count);
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -241,7 +275,10 @@ module urm_intake
       logic [PAGE_W-1:0] lane_page;
       word_index = 2'(lane) - lane_pointer;
       page_line = 3'((position + 5'(word_index)) >> 2);
-      if (!fragment_active || page_line[2]) begin
+      if (next_ok[word_index]) begin
+        page_line = 3'd0;
+      end
+      if (!fragment_active || page_line[2] || next_ok[word_index]) begin
         lane_page = spare_page;
       end else begin
         lane_page = current_page;
@@ -289,12 +326,20 @@ module urm_intake
   logic [SLOT_WORDS-1:0][2:0] taken_bytes;
   logic [3:0] byte_sum_low;
   logic [3:0] byte_sum_high;
+  logic [3:0] next_bytes;
+  logic next_keep_error;
 
   always_comb begin
     keep_error_any = 1'b0;
+    next_bytes = 4'd0;
+    next_keep_error = 1'b0;
     for (int j = 0; j < SLOT_WORDS; j++) begin
-      taken_bytes[j] = take[j] ? window[j].byte_count : 3'd0;
-      keep_error_any = keep_error_any || (take[j] && window[j].keep_error);
+      taken_bytes[j] = own_take[j] ? window[j].byte_count : 3'd0;
+      keep_error_any = keep_error_any || (own_take[j] && window[j].keep_error);
+      if (next_ok[j]) begin
+        next_bytes = next_bytes + 4'(window[j].byte_count);
+        next_keep_error = next_keep_error || window[j].keep_error;
+      end
     end
   end
 
@@ -323,6 +368,11 @@ module urm_intake
     end
   end
 
+  // first beat of a carried fragment
+  logic [11:0] next_user;
+
+  assign next_user = fifo_entries[3'(read_pointer + own_count)].user;
+
   // Sums are formed before the grant arrives, and the grant only selects.
   always_comb begin
     progress_next.bytes = bytes_base;
@@ -335,6 +385,11 @@ module urm_intake
     if (slot_taken) begin
       progress_next.page_words = page_words_after_slot;
     end
+    if (slot_taken && carrying) begin
+      progress_next.bytes = BYTES_W'(next_bytes);
+      progress_next.errored = next_user[11] || next_keep_error;
+      progress_next.page_words = 5'(next_count);
+    end
   end
 
   // Register groups behind clock gates load on the request rather than on
@@ -345,7 +400,7 @@ module urm_intake
   logic header_clk;
   logic progress_clk;
 
-  assign header_load = !fragment_active && (slot_request || cut_now);
+  assign header_load = (!fragment_active && (slot_request || cut_now)) || (slot_request && carrying);
   assign progress_load = slot_request || drop_pop || cut_now;
 
   urm_clock_gate u_header_gate (
@@ -362,14 +417,21 @@ module urm_intake
     .gated_clk(progress_clk)
   );
 
+  // The ending fragment's op and page close still read the header in the
+  // cycle of a carry, so a carry that is offered but not granted keeps it.
   always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       header <= '0;
-    end else begin
+    end else if (!fragment_active) begin
       header.context_index <= head_user[CONTEXT_W-1:0];
       header.last_fragment <= head_user[10];
       header.first_page <= spare_page;
       header.start_lane <= lane_pointer;
+    end else if (slot_grant && carrying) begin
+      header.context_index <= next_user[CONTEXT_W-1:0];
+      header.last_fragment <= next_user[10];
+      header.first_page <= spare_page;
+      header.start_lane <= lane_pointer + 2'(own_count);
     end
   end
 
@@ -389,7 +451,9 @@ module urm_intake
       current_page <= '0;
       lane_pointer <= 2'd0;
     end else begin
-      if (fragment_done) begin
+      if (slot_taken && carrying) begin
+        fragment_active <= 1'b1;
+      end else if (fragment_done) begin
         fragment_active <= 1'b0;
       end else if (start_fragment) begin
         fragment_active <= 1'b1;
@@ -402,7 +466,7 @@ module urm_intake
       if (start_fragment) begin
         has_pages <= !cut_now;
       end
-      if (slot_taken && (!fragment_active || cross_now)) begin
+      if (slot_taken && (!fragment_active || cross_now || carrying)) begin
         current_page <= spare_page;
       end
       if (slot_taken) begin
@@ -415,7 +479,7 @@ module urm_intake
   logic spare_used;
   logic spare_valid_next;
 
-  assign spare_used = slot_taken && (!fragment_active || cross_now);
+  assign spare_used = slot_taken && (!fragment_active || cross_now || carrying);
   assign alloc_request = !spare_valid;
 
   always_comb begin

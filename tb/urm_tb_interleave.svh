@@ -142,13 +142,10 @@
     $display("interleave %s: DROPS %0d on all channels so far", name, total_drops);
   endtask
 
-  // The in-step pattern reaches the reader at only 6.2 Gb/s, because the
-  // channels' one-word fragment ends meet in one lane at the page writer. That
-  // shortfall is the write port's and shows in the workload's uplink_mbps.
-  // Here the in-step run must drop nothing and carry 95% of what it took in
-  // the window, whose ends can cut a run of 16 frames because the writer sets
-  // the period. The patterns with the channels' lanes apart, which go in
-  // whole, must reach 8,000 Mb/s.
+  // Every pattern must drop nothing and reach 8,000 Mb/s. The in-step one
+  // must also carry 95% of what it took in over the window, a check from the
+  // time when the page writer held its input to 6.2 Gb/s. Its figure is the
+  // input rate, and interleave_mbps is the slowest of the other two.
   task automatic test_interleave();
     int mbps;
     int input_mbps;
@@ -174,6 +171,9 @@
         $display("FIGURE interleave_in_step_input_mbps %0d", input_mbps);
         if (mbps * 100 < input_mbps * 95) begin
           slow_patterns = {slow_patterns, $sformatf(" %0d Mb/s of %0d taken in (pattern 0)", mbps, input_mbps)};
+        end
+        if (mbps < INTERLEAVE_GOAL_MBPS) begin
+          slow_patterns = {slow_patterns, $sformatf(" %0d Mb/s (pattern 0)", mbps)};
         end
         continue;
       end

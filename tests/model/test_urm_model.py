@@ -11,7 +11,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import make_cases  # noqa: E402
 from urm_model import (  # noqa: E402
     DISCARD, IDLE, IN_FRAME, STALE, CompletionQueue, Fragment, LanePlacement, TimingDependent,
-    UrmModel, busiest_lane, data_word, frame_key, reader_cycles, uplink_run, wrr_order,
+    UrmModel, busiest_lane, data_word, frame_key, reader_cycles, uplink_run, write_slots, wrr_order,
     REG_AGED_DROPS, REG_CONTROL, REG_DROPS, REG_FRAMES, REG_ID, REG_MAX_FRAME, REG_STATUS,
     REG_WRR_WEIGHT, RESP_OKAY, RESP_SLVERR,
 )
@@ -330,6 +330,38 @@ class LaneTest(unittest.TestCase):
         frame = lanes.fragment(0, 5, 5, True)
         with self.assertRaises(ValueError):
             reader_cycles([frame], 1)
+
+
+def slots_a_cycle(sizes, repeats=40):
+    """Write slots a cycle that four channels in step need at 8 Gb/s."""
+    words = [(size + 3) // 4 for size in sizes] * repeats
+    bytes_a_cycle = 8000e6 * 12.86e-9 / 8
+    return 4 * len(write_slots(words)) / (4 * sum(sizes) * repeats / bytes_a_cycle)
+
+
+class WritePortTest(unittest.TestCase):
+    def test_a_whole_65_byte_frame_cannot_carry(self):
+        # word 16 opens the frame's second page, so its end slot holds it alone
+        self.assertEqual(write_slots([17] * 3), [4, 4, 4, 4, 1] * 3)
+        self.assertAlmostEqual(slots_a_cycle([65]), 0.989, places=3)
+
+    def test_in_step_20_byte_fragments_fill_every_slot(self):
+        self.assertEqual(write_slots([5] * 16), [4] * 20)
+        self.assertAlmostEqual(slots_a_cycle([20]), 0.804, places=3)
+
+    def test_fragment_patterns_of_the_workload(self):
+        self.assertAlmostEqual(slots_a_cycle([20, 20, 25]), 0.841, places=3)
+        self.assertAlmostEqual(slots_a_cycle([16]), 0.804, places=3)
+        self.assertAlmostEqual(slots_a_cycle([16, 16, 16, 17]), 0.841, places=3)
+
+    def test_short_fragments_never_share_a_slot_end(self):
+        # a fragment that starts in a slot cannot carry, and one end per slot
+        self.assertEqual(write_slots([2, 3, 4, 2]), [2, 3, 4, 2])
+        self.assertEqual(write_slots([5, 2, 5]), [4, 2, 4, 2])
+
+    def test_a_full_last_page_costs_nothing(self):
+        # 20 words: the slot that opens the second page holds its four words
+        self.assertEqual(write_slots([20, 5]), [4, 4, 4, 4, 4, 4, 1])
 
 
 class CaseFilesTest(unittest.TestCase):
