@@ -255,6 +255,7 @@ module urm_tb;
   int stuck_cycles [CHANNELS];
   real credit [CHANNELS];
   longint input_bytes = 0;
+  longint refused_beats = 0;
 
   int pace_mode = PACE_FULL;
   real pace_bytes = 0.0;
@@ -381,6 +382,10 @@ module urm_tb;
         end
       end else begin
         stuck_cycles[channel] = 0;
+      end
+
+      if (s_tvalid[channel] && !s_tready[channel] && rst_core_n) begin
+        refused_beats = refused_beats + 1;
       end
 
       if (accepted) begin
@@ -973,6 +978,7 @@ module urm_tb;
   logic [127:0] expected_records [EXPECTED_SIZE];
   longint measure_bytes = 0;
   longint measure_input = 0;
+  longint measure_refused = 0;
   real measure_time = 0.0;
 
   task automatic load_expected(input string name);
@@ -1078,14 +1084,15 @@ module urm_tb;
           if (entry[0]) begin
             measure_bytes = uplink_bytes;
             measure_input = input_bytes;
+            measure_refused = refused_beats;
             measure_time = $realtime;
           end else begin
             elapsed = $realtime - measure_time;
             window_mbps = longint'(real'(uplink_bytes - measure_bytes) * 8.0e3 / elapsed);
             windows = windows + 1;
-            $display("uplink window %0d: %0d bytes in %0.0f ns, %0d Mb/s out, %0d Mb/s in", windows,
-                     uplink_bytes - measure_bytes, elapsed, window_mbps,
-                     longint'(real'(input_bytes - measure_input) * 8.0e3 / elapsed));
+            $display("uplink window %0d: %0d bytes in %0.0f ns, %0d Mb/s out, %0d Mb/s in, %0d beats refused",
+                     windows, uplink_bytes - measure_bytes, elapsed, window_mbps,
+                     longint'(real'(input_bytes - measure_input) * 8.0e3 / elapsed), refused_beats - measure_refused);
             if (windows == 1 || window_mbps < slowest_mbps) begin
               slowest_mbps = window_mbps;
             end
@@ -1407,6 +1414,34 @@ module urm_tb;
     $display("drops on channels 0 and 1 during the exhaustion: %0d", long_drops_after - long_drops_before);
     if (long_drops_after == long_drops_before) begin
       fail("the pool never ran dry: no long frame was cut");
+    end
+
+    // Carries into a dry pool. With the uplink stalled, all four channels
+    // send 20 and 100-byte fragments in turn at full rate, so that their end
+    // slots wait and carry the next fragment. Once the queued frames hold the
+    // pool, a carried 100-byte fragment takes the last spare and is cut where
+    // it needs its second page, and a 20-byte end finds no spare and carries
+    // nothing.
+    for (int channel = 0; channel < 2; channel++) begin
+      prime(channel, 200 + channel);
+      prime(channel, 300 + channel);
+    end
+    barrier(64);
+    set_pace(PACE_FULL, 0, 100, 0);
+    for (int episode = 0; episode < 4; episode++) begin
+      uplink_mode = UPLINK_STALLED;
+      for (int frame = 0; frame < 8; frame++) begin
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          request_fixed(channel, 200 + channel + 100 * (frame % 2), 4, {16'd100, 16'd20, 16'd100, 16'd20}, 1'b0);
+        end
+      end
+      drain_requests();
+      while (!channels_idle()) begin
+        @(posedge core_clock);
+      end
+      core_cycles(100);
+      uplink_mode = UPLINK_READY;
+      barrier(200);
     end
 
     // recovery
