@@ -67,7 +67,8 @@ written. Rows A to C come from a second reading of the fixed plan.
        collision delays one lane, and the busiest lane over several frames
        sets the rate (five cycles a frame here).
      - test=workload, no drops (its window of this pattern, in step on all
-       channels, is held to 6,739 Mb/s by the write port, row E2)
+       channels, was held to 6,739 Mb/s by the write port until row R2's
+       fix, and carries 8,039 Mb/s since)
    * - DR-6
      - 65-byte frames at full line rate on all four channels with FEC off
        need 20 write slots in 19 cycles, more than the page memory's one a
@@ -536,15 +537,92 @@ written. Rows A to C come from a second reading of the fixed plan.
        the page writer. A run that asks 8,000 Mb/s of it fails whatever the
        reader does.
      - serious
-     - Open. The write port is outside this change, and lifting it needs a
-       write slot that carries the end of one fragment with the start of the
-       next. The workload keeps the in-step pattern and reports 6,201 Mb/s
-       against the 8,000 goal. Its 20, 20 and 25-byte pattern of row DR-5,
-       now measured on its own and in step, is held the same way to
-       6,739 Mb/s. test=interleave holds the in-step four-context pattern to
-       delivering what was taken in, and asks 8,000 Mb/s of the patterns
-       whose channels are a lane apart.
-     - test=workload (uplink_mbps 6,201, in 6,220), test=interleave
+     - Fixed later in the intake. The row stayed open through the reader's
+       change, with the workload at 6,201 Mb/s (6,220 in) and its in-step
+       20, 20 and 25-byte pattern of row DR-5 at 6,739 Mb/s, because every
+       fragment end stopped its write slot. A slot that ends a fragment now
+       carries the next fragment's first words that are in the FIFO, when
+       the ending fragment was under way, opened no page in the slot and is
+       not dropped, and the spare page is held. The specification derives
+       the port's load again: 0.80 slots a cycle for this pattern, and 0.989
+       for the worst legal case, 65-byte frames sent whole in step. On
+       commit bdb49d5 every workload window carries 8,039 to 8,044 Mb/s and
+       the in-step interleave pattern 8,038 of 8,041 Mb/s in. The workload
+       gained in-step 16-byte and 16, 16, 16 and 17-byte patterns, the
+       second of which took 7,990 Mb/s before the change, and it now fails
+       below 8,000 Mb/s, as test=interleave does for its in-step pattern.
+     - test=workload (uplink_mbps 8,039, was 6,201), test=interleave, the
+       model's write_slots() checks
+   * - R2.1
+     - An end slot granted in the cycle after a slot of the same channel
+       that started a fragment or opened a page finds no spare, although it
+       opens no page itself. In worked case 1, channel 0's A4 cannot carry
+       B0 to B2. The derivation named only the page-opening end, and its
+       bound of 17 words between stops did not hold as written.
+     - minor
+     - The specification names the second reason. It needs the channel to
+       be granted in two cycles running, which happens only when no other
+       channel waits, or after a partial partner slot that emptied the FIFO
+       or stopped at an end, so a saturated writer never meets it. The page
+       count now includes page openings inside a fragment, still at most one
+       per 16 bytes.
+     - specification; test=workload and test=interleave rates
+   * - R2.2
+     - 65-byte frames in step at 8 Gb/s keep the writer busy in about 99% of
+       cycles. The channel last in the round-robin waits three cycles for
+       each of its five slots, its FIFO reaches eight words once or twice a
+       frame, and tready falls for a cycle, while the text said that tready
+       does not fall at the sustained limit.
+     - minor
+     - The specification derives the refusals and keeps the sustained rate,
+       which is what the requirements ask. The rule before the carry did the
+       same, since these frames never carry. test=workload prints the beats
+       refused in each window: 243 in the 65-byte window before and after the
+       change, none in the other windows after it. A ninth FIFO word would
+       avoid them but was not added.
+     - test=workload
+   * - R2.3
+     - Figures and criteria were left stale (the in-step rows of the reader
+       table, the interface's pass criteria), and no test was named for the
+       carry's cases: no spare at an end, a carried fragment cut in a dry
+       pool, errored and badly kept fragments on either side of a carry, a
+       cut fragment, an end held by its operation, a carry merged with
+       another channel, and rst_core_n in the cycle after a carry.
+     - minor
+     - The tables and the interface document give the run on f6ff460.
+       test=exhaust gained a phase that stalls the uplink until the queued
+       frames hold the pool while all channels send 20 and 100-byte
+       fragments. The specification counts, for every case, how often the
+       bench runs meet it (from a copy of the RTL with display lines, run
+       once outside the flow). A reset in the cycle after a carry is not a
+       case of its own: rst_core_n clears the merge and port registers with
+       the rest, and nothing written before a core reset is read after it.
+       The closest reset to a carry in test=reset_core comes 33 cycles
+       after it.
+     - test=exhaust, test=errors, test=same_context, test=stall,
+       test=reset_core
+   * - R2.4
+     - The text did not say which beat's tuser a carried start reads. If
+       bit 11 counted on any beat, a carried start would miss it on a later
+       beat.
+     - minor
+     - tuser counts on a fragment's first beat only, as the interface
+       document states, and the specification now says that a carried start
+       reads the same FIFO entry as any start. The bench changes the context
+       and error bits of tuser on every later beat, so reading another beat
+       fails the frame checks.
+     - test=errors, test=stall (carried starts with tuser[11] set)
+   * - R2.5
+     - The write slot path and the intake's size were not given again after
+       the change.
+     - minor
+     - Synthesis of both commits: the intakes grow from 14,332 to 17,100
+       cells (116,224 to 126,185 um2), the flat netlist from 80,561 cells of
+       646,518 um2 to 82,549 cells of 653,996 um2. With ideal clocks at the
+       slow corner the path into the merge registers goes from 7.39 to
+       7.54 ns and the head window loop from 7.24 to 7.47 ns.
+     - make synth, the unit measurement and OpenSTA on both netlists; no
+       layout run yet
    * - R3
      - The added area moves the frozen outline off its 45% utilisation.
      - serious
@@ -647,7 +725,9 @@ reads it. Row G was found on the placement estimate of the RTL after the
 release-path change. Row T was found in the setup report of route-5, the
 layout run with row G's fix. Rows FP to FP-12 come from the review of the redesigned floorplan
 and clock structure, and the figures in their fixes from the placement
-estimate of the frozen RTL. CQ-1, R2, FP-1 and FP-7 are still open.
+estimate of the frozen RTL. Row R2 was fixed by a later change to the
+intake's write slots, and rows R2.1 to R2.5 are the findings of the review
+of that change. CQ-1, FP-1 and FP-7 are still open.
 
 Two risks were raised without a failing case and were measured on the
 first clock tree. The 3.5 ns insertion cap, against an estimate of 3.1 to

@@ -674,8 +674,8 @@ Figures the testbench checks
      - at least 8,000 Mb/s each, no drops
      - test=interleave, run after test=peak (+and=interleave)
    * - the same in 80-byte frames with all channels in step
-     - no drops, and the uplink carries at least 95% of the rate taken in
-       over the window (the page write port sets the input rate)
+     - at least 8,000 Mb/s, no drops, and the uplink carries at least 95%
+       of the rate taken in over the window
      - test=interleave, run after test=peak
    * - cycles from the first beat to the first tready low, 65-byte frames at
        full rate on four channels from an aligned start

@@ -44,44 +44,44 @@ FIFO.
      - core
      - 8-word input FIFO, fragment byte count and error flag, one spare page,
        lane rotation, write slots, page close, end-of-fragment operation
-     - 14,103
-     - 115,073
+     - 17,100
+     - 126,185
    * - ``urm_page_writer``
      - core
      - round-robin of the four channels' slots onto the page memory write
        port, with lane merging
-     - 1,646
-     - 11,710
+     - 1,818
+     - 15,994
    * - ``urm_context_engine``
      - core
      - ``urm_context_crossbar``, four ``urm_context_bank`` pipelines, reset
        sweep, ageing, release-queue reservation
-     - 7,265
-     - 55,414
+     - 7,283
+     - 55,824
    * - ``urm_page_pool``
      - core
      - page links and metadata in flops, free list and its count pointer,
        release queue
-     - 28,948
-     - 183,890
+     - 28,721
+     - 183,236
    * - ``urm_completion_queue``
      - core
      - CQ_DEPTH entries shared by the channels, one linked list per
        channel, weighted round-robin
-     - 4,460
-     - 48,092
+     - 4,145
+     - 47,305
    * - ``urm_uplink_reader``
      - core
      - page walk, per-lane fetch and 24-word read-ahead, beat building, page
        release
-     - 18,860
-     - 170,968
+     - 19,076
+     - 172,251
    * - ``urm_async_fifo``
      - core, up
      - 8 beats of 158 bits, Gray pointers, run handshake, ``m_axis_`` output
        register, abort beat
-     - 4,197
-     - 44,514
+     - 4,049
+     - 44,137
    * - ``urm_registers``, ``urm_counters``
      - cfg, core
      - AXI4-Lite slave, configuration, status, frame, byte and drop counters
@@ -96,20 +96,20 @@ FIFO.
    * - total, unit by unit
      -
      -
-     - 83,950
-     - 660,926
+     - 86,663
+     - 676,197
    * - total, flat netlist of the flow
      -
      -
-     - 80,379
-     - 641,141
+     - 82,549
+     - 653,996
 
 The planned size was about 36,000 instances. The full-size design
 synthesises to the figures above, which replace that plan. The unit rows
 come from a synthesis that keeps the hierarchy
-(scripts/floorplan/unit_measure.tcl, with the flow's ABC script); the flow's
-own netlist is flat, where synthesis shares logic across the units, and
-comes out 4% smaller. The page pool's link table with its write ports from
+(scripts/floorplan/unit_measure.tcl, with the flow's ABC script), both on
+the RTL of commit bdb49d5. The flow's own netlist is flat, where synthesis
+shares logic across the units, and comes out about 4% smaller. The page pool's link table with its write ports from
 every bank and intake, the reader's read-ahead and the intakes make up three
 quarters of it. The run records give each count with its commit.
 
@@ -224,7 +224,9 @@ both fragments:
 - G's fields are loaded from the carried words: context and LF from the
   tuser of G's first beat, the error flag from its bit 11 and the keep
   checks of the carried words, their bytes, the spare as first and current
-  page, and the words on that page.
+  page, and the words on that page. tuser counts on a fragment's first beat
+  only (see the interface document), and a carried start reads exactly the
+  FIFO entry that a start in a slot of its own would read.
 - The spare is used, and the intake asks the pool for another from the next
   cycle, as after any fragment start.
 
@@ -292,6 +294,47 @@ its fragment and its index in it.
    and, with the writer free, goes out as a 1-word slot, as it did before.
    The next fragment's first words arrive later and start a slot of their
    own.
+
+**Cases in the bench.** The bench sees only the ports, so we counted how
+often its runs meet each case once, outside the flow, on a copy of the RTL
+with display lines added to the intake and the writer (commit f6ff460,
+seed 1). Every run checks the delivered frames, drops and
+counters against what it sent, so a case that goes wrong fails the run that
+meets it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 44
+
+   * - Case
+     - Runs that meet it (times)
+   * - carries
+     - all but test=latency (over 19,000)
+   * - an errored F carries G, and a G errored by tuser[11]
+     - test=errors (20, 10), test=stall (173, 175)
+   * - G with a bad tkeep on a carried word
+     - test=errors (1)
+   * - G's own end in the window stops the carry (fragments under 16 bytes)
+     - test=same_context (34), test=errors, test=exhaust, test=stall
+   * - an end with G's words waiting and no spare
+     - test=exhaust (33, all with the pool empty), test=same_context (14),
+       four other runs
+   * - a carried G cut where it needs its second page
+     - test=exhaust (4)
+   * - a cut F dropped to its end with G's words waiting
+     - test=exhaust (2)
+   * - an end slot held by the waiting operation with G's words in it
+     - test=same_context (11)
+   * - a carry merged with another channel's slot in one cycle
+     - test=same_context (29), test=errors (18), test=reset_core (14) and
+       five other runs
+   * - an end that opens a page, or whose fragment started in the slot, with
+       G's words waiting
+     - every run but test=latency
+
+The last phase of test=exhaust was added for the dry-pool cases. With the
+uplink stalled, all four channels send 20 and 100-byte fragments in turn at
+full rate until the queued frames hold the pool, four times over.
 
 **Latency.** The end slot is offered in the same cycle as before, and
 without contention it is granted in that cycle, so F's operation is
@@ -822,15 +865,27 @@ XGEM header no time (the stricter reading, see Reader rate).
 #. A slot that waits holds four words as soon as four are in the FIFO. It
    stops short of four only at a fragment end that cannot carry, or before
    the next fragment's end, which needs a fragment under 16 bytes.
-#. With the spare at hand (step 7), an end cannot carry only when its slot
-   takes the fragment onto a new page. That needs the fragment's last page
-   to hold one to three words, in a fragment of 16m + 1 to 16m + 3 words
-   with m of 1 or more, and it happens at most once per such fragment. If
-   the last page holds four words, the slot that opens it holds exactly
-   those four.
-#. A channel's words therefore go out in full slots from one such end to the
-   next. Each stretch between two of them ends with a fragment of at least 17
-   words, and a stretch of L words takes L / 4 slots rounded up.
+#. With fragments of 16 bytes or more, an end cannot carry for two reasons.
+   Its slot may take the fragment onto a new page. That needs the
+   fragment's last page to hold one to three words, in a fragment of 16m + 1
+   to 16m + 3 words with m of 1 or more, and it happens at most once per
+   such fragment. If the last page holds four words, the slot that opens it
+   holds exactly those four. Or the spare may not be back yet. Every slot
+   that starts a fragment or opens a page uses the spare, the intake asks
+   for a new one in the next cycle, and the pool grants it then at the
+   earliest, so an end slot of the same channel in the very next cycle
+   finds none.
+#. The second reason needs the channel to be granted in two cycles running.
+   As the round-robin's pick, a channel is granted again in the next cycle
+   only when no other channel asks in it, so nobody waits and the writer has
+   room. As a partner, its slot was partial, which means that it emptied
+   the FIFO or stopped at an end that could not carry. An emptied FIFO holds
+   at most the one word accepted since, so there is nothing to carry, and an
+   end that could not carry leaves the next fragment to start on a spare of
+   its own. So while the writer is saturated, a channel's words go out in
+   full slots from one page-opening end to the next. Each stretch between two
+   of them ends with a fragment of at least 17 words, and a stretch of L
+   words takes L / 4 slots rounded up.
 #. Per payload byte, the worst stretch is a 65-byte frame sent as one
    fragment. It has 17 words (16 full and one with a byte), takes five slots
    and carries 13 bytes a slot. A 68-byte fragment carries 13.6, and a stretch
@@ -841,18 +896,18 @@ XGEM header no time (the stricter reading, see Reader rate).
    share a cycle, so this is the worst case, and it is below one. For one
    channel, the frame arrives in 65 / 3.215 = 20.2 cycles and its five slots
    are granted within 20 by step 1.
-#. A carry uses the spare page. The intake asks for the next one in the
-   following cycle, and the pool hands out one page a cycle by round-robin,
-   so the spare is back two cycles after it was used unless another intake
-   asks in the same cycle. The operation register keeps a channel's next
-   fragment end at least two cycles after its last one. While the writer is
-   saturated, every slot is full and leaves no lane for a partner, so at most
-   one fragment starts in a cycle, the page requests come one a cycle and
-   each is served in the cycle it is made. A late spare needs two starts in
-   one cycle, which only a merge of two partial slots gives, and it costs at
-   most the lanes beside one fragment end, after which the channel's slots
-   line up with its fragments. Fragment starts come at most once per 16 bytes,
-   0.80 a cycle at 8 Gb/s, against the pool's one a cycle.
+#. The pool hands out one page a cycle by round-robin, so a spare is back
+   two cycles after it was used unless another intake asks in the same
+   cycle. The operation register keeps a channel's next fragment end at
+   least two cycles after its last one. While the writer is saturated,
+   every slot is full and leaves no lane for a partner, so at most one slot
+   starts a fragment or opens a page in a cycle, the page requests come one
+   a cycle, and each is served in the cycle it is made. A late spare needs
+   two page requests in one cycle, which only a merge of two partial slots
+   gives, and it costs at most the lanes beside one fragment end, after
+   which the channel's slots line up with its fragments. A page is opened at
+   most once per 16 bytes (a fragment start, or every 64 bytes inside a
+   fragment), 0.80 a cycle at 8 Gb/s, against the pool's one a cycle.
 
 Partial slots that steps 2 and 3 do not name come from channels that have
 caught up: a slot offered after an input gap, or at an end that the next
@@ -943,7 +998,25 @@ channels can share a cycle, which brings the need down to 19 or 18 slots per
 19 cycles, and then the FIFOs may never fill. After tready falls the input
 runs at one slot a cycle, which for this frame size is also the reader's one
 beat a cycle, so the backlog does not grow elsewhere. At the sustained limit
-(0.989 slots a cycle at most) tready does not fall in steady state.
+it can fall for a cycle now and then, with the average rate kept, as
+follows.
+
+The same 65-byte frames in step at 8 Gb/s bring 0.84 words a cycle to each
+channel and keep the writer busy in about 99% of cycles. The four channels
+offer their 4-word slots in the same cycle, so the channel that is last in
+the round-robin order waits three cycles for each of its five slots, as in
+the peak burst. A frame's 17 words arrive in 20.2 cycles, and its five slots
+take 20, so the last channel's FIFO reaches eight words once or twice a
+frame, and tready is low for a cycle each time. The rate
+holds, because the writer still takes every slot within 20 cycles of a
+frame (0.989 slots a cycle). test=workload prints the refused beats of each
+window: 243 in the 3,038 cycles of its 65-byte window, none in the others,
+with the input at 8,039 Mb/s or more in every window. The rule before the
+carry behaved the same, since these frames never carry. Fragmented traffic
+does not do this, because its slots are full and need 0.84 slots a cycle at
+most. A ninth FIFO word would keep tready high here, but the requirements
+ask only for the sustained rate, and a one-cycle refusal on one channel
+costs no input rate.
 
 Crossbar stops and the intake FIFOs
 -----------------------------------
@@ -1178,13 +1251,14 @@ bank), and a per-context lane table in flops costs more than the read-ahead.
 
 **Measured.** test=interleave offers 8,040 Mb/s of the four-context pattern
 for about 6,000 cycles in three ways, and test=workload has two of them
-among its four patterns (see the Yucamane-URM interface document, Figures
-the testbench checks). In the two that must reach 8,000 Mb/s a short frame
-first moves channel ``c``'s lane pointer to ``c``, so that the channels' runs
-are crowded in the same lane while their fragment ends reach the page writer
-in different lanes. The bench runs test=interleave after
-test=peak in one run, because the sign-off bench takes at most twelve runs.
-In that run:
+among its six patterns (see the Yucamane-URM interface document, Figures
+the testbench checks). In the staggered two a short frame first moves
+channel ``c``'s lane pointer to ``c``, so that the channels' runs are crowded
+in the same lane while their fragment ends reach the page writer in
+different lanes. The bench runs test=interleave after test=peak in one run,
+because the sign-off bench takes at most twelve runs. The table gives that
+run before the write slot could carry the next fragment (see Write port
+below), and every pattern now has to reach 8,000 Mb/s:
 
 .. list-table::
    :header-rows: 1
@@ -1223,7 +1297,49 @@ cycle or 6.22 Gb/s, and tready fell (in 2,748 of 3,664 cycles of the run
 above). The in-step 20, 20 and 25-byte pattern of the workload went in at
 6,738 Mb/s for the same reason. A slot now carries the next fragment's start
 beside a fragment end (see Write slots and the page writer), so these
-patterns need 0.80 and 0.84 slots a cycle (see Write port load).
+patterns need 0.80 and 0.84 slots a cycle (see Write port load). The
+sign-off run of the bench, mutants and coverage on commit f6ff460, whose RTL
+is that of bdb49d5, measured:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Pattern, all channels in step unless noted
+     - Before, out (beats refused)
+     - Carrying, out (beats refused)
+   * - test=interleave, 20-byte fragments, 80-byte frames
+     - 6,180 Mb/s of 6,221 in (2,748 cycles)
+     - 8,038 Mb/s of 8,041 in (0)
+   * - test=workload, 65-byte frames
+     - 8,042 Mb/s (243)
+     - 8,042 Mb/s (243)
+   * - test=workload, 20, 20 and 25-byte fragments
+     - 6,739 Mb/s (3,524)
+     - 8,039 Mb/s (0)
+   * - test=workload, 20-byte fragments, 80-byte frames
+     - 6,201 Mb/s (4,458)
+     - 8,040 Mb/s (0)
+   * - test=workload, 16-byte fragments, 64-byte frames
+     - 8,042 Mb/s (0)
+     - 8,042 Mb/s (0)
+   * - test=workload, 16, 16, 16 and 17-byte fragments, 65-byte frames
+     - 7,990 Mb/s (864)
+     - 8,041 Mb/s (0)
+   * - test=workload, 160-byte frames staggered, lane pointers apart
+     - 8,041 Mb/s (68)
+     - 8,044 Mb/s (0)
+   * - test=peak, cycles to the first tready low
+     - 28
+     - 28
+
+The before column is the RTL of commit 0851b3d under the same bench, which
+failed there on the workload and on the in-step interleave pattern. For
+test=interleave the bench counts cycles with a beat held back rather than
+beats. Every window offers 8,040 Mb/s, and a window's figure can exceed it
+by the frames that were under way when it opened. The 65-byte window's
+refusals are those of Peak burst before tready falls, at the sustained
+limit.
 
 Completion latency
 ------------------
@@ -1795,6 +1911,37 @@ falls from 18.23 to 8.64 ns. The longest path of the walk loop now ends at
 walk_left, through the 12-bit subtraction of the page's words. The worst path
 from the channel ports now ends at the FIFO count (10 cells, 8.47 ns). The
 layout has not been run on this RTL.
+
+A fifth change lets a write slot carry the next fragment's start beside a
+fragment end, because the in-step patterns of design review row R2 could not
+get through the page write port at 8 Gb/s (see Write slots and the page
+writer, and Write port load). Nothing seen at the ports changes. In the
+synthesis that keeps the hierarchy the four intakes grow from 14,332 cells
+and 116,224 um2 to 17,100 cells and 126,185 um2, and the other units stay
+within 0.6%. The same timing setup as above, on make synth's netlists of
+commits 0851b3d (before) and bdb49d5 (after), gives the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - Before
+     - After
+   * - intake registers to the writer's merge registers
+     - 33 cells, 7.39 ns
+     - 31 cells, 7.54 ns
+   * - head window to head window
+     - 28 cells, 7.24 ns
+     - 30 cells, 7.47 ns
+   * - synthesised netlist
+     - 80,561 cells, 646,518 um2
+     - 82,549 cells, 653,996 um2
+
+Both paths start at the FIFO count or the head window, which find the
+fragment end, and the carry adds the end position and the next fragment's
+words to the slot's lanes and to the words popped. The flat netlist grows
+by 1.2% of its area. The layout has not been run on this RTL.
 
 SRAM columns
 ------------

@@ -24,7 +24,9 @@ the hottest, and neither more reserve on met1 and met2 nor a free site
 beside every cell gives the detailed router the room. Route-7 drew the
 reader's walk loop together after global placement and took setup after
 the tree from -2.49 to -0.75 ns at the slow corner. The routing demand has
-to fall, which now needs changes to the logic (runs/10).
+to fall, which now needs changes to the logic (runs/10). The intake
+change of design review row R2, which lifts the workload to 8 Gb/s, came
+after these runs, and no layout has run on it yet.
 signoff/pending lists every open item with its figure.
 
 ## Targets and results
@@ -34,14 +36,14 @@ table of runs and runs/ a record of each.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| uplink payload rate, slowest workload pattern | at least 8,000 Mb/s | 6,201 Mb/s (four contexts a channel in 20-byte fragments, all channels in step: the page write port takes only 6,221 Mb/s in); 8,040 to 8,042 Mb/s on the other patterns | bench test=workload, RTL of this commit |
+| uplink payload rate, slowest workload pattern | at least 8,000 Mb/s | 8,039 Mb/s, every one of the six patterns at 8,039 to 8,044 Mb/s (6,201 before write slots carried the next fragment's start, design review row R2) | bench test=workload on f6ff460, signoff run of bench, mutants and coverage |
 | frames dropped with the uplink running, completion queue case | none | 0 (16 before the shared queue) | bench test=stall +cq_share |
 | longest crossbar stop, release case | within what the intake FIFOs absorb (2 cycles at 8 Gb/s) | 0 cycles beyond one | bench test=stall,release_starve |
 | last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run | bench |
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | bench test=peak |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants on the RTL of design review row T |
-| coverage, lines and branches | 90% | 99.3% and 98.8% | signoff coverage, CI run of this commit's RTL |
-| size | planned about 36,000 instances | 80,561 cells, 646,518 um2 at synthesis of this RTL; the specification's unit table replaces the plan | make synth; route-6, fc6d1b6 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants on f6ff460 |
+| coverage, lines and branches | 90% | 99.3% and 98.8% | signoff coverage on f6ff460 |
+| size | planned about 36,000 instances | 82,549 cells, 653,996 um2 at synthesis of this RTL (80,561 and 646,518 um2 before the write slot change of row R2); the specification's unit table replaces the plan | make synth on bdb49d5 |
 | outline | frozen at 2,667.615 x 2,056.63 um | held; 47.2% utilisation at the floorplan | route-3, 9054902 |
 | global route overflow, usual 0.2 layer reserve | none | 0 after the tree and repair, met1 at 62% and met2 at 55% of their tracks, 50% of all tracks (route-6); 15,566 after three rounds at a density of 0.5 (route-2b) | runs/10, runs/07 |
 | setup, slow corner | no negative slack | -0.745 ns (TNS -110 ns) after the tree and its repair at the placement estimate (route-7, walk loop drawn together); -2.807 ns (TNS -372 ns) against the global routes after repair without it (route-6); routed and extracted only on the first floorplan (-9.51 ns, route-1) | runs/10, runs/04 |
@@ -61,8 +63,9 @@ table of runs and runs/ a record of each.
 Closed: the specification (doc/plan.rst, doc/interface.rst,
 doc/design_review.rst, doc/integration.rst), the Murphi models, the full RTL
 with the shared completion queue, the direct page release of row D, register
-writes that act once across a reset of either domain and the reader's
-24-word read-ahead, each with its directed test and review rows; the
+writes that act once across a reset of either domain, the reader's
+24-word read-ahead and write slots that carry the next fragment's start
+(row R2), each with its directed test and review rows; the
 testbench with twelve runs against the reference model, mutants and
 coverage; the constraints for both modes, with chain 7's scan ports timed
 against clk_up; the edge-column floorplan with pins in front of the SRAM
@@ -93,8 +96,6 @@ Open, with their figures in signoff/pending:
   read-ahead and the banks' B2 registers lead now.
 * The clock tree's spread (1.28 ns at the placement estimate) and its
   slowest sinks, 0.05 ns over the insertion cap.
-* The workload rate (row R2): 20-byte fragments sent in step on all four
-  channels reach only about 6.2 Gb/s through the page write port.
 * The completion queue still drops frames in the review's worst burst at
   32 entries (row CQ-1).
 * DRC, LVS, antennas, extracted timing, electrical and clock checks of the
