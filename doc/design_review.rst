@@ -592,7 +592,8 @@ written. Rows A to C come from a second reading of the fixed plan.
      - The tables and the interface document give the run on f6ff460.
        test=exhaust gained a phase that stalls the uplink until the queued
        frames hold the pool while all channels send 20 and 100-byte
-       fragments. The specification counts, for every case, how often the
+       fragments, and test=errors a burst that carries a bad tkeep beside
+       a fragment end. The specification counts, for every case, how often the
        bench runs meet it (from a copy of the RTL with display lines, run
        once outside the flow). A reset in the cycle after a carry is not a
        case of its own: rst_core_n clears the merge and port registers with

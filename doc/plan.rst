@@ -297,8 +297,8 @@ its fragment and its index in it.
 
 **Cases in the bench.** The bench sees only the ports, so we counted how
 often its runs meet each case once, outside the flow, on a copy of the RTL
-with display lines added to the intake and the writer (commit f6ff460,
-seed 1). Every run checks the delivered frames, drops and
+with display lines added to the intake and the writer (the bench of commit
+f6ff460 and the case files of the commit after it, seed 1). Every run checks the delivered frames, drops and
 counters against what it sent, so a case that goes wrong fails the run that
 meets it.
 
@@ -311,14 +311,14 @@ meets it.
    * - carries
      - all but test=latency (over 19,000)
    * - an errored F carries G, and a G errored by tuser[11]
-     - test=errors (20, 10), test=stall (173, 175)
+     - test=errors (31, 9), test=stall (173, 175)
    * - G with a bad tkeep on a carried word
-     - test=errors (1)
+     - test=errors (12)
    * - G's own end in the window stops the carry (fragments under 16 bytes)
      - test=same_context (34), test=errors, test=exhaust, test=stall
    * - an end with G's words waiting and no spare
      - test=exhaust (33, all with the pool empty), test=same_context (14),
-       four other runs
+       three other runs
    * - a carried G cut where it needs its second page
      - test=exhaust (4)
    * - a cut F dropped to its end with G's words waiting
@@ -334,7 +334,9 @@ meets it.
 
 The last phase of test=exhaust was added for the dry-pool cases. With the
 uplink stalled, all four channels send 20 and 100-byte fragments in turn at
-full rate until the queued frames hold the pool, four times over.
+full rate until the queued frames hold the pool, four times over. test=errors
+gained 20-byte fragments at full rate on all channels, each followed by one
+with a bad tkeep on its second beat, for the carried keep error.
 
 **Latency.** The end slot is offered in the same cycle as before, and
 without contention it is granted in that cycle, so F's operation is

@@ -448,6 +448,21 @@ def errors(seed):
     case.frame(3, contexts[3][2], [67], expect="complete")
     case.barrier()
 
+    # Bad tkeep on the second beat of a fragment that follows a 20-byte
+    # one. At full rate on all channels the end slots wait, so that beat is
+    # often carried beside the end of the fragment before it.
+    case.pace(PACE_FULL)
+    for _ in range(6):
+        for channel in range(CHANNELS):
+            context = contexts[channel][7]
+            key = case.new_key(channel, context)
+            case.fragment(channel, context, 20, False, key, 0, expect="open")
+            case.fragment(channel, context, 20, True, key, 5, bad_keep=(1, 0x7), expect="errored")
+            case.frame(channel, context, [20, 44], expect="complete")
+    case.barrier()
+    case.read_counters()
+    case.pace(PACE_RANDOM, percent=80)
+
     # Orphans: fragments that come without a start cannot be told apart
     context = contexts[1][3]
     key = case.new_key(1, context)
