@@ -297,8 +297,8 @@ its fragment and its index in it.
 
 **Cases in the bench.** The bench sees only the ports, so we counted how
 often its runs meet each case once, outside the flow, on a copy of the RTL
-with display lines added to the intake and the writer (the bench of commit
-f6ff460 and the case files of the commit after it, seed 1). Every run checks the delivered frames, drops and
+with display lines added to the intake and the writer (commit 04422a5,
+seed 1). Every run checks the delivered frames, drops and
 counters against what it sent, so a case that goes wrong fails the run that
 meets it.
 

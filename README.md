@@ -41,8 +41,8 @@ table of runs and runs/ a record of each.
 | longest crossbar stop, release case | within what the intake FIFOs absorb (2 cycles at 8 Gb/s) | 0 cycles beyond one | bench test=stall,release_starve |
 | last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run | bench |
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | bench test=peak |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants on f6ff460 |
-| coverage, lines and branches | 90% | 99.3% and 98.8% | signoff coverage on f6ff460 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants on 04422a5 |
+| coverage, lines and branches | 90% | 99.3% and 98.8% | signoff coverage on 04422a5 |
 | size | planned about 36,000 instances | 82,549 cells, 653,996 um2 at synthesis of this RTL (80,561 and 646,518 um2 before the write slot change of row R2); the specification's unit table replaces the plan | make synth on bdb49d5 |
 | outline | frozen at 2,667.615 x 2,056.63 um | held; 47.2% utilisation at the floorplan | route-3, 9054902 |
 | global route overflow, usual 0.2 layer reserve | none | 0 after the tree and repair, met1 at 62% and met2 at 55% of their tracks, 50% of all tracks (route-6); 15,566 after three rounds at a density of 0.5 (route-2b) | runs/10, runs/07 |
