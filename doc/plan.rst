@@ -979,10 +979,9 @@ channel's tready is low in a cycle that starts with 8 words in its FIFO.
 #. The 4-word slots keep the writer exactly busy during the 17 words of a
    frame. The four 1-word slots at the frame ends all fall in the same lane,
    because the lane pointers are equal, so none can merge. Word 16 opens the
-   frame's second page, so these slots cannot carry the next frame's
-   start. They take 4 cycles
-   against the 2 cycles of header gap, and each frame leaves the writer one
-   cycle later than the last (20 slots in 19 cycles).
+   frame's second page, so these slots cannot carry the next frame's start.
+   They take 4 cycles against the 2 cycles of header gap, and each frame
+   leaves the writer one cycle later than the last (20 slots in 19 cycles).
 #. In the second frame the writer therefore reaches channel 3 after 4 cycles
    instead of 3. Channel 3's FIFO holds 8 words at the start of cycle 27
    (19 + 8), counting the first word's cycle as 0, so its tready is low when
@@ -1009,16 +1008,16 @@ offer their 4-word slots in the same cycle, so the channel that is last in
 the round-robin order waits three cycles for each of its five slots, as in
 the peak burst. A frame's 17 words arrive in 20.2 cycles, and its five slots
 take 20, so the last channel's FIFO reaches eight words once or twice a
-frame, and tready is low for a cycle each time. The rate
-holds, because the writer still takes every slot within 20 cycles of a
-frame (0.989 slots a cycle). test=workload prints the refused beats of each
-window: 243 in the 3,038 cycles of its 65-byte window, none in the others,
-with the input at 8,039 Mb/s or more in every window. The rule before the
-carry behaved the same, since these frames never carry. Fragmented traffic
-does not do this, because its slots are full and need 0.84 slots a cycle at
-most. A ninth FIFO word would keep tready high here, but the requirements
-ask only for the sustained rate, and a one-cycle refusal on one channel
-costs no input rate.
+frame, and tready is low for a cycle each time. The rate holds, because the
+writer still takes every slot within 20 cycles of a frame (0.989 slots a
+cycle). test=workload prints the refused beats of each window, and on commit
+04422a5 it gives 243 in the 3,038 cycles of its 65-byte window, none in the
+others, with the input at 8,039 Mb/s or more in every window. The rule
+before the carry behaved the same, since these frames never carry.
+Fragmented traffic does not do this, because its slots are full and need
+0.84 slots a cycle at most. A ninth FIFO word would keep tready high here,
+but the requirements ask only for the sustained rate, and a one-cycle
+refusal on one channel costs no input rate.
 
 Crossbar stops and the intake FIFOs
 -----------------------------------
