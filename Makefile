@@ -87,10 +87,7 @@ $(BUILD)/3_0_fanout.odb: $(BUILD)/3_0_quick.odb flow/fanout_trees.py
 $(BUILD)/3_1_global.odb: $(BUILD)/3_0_fanout.odb flow/global_place.tcl
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/3_1_global.log
 
-$(BUILD)/3_1_walk.odb: $(BUILD)/3_1_global.odb flow/walk_loop.tcl
-	$(OPENROAD) flow/walk_loop.tcl 2>&1 | tee $(BUILD)/logs/3_1_walk.log
-
-$(BUILD)/3_2_repair.odb: $(BUILD)/3_1_walk.odb flow/repair.tcl
+$(BUILD)/3_2_repair.odb: $(BUILD)/3_1_global.odb flow/repair.tcl
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(BUILD)/logs/3_2_repair.log
 
 $(BUILD)/3_3_detail.odb: $(BUILD)/3_2_repair.odb flow/detail_place.tcl

@@ -2069,7 +2069,7 @@ flat, with 67,565 cells of 525,490 um2. The units below add up to
 
    * - Unit
      - Area (um2)
-   * - page pool (128 pages, link table with nine write ports, free list,
+   * - page pool (128 pages, link table with ten write ports, free list,
        release queue)
      - 150,521
    * - four intakes

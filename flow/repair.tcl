@@ -1,6 +1,6 @@
 # Placement repair: port buffers, ties, slew and load
 source flow/setup.tcl
-load_design $build/3_1_walk.odb
+load_design $build/3_1_global.odb
 read_flow_constraints
 
 # a buffer at every port that switches

@@ -254,7 +254,7 @@ Congestion map
 The global route of route-6's placement after the tree and its repair (the
 same 0.2 reserve; no gcell over 100%). The hottest area is the south half of
 the logic region, where the page pool sits: in the specification's unit
-table the pool, with the link table and its nine write ports, is 28,948 of
+table the pool, with the link table and its ten write ports, is 28,948 of
 83,950 cells, the reader 18,860 and the intakes 14,103.
 
 Next
@@ -263,6 +263,6 @@ Next
 The routing demand has to fall by about a third before the detailed router
 can finish, and neither the reserve nor the padding changes it: the cells
 already fill the region at the placer's floor. What is left is the logic
-itself, first the link table's nine write ports, then the read-ahead
+itself, first the link table's ten write ports, then the read-ahead
 (24 words a lane) and the eight walk page copies with their 16-entry
 selects. Those are RTL changes and need a review first.

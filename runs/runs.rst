@@ -240,3 +240,13 @@ the detailed router's markers. Cell area includes taps.
      -
      - 646,518 at synthesis (80,561 cells)
      - 10-route-6-and-7.rst
+   * - route-9, global route
+     - 51a74da
+     - route-8 rebuilt from synthesis; global route after the tree and its repair
+     - -0.533 (after the tree)
+     - -30.2 (after the tree)
+     - 0.052
+     - 34,654 after 30 rounds
+     -
+     - 646,518 at synthesis (80,561 cells)
+     - 11-route-9-and-10.rst
