@@ -266,3 +266,7 @@ already fill the region at the placer's floor. What is left is the logic
 itself, first the link table's ten write ports, then the read-ahead
 (24 words a lane) and the eight walk page copies with their 16-entry
 selects. Those are RTL changes and need a review first.
+
+This conclusion rested on two passes and was wrong. Route-10 (run record
+11) let the router run on, and from its third pass the markers fell to 23
+after 14 passes, in 1 h 09 min.

@@ -91,4 +91,160 @@ spread them. The intakes' page close registers and the banks' link write
 registers drive most of it. This is the measured reason for the RTL change
 that the route-6 record named first: fewer write ports on the link table.
 
-Route-10 follows in this record once its runs end.
+Route-10: the current RTL without the loop drawn together
+=========================================================
+
+Route-10 is the RTL with design review row R2's write slots (commit
+d6adf02, 82,549 cells and 653,996 um2 at synthesis) through the flow of
+route-6, the walk loop left where the placer put it (the stage ran at a
+scale of 1.0, which moves no cell; the flow now leaves the stage out).
+Threads were pinned at 8 for placement and the tree, 10 for the global
+route and 13 for the detailed router.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (ss, clk_core)
+     - route-6
+     - route-10
+   * - placement repair, ideal clocks
+     - -6.633 / TNS -2,234.1
+     - -8.697 / TNS -2,229.2
+   * - after the tree and its repair
+     - -2.488 / TNS -2,804.2
+     - -4.997 / TNS -2,939.1
+   * - global routes, before repair
+     - -3.384
+     - -5.389
+   * - global routes, after repair
+     - -2.807 / TNS -371.8
+     - -4.910 / TNS -655.9
+   * - hold at ff after repair
+     - +0.069
+     - +0.050
+   * - global route overflow, wire
+     - 0, 11.79 m
+     - 0, 11.85 m
+
+The global route again ended without overflow at the usual reserve, with
+met1 at 62%, met2 at 54% and half of all tracks in use:
+
+::
+
+   met1            815534        505294           61.96%             0 /  0 /  0
+   met2            821242        445601           54.26%             0 /  0 /  0
+   met3            575635        270171           46.93%             0 /  0 /  0
+   met4            379604        104020           27.40%             0 /  0 /  0
+   met5             75132         23185           30.86%             0 /  0 /  0
+   Total          2667147       1348271           50.55%             0 /  0 /  0
+
+.. image:: congestion_route10.png
+
+The map is route-6's again: no gcell over 100%, the south half of the
+logic region (the pool) hottest.
+
+The worst paths against the global routes after repair, by group: clk_core,
+the reader's walk loop into meta_page (-4.910 ns), since nothing draws it
+together now; clk_cfg, scan_out[0] and [1] against their functional-mode
+output budget (-0.102 and -0.060 ns); the register interface's
+s_axil_wready and s_axil_awready against their path delay bound (-0.455
+and -0.092 ns). Legalisation moved cells 2.5 um on average and 241 um at
+most.
+
+The tree at the placement estimate (ss): clk_core registers 2.27 to
+3.69 ns (mean 3.07), clk_cfg mean 3.07 ns, clk_up 2.52 to 2.89 ns, context
+SRAM clocks mean 2.39 ns, page SRAM clocks 2.67 to 3.38 ns; at ff clk_core
+0.88 to 1.45 ns. The netlist after the tree passes the scan shift through
+all eight chains (194 s) and the four-state check (24 s).
+
+Route-10's detailed route
+-------------------------
+
+Route-5 and route-6 were stopped after the router's second pass, because
+the markers had fallen by only a quarter, and their records read that as
+a demand the router could not meet. Route-10 let the router run on (a
+probe of 14 optimisation passes, 13 threads, with a marker report after
+each): the third pass changed the picture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers
+     - Time (min:s)
+   * - first routing
+     - 195,432
+     - 12:55
+   * - 1
+     - 144,144
+     - 11:28
+   * - 2
+     - 136,141
+     - 12:06
+   * - 3
+     - 28,967
+     - 11:04
+   * - 4
+     - 7,907
+     - 4:53
+   * - 5
+     - 3,046
+     - 2:51
+   * - 6
+     - 1,654
+     - 1:25
+   * - 8
+     - 700
+     - 1:27
+   * - 10
+     - 242
+     - 2:46
+   * - 12
+     - 78
+     - 1:08
+   * - 14
+     - 23
+     - 0:14
+
+The first three passes took 12 minutes each and removed little; from the
+third pass on the markers fell by half or more a pass, and each pass took
+minutes. After pass 1 the markers
+were mostly met1 shorts between signal nets (103,896 of 144,144), and the
+router's marker file of that pass (20,265 markers as written) put the most
+in the west of the logic region, over the pool and the intakes. None of
+that was a routing demand the region cannot carry: the whole route took
+1 h 09 min.
+
+So the conclusion of route-6's record, that the demand of the logic region
+had to fall by a third before the detailed router could finish, was wrong.
+It rested on two passes. The link table's write ports are still the
+largest single share of the wire (see above), and remain the first
+candidate if routing gets tight again, but no RTL change is needed to
+route this design.
+
+A guide probe on route-10's placement with more reserve on met1 (0.45,
+with 0.2 on met2 and 0.1 above) ended its 30 rounds with 136 overflow and
+13.52 m of wire, against none and 11.85 m at the usual 0.2, and is not
+taken up.
+
+Diodes after the detailed route
+-------------------------------
+
+The detailed routes broke an antenna rule on 592 nets (953 pins), where the
+global routes had broken none. The flow's diode round put in 1,083 diodes
+and ran the router again on the routed database, which stopped in its
+first pass:
+
+::
+
+   [ERROR DRT-1231] Pin g_channel\[1\].u_intake.window\[10\]$_DFF_PN0_/RESET_B does not have access point
+
+The pin's net (a branch of the core reset tree) had no diode and kept its
+wires, and no cell near the flop had moved. With that net's wires
+destroyed the router got past the pass and stopped on the next flop in the
+same way (fifo_entries[63], RESET_B). Padding the diodes' legalisation as
+every other cell's changed nothing. The router run on a routed database
+finds no access point at some pins that it routed itself, so the diode
+round as written cannot finish on this design.
+
+A sign-off run on route-10 without the diodes is under way; its figures follow in this record.

@@ -250,3 +250,23 @@ the detailed router's markers. Cell area includes taps.
      -
      - 646,518 at synthesis (80,561 cells)
      - 11-route-9-and-10.rst
+   * - route-10, global route
+     - d6adf02
+     - write slots of row R2, walk loop left in place; global route after the tree and its repair
+     - -4.910
+     - -655.9
+     - 0.050
+     - 0
+     -
+     - 653,996 at synthesis (82,549 cells)
+     - 11-route-9-and-10.rst
+   * - route-10, detailed route
+     - d6adf02
+     - detailed routing probe of 14 passes on route-10's guides
+     -
+     -
+     -
+     - 0
+     - 23 after 14 passes (195,432 after the first routing)
+     -
+     - 11-route-9-and-10.rst

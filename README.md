@@ -11,22 +11,20 @@ asynchronous).
 
 ![Placed layout, edge-column floorplan (route-2b)](runs/placed_route2.png)
 
-The design is **not signed off**. The last full sign-off run (route-1, on
-the first floorplan) gave SIGNOFF FAIL. Since then the last RTL changes of
-the second design review went in, the floorplan was redesigned from the
-data flow, the clock tree was replaced by a planned one, and CI stops at
-global placement. The latest layout runs, route-6 and route-7, ran the RTL
-of design review row T. Route-6 reached global routing without overflow
-after the tree and its repair, but its detailed route did not converge
-(146,491 markers after two passes), as route-5's had not: half of all the
-routing tracks of the logic region are in use, with the pool's south half
-the hottest, and neither more reserve on met1 and met2 nor a free site
-beside every cell gives the detailed router the room. Route-7 drew the
-reader's walk loop together after global placement and took setup after
-the tree from -2.49 to -0.75 ns at the slow corner. The routing demand has
-to fall, which now needs changes to the logic (runs/10). The intake
-change of design review row R2, which lifts the workload to 8 Gb/s, came
-after these runs, and no layout has run on it yet.
+The design is **not signed off**. The last full sign-off run on a finished
+layout (route-1, on the first floorplan) gave SIGNOFF FAIL. Since then the
+floorplan was redesigned from the data flow, the clock tree replaced by a
+planned one, and the intakes' write slots changed (design review row R2),
+which lifts the slowest workload pattern to 8,039 Mb/s. Route-10, on that
+RTL, reached global routing without overflow and was the first run on the
+new floorplan to route in detail: the router came down from 195,432 markers
+to 23 after 14 passes in 1 h 09 min. Routes 5 and 6 had been stopped after
+two passes and wrongly read as a routing demand the region cannot carry
+(runs/11). Open at the top are setup, led by the reader's walk loop
+(-4.91 ns against the global routes), which drawing the loop together fixes
+only at the price of 34,654 overflow (route-9), and the diode rounds after
+detailed routing, where the router stops with DRT-1231 on pins that it
+routed itself.
 signoff/pending lists every open item with its figure.
 
 ## Targets and results
@@ -45,18 +43,18 @@ table of runs and runs/ a record of each.
 | coverage, lines and branches | 90% | 99.3% and 98.8% | signoff coverage on 04422a5 |
 | size | planned about 36,000 instances | 82,549 cells, 653,996 um2 at synthesis of this RTL (80,561 and 646,518 um2 before the write slot change of row R2); the specification's unit table replaces the plan | make synth on bdb49d5 |
 | outline | frozen at 2,667.615 x 2,056.63 um | held; 47.2% utilisation at the floorplan | route-3, 9054902 |
-| global route overflow, usual 0.2 layer reserve | none | 0 after the tree and repair, met1 at 62% and met2 at 55% of their tracks, 50% of all tracks (route-6); 15,566 after three rounds at a density of 0.5 (route-2b) | runs/10, runs/07 |
-| setup, slow corner | no negative slack | -0.745 ns (TNS -110 ns) after the tree and its repair at the placement estimate (route-7, walk loop drawn together); -2.807 ns (TNS -372 ns) against the global routes after repair without it (route-6); routed and extracted only on the first floorplan (-9.51 ns, route-1) | runs/10, runs/04 |
-| hold, fast corner | no negative slack | +0.051 ns after the tree and 8 hold buffers (route-7); +0.069 ns against the global routes (route-6) | runs/10 |
-| insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 2.27 to 3.55 ns, clk_up 2.56 to 2.91 ns at ss (placement estimate) | route-7, runs/10 |
-| skew outside the schedule | at most 0.6 ns | 1.28 ns spread of clk_core at ss (placement estimate) | route-7 |
-| context SRAM clocks against their plan | within 0.25 ns of 0.6 ns (ss) and 0.25 ns (ff) early | 0.65 ns early at ss, 0.26 ns at ff (placement estimate) | route-7 |
-| clk_cfg against the clk_core mean | within 0.2 ns | +0.008 ns at ss, -0.03 ns at ff (placement estimate) | route-7 |
-| hold-buffer area | under 8% of cell area | 8 hold buffers after the tree (route-7); 0.59% routed on the first floorplan (route-1) | runs/10, runs/04 |
-| scan shift through every chain | every chain shifts | all 8 chains pass on route-6's netlist after the tree and its repair | route-6, runs/10 |
-| no control output unknown after reset | none | passes on route-6's netlist after the tree and its repair, every chain ending on a flop with a reset | route-6, runs/10 |
+| global route overflow, usual 0.2 layer reserve | none | 0 after the tree and repair, met1 at 62% and met2 at 54% of their tracks, 51% of all tracks (route-10); 34,654 with the walk loop drawn together (route-9) | runs/11 |
+| setup, slow corner | no negative slack | -4.910 ns (TNS -656 ns) against the global routes after repair, the reader's walk loop (route-10); -0.533 ns after the tree with the loop drawn together, which overflows the global route (route-9); routed and extracted only on the first floorplan (-9.51 ns, route-1) | runs/11, runs/04 |
+| hold, fast corner | no negative slack | +0.050 ns against the global routes after repair, 5 hold buffers in all (route-10) | runs/11 |
+| insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 2.27 to 3.69 ns, clk_up 2.52 to 2.89 ns at ss (placement estimate) | route-10, runs/11 |
+| skew outside the schedule | at most 0.6 ns | 1.42 ns spread of clk_core at ss (placement estimate) | route-10 |
+| context SRAM clocks against their plan | within 0.25 ns of 0.6 ns (ss) and 0.25 ns (ff) early | 0.68 ns early at ss, 0.28 ns at ff (placement estimate) | route-10 |
+| clk_cfg against the clk_core mean | within 0.2 ns | -0.002 ns at ss, -0.04 ns at ff (placement estimate) | route-10 |
+| hold-buffer area | under 8% of cell area | 5 hold buffers after the tree and the global route repair (route-10); 0.59% routed on the first floorplan (route-1) | runs/11, runs/04 |
+| scan shift through every chain | every chain shifts | all 8 chains pass on route-10's netlist after the tree and its repair | route-10, runs/11 |
+| no control output unknown after reset | none | passes on route-10's netlist after the tree and its repair, every chain ending on a flop with a reset | route-10, runs/11 |
 | static IR drop, fed at the met5 strap ends | 3% per rail | 0.52% on vccd1, 0.48% on vssd1 (estimate, SRAMs at 8 mW each, first floorplan) | route-1 sign-off |
-| CI time | about 20 minutes | 18 min 54 s on this machine at the default 8 threads, beside two layout runs | make ci on a clean clone of 9666ef5 |
+| CI time | about 20 minutes | 11 min 58 s on this machine at the default 8 threads, beside two layout runs | make ci on a clean clone of d15b0b7 |
 
 ## What is closed and what is open
 
@@ -80,26 +78,20 @@ CI that runs in 13 to 19 minutes.
 
 Open, with their figures in signoff/pending:
 
-* Detailed routing. Route-6's global route after the tree and its repair
-  ends without overflow at the usual reserve, with half of all tracks in
-  use (met1 62%, met2 55%), and the detailed router on those guides left
-  146,491 markers after two passes of 25 minutes, most of them met1
-  shorts. A free site beside every cell changed nothing against route-5,
-  and guides with more reserve on met1 and met2 overflow (runs/09,
-  runs/10). The demand of the logic region, hottest over the page pool,
-  has to fall: the link table's nine write ports, the read-ahead and the
-  walk page copies are the candidates, each an RTL change that needs a
-  review first.
-* Setup. After the tree and its repair the reader's walk loop no longer
-  leads once it is drawn together after global placement (route-7,
-  -0.745 ns at the placement estimate); SRAM read data into the reader's
-  read-ahead and the banks' B2 registers lead now.
-* The clock tree's spread (1.28 ns at the placement estimate) and its
-  slowest sinks, 0.05 ns over the insertion cap.
+* Setup. The reader's walk loop leads (-4.91 ns against route-10's global
+  routes). Drawn together after global placement it reached -0.53 ns after
+  the tree, but the global route then overflowed by 34,654 around it
+  (route-9), so the flow no longer draws it.
+* Diode repair after detailed routing. The detailed routes of route-10
+  break an antenna rule on 592 nets; after 1,083 diodes the router, run
+  again on the routed database, stops with DRT-1231 on flops' RESET_B pins
+  that it had routed itself.
+* The clock tree's spread (1.42 ns at the placement estimate) and its
+  slowest sinks, 0.19 ns over the insertion cap.
 * The completion queue still drops frames in the review's worst burst at
   32 entries (row CQ-1).
-* DRC, LVS, antennas, extracted timing, electrical and clock checks of the
-  new floorplan, hand-off views of it, and the release 1.0, which waits for
+* DRC, LVS, extracted timing, electrical and clock checks of the new
+  floorplan, hand-off views of it, and the release 1.0, which waits for
   closure.
 
 The block is timed flat, as one level, so no timing across a hierarchy
