@@ -215,6 +215,11 @@ in the west of the logic region, over the pool and the intakes. None of
 that was a routing demand the region cannot carry: the whole route took
 1 h 09 min.
 
+.. image:: routed_route10.png
+
+Route-10 after detailed routing and fill, without diodes: SRAMs, cells,
+and every met4 and met5 shape, the grid and the signal wires.
+
 So the conclusion of route-6's record, that the demand of the logic region
 had to fall by a third before the detailed router could finish, was wrong.
 It rested on two passes. The link table's write ports are still the
@@ -247,4 +252,51 @@ every other cell's changed nothing. The router run on a routed database
 finds no access point at some pins that it routed itself, so the diode
 round as written cannot finish on this design.
 
-A sign-off run on route-10 without the diodes is under way; its figures follow in this record.
+Sign-off run on route-10
+------------------------
+
+With the diode rounds open, route-10's routes were filled and finished
+without diodes (a stage outside the flow: fill and supplies on the probe's
+database), streamed to GDS, and `make signoff` ran on them at 8 threads.
+The checks' verdicts, as the run printed them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure
+   * - lock, design, size, structure, bench, coverage, equiv, crossings,
+       grid, placement, rtl, parasitics, corners, macros, gatesim, power,
+       mutants, exceptions, constrained, sdc
+     - pass
+     -
+   * - ir
+     - pass
+     - 0.42% on vccd1 and on vssd1 (estimate, SRAMs at 8 mW each)
+   * - routing
+     - fail
+     - 23 markers (21 met1 shorts, 2 met1 spacing) in two spots at the
+       east edge of the logic region, around (1,857, 1,176) and
+       (1,932, 1,071) um, four of them signal nets against a supply; 12
+       shorts in its own count
+   * - antenna
+     - fail
+     - 592 nets, worst ratio 526 against 400 (met1)
+   * - electrical
+     - fail
+     - 873 pins over the 0.75 ns slew limit at ss (worst 0.996 ns), in
+       both modes
+   * - slack
+     - fail
+     - setup -5.378 ns at ss (walk loop, meta_page to meta_page), 1,568
+       of 28,275 endpoints, TNS -807.8 ns; scan_out[0] -0.306 ns; shift
+       mode: removal -1.119 ns at ss from rst_up_n into the uplink reset
+       synchroniser, hold -0.468 ns at ss (-0.256 ns at ff) into the
+       asynchronous FIFO's write-pointer synchroniser
+   * - clocks
+     - fail
+     - clk_core port registers 0.634 ns from the mean (at most 0.5);
+       clock pin slew 229 ps at tt on 1,902 of 12,732 pins (at most 150)
+
+The drc and lvs checks and the own checks (scan shift, clock report, four-state check) had not ended when this was written.

@@ -270,3 +270,13 @@ the detailed router's markers. Cell area includes taps.
      - 23 after 14 passes (195,432 after the first routing)
      -
      - 11-route-9-and-10.rst
+   * - route-10, sign-off without diodes
+     - d6adf02
+     - make signoff on the probe's routes, filled and finished without diodes
+     - -5.378
+     - -807.8
+     - pass at ff
+     - 0
+     - 23 (sign-off: 12 shorts)
+     - 653,996 at synthesis (82,549 cells)
+     - 11-route-9-and-10.rst

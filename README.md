@@ -9,7 +9,7 @@ sky130_fd_sc_hd with eight SRAM macros, running at 77.76 MHz (clk_core),
 38.88 MHz (clk_cfg, timed against clk_core) and 78.125 MHz (clk_up,
 asynchronous).
 
-![Placed layout, edge-column floorplan (route-2b)](runs/placed_route2.png)
+![Routed layout, edge-column floorplan (route-10, before diode repair)](runs/routed_route10.png)
 
 The design is **not signed off**. The last full sign-off run on a finished
 layout (route-1, on the first floorplan) gave SIGNOFF FAIL. Since then the
