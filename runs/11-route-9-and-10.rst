@@ -298,5 +298,9 @@ The checks' verdicts, as the run printed them:
      - fail
      - clk_core port registers 0.634 ns from the mean (at most 0.5);
        clock pin slew 229 ps at tt on 1,902 of 12,732 pins (at most 150)
+   * - lvs
+     - fail
+     - 10 of 11 items pass; 6 shorts on the nets of the routing
+       markers, among them vccd1 and vssd1 each joined to two signal nets
 
-The drc and lvs checks and the own checks (scan shift, clock report, four-state check) had not ended when this was written.
+The drc check and the own checks (scan shift, clock report, four-state check) had not ended when this was written.

@@ -11,20 +11,21 @@ asynchronous).
 
 ![Routed layout, edge-column floorplan (route-10, before diode repair)](runs/routed_route10.png)
 
-The design is **not signed off**. The last full sign-off run on a finished
-layout (route-1, on the first floorplan) gave SIGNOFF FAIL. Since then the
-floorplan was redesigned from the data flow, the clock tree replaced by a
+The design is **not signed off**. The first full sign-off run (route-1, on
+the first floorplan) gave SIGNOFF FAIL. Since then the floorplan was redesigned from the data flow, the clock tree replaced by a
 planned one, and the intakes' write slots changed (design review row R2),
 which lifts the slowest workload pattern to 8,039 Mb/s. Route-10, on that
 RTL, reached global routing without overflow and was the first run on the
 new floorplan to route in detail: the router came down from 195,432 markers
 to 23 after 14 passes in 1 h 09 min. Routes 5 and 6 had been stopped after
 two passes and wrongly read as a routing demand the region cannot carry
-(runs/11). Open at the top are setup, led by the reader's walk loop
-(-4.91 ns against the global routes), which drawing the loop together fixes
-only at the price of 34,654 overflow (route-9), and the diode rounds after
-detailed routing, where the router stops with DRT-1231 on pins that it
-routed itself.
+(runs/11). A sign-off run on route-10, finished without diodes because the
+diode round after detailed routing stops with DRT-1231, passed 20 checks,
+and LVS failed only on 6 shorts at the 23 router markers. Open at the top are
+setup, led by the reader's walk loop (-5.378 ns extracted at ss), which
+drawing the loop together fixes only at the price of 34,654 overflow
+(route-9), the diodes for 592 nets, slew, the clock port skew and clock pin
+slew, and shift-mode timing into two synchronisers.
 signoff/pending lists every open item with its figure.
 
 ## Targets and results
@@ -44,8 +45,8 @@ table of runs and runs/ a record of each.
 | size | planned about 36,000 instances | 82,549 cells, 653,996 um2 at synthesis of this RTL (80,561 and 646,518 um2 before the write slot change of row R2); the specification's unit table replaces the plan | make synth on bdb49d5 |
 | outline | frozen at 2,667.615 x 2,056.63 um | held; 47.2% utilisation at the floorplan | route-3, 9054902 |
 | global route overflow, usual 0.2 layer reserve | none | 0 after the tree and repair, met1 at 62% and met2 at 54% of their tracks, 51% of all tracks (route-10); 34,654 with the walk loop drawn together (route-9) | runs/11 |
-| setup, slow corner | no negative slack | -4.910 ns (TNS -656 ns) against the global routes after repair, the reader's walk loop (route-10); -0.533 ns after the tree with the loop drawn together, which overflows the global route (route-9); routed and extracted only on the first floorplan (-9.51 ns, route-1) | runs/11, runs/04 |
-| hold, fast corner | no negative slack | +0.050 ns against the global routes after repair, 5 hold buffers in all (route-10) | runs/11 |
+| setup, slow corner | no negative slack | -5.378 ns (TNS -807.8 ns, 1,568 endpoints), the reader's walk loop, extracted at ss on route-10 without diodes; -0.533 ns after the tree with the loop drawn together, which overflows the global route (route-9) | route-10 sign-off, runs/11 |
+| hold, fast corner | no negative slack | functional mode passes at every corner; shift mode -0.468 ns at ss and -0.256 ns at ff into the asynchronous FIFO's write-pointer synchroniser (route-10 without diodes, extracted) | route-10 sign-off, runs/11 |
 | insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 2.27 to 3.69 ns, clk_up 2.52 to 2.89 ns at ss (placement estimate) | route-10, runs/11 |
 | skew outside the schedule | at most 0.6 ns | 1.42 ns spread of clk_core at ss (placement estimate) | route-10 |
 | context SRAM clocks against their plan | within 0.25 ns of 0.6 ns (ss) and 0.25 ns (ff) early | 0.68 ns early at ss, 0.28 ns at ff (placement estimate) | route-10 |
@@ -53,7 +54,7 @@ table of runs and runs/ a record of each.
 | hold-buffer area | under 8% of cell area | 5 hold buffers after the tree and the global route repair (route-10); 0.59% routed on the first floorplan (route-1) | runs/11, runs/04 |
 | scan shift through every chain | every chain shifts | all 8 chains pass on route-10's netlist after the tree and its repair | route-10, runs/11 |
 | no control output unknown after reset | none | passes on route-10's netlist after the tree and its repair, every chain ending on a flop with a reset | route-10, runs/11 |
-| static IR drop, fed at the met5 strap ends | 3% per rail | 0.52% on vccd1, 0.48% on vssd1 (estimate, SRAMs at 8 mW each, first floorplan) | route-1 sign-off |
+| static IR drop, fed at the met5 strap ends | 3% per rail | 0.42% on vccd1 and on vssd1 (estimate, SRAMs at 8 mW each) | route-10 sign-off |
 | CI time | about 20 minutes | 11 min 58 s on this machine at the default 8 threads, beside two layout runs | make ci on a clean clone of d15b0b7 |
 
 ## What is closed and what is open
@@ -76,23 +77,29 @@ rounds after detailed routing and an ECO stage (`make eco`); the hand-off
 views and their read-back (`make handoff`, built so far from route-1); and a
 CI that runs in 13 to 19 minutes.
 
-Open, with their figures in signoff/pending:
+Open, with their figures in signoff/pending (the run is route-10's
+sign-off without diodes unless named):
 
-* Setup. The reader's walk loop leads (-4.91 ns against route-10's global
-  routes). Drawn together after global placement it reached -0.53 ns after
-  the tree, but the global route then overflowed by 34,654 around it
-  (route-9), so the flow no longer draws it.
-* Diode repair after detailed routing. The detailed routes of route-10
-  break an antenna rule on 592 nets; after 1,083 diodes the router, run
-  again on the routed database, stops with DRT-1231 on flops' RESET_B pins
-  that it had routed itself.
+* Setup. The reader's walk loop leads (-5.378 ns). Drawn together after
+  global placement it reached -0.533 ns after the tree, but the global
+  route then overflowed by 34,654 around it (route-9), so the flow no
+  longer draws it.
+* Diodes after detailed routing. The detailed routes break an antenna rule
+  on 592 nets; after 1,083 diodes the router, run again on the routed
+  database, stops with DRT-1231 on flops' RESET_B pins that it had routed
+  itself.
+* Routing and LVS: 23 router markers in two spots at the east edge of the
+  logic region, which LVS sees as 6 shorts.
+* Slew (873 pins over 0.75 ns at ss), clock pin slew at tt (1,902 pins
+  over 150 ps), the clk_core port registers' skew (0.634 ns against 0.5 ns),
+  scan_out[0]'s functional-mode output budget (-0.306 ns), and shift-mode
+  removal and hold into the uplink reset and FIFO pointer synchronisers.
 * The clock tree's spread (1.42 ns at the placement estimate) and its
   slowest sinks, 0.19 ns over the insertion cap.
 * The completion queue still drops frames in the review's worst burst at
   32 entries (row CQ-1).
-* DRC, LVS, extracted timing, electrical and clock checks of the new
-  floorplan, hand-off views of it, and the release 1.0, which waits for
-  closure.
+* DRC of the new floorplan, hand-off views of it, and the release 1.0,
+  which waits for closure.
 
 The block is timed flat, as one level, so no timing across a hierarchy
 applies.
