@@ -302,5 +302,104 @@ The checks' verdicts, as the run printed them:
      - fail
      - 10 of 11 items pass; 6 shorts on the nets of the routing
        markers, among them vccd1 and vssd1 each joined to two signal nets
+   * - drc
+     - fail
+     - 3 of 4 items pass; 2 met1 spacing errors (m1.2) at (1,857, 1,176)
+       um, at the router's markers; density was not checked
+   * - record
+     - fail
+     - runs/signoff.csv still held route-1's figures
 
-The drc check and the own checks (scan shift, clock report, four-state check) had not ended when this was written.
+The verdict was SIGNOFF FAIL: 22 checks passed, record failed, and
+routing, antenna, drc, lvs, slack, clocks and electrical stayed open on
+their pending rows. The run took 47 minutes at 8 jobs, and the
+kit's DRC deck ended last. Power came out at 198.3 mW (estimate, SRAMs at
+8 mW each).
+
+The own checks after it, on the same final netlist and database: the scan
+shift passes through all eight chains, the four-state check passes, and the
+clock report, on the run's extracted parasitics, passes at ff and fails at
+ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock report (ns)
+     - ss
+     - ff
+     - Limit
+   * - clk_core sinks, min / mean / max
+     - 2.296 / 3.197 / 4.006
+     - 0.891 / 1.230 / 1.527
+     - 3.5 at most
+   * - clk_core skew outside the schedule
+     - 1.274
+     - 0.468
+     - 0.6
+   * - clk_up sinks, min / max
+     - 2.570 / 2.993
+     - 0.982 / 1.149
+     - 3.5 at most
+   * - worst context SRAM clock against its plan
+     - -0.301 (bank 3)
+     - +0.118 (bank 0)
+     - 0.25
+   * - clk_cfg mean against the clk_core mean
+     - -0.171
+     - -0.086
+     - 0.2
+   * - hold-buffer share of the cell area
+     - 0.79%
+     - 0.79%
+     - 8%
+
+The slowest clk_core sinks are the intakes' page close registers (4.006 ns
+at g_channel[1]), 0.31 ns later than at the placement estimate. The SRAM
+figures rest on the typical-only SRAM views and are estimates. The skew
+schedule (doc/skew_schedule.rst) is generated from these two reports.
+
+Hand-off views
+--------------
+
+`make handoff` built the views from route-10's final database without
+diodes and read them back: the abstract LEF in OpenROAD (2,667.615 x
+2,056.63 um, 497 pins, 204 on the west edge, 162 east, 129 north) and the
+Liberty model at ss, tt and ff in OpenSTA, whose setup, hold and
+clock-to-output figures on 18 port paths matched the flat block's within
+0.001 ns at each corner (READBACK PASS at all three).
+
+Link table writes in the bench
+==============================
+
+To know how far the link table's ports could be cut if routing gets tight
+again, a copy of the RTL with simulation-only counters in the pool (run
+once outside the flow, on commit d6adf02, all twelve bench runs) counted
+the table's writes in every cycle. The table never took more than three
+link writes in a cycle, and never three in two cycles running; channel and
+bank writes together never took more than two, and the metadata tables
+never more than two. In the workload about one link write a cycle arrives
+on average, 0.6 of it from the free list, 0.4 to 0.5 from the banks and
+0.03 from the channels, whose four ports write in 2.9% of its cycles.
+
+A queued write must land before its link is first read: one cycle after a
+tail append, two after the reader's page link, three after a bank's link
+and six after a channel's link or metadata write. So the free list's two
+ports must stay direct, while the banks' and channels' writes could share
+two ports behind a short queue. The banks can write four links in a cycle
+and the channels two, so such a table needs a bound by construction, not
+only the bench's figures.
+
+Next
+====
+
+* Setup: the walk loop (-5.378 ns extracted) needs a fix in the RTL or a
+  placement of the loop that leaves the router room; route-9 shows that
+  drawing its 7,826 cells together does not.
+* Diodes: route again from the guides after the diode round (every wire
+  destroyed), or find the pins that lose their access point and route
+  their nets again. A full reroute after the diodes was started on
+  route-10 and stopped in its first pass for lack of time.
+* The 23 markers at the east edge of the logic region, the slew misses,
+  the clock pin slew and port skew, and the shift-mode paths into the two
+  synchronisers, by ECO on the routed database.
+

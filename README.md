@@ -47,13 +47,13 @@ table of runs and runs/ a record of each.
 | global route overflow, usual 0.2 layer reserve | none | 0 after the tree and repair, met1 at 62% and met2 at 54% of their tracks, 51% of all tracks (route-10); 34,654 with the walk loop drawn together (route-9) | runs/11 |
 | setup, slow corner | no negative slack | -5.378 ns (TNS -807.8 ns, 1,568 endpoints), the reader's walk loop, extracted at ss on route-10 without diodes; -0.533 ns after the tree with the loop drawn together, which overflows the global route (route-9) | route-10 sign-off, runs/11 |
 | hold, fast corner | no negative slack | functional mode passes at every corner; shift mode -0.468 ns at ss and -0.256 ns at ff into the asynchronous FIFO's write-pointer synchroniser (route-10 without diodes, extracted) | route-10 sign-off, runs/11 |
-| insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 2.27 to 3.69 ns, clk_up 2.52 to 2.89 ns at ss (placement estimate) | route-10, runs/11 |
-| skew outside the schedule | at most 0.6 ns | 1.42 ns spread of clk_core at ss (placement estimate) | route-10 |
-| context SRAM clocks against their plan | within 0.25 ns of 0.6 ns (ss) and 0.25 ns (ff) early | 0.68 ns early at ss, 0.28 ns at ff (placement estimate) | route-10 |
-| clk_cfg against the clk_core mean | within 0.2 ns | -0.002 ns at ss, -0.04 ns at ff (placement estimate) | route-10 |
-| hold-buffer area | under 8% of cell area | 5 hold buffers after the tree and the global route repair (route-10); 0.59% routed on the first floorplan (route-1) | runs/11, runs/04 |
-| scan shift through every chain | every chain shifts | all 8 chains pass on route-10's netlist after the tree and its repair | route-10, runs/11 |
-| no control output unknown after reset | none | passes on route-10's netlist after the tree and its repair, every chain ending on a flop with a reset | route-10, runs/11 |
+| insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 2.296 to 4.006 ns, clk_up 2.570 to 2.993 ns at ss; 0.891 to 1.527 and 0.982 to 1.149 ns at ff (extracted) | route-10 clock report, runs/11 |
+| skew outside the schedule | at most 0.6 ns | clk_core 1.274 ns at ss, 0.468 ns at ff (extracted) | route-10 clock report |
+| context SRAM clocks against their plan | within 0.25 ns of 0.6 ns (ss) and 0.2 ns (ff) early | -0.301 to +0.291 ns at ss, within +0.118 ns at ff (extracted, estimate) | route-10 clock report, doc/skew_schedule.rst |
+| clk_cfg against the clk_core mean | within 0.2 ns | -0.171 ns at ss, -0.086 ns at ff (extracted) | route-10 clock report |
+| hold-buffer area | under 8% of cell area | 0.79%, counting every delay cell (extracted final database) | route-10 clock report |
+| scan shift through every chain | every chain shifts | all 8 chains pass on route-10's final netlist | route-10 sign-off, runs/11 |
+| no control output unknown after reset | none | passes on route-10's final netlist | route-10 sign-off, runs/11 |
 | static IR drop, fed at the met5 strap ends | 3% per rail | 0.42% on vccd1 and on vssd1 (estimate, SRAMs at 8 mW each) | route-10 sign-off |
 | CI time | about 20 minutes | 11 min 58 s on this machine at the default 8 threads, beside two layout runs | make ci on a clean clone of d15b0b7 |
 
@@ -74,7 +74,8 @@ registers, an inverter H-tree, SRAM branches taken at their planned depth,
 clk_cfg sized to the clk_core mean); chains along the clock leaves that end
 on flops with a reset; timing and diode repair after global routing, diode
 rounds after detailed routing and an ECO stage (`make eco`); the hand-off
-views and their read-back (`make handoff`, built so far from route-1); and a
+views and their read-back (`make handoff`, built from route-10 without
+diodes and read back at ss, tt and ff); and a
 CI that runs in 13 to 19 minutes.
 
 Open, with their figures in signoff/pending (the run is route-10's
@@ -94,12 +95,14 @@ sign-off without diodes unless named):
   over 150 ps), the clk_core port registers' skew (0.634 ns against 0.5 ns),
   scan_out[0]'s functional-mode output budget (-0.306 ns), and shift-mode
   removal and hold into the uplink reset and FIFO pointer synchronisers.
-* The clock tree's spread (1.42 ns at the placement estimate) and its
-  slowest sinks, 0.19 ns over the insertion cap.
+* The clock tree at ss, extracted: clk_core sinks 2.296 to 4.006 ns after
+  the port against the 3.5 ns cap, 1.274 ns of skew against 0.6 ns, and a
+  context SRAM clock 0.301 ns off its plan (estimate). It passes at ff.
 * The completion queue still drops frames in the review's worst burst at
   32 entries (row CQ-1).
-* DRC of the new floorplan, hand-off views of it, and the release 1.0,
-  which waits for closure.
+* DRC: 2 met1 spacing errors at the router's markers (density not
+  checked). The record check fails until runs/signoff.csv is renewed from a
+  sign-off run. The release 1.0 waits for closure.
 
 The block is timed flat, as one level, so no timing across a hierarchy
 applies.
