@@ -12,7 +12,8 @@ the Yucamane-URM specification.
 
 The block is not signed off yet. Every figure below names the run that made
 it. Where the closed design will replace a figure, the row holds the figure
-of the first full pass (route-1 in the run table) and says so.
+of the latest sign-off run (route-10, routed without antenna diodes) or, where
+that run has none, of the first full pass (route-1), and says so.
 
 
 Outline and pins
@@ -132,14 +133,14 @@ the chip's budget must leave room for the block's share.
      - Value
      - Run
    * - power at full rate, workload activity, SRAMs at 8 mW each
-     - 173.0 mW (estimate)
-     - route-1 sign-off, first full pass
+     - 198.3 mW (estimate)
+     - route-10 sign-off, without diodes
    * - static IR drop, vccd1
-     - 0.52% (estimate)
-     - route-1 sign-off, first full pass
+     - 0.42% (estimate)
+     - route-10 sign-off, without diodes
    * - static IR drop, vssd1
-     - 0.48% (estimate)
-     - route-1 sign-off, first full pass
+     - 0.42% (estimate)
+     - route-10 sign-off, without diodes
 
 
 Clocks
@@ -177,8 +178,8 @@ which stays inside the block (see the skew schedule document).
 
 The chip's tree must match the block's mean arrival of each clock, counted
 from its clock pin. The closed design's figures replace the rows below,
-which are the first full pass's and far over the cap (the causes are in the
-record of that run).
+which are route-10's, routed without diodes and extracted. clk_core's
+latest sinks are 0.5 ns over the cap at ss.
 
 .. list-table::
    :header-rows: 1
@@ -192,40 +193,40 @@ record of that run).
      - Run
    * - clk_core
      - ss
-     - 5.287
-     - 6.569
-     - 9.219
-     - route-1, make clock-report, first full pass
+     - 2.296
+     - 3.197
+     - 4.006
+     - route-10, make clock-report
    * - clk_core
      - ff
-     - 1.963
-     - 2.408
-     - 3.582
-     - route-1, make clock-report, first full pass
+     - 0.891
+     - 1.230
+     - 1.527
+     - route-10, make clock-report
    * - clk_cfg
      - ss
-     - 5.527
-     - 5.610
-     - 5.735
-     - route-1, make clock-report, first full pass
+     - 2.829
+     - 3.026
+     - 3.123
+     - route-10, make clock-report
    * - clk_cfg
      - ff
-     - 1.987
-     - 2.011
-     - 2.041
-     - route-1, make clock-report, first full pass
+     - 1.067
+     - 1.144
+     - 1.166
+     - route-10, make clock-report
    * - clk_up
      - ss
-     - 2.766
-     - 2.903
-     - 2.976
-     - route-1, make clock-report, first full pass
+     - 2.570
+     - 2.738
+     - 2.993
+     - route-10, make clock-report
    * - clk_up
      - ff
-     - 1.038
-     - 1.074
-     - 1.099
-     - route-1, make clock-report, first full pass
+     - 0.982
+     - 1.059
+     - 1.149
+     - route-10, make clock-report
 
 These arrivals are the latest rising edge at each sink and include a buf_4
 driving the clock port. The mean is over the register sinks outside the
@@ -244,8 +245,8 @@ A budget counts from the clock's mean arrival at the block's registers. The
 hand-off SDC writes it against one register near that mean
 (``-reference_pin``), which exists in the hand-off netlist. For example, a
 west input must reach its pin 5.8 ns after the clk_core edge reaches our
-registers, which in route-1 was 6.24 ns after the edge at the clk_core pin at
-the ss corner.
+registers, which in route-10 was 3.04 ns after the edge at the clk_core pin
+at the ss corner.
 
 The east delay is longer than the west one because the MAC is across the
 spine. The channel and uplink outputs come straight from flops. On the
@@ -365,27 +366,27 @@ the hand-off netlist carries the chains.
      - Run
    * - 0
      - clk_core
-     - 1,568
-     - route-1, scan chain report, first full pass
+     - 2,071
+     - route-10, scan chain report
    * - 1 to 5
      - clk_core
-     - 1,569 each
-     - route-1, scan chain report, first full pass
+     - 2,072, 2,069, 2,078, 2,064 and 2,070
+     - route-10, scan chain report
    * - 6
      - clk_cfg
      - 99
-     - route-1, scan chain report, first full pass
+     - route-10, scan chain report
    * - 7
      - clk_up
      - 194
-     - route-1, scan chain report, first full pass
+     - route-10, scan chain report
 
 To shift, the tester holds test_mode and scan_en high and runs scan_clk. It
 releases the three resets, changes scan_in and samples scan_out at the
 falling edge of scan_clk, half a period away from the flops. A chain's first
 bit appears on scan_out after as many cycles as the chain has flops, so
-1,569 cycles load every chain. The scan shift simulation does exactly this
-on the hand-off netlist of route-1, and every chain passes. test_mode and
+2,078 cycles load every chain. The scan shift simulation does exactly this
+on route-10's final netlist, and every chain passes. test_mode and
 scan_en are static within a mode.
 
 
@@ -467,7 +468,9 @@ and checks its outline, pins and obstructions against the database. It then
 reads each Liberty model in OpenSTA and compares the setup, hold and
 clock-to-output times of twelve ports on the three interfaces with the flat
 block's at the same corner, failing beyond 50 ps or 2%. On route-1's
-database all 54 figures matched to within 1 ps. With the ff model given as
+database all 54 figures matched to within 1 ps, and on route-10's (without
+diodes) the read-back passed at all three corners, every figure within
+1 ps. With the ff model given as
 the ss one, all 18 figures at ss failed, by 0.17 to 6.55 ns, and an abstract
 without the pin s1_axis_tready failed too.
 
@@ -485,12 +488,12 @@ contract between the two.
 Not signed off
 ==============
 
-The first full pass ended in SIGNOFF FAIL, and these checks are open with
-their figures in the project's pending list: routing, antennas, DRC and LVS
-(the detailed router stopped after its first pass), electrical rules, setup
-and hold slack, clock slews and port skew, the clock report (insertion,
-skew, schedule and the clk_cfg offset) and the four-state check of the
-final netlist. Until a run passes, every view above comes from the first
-full pass's database, which has 2,220 shorts in LVS and misses setup by
-9.51 ns at the slow corner. The views are right for that database and not
-usable for tape-out.
+The latest sign-off run, on route-10 routed without antenna diodes, ended in
+SIGNOFF FAIL, and these checks are open with their figures in the project's
+pending list: routing (23 router markers), antennas (592 nets without
+diodes), DRC (2 met1 spacing errors at those markers), LVS (6 shorts there),
+electrical rules (slew), setup slack (-5.378 ns at ss on the uplink reader's
+page walk), shift-mode timing into two synchronisers, clock pin slew and
+port skew, and the clock report at ss (insertion up to 4.006 ns, skew
+1.274 ns). Until a run passes, every view above comes from that database.
+The views are right for it and not usable for tape-out.
