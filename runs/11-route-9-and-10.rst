@@ -358,6 +358,11 @@ at g_channel[1]), 0.31 ns later than at the placement estimate. The SRAM
 figures rest on the typical-only SRAM views and are estimates. The skew
 schedule (doc/skew_schedule.rst) is generated from these two reports.
 
+The three worst paths of each mode, corner and check are in
+route10_worst_paths.txt beside this record. Functional hold passes at
+every corner, by 0.017 ns at ff at the least (scan_in[4] into a read-ahead
+entry).
+
 Hand-off views
 --------------
 

@@ -275,7 +275,7 @@ the detailed router's markers. Cell area includes taps.
      - make signoff on the probe's routes, filled and finished without diodes
      - -5.378
      - -807.8
-     - pass at ff
+     - 0.017
      - 0
      - 23 (sign-off: 12 shorts)
      - 653,996 at synthesis (82,549 cells)

@@ -46,7 +46,7 @@ table of runs and runs/ a record of each.
 | outline | frozen at 2,667.615 x 2,056.63 um | held; 47.2% utilisation at the floorplan | route-3, 9054902 |
 | global route overflow, usual 0.2 layer reserve | none | 0 after the tree and repair, met1 at 62% and met2 at 54% of their tracks, 51% of all tracks (route-10); 34,654 with the walk loop drawn together (route-9) | runs/11 |
 | setup, slow corner | no negative slack | -5.378 ns (TNS -807.8 ns, 1,568 endpoints), the reader's walk loop, extracted at ss on route-10 without diodes; -0.533 ns after the tree with the loop drawn together, which overflows the global route (route-9) | route-10 sign-off, runs/11 |
-| hold, fast corner | no negative slack | functional mode passes at every corner; shift mode -0.468 ns at ss and -0.256 ns at ff into the asynchronous FIFO's write-pointer synchroniser (route-10 without diodes, extracted) | route-10 sign-off, runs/11 |
+| hold, fast corner | no negative slack | functional mode passes at every corner, by 0.017 ns at ff at the least; shift mode -0.468 ns at ss and -0.256 ns at ff into the asynchronous FIFO's write-pointer synchroniser (route-10 without diodes, extracted) | route-10 sign-off, runs/11 |
 | insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 2.296 to 4.006 ns, clk_up 2.570 to 2.993 ns at ss; 0.891 to 1.527 and 0.982 to 1.149 ns at ff (extracted) | route-10 clock report, runs/11 |
 | skew outside the schedule | at most 0.6 ns | clk_core 1.274 ns at ss, 0.468 ns at ff (extracted) | route-10 clock report |
 | context SRAM clocks against their plan | within 0.25 ns of 0.6 ns (ss) and 0.2 ns (ff) early | -0.301 to +0.291 ns at ss, within +0.118 ns at ff (extracted, estimate) | route-10 clock report, doc/skew_schedule.rst |
