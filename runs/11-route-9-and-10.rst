@@ -308,7 +308,9 @@ The checks' verdicts, as the run printed them:
        um, at the router's markers; density was not checked
    * - record
      - fail
-     - runs/signoff.csv still held route-1's figures
+     - runs/signoff.csv still held route-1's figures; renewed from
+       route-10 after the run (signoff --only bench, size, placement,
+       routing, parasitics, slack, power and constrained, with --record)
 
 The verdict was SIGNOFF FAIL: 22 checks passed, record failed, and
 routing, antenna, drc, lvs, slack, clocks and electrical stayed open on

@@ -101,8 +101,7 @@ sign-off without diodes unless named):
 * The completion queue still drops frames in the review's worst burst at
   32 entries (row CQ-1).
 * DRC: 2 met1 spacing errors at the router's markers (density not
-  checked). The record check fails until runs/signoff.csv is renewed from a
-  sign-off run. The release 1.0 waits for closure.
+  checked). The release 1.0 waits for closure.
 
 The block is timed flat, as one level, so no timing across a hierarchy
 applies.
