@@ -55,7 +55,7 @@ table of runs and runs/ a record of each.
 | scan shift through every chain | every chain shifts | all 8 chains pass on route-10's final netlist | route-10 sign-off, runs/11 |
 | no control output unknown after reset | none | passes on route-10's final netlist | route-10 sign-off, runs/11 |
 | static IR drop, fed at the met5 strap ends | 3% per rail | 0.42% on vccd1 and on vssd1 (estimate, SRAMs at 8 mW each) | route-10 sign-off |
-| CI time | about 20 minutes | 11 min 58 s on this machine at the default 8 threads, beside two layout runs | make ci on a clean clone of d15b0b7 |
+| CI time | about 20 minutes | 9 min 27 s on this machine at the default 8 threads | make ci on a clean clone of a6cdc22 |
 
 ## What is closed and what is open
 
@@ -76,7 +76,7 @@ on flops with a reset; timing and diode repair after global routing, diode
 rounds after detailed routing and an ECO stage (`make eco`); the hand-off
 views and their read-back (`make handoff`, built from route-10 without
 diodes and read back at ss, tt and ff); and a
-CI that runs in 13 to 19 minutes.
+CI that runs in 9 to 19 minutes.
 
 Open, with their figures in signoff/pending (the run is route-10's
 sign-off without diodes unless named):
@@ -88,7 +88,9 @@ sign-off without diodes unless named):
 * Diodes after detailed routing. The detailed routes break an antenna rule
   on 592 nets; after 1,083 diodes the router, run again on the routed
   database, stops with DRT-1231 on flops' RESET_B pins that it had routed
-  itself.
+  itself. `make route` runs that round as written, so `make signoff` from a
+  clean checkout is expected to stop there; route-10's sign-off ran on its
+  probe's routes, finished without diodes outside the flow (runs/11).
 * Routing and LVS: 23 router markers in two spots at the east edge of the
   logic region, which LVS sees as 6 shorts.
 * Slew (873 pins over 0.75 ns at ss), clock pin slew at tt (1,902 pins
