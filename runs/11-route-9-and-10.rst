@@ -252,6 +252,15 @@ every other cell's changed nothing. The router run on a routed database
 finds no access point at some pins that it routed itself, so the diode
 round as written cannot finish on this design.
 
+A later probe recorded every cell's location before the diode round and
+destroyed the wires of every net on a cell that the round moved, before
+the router ran again at 6 threads. The round moved no cell at all, and
+the router stopped in its first pass (10,919 markers at 80%) with the same
+DRT-1231 on the same RESET_B pin. Cells displaced by the diodes are
+therefore not the cause. The next probe is to destroy the wires of every
+net that fails pin access and run the router again, in a loop, or to
+reroute every signal net on the kept guides after the diodes go in.
+
 Sign-off run on route-10
 ------------------------
 
