@@ -116,8 +116,22 @@ $(BUILD)/5_1_repaired.odb: $(BUILD)/4_2_repair.odb flow/global_route.tcl flow/ro
 $(BUILD)/5_1_groute.odb: $(BUILD)/5_1_repaired.odb flow/route_prepare.tcl flow/route_layers.tcl flow/sram_antenna.tcl
 	$(OPENROAD) flow/route_prepare.tcl 2>&1 | tee $(BUILD)/logs/5_1_prepare.log
 
-$(BUILD)/5_2_route.odb: $(BUILD)/5_1_groute.odb flow/detail_route.tcl flow/route_layers.tcl flow/fill.tcl
-	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/5_2_route.log
+$(BUILD)/5_2_droute.odb: $(BUILD)/5_1_groute.odb flow/detail_route.tcl flow/route_layers.tcl
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/5_2_droute.log
+
+# The diode round runs the router again on a routed database, where it can
+# stop with DRT-1231 (a pin without an access point). The flow then goes on
+# with the routes as they stand, writes why to diode_round.txt, and
+# sign-off's antenna check judges the result.
+$(BUILD)/5_2_route.odb: $(BUILD)/5_2_droute.odb flow/diode_round.tcl flow/route_fill.tcl flow/route_layers.tcl flow/fill.tcl
+	if $(OPENROAD) flow/diode_round.tcl > $(BUILD)/logs/5_2_diodes.log 2>&1; then \
+		echo "diode round finished" > $(BUILD)/reports/diode_round.txt; \
+	else \
+		{ echo "DIODE ROUND FAILED, routes kept without its diodes:"; \
+		  grep -E '\[(ERROR|WARNING) (DRT|ANT|GRT|DPL)' $(BUILD)/logs/5_2_diodes.log | tail -n 20; } > $(BUILD)/reports/diode_round.txt; \
+		$(OPENROAD) flow/route_fill.tcl 2>&1 | tee $(BUILD)/logs/5_2_route_fill.log; \
+	fi
+	cat $(BUILD)/reports/diode_round.txt
 
 # congestion map of the repaired placement's global route; the heat map
 # needs OpenROAD's GUI, which runs without a display

@@ -1,4 +1,4 @@
-# Detailed routing, with diode repair until no antenna rule is broken
+# Detailed routing
 source flow/setup.tcl
 load_design $build/5_1_groute.odb
 
@@ -7,16 +7,6 @@ set_thread_count $::env(ROUTE_THREADS)
 source flow/route_layers.tcl
 
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
+check_antennas -report_file $build/reports/5_2_antenna_routed.rpt
 
-# Diodes for the nets that the detailed routes leave over an antenna rule,
-# then the router again on what changed, five rounds at most.
-for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
-}
-check_antennas
-
-source flow/fill.tcl
-global_connect
-check_supply_pins
-write_db $build/5_2_route.odb
+write_db $build/5_2_droute.odb

@@ -10,8 +10,10 @@ source flow/route_layers.tcl
 # the reserve can rise.
 
 set_padding
-# A 30% margin, since the detailed routes differ from the global ones
-repair_antennas -iterations 5 -ratio_margin 30
+# Route-10's detailed routes broke the rule on 592 nets (worst ratio 526
+# against 400) after diodes at a 30% margin, and the round after detailed
+# routing could not finish, so the diodes go in here at a 50% margin.
+repair_antennas -iterations 5 -ratio_margin 50
 check_antennas
 check_placement -verbose
 
