@@ -20,7 +20,11 @@ report_worst_slack -min -digits 3
 # The repair procedure of the other stages spent 30 minutes here on route-3
 # with the worst path held at -1.50 ns; this bounded setup repair took
 # route-5 from -2.40 to -1.47 ns in 25 minutes.
-repair_design -slew_margin 10 -cap_margin 10
+# Route-10's extracted slews ran up to a third over this estimate (873 pins
+# over 0.75 ns at ss, worst 0.996 ns, where the estimate left 32 over 0.675),
+# since the estimate assumes twice the minimum spacing. The margins here
+# allow for that.
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -max_iterations 1500 -verbose
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 8
 set_padding
