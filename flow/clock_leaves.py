@@ -25,10 +25,13 @@ library = design.getDb()
 gate_fanout = 8
 leaf_fanout = 20
 
-# Smaller groups get smaller cells, so that a level-A cell takes about the
-# same time whatever its load: (largest group, cell).
-gate_cells = [(4, "sky130_fd_sc_hd__sdlclkp_2"), (gate_fanout, "sky130_fd_sc_hd__sdlclkp_4")]
-leaf_cells = [(8, "sky130_fd_sc_hd__clkbuf_4"), (leaf_fanout, "sky130_fd_sc_hd__clkbuf_8")]
+# Every group gets the strong cell: (largest group, cell). Route-10 gave
+# groups of four or fewer an sdlclkp_2 and groups of eight or fewer a
+# clkbuf_4, so that every level-A cell took about the same time, and its
+# extracted clock pins reached 229 ps at tt against 150; the sdlclkp_2
+# gates' registers were the slowest edges at the placement estimate.
+gate_cells = [(gate_fanout, "sky130_fd_sc_hd__sdlclkp_4")]
+leaf_cells = [(leaf_fanout, "sky130_fd_sc_hd__clkbuf_8")]
 
 
 def cell_for(sizes, count):

@@ -361,6 +361,16 @@ proc level_mean {domain level corner} {
 set sizes {16 8 4 2 1}
 set max_tree_slew 0.45
 
+# The taps drive the gates' clock pins, and behind them the registers'.
+# Route-11's tree at the placement estimate had taps sized down to clkinv_4
+# with a 0.37 ns slew at ss on the gates, and their registers at up to
+# 0.36 ns, where route-10's extracted clock pins reached 229 ps at tt
+# against 150. The taps keep their slew under max_tap_slew instead.
+set max_tap_slew 0.25
+proc slew_floor {level} {
+  return [expr {$level eq "tap" ? $::max_tap_slew : $::max_tree_slew}]
+}
+
 # The largest slew at the slow corner on the loads of a level's cells.
 proc level_load_slew {domain level} {
   set worst 0.0
@@ -406,7 +416,7 @@ foreach level {quadrant pair sub tap} {
     }
     sta::worst_slack_cmd max
     set slew [level_load_slew cfg $level]
-    if {$slew > $max_tree_slew} {
+    if {$slew > [slew_floor $level]} {
       resize_level cfg $level -1
       puts [format "%s: a smaller size gives a %.3f ns slew; kept the larger" $level $slew]
       break
@@ -478,7 +488,7 @@ foreach level {tap} {
     sta::worst_slack_cmd max
     set kept 0
     foreach cell $changed {
-      if {[load_slew [get_cells $cell]] > $max_tree_slew} {
+      if {[load_slew [get_cells $cell]] > [slew_floor $level]} {
         resize_cell $cell -1
       } else {
         incr kept
@@ -585,7 +595,7 @@ foreach corner {slow fast} {
 # (-1.119 ns) and hold into the FIFO's pointer synchroniser (-0.468 ns) at
 # the slow corner. Every mux that passes scan_clk to an earlier domain gets
 # clock delay cells in front of its scan input, until each domain's register
-# mean in shift stands within 0.1 ns of the latest one at the slow corner.
+# mean in shift stands within 0.15 ns of the latest one at the slow corner.
 # The functional clocks never pass these cells.
 proc register_pins_by_clock {corner} {
   set found [dict create]
@@ -609,6 +619,11 @@ create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 set domain_clocks {core clk_core cfg clk_cfg up clk_up}
+
+# Each step takes the largest cell whose delay fits the gap, by the delays
+# that route-11's tree measured at ss: thresholds on the gap alone
+# overshot by 0.2 to 0.4 ns a step and swung between the domains.
+set scan_delay_cells {clkdlybuf4s50_1 0.9 clkdlybuf4s25_1 0.6 clkdlybuf4s15_1 0.4 clkbuf_1 0.15}
 for {set index 0} {$index < 8} {incr index} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -622,10 +637,16 @@ for {set index 0} {$index < 8} {incr index} {
   set delayed 0
   dict for {domain mean} $means {
     set gap [expr {$latest - $mean}]
-    if {$gap < 0.1} {
+    set cell ""
+    foreach {candidate delay} $scan_delay_cells {
+      if {$delay <= $gap} {
+        set cell $candidate
+        break
+      }
+    }
+    if {$cell eq ""} {
       continue
     }
-    set cell [expr {$gap > 0.7 ? "clkdlybuf4s50_1" : $gap > 0.4 ? "clkdlybuf4s25_1" : "clkdlybuf4s15_1"}]
     set mux [$block findInst u_clock_mux_$domain.u_mux]
     set scan_pin [$mux findITerm A1]
     set scan_net [$scan_pin getNet]
