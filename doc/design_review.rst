@@ -713,6 +713,22 @@ written. Rows A to C come from a second reading of the fixed plan.
        run once outside the flow (Yosys, registers matched by name, the
        copies matched to the old walk page), make bench, make synth and a
        slow-corner STA of its netlist, the next layout run
+   * - H
+     - Route-10's extracted slow-corner setup report misses by 2.22 ns at 14
+       endpoints in the banks' B2 registers, on the path from the context
+       SRAMs' read data. The data comes late after the falling edge from the
+       column at the west edge, and the forward mux, the 13-bit add and the
+       length compare then had to fit in what was left of the half cycle.
+     - serious
+     - The read data goes straight into a B2 read register. The forward
+       select, the add and the compare move to a new full-cycle stage B2,
+       and the state table and write-back to B3. A write now lands one cycle
+       later against its read, so B2 forwards from B3, B4 and B5. The
+       release reservation counts B0 to B3. Completion latency becomes
+       9 cycles at most, exactly the limit. Apart from that cycle, nothing
+       seen at the ports changes.
+     - make bench (the latency assertion, test=same_context, test=latency),
+       make function, the next layout run
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows
@@ -724,7 +740,8 @@ that started it and R1 to R6 what the review of the revised derivation
 found. Row F was found when the interleave run failed on the RTL as Yosys
 reads it. Row G was found on the placement estimate of the RTL after the
 release-path change. Row T was found in the setup report of route-5, the
-layout run with row G's fix. Rows FP to FP-12 come from the review of the redesigned floorplan
+layout run with row G's fix. Row H was found in the setup report of
+route-10 and is fixed in the RTL, not yet laid out. Rows FP to FP-12 come from the review of the redesigned floorplan
 and clock structure, and the figures in their fixes from the placement
 estimate of the frozen RTL. Row R2 was fixed by a later change to the
 intake's write slots, and rows R2.1 to R2.5 are the findings of the review

@@ -358,9 +358,9 @@ written into its SRAM at edge ``n + 3``. The second register gives the run
 from the writer to the page column a cycle of its own (see Timing budgets).
 The write is still far ahead of any read of the word, because the reader only
 reads frames from the completion queue. The fragment's operation is
-registered at edge ``n + 1`` and its completion is pushed in B2 at edge
-``n + 5`` at the earliest, so the reader can present the word's address at
-edge ``n + 6`` at the earliest.
+registered at edge ``n + 1`` and its completion is pushed in B3 at edge
+``n + 6`` at the earliest, so the reader can present the word's address at
+edge ``n + 7`` at the earliest.
 
 An intake never waits for a page. It holds one spare page and asks the pool
 for another as soon as it has used it. When a word needs a new page and the
@@ -417,24 +417,39 @@ banks' own round-robin, about four gate levels.
    * - X
      - crossbar grant, operation registered into B0
    * - B0
-     - address to SRAM port 1, context compared with the operations now in B1
-       and B2, matches registered
+     - address to SRAM port 1, fragment length checked against MAX_FRAME
    * - B1
-     - read data arrives after the falling edge, forwarded data chosen (B2
-       first, then B3, else the SRAM), state table applied, result into B2
+     - read data arrives after the falling edge and goes straight into the
+       B2 read register, context compared with the operations now in B2, B3
+       and B4, matches registered
    * - B2
-     - context written on port 0, completion or release pushed, link from
-       the old tail to the fragment's first page written
+     - forwarded data chosen (B3 first, then B4, then B5, else the read
+       register), byte-count add and length compare into B3
    * - B3
+     - state table applied, context written on port 0, completion or release
+       pushed, link from the old tail to the fragment's first page written
+   * - B4
      - holds the context and value written in the previous cycle
+   * - B5
+     - holds the value written two cycles before
 
-The operation in B1 reads stale data for the contexts in B2 and B3, because
-the SRAM has not written them yet when the read is made. B3 matters when
-fragments A and B of context 4 come from channel 0 and channel 3's operation
-on context 8 is granted at the same bank between them. When B is in B1, A's value was written at the same edge as B's read and has already left
-B2, which now holds context 8. Only B3 still has it. The matches are found in
-B0, a cycle ahead, so the half cycle after the read holds only the forward
-mux, the byte-count add and the state select.
+The operation in B2 has stale data for the contexts in B3, B4 and B5, because
+the SRAM had not written them yet when its read was made. B5 matters when
+fragments A and B of context 4 come from channel 0, and operations on
+contexts 8 and 12 are granted at the same bank between them. When B is in
+B2, A's value was written at the same edge as B's read, and B3 and B4 now
+hold contexts 12 and 8. Only B5 still has A's value. The matches are found
+in B1, a cycle ahead, so B2 starts from registers only.
+
+The read data crosses the half cycle after the falling edge into a plain
+register, with no logic in front of it. We had the forward mux, the add and
+the length compare there before, and route-10's extracted slow-corner setup
+report missed on that path by 2.22 ns at 14 endpoints in the banks' B2
+registers. The context column stands against the west edge, so the wire
+from the read pins takes most of what the half cycle leaves after the
+macro's late output. The register costs one cycle between the read and the
+write-back, which the completion latency budget had spare, and one more word
+of forwarding.
 
 A context word is head page [6:0], tail page [13:7], byte count [27:14], state
 [29:28] and age [31:30]. The states are IDLE (0), IN_FRAME (1), DISCARD (2)
@@ -529,7 +544,7 @@ tail) is the one that the append frees for allocation, one cycle later.
 
 Every page has one owner at a time: the free list, an intake (its spare and
 the pages of its current fragment), an end-of-fragment operation (waiting or
-in B0 to B2), a frame (in a context or a completion), the release queue, or
+in B0 to B3), a frame (in a context or a completion), the release queue, or
 the reader. Only the owner writes a page's link, and the free list writes the
 links of the pages that it takes in, so two writes never reach one link in a
 cycle.
@@ -557,9 +572,9 @@ banks push into it, up to four chains a cycle, and the splice takes the
 oldest entry out each cycle. The reader does not use the queue. It hands its
 pages straight to the free list, one a cycle, and never waits.
 
-Every operation makes at most one release, when it reaches B2. We define
-available as the queue's free entries less the valid operations in B0, B1 and
-B2 of all four banks, sweep operations included. The crossbar grants at most
+Every operation makes at most one release, when it reaches B3. We define
+available as the queue's free entries less the valid operations in B0 to B3
+of all four banks, sweep operations included. The crossbar grants at most
 available operations in a cycle (at most four, one per bank), so the queue
 never overflows. When the limit holds back a bank that has a request, that
 bank is served first in the next cycle. A bank inserts an ageing sweep
@@ -567,15 +582,20 @@ operation only when available is at least 8, so sweeps never take a grant
 from a channel.
 
 The crossbar grants nothing only when available is 0, that is when the queue
-entries and the operations in flight add up to 16. At most 12 operations can
-be in B0 to B2, so at least four entries are then queued. One is spliced in
+entries and the operations in flight add up to 16. Unless all 16 stage slots
+of B0 to B3 are full, at least one entry is then queued. It is spliced in
 that cycle, and the crossbar grants again in the next. A stop therefore lasts
 one cycle, and an assertion in ``urm_context_engine`` checks this in every
-bench run.
+bench run. All 16 slots fill only when four channel operations go to four
+banks in one cycle behind three cycles in which every bank was loaded,
+sweeps included, and the stop lasts a second cycle only if the four oldest
+of them all release. No bench run comes near it, and the assertion would
+report it.
 
 In practice the limit stays at four. A release needs a page that was
-allocated (one a cycle) or an ageing sweep, and each channel has at most one
-operation in B0 to B2, so the channels alone keep available at 4 or more.
+allocated (one a cycle) or an ageing sweep, and a channel sends one
+operation per fragment of at least four beats, so it seldom has more than
+one in B0 to B3 and the channels alone keep available at 4 or more.
 Sweep steps, for their part, wait for a cycle with at least eight entries
 available, so under heavy release traffic a small AGE_TICK gives passes
 longer than 256 x AGE_TICK cycles.
@@ -687,7 +707,7 @@ the figures are estimates until placement. The required time is about
      - Logic
      - Frozen RTL (ns)
      - Shared queue (ns)
-   * - B2 registers to an entry's data input (push)
+   * - B3 registers to an entry's data input (push)
      - one-hot push select, fan-out to 32 entries
      - 5.58
      - 7.14
@@ -695,7 +715,7 @@ the figures are estimates until placement. The required time is about
      - index decode
      -
      - 4.64
-   * - B2 registers to a link
+   * - B3 registers to a link
      - tail select, index compare, enable mux
      -
      - 6.10
@@ -1371,21 +1391,28 @@ edge at which the last beat is accepted (edge 0):
    * - B0, address into the context SRAM
      - 1
      - 5 to 6
-   * - B1, read, forward, add and state into B2
+   * - B1, read data into the B2 read register
      - 1
      - 6 to 7
-   * - B2, completion into the queue
+   * - B2, forward, add and length compare into B3
      - 1
      - 7 to 8
+   * - B3, state table, completion into the queue
+     - 1
+     - 8 to 9
 
-That is 8 cycles at most, one under the limit. A step may take less, but none
+That is 9 cycles at most, exactly the limit, since the read register took the
+cycle that was spare (see Context engine). A step may take less, but none
 may take more. The second slot cycle is for a last word that arrives behind a
 full slot of the same fragment. Other channels' LF operations waiting for the
 crossbar's LF slot count as contention, as other channels' slots at the page
 writer do. When four channels finish frames of one size in the same cycle,
 the page writer already spreads their last slots over several cycles, and
-the aligned rounds of test=cq_share take 5 to 9 cycles on the per-channel
-FIFOs and 5 to 10 with the LF slot (one completion of 77 at 10).
+the aligned rounds of test=cq_share took 5 to 9 cycles on the per-channel
+FIFOs and 5 to 10 with the LF slot (one completion of 77 at 10). Those
+figures were measured before the B2 read register, which adds one cycle to
+every completion. Without contention the bench now measures at most 6 on
+the assertion's count, against its limit of 9.
 
 Completion queue capacity
 -------------------------
@@ -1504,6 +1531,13 @@ anchor at three pages, a reader that frees a page every cycle and ageing
 sweeps in idle grant cycles. Channel 0 sends fragments of context 4
 and channel 1 whole frames of context 8 on the same bank.
 
+The pipeline model still has the bank as it was before the B2 read register
+(design review row H), with one stage less between the read and the write
+and two forwarded words instead of three. The register puts each write one
+cycle later against its own read, so one more following operation reads
+stale data, and the third word covers exactly that one. The model has not
+been run on the new pipeline, and the bench checks its forwarding.
+
 Both models check that every page has exactly one owner and that the free
 count equals the pages from the head up to but not including the count
 pointer, which must be in the list, that a delivered frame holds exactly its fragments'
@@ -1572,7 +1606,7 @@ What the models made us decide:
 - A context's frames leave in order only while it stays on one channel. Once
   it moves, its frames sit in two channels' lists of the completion queue
   and the WRR order decides.
-- A full completion queue is judged at the start of the B2 cycle, so a pop
+- A full completion queue is judged at the start of the B3 cycle, so a pop
   in the same cycle does not save the frame. The queue is full only when all
   CQ_DEPTH entries are in use, whatever their channels.
 - A fragment without pages must be truncated, and a sweep writes back any
@@ -2448,9 +2482,13 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
 
    * - Path
      - Budget
-   * - context SRAM read to the B2 register
+   * - context SRAM read to the B2 read register
      - half a cycle plus the 0.6 ns schedule, about 5.0 to 5.2 ns for the
-       forward mux, the 14-bit add and the state select (derived below)
+       wire from the read pins, with no logic (derived below)
+   * - B2 forward and add
+     - one cycle from the B2 read register, the forward select and the B3
+       registers, through the state table, the 3:1 forward mux, the 13-bit
+       add and the length compare, back into the B3 registers
    * - free-list pop
      - one cycle from the head register, through the 128:1 mux of 7 bits
        that reads link[head] and the allocation grant, back into head
@@ -2478,7 +2516,7 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        port registers beside the page column
    * - grant limit
      - one cycle from the queue count and the count of operations in B0 to
-       B2 (both registers), through the subtraction, the limit and the bank
+       B3 (both registers), through the subtraction, the limit and the bank
        order, into the grants and the B0 registers
    * - last word in to completion queue
      - 9 clk_core cycles without contention (at most 8 budgeted, see above)
@@ -2500,8 +2538,8 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
      - at most one clk_up period, no hold check
 
 The half-cycle read path is the hard one. The bank presents the address at a
-rising edge, the SRAM gives the data after the falling edge, and the B2
-register captures at the next rising edge. Step by step:
+rising edge, the SRAM gives the data after the falling edge, and the B2 read
+register captures it at the next rising edge. Step by step:
 
 #. Half a period is 12.86 / 2 = 6.43 ns.
 #. Less the context SRAM's read delay after the falling edge, at most
@@ -2515,12 +2553,13 @@ register captures at the next rising edge. Step by step:
 #. Plus the SRAM clock scheduled 0.6 ns early at the slow corner. 4.97 to
    5.19 ns left.
 
-The forward mux, the 14-bit add and the state select are planned at about
-3.8 ns after derate, so the path keeps about 1.2 ns. Without the schedule
-the margin would be about 0.6 ns on a typical-only model, which is why we
-schedule. The 0.6 ns holds against the clk_core mean, and a bank whose B2
-registers sit on a late tap gains more, one on an early tap less. The
-sign-off run's setup slack on this path is what counts.
+All of it is left for the wire from the read pins at the west edge to the
+register, with its repeaters. The forward mux, the add and the length
+compare, planned here at about 3.8 ns after derate, left too little for that
+wire in route-10, so they moved one cycle on (see Context engine). The
+0.6 ns holds against the clk_core mean, and a bank whose B2 registers sit on
+a late tap gains more, one on an early tap less. The sign-off run's setup
+slack on this path is what counts.
 
 
 Skew schedule

@@ -1,10 +1,11 @@
 // One context bank of 256 contexts. An operation granted by the crossbar, or an
 // ageing sweep step in a cycle the crossbar leaves free, reads its context in
-// B0. B1 picks the newest value of the context, adds the fragment's bytes and
-// compares the length, and B2 applies the state table, writes the result back,
-// pushes the completion or release and links the old tail page to the
-// fragment. B1 takes a newer value of the same context from B2 or B3 when the
-// memory has not written it yet, and the matches for that are found in B0.
+// B0 and registers the read data at the end of B1. B2 picks the newest value
+// of the context, adds the fragment's bytes and compares the length, and B3
+// applies the state table, writes the result back, pushes the completion or
+// release and links the old tail page to the fragment. B2 takes a newer value
+// of the same context from B3, B4 or B5 when the memory has not written it
+// yet, and the matches for that are found in B1.
 module urm_context_bank
   import urm_pkg::*;
 (
@@ -19,7 +20,7 @@ module urm_context_bank
   input  fragment_op_t op,
   input  logic [1:0] op_channel,
   output logic stage_load,
-  output logic [2:0] stage_valid,
+  output logic [3:0] stage_valid,
   output logic ram_write_enable,
   output logic [BANK_ADDR_W-1:0] ram_write_address,
   output logic [31:0] ram_write_data,
@@ -105,7 +106,7 @@ module urm_context_bank
     end
   end
 
-  // B0: read address, fragment length checks and forward matches
+  // B0: read address and fragment length checks
   logic b0_over;
   logic [12:0] b0_room;
 
@@ -127,14 +128,6 @@ module urm_context_bank
   logic [PAGE_W-1:0] b1_last_page;
   logic [BYTES_W-1:0] b1_bytes;
   logic [12:0] b1_room;
-  logic b1_forward;
-  logic b1_forward_b2;
-
-  // B2 and B3 registers, declared here for the forward matches
-  logic b2_valid;
-  logic [BANK_ADDR_W-1:0] b2_address;
-  context_word_t b2_result;
-  context_word_t b3_word;
 
   urm_clock_gate u_b1_gate (
     .clk(clk),
@@ -155,8 +148,6 @@ module urm_context_bank
       b1_last_page <= '0;
       b1_bytes <= '0;
       b1_room <= '0;
-      b1_forward <= 1'b0;
-      b1_forward_b2 <= 1'b0;
     end else begin
       b1_sweep <= b0_sweep;
       b1_channel <= b0_channel;
@@ -168,43 +159,46 @@ module urm_context_bank
       b1_last_page <= b0_last_page;
       b1_bytes <= b0_bytes;
       b1_room <= b0_room;
-      b1_forward <= (b1_valid && b1_address == b0_address) || (b2_valid && b2_address == b0_address);
-      b1_forward_b2 <= b1_valid && b1_address == b0_address;
     end
   end
 
-  // B1: forward select on the half-cycle path after the read data. Only the
-  // forward mux, the add and the length compare sit between the read data and
-  // the B2 registers; the state table waits for B2.
-  context_word_t forward_word;
-  context_word_t current;
-  logic [BYTES_W-1:0] frame_bytes;
-  logic frame_over;
+  // B2 to B5 registers, declared here for the forward matches
+  logic b2_valid;
+  logic [BANK_ADDR_W-1:0] b2_address;
+  logic b3_valid;
+  logic [BANK_ADDR_W-1:0] b3_address;
+  context_word_t b3_result;
+  logic b4_valid;
+  logic [BANK_ADDR_W-1:0] b4_address;
+  context_word_t b4_word;
+  context_word_t b5_word;
 
-  assign forward_word = b1_forward_b2 ? b2_result : b3_word;
-  assign current = b1_forward ? forward_word : context_word_t'(ram_read_data);
+  // B1: forward matches
+  logic match_b3;
+  logic match_b4;
+  logic match_b5;
 
-  // A frame that is kept never exceeds 4096 bytes, so we add only 13 bits to
-  // shorten the carry chain on this path.
-  assign frame_bytes = {1'b0, current.bytes[12:0] + b1_bytes[12:0]};
+  assign match_b3 = b2_valid && b2_address == b1_address;
+  assign match_b4 = b3_valid && b3_address == b1_address;
+  assign match_b5 = b4_valid && b4_address == b1_address;
 
-  // The room left by the fragment is compared instead of the sum, so the
-  // length check runs beside the add.
-  assign frame_over = current.bytes > BYTES_W'(b1_room);
-
-  // B2 registers
+  // B2 registers. The read data goes into b2_read with no logic in front,
+  // because the macro gives it late after the falling edge and its wire from
+  // the west column takes most of the half cycle.
   logic b2_clk;
-  logic [1:0] b2_channel;
-  context_word_t b2_current;
-  logic [BYTES_W-1:0] b2_frame_bytes;
-  logic b2_over;
+  context_word_t b2_read;
   logic b2_sweep;
+  logic [1:0] b2_channel;
   logic b2_last_fragment;
   logic b2_bad;
   logic b2_has_pages;
   logic [PAGE_W-1:0] b2_first_page;
   logic [PAGE_W-1:0] b2_last_page;
   logic [BYTES_W-1:0] b2_bytes;
+  logic [12:0] b2_room;
+  logic b2_forward;
+  logic b2_forward_b3;
+  logic b2_forward_b4;
 
   urm_clock_gate u_b2_gate (
     .clk(clk),
@@ -215,95 +209,76 @@ module urm_context_bank
 
   always_ff @(posedge b2_clk or negedge rst_n) begin
     if (!rst_n) begin
+      b2_read <= '0;
+      b2_sweep <= 1'b0;
       b2_channel <= '0;
       b2_address <= '0;
-      b2_current <= '0;
-      b2_frame_bytes <= '0;
-      b2_over <= 1'b0;
-      b2_sweep <= 1'b0;
       b2_last_fragment <= 1'b0;
       b2_bad <= 1'b0;
       b2_has_pages <= 1'b0;
       b2_first_page <= '0;
       b2_last_page <= '0;
       b2_bytes <= '0;
+      b2_room <= '0;
+      b2_forward <= 1'b0;
+      b2_forward_b3 <= 1'b0;
+      b2_forward_b4 <= 1'b0;
     end else begin
+      b2_read <= context_word_t'(ram_read_data);
+      b2_sweep <= b1_sweep;
       b2_channel <= b1_channel;
       b2_address <= b1_address;
-      b2_current <= current;
-      b2_frame_bytes <= frame_bytes;
-      b2_over <= frame_over;
-      b2_sweep <= b1_sweep;
       b2_last_fragment <= b1_last_fragment;
       b2_bad <= b1_bad;
       b2_has_pages <= b1_has_pages;
       b2_first_page <= b1_first_page;
       b2_last_page <= b1_last_page;
       b2_bytes <= b1_bytes;
+      b2_room <= b1_room;
+      b2_forward <= match_b3 || match_b4 || match_b5;
+      b2_forward_b3 <= match_b3;
+      b2_forward_b4 <= match_b4;
     end
   end
 
-  // B2: state table. Whatever the outcome, head and tail are left holding the
-  // chain to complete or release, so the actions take the chain from the
-  // written word. b2_bad already covers a fragment that alone is too long,
-  // where the room compare is meaningless.
-  logic in_frame;
-  logic frame_bad;
-  logic aged;
-  logic result_complete;
-  logic result_release;
-  logic result_link;
-  logic result_drop;
-
-  assign in_frame = b2_current.state == CONTEXT_IN_FRAME;
-  assign frame_bad = b2_bad || (in_frame && b2_over);
-  assign aged = b2_sweep && in_frame && b2_current.age == 2'd3;
+  // B2: newest value of the context, byte-count add and length compare
+  context_word_t forward_word;
+  context_word_t current;
+  logic [BYTES_W-1:0] frame_bytes;
+  logic frame_over;
 
   always_comb begin
-    b2_result = b2_current;
-    result_complete = 1'b0;
-    result_release = 1'b0;
-    result_link = 1'b0;
-    result_drop = 1'b0;
-    if (b2_sweep) begin
-      if (aged) begin
-        b2_result.state = CONTEXT_DISCARD;
-        result_release = 1'b1;
-      end else if (in_frame) begin
-        b2_result.age = b2_current.age + 2'd1;
-      end
+    if (b2_forward_b3) begin
+      forward_word = b3_result;
+    end else if (b2_forward_b4) begin
+      forward_word = b4_word;
     end else begin
-      b2_result.age = 2'd0;
-      b2_result.head = in_frame ? b2_current.head : b2_first_page;
-      b2_result.tail = (in_frame && !b2_has_pages) ? b2_current.tail : b2_last_page;
-      b2_result.bytes = in_frame ? b2_frame_bytes : b2_bytes;
-      case (b2_current.state)
-        CONTEXT_IDLE, CONTEXT_IN_FRAME: begin
-          result_link = in_frame && b2_has_pages;
-          if (frame_bad) begin
-            b2_result.state = b2_last_fragment ? CONTEXT_IDLE : CONTEXT_DISCARD;
-            result_release = in_frame || b2_has_pages;
-            result_drop = 1'b1;
-          end else begin
-            b2_result.state = b2_last_fragment ? CONTEXT_IDLE : CONTEXT_IN_FRAME;
-            result_complete = b2_last_fragment;
-          end
-        end
-        CONTEXT_DISCARD: begin
-          b2_result.state = b2_last_fragment ? CONTEXT_IDLE : CONTEXT_DISCARD;
-          result_release = b2_has_pages;
-        end
-        default: begin
-          b2_result.state = b2_last_fragment ? CONTEXT_IDLE : CONTEXT_STALE;
-          result_release = b2_has_pages;
-          result_drop = b2_last_fragment;
-        end
-      endcase
+      forward_word = b5_word;
     end
   end
 
-  // B3 holds the word written in the previous cycle
+  assign current = b2_forward ? forward_word : b2_read;
+
+  // A frame that is kept never exceeds 4096 bytes, so we add only 13 bits.
+  assign frame_bytes = {1'b0, current.bytes[12:0] + b2_bytes[12:0]};
+
+  // The room left by the fragment is compared instead of the sum, so the
+  // length check runs beside the add.
+  assign frame_over = current.bytes > BYTES_W'(b2_room);
+
+  // B3 registers
   logic b3_clk;
+  logic [1:0] b3_channel;
+  context_word_t b3_current;
+  logic [BYTES_W-1:0] b3_frame_bytes;
+  logic b3_over;
+  logic b3_sweep;
+  logic b3_last_fragment;
+  logic b3_bad;
+  logic b3_has_pages;
+  logic [PAGE_W-1:0] b3_first_page;
+  logic [PAGE_W-1:0] b3_last_page;
+  logic [BYTES_W-1:0] b3_bytes;
 
   urm_clock_gate u_b3_gate (
     .clk(clk),
@@ -314,9 +289,126 @@ module urm_context_bank
 
   always_ff @(posedge b3_clk or negedge rst_n) begin
     if (!rst_n) begin
-      b3_word <= '0;
+      b3_channel <= '0;
+      b3_address <= '0;
+      b3_current <= '0;
+      b3_frame_bytes <= '0;
+      b3_over <= 1'b0;
+      b3_sweep <= 1'b0;
+      b3_last_fragment <= 1'b0;
+      b3_bad <= 1'b0;
+      b3_has_pages <= 1'b0;
+      b3_first_page <= '0;
+      b3_last_page <= '0;
+      b3_bytes <= '0;
     end else begin
-      b3_word <= b2_result;
+      b3_channel <= b2_channel;
+      b3_address <= b2_address;
+      b3_current <= current;
+      b3_frame_bytes <= frame_bytes;
+      b3_over <= frame_over;
+      b3_sweep <= b2_sweep;
+      b3_last_fragment <= b2_last_fragment;
+      b3_bad <= b2_bad;
+      b3_has_pages <= b2_has_pages;
+      b3_first_page <= b2_first_page;
+      b3_last_page <= b2_last_page;
+      b3_bytes <= b2_bytes;
+    end
+  end
+
+  // B3: state table. Whatever the outcome, head and tail are left holding the
+  // chain to complete or release, so the actions take the chain from the
+  // written word. b3_bad already covers a fragment that alone is too long,
+  // where the room compare is meaningless.
+  logic in_frame;
+  logic frame_bad;
+  logic aged;
+  logic result_complete;
+  logic result_release;
+  logic result_link;
+  logic result_drop;
+
+  assign in_frame = b3_current.state == CONTEXT_IN_FRAME;
+  assign frame_bad = b3_bad || (in_frame && b3_over);
+  assign aged = b3_sweep && in_frame && b3_current.age == 2'd3;
+
+  always_comb begin
+    b3_result = b3_current;
+    result_complete = 1'b0;
+    result_release = 1'b0;
+    result_link = 1'b0;
+    result_drop = 1'b0;
+    if (b3_sweep) begin
+      if (aged) begin
+        b3_result.state = CONTEXT_DISCARD;
+        result_release = 1'b1;
+      end else if (in_frame) begin
+        b3_result.age = b3_current.age + 2'd1;
+      end
+    end else begin
+      b3_result.age = 2'd0;
+      b3_result.head = in_frame ? b3_current.head : b3_first_page;
+      b3_result.tail = (in_frame && !b3_has_pages) ? b3_current.tail : b3_last_page;
+      b3_result.bytes = in_frame ? b3_frame_bytes : b3_bytes;
+      case (b3_current.state)
+        CONTEXT_IDLE, CONTEXT_IN_FRAME: begin
+          result_link = in_frame && b3_has_pages;
+          if (frame_bad) begin
+            b3_result.state = b3_last_fragment ? CONTEXT_IDLE : CONTEXT_DISCARD;
+            result_release = in_frame || b3_has_pages;
+            result_drop = 1'b1;
+          end else begin
+            b3_result.state = b3_last_fragment ? CONTEXT_IDLE : CONTEXT_IN_FRAME;
+            result_complete = b3_last_fragment;
+          end
+        end
+        CONTEXT_DISCARD: begin
+          b3_result.state = b3_last_fragment ? CONTEXT_IDLE : CONTEXT_DISCARD;
+          result_release = b3_has_pages;
+        end
+        default: begin
+          b3_result.state = b3_last_fragment ? CONTEXT_IDLE : CONTEXT_STALE;
+          result_release = b3_has_pages;
+          result_drop = b3_last_fragment;
+        end
+      endcase
+    end
+  end
+
+  // B4 and B5 hold the words written in the two previous cycles
+  logic b4_clk;
+  logic b5_clk;
+
+  urm_clock_gate u_b4_gate (
+    .clk(clk),
+    .enable(b3_valid),
+    .test_enable(scan_en),
+    .gated_clk(b4_clk)
+  );
+
+  always_ff @(posedge b4_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b4_address <= '0;
+      b4_word <= '0;
+    end else begin
+      b4_address <= b3_address;
+      b4_word <= b3_result;
+    end
+  end
+
+  urm_clock_gate u_b5_gate (
+    .clk(clk),
+    .enable(b4_valid),
+    .test_enable(scan_en),
+    .gated_clk(b5_clk)
+  );
+
+  always_ff @(posedge b5_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b5_word <= '0;
+    end else begin
+      b5_word <= b4_word;
     end
   end
 
@@ -326,41 +418,45 @@ module urm_context_bank
       b0_valid <= 1'b0;
       b1_valid <= 1'b0;
       b2_valid <= 1'b0;
+      b3_valid <= 1'b0;
+      b4_valid <= 1'b0;
     end else begin
       b0_valid <= b0_load;
       b1_valid <= b0_valid;
       b2_valid <= b1_valid;
+      b3_valid <= b2_valid;
+      b4_valid <= b3_valid;
     end
   end
 
   assign stage_load = b0_load;
-  assign stage_valid = {b2_valid, b1_valid, b0_valid};
+  assign stage_valid = {b3_valid, b2_valid, b1_valid, b0_valid};
 
-  // B2: write back
-  assign ram_write_enable = b2_valid;
-  assign ram_write_address = b2_address;
-  assign ram_write_data = b2_result;
+  // B3: write back
+  assign ram_write_enable = b3_valid;
+  assign ram_write_address = b3_address;
+  assign ram_write_data = b3_result;
 
-  // B2: completion, or release and drop when the completion queue is full
-  logic b2_complete;
+  // B3: completion, or release and drop when the completion queue is full
+  logic b3_complete;
   logic queue_full;
 
-  assign b2_complete = b2_valid && result_complete;
-  assign queue_full = completion_full[b2_channel];
-  assign event_channel = b2_channel;
-  assign completion_valid = b2_complete && !queue_full;
-  assign completion.head = b2_result.head;
-  assign completion.bytes = b2_result.bytes;
-  assign completion.context_index = {b2_address, bank_index};
-  assign release_valid = (b2_valid && result_release) || (b2_complete && queue_full);
-  assign release_chain.head = b2_result.head;
-  assign release_chain.tail = b2_result.tail;
-  assign drop = (b2_valid && result_drop) || (b2_complete && queue_full);
-  assign aged_drop = b2_valid && aged;
+  assign b3_complete = b3_valid && result_complete;
+  assign queue_full = completion_full[b3_channel];
+  assign event_channel = b3_channel;
+  assign completion_valid = b3_complete && !queue_full;
+  assign completion.head = b3_result.head;
+  assign completion.bytes = b3_result.bytes;
+  assign completion.context_index = {b3_address, bank_index};
+  assign release_valid = (b3_valid && result_release) || (b3_complete && queue_full);
+  assign release_chain.head = b3_result.head;
+  assign release_chain.tail = b3_result.tail;
+  assign drop = (b3_valid && result_drop) || (b3_complete && queue_full);
+  assign aged_drop = b3_valid && aged;
 
-  // B2: link the old tail to the fragment
-  assign link_valid = b2_valid && result_link;
-  assign link_page = b2_current.tail;
-  assign link_next = b2_first_page;
+  // B3: link the old tail to the fragment
+  assign link_valid = b3_valid && result_link;
+  assign link_page = b3_current.tail;
+  assign link_next = b3_first_page;
 
 endmodule

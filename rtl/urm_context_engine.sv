@@ -2,7 +2,7 @@
 // memory. After reset every context is written STALE, 256 cycles with all banks
 // in parallel, before the intakes may accept data. The crossbar grants no more
 // operations in a cycle than the release queue has entries left after the
-// releases that the operations already in B0 to B2 can make, and sweep steps
+// releases that the operations already in B0 to B3 can make, and sweep steps
 // go in only while at least eight are left.
 module urm_context_engine
   import urm_pkg::*;
@@ -77,11 +77,11 @@ module urm_context_engine
 
   // release-queue reservation
   logic [BANKS-1:0] stage_load;
-  logic [BANKS-1:0][2:0] stage_valid;
+  logic [BANKS-1:0][3:0] stage_valid;
   logic [2:0] loads;
   logic [2:0] retires;
-  logic [3:0] reserved;
-  logic [3:0] reserved_check;
+  logic [4:0] reserved;
+  logic [4:0] reserved_check;
   logic [5:0] available;
   logic [2:0] grant_limit;
   logic sweep_enable;
@@ -92,27 +92,27 @@ module urm_context_engine
     reserved_check = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       loads = loads + 3'(stage_load[bank]);
-      retires = retires + 3'(stage_valid[bank][2]);
-      for (int stage = 0; stage < 3; stage++) begin
-        reserved_check = reserved_check + 4'(stage_valid[bank][stage]);
+      retires = retires + 3'(stage_valid[bank][3]);
+      for (int stage = 0; stage < 4; stage++) begin
+        reserved_check = reserved_check + 5'(stage_valid[bank][stage]);
       end
     end
   end
 
-  // The operations in B0 to B2 are counted in a register, so the grant
-  // decision sees two short compares instead of a popcount of twelve valids.
+  // The operations in B0 to B3 are counted in a register, so the grant
+  // decision sees two short compares instead of a popcount of sixteen valids.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + 4'(loads) - 4'(retires);
+      reserved <= reserved + 5'(loads) - 5'(retires);
       assert (reserved == reserved_check)
-        else $error("reserved count differs from the operations in B0 to B2");
+        else $error("reserved count differs from the operations in B0 to B3");
     end
   end
 
-  // The queue holds 16 entries and B0 to B2 at most 12 operations, so
-  // available never goes below zero.
+  // Grants never exceed what is available and every operation leaving B3
+  // pushes at most one chain, so available never goes below zero.
   assign available = 6'(release_queue_free) - 6'(reserved);
 
   always_comb begin
@@ -229,8 +229,9 @@ module urm_context_engine
     end
   end
 
-  // A stop leaves at least four chains in the queue, one of which is spliced,
-  // so the crossbar never grants nothing for two cycles in a row.
+  // At a stop the queue's free entries equal the operations in B0 to B3. Short
+  // of all sixteen being full, the queue holds a chain and splices it, so the
+  // crossbar never grants nothing for two cycles in a row.
   logic stopped;
   logic stopped_before;
 
@@ -244,7 +245,7 @@ module urm_context_engine
     end
   end
 
-  // a channel's operations reach B2 in different cycles
+  // a channel's operations reach B3 in different cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
