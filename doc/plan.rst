@@ -1535,8 +1535,13 @@ The pipeline model still has the bank as it was before the B2 read register
 (design review row H), with one stage less between the read and the write
 and two forwarded words instead of three. The register puts each write one
 cycle later against its own read, so one more following operation reads
-stale data, and the third word covers exactly that one. The model has not
-been run on the new pipeline, and the bench checks its forwarding.
+stale data, and the third word covers exactly that one. A copy of the model
+with the new stages, run once outside the flow on four threads, explored
+about 4.26 million states in 150 s without breaking an invariant or an
+assertion, and it failed at once with B5's forward taken out. Its liveness
+proof did not finish within five minutes, so ``make model`` keeps the old
+pipeline until that copy is cut down. The bench checks the new forwarding
+(test=same_context uses all three words).
 
 Both models check that every page has exactly one owner and that the free
 count equals the pages from the head up to but not including the count
