@@ -1983,6 +1983,35 @@ fragment end, and the carry adds the end position and the next fragment's
 words to the slot's lanes and to the words popped. The flat netlist grows
 by 1.2% of its area. The layout has not been run on this RTL.
 
+A sixth change registers the context SRAM read data in B2 before any logic,
+because route-10's extracted slow-corner setup report missed on the read path
+into the banks' B2 registers (see Context engine, and design review row H).
+The forward select, the add and the length compare move to B2, the state
+table and the write-back to B3. Completions reach the queue one cycle later,
+and nothing else seen at the ports changes. The same timing setup as above,
+on make synth's netlists of commits 4337479 (before) and e397b59 (after),
+gives the following. The SRAM clock is ideal here, without its schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - Before
+     - After
+   * - context SRAM read data to the B2 registers, half cycle
+     - 18 cells, slack -0.30 ns
+     - no cell, slack +5.44 ns
+   * - into the byte count of B3 (B2 before), the forward loop
+     - half cycle, as above
+     - 25 cells, 7.58 ns, slack +4.60 ns
+   * - synthesised netlist
+     - 82,549 cells, 653,996 um2
+     - 83,344 cells, 668,586 um2
+
+The extra stage, the third forwarded word and the B4 address add about 130
+flops and two clock gates to each bank, 2.2% of the area in all.
+
 SRAM columns
 ------------
 
@@ -2524,7 +2553,7 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        B3 (both registers), through the subtraction, the limit and the bank
        order, into the grants and the B0 registers
    * - last word in to completion queue
-     - 9 clk_core cycles without contention (at most 8 budgeted, see above)
+     - 9 clk_core cycles without contention (all 9 budgeted, see above)
    * - west ports
      - 5.8 ns in and out against clk_core, leaving 12.86 - 5.8 - 0.39 =
        6.67 ns inside. Inputs go straight into the intake FIFO, and into

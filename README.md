@@ -42,7 +42,7 @@ table of runs and runs/ a record of each.
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | bench test=peak |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants on 04422a5 |
 | coverage, lines and branches | 90% | 99.3% and 98.8% | signoff coverage on 04422a5 |
-| size | planned about 36,000 instances | 82,549 cells, 653,996 um2 at synthesis of this RTL (80,561 and 646,518 um2 before the write slot change of row R2); the specification's unit table replaces the plan | make synth on bdb49d5 |
+| size | planned about 36,000 instances | 83,344 cells, 668,586 um2 at synthesis of this RTL (82,549 and 653,996 um2 before the context read register of row H, 80,561 and 646,518 um2 before the write slot change of row R2); the specification's unit table replaces the plan | make synth on e397b59 |
 | outline | frozen at 2,667.615 x 2,056.63 um | held; 47.2% utilisation at the floorplan | route-3, 9054902 |
 | global route overflow, usual 0.2 layer reserve | none | 0 after the tree and repair, met1 at 62% and met2 at 54% of their tracks, 51% of all tracks (route-10); 34,654 with the walk loop drawn together (route-9) | runs/11 |
 | setup, slow corner | no negative slack | -5.378 ns (TNS -807.8 ns, 1,568 endpoints), the reader's walk loop, extracted at ss on route-10 without diodes; -0.533 ns after the tree with the loop drawn together, which overflows the global route (route-9) | route-10 sign-off, runs/11 |
