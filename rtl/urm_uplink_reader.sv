@@ -1,10 +1,11 @@
 // Uplink reader: turns finished frames back into 128-bit beats.
-// A walker follows each frame's page chain through the pool metadata, one page
-// a cycle, into a descriptor queue. Every lane has its own fetcher that walks
-// the same descriptors, reads its lane's words of each page ahead of need and
-// keeps them in a small queue. The beat builder takes the next four words of
-// the frame in order from the queue heads, writes one beat a cycle and hands
-// back each page once its last word has gone.
+// Two walkers follow the page chains of alternate frames through the pool
+// metadata, taking turns at its read port, each into its own descriptor ring.
+// Every lane has its own fetcher that goes through the rings in frame order,
+// reads its lane's words of each page ahead of need and keeps them in a small
+// queue. The beat builder takes the next four words of the frame in order
+// from the queue heads, writes one beat a cycle and hands back each page once
+// its last word has gone.
 module urm_uplink_reader
   import urm_pkg::*;
 (
@@ -46,11 +47,12 @@ module urm_uplink_reader
 );
 
   // A lane must hold 24 words to carry four frames crowded in one lane back
-  // to back, and 16 descriptors let it reach them. The read-ahead is a
+  // to back, and 16 descriptors a ring let it reach them. The read-ahead is a
   // multiple of four so that its four oldest words lie in four banks.
+  localparam int RINGS = 2;
   localparam int DESCRIPTORS = 16;
   localparam int DESCRIPTOR_W = $clog2(DESCRIPTORS) + 1;
-  localparam int FRAMES = 4;
+  localparam int FRAMES = 8;
   localparam int FRAME_W = $clog2(FRAMES) + 1;
   localparam int AHEAD = 24;
   localparam int AHEAD_W = $clog2(AHEAD);
@@ -59,6 +61,7 @@ module urm_uplink_reader
   localparam int WORDS_W = BYTES_W - 2;
 
   typedef struct packed {
+    logic frame_end;
     logic [PAGE_W-1:0] page;
     logic [1:0] start_lane;
     logic [3:0] last_word;
@@ -90,20 +93,22 @@ module urm_uplink_reader
     return sum[2:0];
   endfunction
 
-  // descriptor queue
-  descriptor_t descriptor [DESCRIPTORS];
-  logic [DESCRIPTOR_W-1:0] descriptor_write;
-  logic [DESCRIPTOR_W-1:0] descriptor_build;
-  logic [DESCRIPTOR_W-1:0] descriptor_release;
-  logic [LANES-1:0][DESCRIPTOR_W-1:0] descriptor_lane;
-  logic [DESCRIPTOR_W-1:0] descriptor_held;
-  logic descriptor_room;
+  // descriptor rings, even frames in ring 0 and odd frames in ring 1
+  descriptor_t descriptor [RINGS][DESCRIPTORS];
+  logic [RINGS-1:0][DESCRIPTOR_W-1:0] descriptor_write;
+  logic [RINGS-1:0][DESCRIPTOR_W-1:0] descriptor_build;
+  logic [RINGS-1:0][DESCRIPTOR_W-1:0] descriptor_release;
+  logic [LANES-1:0][RINGS-1:0][DESCRIPTOR_W-1:0] descriptor_lane;
+  logic [RINGS-1:0][DESCRIPTOR_W-1:0] descriptor_held;
+  logic [RINGS-1:0] descriptor_room;
+  logic [LANES-1:0] lane_ring;
+  logic build_ring;
 
-  // frame queue, read by the walker and then by the builder
+  // frame queue, read by the walkers and then by the builder
   frame_info_t frame_entry [FRAMES];
   logic [PAGE_W-1:0] frame_first_page [FRAMES];
   logic [FRAME_W-1:0] frame_write;
-  logic [FRAME_W-1:0] frame_walk;
+  logic [RINGS-1:0][FRAME_W-1:0] frame_walk;
   logic [FRAME_W-1:0] frame_read;
   logic [PAGE_W-1:0] walk_first_page;
   logic [BYTES_W-1:0] walk_bytes;
@@ -112,69 +117,94 @@ module urm_uplink_reader
   frame_info_t frame_head;
   logic frame_push;
 
-  // walker
-  logic walk_active;
+  // walkers, and the one whose turn it is at the metadata read
+  logic turn;
+  logic [RINGS-1:0] walk_active;
+  logic [RINGS-1:0][WORDS_W-1:0] walk_left;
+  logic [RINGS-1:0] walk_pending;
   logic [META_COPIES-1:0][PAGE_W-1:0] walk_page;
-  logic [WORDS_W-1:0] walk_left;
+  page_meta_t meta_q;
+  logic [PAGE_W-1:0] meta_q_page;
+  logic [FRAME_W-1:0] turn_frame;
+  logic [RINGS-1:0][FRAME_W-1:0] walk_lag;
   logic [4:0] page_words;
   logic walk_step;
   logic walk_last_page;
-  logic walk_pending;
   logic walk_start;
   logic [PAGE_W-1:0] page_if_last;
   logic [PAGE_W-1:0] page_if_more;
   logic [PAGE_W-1:0] walk_page_next;
 
-  assign descriptor_held = descriptor_write - descriptor_release;
-  assign descriptor_room = (descriptor_held != DESCRIPTOR_W'(DESCRIPTORS));
   assign frame_room = ((frame_write - frame_read) != FRAME_W'(FRAMES));
   assign frame_available = (frame_write != frame_read);
   assign frame_head = frame_entry[frame_read[FRAME_W-2:0]];
-  assign walk_first_page = frame_first_page[frame_walk[FRAME_W-2:0]];
-  assign walk_bytes = frame_entry[frame_walk[FRAME_W-2:0]].bytes;
-
-  assign meta_page = walk_page;
-  assign page_words = {1'b0, meta.last_word} + 5'd1;
-  assign walk_step = walk_active && descriptor_room;
-  assign walk_last_page = (walk_left[WORDS_W-1:4] == '0) && (walk_left[3:0] <= meta.last_word);
-  assign walk_pending = (frame_walk != frame_write);
-  assign walk_start = walk_pending && (!walk_active || (walk_step && walk_last_page));
   assign frame_pop = frame_valid && frame_room;
   assign frame_push = frame_pop;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      walk_active <= 1'b0;
-      walk_left <= '0;
-      frame_walk <= '0;
-    end else begin
-      if (walk_start) begin
-        walk_active <= 1'b1;
-        walk_left <= WORDS_W'((walk_bytes - 1'b1) >> 2);
-        frame_walk <= frame_walk + 1'b1;
-      end else if (walk_step) begin
-        if (walk_last_page) begin
-          walk_active <= 1'b0;
-        end else begin
-          walk_left <= walk_left - WORDS_W'(page_words);
-        end
-      end
-      assert (!(frame_pop && frame.bytes == '0)) else $error("frame without bytes");
+  // A walker can wait for a frame one past the next one to arrive, so its
+  // distance to the write pointer is then -1 and nothing is pending.
+  always_comb begin
+    for (int r = 0; r < RINGS; r++) begin
+      descriptor_held[r] = descriptor_write[r] - descriptor_release[r];
+      descriptor_room[r] = (descriptor_held[r] != DESCRIPTOR_W'(DESCRIPTORS));
+      walk_lag[r] = frame_write - frame_walk[r];
+      walk_pending[r] = (walk_lag[r] != '0) && (walk_lag[r] != '1);
     end
   end
 
-  // The last-page compare comes after the metadata read, so both next walk
-  // pages are formed first and the compare only selects.
+  assign turn_frame = frame_walk[turn];
+  assign walk_first_page = frame_first_page[turn_frame[FRAME_W-2:0]];
+  assign walk_bytes = frame_entry[turn_frame[FRAME_W-2:0]].bytes;
+
+  assign meta_page = walk_page;
+  assign page_words = {1'b0, meta_q.last_word} + 5'd1;
+  assign walk_step = walk_active[turn] && descriptor_room[turn];
+  assign walk_last_page = (walk_left[turn][WORDS_W-1:4] == '0) && (walk_left[turn][3:0] <= meta_q.last_word);
+  assign walk_start = walk_pending[turn] && (!walk_active[turn] || (walk_step && walk_last_page));
+
+  // The chain read does not fit one cycle across the pool, so the metadata
+  // is registered and each walker steps every second cycle. The walkers take
+  // turns, so meta_q always holds the page of the walker whose turn it is.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn <= 1'b0;
+      meta_q <= '0;
+      meta_q_page <= '0;
+      walk_active <= '0;
+      walk_left <= '0;
+      frame_walk[0] <= FRAME_W'(0);
+      frame_walk[1] <= FRAME_W'(1);
+    end else begin
+      turn <= !turn;
+      meta_q <= meta;
+      meta_q_page <= walk_page[0];
+      if (walk_start) begin
+        walk_active[turn] <= 1'b1;
+        walk_left[turn] <= WORDS_W'((walk_bytes - 1'b1) >> 2);
+        frame_walk[turn] <= frame_walk[turn] + FRAME_W'(RINGS);
+      end else if (walk_step) begin
+        if (walk_last_page) begin
+          walk_active[turn] <= 1'b0;
+        end else begin
+          walk_left[turn] <= walk_left[turn] - WORDS_W'(page_words);
+        end
+      end
+      assert (!(frame_pop && frame.bytes == '0)) else $error("frame without bytes");
+      assert (!walk_start || turn_frame[0] == turn) else $error("walker took a frame of the other ring");
+    end
+  end
+
+  // both next pages are formed first and the last-page compare only selects
   always_comb begin
-    page_if_last = walk_page[0];
-    if (walk_pending && (!walk_active || walk_step)) begin
+    page_if_last = meta_q_page;
+    if (walk_pending[turn] && (!walk_active[turn] || walk_step)) begin
       page_if_last = walk_first_page;
     end
-    page_if_more = walk_page[0];
-    if (walk_pending && !walk_active) begin
+    page_if_more = meta_q_page;
+    if (walk_pending[turn] && !walk_active[turn]) begin
       page_if_more = walk_first_page;
     end else if (walk_step) begin
-      page_if_more = meta.next;
+      page_if_more = meta_q.next;
     end
   end
 
@@ -200,7 +230,7 @@ module urm_uplink_reader
       frame_write <= '0;
     end else begin
       if (walk_step) begin
-        descriptor_write <= descriptor_write + 1'b1;
+        descriptor_write[turn] <= descriptor_write[turn] + 1'b1;
       end
       if (frame_push) begin
         frame_write <= frame_write + 1'b1;
@@ -208,17 +238,17 @@ module urm_uplink_reader
     end
   end
 
-  // descriptors are 13 bits, below the size that gets its own clock gate
+  // descriptors are 14 bits, below the size that gets its own clock gate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int d = 0; d < DESCRIPTORS; d++) begin
-        descriptor[d] <= '0;
+      for (int r = 0; r < RINGS; r++) begin
+        for (int d = 0; d < DESCRIPTORS; d++) begin
+          descriptor[r][d] <= '0;
+        end
       end
     end else begin
       if (walk_step) begin
-        descriptor[descriptor_write[DESCRIPTOR_W-2:0]].page <= walk_page[0];
-        descriptor[descriptor_write[DESCRIPTOR_W-2:0]].start_lane <= meta.start_lane;
-        descriptor[descriptor_write[DESCRIPTOR_W-2:0]].last_word <= meta.last_word;
+        descriptor[turn][descriptor_write[turn][DESCRIPTOR_W-2:0]] <= {walk_last_page, meta_q_page, meta_q.start_lane, meta_q.last_word};
       end
     end
   end
@@ -254,6 +284,7 @@ module urm_uplink_reader
   end
 
   // lane fetchers
+  logic [LANES-1:0][DESCRIPTOR_W-1:0] lane_position;
   logic [LANES-1:0] lane_descriptor_valid;
   descriptor_t [LANES-1:0] lane_descriptor;
   logic [LANES-1:0][1:0] lane_line;
@@ -278,8 +309,9 @@ module urm_uplink_reader
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_descriptor_valid[l] = (descriptor_lane[l] != descriptor_write);
-      lane_descriptor[l] = descriptor[descriptor_lane[l][DESCRIPTOR_W-2:0]];
+      lane_position[l] = descriptor_lane[l][lane_ring[l]];
+      lane_descriptor_valid[l] = (lane_position[l] != descriptor_write[lane_ring[l]]);
+      lane_descriptor[l] = descriptor[lane_ring[l]][lane_position[l][DESCRIPTOR_W-2:0]];
 
       // word k of a page sits in lane (start + k) mod 4, line k / 4
       lane_word[l] = {lane_line[l], 2'(2'(l) - lane_descriptor[l].start_lane)};
@@ -306,6 +338,7 @@ module urm_uplink_reader
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       descriptor_lane <= '0;
+      lane_ring <= '0;
       lane_line <= '0;
       ram_read_enable <= '0;
       ram_read_address <= '0;
@@ -316,8 +349,11 @@ module urm_uplink_reader
     end else begin
       for (int l = 0; l < LANES; l++) begin
         if (lane_advance[l]) begin
-          descriptor_lane[l] <= descriptor_lane[l] + 1'b1;
+          descriptor_lane[l][lane_ring[l]] <= lane_position[l] + 1'b1;
           lane_line[l] <= '0;
+          if (lane_descriptor[l].frame_end) begin
+            lane_ring[l] <= !lane_ring[l];
+          end
         end else if (lane_issue[l]) begin
           lane_line[l] <= lane_line[l] + 1'b1;
         end
@@ -335,7 +371,9 @@ module urm_uplink_reader
         ahead_head[l] <= ahead_index(ahead_head[l], lane_pop[l]);
         ahead_count[l] <= ahead_count[l] + AHEAD_COUNT_W'(read_arriving[l]) - AHEAD_COUNT_W'(lane_pop[l]);
 
-        assert ((descriptor_lane[l] - descriptor_release) <= descriptor_held) else $error("lane fetcher outside the descriptor queue");
+        for (int r = 0; r < RINGS; r++) begin
+          assert ((descriptor_lane[l][r] - descriptor_release[r]) <= descriptor_held[r]) else $error("lane fetcher outside its descriptor ring");
+        end
         assert (!(read_arriving[l] && ahead_count[l] == AHEAD_COUNT_W'(AHEAD) && lane_pop[l] == '0)) else $error("read-ahead queue overflow");
         assert ((AHEAD_COUNT_W + 1)'(lane_pop[l]) <= (AHEAD_COUNT_W + 1)'(ahead_count[l])) else $error("read-ahead queue underflow");
       end
@@ -396,9 +434,10 @@ module urm_uplink_reader
   logic [BYTES_W-1:0] out_bytes;
 
   // position the next plan is made for
-  logic [1:0] next_frame_slot;
+  logic [FRAME_W-2:0] next_frame_slot;
   logic [BYTES_W-1:0] next_frame_bytes;
   logic next_frame_single;
+  logic position_ring;
   logic [DESCRIPTOR_W-1:0] position_build;
   logic [3:0] position_word;
   logic [BYTES_W-1:0] position_remaining;
@@ -411,9 +450,12 @@ module urm_uplink_reader
 
   always_comb begin
     if (plan_valid) begin
+      position_ring = build_ring;
       position_build = plan_next_build;
       position_word = plan_next_word;
       if (plan_last) begin
+        position_ring = !build_ring;
+        position_build = descriptor_build[!build_ring];
         position_remaining = next_frame_bytes;
         position_single = next_frame_single;
         position_frame = ((frame_write - frame_read) > FRAME_W'(1));
@@ -423,7 +465,8 @@ module urm_uplink_reader
         position_frame = 1'b1;
       end
     end else begin
-      position_build = descriptor_build;
+      position_ring = build_ring;
+      position_build = descriptor_build[build_ring];
       position_word = build_word;
       position_remaining = build_started ? build_remaining : frame_head.bytes;
       position_single = build_started ? build_single : frame_head.single_beat;
@@ -462,8 +505,8 @@ module urm_uplink_reader
   always_comb begin
     for (int d = 0; d < 4; d++) begin
       page_slot[d] = position_build + DESCRIPTOR_W'(d);
-      page_descriptor[d] = descriptor[page_slot[d][DESCRIPTOR_W-2:0]];
-      page_present[d] = ((descriptor_write - position_build) > DESCRIPTOR_W'(d));
+      page_descriptor[d] = descriptor[position_ring][page_slot[d][DESCRIPTOR_W-2:0]];
+      page_present[d] = ((descriptor_write[position_ring] - position_build) > DESCRIPTOR_W'(d));
     end
     left_in_first = page_descriptor[0].last_word - position_word;
   end
@@ -580,6 +623,7 @@ module urm_uplink_reader
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       descriptor_build <= '0;
+      build_ring <= 1'b0;
       build_word <= '0;
       build_started <= 1'b0;
       build_remaining <= '0;
@@ -588,7 +632,7 @@ module urm_uplink_reader
       frame_read <= '0;
     end else begin
       if (take) begin
-        descriptor_build <= plan_next_build;
+        descriptor_build[build_ring] <= plan_next_build;
         build_word <= plan_next_word;
         build_remaining <= plan_remaining_next;
         build_single <= plan_single_next;
@@ -596,6 +640,7 @@ module urm_uplink_reader
           build_started <= 1'b0;
           aborting <= 1'b0;
           frame_read <= frame_read + 1'b1;
+          build_ring <= !build_ring;
         end else begin
           build_started <= 1'b1;
         end
@@ -664,17 +709,28 @@ module urm_uplink_reader
   assign drop = abort_event;
   assign drop_channel = build_started ? frame_head.channel : out_beat.user[CONTEXT_W +: 2];
 
-  // page release behind the builder
-  assign release_valid = (descriptor_release != descriptor_build);
-  assign release_page = descriptor[descriptor_release[DESCRIPTOR_W-2:0]].page;
+  // page release behind the builder, the ring of older frames first
+  logic [RINGS-1:0] release_pending;
+  logic release_ring;
+
+  always_comb begin
+    for (int r = 0; r < RINGS; r++) begin
+      release_pending[r] = (descriptor_release[r] != descriptor_build[r]);
+    end
+  end
+
+  assign release_ring = release_pending[!build_ring] ? !build_ring : build_ring;
+  assign release_valid = |release_pending;
+  assign release_page = descriptor[release_ring][descriptor_release[release_ring][DESCRIPTOR_W-2:0]].page;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       descriptor_release <= '0;
     end else begin
       if (release_valid) begin
-        descriptor_release <= descriptor_release + 1'b1;
+        descriptor_release[release_ring] <= descriptor_release[release_ring] + 1'b1;
       end
+      assert (build_ring == frame_read[0]) else $error("builder in the ring of another frame");
     end
   end
 

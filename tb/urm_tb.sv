@@ -1814,8 +1814,9 @@ module urm_tb;
       base[channel] = requested[channel] - delivered_total[channel];
     end
 
-    // At most seven frames of a channel are out at a time, so 28 at most
-    // fill the queue's 32 shared entries.
+    // At most ten frames of a channel are out at a time. The reader takes
+    // eight of the 40 whenever it has room, so the queue's 32 shared entries
+    // never overflow, and the queue still holds a run of every channel.
     set_pace(PACE_FULL, 0, 100, 0);
     uplink_mode = UPLINK_RANDOM;
     uplink_percent = 25;
@@ -1823,7 +1824,7 @@ module urm_tb;
     record_channels = 1'b1;
     while (delivered_channels.size() < 200) begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (requested[channel] - delivered_total[channel] - base[channel] < 7) begin
+        if (requested[channel] - delivered_total[channel] - base[channel] < 10) begin
           request_fixed(channel, first_context + channel, 1, {16'd0, 16'd0, 16'd0, 16'd64}, 1'b1);
         end
       end
