@@ -713,6 +713,42 @@ written. Rows A to C come from a second reading of the fixed plan.
        run once outside the flow (Yosys, registers matched by name, the
        copies matched to the old walk page), make bench, make synth and a
        slow-corner STA of its netlist, the next layout run
+   * - U
+     - The extracted slow-corner setup report of route-10 misses by 5.378 ns
+       on the reader's walk loop, 56 endpoints: walk page copies, the slice
+       muxes of the pool's link, start lane and last word tables, the
+       combine, the last-page compare and the next-page select, back into
+       the copies. The tables are spread over the logic region, and about
+       31 buffers of the loop are wire, so it cannot fit one cycle.
+     - serious
+     - The metadata read is registered in the reader (``meta_q``), which
+       splits the loop into two register-to-register halves. Two walkers
+       take turns at the read, each stepping every second cycle.
+     - make bench (test=workload, test=interleave), the assertions on the
+       walkers' turns and rings, the next layout run
+   * - U.1
+     - With one walker stepping every second cycle, a frame of 16-byte
+       fragments has a page for every beat and is read at half a beat a
+       cycle. The interleave run's 80-byte frames of 20-byte fragments came
+       out at 6,220 Mb/s, and four of the twelve bench runs lost frames.
+     - serious
+     - Walker 0 takes the even frames and walker 1 the odd ones, each into
+       its own descriptor ring, and the fetchers and the builder change ring
+       at each frame's last page. Together the walkers give a page a cycle
+       while two frames wait. A long frame of short fragments behind short
+       frames is still read at about half a beat a cycle.
+     - make bench (test=workload, test=interleave, test=same_context)
+   * - U.2
+     - With the walkers of row U.1 and a frame queue of four, 32-byte frames
+       of two 16-byte fragments at 7,955 Mb/s wait longer from pop to
+       first words than four frames cover, and the completion queue drops
+       eight frames that had to be delivered.
+     - serious
+     - The frame queue holds eight frames. The WRR run of test=registers
+       then keeps up to ten frames of a channel outstanding, because the
+       reader holds more of them and the queue must still hold a whole run
+       of each channel.
+     - test=stall,release_starve, test=registers
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows
@@ -724,8 +760,10 @@ that started it and R1 to R6 what the review of the revised derivation
 found. Row F was found when the interleave run failed on the RTL as Yosys
 reads it. Row G was found on the placement estimate of the RTL after the
 release-path change. Row T was found in the setup report of route-5, the
-layout run with row G's fix. Rows FP to FP-12 come from the review of the redesigned floorplan
-and clock structure, and the figures in their fixes from the placement
+layout run with row G's fix. Row U was found in the extracted setup report
+of route-10, and rows U.1 and U.2 in the bench runs of its first fixes. Rows
+FP to FP-12 come from the review of the redesigned floorplan and clock
+structure, and the figures in their fixes from the placement
 estimate of the frozen RTL. Row R2 was fixed by a later change to the
 intake's write slots, and rows R2.1 to R2.5 are the findings of the review
 of that change. CQ-1, FP-1 and FP-7 are still open.

@@ -726,27 +726,57 @@ At CQ_DEPTH 64 the find-first and the read muxes each gain a level, about
 Uplink reader
 -------------
 
-The reader pops a frame into a frame queue of four, and a page walker follows
-its chain through the pool metadata, one page a cycle, into a descriptor
-queue of 16 pages. It walks on into the next frames while both queues have
-room. Each lane has its own fetcher with its own read address and a
-read-ahead queue of 24 words, in which the reads still in flight (two cycles)
-count. A fetcher reads its lane's next word of the frame, or of a later frame
-in the descriptor queue, whenever its queue has room. A page's words in lane
-``L`` are words ``(L - S) mod 4 + 4m``. The sizes come from the reader rate
-(see Rates, latency and capacity).
+The reader pops a frame into a frame queue of eight. Two page walkers follow
+the frames' chains through the pool metadata, walker 0 the even frames and
+walker 1 the odd ones, and each writes its pages into its own descriptor ring
+of 16. The metadata read is registered (``meta_q``), so a walker presents a
+page in one cycle, the read is captured at the next edge, and the walker
+steps with it in the cycle after that. The walkers take turns at the read, so
+each steps every second cycle and together they walk one page a cycle
+whenever two frames are waiting. They walk on into later frames while their
+rings and the frame queue have room.
 
-The walker holds its page in eight copies, passed to the pool as
+Each lane has its own fetcher with its own read address and a read-ahead
+queue of 24 words, in which the reads still in flight (two cycles) count. A
+fetcher reads its lane's next word of the frame, or of a later frame, whenever
+its queue has room. It goes through the two rings in frame order, moving to
+the other ring after a frame's last page, which its descriptor marks. A
+page's words in lane ``L`` are words ``(L - S) mod 4 + 4m``. The sizes come
+from the reader rate (see Rates, latency and capacity).
+
+The page presented to the pool is held in eight copies, passed to the pool as
 ``meta_page``. Copy ``c`` selects among pages 16c to 16c + 15 of the link,
 start lane and last word tables, and the copy whose upper three bits equal
 ``c`` gives the metadata, so each select bit drives one slice of the tables
 instead of all 128 entries. For example, page 37 is read by copy 2 at offset
 5. The copies are ordinary flops with the reader's reset, and they all load
-the same next page. The last-page compare comes after the metadata read, so
-both possible next pages are formed first and the compare only selects.
+the next page of the walker whose turn it is. Both possible next pages are
+formed first, and the last-page compare on ``meta_q`` only selects between
+them.
+
+For example, walker 0 starts frame 4 at page 37 in cycle 10. Page 37 is
+presented in cycle 11, while walker 1 steps on the page that it presented in
+cycle 10. The read of page 37 is captured at the end of cycle 11, and in
+cycle 12 walker 0 writes page 37's descriptor into ring 0 and loads its next
+page, which is presented in cycle 13.
+
+A walker needs two cycles a page, and the pages of a frame are not all full.
+Every fragment starts a fresh page, so a frame of 16-byte fragments has a
+page for every beat, and a single walker stepping every second cycle would
+read it at half a beat a cycle (the interleave run measured 6,220 Mb/s that
+way). A fragment of ``w`` words (four or more) takes ``ceil(w / 16)`` pages,
+never more than ``w / 4``, so no frame has more pages than beats. A frame of
+``p`` pages takes its walker ``2 p`` cycles, and the walker has that long
+while the builder sends the two frames ahead of it. With ``b`` beats a frame,
+the reader therefore keeps one beat a cycle while
+``2 p(i) <= b(i - 2) + b(i - 1)``, and the 16-page rings absorb the frames
+that miss by a little. Frames of one size always meet it. A long frame of
+short fragments behind short frames does not: a 2,000-byte frame of 16-byte
+fragments has 125 pages and 125 beats and is read at about half a beat a
+cycle, 4 Gb/s, while it lasts. The bench has no such run.
 
 The beat builder takes the frame's next four words (fewer at its end) from the
-queue heads in frame order, and two words of one beat in one lane simply take
+queue heads in frame order, from the ring of the frame's parity, and two words of one beat in one lane simply take
 that lane's first two entries. It writes one beat a cycle into the FIFO, and
 the next frame's first beat can follow in the next cycle. Each page goes back
 to the pool after its last word has been taken and every fetcher has moved
@@ -1218,15 +1248,23 @@ needed under either reading, and ours sets its size.
 
 **Sizes.** The read-ahead is 24 words a lane. That covers the 17.8 with the
 two reads in flight, which count against the queue but are not yet usable,
-and a little margin. The descriptor queue must let the busy lane of the next
+and a little margin. The descriptor rings must let the busy lane of the next
 run fetch its first 24 words before that run starts. That lane holds two
 words of every page of its run, so they lie in 12 pages, and with the pages
 of the beat in hand and those waiting for release that makes 16
 descriptors. While the lane is light it cannot run a full 24 words ahead
 within 16 pages, but it does not need to, because its queue refills as fast
-as the builder moves on. Four
-frame entries cover 16 pages of 80-byte frames, so the frame queue stays at
-four. Each read-ahead queue is built as four banks of six entries, entry
+as the builder moves on. Each descriptor ring has 16 entries, as the single
+queue had, because the frames of a run need not split evenly between the
+rings.
+
+The frame queue holds eight frames. A frame stays in it from its pop until
+its last beat, and with the walk at two cycles a page a frame's first words
+become usable about three cycles later than with a walker of one cycle a
+page.
+With four entries the reader could not keep up with 32-byte frames of two
+16-byte fragments offered at 7,955 Mb/s (test=release_starve), and the
+completion queue dropped eight of them. Each read-ahead queue is built as four banks of six entries, entry
 ``e`` in bank ``e mod 4``, so that its four oldest entries lie in four banks
 and need a 6:1 row select and a 4:1 rotation rather than four 24:1 muxes.
 
@@ -2461,9 +2499,12 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
    * - count pointer
      - one cycle from C through link[C], a 128:1 mux of 7 bits, back into C
    * - page walk
-     - one cycle from the walk page copies through a 16:1 mux of 13 bits in
-       each slice, the slice select and the last-page compare, back into the
-       copies
+     - two cycles, each register to register. The first runs from the walk
+       page copies through a 16:1 mux of 13 bits in each slice and the slice
+       select into ``meta_q``, the second from ``meta_q`` through the
+       last-page compare and the next-page select back into the copies. Each
+       walker steps every second cycle, and the two take turns (see Uplink
+       reader)
    * - empty flag
      - one cycle from the head, the tail and the queue's read pointer,
        through link[head] and two 7-bit compares with the next tail, which
