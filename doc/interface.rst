@@ -693,7 +693,7 @@ Figures the testbench checks
      - at most 9 clk_core cycles
      - test=latency, and an assertion in ``urm`` during every run
    * - last beat accepted to the frame's first uplink beat, everything idle
-     - at most 20 clk_core cycles (measured 20, the rest is the clk_up
+     - at most 20 clk_core cycles (measured 19, the rest is the clk_up
        crossing's phase)
      - test=latency
    * - first transfer after the release of each reset, functional and
