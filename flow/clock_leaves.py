@@ -18,12 +18,14 @@ library = design.getDb()
 # Every register hangs directly on a level-A cell: its group's clock gate
 # or, for registers without one, a leaf buffer. The tree above then sees
 # only level-A pins, all one cell from the registers, so nothing below the
-# taps needs balancing. A gate (sdlclkp_4) keeps its slew under 0.15 ns at
-# the typical corner with at most eight registers, so larger groups get copies of
-# their gate on the same enable, each placed with its registers. A clkbuf_8
-# with twenty registers is as fast as such a gate.
-gate_fanout = 8
-leaf_fanout = 20
+# taps needs balancing. Larger groups get copies of their gate on the same
+# enable, each placed with its registers. On route-11's placement an
+# sdlclkp_4 with eight registers over 68 um drove 0.048 pF of wire and
+# 0.018 pF of pins with a 0.33 ns slew at ss; with six registers within
+# 50 um and clkbuf_8 leaves of sixteen, no register clock pin was over
+# 0.22 ns at the same estimate.
+gate_fanout = 6
+leaf_fanout = 16
 
 # Every group gets the strong cell: (largest group, cell). Route-10 gave
 # groups of four or fewer an sdlclkp_2 and groups of eight or fewer a
@@ -43,9 +45,9 @@ roots = {
 }
 
 
-# A group also splits while it spans more than 80 um, since a gated
+# A group also splits while it spans more than 50 um, since a gated
 # register group can be spread over the die.
-max_span = 80 * block.getDbUnitsPerMicron()
+max_span = 50 * block.getDbUnitsPerMicron()
 
 
 def master(name):

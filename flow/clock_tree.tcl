@@ -114,7 +114,8 @@ proc median_split {items} {
   return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
 
-set max_tap_span 400.0
+# With the smaller level-A groups, 300 um keeps about 30 pins on a tap.
+set max_tap_span 300.0
 proc span_of {items} {
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
