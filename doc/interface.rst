@@ -693,8 +693,13 @@ Figures the testbench checks
      - at most 9 clk_core cycles
      - test=latency, and an assertion in ``urm`` during every run
    * - last beat accepted to the frame's first uplink beat, everything idle
-     - at most 20 clk_core cycles (measured 19, the rest is the clk_up
+     - at most 20 clk_core cycles (measured 18.2 to 19.9, by the clk_up
        crossing's phase)
+     - test=latency
+   * - eight one-beat frames that wait in the reader together, at every
+       position of its frame pointers
+     - sent back to back, with at most one idle clk_up cycle among them
+       (measured 0)
      - test=latency
    * - first transfer after the release of each reset, functional and
        test mode

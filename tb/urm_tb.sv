@@ -460,6 +460,12 @@ module urm_tb;
   longint up_release_cycle = 0;
   longint first_frame_edge = -1;
   longint uplink_idle = 0;
+
+  // beats of a burst, for the back-to-back check
+  logic burst_watch = 1'b0;
+  int burst_beats = 0;
+  longint burst_first = 0;
+  longint burst_last = 0;
   longint uplink_bytes = 0;
   int abort_release_mark = 0;
   int monitor_epoch = 0;
@@ -739,6 +745,13 @@ module urm_tb;
       end
       receive_beat();
       uplink_idle = 0;
+      if (burst_watch) begin
+        if (burst_beats == 0) begin
+          burst_first = up_cycle;
+        end
+        burst_last = up_cycle;
+        burst_beats = burst_beats + 1;
+      end
     end else if (!m_tvalid) begin
       uplink_idle = uplink_idle + 1;
     end
@@ -1870,6 +1883,7 @@ module urm_tb;
   task automatic test_latency();
     logic [3:0][15:0] sizes;
     int count;
+    int idle;
     real worst;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       prime(channel, 960 + channel);
@@ -1915,6 +1929,30 @@ module urm_tb;
     $display("FIGURE latency_worst_cycles %0d", int'($ceil(worst)));
     if (worst > 20.0) begin
       fail($sformatf("last beat in to first uplink beat took %0.2f clk_core cycles, over the 20 specified", worst));
+    end
+
+    // Frames that wait in the reader leave back to back. Eight one-beat
+    // frames come in together, each round behind one more frame, so that
+    // the reader's frame pointers start at every position. clk_up is the
+    // faster clock, so the uplink may idle for one cycle now and then.
+    set_pace(PACE_FULL, 0, 100, 0);
+    for (int round = 0; round < 8; round++) begin
+      request_fixed(round % CHANNELS, 960 + round % CHANNELS, 1, {16'd0, 16'd0, 16'd0, 16'd16}, 1'b1);
+      barrier(64);
+      burst_beats = 0;
+      burst_watch = 1'b1;
+      for (int frame = 0; frame < 8; frame++) begin
+        request_fixed(frame % CHANNELS, 960 + frame % CHANNELS, 1, {16'd0, 16'd0, 16'd0, 16'd16}, 1'b1);
+      end
+      barrier(64);
+      burst_watch = 1'b0;
+      idle = int'(burst_last - burst_first + 1) - burst_beats;
+      $display("burst %0d: %0d one-beat frames over %0d clk_up cycles, %0d idle", round, burst_beats,
+               burst_last - burst_first + 1, idle);
+      if (burst_beats != 8 || idle > 1) begin
+        fail($sformatf("burst %0d: %0d one-beat frames left with %0d idle uplink cycles among them", round,
+                       burst_beats, idle));
+      end
     end
     accounting = ACCOUNT_EXACT;
   endtask
