@@ -751,8 +751,11 @@ written. Rows A to C come from a second reading of the fixed plan.
      - Walker 0 takes the even frames and walker 1 the odd ones, each into
        its own descriptor ring, and the fetchers and the builder change ring
        at each frame's last page. Together the walkers give a page a cycle
-       while two frames wait. A long frame of short fragments behind short
-       frames is still read at about half a beat a cycle.
+       while two frames wait. Long frames of short fragments among short
+       frames can still fall short, for example to about 6.7 Gb/s when one
+       channel's frames have 30 pages of 16-byte fragments and the others'
+       one page (derived, not in the bench). Open. Giving each frame to the
+       first free walker, with its ring recorded per frame, would cure it.
      - make bench (test=workload, test=interleave, test=same_context)
    * - U.2
      - With the walkers of row U.1 and a frame queue of four, 32-byte frames
@@ -765,6 +768,18 @@ written. Rows A to C come from a second reading of the fixed plan.
        reader holds more of them and the queue must still hold a whole run
        of each channel.
      - test=stall,release_starve, test=registers
+   * - V
+     - The same report misses by 1.73 ns at 1,181 endpoints of the reader's
+       read-ahead entries. The page SRAMs' read data, which comes after the
+       falling edge, runs from the read pins at the east edge of the page
+       column across to the 24 gated entries of each lane in half a cycle.
+     - serious
+     - Open. A 32-bit register a lane for the read data, placed beside the
+       page column, passed every bench run on its own, but with row H's
+       bank stage it takes the last beat to the first uplink beat to 20.89
+       cycles against the 20 of the interface (test=latency fails), so it
+       is not in the RTL. It needs a cycle found elsewhere on that path.
+     - test=latency, on a merge of this change with row H
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows
@@ -778,12 +793,12 @@ reads it. Row G was found on the placement estimate of the RTL after the
 release-path change. Row T was found in the setup report of route-5, the
 layout run with row G's fix. Rows H and U were found in the extracted
 setup report of route-10, and rows U.1 and U.2 in the bench runs of
-row U's first fixes. Rows FP to FP-12 come from the review of the
+row U's first fixes, and row V in the same report. Rows FP to FP-12 come from the review of the
 redesigned floorplan and clock structure, and the figures in their
 fixes from the placement
 estimate of the frozen RTL. Row R2 was fixed by a later change to the
 intake's write slots, and rows R2.1 to R2.5 are the findings of the review
-of that change. CQ-1, FP-1 and FP-7 are still open.
+of that change. CQ-1, FP-1, FP-7, the mix of row U.1 and row V are still open.
 
 Two risks were raised without a failing case and were measured on the
 first clock tree. The 3.5 ns insertion cap, against an estimate of 3.1 to
