@@ -8,7 +8,7 @@ set_padding
 
 for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route -output_drc $build/reports/5_2_diode_drc.rpt -verbose 1
+  detailed_route -output_drc $build/reports/5_2_diode_drc.rpt -droute_end_iter 20 -verbose 1
 }
 check_antennas -report_file $build/reports/5_2_antenna.rpt
 
