@@ -280,3 +280,43 @@ the detailed router's markers. Cell area includes taps.
      - 23 (sign-off: 12 shorts)
      - 653,996 at synthesis (82,549 cells)
      - 11-route-9-and-10.rst
+   * - route-11, global route
+     - 4337479 with commit 527ec5b's routing stages
+     - route-10 again from an empty build, diodes at a 50% margin
+     - -4.910
+     - -655.9
+     - 0.050
+     - 0
+     -
+     - 653,996 at synthesis (82,549 cells)
+     - 12-route-11-and-12.rst
+   * - route-11, detailed route
+     - 4337479 with commit 527ec5b's routing stages
+     - stopped by hand after 15 passes, since the router's default of 64 passes at about 6 minutes each would have held the stage for hours
+     -
+     -
+     -
+     - 0
+     - 1 after 15 passes (229,516 after the first routing)
+     -
+     - 12-route-11-and-12.rst
+   * - route-12, global route
+     - 8f03966
+     - rows U and H, the new clock leaves, shift balancing, slew margins; global route after the tree and its repair
+     - -1.455
+     - -46.4
+     - 0.050
+     - 0
+     -
+     - 698,700 at synthesis (88,383 cells)
+     - 12-route-11-and-12.rst
+   * - route-12, sign-off
+     - 8f03966
+     - make signoff from an empty build folder; the diode round stopped with DRT-1231 and the flow went on without its diodes
+     - -1.145
+     - -135.1
+     - -0.020
+     - 0
+     - 3 after 13 passes (251,605 after the first routing); sign-off: 3 shorts
+     - 698,700 at synthesis (88,383 cells)
+     - 12-route-11-and-12.rst

@@ -9,24 +9,22 @@ sky130_fd_sc_hd with eight SRAM macros, running at 77.76 MHz (clk_core),
 38.88 MHz (clk_cfg, timed against clk_core) and 78.125 MHz (clk_up,
 asynchronous).
 
-![Routed layout, edge-column floorplan (route-10, before diode repair)](runs/routed_route10.png)
+![Routed layout of route-12, edge-column floorplan](runs/routed_route12.png)
 
-The design is **not signed off**. The first full sign-off run (route-1, on
-the first floorplan) gave SIGNOFF FAIL. Since then the floorplan was redesigned from the data flow, the clock tree replaced by a
-planned one, and the intakes' write slots changed (design review row R2),
-which lifts the slowest workload pattern to 8,039 Mb/s. Route-10, on that
-RTL, reached global routing without overflow and was the first run on the
-new floorplan to route in detail: the router came down from 195,432 markers
-to 23 after 14 passes in 1 h 09 min. Routes 5 and 6 had been stopped after
-two passes and wrongly read as a routing demand the region cannot carry
-(runs/11). A sign-off run on route-10, finished without diodes because the
-diode round after detailed routing stops with DRT-1231, passed 20 checks,
-and LVS failed only on 6 shorts at the 23 router markers. Open at the top are
-setup, led by the reader's walk loop (-5.378 ns extracted at ss), which
-drawing the loop together fixes only at the price of 34,654 overflow
-(route-9), the diodes for 592 nets, slew, the clock port skew and clock pin
-slew, and shift-mode timing into two synchronisers.
-signoff/pending lists every open item with its figure.
+The design is **not signed off**. Route-12, the latest run, went from an
+empty build folder through `make signoff` on commit 8f03966 and gave SIGNOFF
+FAIL: 22 checks pass, DRC among them (0 errors with the kit's deck), and six
+stay open with their figures in signoff/pending (routing, antenna, LVS,
+slack, clocks, electrical). Since route-10 the reader's page walk and the
+context SRAM read were split over two cycles (design review rows U and H),
+which took setup at ss from -5.378 to -1.145 ns, and the clock leaves were
+made smaller, which brought every clock pin under the slew limit. The router
+left 3 shorts to vssd1 and the detailed routes break the antenna rule on 541
+nets, and neither can be repaired yet, because the detailed router stops
+with DRT-1231 whenever it runs again on its own routed database. The clock
+tree misses its 3.5 ns cap at ss (4.561 ns), and shift mode still misses
+removal and hold into the uplink's synchronisers. Release 1.0 waits for
+closure.
 
 ## Targets and results
 
@@ -35,27 +33,35 @@ table of runs and runs/ a record of each.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| uplink payload rate, slowest workload pattern | at least 8,000 Mb/s | 8,039 Mb/s, every one of the six patterns at 8,039 to 8,044 Mb/s (6,201 before write slots carried the next fragment's start, design review row R2) | bench test=workload on f6ff460, signoff run of bench, mutants and coverage |
-| frames dropped with the uplink running, completion queue case | none | 0 (16 before the shared queue) | bench test=stall +cq_share |
-| longest crossbar stop, release case | within what the intake FIFOs absorb (2 cycles at 8 Gb/s) | 0 cycles beyond one | bench test=stall,release_starve |
-| last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run | bench |
-| peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | bench test=peak |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants on 04422a5 |
-| coverage, lines and branches | 90% | 99.3% and 98.8% | signoff coverage on 04422a5 |
-| size | planned about 36,000 instances | 83,344 cells, 668,586 um2 at synthesis of this RTL (82,549 and 653,996 um2 before the context read register of row H, 80,561 and 646,518 um2 before the write slot change of row R2); the specification's unit table replaces the plan | make synth on e397b59 |
-| outline | frozen at 2,667.615 x 2,056.63 um | held; 47.2% utilisation at the floorplan | route-3, 9054902 |
-| global route overflow, usual 0.2 layer reserve | none | 0 after the tree and repair, met1 at 62% and met2 at 54% of their tracks, 51% of all tracks (route-10); 34,654 with the walk loop drawn together (route-9) | runs/11 |
-| setup, slow corner | no negative slack | -5.378 ns (TNS -807.8 ns, 1,568 endpoints), the reader's walk loop, extracted at ss on route-10 without diodes; -0.533 ns after the tree with the loop drawn together, which overflows the global route (route-9) | route-10 sign-off, runs/11 |
-| hold, fast corner | no negative slack | functional mode passes at every corner, by 0.017 ns at ff at the least; shift mode -0.468 ns at ss and -0.256 ns at ff into the asynchronous FIFO's write-pointer synchroniser (route-10 without diodes, extracted) | route-10 sign-off, runs/11 |
-| insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 2.296 to 4.006 ns, clk_up 2.570 to 2.993 ns at ss; 0.891 to 1.527 and 0.982 to 1.149 ns at ff (extracted) | route-10 clock report, runs/11 |
-| skew outside the schedule | at most 0.6 ns | clk_core 1.274 ns at ss, 0.468 ns at ff (extracted) | route-10 clock report |
-| context SRAM clocks against their plan | within 0.25 ns of 0.6 ns (ss) and 0.2 ns (ff) early | -0.301 to +0.291 ns at ss, within +0.118 ns at ff (extracted, estimate) | route-10 clock report, doc/skew_schedule.rst |
-| clk_cfg against the clk_core mean | within 0.2 ns | -0.171 ns at ss, -0.086 ns at ff (extracted) | route-10 clock report |
-| hold-buffer area | under 8% of cell area | 0.79%, counting every delay cell (extracted final database) | route-10 clock report |
-| scan shift through every chain | every chain shifts | all 8 chains pass on route-10's final netlist | route-10 sign-off, runs/11 |
-| no control output unknown after reset | none | passes on route-10's final netlist | route-10 sign-off, runs/11 |
-| static IR drop, fed at the met5 strap ends | 3% per rail | 0.42% on vccd1 and on vssd1 (estimate, SRAMs at 8 mW each) | route-10 sign-off |
-| CI time | about 20 minutes | 9 min 27 s on this machine at the default 8 threads | make ci on a clean clone of a6cdc22 |
+| uplink payload rate, slowest workload pattern | at least 8,000 Mb/s | 8,039 Mb/s, every one of the six patterns at 8,039 to 8,044 Mb/s; a legal mix outside the bench (long frames of 16-byte fragments among short frames) is derived at about 6.7 Gb/s since the two-cycle walk (design review row U.1) | route-12 sign-off (bench) |
+| frames dropped with the uplink running, completion queue case | none | 0 (16 before the shared queue) | route-12 sign-off (bench test=stall +cq_share) |
+| longest crossbar stop, release case | within what the intake FIFOs absorb (2 cycles at 8 Gb/s) | 0 cycles beyond one | route-12 sign-off (bench test=stall,release_starve) |
+| last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run, 9 at most by the specification's count since row H | route-12 sign-off (bench) |
+| last beat in to first uplink beat, idle | at most 20 clk_core cycles | 19 measured, 20 at worst | route-12 sign-off (bench test=latency) |
+| peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | route-12 sign-off (bench test=peak) |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | route-12 sign-off |
+| coverage, lines and branches | 90% | 99.50% and 99.03% | route-12 sign-off |
+| size | planned about 36,000 instances | 88,375 cells, 698,700 um2 at synthesis (82,549 and 653,996 um2 before rows U and H); the specification's unit table, made on the RTL before row R2, replaces the plan | route-12 synthesis |
+| outline | frozen at 2,667.615 x 2,056.63 um | held | route-12 sign-off (placement) |
+| global route overflow, usual 0.2 layer reserve | none | 0 after the tree and repair, 53.9% of all tracks | route-12, runs/12 |
+| detailed routing markers | none | 3 after 13 passes, met1 shorts of signal nets to vssd1 | route-12, runs/12 |
+| antenna rule | no net over | 541 nets after diodes at a 50% margin before detailed routing; the round after it stops with DRT-1231 | route-12 sign-off |
+| DRC, the kit's deck | none | 0 errors (density not checked) | route-12 sign-off |
+| LVS | clean | 10 of 11 items pass; 1 short, vssd1 with the two nets of the router's shorts | route-12 sign-off |
+| setup, slow corner | no negative slack | -1.145 ns (TNS -135.1 ns, 789 endpoints), the beat builder first (route-10: -5.378 ns on the walk loop) | route-12 sign-off |
+| hold, fast corner | no negative slack | functional mode -0.020 ns at ff on one input path (s0_axis_tkeep[2]); shift mode removal -1.029 ns and hold -0.714 ns at ss into the uplink's reset and write-pointer synchronisers | route-12 sign-off |
+| slew at ss, limit 0.75 ns | no pin over | 447 pins over, worst 1.489 ns on a planned fanout tree's buffer (route-10: 873) | route-12 sign-off |
+| clock pin slew at tt | at most 150 ps | passes (route-10: 229 ps) | route-12 sign-off |
+| port registers against the clock mean | within 0.5 ns | clk_core 1.214 ns at ss | route-12 sign-off |
+| insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 2.266 to 4.561 ns, clk_up 2.805 to 3.131 ns at ss; 0.874 to 1.719 and 1.088 to 1.191 ns at ff (extracted, clk_core an estimate) | route-12 clock report |
+| skew outside the schedule | at most 0.6 ns | clk_core 1.730 ns at ss, 0.614 ns at ff | route-12 clock report |
+| context SRAM clocks against their plan | within 0.25 ns of 0.6 ns (ss) and 0.2 ns (ff) early | -0.420 to +0.483 ns at ss, -0.138 to +0.179 ns at ff (extracted, estimate) | route-12 clock report, doc/skew_schedule.rst |
+| clk_cfg against the clk_core mean | within 0.2 ns | -0.088 ns at ss, -0.071 ns at ff | route-12 clock report |
+| hold-buffer area | under 8% of cell area | 0.66%, counting every delay cell | route-12 clock report |
+| scan shift through every chain | every chain shifts | all 8 chains pass | route-12 own checks |
+| no control output unknown after reset | none | passes | route-12 own checks |
+| static IR drop, fed at the met5 strap ends | 3% per rail | 0.50% on vccd1, 0.51% on vssd1 (estimate, 218 mW, SRAMs at 8 mW each) | route-12 sign-off |
+| CI time | about 20 minutes | 12 min 22 s on a clean clone of 9af9d29, beside two layout runs | make ci |
 
 ## What is closed and what is open
 
@@ -63,47 +69,38 @@ Closed: the specification (doc/plan.rst, doc/interface.rst,
 doc/design_review.rst, doc/integration.rst), the Murphi models, the full RTL
 with the shared completion queue, the direct page release of row D, register
 writes that act once across a reset of either domain, the reader's
-24-word read-ahead and write slots that carry the next fragment's start
-(row R2), each with its directed test and review rows; the
-testbench with twelve runs against the reference model, mutants and
-coverage; the constraints for both modes, with chain 7's scan ports timed
-against clk_up; the edge-column floorplan with pins in front of the SRAM
-channels and planned fanout trees for scan_en and the core reset; the
-planned clock structure (gates and leaf buffers directly above the
-registers, an inverter H-tree, SRAM branches taken at their planned depth,
-clk_cfg sized to the clk_core mean); chains along the clock leaves that end
-on flops with a reset; timing and diode repair after global routing, diode
-rounds after detailed routing and an ECO stage (`make eco`); the hand-off
-views and their read-back (`make handoff`, built from route-10 without
-diodes and read back at ss, tt and ff); and a
-CI that runs in 9 to 19 minutes.
+24-word read-ahead, write slots that carry the next fragment's start (row
+R2), the two-cycle page walk with two walkers (rows U to U.2) and the
+registered context read (row H), each with its directed test and review
+rows; the testbench with twelve runs against the reference model, mutants
+and coverage; the constraints for both modes; the edge-column floorplan;
+the planned clock structure; chains along the clock leaves that end on
+flops with a reset; DRC with the kit's deck; the hand-off views and their
+read-back at ss, tt and ff (`make handoff`, built from route-12); and a CI
+that runs in 10 to 20 minutes.
 
-Open, with their figures in signoff/pending (the run is route-10's
-sign-off without diodes unless named):
+Open, with their figures in signoff/pending (route-12 unless named):
 
-* Setup. The reader's walk loop leads (-5.378 ns). Drawn together after
-  global placement it reached -0.533 ns after the tree, but the global
-  route then overflowed by 34,654 around it (route-9), so the flow no
-  longer draws it.
-* Diodes after detailed routing. The detailed routes break an antenna rule
-  on 592 nets; after 1,083 diodes the router, run again on the routed
-  database, stops with DRT-1231 on flops' RESET_B pins that it had routed
-  itself. `make route` runs that round as written, so `make signoff` from a
-  clean checkout is expected to stop there; route-10's sign-off ran on its
-  probe's routes, finished without diodes outside the flow (runs/11).
-* Routing and LVS: 23 router markers in two spots at the east edge of the
-  logic region, which LVS sees as 6 shorts.
-* Slew (873 pins over 0.75 ns at ss), clock pin slew at tt (1,902 pins
-  over 150 ps), the clk_core port registers' skew (0.634 ns against 0.5 ns),
-  scan_out[0]'s functional-mode output budget (-0.306 ns), and shift-mode
-  removal and hold into the uplink reset and FIFO pointer synchronisers.
-* The clock tree at ss, extracted: clk_core sinks 2.296 to 4.006 ns after
-  the port against the 3.5 ns cap, 1.274 ns of skew against 0.6 ns, and a
-  context SRAM clock 0.301 ns off its plan (estimate). It passes at ff.
+* Routing, antenna and LVS. The router leaves 3 met1 shorts to vssd1, which
+  LVS sees as one short, and 541 nets break the antenna rule. Every rerun of
+  the detailed router on its own routed database so far (the diode round on
+  route-10 and route-12, and a probe on route-10) stopped with DRT-1231 on
+  flops' reset pins, so `make signoff` goes on with the routes as they
+  stand and build/urm/reports/diode_round.txt says so. The ECO stage
+  (`make eco`) reroutes with the same router and has not been run.
+* Setup (-1.145 ns at ss), led by the beat builder, the intakes into the
+  page writer and the pool's link table, and m_axis_tready into the uplink
+  registers. The page read register of row V would take the read-ahead
+  paths, but with row H it breaks the 20-cycle uplink latency.
+* Shift mode: the repair after the tree buffers scan_clk's branch to
+  clk_up's mux, which undoes the tree stage's balancing (removal -1.029 ns,
+  hold -0.714 ns at ss).
+* The clock tree at ss (4.561 ns against the 3.5 ns cap, 1.730 ns of skew,
+  context SRAM clocks up to 0.483 ns off plan) and the port registers'
+  skew (1.214 ns).
+* Slew (447 pins at ss) and one hold path at ff (-0.020 ns).
 * The completion queue still drops frames in the review's worst burst at
-  32 entries (row CQ-1).
-* DRC: 2 met1 spacing errors at the router's markers (density not
-  checked). The release 1.0 waits for closure.
+  32 entries (row CQ-1), and the mix of row U.1 falls short of 8 Gb/s.
 
 The block is timed flat, as one level, so no timing across a hierarchy
 applies.
@@ -133,8 +130,8 @@ matches nothing, an illegal macro or an unconnected supply pin),
 | target | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place-first`, `make place`, `make placed` | flow stages into build/urm/, one database each |
-| `make stitched`, `make clock`, `make route`, `make final`, `make gds` | clock leaves and scan chains, clock trees and timing repair, global and detailed routing, the final database, DEF and netlist, and the GDS |
-| `make eco`, then `make final ROUTED=6_1_eco` | an ECO round on the routed database against its own extracted parasitics |
+| `make stitched`, `make clock`, `make route`, `make final`, `make gds` | clock leaves and scan chains, clock trees and timing repair, global and detailed routing with diodes before and after it (when the round after detailed routing stops, the flow goes on without its diodes and build/urm/reports/diode_round.txt says why), the final database, DEF and netlist, and the GDS |
+| `make eco`, then `make final ROUTED=6_1_eco` | an ECO round on the routed database against its own extracted parasitics (not run yet) |
 | `make signoff` | everything from a clean checkout to GDS, the full `signoff run signoff/urm.toml`, then the own checks below; fails if either fails |
 | `make scan-shift` | scan shift simulation through every chain of the final netlist (own check) |
 | `make clock-report` | insertion, skew, schedule and hold-buffer share at each corner of the final database, runs/clock_schedule.rst and the hand-off skew schedule doc/skew_schedule.rst (own check) |
