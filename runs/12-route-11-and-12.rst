@@ -152,9 +152,36 @@ The flow went on as written, with fill on the detailed routes, and
 diode_round.txt recorded these lines. That is the third attempt at the
 antenna rule (the flow's round on route-10, the probe that unrouted the
 nets of moved cells, and route-12's margin with the round in its own
-process), and each ended at the same router error. The router cannot run
-again on its own routed database here, which also rules out the ECO stage
-(`make eco`), since it reroutes the nets it touches with the same router.
+process), and each ended at the same router error. The ECO stage (`make eco`)
+reroutes the nets it touches with the same router and was not run.
+
+Three probes on route-12's saved detailed routes (5_2_droute.odb), each run
+once by hand outside the flow after the same repair_antennas call:
+
+* pin_access run explicitly before the router: the same three DRT-1231
+  errors.
+* detailed_route -no_pin_access: the router crashed (segmentation fault).
+* The cells beside the three flops in their rows after the repair: no new
+  diode stands next to any of them, so the diodes do not block these pins.
+
+A fourth probe destroyed, after the repair, the wires of every net that
+reaches a flop's reset pin (621 nets, the core reset's planned fanout tree
+among them) and then ran the router at 8 threads with the bound of twenty
+passes. Pin access went through, and the router came down from 27,519
+markers after its first pass to 1 after 12 passes (the short of _009110_ to
+vssd1, one of the three that the first routing had left). After that one
+round 39 nets were still over the antenna rule, against 541 before it.
+
+::
+
+   [INFO GRT-0015] Inserted 1008 diodes.
+   reset nets unrouted: 621
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO ANT-0002] Found 39 net violations.
+
+The diode round of the flow now unroutes those nets before each rerun of
+the router (commit following this record). No make signoff has run with it
+yet, so route-12's figures above stand.
 
 Sign-off on route-12
 ====================
