@@ -180,8 +180,8 @@ round 39 nets were still over the antenna rule, against 541 before it.
    [INFO ANT-0002] Found 39 net violations.
 
 The diode round of the flow now unroutes those nets before each rerun of
-the router (commit following this record). No make signoff has run with it
-yet, so route-12's figures above stand.
+the router. No make signoff has run with it yet, so route-12's figures
+above stand.
 
 Sign-off on route-12
 ====================

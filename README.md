@@ -20,8 +20,9 @@ context SRAM read were split over two cycles (design review rows U and H),
 which took setup at ss from -5.378 to -1.145 ns, and the clock leaves were
 made smaller, which brought every clock pin under the slew limit. The router
 left 3 shorts to vssd1 and the detailed routes break the antenna rule on 541
-nets, and neither can be repaired yet, because the detailed router stops
-with DRT-1231 whenever it runs again on its own routed database. The clock
+nets. The diode round could not repair them, because the detailed router
+stopped with DRT-1231 when it ran again on its own routed database; a probe
+after the run found the way round it (runs/12), which the flow now takes. The clock
 tree misses its 3.5 ns cap at ss (4.561 ns), and shift mode still misses
 removal and hold into the uplink's synchronisers. Release 1.0 waits for
 closure.
@@ -83,11 +84,13 @@ Open, with their figures in signoff/pending (route-12 unless named):
 
 * Routing, antenna and LVS. The router leaves 3 met1 shorts to vssd1, which
   LVS sees as one short, and 541 nets break the antenna rule. Every rerun of
-  the detailed router on its own routed database so far (the diode round on
-  route-10 and route-12, and a probe on route-10) stopped with DRT-1231 on
-  flops' reset pins, so `make signoff` goes on with the routes as they
-  stand and build/urm/reports/diode_round.txt says so. The ECO stage
-  (`make eco`) reroutes with the same router and has not been run.
+  the detailed router on its own routed database in route-10 and route-12
+  stopped with DRT-1231 on flops' reset pins, so `make signoff` went on with
+  the routes as they stood and build/urm/reports/diode_round.txt says so. A
+  probe on route-12's routes that unrouted the 621 reset nets first got
+  through (1 short left, 39 nets over the antenna rule after one round), and
+  the flow's diode round now does that; no make signoff has run with it yet.
+  The ECO stage (`make eco`) has not been run.
 * Setup (-1.145 ns at ss), led by the beat builder, the intakes into the
   page writer and the pool's link table, and m_axis_tready into the uplink
   registers. The page read register of row V would take the read-ahead
