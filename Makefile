@@ -100,7 +100,7 @@ $(BUILD)/3_4_leaves.odb: $(PLACED) flow/clock_leaves.py
 $(BUILD)/3_4_stitch.odb $(BUILD)/reports/scan_chains.txt &: $(BUILD)/3_4_leaves.odb flow/scan_stitch.py
 	$(PYROAD) flow/scan_stitch.py 2>&1 | tee $(BUILD)/logs/3_4_stitch.log
 
-$(BUILD)/4_1_clock.odb: $(BUILD)/3_4_stitch.odb flow/clock_tree.tcl
+$(BUILD)/4_1_clock.odb: $(BUILD)/3_4_stitch.odb flow/clock_tree.tcl flow/clock_measure.tcl
 	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(BUILD)/logs/4_1_clock.log
 
 $(BUILD)/4_2_repair.odb: $(BUILD)/4_1_clock.odb flow/clock_repair.tcl
@@ -110,7 +110,7 @@ $(BUILD)/4_2_repair.odb: $(BUILD)/4_1_clock.odb flow/clock_repair.tcl
 SRAM_ANTENNA_GATE_AREA := 0.06
 export SRAM_ANTENNA_GATE_AREA
 
-$(BUILD)/5_1_repaired.odb: $(BUILD)/4_2_repair.odb flow/global_route.tcl flow/route_layers.tcl flow/sram_antenna.tcl
+$(BUILD)/5_1_repaired.odb: $(BUILD)/4_2_repair.odb flow/global_route.tcl flow/clock_measure.tcl flow/route_layers.tcl flow/sram_antenna.tcl
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/5_1_groute.log
 
 $(BUILD)/5_1_groute.odb: $(BUILD)/5_1_repaired.odb flow/route_prepare.tcl flow/route_layers.tcl flow/sram_antenna.tcl

@@ -296,25 +296,7 @@ foreach {prefix level} {u_context_ram pair u_page_ram tap} {
   }
 }
 
-# Arrivals of the rising clock edge with the trees propagated, at either
-# transition of the pin, since an inverter's output falls on it.
-proc clock_arrivals {pins corner} {
-  set found {}
-  foreach pin $pins {
-    set vertex [lindex [$pin vertices] 0]
-    foreach transition {rise fall} {
-      set paths [$vertex path_iterator $transition max]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp "^\\S+ $corner \\S+ (\\S+) \\^ \\(clock prop" [$path tag] -> clock]} {
-          dict lappend found $clock [expr {[$path arrival] * 1e9}]
-        }
-      }
-      $paths finish
-    }
-  }
-  return $found
-}
+source flow/clock_measure.tcl
 
 proc register_mean {clock corner} {
   set values [dict get [clock_arrivals [sta::all_registers -clock_pins] $corner] $clock]
@@ -590,84 +572,11 @@ foreach corner {slow fast} {
   }
 }
 
-# Shift mode. scan_clk comes in under the clk_core port and reaches clk_up's
-# mux at the east edge over a far longer wire, and on route-10 the clk_up
-# registers stood late enough in shift to fail removal from rst_up_n
-# (-1.119 ns) and hold into the FIFO's pointer synchroniser (-0.468 ns) at
-# the slow corner. Every mux that passes scan_clk to an earlier domain gets
-# clock delay cells in front of its scan input, until each domain's register
-# mean in shift stands within 0.15 ns of the latest one at the slow corner.
-# The functional clocks never pass these cells.
-proc register_pins_by_clock {corner} {
-  set found [dict create]
-  foreach pin [sta::all_registers -clock_pins] {
-    set clocks [dict keys [clock_arrivals [list $pin] $corner]]
-    if {[llength $clocks] == 1} {
-      dict lappend found [lindex $clocks 0] $pin
-    }
-  }
-  return $found
-}
-
-proc pins_mean {pins corner} {
-  set values [join [dict values [clock_arrivals $pins $corner]]]
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
-sta::worst_slack_cmd max
-set domain_pins [register_pins_by_clock slow]
-create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
-set_propagated_clock [get_clocks scan_clk]
-set_case_analysis 1 [get_ports test_mode]
-set domain_clocks {core clk_core cfg clk_cfg up clk_up}
-
-# Each step takes the largest cell whose delay fits the gap, by the delays
-# that route-11's tree measured at ss: thresholds on the gap alone
-# overshot by 0.2 to 0.4 ns a step and swung between the domains.
-set scan_delay_cells {clkdlybuf4s50_1 0.9 clkdlybuf4s25_1 0.6 clkdlybuf4s15_1 0.4 clkbuf_1 0.15}
-for {set index 0} {$index < 8} {incr index} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set means [dict create]
-  foreach {domain clock} $domain_clocks {
-    dict set means $domain [pins_mean [dict get $domain_pins $clock] slow]
-  }
-  puts [format "shift: clk_core registers %.3f ns, clk_cfg %.3f ns, clk_up %.3f ns" \
-    [dict get $means core] [dict get $means cfg] [dict get $means up]]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set delayed 0
-  dict for {domain mean} $means {
-    set gap [expr {$latest - $mean}]
-    set cell ""
-    foreach {candidate delay} $scan_delay_cells {
-      if {$delay <= $gap} {
-        set cell $candidate
-        break
-      }
-    }
-    if {$cell eq ""} {
-      continue
-    }
-    set mux [$block findInst u_clock_mux_$domain.u_mux]
-    set scan_pin [$mux findITerm A1]
-    set scan_net [$scan_pin getNet]
-    set name clock_${domain}_scan_delay_$index
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$cell] $name]
-    lassign [dict get $mux_places $domain] delay_x delay_y
-    place_at $inst [expr {$delay_x - 4 * ($index + 1)}] $delay_y
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    $scan_pin disconnect
-    $scan_pin connect $output
-    [$inst findITerm A] connect $scan_net
-    [$inst findITerm X] connect $output
-    puts "shift: $name is $cell"
-    incr delayed
-  }
-  if {!$delayed} {
-    break
-  }
-}
+# Shift mode: scan_clk's delay cells in front of the earlier domains' muxes
+# (flow/clock_measure.tcl), judged at the placement estimate. The repair
+# stages after the tree buffer scan_clk's wires, so the global route stage
+# balances again after its repair.
+balance_shift clock_scan_delay {estimate_parasitics -placement} {} {}
 
 detailed_placement
 check_placement -verbose

@@ -26,7 +26,16 @@ report_worst_slack -min -digits 3
 # allow for that.
 repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -max_iterations 1500 -verbose
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 8
+# Hold keeps 0.12 ns at the estimate: on route-12 this stage left hold at
+# +0.050 ns at its estimate, and extracted at ff one input path
+# (s0_axis_tkeep[2] into an intake FIFO entry) came out at -0.020 ns.
+repair_timing -hold -hold_margin 0.12 -setup_margin 0.0 -max_buffer_percent 8
+# Slew and load once more after the timing repair. On route-12 this stage
+# ended with 106 pins over the slew limit at its own estimate (up to 1.43 ns
+# on the read-ahead queue's fanout buffers, fed from the page SRAM outputs),
+# and the same nets led the 447 that sign-off found extracted at ss (worst
+# 1.489 ns on fanout59918).
+repair_design -slew_margin 25 -cap_margin 20
 set_padding
 global_route -start_incremental
 detailed_placement
@@ -40,5 +49,22 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Shift balance again, on the repaired design's global routes. On route-12
+# the tree stage left the domains balanced in shift at its estimate, but the
+# repairs after it, which see scan_clk as data in the functional mode,
+# buffered its branch to clk_up's mux (1.91 ns from the port against
+# 0.62 ns to clk_cfg's), and the extracted shift mode failed removal from
+# rst_up_n by 1.029 ns and hold into the FIFO's write-pointer synchroniser
+# by 0.714 ns at ss. No stage after this one repairs timing.
+source flow/clock_measure.tcl
+balance_shift route_scan_delay {estimate_parasitics -global_routing} {
+  set_padding
+  global_route -start_incremental
+} {
+  detailed_placement
+  global_route -end_incremental
+}
+check_placement -verbose
 
 write_db $build/5_1_repaired.odb
