@@ -128,7 +128,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_droute.odb flow/diode_round.tcl flow/route_
 		echo "diode round finished" > $(BUILD)/reports/diode_round.txt; \
 	else \
 		{ echo "DIODE ROUND FAILED, routes kept without its diodes:"; \
-		  grep -E '\[(ERROR|WARNING) (DRT|ANT|GRT|DPL)' $(BUILD)/logs/5_2_diodes.log | tail -n 20; } > $(BUILD)/reports/diode_round.txt; \
+		  grep -E '\[(ERROR|WARNING) (DRT|ANT|GRT|DPL)' $(BUILD)/logs/5_2_diodes.log | tail -n 20 || true; } > $(BUILD)/reports/diode_round.txt; \
 		$(OPENROAD) flow/route_fill.tcl 2>&1 | tee $(BUILD)/logs/5_2_route_fill.log; \
 	fi
 	cat $(BUILD)/reports/diode_round.txt
@@ -149,8 +149,17 @@ $(BUILD)/eco/urm_%.spef: $(BUILD)/5_2_route.odb flow/handoff/extract.tcl flow/ha
 	mkdir -p $(BUILD)/eco
 	HANDOFF=$(BUILD)/eco CORNER=$* DATABASE=$< $(OPENROAD) flow/handoff/extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract_$*.log
 
-$(BUILD)/6_1_eco.odb: $(BUILD)/5_2_route.odb $(ECO_SPEF) flow/eco.tcl flow/fill.tcl
-	SPEF_SLOW=$(word 1,$(ECO_SPEF)) SPEF_FAST=$(word 2,$(ECO_SPEF)) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/6_1_eco.log
+# When the ECO's router stops, the flow goes on with the routes before it
+# and eco.txt says why, as for the diode round.
+$(BUILD)/6_1_eco.odb: $(BUILD)/5_2_route.odb $(ECO_SPEF) flow/eco.tcl flow/fill.tcl flow/route_layers.tcl flow/sram_antenna.tcl
+	if SPEF_SLOW=$(word 1,$(ECO_SPEF)) SPEF_FAST=$(word 2,$(ECO_SPEF)) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/6_1_eco.log 2>&1; then \
+		echo "ECO finished" > $(BUILD)/reports/eco.txt; \
+	else \
+		{ echo "ECO FAILED, the final database takes the routes before it:"; \
+		  grep -E '\[(ERROR|WARNING) (DRT|ANT|GRT|DPL|RSZ)|^Error' $(BUILD)/logs/6_1_eco.log | tail -n 20 || true; } > $(BUILD)/reports/eco.txt; \
+		cp $< $@; \
+	fi
+	cat $(BUILD)/reports/eco.txt
 
 .PHONY: eco
 eco: $(BUILD)/6_1_eco.odb

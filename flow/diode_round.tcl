@@ -1,5 +1,5 @@
 # Diodes for the nets that the detailed routes leave over an antenna rule,
-# then the router again on what changed, five rounds at most, and fill
+# then the router again on what changed, three rounds at most, and fill
 source flow/setup.tcl
 load_design $build/5_2_droute.odb
 set_thread_count $::env(ROUTE_THREADS)
@@ -29,7 +29,8 @@ proc unroute_reset_nets {} {
   puts "reset nets to route again: $count"
 }
 
-for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+# A round took 29 minutes on the probe at 8 threads, so three at most.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   unroute_reset_nets
   detailed_route -output_drc $build/reports/5_2_diode_drc.rpt -droute_end_iter 20 -verbose 1
