@@ -10,10 +10,13 @@ source flow/route_layers.tcl
 # the reserve can rise.
 
 set_padding
-# Route-10's detailed routes broke the rule on 592 nets (worst ratio 526
-# against 400) after diodes at a 30% margin, and the round after detailed
-# routing could not finish, so the diodes go in here at a 50% margin.
-repair_antennas -iterations 5 -ratio_margin 50
+# Route-10's detailed routes broke the rule on 592 nets after diodes at a
+# 30% margin here and route-12's on 541 at 50%, so the margin changes little
+# after detailed routing, where the diode round takes over. At 50% the
+# global router stopped on route-13's repaired design with GRT-0183 (heap
+# underflow in its maze routing, on a gated clock net of the FIFO) after
+# the first diodes; at 40% the stage ends with one net left.
+repair_antennas -iterations 5 -ratio_margin 40
 check_antennas
 check_placement -verbose
 
