@@ -126,11 +126,13 @@ $(BUILD)/5_2_droute.odb: $(BUILD)/5_1_groute.odb flow/detail_route.tcl flow/rout
 $(BUILD)/5_2_route.odb: $(BUILD)/5_2_droute.odb flow/diode_round.tcl flow/route_fill.tcl flow/route_layers.tcl flow/fill.tcl
 	if $(OPENROAD) flow/diode_round.tcl > $(BUILD)/logs/5_2_diodes.log 2>&1; then \
 		echo "diode round finished" > $(BUILD)/reports/diode_round.txt; \
+		routes=5_2_diodes; \
 	else \
 		{ echo "DIODE ROUND FAILED, routes kept without its diodes:"; \
 		  grep -E '\[(ERROR|WARNING) (DRT|ANT|GRT|DPL)' $(BUILD)/logs/5_2_diodes.log | tail -n 20 || true; } > $(BUILD)/reports/diode_round.txt; \
-		$(OPENROAD) flow/route_fill.tcl 2>&1 | tee $(BUILD)/logs/5_2_route_fill.log; \
-	fi
+		routes=5_2_droute; \
+	fi; \
+	ROUTES=$$routes $(OPENROAD) flow/route_fill.tcl 2>&1 | tee $(BUILD)/logs/5_2_route_fill.log
 	cat $(BUILD)/reports/diode_round.txt
 
 # congestion map of the repaired placement's global route; the heat map

@@ -1,6 +1,7 @@
-# Fill on the detailed routes as they stand, for a failed diode round
+# Fill on the routes of the diode round, or on the detailed routes as they
+# stand when the round fails
 source flow/setup.tcl
-load_design $build/5_2_droute.odb
+load_design $build/$::env(ROUTES).odb
 
 check_antennas -report_file $build/reports/5_2_antenna.rpt
 source flow/fill.tcl
