@@ -12,9 +12,9 @@ the Yucamane-URM specification.
 
 The block is not signed off yet. Every figure below names the run that made
 it. Where the closed design will replace a figure, the row holds the figure
-of the latest sign-off run (route-12, commit 8f03966, make signoff from an
-empty build folder, with its diodes from before detailed routing only) or,
-where that run has none, of the first full pass (route-1), and says so.
+of the latest sign-off run (route-13, make signoff from an empty build
+folder with the flow of commit 54662c4, the run of release 1.0) or, where
+that run has none, of the first full pass (route-1), and says so.
 
 
 Outline and pins
@@ -134,14 +134,14 @@ the chip's budget must leave room for the block's share.
      - Value
      - Run
    * - power at full rate, workload activity, SRAMs at 8 mW each
-     - 217.5 mW (estimate)
-     - route-12 sign-off
+     - 217.7 mW (estimate)
+     - route-13 sign-off
    * - static IR drop, vccd1
      - 0.50% (estimate)
-     - route-12 sign-off
+     - route-13 sign-off
    * - static IR drop, vssd1
      - 0.51% (estimate)
-     - route-12 sign-off
+     - route-13 sign-off
 
 
 Clocks
@@ -178,9 +178,8 @@ within 0.2 ns, and the only planned offset is on the context SRAM clocks,
 which stays inside the block (see the skew schedule document).
 
 The chip's tree must match the block's mean arrival of each clock, counted
-from its clock pin. The closed design's figures replace the rows below,
-which are route-12's, extracted. clk_core's latest sinks are 1.06 ns over
-the cap at ss.
+from its clock pin. The rows below are route-13's, extracted. clk_core's
+latest sinks are 1.09 ns over the cap at ss.
 
 .. list-table::
    :header-rows: 1
@@ -195,39 +194,39 @@ the cap at ss.
    * - clk_core
      - ss
      - 2.266
-     - 3.286
-     - 4.561
-     - route-12, make clock-report
+     - 3.285
+     - 4.594
+     - route-13, make clock-report
    * - clk_core
      - ff
-     - 0.874
+     - 0.873
      - 1.262
-     - 1.719
-     - route-12, make clock-report
+     - 1.735
+     - route-13, make clock-report
    * - clk_cfg
      - ss
-     - 3.056
-     - 3.198
-     - 3.374
-     - route-12, make clock-report
+     - 3.075
+     - 3.211
+     - 3.394
+     - route-13, make clock-report
    * - clk_cfg
      - ff
-     - 1.143
-     - 1.191
-     - 1.236
-     - route-12, make clock-report
+     - 1.152
+     - 1.197
+     - 1.244
+     - route-13, make clock-report
    * - clk_up
      - ss
-     - 2.805
-     - 2.996
-     - 3.131
-     - route-12, make clock-report
+     - 2.809
+     - 2.999
+     - 3.136
+     - route-13, make clock-report
    * - clk_up
      - ff
-     - 1.088
-     - 1.143
-     - 1.191
-     - route-12, make clock-report
+     - 1.090
+     - 1.144
+     - 1.195
+     - route-13, make clock-report
 
 These arrivals are the latest rising edge at each sink and include a buf_4
 driving the clock port. The mean is over the register sinks outside the
@@ -246,7 +245,7 @@ A budget counts from the clock's mean arrival at the block's registers. The
 hand-off SDC writes it against one register near that mean
 (``-reference_pin``), which exists in the hand-off netlist. For example, a
 west input must reach its pin 5.8 ns after the clk_core edge reaches our
-registers, which in route-12 was 3.12 ns after the edge at the clk_core pin
+registers, which in route-13 was 3.13 ns after the edge at the clk_core pin
 at the ss corner.
 
 The east delay is longer than the west one because the MAC is across the
@@ -368,26 +367,26 @@ the hand-off netlist carries the chains.
    * - 0
      - clk_core
      - 2,235
-     - route-12, scan chain report
+     - route-13, scan chain report
    * - 1 to 5
      - clk_core
      - 2,235, 2,234, 2,231, 2,234 and 2,233
-     - route-12, scan chain report
+     - route-13, scan chain report
    * - 6
      - clk_cfg
      - 99
-     - route-12, scan chain report
+     - route-13, scan chain report
    * - 7
      - clk_up
      - 194
-     - route-12, scan chain report
+     - route-13, scan chain report
 
 To shift, the tester holds test_mode and scan_en high and runs scan_clk. It
 releases the three resets, changes scan_in and samples scan_out at the
 falling edge of scan_clk, half a period away from the flops. A chain's first
 bit appears on scan_out after as many cycles as the chain has flops, so
 2,235 cycles load every chain. The scan shift simulation does exactly this
-on route-12's final netlist, and every chain passes. test_mode and
+on route-13's final netlist, and every chain passes. test_mode and
 scan_en are static within a mode.
 
 
@@ -470,15 +469,17 @@ reads each Liberty model in OpenSTA and compares the setup, hold and
 clock-to-output times of twelve ports on the three interfaces with the flat
 block's at the same corner, failing beyond 50 ps or 2%. On route-1's
 database all 54 figures matched to within 1 ps, and on route-10's (without
-diodes) and route-12's the read-back passed at all three corners, every
-figure within 1 ps. With the ff model given as
+diodes), route-12's and route-13's the read-back passed at all three
+corners, every figure within 1 ps. With the ff model given as
 the ss one, all 18 figures at ss failed, by 0.17 to 6.55 ns, and an abstract
 without the pin s1_axis_tready failed too.
 
 ``make handoff`` took 19 min 50 s at THREADS=4 on route-1's database, most
 of it in the three extractions (about 2 min each) and the two SDC sessions
 (about 3.5 min each, since the port delays are resolved at all three
-corners). With the views up to date, the read-back alone takes about 3 min.
+corners). On route-13's database it took 11 min 0 s at THREADS=4, beside
+the sign-off run. With the views up to date, the read-back alone takes
+about 3 min.
 
 The block is one level, so flat timing across a hierarchy of our own does not
 apply. At chip level the block is timed either by its Liberty model or by
@@ -489,15 +490,13 @@ contract between the two.
 Not signed off
 ==============
 
-The latest sign-off run, route-12 (make signoff from an empty build folder
-on commit 8f03966), ended in SIGNOFF FAIL with 22 checks passing, DRC among
-them, and these open with their figures in the project's pending list:
-routing (3 met1 shorts to vssd1 left by the router), LVS (one short, on
-those nets), antennas (541 nets, since the diode round after detailed
-routing stops with a router error), electrical rules (447 pins over the slew
-limit at ss), setup slack (-1.145 ns at ss), one hold path at ff
-(-0.020 ns), shift-mode removal and hold into two synchronisers of the
-uplink, the clk_core port registers' skew (1.214 ns at ss), and the clock
-report (insertion up to 4.561 ns and 1.730 ns of skew at ss). Until a run
-passes, every view above comes from that database. The views are right for
-it and not usable for tape-out.
+Release 1.0 comes from route-13 (make signoff from an empty build folder
+with the flow of commit 54662c4), which ended in SIGNOFF FAIL. Routing, DRC
+and LVS are clean. These stay open with their figures in the project's
+pending list: 4 nets over the antenna rule, 134 pins over the slew limit at
+ss and one SRAM output 0.2 fF over its load limit, setup slack (-1.036 ns at
+ss), one input's hold (-0.051 ns at every corner), shift-mode removal into
+the clk_core and clk_cfg reset synchronisers (-0.512 ns at ss), the clk_core
+port registers' skew (1.246 ns at ss), and the clock report (insertion up
+to 4.594 ns and 1.751 ns of skew at ss). Every view above comes from that
+database. The views are right for it and not usable for tape-out.

@@ -320,3 +320,23 @@ the detailed router's markers. Cell area includes taps.
      - 3 after 13 passes (251,605 after the first routing); sign-off: 3 shorts
      - 698,700 at synthesis (88,383 cells)
      - 12-route-11-and-12.rst
+   * - route-13, global route
+     - 2cbbab3
+     - route-12's database to the tree's repair, then the repair against the global routes with slew repair after it, hold to 0.12 ns and the shift balance; the diode stage at 50% stopped with GRT-0183
+     - -1.432
+     - -48.1
+     - 0.120
+     - 0
+     -
+     - 698,700 at synthesis (88,375 cells)
+     - 13-route-13.rst
+   * - route-13, sign-off
+     - 54662c4
+     - make signoff and make handoff from an empty build folder; diodes at 40% before detailed routing, the diode round in three rounds with fill in its own session
+     - -1.036
+     - -143.8
+     - -0.051
+     - 0
+     - 0 after 19 passes (230,179 after the first routing); sign-off: routing and LVS clean
+     - 698,700 at synthesis (88,375 cells)
+     - 13-route-13.rst

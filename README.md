@@ -9,60 +9,62 @@ sky130_fd_sc_hd with eight SRAM macros, running at 77.76 MHz (clk_core),
 38.88 MHz (clk_cfg, timed against clk_core) and 78.125 MHz (clk_up,
 asynchronous).
 
-![Routed layout of route-12, edge-column floorplan](runs/routed_route12.png)
+![Routed layout of route-13, edge-column floorplan](runs/routed_route13.png)
 
-The design is **not signed off**. Route-12, the latest run, went from an
-empty build folder through `make signoff` on commit 8f03966 and gave SIGNOFF
-FAIL: 22 checks pass, DRC among them (0 errors with the kit's deck), and six
-stay open with their figures in signoff/pending (routing, antenna, LVS,
-slack, clocks, electrical). Since route-10 the reader's page walk and the
-context SRAM read were split over two cycles (design review rows U and H),
-which took setup at ss from -5.378 to -1.145 ns, and the clock leaves were
-made smaller, which brought every clock pin under the slew limit. The router
-left 3 shorts to vssd1 and the detailed routes break the antenna rule on 541
-nets. The diode round could not repair them, because the detailed router
-stopped with DRT-1231 when it ran again on its own routed database; a probe
-after the run found the way round it (runs/12), which the flow now takes. The clock
-tree misses its 3.5 ns cap at ss (4.561 ns), and shift mode still misses
-removal and hold into the uplink's synchronisers. Release 1.0 waits for
-closure.
+Release 1.0 is the block as route-13 built it, tagged v1.0, with its release
+notes in doc/release_notes.rst. The design is **not signed off**. Route-13
+went from an empty build folder through `make signoff` and `make handoff`
+with the flow of commit 54662c4 and gave SIGNOFF FAIL: 23 checks pass, DRC
+among them, and antenna, electrical, slack and clocks stay open with their
+figures in signoff/pending. Routing, LVS and the figure record failed only
+against the pending list and runs/signoff.csv of that commit, which still
+held route-12's rows and figures: every routing and LVS item passed, and
+both files are renewed from route-13. The detailed router ended at 0
+markers, the diode round left 4 nets over the antenna rule (541 on
+route-12), setup at ss is -1.036 ns, and the clock tree still misses its 3.5
+ns cap and the port skew limit at ss. Closure has ended: each open item has
+missed three different attempts, which the pending list names, and the
+hand-off views are built from route-13. The release bars (`signoff run
+signoff/urm.toml --release`) were not run, because the design is not signed
+off.
 
 ## Targets and results
 
 Figures name the run and the commit that made them; runs/runs.rst has the
-table of runs and runs/ a record of each.
+table of runs and runs/ a record of each. Route-13's figures come from the
+flow of commit 54662c4.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| uplink payload rate, slowest workload pattern | at least 8,000 Mb/s | 8,039 Mb/s, every one of the six patterns at 8,039 to 8,044 Mb/s; a legal mix outside the bench (long frames of 16-byte fragments among short frames) is derived at about 6.7 Gb/s since the two-cycle walk (design review row U.1) | route-12 sign-off (bench) |
-| frames dropped with the uplink running, completion queue case | none | 0 (16 before the shared queue) | route-12 sign-off (bench test=stall +cq_share) |
-| longest crossbar stop, release case | within what the intake FIFOs absorb (2 cycles at 8 Gb/s) | 0 cycles beyond one | route-12 sign-off (bench test=stall,release_starve) |
-| last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run, 9 at most by the specification's count since row H | route-12 sign-off (bench) |
-| last beat in to first uplink beat, idle | at most 20 clk_core cycles | 19 measured, 20 at worst | route-12 sign-off (bench test=latency) |
-| peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | route-12 sign-off (bench test=peak) |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | route-12 sign-off |
-| coverage, lines and branches | 90% | 99.50% and 99.03% | route-12 sign-off |
-| size | planned about 36,000 instances | 88,375 cells, 698,700 um2 at synthesis (82,549 and 653,996 um2 before rows U and H); the specification's unit table, made on the RTL before row R2, replaces the plan | route-12 synthesis |
-| outline | frozen at 2,667.615 x 2,056.63 um | held | route-12 sign-off (placement) |
-| global route overflow, usual 0.2 layer reserve | none | 0 after the tree and repair, 53.9% of all tracks | route-12, runs/12 |
-| detailed routing markers | none | 3 after 13 passes, met1 shorts of signal nets to vssd1 | route-12, runs/12 |
-| antenna rule | no net over | 541 nets after diodes at a 50% margin before detailed routing; the round after it stops with DRT-1231 | route-12 sign-off |
-| DRC, the kit's deck | none | 0 errors (density not checked) | route-12 sign-off |
-| LVS | clean | 10 of 11 items pass; 1 short, vssd1 with the two nets of the router's shorts | route-12 sign-off |
-| setup, slow corner | no negative slack | -1.145 ns (TNS -135.1 ns, 789 endpoints), the beat builder first (route-10: -5.378 ns on the walk loop) | route-12 sign-off |
-| hold, fast corner | no negative slack | functional mode -0.020 ns at ff on one input path (s0_axis_tkeep[2]); shift mode removal -1.029 ns and hold -0.714 ns at ss into the uplink's reset and write-pointer synchronisers | route-12 sign-off |
-| slew at ss, limit 0.75 ns | no pin over | 447 pins over, worst 1.489 ns on a planned fanout tree's buffer (route-10: 873) | route-12 sign-off |
-| clock pin slew at tt | at most 150 ps | passes (route-10: 229 ps) | route-12 sign-off |
-| port registers against the clock mean | within 0.5 ns | clk_core 1.214 ns at ss | route-12 sign-off |
-| insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 2.266 to 4.561 ns, clk_up 2.805 to 3.131 ns at ss; 0.874 to 1.719 and 1.088 to 1.191 ns at ff (extracted, clk_core an estimate) | route-12 clock report |
-| skew outside the schedule | at most 0.6 ns | clk_core 1.730 ns at ss, 0.614 ns at ff | route-12 clock report |
-| context SRAM clocks against their plan | within 0.25 ns of 0.6 ns (ss) and 0.2 ns (ff) early | -0.420 to +0.483 ns at ss, -0.138 to +0.179 ns at ff (extracted, estimate) | route-12 clock report, doc/skew_schedule.rst |
-| clk_cfg against the clk_core mean | within 0.2 ns | -0.088 ns at ss, -0.071 ns at ff | route-12 clock report |
-| hold-buffer area | under 8% of cell area | 0.66%, counting every delay cell | route-12 clock report |
-| scan shift through every chain | every chain shifts | all 8 chains pass | route-12 own checks |
-| no control output unknown after reset | none | passes | route-12 own checks |
-| static IR drop, fed at the met5 strap ends | 3% per rail | 0.50% on vccd1, 0.51% on vssd1 (estimate, 218 mW, SRAMs at 8 mW each) | route-12 sign-off |
-| CI time | about 20 minutes | 12 min 22 s on a clean clone of 9af9d29, beside two layout runs | make ci |
+| uplink payload rate, slowest workload pattern | at least 8,000 Mb/s | 8,039 Mb/s; a legal mix outside the bench (long frames of 16-byte fragments among short frames) is derived at about 6.7 Gb/s since the two-cycle walk (design review row U.1) | route-13 sign-off (bench) |
+| frames dropped with the uplink running, completion queue case | none | 0 (16 before the shared queue) | route-13 sign-off (bench test=stall +cq_share) |
+| longest crossbar stop, release case | within what the intake FIFOs absorb (2 cycles at 8 Gb/s) | 0 cycles beyond one | route-13 sign-off (bench test=stall,release_starve) |
+| last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run, 9 at most by the specification's count since row H | route-13 sign-off (bench) |
+| last beat in to first uplink beat, idle | at most 20 clk_core cycles | 19 cycles measured, 20 at worst | route-13 sign-off (bench test=latency) |
+| peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | route-13 sign-off (bench test=peak) |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | route-13 sign-off |
+| coverage, lines and branches | 90% | 99.50% and 99.03% | route-13 sign-off |
+| size | planned about 36,000 instances | 88,375 cells, 698,700 um2 at synthesis; the specification's unit table, made on the RTL before row R2, replaces the plan | route-13 synthesis |
+| outline | frozen at 2,667.615 x 2,056.63 um | held | route-13 sign-off (placement) |
+| global route overflow, usual 0.2 layer reserve | none | 0 after the tree and repair, 53.9% of all tracks | route-13, runs/13 |
+| detailed routing markers | none | 0 after 19 passes, and 0 after each of the diode round's three reruns | route-13, runs/13 |
+| antenna rule | no net over | 4 nets (541 on route-12) | route-13 sign-off |
+| DRC, the kit's deck | none | 0 errors (density not checked) | route-13 sign-off |
+| LVS | clean | clean, 11 of 11 items on a rerun of the check with route-12's pending row removed | route-13 sign-off |
+| setup, slow corner | no negative slack | -1.036 ns (TNS -143.8 ns, 902 endpoints), the intakes into the page writer first; scan_out[0] and [1] -0.111 ns against their budget | route-13 sign-off |
+| hold | no negative slack | functional mode -0.051 ns at ss, tt and ff on one input path (s0_axis_tkeep[2]); shift mode removal -0.512 ns and hold -0.196 ns at ss into the clk_core reset synchroniser and on that input | route-13 sign-off |
+| slew at ss, limit 0.75 ns | no pin over | 134 pins over, worst 0.988 ns on a context SRAM data input (route-12: 447); one SRAM output 0.2 fF over its load limit | route-13 sign-off |
+| clock pin slew at tt | at most 150 ps | passes | route-13 sign-off |
+| port registers against the clock mean | within 0.5 ns | clk_core 1.246 ns at ss, 0.701 ns at tt | route-13 sign-off |
+| insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 2.266 to 4.594 ns, clk_up 2.809 to 3.136 ns at ss; 0.873 to 1.735 and 1.090 to 1.195 ns at ff (extracted, clk_core an estimate) | route-13 clock report |
+| skew outside the schedule | at most 0.6 ns | clk_core 1.751 ns at ss, 0.631 ns at ff | route-13 clock report |
+| context SRAM clocks against their plan | within 0.25 ns of 0.6 ns (ss) and 0.2 ns (ff) early | -0.419 to +0.505 ns at ss, -0.139 to +0.188 ns at ff (extracted, estimate) | route-13 clock report, doc/skew_schedule.rst |
+| clk_cfg against the clk_core mean | within 0.2 ns | -0.074 ns at ss, -0.064 ns at ff | route-13 clock report |
+| hold-buffer area | under 8% of cell area | 0.70%, counting every delay cell | route-13 clock report |
+| scan shift through every chain | every chain shifts | all 8 chains pass | route-13 own checks |
+| no control output unknown after reset | none | passes | route-13 own checks |
+| static IR drop, fed at the met5 strap ends | 3% per rail | 0.50% on vccd1, 0.51% on vssd1 (estimate, 218 mW, SRAMs at 8 mW each) | route-13 sign-off |
+| CI time | about 20 minutes | 8 min 10 s on a clean clone of 54662c4, beside a layout run | make ci |
 
 ## What is closed and what is open
 
@@ -76,32 +78,30 @@ registered context read (row H), each with its directed test and review
 rows; the testbench with twelve runs against the reference model, mutants
 and coverage; the constraints for both modes; the edge-column floorplan;
 the planned clock structure; chains along the clock leaves that end on
-flops with a reset; DRC with the kit's deck; the hand-off views and their
-read-back at ss, tt and ff (`make handoff`, built from route-12); and a CI
-that runs in 10 to 20 minutes.
+flops with a reset; detailed routing to 0 markers with the diode round
+after it, with routing, DRC (the kit's deck) and LVS clean; the hand-off views and their read-back at ss, tt and ff
+(`make handoff`, built from route-13); and a CI that runs in 8 to 20
+minutes.
 
-Open, with their figures in signoff/pending (route-12 unless named):
+Open, with their figures and the attempts that missed them in
+signoff/pending (route-13):
 
-* Routing, antenna and LVS. The router leaves 3 met1 shorts to vssd1, which
-  LVS sees as one short, and 541 nets break the antenna rule. Every rerun of
-  the detailed router on its own routed database in route-10 and route-12
-  stopped with DRT-1231 on flops' reset pins, so `make signoff` went on with
-  the routes as they stood and build/urm/reports/diode_round.txt says so. A
-  probe on route-12's routes that unrouted the 621 reset nets first got
-  through (1 short left, 39 nets over the antenna rule after one round), and
-  the flow's diode round now does that; no make signoff has run with it yet.
-  The ECO stage (`make eco`) has not been run.
-* Setup (-1.145 ns at ss), led by the beat builder, the intakes into the
-  page writer and the pool's link table, and m_axis_tready into the uplink
-  registers. The page read register of row V would take the read-ahead
-  paths, but with row H it breaks the 20-cycle uplink latency.
-* Shift mode: the repair after the tree buffers scan_clk's branch to
-  clk_up's mux, which undoes the tree stage's balancing (removal -1.029 ns,
-  hold -0.714 ns at ss).
-* The clock tree at ss (4.561 ns against the 3.5 ns cap, 1.730 ns of skew,
-  context SRAM clocks up to 0.483 ns off plan) and the port registers'
-  skew (1.214 ns).
-* Slew (447 pins at ss) and one hold path at ff (-0.020 ns).
+* Setup (-1.036 ns at ss), led by the intakes into the page writer and the
+  pool's link table, m_axis_tready into the uplink registers and the beat
+  builder. The page read register of row V would take the read-ahead
+  paths, but with row H it breaks the 20-cycle uplink latency. The ECO
+  stage (`make eco`) took setup to -0.178 ns by the resizer's own estimate
+  on route-12's routes, but its router was stopped at 1,375 markers, so
+  make signoff does not run it.
+* The clock tree at ss (4.594 ns against the 3.5 ns cap, 1.751 ns of
+  skew) and the port registers' skew (1.246 ns), with one input's hold
+  (-0.051 ns) on the latest registers.
+* Shift mode: removal -0.512 ns into the clk_core reset synchroniser at ss.
+  The balance after the global route met the domains by delaying the
+  earlier ones, where scan_clk's branch to clk_up's mux should reach it as
+  early as the others.
+* Slew (134 pins at ss, led by the context SRAM inputs and their clock
+  buffers), one SRAM output's load, and 4 nets over the antenna rule.
 * The completion queue still drops frames in the review's worst burst at
   32 entries (row CQ-1), and the mix of row U.1 falls short of 8 Gb/s.
 
@@ -134,7 +134,7 @@ matches nothing, an illegal macro or an unconnected supply pin),
 |---|---|
 | `make synth`, `make floorplan`, `make place-first`, `make place`, `make placed` | flow stages into build/urm/, one database each |
 | `make stitched`, `make clock`, `make route`, `make final`, `make gds` | clock leaves and scan chains, clock trees and timing repair, global and detailed routing with diodes before and after it (when the round after detailed routing stops, the flow goes on without its diodes and build/urm/reports/diode_round.txt says why), the final database, DEF and netlist, and the GDS |
-| `make eco`, then `make final ROUTED=6_1_eco` | an ECO round on the routed database against its own extracted parasitics (not run yet) |
+| `make eco`, then `make final ROUTED=6_1_eco` | an ECO round on the routed database against its own extracted parasitics (probed on route-12's routes and stopped in detailed routing; not part of `make signoff`) |
 | `make signoff` | everything from a clean checkout to GDS, the full `signoff run signoff/urm.toml`, then the own checks below; fails if either fails |
 | `make scan-shift` | scan shift simulation through every chain of the final netlist (own check) |
 | `make clock-report` | insertion, skew, schedule and hold-buffer share at each corner of the final database, runs/clock_schedule.rst and the hand-off skew schedule doc/skew_schedule.rst (own check) |
@@ -164,5 +164,5 @@ build folder).
 | flow/ | Yosys and OpenROAD stages, OpenDB scripts for macros, pins, fanout trees, clock leaves, scan replacement and stitching, and the hand-off views (flow/handoff/) |
 | scripts/ | own checks (floorplan, scan shift, clock arrivals, four-state netlist) with their shared gate-level set-up, the unit and congestion measurements, the IR feed-point generator and the stage record |
 | signoff/ | sign-off configuration, locked limits and open items |
-| doc/ | specification, interface, design review, integration notes, skew schedule |
+| doc/ | specification, interface, design review, integration notes, skew schedule, release notes |
 | runs/ | run table, run records, layout pictures, congestion maps and report excerpts |
