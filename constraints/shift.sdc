@@ -16,13 +16,17 @@ set_case_analysis 1 [get_ports test_mode]
 # With scan_en high every scan flop shifts and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester releases every reset before it raises scan_en and holds them
+# inactive for the whole shift (specification, section Test), so no reset
+# edge is timed in this mode. The scan-shift simulation checks it.
+set_case_analysis 1 [get_ports {rst_core_n rst_cfg_n rst_up_n}]
+
 source [file join [file dirname [info script]] environment.sdc]
 
 # port budgets
 source /opt/signoff/sdc.tcl
 
-# Every port but the clock itself is timed against scan_clk. The resets
-# bypass their synchronisers in this mode and are timed like data.
+# Every other port but the clock itself is timed against scan_clk.
 set inputs [get_ports -filter "direction == input && name != scan_clk" *]
 set outputs [all_outputs]
 set outside [at_mean_arrival scan_clk]

@@ -645,6 +645,15 @@ because no synchroniser times its release in test mode. MAX_FRAME,
 WRR_WEIGHT and AGE_TICK take their reset values at a rising edge of scan_clk
 while rst_cfg_n is low, so a cfg reset must span at least one such edge.
 
+A scan test keeps the resets still while the chains shift. With test_mode
+high and scan_en low, the tester asserts rst_core_n, rst_cfg_n and rst_up_n,
+releases them at a falling edge of scan_clk, and raises scan_en at a later
+falling edge. It holds all three resets high for as long as scan_en is high,
+and lowers scan_en before it asserts any of them again. The shift-mode
+constraints rely on this, so no reset edge is timed in shift mode, and the
+scan shift simulation drives this sequence and fails if a reset is low at a
+rising edge of scan_clk while scan_en is high.
+
 
 Figures the testbench checks
 ============================

@@ -1827,6 +1827,14 @@ chain 7 12.8 - 10.3 - 0.38 = 2.1 ns inside the block.
      - every ``urm_clock_mux`` selects scan_clk, resets bypass their
        synchronisers, every clock gate is forced open
 
+The tester releases the three resets with scan_en low and keeps them
+inactive while scan_en is high (interface document, section Test mode).
+Shift mode therefore holds rst_core_n, rst_cfg_n and rst_up_n at 1 by case
+analysis, and no recovery or removal check is made in it. Route-13 showed
+why this has to be stated: with the resets timed as data, their release
+into the core and cfg synchronisers missed removal by 0.51 ns at the slow
+corner once the shift clock tree was balanced.
+
 Each clock mux (``u_mux`` inside ``urm_clock_mux``) is one
 sky130_fd_sc_hd__mux2_2 with test_mode on its select, which the flow sizes up
 to mux2_8 before the clock tree, because the mux2_2 took 1 ns at the slow

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a stitched urm netlist, with Icarus Verilog
 # Seen to fail on a copy of the stitched netlist (3_4_stitch) whose chain 3 skips its first flop (SCD of u_page_pool.link[26] on scan_chain_3_in), with 36 of 64 bits wrong and the output one cycle early.
+# Seen to fail on route-13's final netlist with a copy of the bench that pulls the resets low for one cycle in mid-shift: the reset check and all eight chains fail.
 set -uo pipefail
 
 verdict=SCAN

@@ -14,9 +14,11 @@ module urm_scan_tb;
   logic sent [CHAINS][MAX_CYCLES];
   logic seen [CHAINS][MAX_CYCLES];
   logic [31:0] patterns [CHAINS];
+  bit reset_in_shift;
 
-  // design, in shift mode with the functional clocks stopped
+  // design, in test mode with the functional clocks stopped
   logic rst_n = 1'b0;
+  logic shift_enable = 1'b0;
   logic [7:0] scan_in = 8'h0;
   wire clk_core = 1'b0;
   wire clk_cfg = 1'b0;
@@ -25,7 +27,7 @@ module urm_scan_tb;
   wire rst_cfg_n = rst_n;
   wire rst_up_n = rst_n;
   wire m_axis_tready = 1'b0;
-  wire scan_en = 1'b1;
+  wire scan_en = shift_enable;
   wire test_mode = 1'b1;
 
   `include "urm_dut.svh"
@@ -84,13 +86,16 @@ module urm_scan_tb;
 
   // Inputs change and outputs are sampled at the falling edge of scan_clk,
   // half a period away from the flops. The resets rise there too, because
-  // no synchroniser times their release in test mode.
+  // no synchroniser times their release in test mode. As the tester does, we
+  // release them with scan_en low and raise scan_en one cycle later.
   initial begin : shift
     repeat (RESET_CYCLES) begin
       @(negedge scan_clk);
     end
     rst_n = 1'b1;
-    $display("reset released at %.1f ns, shifting %0d cycles", $realtime, cycles);
+    @(negedge scan_clk);
+    shift_enable = 1'b1;
+    $display("reset released, scan_en raised at %.1f ns, shifting %0d cycles", $realtime, cycles);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge scan_clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -102,6 +107,14 @@ module urm_scan_tb;
     end
     @(negedge scan_clk);
     report();
+  end
+
+  // The shift constraints hold every reset inactive while scan_en is high.
+  always @(posedge scan_clk) begin
+    if (scan_en && !(rst_core_n && rst_cfg_n && rst_up_n)) begin
+      $display("reset asserted during shift at %.1f ns", $realtime);
+      reset_in_shift = 1'b1;
+    end
   end
 
   // report
@@ -140,6 +153,10 @@ module urm_scan_tb;
           $display("  chain %0d output repeats its input at a delay of %0d", chain, delay);
         end
       end
+    end
+    if (reset_in_shift) begin
+      $display("a reset was asserted while scan_en was high");
+      failures++;
     end
     if (failures == 0) begin
       $display("SCAN PASS");
