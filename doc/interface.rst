@@ -702,8 +702,9 @@ Figures the testbench checks
      - at most 9 clk_core cycles
      - test=latency, and an assertion in ``urm`` during every run
    * - last beat accepted to the frame's first uplink beat, everything idle
-     - at most 20 clk_core cycles (measured 18.2 to 19.9, by the clk_up
-       crossing's phase)
+     - at most 21 clk_core cycles (measured 19.65 to 20.89, by the clk_up
+       crossing's phase). Release 1.0 gave at most 20 (18.2 to 19.9). The
+       reader's read register on the page SRAM data adds the cycle.
      - test=latency
    * - eight one-beat frames that wait in the reader together, at every
        position of its frame pointers

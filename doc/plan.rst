@@ -757,7 +757,10 @@ whenever two frames are waiting. They walk on into later frames while their
 rings and the frame queue have room.
 
 Each lane has its own fetcher with its own read address and a read-ahead
-queue of 24 words, in which the reads still in flight (two cycles) count. A
+queue of 24 words, in which the reads still in flight (three cycles) count.
+The page SRAM gives its data after the falling edge, so each lane first
+registers it in a 32-bit read register placed beside the page column, and the
+queue entry takes it from there in the next cycle. A
 fetcher reads its lane's next word of the frame, or of a later frame, whenever
 its queue has room. It goes through the two rings in frame order, moving to
 the other ring after a frame's last page, which its descriptor marks. A
@@ -1267,7 +1270,7 @@ traffic lasts, until the pool ran out. So a read-ahead larger than 6 words is
 needed under either reading, and ours sets its size.
 
 **Sizes.** The read-ahead is 24 words a lane. That covers the 17.8 with the
-two reads in flight, which count against the queue but are not yet usable,
+three reads in flight, which count against the queue but are not yet usable,
 and a little margin. The descriptor rings must let the busy lane of the next
 run fetch its first 24 words before that run starts. That lane holds two
 words of every page of its run, so they lie in 12 pages, and with the pages
@@ -2578,6 +2581,10 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        the tail
    * - count pointer
      - one cycle from C through link[C], a 128:1 mux of 7 bits, back into C
+   * - page SRAM read to the reader's read register
+     - half a cycle, the wire from the read pins on the east side of the
+       page column into 32 flops a lane beside it, with no logic. The
+       queue entries then have a full cycle from the read register.
    * - page walk
      - two cycles, each register to register. The first runs from the walk
        page copies through a 16:1 mux of 13 bits in each slice and the slice

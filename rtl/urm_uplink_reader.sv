@@ -295,6 +295,7 @@ module urm_uplink_reader
   logic [LANES-1:0] lane_issue;
   logic [LANES-1:0] lane_advance;
   logic [LANES-1:0] read_arriving;
+  logic [LANES-1:0] read_captured;
 
   // read-ahead queues, entry e in bank e mod 4 and row e / 4
   logic [31:0] ahead_entry [LANES][4][AHEAD_ROWS];
@@ -319,7 +320,7 @@ module urm_uplink_reader
       lane_final[l] = (lane_line[l] == 2'd3) || ((lane_word[l] + 4'd4) > lane_descriptor[l].last_word);
 
       // reads in flight count against the queue
-      lane_credit[l] = ((AHEAD_COUNT_W + 1)'(ahead_count[l]) + (AHEAD_COUNT_W + 1)'(ram_read_enable[l]) + (AHEAD_COUNT_W + 1)'(read_arriving[l])) < (AHEAD_COUNT_W + 1)'(AHEAD);
+      lane_credit[l] = ((AHEAD_COUNT_W + 1)'(ahead_count[l]) + (AHEAD_COUNT_W + 1)'(ram_read_enable[l]) + (AHEAD_COUNT_W + 1)'(read_arriving[l]) + (AHEAD_COUNT_W + 1)'(read_captured[l])) < (AHEAD_COUNT_W + 1)'(AHEAD);
       lane_issue[l] = lane_descriptor_valid[l] && lane_has_word[l] && lane_credit[l];
       lane_advance[l] = lane_descriptor_valid[l] && (!lane_has_word[l] || (lane_issue[l] && lane_final[l]));
 
@@ -343,6 +344,7 @@ module urm_uplink_reader
       ram_read_enable <= '0;
       ram_read_address <= '0;
       read_arriving <= '0;
+      read_captured <= '0;
       ahead_head <= '0;
       ahead_tail <= '0;
       ahead_count <= '0;
@@ -358,35 +360,56 @@ module urm_uplink_reader
           lane_line[l] <= lane_line[l] + 1'b1;
         end
 
-        // the SRAM takes the address at the next edge and its data is registered one edge later
+        // The SRAM takes the address at the next edge and its data, which
+        // comes after the falling edge, is registered beside the page column
+        // one edge later. The queue entry takes it in the cycle after that.
         ram_read_enable[l] <= lane_issue[l];
         if (lane_issue[l]) begin
           ram_read_address[l] <= {lane_descriptor[l].page, lane_line[l]};
         end
         read_arriving[l] <= ram_read_enable[l];
+        read_captured[l] <= read_arriving[l];
 
-        if (read_arriving[l]) begin
+        if (read_captured[l]) begin
           ahead_tail[l] <= ahead_index(ahead_tail[l], 3'd1);
         end
         ahead_head[l] <= ahead_index(ahead_head[l], lane_pop[l]);
-        ahead_count[l] <= ahead_count[l] + AHEAD_COUNT_W'(read_arriving[l]) - AHEAD_COUNT_W'(lane_pop[l]);
+        ahead_count[l] <= ahead_count[l] + AHEAD_COUNT_W'(read_captured[l]) - AHEAD_COUNT_W'(lane_pop[l]);
 
         for (int r = 0; r < RINGS; r++) begin
           assert ((descriptor_lane[l][r] - descriptor_release[r]) <= descriptor_held[r]) else $error("lane fetcher outside its descriptor ring");
         end
-        assert (!(read_arriving[l] && ahead_count[l] == AHEAD_COUNT_W'(AHEAD) && lane_pop[l] == '0)) else $error("read-ahead queue overflow");
+        assert (!(read_captured[l] && ahead_count[l] == AHEAD_COUNT_W'(AHEAD) && lane_pop[l] == '0)) else $error("read-ahead queue overflow");
         assert ((AHEAD_COUNT_W + 1)'(lane_pop[l]) <= (AHEAD_COUNT_W + 1)'(ahead_count[l])) else $error("read-ahead queue underflow");
       end
     end
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic read_clk;
+    logic [31:0] read_word;
+
+    urm_clock_gate u_read_gate (
+      .clk(clk),
+      .enable(read_arriving[l]),
+      .test_enable(scan_en),
+      .gated_clk(read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_word <= '0;
+      end else begin
+        read_word <= ram_read_data[l];
+      end
+    end
+
     for (genvar e = 0; e < AHEAD; e++) begin : g_entry
       logic entry_clk;
 
       urm_clock_gate u_clock_gate (
         .clk(clk),
-        .enable(read_arriving[l] && (ahead_tail[l] == AHEAD_W'(e))),
+        .enable(read_captured[l] && (ahead_tail[l] == AHEAD_W'(e))),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
       );
@@ -397,7 +420,7 @@ module urm_uplink_reader
         if (!rst_n) begin
           stored <= '0;
         end else begin
-          stored <= ram_read_data[l];
+          stored <= read_word;
         end
       end
 
