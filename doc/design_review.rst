@@ -783,6 +783,18 @@ written. Rows A to C come from a second reading of the fixed plan.
        -3.922 ns at 1,703 endpoints at the estimate (ideal clocks, before
        timing repair).
      - test=latency (at most 21 cycles), make bench, the next layout run
+   * - V.1
+     - Route-13's placement (ideal clocks, ss, before timing repair) misses
+       by 4.209 ns at 816 endpoints from the reader's descriptor release
+       pointers into the pool's link table. The freed page went through the
+       16:1 descriptor mux and the ring select, across the page column, into
+       the write decode of all 128 links in one cycle.
+     - serious
+     - The reader registers the freed page and its valid, so the pool's
+       decode starts from a flop. A page returns to the free list one cycle
+       later, which no figure of the interface sees.
+     - make bench (test=exhaust, test=stall, test=release_starve and the
+       free count of 123 in STATUS), the next layout run
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows

@@ -803,7 +803,9 @@ queue heads in frame order, from the ring of the frame's parity, and two words o
 that lane's first two entries. It writes one beat a cycle into the FIFO, and
 the next frame's first beat can follow in the next cycle. Each page goes back
 to the pool after its last word has been taken and every fetcher has moved
-past it. frame_done pulses with the channel and byte count when a frame's last
+past it. The page leaves the reader from a register, a cycle after its
+descriptor is released, because the pool's link table is on the far side of
+the page column. frame_done pulses with the channel and byte count when a frame's last
 beat enters the FIFO.
 
 When the uplink side stops (uplink_running low), the reader writes no more
@@ -2576,9 +2578,9 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
      - one cycle from the head register, through the 128:1 mux of 7 bits
        that reads link[head] and the allocation grant, back into head
    * - release splice
-     - one cycle from the queue's read pointer and the tail register, through
-       the oldest entry and the reader's page, into link[tail], link[R] and
-       the tail
+     - one cycle from the queue's read pointer, the tail register and the
+       reader's release register, through the oldest entry, into link[tail],
+       link[R] and the tail
    * - count pointer
      - one cycle from C through link[C], a 128:1 mux of 7 bits, back into C
    * - page SRAM read to the reader's read register

@@ -743,15 +743,19 @@ module urm_uplink_reader
   end
 
   assign release_ring = release_pending[!build_ring] ? !build_ring : build_ring;
-  assign release_valid = |release_pending;
-  assign release_page = descriptor[release_ring][descriptor_release[release_ring][DESCRIPTOR_W-2:0]].page;
 
+  // The freed page leaves from a flop, a cycle after its descriptor is
+  // released, because the pool's link table lies across the page column.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       descriptor_release <= '0;
+      release_valid <= 1'b0;
+      release_page <= '0;
     end else begin
-      if (release_valid) begin
+      release_valid <= |release_pending;
+      if (|release_pending) begin
         descriptor_release[release_ring] <= descriptor_release[release_ring] + 1'b1;
+        release_page <= descriptor[release_ring][descriptor_release[release_ring][DESCRIPTOR_W-2:0]].page;
       end
       assert (build_ring == frame_read[0]) else $error("builder in the ring of another frame");
     end
