@@ -780,6 +780,26 @@ written. Rows A to C come from a second reading of the fixed plan.
        cycles against the 20 of the interface (test=latency fails), so it
        is not in the RTL. It needs a cycle found elsewhere on that path.
      - test=latency, on a merge of this change with row H
+   * - W
+     - Route-13's extracted slow-corner setup report misses by 1.036 ns from
+       channel 0's FIFO count to the page writer's round-robin pointer and
+       by 0.914 ns to lane 0's merge register beside the page column. The
+       count and the head window pass about 4.5 ns of slot logic in the
+       intake (word flags, fragment end, carry, cut and lane rotation)
+       before the wire to the writer. On route-13's placement the count
+       stands 588 um from the pointer and 1,670 um from the merge register.
+       The first path also holds 6.8 ns in a chain of 28 buffers that the
+       repair after the clock tree put beside the pointer.
+     - serious
+     - Each intake registers its slot decision (request, lanes, carried
+       lanes, head word flags and cuts), formed at every edge from the
+       state that the edge loads. The port's beat picks one of three
+       decisions and the pool's empty flag enters through one gate at the
+       register. Slots are offered and granted in the same cycles, so
+       nothing seen at the ports changes.
+     - the intake's assertion that the register equals the decision of the
+       current state, make bench (test=peak, test=latency), make synth and
+       a slow-corner STA of its netlist, the next layout run
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows
@@ -793,7 +813,8 @@ reads it. Row G was found on the placement estimate of the RTL after the
 release-path change. Row T was found in the setup report of route-5, the
 layout run with row G's fix. Rows H and U were found in the extracted
 setup report of route-10, and rows U.1 and U.2 in the bench runs of
-row U's first fixes, and row V in the same report. Rows FP to FP-12 come from the review of the
+row U's first fixes, and row V in the same report. Row W was found in the
+extracted setup report of route-13. Rows FP to FP-12 come from the review of the
 redesigned floorplan and clock structure, and the figures in their
 fixes from the placement
 estimate of the frozen RTL. Row R2 was fixed by a later change to the

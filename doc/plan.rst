@@ -195,6 +195,38 @@ that takes two, a beat accepted in that cycle goes to window position 1.
 The window holds no tuser, so a carried start reads its context and flags
 from the FIFO entry of its first word, which only loads registers.
 
+**The registered decision.** What a slot takes is decided from the FIFO
+count, the window's last flags, the fragment's state, the page room, the
+spare and the waiting operation. Each intake keeps that decision in a
+register of its own: the request, the lanes that the slot writes, the lanes
+that carry the next fragment, and the head words' valid, last and carried
+flags that the pops and the booking use. At every edge the register loads the
+decision for the state that the same edge loads, so it always equals what the
+current state gives, and the page writer sees each intake's request and
+lanes straight from flops. An assertion in the intake compares the register
+with the decision formed from the current state in every cycle.
+
+Three inputs of the next state come late, and each enters near the register.
+The writer's grant selects the state after the pop or the kept one, as it
+selects the window. The beat on the port arrives 5.8 ns into the cycle, so
+the decision is formed three times from the state without the beat (no beat,
+a beat without tlast, a beat with tlast), and the beat picks one of the
+three at the register. The pool's empty flag reaches only the request and
+the two cut flags, through one gate. When the spare is missing, the lanes
+leave out the words beyond the page whether or not the pool is empty,
+because without the spare a slot is offered only as a cut. So the lanes
+differ from the combinational ones only in cycles without a request, which
+the writer does not read.
+
+For example, channel 0 holds three words of a fragment, and its fourth beat
+is on the port in cycle n - 1 and accepted at edge n. At edge n the register
+loads the copy formed for a beat without tlast, which sees four words, and
+the slot is requested in cycle n, the cycle in which the combinational
+request came before. Slots are offered and granted in the same cycles as
+before, so the completion latency budget, the peak burst and every bench
+figure stay as they were (see Completion latency and Peak burst before
+tready falls).
+
 **The next fragment in the same slot.** A slot holds at most one fragment
 end. When its words reach the last word of a fragment F, the slot goes on
 with the first words of the channel's next fragment G that are already in the
@@ -2050,6 +2082,57 @@ gives the following. The SRAM clock is ideal here, without its schedule.
 The extra stage, the third forwarded word and the B4 address add about 130
 flops and two clock gates to each bank, 2.2% of the area in all.
 
+A seventh change registers each intake's slot decision, because route-13's
+extracted slow-corner setup report missed by 1.036 ns from channel 0's FIFO
+count to the page writer's round-robin pointer and by 0.914 ns to lane 0's
+merge register (see Write slots and the page writer, and design review row
+W). On route-13's placed database the count stands at (857, 826) um, the
+pointer at (1298, 972) and the merge register at (1913, 159) beside the
+page column, 588 and 1,670 um away (Manhattan) across a logic region 1,405
+um wide, and about 4.5 ns of the sign-off path lay in the intake's slot logic
+before the wire to the writer. Nothing seen at the ports changes. The same
+timing setup as above, on route-13's synthesised netlist (commit 54662c4)
+and make synth's netlist of this change, gives the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - Before
+     - After
+   * - intake registers to the writer's round-robin pointer
+     - 23 cells, 5.87 ns (FIFO count)
+     - 15 cells, 3.15 ns (slot request)
+   * - intake registers to the writer's merge data registers
+     - 32 cells, 8.07 ns (FIFO count)
+     - 14 cells, 6.05 ns (read pointer)
+   * - intake registers to the writer's merge address registers
+     - 32 cells, 8.02 ns (FIFO count)
+     - 22 cells, 5.96 ns (slot request)
+   * - intake registers through the writer's grant back into an intake
+     - 30 cells, 8.04 ns
+     - 38 cells, 7.93 ns
+   * - channel ports into the intakes (input delay included)
+     - 9.28 ns (head window)
+     - 9.48 ns (head window), 8.27 ns (slot decision)
+   * - pool and crossbar registers into the intakes
+     - 7.11 and 7.50 ns
+     - 7.34 and 7.54 ns
+   * - synthesised netlist
+     - 88,375 cells, 698,700 um2
+     - 89,255 cells, 706,410 um2
+
+The request now reaches the pointer from a flop, and the merge data
+registers' worst path starts at the word select of the read pointer. The
+loop through the grant is as long as before, since the decision that the
+request formed ahead of the wire now follows the grant inside the intake,
+where the state after the pop and the kept state are formed before the grant
+arrives. In the synthesis that keeps the hierarchy the four intakes grow
+from 17,083 cells and 126,142 um2 to 17,538 cells and 130,630 um2, and the
+writer stays at 1,818 cells and 15,994 um2. The bench gives the same
+figures as before. The layout has not been run on this RTL.
+
 SRAM columns
 ------------
 
@@ -2178,7 +2261,7 @@ flat, with 67,565 cells of 525,490 um2. The units below add up to
    * - page pool (128 pages, link table with ten write ports, free list,
        release queue)
      - 150,521
-   * - four intakes
+   * - four intakes (130,630 after the seventh change under RTL freeze)
      - 108,547
    * - uplink reader
      - 75,831
@@ -2581,11 +2664,18 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
      - one cycle from the head, the tail and the queue's read pointer,
        through link[head] and two 7-bit compares with the next tail, which
        the allocation grant selects between, into the pool's flag and across
-       the die into each intake's no_page
+       the die into each intake's no_page, and through one more gate into
+       its slot decision register
    * - write slot
-     - one cycle from the intake's registers (FIFO head window, spare and
-       no_page, page room) through the slot's lanes, the writer's grant and
-       the lane merge into the merge registers
+     - one cycle from the intake's slot decision register (request and
+       lanes) through the writer's grant and the lane merge into the merge
+       registers. The words and addresses come from the FIFO entries and the
+       page registers through the lane rotation only
+   * - slot decision
+     - one cycle from the slot decision register through the writer's grant
+       and back, the pop, the next FIFO count and window, and the decision
+       itself, into the slot decision register. The grant only selects
+       between two states that are formed before it arrives
    * - write port
      - one cycle from the merge registers, a wire across the die, into the
        port registers beside the page column
@@ -2597,9 +2687,10 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
      - 9 clk_core cycles without contention (all 9 budgeted, see above)
    * - west ports
      - 5.8 ns in and out against clk_core, leaving 12.86 - 5.8 - 0.39 =
-       6.67 ns inside. Inputs go straight into the intake FIFO, and into
-       its head window through the keep check and byte count and one 2:1
-       mux. sN_axis_tready comes from a flop.
+       6.67 ns inside. Inputs go straight into the intake FIFO, into its
+       head window through the keep check and byte count and one 2:1 mux,
+       and into its slot decision register through a 3:1 select of
+       decisions formed without the beat. sN_axis_tready comes from a flop.
    * - east ports
      - 6.4 ns against clk_up, leaving 12.8 - 6.4 - 0.38 = 6.0 ns inside. The
        outputs come straight from flops, and m_axis_tready feeds only the

@@ -158,7 +158,6 @@ module urm_intake
   // head words of the current fragment
   logic [11:0] head_user;
   logic [SLOT_WORDS-1:0] word_ok;
-  logic no_last_before;
   logic [SLOT_WORDS-1:0] word_last;
   logic fragment_end;
 
@@ -168,19 +167,6 @@ module urm_intake
 
   assign head_user = fifo_entries[read_pointer].user;
 
-  always_comb begin
-    no_last_before = 1'b1;
-    for (int j = 0; j < SLOT_WORDS; j++) begin
-      word_ok[j] = no_last_before && (fifo_count > 4'(j));
-      no_last_before = no_last_before && !window[j].last;
-    end
-    for (int j = 0; j < SLOT_WORDS; j++) begin
-      word_last[j] = word_ok[j] && window[j].last;
-    end
-  end
-
-  assign fragment_end = |word_last;
-
   // Word j of a slot needs the next page when beyond_page[j] is set. It is
   // registered because it starts the slot request path.
   logic [4:0] position;
@@ -188,49 +174,118 @@ module urm_intake
 
   assign position = fragment_active ? progress.page_words : 5'd0;
 
+  // slot decision inputs
+  typedef struct packed {
+    logic [3:0] count;
+    logic [SLOT_WORDS-1:0] last;
+    logic fragment_active;
+    logic dropping;
+    logic [SLOT_WORDS-1:0] beyond_page;
+    logic spare_valid;
+    logic input_gap;
+    logic op_valid;
+    logic [1:0] lane_pointer;
+  } slot_state_t;
+
+  // slot decision
+  typedef struct packed {
+    logic [SLOT_WORDS-1:0] word_ok;
+    logic [SLOT_WORDS-1:0] word_last;
+    logic [SLOT_WORDS-1:0] next_ok;
+    logic request;
+    logic cut_in_slot;
+    logic cut_without_slot;
+    logic [LANES-1:0] lane_valid;
+    logic [LANES-1:0] lane_carried;
+  } slot_decision_t;
+
+  // The cuts here still lack the pool's empty flag, which is applied after
+  // the call, and the request lacks the cut.
+  function automatic slot_decision_t decide_slot(slot_state_t state);
+    slot_decision_t result;
+    logic no_last_before;
+    logic fragment_end;
+    logic crossing;
+    logic spare_missing;
+    logic carry;
+    logic end_seen;
+    logic next_open;
+    logic [SLOT_WORDS-1:0] own_take;
+    logic [SLOT_WORDS-1:0] take;
+    logic [1:0] word_index;
+
+    // words of the current fragment
+    no_last_before = 1'b1;
+    for (int j = 0; j < SLOT_WORDS; j++) begin
+      result.word_ok[j] = no_last_before && (state.count > 4'(j));
+      no_last_before = no_last_before && !state.last[j];
+    end
+    result.word_last = result.word_ok & state.last;
+    fragment_end = |result.word_last;
+
+    // spare page
+    crossing = |(result.word_ok & state.beyond_page);
+    spare_missing = result.word_ok[0] && !state.dropping && (!state.fragment_active || crossing) && !state.spare_valid;
+
+    // The next fragment can follow the end in the same slot only while the
+    // spare is free for it, so not when the ending fragment opened a page in
+    // this slot or started in it. Its own last word always waits for a later
+    // slot, which keeps one op per slot.
+    carry = fragment_end && state.fragment_active && !state.dropping && !crossing && state.spare_valid;
+    end_seen = 1'b0;
+    next_open = 1'b1;
+    for (int j = 0; j < SLOT_WORDS; j++) begin
+      result.next_ok[j] = carry && end_seen && next_open && (state.count > 4'(j)) && !state.last[j];
+      if (end_seen && state.last[j]) begin
+        next_open = 1'b0;
+      end
+      end_seen = end_seen || result.word_last[j];
+    end
+
+    // With no page left the words that still fit are written and the rest
+    // of the fragment is dropped. A cut at a fragment start or on a full
+    // page writes nothing, so it takes effect without a slot.
+    result.request = result.word_ok[0] && !state.dropping && !spare_missing && (result.word_ok[3] || fragment_end || state.input_gap) && !(fragment_end && state.op_valid);
+    result.cut_in_slot = spare_missing && state.fragment_active && !state.beyond_page[0];
+    result.cut_without_slot = spare_missing && !(state.fragment_active && !state.beyond_page[0]);
+
+    // The lanes leave out the words beyond the page whenever the spare is
+    // missing, not only when the pool is empty. Without the spare a slot is
+    // offered only as a cut, so the lanes differ only when nothing is asked.
+    own_take = result.word_ok & ~(state.beyond_page & {SLOT_WORDS{spare_missing}});
+    take = own_take | result.next_ok;
+    for (int lane = 0; lane < LANES; lane++) begin
+      word_index = 2'(lane) - state.lane_pointer;
+      result.lane_valid[lane] = take[word_index] && !state.dropping;
+      result.lane_carried[lane] = result.next_ok[word_index];
+    end
+    return result;
+  endfunction
+
+  // The decision is registered from the next state (below), so that the
+  // page writer sees the request and its lanes straight from flops.
+  slot_decision_t decision;
+
+  assign word_ok = decision.word_ok;
+  assign word_last = decision.word_last;
+  assign fragment_end = |word_last;
+
   // spare page and cut
   logic crossing;
-  logic spare_missing;
   logic no_page;
-  logic cut;
   logic cut_slot;
   logic cut_now;
 
   assign crossing = |(word_ok & beyond_page);
-  assign spare_missing = word_ok[0] && !dropping && (!fragment_active || crossing) && !spare_valid;
+  assign cut_slot = decision.cut_in_slot;
+  assign cut_now = decision.cut_without_slot;
 
-  // The next fragment can follow the end in the same slot only while the
-  // spare is free for it, so not when the ending fragment opened a page in
-  // this slot or started in it. Its own last word always waits for a later
-  // slot, which keeps one op per slot.
-  logic carry;
+  // next fragment in the slot
   logic [SLOT_WORDS-1:0] next_ok;
   logic carrying;
 
-  assign carry = fragment_end && fragment_active && !dropping && !crossing && spare_valid;
-
-  always_comb begin
-    logic end_seen;
-    logic next_open;
-    end_seen = 1'b0;
-    next_open = 1'b1;
-    for (int j = 0; j < SLOT_WORDS; j++) begin
-      next_ok[j] = carry && end_seen && next_open && (fifo_count > 4'(j)) && !window[j].last;
-      if (end_seen && window[j].last) begin
-        next_open = 1'b0;
-      end
-      end_seen = end_seen || word_last[j];
-    end
-  end
-
+  assign next_ok = decision.next_ok;
   assign carrying = |next_ok;
-
-  // With no page left the words that still fit are written and the rest of
-  // the fragment is dropped. A cut at a fragment start or on a full page
-  // writes nothing, so it takes effect without a slot.
-  assign cut = spare_missing && no_page;
-  assign cut_slot = cut && fragment_active && !beyond_page[0];
-  assign cut_now = cut && !cut_slot;
 
   // words taken by the slot or the drop
   logic [SLOT_WORDS-1:0] own_take;
@@ -255,7 +310,7 @@ module urm_intake
   logic cross_now;
   logic start_fragment;
 
-  assign slot_request = cut_slot || (word_ok[0] && !dropping && !spare_missing && (word_ok[3] || fragment_end || input_gap) && !(fragment_end && op_valid));
+  assign slot_request = decision.request;
   assign slot_taken = slot_request && slot_grant;
   assign drop_pop = dropping && word_ok[0] && !(fragment_end && op_valid);
   assign popping = slot_taken || drop_pop;
@@ -275,15 +330,15 @@ module urm_intake
       logic [PAGE_W-1:0] lane_page;
       word_index = 2'(lane) - lane_pointer;
       page_line = 3'((position + 5'(word_index)) >> 2);
-      if (next_ok[word_index]) begin
+      if (decision.lane_carried[lane]) begin
         page_line = 3'd0;
       end
-      if (!fragment_active || page_line[2] || next_ok[word_index]) begin
+      if (!fragment_active || page_line[2] || decision.lane_carried[lane]) begin
         lane_page = spare_page;
       end else begin
         lane_page = current_page;
       end
-      slot.lane_valid[lane] = take[word_index] && !dropping;
+      slot.lane_valid[lane] = decision.lane_valid[lane];
       slot.address[lane] = {lane_page, page_line[1:0]};
       slot.data[lane] = fifo_entries[3'(read_pointer + 3'(word_index))].data;
     end
@@ -301,13 +356,22 @@ module urm_intake
     end
   end
 
+  logic [SLOT_WORDS-1:0] beyond_page_next;
+
+  always_comb begin
+    beyond_page_next = beyond_page;
+    if (slot_taken) begin
+      beyond_page_next = (fragment_active && !cut_slot && !taken_end) ? beyond_after_slot : '0;
+    end else if (cut_now || fragment_done) begin
+      beyond_page_next = '0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beyond_page <= '0;
-    end else if (slot_taken) begin
-      beyond_page <= (fragment_active && !cut_slot && !taken_end) ? beyond_after_slot : '0;
-    end else if (cut_now || fragment_done) begin
-      beyond_page <= '0;
+    end else begin
+      beyond_page <= beyond_page_next;
     end
   end
 
@@ -443,6 +507,31 @@ module urm_intake
     end
   end
 
+  logic fragment_active_next;
+  logic dropping_next;
+  logic [1:0] lane_pointer_next;
+
+  always_comb begin
+    fragment_active_next = fragment_active;
+    if (slot_taken && carrying) begin
+      fragment_active_next = 1'b1;
+    end else if (fragment_done) begin
+      fragment_active_next = 1'b0;
+    end else if (start_fragment) begin
+      fragment_active_next = 1'b1;
+    end
+    dropping_next = dropping;
+    if (fragment_done) begin
+      dropping_next = 1'b0;
+    end else if (cut_now || (slot_taken && cut_slot)) begin
+      dropping_next = 1'b1;
+    end
+    lane_pointer_next = lane_pointer;
+    if (slot_taken) begin
+      lane_pointer_next = lane_pointer + 2'(take_count);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fragment_active <= 1'b0;
@@ -451,26 +540,14 @@ module urm_intake
       current_page <= '0;
       lane_pointer <= 2'd0;
     end else begin
-      if (slot_taken && carrying) begin
-        fragment_active <= 1'b1;
-      end else if (fragment_done) begin
-        fragment_active <= 1'b0;
-      end else if (start_fragment) begin
-        fragment_active <= 1'b1;
-      end
-      if (fragment_done) begin
-        dropping <= 1'b0;
-      end else if (cut_now || (slot_taken && cut_slot)) begin
-        dropping <= 1'b1;
-      end
+      fragment_active <= fragment_active_next;
+      dropping <= dropping_next;
+      lane_pointer <= lane_pointer_next;
       if (start_fragment) begin
         has_pages <= !cut_now;
       end
       if (slot_taken && (!fragment_active || cross_now || carrying)) begin
         current_page <= spare_page;
-      end
-      if (slot_taken) begin
-        lane_pointer <= lane_pointer + 2'(take_count);
       end
     end
   end
@@ -492,8 +569,13 @@ module urm_intake
   end
 
   // The pool's empty flag comes from across the die. It is registered here
-  // together with the spare, so that the cut and the slot request start
-  // from a flop of this intake.
+  // together with the spare, and it reaches the slot decision's register
+  // through one gate, so that the cut and the slot request start from flops
+  // of this intake.
+  logic no_page_next;
+
+  assign no_page_next = !spare_valid_next && pool_empty_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spare_valid <= 1'b0;
@@ -501,7 +583,7 @@ module urm_intake
       no_page <= 1'b0;
     end else begin
       spare_valid <= spare_valid_next;
-      no_page <= !spare_valid_next && pool_empty_next;
+      no_page <= no_page_next;
       if (alloc_grant) begin
         spare_page <= alloc_page;
       end
@@ -515,6 +597,8 @@ module urm_intake
   word_flags_t [FIFO_DEPTH-1:0] stored_flags;
   word_flags_t [FIFO_DEPTH-1:0] rotated_flags;
   logic [2:0] input_offset;
+  word_flags_t [SLOT_WORDS-1:0] stored_kept;
+  word_flags_t [SLOT_WORDS-1:0] stored_after_pop;
   word_flags_t [SLOT_WORDS-1:0] window_kept;
   word_flags_t [SLOT_WORDS-1:0] window_after_pop;
 
@@ -529,11 +613,13 @@ module urm_intake
       rotated_flags[k] = stored_flags[3'(read_pointer + 3'(k))];
     end
     for (int j = 0; j < SLOT_WORDS; j++) begin
-      window_kept[j] = rotated_flags[j];
+      stored_kept[j] = rotated_flags[j];
+      stored_after_pop[j] = rotated_flags[3'(take_count + 3'(j))];
+      window_kept[j] = stored_kept[j];
       if (accept && (input_offset == 3'(j))) begin
         window_kept[j] = input_flags;
       end
-      window_after_pop[j] = rotated_flags[3'(take_count + 3'(j))];
+      window_after_pop[j] = stored_after_pop[j];
       if (accept && (input_offset == 3'(take_count + 3'(j)))) begin
         window_after_pop[j] = input_flags;
       end
@@ -620,13 +706,15 @@ module urm_intake
     end
   end
 
+  logic op_valid_next;
+
+  assign op_valid_next = fragment_done || (op_valid && !op_ready);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid <= 1'b0;
-    end else if (fragment_done) begin
-      op_valid <= 1'b1;
-    end else if (op_ready) begin
-      op_valid <= 1'b0;
+    end else begin
+      op_valid <= op_valid_next;
     end
   end
 
@@ -725,7 +813,96 @@ module urm_intake
     end
   end
 
+  // Slot decision for the next cycle, from the state that this edge loads.
+  // The beat on the port arrives 5.8 ns into the cycle, so the decision is
+  // formed without a beat and for a beat with and without tlast, and the
+  // beat picks one of the three at the end.
+  logic [3:0] count_without_beat;
+  slot_state_t state_without_beat;
+  slot_state_t state_with_word;
+  slot_state_t state_with_last;
+  slot_decision_t decision_without_beat;
+  slot_decision_t decision_with_word;
+  slot_decision_t decision_with_last;
+  slot_decision_t decision_next;
+
+  assign count_without_beat = popping ? fifo_count - 4'(take_count) : fifo_count;
+
+  always_comb begin
+    for (int j = 0; j < SLOT_WORDS; j++) begin
+      state_without_beat.last[j] = popping ? stored_after_pop[j].last : stored_kept[j].last;
+    end
+    state_without_beat.count = count_without_beat;
+    state_without_beat.fragment_active = fragment_active_next;
+    state_without_beat.dropping = dropping_next;
+    state_without_beat.beyond_page = beyond_page_next;
+    state_without_beat.spare_valid = spare_valid_next;
+    state_without_beat.input_gap = 1'b1;
+    state_without_beat.op_valid = op_valid_next;
+    state_without_beat.lane_pointer = lane_pointer_next;
+
+    state_with_word = state_without_beat;
+    state_with_word.count = count_without_beat + 4'd1;
+    state_with_word.input_gap = 1'b0;
+    state_with_last = state_with_word;
+    for (int j = 0; j < SLOT_WORDS; j++) begin
+      if (count_without_beat == 4'(j)) begin
+        state_with_word.last[j] = 1'b0;
+        state_with_last.last[j] = 1'b1;
+      end
+    end
+  end
+
+  assign decision_without_beat = decide_slot(state_without_beat);
+  assign decision_with_word = decide_slot(state_with_word);
+  assign decision_with_last = decide_slot(state_with_last);
+
+  always_comb begin
+    if (!accept) begin
+      decision_next = decision_without_beat;
+    end else if (s_axis_tlast) begin
+      decision_next = decision_with_last;
+    end else begin
+      decision_next = decision_with_word;
+    end
+    decision_next.request = decision_next.request || (decision_next.cut_in_slot && no_page_next);
+    decision_next.cut_in_slot = decision_next.cut_in_slot && no_page_next;
+    decision_next.cut_without_slot = decision_next.cut_without_slot && no_page_next;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision <= '0;
+    end else begin
+      decision <= decision_next;
+    end
+  end
+
+  // the decision that the current state gives, for the check below
+  slot_state_t state_now;
+  slot_decision_t decision_check;
+
+  always_comb begin
+    for (int j = 0; j < SLOT_WORDS; j++) begin
+      state_now.last[j] = window[j].last;
+    end
+    state_now.count = fifo_count;
+    state_now.fragment_active = fragment_active;
+    state_now.dropping = dropping;
+    state_now.beyond_page = beyond_page;
+    state_now.spare_valid = spare_valid;
+    state_now.input_gap = input_gap;
+    state_now.op_valid = op_valid;
+    state_now.lane_pointer = lane_pointer;
+    decision_check = decide_slot(state_now);
+    decision_check.request = decision_check.request || (decision_check.cut_in_slot && no_page);
+    decision_check.cut_in_slot = decision_check.cut_in_slot && no_page;
+    decision_check.cut_without_slot = decision_check.cut_without_slot && no_page;
+  end
+
   // invariants
+  assert property (@(posedge clk) disable iff (!rst_n) decision == decision_check)
+    else $error("intake: slot decision out of step with the FIFO");
   assert property (@(posedge clk) disable iff (!rst_n) !(pending_valid && (leave_offer || end_offer)))
     else $error("intake: page close while one is pending");
   assert property (@(posedge clk) disable iff (!rst_n) !(op_load && op_valid))
