@@ -212,7 +212,7 @@ selects the window. The beat on the port arrives 5.8 ns into the cycle, so
 the decision is formed three times from the state without the beat (no beat,
 a beat without tlast, a beat with tlast), and the beat picks one of the
 three at the register. The pool's empty flag reaches only the request and
-the two cut flags, through one gate. When the spare is missing, the lanes
+the two cut flags, one gate beyond the one that loads no_page. When the spare is missing, the lanes
 leave out the words beyond the page whether or not the pool is empty,
 because without the spare a slot is offered only as a cut. So the lanes
 differ from the combinational ones only in cycles without a request, which
@@ -2132,6 +2132,15 @@ arrives. In the synthesis that keeps the hierarchy the four intakes grow
 from 17,083 cells and 126,142 um2 to 17,538 cells and 130,630 um2, and the
 writer stays at 1,818 cells and 15,994 um2. The bench gives the same
 figures as before. The layout has not been run on this RTL.
+
+The mutants of this change showed that no bench run cut a fragment inside a
+slot on channel 2, so a request that left out the cut went unnoticed.
+test=errors now ends with a pool-empty section in which each channel in turn
+sends a 192-byte fragment at a random pace of 80% while two other channels
+hold the pool, and tready must stay high throughout. On the bench's seed
+each of the four channels is cut inside a slot once, as display lines added
+to a copy of the intake counted outside the flow. On that copy with the cut
+left out of the request, the run fails because channel 0's tready falls.
 
 SRAM columns
 ------------

@@ -549,6 +549,36 @@ def errors(seed):
     case.barrier(100)
     case.read_counters()
     case.read_status()
+
+    # Pool empty inside a slot. Each channel in turn sends a 192-byte
+    # fragment at a random pace while two others hold the pool, so that its
+    # slots follow input gaps and the one that reaches its third page can
+    # straddle it. The words that still fit are written in a cut slot, the
+    # rest is dropped, and tready stays high.
+    case.write(REG_MAX_FRAME, 4096)
+    for cutter in range(CHANNELS):
+        holders = [(cutter + 1) % CHANNELS, (cutter + 2) % CHANNELS]
+        holder_keys = {channel: case.new_key(channel, contexts[channel][5]) for channel in holders}
+        case.pace(PACE_FULL)
+        for index in range(61):
+            for channel in holders:
+                case.fragment(channel, contexts[channel][5], 64, False, holder_keys[channel], 16 * index,
+                              steady=True, expect="open")
+        case.barrier()
+        case.pace(PACE_RANDOM, percent=80)
+        cut_key = case.new_key(cutter, contexts[cutter][5])
+        case.fragment(cutter, contexts[cutter][5], 192, False, cut_key, 0, steady=True, expect="truncated")
+        case.barrier()
+        case.pace(PACE_FULL)
+        for channel in holders:
+            case.fragment(channel, contexts[channel][5], 16, True, holder_keys[channel], 16 * 61,
+                          expect="complete")
+            case.barrier()
+        case.fragment(cutter, contexts[cutter][5], 16, True, cut_key, 48, expect="discard end")
+        case.barrier()
+    case.write(REG_MAX_FRAME, 2000)
+    case.read_counters()
+    case.read_status()
     return case
 
 
