@@ -794,13 +794,14 @@ written. Rows A to C come from a second reading of the fixed plan.
      - Each intake registers its slot decision (request, lanes, carried
        lanes, head word flags and cuts), formed at every edge from the
        state that the edge loads. The port's beat picks one of three
-       decisions and the pool's empty flag enters one gate after no_page at the
-       register. Slots are offered and granted in the same cycles, so
-       nothing seen at the ports changes.
+       decisions, and the pool's empty flag enters one gate after no_page.
+       Slots are offered and granted in the same cycles, so nothing seen at
+       the ports changes.
      - the intake's assertion that the register equals the decision of the
-       current state, make bench (test=peak, test=latency, and test=errors,
-       which cuts every channel inside a slot), make synth and a
-       slow-corner STA of its netlist, the next layout run
+       current state, make bench (test=peak with its burst of in-step
+       20-byte fragments, test=latency, and test=errors, which cuts every
+       channel inside a slot), make synth and a slow-corner STA of its
+       netlist, the next layout run
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows

@@ -681,6 +681,11 @@ Figures the testbench checks
        full rate on four channels from an aligned start
      - at least 27 (analytic 27, measured 28)
      - test=peak
+   * - tready while all four channels send 20-byte fragments of two
+       contexts in turn (80-byte frames) at one word a cycle with no header
+       gap, in step from an aligned start, 40 frames each
+     - high throughout
+     - test=peak
    * - frames dropped with the uplink running, 8 Gb/s in, equal weights,
        one channel's 64-byte frames behind three 2,000-byte frames
      - 0 (8 a round with per-channel FIFOs)

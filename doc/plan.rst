@@ -212,11 +212,11 @@ selects the window. The beat on the port arrives 5.8 ns into the cycle, so
 the decision is formed three times from the state without the beat (no beat,
 a beat without tlast, a beat with tlast), and the beat picks one of the
 three at the register. The pool's empty flag reaches only the request and
-the two cut flags, one gate beyond the one that loads no_page. When the spare is missing, the lanes
-leave out the words beyond the page whether or not the pool is empty,
-because without the spare a slot is offered only as a cut. So the lanes
-differ from the combinational ones only in cycles without a request, which
-the writer does not read.
+the two cut flags, one gate beyond the one that loads no_page. When the
+spare is missing, the lanes leave out the words beyond the page whether or
+not the pool is empty, because without the spare a slot is offered only as
+a cut. So the lanes differ from the combinational ones only in cycles
+without a request, which the writer does not read.
 
 For example, channel 0 holds three words of a fragment, and its fourth beat
 is on the port in cycle n - 1 and accepted at edge n. At edge n the register
@@ -1100,6 +1100,19 @@ Fragmented traffic does not do this, because its slots are full and need
 0.84 slots a cycle at most. A ninth FIFO word would keep tready high here,
 but the requirements ask only for the sustained rate, and a one-cycle
 refusal on one channel costs no input rate.
+
+Full slots carry even a burst above the peak. After its 65-byte burst,
+test=peak sends 40 frames of four 20-byte fragments on every channel at one
+word a cycle with no header gap, all channels in step from an aligned start.
+That is four words a cycle, and since each fragment end carries the next
+fragment's first words, every slot holds four, so the writer keeps up with
+one slot a cycle and tready stays high throughout, as the run requires. A
+slot that carried one word less than it could would cost a cycle. On a copy
+of the intake that drops the fourth carried word when the next fragment's
+last beat lands beyond the head window, tready falls 35 cycles into the
+burst with the change on channel 2 and 20 cycles in with it on channel 3,
+the two that wait longest in the round-robin. Channels 0 and 1 never meet
+that case in this burst.
 
 Crossbar stops and the intake FIFOs
 -----------------------------------
@@ -2131,7 +2144,11 @@ where the state after the pop and the kept state are formed before the grant
 arrives. In the synthesis that keeps the hierarchy the four intakes grow
 from 17,083 cells and 126,142 um2 to 17,538 cells and 130,630 um2, and the
 writer stays at 1,818 cells and 15,994 um2. The bench gives the same
-figures as before. The layout has not been run on this RTL.
+figures as before: 28 cycles to the first tready low in test=peak, 19 and 20
+cycles from the last beat in to the first beat out in test=latency, and at
+most 6 cycles on the completion assertion's count without contention, which
+display lines on copies of both RTLs counted outside the flow. The layout has
+not been run on this RTL.
 
 The mutants of this change showed that no bench run cut a fragment inside a
 slot on channel 2, so a request that left out the cut went unnoticed.
@@ -2141,6 +2158,12 @@ hold the pool, and tready must stay high throughout. On the bench's seed
 each of the four channels is cut inside a slot once, as display lines added
 to a copy of the intake counted outside the flow. On that copy with the cut
 left out of the request, the run fails because channel 0's tready falls.
+A second survivor dropped the fourth word of a carry when the next
+fragment's last beat lands beyond the head window in the same cycle. It
+changes no data and no frame, only how the words are packed into slots, and
+every bench figure stayed the same. The 20-byte burst of test=peak (see Peak
+burst before tready falls) now catches it, and make function catches 30 of
+30 mutants and 20 of 20 in control logic.
 
 SRAM columns
 ------------

@@ -1357,6 +1357,29 @@ module urm_tb;
                        first_stall_cycle - burst_start_cycle));
       end
     end
+
+    // 20-byte fragments at one word a cycle with no header gap, all channels
+    // in step. Each fragment end carries the next fragment's start, so every
+    // slot is full, the writer takes the four words of each cycle and tready
+    // stays high. A slot that carried a word less would need a cycle more.
+    set_pace(PACE_FULL, 0, 100, 0);
+    frames = 40;
+    channel_hold = '1;
+    for (int index = 0; index < frames; index++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        request_fixed(channel, (index % 2 == 0 ? 32 : 64) + channel, 4, {16'd20, 16'd20, 16'd20, 16'd20}, 1'b1);
+      end
+    end
+    drain_requests();
+    @(posedge core_clock);
+    burst_start_cycle = core_cycle + 1;
+    first_stall_cycle = -1;
+    channel_hold = '0;
+    barrier(200);
+    if (first_stall_cycle >= 0) begin
+      fail($sformatf("tready fell on channel %0d %0d cycles into the burst of in-step 20-byte fragments",
+                     first_stall_channel, first_stall_cycle - burst_start_cycle));
+    end
     burst_start_cycle = -1;
     accounting = ACCOUNT_EXACT;
   endtask
