@@ -795,6 +795,22 @@ written. Rows A to C come from a second reading of the fixed plan.
        later, which no figure of the interface sees.
      - make bench (test=exhaust, test=stall, test=release_starve and the
        free count of 123 in STATUS), the next layout run
+   * - V.2
+     - A trial placement of the RTL with rows V and V.1 (ideal clocks, ss,
+       before timing repair) misses by 2.409 ns at 32 endpoints and by up
+       to 2.2 ns at the B0 registers of every bank, from the release
+       queue's count in the pool across the die through the subtraction,
+       the grant limit and the bank order into the grants.
+     - serious
+     - The crossbar takes the pool's free count into a register beside it,
+       less the pushes of the same cycle. The register only misses the
+       splice of the cycle before, so it never overstates the room, and a
+       crossbar stop now lasts at most two cycles instead of one. The
+       protocol model still checks the exact count, which the register
+       never exceeds.
+     - the assertions in ``urm_context_engine`` (room never above the
+       pool's count, no three cycles without a grant), make bench
+       (test=release_starve, test=stall), the next layout run
    * - W
      - Route-13's extracted slow-corner setup report misses by 1.036 ns from
        channel 0's FIFO count to the page writer's round-robin pointer and

@@ -604,23 +604,28 @@ banks push into it, up to four chains a cycle, and the splice takes the
 oldest entry out each cycle. The reader does not use the queue. It hands its
 pages straight to the free list, one a cycle, and never waits.
 
-Every operation makes at most one release, when it reaches B3. We define
-available as the queue's free entries less the valid operations in B0 to B3
-of all four banks, sweep operations included. The crossbar grants at most
+Every operation makes at most one release, when it reaches B3. The crossbar
+sees the queue's free entries through a register beside it, loaded with the
+pool's count less the pushes of the same cycle, because the pool stands
+across the die. The register can only miss the splice of the cycle before,
+so it never overstates the room, and an assertion checks it against the
+pool's count. We define available as that room less the valid operations in
+B0 to B3 of all four banks, sweep operations included. The crossbar grants at most
 available operations in a cycle (at most four, one per bank), so the queue
 never overflows. When the limit holds back a bank that has a request, that
 bank is served first in the next cycle. A bank inserts an ageing sweep
 operation only when available is at least 8, so sweeps never take a grant
 from a channel.
 
-The crossbar grants nothing only when available is 0, that is when the queue
-entries and the operations in flight add up to 16. Unless all 16 stage slots
-of B0 to B3 are full, at least one entry is then queued. It is spliced in
-that cycle, and the crossbar grants again in the next. A stop therefore lasts
-one cycle, and an assertion in ``urm_context_engine`` checks this in every
+The crossbar grants nothing only when available is 0. If the queue is empty
+then, the room seen has missed a splice, and the crossbar grants in the next
+cycle. Otherwise, unless all 16 stage slots of B0 to B3 are full, at least one
+entry is queued. It is spliced in that cycle, the room seen has it a cycle
+later, and the crossbar grants again then. A stop therefore lasts at most two
+cycles, and an assertion in ``urm_context_engine`` checks this in every
 bench run. All 16 slots fill only when four channel operations go to four
 banks in one cycle behind three cycles in which every bank was loaded,
-sweeps included, and the stop lasts a second cycle only if the four oldest
+sweeps included, and the stop lasts a third cycle only if the four oldest
 of them all release. No bench run comes near it, and the assertion would
 report it.
 
@@ -1147,7 +1152,7 @@ the sustained rate and stops of three lower it, and at full rate a stop of
 one cycle lowers it. Longer fragments do better, because their earlier slots
 leave the FIFO while the operation waits.
 
-An operation waits for two reasons. A crossbar stop lasts one cycle at most,
+An operation waits for two reasons. A crossbar stop lasts two cycles at most,
 and it needs sixteen releases queued or in flight, which only ageing sweeps
 beside heavy releases can bring. A bank conflict costs one cycle, which the
 FIFO absorbs, but with all four channels on one bank a channel can lose three
@@ -1669,7 +1674,7 @@ reservation is its invariant (the operations in flight never exceed the free
 entries), which fails at once when the rule is switched off. The grant limit
 across four banks and a queue that really fills are beyond its size. The
 assertions in the RTL check them in every bench run (no push into a full
-queue, available never below zero, no two cycles in a row without a grant),
+queue, available never below zero, no three cycles in a row without a grant),
 but no bench run brings the limit below four.
 
 The models leave out the real sizes (128 pages, four channels and banks,
@@ -2729,8 +2734,8 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
      - one cycle from the merge registers, a wire across the die, into the
        port registers beside the page column
    * - grant limit
-     - one cycle from the queue count and the count of operations in B0 to
-       B3 (both registers), through the subtraction, the limit and the bank
+     - one cycle from the room seen beside the crossbar and the count of
+       operations in B0 to B3 (both registers), through the subtraction, the limit and the bank
        order, into the grants and the B0 registers
    * - last word in to completion queue
      - 9 clk_core cycles without contention (all 9 budgeted, see above)

@@ -111,9 +111,33 @@ module urm_context_engine
     end
   end
 
+  // The pool's free count is taken into a register here, less this cycle's
+  // pushes, because the pool lies across the die from the crossbar. It can
+  // only miss the pool's pop of the same cycle, so it never overstates the
+  // room.
+  logic [2:0] pushes;
+  logic [4:0] queue_free_seen;
+
+  always_comb begin
+    pushes = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      pushes = pushes + 3'(release_valid[bank]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_free_seen <= '0;
+    end else begin
+      queue_free_seen <= release_queue_free - 5'(pushes);
+      assert (queue_free_seen <= release_queue_free)
+        else $error("release queue room overstated");
+    end
+  end
+
   // Grants never exceed what is available and every operation leaving B3
   // pushes at most one chain, so available never goes below zero.
-  assign available = 6'(release_queue_free) - 6'(reserved);
+  assign available = 6'(queue_free_seen) - 6'(reserved);
 
   always_comb begin
     if (!contexts_ready) begin
@@ -229,19 +253,24 @@ module urm_context_engine
     end
   end
 
-  // At a stop the queue's free entries equal the operations in B0 to B3. Short
-  // of all sixteen being full, the queue holds a chain and splices it, so the
-  // crossbar never grants nothing for two cycles in a row.
+  // At a stop the room seen equals the operations in B0 to B3. If the queue
+  // is empty then, the room seen missed a pop and the next cycle grants.
+  // Otherwise, short of all sixteen being full, the queue splices a chain,
+  // and the room seen has it a cycle later. So the crossbar never grants
+  // nothing for three cycles in a row.
   logic stopped;
   logic stopped_before;
+  logic stopped_twice;
 
   assign stopped = contexts_ready && op_valid != '0 && op_ready == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stopped_before <= 1'b0;
+      stopped_twice <= 1'b0;
     end else begin
       stopped_before <= stopped;
+      stopped_twice <= stopped && stopped_before;
     end
   end
 
@@ -249,8 +278,8 @@ module urm_context_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      assert (!(stopped && stopped_before))
-        else $error("crossbar granted nothing for two cycles with operations waiting");
+      assert (!(stopped && stopped_twice))
+        else $error("crossbar granted nothing for three cycles with operations waiting");
       assert (!available[5])
         else $error("release reservations exceed the free entries");
       for (int channel = 0; channel < CHANNELS; channel++) begin
