@@ -780,6 +780,27 @@ written. Rows A to C come from a second reading of the fixed plan.
        cycles against the 20 of the interface (test=latency fails), so it
        is not in the RTL. It needs a cycle found elsewhere on that path.
      - test=latency, on a merge of this change with row H
+   * - W
+     - Route-13's extracted slow-corner setup report misses by 0.870 ns from
+       an intake's page close register into an entry of the pool's link
+       table (route-12: 33 endpoints at -0.862 ns, and 47 at -0.721 ns from
+       the reader's descriptor pointers through its freed page). Every
+       intake and every bank had a write port of its own on all 128
+       entries, ten link ports and four metadata ports, and their decode
+       was 37.8% of the logic region's wire in route-9's placement.
+     - serious
+     - The page closes wait in a 16-entry queue and the bank links in a
+       4-entry queue inside the pool, written one and two a cycle, and the
+       pool registers the reader's freed page. Five link ports and one
+       metadata port remain. The crossbar grants nothing while two or more
+       closes are queued, so every close and link lands before its page is
+       read (bounds and proof under Link table write ports). STATUS counts a
+       page the reader frees one cycle later. Open: the hold can make an
+       operation wait three cycles with four channels exactly in step in
+       16-byte fragments, which may lower tready at 8 Gb/s beside a writer
+       wait of three cycles (not shown in the bench).
+     - make bench (the pool's read-after-write assertions in every run),
+       make function, bank_pipeline.m, make synth, the next layout run
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows
@@ -793,7 +814,8 @@ reads it. Row G was found on the placement estimate of the RTL after the
 release-path change. Row T was found in the setup report of route-5, the
 layout run with row G's fix. Rows H and U were found in the extracted
 setup report of route-10, and rows U.1 and U.2 in the bench runs of
-row U's first fixes, and row V in the same report. Rows FP to FP-12 come from the review of the
+row U's first fixes, and row V in the same report. Row W was found in the
+extracted setup report of route-13. Rows FP to FP-12 come from the review of the
 redesigned floorplan and clock structure, and the figures in their
 fixes from the placement
 estimate of the frozen RTL. Row R2 was fixed by a later change to the

@@ -61,9 +61,9 @@ FIFO.
    * - ``urm_page_pool``
      - core
      - page links and metadata in flops, free list and its count pointer,
-       release queue
-     - 28,721
-     - 183,236
+       release queue, page close and bank link queues
+     - 24,588
+     - 164,145
    * - ``urm_completion_queue``
      - core
      - CQ_DEPTH entries shared by the channels, one linked list per
@@ -108,10 +108,12 @@ The planned size was about 36,000 instances. The full-size design
 synthesises to the figures above, which replace that plan. The unit rows
 come from a synthesis that keeps the hierarchy
 (scripts/floorplan/unit_measure.tcl, with the flow's ABC script), both on
-the RTL of commit bdb49d5. The flow's own netlist is flat, where synthesis
-shares logic across the units, and comes out about 4% smaller. The page pool's link table with its write ports from
-every bank and intake, the reader's read-ahead and the intakes make up three
-quarters of it. The run records give each count with its commit.
+the RTL of commit bdb49d5, except the page pool's, which comes from the RTL
+with the queued link writes (see Link table write ports). The flow's own
+netlist is flat, where synthesis shares logic across the units, and comes
+out about 4% smaller. The page pool, the reader's read-ahead and the intakes
+make up three quarters of it. The run records give each count with its
+commit.
 
 CQ_DEPTH is a parameter of ``urm``, the total number of completion-queue
 entries, a multiple of 4 from 32 to 64. It was planned at 48 and is set to 32,
@@ -545,9 +547,11 @@ tail) is the one that the append frees for allocation, one cycle later.
 Every page has one owner at a time: the free list, an intake (its spare and
 the pages of its current fragment), an end-of-fragment operation (waiting or
 in B0 to B3), a frame (in a context or a completion), the release queue, or
-the reader. Only the owner writes a page's link, and the free list writes the
-links of the pages that it takes in, so two writes never reach one link in a
-cycle.
+the reader. Only the owner issues a write of a page's link, and the free list
+writes the links of the pages that it takes in. An intake's or a bank's
+write may still wait in the pool's queues when the page has passed on (see
+Link table write ports), but it always lands before the next owner reads or
+writes the link, so two writes never reach one link in a cycle.
 
 The free count is kept by a count pointer ``C``, because a spliced chain does
 not say how many pages it brought (a frame's page count is not stored). C
@@ -562,7 +566,182 @@ link[C], the new head, and the count stays the same. So C is never behind
 the head, and it never reads the link of the tail, which an append may be
 writing, nor of a page that has left the list. A returned page is counted
 when C reaches it, one page a cycle, so STATUS can read low while pages come
-back. It is exact once no page has come back for 127 cycles.
+back. A page that the reader frees reaches the list a cycle later, through
+the pool's register, so STATUS is exact once no page has come back for 128
+cycles.
+
+Link table write ports
+----------------------
+
+The link table has five write ports and the metadata tables one. The free
+list writes its own links directly, while the intakes' page closes and the
+banks' links wait in two queues inside the pool and are written from their
+heads. Every port therefore starts from a register beside the table.
+
+.. list-table:: Writers of the page tables
+   :header-rows: 1
+   :widths: 24 26 30 20
+
+   * - Port
+     - Pushed by
+     - Writes
+     - Written
+   * - close queue head (16 entries)
+     - any intake's page close, in channel order
+     - start lane and last word, and the link when a page is left full
+     - one a cycle, see below
+   * - bank link queue, two heads (4 entries)
+     - any bank in B3, in bank order
+     - link of the old tail to the fragment's first page
+     - two a cycle, within two cycles of the push
+   * - tail append
+     - free list
+     - link[tail] = the reader's page or the chain's head
+     - at once
+   * - reader page
+     - free list, when both appends come in one cycle
+     - link[R] = the chain's head
+     - at once
+
+The pool registers the reader's freed page before it appends it, so the
+append comes one cycle after the reader lets the page go. Before this,
+every intake and every bank had a port of its own, ten link ports and four
+metadata ports, and their write decode with its wire was 37.8% of the logic
+region's wire in route-9's placement (see the run records). Route-13 still
+missed setup by 0.870 ns from an intake's page close register into a link
+entry.
+
+A queued write must land before its page's link or metadata is next read,
+and before any later write of it. The table is read by the allocation
+(link[head]), by the count pointer (link[C]) and by the reader's walk, which
+registers a page's metadata and link into ``meta_q``. A page reaches any of
+them only through an operation that has passed B3, as a released chain or as
+a completion. Counting from the operation's B3 cycle ``m``:
+
+#. A chain pushed into the release queue in ``m`` is spliced in ``m + 1`` at
+   the earliest. The splice writes the old tail's link, which the allocation
+   or the count pointer reads in ``m + 2``, and the chain head's link is read
+   in ``m + 3`` at the earliest.
+#. A completion pushed in ``m`` is taken by the reader in ``m + 1``, a walker
+   loads the frame's head into the walk page at the end of ``m + 2``, and
+   ``meta_q`` takes the head's metadata and link at the end of ``m + 3``.
+   Each walker steps every second cycle, so the second page follows at the end
+   of ``m + 5``.
+#. So a write to a frame's first page must land by the end of ``m + 2``, and
+   a write to any later page by the end of ``m + 4``.
+
+Bank links. A bank pushes its link in ``m``, and the old tail may be the
+frame's first page, so the link must land by the end of ``m + 2``. An intake
+gets its operation granted at most every second cycle, because its operation
+register still holds the granted operation in the grant cycle and loads the
+next one at the end of the following cycle at the earliest. Ageing sweeps
+link nothing. So at most four links arrive in any two cycles running,
+and with two written a cycle no link waits behind more than two others of the
+previous cycle. Each is written by the end of ``m + 2``, and the queue never
+holds more than four.
+
+Page closes. An intake pushes a close in the cycle after the slot that
+leaves a page full or ends the fragment in it, or after a cut, and a slot
+that ends the fragment makes its operation valid in that same cycle. A slot
+that leaves one page and ends the fragment in the next pushes the second
+close a cycle later. That pending close writes no link and is never the
+fragment's first page. So every close of an operation's pages is pushed by
+its first valid cycle, or one cycle after it for a pending close. The queue
+writes one close a cycle, and while it holds two or more closes at the start
+of a cycle the pool holds the crossbar (``close_hold``, a register), which
+then grants nothing. Take an operation granted in cycle ``g``, so that
+``m = g + 4``:
+
+#. Its closes pushed before ``g`` are within the one entry at most that the
+   queue holds in ``g``, which is written at the end of ``g``. This covers a
+   pending close when the operation waited.
+#. A close pushed in ``g`` has at most three closes of the same cycle ahead
+   of it and is written by the end of ``g + 4``, which is ``m``.
+#. A pending close pushed in ``g + 1`` finds at most four entries from ``g``,
+   of which one is written in ``g + 1``, and at most three others of its own
+   cycle. It is written by the end of ``g + 8``, which is ``m + 4``.
+
+A hold threshold of three would let the pending close land at ``m + 5``, a
+cycle late for the second page's walk, so the crossbar is held from two. The
+queue holds at most 13 closes. Each intake holds at most three pages that it
+has not yet closed into the queue (its spare, its current page and the page
+in its close register, or the pending close in place of the current page),
+and a page is allocated, one a cycle, before it can be closed again. While
+the queue is not empty it writes one close a cycle, so the closes queued and
+the pages held together grow only from a cycle in which the queue starts
+empty, and then to 12 + 1 at most.
+
+For example, channels 0 and 2 each take a slot in cycle 10 that leaves a
+page and ends the fragment in the next, and channels 1 and 3 such a slot in
+cycle 11. The queue takes the first closes of 0 and 2 in cycle 11, the
+pending closes of 0 and 2 with the first closes of 1 and 3 in cycle 12, and
+the pending closes of 1 and 3 in cycle 13. The operations of 0 and 2 are
+offered in cycle 11 with the queue empty and granted at once, so ``m`` is 15
+for both, and their pending closes are written at the end of cycles 14 and
+16. From cycle 12 the queue holds two closes or more, so the operations of 1
+and 3 wait until cycle 19, when one close is left, and the crossbar is held
+for seven cycles.
+
+Assertions in the pool check, in every bench run, that no allocation, count
+pointer step or walker step takes a link or metadata whose write is still
+queued, that no direct write lands on a page with a queued write, that no
+bank link waits more than two cycles and that the close queue never holds
+more than 13. The crossbar's stop check leaves out the held cycles.
+
+A copy of the RTL with counters added to the pool (run once outside the
+flow, all twelve bench runs, seed 1) gives the figures below. No bench
+figure moved with the change, test=workload's uplink rate and
+test=release_starve's input rate included.
+
+Static timing of the synthesised netlists (OpenSTA, slow corner, ideal
+clocks, no wires, so estimates) gives the paths into and out of the pool
+below. The page close registers now end in the queue entries, 16 of them in
+one place instead of every entry of the three tables, and the paths into
+the tables start from registers inside the pool.
+
+.. list-table:: Pool paths, slack at the slow corner (ns)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - Commit 31332ac
+     - Queued writes
+   * - intake page close registers to their first register
+     - 6.65 (a link entry)
+     - 7.47 (a close queue entry)
+   * - bank B3 registers to their first register
+     - 4.86 (a link entry)
+     - 6.02 (a link queue entry)
+   * - reader descriptor pointers to their first pool register
+     - 4.12 (a link entry)
+     - 6.38 (the reader's page register)
+   * - worst into the link entries
+     - 4.12
+     - 5.25 (from the release queue)
+   * - worst into the start lane and last word entries
+     - 7.20
+     - 5.03 (from the close queue's read pointer)
+
+.. list-table:: Queues and hold in the bench
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Figure
+     - Worst over the runs
+   * - closes queued at once
+     - 4 (bound 13)
+   * - bank links queued at once
+     - 2 (bound 4)
+   * - closes pushed in one cycle
+     - 3
+   * - cycles held, test=workload
+     - 1,202 of 27,439
+   * - longest hold
+     - 6 cycles (test=workload, test=errors)
+   * - fewest cycles from a close's write to a read of its page
+     - 5
+   * - fewest cycles from a bank link's write to a read of its page
+     - 2
 
 Release queue and its reservation
 ---------------------------------
@@ -570,7 +749,8 @@ Release queue and its reservation
 Released chains ``{head, tail}`` wait in a 16-entry release queue. The four
 banks push into it, up to four chains a cycle, and the splice takes the
 oldest entry out each cycle. The reader does not use the queue. It hands its
-pages straight to the free list, one a cycle, and never waits.
+pages to the free list through one register in the pool, one a cycle, and
+never waits.
 
 Every operation makes at most one release, when it reaches B3. We define
 available as the queue's free entries less the valid operations in B0 to B3
@@ -1097,12 +1277,24 @@ the sustained rate and stops of three lower it, and at full rate a stop of
 one cycle lowers it. Longer fragments do better, because their earlier slots
 leave the FIFO while the operation waits.
 
-An operation waits for two reasons. A crossbar stop lasts one cycle at most,
-and it needs sixteen releases queued or in flight, which only ageing sweeps
-beside heavy releases can bring. A bank conflict costs one cycle, which the
-FIFO absorbs, but with all four channels on one bank a channel can lose three
-in a row, more than the two cycles. No bench run has shown that, because
-channels that lose a conflict fall out of step and then take turns.
+An operation waits for three reasons. A crossbar stop lasts one cycle at
+most, and it needs sixteen releases queued or in flight, which only ageing
+sweeps beside heavy releases can bring. A bank conflict costs one cycle, which
+the FIFO absorbs, but with all four channels on one bank a channel can lose
+three in a row, more than the two cycles. No bench run has shown that,
+because channels that lose a conflict fall out of step and then take turns.
+
+The pool also holds the crossbar while two or more page closes are queued
+(see Link table write ports). With 16-byte fragments every fragment closes
+one page. If all four channels end fragments in step, the writer grants two
+end slots in one cycle and two in the next, the queue holds two, three and
+two closes at the start of the following three cycles, and the operations
+of the second pair wait three cycles, one more than step 3 allows when the
+writer has also made their slots wait three cycles. So the hold may lower
+tready at the sustained rate when the channels stay exactly in step, which
+we have not ruled out. No bench run has shown it: test=release_starve sends
+16-byte fragments at 8,000 Mb/s and at full rate without a refusal, and
+test=workload carries its 16-byte pattern in step at full uplink rate.
 
 test=release_starve drives the row D case. A stalled uplink queues 32
 frames, so that when it runs again the reader frees a page every cycle, while
@@ -1444,7 +1636,10 @@ cycle that was spare (see Context engine). A step may take less, but none
 may take more. The second slot cycle is for a last word that arrives behind a
 full slot of the same fragment. Other channels' LF operations waiting for the
 crossbar's LF slot count as contention, as other channels' slots at the page
-writer do. When four channels finish frames of one size in the same cycle,
+writer do, and so does the pool's hold on the crossbar while page closes are
+queued. The hold needs two closes queued at the start of a cycle, which one
+channel alone never leaves, because it pushes at most one close a cycle and
+the queue writes one a cycle. When four channels finish frames of one size in the same cycle,
 the page writer already spreads their last slots over several cycles, and
 the aligned rounds of test=cq_share took 5 to 9 cycles on the per-channel
 FIFOs and 5 to 10 with the LF slot (one completion of 77 at 10). Those
@@ -1561,7 +1756,14 @@ an undefined link or field).
 The pipeline model (``protocol/bank_pipeline.m``) steps one clk_core cycle at
 a time through X, B0, B1, B2 and B3 of one bank, with the matches registered
 in B0, forwarding from B2 first and then B3, and the SRAM write landing at the
-end of B2 so that a read at the same edge returns the old word. It has the
+end of B2 so that a read at the same edge returns the old word. The bank's
+link waits one cycle in the pool's link queue before it is written, and the
+allocation, the count pointer and the reader must not read a link whose write
+is still queued. The model's reader reads a frame's head link one cycle
+after it takes the completion, a cycle earlier than the RTL's registered
+walk, so one cycle of queueing is what it can check, against the two that
+the RTL allows. Page closes are not in the model, because its fragments take
+one page each. It has the
 release queue (three entries) with the reservation rule scaled to one bank
 (a grant needs one entry available), the splice of one chain a cycle, the
 reader's page appended first, the count pointer, the free list with its
@@ -1600,8 +1802,8 @@ finds the queue full, and that no link has two writers in a cycle.
      - 1,170,362
      - 72 s
    * - bank_pipeline.m
-     - 679,204
-     - 246 s
+     - 680,804
+     - 173 s
 
 Each model was seen to fail on a planted fault: the reset sweep writing IDLE
 (DR-3), a drop that releases the frame without linking the fragment, a walker
@@ -1611,7 +1813,9 @@ free list without the anchor page (DR-8). The release path of row D was
 checked the same way: a crossbar that ignores the reservation, a cycle with
 both appends that drops the link from the reader's page to the chain, a count
 pointer that stays behind when its page is allocated (both models), all
-found.
+found. A copy of the pipeline model that keeps the bank's link queued for
+two cycles fails on the reader's read of the frame's head link (596,648
+states, 90 s on one thread).
 
 With three pages, at most two chains are ever outside the list, so the
 pipeline model's three-entry queue is never full, and what it checks of the
@@ -2195,6 +2399,16 @@ flat, with 67,565 cells of 525,490 um2. The units below add up to
    * - registers (AXI4-Lite)
      - 7,109
 
+The link table has five write ports since RTL freeze (see Link table write
+ports). On the same hierarchical synthesis the pool went from 28,721 cells
+and 183,236 um2 on commit 31332ac to 24,588 cells and 164,145 um2 with the
+queues, 19,091 um2 (10.4%) less. Its flops grew by 421 (the close queue's
+336, the link queue's 56, the reader's page register and the queues'
+pointers) and 10,535 um2,
+while its logic outside the flops shrank from 134,278 to 104,331 um2, by
+22%. The flow's flat netlist went from 88,383 cells and 698,700 um2 to
+81,881 cells and 676,031 um2.
+
 The same synthesis gives the width of every bus between units, counted in
 bits from driver to load. Those over 30 bits are listed. The widest buses
 join units that all sit in the open region. Only the SRAM buses reach the
@@ -2565,9 +2779,14 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
      - one cycle from the head register, through the 128:1 mux of 7 bits
        that reads link[head] and the allocation grant, back into head
    * - release splice
-     - one cycle from the queue's read pointer and the tail register, through
-       the oldest entry and the reader's page, into link[tail], link[R] and
-       the tail
+     - one cycle from the queue's read pointer, the tail register and the
+       pool's register of the reader's page, through the oldest entry, into
+       link[tail], link[R] and the tail
+   * - page close and bank link
+     - one cycle from the intake's close register or the bank's B3
+       registers, through the queue's slot select, into a queue entry. A
+       second cycle from the queue heads through the five-port write decode
+       into the link, start lane and last word entries
    * - count pointer
      - one cycle from C through link[C], a 128:1 mux of 7 bits, back into C
    * - page walk
@@ -2590,9 +2809,9 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
      - one cycle from the merge registers, a wire across the die, into the
        port registers beside the page column
    * - grant limit
-     - one cycle from the queue count and the count of operations in B0 to
-       B3 (both registers), through the subtraction, the limit and the bank
-       order, into the grants and the B0 registers
+     - one cycle from the queue count, the count of operations in B0 to B3
+       and the pool's close hold (all registers), through the subtraction,
+       the limit and the bank order, into the grants and the B0 registers
    * - last word in to completion queue
      - 9 clk_core cycles without contention (all 9 budgeted, see above)
    * - west ports

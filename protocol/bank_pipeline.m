@@ -73,6 +73,12 @@ type
     tail: page_t;
   end;
 
+  link_write_t: record
+    valid: boolean;
+    page: page_t;
+    next: page_t;
+  end;
+
   completion_t: record
     valid: boolean;
     head: page_t;
@@ -101,8 +107,9 @@ var
   -- intake op registers (X)
   x: array [channel_t] of op_t;
 
-  -- page pool
+  -- page pool, with the bank's link waiting one cycle in its queue
   link: array [page_t] of page_t;
+  link_queued: link_write_t;
   free_head: page_t;
   free_tail: page_t;
   free_count: 0..PAGES-1;
@@ -273,6 +280,20 @@ begin
   return result;
 end;
 
+-- Link as it will be once the queued bank link is written.
+function queued_next(page: page_t): page_t;
+begin
+  if link_queued.valid & link_queued.page = page then
+    return link_queued.next;
+  end;
+  return link[page];
+end;
+
+function link_waits(page: page_t): boolean;
+begin
+  return link_queued.valid & link_queued.page = page;
+end;
+
 -- release queue
 
 -- Released pages are never read again, so their ghost contents are dropped
@@ -291,7 +312,7 @@ begin
   steps := 0;
   undefine tag[page];
   while page != tail & steps < PAGES do
-    page := link[page];
+    page := queued_next(page);
     steps := steps + 1;
     undefine tag[page];
   end;
@@ -299,7 +320,7 @@ end;
 
 -- ownership
 
--- Links as they will be once the write in B2 is done.
+-- Links as they will be once the write in B2 and the queued one are done.
 function next_page(page: page_t): page_t;
 begin
   if b2.valid & b2.link_valid then
@@ -307,7 +328,7 @@ begin
       return b2.link_to;
     end;
   end;
-  return link[page];
+  return queued_next(page);
 end;
 
 procedure claim(var owners: owners_t; page: page_t);
@@ -466,6 +487,8 @@ ruleset first_position: position_t; second_position: position_t do
     previous: page_t;
   begin
     undefine link;
+    undefine link_queued;
+    link_queued.valid := false;
     undefine previous;
     for p: page_t do
       if isundefined(previous) then
@@ -617,6 +640,7 @@ ruleset request0: request_t; request1: request_t; uplink_ready: boolean; tick: b
     counting := count_page != free_tail;
     undefine count_next;
     if counting then
+      assert !link_waits(count_page) "count pointer reads a link whose write is queued";
       count_next := link[count_page];
     end;
 
@@ -632,6 +656,7 @@ ruleset request0: request_t; request1: request_t; uplink_ready: boolean; tick: b
         assert word.last = (reader.index + 1 = reader.bytes) "frame does not end on its last fragment";
       end;
       if reader.index + 1 < reader.bytes then
+        assert !link_waits(reader_page) "reader reads a link whose write is queued";
         reader_next := link[reader_page];
       end;
     elsif !reader.busy & uplink_ready then
@@ -672,6 +697,7 @@ ruleset request0: request_t; request1: request_t; uplink_ready: boolean; tick: b
         elsif !allocated then
           allocated := true;
           allocated_page := free_head;
+          assert !link_waits(free_head) "allocation reads a link whose write is queued";
           new_head := link[free_head];
           new_op[c].has_pages := true;
           new_op[c].page := allocated_page;
@@ -682,12 +708,20 @@ ruleset request0: request_t; request1: request_t; uplink_ready: boolean; tick: b
       end;
     end;
 
-    -- edge: link table, where only a page's owner writes its link
+    -- edge: link table, where only a page's owner writes its link. The
+    -- bank's link goes into the queue and is written in the next cycle.
+    if link_queued.valid then
+      assert !(reader_push | splice) | link_queued.page != free_tail "link written by two owners";
+      assert !reader_push | link_queued.page != reader_page "link written by two owners";
+      assert !allocated | link_queued.page != allocated_page "link written by two owners";
+      link[link_queued.page] := link_queued.next;
+    end;
+    undefine link_queued;
+    link_queued.valid := false;
     if b2.valid & b2.link_valid then
-      assert !(reader_push | splice) | b2.link_from != free_tail "link written by two owners";
-      assert !reader_push | b2.link_from != reader_page "link written by two owners";
-      assert !allocated | b2.link_from != allocated_page "link written by two owners";
-      link[b2.link_from] := b2.link_to;
+      link_queued.valid := true;
+      link_queued.page := b2.link_from;
+      link_queued.next := b2.link_to;
     end;
     assert !(allocated & allocated_page = free_tail) "page allocated while the free list appends to it";
     assert !(allocated & counting & allocated_page = count_page) | count_next = new_head "count pointer left behind the head";

@@ -248,6 +248,7 @@ module urm
   logic [BANKS-1:0][PAGE_W-1:0] bank_link_page;
   logic [BANKS-1:0][PAGE_W-1:0] bank_link_next;
   logic [4:0] release_queue_free;
+  logic close_hold;
   logic reader_release_valid;
   logic [PAGE_W-1:0] reader_release_page;
   logic [CHANNELS-1:0] engine_drop;
@@ -278,6 +279,7 @@ module urm
     .link_page(bank_link_page),
     .link_next(bank_link_next),
     .release_queue_free(release_queue_free),
+    .close_hold(close_hold),
     .drop(engine_drop),
     .aged_drop_count(aged_drop_count)
   );
@@ -294,6 +296,7 @@ module urm
 
   // page pool
   logic [META_COPIES-1:0][PAGE_W-1:0] meta_page;
+  logic meta_used;
   page_meta_t meta;
   logic [PAGE_W:0] free_pages;
 
@@ -315,7 +318,9 @@ module urm
     .reader_release_valid(reader_release_valid),
     .reader_release_page(reader_release_page),
     .release_queue_free(release_queue_free),
+    .close_hold(close_hold),
     .meta_page(meta_page),
+    .meta_used(meta_used),
     .meta(meta),
     .free_pages(free_pages)
   );
@@ -364,6 +369,7 @@ module urm
     .frame_channel(frame_channel),
     .frame_pop(frame_pop),
     .meta_page(meta_page),
+    .meta_used(meta_used),
     .meta(meta),
     .ram_read_enable(page_read_enable),
     .ram_read_address(page_read_address),

@@ -31,6 +31,7 @@ module urm_context_engine
   output logic [BANKS-1:0][PAGE_W-1:0] link_page,
   output logic [BANKS-1:0][PAGE_W-1:0] link_next,
   input  logic [4:0] release_queue_free,
+  input  logic close_hold,
   output logic [CHANNELS-1:0] drop,
   output logic [2:0] aged_drop_count
 );
@@ -115,8 +116,10 @@ module urm_context_engine
   // pushes at most one chain, so available never goes below zero.
   assign available = 6'(release_queue_free) - 6'(reserved);
 
+  // The pool holds the crossbar while two or more page closes wait, so that
+  // every close reaches the link table before its operation leaves B3.
   always_comb begin
-    if (!contexts_ready) begin
+    if (!contexts_ready || close_hold) begin
       grant_limit = '0;
     end else if (available >= 6'd4) begin
       grant_limit = 3'd4;
@@ -235,7 +238,7 @@ module urm_context_engine
   logic stopped;
   logic stopped_before;
 
-  assign stopped = contexts_ready && op_valid != '0 && op_ready == '0;
+  assign stopped = contexts_ready && !close_hold && op_valid != '0 && op_ready == '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -2,16 +2,14 @@
 // linked through the same table. Allocation pops the head page, one a cycle,
 // and never the tail, which stays in the list as its anchor. Each cycle the
 // reader's freed page and the oldest chain of the 16-entry release queue are
-// appended at the tail, the chain whole. A count pointer follows the list
-// behind the appends and counts each page it passes, because a chain does not
-// carry its length.
+// appended at the tail, the chain whole, and a count pointer behind the
+// appends counts the pages. The intakes' page closes and the banks' links
+// wait in two short queues, so the table has five link write ports and one
+// metadata port.
 module urm_page_pool
   import urm_pkg::*;
 (
-  // the pool has no register group wide enough for a clock gate
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic clk,
   input  logic rst_n,
   input  logic [CHANNELS-1:0] alloc_request,
@@ -28,13 +26,26 @@ module urm_page_pool
   input  logic reader_release_valid,
   input  logic [PAGE_W-1:0] reader_release_page,
   output logic [4:0] release_queue_free,
+  output logic close_hold,
   input  logic [META_COPIES-1:0][PAGE_W-1:0] meta_page,
+  // read only by the invariants below
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic meta_used,
+  /* verilator lint_on UNUSEDSIGNAL */
   output page_meta_t meta,
   output logic [PAGE_W:0] free_pages
 );
 
   localparam int QUEUE_DEPTH = 16;
-  localparam int LINK_PORTS = CHANNELS + BANKS + 2;
+  localparam int CLOSE_DEPTH = 16;
+  localparam int CLOSE_BOUND = 3 * CHANNELS + 1;
+  localparam int LINK_DEPTH = 4;
+  localparam int LINK_PORTS = 5;
+
+  typedef struct packed {
+    logic [PAGE_W-1:0] page;
+    logic [PAGE_W-1:0] next;
+  } link_write_t;
 
   // link table and metadata
   logic [PAGES-1:0][PAGE_W-1:0] link;
@@ -91,6 +102,21 @@ module urm_page_pool
     end
   end
 
+  // The reader's freed page is registered here, so that its path from the
+  // reader's descriptor rings ends in a flop beside the table.
+  logic reader_valid;
+  logic [PAGE_W-1:0] reader_page;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reader_valid <= 1'b0;
+      reader_page <= '0;
+    end else begin
+      reader_valid <= reader_release_valid;
+      reader_page <= reader_release_page;
+    end
+  end
+
   // appends: the reader's page first, then the oldest chain
   release_t splice_chain;
   logic splice_valid;
@@ -99,8 +125,8 @@ module urm_page_pool
 
   assign splice_chain = queue[queue_read_pointer];
   assign splice_valid = queue_count != '0;
-  assign append_valid = reader_release_valid || splice_valid;
-  assign append_first = reader_release_valid ? reader_release_page : splice_chain.head;
+  assign append_valid = reader_valid || splice_valid;
+  assign append_first = reader_valid ? reader_page : splice_chain.head;
 
   // count pointer
   logic counting;
@@ -118,8 +144,8 @@ module urm_page_pool
   always_comb begin
     if (splice_valid) begin
       free_tail_next = splice_chain.tail;
-    end else if (reader_release_valid) begin
-      free_tail_next = reader_release_page;
+    end else if (reader_valid) begin
+      free_tail_next = reader_page;
     end else begin
       free_tail_next = free_tail;
     end
@@ -134,36 +160,183 @@ module urm_page_pool
   assign empty_without_alloc = free_head == free_tail_next;
   assign pool_empty_next = alloc_taken ? empty_after_alloc : empty_without_alloc;
 
-  // link writers: page close, banks, tail append, reader page
+  // page close queue, pushed in channel order, one close written a cycle
+  page_close_t close_queue [CLOSE_DEPTH];
+  logic [3:0] close_write_pointer;
+  logic [3:0] close_read_pointer;
+  logic [4:0] close_count;
+  logic [4:0] close_count_next;
+  logic [CHANNELS-1:0][3:0] close_slot;
+  logic [2:0] close_push_count;
+  logic [1:0] close_pushes_low;
+  logic [1:0] close_pushes_high;
+  logic [4:0] close_count_after_pop;
+  logic close_pop;
+  page_close_t close_head;
+
+  always_comb begin
+    close_push_count = '0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      close_slot[channel] = close_write_pointer + 4'(close_push_count);
+      close_push_count = close_push_count + 3'(page_close_valid[channel]);
+    end
+  end
+
+  // The count adds the pushes as a two-level sum onto a value formed from
+  // registers, so that the close valids from the intakes pass few gates.
+  assign close_pop = close_count != '0;
+  assign close_head = close_queue[close_read_pointer];
+  assign close_pushes_low = 2'(page_close_valid[0]) + 2'(page_close_valid[1]);
+  assign close_pushes_high = 2'(page_close_valid[2]) + 2'(page_close_valid[3]);
+  assign close_count_after_pop = close_count - 5'(close_pop);
+  assign close_count_next = close_count_after_pop + 5'(close_pushes_low) + 5'(close_pushes_high);
+
+  for (genvar entry = 0; entry < CLOSE_DEPTH; entry++) begin : g_close_entry
+    logic entry_load;
+    page_close_t entry_value;
+    logic entry_clk;
+    page_close_t stored;
+
+    always_comb begin
+      entry_load = 1'b0;
+      entry_value = '0;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (page_close_valid[channel] && close_slot[channel] == 4'(entry)) begin
+          entry_load = 1'b1;
+          entry_value = entry_value | page_close[channel];
+        end
+      end
+    end
+
+    urm_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(entry_load),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= entry_value;
+      end
+    end
+
+    assign close_queue[entry] = stored;
+  end
+
+  // A close waits at most until its operation has passed B3, because the
+  // crossbar grants nothing while two or more closes are queued. The hold
+  // is formed from the count and the pushes directly, without the count's
+  // adder, since the close valids come from the intakes across the die.
+  logic close_any_push;
+  logic close_two_pushes;
+  logic close_hold_next;
+
+  always_comb begin
+    close_two_pushes = 1'b0;
+    for (int first = 0; first < CHANNELS; first++) begin
+      for (int second = first + 1; second < CHANNELS; second++) begin
+        if (page_close_valid[first] && page_close_valid[second]) begin
+          close_two_pushes = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign close_any_push = page_close_valid != '0;
+
+  always_comb begin
+    if (close_count >= 5'd3) begin
+      close_hold_next = 1'b1;
+    end else if (close_count == 5'd2) begin
+      close_hold_next = close_any_push;
+    end else begin
+      close_hold_next = close_two_pushes;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_write_pointer <= '0;
+      close_read_pointer <= '0;
+      close_count <= '0;
+      close_hold <= 1'b0;
+    end else begin
+      close_write_pointer <= close_write_pointer + 4'(close_pushes_low) + 4'(close_pushes_high);
+      close_read_pointer <= close_read_pointer + 4'(close_pop);
+      close_count <= close_count_next;
+      close_hold <= close_hold_next;
+    end
+  end
+
+  // bank link queue, pushed in bank order, two links written a cycle
+  link_write_t [LINK_DEPTH-1:0] link_queue;
+  logic [1:0] link_write_pointer;
+  logic [1:0] link_read_pointer;
+  logic [2:0] link_count;
+  logic [BANKS-1:0][1:0] link_slot;
+  logic [2:0] link_push_count;
+  logic [2:0] link_pops;
+  logic [1:0] link_second;
+
+  always_comb begin
+    link_push_count = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      link_slot[bank] = link_write_pointer + 2'(link_push_count);
+      link_push_count = link_push_count + 3'(link_valid[bank]);
+    end
+  end
+
+  assign link_pops = (link_count >= 3'd2) ? 3'd2 : link_count;
+  assign link_second = link_read_pointer + 2'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_queue <= '0;
+      link_write_pointer <= '0;
+      link_read_pointer <= '0;
+      link_count <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (link_valid[bank]) begin
+          link_queue[link_slot[bank]] <= {link_page[bank], link_next[bank]};
+        end
+      end
+      link_write_pointer <= link_write_pointer + 2'(link_push_count);
+      link_read_pointer <= link_read_pointer + 2'(link_pops);
+      link_count <= link_count + link_push_count - link_pops;
+    end
+  end
+
+  // link writers: page close, two bank links, tail append, reader page
   logic [LINK_PORTS-1:0] link_port_valid;
   logic [LINK_PORTS-1:0][PAGE_W-1:0] link_port_page;
   logic [LINK_PORTS-1:0][PAGE_W-1:0] link_port_next;
 
   always_comb begin
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      link_port_valid[channel] = page_close_valid[channel] && page_close[channel].link_valid;
-      link_port_page[channel] = page_close[channel].page;
-      link_port_next[channel] = page_close[channel].next;
-    end
-    for (int bank = 0; bank < BANKS; bank++) begin
-      link_port_valid[CHANNELS + bank] = link_valid[bank];
-      link_port_page[CHANNELS + bank] = link_page[bank];
-      link_port_next[CHANNELS + bank] = link_next[bank];
-    end
-    link_port_valid[LINK_PORTS - 2] = append_valid;
-    link_port_page[LINK_PORTS - 2] = free_tail;
-    link_port_next[LINK_PORTS - 2] = append_first;
-    link_port_valid[LINK_PORTS - 1] = reader_release_valid && splice_valid;
-    link_port_page[LINK_PORTS - 1] = reader_release_page;
-    link_port_next[LINK_PORTS - 1] = splice_chain.head;
+    link_port_valid[0] = close_pop && close_head.link_valid;
+    link_port_page[0] = close_head.page;
+    link_port_next[0] = close_head.next;
+    link_port_valid[1] = link_pops != '0;
+    link_port_page[1] = link_queue[link_read_pointer].page;
+    link_port_next[1] = link_queue[link_read_pointer].next;
+    link_port_valid[2] = link_pops == 3'd2;
+    link_port_page[2] = link_queue[link_second].page;
+    link_port_next[2] = link_queue[link_second].next;
+    link_port_valid[3] = append_valid;
+    link_port_page[3] = free_tail;
+    link_port_next[3] = append_first;
+    link_port_valid[4] = reader_valid && splice_valid;
+    link_port_page[4] = reader_page;
+    link_port_next[4] = splice_chain.head;
   end
 
   // write decode, one writer per page at a time
   logic [PAGES-1:0] link_write;
   logic [PAGES-1:0][PAGE_W-1:0] link_value;
   logic [PAGES-1:0] meta_write;
-  logic [PAGES-1:0][1:0] start_lane_value;
-  logic [PAGES-1:0][3:0] last_word_value;
 
   always_comb begin
     for (int page = 0; page < PAGES; page++) begin
@@ -175,21 +348,7 @@ module urm_page_pool
           link_value[page] = link_value[page] | link_port_next[port];
         end
       end
-    end
-  end
-
-  always_comb begin
-    for (int page = 0; page < PAGES; page++) begin
-      meta_write[page] = 1'b0;
-      start_lane_value[page] = '0;
-      last_word_value[page] = '0;
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        if (page_close_valid[channel] && page_close[channel].page == PAGE_W'(page)) begin
-          meta_write[page] = 1'b1;
-          start_lane_value[page] = start_lane_value[page] | page_close[channel].start_lane;
-          last_word_value[page] = last_word_value[page] | page_close[channel].last_word;
-        end
-      end
+      meta_write[page] = close_pop && close_head.page == PAGE_W'(page);
     end
   end
 
@@ -215,8 +374,8 @@ module urm_page_pool
     end else begin
       for (int page = 0; page < PAGES; page++) begin
         if (meta_write[page]) begin
-          start_lane[page] <= start_lane_value[page];
-          last_word[page] <= last_word_value[page];
+          start_lane[page] <= close_head.start_lane;
+          last_word[page] <= close_head.last_word;
         end
       end
     end
@@ -309,6 +468,40 @@ module urm_page_pool
     end
   end
 
+  // a link or metadata write of the page still waiting in a queue
+  function automatic logic link_waiting(input logic [PAGE_W-1:0] page);
+    logic [3:0] close_index;
+    logic [1:0] link_index;
+    logic found;
+    found = 1'b0;
+    for (int offset = 0; offset < CLOSE_DEPTH; offset++) begin
+      close_index = close_read_pointer + 4'(offset);
+      if (5'(offset) < close_count && close_queue[close_index].link_valid && close_queue[close_index].page == page) begin
+        found = 1'b1;
+      end
+    end
+    for (int offset = 0; offset < LINK_DEPTH; offset++) begin
+      link_index = link_read_pointer + 2'(offset);
+      if (3'(offset) < link_count && link_queue[link_index].page == page) begin
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic logic meta_waiting(input logic [PAGE_W-1:0] page);
+    logic [3:0] close_index;
+    logic found;
+    found = 1'b0;
+    for (int offset = 0; offset < CLOSE_DEPTH; offset++) begin
+      close_index = close_read_pointer + 4'(offset);
+      if (5'(offset) < close_count && close_queue[close_index].page == page) begin
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
@@ -324,7 +517,29 @@ module urm_page_pool
         else $error("allocation from an empty free list");
       assert (pool_empty == (free_head == free_tail))
         else $error("empty flag out of step with the free list");
+      assert (close_count_next <= 5'(CLOSE_BOUND))
+        else $error("page close queue beyond its bound");
+      assert (close_hold_next == (close_count_next >= 5'd2))
+        else $error("crossbar hold out of step with the page close queue");
+      assert (4'(link_count) + 4'(link_push_count) - 4'(link_pops) <= 4'(LINK_DEPTH))
+        else $error("bank link queue overflow");
+      assert (!(alloc_taken && link_waiting(free_head)))
+        else $error("allocation read a link whose write is still queued");
+      assert (!(counting && link_waiting(count_page)))
+        else $error("count pointer read a link whose write is still queued");
+      assert (!(append_valid && link_waiting(free_tail)))
+        else $error("tail append ahead of a queued link write");
+      assert (!(reader_valid && splice_valid && link_waiting(reader_page)))
+        else $error("reader page link ahead of a queued link write");
     end
   end
+
+  // Every bank link is written by the second cycle after its push, and the
+  // reader's walk never takes metadata or a link that was read while a
+  // write to its page was still queued.
+  assert property (@(posedge clk) disable iff (!rst_n) (4'(link_count) - 4'($past(link_push_count))) <= 4'd2)
+    else $error("bank link waited beyond two cycles");
+  assert property (@(posedge clk) disable iff (!rst_n) meta_used |-> !$past(meta_waiting(meta_page[0]) || link_waiting(meta_page[0])))
+    else $error("reader took page metadata whose write was still queued");
 
 endmodule

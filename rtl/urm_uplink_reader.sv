@@ -21,6 +21,7 @@ module urm_uplink_reader
 
   // page metadata
   output logic [META_COPIES-1:0][PAGE_W-1:0] meta_page,
+  output logic meta_used,
   input  page_meta_t meta,
 
   // page memory, port 1
@@ -157,6 +158,7 @@ module urm_uplink_reader
   assign walk_bytes = frame_entry[turn_frame[FRAME_W-2:0]].bytes;
 
   assign meta_page = walk_page;
+  assign meta_used = walk_step;
   assign page_words = {1'b0, meta_q.last_word} + 5'd1;
   assign walk_step = walk_active[turn] && descriptor_room[turn];
   assign walk_last_page = (walk_left[turn][WORDS_W-1:4] == '0) && (walk_left[turn][3:0] <= meta_q.last_word);
