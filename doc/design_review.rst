@@ -800,7 +800,9 @@ written. Rows A to C come from a second reading of the fixed plan.
        16-byte fragments, which may lower tready at 8 Gb/s beside a writer
        wait of three cycles (not shown in the bench).
      - make bench (the pool's read-after-write assertions in every run),
-       make function, bank_pipeline.m, make synth, the next layout run
+       make function, bank_pipeline.m, make synth, a placement estimate
+       (the page close, bank link and reader paths now pass, the unchanged
+       splice path misses by 1.076 ns), the next layout run
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows

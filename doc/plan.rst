@@ -722,6 +722,45 @@ the tables start from registers inside the pool.
      - 7.20
      - 5.03 (from the close queue's read pointer)
 
+On placement the change was tried once, with ``make placed`` on commit
+13d6189, against route-13's placed database of the RTL before it. Both are
+the flow's placement estimate at the slow corner with ideal clocks, after
+the placement repair, so the figures are estimates.
+
+.. list-table:: Pool paths after placement, slack at the slow corner (ns)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - Route-13
+     - Queued writes
+   * - intake page close registers to their first register
+     - -1.222 (a link entry)
+     - +4.365 (a close queue entry)
+   * - bank B3 registers to their first pool register
+     - -1.130 (a link entry)
+     - +3.168 (a link queue entry)
+   * - reader descriptor pointers to their first pool register
+     - -4.295 (a link entry)
+     - +3.764 (the reader's page register)
+   * - release queue pointer through the splice into the link entries
+     - +2.079
+     - -1.076, now the worst into the link table
+   * - worst into the start lane and last word entries
+     - +3.600
+     - +0.442
+   * - failing endpoints in the pool
+     - 825
+     - 137
+   * - whole block, every clock
+     - WNS -4.735, TNS -3,474.0
+     - WNS -3.201, TNS -2,250.2
+
+The splice path did not change in the RTL. It runs from the release queue's
+read pointer through the oldest entry and the append select to every link
+entry, and this placement spread the table further from the queue, so it
+needs a look on the next layout run.
+
 .. list-table:: Queues and hold in the bench
    :header-rows: 1
    :widths: 64 36
