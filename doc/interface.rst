@@ -400,8 +400,10 @@ Registers
 Bits not listed read 0. Counters are 32 bits and wrap, and only rst_core_n or
 a CONTROL write clears them. STATUS free pages counts the usable pages in the
 free list (127 at most). A returned page is counted up to 128 cycles after it
-comes back, so the field can read low while pages return, and it is exact
-once none has come back for 128 cycles. With the block idle after reset or
+comes back, one cycle more than before because a page that the uplink side
+frees is registered once before it joins the free list, so the field can
+read low while pages return, and it is exact once none has come back for
+128 cycles. With the block idle after reset or
 traffic, no frame open and the uplink running, STATUS reads 0x0000037B (123
 free pages, because each intake holds a spare). The four levels of
 QUEUE_LEVEL add up to at most CQ_DEPTH (32, its setting), and one channel
