@@ -1,9 +1,10 @@
 // Uplink beats from core_clk to up_clk through eight entries held in the core
-// domain, read with Gray pointers into a registered AXI4-Stream output. Each
-// side has a run flag and a seen flag, and after its reset a side starts again
-// only when the other no longer reports it as seen, so neither reset has to
-// reach the other clock. The core side counts the frames lost in an up reset,
-// and the up side ends a frame cut by a core reset with its own abort beat.
+// domain, read with Gray pointers into a two-beat output slice that drives the
+// AXI4-Stream port from flops. Each side has a run flag and a seen flag, and
+// after its reset a side starts again only when the other no longer reports it
+// as seen, so neither reset has to reach the other clock. The core side counts
+// the frames lost in an up reset, and the up side ends a frame cut by a core
+// reset with its own abort beat.
 module urm_async_fifo
   import urm_pkg::*;
 (
@@ -272,72 +273,91 @@ module urm_async_fifo
     end
   end
 
-  // output register state
+  // output slice state
   logic out_valid;
   logic out_from_fifo;
   uplink_beat_t out_beat;
+  logic hold_valid;
+  logic hold_from_fifo;
+  uplink_beat_t hold_beat;
   logic frame_open;
   logic [CONTEXT_W+1:0] open_user;
   logic reset_abort;
   logic down_check;
 
-  // read pointer, in beats taken by the MAC
+  // read pointers
+  // read_pointer counts the beats taken by the MAC and is the one the core
+  // side sees, so that beats still in the output slice at an up reset are
+  // walked as unread. fetch_pointer runs ahead of it by the FIFO beats that
+  // the slice holds, at most two.
   logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W-1:0] fetch_pointer;
   logic [POINTER_W-1:0] write_pointer_at_read;
   logic [POINTER_W-1:0] read_available;
-  logic accept;
-  logic out_free;
-  logic out_holds_entry;
-  logic read_advance;
   logic [INDEX_W-1:0] head_index;
   logic head_ready;
+  logic accept;
+  logic out_counts;
+  logic take_entry;
+  logic [POINTER_W-1:0] read_pointer_kept;
+  logic [POINTER_W-1:0] read_pointer_taken;
+  logic [POINTER_W-1:0] read_gray_kept;
+  logic [POINTER_W-1:0] read_gray_taken;
 
-  // The next beat is chosen as if the MAC takes the present one, so that
-  // m_axis_tready reaches only the load enable and not the entry mux.
   assign write_pointer_at_read = from_gray(write_gray_at_read);
   assign read_available = write_pointer_at_read - read_pointer;
+  assign head_index = fetch_pointer[INDEX_W-1:0];
+  assign head_ready = write_pointer_at_read != fetch_pointer;
   assign accept = out_valid && m_axis_tready;
-  assign out_free = !out_valid || m_axis_tready;
-  assign out_holds_entry = out_valid && out_from_fifo && read_linked;
-  assign read_advance = accept && out_from_fifo && read_linked;
-  assign head_index = out_holds_entry ? read_pointer[INDEX_W-1:0] + 1'b1 : read_pointer[INDEX_W-1:0];
-  assign head_ready = out_holds_entry ? (read_available > POINTER_W'(1)) : (read_available != '0);
+  assign out_counts = out_valid && out_from_fifo && read_linked;
+
+  // Both values of each read pointer are formed from flops, and
+  // m_axis_tready picks between them last.
+  assign read_pointer_kept = read_clear ? '0 : read_pointer;
+  assign read_pointer_taken = read_clear ? '0 : read_pointer + POINTER_W'(out_counts);
+  assign read_gray_kept = read_clear ? '0 : read_gray;
+  assign read_gray_taken = read_clear ? '0 : (out_counts ? to_gray(read_pointer + 1'b1) : read_gray);
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_pointer <= '0;
+    end else begin
+      read_pointer <= m_axis_tready ? read_pointer_taken : read_pointer_kept;
+    end
+  end
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      fetch_pointer <= '0;
     end else if (read_clear) begin
-      read_pointer <= '0;
-    end else if (read_advance) begin
-      read_pointer <= read_pointer + 1'b1;
+      fetch_pointer <= '0;
+    end else if (take_entry) begin
+      fetch_pointer <= fetch_pointer + 1'b1;
     end
   end
 
   // no reset, for the same reason as the core side's Gray pointer
   always_ff @(posedge read_clk) begin
-    if (read_clear) begin
-      read_gray <= '0;
-    end else if (read_advance) begin
-      read_gray <= to_gray(read_pointer + 1'b1);
-    end
+    read_gray <= m_axis_tready ? read_gray_taken : read_gray_kept;
   end
 
-  // abort or entry selection
+  // offered beat, abort or entry
   logic open_after;
   logic [CONTEXT_W+1:0] user_after;
   logic abort_due;
-  logic load_abort;
-  logic load_entry;
-  logic load;
+  logic offer_entry;
+  logic offer;
+  logic take;
   uplink_beat_t abort_beat;
-  uplink_beat_t load_beat;
+  uplink_beat_t offer_beat;
 
   assign open_after = out_valid ? !out_beat.last : frame_open;
   assign user_after = out_valid ? out_beat.user[CONTEXT_W+1:0] : open_user;
   assign abort_due = reset_abort || (down_check && open_after);
-  assign load_abort = out_free && abort_due;
-  assign load_entry = out_free && !abort_due && read_linked && head_ready;
-  assign load = load_abort || load_entry;
+  assign offer_entry = !abort_due && read_linked && head_ready;
+  assign offer = abort_due || offer_entry;
+  assign take = offer && !hold_valid;
+  assign take_entry = take && !abort_due;
 
   always_comb begin
     abort_beat = '0;
@@ -345,14 +365,35 @@ module urm_async_fifo
     abort_beat.user = {1'b1, user_after};
   end
 
-  assign load_beat = load_abort ? abort_beat : entry[head_index];
+  assign offer_beat = abort_due ? abort_beat : entry[head_index];
 
-  // output register
+  // Output slice of two beats, the port registers and a holding register
+  // behind them. The slice takes a beat whenever the holding register is
+  // empty, so the FIFO side never sees m_axis_tready. The ready only picks
+  // between loading and keeping each register, and every select and data
+  // input beside it comes from flops.
+  logic hold_keep;
+  logic slice_next;
+  logic out_load;
+  logic hold_load;
+  uplink_beat_t next_beat;
+  logic next_from_fifo;
+
+  // A FIFO beat waiting in the holding register is dropped when the core
+  // side stops, as the unread entries are. An abort beat there stays.
+  assign hold_keep = read_linked || !hold_from_fifo;
+  assign slice_next = hold_valid ? hold_keep : offer;
+  assign out_load = (!out_valid || m_axis_tready) && slice_next;
+  assign hold_load = take && out_valid && !m_axis_tready;
+  assign next_beat = hold_valid ? hold_beat : offer_beat;
+  assign next_from_fifo = hold_valid ? hold_from_fifo : offer_entry;
+
+  // port registers
   logic out_clk;
 
   urm_clock_gate u_clock_gate_out (
     .clk(read_clk),
-    .enable(load),
+    .enable(out_load),
     .test_enable(scan_en),
     .gated_clk(out_clk)
   );
@@ -361,8 +402,22 @@ module urm_async_fifo
     if (!read_rst_n) begin
       out_beat <= '0;
     end else begin
-      out_beat <= load_beat;
+      out_beat <= next_beat;
     end
+  end
+
+  // holding register
+  logic hold_clk;
+
+  urm_clock_gate u_clock_gate_hold (
+    .clk(read_clk),
+    .enable(hold_load),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_beat <= offer_beat;
   end
 
   // Reset leaves one abort beat pending, which closes whatever frame the MAC
@@ -371,17 +426,24 @@ module urm_async_fifo
     if (!read_rst_n) begin
       out_valid <= 1'b0;
       out_from_fifo <= 1'b0;
+      hold_valid <= 1'b0;
+      hold_from_fifo <= 1'b0;
       frame_open <= 1'b0;
       open_user <= '0;
       reset_abort <= 1'b1;
       down_check <= 1'b0;
     end else begin
-      out_valid <= load || (out_valid && !m_axis_tready);
+      out_valid <= out_load || (out_valid && !m_axis_tready);
+      hold_valid <= slice_next && out_valid && !m_axis_tready;
 
-      if (load) begin
-        out_from_fifo <= load_entry;
+      if (out_load) begin
+        out_from_fifo <= next_from_fifo;
       end else if (accept || !read_linked) begin
         out_from_fifo <= 1'b0;
+      end
+
+      if (hold_load) begin
+        hold_from_fifo <= offer_entry;
       end
 
       if (accept) begin
@@ -389,13 +451,13 @@ module urm_async_fifo
         open_user <= out_beat.user[CONTEXT_W+1:0];
       end
 
-      if (load_abort) begin
+      if (take && reset_abort) begin
         reset_abort <= 1'b0;
       end
 
       if (read_linked_q && !read_linked) begin
         down_check <= 1'b1;
-      end else if (out_free) begin
+      end else if (!hold_valid) begin
         down_check <= 1'b0;
       end
     end
@@ -423,6 +485,12 @@ module urm_async_fifo
     end else begin
       assert (!read_linked || (read_available <= POINTER_W'(DEPTH)))
         else $error("async fifo: up side sees more than eight entries");
+      assert (!hold_valid || out_valid)
+        else $error("async fifo: holding register full behind an empty port register");
+      assert (!read_linked || (fetch_pointer - read_pointer
+                               == POINTER_W'(out_valid && out_from_fifo) + POINTER_W'(hold_valid && hold_from_fifo)))
+        else $error("async fifo: fetch pointer %0d and read pointer %0d disagree with the slice", fetch_pointer,
+                    read_pointer);
     end
   end
 
