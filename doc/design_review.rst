@@ -780,6 +780,25 @@ written. Rows A to C come from a second reading of the fixed plan.
        cycles against the 20 of the interface (test=latency fails), so it
        is not in the RTL. It needs a cycle found elsewhere on that path.
      - test=latency, on a merge of this change with row H
+   * - W
+     - Route-13's extracted slow-corner setup report misses by 0.928 ns from
+       m_axis_tready to m_axis_tkeep[0] and the other uplink port registers.
+       The east pins stand beyond the page column. tready ran to the FIFO's
+       read logic, selected between the abort beat and the entry on offer
+       for all 158 port registers and their load, and came back within the
+       6.0 ns that the 6.4 ns input delay leaves.
+     - serious
+     - A two-beat output slice at the port: the port registers and a
+       holding register, whose empty flag is the ready that the FIFO read
+       logic sees. A fetch pointer selects the entry on offer, and the read
+       pointer that crosses to the core side still counts the beats taken
+       by the MAC. tready now meets 25 flops and two clock gate enables of
+       the slice, each through one select, where it reached 184 endpoints.
+       Nothing seen at the ports changes.
+     - make bench (test=latency, test=reset_core, test=reset_up and the
+       runs with random m_axis_tready, against the beat-hold check), the
+       slice assertions in ``urm_async_fifo``, make function, make synth
+       and a slow-corner STA of its netlist, the next layout run
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows
@@ -793,7 +812,8 @@ reads it. Row G was found on the placement estimate of the RTL after the
 release-path change. Row T was found in the setup report of route-5, the
 layout run with row G's fix. Rows H and U were found in the extracted
 setup report of route-10, and rows U.1 and U.2 in the bench runs of
-row U's first fixes, and row V in the same report. Rows FP to FP-12 come from the review of the
+row U's first fixes, and row V in the same report. Row W was found in the
+extracted setup report of route-13. Rows FP to FP-12 come from the review of the
 redesigned floorplan and clock structure, and the figures in their
 fixes from the placement
 estimate of the frozen RTL. Row R2 was fixed by a later change to the

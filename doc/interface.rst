@@ -127,7 +127,7 @@ Uplink
      - in
      - 1
      - clk_up
-     - MAC ready
+     - MAC ready, sampled only by flops of the two-beat output slice
    * - m_axis_tdata
      - out
      - 128
@@ -622,7 +622,7 @@ mode only its order is fixed. In test mode both sides run on scan_clk and
 the handshake takes a fixed number of edges. The up side raises its run flag
 at edge 4, the core side sees the link after edge 7 and the reader writes
 the first beat into the FIFO at edge 9. The write pointer has crossed after
-edge 11, and the output register loads the beat at edge 12.
+edge 11, and the port registers load the beat at edge 12.
 
 
 Test mode
@@ -693,7 +693,7 @@ Figures the testbench checks
      - at most 9 clk_core cycles
      - test=latency, and an assertion in ``urm`` during every run
    * - last beat accepted to the frame's first uplink beat, everything idle
-     - at most 20 clk_core cycles (measured 18.2 to 19.9, by the clk_up
+     - at most 20 clk_core cycles (measured 18.7 to 19.9, by the clk_up
        crossing's phase)
      - test=latency
    * - eight one-beat frames that wait in the reader together, at every

@@ -814,8 +814,29 @@ Asynchronous FIFO and its reset handshake
 
 The FIFO has 8 entries of 158 bits (128 data, 16 keep, last, 13 user), held in
 the core domain. Each side keeps a Gray pointer and reads the other side's
-pointer through a two-flop ``urm_sync``. The up side registers every
-``m_axis_`` output.
+pointer through a two-flop ``urm_sync``.
+
+The up side drives the port from an output slice of two beats: the port
+registers, which hold every ``m_axis_`` output, and one holding register
+behind them. The slice takes the beat on offer whenever its holding register
+is empty, and that flop is the only ready that the FIFO read logic sees. A
+beat taken goes straight into the port registers when they are empty or
+being taken, and into the holding register when the MAC holds tready low.
+When the port registers are taken they load the holding register's beat if
+there is one, else the beat on offer. While tready stays high, beats leave in
+the same cycles as they would from a single output register, one a cycle.
+
+For example, the MAC holds tready low in cycle 20 with beat 4 on the port and
+beat 5 on offer. Beat 5 goes into the holding register at the end of cycle 20,
+and the slice takes nothing more. When tready rises in cycle 23, beat 4 is
+taken and beat 5 moves onto the port. In cycle 24 the holding register is
+empty again, so beat 6 goes straight to the port as the MAC takes beat 5.
+
+The up side keeps two read pointers. The fetch pointer counts the beats taken
+into the slice and selects the entry on offer. The read pointer counts the
+beats that the MAC has taken, and only it crosses to the core side, so a beat
+in the slice keeps its entry until the MAC has it. The fetch pointer runs
+ahead by the FIFO beats in the slice, none to two.
 
 Neither reset reaches the other clock's flops. Each side has a run flag,
 cleared by its own reset, and a seen flag that says it has seen the other
@@ -830,17 +851,20 @@ asynchronous reset, so a reset on one side can never change a value in the
 middle of the other side's sample.
 
 When the up side stops, the core side walks the unread entries, one a cycle,
-and pulses lost_frame once for each frame whose last beat was among them.
-When the core side stops while the MAC has taken part of a frame, the up side
-closes that frame with a beat of its own (tlast and abort set, tkeep 0, the
-frame's context and channel). After every release of rst_up_n, the up side
-sends one such abort beat with context 0 and channel 0 before anything else,
-so that a MAC which had part of a frame open when the reset came will not join
-it to the next frame.
+and pulses lost_frame once for each frame whose last beat was among them. The
+walk starts at the read pointer, so the beats that were in the output slice
+count as unread. When the core side stops while the MAC has taken part of a
+frame, the up side closes that frame with a beat of its own (tlast and abort
+set, tkeep 0, the frame's context and channel). A FIFO beat in the holding
+register is then dropped like the unread entries, the beat on the port stays
+until the MAC takes it, and the abort beat enters the slice behind it. After
+every release of rst_up_n, the up side sends one such abort beat with context
+0 and channel 0 before anything else, so that a MAC which had part of a frame
+open when the reset came will not join it to the next frame.
 
 Eight entries cover the pointer round trip. From a write until the core side
 sees that entry free again takes about seven cycles: the Gray pointer
-register, two synchroniser stages on clk_up, the output register and the
+register, two synchroniser stages on clk_up, the port registers and the
 MAC's acceptance, the read pointer register, and two synchroniser stages back
 on clk_core. So eight entries keep one beat a cycle flowing.
 
@@ -1738,7 +1762,7 @@ low, and in an uplink reset m_axis_tvalid is low.
        go on taking writes, and a configuration write made during the
        reset applies once the core leaves it.
    * - rst_up_n
-     - Clears the up side of the FIFO and the output register, so
+     - Clears the up side of the FIFO and its output slice, so
        m_axis_tvalid is low. The reader aborts the frame in flight, releases
        its pages and counts a drop. Frames whose last beat was unread in the
        FIFO are counted as drops (lost_frame). Intake and engine go on, and
@@ -2050,6 +2074,37 @@ gives the following. The SRAM clock is ideal here, without its schedule.
 The extra stage, the third forwarded word and the B4 address add about 130
 flops and two clock gates to each bank, 2.2% of the area in all.
 
+A seventh change puts an output slice of two beats in front of the uplink
+port, because route-13's extracted slow-corner setup report missed by
+0.928 ns from m_axis_tready into the port registers (see Asynchronous FIFO
+and its reset handshake, and design review row W). tready used to select
+between the abort beat and the entry on offer for all 158 port registers.
+Nothing seen at the ports changes. The same timing setup as above, on make
+synth's netlists of route-13 (before) and commit f337c91 (after), gives the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - Before
+     - After
+   * - m_axis_tready, worst path
+     - 7 cells to m_axis_tuser[4], 8.67 ns, slack +3.44 ns
+     - 6 cells to the read pointer, 8.14 ns, slack +3.96 ns
+   * - endpoints reached from m_axis_tready
+     - 184, the 158 port registers among them
+     - 27, of which 25 flops and 2 clock gate enables
+   * - synthesised netlist
+     - 88,375 cells, 698,700 um2
+     - 88,320 cells, 703,492 um2
+
+In the RTL tready picks last between values formed from flops, but ABC sees
+no input delay and can put it a few cells earlier, as on the read pointer
+here. The holding register adds 158 flops and a clock gate. The layout has
+not been run on this RTL.
+
 SRAM columns
 ------------
 
@@ -2166,8 +2221,11 @@ Unit areas and buses
 
 Unit areas come from a separate synthesis of the frozen RTL that keeps the
 hierarchy, mapped as the flow maps at the slow corner. The flow's netlist is
-flat, with 67,565 cells of 525,490 um2. The units below add up to
-493,702 um2.
+flat, with 67,565 cells of 525,490 um2. The asynchronous FIFO's row is
+newer, from a synthesis of the FIFO alone, mapped the same way, with its
+two-beat output slice (4,352 cells). The same synthesis of the FIFO before
+the slice gives 4,044 cells of 44,575 um2. With that row the units add up to
+500,250 um2.
 
 .. list-table:: Unit areas
    :header-rows: 1
@@ -2182,10 +2240,10 @@ flat, with 67,565 cells of 525,490 um2. The units below add up to
      - 108,547
    * - uplink reader
      - 75,831
+   * - asynchronous FIFO
+     - 48,493
    * - context engine (crossbar, four bank pipelines)
      - 47,229
-   * - asynchronous FIFO
-     - 41,945
    * - completion queue
      - 34,601
    * - counters
@@ -2602,8 +2660,12 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        mux. sN_axis_tready comes from a flop.
    * - east ports
      - 6.4 ns against clk_up, leaving 12.8 - 6.4 - 0.38 = 6.0 ns inside. The
-       outputs come straight from flops, and m_axis_tready feeds only the
-       output register's load and the read pointer.
+       outputs come straight from the port registers. m_axis_tready meets
+       only flops of the output slice and one select in front of each: the
+       clock gate enables of the port and holding registers, the slice's
+       valid and source flags, the open-frame record, and the read pointer
+       with its Gray copy. The beat data, the entry select and the other
+       inputs of those selects come from flops.
    * - north ports
      - 10.3 ns against clk_cfg, leaving 25.72 - 10.3 - 0.77 = 14.6 ns
        inside
