@@ -794,11 +794,14 @@ written. Rows A to C come from a second reading of the fixed plan.
        pointer that crosses to the core side still counts the beats taken
        by the MAC. tready now meets 25 flops and two clock gate enables of
        the slice, each through one select, where it reached 184 endpoints.
-       Nothing seen at the ports changes.
+       After the placement repair its worst slack is +1.820 ns, where
+       route-13 had -1.049 ns at that stage. Nothing seen at the ports
+       changes.
      - make bench (test=latency, test=reset_core, test=reset_up and the
        runs with random m_axis_tready, against the beat-hold check), the
        slice assertions in ``urm_async_fifo``, make function, make synth
-       and a slow-corner STA of its netlist, the next layout run
+       and a slow-corner STA of its netlist, the placement estimate, the
+       next layout run
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows

@@ -2099,11 +2099,20 @@ following.
    * - synthesised netlist
      - 88,375 cells, 698,700 um2
      - 88,320 cells, 703,492 um2
+   * - m_axis_tready after the placement repair (placement parasitics,
+       ideal clocks)
+     - slack -1.049 ns, 42 of 184 endpoints failing
+     - slack +1.820 ns, none of 27 failing
 
 In the RTL tready picks last between values formed from flops, but ABC sees
 no input delay and can put it a few cells earlier, as on the read pointer
-here. The holding register adds 158 flops and a clock gate. The layout has
-not been run on this RTL.
+here. The holding register adds 158 flops and a clock gate. The before
+column of the last row is route-13's own database, and the after column a
+run of the flow from an empty build folder up to the placement repair. At
+that stage the worst clk_up path is the tready path above, and the block's
+worst slack is -3.729 ns (TNS -2,754.2 ns) where route-13 had -4.776 ns
+(TNS -3,430.2 ns). It is led by the page writer and the pool on clk_core,
+and no clk_up path fails. The flow has not been run further on this RTL.
 
 SRAM columns
 ------------
