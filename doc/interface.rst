@@ -127,7 +127,8 @@ Uplink
      - in
      - 1
      - clk_up
-     - MAC ready, sampled only by flops of the two-beat output slice
+     - MAC ready, into flops of the output slice and the read pointer
+       through one select each
    * - m_axis_tdata
      - out
      - 128
