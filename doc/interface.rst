@@ -127,7 +127,8 @@ Uplink
      - in
      - 1
      - clk_up
-     - MAC ready
+     - MAC ready, into flops of the output slice and the read pointer
+       through one select each
    * - m_axis_tdata
      - out
      - 128
@@ -624,7 +625,7 @@ mode only its order is fixed. In test mode both sides run on scan_clk and
 the handshake takes a fixed number of edges. The up side raises its run flag
 at edge 4, the core side sees the link after edge 7 and the reader writes
 the first beat into the FIFO at edge 9. The write pointer has crossed after
-edge 11, and the output register loads the beat at edge 12.
+edge 11, and the port registers load the beat at edge 12.
 
 
 Test mode
@@ -710,7 +711,7 @@ Figures the testbench checks
      - test=latency, and an assertion in ``urm`` during every run
    * - last beat accepted to the frame's first uplink beat, everything idle
      - at most 21 clk_core cycles (measured 19.65 to 20.89, by the clk_up
-       crossing's phase). Release 1.0 gave at most 20 (18.2 to 19.9). The
+       crossing's phase). Release 1.0 gave at most 20 (18.7 to 19.9). The
        reader's read register on the page SRAM data adds the cycle.
      - test=latency
    * - eight one-beat frames that wait in the reader together, at every
