@@ -401,29 +401,33 @@ written. Rows A to C come from a second reading of the fixed plan.
        corner, 3.49 ns with the 5% derate, so a clk_core sink at the nominal
        depth uses the whole 3.5 ns cap and any later one exceeds it.
      - serious
-     - Open. The structure is at its minimum depth for the load. With a
-       clkbuf_16 after each mux, taps wider than 400 um cut and the early
-       taps' inverters downsized, clk_core flops reach 2.30 to 3.59 ns at
-       the placement estimate of route-5 (mean 3.10 ns), so the latest are
-       0.09 ns over the cap.
+     - Open. The structure is at its minimum depth for the load, so no net
+       may carry much more than its share. The H-tree cuts its pins by load
+       and the SRAM branches stay off its nets. On route-13's placement
+       clk_core flops reach 2.74 to 3.28 ns at the placement estimate (mean
+       3.07 ns), where route-13's tree gave up to 4.17 ns. The routed
+       figure is still open.
      - clock-tree step and clock report at both corners
    * - FP-2
      - One clkbuf_8 beside each page SRAM drove clk0 on the west face and
        clk1 at the east end of the north edge, about 1 mm of net, and the
        pins arrived at 3.51 to 3.85 ns.
      - serious
-     - Each SRAM clock pin has a clkbuf_8 of its own 10 um out from the pin.
-       The page pins still reach 3.29 to 3.56 ns at the placement estimate,
-       so the latest are over the cap.
+     - Each SRAM clock pin has a clkbuf_8 of its own 10 um out from the pin,
+       and a page pin's buffer is a level-A pin of the H-tree. The page pins
+       reach 2.73 to 2.87 ns at the placement estimate on route-13's
+       placement.
      - clock report at both corners
    * - FP-3
      - clk_up's mux stood on the north edge, so its clock ran from the east
        pin to the north and back, about 2.4 mm further, and its flops
        arrived at 4.33 to 4.85 ns.
      - serious
-     - The mux stands at the clk_up port on the east edge and the tree
-       starts at the centre of its sinks. clk_up flops arrive at 2.66 to
-       3.17 ns at the placement estimate.
+     - The mux stands at the root of the clk_up tree, the centre of its
+       sinks, and the port's wire reaches it through two trunk buffers, so
+       scan_clk's branch from the north edge is about 1,050 um long. clk_up
+       flops arrive at 2.88 to 3.17 ns at the placement estimate on
+       route-13's placement.
      - clock report at both corners
    * - FP-4
      - clk_cfg's four levels carry far lighter loads, so its registers were

@@ -1699,10 +1699,11 @@ period with no hold check.
 
 Each functional clock passes one ``urm_clock_mux`` and then a planned tree of
 its own, laid out with the floorplan (Clock trees, under Floorplan). The
-clk_core and clk_cfg trees start at the north edge and clk_up's at its port on
-the east edge. The clk_cfg tree has clk_core's levels with smaller
-inverters, sized so that its registers arrive at clk_core's mean within
-0.2 ns and the timed crossings need no hold repair.
+clk_core and clk_cfg trees start from muxes at the north edge, and clk_up's
+mux stands at the root of its tree, with its port's wire buffered up to it.
+The clk_cfg tree has clk_core's levels with smaller inverters, sized so that
+its registers arrive at clk_core's mean within 0.2 ns and the timed
+crossings need no hold repair.
 
 Insertion delay must stay at or below 3.5 ns at every clk_core and clk_up
 sink, scheduled ones included, to match the TC and MAC blocks. Skew must stay
@@ -2334,26 +2335,34 @@ placement. Its sinks are these:
 
 A clk_core flop is reached through these stages:
 
-#. The test clock mux (mux2_8). The clk_core and clk_cfg muxes stand at the
-   north edge right under their ports, 20 um inside the core, so both trees
-   start from a point above the centre of the logic region.
-#. A trunk of about 1 mm from the mux to the centre of the domain's level-A
-   pins.
+#. The test clock mux (mux2_8) and a clkbuf_16 10 um after it. The clk_core
+   and clk_cfg muxes stand at the north edge right under their ports, 20 um
+   inside the core, so both trees start from a point above the centre of
+   the logic region.
+#. A trunk of about 730 um from that buffer to the root, the centre of the
+   domain's level-A pins. The buffer drives the whole trunk and the four
+   quadrant inputs.
 #. An H-tree of clkinv_16 in four levels. Four quadrant cells stand together
-   at the centre, each drives two pair cells, each pair cell drives four
+   at the root, each drives two pair cells, each pair cell drives four
    sub-quadrant cells and each of those drives four taps. For clk_core that
-   is 128 taps of about 17 level-A pins. Each level cuts its pins at the
-   median of their longer side, so every cell of a level drives the same
-   number of pins, and each cell below the quadrant level stands at the
-   centre of the pins that it serves. Four inverters keep the polarity.
+   is 128 taps. Each level cuts its pins across their longer side where the
+   two halves carry the same load, so every cell of a level drives about
+   the same load and keeps its fanout, and each cell below the quadrant
+   level stands at the centre of the pins that it serves. Four inverters
+   keep the polarity.
 #. Level A, one cell directly above every register. That is the register's
    clock gate, or for an ungated register a leaf buffer. A gate drives at
-   most 8 flops, so a larger gated group gets copies of its gate on the same
-   enable, each placed with its flops. Ungated flops get a leaf buffer for
-   each group of at most 20. A group also splits while it is wider than
-   80 um. Smaller groups get smaller cells (sdlclkp_2 for up to 4 flops,
-   sdlclkp_4 above, clkbuf_4 for up to 8 flops, clkbuf_8 above), so that a
-   level-A cell takes about the same time whatever its load.
+   most 6 flops within 50 um, so a larger gated group gets copies of its
+   gate on the same enable, each placed with its flops. Ungated flops get a
+   clkbuf_8 leaf for each group of at most 16. Every gate is an sdlclkp_4.
+
+The load of a group of pins is their input capacitance and an estimate of
+the wire that reaches them, sqrt(n x area) plus half the box at 0.19 fF/um.
+For example, a tap over the dense asynchronous FIFO takes 47 pins within a
+215 um box, and one by the page pool takes 27 pins within 396 um, and both
+drive about 300 fF. Cutting by count gave every
+tap about 35 pins, and the sparse taps then drove up to three times the wire
+of the dense ones.
 
 Every path from a mux to a register therefore passes the same cells, and no
 branch is balanced with delay cells.
@@ -2379,7 +2388,7 @@ the level-A pins are spread evenly over the region inside the halos
      - 0.17
      - 0.00
      - 0.17
-   * - mux2_8, 1 mm trunk, four clkinv_16 inputs
+   * - mux2_8 and clkbuf_16, 1 mm trunk, four clkinv_16 inputs
      - 343
      - 0.90
      - 0.05
@@ -2415,21 +2424,20 @@ the level-A pins are spread evenly over the region inside the halos
      -
      - 3.51
 
-An ungated flop behind a clkbuf_8 with 20 flops (85 fF, 0.41 ns) arrives at
-3.26 ns, 3.42 ns with the derate. Some nets carry more than the even spread.
-Under the four western pair cells the context SRAM branches add up to about
-850 um of wire, which takes a pair net to 485 fF and its cell to 0.55 ns. A
-tap net that feeds a page SRAM's clk1 carries up to 800 um more, which takes
-its cell to 0.37 ns. Registers under those nets come to 3.6 to 3.7 ns with
-the derate.
+On route-13's placement the mux took 0.30 ns and the trunk buffer 0.51 ns at
+the placement estimate, 0.85 ns together against the 0.90 ns above. We also
+tried the mux at the root, with the port's wire buffered up to it. The
+mux2_8 then drove the four quadrant inputs itself and took 0.68 ns with a
+0.45 ns slew, and the clk_core mean came 0.28 ns later, so the clk_core and
+clk_cfg muxes stay under their ports.
 
-A flop at the nominal depth therefore uses the whole 3.5 ns cap, and later
-sinks exceed it. At the placement estimate the cap is missed for about a
-sixth of the clk_core flops (table below). The depth is at its minimum for
-the load. An odd number of inverter levels would invert the clock, and with
-two levels the mux would have to drive about 47 clkinv_16 inputs (1.8 pF)
-and each of them about 47 level-A pins. The path of mux, four inverter
-levels and level A is the shortest that about 2,200 level-A pins allow.
+A flop at the nominal depth uses the whole 3.5 ns cap with the derate, so
+the cap holds only if no net of the tree carries much more than its share.
+That is why the cuts balance load and the SRAM branches below stay off the
+H-tree's nets. The depth is at its minimum for the load. An odd number of
+inverter levels would invert the clock, and with two levels the mux would
+have to drive about 47 clkinv_16 inputs (1.8 pF) and each of them about 47
+level-A pins.
 
 SRAM branches
 ~~~~~~~~~~~~~
@@ -2437,41 +2445,68 @@ SRAM branches
 Every SRAM clock pin gets a clkbuf_8 of its own, 10 um out from the pin in
 the channel or strip. clk0 and clk1 lie at opposite corners of each macro,
 over 650 um apart on a page SRAM, so one buffer for both pins would drive
-about 1 mm of wire. Each branch leaves the clk_core tree at the depth that
-gives its planned arrival:
+about 1 mm of wire.
 
-* A context SRAM pin takes the nearest pair net, two inverters short of the
-  taps. The pair net's 2.21 ns and the buffer's 0.33 to 0.36 ns give 2.54 to
-  2.67 ns, 2.67 to 2.81 ns with the derate.
-* A page SRAM pin takes the nearest tap net and so stands with level A. The
-  tap net and the buffer give 3.13 to 3.29 ns, 3.29 to 3.45 ns with the
-  derate. The later figure is for clk1, whose branch runs about 800 um round
-  the macro.
+* A page SRAM pin buffer is a level-A pin of the clk_core tree, like a gate.
+  The cuts by load then give it a tap with fewer registers, and it arrives
+  with level A.
+* Each context SRAM has a clkinv_8 in the channel on the macro's east side,
+  level with the middle of its two pins, which drives both pin buffers. It
+  hangs on the quadrant net whose pair cell is nearest, with at most two
+  banks on one quadrant net. The context pins are therefore two cells
+  after the quadrant level where the registers have four, and that depth
+  gives their planned lead (Skew schedule). On route-13's placement the
+  bank inverter took 0.49 ns with about 170 fF of branch wire and the pin
+  buffer 0.34 ns, and the context pins came 0.67 to 0.72 ns before the
+  clk_core mean at the placement estimate.
+
+Route-13 took both kinds of branch from the H-tree's own nets, the context
+pins from the nearest pair net and the page pins from the nearest tap net.
+One pair net by the context column then drove eleven loads and 603 fF of
+wire, and the registers under it came up to 4.59 ns at ss extracted.
 
 clk_cfg and clk_up
 ~~~~~~~~~~~~~~~~~~
 
-clk_cfg has the same four levels over its 12 level-A pins, so each of its
+clk_cfg has the same four levels over its 27 level-A pins, so each of its
 taps drives one pin. Its loads are far lighter than clk_core's, so the flow
 sizes each level's inverters down from the top, through clkinv_8, 4, 2 and 1,
-until the level arrives with clk_core's at the slow corner. Smaller
-inverters slow both corners alike, where added stages would not. At the
-placement estimate the quadrant and sub-quadrant levels ended at clkinv_1,
-and the pair and tap levels kept clkinv_16.
+until the level arrives with clk_core's at the slow corner, and keeps a size
+only while the slew at its loads stays under 0.45 ns. Smaller inverters slow
+both corners alike, where added stages would not. What the slew floor leaves
+is taken up by clock delay cells between the mux and the trunk buffer, until
+the clk_cfg registers stand within 0.1 ns of the clk_core mean at the slow
+corner.
 
-clk_up's mux stands at its own port on the east edge, next to the FIFO's
-read side. Its trunk runs to the centre of the clk_up sinks, and the same
-four levels serve its 99 level-A pins. scan_clk reaches that mux on the east
-edge in shift mode.
+clk_up's mux stands at the root of its own tree, the centre of its sinks,
+west of the page column and about 1,350 um from its port. The port's wire
+reaches the mux through two clkbuf_16 trunk buffers along the port's channel,
+and the same four levels serve its 92 level-A pins. The mux drives the
+quadrant inputs itself, which puts the clk_up mean about 0.2 ns later than
+with the mux at the port (3.05 against 2.85 ns at the placement estimate),
+well inside the cap.
+
+In shift mode every mux passes scan_clk, whose port is on the north edge
+next to clk_core's and clk_cfg's. Its port buffer reaches the clk_core and
+clk_cfg muxes within about 30 um, and a planned branch of two
+clkbuf_16 over about 1,050 um takes it to clk_up's mux at the root. Each
+domain then sees scan_clk about as late as its functional clock, and the
+three register means in shift are balanced without delaying clk_core or
+clk_cfg. With the mux at the east port, the branch ran about 2,400 um round
+the page column, clk_up stood about 0.8 ns late in shift, and the balance
+delayed the other two domains by up to 1.15 ns, so their reset
+synchronisers missed removal at ss. The flow still balances the three means
+to within 0.15 ns with delay cells in front of a mux's scan input. On
+route-13's placement the tree step found clk_core, clk_cfg and clk_up at
+3.36, 3.44 and 3.14 ns in shift and added one clkbuf_1 to clk_up.
 
 Arrivals at the placement estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from the placement estimate of the frozen RTL with this
-floorplan, taken by the clock-tree step on the detailed placement with wires
-estimated from placement, before repair and routing. That run still let a
-gate drive up to ten flops and had the uplink pins in all five page
-channels. The SRAM pins rest on the typical-only SRAM views and are
+These figures come from the clock-tree step run on route-13's stitched
+placement with this structure, taken with scripts/clock/clock_report.tcl on
+its database with wires estimated from placement, before repair and
+routing. The SRAM pins rest on the typical-only SRAM views and are
 estimates.
 
 .. list-table:: Clock arrivals at the placement estimate (ns)
@@ -2481,33 +2516,32 @@ estimates.
    * - Sinks
      - Slow corner
      - Fast corner
-   * - clk_core flops
-     - 2.90 to 3.72 (median 3.36, 10% at 3.18 or less, 90% at 3.53 or
-       less, 17% over 3.5)
-     - 1.00 to 1.43
+   * - clk_core flops and gates
+     - 2.74 to 3.28 (median 3.09, 10% at 2.91 or less, 90% at 3.22 or less)
+     - 1.09 to 1.28
    * - clk_core registers, mean
-     - 3.36
-     - 1.28
+     - 3.07
+     - 1.21
    * - clk_cfg registers, mean
-     - 3.61
-     - 1.25
-   * - clk_up flops
-     - 2.66 to 3.17
-     - 1.00 to 1.19
+     - 3.16
+     - 1.18
+   * - clk_up flops and gates
+     - 2.88 to 3.17
+     - 1.12 to 1.22
    * - context SRAM clock pins (estimate)
-     - 2.68 to 2.81 (mean 2.77)
-     - 1.00 to 1.05
+     - 2.36 to 2.40
+     - 0.91 to 0.92
    * - page SRAM clock pins (estimate)
-     - 3.29 to 3.56
-     - 1.26 to 1.36
+     - 2.73 to 2.87
+     - 1.08 to 1.14
 
-The budget agrees with the SRAM pins (2.67 to 2.81 ns computed for the
-context pins). clk_up is well inside the cap. clk_cfg matches clk_core's mean
-within 0.03 ns at the fast corner but is 0.25 ns late at the slow one,
-against the 0.2 ns asked. Its taps match clk_core's (2.85 against 2.89 ns),
-so the difference comes from its level-A cells, which carry larger groups.
-The insertion cap is missed by the latest clk_core flops and the latest page
-SRAM pins. Both are open in the design review.
+Every sink is inside the cap at this estimate, the skew outside the schedule
+is 0.55 ns at the slow corner and 0.20 ns at the fast one, and clk_cfg
+stands 0.08 ns from the clk_core mean. The same step on route-13's tree gave
+2.17 to 4.17 ns at the slow corner, with a sixth of the clk_core sinks over
+3.5 ns. Extracted figures rise by about 0.2 ns over this estimate
+(route-13: mean 3.10 here, 3.29 extracted), which the 0.22 ns left under the
+cap by the latest sink has to cover.
 
 
 Power
@@ -2654,10 +2688,16 @@ the falling edge, so an early clock adds no hold risk. Note that the gain is
 measured against the B2 registers, which are ordinary clk_core sinks, and it
 moves with the tap that feeds each bank's B2 group.
 
-The offset comes from the branch depth, since the context pins leave the tree
-at the pair nets (Clock trees, under Floorplan). It scales with cell delay, so
-the plan is stated per corner. The plans were fixed from the placement
-estimate and hold from then on.
+The offset comes from the branch depth. Each context SRAM's branch leaves
+the clk_core tree at a quadrant net, through an inverter of its own and a
+buffer at each pin, two cells where the registers pass four (SRAM branches,
+under Clock trees). It scales with cell delay, so the plan is stated per
+corner. The plans were fixed from the placement estimate and hold from then
+on. With the branch of its own, all eight pins came within 0.05 ns of each
+other at the placement estimate on route-13's placement, 0.07 to 0.12 ns
+before their plan at the slow corner and 0.03 to 0.05 ns before it at the
+fast one. Hung on the pair nets as before, they spread over 0.92 ns at ss
+extracted, because one pair net carried the branches of two banks.
 
 .. list-table::
    :header-rows: 1
@@ -2672,22 +2712,22 @@ estimate and hold from then on.
      - 0.6 ns before the clk_core mean
      - 0.25 ns before the clk_core mean
      - 0.25 ns
-     - 2.68 to 2.81 ns against 3.36 ns, 1.00 to 1.05 ns against 1.28 ns
+     - 2.36 to 2.40 ns against 3.07 ns, 0.91 to 0.92 ns against 1.21 ns
    * - clk_cfg registers
      - clk_core mean
      - clk_core mean
      - 0.2 ns
-     - mean 3.61 ns slow (miss), 1.25 ns fast
+     - mean 3.16 ns slow, 1.18 ns fast
    * - page SRAM clk0 and clk1, 8 pins (estimate)
      - clk_core mean
      - clk_core mean
      - skew 0.6 ns
-     - 3.29 to 3.56 ns, 1.26 to 1.36 ns
+     - 2.73 to 2.87 ns, 1.08 to 1.14 ns
    * - every other clk_core and clk_up sink
      - its clock's mean
      - its clock's mean
      - skew 0.6 ns
-     - clk_core flops 2.90 to 3.72 ns slow
+     - clk_core flops 2.74 to 3.28 ns slow
 
 clk_cfg is planned at the clk_core mean because the paths between the two
 clocks are timed with hold, and an offset there would need hold delay on

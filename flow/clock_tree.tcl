@@ -1,4 +1,4 @@
-# Clock trees: muxes at the ports, a planned H-tree over the logic, SRAM branches
+# Clock trees: muxes, a planned H-tree over the logic, SRAM and scan branches
 source flow/setup.tcl
 load_design $build/3_4_stitch.odb
 global_connect
@@ -52,74 +52,121 @@ proc move_pins {iterms net} {
 }
 
 # Muxes. clk_core and clk_cfg sit under their ports at the north edge, over
-# the centre of the logic region, so that both trees start from one point.
-# clk_up's mux sits at its own port on the east edge, next to the FIFO's
-# read side, and scan_clk reaches it there in shift mode. A mux2_2 took
-# 1 ns at the slow corner to drive a root.
+# the centre of the logic region, and a trunk buffer beside each drives the
+# wire to the root. clk_up's mux stands at the root of its own tree, and
+# its port's wire comes to it as a buffered trunk, so that scan_clk's
+# branch from the north edge runs about 1,050 um to it and not 2,400 um
+# round the page column. The same mux at the clk_core root drove the four
+# quadrant inputs in 0.68 ns with a 0.45 ns slew at the placement estimate,
+# and the clk_core mean came 0.28 ns later than with the mux under the port,
+# so the other two stay there. A mux2_2 took 1 ns at the slow corner to
+# drive a root.
 set core [$block getCoreArea]
-set port_x [microns [[[$block findBTerm clk_core] getBBox] xMin]]
-set mux_y [expr {[microns [$core yMax]] - 20}]
-set up_box [[$block findBTerm clk_up] getBBox]
-set mux_places [dict create \
-  core [list $port_x $mux_y] \
-  cfg [list [expr {$port_x + 8}] $mux_y] \
-  up [list [expr {[microns [$core xMax]] - 20}] [microns [$up_box yMin]]]]
-dict for {domain place} $mux_places {
-  set mux [$block findInst u_clock_mux_$domain.u_mux]
-  $mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
-  place_at $mux {*}$place
-}
-
-# The trunk from each mux ends at the centre of its domain's sinks. An
-# H-tree of clkinv_16 in four inverter levels, which keep the polarity,
-# shares it out to the gates and leaf buffers (level A). Each level cuts its
-# pins at the median of their longer side, so that every cell of a level
-# drives the same number of pins: four quadrant cells together at the
-# centre, each driving two pair cells, each pair cell four sub-quadrant
-# cells and each of those four taps. For clk_core that gives 128 taps of
-# about 17 level-A pins. Every cell below the quadrant level stands at the
-# centre of the pins that it serves. The loads stay near 0.15 to 0.35 pF a
-# stage, 0.3 to 0.9 ns at the slow corner, and the specification gives the
-# budget against the 3.5 ns cap.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend srams $inst
   }
 }
-set levels {{quadrant 2} {pair 1} {sub 2} {tap 2}}
+foreach domain {core cfg up} {
+  set mux [$block findInst u_clock_mux_$domain.u_mux]
+  $mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
+}
 
-# Level-A pins of one domain, with their places: every load of its mux
-# output but the SRAMs.
+# Where each port's wire enters the core: 20 um inside the edge under it.
+proc port_entry {port} {
+  global block core
+  set box [[$block findBTerm $port] getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set x [expr {min(max($x, [microns [$core xMin]] + 20), [microns [$core xMax]] - 20)}]
+  set y [expr {min(max($y, [microns [$core yMin]] + 20), [microns [$core yMax]] - 20)}]
+  return [list $x $y]
+}
+
+# Level-A pins of one domain, with their places and pin loads: every load
+# of its mux output but the SRAMs.
+proc pin_load {iterm} {
+  global pin_loads
+  set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+  if {![info exists pin_loads($key)]} {
+    set pin_loads($key) [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+  }
+  return $pin_loads($key)
+}
+
 proc level_a_pins {domain} {
   global block
   set pins {}
   foreach iterm [[[[$block findInst u_clock_mux_$domain.u_mux] findITerm X] getNet] getITerms] {
     if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
       lassign [centre_of [$iterm getInst]] x y
-      lappend pins [list $x $y $iterm]
+      lappend pins [list $x $y $iterm [pin_load $iterm]]
     }
   }
   return $pins
 }
 
-# Cuts items at the median of their longer side.
-proc median_split {items} {
+# Load of a group of level-A pins in pF: their pins and an estimate of the
+# wire that reaches them, sqrt(n * area) plus half the box, at the flow's
+# clock-wire capacitance.
+set wire_load 0.19e-3
+proc group_load {count load width height} {
+  global wire_load
+  return [expr {$load + $wire_load * (sqrt($count * $width * $height) + ($width + $height) / 2.0)}]
+}
+
+# Cuts items across their longer side where the two halves carry the same
+# load. Route-13 cut at the median count, and its taps drove 125 to 374 fF
+# of wire at ss extracted, the most over the sparse cells by the west
+# channels and the page column.
+proc load_split {items} {
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-}
+  set along [expr {$width >= $height ? 0 : 1}]
+  set across [expr {1 - $along}]
+  set sorted [lsort -real -index $along $items]
+  set count [llength $sorted]
 
-# With the smaller level-A groups, 300 um keeps about 30 pins on a tap.
-set max_tap_span 300.0
-proc span_of {items} {
-  set xs [lmap item $items {lindex $item 0}]
-  set ys [lmap item $items {lindex $item 1}]
-  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  # loads of every prefix and every suffix
+  set prefix {}
+  set low 1e12
+  set high -1e12
+  set sum 0.0
+  set start [lindex $sorted 0 $along]
+  for {set index 0} {$index < $count} {incr index} {
+    set item [lindex $sorted $index]
+    set low [expr {min($low, [lindex $item $across])}]
+    set high [expr {max($high, [lindex $item $across])}]
+    set sum [expr {$sum + [lindex $item 3]}]
+    lappend prefix [group_load [expr {$index + 1}] $sum [expr {[lindex $item $along] - $start}] [expr {$high - $low}]]
+  }
+  set suffix {}
+  set low 1e12
+  set high -1e12
+  set sum 0.0
+  set end [lindex $sorted end $along]
+  for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+    set item [lindex $sorted $index]
+    set low [expr {min($low, [lindex $item $across])}]
+    set high [expr {max($high, [lindex $item $across])}]
+    set sum [expr {$sum + [lindex $item 3]}]
+    lappend suffix [group_load [expr {$count - $index}] $sum [expr {$end - [lindex $item $along]}] [expr {$high - $low}]]
+  }
+  set suffix [lreverse $suffix]
+
+  set best 1
+  set best_difference 1e12
+  for {set cut 1} {$cut < $count} {incr cut} {
+    set difference [expr {abs([lindex $prefix $cut-1] - [lindex $suffix $cut])}]
+    if {$difference < $best_difference} {
+      set best $cut
+      set best_difference $difference
+    }
+  }
+  return [list [lrange $sorted 0 [expr {$best - 1}]] [lrange $sorted $best end]]
 }
 
 proc centre_of_items {items} {
@@ -127,6 +174,17 @@ proc centre_of_items {items} {
   set ys [lmap item $items {lindex $item 1}]
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
+
+# An H-tree of clkinv_16 in four inverter levels, which keep the polarity,
+# shares each mux output out to the gates and leaf buffers (level A): four
+# quadrant cells together at the root, each driving two pair cells, each
+# pair cell four sub-quadrant cells and each of those four taps. For
+# clk_core that gives 128 taps. Every cut balances load, not count, and
+# every cell below the quadrant level stands at the centre of the pins that
+# it serves. Route-13 cut a tap again while it spanned over 300 um, and a
+# sub cell by the west channels ended up driving ten taps; with cuts by
+# load every cell keeps its fanout.
+set levels {{quadrant 2} {pair 1} {sub 2} {tap 2}}
 
 # One level of a domain's tree under parent_net, then the levels below.
 # Returns the nets of the cells built, keyed by level.
@@ -142,32 +200,12 @@ proc build_level {items levels parent_net prefix} {
     set next {}
     foreach group $groups {
       if {[llength $group] > 1} {
-        lappend next {*}[median_split $group]
+        lappend next {*}[load_split $group]
       } elseif {[llength $group]} {
         lappend next $group
       }
     }
     set groups $next
-  }
-  # A tap whose pins still span more than max_tap_span is cut again: in
-  # route-3 the taps' nets spanned 121 to 1,300 um, and the widest ones, in
-  # the sparse region beside the page column, were the last to arrive.
-  if {$level eq "tap"} {
-    global max_tap_span
-    set cut_again 1
-    while {$cut_again} {
-      set cut_again 0
-      set next {}
-      foreach group $groups {
-        if {[llength $group] > 1 && [span_of $group] > $max_tap_span} {
-          lappend next {*}[median_split $group]
-          set cut_again 1
-        } else {
-          lappend next $group
-        }
-      }
-      set groups $next
-    }
   }
   set built {}
   set index 0
@@ -187,18 +225,14 @@ proc build_level {items levels parent_net prefix} {
   return $built
 }
 
-# The trunk from a mux to the centre of its domain's sinks: clkbuf_16 at
-# most trunk_step apart along an L, the first one beside the mux, so that the
-# mux drives a short wire. In route-3 the mux drove the whole millimetre to
-# the quadrant cells itself, with a slew of 0.76 ns (clk_core) and 1.04 ns
-# (clk_up) and the quadrant level 1.5 ns after the port. A buffer every
-# 300 um made the quadrant level 0.3 ns later still (a trial on route-3's
-# placement), so a buffer drives up to 900 um. clk_up's trunk runs
-# west along its port's channel first, since the page column lies between
-# its port and the logic; the others run south from the north edge first.
+# A buffered wire along an L from one point to another: clkbuf_16 at most
+# trunk_step apart, the first 10 um from the start. Returns the net at the
+# far end. In route-3 a mux drove the whole millimetre to the quadrant cells
+# with a 0.76 ns slew, and a buffer every 300 um made the quadrant level
+# 0.3 ns later still, so a buffer drives up to 900 um.
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_step 900.0
-proc build_trunk {domain root x0 y0 x1 y1 horizontal_first} {
+proc build_trunk {prefix net x0 y0 x1 y1 horizontal_first} {
   global trunk_cell trunk_step
   if {$horizontal_first} {
     set corners [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
@@ -207,9 +241,7 @@ proc build_trunk {domain root x0 y0 x1 y1 horizontal_first} {
   }
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count [expr {max(1, int(ceil($length / $trunk_step)))}]
-  set net $root
   for {set index 0} {$index < $count} {incr index} {
-    # distance along the L of this buffer: 10 um from the mux, then even steps
     set along [expr {$index == 0 ? 10.0 : $index * $length / $count}]
     lassign [lindex $corners 0] ax ay
     lassign [lindex $corners 1] bx by
@@ -225,75 +257,149 @@ proc build_trunk {domain root x0 y0 x1 y1 horizontal_first} {
       set x [expr {$bx + ($cx - $bx) * $fraction}]
       set y [expr {$by + ($cy - $by) * $fraction}]
     }
-    set net [add_buffer clock_${domain}_trunk_$index $trunk_cell $x $y $net]
+    set net [add_buffer ${prefix}_trunk_$index $trunk_cell $x $y $net]
   }
-  puts [format "%s: trunk of %d buffers over %.0f um" $domain $count $length]
+  puts [format "%s: trunk of %d buffers over %.0f um" $prefix $count $length]
   return $net
 }
 
+# Page SRAM branches. Each page SRAM clock pin gets a clkbuf_8 of its own,
+# 10 um out from the pin in the channel, and the buffer joins the clk_core
+# level-A pins, so that the cuts by load give its wire to a tap of its own.
+# clk0 and clk1 lie at opposite corners of the macro, over 650 um apart.
+# Route-13 hung these buffers on the nearest tap net, which then drove up to
+# 374 fF of wire, and clk1 of lane 0 came 0.6 ns after the mean at ss.
+proc sram_buffer {inst pin name input_net} {
+  set macro_box [$inst getBBox]
+  set iterm [$inst findITerm $pin]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set x [microns $pin_x]
+  set y [microns $pin_y]
+  set out 10
+  if {$pin_y <= [$macro_box yMin] + 2000} {
+    set y [expr {$y - $out}]
+  } elseif {$pin_y >= [$macro_box yMax] - 2000} {
+    set y [expr {$y + $out}]
+  } elseif {$pin_x <= [$macro_box xMin] + 2000} {
+    set x [expr {$x - $out}]
+  } else {
+    set x [expr {$x + $out}]
+  }
+  set net [add_buffer $name sky130_fd_sc_hd__clkbuf_8 $x $y $input_net]
+  move_pins [list $iterm] $net
+  return [list $x $y $net]
+}
+
+set core_root [[[$block findInst u_clock_mux_core.u_mux] findITerm X] getNet]
+set index 0
+foreach inst $srams {
+  if {[string match u_page_ram* [$inst getName]]} {
+    foreach pin {clk0 clk1} {
+      sram_buffer $inst $pin u_page_ram_clock_${pin}_$index $core_root
+    }
+    incr index
+  }
+}
+
+# Trunks and trees. clk_up's trunk runs west along its port's channel
+# first, since the page column lies between its port and the logic; the
+# others run south from the north edge first. scan_clk's port buffer, from
+# the placement repair, is where its branch to clk_up's mux starts.
+set scan_net [[$block findBTerm scan_clk] getNet]
+lassign [port_entry scan_clk] scan_x scan_y
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $buffer_cell} {
+    set scan_net [[[$iterm getInst] findITerm X] getNet]
+    lassign [centre_of [$iterm getInst]] scan_x scan_y
+  }
+}
+set mux_places [dict create]
 foreach domain {core cfg up} {
-  set root [[[$block findInst u_clock_mux_$domain.u_mux] findITerm X] getNet]
+  set mux [$block findInst u_clock_mux_$domain.u_mux]
   set pins [level_a_pins $domain]
-  lassign [dict get $mux_places $domain] mux_x mux_y
   lassign [centre_of_items $pins] centre_x centre_y
-  set root [build_trunk $domain $root $mux_x $mux_y $centre_x $centre_y [expr {$domain eq "up"}]]
+  lassign [port_entry clk_$domain] entry_x entry_y
+  if {$domain eq "up"} {
+    place_at $mux $centre_x $centre_y
+    dict set mux_places $domain [list $centre_x $centre_y]
+    set port_pin [$mux findITerm A0]
+    move_pins [list $port_pin] [build_trunk clock_$domain [$port_pin getNet] $entry_x $entry_y $centre_x $centre_y 1]
+    set scan_pin [$mux findITerm A1]
+    move_pins [list $scan_pin] [build_trunk clock_scan_$domain $scan_net $scan_x $scan_y $centre_x $centre_y 0]
+    set root [[$mux findITerm X] getNet]
+  } else {
+    place_at $mux $entry_x $entry_y
+    dict set mux_places $domain [list $entry_x $entry_y]
+    set root [build_trunk clock_$domain [[$mux findITerm X] getNet] $entry_x $entry_y $centre_x $centre_y 0]
+  }
   set tree_nets($domain) [build_level $pins $levels $root clock_$domain]
   puts "$domain: [llength $pins] level-A pins on [llength [dict get $tree_nets($domain) tap]] taps"
 }
 
-# The net of one level of the clk_core tree nearest to a point.
-proc nearest_net {level x y} {
-  global tree_nets
+# Context SRAM branches. The context pins are scheduled early, so each bank
+# takes an inverter of its own on a quadrant net, which drives a clkbuf_8
+# at each of its two pins: two cells after the quadrant level where the
+# registers have four. Route-13 hung the pin buffers on the nearest pair
+# net, which then drove eleven loads and 603 fF of wire at ss extracted, and
+# banks 0 and 1 came 0.5 ns after their plan while banks 2 and 3 came
+# 0.4 ns before it.
+
+# The quadrant net whose pair cell is nearest to a point, among those that
+# feed fewer than two banks. The nearest alone put three banks on one
+# quadrant net, and its registers came 0.2 ns after the others.
+proc quadrant_net_near {x y} {
+  global tree_nets banks_on
   set best {}
   set best_distance 1e12
-  foreach entry [dict get $tree_nets(core) $level] {
-    lassign $entry net_x net_y net
-    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+  foreach entry [dict get $tree_nets(core) pair] {
+    lassign $entry pair_x pair_y pair_net
+    foreach iterm [$pair_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set quadrant_net [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {[info exists banks_on($quadrant_net)] && $banks_on($quadrant_net) >= 2} {
+      continue
+    }
+    set distance [expr {abs($pair_x - $x) + abs($pair_y - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $quadrant_net
       set best_distance $distance
     }
   }
+  incr banks_on($best)
   return $best
 }
 
-# SRAM branches. Each SRAM clock pin gets a clkbuf_8 of its own, 10 um out
-# from the pin in the channel, so that its wire stays short although clk0
-# and clk1 lie at opposite corners of the macro. The branch leaves the
-# clk_core tree at the depth that gives its planned arrival. The context
-# SRAMs take the nearest pair net, two inverters short of the taps, since
-# their read is a half-cycle path. The page SRAMs take the nearest tap net
-# and so stand with level A.
-foreach {prefix level} {u_context_ram pair u_page_ram tap} {
-  set index 0
-  foreach inst $srams {
-    if {![string match ${prefix}* [$inst getName]]} {
-      continue
-    }
-    set macro_box [$inst getBBox]
-    foreach pin {clk0 clk1} {
-      set iterm [$inst findITerm $pin]
-      set pin_box [$iterm getBBox]
-      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-      set x [microns $pin_x]
-      set y [microns $pin_y]
-      set out 10
-      if {$pin_y <= [$macro_box yMin] + 2000} {
-        set y [expr {$y - $out}]
-      } elseif {$pin_y >= [$macro_box yMax] - 2000} {
-        set y [expr {$y + $out}]
-      } elseif {$pin_x <= [$macro_box xMin] + 2000} {
-        set x [expr {$x - $out}]
-      } else {
-        set x [expr {$x + $out}]
-      }
-      set net [nearest_net $level $x $y]
-      set sram_net [add_buffer ${prefix}_clock_${pin}_$index sky130_fd_sc_hd__clkbuf_8 $x $y $net]
-      move_pins [list $iterm] $sram_net
-    }
-    incr index
+# A clkinv_8 drives the 160 fF of a bank's branch in about 0.4 ns and puts
+# half the load of a clkinv_16 on the quadrant net.
+set index 0
+foreach inst $srams {
+  if {![string match u_context_ram* [$inst getName]]} {
+    continue
   }
+  set branch [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8] clock_core_bank_$index]
+  set branch_net [odb::dbNet_create $block clock_core_bank_${index}_net]
+  $branch_net setSigType CLOCK
+  set places {}
+  foreach pin {clk0 clk1} {
+    lappend places [sram_buffer $inst $pin u_context_ram_clock_${pin}_$index $branch_net]
+  }
+  # The pins lie at opposite corners, so the inverter stands in the channel
+  # on the macro's side towards the logic, level with their middle.
+  lassign [centre_of_items $places] x y
+  set macro_box [$inst getBBox]
+  if {[$macro_box xMax] < [$core xMax] / 2} {
+    set x [expr {[microns [$macro_box xMax]] + 10}]
+  } else {
+    set x [expr {[microns [$macro_box xMin]] - 10}]
+  }
+  place_at $branch $x $y
+  [$branch findITerm Y] connect $branch_net
+  [$branch findITerm A] connect [quadrant_net_near $x $y]
+  incr index
 }
 
 source flow/clock_measure.tcl
