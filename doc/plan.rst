@@ -2360,9 +2360,8 @@ The load of a group of pins is their input capacitance and an estimate of
 the wire that reaches them, sqrt(n x area) plus half the box at 0.19 fF/um.
 For example, a tap over the dense asynchronous FIFO takes 47 pins within a
 215 um box, and one by the page pool takes 27 pins within 396 um, and both
-drive about 300 fF. Cutting by count gave every
-tap about 35 pins, and the sparse taps then drove up to three times the wire
-of the dense ones.
+drive about 300 fF. Cutting by count gave every tap about 35 pins, and the
+sparse taps then drove up to three times the wire of the dense ones.
 
 Every path from a mux to a register therefore passes the same cells, and no
 branch is balanced with delay cells.
@@ -2488,17 +2487,33 @@ well inside the cap.
 
 In shift mode every mux passes scan_clk, whose port is on the north edge
 next to clk_core's and clk_cfg's. Its port buffer reaches the clk_core and
-clk_cfg muxes within about 30 um, and a planned branch of two
-clkbuf_16 over about 1,050 um takes it to clk_up's mux at the root. Each
-domain then sees scan_clk about as late as its functional clock, and the
-three register means in shift are balanced without delaying clk_core or
-clk_cfg. With the mux at the east port, the branch ran about 2,400 um round
+clk_cfg muxes within about 30 um, and a planned branch of two clkbuf_16 over
+about 1,050 um takes it to clk_up's mux at the root. Each domain then sees
+scan_clk about as late as its functional clock, and the three register
+means in shift are balanced without delaying clk_core or clk_cfg. In
+route-13, with the mux at the east port, the branch ran about 2,400 um round
 the page column, clk_up stood about 0.8 ns late in shift, and the balance
 delayed the other two domains by up to 1.15 ns, so their reset
 synchronisers missed removal at ss. The flow still balances the three means
 to within 0.15 ns with delay cells in front of a mux's scan input. On
 route-13's placement the tree step found clk_core, clk_cfg and clk_up at
-3.36, 3.44 and 3.14 ns in shift and added one clkbuf_1 to clk_up.
+3.36, 3.44 and 3.14 ns in shift at the placement estimate and added one
+clkbuf_1 to clk_up.
+
+Routing the trees
+~~~~~~~~~~~~~~~~~
+
+Clock nets are routed on met3 to met5. The trunks and the quadrant and pair
+nets, the long ones near the root, take a non-default rule of twice the
+width and spacing on those layers (0.6 um on met3 and met4, 3.2 um on met5)
+from the global route on. At the default width the global routes of route-13's
+placement gave the quadrant net by the context column 0.19 ns of wire delay
+at ss, and with the rule 0.05 ns. Their cells stay in place through the
+legalisations after the repair of that stage, so that no repair reroutes a
+net with the rule incrementally. The global router's maze routing is known
+to stop with GRT-0183 on clock nets that carry a rule during repair. Note that the global router has no way to route
+these nets ahead of the signal nets, so they take their share of the tracks
+like any other net.
 
 Arrivals at the placement estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

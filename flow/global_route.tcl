@@ -6,6 +6,31 @@ read_flow_constraints
 source flow/sram_antenna.tcl
 
 source flow/route_layers.tcl
+
+# Trunks and the upper two H-tree levels at twice the width and spacing on
+# met3 to met5, so that their routes keep off the signal nets and their
+# resistance halves. Their cells stay FIRM through the legalisations of this
+# stage, so that no repair reroutes these nets, since the global router can
+# stop with GRT-0183 (heap underflow) on clock nets with a rule during
+# repair. At the default width the quadrant net by the context column had
+# 0.19 ns of wire delay at ss on route-13's placement, 0.05 ns with the rule.
+create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6 met5 3.2} -width {met3 0.6 met4 0.6 met5 3.2}
+set block [ord::get_db_block]
+set trunk_cells {}
+foreach net [$block getNets] {
+  if {[regexp {^clock_(core|cfg|up)_(trunk_\d+|quadrant_\d+|quadrant_\d+_pair_\d+)_net$} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend trunk_cells $inst
+      }
+    }
+  }
+}
+puts "[llength [lsort -unique $trunk_cells]] cells held on nets with the clock_trunk rule"
+
 global_route -congestion_iterations 30 \
   -congestion_report_file $build/reports/congestion.rpt -verbose
 
@@ -66,5 +91,8 @@ balance_shift route_scan_delay {estimate_parasitics -global_routing} {
   global_route -end_incremental
 }
 check_placement -verbose
+foreach inst [lsort -unique $trunk_cells] {
+  $inst setPlacementStatus PLACED
+}
 
 write_db $build/5_1_repaired.odb
