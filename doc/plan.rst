@@ -2427,8 +2427,8 @@ On route-13's placement the mux took 0.30 ns and the trunk buffer 0.51 ns at
 the placement estimate, 0.85 ns together against the 0.90 ns above. We also
 tried the mux at the root, with the port's wire buffered up to it. The
 mux2_8 then drove the four quadrant inputs itself and took 0.68 ns with a
-0.45 ns slew, and the clk_core mean came 0.28 ns later, so the clk_core and
-clk_cfg muxes stay under their ports.
+0.45 ns slew, and the quadrant inputs saw the edge 0.22 ns later, so the
+clk_core and clk_cfg muxes stay under their ports.
 
 A flop at the nominal depth uses the whole 3.5 ns cap with the derate, so
 the cap holds only if no net of the tree carries much more than its share.

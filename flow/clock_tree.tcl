@@ -58,8 +58,8 @@ proc move_pins {iterms net} {
 # branch from the north edge runs about 1,050 um to it and not 2,400 um
 # round the page column. The same mux at the clk_core root drove the four
 # quadrant inputs in 0.68 ns with a 0.45 ns slew at the placement estimate,
-# and the clk_core mean came 0.28 ns later than with the mux under the port,
-# so the other two stay there. A mux2_2 took 1 ns at the slow corner to
+# and they saw the edge 0.22 ns later than with the mux under the port, so
+# the other two stay there. A mux2_2 took 1 ns at the slow corner to
 # drive a root.
 set core [$block getCoreArea]
 set srams {}

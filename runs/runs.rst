@@ -340,3 +340,23 @@ the detailed router's markers. Cell area includes taps.
      - 0 after 19 passes (230,179 after the first routing); sign-off: routing and LVS clean
      - 698,700 at synthesis (88,375 cells)
      - 13-route-13.rst
+   * - tree-4, tree and its repair
+     - c19e79a
+     - route-13's stitched placement; the H-tree cut by load, SRAM and scan_clk branches of their own, clk_up's mux at its root; the repair after the tree
+     - -0.655
+     - -19.6
+     - 0.017
+     -
+     -
+     - 698,700 at synthesis (88,375 cells)
+     - 14-tree-by-load.rst
+   * - tree-4, global route
+     - 89e78f0
+     - tree-4's repaired database; the non-default rule on the trunks and the quadrant and pair nets, the repair against the global routes and the shift balance (no delay cell)
+     - -0.503
+     - -9.3
+     - 0.016
+     - 0
+     -
+     - 698,700 at synthesis (88,375 cells)
+     - 14-tree-by-load.rst
