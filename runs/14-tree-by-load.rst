@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 Tree-4: cuts by load, SRAM branches and scan_clk's branch of their own
-=====================================================================
+======================================================================
 
 Route-13's clock trees missed the 3.5 ns cap by 1.09 ns at ss extracted,
 and the stage-by-stage record of that tree (Route-13's clock trees by
