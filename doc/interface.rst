@@ -656,14 +656,17 @@ Figures the testbench checks
    * - Figure
      - Value
      - Run
-   * - uplink payload rate of each of six patterns offered at 8,040 Mb/s
-       for about 4,000 cycles each: 65-byte frames, 20/20/25-byte fragments
-       of two interleaved contexts, four interleaved contexts with all
-       channels in step in 20-byte fragments (80-byte frames), in 16-byte
-       fragments (64-byte frames) and in 16/16/16/17-byte fragments (65-byte
-       frames), and 20-byte fragments of four contexts in 160-byte frames
-       staggered a quarter frame with the channels' lane pointers a lane
-       apart
+   * - uplink payload rate of each of ten patterns offered at 8,040 Mb/s.
+       Six run for about 4,000 cycles each: 65-byte frames, 20/20/25-byte
+       fragments of two interleaved contexts, four interleaved contexts with
+       all channels in step in 20-byte fragments (80-byte frames), in
+       16-byte fragments (64-byte frames) and in 16/16/16/17-byte fragments
+       (65-byte frames), and 20-byte fragments of four contexts in 160-byte
+       frames staggered a quarter frame with the channels' lane pointers a
+       lane apart. Four run for about 7,400 cycles each with 480-byte frames
+       of 16-byte fragments, on channel 0 among 64-byte frames of one
+       fragment, on channels 0 and 2 in step among 64-byte frames of one
+       fragment and of four, and on channel 0 among 16-byte frames
      - at least 8,000 Mb/s on every pattern, no drops. The run fails below
        that and prints the slowest as uplink_mbps.
      - test=workload

@@ -260,6 +260,14 @@ def interleave(case, contexts, frame_fragments, stagger, rounds, lead_in=None, s
                 raise AssertionError(f"{case.name}: a four-context frame is not crowded in one lane")
 
 
+def paced_frames(case, frames, rounds):
+    """Every channel sends its own list of (context, fragment sizes) frames each round."""
+    for channel, plan in frames.items():
+        for _ in range(rounds):
+            for context, sizes in plan:
+                case.frame(channel, context, sizes, expect="complete")
+
+
 def workload(seed):
     """Sustained patterns at 8,040 Mb/s, each measured on its own window."""
     case = Case("workload", seed)
@@ -325,6 +333,40 @@ def workload(seed):
 
     case.model.streaming = False
     case.read_counters()
+    case.read_status()
+
+    # Long frames of 16-byte fragments, 30 pages and 30 beats each, among
+    # 64-byte frames of one page. A reader that falls behind on them fills the
+    # pool and loses frames, so they come after the counter reads and the
+    # bench still measures every window. Each runs for about 7,400 cycles.
+    case.model.streaming = True
+    rounds = 25
+    long_frame = [16] * 30
+    one_page = [64]
+    four_pages = [16] * 4
+
+    # one channel's long frames among one-page frames on the others
+    paced_frames(case, {0: [(singles[0][0], long_frame)] * 2,
+                        **{channel: [(singles[channel][0], one_page)] * 15 for channel in (1, 2, 3)}}, rounds)
+    measured(case, 960, rounds, 3)
+
+    # Long frames on channels 0 and 2 in step. With a frame of channel 1
+    # waiting, the round-robin puts them two apart, on the same walker.
+    paced_frames(case, {0: [(singles[0][0], long_frame)] * 2, 2: [(singles[2][0], long_frame)] * 2,
+                        1: [(singles[1][0], one_page)] * 15, 3: [(singles[3][0], one_page)] * 15}, rounds)
+    measured(case, 960, rounds, 3)
+
+    # the same with the 64-byte frames in 16-byte fragments, a page a beat
+    paced_frames(case, {0: [(singles[0][0], long_frame)] * 2, 2: [(singles[2][0], long_frame)] * 2,
+                        1: [(singles[1][0], four_pages)] * 15, 3: [(singles[3][0], four_pages)] * 15}, rounds)
+    measured(case, 960, rounds, 3)
+
+    # one channel's long frames among 16-byte frames of one beat
+    paced_frames(case, {0: [(singles[0][0], long_frame)] * 2,
+                        **{channel: [(singles[channel][0], [16])] * 60 for channel in (1, 2, 3)}}, rounds)
+    measured(case, 960, rounds, 3)
+
+    case.model.streaming = False
     case.read_status()
     return case
 

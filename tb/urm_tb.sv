@@ -6,8 +6,8 @@
 module urm_tb;
   import urm_tb_pkg::*;
 
-  localparam int SCRIPT_SIZE = 16384;
-  localparam int EXPECTED_SIZE = 8192;
+  localparam int SCRIPT_SIZE = 65536;
+  localparam int EXPECTED_SIZE = 16384;
   localparam int STUCK_LIMIT = 128;
   localparam int UPLINK_IDLE_CYCLES = 48;
   localparam real RESET_GRACE_NS = 10.0 * 12.8;
@@ -512,15 +512,43 @@ module urm_tb;
     end
   end
 
+  // A frame that the case file expects but the block lost is counted, and
+  // the run fails only at the end of the script, so that every pattern of a
+  // slow reader still reports its uplink rate.
+  int lost_frames = 0;
+
+  function automatic logic file_frame_matches(input expected_frame_t expected, input logic [9:0] context_index,
+                                              input int size, input logic [31:0] crc);
+    return expected.context_index == context_index && int'(expected.size) == size && !expected.aborted
+           && (crc == expected.crc || (expected.alternate != '0 && crc == expected.alternate));
+  endfunction
+
   // whole frame checked against the case file
   function automatic void file_frame_done(input logic [1:0] channel, input logic [9:0] context_index,
                                           input int size, input logic [31:0] crc);
     expected_frame_t expected;
+    int skipped;
     if (expected_queue[channel].size() == 0) begin
       fail($sformatf("channel %0d delivered a frame (context %0d, %0d bytes) that the model does not expect",
                      channel, context_index, size));
       return;
     end
+
+    // frames lost ahead of this one
+    skipped = 0;
+    while (skipped < expected_queue[channel].size()
+           && !file_frame_matches(expected_queue[channel][skipped], context_index, size, crc)) begin
+      skipped = skipped + 1;
+    end
+    if (skipped != 0 && skipped < expected_queue[channel].size()) begin
+      $display("channel %0d: %0d expected frames lost before frame %0d (context %0d) at %0.1f ns", channel, skipped,
+               delivered_total[channel], context_index, $realtime);
+      lost_frames = lost_frames + skipped;
+      repeat (skipped) begin
+        void'(expected_queue[channel].pop_front());
+      end
+    end
+
     expected = expected_queue[channel].pop_front();
     if (expected.context_index != context_index || int'(expected.size) != size || expected.aborted) begin
       fail($sformatf("channel %0d frame %0d: context %0d, %0d bytes; expected context %0d, %0d bytes",
@@ -992,6 +1020,7 @@ module urm_tb;
   longint measure_bytes = 0;
   longint measure_input = 0;
   longint measure_refused = 0;
+  int measure_lost = 0;
   real measure_time = 0.0;
 
   task automatic load_expected(input string name);
@@ -1098,14 +1127,16 @@ module urm_tb;
             measure_bytes = uplink_bytes;
             measure_input = input_bytes;
             measure_refused = refused_beats;
+            measure_lost = lost_frames;
             measure_time = $realtime;
           end else begin
             elapsed = $realtime - measure_time;
             window_mbps = longint'(real'(uplink_bytes - measure_bytes) * 8.0e3 / elapsed);
             windows = windows + 1;
-            $display("uplink window %0d: %0d bytes in %0.0f ns, %0d Mb/s out, %0d Mb/s in, %0d beats refused",
+            $display("uplink window %0d: %0d bytes in %0.0f ns, %0d Mb/s out, %0d Mb/s in, %0d beats refused, %0d frames lost",
                      windows, uplink_bytes - measure_bytes, elapsed, window_mbps,
-                     longint'(real'(input_bytes - measure_input) * 8.0e3 / elapsed), refused_beats - measure_refused);
+                     longint'(real'(input_bytes - measure_input) * 8.0e3 / elapsed), refused_beats - measure_refused,
+                     lost_frames - measure_lost);
             if (windows == 1 || window_mbps < slowest_mbps) begin
               slowest_mbps = window_mbps;
             end
@@ -1123,6 +1154,9 @@ module urm_tb;
         fail($sformatf("%s: the slowest uplink window carried %0d Mb/s, below %0d", name, slowest_mbps,
                        UPLINK_GOAL_MBPS));
       end
+    end
+    if (lost_frames != 0) begin
+      fail($sformatf("%s: %0d expected frames were lost", name, lost_frames));
     end
     for (int channel = 0; channel < CHANNELS; channel++) begin
       if (expected_queue[channel].size() != 0) begin
@@ -2066,6 +2100,10 @@ module urm_tb;
     if ($value$plusargs("test=%s", test_name)) begin
     end
     if ($value$plusargs("seed=%d", seed)) begin
+    end
+    // the workload's patterns together run for about 750 us
+    if (test_name == "workload") begin
+      watchdog_us = 1200.0;
     end
     if ($value$plusargs("period_ns=%f", core_period)) begin
     end
