@@ -752,10 +752,10 @@ written. Rows A to C come from a second reading of the fixed plan.
        its own descriptor ring, and the fetchers and the builder change ring
        at each frame's last page. Together the walkers give a page a cycle
        while two frames wait. Long frames of short fragments among short
-       frames can still fall short, for example to about 6.7 Gb/s when one
-       channel's frames have 30 pages of 16-byte fragments and the others'
-       one page (derived, not in the bench). Open. Giving each frame to the
-       first free walker, with its ring recorded per frame, would cure it.
+       frames were estimated to fall to about 6.7 Gb/s when one channel's
+       frames have 30 pages of 16-byte fragments and the others' one page.
+       The bench measured that mix at 8,038 Mb/s, and row U.3 gives the
+       patterns that do fall short.
      - make bench (test=workload, test=interleave, test=same_context)
    * - U.2
      - With the walkers of row U.1 and a frame queue of four, 32-byte frames
@@ -768,6 +768,27 @@ written. Rows A to C come from a second reading of the fixed plan.
        reader holds more of them and the queue must still hold a whole run
        of each channel.
      - test=stall,release_starve, test=registers
+   * - U.3
+     - Channels 0 and 2 send 480-byte frames of 30 16-byte fragments in step
+       and channels 1 and 3 one-page 64-byte frames, 8,040 Mb/s in. A frame
+       of channel 1 comes between the two long frames, so by parity both go
+       to one walker, which cannot start the second until the first is
+       walked. With k pages of the first walked ahead (13 at most), the 120
+       beats of each round take 176 - 2k cycles against 149.3 (see the
+       specification, Reader rate), and make bench measured
+       7,642 Mb/s with frames lost, and 7,165 Mb/s with the 64-byte frames
+       in 16-byte fragments.
+     - serious
+     - Each frame goes to the first walker that is free at its turn, and the
+       walker's ring is recorded with the frame in the frame queue. The
+       fetchers and the builder follow the recorded ring, each keeping it in
+       flops. The second long frame is then walked while the first is
+       built, and a round takes 150 - 2k cycles, as one channel's long
+       frames do by parity (8,038 Mb/s). Nothing changes at the ports.
+       Long frames among one-beat 16-byte frames (7,892 Mb/s, frames lost)
+       are limited by the completion queue, not the walkers, and stay open.
+     - test=workload (its last four patterns), make bench once the RTL has
+       the change
    * - V
      - The same report misses by 1.73 ns at 1,181 endpoints of the reader's
        read-ahead entries. The page SRAMs' read data, which comes after the
@@ -793,12 +814,14 @@ reads it. Row G was found on the placement estimate of the RTL after the
 release-path change. Row T was found in the setup report of route-5, the
 layout run with row G's fix. Rows H and U were found in the extracted
 setup report of route-10, and rows U.1 and U.2 in the bench runs of
-row U's first fixes, and row V in the same report. Rows FP to FP-12 come from the review of the
+row U's first fixes, and row V in the same report. Row U.3 came from
+working the walkers' rate through the worst legal traffic, with each pattern
+then added to the workload run. Rows FP to FP-12 come from the review of the
 redesigned floorplan and clock structure, and the figures in their
 fixes from the placement
 estimate of the frozen RTL. Row R2 was fixed by a later change to the
 intake's write slots, and rows R2.1 to R2.5 are the findings of the review
-of that change. CQ-1, FP-1, FP-7, the mix of row U.1 and row V are still open.
+of that change. CQ-1, FP-1, FP-7, U.3 and V are still open.
 
 Two risks were raised without a failing case and were measured on the
 first clock tree. The 3.5 ns insertion cap, against an estimate of 3.1 to

@@ -747,22 +747,30 @@ Uplink reader
 -------------
 
 The reader pops a frame into a frame queue of eight. Two page walkers follow
-the frames' chains through the pool metadata, walker 0 the even frames and
-walker 1 the odd ones, and each writes its pages into its own descriptor ring
-of 16. The metadata read is registered (``meta_q``), so a walker presents a
-page in one cycle, the read is captured at the next edge, and the walker
-steps with it in the cycle after that. The walkers take turns at the read, so
-each steps every second cycle and together they walk one page a cycle
-whenever two frames are waiting. They walk on into later frames while their
-rings and the frame queue have room.
+the frames' chains through the pool metadata, and each writes its pages into
+its own descriptor ring of 16. Frames are handed out in frame order, each to
+the first walker that is free at its turn, and the walker's number is
+recorded with the frame in the queue (``frame_ring``, one bit an entry). A
+walker is free when it has no frame or steps on its frame's last page in
+that turn. The pointer ``frame_assign`` marks the oldest frame without a
+walker, and nothing in the reader goes past it. The metadata read is
+registered (``meta_q``), so a walker presents a page in one cycle, the read
+is captured at the next edge, and the walker steps with it in the cycle
+after that. The walkers take turns at the read, so each steps every second
+cycle and together they walk one page a cycle whenever two frames are
+waiting. They walk on into later frames while their rings and the frame
+queue have room.
 
 Each lane has its own fetcher with its own read address and a read-ahead
 queue of 24 words, in which the reads still in flight (two cycles) count. A
 fetcher reads its lane's next word of the frame, or of a later frame, whenever
-its queue has room. It goes through the two rings in frame order, moving to
-the other ring after a frame's last page, which its descriptor marks. A
-page's words in lane ``L`` are words ``(L - S) mod 4 + 4m``. The sizes come
-from the reader rate (see Rates, latency and capacity).
+its queue has room. It goes through the frames in order, and after a frame's
+last page, which its descriptor marks, it moves to the ring recorded for the
+next frame. Each fetcher keeps its frame's queue index and ring in flops and
+loads the next frame's ring as it moves on, so the ring select adds nothing
+to its path. A fetcher whose next frame has no walker yet waits. A page's
+words in lane ``L`` are words ``(L - S) mod 4 + 4m``. The sizes come from the
+reader rate (see Rates, latency and capacity).
 
 The page presented to the pool is held in eight copies, passed to the pool as
 ``meta_page``. Copy ``c`` selects among pages 16c to 16c + 15 of the link,
@@ -774,11 +782,12 @@ the next page of the walker whose turn it is. Both possible next pages are
 formed first, and the last-page compare on ``meta_q`` only selects between
 them.
 
-For example, walker 0 starts frame 4 at page 37 in cycle 10. Page 37 is
-presented in cycle 11, while walker 1 steps on the page that it presented in
-cycle 10. The read of page 37 is captured at the end of cycle 11, and in
-cycle 12 walker 0 writes page 37's descriptor into ring 0 and loads its next
-page, which is presented in cycle 13.
+For example, walker 0 is free in cycle 10, frame 4 is the oldest frame
+without a walker, and walker 0 takes it at page 37, which records ring 0 for
+frame 4. Page 37 is presented in cycle 11, while walker 1 steps on the page
+that it presented in cycle 10. The read of page 37 is captured at the end of
+cycle 11, and in cycle 12 walker 0 writes page 37's descriptor into ring 0
+and loads its next page, which is presented in cycle 13.
 
 A walker needs two cycles a page, and the pages of a frame are not all full.
 Every fragment starts a fresh page, so a frame of 16-byte fragments has a
@@ -786,19 +795,26 @@ page for every beat, and a single walker stepping every second cycle would
 read it at half a beat a cycle (the interleave run measured 6,220 Mb/s that
 way). A fragment of ``w`` words (four or more) takes ``ceil(w / 16)`` pages,
 never more than ``w / 4``, so no frame has more pages than beats. A frame of
-``p`` pages takes its walker ``2 p`` cycles, and the walker has that long
-while the builder sends the two frames ahead of it. With ``b`` beats a frame,
-the reader therefore keeps one beat a cycle while
-``2 p(i) <= b(i - 2) + b(i - 1)``, and the 16-page rings absorb the frames
-that miss by a little. Frames of one size always meet it. A long frame of
-short fragments behind short frames does not: a 2,000-byte frame of 16-byte
-fragments has 125 pages and 125 beats and is read at about half a beat a
-cycle, 4 Gb/s, while it lasts. The bench has no such run.
+``p`` pages takes its walker ``2 p`` cycles, and the reader keeps up as long
+as the pages that the builder needs next are spread over both walkers. When
+frames went to the walkers by parity, two long frames of 16-byte fragments
+two apart in the frame order fell on one walker, and the uplink carried
+7,642 Mb/s of 8,040. With the first free walker they are walked side by
+side. The rates of these patterns are derived under Reader rate (Page walk).
+Nothing seen at the ports changes. A frame that finds both walkers free
+starts at the earlier turn, never later than by parity, so the latency
+figures of the interface stand. The hand-out adds a ring bit to each of the
+eight frame entries, the pointer ``frame_assign`` and a frame index and
+ring flop for each fetcher, about 30 flops, and each walker's parity pointer
+becomes the index of its frame.
 
 The beat builder takes the frame's next four words (fewer at its end) from the
-queue heads in frame order, from the ring of the frame's parity, and two words of one beat in one lane simply take
-that lane's first two entries. It writes one beat a cycle into the FIFO, and
-the next frame's first beat can follow in the next cycle. Each page goes back
+queue heads in frame order, from the ring recorded for the frame, and two
+words of one beat in one lane simply take that lane's first two entries. The
+builder keeps the rings of its frame and of the next frame in flops, loaded
+from ``frame_ring`` as it moves on or as the next frame gets its walker, and
+it treats the next frame as absent until then. It writes one beat a cycle
+into the FIFO, and the next frame's first beat can follow in the next cycle. Each page goes back
 to the pool after its last word has been taken and every fetcher has moved
 past it. frame_done pulses with the channel and byte count when a frame's last
 beat enters the FIFO.
@@ -1310,7 +1326,7 @@ bank), and a per-context lane table in flops costs more than the read-ahead.
 
 **Measured.** test=interleave offers 8,040 Mb/s of the four-context pattern
 for about 6,000 cycles in three ways, and test=workload has two of them
-among its six patterns (see the Yucamane-URM interface document, Figures
+among its ten patterns (see the Yucamane-URM interface document, Figures
 the testbench checks). In the staggered two a short frame first moves
 channel ``c``'s lane pointer to ``c``, so that the channels' runs are crowded
 in the same lane while their fragment ends reach the page writer in
@@ -1399,6 +1415,111 @@ beats. Every window offers 8,040 Mb/s, and a window's figure can exceed it
 by the frames that were under way when it opened. The 65-byte window's
 refusals are those of Peak burst before tready falls, at the sustained
 limit.
+
+**Page walk.** A walker walks a page every second cycle, so the two give the
+builder a page a cycle only while both have a frame to walk, and every frame
+is walked by one walker alone. A frame of 16-byte fragments needs a page a
+beat and a 64-byte frame of one fragment a page for four beats. At 8 Gb/s the
+builder has 1.244 cycles a beat on average and can send a beat every cycle
+while frames wait, so it has 0.244 cycles a beat to spare. We take a long
+frame of ``p`` pages of 16-byte fragments, with ``k`` of its pages walked
+when the builder reaches it. Its walker needs ``2 (p - k)`` more cycles, so
+the builder spends about ``p - 2k`` cycles waiting on it. A walker starts a
+frame only once the frame is in the frame queue, at most seven frames ahead
+of the builder, and writes at most 16 descriptors ahead of release,
+including those of its earlier frames still held. So ``k`` comes from the
+frames queued ahead of the long one and is at most about 13.
+
+We looked for legal traffic that piles the pages on one walker. Legal is
+8 Gb/s in over four channels, a quarter on each as the bench offers it,
+fragments of 16 bytes or more and any frame size. Channels at unequal rates
+are not covered here. A long frame's pages go to
+one walker whatever the hand-out, so the traffic must have long frames of
+16-byte fragments, and the hand-out then decides whether the frames around
+them are walked in time. Take ``p = 30`` (480-byte frames) and count over
+480 bytes on every channel, 120 beats in 149.3 cycles, so the reader has
+29.3 cycles to spare.
+
+#. One channel's long frames among one-page 64-byte frames on the other
+   three (row U.1 of the design review). The long frame's wait is ``30 - 2k``, and
+   the one-page frames that follow it on the same walker take two cycles
+   each. The 120 beats take ``150 - 2k`` cycles, so the reader keeps up with
+   ``k`` of one page or more, which a single frame waiting ahead of the long
+   one gives. This holds under both hand-outs. The bench measured 8,038 Mb/s
+   on the parity hand-out, so the 6.7 Gb/s estimate of row U.1 does not
+   occur.
+#. Long frames on channels 0 and 2 in step, one-page 64-byte frames on 1
+   and 3. A frame of channel 1 waits between the two long frames in the
+   round-robin's turn, so they are two apart in the frame order. By parity
+   both go to one walker, which cannot start the second until the first is
+   walked, and the 120 beats take ``6p - 2k - 4 = 176 - 2k`` cycles. That
+   needs ``k`` of 13.4 against the 13 at most, so the reader falls behind,
+   and its backlog grows until the pool runs out and frames are lost. With
+   the first free walker the second long frame is walked while the first is
+   built, 16 pages of it until its ring is full and the rest at half a page
+   a cycle while the builder takes the first 16, so the builder never waits
+   on it (for ``p`` up to 32). The beats then take ``5p - 2k = 150 - 2k``
+   cycles, the same as in the first pattern.
+#. The same with the 64-byte frames in four 16-byte fragments, so every
+   frame needs a page a beat. By parity the walker of the long frames also
+   gets about half the short frames, 90 pages or 180 cycles against 149.3,
+   which limits the uplink to about 6.6 Gb/s whatever the backlog. The first
+   free walker shares the 120 pages between both walkers and takes
+   ``150 - 2k`` cycles, as in the second pattern, because the walker that
+   finishes the first long frame walks the short frames behind the second
+   while the builder reads the second.
+#. One channel's long frames among 16-byte frames of one beat on the other
+   three. Both walkers then need to give a page a beat, and while one walks
+   the long frame the other can walk only the seven frames queued behind
+   it. The beats take ``150 - 2k`` cycles under both hand-outs, but about 36
+   one-beat frames finish on channels 1 to 3 during the 60 cycles of the
+   long frame's walk. The seven places behind it in the frame queue and the
+   32 of the completion queue leave room for three more, so any backlog
+   ahead of the long frame makes the completion queue drop frames. The pool
+   then holds about 70 pages, so we take the queue to be what drops them,
+   though the bench sees only the frames lost. The first free walker does
+   not change this. The frames are shorter than the 64 bytes that the
+   interface expects, and like the burst of Completion queue capacity they
+   are limited by the queue, not by the walkers.
+
+When every channel sends long frames of 16-byte fragments, successive frames
+go to both walkers under either hand-out, and in step at 30 pages the four
+open frames alone hold 120 pages, so the pool and not the reader sets the
+limit (see Longest run).
+
+For longer frames the second pattern's second frame also waits on its ring,
+``2 (p - 16)`` cycles instead of ``p``, and with the first free walker the
+beats take ``6p - 2k - 32`` cycles against ``4.98 p``. With ``k`` at most 13
+that holds up to about 56 pages, near where two such frames finishing
+together fill the pool. We have derived the first free walker's figures and
+not measured them, because the RTL of release 1.0 still hands out by parity.
+The bench runs every pattern above in test=workload for about 7,400 cycles.
+A reader at row U.1's 6.7 Gb/s would fill the pool in the first 2,200 cycles
+of the first pattern. On the RTL of release 1.0 make bench measured:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Pattern, 480-byte frames of 16-byte fragments
+     - By parity, release 1.0, measured
+     - First free walker, derived
+   * - one channel, one-page 64-byte frames on the others
+     - 8,038 Mb/s, no frame lost
+     - ``150 - 2k`` cycles of 149.3, 8 Gb/s
+   * - channels 0 and 2 in step, one-page 64-byte frames on 1 and 3
+     - 7,642 Mb/s, 23 frames lost
+     - ``150 - 2k`` cycles, 8 Gb/s
+   * - the same with the 64-byte frames in 16-byte fragments
+     - 7,165 Mb/s, 27 frames lost
+     - ``150 - 2k`` cycles, 8 Gb/s
+   * - one channel, 16-byte frames of one beat on the others
+     - 7,892 Mb/s, 76 frames lost
+     - unchanged, limited by the queues
+
+All four were offered at 8,040 Mb/s, and the frames lost are those the
+testbench missed within each window. A lost frame takes its pages out of the
+walkers' load, which is why the third pattern carried more than its bound.
 
 Completion latency
 ------------------
@@ -2576,7 +2697,8 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        select into ``meta_q``, the second from ``meta_q`` through the
        last-page compare and the next-page select back into the copies. Each
        walker steps every second cycle, and the two take turns (see Uplink
-       reader)
+       reader). The first free walker changes only which frame queue entry
+       gives a starting walker its first page, so the loop keeps its depth
    * - empty flag
      - one cycle from the head, the tail and the queue's read pointer,
        through link[head] and two 7-bit compares with the next tail, which
