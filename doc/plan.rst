@@ -748,7 +748,7 @@ Uplink reader
 
 The reader pops a frame into a frame queue of eight. Two page walkers follow
 the frames' chains through the pool metadata, and each writes its pages into
-its own descriptor ring of 16. Frames are handed out in frame order, each to
+its own descriptor ring of 32. Frames are handed out in frame order, each to
 the first walker that is free at its turn, and the walker's number is
 recorded with the frame in the queue (``frame_ring``, one bit an entry). A
 walker is free when it has no frame or steps on its frame's last page in
@@ -761,6 +761,56 @@ cycle and together they walk one page a cycle whenever two frames are
 waiting. They walk on into later frames while their rings and the frame
 queue have room.
 
+The hand-out state is small, and the bench checks it by assertion. Every
+register below is cleared by the reader's reset, so after a core reset no
+frame has a walker and no fetcher or builder knows a ring.
+
+.. list-table:: Hand-out registers
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Register
+     - Reset
+     - Meaning
+   * - ``frame_ring[f]``, one bit per frame entry
+     - 0
+     - ring of frame entry ``f``, written when a walker takes the frame and
+       valid from then until the frame's last beat
+   * - ``frame_assign``
+     - 0
+     - the oldest frame without a walker, from ``frame_read`` up to
+       ``frame_write``
+   * - ``walk_frame[w]``
+     - 0
+     - the frame that walker ``w`` took last, for the assertions only
+   * - ``lane_frame[l]``, ``lane_ring[l]``, ``lane_ring_known[l]``
+     - 0, 0, 0
+     - each fetcher's frame, its ring, and whether that ring is known yet
+   * - ``build_ring``, ``build_ring_known``, ``next_ring``,
+       ``next_ring_known``
+     - 0
+     - the rings of the builder's frame and of the next one, and whether
+       each has a walker
+
+A frame has a walker exactly when it lies between ``frame_read`` and
+``frame_assign``. The builder's two ring registers are loaded every cycle
+from the values that ``frame_read`` and ``frame_assign`` take at the edge,
+and a frame taken by a walker in that cycle gets its ring straight from the
+walker. So both the builder's current frame, while the builder is idle, and
+its next frame are known one cycle after the walker takes them, which is a
+cycle before the walker writes the frame's first descriptor. The hand-out
+adds nothing to the idle latency (see the interface document, Figures the
+testbench checks).
+
+The bench checks these assertions on every cycle:
+
+* a walker that writes a descriptor writes it into the ring recorded for its
+  frame (``frame_ring[walk_frame[w]] = w``),
+* ``frame_assign`` never passes ``frame_write``, and no fetcher's frame
+  passes ``frame_assign``,
+* a fetcher or the builder whose ring is known holds the ring recorded for
+  its frame, and the builder never starts a frame whose ring is unknown.
+
 Each lane has its own fetcher with its own read address and a read-ahead
 queue of 24 words, in which the reads still in flight (three cycles) count.
 The page SRAM gives its data after the falling edge, so each lane first
@@ -771,7 +821,10 @@ its queue has room. It goes through the frames in order, and after a frame's
 last page, which its descriptor marks, it moves to the ring recorded for the
 next frame. Each fetcher keeps its frame's queue index and ring in flops and
 loads the next frame's ring as it moves on, so the ring select adds nothing
-to its path. A fetcher whose next frame has no walker yet waits. A page's
+to its path. A fetcher whose next frame has no walker yet clears its
+ring-known flag and waits, and it loads the ring in the cycle after
+``frame_assign`` passes the frame. Nothing is lost by the wait, because both
+rings then hold only descriptors of frames that the fetcher has passed. A page's
 words in lane ``L`` are words ``(L - S) mod 4 + 4m``. The sizes come from the
 reader rate (see Rates, latency and capacity).
 
@@ -803,20 +856,37 @@ as the pages that the builder needs next are spread over both walkers. When
 frames went to the walkers by parity, two long frames of 16-byte fragments
 two apart in the frame order fell on one walker, and the uplink carried
 7,642 Mb/s of 8,040. With the first free walker they are walked side by
-side. The rates of these patterns are derived under Reader rate (Page walk).
-Nothing seen at the ports changes. A frame that finds both walkers free
-starts at the earlier turn, never later than by parity, so the latency
-figures of the interface stand. The hand-out adds a ring bit to each of the
-eight frame entries, the pointer ``frame_assign`` and a frame index and
-ring flop for each fetcher, about 30 flops, and each walker's parity pointer
-becomes the index of its frame.
+side. When long frames are not in step, the walker of the frames between
+them must also run far enough ahead, which sets the rings at 32. The rates
+of these patterns are derived under Reader rate (Page walk). Nothing seen at
+the ports changes. A frame that finds both walkers free starts at the
+earlier turn, never later than by parity, so the latency figures of the
+interface stand. The hand-out adds a ring bit to each of the eight frame
+entries, the pointer ``frame_assign``, a frame index, ring and flag for each
+fetcher and four ring flops in the builder, about 40 flops, and each
+walker's parity pointer becomes the index of its frame.
 
 The beat builder takes the frame's next four words (fewer at its end) from the
 queue heads in frame order, from the ring recorded for the frame, and two
 words of one beat in one lane simply take that lane's first two entries. The
-builder keeps the rings of its frame and of the next frame in flops, loaded
-from ``frame_ring`` as it moves on or as the next frame gets its walker, and
-it treats the next frame as absent until then. It writes one beat a cycle
+builder keeps the rings of its frame and of the next frame in flops, as
+above, and it treats a frame whose ring is not known as absent.
+
+The next frame's first beat is planned while the current frame's last beat
+is held in the beat plan, and where it starts depends on the two rings. If
+the next frame is in the other ring, it starts at that ring's build pointer,
+which already points past every earlier frame of that ring. If both frames
+are in the same ring, that ring's build pointer still points at the page
+where the held last beat starts, because it moves only when the beat is
+taken. The next frame then starts at ``plan_next_build``, the position after
+the held beat, which is the first descriptor after the frame's last page
+since every frame ends at a page end. For example, frames 5 and 6 on ring 0
+with frame 4 on ring 1: while frame 5's last beat (pages 3 and 4 of ring 0,
+say) is held, ``descriptor_build[0]`` is 3 and frame 6 starts at 5. Both
+choices are made from flops (``next_ring``, ``build_ring``, the two build
+pointers and ``plan_next_build``), so the start select is a 3:1 mux whose
+select settles early. When the beat is taken, the ring's build pointer
+takes ``plan_next_build`` as before. The builder writes one beat a cycle
 into the FIFO, and the next frame's first beat can follow in the next cycle. Each page goes back
 to the pool after its last word has been taken and every fetcher has moved
 past it. The page leaves the reader from a register, a cycle after its
@@ -1295,9 +1365,9 @@ words of every page of its run, so they lie in 12 pages, and with the pages
 of the beat in hand and those waiting for release that makes 16
 descriptors. While the lane is light it cannot run a full 24 words ahead
 within 16 pages, but it does not need to, because its queue refills as fast
-as the builder moves on. Each descriptor ring has 16 entries, as the single
-queue had, because the frames of a run need not split evenly between the
-rings.
+as the builder moves on. The runs need 16 descriptors in a ring, because the
+frames of a run need not split evenly between the rings, and the page walk
+sets the rings at 32 (see Page walk below).
 
 The frame queue holds eight frames. A frame stays in it from its pop until
 its last beat, and with the walk at two cycles a page a frame's first words
@@ -1428,103 +1498,151 @@ beat and a 64-byte frame of one fragment a page for four beats. At 8 Gb/s the
 builder has 1.244 cycles a beat on average and can send a beat every cycle
 while frames wait, so it has 0.244 cycles a beat to spare. We take a long
 frame of ``p`` pages of 16-byte fragments, with ``k`` of its pages walked
-when the builder reaches it. Its walker needs ``2 (p - k)`` more cycles, so
-the builder spends about ``p - 2k`` cycles waiting on it. A walker starts a
-frame only once the frame is in the frame queue, at most seven frames ahead
-of the builder, and writes at most 16 descriptors ahead of release,
-including those of its earlier frames still held. So ``k`` comes from the
-frames queued ahead of the long one and is at most about 13.
+when the builder reaches it. Its walker needs ``2 (p - k)`` more cycles, and
+the last page's words reach the read-ahead about four cycles after its
+descriptor (descriptor write, read issue, SRAM, read register, queue entry).
+So the builder spends about ``2 (p - k) + 4`` cycles on the frame's ``p``
+beats and waits ``p - 2k + 4`` cycles on it. The four cycles are paid again
+on every frame that the builder waits for.
+
+With the first free walker and traffic that has a page for every beat,
+``k`` is set by how far the walkers are ahead of the builder when the long
+frame gets its walker. If they are ``L`` pages ahead, the builder needs
+``L`` cycles to reach the long frame, and in that time its walker walks
+``L / 2`` of its pages. So ``k`` is about ``L / 2`` and the wait about
+``p - L + 4``. Frames are handed out in order, so the long frame gets a
+walker only when the frames ahead of it have theirs, and ``L`` cannot be
+larger than the pages of the seven frames that the frame queue holds behind
+the builder's frame. Each walker also writes at most 32 descriptors ahead of
+release in its ring, including those of its earlier frames still held.
 
 We looked for legal traffic that piles the pages on one walker. Legal is
 8 Gb/s in over four channels, a quarter on each as the bench offers it,
-fragments of 16 bytes or more and any frame size. Channels at unequal rates
-are not covered here. A long frame's pages go to
-one walker whatever the hand-out, so the traffic must have long frames of
-16-byte fragments, and the hand-out then decides whether the frames around
-them are walked in time. Take ``p = 30`` (480-byte frames) and count over
-480 bytes on every channel, 120 beats in 149.3 cycles, so the reader has
-29.3 cycles to spare.
+fragments of 16 bytes or more, frames of 64 bytes or more (row CQ-3) and no
+more pages held than the pool's 123. Channels at unequal rates are not
+covered here. A long frame's pages go to one walker whatever the hand-out,
+so the traffic must have long frames of 16-byte fragments, and the hand-out
+and the rings then decide whether the frames around them are walked in
+time. We count over a period of ``16 p`` bytes on every channel, ``4 p``
+beats in ``4.976 p`` cycles. For ``p = 30`` (480-byte frames) that is 120
+beats in 149.3 cycles, so the reader has 29.3 cycles to spare.
 
 #. One channel's long frames among one-page 64-byte frames on the other
-   three (row U.1 of the design review). The long frame's wait is ``30 - 2k``, and
-   the one-page frames that follow it on the same walker take two cycles
-   each. The 120 beats take ``150 - 2k`` cycles, so the reader keeps up with
-   ``k`` of one page or more, which a single frame waiting ahead of the long
-   one gives. This holds under both hand-outs. The bench measured 8,038 Mb/s
-   on the parity hand-out, so the 6.7 Gb/s estimate of row U.1 does not
-   occur.
+   three (row U.1). The long frame's wait is ``34 - 2k``, and the one-page
+   frames that follow it on the same walker take two cycles each. The 120
+   beats take ``154 - 2k`` cycles, so the reader keeps up with ``k`` of three
+   pages or more, which two frames waiting ahead of the long one give. This
+   holds under both hand-outs.
 #. Long frames on channels 0 and 2 in step, one-page 64-byte frames on 1
    and 3. A frame of channel 1 waits between the two long frames in the
    round-robin's turn, so they are two apart in the frame order. By parity
    both go to one walker, which cannot start the second until the first is
    walked, and the 120 beats take ``6p - 2k - 4 = 176 - 2k`` cycles. That
-   needs ``k`` of 13.4 against the 13 at most, so the reader falls behind,
-   and its backlog grows until the pool runs out and frames are lost. With
-   the first free walker the second long frame is walked while the first is
-   built, 16 pages of it until its ring is full and the rest at half a page
-   a cycle while the builder takes the first 16, so the builder never waits
-   on it (for ``p`` up to 32). The beats then take ``5p - 2k = 150 - 2k``
-   cycles, the same as in the first pattern.
+   needs ``k`` of 13.4, more than the frames ahead give, so the reader falls
+   behind until the pool runs out and frames are lost. With the first free
+   walker the second long frame is walked while the first is built, all of
+   it for ``p`` up to 32, so the builder does not wait on it. The beats then
+   take about ``154 - 2k`` cycles, as in the first pattern.
 #. The same with the 64-byte frames in four 16-byte fragments, so every
    frame needs a page a beat. By parity the walker of the long frames also
    gets about half the short frames, 90 pages or 180 cycles against 149.3,
    which limits the uplink to about 6.6 Gb/s whatever the backlog. The first
-   free walker shares the 120 pages between both walkers and takes
-   ``150 - 2k`` cycles, as in the second pattern, because the walker that
-   finishes the first long frame walks the short frames behind the second
-   while the builder reads the second.
+   free walker shares the 120 pages between both walkers, because the walker
+   that finishes the first long frame walks the short frames behind the
+   second while the builder reads the second.
+#. The third pattern with the long frames not in step, channel 2 half or a
+   quarter of a frame behind channel 0. Now the builder reaches each long
+   frame on its own, and twice a period it waits ``p - L + 4`` cycles, so
+   ``4p + 2 (p - L + 4) <= 4.976 p``, that is ``L >= 0.512 p + 4``. For
+   480-byte frames that is 19.4 pages, for 576 bytes 22.4 and for 640 bytes
+   24.5. The lead comes from the long frame before. While the builder works
+   through it at half a page a cycle, the other walker alone walks the
+   four-page frames behind it until its ring is full. After it both walkers
+   share the short frames at a page a cycle together, the builder's pace, so
+   the lead stays at what the lone walker built up, about one ring. With
+   rings of 16 the lead was about 20 pages (the builder reached the next long
+   frame with ``k`` near 10), short of the 19.4 often enough that the
+   backlog grew. A cycle model of the walkers and the builder, which is not
+   kept in the repository, reached
+   8 Gb/s with rings of 20 up to 576-byte frames, 24 up to 640 and 28 up to
+   704, so the lead is about the ring's size plus three. We take rings of 32,
+   the next power of two, so that the ring pointers keep their plain wrap
+   bit. The frame queue is then the bound, 28 pages of the seven four-page
+   frames behind the builder's, which covers ``p`` up to 46 in principle. The
+   pool holds about 107 pages at 640 bytes and 116 at 704 in the same model.
+   The page read register adds a cycle to the four, so the RTL needs about a
+   page more lead (``L >= 0.512 p + 5``), and the bench runs the pattern at
+   576 bytes to keep a margin.
+#. Long frames on all four channels, each a quarter frame behind the one
+   before. Successive frames go to both walkers, and each is walked at most
+   one ring ahead of the builder, less the page of the frame before that the
+   ring still holds. The builder spends ``2 (p - 31) + 4`` cycles on each
+   against ``1.244 p``, which holds up to about 76 pages, so with rings of 32
+   the pool sets the limit. With rings of 16 (15 pages ahead) the bound is
+   about 34 pages. In the cycle model the pool peaks at 113 of its 123
+   pages with 544-byte frames and at 120 with 576-byte frames, even with a
+   reader that keeps up, so 544 bytes is the longest size that the pool
+   carries with a margin, and the bench runs that.
 #. One channel's long frames among 16-byte frames of one beat on the other
-   three. Both walkers then need to give a page a beat, and while one walks
-   the long frame the other can walk only the seven frames queued behind
-   it. The beats take ``150 - 2k`` cycles under both hand-outs, but about 36
-   one-beat frames finish on channels 1 to 3 during the 60 cycles of the
-   long frame's walk. The seven places behind it in the frame queue and the
-   32 of the completion queue leave room for three more, so any backlog
-   ahead of the long frame makes the completion queue drop frames. The pool
-   then holds about 70 pages, so we take the queue to be what drops them,
-   though the bench sees only the frames lost. The first free walker does
-   not change this. The frames are shorter than the 64 bytes that the
-   interface expects, and like the burst of Completion queue capacity they
-   are limited by the queue, not by the walkers.
+   three. These frames are shorter than the 64 bytes that the interface
+   expects (row CQ-3), so the bench reports their rate and does not judge it.
+   While one walker walks the long frame the other can walk only the seven
+   frames queued behind it, and about 36 one-beat frames finish on channels
+   1 to 3 during the 60 cycles of the long frame's walk. The seven places in
+   the frame queue and the eight of each channel's completion queue cannot
+   hold them, so the completion queue drops frames and counts each drop. A
+   one-beat frame also takes about nine cycles from pop to beat, against a
+   frame queue of eight, so a run of them leaves at eight frames in nine
+   cycles at most.
 
-When every channel sends long frames of 16-byte fragments, successive frames
-go to both walkers under either hand-out, and in step at 30 pages the four
-open frames alone hold 120 pages, so the pool and not the reader sets the
-limit (see Longest run).
+For longer frames in step (the second pattern) the second frame also waits
+on its ring once ``p`` passes 32 plus the pages walked while the first is
+built, and the cycle model holds 8 Gb/s to 768 bytes with rings of 32,
+beyond where two such frames finishing together fill the pool.
 
-For longer frames the second pattern's second frame also waits on its ring,
-``2 (p - 16)`` cycles instead of ``p``, and with the first free walker the
-beats take ``6p - 2k - 32`` cycles against ``4.98 p``. With ``k`` at most 13
-that holds up to about 56 pages, near where two such frames finishing
-together fill the pool. We have derived the first free walker's figures and
-not measured them, because the RTL of release 1.0 still hands out by parity.
-The bench runs every pattern above in test=workload for about 7,400 cycles.
-A reader at row U.1's 6.7 Gb/s would fill the pool in the first 2,200 cycles
-of the first pattern. On the RTL of release 1.0 make bench measured:
+**Measured.** The bench runs every pattern above in test=workload, the
+first three and the one-beat pattern at 480 bytes for about 7,400 cycles
+each, the fourth at 576 bytes in both staggers for about 7,100 cycles and
+the fifth at 544 bytes for about 7,000 cycles. A reader at row U.1's
+6.7 Gb/s would fill the pool in the first 2,200 cycles of the first
+pattern. On the RTL of release 1.0, by parity with rings of 16, make bench
+measured:
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
-   * - Pattern, 480-byte frames of 16-byte fragments
+   * - Pattern, frames of 16-byte fragments
      - By parity, release 1.0, measured
-     - First free walker, derived
-   * - one channel, one-page 64-byte frames on the others
+     - First free walker, rings of 32, derived
+   * - one channel 480 bytes, one-page 64-byte frames on the others
      - 8,038 Mb/s, no frame lost
-     - ``150 - 2k`` cycles of 149.3, 8 Gb/s
-   * - channels 0 and 2 in step, one-page 64-byte frames on 1 and 3
+     - ``154 - 2k`` cycles of 149.3, 8 Gb/s
+   * - channels 0 and 2 in step at 480 bytes, one-page frames on 1 and 3
      - 7,642 Mb/s, 23 frames lost
-     - ``150 - 2k`` cycles, 8 Gb/s
+     - ``154 - 2k`` cycles, 8 Gb/s
    * - the same with the 64-byte frames in 16-byte fragments
      - 7,165 Mb/s, 27 frames lost
-     - ``150 - 2k`` cycles, 8 Gb/s
-   * - one channel, 16-byte frames of one beat on the others
+     - ``154 - 2k`` cycles, 8 Gb/s
+   * - one channel 480 bytes, 16-byte frames of one beat on the others
      - 7,892 Mb/s, 76 frames lost
-     - unchanged, limited by the queues
+     - limited by the queues, reported only
 
-All four were offered at 8,040 Mb/s, and the frames lost are those the
-testbench missed within each window. A lost frame takes its pages out of the
-walkers' load, which is why the third pattern carried more than its bound.
+The staggered patterns and the four long channels were not in the bench of
+release 1.0. All patterns are offered at 8,040 Mb/s, and the frames lost
+are those the testbench missed within each window. A lost frame takes its
+pages out of the walkers' load, which is why a pattern can carry more than
+its bound.
+
+**Cost.** The rings of 32 add 16 descriptors of 14 bits to each ring, 448
+flops. Every descriptor read (the builder's four page descriptors, each
+fetcher's descriptor and the release) becomes a 32:1 mux instead of a
+16:1, one more mux level, and the beat plan's start position is now a 3:1
+select among the two build pointers and ``plan_next_build`` instead of a
+2:1. The flops alone come to about 11,000 um2 at about 25 um2 each, about
+15% of the reader's 75,831 um2, and the wider muxes add to that. Each added mux2 level is
+about 0.3 ns at the slow corner, against the 4.43 ns of slack that the beat
+plan had on the synthesised netlist (see Sizes).
 
 Completion latency
 ------------------
