@@ -1,11 +1,13 @@
 // Uplink reader: turns finished frames back into 128-bit beats.
-// Two walkers follow the page chains of alternate frames through the pool
-// metadata, taking turns at its read port, each into its own descriptor ring.
-// Every lane has its own fetcher that goes through the rings in frame order,
-// reads its lane's words of each page ahead of need and keeps them in a small
-// queue. The beat builder takes the next four words of the frame in order
-// from the queue heads, writes one beat a cycle and hands back each page once
-// its last word has gone.
+// Two walkers follow the frames' page chains through the pool metadata,
+// taking turns at its read port. Each frame goes to the first free walker,
+// which writes its pages into its own descriptor ring, and the ring is
+// recorded with the frame. Every lane has its own fetcher that goes through
+// the frames in order, each in its recorded ring, reads its lane's words of
+// each page ahead of need and keeps them in a small queue. The beat builder
+// takes the next four words of the frame in order from the queue heads,
+// writes one beat a cycle and hands back each page once its last word has
+// gone.
 module urm_uplink_reader
   import urm_pkg::*;
 (
@@ -47,10 +49,12 @@ module urm_uplink_reader
 );
 
   // A lane must hold 24 words to carry four frames crowded in one lane back
-  // to back, and 16 descriptors a ring let it reach them. The read-ahead is a
-  // multiple of four so that its four oldest words lie in four banks.
+  // to back. The rings are 32 deep so that, while the builder waits on a long
+  // frame of one-page beats, the other walker can get far enough ahead to
+  // walk the next long frame in time. The read-ahead is a multiple of four so
+  // that its four oldest words lie in four banks.
   localparam int RINGS = 2;
-  localparam int DESCRIPTORS = 16;
+  localparam int DESCRIPTORS = 32;
   localparam int DESCRIPTOR_W = $clog2(DESCRIPTORS) + 1;
   localparam int FRAMES = 8;
   localparam int FRAME_W = $clog2(FRAMES) + 1;
@@ -93,7 +97,7 @@ module urm_uplink_reader
     return sum[2:0];
   endfunction
 
-  // descriptor rings, even frames in ring 0 and odd frames in ring 1
+  // descriptor rings, one for each walker
   descriptor_t descriptor [RINGS][DESCRIPTORS];
   logic [RINGS-1:0][DESCRIPTOR_W-1:0] descriptor_write;
   logic [RINGS-1:0][DESCRIPTOR_W-1:0] descriptor_build;
@@ -102,18 +106,25 @@ module urm_uplink_reader
   logic [RINGS-1:0][DESCRIPTOR_W-1:0] descriptor_held;
   logic [RINGS-1:0] descriptor_room;
   logic [LANES-1:0] lane_ring;
+  logic [LANES-1:0] lane_ring_known;
+  logic [LANES-1:0][FRAME_W-1:0] lane_frame;
   logic build_ring;
+  logic build_ring_known;
+  logic next_ring;
+  logic next_ring_known;
 
   // frame queue, read by the walkers and then by the builder
   frame_info_t frame_entry [FRAMES];
   logic [PAGE_W-1:0] frame_first_page [FRAMES];
+  logic [FRAMES-1:0] frame_ring;
   logic [FRAME_W-1:0] frame_write;
-  logic [RINGS-1:0][FRAME_W-1:0] frame_walk;
+  logic [FRAME_W-1:0] frame_assign;
   logic [FRAME_W-1:0] frame_read;
+  logic [FRAME_W-1:0] assign_lead;
+  logic frame_waiting;
   logic [PAGE_W-1:0] walk_first_page;
   logic [BYTES_W-1:0] walk_bytes;
   logic frame_room;
-  logic frame_available;
   frame_info_t frame_head;
   logic frame_push;
 
@@ -121,12 +132,10 @@ module urm_uplink_reader
   logic turn;
   logic [RINGS-1:0] walk_active;
   logic [RINGS-1:0][WORDS_W-1:0] walk_left;
-  logic [RINGS-1:0] walk_pending;
+  logic [RINGS-1:0][FRAME_W-1:0] walk_frame;
   logic [META_COPIES-1:0][PAGE_W-1:0] walk_page;
   page_meta_t meta_q;
   logic [PAGE_W-1:0] meta_q_page;
-  logic [FRAME_W-1:0] turn_frame;
-  logic [RINGS-1:0][FRAME_W-1:0] walk_lag;
   logic [4:0] page_words;
   logic walk_step;
   logic walk_last_page;
@@ -136,31 +145,29 @@ module urm_uplink_reader
   logic [PAGE_W-1:0] walk_page_next;
 
   assign frame_room = ((frame_write - frame_read) != FRAME_W'(FRAMES));
-  assign frame_available = (frame_write != frame_read);
   assign frame_head = frame_entry[frame_read[FRAME_W-2:0]];
   assign frame_pop = frame_valid && frame_room;
   assign frame_push = frame_pop;
 
-  // A walker can wait for a frame one past the next one to arrive, so its
-  // distance to the write pointer is then -1 and nothing is pending.
+  // frames from frame_read up to frame_assign have a walker and a ring
+  assign frame_waiting = (frame_assign != frame_write);
+  assign assign_lead = frame_assign - frame_read;
+
   always_comb begin
     for (int r = 0; r < RINGS; r++) begin
       descriptor_held[r] = descriptor_write[r] - descriptor_release[r];
       descriptor_room[r] = (descriptor_held[r] != DESCRIPTOR_W'(DESCRIPTORS));
-      walk_lag[r] = frame_write - frame_walk[r];
-      walk_pending[r] = (walk_lag[r] != '0) && (walk_lag[r] != '1);
     end
   end
 
-  assign turn_frame = frame_walk[turn];
-  assign walk_first_page = frame_first_page[turn_frame[FRAME_W-2:0]];
-  assign walk_bytes = frame_entry[turn_frame[FRAME_W-2:0]].bytes;
+  assign walk_first_page = frame_first_page[frame_assign[FRAME_W-2:0]];
+  assign walk_bytes = frame_entry[frame_assign[FRAME_W-2:0]].bytes;
 
   assign meta_page = walk_page;
   assign page_words = {1'b0, meta_q.last_word} + 5'd1;
   assign walk_step = walk_active[turn] && descriptor_room[turn];
   assign walk_last_page = (walk_left[turn][WORDS_W-1:4] == '0) && (walk_left[turn][3:0] <= meta_q.last_word);
-  assign walk_start = walk_pending[turn] && (!walk_active[turn] || (walk_step && walk_last_page));
+  assign walk_start = frame_waiting && (!walk_active[turn] || (walk_step && walk_last_page));
 
   // The chain read does not fit one cycle across the pool, so the metadata
   // is registered and each walker steps every second cycle. The walkers take
@@ -172,8 +179,9 @@ module urm_uplink_reader
       meta_q_page <= '0;
       walk_active <= '0;
       walk_left <= '0;
-      frame_walk[0] <= FRAME_W'(0);
-      frame_walk[1] <= FRAME_W'(1);
+      walk_frame <= '0;
+      frame_assign <= '0;
+      frame_ring <= '0;
     end else begin
       turn <= !turn;
       meta_q <= meta;
@@ -181,7 +189,9 @@ module urm_uplink_reader
       if (walk_start) begin
         walk_active[turn] <= 1'b1;
         walk_left[turn] <= WORDS_W'((walk_bytes - 1'b1) >> 2);
-        frame_walk[turn] <= frame_walk[turn] + FRAME_W'(RINGS);
+        walk_frame[turn] <= frame_assign;
+        frame_assign <= frame_assign + 1'b1;
+        frame_ring[frame_assign[FRAME_W-2:0]] <= turn;
       end else if (walk_step) begin
         if (walk_last_page) begin
           walk_active[turn] <= 1'b0;
@@ -190,18 +200,19 @@ module urm_uplink_reader
         end
       end
       assert (!(frame_pop && frame.bytes == '0)) else $error("frame without bytes");
-      assert (!walk_start || turn_frame[0] == turn) else $error("walker took a frame of the other ring");
+      assert (!walk_step || frame_ring[walk_frame[turn][FRAME_W-2:0]] == turn) else $error("walker writes a frame recorded in the other ring");
+      assert ((frame_assign - frame_read) <= (frame_write - frame_read)) else $error("walker hand-out past the frame queue");
     end
   end
 
   // both next pages are formed first and the last-page compare only selects
   always_comb begin
     page_if_last = meta_q_page;
-    if (walk_pending[turn] && (!walk_active[turn] || walk_step)) begin
+    if (frame_waiting && (!walk_active[turn] || walk_step)) begin
       page_if_last = walk_first_page;
     end
     page_if_more = meta_q_page;
-    if (walk_pending[turn] && !walk_active[turn]) begin
+    if (frame_waiting && !walk_active[turn]) begin
       page_if_more = walk_first_page;
     end else if (walk_step) begin
       page_if_more = meta_q.next;
@@ -296,6 +307,9 @@ module urm_uplink_reader
   logic [LANES-1:0] lane_advance;
   logic [LANES-1:0] read_arriving;
   logic [LANES-1:0] read_captured;
+  logic [LANES-1:0][FRAME_W-1:0] lane_next_frame;
+  logic [LANES-1:0] lane_next_ring;
+  logic [LANES-1:0] lane_next_known;
 
   // read-ahead queues, entry e in bank e mod 4 and row e / 4
   logic [31:0] ahead_entry [LANES][4][AHEAD_ROWS];
@@ -311,7 +325,7 @@ module urm_uplink_reader
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       lane_position[l] = descriptor_lane[l][lane_ring[l]];
-      lane_descriptor_valid[l] = (lane_position[l] != descriptor_write[lane_ring[l]]);
+      lane_descriptor_valid[l] = lane_ring_known[l] && (lane_position[l] != descriptor_write[lane_ring[l]]);
       lane_descriptor[l] = descriptor[lane_ring[l]][lane_position[l][DESCRIPTOR_W-2:0]];
 
       // word k of a page sits in lane (start + k) mod 4, line k / 4
@@ -323,6 +337,11 @@ module urm_uplink_reader
       lane_credit[l] = ((AHEAD_COUNT_W + 1)'(ahead_count[l]) + (AHEAD_COUNT_W + 1)'(ram_read_enable[l]) + (AHEAD_COUNT_W + 1)'(read_arriving[l]) + (AHEAD_COUNT_W + 1)'(read_captured[l])) < (AHEAD_COUNT_W + 1)'(AHEAD);
       lane_issue[l] = lane_descriptor_valid[l] && lane_has_word[l] && lane_credit[l];
       lane_advance[l] = lane_descriptor_valid[l] && (!lane_has_word[l] || (lane_issue[l] && lane_final[l]));
+
+      // ring of the frame after the lane's own, known once it has a walker
+      lane_next_frame[l] = lane_frame[l] + 1'b1;
+      lane_next_ring[l] = frame_ring[lane_next_frame[l][FRAME_W-2:0]];
+      lane_next_known[l] = (lane_next_frame[l] != frame_assign);
 
       // the four oldest entries, one per bank, in queue order
       head_row[l] = ahead_head[l][AHEAD_W-1:2];
@@ -340,6 +359,8 @@ module urm_uplink_reader
     if (!rst_n) begin
       descriptor_lane <= '0;
       lane_ring <= '0;
+      lane_ring_known <= '0;
+      lane_frame <= '0;
       lane_line <= '0;
       ram_read_enable <= '0;
       ram_read_address <= '0;
@@ -353,11 +374,19 @@ module urm_uplink_reader
         if (lane_advance[l]) begin
           descriptor_lane[l][lane_ring[l]] <= lane_position[l] + 1'b1;
           lane_line[l] <= '0;
-          if (lane_descriptor[l].frame_end) begin
-            lane_ring[l] <= !lane_ring[l];
-          end
         end else if (lane_issue[l]) begin
           lane_line[l] <= lane_line[l] + 1'b1;
+        end
+
+        // A fetcher whose frame has no walker yet waits with its ring unknown
+        // and loads it when frame_assign moves past the frame.
+        if (lane_advance[l] && lane_descriptor[l].frame_end) begin
+          lane_frame[l] <= lane_next_frame[l];
+          lane_ring[l] <= lane_next_ring[l];
+          lane_ring_known[l] <= lane_next_known[l];
+        end else if (!lane_ring_known[l] && (lane_frame[l] != frame_assign)) begin
+          lane_ring[l] <= frame_ring[lane_frame[l][FRAME_W-2:0]];
+          lane_ring_known[l] <= 1'b1;
         end
 
         // The SRAM takes the address at the next edge and its data, which
@@ -379,6 +408,8 @@ module urm_uplink_reader
         for (int r = 0; r < RINGS; r++) begin
           assert ((descriptor_lane[l][r] - descriptor_release[r]) <= descriptor_held[r]) else $error("lane fetcher outside its descriptor ring");
         end
+        assert ((lane_frame[l] - frame_read) <= assign_lead) else $error("lane fetcher past frame_assign");
+        assert (!lane_ring_known[l] || lane_ring[l] == frame_ring[lane_frame[l][FRAME_W-2:0]]) else $error("lane fetcher in the ring of another frame");
         assert (!(read_captured[l] && ahead_count[l] == AHEAD_COUNT_W'(AHEAD) && lane_pop[l] == '0)) else $error("read-ahead queue overflow");
         assert ((AHEAD_COUNT_W + 1)'(lane_pop[l]) <= (AHEAD_COUNT_W + 1)'(ahead_count[l])) else $error("read-ahead queue underflow");
       end
@@ -471,17 +502,22 @@ module urm_uplink_reader
   assign next_frame_bytes = frame_entry[next_frame_slot].bytes;
   assign next_frame_single = frame_entry[next_frame_slot].single_beat;
 
+  // After a frame's last beat the next frame starts at plan_next_build when
+  // it is in the same ring, because that ring's build pointer moves past the
+  // last page only when the beat is taken.
   always_comb begin
     if (plan_valid) begin
       position_ring = build_ring;
       position_build = plan_next_build;
       position_word = plan_next_word;
       if (plan_last) begin
-        position_ring = !build_ring;
-        position_build = descriptor_build[!build_ring];
+        position_ring = next_ring;
+        if (next_ring != build_ring) begin
+          position_build = descriptor_build[next_ring];
+        end
         position_remaining = next_frame_bytes;
         position_single = next_frame_single;
-        position_frame = ((frame_write - frame_read) > FRAME_W'(1));
+        position_frame = next_ring_known;
       end else begin
         position_remaining = plan_remaining_next;
         position_single = plan_single_next;
@@ -493,7 +529,7 @@ module urm_uplink_reader
       position_word = build_word;
       position_remaining = build_started ? build_remaining : frame_head.bytes;
       position_single = build_started ? build_single : frame_head.single_beat;
-      position_frame = frame_available;
+      position_frame = build_ring_known;
     end
   end
 
@@ -646,7 +682,6 @@ module urm_uplink_reader
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       descriptor_build <= '0;
-      build_ring <= 1'b0;
       build_word <= '0;
       build_started <= 1'b0;
       build_remaining <= '0;
@@ -663,13 +698,55 @@ module urm_uplink_reader
           build_started <= 1'b0;
           aborting <= 1'b0;
           frame_read <= frame_read + 1'b1;
-          build_ring <= !build_ring;
         end else begin
           build_started <= 1'b1;
         end
       end else if (abort_event && build_started) begin
         aborting <= 1'b1;
       end
+    end
+  end
+
+  // Rings of the builder's frame and the next one. They follow frame_read
+  // and frame_assign as those move, and a frame taken by a walker in this
+  // cycle gives its ring straight from the walker, so the builder knows a
+  // frame's ring in the cycle after it gets its walker.
+  logic frame_advance;
+  logic [FRAME_W-1:0] lead_kept;
+  logic [FRAME_W-1:0] lead_moved;
+
+  assign frame_advance = take && plan_last;
+  assign lead_kept = assign_lead + FRAME_W'(walk_start);
+  assign lead_moved = lead_kept - 1'b1;
+
+  function automatic logic ring_after(input logic [FRAME_W-1:0] index);
+    if (walk_start && (index == frame_assign)) begin
+      return turn;
+    end
+    return frame_ring[index[FRAME_W-2:0]];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      build_ring <= 1'b0;
+      build_ring_known <= 1'b0;
+      next_ring <= 1'b0;
+      next_ring_known <= 1'b0;
+    end else begin
+      if (frame_advance) begin
+        build_ring <= ring_after(frame_read + FRAME_W'(1));
+        build_ring_known <= (lead_moved != '0);
+        next_ring <= ring_after(frame_read + FRAME_W'(2));
+        next_ring_known <= (lead_moved > FRAME_W'(1));
+      end else begin
+        build_ring <= ring_after(frame_read);
+        build_ring_known <= (lead_kept != '0);
+        next_ring <= ring_after(frame_read + FRAME_W'(1));
+        next_ring_known <= (lead_kept > FRAME_W'(1));
+      end
+      assert (!build_ring_known || build_ring == frame_ring[frame_read[FRAME_W-2:0]]) else $error("builder in the ring of another frame");
+      assert (!next_ring_known || next_ring == frame_ring[next_frame_slot]) else $error("next frame's ring differs from its record");
+      assert (!build_started || build_ring_known) else $error("builder started a frame without its ring");
     end
   end
 
@@ -757,7 +834,6 @@ module urm_uplink_reader
         descriptor_release[release_ring] <= descriptor_release[release_ring] + 1'b1;
         release_page <= descriptor[release_ring][descriptor_release[release_ring][DESCRIPTOR_W-2:0]].page;
       end
-      assert (build_ring == frame_read[0]) else $error("builder in the ring of another frame");
     end
   end
 
