@@ -665,19 +665,30 @@ Figures the testbench checks
    * - Figure
      - Value
      - Run
-   * - uplink payload rate of each of ten patterns offered at 8,040 Mb/s.
-       Six run for about 4,000 cycles each: 65-byte frames, 20/20/25-byte
-       fragments of two interleaved contexts, four interleaved contexts with
-       all channels in step in 20-byte fragments (80-byte frames), in
-       16-byte fragments (64-byte frames) and in 16/16/16/17-byte fragments
-       (65-byte frames), and 20-byte fragments of four contexts in 160-byte
-       frames staggered a quarter frame with the channels' lane pointers a
-       lane apart. Four run for about 7,400 cycles each with 480-byte frames
-       of 16-byte fragments, on channel 0 among 64-byte frames of one
-       fragment, on channels 0 and 2 in step among 64-byte frames of one
-       fragment and of four, and on channel 0 among 16-byte frames
+   * - uplink payload rate of each of twelve patterns offered at
+       8,040 Mb/s. Six run for about 4,000 cycles each: 65-byte frames,
+       20/20/25-byte fragments of two interleaved contexts, four interleaved
+       contexts with all channels in step in 20-byte fragments (80-byte
+       frames), in 16-byte fragments (64-byte frames) and in
+       16/16/16/17-byte fragments (65-byte frames), and 20-byte fragments of
+       four contexts in 160-byte frames staggered a quarter frame with the
+       channels' lane pointers a lane apart. Six run for about 7,000 to
+       7,400 cycles each with long frames of 16-byte fragments: 480 bytes on
+       channel 0 among 64-byte frames of one fragment, 480 bytes on channels
+       0 and 2 in step among 64-byte frames of one fragment and of four,
+       576 bytes on channels 0 and 2 with channel 2 half and a quarter of a
+       frame behind, among 64-byte frames of four fragments, and 544 bytes
+       on all four channels, each a quarter frame behind the one before
      - at least 8,000 Mb/s on every pattern, no drops. The run fails below
        that and prints the slowest as uplink_mbps.
+     - test=workload
+   * - uplink payload rate of 480-byte frames of 16-byte fragments on
+       channel 0 among 16-byte frames of one beat on the others, offered at
+       8,040 Mb/s for about 7,400 cycles. The frames are shorter than the
+       64 bytes expected, so the rate is not judged.
+     - reported as uplink_one_beat_mbps. Every frame of the pattern is
+       delivered whole or counted in its channel's DROPS, and FRAMES and
+       BYTES rise by exactly the frames and bytes delivered.
      - test=workload
    * - uplink payload rate, 20-byte fragments of four interleaved contexts
        offered at 8,040 Mb/s for about 6,000 cycles, the channels' lane
@@ -705,7 +716,7 @@ Figures the testbench checks
      - at most 9 clk_core cycles
      - test=latency, and an assertion in ``urm`` during every run
    * - last beat accepted to the frame's first uplink beat, everything idle
-     - at most 21 clk_core cycles (measured 19.65 to 20.89, by the clk_up
+     - at most 21 clk_core cycles (measured 19.16 to 19.93, by the clk_up
        crossing's phase). Release 1.0 gave at most 20 (18.2 to 19.9). The
        reader's read register on the page SRAM data adds the cycle.
      - test=latency

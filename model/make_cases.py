@@ -26,6 +26,7 @@ OP_PACE = 0x05
 OP_UPLINK = 0x06
 OP_MEASURE = 0x07
 OP_WAIT = 0x08
+OP_REPORTED = 0x09
 
 PACE_FULL = 0
 PACE_RATE = 1
@@ -47,7 +48,8 @@ def record(opcode, **fields):
         "mask": (32, 32), "data": (0, 32), "mode": (116, 4), "rate": (96, 16),
         "percent": (88, 8), "gap": (80, 8), "cycles": (0, 32),
         "context": (104, 12), "abort": (100, 4), "frame_size": (84, 16),
-        "crc": (32, 32), "alternate": (0, 32),
+        "crc": (32, 32), "alternate": (0, 32), "start": (88, 1),
+        "expected0": (0, 16), "expected1": (16, 16), "expected2": (32, 16), "expected3": (48, 16),
     }
     value = opcode << 120
     for name, field_value in fields.items():
@@ -134,6 +136,15 @@ class Case:
 
     def measure(self, start):
         self.script.append(record(OP_MEASURE, cycles=int(start)))
+
+    def reported(self, start):
+        """Brackets a pattern whose rate is printed but not judged.
+
+        Each record gives every channel's count of expected frames so far,
+        so that the bench can count the pattern's lost frames against DROPS.
+        """
+        counts = {f"expected{channel}": len(self.model.delivered[channel]) for channel in range(CHANNELS)}
+        self.script.append(record(OP_REPORTED, start=int(start), **counts))
 
     def write(self, address, data, strobe=0xF):
         resp = self.model.registers.write(address, data, strobe, self.model)
@@ -361,10 +372,39 @@ def workload(seed):
                         1: [(singles[1][0], four_pages)] * 15, 3: [(singles[3][0], four_pages)] * 15}, rounds)
     measured(case, 960, rounds, 3)
 
-    # one channel's long frames among 16-byte frames of one beat
+    # Long frames of channels 0 and 2 half and a quarter of a frame apart,
+    # with 64-byte frames of four fragments on channels 1 and 3. The walker of
+    # a long frame starts it only a few pages ahead of the builder, so the
+    # builder waits on it unless the other walker has run far ahead.
+    rounds = 22
+    staggered_frame = [16] * 36
+    shorts = len(staggered_frame) // 2
+    for lead in (len(staggered_frame) // 2, len(staggered_frame) // 4):
+        paced_frames(case, {0: [(singles[0][0], staggered_frame)] * 2,
+                            1: [(singles[1][0], four_pages)] * shorts, 3: [(singles[3][0], four_pages)] * shorts}, rounds)
+        case.frame(2, singles[2][1], [16] * lead, expect="complete")
+        paced_frames(case, {2: [(singles[2][0], staggered_frame)] * 2}, rounds)
+        measured(case, 32 * len(staggered_frame), rounds, 3)
+
+    # long frames on all four channels, each a quarter frame behind the one
+    # before, at the longest size that the pool carries with a margin
+    rounds = 40
+    four_frame = [16] * 34
+    for channel in range(CHANNELS):
+        if channel:
+            case.frame(channel, singles[channel][1], [16] * (len(four_frame) * channel // 4), expect="complete")
+        paced_frames(case, {channel: [(singles[channel][0], four_frame)]}, rounds)
+    measured(case, 16 * len(four_frame), rounds, 4)
+
+    # One channel's long frames among 16-byte frames of one beat. These are
+    # shorter than the interface's 64 bytes, so the rate is only reported and
+    # every frame must be delivered or counted as dropped.
+    rounds = 25
+    case.reported(True)
     paced_frames(case, {0: [(singles[0][0], long_frame)] * 2,
                         **{channel: [(singles[channel][0], [16])] * 60 for channel in (1, 2, 3)}}, rounds)
     measured(case, 960, rounds, 3)
+    case.reported(False)
 
     case.model.streaming = False
     case.read_status()

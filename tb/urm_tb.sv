@@ -514,8 +514,21 @@ module urm_tb;
 
   // A frame that the case file expects but the block lost is counted, and
   // the run fails only at the end of the script, so that every pattern of a
-  // slow reader still reports its uplink rate.
+  // slow reader still reports its uplink rate. Inside a reported pattern the
+  // lost frames are counted apart, per channel, and checked against DROPS.
   int lost_frames = 0;
+  logic reported = 1'b0;
+  int reported_lost [CHANNELS];
+  int file_taken [CHANNELS];
+  longint file_bytes [CHANNELS];
+
+  initial begin : file_defaults
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      reported_lost[channel] = 0;
+      file_taken[channel] = 0;
+      file_bytes[channel] = 0;
+    end
+  end
 
   function automatic logic file_frame_matches(input expected_frame_t expected, input logic [9:0] context_index,
                                               input int size, input logic [31:0] crc);
@@ -541,15 +554,22 @@ module urm_tb;
       skipped = skipped + 1;
     end
     if (skipped != 0 && skipped < expected_queue[channel].size()) begin
-      $display("channel %0d: %0d expected frames lost before frame %0d (context %0d) at %0.1f ns", channel, skipped,
-               delivered_total[channel], context_index, $realtime);
-      lost_frames = lost_frames + skipped;
+      if (reported) begin
+        reported_lost[channel] = reported_lost[channel] + skipped;
+      end else begin
+        $display("channel %0d: %0d expected frames lost before frame %0d (context %0d) at %0.1f ns", channel, skipped,
+                 delivered_total[channel], context_index, $realtime);
+        lost_frames = lost_frames + skipped;
+      end
+      file_taken[channel] = file_taken[channel] + skipped;
       repeat (skipped) begin
         void'(expected_queue[channel].pop_front());
       end
     end
 
     expected = expected_queue[channel].pop_front();
+    file_taken[channel] = file_taken[channel] + 1;
+    file_bytes[channel] = file_bytes[channel] + longint'(size);
     if (expected.context_index != context_index || int'(expected.size) != size || expected.aborted) begin
       fail($sformatf("channel %0d frame %0d: context %0d, %0d bytes; expected context %0d, %0d bytes",
                      channel, delivered_total[channel], context_index, size, expected.context_index, expected.size));
@@ -1053,6 +1073,74 @@ module urm_tb;
     $display("case %s: %0d expected frames", name, count);
   endtask
 
+  // A reported pattern lies outside the interface's frame range, so its rate
+  // is printed and not judged. Every frame of it must still be delivered
+  // whole or counted in DROPS, and FRAMES and BYTES must count exactly the
+  // frames delivered. The pattern starts and ends with the block idle.
+  logic [31:0] reported_frames [CHANNELS];
+  logic [31:0] reported_bytes [CHANNELS];
+  logic [31:0] reported_drops [CHANNELS];
+  int reported_delivered [CHANNELS];
+  longint reported_delivered_bytes [CHANNELS];
+
+  // expected_end gives, for each channel, how many of its expected frames
+  // come before the end of the pattern, or before its start; those not
+  // delivered by then were lost.
+  task automatic take_lost(input logic [63:0] expected_end, input logic in_pattern);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      while (file_taken[channel] < int'(expected_end[16 * channel +: 16]) && expected_queue[channel].size() > 0) begin
+        void'(expected_queue[channel].pop_front());
+        file_taken[channel] = file_taken[channel] + 1;
+        if (in_pattern) begin
+          reported_lost[channel] = reported_lost[channel] + 1;
+        end else begin
+          lost_frames = lost_frames + 1;
+        end
+      end
+    end
+  endtask
+
+  task automatic reported_start(input logic [63:0] expected_end);
+    take_lost(expected_end, 1'b0);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      read_register(REG_FRAMES + 12'(16 * channel), reported_frames[channel]);
+      read_register(REG_BYTES + 12'(16 * channel), reported_bytes[channel]);
+      read_register(REG_DROPS + 12'(16 * channel), reported_drops[channel]);
+      reported_lost[channel] = 0;
+      reported_delivered[channel] = file_taken[channel];
+      reported_delivered_bytes[channel] = file_bytes[channel];
+    end
+    reported = 1'b1;
+  endtask
+
+  task automatic reported_end(input logic [63:0] expected_end);
+    logic [31:0] frames;
+    logic [31:0] bytes;
+    logic [31:0] drops;
+    int delivered;
+    take_lost(expected_end, 1'b1);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      delivered = file_taken[channel] - reported_delivered[channel] - reported_lost[channel];
+      read_register(REG_FRAMES + 12'(16 * channel), frames);
+      read_register(REG_BYTES + 12'(16 * channel), bytes);
+      read_register(REG_DROPS + 12'(16 * channel), drops);
+      $display("channel %0d: reported pattern, %0d frames delivered (%0d bytes), %0d lost; FRAMES +%0d BYTES +%0d DROPS +%0d",
+               channel, delivered, file_bytes[channel] - reported_delivered_bytes[channel], reported_lost[channel],
+               frames - reported_frames[channel], bytes - reported_bytes[channel], drops - reported_drops[channel]);
+      if (int'(drops - reported_drops[channel]) != reported_lost[channel]) begin
+        fail($sformatf("channel %0d: DROPS rose by %0d over the reported pattern, but %0d frames were lost", channel,
+                       drops - reported_drops[channel], reported_lost[channel]));
+      end
+      if (int'(frames - reported_frames[channel]) != delivered
+          || longint'(bytes - reported_bytes[channel]) != file_bytes[channel] - reported_delivered_bytes[channel]) begin
+        fail($sformatf("channel %0d: FRAMES +%0d BYTES +%0d over the reported pattern, but %0d frames of %0d bytes were delivered",
+                       channel, frames - reported_frames[channel], bytes - reported_bytes[channel], delivered,
+                       file_bytes[channel] - reported_delivered_bytes[channel]));
+      end
+    end
+    reported = 1'b0;
+  endtask
+
   task automatic run_script(input string name);
     string path;
     logic [127:0] entry;
@@ -1117,6 +1205,13 @@ module urm_tb;
                            entry[119:108], data, entry[31:0], entry[63:32]));
           end
         end
+        OP_REPORTED: begin
+          if (entry[88]) begin
+            reported_start(entry[63:0]);
+          end else begin
+            reported_end(entry[63:0]);
+          end
+        end
         OP_PACE: set_pace(int'(entry[119:116]), int'(entry[111:96]), int'(entry[95:88]), int'(entry[87:80]));
         OP_UPLINK: begin
           uplink_mode = int'(entry[119:116]);
@@ -1133,11 +1228,13 @@ module urm_tb;
             elapsed = $realtime - measure_time;
             window_mbps = longint'(real'(uplink_bytes - measure_bytes) * 8.0e3 / elapsed);
             windows = windows + 1;
-            $display("uplink window %0d: %0d bytes in %0.0f ns, %0d Mb/s out, %0d Mb/s in, %0d beats refused, %0d frames lost",
-                     windows, uplink_bytes - measure_bytes, elapsed, window_mbps,
+            $display("uplink window %0d%0s: %0d bytes in %0.0f ns, %0d Mb/s out, %0d Mb/s in, %0d beats refused, %0d frames lost",
+                     windows, reported ? " (reported)" : "", uplink_bytes - measure_bytes, elapsed, window_mbps,
                      longint'(real'(input_bytes - measure_input) * 8.0e3 / elapsed), refused_beats - measure_refused,
                      lost_frames - measure_lost);
-            if (windows == 1 || window_mbps < slowest_mbps) begin
+            if (reported) begin
+              $display("FIGURE uplink_one_beat_mbps %0d", window_mbps);
+            end else if (slowest_mbps == 0 || window_mbps < slowest_mbps) begin
               slowest_mbps = window_mbps;
             end
           end
@@ -2101,9 +2198,9 @@ module urm_tb;
     end
     if ($value$plusargs("seed=%d", seed)) begin
     end
-    // the workload's patterns together run for about 750 us
+    // the workload's patterns together run for about 1,050 us
     if (test_name == "workload") begin
-      watchdog_us = 1200.0;
+      watchdog_us = 1500.0;
     end
     if ($value$plusargs("period_ns=%f", core_period)) begin
     end

@@ -45,6 +45,7 @@ package urm_tb_pkg;
   localparam logic [7:0] OP_UPLINK = 8'h06;
   localparam logic [7:0] OP_MEASURE = 8'h07;
   localparam logic [7:0] OP_WAIT = 8'h08;
+  localparam logic [7:0] OP_REPORTED = 8'h09;
 
   localparam int PACE_FULL = 0;
   localparam int PACE_RATE = 1;
