@@ -804,8 +804,11 @@ written. Rows A to C come from a second reading of the fixed plan.
      - Rings of 32. The walker of the short frames behind a long frame then
        runs about one ring ahead, which gives the next long frame enough
        pages. The specification derives the lead needed, ``0.512 p + 4``
-       pages, and the ring size (see Reader rate, Page walk).
-     - test=workload (576-byte frames, half and a quarter behind)
+       pages, and the ring size (see Reader rate, Page walk). The RTL keeps
+       up to 608-byte frames and falls to 8,004 Mb/s at 640 bytes, where the
+       pool runs out.
+     - test=workload (576-byte frames, half and a quarter behind, 8,041 Mb/s
+       each); with rings of 16 the same bench gave 7,589 and 7,439 Mb/s
    * - U.3.2
      - All four channels send long frames of 16-byte fragments, each a
        quarter frame behind the one before. Each frame is walked at most one
@@ -817,7 +820,8 @@ written. Rows A to C come from a second reading of the fixed plan.
      - Rings of 32, with which the reader holds to about 76 pages and the
        pool sets the limit. The specification now says so for this pattern
        and gives the pool's peak (113 pages at 544 bytes, 120 at 576).
-     - test=workload (544-byte frames)
+     - test=workload (544-byte frames, 8,045 Mb/s); with rings of 16 the
+       same bench gave 7,138 Mb/s with frames lost
    * - U.3.3
      - Frames 5 and 6 both go to ring 0 while frame 4 is on ring 1. While
        frame 5's last beat is held in the beat plan, ring 0's build pointer
@@ -852,7 +856,8 @@ written. Rows A to C come from a second reading of the fixed plan.
        values, the fetcher's ring-known flag, the builder's ring registers
        loaded from the pointers' next values with the walker's write
        bypassed (known a cycle after the walker takes the frame), and the
-       assertions.
+       assertions. The idle latency measured 19.16 to 19.93 cycles against
+       the 21 stated.
      - test=latency, the assertions in ``urm_uplink_reader`` during every
        run
    * - U.3.6
@@ -872,9 +877,9 @@ written. Rows A to C come from a second reading of the fixed plan.
        worst path, and rings of 32 add a mux level to every descriptor read.
      - minor
      - The start select is made from flops only and the added levels are
-       budgeted at one mux2 level each, about 0.3 ns at the slow corner,
-       against the 4.43 ns of slack of the beat plan on the synthesised
-       netlist
+       budgeted (see Timing budgets, beat plan). On the reader's synthesised
+       netlist the beat plan went from 7.68 to 7.89 ns on ideal clocks at
+       the slow corner. The rings cost 40,911 um2.
      - make synth, static timing of the synthesised netlist, the next
        layout run
    * - V

@@ -1570,16 +1570,20 @@ beats in 149.3 cycles, so the reader has 29.3 cycles to spare.
    bit. The frame queue is then the bound, 28 pages of the seven four-page
    frames behind the builder's, which covers ``p`` up to 46 in principle. The
    pool holds about 107 pages at 640 bytes and 116 at 704 in the same model.
-   The page read register adds a cycle to the four, so the RTL needs about a
-   page more lead (``L >= 0.512 p + 5``), and the bench runs the pattern at
-   576 bytes to keep a margin.
+   The RTL falls short of the model here, because the read register added a
+   cycle to the four (``L >= 0.512 p + 5``) and the frames behind the long
+   one reach the reader only as they finish. Run outside make bench on the
+   same testbench, it kept up with 608-byte frames (8,042 and 8,040 Mb/s)
+   and fell to 8,004 Mb/s at 640 bytes, where the backlog grew until the
+   pool ran out. The bench runs the pattern at 576 bytes.
 #. Long frames on all four channels, each a quarter frame behind the one
    before. Successive frames go to both walkers, and each is walked at most
    one ring ahead of the builder, less the page of the frame before that the
    ring still holds. The builder spends ``2 (p - 31) + 4`` cycles on each
    against ``1.244 p``, which holds up to about 76 pages, so with rings of 32
    the pool sets the limit. With rings of 16 (15 pages ahead) the bound is
-   about 34 pages. In the cycle model the pool peaks at 113 of its 123
+   about 34 pages, and the RTL with rings of 16 fell short already at
+   544 bytes (see Measured below). In the cycle model the pool peaks at 113 of its 123
    pages with 544-byte frames and at 120 with 576-byte frames, even with a
    reader that keeps up, so 544 bytes is the longest size that the pool
    carries with a margin, and the bench runs that.
@@ -1605,32 +1609,56 @@ first three and the one-beat pattern at 480 bytes for about 7,400 cycles
 each, the fourth at 576 bytes in both staggers for about 7,100 cycles and
 the fifth at 544 bytes for about 7,000 cycles. A reader at row U.1's
 6.7 Gb/s would fill the pool in the first 2,200 cycles of the first
-pattern. On the RTL of release 1.0, by parity with rings of 16, make bench
-measured:
+pattern.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Pattern, frames of 16-byte fragments
-     - By parity, release 1.0, measured
-     - First free walker, rings of 32, derived
+     - By parity, rings of 16
+     - First free, rings of 16
+     - First free, rings of 32
    * - one channel 480 bytes, one-page 64-byte frames on the others
-     - 8,038 Mb/s, no frame lost
-     - ``154 - 2k`` cycles of 149.3, 8 Gb/s
+     - 8,038 Mb/s
+     -
+     - 8,038 Mb/s
    * - channels 0 and 2 in step at 480 bytes, one-page frames on 1 and 3
      - 7,642 Mb/s, 23 frames lost
-     - ``154 - 2k`` cycles, 8 Gb/s
+     -
+     - 8,040 Mb/s
    * - the same with the 64-byte frames in 16-byte fragments
      - 7,165 Mb/s, 27 frames lost
-     - ``154 - 2k`` cycles, 8 Gb/s
+     -
+     - 8,040 Mb/s
+   * - channel 2 half a frame behind channel 0 at 576 bytes, four-fragment
+       64-byte frames on 1 and 3
+     -
+     - 7,589 Mb/s, 14 frames lost
+     - 8,041 Mb/s
+   * - the same a quarter of a frame behind
+     -
+     - 7,439 Mb/s, 18 frames lost
+     - 8,041 Mb/s
+   * - all four channels at 544 bytes, each a quarter frame behind
+     -
+     - 7,138 Mb/s, 13 frames lost
+     - 8,045 Mb/s
    * - one channel 480 bytes, 16-byte frames of one beat on the others
+       (reported)
      - 7,892 Mb/s, 76 frames lost
-     - limited by the queues, reported only
+     - 7,362 Mb/s
+     - 7,362 Mb/s, 486 frames dropped and counted
 
-The staggered patterns and the four long channels were not in the bench of
-release 1.0. All patterns are offered at 8,040 Mb/s, and the frames lost
-are those the testbench missed within each window. A lost frame takes its
+Every pattern is offered at 8,040 Mb/s. The parity column is make bench on
+the RTL of release 1.0. The middle column is the same testbench run outside
+make bench on the present RTL with the rings cut to 16. The last column is
+make function on the RTL of commit c083e4a with the bench of e97f40d, in
+which no frame of a judged pattern was lost. In the one-beat pattern
+release 1.0 had no page read register, which costs these frames a cycle
+each from pop to beat. The parity hand-out with that register, run outside
+make bench on the earlier workload of ten patterns, gave 6,834 Mb/s there.
+A lost frame takes its
 pages out of the walkers' load, which is why a pattern can carry more than
 its bound.
 
@@ -1639,10 +1667,19 @@ flops. Every descriptor read (the builder's four page descriptors, each
 fetcher's descriptor and the release) becomes a 32:1 mux instead of a
 16:1, one more mux level, and the beat plan's start position is now a 3:1
 select among the two build pointers and ``plan_next_build`` instead of a
-2:1. The flops alone come to about 11,000 um2 at about 25 um2 each, about
-15% of the reader's 75,831 um2, and the wider muxes add to that. Each added mux2 level is
-about 0.3 ns at the slow corner, against the 4.43 ns of slack that the beat
-plan had on the synthesised netlist (see Sizes).
+2:1. Synthesised alone with the flow's script and mapping, the reader has
+30,173 cells of 246,554 um2 against 23,492 cells of 205,643 um2 with the
+parity hand-out and rings of 16, so the change costs 6,681 cells and
+40,911 um2 (20% of the reader). The 448 flops are about 11,000 um2 of it and
+the wider descriptor muxes most of the rest. make synth of the whole block
+gives 95,449 cells of 747,258 um2 against 88,765 cells of 705,325 um2 for
+the commit before, 5.9% more. On the reader's netlist with ideal clocks at
+the slow corner and 3% uncertainty, its worst register path is still the
+beat plan, from ``build_ring`` through the start select and a descriptor
+read into ``plan_need``, at 7.89 ns (4.27 ns of slack) against 7.68 ns
+before, so the added mux level costs about 0.2 ns there. Route-13 missed by
+0.853 ns in the beat builder after routing, so that class has to be
+checked again at the next layout run.
 
 Completion latency
 ------------------
@@ -2432,7 +2469,8 @@ flat, with 67,565 cells of 525,490 um2. The units below add up to
      - 150,521
    * - four intakes
      - 108,547
-   * - uplink reader
+   * - uplink reader (246,554 with the first free walker and rings of 32,
+       synthesised alone)
      - 75,831
    * - context engine (crossbar, four bank pipelines)
      - 47,229
@@ -2834,6 +2872,12 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        walker steps every second cycle, and the two take turns (see Uplink
        reader). The first free walker changes only which frame queue entry
        gives a starting walker its first page, so the loop keeps its depth
+   * - beat plan
+     - one cycle from the builder's ring, build pointers and plan registers
+       through the 3:1 start select, four 32:1 descriptor reads of the
+       chosen ring, the word placement and the lane counts into the plan
+       registers. The reader's synthesised netlist gives 7.89 ns on ideal
+       clocks at the slow corner, 0.2 ns more than with rings of 16
    * - empty flag
      - one cycle from the head, the tail and the queue's read pointer,
        through link[head] and two 7-bit compares with the next tail, which

@@ -36,7 +36,7 @@ flow of commit 54662c4.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| uplink payload rate, slowest workload pattern | at least 8,000 Mb/s | 7,165 Mb/s with frames lost, on long frames of 16-byte fragments from two channels in step (design review row U.3, fix specified, not in the RTL); 8,039 Mb/s or more on the six earlier patterns | make bench on the release 1.0 RTL |
+| uplink payload rate, slowest workload pattern | at least 8,000 Mb/s | 8,038 Mb/s over twelve judged patterns, long frames of 16-byte fragments in step, staggered and on four channels included (design review rows U.3 to U.3.7); the one-beat 16-byte-frame pattern is reported at 7,362 Mb/s | make function on commit c083e4a (not yet a layout run) |
 | frames dropped with the uplink running, completion queue case | none | 0 (16 before the shared queue) | route-13 sign-off (bench test=stall +cq_share) |
 | longest crossbar stop, release case | within what the intake FIFOs absorb (2 cycles at 8 Gb/s) | 0 cycles beyond one | route-13 sign-off (bench test=stall,release_starve) |
 | last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run, 9 at most by the specification's count since row H | route-13 sign-off (bench) |
