@@ -859,7 +859,10 @@ written. Rows A to C come from a second reading of the fixed plan.
        assertions. The idle latency measured 19.16 to 19.93 cycles against
        the 21 stated.
      - test=latency, the assertions in ``urm_uplink_reader`` during every
-       run
+       run. A probe run outside make bench on six of the runs counted the
+       ring sequence 0, 0, 1, 1, 0 69 times, one-beat frames back to back on
+       one ring 953 times, and an abort drain ending before a frame on the
+       same ring once (test=reset_up).
    * - U.3.6
      - The derivation left out the four cycles from descriptor to usable
        word, which the builder pays on every frame it waits for, so the
