@@ -317,8 +317,11 @@ written. Rows A to C come from a second reading of the fixed plan.
        bytes or more, where the worst size (65 bytes) needs 8.09 Gb/s of
        beats. The capacity section now states this range. The requirement's
        "any frame size" is listed with CQ-1 for the owner of the
-       requirements.
-     - test=workload (65-byte frames)
+       requirements. The workload's pattern of 16-byte one-beat frames is
+       below this range, so its rate is reported and only its accounting
+       judged (row U.3.4).
+     - test=workload (65-byte frames, and the one-beat pattern's
+       accounting)
    * - CQ-4
      - Channel 0 holds the LF slot on bank 0 and loses it to channel 1's
        non-LF operation there, while channel 2's LF operation on bank 2 is
@@ -756,10 +759,10 @@ written. Rows A to C come from a second reading of the fixed plan.
        its own descriptor ring, and the fetchers and the builder change ring
        at each frame's last page. Together the walkers give a page a cycle
        while two frames wait. Long frames of short fragments among short
-       frames can still fall short, for example to about 6.7 Gb/s when one
-       channel's frames have 30 pages of 16-byte fragments and the others'
-       one page (derived, not in the bench). Open. Giving each frame to the
-       first free walker, with its ring recorded per frame, would cure it.
+       frames were estimated to fall to about 6.7 Gb/s when one channel's
+       frames have 30 pages of 16-byte fragments and the others' one page.
+       The bench measured that mix at 8,038 Mb/s, and row U.3 gives the
+       patterns that do fall short.
      - make bench (test=workload, test=interleave, test=same_context)
    * - U.2
      - With the walkers of row U.1 and a frame queue of four, 32-byte frames
@@ -772,6 +775,120 @@ written. Rows A to C come from a second reading of the fixed plan.
        reader holds more of them and the queue must still hold a whole run
        of each channel.
      - test=stall,release_starve, test=registers
+   * - U.3
+     - Channels 0 and 2 send 480-byte frames of 30 16-byte fragments in step
+       and channels 1 and 3 one-page 64-byte frames, 8,040 Mb/s in. A frame
+       of channel 1 comes between the two long frames, so by parity both go
+       to one walker, which cannot start the second until the first is
+       walked. With k pages of the first walked ahead (13 at most), the 120
+       beats of each round take 176 - 2k cycles against 149.3 (see the
+       specification, Reader rate), and make bench measured
+       7,642 Mb/s with frames lost, and 7,165 Mb/s with the 64-byte frames
+       in 16-byte fragments.
+     - serious
+     - Each frame goes to the first walker that is free at its turn, and the
+       walker's ring is recorded with the frame in the frame queue. The
+       fetchers and the builder follow the recorded ring, each keeping it in
+       flops. The second long frame is then walked while the first is
+       built, and a round takes about 154 - 2k cycles, as one channel's long
+       frames do by parity (8,038 Mb/s). The rings grow to 32 for rows
+       U.3.1 and U.3.2. Nothing changes at the ports. Long frames among
+       one-beat 16-byte frames are outside the interface's frame range and
+       are reported, not judged (row CQ-3).
+     - test=workload (the patterns of 480-byte frames), make function
+   * - U.3.1
+     - Row U.3's third pattern with the long frames not in step, channel 2
+       half or a quarter of a frame behind channel 0. The long frame gets a
+       walker only when the short frames ahead have theirs, about 20 pages
+       ahead of the builder, so it is about 10 pages walked when the builder
+       reaches it and the builder waits on it twice a round. A cycle model
+       gave 7,943 Mb/s at 480 bytes and 7,440 at 640 with the first free
+       walker and rings of 16, worse than parity at 640 bytes.
+     - serious
+     - Rings of 32. The walker of the short frames behind a long frame then
+       runs about one ring ahead, which gives the next long frame enough
+       pages. The specification derives the lead needed, ``0.512 p + 4``
+       pages, and the ring size (see Reader rate, Page walk). The RTL keeps
+       up to 608-byte frames and falls to 8,004 Mb/s at 640 bytes, where the
+       pool runs out.
+     - test=workload (576-byte frames, half and a quarter behind, 8,041 Mb/s
+       each); with rings of 16 the same bench gave 7,589 and 7,439 Mb/s
+   * - U.3.2
+     - All four channels send long frames of 16-byte fragments, each a
+       quarter frame behind the one before. Each frame is walked at most one
+       ring (15 pages) ahead, so the builder spends ``2 (p - 15)`` cycles and
+       more on it against ``1.244 p``. A cycle model gave 7,962 Mb/s at
+       576 bytes and 7,511 at 640, so the reader, not the pool, set the
+       limit there.
+     - serious
+     - Rings of 32, with which the reader holds to about 76 pages and the
+       pool sets the limit. The specification now says so for this pattern
+       and gives the pool's peak (113 pages at 544 bytes, 120 at 576).
+     - test=workload (544-byte frames, 8,045 Mb/s); with rings of 16 the
+       same bench gave 7,138 Mb/s with frames lost
+   * - U.3.3
+     - Frames 5 and 6 both go to ring 0 while frame 4 is on ring 1. While
+       frame 5's last beat is held in the beat plan, ring 0's build pointer
+       still points at the page where that beat starts, so frame 6's first
+       beat would be built from frame 5's last page. Under parity two frames
+       in a row never shared a ring.
+     - serious
+     - When the next frame's ring is the current one, the next frame starts
+       at ``plan_next_build``, otherwise at its ring's build pointer. The
+       specification states the rule, its timing and an example (see
+       Uplink reader).
+     - make bench (every run checks each frame's data), the assertions on
+       the recorded rings
+   * - U.3.4
+     - test=workload cannot pass, because its pattern of long frames among
+       16-byte one-beat frames stays below 8 Gb/s with frames lost whatever
+       the hand-out.
+     - minor
+     - The pattern stays in the run and is reported (FIGURE
+       uplink_one_beat_mbps), not judged. The bench checks instead that
+       every frame is delivered whole or counted in DROPS, and that FRAMES
+       and BYTES count exactly what was delivered (row CQ-3).
+     - test=workload
+   * - U.3.5
+     - The specification could not be verified from. It gave no reset
+       values for the hand-out state, no ring-known state for a fetcher
+       waiting for its next frame's walker, no timing for the builder's
+       current frame getting its ring while the builder is idle, and no
+       assertions in place of the parity ones.
+     - minor
+     - The specification gives the hand-out registers with their reset
+       values, the fetcher's ring-known flag, the builder's ring registers
+       loaded from the pointers' next values with the walker's write
+       bypassed (known a cycle after the walker takes the frame), and the
+       assertions. The idle latency measured 19.16 to 19.93 cycles against
+       the 21 stated.
+     - test=latency, the assertions in ``urm_uplink_reader`` during every
+       run. A probe run outside make bench on six of the runs counted the
+       ring sequence 0, 0, 1, 1, 0 69 times, one-beat frames back to back on
+       one ring 953 times, and an abort drain ending before a frame on the
+       same ring once (test=reset_up).
+   * - U.3.6
+     - The derivation left out the four cycles from descriptor to usable
+       word, which the builder pays on every frame it waits for, so the
+       first pattern needs ``k`` of three pages, not one. In the second
+       pattern 15 pages are walked ahead, not 16, and the bound of about 13
+       pages for ``k`` had no derivation.
+     - minor
+     - The derivation counts the four cycles and sets ``k`` from the
+       walkers' lead over the builder, bounded by the frame queue and the
+       ring.
+     - test=workload
+   * - U.3.7
+     - With the first free walker the beat plan's start position chooses
+       among two build pointers and ``plan_next_build``, on the reader's
+       worst path, and rings of 32 add a mux level to every descriptor read.
+     - minor
+     - The start select is made from flops only and the added levels are
+       budgeted (see Timing budgets, beat plan). On the reader's synthesised
+       netlist the beat plan went from 7.68 to 7.89 ns on ideal clocks at
+       the slow corner. The rings cost 40,911 um2.
+     - make synth, static timing of the synthesised netlist, the next
+       layout run
    * - V
      - The same report misses by 1.73 ns at 1,181 endpoints of the reader's
        read-ahead entries. The page SRAMs' read data, which comes after the
@@ -895,7 +1012,10 @@ reads it. Row G was found on the placement estimate of the RTL after the
 release-path change. Row T was found in the setup report of route-5, the
 layout run with row G's fix. Rows H and U were found in the extracted
 setup report of route-10, and rows U.1 and U.2 in the bench runs of
-row U's first fixes, and row V in the same report. Row W was found in the
+row U's first fixes, and row V in the same report. Row U.3 came from
+working the walkers' rate through the worst legal traffic, with each pattern
+then added to the workload run. Rows U.3.1 to U.3.7 are the findings of the
+review of row U.3's change. Row W was found in the
 extracted setup report of route-13, rows V.1 and V.2 in route-13's
 placement estimate and a trial placement after it, and rows X and Y in route-13's
 extracted report. Rows FP to FP-12 come from the review of the
@@ -903,7 +1023,7 @@ redesigned floorplan and clock structure, and the figures in their
 fixes from the placement
 estimate of the frozen RTL. Row R2 was fixed by a later change to the
 intake's write slots, and rows R2.1 to R2.5 are the findings of the review
-of that change. CQ-1, FP-1, FP-7 and the mix of row U.1 are still open.
+of that change. CQ-1, FP-1 and FP-7 are still open.
 
 Two risks were raised without a failing case and were measured on the
 first clock tree. The 3.5 ns insertion cap, against an estimate of 3.1 to

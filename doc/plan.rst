@@ -1004,14 +1004,69 @@ Uplink reader
 -------------
 
 The reader pops a frame into a frame queue of eight. Two page walkers follow
-the frames' chains through the pool metadata, walker 0 the even frames and
-walker 1 the odd ones, and each writes its pages into its own descriptor ring
-of 16. The metadata read is registered (``meta_q``), so a walker presents a
-page in one cycle, the read is captured at the next edge, and the walker
-steps with it in the cycle after that. The walkers take turns at the read, so
-each steps every second cycle and together they walk one page a cycle
-whenever two frames are waiting. They walk on into later frames while their
-rings and the frame queue have room.
+the frames' chains through the pool metadata, and each writes its pages into
+its own descriptor ring of 32. Frames are handed out in frame order, each to
+the first walker that is free at its turn, and the walker's number is
+recorded with the frame in the queue (``frame_ring``, one bit an entry). A
+walker is free when it has no frame or steps on its frame's last page in
+that turn. The pointer ``frame_assign`` marks the oldest frame without a
+walker, and nothing in the reader goes past it. The metadata read is
+registered (``meta_q``), so a walker presents a page in one cycle, the read
+is captured at the next edge, and the walker steps with it in the cycle
+after that. The walkers take turns at the read, so each steps every second
+cycle and together they walk one page a cycle whenever two frames are
+waiting. They walk on into later frames while their rings and the frame
+queue have room.
+
+The hand-out state is small, and the bench checks it by assertion. Every
+register below is cleared by the reader's reset, so after a core reset no
+frame has a walker and no fetcher or builder knows a ring.
+
+.. list-table:: Hand-out registers
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Register
+     - Reset
+     - Meaning
+   * - ``frame_ring[f]``, one bit per frame entry
+     - 0
+     - ring of frame entry ``f``, written when a walker takes the frame and
+       valid from then until the frame's last beat
+   * - ``frame_assign``
+     - 0
+     - the oldest frame without a walker, from ``frame_read`` up to
+       ``frame_write``
+   * - ``walk_frame[w]``
+     - 0
+     - the frame that walker ``w`` took last, for the assertions only
+   * - ``lane_frame[l]``, ``lane_ring[l]``, ``lane_ring_known[l]``
+     - 0, 0, 0
+     - each fetcher's frame, its ring, and whether that ring is known yet
+   * - ``build_ring``, ``build_ring_known``, ``next_ring``,
+       ``next_ring_known``
+     - 0
+     - the rings of the builder's frame and of the next one, and whether
+       each has a walker
+
+A frame has a walker exactly when it lies between ``frame_read`` and
+``frame_assign``. The builder's two ring registers are loaded every cycle
+from the values that ``frame_read`` and ``frame_assign`` take at the edge,
+and a frame taken by a walker in that cycle gets its ring straight from the
+walker. So both the builder's current frame, while the builder is idle, and
+its next frame are known one cycle after the walker takes them, which is a
+cycle before the walker writes the frame's first descriptor. The hand-out
+adds nothing to the idle latency (see the interface document, Figures the
+testbench checks).
+
+The bench checks these assertions on every cycle:
+
+* a walker that writes a descriptor writes it into the ring recorded for its
+  frame (``frame_ring[walk_frame[w]] = w``),
+* ``frame_assign`` never passes ``frame_write``, and no fetcher's frame
+  passes ``frame_assign``,
+* a fetcher or the builder whose ring is known holds the ring recorded for
+  its frame, and the builder never starts a frame whose ring is unknown.
 
 Each lane has its own fetcher with its own read address and a read-ahead
 queue of 24 words, in which the reads still in flight (three cycles) count.
@@ -1019,10 +1074,16 @@ The page SRAM gives its data after the falling edge, so each lane first
 registers it in a 32-bit read register placed beside the page column, and the
 queue entry takes it from there in the next cycle. A
 fetcher reads its lane's next word of the frame, or of a later frame, whenever
-its queue has room. It goes through the two rings in frame order, moving to
-the other ring after a frame's last page, which its descriptor marks. A
-page's words in lane ``L`` are words ``(L - S) mod 4 + 4m``. The sizes come
-from the reader rate (see Rates, latency and capacity).
+its queue has room. It goes through the frames in order, and after a frame's
+last page, which its descriptor marks, it moves to the ring recorded for the
+next frame. Each fetcher keeps its frame's queue index and ring in flops and
+loads the next frame's ring as it moves on, so the ring select adds nothing
+to its path. A fetcher whose next frame has no walker yet clears its
+ring-known flag and waits, and it loads the ring in the cycle after
+``frame_assign`` passes the frame. Nothing is lost by the wait, because both
+rings then hold only descriptors of frames that the fetcher has passed. A page's
+words in lane ``L`` are words ``(L - S) mod 4 + 4m``. The sizes come from the
+reader rate (see Rates, latency and capacity).
 
 The page presented to the pool is held in eight copies, passed to the pool as
 ``meta_page``. Copy ``c`` selects among pages 16c to 16c + 15 of the link,
@@ -1034,11 +1095,12 @@ the next page of the walker whose turn it is. Both possible next pages are
 formed first, and the last-page compare on ``meta_q`` only selects between
 them.
 
-For example, walker 0 starts frame 4 at page 37 in cycle 10. Page 37 is
-presented in cycle 11, while walker 1 steps on the page that it presented in
-cycle 10. The read of page 37 is captured at the end of cycle 11, and in
-cycle 12 walker 0 writes page 37's descriptor into ring 0 and loads its next
-page, which is presented in cycle 13.
+For example, walker 0 is free in cycle 10, frame 4 is the oldest frame
+without a walker, and walker 0 takes it at page 37, which records ring 0 for
+frame 4. Page 37 is presented in cycle 11, while walker 1 steps on the page
+that it presented in cycle 10. The read of page 37 is captured at the end of
+cycle 11, and in cycle 12 walker 0 writes page 37's descriptor into ring 0
+and loads its next page, which is presented in cycle 13.
 
 A walker needs two cycles a page, and the pages of a frame are not all full.
 Every fragment starts a fresh page, so a frame of 16-byte fragments has a
@@ -1046,19 +1108,43 @@ page for every beat, and a single walker stepping every second cycle would
 read it at half a beat a cycle (the interleave run measured 6,220 Mb/s that
 way). A fragment of ``w`` words (four or more) takes ``ceil(w / 16)`` pages,
 never more than ``w / 4``, so no frame has more pages than beats. A frame of
-``p`` pages takes its walker ``2 p`` cycles, and the walker has that long
-while the builder sends the two frames ahead of it. With ``b`` beats a frame,
-the reader therefore keeps one beat a cycle while
-``2 p(i) <= b(i - 2) + b(i - 1)``, and the 16-page rings absorb the frames
-that miss by a little. Frames of one size always meet it. A long frame of
-short fragments behind short frames does not: a 2,000-byte frame of 16-byte
-fragments has 125 pages and 125 beats and is read at about half a beat a
-cycle, 4 Gb/s, while it lasts. The bench has no such run.
+``p`` pages takes its walker ``2 p`` cycles, and the reader keeps up as long
+as the pages that the builder needs next are spread over both walkers. When
+frames went to the walkers by parity, two long frames of 16-byte fragments
+two apart in the frame order fell on one walker, and the uplink carried
+7,642 Mb/s of 8,040. With the first free walker they are walked side by
+side. When long frames are not in step, the walker of the frames between
+them must also run far enough ahead, which sets the rings at 32. The rates
+of these patterns are derived under Reader rate (Page walk). Nothing seen at
+the ports changes. A frame that finds both walkers free starts at the
+earlier turn, never later than by parity, so the latency figures of the
+interface stand. The hand-out adds a ring bit to each of the eight frame
+entries, the pointer ``frame_assign``, a frame index, ring and flag for each
+fetcher and four ring flops in the builder, about 40 flops, and each
+walker's parity pointer becomes the index of its frame.
 
 The beat builder takes the frame's next four words (fewer at its end) from the
-queue heads in frame order, from the ring of the frame's parity, and two words of one beat in one lane simply take
-that lane's first two entries. It writes one beat a cycle into the FIFO, and
-the next frame's first beat can follow in the next cycle. Each page goes back
+queue heads in frame order, from the ring recorded for the frame, and two
+words of one beat in one lane simply take that lane's first two entries. The
+builder keeps the rings of its frame and of the next frame in flops, as
+above, and it treats a frame whose ring is not known as absent.
+
+The next frame's first beat is planned while the current frame's last beat
+is held in the beat plan, and where it starts depends on the two rings. If
+the next frame is in the other ring, it starts at that ring's build pointer,
+which already points past every earlier frame of that ring. If both frames
+are in the same ring, that ring's build pointer still points at the page
+where the held last beat starts, because it moves only when the beat is
+taken. The next frame then starts at ``plan_next_build``, the position after
+the held beat, which is the first descriptor after the frame's last page
+since every frame ends at a page end. For example, frames 5 and 6 on ring 0
+with frame 4 on ring 1: while frame 5's last beat (pages 3 and 4 of ring 0,
+say) is held, ``descriptor_build[0]`` is 3 and frame 6 starts at 5. Both
+choices are made from flops (``next_ring``, ``build_ring``, the two build
+pointers and ``plan_next_build``), so the start select is a 3:1 mux whose
+select settles early. When the beat is taken, the ring's build pointer
+takes ``plan_next_build`` as before. The builder writes one beat a cycle
+into the FIFO, and the next frame's first beat can follow in the next cycle. Each page goes back
 to the pool after its last word has been taken and every fetcher has moved
 past it. The page leaves the reader from a register, a cycle after its
 descriptor is released, because the pool's link table is on the far side of
@@ -1585,9 +1671,9 @@ words of every page of its run, so they lie in 12 pages, and with the pages
 of the beat in hand and those waiting for release that makes 16
 descriptors. While the lane is light it cannot run a full 24 words ahead
 within 16 pages, but it does not need to, because its queue refills as fast
-as the builder moves on. Each descriptor ring has 16 entries, as the single
-queue had, because the frames of a run need not split evenly between the
-rings.
+as the builder moves on. The runs need 16 descriptors in a ring, because the
+frames of a run need not split evenly between the rings, and the page walk
+sets the rings at 32 (see Page walk below).
 
 The frame queue holds eight frames. A frame stays in it from its pop until
 its last beat, and with the walk at two cycles a page a frame's first words
@@ -1621,7 +1707,7 @@ bank), and a per-context lane table in flops costs more than the read-ahead.
 
 **Measured.** test=interleave offers 8,040 Mb/s of the four-context pattern
 for about 6,000 cycles in three ways, and test=workload has two of them
-among its six patterns (see the Yucamane-URM interface document, Figures
+among its ten patterns (see the Yucamane-URM interface document, Figures
 the testbench checks). In the staggered two a short frame first moves
 channel ``c``'s lane pointer to ``c``, so that the channels' runs are crowded
 in the same lane while their fragment ends reach the page writer in
@@ -1710,6 +1796,196 @@ beats. Every window offers 8,040 Mb/s, and a window's figure can exceed it
 by the frames that were under way when it opened. The 65-byte window's
 refusals are those of Peak burst before tready falls, at the sustained
 limit.
+
+**Page walk.** A walker walks a page every second cycle, so the two give the
+builder a page a cycle only while both have a frame to walk, and every frame
+is walked by one walker alone. A frame of 16-byte fragments needs a page a
+beat and a 64-byte frame of one fragment a page for four beats. At 8 Gb/s the
+builder has 1.244 cycles a beat on average and can send a beat every cycle
+while frames wait, so it has 0.244 cycles a beat to spare. We take a long
+frame of ``p`` pages of 16-byte fragments, with ``k`` of its pages walked
+when the builder reaches it. Its walker needs ``2 (p - k)`` more cycles, and
+the last page's words reach the read-ahead about four cycles after its
+descriptor (descriptor write, read issue, SRAM, read register, queue entry).
+So the builder spends about ``2 (p - k) + 4`` cycles on the frame's ``p``
+beats and waits ``p - 2k + 4`` cycles on it. The four cycles are paid again
+on every frame that the builder waits for.
+
+With the first free walker and traffic that has a page for every beat,
+``k`` is set by how far the walkers are ahead of the builder when the long
+frame gets its walker. If they are ``L`` pages ahead, the builder needs
+``L`` cycles to reach the long frame, and in that time its walker walks
+``L / 2`` of its pages. So ``k`` is about ``L / 2`` and the wait about
+``p - L + 4``. Frames are handed out in order, so the long frame gets a
+walker only when the frames ahead of it have theirs, and ``L`` cannot be
+larger than the pages of the seven frames that the frame queue holds behind
+the builder's frame. Each walker also writes at most 32 descriptors ahead of
+release in its ring, including those of its earlier frames still held.
+
+We looked for legal traffic that piles the pages on one walker. Legal is
+8 Gb/s in over four channels, a quarter on each as the bench offers it,
+fragments of 16 bytes or more, frames of 64 bytes or more (row CQ-3) and no
+more pages held than the pool's 123. Channels at unequal rates are not
+covered here. A long frame's pages go to one walker whatever the hand-out,
+so the traffic must have long frames of 16-byte fragments, and the hand-out
+and the rings then decide whether the frames around them are walked in
+time. We count over a period of ``16 p`` bytes on every channel, ``4 p``
+beats in ``4.976 p`` cycles. For ``p = 30`` (480-byte frames) that is 120
+beats in 149.3 cycles, so the reader has 29.3 cycles to spare.
+
+#. One channel's long frames among one-page 64-byte frames on the other
+   three (row U.1). The long frame's wait is ``34 - 2k``, and the one-page
+   frames that follow it on the same walker take two cycles each. The 120
+   beats take ``154 - 2k`` cycles, so the reader keeps up with ``k`` of three
+   pages or more, which two frames waiting ahead of the long one give. This
+   holds under both hand-outs.
+#. Long frames on channels 0 and 2 in step, one-page 64-byte frames on 1
+   and 3. A frame of channel 1 waits between the two long frames in the
+   round-robin's turn, so they are two apart in the frame order. By parity
+   both go to one walker, which cannot start the second until the first is
+   walked, and the 120 beats take ``6p - 2k - 4 = 176 - 2k`` cycles. That
+   needs ``k`` of 13.4, more than the frames ahead give, so the reader falls
+   behind until the pool runs out and frames are lost. With the first free
+   walker the second long frame is walked while the first is built, all of
+   it for ``p`` up to 32, so the builder does not wait on it. The beats then
+   take about ``154 - 2k`` cycles, as in the first pattern.
+#. The same with the 64-byte frames in four 16-byte fragments, so every
+   frame needs a page a beat. By parity the walker of the long frames also
+   gets about half the short frames, 90 pages or 180 cycles against 149.3,
+   which limits the uplink to about 6.6 Gb/s whatever the backlog. The first
+   free walker shares the 120 pages between both walkers, because the walker
+   that finishes the first long frame walks the short frames behind the
+   second while the builder reads the second.
+#. The third pattern with the long frames not in step, channel 2 half or a
+   quarter of a frame behind channel 0. Now the builder reaches each long
+   frame on its own, and twice a period it waits ``p - L + 4`` cycles, so
+   ``4p + 2 (p - L + 4) <= 4.976 p``, that is ``L >= 0.512 p + 4``. For
+   480-byte frames that is 19.4 pages, for 576 bytes 22.4 and for 640 bytes
+   24.5. The lead comes from the long frame before. While the builder works
+   through it at half a page a cycle, the other walker alone walks the
+   four-page frames behind it until its ring is full. After it both walkers
+   share the short frames at a page a cycle together, the builder's pace, so
+   the lead stays at what the lone walker built up, about one ring. With
+   rings of 16 the lead was about 20 pages (the builder reached the next long
+   frame with ``k`` near 10), short of the 19.4 often enough that the
+   backlog grew. A cycle model of the walkers and the builder, which is not
+   kept in the repository, reached
+   8 Gb/s with rings of 20 up to 576-byte frames, 24 up to 640 and 28 up to
+   704, so the lead is about the ring's size plus three. We take rings of 32,
+   the next power of two, so that the ring pointers keep their plain wrap
+   bit. The frame queue is then the bound, 28 pages of the seven four-page
+   frames behind the builder's, which covers ``p`` up to 46 in principle. The
+   pool holds about 107 pages at 640 bytes and 116 at 704 in the same model.
+   The RTL falls short of the model here, because the read register added a
+   cycle to the four (``L >= 0.512 p + 5``) and the frames behind the long
+   one reach the reader only as they finish. Run outside make bench on the
+   same testbench, it kept up with 608-byte frames (8,042 and 8,040 Mb/s)
+   and fell to 8,004 Mb/s at 640 bytes, where the backlog grew until the
+   pool ran out. The bench runs the pattern at 576 bytes.
+#. Long frames on all four channels, each a quarter frame behind the one
+   before. Successive frames go to both walkers, and each is walked at most
+   one ring ahead of the builder, less the page of the frame before that the
+   ring still holds. The builder spends ``2 (p - 31) + 4`` cycles on each
+   against ``1.244 p``, which holds up to about 76 pages, so with rings of 32
+   the pool sets the limit. With rings of 16 (15 pages ahead) the bound is
+   about 34 pages, and the RTL with rings of 16 fell short already at
+   544 bytes (see Measured below). In the cycle model the pool peaks at 113 of its 123
+   pages with 544-byte frames and at 120 with 576-byte frames, even with a
+   reader that keeps up, so 544 bytes is the longest size that the pool
+   carries with a margin, and the bench runs that.
+#. One channel's long frames among 16-byte frames of one beat on the other
+   three. These frames are shorter than the 64 bytes that the interface
+   expects (row CQ-3), so the bench reports their rate and does not judge it.
+   While one walker walks the long frame the other can walk only the seven
+   frames queued behind it, and about 36 one-beat frames finish on channels
+   1 to 3 during the 60 cycles of the long frame's walk. The seven places in
+   the frame queue and the eight of each channel's completion queue cannot
+   hold them, so the completion queue drops frames and counts each drop. A
+   one-beat frame also takes about nine cycles from pop to beat, against a
+   frame queue of eight, so a run of them leaves at eight frames in nine
+   cycles at most.
+
+For longer frames in step (the second pattern) the second frame also waits
+on its ring once ``p`` passes 32 plus the pages walked while the first is
+built, and the cycle model holds 8 Gb/s to 768 bytes with rings of 32,
+beyond where two such frames finishing together fill the pool.
+
+**Measured.** The bench runs every pattern above in test=workload, the
+first three and the one-beat pattern at 480 bytes for about 7,400 cycles
+each, the fourth at 576 bytes in both staggers for about 7,100 cycles and
+the fifth at 544 bytes for about 7,000 cycles. A reader at row U.1's
+6.7 Gb/s would fill the pool in the first 2,200 cycles of the first
+pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Pattern, frames of 16-byte fragments
+     - By parity, rings of 16
+     - First free, rings of 16
+     - First free, rings of 32
+   * - one channel 480 bytes, one-page 64-byte frames on the others
+     - 8,038 Mb/s
+     -
+     - 8,038 Mb/s
+   * - channels 0 and 2 in step at 480 bytes, one-page frames on 1 and 3
+     - 7,642 Mb/s, 23 frames lost
+     -
+     - 8,040 Mb/s
+   * - the same with the 64-byte frames in 16-byte fragments
+     - 7,165 Mb/s, 27 frames lost
+     -
+     - 8,040 Mb/s
+   * - channel 2 half a frame behind channel 0 at 576 bytes, four-fragment
+       64-byte frames on 1 and 3
+     -
+     - 7,589 Mb/s, 14 frames lost
+     - 8,041 Mb/s
+   * - the same a quarter of a frame behind
+     -
+     - 7,439 Mb/s, 18 frames lost
+     - 8,041 Mb/s
+   * - all four channels at 544 bytes, each a quarter frame behind
+     -
+     - 7,138 Mb/s, 13 frames lost
+     - 8,045 Mb/s
+   * - one channel 480 bytes, 16-byte frames of one beat on the others
+       (reported)
+     - 7,892 Mb/s, 76 frames lost
+     - 7,362 Mb/s
+     - 7,362 Mb/s, 486 frames dropped and counted
+
+Every pattern is offered at 8,040 Mb/s. The parity column is make bench on
+the RTL of release 1.0. The middle column is the same testbench run outside
+make bench on the present RTL with the rings cut to 16. The last column is
+make function on the RTL of commit c083e4a with the bench of e97f40d, in
+which no frame of a judged pattern was lost. In the one-beat pattern
+release 1.0 had no page read register, which costs these frames a cycle
+each from pop to beat. The parity hand-out with that register, run outside
+make bench on the earlier workload of ten patterns, gave 6,834 Mb/s there.
+A lost frame takes its
+pages out of the walkers' load, which is why a pattern can carry more than
+its bound.
+
+**Cost.** The rings of 32 add 16 descriptors of 14 bits to each ring, 448
+flops. Every descriptor read (the builder's four page descriptors, each
+fetcher's descriptor and the release) becomes a 32:1 mux instead of a
+16:1, one more mux level, and the beat plan's start position is now a 3:1
+select among the two build pointers and ``plan_next_build`` instead of a
+2:1. Synthesised alone with the flow's script and mapping, the reader has
+30,173 cells of 246,554 um2 against 23,492 cells of 205,643 um2 with the
+parity hand-out and rings of 16, so the change costs 6,681 cells and
+40,911 um2 (20% of the reader). The 448 flops are about 11,000 um2 of it and
+the wider descriptor muxes most of the rest. make synth of the whole block
+gives 95,449 cells of 747,258 um2 against 88,765 cells of 705,325 um2 for
+the commit before, 5.9% more. On the reader's netlist with ideal clocks at
+the slow corner and 3% uncertainty, its worst register path is still the
+beat plan, from ``build_ring`` through the start select and a descriptor
+read into ``plan_need``, at 7.89 ns (4.27 ns of slack) against 7.68 ns
+before, so the added mux level costs about 0.2 ns there. Route-13 missed by
+0.853 ns in the beat builder after routing, so that class has to be
+checked again at the next layout run.
 
 Completion latency
 ------------------
@@ -2625,7 +2901,8 @@ the slice gives 4,044 cells of 44,575 um2. With that row the units add up to
      - 150,521
    * - four intakes (130,630 after the seventh change under RTL freeze)
      - 108,547
-   * - uplink reader
+   * - uplink reader (246,554 with the first free walker and rings of 32,
+       synthesised alone)
      - 75,831
    * - asynchronous FIFO
      - 48,493
@@ -3088,7 +3365,14 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        select into ``meta_q``, the second from ``meta_q`` through the
        last-page compare and the next-page select back into the copies. Each
        walker steps every second cycle, and the two take turns (see Uplink
-       reader)
+       reader). The first free walker changes only which frame queue entry
+       gives a starting walker its first page, so the loop keeps its depth
+   * - beat plan
+     - one cycle from the builder's ring, build pointers and plan registers
+       through the 3:1 start select, four 32:1 descriptor reads of the
+       chosen ring, the word placement and the lane counts into the plan
+       registers. The reader's synthesised netlist gives 7.89 ns on ideal
+       clocks at the slow corner, 0.2 ns more than with rings of 16
    * - empty flag
      - one cycle from the head, the tail and the queue's read pointer,
        through link[head] and two 7-bit compares with the next tail, which

@@ -360,3 +360,13 @@ the detailed router's markers. Cell area includes taps.
      -
      - 698,700 at synthesis (88,375 cells)
      - 14-tree-by-load.rst
+   * - place-14a
+     - d153e7b
+     - placement only (make reports): rows V and V.1 and the shift-mode reset constraint on release 1.0's RTL, to find the next classes before the tree
+     - -3.366
+     - -730.0
+     -
+     -
+     -
+     - 705,000 at synthesis (88,765 cells)
+     - 15-route-14.rst
