@@ -2171,11 +2171,22 @@ not been run on this RTL.
 The mutants of this change showed that no bench run cut a fragment inside a
 slot on channel 2, so a request that left out the cut went unnoticed.
 test=errors now ends with a pool-empty section in which each channel in turn
-sends a 192-byte fragment at a random pace of 80% while two other channels
-hold the pool, and tready must stay high throughout. On the bench's seed
-each of the four channels is cut inside a slot once, as display lines added
-to a copy of the intake counted outside the flow. On that copy with the cut
-left out of the request, the run fails because channel 0's tready falls.
+sends a 192-byte fragment while two other channels hold all but one page.
+At first the fragment came at a random pace of 80%, which met the case on
+every channel only as long as the other units kept their timing. Once the
+reader's page read register, the freed-page register and the release-queue
+room register were in, only channel 0 was still cut inside a slot. The
+fragment now comes at full rate with a pause of four cycles after its third
+beat, which its record in the case file states. Its first slot then holds
+three words and every later slot starts on word 3 of a line, so the slot
+that reaches the third page straddles it with neither a spare nor a free
+page, and is cut with one word written. The channel sends alone, so the cut
+does not depend on the other units. tready must stay high throughout, and
+the drop counters and the free page count are read after each cut. Display
+lines added to a copy of the intake, counted outside the flow, show each
+channel cut inside a slot once with seeds 1 and 7. With the cut left out of
+the request on any one channel, the run fails when that channel's tready
+falls.
 A second survivor dropped the fourth word of a carry when the next
 fragment's last beat lands beyond the head window in the same cycle. It
 changes no data and no frame, only how the words are packed into slots, and

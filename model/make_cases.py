@@ -43,6 +43,7 @@ def record(opcode, **fields):
     layout = {
         "channel": (116, 4), "tuser": (104, 12), "size": (88, 16), "offset": (72, 16),
         "key": (40, 32), "bad_beat": (32, 8), "bad_keep": (28, 4), "steady": (27, 1),
+        "pause_after": (16, 8), "pause_cycles": (8, 8),
         "address": (108, 12), "strobe": (104, 4), "resp": (100, 4),
         "mask": (32, 32), "data": (0, 32), "mode": (116, 4), "rate": (96, 16),
         "percent": (88, 8), "gap": (80, 8), "cycles": (0, 32),
@@ -76,7 +77,7 @@ class Case:
         return frame_key(channel, context, sequence)
 
     def fragment(self, channel, context, size, last, key, offset=0, errored=False,
-                 bad_keep=None, queue_full=False, may_swap=False, steady=False, expect=None):
+                 bad_keep=None, queue_full=False, may_swap=False, steady=False, pause=(0, 0), expect=None):
         beats = (size + 3) // 4
         words = [data_word(key, offset + index) for index in range(beats)]
         keeps = [0xF] * beats
@@ -88,7 +89,8 @@ class Case:
             keeps[bad_beat] = bad_value
         tuser = context | int(last) << 10 | int(errored) << 11
         self.script.append(record(OP_FRAGMENT, channel=channel, tuser=tuser, size=size, offset=offset,
-                                  key=key, bad_beat=bad_beat, bad_keep=bad_value, steady=int(steady)))
+                                  key=key, bad_beat=bad_beat, bad_keep=bad_value, steady=int(steady),
+                                  pause_after=pause[0], pause_cycles=pause[1]))
         piece = Fragment(channel, context, last, errored, words, keeps)
         lanes = self.lanes.fragment(channel, context, beats, last)
         if lanes is not None:
@@ -550,26 +552,27 @@ def errors(seed):
     case.read_counters()
     case.read_status()
 
-    # Pool empty inside a slot. Each channel in turn sends a 192-byte
-    # fragment at a random pace while two others hold the pool, so that its
-    # slots follow input gaps and the one that reaches its third page can
-    # straddle it. The words that still fit are written in a cut slot, the
-    # rest is dropped, and tready stays high.
+    # Pool empty inside a slot, on each channel in turn while two others
+    # hold all but one page. A pause after the third beat leaves a 3-word
+    # first slot, so the slot that reaches the third page straddles it and
+    # is cut. The channel sends alone, so no other unit's timing moves this.
     case.write(REG_MAX_FRAME, 4096)
+    case.pace(PACE_FULL)
     for cutter in range(CHANNELS):
         holders = [(cutter + 1) % CHANNELS, (cutter + 2) % CHANNELS]
         holder_keys = {channel: case.new_key(channel, contexts[channel][5]) for channel in holders}
-        case.pace(PACE_FULL)
         for index in range(61):
             for channel in holders:
                 case.fragment(channel, contexts[channel][5], 64, False, holder_keys[channel], 16 * index,
                               steady=True, expect="open")
         case.barrier()
-        case.pace(PACE_RANDOM, percent=80)
+        case.read_status()
         cut_key = case.new_key(cutter, contexts[cutter][5])
-        case.fragment(cutter, contexts[cutter][5], 192, False, cut_key, 0, steady=True, expect="truncated")
+        case.fragment(cutter, contexts[cutter][5], 192, False, cut_key, 0, steady=True, pause=(3, 4),
+                      expect="truncated")
         case.barrier()
-        case.pace(PACE_FULL)
+        case.read_counters()
+        case.read_status()
         for channel in holders:
             case.fragment(channel, contexts[channel][5], 16, True, holder_keys[channel], 16 * 61,
                           expect="complete")

@@ -396,6 +396,8 @@ module urm_tb;
           loaded[channel] = 1'b0;
           gap_left[channel] = pace_gap;
           fragment_taken(channel, current[channel]);
+        end else if (beat_index[channel] == int'(current[channel].pause_after)) begin
+          gap_left[channel] = int'(current[channel].pause_cycles);
         end
       end
       if (pace_mode == PACE_RATE) begin
@@ -1066,6 +1068,8 @@ module urm_tb;
           fragment.bad_beat = entry[39:32];
           fragment.bad_keep = entry[31:28];
           fragment.steady = entry[27];
+          fragment.pause_after = entry[23:16];
+          fragment.pause_cycles = entry[15:8];
           channel_queue[entry[117:116]].push_back(fragment);
         end
         OP_BARRIER: barrier(int'(entry[31:0]));
@@ -1213,6 +1217,8 @@ module urm_tb;
     fragment.bad_beat = NO_BAD_BEAT;
     fragment.bad_keep = '0;
     fragment.steady = 1'b0;
+    fragment.pause_after = '0;
+    fragment.pause_cycles = '0;
     channel_queue[channel].push_back(fragment);
   endfunction
 

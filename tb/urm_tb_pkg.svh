@@ -65,6 +65,8 @@ package urm_tb_pkg;
     logic [7:0] bad_beat;
     logic [3:0] bad_keep;
     logic steady;
+    logic [7:0] pause_after;
+    logic [7:0] pause_cycles;
   } fragment_t;
 
   // one frame that the uplink must deliver
