@@ -103,7 +103,7 @@ $(BUILD)/3_4_stitch.odb $(BUILD)/reports/scan_chains.txt &: $(BUILD)/3_4_leaves.
 $(BUILD)/4_1_clock.odb: $(BUILD)/3_4_stitch.odb flow/clock_tree.tcl flow/clock_measure.tcl
 	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(BUILD)/logs/4_1_clock.log
 
-$(BUILD)/4_2_repair.odb: $(BUILD)/4_1_clock.odb flow/clock_repair.tcl
+$(BUILD)/4_2_repair.odb: $(BUILD)/4_1_clock.odb flow/clock_repair.tcl flow/sram_pins.tcl
 	$(OPENROAD) flow/clock_repair.tcl 2>&1 | tee $(BUILD)/logs/4_2_repair.log
 
 # routing
@@ -122,8 +122,10 @@ $(BUILD)/5_2_droute.odb: $(BUILD)/5_1_groute.odb flow/detail_route.tcl flow/rout
 # The diode round runs the router again on a routed database, where it can
 # stop with DRT-1231 (a pin without an access point). The flow then goes on
 # with the routes as they stand, writes why to diode_round.txt, and
-# sign-off's antenna check judges the result.
-$(BUILD)/5_2_route.odb: $(BUILD)/5_2_droute.odb flow/diode_round.tcl flow/route_fill.tcl flow/route_layers.tcl flow/fill.tcl
+# sign-off's antenna check judges the result. The pins that the round
+# leaves get their own diodes or buffers in a session after it, and when
+# that stops, the flow goes on with the round's routes in the same way.
+$(BUILD)/5_2_route.odb: $(BUILD)/5_2_droute.odb flow/diode_round.tcl flow/reset_nets.tcl flow/antenna_pins.tcl flow/route_fill.tcl flow/route_layers.tcl flow/fill.tcl
 	if $(OPENROAD) flow/diode_round.tcl > $(BUILD)/logs/5_2_diodes.log 2>&1; then \
 		echo "diode round finished" > $(BUILD)/reports/diode_round.txt; \
 		routes=5_2_diodes; \
@@ -131,6 +133,15 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_droute.odb flow/diode_round.tcl flow/route_
 		{ echo "DIODE ROUND FAILED, routes kept without its diodes:"; \
 		  grep -E '\[(ERROR|WARNING) (DRT|ANT|GRT|DPL)' $(BUILD)/logs/5_2_diodes.log | tail -n 20 || true; } > $(BUILD)/reports/diode_round.txt; \
 		routes=5_2_droute; \
+	fi; \
+	if [ $$routes = 5_2_diodes ]; then \
+		if $(OPENROAD) flow/antenna_pins.tcl > $(BUILD)/logs/5_2_pins.log 2>&1; then \
+			cat $(BUILD)/reports/5_2_antenna_pins.txt >> $(BUILD)/reports/diode_round.txt; \
+			routes=5_2_pins; \
+		else \
+			{ echo "ANTENNA PIN STEP FAILED, routes kept from the diode round:"; \
+			  grep -E '\[(ERROR|WARNING) (DRT|ANT|GRT|DPL|RSZ)|^Error' $(BUILD)/logs/5_2_pins.log | tail -n 20 || true; } >> $(BUILD)/reports/diode_round.txt; \
+		fi; \
 	fi; \
 	ROUTES=$$routes $(OPENROAD) flow/route_fill.tcl 2>&1 | tee $(BUILD)/logs/5_2_route_fill.log
 	cat $(BUILD)/reports/diode_round.txt

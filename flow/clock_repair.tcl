@@ -11,6 +11,7 @@ report_worst_slack -min -digits 3
 
 set_padding
 repair_stage 0.05
+source flow/sram_pins.tcl
 
 detailed_placement
 check_placement -verbose
