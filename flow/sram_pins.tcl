@@ -142,9 +142,12 @@ foreach inst $srams {
 puts "SRAM outputs: [llength $output_buffers] buffers at the pins, $moved of them moved there"
 
 # Slew repair sizes the new buffers and the drivers of the wires into them.
-# The buffers are then kept out of the later timing repairs, whose buffer
-# removal would hand the long wires back to the SRAM pins.
+# The pin buffers are then kept out of the later timing repairs, whose
+# buffer removal would hand the long wires back to the SRAM pins. Their
+# supplies are connected first, because global_connect skips dont_touch
+# cells (ODB-0383).
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+global_connect
 set_dont_touch [get_cells sram_input_*]
 set_dont_touch [get_cells $output_buffers]
