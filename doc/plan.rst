@@ -2509,6 +2509,38 @@ so the difference comes from its level-A cells, which carry larger groups.
 The insertion cap is missed by the latest clk_core flops and the latest page
 SRAM pins. Both are open in the design review.
 
+SRAM pin drivers
+----------------
+
+The SRAM pins sit behind a 10 um halo on the macro edges, and a wire that
+reaches one from the wrong side of the macro has to go round a corner. The
+placement estimate sees neither, so a driver that looks close enough can
+end up on a long wire. On route-13 a buf_4 east of a context SRAM drove
+din0[3] on its south edge, 207 um away in x and y together. The routed wire
+ran about 700 um round the corner (160 fF), and the pin saw 0.988 ns at
+the slow corner against the 0.75 ns limit, where the placement estimate
+had 0.299 ns.
+
+Once the tree's timing repair is done, every SRAM data, address and
+control input whose driver is more than 25 um away (or drives other pins
+too) gets a buf_2 of its own just outside the halo, straight out from the
+pin. The long wire then ends on a cell input, where the slew repair against
+the global routes works as on any other net. Clock pins keep their tree
+buffers, and pins tied to a constant are left alone.
+
+The SRAM outputs are held to their own Liberty load limit of 27.56 fF. An
+output whose load is over 60% of it at the placement estimate gets a buffer
+at the pin. Where the load is a single buffer, that buffer is moved to the
+pin and becomes at least a buf_8, so the read path gains no stage.
+Otherwise a new buf_8 is inserted there. On route-13's tree database all 90
+such loads were single buffers from the earlier slew repair. On route-13's tree
+database the global routes took one such load from 24.0 to 52.6 fF, and
+every load over 80% of the limit there had been over 60% at placement.
+
+The pin buffers are kept from the later timing repairs, whose buffer
+removal would put the long wires back on the SRAM pins. The probe of this
+step and its figures are in the run records.
+
 
 Power
 =====

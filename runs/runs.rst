@@ -340,3 +340,23 @@ the detailed router's markers. Cell area includes taps.
      - 0 after 19 passes (230,179 after the first routing); sign-off: routing and LVS clean
      - 698,700 at synthesis (88,375 cells)
      - 13-route-13.rst
+   * - route-13, SRAM pin step (probe)
+     - cebefa3
+     - route-13's tree database with the SRAM pin step and a global route again, before that stage's repair; hold is the worst of both corners
+     - -1.900
+     - -987.2
+     - 0.014
+     -
+     -
+     -
+     - 14-sram-pins-probe.rst
+   * - route-13, antenna pin step (probe)
+     - cebefa3
+     - route-13's diode round routes with the antenna pin step: 4 nets, then 2 after the first round and 0 after the second; sign-off's antenna check found no net
+     -
+     -
+     -
+     -
+     - 0 after 8 and 7 passes
+     -
+     - 14-sram-pins-probe.rst
