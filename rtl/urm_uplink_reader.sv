@@ -303,10 +303,6 @@ module urm_uplink_reader
   logic [LANES-1:0][AHEAD_W-1:0] ahead_tail;
   logic [LANES-1:0][AHEAD_COUNT_W-1:0] ahead_count;
   logic [LANES-1:0][2:0] lane_pop;
-  logic [LANES-1:0][AHEAD_W-3:0] head_row;
-  logic [LANES-1:0][AHEAD_W-3:0] head_next_row;
-  logic [LANES-1:0][3:0][31:0] bank_word;
-  logic [LANES-1:0][3:0][31:0] lane_view;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -323,16 +319,6 @@ module urm_uplink_reader
       lane_credit[l] = ((AHEAD_COUNT_W + 1)'(ahead_count[l]) + (AHEAD_COUNT_W + 1)'(ram_read_enable[l]) + (AHEAD_COUNT_W + 1)'(read_arriving[l]) + (AHEAD_COUNT_W + 1)'(read_captured[l])) < (AHEAD_COUNT_W + 1)'(AHEAD);
       lane_issue[l] = lane_descriptor_valid[l] && lane_has_word[l] && lane_credit[l];
       lane_advance[l] = lane_descriptor_valid[l] && (!lane_has_word[l] || (lane_issue[l] && lane_final[l]));
-
-      // the four oldest entries, one per bank, in queue order
-      head_row[l] = ahead_head[l][AHEAD_W-1:2];
-      head_next_row[l] = (head_row[l] == (AHEAD_W - 2)'(AHEAD_ROWS - 1)) ? '0 : head_row[l] + 1'b1;
-      for (int b = 0; b < 4; b++) begin
-        bank_word[l][b] = ahead_entry[l][b][(2'(b) >= ahead_head[l][1:0]) ? head_row[l] : head_next_row[l]];
-      end
-      for (int i = 0; i < 4; i++) begin
-        lane_view[l][i] = bank_word[l][2'(ahead_head[l][1:0] + 2'(i))];
-      end
     end
   end
 
@@ -673,8 +659,57 @@ module urm_uplink_reader
     end
   end
 
+  // Head rows. Each bank of a read-ahead queue holds one of the four oldest
+  // words, in the head's row or the row after it. The rows are decoded
+  // one-hot into flops that follow the head, so that the row muxes start
+  // from flops. Decoded from the head itself, they took about 5 ns of the
+  // path into the beat register. Both outcomes of the take are decoded from
+  // flops and the take only selects between them.
+  function automatic logic [3:0][AHEAD_ROWS-1:0] head_rows(input logic [AHEAD_W-1:0] head);
+    logic [AHEAD_W-3:0] row;
+    logic [AHEAD_W-3:0] next_row;
+    logic [3:0][AHEAD_ROWS-1:0] rows;
+    row = head[AHEAD_W-1:2];
+    next_row = (row == (AHEAD_W - 2)'(AHEAD_ROWS - 1)) ? '0 : row + 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      rows[b] = '0;
+      rows[b][(2'(b) >= head[1:0]) ? row : next_row] = 1'b1;
+    end
+    return rows;
+  endfunction
+
+  logic [LANES-1:0][3:0][AHEAD_ROWS-1:0] bank_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int l = 0; l < LANES; l++) begin
+        bank_row[l] <= head_rows('0);
+      end
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        bank_row[l] <= take ? head_rows(ahead_index(ahead_head[l], plan_need[l])) : head_rows(ahead_head[l]);
+        assert (bank_row[l] == head_rows(ahead_head[l])) else $error("head rows apart from the read-ahead head");
+      end
+    end
+  end
+
+  // the four oldest words of each lane, one per bank
+  logic [LANES-1:0][3:0][31:0] bank_word;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      for (int b = 0; b < 4; b++) begin
+        bank_word[l][b] = '0;
+        for (int r = 0; r < AHEAD_ROWS; r++) begin
+          bank_word[l][b] = bank_word[l][b] | ({32{bank_row[l][b][r]}} & ahead_entry[l][b][r]);
+        end
+      end
+    end
+  end
+
   // beat data in frame order, bytes past the end of the frame cleared
   logic [KEEP_W*8-1:0] keep_mask;
+  logic [3:0][1:0] word_bank;
   logic [BEAT_W-1:0] beat_data;
 
   always_comb begin
@@ -682,7 +717,8 @@ module urm_uplink_reader
       keep_mask[8*b +: 8] = {8{plan_keep[b]}};
     end
     for (int j = 0; j < 4; j++) begin
-      beat_data[32*j +: 32] = lane_view[plan_lane[j]][plan_index[j]] & keep_mask[32*j +: 32];
+      word_bank[j] = 2'(ahead_head[plan_lane[j]][1:0] + plan_index[j]);
+      beat_data[32*j +: 32] = bank_word[plan_lane[j]][word_bank[j]] & keep_mask[32*j +: 32];
     end
   end
 
