@@ -795,6 +795,24 @@ written. Rows A to C come from a second reading of the fixed plan.
        later, which no figure of the interface sees.
      - make bench (test=exhaust, test=stall, test=release_starve and the
        free count of 123 in STATUS), the next layout run
+   * - Z
+     - Route-13's extracted slow-corner setup report misses by 0.853 ns at
+       128 endpoints of the reader's beat register, from the read-ahead
+       head pointers (route-12 missed by 1.145 ns on the same class). The
+       head's low bits were compared with each bank number and its row
+       stepped with a wrap, and the result fanned out to the 6:1 row muxes
+       of 16 banks of 32 bits. That took about 5 ns with its wire buffers,
+       ahead of the row mux, a 4:1 rotation, the word select and the keep
+       mask.
+     - serious
+     - The rows of the next head are decoded one-hot into flops in every
+       cycle, both outcomes of the take from flops, and the take only
+       selects. The rotation folds into the word select. No cycle is added
+       and nothing seen at the ports changes. No cycle is freed either, so
+       row V's 21 cycles stand.
+     - make bench (every run's log as before, cycle for cycle), an assertion
+       that the rows follow the head, make function, make synth and a
+       slow-corner STA of its netlist, the next layout run
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows
@@ -808,7 +826,8 @@ reads it. Row G was found on the placement estimate of the RTL after the
 release-path change. Row T was found in the setup report of route-5, the
 layout run with row G's fix. Rows H and U were found in the extracted
 setup report of route-10, and rows U.1 and U.2 in the bench runs of
-row U's first fixes, and row V in the same report. Rows FP to FP-12 come from the review of the
+row U's first fixes, and row V in the same report. Row Z was found in the
+extracted setup report of route-13. Rows FP to FP-12 come from the review of the
 redesigned floorplan and clock structure, and the figures in their
 fixes from the placement
 estimate of the frozen RTL. Row R2 was fixed by a later change to the

@@ -74,8 +74,8 @@ FIFO.
      - core
      - page walk, per-lane fetch and 24-word read-ahead, beat building, page
        release
-     - 19,076
-     - 172,251
+     - 20,178
+     - 194,567
    * - ``urm_async_fifo``
      - core, up
      - 8 beats of 158 bits, Gray pointers, run handshake, ``m_axis_`` output
@@ -108,7 +108,14 @@ The planned size was about 36,000 instances. The full-size design
 synthesises to the figures above, which replace that plan. The unit rows
 come from a synthesis that keeps the hierarchy
 (scripts/floorplan/unit_measure.tcl, with the flow's ABC script), both on
-the RTL of commit bdb49d5. The flow's own netlist is flat, where synthesis
+the RTL of commit bdb49d5, except the reader's row. That one is from the same
+synthesis of commit a97b120, with the head rows of design review row Z. On
+commit d153e7b, just before them, it gives the reader 23,752 cells and
+205,308 um2, so the head rows save 3,574 cells and 10,741 um2. In the run of
+a97b120 the page writer, the pool and the completion queue, whose RTL did
+not change, came out up to 337 cells larger than in the run of d153e7b, so
+the saving is known to about that much. The totals are still those of
+bdb49d5. The flow's own netlist is flat, where synthesis
 shares logic across the units, and comes out about 4% smaller. The page pool's link table with its write ports from
 every bank and intake, the reader's read-ahead and the intakes make up three
 quarters of it. The run records give each count with its commit.
@@ -808,6 +815,21 @@ descriptor is released, because the pool's link table is on the far side of
 the page column. frame_done pulses with the channel and byte count when a frame's last
 beat enters the FIFO.
 
+A read-ahead queue is four banks of six words, word ``e`` in bank ``e mod 4``
+and row ``e / 4``, so a lane's four oldest words lie one in each bank, in the
+head's row or the row after it. The builder keeps that row for every lane and
+bank in one-hot flops (``bank_row``), which load the rows of the next head in
+every cycle. The head after a take and the head without one are both decoded
+from flops, and the take only selects between them. The data path into the
+beat register therefore starts at flops: the 6:1 row mux of each bank, one
+16:1 select for each beat word over the lane and bank that the plan gives,
+and the keep mask. A word's bank is its lane's head bank plus its index among
+that lane's words in the beat. For example, with lane 2's head at word 10,
+banks 2 and 3 show row 2 and banks 0 and 1 show row 3. A beat that takes
+three words of lane 2 finds its third one in bank (2 + 2) mod 4 = 0, row 3,
+which is word 12. Nothing at the ports depends on this arrangement. It only
+keeps the decode of the head off the beat path (see design review row Z).
+
 When the uplink side stops (uplink_running low), the reader writes no more
 beats, aborts the frame in flight, releases its remaining pages and counts one
 drop for it. The following frames stay in the frame and completion queues
@@ -1291,7 +1313,8 @@ With four entries the reader could not keep up with 32-byte frames of two
 16-byte fragments offered at 7,955 Mb/s (test=release_starve), and the
 completion queue dropped eight of them. Each read-ahead queue is built as four banks of six entries, entry
 ``e`` in bank ``e mod 4``, so that its four oldest entries lie in four banks
-and need a 6:1 row select and a 4:1 rotation rather than four 24:1 muxes.
+and need a 6:1 row select in each bank rather than four 24:1 muxes. The rows
+are held in flops (see Uplink reader).
 
 **Cost.** On the frozen RTL with only this change, make synth gave 75,980
 cells and 613,735 um2 against 67,565 and 525,490 um2 at freeze, so these
@@ -2063,6 +2086,50 @@ gives the following. The SRAM clock is ideal here, without its schedule.
 The extra stage, the third forwarded word and the B4 address add about 130
 flops and two clock gates to each bank, 2.2% of the area in all.
 
+The beat builder's head rows (see Uplink reader, and design review row Z)
+answer the reader's worst path in route-13's extracted slow-corner setup
+report, which missed by 0.853 ns from the read-ahead heads into the beat
+register. There the head's row decode and its fan-out to the row muxes took
+5.05 ns, from the head register's clock pin at 3.03 ns to the last select
+buffer at 8.09 ns, before the row mux, the rotation, the word select and
+the keep mask. Nothing seen at the ports changes, and every bench run gives
+the same log as before, cycle for cycle. The same timing setup as above, on
+make synth's netlists of commits d153e7b (before) and a97b120 (after), gives
+the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - Before
+     - After
+   * - read-ahead heads to the beat register
+     - 19 cells, 6.77 ns
+     - 10 cells, 4.07 ns
+   * - worst path into the beat register
+     - the same
+     - 10 cells, 4.27 ns, from the frame read pointer into tuser
+   * - read-ahead words to the beat register
+     - 9 cells, 3.58 ns
+     - 7 cells, 3.04 ns
+   * - take into the read-ahead heads, from the FIFO's pointer copy
+     - 29 cells, 7.06 ns
+     - 20 cells, 6.39 ns
+   * - take into the head rows
+     -
+     - 21 cells, 6.63 ns
+   * - synthesised netlist
+     - 88,765 cells, 705,325 um2
+     - 85,185 cells, 695,597 um2
+
+Without wires the worst path into the beat register gains 2.5 ns. The
+netlist shrinks because each lane's 4:1 rotation of its four oldest words is
+gone, and the 96 head row flops cost less than that. The take now also
+drives the head rows, beside the queue heads whose path from it had
+0.607 ns of slack in route-13, so that is the path to watch in the next
+layout run, which has not been made.
+
 SRAM columns
 ------------
 
@@ -2594,6 +2661,12 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        last-page compare and the next-page select back into the copies. Each
        walker steps every second cycle, and the two take turns (see Uplink
        reader)
+   * - beat build
+     - one cycle from the plan registers, the head rows and the read-ahead
+       words, through the 6:1 row mux, the 16:1 word select and the keep
+       mask, into the beat register. The take, which waits for room in the
+       FIFO, drives only the queue heads, the head rows, the builder's
+       position and the clock gates, and never the beat data
    * - empty flag
      - one cycle from the head, the tail and the queue's read pointer,
        through link[head] and two 7-bit compares with the next tail, which
