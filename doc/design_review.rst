@@ -401,29 +401,33 @@ written. Rows A to C come from a second reading of the fixed plan.
        corner, 3.49 ns with the 5% derate, so a clk_core sink at the nominal
        depth uses the whole 3.5 ns cap and any later one exceeds it.
      - serious
-     - Open. The structure is at its minimum depth for the load. With a
-       clkbuf_16 after each mux, taps wider than 400 um cut and the early
-       taps' inverters downsized, clk_core flops reach 2.30 to 3.59 ns at
-       the placement estimate of route-5 (mean 3.10 ns), so the latest are
-       0.09 ns over the cap.
+     - Open. The structure is at its minimum depth for the load, so no net
+       may carry much more than its share. The H-tree cuts its pins by load
+       and the SRAM branches stay off its nets. On route-13's placement
+       clk_core flops reach 2.74 to 3.28 ns at the placement estimate (mean
+       3.07 ns), where route-13's tree gave up to 4.17 ns. The routed
+       figure is still open.
      - clock-tree step and clock report at both corners
    * - FP-2
      - One clkbuf_8 beside each page SRAM drove clk0 on the west face and
        clk1 at the east end of the north edge, about 1 mm of net, and the
        pins arrived at 3.51 to 3.85 ns.
      - serious
-     - Each SRAM clock pin has a clkbuf_8 of its own 10 um out from the pin.
-       The page pins still reach 3.29 to 3.56 ns at the placement estimate,
-       so the latest are over the cap.
+     - Each SRAM clock pin has a clkbuf_8 of its own 10 um out from the pin,
+       and a page pin's buffer is a level-A pin of the H-tree. The page pins
+       reach 2.73 to 2.87 ns at the placement estimate on route-13's
+       placement.
      - clock report at both corners
    * - FP-3
      - clk_up's mux stood on the north edge, so its clock ran from the east
        pin to the north and back, about 2.4 mm further, and its flops
        arrived at 4.33 to 4.85 ns.
      - serious
-     - The mux stands at the clk_up port on the east edge and the tree
-       starts at the centre of its sinks. clk_up flops arrive at 2.66 to
-       3.17 ns at the placement estimate.
+     - The mux stands at the root of the clk_up tree, the centre of its
+       sinks, and the port's wire reaches it through two trunk buffers, so
+       scan_clk's branch from the north edge is about 1,050 um long. clk_up
+       flops arrive at 2.88 to 3.17 ns at the placement estimate on
+       route-13's placement.
      - clock report at both corners
    * - FP-4
      - clk_cfg's four levels carry far lighter loads, so its registers were
@@ -795,6 +799,89 @@ written. Rows A to C come from a second reading of the fixed plan.
        later, which no figure of the interface sees.
      - make bench (test=exhaust, test=stall, test=release_starve and the
        free count of 123 in STATUS), the next layout run
+   * - V.2
+     - A trial placement of the RTL with rows V and V.1 (ideal clocks, ss,
+       before timing repair) misses by 2.409 ns at 32 endpoints and by up
+       to 2.2 ns at the B0 registers of every bank, from the release
+       queue's count in the pool across the die through the subtraction,
+       the grant limit and the bank order into the grants.
+     - serious
+     - The crossbar takes the pool's free count into a register beside it,
+       less the pushes of the same cycle. The register only misses the
+       splice of the cycle before, so it never overstates the room, and a
+       crossbar stop now lasts at most two cycles instead of one. The
+       protocol model still checks the exact count, which the register
+       never exceeds.
+     - the assertions in ``urm_context_engine`` (room never above the
+       pool's count, no three cycles without a grant), make bench
+       (test=release_starve, test=stall), the next layout run
+   * - W
+     - Route-13's extracted slow-corner setup report misses by 1.036 ns from
+       channel 0's FIFO count to the page writer's round-robin pointer and
+       by 0.914 ns to lane 0's merge register beside the page column. The
+       count and the head window pass about 4.5 ns of slot logic in the
+       intake (word flags, fragment end, carry, cut and lane rotation)
+       before the wire to the writer. On route-13's placement the count
+       stands 588 um from the pointer and 1,670 um from the merge register.
+       The first path also holds 6.8 ns in a chain of 28 buffers that the
+       repair after the clock tree put beside the pointer.
+     - serious
+     - Each intake registers its slot decision (request, lanes, carried
+       lanes, head word flags and cuts), formed at every edge from the
+       state that the edge loads. The port's beat picks one of three
+       decisions, and the pool's empty flag enters one gate after no_page.
+       Slots are offered and granted in the same cycles, so nothing seen at
+       the ports changes.
+     - the intake's assertion that the register equals the decision of the
+       current state, make bench (test=peak with its burst of in-step
+       20-byte fragments, test=latency, and test=errors, which cuts every
+       channel inside a slot), make synth and a slow-corner STA of its
+       netlist, the next layout run
+   * - X
+     - Route-13's extracted slow-corner setup report misses by 0.870 ns from
+       an intake's page close register into an entry of the pool's link
+       table (route-12: 33 endpoints at -0.862 ns, and 47 at -0.721 ns from
+       the reader's descriptor pointers through its freed page). Every
+       intake and every bank had a write port of its own on all 128
+       entries, ten link ports and four metadata ports, and their decode
+       was 37.8% of the logic region's wire in route-9's placement.
+     - serious
+     - The page closes wait in a 16-entry queue and the bank links in a
+       4-entry queue inside the pool, written one and two a cycle, and the
+       pool registers the reader's freed page. Five link ports and one
+       metadata port remain. The crossbar grants nothing while two or more
+       closes are queued, so every close and link lands before its page is
+       read (bounds and proof under Link table write ports). STATUS counts a
+       page the reader frees one cycle later. Open: the hold can make an
+       operation wait three cycles with four channels exactly in step in
+       16-byte fragments, which may lower tready at 8 Gb/s beside a writer
+       wait of three cycles (not shown in the bench).
+     - make bench (the pool's read-after-write assertions in every run),
+       make function, bank_pipeline.m, make synth, a placement estimate
+       (the page close, bank link and reader paths now pass, the unchanged
+       splice path misses by 1.076 ns), the next layout run
+   * - Y
+     - Route-13's extracted slow-corner setup report misses by 0.928 ns from
+       m_axis_tready to m_axis_tkeep[0] and the other uplink port registers.
+       The east pins stand beyond the page column. tready ran to the FIFO's
+       read logic, selected between the abort beat and the entry on offer
+       for all 158 port registers and their load, and came back within the
+       6.0 ns that the 6.4 ns input delay leaves.
+     - serious
+     - A two-beat output slice at the port: the port registers and a
+       holding register, whose empty flag is the ready that the FIFO read
+       logic sees. A fetch pointer selects the entry on offer, and the read
+       pointer that crosses to the core side still counts the beats taken
+       by the MAC. tready now meets 25 flops and two clock gate enables of
+       the slice, each through one select, where it reached 184 endpoints.
+       After the placement repair its worst slack is +1.820 ns, where
+       route-13 had -1.049 ns at that stage. Nothing seen at the ports
+       changes.
+     - make bench (test=latency, test=reset_core, test=reset_up and the
+       runs with random m_axis_tready, against the beat-hold check), the
+       slice assertions in ``urm_async_fifo``, make function, make synth
+       and a slow-corner STA of its netlist, the placement estimate, the
+       next layout run
    * - Z
      - Route-13's extracted slow-corner setup report misses by 0.853 ns at
        128 endpoints of the reader's beat register, from the read-ahead
@@ -826,8 +913,10 @@ reads it. Row G was found on the placement estimate of the RTL after the
 release-path change. Row T was found in the setup report of route-5, the
 layout run with row G's fix. Rows H and U were found in the extracted
 setup report of route-10, and rows U.1 and U.2 in the bench runs of
-row U's first fixes, and row V in the same report. Row Z was found in the
-extracted setup report of route-13. Rows FP to FP-12 come from the review of the
+row U's first fixes, and row V in the same report. Row W was found in the
+extracted setup report of route-13, rows V.1 and V.2 in route-13's
+placement estimate and a trial placement after it, and rows X, Y and Z in route-13's
+extracted report. Rows FP to FP-12 come from the review of the
 redesigned floorplan and clock structure, and the figures in their
 fixes from the placement
 estimate of the frozen RTL. Row R2 was fixed by a later change to the

@@ -127,7 +127,8 @@ Uplink
      - in
      - 1
      - clk_up
-     - MAC ready
+     - MAC ready, into flops of the output slice and the read pointer
+       through one select each
    * - m_axis_tdata
      - out
      - 128
@@ -399,9 +400,11 @@ Registers
 
 Bits not listed read 0. Counters are 32 bits and wrap, and only rst_core_n or
 a CONTROL write clears them. STATUS free pages counts the usable pages in the
-free list (127 at most). A returned page is counted up to 127 cycles after it
-comes back, so the field can read low while pages return, and it is exact
-once none has come back for 127 cycles. With the block idle after reset or
+free list (127 at most). A returned page is counted up to 128 cycles after it
+comes back, one cycle more than before because a page that the uplink side
+frees is registered once before it joins the free list, so the field can
+read low while pages return, and it is exact once none has come back for
+128 cycles. With the block idle after reset or
 traffic, no frame open and the uplink running, STATUS reads 0x0000037B (123
 free pages, because each intake holds a spare). The four levels of
 QUEUE_LEVEL add up to at most CQ_DEPTH (32, its setting), and one channel
@@ -622,7 +625,7 @@ mode only its order is fixed. In test mode both sides run on scan_clk and
 the handshake takes a fixed number of edges. The up side raises its run flag
 at edge 4, the core side sees the link after edge 7 and the reader writes
 the first beat into the FIFO at edge 9. The write pointer has crossed after
-edge 11, and the output register loads the beat at edge 12.
+edge 11, and the port registers load the beat at edge 12.
 
 
 Test mode
@@ -690,6 +693,11 @@ Figures the testbench checks
        full rate on four channels from an aligned start
      - at least 27 (analytic 27, measured 28)
      - test=peak
+   * - tready while all four channels send 20-byte fragments of two
+       contexts in turn (80-byte frames) at one word a cycle with no header
+       gap, in step from an aligned start, 40 frames each
+     - high throughout
+     - test=peak
    * - frames dropped with the uplink running, 8 Gb/s in, equal weights,
        one channel's 64-byte frames behind three 2,000-byte frames
      - 0 (8 a round with per-channel FIFOs)
@@ -703,7 +711,7 @@ Figures the testbench checks
      - test=latency, and an assertion in ``urm`` during every run
    * - last beat accepted to the frame's first uplink beat, everything idle
      - at most 21 clk_core cycles (measured 19.65 to 20.89, by the clk_up
-       crossing's phase). Release 1.0 gave at most 20 (18.2 to 19.9). The
+       crossing's phase). Release 1.0 gave at most 20 (18.7 to 19.9). The
        reader's read register on the page SRAM data adds the cycle.
      - test=latency
    * - eight one-beat frames that wait in the reader together, at every

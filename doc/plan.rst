@@ -61,9 +61,9 @@ FIFO.
    * - ``urm_page_pool``
      - core
      - page links and metadata in flops, free list and its count pointer,
-       release queue
-     - 28,721
-     - 183,236
+       release queue, page close and bank link queues
+     - 24,588
+     - 164,145
    * - ``urm_completion_queue``
      - core
      - CQ_DEPTH entries shared by the channels, one linked list per
@@ -108,17 +108,19 @@ The planned size was about 36,000 instances. The full-size design
 synthesises to the figures above, which replace that plan. The unit rows
 come from a synthesis that keeps the hierarchy
 (scripts/floorplan/unit_measure.tcl, with the flow's ABC script), both on
-the RTL of commit bdb49d5, except the reader's row. That one is from the same
-synthesis of commit a97b120, with the head rows of design review row Z. On
-commit d153e7b, just before them, it gives the reader 23,752 cells and
-205,308 um2, so the head rows save 3,574 cells and 10,741 um2. In the run of
-a97b120 the page writer, the pool and the completion queue, whose RTL did
-not change, came out up to 337 cells larger than in the run of d153e7b, so
-the saving is known to about that much. The totals are still those of
-bdb49d5. The flow's own netlist is flat, where synthesis
-shares logic across the units, and comes out about 4% smaller. The page pool's link table with its write ports from
-every bank and intake, the reader's read-ahead and the intakes make up three
-quarters of it. The run records give each count with its commit.
+the RTL of commit bdb49d5, except the page pool's, which comes from the RTL
+with the queued link writes (see Link table write ports), and the reader's.
+The reader's row is from the same synthesis of commit a97b120, with the head
+rows of design review row Z. On commit d153e7b, just before them, it gives
+the reader 23,752 cells and 205,308 um2, so the head rows save 3,574 cells
+and 10,741 um2. In the run of a97b120 the page writer, the pool and the
+completion queue, whose RTL did not change, came out up to 337 cells larger
+than in the run of d153e7b, so the saving is known to about that much. The
+totals are still those of bdb49d5. The flow's own
+netlist is flat, where synthesis shares logic across the units, and comes
+out about 4% smaller. The page pool, the reader's read-ahead and the intakes
+make up three quarters of it. The run records give each count with its
+commit.
 
 CQ_DEPTH is a parameter of ``urm``, the total number of completion-queue
 entries, a multiple of 4 from 32 to 64. It was planned at 48 and is set to 32,
@@ -201,6 +203,38 @@ flops and the slot only. For example, with three words in the FIFO and a slot
 that takes two, a beat accepted in that cycle goes to window position 1.
 The window holds no tuser, so a carried start reads its context and flags
 from the FIFO entry of its first word, which only loads registers.
+
+**The registered decision.** What a slot takes is decided from the FIFO
+count, the window's last flags, the fragment's state, the page room, the
+spare and the waiting operation. Each intake keeps that decision in a
+register of its own: the request, the lanes that the slot writes, the lanes
+that carry the next fragment, and the head words' valid, last and carried
+flags that the pops and the booking use. At every edge the register loads the
+decision for the state that the same edge loads, so it always equals what the
+current state gives, and the page writer sees each intake's request and
+lanes straight from flops. An assertion in the intake compares the register
+with the decision formed from the current state in every cycle.
+
+Three inputs of the next state come late, and each enters near the register.
+The writer's grant selects the state after the pop or the kept one, as it
+selects the window. The beat on the port arrives 5.8 ns into the cycle, so
+the decision is formed three times from the state without the beat (no beat,
+a beat without tlast, a beat with tlast), and the beat picks one of the
+three at the register. The pool's empty flag reaches only the request and
+the two cut flags, one gate beyond the one that loads no_page. When the
+spare is missing, the lanes leave out the words beyond the page whether or
+not the pool is empty, because without the spare a slot is offered only as
+a cut. So the lanes differ from the combinational ones only in cycles
+without a request, which the writer does not read.
+
+For example, channel 0 holds three words of a fragment, and its fourth beat
+is on the port in cycle n - 1 and accepted at edge n. At edge n the register
+loads the copy formed for a beat without tlast, which sees four words, and
+the slot is requested in cycle n, the cycle in which the combinational
+request came before. Slots are offered and granted in the same cycles as
+before, so the completion latency budget, the peak burst and every bench
+figure stay as they were (see Completion latency and Peak burst before
+tready falls).
 
 **The next fragment in the same slot.** A slot holds at most one fragment
 end. When its words reach the last word of a fragment F, the slot goes on
@@ -552,9 +586,11 @@ tail) is the one that the append frees for allocation, one cycle later.
 Every page has one owner at a time: the free list, an intake (its spare and
 the pages of its current fragment), an end-of-fragment operation (waiting or
 in B0 to B3), a frame (in a context or a completion), the release queue, or
-the reader. Only the owner writes a page's link, and the free list writes the
-links of the pages that it takes in, so two writes never reach one link in a
-cycle.
+the reader. Only the owner issues a write of a page's link, and the free list
+writes the links of the pages that it takes in. An intake's or a bank's
+write may still wait in the pool's queues when the page has passed on (see
+Link table write ports), but it always lands before the next owner reads or
+writes the link, so two writes never reach one link in a cycle.
 
 The free count is kept by a count pointer ``C``, because a spliced chain does
 not say how many pages it brought (a frame's page count is not stored). C
@@ -569,7 +605,221 @@ link[C], the new head, and the count stays the same. So C is never behind
 the head, and it never reads the link of the tail, which an append may be
 writing, nor of a page that has left the list. A returned page is counted
 when C reaches it, one page a cycle, so STATUS can read low while pages come
-back. It is exact once no page has come back for 127 cycles.
+back. A page that the reader frees reaches the list a cycle later, through
+the pool's register, so STATUS is exact once no page has come back for 128
+cycles.
+
+Link table write ports
+----------------------
+
+The link table has five write ports and the metadata tables one. The free
+list writes its own links directly, while the intakes' page closes and the
+banks' links wait in two queues inside the pool and are written from their
+heads. Every port therefore starts from a register beside the table.
+
+.. list-table:: Writers of the page tables
+   :header-rows: 1
+   :widths: 24 26 30 20
+
+   * - Port
+     - Pushed by
+     - Writes
+     - Written
+   * - close queue head (16 entries)
+     - any intake's page close, in channel order
+     - start lane and last word, and the link when a page is left full
+     - one a cycle, see below
+   * - bank link queue, two heads (4 entries)
+     - any bank in B3, in bank order
+     - link of the old tail to the fragment's first page
+     - two a cycle, within two cycles of the push
+   * - tail append
+     - free list
+     - link[tail] = the reader's page or the chain's head
+     - at once
+   * - reader page
+     - free list, when both appends come in one cycle
+     - link[R] = the chain's head
+     - at once
+
+The pool registers the reader's freed page before it appends it, so the
+append comes one cycle after the reader lets the page go. Before this,
+every intake and every bank had a port of its own, ten link ports and four
+metadata ports, and their write decode with its wire was 37.8% of the logic
+region's wire in route-9's placement (see the run records). Route-13 still
+missed setup by 0.870 ns from an intake's page close register into a link
+entry.
+
+A queued write must land before its page's link or metadata is next read,
+and before any later write of it. The table is read by the allocation
+(link[head]), by the count pointer (link[C]) and by the reader's walk, which
+registers a page's metadata and link into ``meta_q``. A page reaches any of
+them only through an operation that has passed B3, as a released chain or as
+a completion. Counting from the operation's B3 cycle ``m``:
+
+#. A chain pushed into the release queue in ``m`` is spliced in ``m + 1`` at
+   the earliest. The splice writes the old tail's link, which the allocation
+   or the count pointer reads in ``m + 2``, and the chain head's link is read
+   in ``m + 3`` at the earliest.
+#. A completion pushed in ``m`` is taken by the reader in ``m + 1``, a walker
+   loads the frame's head into the walk page at the end of ``m + 2``, and
+   ``meta_q`` takes the head's metadata and link at the end of ``m + 3``.
+   Each walker steps every second cycle, so the second page follows at the end
+   of ``m + 5``.
+#. So a write to a frame's first page must land by the end of ``m + 2``, and
+   a write to any later page by the end of ``m + 4``.
+
+Bank links. A bank pushes its link in ``m``, and the old tail may be the
+frame's first page, so the link must land by the end of ``m + 2``. An intake
+gets its operation granted at most every second cycle, because its operation
+register still holds the granted operation in the grant cycle and loads the
+next one at the end of the following cycle at the earliest. Ageing sweeps
+link nothing. So at most four links arrive in any two cycles running,
+and with two written a cycle no link waits behind more than two others of the
+previous cycle. Each is written by the end of ``m + 2``, and the queue never
+holds more than four.
+
+Page closes. An intake pushes a close in the cycle after the slot that
+leaves a page full or ends the fragment in it, or after a cut, and a slot
+that ends the fragment makes its operation valid in that same cycle. A slot
+that leaves one page and ends the fragment in the next pushes the second
+close a cycle later. That pending close writes no link and is never the
+fragment's first page. So every close of an operation's pages is pushed by
+its first valid cycle, or one cycle after it for a pending close. The queue
+writes one close a cycle, and while it holds two or more closes at the start
+of a cycle the pool holds the crossbar (``close_hold``, a register), which
+then grants nothing. Take an operation granted in cycle ``g``, so that
+``m = g + 4``:
+
+#. Its closes pushed before ``g`` are within the one entry at most that the
+   queue holds in ``g``, which is written at the end of ``g``. This covers a
+   pending close when the operation waited.
+#. A close pushed in ``g`` has at most three closes of the same cycle ahead
+   of it and is written by the end of ``g + 4``, which is ``m``.
+#. A pending close pushed in ``g + 1`` finds at most four entries from ``g``,
+   of which one is written in ``g + 1``, and at most three others of its own
+   cycle. It is written by the end of ``g + 8``, which is ``m + 4``.
+
+A hold threshold of three would let the pending close land at ``m + 5``, a
+cycle late for the second page's walk, so the crossbar is held from two. The
+queue holds at most 13 closes. Each intake holds at most three pages that it
+has not yet closed into the queue (its spare, its current page and the page
+in its close register, or the pending close in place of the current page),
+and a page is allocated, one a cycle, before it can be closed again. While
+the queue is not empty it writes one close a cycle, so the closes queued and
+the pages held together grow only from a cycle in which the queue starts
+empty, and then to 12 + 1 at most.
+
+For example, channels 0 and 2 each take a slot in cycle 10 that leaves a
+page and ends the fragment in the next, and channels 1 and 3 such a slot in
+cycle 11. The queue takes the first closes of 0 and 2 in cycle 11, the
+pending closes of 0 and 2 with the first closes of 1 and 3 in cycle 12, and
+the pending closes of 1 and 3 in cycle 13. The operations of 0 and 2 are
+offered in cycle 11 with the queue empty and granted at once, so ``m`` is 15
+for both, and their pending closes are written at the end of cycles 14 and
+16. From cycle 12 the queue holds two closes or more, so the operations of 1
+and 3 wait until cycle 19, when one close is left, and the crossbar is held
+for seven cycles.
+
+Assertions in the pool check, in every bench run, that no allocation, count
+pointer step or walker step takes a link or metadata whose write is still
+queued, that no direct write lands on a page with a queued write, that no
+bank link waits more than two cycles and that the close queue never holds
+more than 13. The crossbar's stop check leaves out the held cycles.
+
+A copy of the RTL with counters added to the pool (run once outside the
+flow, all twelve bench runs, seed 1) gives the figures below. No bench
+figure moved with the change, test=workload's uplink rate and
+test=release_starve's input rate included.
+
+Static timing of the synthesised netlists (OpenSTA, slow corner, ideal
+clocks, no wires, so estimates) gives the paths into and out of the pool
+below. The page close registers now end in the queue entries, 16 of them in
+one place instead of every entry of the three tables, and the paths into
+the tables start from registers inside the pool.
+
+.. list-table:: Pool paths, slack at the slow corner (ns)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - Commit 31332ac
+     - Queued writes
+   * - intake page close registers to their first register
+     - 6.65 (a link entry)
+     - 7.47 (a close queue entry)
+   * - bank B3 registers to their first register
+     - 4.86 (a link entry)
+     - 6.02 (a link queue entry)
+   * - reader descriptor pointers to their first pool register
+     - 4.12 (a link entry)
+     - 6.38 (the reader's page register)
+   * - worst into the link entries
+     - 4.12
+     - 5.25 (from the release queue)
+   * - worst into the start lane and last word entries
+     - 7.20
+     - 5.03 (from the close queue's read pointer)
+
+On placement the change was tried once, with ``make placed`` on commit
+13d6189, against route-13's placed database of the RTL before it. Both are
+the flow's placement estimate at the slow corner with ideal clocks, after
+the placement repair, so the figures are estimates.
+
+.. list-table:: Pool paths after placement, slack at the slow corner (ns)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - Route-13
+     - Queued writes
+   * - intake page close registers to their first register
+     - -1.222 (a link entry)
+     - +4.365 (a close queue entry)
+   * - bank B3 registers to their first pool register
+     - -1.130 (a link entry)
+     - +3.168 (a link queue entry)
+   * - reader descriptor pointers to their first pool register
+     - -4.295 (a link entry)
+     - +3.764 (the reader's page register)
+   * - release queue pointer through the splice into the link entries
+     - +2.079
+     - -1.076, now the worst into the link table
+   * - worst into the start lane and last word entries
+     - +3.600
+     - +0.442
+   * - failing endpoints in the pool
+     - 825
+     - 137
+   * - whole block, every clock
+     - WNS -4.735, TNS -3,474.0
+     - WNS -3.201, TNS -2,250.2
+
+The splice path did not change in the RTL. It runs from the release queue's
+read pointer through the oldest entry and the append select to every link
+entry, and this placement spread the table further from the queue, so it
+needs a look on the next layout run.
+
+.. list-table:: Queues and hold in the bench
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Figure
+     - Worst over the runs
+   * - closes queued at once
+     - 4 (bound 13)
+   * - bank links queued at once
+     - 2 (bound 4)
+   * - closes pushed in one cycle
+     - 3
+   * - cycles held, test=workload
+     - 1,202 of 27,439
+   * - longest hold
+     - 6 cycles (test=workload, test=errors)
+   * - fewest cycles from a close's write to a read of its page
+     - 5
+   * - fewest cycles from a bank link's write to a read of its page
+     - 2
 
 Release queue and its reservation
 ---------------------------------
@@ -577,25 +827,32 @@ Release queue and its reservation
 Released chains ``{head, tail}`` wait in a 16-entry release queue. The four
 banks push into it, up to four chains a cycle, and the splice takes the
 oldest entry out each cycle. The reader does not use the queue. It hands its
-pages straight to the free list, one a cycle, and never waits.
+pages to the free list through a register in the reader and one in the pool,
+one a cycle, and
+never waits.
 
-Every operation makes at most one release, when it reaches B3. We define
-available as the queue's free entries less the valid operations in B0 to B3
-of all four banks, sweep operations included. The crossbar grants at most
+Every operation makes at most one release, when it reaches B3. The crossbar
+sees the queue's free entries through a register beside it, loaded with the
+pool's count less the pushes of the same cycle, because the pool stands
+across the die. The register can only miss the splice of the cycle before,
+so it never overstates the room, and an assertion checks it against the
+pool's count. We define available as that room less the valid operations in
+B0 to B3 of all four banks, sweep operations included. The crossbar grants at most
 available operations in a cycle (at most four, one per bank), so the queue
 never overflows. When the limit holds back a bank that has a request, that
 bank is served first in the next cycle. A bank inserts an ageing sweep
 operation only when available is at least 8, so sweeps never take a grant
 from a channel.
 
-The crossbar grants nothing only when available is 0, that is when the queue
-entries and the operations in flight add up to 16. Unless all 16 stage slots
-of B0 to B3 are full, at least one entry is then queued. It is spliced in
-that cycle, and the crossbar grants again in the next. A stop therefore lasts
-one cycle, and an assertion in ``urm_context_engine`` checks this in every
+The crossbar grants nothing only when available is 0. If the queue is empty
+then, the room seen has missed a splice, and the crossbar grants in the next
+cycle. Otherwise, unless all 16 stage slots of B0 to B3 are full, at least one
+entry is queued. It is spliced in that cycle, the room seen has it a cycle
+later, and the crossbar grants again then. A stop therefore lasts at most two
+cycles, and an assertion in ``urm_context_engine`` checks this in every
 bench run. All 16 slots fill only when four channel operations go to four
 banks in one cycle behind three cycles in which every bank was loaded,
-sweeps included, and the stop lasts a second cycle only if the four oldest
+sweeps included, and the stop lasts a third cycle only if the four oldest
 of them all release. No bench run comes near it, and the assertion would
 report it.
 
@@ -841,8 +1098,29 @@ Asynchronous FIFO and its reset handshake
 
 The FIFO has 8 entries of 158 bits (128 data, 16 keep, last, 13 user), held in
 the core domain. Each side keeps a Gray pointer and reads the other side's
-pointer through a two-flop ``urm_sync``. The up side registers every
-``m_axis_`` output.
+pointer through a two-flop ``urm_sync``.
+
+The up side drives the port from an output slice of two beats: the port
+registers, which hold every ``m_axis_`` output, and one holding register
+behind them. The slice takes the beat on offer whenever its holding register
+is empty, and that flop is the only ready that the FIFO read logic sees. A
+beat taken goes straight into the port registers when they are empty or
+being taken, and into the holding register when the MAC holds tready low.
+When the port registers are taken they load the holding register's beat if
+there is one, else the beat on offer. While tready stays high, beats leave in
+the same cycles as they would from a single output register, one a cycle.
+
+For example, the MAC holds tready low in cycle 20 with beat 4 on the port and
+beat 5 on offer. Beat 5 goes into the holding register at the end of cycle 20,
+and the slice takes nothing more. When tready rises in cycle 23, beat 4 is
+taken and beat 5 moves onto the port. In cycle 24 the holding register is
+empty again, so beat 6 goes straight to the port as the MAC takes beat 5.
+
+The up side keeps two read pointers. The fetch pointer counts the beats taken
+into the slice and selects the entry on offer. The read pointer counts the
+beats that the MAC has taken, and only it crosses to the core side, so a beat
+in the slice keeps its entry until the MAC has it. The fetch pointer runs
+ahead by the FIFO beats in the slice, none to two.
 
 Neither reset reaches the other clock's flops. Each side has a run flag,
 cleared by its own reset, and a seen flag that says it has seen the other
@@ -857,17 +1135,20 @@ asynchronous reset, so a reset on one side can never change a value in the
 middle of the other side's sample.
 
 When the up side stops, the core side walks the unread entries, one a cycle,
-and pulses lost_frame once for each frame whose last beat was among them.
-When the core side stops while the MAC has taken part of a frame, the up side
-closes that frame with a beat of its own (tlast and abort set, tkeep 0, the
-frame's context and channel). After every release of rst_up_n, the up side
-sends one such abort beat with context 0 and channel 0 before anything else,
-so that a MAC which had part of a frame open when the reset came will not join
-it to the next frame.
+and pulses lost_frame once for each frame whose last beat was among them. The
+walk starts at the read pointer, so the beats that were in the output slice
+count as unread. When the core side stops while the MAC has taken part of a
+frame, the up side closes that frame with a beat of its own (tlast and abort
+set, tkeep 0, the frame's context and channel). A FIFO beat in the holding
+register is then dropped like the unread entries, the beat on the port stays
+until the MAC takes it, and the abort beat enters the slice behind it. After
+every release of rst_up_n, the up side sends one such abort beat with context
+0 and channel 0 before anything else, so that a MAC which had part of a frame
+open when the reset came will not join it to the next frame.
 
 Eight entries cover the pointer round trip. From a write until the core side
 sees that entry free again takes about seven cycles: the Gray pointer
-register, two synchroniser stages on clk_up, the output register and the
+register, two synchroniser stages on clk_up, the port registers and the
 MAC's acceptance, the read pointer register, and two synchroniser stages back
 on clk_core. So eight entries keep one beat a cycle flowing.
 
@@ -1096,6 +1377,19 @@ Fragmented traffic does not do this, because its slots are full and need
 but the requirements ask only for the sustained rate, and a one-cycle
 refusal on one channel costs no input rate.
 
+Full slots carry even a burst above the peak. After its 65-byte burst,
+test=peak sends 40 frames of four 20-byte fragments on every channel at one
+word a cycle with no header gap, all channels in step from an aligned start.
+That is four words a cycle, and since each fragment end carries the next
+fragment's first words, every slot holds four, so the writer keeps up with
+one slot a cycle and tready stays high throughout, as the run requires. A
+slot that carried one word less than it could would cost a cycle. On a copy
+of the intake that drops the fourth carried word when the next fragment's
+last beat lands beyond the head window, tready falls 35 cycles into the
+burst with the change on channel 2 and 20 cycles in with it on channel 3,
+the two that wait longest in the round-robin. Channels 0 and 1 never meet
+that case in this burst.
+
 Crossbar stops and the intake FIFOs
 -----------------------------------
 
@@ -1124,12 +1418,24 @@ the sustained rate and stops of three lower it, and at full rate a stop of
 one cycle lowers it. Longer fragments do better, because their earlier slots
 leave the FIFO while the operation waits.
 
-An operation waits for two reasons. A crossbar stop lasts one cycle at most,
-and it needs sixteen releases queued or in flight, which only ageing sweeps
-beside heavy releases can bring. A bank conflict costs one cycle, which the
-FIFO absorbs, but with all four channels on one bank a channel can lose three
-in a row, more than the two cycles. No bench run has shown that, because
-channels that lose a conflict fall out of step and then take turns.
+An operation waits for three reasons. A crossbar stop lasts two cycles at
+most, and it needs sixteen releases queued or in flight, which only ageing
+sweeps beside heavy releases can bring. A bank conflict costs one cycle, which
+the FIFO absorbs, but with all four channels on one bank a channel can lose
+three in a row, more than the two cycles. No bench run has shown that,
+because channels that lose a conflict fall out of step and then take turns.
+
+The pool also holds the crossbar while two or more page closes are queued
+(see Link table write ports). With 16-byte fragments every fragment closes
+one page. If all four channels end fragments in step, the writer grants two
+end slots in one cycle and two in the next, the queue holds two, three and
+two closes at the start of the following three cycles, and the operations
+of the second pair wait three cycles, one more than step 3 allows when the
+writer has also made their slots wait three cycles. So the hold may lower
+tready at the sustained rate when the channels stay exactly in step, which
+we have not ruled out. No bench run has shown it: test=release_starve sends
+16-byte fragments at 8,000 Mb/s and at full rate without a refusal, and
+test=workload carries its 16-byte pattern in step at full uplink rate.
 
 test=release_starve drives the row D case. A stalled uplink queues 32
 frames, so that when it runs again the reader frees a page every cycle, while
@@ -1472,7 +1778,10 @@ cycle that was spare (see Context engine). A step may take less, but none
 may take more. The second slot cycle is for a last word that arrives behind a
 full slot of the same fragment. Other channels' LF operations waiting for the
 crossbar's LF slot count as contention, as other channels' slots at the page
-writer do. When four channels finish frames of one size in the same cycle,
+writer do, and so does the pool's hold on the crossbar while page closes are
+queued. The hold needs two closes queued at the start of a cycle, which one
+channel alone never leaves, because it pushes at most one close a cycle and
+the queue writes one a cycle. When four channels finish frames of one size in the same cycle,
 the page writer already spreads their last slots over several cycles, and
 the aligned rounds of test=cq_share took 5 to 9 cycles on the per-channel
 FIFOs and 5 to 10 with the LF slot (one completion of 77 at 10). Those
@@ -1589,7 +1898,14 @@ an undefined link or field).
 The pipeline model (``protocol/bank_pipeline.m``) steps one clk_core cycle at
 a time through X, B0, B1, B2 and B3 of one bank, with the matches registered
 in B0, forwarding from B2 first and then B3, and the SRAM write landing at the
-end of B2 so that a read at the same edge returns the old word. It has the
+end of B2 so that a read at the same edge returns the old word. The bank's
+link waits one cycle in the pool's link queue before it is written, and the
+allocation, the count pointer and the reader must not read a link whose write
+is still queued. The model's reader reads a frame's head link one cycle
+after it takes the completion, a cycle earlier than the RTL's registered
+walk, so one cycle of queueing is what it can check, against the two that
+the RTL allows. Page closes are not in the model, because its fragments take
+one page each. It has the
 release queue (three entries) with the reservation rule scaled to one bank
 (a grant needs one entry available), the splice of one chain a cycle, the
 reader's page appended first, the count pointer, the free list with its
@@ -1628,8 +1944,8 @@ finds the queue full, and that no link has two writers in a cycle.
      - 1,170,362
      - 72 s
    * - bank_pipeline.m
-     - 679,204
-     - 246 s
+     - 680,804
+     - 173 s
 
 Each model was seen to fail on a planted fault: the reset sweep writing IDLE
 (DR-3), a drop that releases the frame without linking the fragment, a walker
@@ -1639,7 +1955,9 @@ free list without the anchor page (DR-8). The release path of row D was
 checked the same way: a crossbar that ignores the reservation, a cycle with
 both appends that drops the link from the reader's page to the chain, a count
 pointer that stays behind when its page is allocated (both models), all
-found.
+found. A copy of the pipeline model that keeps the bank's link queued for
+two cycles fails on the reader's read of the frame's head link (596,648
+states, 90 s on one thread).
 
 With three pages, at most two chains are ever outside the list, so the
 pipeline model's three-entry queue is never full, and what it checks of the
@@ -1647,7 +1965,7 @@ reservation is its invariant (the operations in flight never exceed the free
 entries), which fails at once when the rule is switched off. The grant limit
 across four banks and a queue that really fills are beyond its size. The
 assertions in the RTL check them in every bench run (no push into a full
-queue, available never below zero, no two cycles in a row without a grant),
+queue, available never below zero, no three cycles in a row without a grant),
 but no bench run brings the limit below four.
 
 The models leave out the real sizes (128 pages, four channels and banks,
@@ -1727,10 +2045,11 @@ period with no hold check.
 
 Each functional clock passes one ``urm_clock_mux`` and then a planned tree of
 its own, laid out with the floorplan (Clock trees, under Floorplan). The
-clk_core and clk_cfg trees start at the north edge and clk_up's at its port on
-the east edge. The clk_cfg tree has clk_core's levels with smaller
-inverters, sized so that its registers arrive at clk_core's mean within
-0.2 ns and the timed crossings need no hold repair.
+clk_core and clk_cfg trees start from muxes at the north edge, and clk_up's
+mux stands at the root of its tree, with its port's wire buffered up to it.
+The clk_cfg tree has clk_core's levels with smaller inverters, sized so that
+its registers arrive at clk_core's mean within 0.2 ns and the timed
+crossings need no hold repair.
 
 Insertion delay must stay at or below 3.5 ns at every clk_core and clk_up
 sink, scheduled ones included, to match the TC and MAC blocks. Skew must stay
@@ -1766,7 +2085,7 @@ low, and in an uplink reset m_axis_tvalid is low.
        go on taking writes, and a configuration write made during the
        reset applies once the core leaves it.
    * - rst_up_n
-     - Clears the up side of the FIFO and the output register, so
+     - Clears the up side of the FIFO and its output slice, so
        m_axis_tvalid is low. The reader aborts the frame in flight, releases
        its pages and counts a drop. Frames whose last beat was unread in the
        FIFO are counted as drops (lost_frame). Intake and engine go on, and
@@ -2086,6 +2405,116 @@ gives the following. The SRAM clock is ideal here, without its schedule.
 The extra stage, the third forwarded word and the B4 address add about 130
 flops and two clock gates to each bank, 2.2% of the area in all.
 
+A seventh change registers each intake's slot decision, because route-13's
+extracted slow-corner setup report missed by 1.036 ns from channel 0's FIFO
+count to the page writer's round-robin pointer and by 0.914 ns to lane 0's
+merge register (see Write slots and the page writer, and design review row
+W). On route-13's placed database the count stands at (857, 826) um, the
+pointer at (1298, 972) and the merge register at (1913, 159) beside the
+page column, 588 and 1,670 um away (Manhattan) across a logic region 1,405
+um wide, and about 4.5 ns of the sign-off path lay in the intake's slot logic
+before the wire to the writer. Nothing seen at the ports changes. The same
+timing setup as above, on route-13's synthesised netlist (commit 54662c4)
+and make synth's netlist of this change, gives the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - Before
+     - After
+   * - intake registers to the writer's round-robin pointer
+     - 23 cells, 5.87 ns (FIFO count)
+     - 15 cells, 3.15 ns (slot request)
+   * - intake registers to the writer's merge data registers
+     - 32 cells, 8.07 ns (FIFO count)
+     - 14 cells, 6.05 ns (read pointer)
+   * - intake registers to the writer's merge address registers
+     - 32 cells, 8.02 ns (FIFO count)
+     - 22 cells, 5.96 ns (slot request)
+   * - intake registers through the writer's grant back into an intake
+     - 30 cells, 8.04 ns
+     - 38 cells, 7.93 ns
+   * - channel ports into the intakes (input delay included)
+     - 9.28 ns (head window)
+     - 9.48 ns (head window), 8.27 ns (slot decision)
+   * - pool and crossbar registers into the intakes
+     - 7.11 and 7.50 ns
+     - 7.34 and 7.54 ns
+   * - synthesised netlist
+     - 88,375 cells, 698,700 um2
+     - 89,255 cells, 706,410 um2
+
+The request now reaches the pointer from a flop, and the merge data
+registers' worst path starts at the word select of the read pointer. The
+loop through the grant is as long as before, since the decision that the
+request formed ahead of the wire now follows the grant inside the intake,
+where the state after the pop and the kept state are formed before the grant
+arrives. In the synthesis that keeps the hierarchy the four intakes grow
+from 17,083 cells and 126,142 um2 to 17,538 cells and 130,630 um2, and the
+writer stays at 1,818 cells and 15,994 um2. The bench gives the same
+figures as before: 28 cycles to the first tready low in test=peak, 19 and 20
+cycles from the last beat in to the first beat out in test=latency, and at
+most 6 cycles on the completion assertion's count without contention, which
+display lines on copies of both RTLs counted outside the flow. The layout has
+not been run on this RTL.
+
+The mutants of this change showed that no bench run cut a fragment inside a
+slot on channel 2, so a request that left out the cut went unnoticed.
+test=errors now ends with a pool-empty section in which each channel in turn
+sends a 192-byte fragment at a random pace of 80% while two other channels
+hold the pool, and tready must stay high throughout. On the bench's seed
+each of the four channels is cut inside a slot once, as display lines added
+to a copy of the intake counted outside the flow. On that copy with the cut
+left out of the request, the run fails because channel 0's tready falls.
+A second survivor dropped the fourth word of a carry when the next
+fragment's last beat lands beyond the head window in the same cycle. It
+changes no data and no frame, only how the words are packed into slots, and
+every bench figure stayed the same. The 20-byte burst of test=peak (see Peak
+burst before tready falls) now catches it, and make function catches 30 of
+30 mutants and 20 of 20 in control logic.
+
+An eighth change puts an output slice of two beats in front of the uplink
+port, because route-13's extracted slow-corner setup report missed by
+0.928 ns from m_axis_tready into the port registers (see Asynchronous FIFO
+and its reset handshake, and design review row Y). tready used to select
+between the abort beat and the entry on offer for all 158 port registers.
+Nothing seen at the ports changes. The same timing setup as above, on make
+synth's netlists of route-13 (before) and commit f337c91 (after), gives the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - Before
+     - After
+   * - m_axis_tready, worst path
+     - 7 cells to m_axis_tuser[4], 8.67 ns, slack +3.44 ns
+     - 6 cells to the read pointer, 8.14 ns, slack +3.96 ns
+   * - endpoints reached from m_axis_tready
+     - 184, the 158 port registers among them
+     - 27, of which 25 flops and 2 clock gate enables
+   * - synthesised netlist
+     - 88,375 cells, 698,700 um2
+     - 88,320 cells, 703,492 um2
+   * - m_axis_tready after the placement repair (placement parasitics,
+       ideal clocks)
+     - slack -1.049 ns, 42 of 184 endpoints failing
+     - slack +1.820 ns, none of 27 failing
+
+In the RTL tready picks last between values formed from flops, but ABC sees
+no input delay and can put it a few cells earlier, as on the read pointer
+here. The holding register adds 158 flops and a clock gate. The before
+column of the last row is route-13's own database, and the after column a
+run of the flow from an empty build folder up to the placement repair. At
+that stage the worst clk_up path is the tready path above, and the block's
+worst slack is -3.729 ns (TNS -2,754.2 ns) where route-13 had -4.776 ns
+(TNS -3,430.2 ns). It is led by the page writer and the pool on clk_core,
+and no clk_up path fails. The flow has not been run further on this RTL.
+
 The beat builder's head rows (see Uplink reader, and design review row Z)
 answer the reader's worst path in route-13's extracted slow-corner setup
 report, which missed by 0.853 ns from the read-ahead heads into the beat
@@ -2246,8 +2675,11 @@ Unit areas and buses
 
 Unit areas come from a separate synthesis of the frozen RTL that keeps the
 hierarchy, mapped as the flow maps at the slow corner. The flow's netlist is
-flat, with 67,565 cells of 525,490 um2. The units below add up to
-493,702 um2.
+flat, with 67,565 cells of 525,490 um2. The asynchronous FIFO's row is
+newer, from a synthesis of the FIFO alone, mapped the same way, with its
+two-beat output slice (4,352 cells). The same synthesis of the FIFO before
+the slice gives 4,044 cells of 44,575 um2. With that row the units add up to
+500,250 um2.
 
 .. list-table:: Unit areas
    :header-rows: 1
@@ -2258,14 +2690,14 @@ flat, with 67,565 cells of 525,490 um2. The units below add up to
    * - page pool (128 pages, link table with ten write ports, free list,
        release queue)
      - 150,521
-   * - four intakes
+   * - four intakes (130,630 after the seventh change under RTL freeze)
      - 108,547
    * - uplink reader
      - 75,831
+   * - asynchronous FIFO
+     - 48,493
    * - context engine (crossbar, four bank pipelines)
      - 47,229
-   * - asynchronous FIFO
-     - 41,945
    * - completion queue
      - 34,601
    * - counters
@@ -2274,6 +2706,16 @@ flat, with 67,565 cells of 525,490 um2. The units below add up to
      - 8,547
    * - registers (AXI4-Lite)
      - 7,109
+
+The link table has five write ports since RTL freeze (see Link table write
+ports). On the same hierarchical synthesis the pool went from 28,721 cells
+and 183,236 um2 on commit 31332ac to 24,588 cells and 164,145 um2 with the
+queues, 19,091 um2 (10.4%) less. Its flops grew by 421 (the close queue's
+336, the link queue's 56, the reader's page register and the queues'
+pointers) and 10,535 um2,
+while its logic outside the flops shrank from 134,278 to 104,331 um2, by
+22%. The flow's flat netlist went from 88,383 cells and 698,700 um2 to
+81,881 cells and 676,031 um2.
 
 The same synthesis gives the width of every bus between units, counted in
 bits from driver to load. Those over 30 bits are listed. The widest buses
@@ -2414,26 +2856,33 @@ placement. Its sinks are these:
 
 A clk_core flop is reached through these stages:
 
-#. The test clock mux (mux2_8). The clk_core and clk_cfg muxes stand at the
-   north edge right under their ports, 20 um inside the core, so both trees
-   start from a point above the centre of the logic region.
-#. A trunk of about 1 mm from the mux to the centre of the domain's level-A
-   pins.
+#. The test clock mux (mux2_8) and a clkbuf_16 10 um after it. The clk_core
+   and clk_cfg muxes stand at the north edge right under their ports, 20 um
+   inside the core, so both trees start from a point above the centre of
+   the logic region.
+#. A trunk of about 730 um from that buffer to the root, the centre of the
+   domain's level-A pins. The buffer drives the whole trunk and the four
+   quadrant inputs.
 #. An H-tree of clkinv_16 in four levels. Four quadrant cells stand together
-   at the centre, each drives two pair cells, each pair cell drives four
+   at the root, each drives two pair cells, each pair cell drives four
    sub-quadrant cells and each of those drives four taps. For clk_core that
-   is 128 taps of about 17 level-A pins. Each level cuts its pins at the
-   median of their longer side, so every cell of a level drives the same
-   number of pins, and each cell below the quadrant level stands at the
-   centre of the pins that it serves. Four inverters keep the polarity.
+   is 128 taps. Each level cuts its pins across their longer side where the
+   two halves carry the same load, so every cell of a level drives about
+   the same load and keeps its fanout, and each cell below the quadrant
+   level stands at the centre of the pins that it serves. Four inverters
+   keep the polarity.
 #. Level A, one cell directly above every register. That is the register's
    clock gate, or for an ungated register a leaf buffer. A gate drives at
-   most 8 flops, so a larger gated group gets copies of its gate on the same
-   enable, each placed with its flops. Ungated flops get a leaf buffer for
-   each group of at most 20. A group also splits while it is wider than
-   80 um. Smaller groups get smaller cells (sdlclkp_2 for up to 4 flops,
-   sdlclkp_4 above, clkbuf_4 for up to 8 flops, clkbuf_8 above), so that a
-   level-A cell takes about the same time whatever its load.
+   most 6 flops within 50 um, so a larger gated group gets copies of its
+   gate on the same enable, each placed with its flops. Ungated flops get a
+   clkbuf_8 leaf for each group of at most 16. Every gate is an sdlclkp_4.
+
+The load of a group of pins is their input capacitance and an estimate of
+the wire that reaches them, sqrt(n x area) plus half the box at 0.19 fF/um.
+For example, a tap over the dense asynchronous FIFO takes 47 pins within a
+215 um box, and one by the page pool takes 27 pins within 396 um, and both
+drive about 300 fF. Cutting by count gave every tap about 35 pins, and the
+sparse taps then drove up to three times the wire of the dense ones.
 
 Every path from a mux to a register therefore passes the same cells, and no
 branch is balanced with delay cells.
@@ -2459,7 +2908,7 @@ the level-A pins are spread evenly over the region inside the halos
      - 0.17
      - 0.00
      - 0.17
-   * - mux2_8, 1 mm trunk, four clkinv_16 inputs
+   * - mux2_8 and clkbuf_16, 1 mm trunk, four clkinv_16 inputs
      - 343
      - 0.90
      - 0.05
@@ -2495,21 +2944,20 @@ the level-A pins are spread evenly over the region inside the halos
      -
      - 3.51
 
-An ungated flop behind a clkbuf_8 with 20 flops (85 fF, 0.41 ns) arrives at
-3.26 ns, 3.42 ns with the derate. Some nets carry more than the even spread.
-Under the four western pair cells the context SRAM branches add up to about
-850 um of wire, which takes a pair net to 485 fF and its cell to 0.55 ns. A
-tap net that feeds a page SRAM's clk1 carries up to 800 um more, which takes
-its cell to 0.37 ns. Registers under those nets come to 3.6 to 3.7 ns with
-the derate.
+On route-13's placement the mux took 0.30 ns and the trunk buffer 0.51 ns at
+the placement estimate, 0.85 ns together against the 0.90 ns above. We also
+tried the mux at the root, with the port's wire buffered up to it. The
+mux2_8 then drove the four quadrant inputs itself and took 0.68 ns with a
+0.45 ns slew, and the quadrant inputs saw the edge 0.22 ns later, so the
+clk_core and clk_cfg muxes stay under their ports.
 
-A flop at the nominal depth therefore uses the whole 3.5 ns cap, and later
-sinks exceed it. At the placement estimate the cap is missed for about a
-sixth of the clk_core flops (table below). The depth is at its minimum for
-the load. An odd number of inverter levels would invert the clock, and with
-two levels the mux would have to drive about 47 clkinv_16 inputs (1.8 pF)
-and each of them about 47 level-A pins. The path of mux, four inverter
-levels and level A is the shortest that about 2,200 level-A pins allow.
+A flop at the nominal depth uses the whole 3.5 ns cap with the derate, so
+the cap holds only if no net of the tree carries much more than its share.
+That is why the cuts balance load and the SRAM branches below stay off the
+H-tree's nets. The depth is at its minimum for the load. An odd number of
+inverter levels would invert the clock, and with two levels the mux would
+have to drive about 47 clkinv_16 inputs (1.8 pF) and each of them about 47
+level-A pins.
 
 SRAM branches
 ~~~~~~~~~~~~~
@@ -2517,41 +2965,84 @@ SRAM branches
 Every SRAM clock pin gets a clkbuf_8 of its own, 10 um out from the pin in
 the channel or strip. clk0 and clk1 lie at opposite corners of each macro,
 over 650 um apart on a page SRAM, so one buffer for both pins would drive
-about 1 mm of wire. Each branch leaves the clk_core tree at the depth that
-gives its planned arrival:
+about 1 mm of wire.
 
-* A context SRAM pin takes the nearest pair net, two inverters short of the
-  taps. The pair net's 2.21 ns and the buffer's 0.33 to 0.36 ns give 2.54 to
-  2.67 ns, 2.67 to 2.81 ns with the derate.
-* A page SRAM pin takes the nearest tap net and so stands with level A. The
-  tap net and the buffer give 3.13 to 3.29 ns, 3.29 to 3.45 ns with the
-  derate. The later figure is for clk1, whose branch runs about 800 um round
-  the macro.
+* A page SRAM pin buffer is a level-A pin of the clk_core tree, like a gate.
+  The cuts by load then give it a tap with fewer registers, and it arrives
+  with level A.
+* Each context SRAM has a clkinv_8 in the channel on the macro's east side,
+  level with the middle of its two pins, which drives both pin buffers. It
+  hangs on the quadrant net whose pair cell is nearest, with at most two
+  banks on one quadrant net. The context pins are therefore two cells
+  after the quadrant level where the registers have four, and that depth
+  gives their planned lead (Skew schedule). On route-13's placement the
+  bank inverter took 0.49 ns with about 170 fF of branch wire and the pin
+  buffer 0.34 ns, and the context pins came 0.67 to 0.72 ns before the
+  clk_core mean at the placement estimate.
+
+Route-13 took both kinds of branch from the H-tree's own nets, the context
+pins from the nearest pair net and the page pins from the nearest tap net.
+One pair net by the context column then drove eleven loads and 603 fF of
+wire, and the registers under it came up to 4.59 ns at ss extracted.
 
 clk_cfg and clk_up
 ~~~~~~~~~~~~~~~~~~
 
-clk_cfg has the same four levels over its 12 level-A pins, so each of its
+clk_cfg has the same four levels over its 27 level-A pins, so each of its
 taps drives one pin. Its loads are far lighter than clk_core's, so the flow
 sizes each level's inverters down from the top, through clkinv_8, 4, 2 and 1,
-until the level arrives with clk_core's at the slow corner. Smaller
-inverters slow both corners alike, where added stages would not. At the
-placement estimate the quadrant and sub-quadrant levels ended at clkinv_1,
-and the pair and tap levels kept clkinv_16.
+until the level arrives with clk_core's at the slow corner, and keeps a size
+only while the slew at its loads stays under 0.45 ns. Smaller inverters slow
+both corners alike, where added stages would not. What the slew floor leaves
+is taken up by clock delay cells between the mux and the trunk buffer, until
+the clk_cfg registers stand within 0.1 ns of the clk_core mean at the slow
+corner.
 
-clk_up's mux stands at its own port on the east edge, next to the FIFO's
-read side. Its trunk runs to the centre of the clk_up sinks, and the same
-four levels serve its 99 level-A pins. scan_clk reaches that mux on the east
-edge in shift mode.
+clk_up's mux stands at the root of its own tree, the centre of its sinks,
+west of the page column and about 1,350 um from its port. The port's wire
+reaches the mux through two clkbuf_16 trunk buffers along the port's channel,
+and the same four levels serve its 92 level-A pins. The mux drives the
+quadrant inputs itself, which puts the clk_up mean about 0.2 ns later than
+with the mux at the port (3.05 against 2.85 ns at the placement estimate),
+well inside the cap.
+
+In shift mode every mux passes scan_clk, whose port is on the north edge
+next to clk_core's and clk_cfg's. Its port buffer reaches the clk_core and
+clk_cfg muxes within about 30 um, and a planned branch of two clkbuf_16 over
+about 1,050 um takes it to clk_up's mux at the root. Each domain then sees
+scan_clk about as late as its functional clock, and the three register
+means in shift are balanced without delaying clk_core or clk_cfg. In
+route-13, with the mux at the east port, the branch ran about 2,400 um round
+the page column, clk_up stood about 0.8 ns late in shift, and the balance
+delayed the other two domains by up to 1.15 ns, so their reset
+synchronisers missed removal at ss. The flow still balances the three means
+to within 0.15 ns with delay cells in front of a mux's scan input. On
+route-13's placement the tree step found clk_core, clk_cfg and clk_up at
+3.36, 3.44 and 3.14 ns in shift at the placement estimate and added one
+clkbuf_1 to clk_up.
+
+Routing the trees
+~~~~~~~~~~~~~~~~~
+
+Clock nets are routed on met3 to met5. The trunks and the quadrant and pair
+nets, the long ones near the root, take a non-default rule of twice the
+width and spacing on those layers (0.6 um on met3 and met4, 3.2 um on met5)
+from the global route on. At the default width the global routes of route-13's
+placement gave the quadrant net by the context column 0.19 ns of wire delay
+at ss, and with the rule 0.05 ns. Their cells stay in place through the
+legalisations after the repair of that stage, so that no repair reroutes a
+net with the rule incrementally. The global router's maze routing is known
+to stop with GRT-0183 on clock nets that carry a rule during repair. Note that the global router has no way to route
+these nets ahead of the signal nets, so they take their share of the tracks
+like any other net.
 
 Arrivals at the placement estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from the placement estimate of the frozen RTL with this
-floorplan, taken by the clock-tree step on the detailed placement with wires
-estimated from placement, before repair and routing. That run still let a
-gate drive up to ten flops and had the uplink pins in all five page
-channels. The SRAM pins rest on the typical-only SRAM views and are
+These figures come from the clock-tree step run on route-13's stitched
+placement with this structure, taken with scripts/clock/clock_report.tcl on
+its database with wires estimated from placement, before repair and
+routing. The SRAM pins rest on the typical-only SRAM views and are
 estimates.
 
 .. list-table:: Clock arrivals at the placement estimate (ns)
@@ -2561,33 +3052,32 @@ estimates.
    * - Sinks
      - Slow corner
      - Fast corner
-   * - clk_core flops
-     - 2.90 to 3.72 (median 3.36, 10% at 3.18 or less, 90% at 3.53 or
-       less, 17% over 3.5)
-     - 1.00 to 1.43
+   * - clk_core flops and gates
+     - 2.74 to 3.28 (median 3.09, 10% at 2.91 or less, 90% at 3.22 or less)
+     - 1.09 to 1.28
    * - clk_core registers, mean
-     - 3.36
-     - 1.28
+     - 3.07
+     - 1.21
    * - clk_cfg registers, mean
-     - 3.61
-     - 1.25
-   * - clk_up flops
-     - 2.66 to 3.17
-     - 1.00 to 1.19
+     - 3.16
+     - 1.18
+   * - clk_up flops and gates
+     - 2.88 to 3.17
+     - 1.12 to 1.22
    * - context SRAM clock pins (estimate)
-     - 2.68 to 2.81 (mean 2.77)
-     - 1.00 to 1.05
+     - 2.36 to 2.40
+     - 0.91 to 0.92
    * - page SRAM clock pins (estimate)
-     - 3.29 to 3.56
-     - 1.26 to 1.36
+     - 2.73 to 2.87
+     - 1.08 to 1.14
 
-The budget agrees with the SRAM pins (2.67 to 2.81 ns computed for the
-context pins). clk_up is well inside the cap. clk_cfg matches clk_core's mean
-within 0.03 ns at the fast corner but is 0.25 ns late at the slow one,
-against the 0.2 ns asked. Its taps match clk_core's (2.85 against 2.89 ns),
-so the difference comes from its level-A cells, which carry larger groups.
-The insertion cap is missed by the latest clk_core flops and the latest page
-SRAM pins. Both are open in the design review.
+Every sink is inside the cap at this estimate, the skew outside the schedule
+is 0.55 ns at the slow corner and 0.20 ns at the fast one, and clk_cfg
+stands 0.08 ns from the clk_core mean. The same step on route-13's tree gave
+2.17 to 4.17 ns at the slow corner, with a sixth of the clk_core sinks over
+3.5 ns. Extracted figures rise by about 0.2 ns over this estimate
+(route-13: mean 3.10 here, 3.29 extracted), which the 0.22 ns left under the
+cap by the latest sink has to cover.
 
 
 Power
@@ -2646,8 +3136,13 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        that reads link[head] and the allocation grant, back into head
    * - release splice
      - one cycle from the queue's read pointer, the tail register and the
-       reader's release register, through the oldest entry, into link[tail],
-       link[R] and the tail
+       reader's release register and the pool's register of the reader's page, through the oldest entry, into
+       link[tail], link[R] and the tail
+   * - page close and bank link
+     - one cycle from the intake's close register or the bank's B3
+       registers, through the queue's slot select, into a queue entry. A
+       second cycle from the queue heads through the five-port write decode
+       into the link, start lane and last word entries
    * - count pointer
      - one cycle from C through link[C], a 128:1 mux of 7 bits, back into C
    * - page SRAM read to the reader's read register
@@ -2671,29 +3166,42 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
      - one cycle from the head, the tail and the queue's read pointer,
        through link[head] and two 7-bit compares with the next tail, which
        the allocation grant selects between, into the pool's flag and across
-       the die into each intake's no_page
+       the die into each intake's no_page, and through one more gate into
+       its slot decision register
    * - write slot
-     - one cycle from the intake's registers (FIFO head window, spare and
-       no_page, page room) through the slot's lanes, the writer's grant and
-       the lane merge into the merge registers
+     - one cycle from the intake's slot decision register (request and
+       lanes) through the writer's grant and the lane merge into the merge
+       registers. The words and addresses come from the FIFO entries and the
+       page registers through the lane rotation only
+   * - slot decision
+     - one cycle from the slot decision register through the writer's grant
+       and back, the pop, the next FIFO count and window, and the decision
+       itself, into the slot decision register. The grant only selects
+       between two states that are formed before it arrives
    * - write port
      - one cycle from the merge registers, a wire across the die, into the
        port registers beside the page column
    * - grant limit
-     - one cycle from the queue count and the count of operations in B0 to
-       B3 (both registers), through the subtraction, the limit and the bank
-       order, into the grants and the B0 registers
+     - one cycle from the room seen beside the crossbar, the count of
+       operations in B0 to B3 and the pool's close hold (all registers),
+       through the subtraction, the limit and the bank order, into the
+       grants and the B0 registers
    * - last word in to completion queue
      - 9 clk_core cycles without contention (all 9 budgeted, see above)
    * - west ports
      - 5.8 ns in and out against clk_core, leaving 12.86 - 5.8 - 0.39 =
-       6.67 ns inside. Inputs go straight into the intake FIFO, and into
-       its head window through the keep check and byte count and one 2:1
-       mux. sN_axis_tready comes from a flop.
+       6.67 ns inside. Inputs go straight into the intake FIFO, into its
+       head window through the keep check and byte count and one 2:1 mux,
+       and into its slot decision register through a 3:1 select of
+       decisions formed without the beat. sN_axis_tready comes from a flop.
    * - east ports
      - 6.4 ns against clk_up, leaving 12.8 - 6.4 - 0.38 = 6.0 ns inside. The
-       outputs come straight from flops, and m_axis_tready feeds only the
-       output register's load and the read pointer.
+       outputs come straight from the port registers. m_axis_tready meets
+       only flops of the output slice and one select in front of each: the
+       clock gate enables of the port and holding registers, the slice's
+       valid and source flags, the open-frame record, and the read pointer
+       with its Gray copy. The beat data, the entry select and the other
+       inputs of those selects come from flops.
    * - north ports
      - 10.3 ns against clk_cfg, leaving 25.72 - 10.3 - 0.77 = 14.6 ns
        inside
@@ -2744,10 +3252,16 @@ the falling edge, so an early clock adds no hold risk. Note that the gain is
 measured against the B2 registers, which are ordinary clk_core sinks, and it
 moves with the tap that feeds each bank's B2 group.
 
-The offset comes from the branch depth, since the context pins leave the tree
-at the pair nets (Clock trees, under Floorplan). It scales with cell delay, so
-the plan is stated per corner. The plans were fixed from the placement
-estimate and hold from then on.
+The offset comes from the branch depth. Each context SRAM's branch leaves
+the clk_core tree at a quadrant net, through an inverter of its own and a
+buffer at each pin, two cells where the registers pass four (SRAM branches,
+under Clock trees). It scales with cell delay, so the plan is stated per
+corner. The plans were fixed from the placement estimate and hold from then
+on. With the branch of its own, all eight pins came within 0.05 ns of each
+other at the placement estimate on route-13's placement, 0.07 to 0.12 ns
+before their plan at the slow corner and 0.03 to 0.05 ns before it at the
+fast one. Hung on the pair nets as before, they spread over 0.92 ns at ss
+extracted, because one pair net carried the branches of two banks.
 
 .. list-table::
    :header-rows: 1
@@ -2762,22 +3276,22 @@ estimate and hold from then on.
      - 0.6 ns before the clk_core mean
      - 0.25 ns before the clk_core mean
      - 0.25 ns
-     - 2.68 to 2.81 ns against 3.36 ns, 1.00 to 1.05 ns against 1.28 ns
+     - 2.36 to 2.40 ns against 3.07 ns, 0.91 to 0.92 ns against 1.21 ns
    * - clk_cfg registers
      - clk_core mean
      - clk_core mean
      - 0.2 ns
-     - mean 3.61 ns slow (miss), 1.25 ns fast
+     - mean 3.16 ns slow, 1.18 ns fast
    * - page SRAM clk0 and clk1, 8 pins (estimate)
      - clk_core mean
      - clk_core mean
      - skew 0.6 ns
-     - 3.29 to 3.56 ns, 1.26 to 1.36 ns
+     - 2.73 to 2.87 ns, 1.08 to 1.14 ns
    * - every other clk_core and clk_up sink
      - its clock's mean
      - its clock's mean
      - skew 0.6 ns
-     - clk_core flops 2.90 to 3.72 ns slow
+     - clk_core flops 2.74 to 3.28 ns slow
 
 clk_cfg is planned at the clk_core mean because the paths between the two
 clocks are timed with hold, and an offset there would need hold delay on
