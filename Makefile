@@ -123,7 +123,7 @@ $(BUILD)/5_2_droute.odb: $(BUILD)/5_1_groute.odb flow/detail_route.tcl flow/rout
 # stop with DRT-1231 (a pin without an access point). The flow then goes on
 # with the routes as they stand, writes why to diode_round.txt, and
 # sign-off's antenna check judges the result.
-$(BUILD)/5_2_route.odb: $(BUILD)/5_2_droute.odb flow/diode_round.tcl flow/route_fill.tcl flow/route_layers.tcl flow/fill.tcl
+$(BUILD)/5_2_route.odb: $(BUILD)/5_2_droute.odb flow/diode_round.tcl flow/reset_nets.tcl flow/route_fill.tcl flow/route_layers.tcl flow/fill.tcl
 	if $(OPENROAD) flow/diode_round.tcl > $(BUILD)/logs/5_2_diodes.log 2>&1; then \
 		echo "diode round finished" > $(BUILD)/reports/diode_round.txt; \
 		routes=5_2_diodes; \
@@ -132,7 +132,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_droute.odb flow/diode_round.tcl flow/route_
 		  grep -E '\[(ERROR|WARNING) (DRT|ANT|GRT|DPL)' $(BUILD)/logs/5_2_diodes.log | tail -n 20 || true; } > $(BUILD)/reports/diode_round.txt; \
 		routes=5_2_droute; \
 	fi; \
-	ROUTES=$$routes $(OPENROAD) flow/route_fill.tcl 2>&1 | tee $(BUILD)/logs/5_2_route_fill.log
+	ROUTES=$$routes FILLED=5_2_route $(OPENROAD) flow/route_fill.tcl 2>&1 | tee $(BUILD)/logs/5_2_route_fill.log
 	cat $(BUILD)/reports/diode_round.txt
 
 # congestion map of the repaired placement's global route; the heat map
@@ -141,9 +141,10 @@ $(BUILD)/reports/congestion.png: $(BUILD)/4_2_repair.odb flow/congestion_map.tcl
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit flow/congestion_map.tcl 2>&1 | tee $(BUILD)/logs/congestion_map.log
 	python3 scripts/floorplan/congestion_png.py $(BUILD)/reports/congestion.csv $@
 
-# ECO round on the routed database against its own extracted parasitics
-# (make eco, then make final ROUTED=6_1_eco).
-ROUTED ?= 5_2_route
+# ECO round on the routed database against its own extracted parasitics.
+# The final database is built from its output unless ROUTED says otherwise
+# (make final ROUTED=5_2_route).
+ROUTED ?= 6_1_eco
 export ROUTED
 ECO_SPEF := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(BUILD)/eco/urm_$(corner).spef)
 
@@ -151,14 +152,23 @@ $(BUILD)/eco/urm_%.spef: $(BUILD)/5_2_route.odb flow/handoff/extract.tcl flow/ha
 	mkdir -p $(BUILD)/eco
 	HANDOFF=$(BUILD)/eco CORNER=$* DATABASE=$< $(OPENROAD) flow/handoff/extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract_$*.log
 
-# When the ECO's router stops, the flow goes on with the routes before it
-# and eco.txt says why, as for the diode round.
-$(BUILD)/6_1_eco.odb: $(BUILD)/5_2_route.odb $(ECO_SPEF) flow/eco.tcl flow/fill.tcl flow/route_layers.tcl flow/sram_antenna.tcl
-	if SPEF_SLOW=$(word 1,$(ECO_SPEF)) SPEF_FAST=$(word 2,$(ECO_SPEF)) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/6_1_eco.log 2>&1; then \
-		echo "ECO finished" > $(BUILD)/reports/eco.txt; \
+# When the ECO fails, leaves router markers or more antenna nets than it
+# found, or runs past ECO_TIMEOUT, the flow goes on with the routed database
+# and eco.txt says why, so make signoff always ends. Fill runs in a session
+# of its own, as in the diode round.
+ECO_TIMEOUT ?= 3h
+$(BUILD)/6_1_eco.odb: $(BUILD)/5_2_route.odb $(ECO_SPEF) flow/eco.tcl flow/reset_nets.tcl flow/route_fill.tcl flow/fill.tcl flow/route_layers.tcl flow/sram_antenna.tcl
+	rm -f $(BUILD)/6_1_eco_routes.odb $(BUILD)/logs/6_1_eco_fill.log
+	if SPEF_SLOW=$(word 1,$(ECO_SPEF)) SPEF_FAST=$(word 2,$(ECO_SPEF)) \
+			timeout --kill-after=1m $(ECO_TIMEOUT) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/6_1_eco.log 2>&1 \
+		&& ROUTES=6_1_eco_routes FILLED=6_1_eco $(OPENROAD) flow/route_fill.tcl > $(BUILD)/logs/6_1_eco_fill.log 2>&1; then \
+		{ echo "ECO finished"; grep -E '^(ECO |router markers|nets over the antenna)' $(BUILD)/logs/6_1_eco.log || true; } > $(BUILD)/reports/eco.txt; \
 	else \
-		{ echo "ECO FAILED, the final database takes the routes before it:"; \
-		  grep -E '\[(ERROR|WARNING) (DRT|ANT|GRT|DPL|RSZ)|^Error' $(BUILD)/logs/6_1_eco.log | tail -n 20 || true; } > $(BUILD)/reports/eco.txt; \
+		status=$$?; \
+		{ echo "ECO FAILED (exit $$status, 124 is the time limit of $(ECO_TIMEOUT)), the final database takes the routes before it:"; \
+		  cat $(BUILD)/logs/6_1_eco.log $(BUILD)/logs/6_1_eco_fill.log 2>/dev/null \
+		    | grep -E '\[(ERROR|WARNING) (DRT|ANT|GRT|DPL|RSZ)|^Error|^(ECO |router markers|nets over the antenna)' \
+		    | grep -v DRT-0349 | tail -n 20 || true; } > $(BUILD)/reports/eco.txt; \
 		cp $< $@; \
 	fi
 	cat $(BUILD)/reports/eco.txt

@@ -1,12 +1,13 @@
-# ECO on the routed database: repair against its own extracted parasitics,
-# then the router again on what changed (make eco, then make final
-# ROUTED=6_1_eco)
+# ECO on the routed database: timing repair against its own extracted
+# parasitics, then the router on the nets that the repair changed
 source flow/setup.tcl
 load_design $build/5_2_route.odb
 set ::clock_tree_built 1
 read_flow_constraints
 source flow/sram_antenna.tcl
 source flow/route_layers.tcl
+source flow/reset_nets.tcl
+set block [ord::get_db_block]
 
 # Parasitics extracted from the routed database, one file per corner.
 # Without them the round has nothing to judge by.
@@ -21,85 +22,145 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Every cell's master and place before the repair, so that only the nets of
-# cells that changed lose their wires.
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set antenna_before [check_antennas]
+puts "nets over the antenna rule before the ECO: $antenna_before"
 
-# The incremental global route needs the router's own state, which the
-# database does not keep, so the nets are routed globally once more; their
-# detailed wires stay as they are. The repair judges the nets that it
-# leaves by the extracted parasitics and the nets that it changes by the
-# estimate of the resizer.
-# The decap cells of the fill stage count as ordinary cells to
-# remove_fillers, and with them left in place the legalisation found no
-# room for the repair's cells (route-12's ECO probe sat in it for over 15
-# minutes), so the fill stage's cells all go and come back at the end.
+# fill out
+# The fill stage's decap cells are ordinary cells to remove_fillers, and
+# with them in place the legalisation found no room for the repair's cells
+# (route-12's probe sat in it for over 15 minutes), so every cell that the
+# fill stage made goes here and route_fill.tcl fills again afterwards.
 foreach inst [$block getInsts] {
   if {[string match FILLER_* [$inst getName]] || [string match TIE_FILL_* [$inst getName]]} {
     odb::dbInst_destroy $inst
   }
 }
+
+# cells and nets as routed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# repair
+# The database keeps no state of the global router, so the incremental
+# global route starts empty and routes only the nets that change, with the
+# guides of every other net left as the detailed routes used them. The
+# repair takes the extracted parasitics for the nets that it leaves alone
+# and wire-load estimates for those it changes (EST-0027).
 set_padding
-global_route -congestion_iterations 30
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -max_iterations 1000 -verbose
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 8
 repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
-global_route -end_incremental
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 
-set touched 0
+# legalise new and resized cells only
+# Every other cell is locked, since a free legalisation moves whole rows
+# and their wires with them (route-12's probe: 62,164 markers after the
+# router's first pass).
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-puts "nets to route again: $touched"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
-# The router stops with DRT-1231 on flops' reset pins when it runs again on
-# its own routes, unless the nets that reach a reset pin are routed again
-# too (the diode round's probe on route-12).
-proc unroute_reset_nets {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-        break
-      }
-    }
+# wires of changed nets
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]
+      || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    dict set changed $name 1
   }
-  puts "reset nets to route again: $count"
+}
+set removed 0
+foreach name [dict keys $cells_before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set stale [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$stale} {
+      break
+    }
+    set stale [dict exists $changed [[$iterm getInst] getName]]
+  }
+  if {$stale} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO cells: [dict size $changed] new, resized or moved, $removed removed"
+puts "ECO nets to route again: $rerouted"
+global_route -end_incremental
+
+# routing
+# The router keeps the routes that it finds and works only where wires are
+# missing or markers stand. A route that ends with markers stops the ECO.
+proc route_changes {report} {
+  unroute_reset_nets
+  detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+  set markers 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+  }
+  puts "router markers left: $markers"
+  if {$markers} {
+    error "the router left $markers markers"
+  }
 }
 
 set_thread_count $::env(ROUTE_THREADS)
-unroute_reset_nets
-detailed_route -output_drc $build/reports/6_1_eco_drc.rpt -droute_end_iter 20 -verbose 1
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  unroute_reset_nets
-  detailed_route -output_drc $build/reports/6_1_eco_drc.rpt -droute_end_iter 20 -verbose 1
-}
-check_antennas -report_file $build/reports/6_1_eco_antenna.rpt
+route_changes $build/reports/6_1_eco_drc.rpt
 
-source flow/fill.tcl
-global_connect
-check_supply_pins
-write_db $build/6_1_eco.odb
+# Diodes only for nets beyond those over the rule before the ECO. The
+# routed database keeps a few that diodes do not mend (4 on route-13), and
+# each round costs another pass of the router.
+for {set round 0} {$round < 2 && [check_antennas] > $antenna_before} {incr round} {
+  repair_antennas
+  route_changes $build/reports/6_1_eco_drc.rpt
+}
+set antenna_after [check_antennas -report_file $build/reports/6_1_eco_antenna.rpt]
+puts "nets over the antenna rule after the ECO: $antenna_after"
+if {$antenna_after > $antenna_before} {
+  error "the ECO leaves $antenna_after nets over the antenna rule, $antenna_before before it"
+}
+
+write_db $build/6_1_eco_routes.odb
