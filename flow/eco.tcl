@@ -108,6 +108,7 @@ foreach name [dict keys $cells_before] {
 }
 
 set rerouted 0
+set rerouted_clock 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
@@ -121,17 +122,21 @@ foreach net [$block getNets] {
     set stale [dict exists $changed [[$iterm getInst] getName]]
   }
   if {$stale} {
+    if {[$net getSigType] eq "CLOCK"} {
+      incr rerouted_clock
+    }
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
 puts "ECO cells: [dict size $changed] new, resized or moved, $removed removed"
-puts "ECO nets to route again: $rerouted"
+puts "ECO nets to route again: $rerouted, $rerouted_clock of them clock nets"
 global_route -end_incremental
 
 # routing
 # The router keeps the routes that it finds and works only where wires are
-# missing or markers stand. A route that ends with markers stops the ECO.
+# missing or markers stand. A route that ends with markers stops the ECO,
+# and its routes are written as 6_1_eco_unfinished.odb to be looked at.
 proc route_changes {report} {
   unroute_reset_nets
   detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
@@ -143,6 +148,7 @@ proc route_changes {report} {
   }
   puts "router markers left: $markers"
   if {$markers} {
+    write_db $::build/6_1_eco_unfinished.odb
     error "the router left $markers markers"
   }
 }
