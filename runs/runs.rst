@@ -340,3 +340,13 @@ the detailed router's markers. Cell area includes taps.
      - 0 after 19 passes (230,179 after the first routing); sign-off: routing and LVS clean
      - 698,700 at synthesis (88,375 cells)
      - 13-route-13.rst
+   * - eco-13, probe
+     - 54662c4 (routes), dbeea5c (ECO)
+     - the ECO on route-13's routed database at 4 threads, against its own extracted parasitics; the router stopped at 6 markers, so the ECO failed and wrote no database
+     - -0.249 (resizer, estimate)
+     - -1.3
+     - 0.051 (resizer, both corners)
+     -
+     - 6 after 21 passes (50,281 after the first)
+     -
+     - 14-eco-route-13.rst

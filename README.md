@@ -90,9 +90,10 @@ signoff/pending (route-13):
   pool's link table, m_axis_tready into the uplink registers and the beat
   builder. The page read register of row V would take the read-ahead
   paths, but with row H it breaks the 20-cycle uplink latency. The ECO
-  stage (`make eco`) took setup to -0.178 ns by the resizer's own estimate
-  on route-12's routes, but its router was stopped at 1,375 markers, so
-  make signoff does not run it.
+  stage, which make signoff runs, took setup to -0.249 ns by the
+  resizer's own estimate on route-13's routes, but its router ended at 6
+  markers after 21 passes, so the stage fails there and the final database
+  falls back to the routed one (run record ECO-13).
 * The clock tree at ss (4.594 ns against the 3.5 ns cap, 1.751 ns of
   skew) and the port registers' skew (1.246 ns), with one input's hold
   (-0.051 ns) on the latest registers.
@@ -134,7 +135,7 @@ matches nothing, an illegal macro or an unconnected supply pin),
 |---|---|
 | `make synth`, `make floorplan`, `make place-first`, `make place`, `make placed` | flow stages into build/urm/, one database each |
 | `make stitched`, `make clock`, `make route`, `make final`, `make gds` | clock leaves and scan chains, clock trees and timing repair, global and detailed routing with diodes before and after it (when the round after detailed routing stops, the flow goes on without its diodes and build/urm/reports/diode_round.txt says why), the final database, DEF and netlist, and the GDS |
-| `make eco`, then `make final ROUTED=6_1_eco` | an ECO round on the routed database against its own extracted parasitics (probed on route-12's routes and stopped in detailed routing; not part of `make signoff`) |
+| `make eco` | the ECO round on the routed database against its own extracted parasitics, which `make final` and `make signoff` build on; when it fails, the flow goes on from the routed database and build/urm/reports/eco.txt says why (`make final ROUTED=5_2_route` leaves it out) |
 | `make signoff` | everything from a clean checkout to GDS, the full `signoff run signoff/urm.toml`, then the own checks below; fails if either fails |
 | `make scan-shift` | scan shift simulation through every chain of the final netlist (own check) |
 | `make clock-report` | insertion, skew, schedule and hold-buffer share at each corner of the final database, runs/clock_schedule.rst and the hand-off skew schedule doc/skew_schedule.rst (own check) |
