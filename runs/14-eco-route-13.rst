@@ -119,8 +119,7 @@ The nets whose wires were destroyed get wire-load estimates (EST-0027), so
 the column after the repair is not an extracted figure. No database was
 written, as below, so the ECO's routes were never extracted.
 
-The router started at 4 threads on the 1,766 changed nets and the 603 reset
-nets, with every other net keeping its route:
+The router then ran at 4 threads, with the reset nets unrouted as well:
 
 .. list-table::
    :header-rows: 1
@@ -177,6 +176,36 @@ database, and eco.txt would hold these lines. That path, the timeout path
 and the path of a finished ECO were run through the rule with a stand-in
 for OpenROAD, and each wrote eco.txt as intended.
 
+A second session ran the same script up to the router, with counts of the
+nets that had no wires after each step added. The repair is reproducible
+(the same 719 cells and 1,766 nets, 5 of them clock nets), and the counts
+show that the incremental global route destroys wires of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Nets without wires
+   * - routed database
+     - 4
+   * - after the repairs and before the legalisation (new nets)
+     - 65
+   * - after the ECO's own wire removal
+     - 1,831
+   * - after global_route -end_incremental
+     - 3,042
+
+So the router got 3,042 nets and the 603 reset nets to route, not 1,766,
+and 1,211 of them had pins and cells as they were routed. This is also why
+route-12's probe, which compared cells only after the incremental global
+route, found no net to route again. Of those 3,042 nets, 1,842 have two or
+three pins, 865 four to eight, 302 nine to twenty and 33 more. Five changed
+cells stand within about 60 um of the last markers: one new buffer, and four
+resized cells that the legalisation moved by 1 to 45 um (a nor2_1 to
+nor2_4 by 20 um and a buf_6 to buf_8 by 45 um among them).
+The nets that the global router adds were not identified, and no change
+that keeps their wires has been tried.
+
 The ECO now writes the unfinished routes before it stops, so the next probe
 can show which cells the six markers sit beside and whether one more call of
 the router clears them. The late passes went from 57 to 6 markers in under
@@ -196,4 +225,4 @@ Not run or not checked
   spare. The times above are at 4 threads under a load of about 17.
 * Whether the incremental global route, which starts without the other
   nets' usage, gives the changed nets worse guides than a congestion-aware
-  route would.
+  route would, and which 1,211 nets it unroutes beyond the ECO's own.
