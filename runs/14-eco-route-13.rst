@@ -203,8 +203,12 @@ three pins, 865 four to eight, 302 nine to twenty and 33 more. Five changed
 cells stand within about 60 um of the last markers: one new buffer, and four
 resized cells that the legalisation moved by 1 to 45 um (a nor2_1 to
 nor2_4 by 20 um and a buf_6 to buf_8 by 45 um among them).
-The nets that the global router adds were not identified, and no change
-that keeps their wires has been tried.
+A third session opened the incremental global route only after the
+repairs, around the legalisation, and 3,086 nets were without wires after
+it, so the extra nets do not come from the resizer's trial moves. In that
+session 8 nets of two or more pins had no guides. The nets that the global
+router adds were not identified, and no change that keeps their wires has
+been tried.
 
 The ECO now writes the unfinished routes before it stops, so the next probe
 can show which cells the six markers sit beside and whether one more call of
