@@ -369,7 +369,7 @@ the detailed router's markers. Cell area includes taps.
      -
      -
      - 705,000 at synthesis (88,765 cells)
-     - 16-route-14.rst
+     - 17-route-14.rst
    * - route-13, SRAM pin step (probe)
      - cebefa3
      - route-13's tree database with the SRAM pin step and a global route again, before that stage's repair; hold is the worst of both corners
@@ -390,3 +390,13 @@ the detailed router's markers. Cell area includes taps.
      - 0 after 8 and 7 passes
      -
      - 15-sram-pins-probe.rst
+   * - eco-13, probe
+     - 54662c4 (routes), dbeea5c (ECO)
+     - the ECO on route-13's routed database at 4 threads, against its own extracted parasitics; the router stopped at 6 markers, so the ECO failed and wrote no database
+     - -0.249 (resizer, estimate)
+     - -1.3
+     - 0.051 (resizer, both corners)
+     -
+     - 6 after 21 passes (50,281 after the first)
+     -
+     - 16-eco-route-13.rst
