@@ -1017,6 +1017,35 @@ written. Rows A to C come from a second reading of the fixed plan.
      - make bench (every run's log as before, cycle for cycle), an assertion
        that the rows follow the head, make function, make synth and a
        slow-corner STA of its netlist, the next layout run
+   * - AA
+     - Route-14's placement (ideal clocks, ss, before timing repair) misses
+       by 2.060 ns at 12 endpoints from the reader's ``plan_last`` to
+       ``plan_need``, and the same start reaches ``plan_index`` at
+       -1.358 ns, ``plan_next_build`` at -1.213 ns and ``plan_next_word``
+       at -0.900 ns. From ``frame_read``, through the next frame's byte
+       count, it misses by 1.275 ns into ``plan_next_build`` and 0.375 ns
+       into ``plan_valid``. The frame change (the ring compare and the 3:1
+       start select) stood in front of the four 32:1 descriptor reads and
+       took 4.0 ns with its buffers before the first descriptor mux, where
+       the path from ``plan_next_build`` arrives at 2.2 ns and still misses
+       by 0.463 ns.
+     - serious
+     - The position that the next plan starts from is held in flops, which
+       every edge loads from the state that the same edge loads. The frame
+       change, the start select and the frame entry reads move behind the
+       placement into those flops, and the descriptor reads start from
+       them. No cycle is added between frames and nothing seen at the ports
+       changes. On make synth's netlist (ideal clocks, slow corner) the
+       worst path into ``plan_need`` goes from 8.22 to 7.56 ns, and on the
+       reader's own netlist from 7.81 to 7.49 ns. The position takes 27
+       flops, and three ring flops that only fed the old position select
+       (``build_ring_known``, ``next_ring``, ``next_ring_known``) now serve
+       the assertions alone and leave the netlist. make synth gives 86,548
+       cells of 723,733 um2 against 87,070 of 722,674.
+     - make bench (every figure as before, ``bench_cycles`` included), the
+       assertion that the flops equal the position formed from the present
+       state, make function, make synth and a slow-corner STA of its
+       netlist, the next layout run
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows
@@ -1036,7 +1065,7 @@ then added to the workload run. Rows U.3.1 to U.3.7 are the findings of the
 review of row U.3's change. Row W was found in the
 extracted setup report of route-13, rows V.1 and V.2 in route-13's
 placement estimate and a trial placement after it, and rows X, Y and Z in route-13's
-extracted report. Rows FP to FP-12 come from the review of the
+extracted report. Row AA was found in route-14's placement estimate. Rows FP to FP-12 come from the review of the
 redesigned floorplan and clock structure, and the figures in their
 fixes from the placement
 estimate of the frozen RTL. Row R2 was fixed by a later change to the

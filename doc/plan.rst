@@ -1146,11 +1146,27 @@ taken. The next frame then starts at ``plan_next_build``, the position after
 the held beat, which is the first descriptor after the frame's last page
 since every frame ends at a page end. For example, frames 5 and 6 on ring 0
 with frame 4 on ring 1: while frame 5's last beat (pages 3 and 4 of ring 0,
-say) is held, ``descriptor_build[0]`` is 3 and frame 6 starts at 5. Both
-choices are made from flops (``next_ring``, ``build_ring``, the two build
-pointers and ``plan_next_build``), so the start select is a 3:1 mux whose
-select settles early. When the beat is taken, the ring's build pointer
-takes ``plan_next_build`` as before. The builder writes one beat a cycle
+say) is held, ``descriptor_build[0]`` is 3 and frame 6 starts at 5. When
+the beat is taken, the ring's build pointer takes ``plan_next_build`` as
+before.
+
+The position that the next plan starts from is held in flops: its ring,
+build pointer and word, the bytes left in the frame, the last-beat flag and
+whether the frame has a ring yet. Every edge loads them from the values that
+the same edge gives the plan registers, the builder's position and the ring
+registers. The frame change and the 3:1 start select among the two build
+pointers and ``plan_next_build`` are therefore made a cycle ahead, behind
+the word placement, and the four descriptor reads start from flops. In the
+example above the flops hold ring 0, pointer 5 and word 0 from the edge at
+which frame 5's last beat enters the plan, if frame 6 has its walker by
+then. The frame entries are read before the edge, so an entry written at
+that edge is missed. It always belongs to a frame without a walker, whose
+position is marked absent and not used, and an assertion checks in every
+cycle that the flops equal the position formed from the present state
+wherever the frame is present. No cycle is added, and the bench figures
+are the same cycle for cycle (see design review row AA).
+
+The builder writes one beat a cycle
 into the FIFO, and the next frame's first beat can follow in the next cycle. Each page goes back
 to the pool after its last word has been taken and every fetcher has moved
 past it. The page leaves the reader from a register, a cycle after its
@@ -2980,6 +2996,7 @@ the slice gives 4,044 cells of 44,575 um2. With that row the units add up to
    * - four intakes (130,630 after the seventh change under RTL freeze)
      - 108,547
    * - uplink reader (246,554 with the first free walker and rings of 32,
+       236,368 before the plan position flops and 238,266 with them,
        synthesised alone)
      - 75,831
    * - asynchronous FIFO
@@ -3478,11 +3495,14 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        reader). The first free walker changes only which frame queue entry
        gives a starting walker its first page, so the loop keeps its depth
    * - beat plan
-     - one cycle from the builder's ring, build pointers and plan registers
-       through the 3:1 start select, four 32:1 descriptor reads of the
-       chosen ring, the word placement and the lane counts into the plan
-       registers. The reader's synthesised netlist gives 7.89 ns on ideal
-       clocks at the slow corner, 0.2 ns more than with rings of 16
+     - one cycle from the plan position flops (ring, build pointer, word and
+       bytes left) through four 32:1 descriptor reads of that ring, the word
+       placement and the lane counts into the plan registers. The frame
+       change and the 3:1 start select come after the placement, as the
+       selects into the position flops for the next cycle. On ideal clocks
+       at the slow corner the reader's synthesised netlist reaches the plan
+       registers in 7.49 ns and the position flops in 7.16 ns, against
+       7.81 ns before the position flops
    * - beat build
      - one cycle from the plan registers, the head rows and the read-ahead
        words, through the 6:1 row mux, the 16:1 word select and the keep

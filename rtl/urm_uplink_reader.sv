@@ -475,10 +475,74 @@ module urm_uplink_reader
   uplink_beat_t out_beat;
   logic [BYTES_W-1:0] out_bytes;
 
-  // position the next plan is made for
+  // Position the next plan is made for. It is held in flops, which every
+  // edge loads from the builder state that the same edge loads, so the frame
+  // change and the start select settle a cycle ahead and the descriptor reads
+  // below start from flops.
+  typedef struct packed {
+    logic ring;
+    logic [DESCRIPTOR_W-1:0] build;
+    logic [3:0] word;
+    logic [BYTES_W-1:0] remaining;
+    logic single;
+    logic frame;
+  } position_t;
+
+  typedef struct packed {
+    logic plan_valid;
+    logic plan_last;
+    logic [DESCRIPTOR_W-1:0] plan_next_build;
+    logic [3:0] plan_next_word;
+    logic [BYTES_W-1:0] plan_remaining_next;
+    logic plan_single_next;
+    logic build_ring;
+    logic build_ring_known;
+    logic next_ring;
+    logic next_ring_known;
+    logic [RINGS-1:0][DESCRIPTOR_W-1:0] descriptor_build;
+    logic [3:0] build_word;
+    logic build_started;
+    logic [BYTES_W-1:0] build_remaining;
+    logic build_single;
+    frame_info_t frame_head;
+    frame_info_t next_frame;
+  } builder_state_t;
+
+  // After a frame's last beat the next frame starts at plan_next_build when
+  // it is in the same ring, because that ring's build pointer moves past the
+  // last page only when the beat is taken.
+  function automatic position_t plan_position(input builder_state_t state);
+    position_t position;
+    if (state.plan_valid) begin
+      position.ring = state.build_ring;
+      position.build = state.plan_next_build;
+      position.word = state.plan_next_word;
+      if (state.plan_last) begin
+        position.ring = state.next_ring;
+        if (state.next_ring != state.build_ring) begin
+          position.build = state.descriptor_build[state.next_ring];
+        end
+        position.remaining = state.next_frame.bytes;
+        position.single = state.next_frame.single_beat;
+        position.frame = state.next_ring_known;
+      end else begin
+        position.remaining = state.plan_remaining_next;
+        position.single = state.plan_single_next;
+        position.frame = 1'b1;
+      end
+    end else begin
+      position.ring = state.build_ring;
+      position.build = state.descriptor_build[state.build_ring];
+      position.word = state.build_word;
+      position.remaining = state.build_started ? state.build_remaining : state.frame_head.bytes;
+      position.single = state.build_started ? state.build_single : state.frame_head.single_beat;
+      position.frame = state.build_ring_known;
+    end
+    return position;
+  endfunction
+
   logic [FRAME_W-2:0] next_frame_slot;
-  logic [BYTES_W-1:0] next_frame_bytes;
-  logic next_frame_single;
+  position_t position;
   logic position_ring;
   logic [DESCRIPTOR_W-1:0] position_build;
   logic [3:0] position_word;
@@ -487,39 +551,7 @@ module urm_uplink_reader
   logic position_frame;
 
   assign next_frame_slot = frame_read[FRAME_W-2:0] + 1'b1;
-  assign next_frame_bytes = frame_entry[next_frame_slot].bytes;
-  assign next_frame_single = frame_entry[next_frame_slot].single_beat;
-
-  // After a frame's last beat the next frame starts at plan_next_build when
-  // it is in the same ring, because that ring's build pointer moves past the
-  // last page only when the beat is taken.
-  always_comb begin
-    if (plan_valid) begin
-      position_ring = build_ring;
-      position_build = plan_next_build;
-      position_word = plan_next_word;
-      if (plan_last) begin
-        position_ring = next_ring;
-        if (next_ring != build_ring) begin
-          position_build = descriptor_build[next_ring];
-        end
-        position_remaining = next_frame_bytes;
-        position_single = next_frame_single;
-        position_frame = next_ring_known;
-      end else begin
-        position_remaining = plan_remaining_next;
-        position_single = plan_single_next;
-        position_frame = 1'b1;
-      end
-    end else begin
-      position_ring = build_ring;
-      position_build = descriptor_build[build_ring];
-      position_word = build_word;
-      position_remaining = build_started ? build_remaining : frame_head.bytes;
-      position_single = build_started ? build_single : frame_head.single_beat;
-      position_frame = build_ring_known;
-    end
-  end
+  assign {position_ring, position_build, position_word, position_remaining, position_single, position_frame} = position;
 
   // beat shape, with the last-beat test kept in flags to stay off the 14-bit compare
   logic beat_last;
@@ -548,6 +580,10 @@ module urm_uplink_reader
   logic [3:0] end_offset;
   logic end_of_page;
   logic placement_valid;
+  logic [DESCRIPTOR_W-1:0] beat_next_build;
+  logic [3:0] beat_next_word;
+  logic [BYTES_W-1:0] beat_remaining_next;
+  logic beat_single_next;
 
   always_comb begin
     for (int d = 0; d < 4; d++) begin
@@ -600,6 +636,20 @@ module urm_uplink_reader
     end_of_page = (end_offset == page_descriptor[end_page].last_word);
     placement_valid = position_frame && page_present[end_page];
   end
+
+  // position after the beat
+  always_comb begin
+    if (end_of_page) begin
+      beat_next_build = position_build + DESCRIPTOR_W'(end_page) + 1'b1;
+      beat_next_word = '0;
+    end else begin
+      beat_next_build = position_build + DESCRIPTOR_W'(end_page);
+      beat_next_word = end_offset + 4'd1;
+    end
+  end
+
+  assign beat_remaining_next = position_remaining - BYTES_W'(16);
+  assign beat_single_next = (position_remaining <= BYTES_W'(32));
 
   // take decision
   logic [LANES-1:0] lane_ready;
@@ -654,15 +704,10 @@ module urm_uplink_reader
       plan_lane <= word_lane;
       plan_index <= word_index;
       plan_need <= lane_need;
-      if (end_of_page) begin
-        plan_next_build <= position_build + DESCRIPTOR_W'(end_page) + 1'b1;
-        plan_next_word <= '0;
-      end else begin
-        plan_next_build <= position_build + DESCRIPTOR_W'(end_page);
-        plan_next_word <= end_offset + 4'd1;
-      end
-      plan_remaining_next <= position_remaining - BYTES_W'(16);
-      plan_single_next <= (position_remaining <= BYTES_W'(32));
+      plan_next_build <= beat_next_build;
+      plan_next_word <= beat_next_word;
+      plan_remaining_next <= beat_remaining_next;
+      plan_single_next <= beat_single_next;
       assert (!(placement_valid && beat_last && !end_of_page)) else $error("frame ends inside a page");
     end
   end
@@ -735,6 +780,81 @@ module urm_uplink_reader
       assert (!build_ring_known || build_ring == frame_ring[frame_read[FRAME_W-2:0]]) else $error("builder in the ring of another frame");
       assert (!next_ring_known || next_ring == frame_ring[next_frame_slot]) else $error("next frame's ring differs from its record");
       assert (!build_started || build_ring_known) else $error("builder started a frame without its ring");
+    end
+  end
+
+  // Builder state now and after the edge. The rings after the edge are
+  // formed as the ring registers above load them. The frame entries are read
+  // before the edge, so an entry written at the edge is missed, but it
+  // belongs to a frame without a walker, whose position is not used.
+  builder_state_t state_now;
+  builder_state_t state_after;
+  position_t position_now;
+  logic [FRAME_W-2:0] head_slot_after;
+  logic [FRAME_W-2:0] next_slot_after;
+
+  assign head_slot_after = frame_read[FRAME_W-2:0] + (FRAME_W - 1)'(frame_advance);
+  assign next_slot_after = head_slot_after + 1'b1;
+
+  always_comb begin
+    state_now.plan_valid = plan_valid;
+    state_now.plan_last = plan_last;
+    state_now.plan_next_build = plan_next_build;
+    state_now.plan_next_word = plan_next_word;
+    state_now.plan_remaining_next = plan_remaining_next;
+    state_now.plan_single_next = plan_single_next;
+    state_now.build_ring = build_ring;
+    state_now.build_ring_known = build_ring_known;
+    state_now.next_ring = next_ring;
+    state_now.next_ring_known = next_ring_known;
+    state_now.descriptor_build = descriptor_build;
+    state_now.build_word = build_word;
+    state_now.build_started = build_started;
+    state_now.build_remaining = build_remaining;
+    state_now.build_single = build_single;
+    state_now.frame_head = frame_head;
+    state_now.next_frame = frame_entry[next_frame_slot];
+    position_now = plan_position(state_now);
+  end
+
+  always_comb begin
+    state_after.plan_valid = plan_update ? placement_valid : plan_valid;
+    state_after.plan_last = plan_update ? beat_last : plan_last;
+    state_after.plan_next_build = plan_update ? beat_next_build : plan_next_build;
+    state_after.plan_next_word = plan_update ? beat_next_word : plan_next_word;
+    state_after.plan_remaining_next = plan_update ? beat_remaining_next : plan_remaining_next;
+    state_after.plan_single_next = plan_update ? beat_single_next : plan_single_next;
+
+    if (frame_advance) begin
+      state_after.build_ring = ring_after(frame_read + FRAME_W'(1));
+      state_after.build_ring_known = (lead_moved != '0);
+      state_after.next_ring = ring_after(frame_read + FRAME_W'(2));
+      state_after.next_ring_known = (lead_moved > FRAME_W'(1));
+    end else begin
+      state_after.build_ring = ring_after(frame_read);
+      state_after.build_ring_known = (lead_kept != '0);
+      state_after.next_ring = ring_after(frame_read + FRAME_W'(1));
+      state_after.next_ring_known = (lead_kept > FRAME_W'(1));
+    end
+
+    state_after.descriptor_build = descriptor_build;
+    if (take) begin
+      state_after.descriptor_build[build_ring] = plan_next_build;
+    end
+    state_after.build_word = take ? plan_next_word : build_word;
+    state_after.build_started = take ? !plan_last : build_started;
+    state_after.build_remaining = take ? plan_remaining_next : build_remaining;
+    state_after.build_single = take ? plan_single_next : build_single;
+    state_after.frame_head = frame_entry[head_slot_after];
+    state_after.next_frame = frame_entry[next_slot_after];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= '0;
+    end else begin
+      position <= plan_position(state_after);
+      assert (position.frame == position_now.frame && (!position.frame || position == position_now)) else $error("plan position apart from the builder state");
     end
   end
 
