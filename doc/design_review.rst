@@ -1041,7 +1041,10 @@ written. Rows A to C come from a second reading of the fixed plan.
        flops, and three ring flops that only fed the old position select
        (``build_ring_known``, ``next_ring``, ``next_ring_known``) now serve
        the assertions alone and leave the netlist. make synth gives 86,548
-       cells of 723,733 um2 against 87,070 of 722,674.
+       cells of 723,733 um2 against 87,070 of 722,674. Route-15's placement
+       of the RTL before the change has the class at -2.517 ns, and the
+       path from ``plan_next_build``, which has no frame change in front,
+       at -0.575 ns. The change was not placed.
      - make bench (every figure as before, ``bench_cycles`` included), the
        assertion that the flops equal the position formed from the present
        state, make function, make synth and a slow-corner STA of its

@@ -3508,7 +3508,8 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        words, through the 6:1 row mux, the 16:1 word select and the keep
        mask, into the beat register. The take, which waits for room in the
        FIFO, drives only the queue heads, the head rows, the builder's
-       position and the clock gates, and never the beat data
+       position, the selects into the plan position flops and the clock
+       gates, and never the beat data
    * - empty flag
      - one cycle from the head, the tail and the queue's read pointer,
        through link[head] and two 7-bit compares with the next tail, which
