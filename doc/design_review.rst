@@ -1049,6 +1049,121 @@ written. Rows A to C come from a second reading of the fixed plan.
        assertion that the flops equal the position formed from the present
        state, make function, make synth and a slow-corner STA of its
        netlist, the next layout run
+   * - CT-1
+     - The latest clk_core sink reached 3.359 ns at ss on global routes
+       (``g_channel[1].u_intake.page_close[18]``). Route-13 rose by 0.111,
+       0.138 and 0.362 ns (earliest, mean, latest) from its global-route
+       estimate to extracted, which puts this sink at 3.50 to 3.72 ns. The
+       flow's layer values are for minimum width, so the wide rule's extra
+       capacitance is not in the estimate.
+     - serious
+     - Not in the flow (tree-5, below). Mostly through CT-2. Open: at the placement estimate the latest sink
+       is 3.215 ns (3.279 before), but on the global routes of the repaired
+       database it is 3.421 ns, under a sub-quadrant cell of quadrant 2
+       that drives 229 fF of wire over 805 um.
+     - the run record of tree-5, clock report at both corners on global
+       routes; extracted figures wait for the next layout run
+   * - CT-2
+     - Skew outside the schedule 0.619 ns at ss on global routes. The bank
+       inverters were hung on quadrant nets after the cut by load, two
+       banks each on quadrants 0 and 1 and none on 2 and 3, so quadrants 0
+       and 1 carried 124.9 fF of pins and 351 to 375 fF of wire (out at
+       1.488 and 1.520 ns, taps at 2.795 to 2.815 ns) against 81.7 fF and
+       206 to 239 fF (1.386 and 1.365 ns, taps at 2.450 to 2.490 ns). The
+       page SRAM pins were the earliest sinks outside the schedule (lane 3
+       clk1 at 2.740 ns), since a clkbuf_8 drove one pin in 0.35 ns where a
+       gate at the same level takes 0.53 ns.
+     - serious
+     - Not in the flow (tree-5, below). A fifth clkinv_16 beside the quadrant cells on the trunk's last net
+       feeds the four bank inverters, so no quadrant carries a bank. The
+       page pin buffer is a clkdlybuf4s15_2 (about 0.48 ns at ss). The quadrants now carry 81.7 fF of pins each.
+       Open: skew 0.463 ns at the placement estimate, but 0.618 ns on global
+       routes, now between flops (2.803 to 3.421 ns).
+     - clock report at both corners, at the tree stage and on global
+       routes
+   * - CT-3
+     - The bank branch nets had no rule, so the context schedule depended
+       on their routing: 177 to 296 fF of wire on default global routes
+       against 169.5 fF at the estimate, and bank 1 clk0 landed +0.276 ns
+       from its plan, mostly from its own net.
+     - serious
+     - Not in the flow (tree-5, below). The branch from the root and each bank's branch take the rule, and
+       their cells are held with the others. Open: the branch from the root carries 499 fF of
+       wire over 2,182 um, and on global routes the context pins come 0.21
+       to 0.35 ns after their plan at ss (+0.120 ns at ff), so the schedule
+       misses at ss.
+     - clock report (schedule) at ss and ff on global routes
+   * - CT-4
+     - The cells on the rule's nets went back to PLACED at the end of the
+       global route stage, so the diode stage (whose antenna repair
+       legalises and routes globally again, where route-13 met GRT-0183 on
+       a clock net), the diode round and the ECO could move them and
+       reroute the nets with the rule.
+     - serious
+     - Not in the flow (tree-5, below). The cells stay FIRM from the global route to the final stage, which
+       releases them. Every stage finds them from the nets that carry a
+       non-default rule, not by name. 150 cells on 50 nets are held in the global
+       route, shift hold and diode stages.
+     - logs of the global route, shift hold and diode stages; the ECO
+       stage is not covered yet
+   * - CT-5
+     - Shift-mode hold at ff on global routes was +0.037 ns from
+       ``u_async_fifo.read_gray[1]`` (clk_up, 1.195 ns through the scan
+       branch) to ``u_sync_read_gray.stage_meta[1]`` (clk_core, 1.379 ns
+       under quadrant 1), and +0.039 ns from scan_in[3] to
+       ``ahead_entry[1158]/SCD``. The functional constraints time no hold
+       on these paths, so nothing repaired them, and route-13 lost about
+       0.07 ns of hold from this estimate to extracted.
+     - serious
+     - Not in the flow (tree-5, below). A hold repair with the shift constraints and the 0.12 ns margin
+       runs after the global route stage in a session of its own. It keeps
+       off the nets into pins with under 1.5 ns of functional setup slack
+       at ss and the output nets. On the global routes of tree-5's repaired
+       database shift hold at ff went from -0.022 to +0.121 ns with 23
+       buffers.
+     - shift hold stage log; shift-mode hold at sign-off
+   * - CT-6
+     - Functional hold stopped at +0.016 ns on global routes with
+       RSZ-0064 against the 0.12 ns margin. Route-13 had +0.120 ns there
+       and still reached -0.020 ns extracted at ff.
+     - minor
+     - Not in the flow (tree-5, below). The endpoints left were the scan inputs into the first flops of
+       their chains (scan_in[3] into ``ahead_entry[1158]/SCD``, +0.029 ns
+       of hold with 0.64 ns of setup at ss under the 10.3 ns north
+       budget). The resizer's hold buffer, dlygate4sd3_1, takes 1.2 to
+       1.3 ns at ss, more than that setup slack. A second hold pass without
+       the delay cells buffers them with cells of about 0.3 ns. In tree-5's global route stage the first pass
+       stopped at +0.070 ns and the second reached +0.122 ns.
+     - global route stage log, hold at sign-off
+   * - CT-7
+     - The rule's name pattern missed scan_clk's 1,050 um branch and
+       clk_up's root net. In the functional mode the scan branch is a data
+       net that repair can buffer (route-12 did), and the shift balance can
+       only add delay.
+     - minor
+     - Not in the flow (tree-5, below). The tree stage gives the rule to the nets it builds, the scan
+       branch and every mux output included, and the scan branch is marked
+       untouchable until the global route stage's shift balance. 50 nets take the rule and 150 cells are held
+       (tree-4's name pattern held 135 and missed the scan branch).
+     - tree and global route stage logs
+   * - CT-8
+     - Bank and page buffer numbers followed the order of the database's
+       instances, not g_bank and g_lane, and the bank inverter's side was
+       chosen against half the die, where the plan says east.
+     - minor
+     - Not in the flow (tree-5, below). The macros are found by their generate names, the buffers are
+       numbered after the bank or lane, and the bank inverter stands east
+       of its macro.
+     - tree stage log (four banks and four lanes found by name)
+   * - CT-9
+     - The budget table's tap row said about 17 pins and 155 fF, where 4,528
+       pins sit on 128 taps (about 35 each) and the taps carry 79 to 198 fF
+       of pins and 126 to 187 fF of wire at 0.30 to 0.38 ns. The plan
+       quoted the 0.55 ns skew and 0.22 ns cap margin of the placement
+       estimate and left out the skew miss on global routes.
+     - minor
+     - Not in the flow (tree-5, below). Text and table corrected (Clock trees, Skew schedule).
+     - specification only
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows
@@ -1074,6 +1189,20 @@ fixes from the placement
 estimate of the frozen RTL. Row R2 was fixed by a later change to the
 intake's write slots, and rows R2.1 to R2.5 are the findings of the review
 of that change. CQ-1, FP-1 and FP-7 are still open.
+
+Rows CT-1 to CT-9 come from the review of the reworked clock structure
+(the tree cut by load, with SRAM and scan branches of their own and the
+wide rule on the nets near the roots), with the figures of their cases
+taken from the global-route estimate of route-13's placement at ss. The
+figures in their fixes come from the run record of tree-5 on the same
+placement. CT-1 stays open until an extracted run confirms the cap. Tree-5 made every fix in its scripts and ran
+them on route-13's placement up to the diode stage, but its tree change left
+the latest sink at 3.421 ns, the skew at 0.618 ns, the context schedule at
++0.348 ns and clk_cfg at +0.276 ns on global routes, worse than tree-4 on
+three of them, and setup after the repair at -0.881 ns against -0.503 ns.
+Its global route stage was not run again after its last fix. The flow
+therefore keeps tree-4, and every row stays open until a tree that meets
+them is run.
 
 Two risks were raised without a failing case and were measured on the
 first clock tree. The 3.5 ns insertion cap, against an estimate of 3.1 to

@@ -400,3 +400,23 @@ the detailed router's markers. Cell area includes taps.
      - 6 after 21 passes (50,281 after the first)
      -
      - 16-eco-route-13.rst
+   * - tree-5, tree and its repair
+     - scripts of tree-5, not kept
+     - route-13's stitched placement; context branches from a fifth root inverter, clkdlybuf4s15_2 at the page SRAM pins, the rule given by the tree stage; the repair after the tree
+     - -0.912
+     - -50.8
+     - 0.040
+     -
+     -
+     - 698,700 at synthesis (88,375 cells)
+     - 18-tree-5.rst
+   * - tree-5, global route
+     - scripts of tree-5, not kept
+     - tree-5's repaired database; the stage repaired (hold +0.122 ns after the second pass) and stopped on STA-0100 before writing its database, fixed since; clock figures from the global routes without its repair
+     - -0.881
+     - -20.1
+     - 0.122
+     - 0
+     -
+     - 698,700 at synthesis (88,375 cells)
+     - 18-tree-5.rst
