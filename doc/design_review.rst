@@ -1164,6 +1164,47 @@ written. Rows A to C come from a second reading of the fixed plan.
      - minor
      - Not in the flow (tree-5, below). Text and table corrected (Clock trees, Skew schedule).
      - specification only
+   * - AC
+     - Route-14's placement (ideal clocks, ss, after the placement's repair,
+       before timing repair) misses by 1.016 ns at 71 link entries from the
+       release queue's read pointer. The pointer's fan-out to the 16:1 read
+       of the oldest entry took 3.4 ns, the read 1 ns, the wire to the table
+       2.3 ns, and the append select and the fan-out to 128 entries the rest.
+     - serious
+     - The oldest chain is held in a register with a not-empty flag,
+       loaded from the second entry when two or more are queued and
+       otherwise from the first chain pushed in the cycle. The splice takes
+       the same chain in the same cycle, so nothing seen at the ports
+       changes, and every bench log is the same as on commit 70539c8. On
+       the synthesised netlist (slow corner, ideal clocks) the read pointer
+       no longer reaches the table and the oldest chain register has 8.304
+       ns of slack into it, against 5.397 ns from the read pointer on
+       commit 70539c8. The worst path into the table is now the close
+       queue's, at 5.117 ns (5.750 ns before on the same logic).
+     - assertions in ``urm_page_pool`` (register equals the oldest entry,
+       flag equals a non-empty queue), make function, make synth and a
+       slow-corner STA of its netlist, the next layout run
+   * - AD
+     - The same placement misses by 1.254 ns at five bits of the completion
+       queue's current head copy and by 0.932 ns at the current channel,
+       from a bank's B3 valid. After the state table and the per-channel
+       select the push crossed the die at 4.0 ns and then passed the level's
+       add and subtract, its zero test, the next-channel search and the
+       head select, about 20 gates. The 9-cycle budget leaves no cycle to
+       register the push. Route-15's placement of commit 70539c8 gives
+       -1.966 and -1.571 ns on the same paths.
+     - serious
+     - The next channel, its head index and the turn count are formed from
+       registers for each of the ten cases of pop and push, and the pop and
+       the push select among them at the end (see Completion queue and
+       weighted round-robin). No cycle is added. On the synthesised netlist
+       the head copy goes from 3.838 to 5.661 ns of slack, the channel from
+       4.008 to 6.235 and the reader's pop into the queue, which route-14
+       passed by only 0.162 ns, from 4.518 to 7.576. Every bench log is the
+       same as on commit 70539c8.
+     - the queue's head copy assertion, test=latency and the completion
+       latency assertion (at most 9 cycles), test=cq_share, make function,
+       make synth and a slow-corner STA of its netlist, the next layout run
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows
@@ -1183,7 +1224,8 @@ then added to the workload run. Rows U.3.1 to U.3.7 are the findings of the
 review of row U.3's change. Row W was found in the
 extracted setup report of route-13, rows V.1 and V.2 in route-13's
 placement estimate and a trial placement after it, and rows X, Y and Z in route-13's
-extracted report. Row AA was found in route-14's placement estimate. Rows FP to FP-12 come from the review of the
+extracted report. Rows AA, AC and AD were found in route-14's placement
+estimate. Rows FP to FP-12 come from the review of the
 redesigned floorplan and clock structure, and the figures in their
 fixes from the placement
 estimate of the frozen RTL. Row R2 was fixed by a later change to the

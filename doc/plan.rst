@@ -795,10 +795,11 @@ the placement repair, so the figures are estimates.
      - WNS -4.735, TNS -3,474.0
      - WNS -3.201, TNS -2,250.2
 
-The splice path did not change in the RTL. It runs from the release queue's
-read pointer through the oldest entry and the append select to every link
-entry, and this placement spread the table further from the queue, so it
-needs a look on the next layout run.
+The splice path did not change in the RTL then. It ran from the release
+queue's read pointer through the oldest entry and the append select to every
+link entry, and this placement spread the table further from the queue.
+Route-14 showed it at -1.016 ns, and the splice now starts from a register
+of the oldest chain (see Release queue and its reservation).
 
 .. list-table:: Queues and hold in the bench
    :header-rows: 1
@@ -830,6 +831,16 @@ oldest entry out each cycle. The reader does not use the queue. It hands its
 pages to the free list through a register in the reader and one in the pool,
 one a cycle, and
 never waits.
+
+The splice starts from registers. The oldest chain is held in a register
+beside the queue, together with a flag that the queue is not empty. In each
+cycle the register takes the second entry when two or more chains are
+queued, and otherwise the first chain pushed in that cycle (lowest bank
+first), so it always equals the oldest entry. Assertions in the pool check
+the register and the flag against the queue in every bench run. Before
+this, route-14's placement missed by 1.016 ns at 71 link entries, on the
+path from the read pointer through the 16:1 read of the oldest entry and the
+wire to the table into the append select and the write decode.
 
 Every operation makes at most one release, when it reaches B3. The crossbar
 sees the queue's free entries through a register beside it, loaded with the
@@ -1006,6 +1017,39 @@ the figures are estimates until placement. The required time is about
 
 At CQ_DEPTH 64 the find-first and the read muxes each gain a level, about
 1.2 ns by the plan's count. That depth has not been synthesised.
+
+Route-14's placement missed by 1.254 ns into the current head copy and by
+0.932 ns into the current channel, from a bank's B3 valid. The push passed
+the state table, the full select and the per-channel select, crossed the
+die, and then went through the level's add and subtract, its zero test, the
+search for the next channel and the head select. The queue now works out
+the next channel, its head index and the frames served in its turn for each
+of the ten cases of pop (taken or not) and push (none, or to one of the four
+channels), from registers alone. The pop and the push select among the ten
+through a one-hot AND-OR at the end, so each passes about three gates in the
+queue. No cycle is added, and the 9-cycle completion budget stands as
+before. Static timing of the synthesised netlists (slow corner, ideal
+clocks, no wires, so estimates) gives the paths below.
+
+.. list-table:: Turn paths of the completion queue, slack at the slow corner (ns)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - Commit 70539c8
+     - Ten outcomes
+   * - B3 registers to the current head copy
+     - 3.838
+     - 5.661
+   * - B3 registers to the current channel
+     - 4.008
+     - 6.235
+   * - reader's frame registers to the queue (pop)
+     - 4.518
+     - 7.576
+   * - B3 registers to any register of the queue
+     - 3.838 (current head copy)
+     - 4.648 (an entry's data)
 
 Uplink reader
 -------------
@@ -3022,6 +3066,12 @@ while its logic outside the flops shrank from 134,278 to 104,331 um2, by
 22%. The flow's flat netlist went from 88,383 cells and 698,700 um2 to
 81,881 cells and 676,031 um2.
 
+With review rows AC and AD (the oldest chain register in the pool and the
+ten turn outcomes of the completion queue) the flat netlist of ``make
+synth`` goes from 87,070 cells and 722,674 um2 on commit 70539c8 to
+87,915 cells and 728,072 um2, row AA included. The unit rows above were not
+synthesised again for these changes.
+
 The same synthesis gives the width of every bus between units, counted in
 bits from driver to load. Those over 30 bits are listed. The widest buses
 join units that all sit in the open region. Only the SRAM buses reach the
@@ -3472,9 +3522,10 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
      - one cycle from the head register, through the 128:1 mux of 7 bits
        that reads link[head] and the allocation grant, back into head
    * - release splice
-     - one cycle from the queue's read pointer, the tail register and the
-       reader's release register and the pool's register of the reader's page, through the oldest entry, into
-       link[tail], link[R] and the tail
+     - one cycle from the oldest chain register and its valid, the tail
+       register and the pool's register of the reader's page, through the
+       append select and the write decode, into link[tail], link[R] and the
+       tail
    * - page close and bank link
      - one cycle from the intake's close register or the bank's B3
        registers, through the queue's slot select, into a queue entry. A
@@ -3511,7 +3562,7 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        position, the selects into the plan position flops and the clock
        gates, and never the beat data
    * - empty flag
-     - one cycle from the head, the tail and the queue's read pointer,
+     - one cycle from the head, the tail and the oldest chain register,
        through link[head] and two 7-bit compares with the next tail, which
        the allocation grant selects between, into the pool's flag and across
        the die into each intake's no_page, and through one more gate into
@@ -3532,8 +3583,15 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
    * - grant limit
      - one cycle from the room seen beside the crossbar, the count of
        operations in B0 to B3 and the pool's close hold (all registers),
-       through the subtraction, the limit and the bank order, into the
-       grants and the B0 registers
+       through the subtraction and each bank's count of the requests ahead
+       of it, into the grants, the B0 valid and clock gate and the B0
+       address select. The operation data into B0 waits only for the LF
+       slot and the bank's round-robin
+   * - completion push
+     - one cycle from the B3 registers through the state table, the full
+       select and the per-channel select, across the die, into the queue's
+       entries and lists, and through the one-hot select of ten outcomes
+       into the current channel, its head copy and the turn count
    * - last word in to completion queue
      - 9 clk_core cycles without contention (all 9 budgeted, see above)
    * - west ports

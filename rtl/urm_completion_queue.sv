@@ -42,14 +42,14 @@ module urm_completion_queue
   logic [CHANNELS-1:0][COUNT_W-1:0] count;
   logic [CHANNELS-1:0][COUNT_W-1:0] count_next;
   logic [CHANNELS-1:0][INDEX_W-1:0] first_next;
-  logic [CHANNELS-1:0] holds_next;
   logic [INDEX_W-1:0] current_first;
+  logic [INDEX_W-1:0] current_first_next;
 
   logic [1:0] current;
   logic [7:0] served;
   logic [7:0] served_next;
+  logic [7:0] served_after_pop;
   logic [7:0] turn_length;
-  logic stay;
   logic found;
   logic [1:0] candidate;
   logic [1:0] current_next;
@@ -81,10 +81,9 @@ module urm_completion_queue
   // lists
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      push_to[c] = push_accept && (push_channel == 2'(c));
+      push_to[c] = push_valid[c] && spare_valid;
       pop_from[c] = pop_accept && (current == 2'(c));
       count_next[c] = count[c] + COUNT_W'(push_to[c]) - COUNT_W'(pop_from[c]);
-      holds_next[c] = (count_next[c] != '0);
       level[c] = count[c];
 
       // The link of a lone frame is being written in this cycle, so a push
@@ -114,7 +113,7 @@ module urm_completion_queue
       end
       first <= first_next;
       count <= count_next;
-      current_first <= first_next[current_next];
+      current_first <= current_first_next;
     end
   end
 
@@ -206,23 +205,79 @@ module urm_completion_queue
   assign head = entry[current_first];
   assign head_channel = current;
 
-  // turn bookkeeping
+  // Turn bookkeeping. The next channel, its head and the frames served in
+  // its turn are worked out from registers for every pair of pop (taken or
+  // not) and push (none, or to one channel), and the pop and the push only
+  // select among the ten at the end. The push comes from B3 across the die
+  // and the 9-cycle completion budget leaves no cycle to register it, while
+  // the pop comes late from the reader's frame logic.
+  logic [1:0][CHANNELS-1:0] kept;
+  logic [1:0][CHANNELS-1:0][INDEX_W-1:0] first_kept;
+  logic [1:0] fits;
+  logic [1:0][CHANNELS:0][1:0] outcome_channel;
+  logic [1:0][CHANNELS:0][INDEX_W-1:0] outcome_first;
+  logic [1:0][CHANNELS:0][7:0] outcome_served;
+  logic [CHANNELS-1:0] outcome_holds;
+  logic [CHANNELS-1:0] outcome_push;
+  logic popped;
+  logic outcome_select;
+
   always_comb begin
     turn_length = (weight[current] == '0) ? 8'd1 : weight[current];
-    served_next = served + 8'(pop_from[current]);
-    stay = holds_next[current] && (served_next < turn_length);
+    for (int taken = 0; taken < 2; taken++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        popped = (taken == 1) && (current == 2'(c));
+        kept[taken][c] = (count[c] != '0) && !((count[c] == COUNT_W'(1)) && popped);
+        first_kept[taken][c] = popped ? link[current_first] : first[c];
+      end
+      served_after_pop = served + 8'(taken);
+      fits[taken] = served_after_pop < turn_length;
 
-    // first channel after the current one that will hold a frame
-    found = 1'b0;
-    candidate = current;
-    for (int step = 1; step <= CHANNELS; step++) begin
-      if (!found && holds_next[2'(current + 2'(step))]) begin
-        found = 1'b1;
-        candidate = 2'(current + 2'(step));
+      // outcome 0 without a push, outcome 1 + c with a push to channel c
+      for (int outcome = 0; outcome <= CHANNELS; outcome++) begin
+        outcome_holds = kept[taken];
+        outcome_push = '0;
+        if (outcome > 0) begin
+          outcome_holds[outcome - 1] = 1'b1;
+          outcome_push[outcome - 1] = 1'b1;
+        end
+
+        // first channel after the current one that will hold a frame
+        found = 1'b0;
+        candidate = current;
+        for (int step = 1; step <= CHANNELS; step++) begin
+          if (!found && outcome_holds[2'(current + 2'(step))]) begin
+            found = 1'b1;
+            candidate = 2'(current + 2'(step));
+          end
+        end
+        outcome_served[taken][outcome] = '0;
+        if (outcome_holds[current] && fits[taken]) begin
+          candidate = current;
+          outcome_served[taken][outcome] = served_after_pop;
+        end
+
+        outcome_channel[taken][outcome] = candidate;
+        if (outcome_push[candidate] && !kept[taken][candidate]) begin
+          outcome_first[taken][outcome] = spare;
+        end else begin
+          outcome_first[taken][outcome] = first_kept[taken][candidate];
+        end
       end
     end
 
-    current_next = stay ? current : candidate;
+    // at most one push, so the outcomes are ORed under one-hot selects
+    current_next = '0;
+    current_first_next = '0;
+    served_next = '0;
+    for (int taken = 0; taken < 2; taken++) begin
+      for (int outcome = 0; outcome <= CHANNELS; outcome++) begin
+        outcome_select = (pop_accept == (taken == 1)) && ((outcome == 0) ? (push_to == '0) : push_to[outcome - 1]);
+        current_next = current_next | ({2{outcome_select}} & outcome_channel[taken][outcome]);
+        current_first_next = current_first_next | ({INDEX_W{outcome_select}} & outcome_first[taken][outcome]);
+        served_next = served_next | ({8{outcome_select}} & outcome_served[taken][outcome]);
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -231,11 +286,7 @@ module urm_completion_queue
       served <= '0;
     end else begin
       current <= current_next;
-      if (stay) begin
-        served <= served_next;
-      end else begin
-        served <= '0;
-      end
+      served <= served_next;
     end
   end
 

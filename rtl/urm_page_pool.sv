@@ -117,14 +117,44 @@ module urm_page_pool
     end
   end
 
-  // appends: the reader's page first, then the oldest chain
+  // The oldest chain is held in a register of its own and loaded with the
+  // next one as it is spliced, so that the splice into the link table starts
+  // from a flop instead of the queue's 16:1 read. Below two entries the next
+  // oldest can only be the first chain pushed in the cycle.
   release_t splice_chain;
+  release_t first_push;
+  release_t splice_chain_next;
+  logic [3:0] queue_second_pointer;
+
+  always_comb begin
+    first_push = '0;
+    for (int bank = BANKS - 1; bank >= 0; bank--) begin
+      if (bank_release_valid[bank]) begin
+        first_push = bank_release[bank];
+      end
+    end
+  end
+
+  assign queue_second_pointer = queue_read_pointer + 4'd1;
+  assign splice_chain_next = (queue_count >= 5'd2) ? queue[queue_second_pointer] : first_push;
+
+  // The queue holds a chain next cycle when two are left before the splice
+  // or a bank pushes one, so the splice's valid comes from a flop as well.
   logic splice_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      splice_chain <= '0;
+      splice_valid <= 1'b0;
+    end else begin
+      splice_chain <= splice_chain_next;
+      splice_valid <= (queue_count >= 5'd2) || (bank_release_valid != '0);
+    end
+  end
+
+  // appends: the reader's page first, then the oldest chain
   logic append_valid;
   logic [PAGE_W-1:0] append_first;
-
-  assign splice_chain = queue[queue_read_pointer];
-  assign splice_valid = queue_count != '0;
   assign append_valid = reader_valid || splice_valid;
   assign append_first = reader_valid ? reader_page : splice_chain.head;
 
@@ -531,6 +561,10 @@ module urm_page_pool
         else $error("tail append ahead of a queued link write");
       assert (!(reader_valid && splice_valid && link_waiting(reader_page)))
         else $error("reader page link ahead of a queued link write");
+      assert (splice_valid == (queue_count != '0))
+        else $error("splice valid out of step with the release queue");
+      assert (!splice_valid || splice_chain == queue[queue_read_pointer])
+        else $error("oldest chain register differs from the queue's oldest entry");
     end
   end
 
