@@ -183,7 +183,6 @@ module urm_intake
     logic [SLOT_WORDS-1:0] beyond_page;
     logic spare_valid;
     logic input_gap;
-    logic op_valid;
     logic [1:0] lane_pointer;
   } slot_state_t;
 
@@ -199,8 +198,9 @@ module urm_intake
     logic [LANES-1:0] lane_carried;
   } slot_decision_t;
 
-  // The cuts here still lack the pool's empty flag, which is applied after
-  // the call, and the request lacks the cut.
+  // The cuts here still lack the pool's empty flag, and the request lacks
+  // the cut and the wait for the op register. Both come late and are
+  // applied by finish_decision.
   function automatic slot_decision_t decide_slot(slot_state_t state);
     slot_decision_t result;
     logic no_last_before;
@@ -245,7 +245,7 @@ module urm_intake
     // With no page left the words that still fit are written and the rest
     // of the fragment is dropped. A cut at a fragment start or on a full
     // page writes nothing, so it takes effect without a slot.
-    result.request = result.word_ok[0] && !state.dropping && !spare_missing && (result.word_ok[3] || fragment_end || state.input_gap) && !(fragment_end && state.op_valid);
+    result.request = result.word_ok[0] && !state.dropping && !spare_missing && (result.word_ok[3] || fragment_end || state.input_gap);
     result.cut_in_slot = spare_missing && state.fragment_active && !state.beyond_page[0];
     result.cut_without_slot = spare_missing && !(state.fragment_active && !state.beyond_page[0]);
 
@@ -259,6 +259,17 @@ module urm_intake
       result.lane_valid[lane] = take[word_index] && !state.dropping;
       result.lane_carried[lane] = result.next_ok[word_index];
     end
+    return result;
+  endfunction
+
+  // A fragment end waits while the op register is full. A cut slot never
+  // takes its fragment's last word, so the wait leaves it alone.
+  function automatic slot_decision_t finish_decision(slot_decision_t formed, logic page_missing, logic op_waiting);
+    slot_decision_t result;
+    result = formed;
+    result.request = (formed.request && !((|formed.word_last) && op_waiting)) || (formed.cut_in_slot && page_missing);
+    result.cut_in_slot = formed.cut_in_slot && page_missing;
+    result.cut_without_slot = formed.cut_without_slot && page_missing;
     return result;
   endfunction
 
@@ -318,6 +329,17 @@ module urm_intake
   assign cross_now = crossing && !cut_slot;
   assign start_fragment = !fragment_active && (slot_taken || cut_now);
 
+  // The writer's grant comes back from across the gap late in the cycle, so
+  // every next state that the slot decision reads is formed for a slot held
+  // (outcome 0) and a slot taken (outcome 1), and the grant selects.
+  logic [1:0] outcome_taken;
+  logic [1:0] outcome_popping;
+  logic [1:0] outcome_done;
+
+  assign outcome_taken = {slot_request, 1'b0};
+  assign outcome_popping = outcome_taken | {2{drop_pop}};
+  assign outcome_done = outcome_popping & {2{taken_end}};
+
   // slot lanes and addresses
   logic [4:0] new_position;
 
@@ -356,16 +378,21 @@ module urm_intake
     end
   end
 
+  logic [1:0][SLOT_WORDS-1:0] outcome_beyond_page;
   logic [SLOT_WORDS-1:0] beyond_page_next;
 
   always_comb begin
-    beyond_page_next = beyond_page;
-    if (slot_taken) begin
-      beyond_page_next = (fragment_active && !cut_slot && !taken_end) ? beyond_after_slot : '0;
-    end else if (cut_now || fragment_done) begin
-      beyond_page_next = '0;
+    for (int outcome = 0; outcome < 2; outcome++) begin
+      outcome_beyond_page[outcome] = beyond_page;
+      if (outcome_taken[outcome]) begin
+        outcome_beyond_page[outcome] = (fragment_active && !cut_slot && !taken_end) ? beyond_after_slot : '0;
+      end else if (cut_now || outcome_done[outcome]) begin
+        outcome_beyond_page[outcome] = '0;
+      end
     end
   end
+
+  assign beyond_page_next = outcome_beyond_page[slot_grant];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -507,30 +534,39 @@ module urm_intake
     end
   end
 
+  logic [1:0] outcome_active;
+  logic [1:0] outcome_dropping;
+  logic [1:0][1:0] outcome_lane_pointer;
   logic fragment_active_next;
   logic dropping_next;
   logic [1:0] lane_pointer_next;
 
   always_comb begin
-    fragment_active_next = fragment_active;
-    if (slot_taken && carrying) begin
-      fragment_active_next = 1'b1;
-    end else if (fragment_done) begin
-      fragment_active_next = 1'b0;
-    end else if (start_fragment) begin
-      fragment_active_next = 1'b1;
-    end
-    dropping_next = dropping;
-    if (fragment_done) begin
-      dropping_next = 1'b0;
-    end else if (cut_now || (slot_taken && cut_slot)) begin
-      dropping_next = 1'b1;
-    end
-    lane_pointer_next = lane_pointer;
-    if (slot_taken) begin
-      lane_pointer_next = lane_pointer + 2'(take_count);
+    for (int outcome = 0; outcome < 2; outcome++) begin
+      outcome_active[outcome] = fragment_active;
+      if (outcome_taken[outcome] && carrying) begin
+        outcome_active[outcome] = 1'b1;
+      end else if (outcome_done[outcome]) begin
+        outcome_active[outcome] = 1'b0;
+      end else if (!fragment_active && (outcome_taken[outcome] || cut_now)) begin
+        outcome_active[outcome] = 1'b1;
+      end
+      outcome_dropping[outcome] = dropping;
+      if (outcome_done[outcome]) begin
+        outcome_dropping[outcome] = 1'b0;
+      end else if (cut_now || (outcome_taken[outcome] && cut_slot)) begin
+        outcome_dropping[outcome] = 1'b1;
+      end
+      outcome_lane_pointer[outcome] = lane_pointer;
+      if (outcome_taken[outcome]) begin
+        outcome_lane_pointer[outcome] = lane_pointer + 2'(take_count);
+      end
     end
   end
+
+  assign fragment_active_next = outcome_active[slot_grant];
+  assign dropping_next = outcome_dropping[slot_grant];
+  assign lane_pointer_next = outcome_lane_pointer[slot_grant];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -553,20 +589,16 @@ module urm_intake
   end
 
   // spare page
+  // The pool grants only an intake without a spare, so a granted page never
+  // meets a spare that is used.
   logic spare_used;
+  logic [1:0] outcome_spare_kept;
   logic spare_valid_next;
 
   assign spare_used = slot_taken && (!fragment_active || cross_now || carrying);
   assign alloc_request = !spare_valid;
-
-  always_comb begin
-    spare_valid_next = spare_valid;
-    if (alloc_grant) begin
-      spare_valid_next = 1'b1;
-    end else if (spare_used) begin
-      spare_valid_next = 1'b0;
-    end
-  end
+  assign outcome_spare_kept = {2{spare_valid}} & ~(outcome_taken & {2{!fragment_active || cross_now || carrying}});
+  assign spare_valid_next = alloc_grant || outcome_spare_kept[slot_grant];
 
   // The pool's empty flag comes from across the die. It is registered here
   // together with the spare, and it reaches the slot decision's register
@@ -814,60 +846,69 @@ module urm_intake
   end
 
   // Slot decision for the next cycle, from the state that this edge loads.
-  // The beat on the port arrives 5.8 ns into the cycle, so the decision is
-  // formed without a beat and for a beat with and without tlast, and the
-  // beat picks one of the three at the end.
-  logic [3:0] count_without_beat;
-  slot_state_t state_without_beat;
-  slot_state_t state_with_word;
-  slot_state_t state_with_last;
-  slot_decision_t decision_without_beat;
-  slot_decision_t decision_with_word;
-  slot_decision_t decision_with_last;
+  // Three inputs of that state come late, so the decision is formed for
+  // each of their values: the writer's grant (slot held or taken), the
+  // pool's grant of a spare page, and the beat on the port, which arrives
+  // 5.8 ns into the cycle (no beat, a beat without tlast, a beat with
+  // tlast). The grant, the beat and the page select in that order, and the
+  // pool's empty flag and the crossbar's op_ready enter last.
+  slot_state_t state_formed [2][2][3];
+  slot_decision_t decision_formed [2][2][3];
+  slot_decision_t decision_by_page [2];
   slot_decision_t decision_next;
-
-  assign count_without_beat = popping ? fifo_count - 4'(take_count) : fifo_count;
+  logic [1:0] beat_kind;
 
   always_comb begin
-    for (int j = 0; j < SLOT_WORDS; j++) begin
-      state_without_beat.last[j] = popping ? stored_after_pop[j].last : stored_kept[j].last;
-    end
-    state_without_beat.count = count_without_beat;
-    state_without_beat.fragment_active = fragment_active_next;
-    state_without_beat.dropping = dropping_next;
-    state_without_beat.beyond_page = beyond_page_next;
-    state_without_beat.spare_valid = spare_valid_next;
-    state_without_beat.input_gap = 1'b1;
-    state_without_beat.op_valid = op_valid_next;
-    state_without_beat.lane_pointer = lane_pointer_next;
+    for (int outcome = 0; outcome < 2; outcome++) begin
+      for (int page = 0; page < 2; page++) begin
+        slot_state_t base;
+        for (int j = 0; j < SLOT_WORDS; j++) begin
+          base.last[j] = outcome_popping[outcome] ? stored_after_pop[j].last : stored_kept[j].last;
+        end
+        base.count = outcome_popping[outcome] ? fifo_count - 4'(take_count) : fifo_count;
+        base.fragment_active = outcome_active[outcome];
+        base.dropping = outcome_dropping[outcome];
+        base.beyond_page = outcome_beyond_page[outcome];
+        base.spare_valid = (page == 1) || outcome_spare_kept[outcome];
+        base.input_gap = 1'b1;
+        base.lane_pointer = outcome_lane_pointer[outcome];
+        state_formed[outcome][page][0] = base;
 
-    state_with_word = state_without_beat;
-    state_with_word.count = count_without_beat + 4'd1;
-    state_with_word.input_gap = 1'b0;
-    state_with_last = state_with_word;
-    for (int j = 0; j < SLOT_WORDS; j++) begin
-      if (count_without_beat == 4'(j)) begin
-        state_with_word.last[j] = 1'b0;
-        state_with_last.last[j] = 1'b1;
+        base.count = base.count + 4'd1;
+        base.input_gap = 1'b0;
+        state_formed[outcome][page][1] = base;
+        state_formed[outcome][page][2] = base;
+        for (int j = 0; j < SLOT_WORDS; j++) begin
+          if (base.count == 4'(j + 1)) begin
+            state_formed[outcome][page][1].last[j] = 1'b0;
+            state_formed[outcome][page][2].last[j] = 1'b1;
+          end
+        end
+
+        for (int beat = 0; beat < 3; beat++) begin
+          decision_formed[outcome][page][beat] = decide_slot(state_formed[outcome][page][beat]);
+        end
       end
     end
-  end
 
-  assign decision_without_beat = decide_slot(state_without_beat);
-  assign decision_with_word = decide_slot(state_with_word);
-  assign decision_with_last = decide_slot(state_with_last);
-
-  always_comb begin
     if (!accept) begin
-      decision_next = decision_without_beat;
+      beat_kind = 2'd0;
     end else if (s_axis_tlast) begin
-      decision_next = decision_with_last;
+      beat_kind = 2'd2;
     end else begin
-      decision_next = decision_with_word;
+      beat_kind = 2'd1;
     end
-    decision_next.request = decision_next.request || (decision_next.cut_in_slot && no_page_next);
-    decision_next.cut_in_slot = decision_next.cut_in_slot && no_page_next;
-    decision_next.cut_without_slot = decision_next.cut_without_slot && no_page_next;
+    for (int page = 0; page < 2; page++) begin
+      decision_by_page[page] = decision_formed[slot_grant][page][beat_kind];
+    end
+
+    // op_ready is the latest of all, so both of its values are applied and
+    // it selects at the register.
+    if (op_ready) begin
+      decision_next = finish_decision(decision_by_page[alloc_grant], no_page_next, fragment_done);
+    end else begin
+      decision_next = finish_decision(decision_by_page[alloc_grant], no_page_next, fragment_done || op_valid);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -892,12 +933,8 @@ module urm_intake
     state_now.beyond_page = beyond_page;
     state_now.spare_valid = spare_valid;
     state_now.input_gap = input_gap;
-    state_now.op_valid = op_valid;
     state_now.lane_pointer = lane_pointer;
-    decision_check = decide_slot(state_now);
-    decision_check.request = decision_check.request || (decision_check.cut_in_slot && no_page);
-    decision_check.cut_in_slot = decision_check.cut_in_slot && no_page;
-    decision_check.cut_without_slot = decision_check.cut_without_slot && no_page;
+    decision_check = finish_decision(decide_slot(state_now), no_page, op_valid);
   end
 
   // invariants

@@ -133,13 +133,23 @@ module urm_page_pool
 
   assign counting = count_page != free_tail;
 
-  // The empty flag is registered from the next head and tail, so that it
-  // still equals head == tail while allocation and the intakes' cut decision
-  // start from a flop. Each intake registers it again with its spare.
+  // The head is also kept one-hot, so that its link is read through an
+  // AND-OR tree beside the table instead of a 128:1 mux whose select lines
+  // fan out to every entry. Allocation and the intakes' empty flag start
+  // from that read.
+  logic [PAGES-1:0] head_select;
+  logic [PAGE_W-1:0] head_link;
   logic [PAGE_W-1:0] free_head_next;
   logic [PAGE_W-1:0] free_tail_next;
 
-  assign free_head_next = alloc_taken ? link[free_head] : free_head;
+  always_comb begin
+    head_link = '0;
+    for (int page = 0; page < PAGES; page++) begin
+      head_link = head_link | (link[page] & {PAGE_W{head_select[page]}});
+    end
+  end
+
+  assign free_head_next = alloc_taken ? head_link : free_head;
 
   always_comb begin
     if (splice_valid) begin
@@ -151,14 +161,12 @@ module urm_page_pool
     end
   end
 
-  // Both outcomes of the allocation are compared with the next tail, and
-  // the grant selects between them at the end.
-  logic empty_after_alloc;
-  logic empty_without_alloc;
-
-  assign empty_after_alloc = link[free_head] == free_tail_next;
-  assign empty_without_alloc = free_head == free_tail_next;
-  assign pool_empty_next = alloc_taken ? empty_after_alloc : empty_without_alloc;
+  // The empty flag is registered from the next head and tail, so that it
+  // still equals head == tail while allocation and the intakes' cut decision
+  // start from a flop. Each intake registers it again with its spare. An
+  // append always leaves the list with a page to give, because the appended
+  // pages were outside it, so the flag needs no compare with the next tail.
+  assign pool_empty_next = !append_valid && (alloc_taken ? head_link == free_tail : pool_empty);
 
   // page close queue, pushed in channel order, one close written a cycle
   page_close_t close_queue [CLOSE_DEPTH];
@@ -387,6 +395,7 @@ module urm_page_pool
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_head <= '0;
+      head_select <= PAGES'(1);
       free_tail <= PAGE_W'(PAGES - 1);
       pool_empty <= 1'b0;
       free_count <= (PAGE_W + 1)'(PAGES - 1);
@@ -398,6 +407,9 @@ module urm_page_pool
       queue_count <= '0;
     end else begin
       free_head <= free_head_next;
+      if (alloc_taken) begin
+        head_select <= PAGES'(1) << head_link;
+      end
       free_tail <= free_tail_next;
       pool_empty <= pool_empty_next;
       if (alloc_taken) begin
@@ -517,6 +529,10 @@ module urm_page_pool
         else $error("allocation from an empty free list");
       assert (pool_empty == (free_head == free_tail))
         else $error("empty flag out of step with the free list");
+      assert (pool_empty_next == (free_head_next == free_tail_next))
+        else $error("next empty flag out of step with the next head and tail");
+      assert (head_select == PAGES'(1) << free_head)
+        else $error("one-hot head out of step with the head");
       assert (close_count_next <= 5'(CLOSE_BOUND))
         else $error("page close queue beyond its bound");
       assert (close_hold_next == (close_count_next >= 5'd2))

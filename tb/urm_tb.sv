@@ -1617,6 +1617,41 @@ module urm_tb;
       barrier(200);
     end
 
+    // Page waits at a crossing. Stalled frames hold all but about 20
+    // pages, then every channel sends long frames at full rate while the
+    // uplink takes half the beats. The reader frees a page about every eight
+    // cycles and the channels need one about every four, so the pool runs
+    // dry and refills page by page. A channel whose spare has not come back
+    // then meets its page crossing in a cycle with a page in the pool, and
+    // waits there for its spare instead of writing or being cut.
+    for (int episode = 0; episode < 8; episode++) begin
+      uplink_mode = UPLINK_STALLED;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        request_fixed(channel, 200 + channel, 2, {16'd0, 16'd0, 16'd320, 16'd480}, 1'b0);
+        request_fixed(channel, 300 + channel, 2, {16'd0, 16'd0, 16'd304, 16'd480}, 1'b0);
+      end
+      drain_requests();
+      while (!channels_idle()) begin
+        @(posedge core_clock);
+      end
+      core_cycles(20);
+      for (int frame = 0; frame < 4; frame++) begin
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          request_random(channel, 200 + channel + 100 * (frame % 2), 1200, 2000, 3, 1'b0, 1'b0);
+        end
+      end
+      core_cycles(1 + 3 * episode);
+      uplink_percent = 50;
+      uplink_mode = UPLINK_RANDOM;
+      drain_requests();
+      while (!channels_idle()) begin
+        @(posedge core_clock);
+      end
+      uplink_mode = UPLINK_READY;
+      uplink_percent = 100;
+      barrier(200);
+    end
+
     // recovery
     set_pace(PACE_RANDOM, 0, 80, 0);
     for (int frame = 0; frame < 6; frame++) begin
