@@ -215,17 +215,25 @@ current state gives, and the page writer sees each intake's request and
 lanes straight from flops. An assertion in the intake compares the register
 with the decision formed from the current state in every cycle.
 
-Three inputs of the next state come late, and each enters near the register.
-The writer's grant selects the state after the pop or the kept one, as it
-selects the window. The beat on the port arrives 5.8 ns into the cycle, so
-the decision is formed three times from the state without the beat (no beat,
-a beat without tlast, a beat with tlast), and the beat picks one of the
-three at the register. The pool's empty flag reaches only the request and
-the two cut flags, one gate beyond the one that loads no_page. When the
-spare is missing, the lanes leave out the words beyond the page whether or
-not the pool is empty, because without the spare a slot is offered only as
-a cut. So the lanes differ from the combinational ones only in cycles
-without a request, which the writer does not read.
+Five inputs of the next state come late, and each enters near the register.
+The writer's grant comes back across the gap between the intakes and the
+writer, so every next state that the decision reads is formed twice, for the
+slot held and for the slot taken, and the decision is formed from each. The
+pool's grant of a spare page also crosses the die, so each of these is
+formed with the new spare and with the spare that the intake keeps without
+it. The beat on the port arrives 5.8 ns into the cycle, so each is formed
+once more for no beat, a beat without tlast and a beat with tlast. That
+makes twelve copies of the decision. The writer's grant, the beat and the
+pool's grant select among them in that order. The pool's empty flag then
+reaches only the request and the two cut flags, one gate beyond the one that
+loads no_page. The crossbar's op_ready comes last of all. It changes only
+the request of a slot that ends a fragment, through the op register's next
+state, so the result is formed for both of its values and op_ready selects
+at the register. When the spare is
+missing, the lanes leave out the words beyond the page whether or not the
+pool is empty, because without the spare a slot is offered only as a cut.
+So the lanes differ from the combinational ones only in cycles without a
+request, which the writer does not read.
 
 For example, channel 0 holds three words of a fragment, and its fourth beat
 is on the port in cycle n - 1 and accepted at edge n. At edge n the register
@@ -549,12 +557,25 @@ the list is empty when head equals tail. Without the anchor, an intake could
 pop the last page while a release appends behind it, writing a link in a
 page the intake now owns.
 
-The empty flag is registered. The pool compares the head and tail that it
-is about to load, so the flag equals head = tail in every cycle, but
-allocation and the intakes start from a flop. Each intake registers the
-next flag again together with its next spare state, as no_page (no spare
-and the list empty), and its cut decision and slot request start from that
-flop. Nothing seen at the ports changes.
+The empty flag is registered. The pool forms the flag for the head and
+tail that it is about to load, so the flag equals head = tail in every
+cycle, but allocation and the intakes start from a flop. Each intake
+registers the next flag again together with its next spare state, as
+no_page (no spare and the list empty), and its cut decision and slot
+request start from that flop. Nothing seen at the ports changes.
+
+The next flag needs no compare with the next tail. An append brings pages
+from outside the list, so after it the list always has a page to give,
+whatever the allocation does. Without an append the tail stays, and the
+list runs empty exactly when an allocation takes the head while link[head]
+is the tail. So the next flag is set when no append comes and either the
+list is empty and nothing is allocated, or an allocation meets link[head] =
+tail. The head is also held one-hot beside its binary copy, and link[head]
+is read through an AND-OR tree of the table's entries, so that no select
+line has to fan out to all 128 entries. Allocation takes its next head from
+the same read. For example, with pages 5 and 9 in the list (head 5, tail 9)
+an allocation of page 5 with no release in that cycle reads link[5] = 9,
+which equals the tail, so the flag is set and page 9 stays as the anchor.
 
 Allocation gives one page a cycle, by round-robin among the intakes that
 ask, and sets head to link[head]. Pages come back at the tail, up to two
@@ -2846,6 +2867,105 @@ drives the head rows, beside the queue heads whose path from it had
 0.607 ns of slack in route-13, so that is the path to watch in the next
 layout run, which has not been made.
 
+The pool's one-hot head and the intakes' decisions formed for both grants
+(see Page pool and free list, Write slots and the page writer, and design
+review row AB) answer route-14's placement of commit 1d4127e, timed at the
+slow corner with ideal clocks and placement parasitics before any timing
+repair. There the pool's head register reached an intake's slot request
+with -1.814 ns of slack, and cut_slot, cut_now and no_page with -1.556,
+-1.186 and -0.713 ns. Of the worst path's 13.97 ns, 3.95 ns went to the
+buffers that fan the head's seven bits out to the select lines of the 128:1
+link mux, 3.3 ns to the mux itself, 1.4 ns to the compare with the next
+tail and 2.9 ns to the wire from the pool into channel 0's intake. The loop
+from a slot request through the writer's grant into the slot decision
+missed by 1.452 ns at 29 endpoints. Its 39 cells lie in an area of 120 by
+290 um, so the loop was logic, because the grant chose the next state and
+the whole decision followed. The path from an op register through the
+crossbar's op_ready into a slot request missed by 0.129 ns. Route-15's
+placement of the same RTL as commit 70539c8 (its synthesised netlist is the
+same file) moved the pool, so the head reaches a slot request with -0.436 ns
+there, while the grant loop misses by 2.217 ns and the op path by 2.329 ns.
+On that path op_valid_next is formed at 13.31 ns, after the crossbar's
+arbitration and 970 um of wire back to the intake, and the intake added
+0.80 ns after it. Nothing seen at the ports changes, and every bench run
+gave the same log as before, cycle for cycle, until test=exhaust gained the
+episode below. The same timing setup as above, on make synth's netlists of
+commits 70539c8 (before) and 55e6663 (after), gives the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - Before
+     - After
+   * - pool head into a slot request
+     - 22 cells, 6.74 ns
+     - 18 cells, 6.09 ns (one-hot head)
+   * - pool head into cut_slot, cut_now and no_page
+     - 6.61, 6.36 and 6.15 ns
+     - 5.67, 5.74 and 5.31 ns
+   * - slot request through the writer's grant into the slot decision
+     - 39 cells, 8.57 ns
+     - 21 cells, 7.12 ns
+   * - pool's round-robin register through its grant into the slot
+       decision
+     - 30 cells, 7.29 ns
+     - 20 cells, 5.86 ns
+   * - op register through op_ready into a slot request
+     - 40 cells, 8.06 ns
+     - 42 cells, 8.11 ns
+   * - channel ports into the slot decision (input delay included)
+     - 7 cells, 8.05 ns
+     - 8 cells, 9.22 ns
+   * - free-list pop
+     - 15 cells, 5.09 ns
+     - 16 cells, 5.48 ns (one-hot head)
+   * - synthesised netlist
+     - 87,070 cells, 722,674 um2
+     - 89,926 cells, 738,112 um2
+
+Without wires the pool's paths gain little, because the synthesised netlist
+gives the head's select lines no fan-out cost, and that is where route-14
+lost its time. In the placement the one-hot head drives seven gates beside
+each link entry. The crossbar's own logic ahead of op_ready is as long as
+before, and without wires ABC merges the select by op_ready into the last
+gates of the request, so the synthesised path gains nothing there. In
+route-15 op_valid_next arrived last by far and passed five gates to the
+register, and the RTL now applies op_ready in the last select. The ports
+lose 1.17 ns into the slot decision, because the beat's select now fans out
+to four copies and the pool's grant and op_ready select after it.
+Route-14's placement had 1.590 ns of slack on that path and route-15's
+1.953 ns. In the synthesis that keeps the hierarchy the four intakes grow
+from 17,548 cells and 130,585 um2 to 20,518 cells and 145,143 um2, and the
+pool from 24,530 cells and 164,026 um2 to 24,607 cells and 167,025 um2. A
+synthesis of this change without the pool's grant split and the op_ready
+select gave 88,761 cells and 732,595 um2 on the flat netlist. The bench
+gives the same figures as before: 28 cycles to the first tready low in
+test=peak, 20 cycles from the last beat in to the first beat out in
+test=latency, and 8,038 Mb/s on the uplink in test=workload. The layout has not been run on this RTL.
+
+The mutants of this change showed that no bench run made an intake wait for
+its spare at a page crossing while the pool held a page, so a request that
+took the cut without the empty flag on channel 3 went unnoticed. Such a slot
+writes the words on the current page, pops the rest, and moves onto a stale
+spare. test=exhaust now ends its dry-pool part with eight episodes in which
+stalled frames hold all but about 20 pages and then every channel sends long
+frames at full rate while the uplink takes half the beats. The reader then
+frees a page about every eight cycles while the channels need one about
+every four, so the pool refills page by page. Display lines on a copy of the
+intake, counted outside the flow (seed 1), show channels 0 to 3 waiting at a
+crossing 1, 3, 4 and 3 times, and the same copy with the cut request
+forced on channel 3 (after the op_ready select) fails on a payload compare.
+The run grows from 8,499 to 28,743 cycles. The mutant that make function
+draws still survives, however (survivor 30 of commit 55e6663). The RTL
+forms the request twice, once for each value of op_ready, and the drawn
+mutant most likely changes only one copy, a case the episode does not
+reach. A second survivor in the control draw inverts the cut or fragment
+end term of the page room for a held slot (survivor 108). The same term was
+proved to change no output in a run before the op_ready select, so this may
+be a proof that ran out of time. Both stand as misses.
+
 SRAM columns
 ------------
 
@@ -2977,7 +3097,8 @@ the slice gives 4,044 cells of 44,575 um2. With that row the units add up to
    * - page pool (128 pages, link table with ten write ports, free list,
        release queue)
      - 150,521
-   * - four intakes (130,630 after the seventh change under RTL freeze)
+   * - four intakes (130,630 after the seventh change under RTL freeze,
+       145,143 with decisions formed for both grants)
      - 108,547
    * - uplink reader (246,554 with the first free walker and rings of 32,
        synthesised alone)
@@ -3003,7 +3124,8 @@ queues, 19,091 um2 (10.4%) less. Its flops grew by 421 (the close queue's
 pointers) and 10,535 um2,
 while its logic outside the flops shrank from 134,278 to 104,331 um2, by
 22%. The flow's flat netlist went from 88,383 cells and 698,700 um2 to
-81,881 cells and 676,031 um2.
+81,881 cells and 676,031 um2. The one-hot head takes the pool from 24,530
+cells and 164,026 um2 on commit 70539c8 to 24,607 cells and 167,025 um2.
 
 The same synthesis gives the width of every bus between units, counted in
 bits from driver to load. Those over 30 bits are listed. The widest buses
@@ -3452,8 +3574,9 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        registers, through the state table, the 3:1 forward mux, the 13-bit
        add and the length compare, back into the B3 registers
    * - free-list pop
-     - one cycle from the head register, through the 128:1 mux of 7 bits
-       that reads link[head] and the allocation grant, back into head
+     - one cycle from the one-hot head, through the AND-OR read of
+       link[head] and the allocation grant, back into head and the one-hot
+       head through a 7 to 128 decode
    * - release splice
      - one cycle from the queue's read pointer, the tail register and the
        reader's release register and the pool's register of the reader's page, through the oldest entry, into
@@ -3490,21 +3613,22 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        FIFO, drives only the queue heads, the head rows, the builder's
        position and the clock gates, and never the beat data
    * - empty flag
-     - one cycle from the head, the tail and the queue's read pointer,
-       through link[head] and two 7-bit compares with the next tail, which
-       the allocation grant selects between, into the pool's flag and across
-       the die into each intake's no_page, and through one more gate into
-       its slot decision register
+     - one cycle from the one-hot head and the tail, through the AND-OR
+       read of link[head] and one 7-bit compare with the tail, which the
+       allocation grant and the appends gate, into the pool's flag and
+       across the die into each intake's no_page, and through one more gate
+       into its slot decision register
    * - write slot
      - one cycle from the intake's slot decision register (request and
        lanes) through the writer's grant and the lane merge into the merge
        registers. The words and addresses come from the FIFO entries and the
        page registers through the lane rotation only
    * - slot decision
-     - one cycle from the slot decision register through the writer's grant
-       and back, the pop, the next FIFO count and window, and the decision
-       itself, into the slot decision register. The grant only selects
-       between two states that are formed before it arrives
+     - one cycle from the slot decision register and the state registers,
+       through the pop, the next FIFO count and window, and the decision
+       itself, into the slot decision register. The writer's grant, the
+       pool's grant and op_ready arrive from across the die and only select
+       among decisions formed before them
    * - write port
      - one cycle from the merge registers, a wire across the die, into the
        port registers beside the page column
@@ -3520,7 +3644,8 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        6.67 ns inside. Inputs go straight into the intake FIFO, into its
        head window through the keep check and byte count and one 2:1 mux,
        and into its slot decision register through a 3:1 select of
-       decisions formed without the beat. sN_axis_tready comes from a flop.
+       decisions formed without the beat, then the pool's grant, which
+       selects between two of them. sN_axis_tready comes from a flop.
    * - east ports
      - 6.4 ns against clk_up, leaving 12.8 - 6.4 - 0.38 = 6.0 ns inside. The
        outputs come straight from the port registers. m_axis_tready meets
