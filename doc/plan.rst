@@ -3026,6 +3026,16 @@ end term of the page room for a held slot (survivor 108). The same term was
 proved to change no output in a run before the op_ready select, so this may
 be a proof that ran out of time. Both stand as misses.
 
+Two more survivors of make function on the present RTL lie outside the
+intake, and both stand as misses. In the uplink's output slice,
+``'!abort_due' stuck at 1`` in the entry on offer differs only when an abort
+is due while the link is up and the holding register is empty, a state
+that we could not reach by working through the handshake, so no test was
+written for it. In the reader, the beat register losing its reset
+(reported on ``u_async_fifo.write_beat``) is read only behind the reset
+valid flag and is loaded again with every beat sent, so no port shows it.
+The command's proof replaced neither.
+
 SRAM columns
 ------------
 

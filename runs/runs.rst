@@ -420,3 +420,53 @@ the detailed router's markers. Cell area includes taps.
      -
      - 698,700 at synthesis (88,375 cells)
      - 18-tree-5.rst
+   * - route-14, placement
+     - 1d4127e
+     - make signoff from an empty build folder; placement repair, ideal clocks
+     - -2.060
+     - -89.0
+     -
+     -
+     -
+     - 691,348 at synthesis (83,465 cells)
+     - 17-route-14.rst
+   * - route-14, tree and its repair
+     - 1d4127e
+     - tree-4's tree on route-14's placement, the repair after it
+     - -0.262
+     - -0.7
+     - 0.047
+     -
+     -
+     - 691,348 at synthesis (83,465 cells)
+     - 17-route-14.rst
+   * - route-14, global route
+     - 1d4127e
+     - the repair against the global routes and the shift balance; the clock report at ss fails (latest sink 3.589 ns, skew 0.848 ns) and passes at ff
+     - -0.194
+     - -1.5
+     - 0.093
+     - 0
+     -
+     - 691,348 at synthesis (83,465 cells)
+     - 17-route-14.rst
+   * - route-14, detailed routing
+     - 1d4127e
+     - ROUTE14_DRT_STAGE
+     -
+     -
+     -
+     -
+     - ROUTE14_DRT_MARKERS
+     - 691,348 at synthesis (83,465 cells)
+     - 17-route-14.rst
+   * - place-15
+     - 70539c8
+     - placement only (make reports) with the beat builder split and the first free walker; stopped before the tree to give route-14's router the cores
+     - -4.532
+     - -456.2
+     -
+     -
+     -
+     - 722,674 at synthesis (87,070 cells)
+     - 17-route-14.rst

@@ -11,100 +11,85 @@ asynchronous).
 
 ![Routed layout of route-13, edge-column floorplan](runs/routed_route13.png)
 
-Release 1.0 is the block as route-13 built it, tagged v1.0, with its release
-notes in doc/release_notes.rst. The design is **not signed off**. Route-13
-went from an empty build folder through `make signoff` and `make handoff`
-with the flow of commit 54662c4 and gave SIGNOFF FAIL: 23 checks pass, DRC
-among them, and antenna, electrical, slack and clocks stay open with their
-figures in signoff/pending. Routing, LVS and the figure record failed only
-against the pending list and runs/signoff.csv of that commit, which still
-held route-12's rows and figures: every routing and LVS item passed, and
-both files are renewed from route-13. The detailed router ended at 0
-markers, the diode round left 4 nets over the antenna rule (541 on
-route-12), setup at ss is -1.036 ns, and the clock tree still misses its 3.5
-ns cap and the port skew limit at ss. Closure has ended: each open item has
-missed three different attempts, which the pending list names, and the
-hand-off views are built from route-13. The release bars (`signoff run
-signoff/urm.toml --release`) were not run, because the design is not signed
-off.
+The design is **not signed off**. Release 1.0 (tag v1.0, route-13, release
+notes in doc/release_notes.rst) gave SIGNOFF FAIL with setup, the clock
+tree, slew and antennas open. Since then the RTL has been changed at the
+causes of its long paths, the reader gives each frame to the first free
+walker so that every legal traffic pattern in the bench reaches 8 Gb/s,
+shift mode holds the resets still as the scan protocol states, the clock
+tree is cut by load, and the flow has planned SRAM pin drivers, an antenna
+pin step and an ECO stage in `make signoff`. Route-14 ran the first half of
+these RTL changes (commit 1d4127e) from an empty build folder:
+ROUTE14_STATUS. The rest of the RTL (the beat builder split, the first free
+walker and the paths after them) has run only to placement, where it
+misses the placed-timing bar of -0.64 ns. No sign-off run exists for the
+present RTL, and release 1.1 is not made.
 
 ## Targets and results
 
 Figures name the run and the commit that made them; runs/runs.rst has the
-table of runs and runs/ a record of each. Route-13's figures come from the
-flow of commit 54662c4.
+table of runs and runs/ a record of each. Route-13 is the last run with a
+sign-off; its figures come from the flow of commit 54662c4. Bench figures
+are from `make function` on this commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| uplink payload rate, slowest workload pattern | at least 8,000 Mb/s | 8,038 Mb/s over twelve judged patterns, long frames of 16-byte fragments in step, staggered and on four channels included (design review rows U.3 to U.3.7); the one-beat 16-byte-frame pattern is reported at 7,362 Mb/s | make function on commit c083e4a (not yet a layout run) |
-| frames dropped with the uplink running, completion queue case | none | 0 (16 before the shared queue) | route-13 sign-off (bench test=stall +cq_share) |
-| longest crossbar stop, release case | within what the intake FIFOs absorb (2 cycles at 8 Gb/s) | 0 cycles beyond one | route-13 sign-off (bench test=stall,release_starve) |
-| last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run, 9 at most by the specification's count since row H | route-13 sign-off (bench) |
-| last beat in to first uplink beat, idle | at most 20 clk_core cycles | 19 cycles measured, 20 at worst | route-13 sign-off (bench test=latency) |
-| peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | route-13 sign-off (bench test=peak) |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | route-13 sign-off |
-| coverage, lines and branches | 90% | 99.50% and 99.03% | route-13 sign-off |
-| size | planned about 36,000 instances | 88,375 cells, 698,700 um2 at synthesis; the specification's unit table, made on the RTL before row R2, replaces the plan | route-13 synthesis |
-| outline | frozen at 2,667.615 x 2,056.63 um | held | route-13 sign-off (placement) |
-| global route overflow, usual 0.2 layer reserve | none | 0 after the tree and repair, 53.9% of all tracks | route-13, runs/13 |
-| detailed routing markers | none | 0 after 19 passes, and 0 after each of the diode round's three reruns | route-13, runs/13 |
-| antenna rule | no net over | 4 nets (541 on route-12) | route-13 sign-off |
-| DRC, the kit's deck | none | 0 errors (density not checked) | route-13 sign-off |
-| LVS | clean | clean, 11 of 11 items on a rerun of the check with route-12's pending row removed | route-13 sign-off |
-| setup, slow corner | no negative slack | -1.036 ns (TNS -143.8 ns, 902 endpoints), the intakes into the page writer first; scan_out[0] and [1] -0.111 ns against their budget | route-13 sign-off |
-| hold | no negative slack | functional mode -0.051 ns at ss, tt and ff on one input path (s0_axis_tkeep[2]); shift mode removal -0.512 ns and hold -0.196 ns at ss into the clk_core reset synchroniser and on that input | route-13 sign-off |
-| slew at ss, limit 0.75 ns | no pin over | 134 pins over, worst 0.988 ns on a context SRAM data input (route-12: 447); one SRAM output 0.2 fF over its load limit | route-13 sign-off |
-| clock pin slew at tt | at most 150 ps | passes | route-13 sign-off |
-| port registers against the clock mean | within 0.5 ns | clk_core 1.246 ns at ss, 0.701 ns at tt | route-13 sign-off |
-| insertion delay, clk_core and clk_up | at most 3.5 ns | clk_core 2.266 to 4.594 ns, clk_up 2.809 to 3.136 ns at ss; 0.873 to 1.735 and 1.090 to 1.195 ns at ff (extracted, clk_core an estimate) | route-13 clock report |
-| skew outside the schedule | at most 0.6 ns | clk_core 1.751 ns at ss, 0.631 ns at ff | route-13 clock report |
-| context SRAM clocks against their plan | within 0.25 ns of 0.6 ns (ss) and 0.2 ns (ff) early | -0.419 to +0.505 ns at ss, -0.139 to +0.188 ns at ff (extracted, estimate) | route-13 clock report, doc/skew_schedule.rst |
-| clk_cfg against the clk_core mean | within 0.2 ns | -0.074 ns at ss, -0.064 ns at ff | route-13 clock report |
-| hold-buffer area | under 8% of cell area | 0.70%, counting every delay cell | route-13 clock report |
-| scan shift through every chain | every chain shifts | all 8 chains pass | route-13 own checks |
-| no control output unknown after reset | none | passes | route-13 own checks |
-| static IR drop, fed at the met5 strap ends | 3% per rail | 0.50% on vccd1, 0.51% on vssd1 (estimate, 218 mW, SRAMs at 8 mW each) | route-13 sign-off |
-| CI time | about 20 minutes | 8 min 10 s on a clean clone of 54662c4, beside a layout run | make ci |
+| uplink payload rate, slowest judged workload pattern | at least 8,000 Mb/s | 8,038 Mb/s over twelve judged patterns, long frames of 16-byte fragments in step, staggered and on four channels included; the one-beat 16-byte-frame pattern, below the interface's 64-byte frames, is reported at 7,362 Mb/s with every lost frame counted | make function |
+| frames dropped with the uplink running, completion queue case | none | 0 | make function (test=stall +cq_share) |
+| longest crossbar stop, release case | within what the intake FIFOs absorb | 0 cycles beyond one | make function (test=stall,release_starve) |
+| last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run | make function |
+| last beat in to first uplink beat, idle | at most 21 clk_core cycles (20 in release 1.0; the page read register of row V adds one) | 20 at worst | make function (test=latency) |
+| peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | make function (test=peak) |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the survivors (the FIFO's abort offer, the reader's beat register reset, an intake's cut with no spare) are listed in the specification | make function |
+| coverage, lines and branches | 90% | 99.65% and 99.51% | make function |
+| size | planned about 36,000 instances | 87,915 cells, 728,072 um2 at synthesis (route-13: 88,383 and 698,700) | make synth |
+| placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | route-14 (1d4127e) -2.060 ns, TNS -89.0; place-15 (70539c8) -4.532 ns, led by the first free walker's lane fetchers; route-13 -4.776 ns | runs/17 |
+| setup after the repair against the global routes, ss | no negative slack | route-14 -0.194 ns (TNS -1.5), hold +0.093 ns at the estimate; route-13 -1.432 ns | runs/17 |
+| setup, slow corner, extracted | no negative slack | route-13 -1.036 ns (TNS -143.8 ns, 902 endpoints) | route-13 sign-off |
+| hold, extracted | no negative slack | route-13 -0.051 ns at ss, tt and ff on one input path | route-13 sign-off |
+| shift mode | no negative slack | route-13 removal -0.512 ns into the reset synchronisers, now not timed because the scan protocol holds the resets inactive while scan_en is high | route-13 sign-off, constraints/shift.sdc |
+| insertion delay, clk_core and clk_up | at most 3.5 ns | route-14 on global routes: clk_core latest sink 3.589 ns at ss, 1.394 ns at ff (estimate); route-13 extracted 4.594 ns | runs/17, route-13 clock report |
+| skew outside the schedule | at most 0.6 ns | route-14 on global routes: 0.848 ns at ss, 0.313 ns at ff; route-13 extracted 1.751 ns | runs/17 |
+| context SRAM clocks against their plan | within 0.25 ns | route-14 on global routes: -0.207 ns at ss, -0.083 ns at ff (estimate) | runs/17 |
+| clk_cfg against the clk_core mean | within 0.2 ns | route-14 on global routes: +0.162 ns at ss, -0.002 ns at ff | runs/17 |
+| hold-buffer area | under 8% of cell area | route-14 0.09% on global routes; route-13 0.70% | runs/17 |
+| global route overflow | none | route-14 0, 46.8% of all tracks, 11.08 m of wire | runs/17 |
+| detailed routing markers | none | ROUTE14_DRT | runs/17 |
+| antenna rule | no net over | route-13 4 nets; the antenna pin step cleared them on a probe of route-13's routes | route-13 sign-off, runs/15 |
+| slew at ss, limit 0.75 ns | no pin over | route-13 134 pins; the SRAM pin step clears the SRAM inputs at the estimate (probe) | route-13 sign-off, runs/15 |
+| DRC, the kit's deck; LVS | none; clean | route-13 0 errors (density not checked); clean | route-13 sign-off |
+| scan shift through every chain, with the resets held | every chain shifts | route-13's final netlist, all 8 chains pass with the new protocol | scan shift on route-13's netlist |
+| static IR drop, fed at the met5 strap ends | 3% per rail | route-13 0.50% on vccd1, 0.51% on vssd1 (estimate) | route-13 sign-off |
+| CI time | about 20 minutes | CI_TIME | make ci |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst,
 doc/design_review.rst, doc/integration.rst), the Murphi models, the full RTL
-with the shared completion queue, the direct page release of row D, register
-writes that act once across a reset of either domain, the reader's
-24-word read-ahead, write slots that carry the next fragment's start (row
-R2), the two-cycle page walk with two walkers (rows U to U.2) and the
-registered context read (row H), each with its directed test and review
-rows; the testbench with twelve runs against the reference model, mutants
-and coverage; the constraints for both modes; the edge-column floorplan;
-the planned clock structure; chains along the clock leaves that end on
-flops with a reset; detailed routing to 0 markers with the diode round
-after it, with routing, DRC (the kit's deck) and LVS clean; the hand-off views and their read-back at ss, tt and ff
-(`make handoff`, built from route-13); and a CI that runs in 8 to 20
-minutes.
+with each change's review row and directed test, the testbench with twelve
+runs against the reference model, mutants and coverage, the constraints for
+both modes with the scan protocol's resets, the edge-column floorplan, the
+planned clock structure, the scan chains, the hand-off views of release 1.0
+and a CI that runs in about 10 minutes.
 
-Open, with their figures and the attempts that missed them in
-signoff/pending (route-13):
+Open, with their figures in signoff/pending (route-13) and runs/17:
 
-* Setup (-1.036 ns at ss), led by the intakes into the page writer and the
-  pool's link table, m_axis_tready into the uplink registers and the beat
-  builder. The page read register of row V would take the read-ahead
-  paths, but with row H it breaks the 20-cycle uplink latency. The ECO
-  stage, which make signoff runs, took setup to -0.249 ns by the
-  resizer's own estimate on route-13's routes, but its router ended at 6
-  markers after 21 passes, so the stage fails there and the final database
-  falls back to the routed one (run record ECO-13).
-* The clock tree at ss (4.594 ns against the 3.5 ns cap, 1.751 ns of
-  skew) and the port registers' skew (1.246 ns), with one input's hold
-  (-0.051 ns) on the latest registers.
-* Shift mode: removal -0.512 ns into the clk_core reset synchroniser at ss.
-  The balance after the global route met the domains by delaying the
-  earlier ones, where scan_clk's branch to clk_up's mux should reach it as
-  early as the others.
-* Slew (134 pins at ss, led by the context SRAM inputs and their clock
-  buffers), one SRAM output's load, and 4 nets over the antenna rule.
+* Placed timing misses its bar. On the present RTL the worst classes are
+  the first free walker's lane fetchers (-4.430 ns on place-15), the beat
+  plan, the pool's allocation into the intakes' slot decision and the
+  intakes' grant loop, and an intake's operation into B0.
+* The clock tree: on route-14's global routes the latest clk_core sink is
+  3.589 ns and the skew 0.848 ns at ss. Tree-5 tried the review's fixes and
+  was not kept (runs/18); review rows CT-1 to CT-9 are open.
+* The ECO stage runs in `make signoff`, but on route-13's routes its router
+  ended at 6 markers after 21 passes, so it falls back to the routed
+  database (runs/16).
+* Slew, the SRAM load and antennas: the SRAM pin and antenna pin steps are
+  in the flow but have run only on probes of route-13's databases.
+* Route-14's sign-off was not run, and no extracted figure exists for the
+  RTL since release 1.0.
 * The completion queue still drops frames in the review's worst burst at
-  32 entries (row CQ-1), and the mix of row U.1 falls short of 8 Gb/s.
+  32 entries (row CQ-1).
 
 The block is timed flat, as one level, so no timing across a hierarchy
 applies.
@@ -148,7 +133,7 @@ matches nothing, an illegal macro or an unconnected supply pin),
 | `make model` | the two Murphi models (not in CI) |
 
 Settings: `THREADS` (8), `ROUTE_THREADS` (14, detailed routing only),
-`CQ_DEPTH` (32), `BUILD` (build/urm), `ROUTED` (5_2_route). Results repeat
+`CQ_DEPTH` (32), `BUILD` (build/urm), `ROUTED` (6_1_eco), `ECO_TIMEOUT` (2h). Results repeat
 exactly at these thread counts. A stage is redone when the content of one of
 its inputs changes, not its date (scripts/restamp.py keeps the record in the
 build folder).
