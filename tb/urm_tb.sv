@@ -1460,6 +1460,23 @@ module urm_tb;
 
   `include "urm_tb_cq_share.svh"
 
+  // Queues the frames of every channel behind a hold, then lets all channels
+  // start in the same cycle and watches tready through the burst.
+  task automatic aligned_burst(input int frames, input int count, input logic [3:0][15:0] sizes);
+    channel_hold = '1;
+    for (int index = 0; index < frames; index++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        request_fixed(channel, (index % 2 == 0 ? 32 : 64) + channel, count, sizes, 1'b1);
+      end
+    end
+    drain_requests();
+    @(posedge core_clock);
+    burst_start_cycle = core_cycle + 1;
+    first_stall_cycle = -1;
+    channel_hold = '0;
+    barrier(200);
+  endtask
+
   task automatic test_peak();
     int frames;
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -1471,18 +1488,7 @@ module urm_tb;
     // 65-byte frames at line rate: 17 words and an 8-byte XGEM header (two beat times)
     set_pace(PACE_FULL, 0, 100, 2);
     frames = 110;
-    channel_hold = '1;
-    for (int index = 0; index < frames; index++) begin
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        request_fixed(channel, (index % 2 == 0 ? 32 : 64) + channel, 1, {16'd0, 16'd0, 16'd0, 16'd65}, 1'b1);
-      end
-    end
-    drain_requests();
-    @(posedge core_clock);
-    burst_start_cycle = core_cycle + 1;
-    first_stall_cycle = -1;
-    channel_hold = '0;
-    barrier(200);
+    aligned_burst(frames, 1, {16'd0, 16'd0, 16'd0, 16'd65});
     if (first_stall_cycle < 0) begin
       $display("tready stayed high for the whole burst of %0d frames per channel", frames);
       $display("FIGURE peak_burst_cycles %0d", 19 * frames);
@@ -1501,18 +1507,7 @@ module urm_tb;
     // stays high. A slot that carried a word less would need a cycle more.
     set_pace(PACE_FULL, 0, 100, 0);
     frames = 40;
-    channel_hold = '1;
-    for (int index = 0; index < frames; index++) begin
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        request_fixed(channel, (index % 2 == 0 ? 32 : 64) + channel, 4, {16'd20, 16'd20, 16'd20, 16'd20}, 1'b1);
-      end
-    end
-    drain_requests();
-    @(posedge core_clock);
-    burst_start_cycle = core_cycle + 1;
-    first_stall_cycle = -1;
-    channel_hold = '0;
-    barrier(200);
+    aligned_burst(frames, 4, {16'd20, 16'd20, 16'd20, 16'd20});
     if (first_stall_cycle >= 0) begin
       fail($sformatf("tready fell on channel %0d %0d cycles into the burst of in-step 20-byte fragments",
                      first_stall_channel, first_stall_cycle - burst_start_cycle));
