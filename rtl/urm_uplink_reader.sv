@@ -106,6 +106,7 @@ module urm_uplink_reader
   logic [LANES-1:0][RINGS-1:0][DESCRIPTOR_W-1:0] descriptor_lane;
   logic [RINGS-1:0][DESCRIPTOR_W-1:0] descriptor_held;
   logic [RINGS-1:0] descriptor_room;
+  descriptor_t walk_descriptor;
   logic [LANES-1:0] lane_ring;
   logic [LANES-1:0] lane_ring_known;
   logic [LANES-1:0][FRAME_W-1:0] lane_frame;
@@ -222,6 +223,7 @@ module urm_uplink_reader
   end
 
   assign walk_page_next = walk_last_page ? page_if_last : page_if_more;
+  assign walk_descriptor = {walk_last_page, meta_q_page, meta_q.start_lane, meta_q.last_word};
 
   // The walk page selects in the pool's 128-entry page tables, and as one
   // register it needed a deep buffer tree. Each copy drives one slice of the
@@ -261,7 +263,7 @@ module urm_uplink_reader
       end
     end else begin
       if (walk_step) begin
-        descriptor[turn][descriptor_write[turn][DESCRIPTOR_W-2:0]] <= {walk_last_page, meta_q_page, meta_q.start_lane, meta_q.last_word};
+        descriptor[turn][descriptor_write[turn][DESCRIPTOR_W-2:0]] <= walk_descriptor;
       end
     end
   end
@@ -313,6 +315,13 @@ module urm_uplink_reader
   logic [LANES-1:0] lane_next_ring;
   logic [LANES-1:0] lane_next_known;
 
+  // descriptor at the lane's position in each ring, and the one after it
+  descriptor_t [LANES-1:0][RINGS-1:0] lane_head;
+  descriptor_t [LANES-1:0][RINGS-1:0] lane_after;
+  logic [LANES-1:0][RINGS-1:0][DESCRIPTOR_W-1:0] lane_after_position;
+  logic [LANES-1:0][RINGS-1:0] lane_head_written;
+  logic [LANES-1:0][RINGS-1:0] lane_after_written;
+
   // read-ahead queues, entry e in bank e mod 4 and row e / 4
   logic [31:0] ahead_entry [LANES][4][AHEAD_ROWS];
   logic [LANES-1:0][AHEAD_W-1:0] ahead_head;
@@ -322,9 +331,16 @@ module urm_uplink_reader
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
+      for (int r = 0; r < RINGS; r++) begin
+        lane_after_position[l][r] = descriptor_lane[l][r] + 1'b1;
+        lane_after[l][r] = descriptor[r][lane_after_position[l][r][DESCRIPTOR_W-2:0]];
+        lane_head_written[l][r] = walk_step && (turn == 1'(r)) && (descriptor_write[r] == descriptor_lane[l][r]);
+        lane_after_written[l][r] = walk_step && (turn == 1'(r)) && (descriptor_write[r] == lane_after_position[l][r]);
+      end
+
       lane_position[l] = descriptor_lane[l][lane_ring[l]];
       lane_descriptor_valid[l] = lane_ring_known[l] && (lane_position[l] != descriptor_write[lane_ring[l]]);
-      lane_descriptor[l] = descriptor[lane_ring[l]][lane_position[l][DESCRIPTOR_W-2:0]];
+      lane_descriptor[l] = lane_head[l][lane_ring[l]];
 
       // word k of a page sits in lane (start + k) mod 4, line k / 4
       lane_word[l] = {lane_line[l], 2'(2'(l) - lane_descriptor[l].start_lane)};
@@ -346,6 +362,7 @@ module urm_uplink_reader
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       descriptor_lane <= '0;
+      lane_head <= '0;
       lane_ring <= '0;
       lane_ring_known <= '0;
       lane_frame <= '0;
@@ -359,8 +376,21 @@ module urm_uplink_reader
       ahead_count <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
+        // The lane's descriptor in each ring is held in flops, so the fetch
+        // decision starts from a 2:1 ring select. The 32:1 read works on the
+        // position after it and is loaded as the lane moves on. A walker
+        // write to the position being loaded is taken from the walker,
+        // because the ring holds it only from the next edge.
+        for (int r = 0; r < RINGS; r++) begin
+          if (lane_advance[l] && (lane_ring[l] == 1'(r))) begin
+            descriptor_lane[l][r] <= lane_after_position[l][r];
+            lane_head[l][r] <= lane_after_written[l][r] ? walk_descriptor : lane_after[l][r];
+          end else if (lane_head_written[l][r]) begin
+            lane_head[l][r] <= walk_descriptor;
+          end
+        end
+
         if (lane_advance[l]) begin
-          descriptor_lane[l][lane_ring[l]] <= lane_position[l] + 1'b1;
           lane_line[l] <= '0;
         end else if (lane_issue[l]) begin
           lane_line[l] <= lane_line[l] + 1'b1;
@@ -395,6 +425,7 @@ module urm_uplink_reader
 
         for (int r = 0; r < RINGS; r++) begin
           assert ((descriptor_lane[l][r] - descriptor_release[r]) <= descriptor_held[r]) else $error("lane fetcher outside its descriptor ring");
+          assert ((descriptor_lane[l][r] == descriptor_write[r]) || (lane_head[l][r] == descriptor[r][descriptor_lane[l][r][DESCRIPTOR_W-2:0]])) else $error("lane head apart from its descriptor");
         end
         assert ((lane_frame[l] - frame_read) <= assign_lead) else $error("lane fetcher past frame_assign");
         assert (!lane_ring_known[l] || lane_ring[l] == frame_ring[lane_frame[l][FRAME_W-2:0]]) else $error("lane fetcher in the ring of another frame");
