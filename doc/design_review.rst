@@ -1017,6 +1017,29 @@ written. Rows A to C come from a second reading of the fixed plan.
      - make bench (every run's log as before, cycle for cycle), an assertion
        that the rows follow the head, make function, make synth and a
        slow-corner STA of its netlist, the next layout run
+   * - AE
+     - Route-15's placement (slow corner, ideal clocks, before timing
+       repair) misses by 4.430 ns from a lane fetcher's ring flag into its
+       ring-known flag, and by 4.358, 4.284 and 3.488 ns into its ring, its
+       frame and its ring positions (24 endpoints), 2.355 ns into its line
+       and 1.667 ns into the page read address. The ring flag chose the
+       lane's position in that ring, which addressed a 32:1 read of 14-bit
+       descriptors spread over the ring's flops. The has-word and final
+       compares on the result, the issue and the advance then went back
+       into the fetcher, all in one cycle, and about 6 ns of the path was
+       wire buffers.
+     - serious
+     - Each fetcher holds the descriptor at its position in each ring in
+       flops, and the ring flag only selects between the two. The 32:1
+       reads are made a descriptor ahead from the position registers, and
+       the advance only chooses whether a head takes its read. A descriptor
+       that the walker writes in the same cycle is taken from the walker.
+       No cycle is added and nothing seen at the ports changes. On make
+       synth's netlist the worst path from the ring flags went from 4.155
+       to 6.203 ns of slack (ideal clocks, no wires).
+     - make bench (every run's log as before, cycle for cycle), an assertion
+       that each head equals its descriptor, make function, make synth and a
+       slow-corner STA of its netlist, the next layout run
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows
@@ -1036,7 +1059,8 @@ then added to the workload run. Rows U.3.1 to U.3.7 are the findings of the
 review of row U.3's change. Row W was found in the
 extracted setup report of route-13, rows V.1 and V.2 in route-13's
 placement estimate and a trial placement after it, and rows X, Y and Z in route-13's
-extracted report. Rows FP to FP-12 come from the review of the
+extracted report. Row AE was found in route-15's placement.
+Rows FP to FP-12 come from the review of the
 redesigned floorplan and clock structure, and the figures in their
 fixes from the placement
 estimate of the frozen RTL. Row R2 was fixed by a later change to the

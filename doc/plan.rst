@@ -1084,13 +1084,35 @@ fetcher reads its lane's next word of the frame, or of a later frame, whenever
 its queue has room. It goes through the frames in order, and after a frame's
 last page, which its descriptor marks, it moves to the ring recorded for the
 next frame. Each fetcher keeps its frame's queue index and ring in flops and
-loads the next frame's ring as it moves on, so the ring select adds nothing
-to its path. A fetcher whose next frame has no walker yet clears its
-ring-known flag and waits, and it loads the ring in the cycle after
+loads the next frame's ring as it moves on. A fetcher whose next frame has
+no walker yet clears its ring-known flag and waits, and it loads the ring in the cycle after
 ``frame_assign`` passes the frame. Nothing is lost by the wait, because both
 rings then hold only descriptors of frames that the fetcher has passed. A page's
 words in lane ``L`` are words ``(L - S) mod 4 + 4m``. The sizes come from the
 reader rate (see Rates, latency and capacity).
+
+A fetcher does not read its descriptor from the ring when it decides. It
+holds, for each ring, the descriptor at its own position in that ring
+(``lane_head``, 14 bits), and the ring flag only selects one of the two. The
+32:1 read of each ring is made from the position register, one descriptor
+ahead, and when the fetcher moves on in a ring that ring's head takes it.
+The head of the other ring stays put while the fetcher is away, which is
+safe because a walker never overwrites a descriptor that some fetcher has
+not passed. A head at a position that the walker has not written yet is
+loaded from the walker in the cycle the walker writes it, and so is the
+descriptor after the head when the fetcher moves onto it in that same cycle,
+since the ring itself holds it only from the next edge. For example, lane 1
+is at position 9 of ring 0 and position 4 of ring 1, with frame 6 in ring 0
+ending at 9 and frame 7 in ring 1. As it issues its last word of position 9
+it moves to ring 1, where ``lane_head[1][1]`` already holds position 4, and
+``lane_head[1][0]`` takes position 10 from the read. The fetcher makes the
+same reads in the same cycles as when it read the ring directly, so no
+figure of the reader's rate or latency moves. The bench checks by assertion
+that each head equals the ring's descriptor wherever the walker has written
+it (design review row AE). The heads are 112 flops. Synthesised alone with
+the flow's script, the reader has 25,675 cells of 236,437 um2 against 26,720
+cells of 236,368 um2 before, since each read is now addressed by one ring's
+position register and not through the ring select.
 
 The page presented to the pool is held in eight copies, passed to the pool as
 ``meta_page``. Copy ``c`` selects among pages 16c to 16c + 15 of the link,
@@ -2980,7 +3002,8 @@ the slice gives 4,044 cells of 44,575 um2. With that row the units add up to
    * - four intakes (130,630 after the seventh change under RTL freeze)
      - 108,547
    * - uplink reader (246,554 with the first free walker and rings of 32,
-       synthesised alone)
+       synthesised alone, 236,368 with the builder's head rows and 236,437
+       with the fetchers' heads)
      - 75,831
    * - asynchronous FIFO
      - 48,493
@@ -3469,6 +3492,16 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
      - half a cycle, the wire from the read pins on the east side of the
        page column into 32 flops a lane beside it, with no logic. The
        queue entries then have a full cycle from the read register.
+   * - lane fetch
+     - one cycle from the fetcher's ring flag, heads, line and position
+       registers and its queue count, through the 2:1 head select, the
+       has-word and final compares, the credit, the issue and the advance,
+       into the fetcher's position, line, ring, frame and head registers and
+       the page read address. The 32:1 descriptor reads run from the
+       position registers into the heads beside it, with the advance as the
+       last select. make synth's netlist gives 5.95 ns from the ring flag on
+       ideal clocks at the slow corner, against 8.01 ns when the decision
+       read the ring itself
    * - page walk
      - two cycles, each register to register. The first runs from the walk
        page copies through a 16:1 mux of 13 bits in each slice and the slice
