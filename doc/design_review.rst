@@ -1017,6 +1017,38 @@ written. Rows A to C come from a second reading of the fixed plan.
      - make bench (every run's log as before, cycle for cycle), an assertion
        that the rows follow the head, make function, make synth and a
        slow-corner STA of its netlist, the next layout run
+   * - AA
+     - Route-14's placement (ideal clocks, ss, before timing repair) misses
+       by 2.060 ns at 12 endpoints from the reader's ``plan_last`` to
+       ``plan_need``, and the same start reaches ``plan_index`` at
+       -1.358 ns, ``plan_next_build`` at -1.213 ns and ``plan_next_word``
+       at -0.900 ns. From ``frame_read``, through the next frame's byte
+       count, it misses by 1.275 ns into ``plan_next_build`` and 0.375 ns
+       into ``plan_valid``. The frame change (the ring compare and the 3:1
+       start select) stood in front of the four 32:1 descriptor reads and
+       took 4.0 ns with its buffers before the first descriptor mux, where
+       the path from ``plan_next_build`` arrives at 2.2 ns and still misses
+       by 0.463 ns.
+     - serious
+     - The position that the next plan starts from is held in flops, which
+       every edge loads from the state that the same edge loads. The frame
+       change, the start select and the frame entry reads move behind the
+       placement into those flops, and the descriptor reads start from
+       them. No cycle is added between frames and nothing seen at the ports
+       changes. On make synth's netlist (ideal clocks, slow corner) the
+       worst path into ``plan_need`` goes from 8.22 to 7.56 ns, and on the
+       reader's own netlist from 7.81 to 7.49 ns. The position takes 27
+       flops, and three ring flops that only fed the old position select
+       (``build_ring_known``, ``next_ring``, ``next_ring_known``) now serve
+       the assertions alone and leave the netlist. make synth gives 86,548
+       cells of 723,733 um2 against 87,070 of 722,674. Route-15's placement
+       of the RTL before the change has the class at -2.517 ns, and the
+       path from ``plan_next_build``, which has no frame change in front,
+       at -0.575 ns. The change was not placed.
+     - make bench (every figure as before, ``bench_cycles`` included), the
+       assertion that the flops equal the position formed from the present
+       state, make function, make synth and a slow-corner STA of its
+       netlist, the next layout run
    * - AE
      - Route-15's placement (slow corner, ideal clocks, before timing
        repair) misses by 4.430 ns from a lane fetcher's ring flag into its
@@ -1035,8 +1067,10 @@ written. Rows A to C come from a second reading of the fixed plan.
        the advance only chooses whether a head takes its read. A descriptor
        that the walker writes in the same cycle is taken from the walker.
        No cycle is added and nothing seen at the ports changes. On make
-       synth's netlist the worst path from the ring flags went from 4.155
-       to 6.203 ns of slack (ideal clocks, no wires).
+       synth's netlist (ideal clocks, no wires) the worst path from the ring
+       flags went from 4.492 to 5.799 ns of slack, and it now ends in a
+       head. make synth gives 87,177 cells of 729,392 um2 against 86,548 of
+       723,733.
      - make bench (every run's log as before, cycle for cycle), an assertion
        that each head equals its descriptor, make function, make synth and a
        slow-corner STA of its netlist, the next layout run
@@ -1059,8 +1093,8 @@ then added to the workload run. Rows U.3.1 to U.3.7 are the findings of the
 review of row U.3's change. Row W was found in the
 extracted setup report of route-13, rows V.1 and V.2 in route-13's
 placement estimate and a trial placement after it, and rows X, Y and Z in route-13's
-extracted report. Row AE was found in route-15's placement.
-Rows FP to FP-12 come from the review of the
+extracted report. Row AA was found in route-14's placement estimate, and
+row AE in route-15's placement. Rows FP to FP-12 come from the review of the
 redesigned floorplan and clock structure, and the figures in their
 fixes from the placement
 estimate of the frozen RTL. Row R2 was fixed by a later change to the

@@ -1085,8 +1085,8 @@ its queue has room. It goes through the frames in order, and after a frame's
 last page, which its descriptor marks, it moves to the ring recorded for the
 next frame. Each fetcher keeps its frame's queue index and ring in flops and
 loads the next frame's ring as it moves on. A fetcher whose next frame has
-no walker yet clears its ring-known flag and waits, and it loads the ring in the cycle after
-``frame_assign`` passes the frame. Nothing is lost by the wait, because both
+no walker yet clears its ring-known flag and waits, and it loads the ring in
+the cycle after ``frame_assign`` passes the frame. Nothing is lost by the wait, because both
 rings then hold only descriptors of frames that the fetcher has passed. A page's
 words in lane ``L`` are words ``(L - S) mod 4 + 4m``. The sizes come from the
 reader rate (see Rates, latency and capacity).
@@ -1103,16 +1103,17 @@ loaded from the walker in the cycle the walker writes it, and so is the
 descriptor after the head when the fetcher moves onto it in that same cycle,
 since the ring itself holds it only from the next edge. For example, lane 1
 is at position 9 of ring 0 and position 4 of ring 1, with frame 6 in ring 0
-ending at 9 and frame 7 in ring 1. As it issues its last word of position 9
+ending at 9 and frame 7 starting at 4 of ring 1. As it issues its last word of position 9
 it moves to ring 1, where ``lane_head[1][1]`` already holds position 4, and
 ``lane_head[1][0]`` takes position 10 from the read. The fetcher makes the
 same reads in the same cycles as when it read the ring directly, so no
 figure of the reader's rate or latency moves. The bench checks by assertion
 that each head equals the ring's descriptor wherever the walker has written
 it (design review row AE). The heads are 112 flops. Synthesised alone with
-the flow's script, the reader has 25,675 cells of 236,437 um2 against 26,720
-cells of 236,368 um2 before, since each read is now addressed by one ring's
-position register and not through the ring select.
+the flow's script, the reader has 26,211 cells of 238,558 um2 against 26,846
+cells of 238,266 um2 before. The flops cost about as much area as the reads
+save, since each read is now addressed by one ring's position register and
+not through the ring select.
 
 The page presented to the pool is held in eight copies, passed to the pool as
 ``meta_page``. Copy ``c`` selects among pages 16c to 16c + 15 of the link,
@@ -1168,11 +1169,27 @@ taken. The next frame then starts at ``plan_next_build``, the position after
 the held beat, which is the first descriptor after the frame's last page
 since every frame ends at a page end. For example, frames 5 and 6 on ring 0
 with frame 4 on ring 1: while frame 5's last beat (pages 3 and 4 of ring 0,
-say) is held, ``descriptor_build[0]`` is 3 and frame 6 starts at 5. Both
-choices are made from flops (``next_ring``, ``build_ring``, the two build
-pointers and ``plan_next_build``), so the start select is a 3:1 mux whose
-select settles early. When the beat is taken, the ring's build pointer
-takes ``plan_next_build`` as before. The builder writes one beat a cycle
+say) is held, ``descriptor_build[0]`` is 3 and frame 6 starts at 5. When
+the beat is taken, the ring's build pointer takes ``plan_next_build`` as
+before.
+
+The position that the next plan starts from is held in flops: its ring,
+build pointer and word, the bytes left in the frame, the last-beat flag and
+whether the frame has a ring yet. Every edge loads them from the values that
+the same edge gives the plan registers, the builder's position and the ring
+registers. The frame change and the 3:1 start select among the two build
+pointers and ``plan_next_build`` are therefore made a cycle ahead, behind
+the word placement, and the four descriptor reads start from flops. In the
+example above the flops hold ring 0, pointer 5 and word 0 from the edge at
+which frame 5's last beat enters the plan, if frame 6 has its walker by
+then. The frame entries are read before the edge, so an entry written at
+that edge is missed. It always belongs to a frame without a walker, whose
+position is marked absent and not used, and an assertion checks in every
+cycle that the flops equal the position formed from the present state
+wherever the frame is present. No cycle is added, and the bench figures
+are the same cycle for cycle (see design review row AA).
+
+The builder writes one beat a cycle
 into the FIFO, and the next frame's first beat can follow in the next cycle. Each page goes back
 to the pool after its last word has been taken and every fetcher has moved
 past it. The page leaves the reader from a register, a cycle after its
@@ -3002,8 +3019,8 @@ the slice gives 4,044 cells of 44,575 um2. With that row the units add up to
    * - four intakes (130,630 after the seventh change under RTL freeze)
      - 108,547
    * - uplink reader (246,554 with the first free walker and rings of 32,
-       synthesised alone, 236,368 with the builder's head rows and 236,437
-       with the fetchers' heads)
+       236,368 before the plan position flops, 238,266 with them and
+       238,558 with the fetchers' heads, synthesised alone)
      - 75,831
    * - asynchronous FIFO
      - 48,493
@@ -3499,8 +3516,8 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        into the fetcher's position, line, ring, frame and head registers and
        the page read address. The 32:1 descriptor reads run from the
        position registers into the heads beside it, with the advance as the
-       last select. make synth's netlist gives 5.95 ns from the ring flag on
-       ideal clocks at the slow corner, against 8.01 ns when the decision
+       last select. make synth's netlist gives 6.36 ns from the ring flag on
+       ideal clocks at the slow corner, against 7.67 ns when the decision
        read the ring itself
    * - page walk
      - two cycles, each register to register. The first runs from the walk
@@ -3511,17 +3528,21 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        reader). The first free walker changes only which frame queue entry
        gives a starting walker its first page, so the loop keeps its depth
    * - beat plan
-     - one cycle from the builder's ring, build pointers and plan registers
-       through the 3:1 start select, four 32:1 descriptor reads of the
-       chosen ring, the word placement and the lane counts into the plan
-       registers. The reader's synthesised netlist gives 7.89 ns on ideal
-       clocks at the slow corner, 0.2 ns more than with rings of 16
+     - one cycle from the plan position flops (ring, build pointer, word and
+       bytes left) through four 32:1 descriptor reads of that ring, the word
+       placement and the lane counts into the plan registers. The frame
+       change and the 3:1 start select come after the placement, as the
+       selects into the position flops for the next cycle. On ideal clocks
+       at the slow corner the reader's synthesised netlist reaches the plan
+       registers in 7.49 ns and the position flops in 7.16 ns, against
+       7.81 ns before the position flops
    * - beat build
      - one cycle from the plan registers, the head rows and the read-ahead
        words, through the 6:1 row mux, the 16:1 word select and the keep
        mask, into the beat register. The take, which waits for room in the
        FIFO, drives only the queue heads, the head rows, the builder's
-       position and the clock gates, and never the beat data
+       position, the selects into the plan position flops and the clock
+       gates, and never the beat data
    * - empty flag
      - one cycle from the head, the tail and the queue's read pointer,
        through link[head] and two 7-bit compares with the next tail, which
