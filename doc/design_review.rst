@@ -1214,8 +1214,8 @@ written. Rows A to C come from a second reading of the fixed plan.
        lane's position in that ring, which addressed a 32:1 read of 14-bit
        descriptors spread over the ring's flops. The has-word and final
        compares on the result, the issue and the advance then went back
-       into the fetcher, all in one cycle, and about 6 ns of the path was
-       wire buffers.
+       into the fetcher, all in one cycle, and 22 wire buffers took
+       7.07 ns of the path's 16.21 ns.
      - serious
      - Each fetcher holds the descriptor at its position in each ring in
        flops, and the ring flag only selects between the two. The 32:1
