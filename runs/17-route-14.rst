@@ -145,7 +145,10 @@ Route-14
      - 189,765
    * - detailed routing
      - 0 markers after 19 passes
-     - ROUTE14_DRT_ROW
+     - 189,765, 142,020, 136,658, 37,508, 18,530, 13,276, 10,204, 8,940,
+       7,203, 5,578, 3,331 and 2,302 after the first twelve passes, still
+       running when this record was written (about 2 h 20 min in, at 12
+       threads on a loaded machine)
 
 The tree on route-14's own placement did less well than tree-4 did on
 route-13's placement (latest sink 3.359 ns and skew 0.619 ns there on
@@ -181,4 +184,22 @@ B3 into the head copy from 3.838 to 5.661 ns of slack). A crossbar change for
 an intake's operation into B0 was made and not taken, since three of its
 mutants change only the order of grants, which the bench cannot see at the
 ports. Place-15's worst class, the first free walker's lane fetchers at
--4.430 ns, is the next one to fix, and the present RTL has not been placed.
+-4.430 ns, then got a head register for each lane and ring, so that the
+ring flag only chooses between two flops (row AE, the ring flag's arrival
+on the netlist from 8.01 to 5.95 ns).
+
+Place-16
+========
+
+Place-16 ran to placement on commit 1a3a7da, the present RTL with rows AA
+to AE, at 6 threads: 91,065 cells and 748,099 um2 at synthesis, and at the
+placement estimate clk_core WNS -4.445 ns, TNS -270.7 ns at 339 endpoints
+(place-15: -4.532 and -456.2 at 337). The lane fetchers no longer lead from
+their ring flag, but the walkers' descriptor write pointers now reach the
+same registers through the head registers' valid compares, as the change
+expected (-4.331 ns into lane_ring, -2.681 ns at 28 lane_head bits). Then
+come the beat plan's position flops (-2.468 ns into plan_need, -2.462 ns on
+page_slot's own loop), an intake's op_valid into its slot request
+(-2.348 ns) and no_page into the slot decision (-1.781 ns). These are the
+next classes to work on; the bar of -0.64 ns is still 3.8 ns away.
+

@@ -452,12 +452,12 @@ the detailed router's markers. Cell area includes taps.
      - 17-route-14.rst
    * - route-14, detailed routing
      - 1d4127e
-     - ROUTE14_DRT_STAGE
+     - detailed routing at 12 threads on a loaded machine, still running after twelve passes when this record was written
      -
      -
      -
      -
-     - ROUTE14_DRT_MARKERS
+     - 2,302 after twelve passes (189,765 after the first)
      - 691,348 at synthesis (83,465 cells)
      - 17-route-14.rst
    * - place-15
@@ -469,4 +469,14 @@ the detailed router's markers. Cell area includes taps.
      -
      -
      - 722,674 at synthesis (87,070 cells)
+     - 17-route-14.rst
+   * - place-16
+     - 1a3a7da
+     - placement only (make reports) with rows AA to AE; led by the walkers' descriptor write pointers into the lane fetchers
+     - -4.445
+     - -270.7
+     -
+     -
+     -
+     - 748,099 at synthesis (91,065 cells)
      - 17-route-14.rst

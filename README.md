@@ -20,7 +20,7 @@ shift mode holds the resets still as the scan protocol states, the clock
 tree is cut by load, and the flow has planned SRAM pin drivers, an antenna
 pin step and an ECO stage in `make signoff`. Route-14 ran the first half of
 these RTL changes (commit 1d4127e) from an empty build folder:
-ROUTE14_STATUS. The rest of the RTL (the beat builder split, the first free
+placement gave -2.060 ns against route-13's -4.776 ns, the repair against the global routes -0.194 ns with no overflow, and its detailed routing was at 2,302 markers after twelve passes, still running, when this commit was made, so its sign-off has not run. The rest of the RTL (the beat builder split, the first free
 walker and the paths after them) has run only to placement, where it
 misses the placed-timing bar of -0.64 ns. No sign-off run exists for the
 present RTL, and release 1.1 is not made.
@@ -40,10 +40,10 @@ are from `make function` on this commit.
 | last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run | make function |
 | last beat in to first uplink beat, idle | at most 21 clk_core cycles (20 in release 1.0; the page read register of row V adds one) | 20 at worst | make function (test=latency) |
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | make function (test=peak) |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the survivors (the FIFO's abort offer, the reader's beat register reset, an intake's cut with no spare) are listed in the specification | make function |
-| coverage, lines and branches | 90% | 99.65% and 99.51% | make function |
-| size | planned about 36,000 instances | 87,915 cells, 728,072 um2 at synthesis (route-13: 88,383 and 698,700) | make synth |
-| placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | route-14 (1d4127e) -2.060 ns, TNS -89.0; place-15 (70539c8) -4.532 ns, led by the first free walker's lane fetchers; route-13 -4.776 ns | runs/17 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; both survivors (the output slice's abort offer, the reader's beat register reset) are listed in the specification | make function |
+| coverage, lines and branches | 90% | 99.66% and 99.51% | make function |
+| size | planned about 36,000 instances | 91,065 cells, 748,099 um2 at synthesis (route-13: 88,383 and 698,700); the rings of 32 descriptors take most of the growth | make synth (place-16) |
+| placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | route-14 (1d4127e) -2.060 ns, TNS -89.0; place-15 (70539c8) -4.532 ns, led by the first free walker's lane fetchers; place-16 (1a3a7da) -4.445 ns, TNS -270.7; route-13 -4.776 ns | runs/17 |
 | setup after the repair against the global routes, ss | no negative slack | route-14 -0.194 ns (TNS -1.5), hold +0.093 ns at the estimate; route-13 -1.432 ns | runs/17 |
 | setup, slow corner, extracted | no negative slack | route-13 -1.036 ns (TNS -143.8 ns, 902 endpoints) | route-13 sign-off |
 | hold, extracted | no negative slack | route-13 -0.051 ns at ss, tt and ff on one input path | route-13 sign-off |
@@ -54,13 +54,13 @@ are from `make function` on this commit.
 | clk_cfg against the clk_core mean | within 0.2 ns | route-14 on global routes: +0.162 ns at ss, -0.002 ns at ff | runs/17 |
 | hold-buffer area | under 8% of cell area | route-14 0.09% on global routes; route-13 0.70% | runs/17 |
 | global route overflow | none | route-14 0, 46.8% of all tracks, 11.08 m of wire | runs/17 |
-| detailed routing markers | none | ROUTE14_DRT | runs/17 |
+| detailed routing markers | none | route-14: 189,765 after the first pass, 2,302 after twelve and still running; route-13: 0 after 19 passes | runs/17 |
 | antenna rule | no net over | route-13 4 nets; the antenna pin step cleared them on a probe of route-13's routes | route-13 sign-off, runs/15 |
 | slew at ss, limit 0.75 ns | no pin over | route-13 134 pins; the SRAM pin step clears the SRAM inputs at the estimate (probe) | route-13 sign-off, runs/15 |
 | DRC, the kit's deck; LVS | none; clean | route-13 0 errors (density not checked); clean | route-13 sign-off |
 | scan shift through every chain, with the resets held | every chain shifts | route-13's final netlist, all 8 chains pass with the new protocol | scan shift on route-13's netlist |
 | static IR drop, fed at the met5 strap ends | 3% per rail | route-13 0.50% on vccd1, 0.51% on vssd1 (estimate) | route-13 sign-off |
-| CI time | about 20 minutes | CI_TIME | make ci |
+| CI time | about 20 minutes | 8 min 48 s on a clean clone of 1a3a7da, beside layout runs | make ci |
 
 ## What is closed and what is open
 
@@ -74,10 +74,16 @@ and a CI that runs in about 10 minutes.
 
 Open, with their figures in signoff/pending (route-13) and runs/17:
 
-* Placed timing misses its bar. On the present RTL the worst classes are
-  the first free walker's lane fetchers (-4.430 ns on place-15), the beat
-  plan, the pool's allocation into the intakes' slot decision and the
-  intakes' grant loop, and an intake's operation into B0.
+* Placed timing misses its bar on every run so far. Place-15's worst
+  classes (the first free walker's lane fetchers at -4.430 ns, the beat
+  plan, the pool's allocation into the intakes' slot decision, the intakes'
+  grant loop, the completion push and the release splice) have each been
+  changed at their cause since (review rows AA to AE), measured only on the
+  synthesised netlist. Place-16 of the present RTL gives -4.445 ns (TNS
+  -270.7, 339 endpoints), now led by the walkers' descriptor write pointers
+  into the lane fetchers (-4.331 ns) and the beat plan's position
+  (-2.468 ns). An intake's operation into B0 through
+  the crossbar (-2.460 ns on place-15) is still open.
 * The clock tree: on route-14's global routes the latest clk_core sink is
   3.589 ns and the skew 0.848 ns at ss. Tree-5 tried the review's fixes and
   was not kept (runs/18); review rows CT-1 to CT-9 are open.
