@@ -110,7 +110,7 @@ $(BUILD)/4_2_repair.odb: $(BUILD)/4_1_clock.odb flow/clock_repair.tcl flow/sram_
 SRAM_ANTENNA_GATE_AREA := 0.06
 export SRAM_ANTENNA_GATE_AREA
 
-$(BUILD)/5_1_repaired.odb: $(BUILD)/4_2_repair.odb flow/global_route.tcl flow/clock_measure.tcl flow/route_layers.tcl flow/sram_antenna.tcl
+$(BUILD)/5_1_repaired.odb: $(BUILD)/4_2_repair.odb flow/global_route.tcl flow/clock_measure.tcl flow/route_layers.tcl flow/sram_antenna.tcl flow/pin_buffers.tcl
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/5_1_groute.log
 
 $(BUILD)/5_1_groute.odb: $(BUILD)/5_1_repaired.odb flow/route_prepare.tcl flow/route_layers.tcl flow/sram_antenna.tcl
@@ -168,7 +168,7 @@ $(BUILD)/eco/urm_%.spef: $(BUILD)/5_2_route.odb flow/handoff/extract.tcl flow/ha
 # and eco.txt says why, so make signoff always ends. Fill runs in a session
 # of its own, as in the diode round.
 ECO_TIMEOUT ?= 2h
-$(BUILD)/6_1_eco.odb: $(BUILD)/5_2_route.odb $(ECO_SPEF) flow/eco.tcl flow/reset_nets.tcl flow/route_fill.tcl flow/fill.tcl flow/route_layers.tcl flow/sram_antenna.tcl
+$(BUILD)/6_1_eco.odb: $(BUILD)/5_2_route.odb $(ECO_SPEF) flow/eco.tcl flow/reset_nets.tcl flow/route_fill.tcl flow/fill.tcl flow/route_layers.tcl flow/sram_antenna.tcl flow/pin_buffers.tcl
 	rm -f $(BUILD)/6_1_eco_routes.odb $(BUILD)/logs/6_1_eco_fill.log
 	if SPEF_SLOW=$(word 1,$(ECO_SPEF)) SPEF_FAST=$(word 2,$(ECO_SPEF)) \
 			timeout --kill-after=1m $(ECO_TIMEOUT) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/6_1_eco.log 2>&1 \

@@ -5,6 +5,7 @@ load_design $build/5_2_route.odb
 set ::clock_tree_built 1
 read_flow_constraints
 source flow/sram_antenna.tcl
+source flow/pin_buffers.tcl
 source flow/route_layers.tcl
 source flow/reset_nets.tcl
 set block [ord::get_db_block]
@@ -65,10 +66,10 @@ foreach net [$block getNets] {
 # and wire-load estimates for those it changes (EST-0027).
 set_padding
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_at_pins -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp -max_iterations 1000 -verbose
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -max_buffer_percent 8
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_at_pins -slew_margin 10 -cap_margin 10
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

@@ -4,6 +4,7 @@ load_design $build/4_2_repair.odb
 set ::clock_tree_built 1
 read_flow_constraints
 source flow/sram_antenna.tcl
+source flow/pin_buffers.tcl
 
 source flow/route_layers.tcl
 
@@ -49,7 +50,7 @@ report_worst_slack -min -digits 3
 # over 0.75 ns at ss, worst 0.996 ns, where the estimate left 32 over 0.675),
 # since the estimate assumes twice the minimum spacing. The margins here
 # allow for that.
-repair_design -slew_margin 25 -cap_margin 20
+repair_design_at_pins -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -max_iterations 1500 -verbose
 # Hold keeps 0.12 ns at the estimate: on route-12 this stage left hold at
 # +0.050 ns at its estimate, and extracted at ff one input path
@@ -60,7 +61,7 @@ repair_timing -hold -hold_margin 0.12 -setup_margin 0.0 -max_buffer_percent 8
 # on the read-ahead queue's fanout buffers, fed from the page SRAM outputs),
 # and the same nets led the 447 that sign-off found extracted at ss (worst
 # 1.489 ns on fanout59918).
-repair_design -slew_margin 25 -cap_margin 20
+repair_design_at_pins -slew_margin 25 -cap_margin 20
 set_padding
 global_route -start_incremental
 detailed_placement
