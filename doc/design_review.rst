@@ -1164,6 +1164,33 @@ written. Rows A to C come from a second reading of the fixed plan.
      - minor
      - Not in the flow (tree-5, below). Text and table corrected (Clock trees, Skew schedule).
      - specification only
+   * - AB
+     - Route-14's placement (ideal clocks, before timing repair) misses by
+       1.814 ns from the pool's head register into an intake's slot request,
+       by 1.556, 1.186 and 0.713 ns into cut_slot, cut_now and no_page, by
+       1.452 ns at 29 endpoints from an intake's slot request through the
+       writer's grant into the slot decision, and by 0.129 ns from an op
+       register through the crossbar's op_ready into a slot request. The
+       head's select lines took 4.0 ns of buffers to fan out to the 128:1
+       link mux before the compare with the next tail, and the empty flag
+       then spent 2.9 ns on the wire to the intakes. The grant loop's 39
+       cells lie in an area of 120 by 290 um, so its depth is logic: the
+       grant selected the next state, and the whole decision followed it.
+       Route-15's placement of the RTL of commit 70539c8 misses by 2.217 ns
+       on the grant loop and by 2.329 ns on the op path.
+     - serious
+     - The pool keeps the head also one-hot, reads link[head] through an
+       AND-OR tree and leaves the next tail out of the empty flag, since an
+       append always leaves a page to give. Each intake forms its decision
+       for both outcomes of the writer's grant and of the pool's grant, and
+       op_ready enters after the selects. Nothing seen at the ports changes.
+       Open: the op path stays long before the intake, where op_valid_next
+       is formed 13.31 ns into the cycle in route-15, and two mutants of the
+       new decision logic survive make function (see RTL freeze).
+     - make bench (every run's log as before, cycle for cycle, but for
+       test=exhaust's new episode of page waits at a crossing), assertions
+       on the one-hot head and the next empty flag, make function, make
+       synth and a slow-corner STA of its netlist, the next layout run
    * - AC
      - Route-14's placement (ideal clocks, ss, after the placement's repair,
        before timing repair) misses by 1.016 ns at 71 link entries from the
@@ -1205,33 +1232,6 @@ written. Rows A to C come from a second reading of the fixed plan.
      - the queue's head copy assertion, test=latency and the completion
        latency assertion (at most 9 cycles), test=cq_share, make function,
        make synth and a slow-corner STA of its netlist, the next layout run
-   * - AB
-     - Route-14's placement (ideal clocks, before timing repair) misses by
-       1.814 ns from the pool's head register into an intake's slot request,
-       by 1.556, 1.186 and 0.713 ns into cut_slot, cut_now and no_page, by
-       1.452 ns at 29 endpoints from an intake's slot request through the
-       writer's grant into the slot decision, and by 0.129 ns from an op
-       register through the crossbar's op_ready into a slot request. The
-       head's select lines took 4.0 ns of buffers to fan out to the 128:1
-       link mux before the compare with the next tail, and the empty flag
-       then spent 2.9 ns on the wire to the intakes. The grant loop's 39
-       cells lie in an area of 120 by 290 um, so its depth is logic: the
-       grant selected the next state, and the whole decision followed it.
-       Route-15's placement of the RTL of commit 70539c8 misses by 2.217 ns
-       on the grant loop and by 2.329 ns on the op path.
-     - serious
-     - The pool keeps the head also one-hot, reads link[head] through an
-       AND-OR tree and leaves the next tail out of the empty flag, since an
-       append always leaves a page to give. Each intake forms its decision
-       for both outcomes of the writer's grant and of the pool's grant, and
-       op_ready enters after the selects. Nothing seen at the ports changes.
-       Open: the op path stays long before the intake, where op_valid_next
-       is formed 13.31 ns into the cycle in route-15, and two mutants of the
-       new decision logic survive make function (see RTL freeze).
-     - make bench (every run's log as before, cycle for cycle, but for
-       test=exhaust's new episode of page waits at a crossing), assertions
-       on the one-hot head and the next empty flag, make function, make
-       synth and a slow-corner STA of its netlist, the next layout run
    * - AE
      - Route-15's placement (slow corner, ideal clocks, before timing
        repair) misses by 4.430 ns from a lane fetcher's ring flag into its
