@@ -299,21 +299,41 @@ module urm_uplink_reader
   end
 
   // lane fetchers
-  logic [LANES-1:0][DESCRIPTOR_W-1:0] lane_position;
+  logic [RINGS-1:0] walk_into;
   logic [LANES-1:0] lane_descriptor_valid;
   descriptor_t [LANES-1:0] lane_descriptor;
   logic [LANES-1:0][1:0] lane_line;
   logic [LANES-1:0][3:0] lane_word;
   logic [LANES-1:0] lane_has_word;
   logic [LANES-1:0] lane_final;
+  logic [LANES-1:0][AHEAD_COUNT_W-1:0] lane_in_flight;
   logic [LANES-1:0] lane_credit;
   logic [LANES-1:0] lane_issue;
   logic [LANES-1:0] lane_advance;
   logic [LANES-1:0] read_arriving;
   logic [LANES-1:0] read_captured;
   logic [LANES-1:0][FRAME_W-1:0] lane_next_frame;
+  logic [LANES-1:0][FRAME_W-1:0] lane_later_frame;
   logic [LANES-1:0] lane_next_ring;
   logic [LANES-1:0] lane_next_known;
+  logic [LANES-1:0] lane_next_ring_if_next_frame;
+  logic [LANES-1:0] lane_next_ring_if_stay;
+  logic [LANES-1:0] lane_next_known_if_next_frame;
+  logic [LANES-1:0] lane_next_known_if_stay;
+  logic [LANES-1:0] lane_stay_ring;
+  logic [LANES-1:0] lane_stay_known;
+  logic [LANES-1:0] lane_valid_if_moved;
+  logic [LANES-1:0] lane_valid_if_next_frame;
+  logic [LANES-1:0] lane_valid_if_stay;
+  logic [LANES-1:0] lane_valid_next;
+
+  // descriptors written at and after the lane's position in each ring
+  logic [LANES-1:0][RINGS-1:0][DESCRIPTOR_W-1:0] lane_written;
+  logic [LANES-1:0][RINGS-1:0] lane_present;
+  logic [LANES-1:0][RINGS-1:0] lane_after_present;
+  logic [LANES-1:0][RINGS-1:0] lane_moved;
+  logic [LANES-1:0][RINGS-1:0] lane_present_next;
+  logic [LANES-1:0][RINGS-1:0] lane_after_present_next;
 
   // descriptor at the lane's position in each ring, and the one after it
   descriptor_t [LANES-1:0][RINGS-1:0] lane_head;
@@ -330,16 +350,18 @@ module urm_uplink_reader
   logic [LANES-1:0][2:0] lane_pop;
 
   always_comb begin
+    for (int r = 0; r < RINGS; r++) begin
+      walk_into[r] = walk_step && (turn == 1'(r));
+    end
+
     for (int l = 0; l < LANES; l++) begin
       for (int r = 0; r < RINGS; r++) begin
         lane_after_position[l][r] = descriptor_lane[l][r] + 1'b1;
         lane_after[l][r] = descriptor[r][lane_after_position[l][r][DESCRIPTOR_W-2:0]];
-        lane_head_written[l][r] = walk_step && (turn == 1'(r)) && (descriptor_write[r] == descriptor_lane[l][r]);
-        lane_after_written[l][r] = walk_step && (turn == 1'(r)) && (descriptor_write[r] == lane_after_position[l][r]);
+        lane_head_written[l][r] = walk_into[r] && !lane_present[l][r];
+        lane_after_written[l][r] = walk_into[r] && !lane_after_present[l][r];
       end
 
-      lane_position[l] = descriptor_lane[l][lane_ring[l]];
-      lane_descriptor_valid[l] = lane_ring_known[l] && (lane_position[l] != descriptor_write[lane_ring[l]]);
       lane_descriptor[l] = lane_head[l][lane_ring[l]];
 
       // word k of a page sits in lane (start + k) mod 4, line k / 4
@@ -347,15 +369,61 @@ module urm_uplink_reader
       lane_has_word[l] = (lane_word[l] <= lane_descriptor[l].last_word);
       lane_final[l] = (lane_line[l] == 2'd3) || ((lane_word[l] + 4'd4) > lane_descriptor[l].last_word);
 
-      // reads in flight count against the queue
-      lane_credit[l] = ((AHEAD_COUNT_W + 1)'(ahead_count[l]) + (AHEAD_COUNT_W + 1)'(ram_read_enable[l]) + (AHEAD_COUNT_W + 1)'(read_arriving[l]) + (AHEAD_COUNT_W + 1)'(read_captured[l])) < (AHEAD_COUNT_W + 1)'(AHEAD);
+      lane_credit[l] = (lane_in_flight[l] < AHEAD_COUNT_W'(AHEAD));
       lane_issue[l] = lane_descriptor_valid[l] && lane_has_word[l] && lane_credit[l];
       lane_advance[l] = lane_descriptor_valid[l] && (!lane_has_word[l] || (lane_issue[l] && lane_final[l]));
 
-      // ring of the frame after the lane's own, known once it has a walker
+      // next frame's ring after the edge
       lane_next_frame[l] = lane_frame[l] + 1'b1;
-      lane_next_ring[l] = frame_ring[lane_next_frame[l][FRAME_W-2:0]];
-      lane_next_known[l] = (lane_next_frame[l] != frame_assign);
+      lane_later_frame[l] = lane_frame[l] + 2'd2;
+      lane_next_ring_if_next_frame[l] = frame_ring[lane_later_frame[l][FRAME_W-2:0]];
+      if (walk_start && (lane_later_frame[l] == frame_assign)) begin
+        lane_next_ring_if_next_frame[l] = turn;
+      end
+      lane_next_ring_if_stay[l] = frame_ring[lane_next_frame[l][FRAME_W-2:0]];
+      if (walk_start && (lane_next_frame[l] == frame_assign)) begin
+        lane_next_ring_if_stay[l] = turn;
+      end
+
+      // frame_assign moves by at most one, so both compares are made first
+      lane_next_known_if_next_frame[l] = walk_start ? (lane_next_frame[l] != frame_assign) : (lane_later_frame[l] != frame_assign);
+      lane_next_known_if_stay[l] = walk_start ? (lane_frame[l] != frame_assign) : (lane_next_frame[l] != frame_assign);
+
+      // descriptor flags after the edge
+      for (int r = 0; r < RINGS; r++) begin
+        lane_written[l][r] = descriptor_write[r] - descriptor_lane[l][r];
+        lane_moved[l][r] = lane_advance[l] && (lane_ring[l] == 1'(r));
+        if (lane_moved[l][r]) begin
+          lane_present_next[l][r] = walk_into[r] || lane_after_present[l][r];
+          lane_after_present_next[l][r] = walk_into[r] ? lane_after_present[l][r] : (lane_written[l][r] > DESCRIPTOR_W'(2));
+        end else begin
+          lane_present_next[l][r] = walk_into[r] || lane_present[l][r];
+          lane_after_present_next[l][r] = walk_into[r] ? lane_present[l][r] : lane_after_present[l][r];
+        end
+      end
+
+      // The valid flag is formed for the three ways the lane can go, and the
+      // advance only selects among them, so it stays the last input.
+      lane_stay_ring[l] = lane_ring[l];
+      lane_stay_known[l] = lane_ring_known[l];
+      if (!lane_ring_known[l] && (lane_frame[l] != frame_assign)) begin
+        lane_stay_ring[l] = frame_ring[lane_frame[l][FRAME_W-2:0]];
+        lane_stay_known[l] = 1'b1;
+      end
+      lane_valid_if_stay[l] = lane_stay_known[l] && (walk_into[lane_stay_ring[l]] || lane_present[l][lane_stay_ring[l]]);
+      lane_valid_if_moved[l] = walk_into[lane_ring[l]] || lane_after_present[l][lane_ring[l]];
+      if (lane_next_ring[l] == lane_ring[l]) begin
+        lane_valid_if_next_frame[l] = lane_next_known[l] && lane_valid_if_moved[l];
+      end else begin
+        lane_valid_if_next_frame[l] = lane_next_known[l] && (walk_into[lane_next_ring[l]] || lane_present[l][lane_next_ring[l]]);
+      end
+      if (!lane_advance[l]) begin
+        lane_valid_next[l] = lane_valid_if_stay[l];
+      end else if (lane_descriptor[l].frame_end) begin
+        lane_valid_next[l] = lane_valid_if_next_frame[l];
+      end else begin
+        lane_valid_next[l] = lane_valid_if_moved[l];
+      end
     end
   end
 
@@ -363,9 +431,16 @@ module urm_uplink_reader
     if (!rst_n) begin
       descriptor_lane <= '0;
       lane_head <= '0;
+      lane_present <= '0;
+      lane_after_present <= '0;
+      lane_descriptor_valid <= '0;
       lane_ring <= '0;
       lane_ring_known <= '0;
       lane_frame <= '0;
+      lane_next_ring <= '0;
+      // frame 1 is not frame_assign after a reset
+      lane_next_known <= '1;
+      lane_in_flight <= '0;
       lane_line <= '0;
       ram_read_enable <= '0;
       ram_read_address <= '0;
@@ -390,6 +465,16 @@ module urm_uplink_reader
           end
         end
 
+        // The flags follow the walker's writes and the lane's moves, so that
+        // the fetch decision starts from flops and not from a compare with
+        // the walker's write pointers, which stand beside the rings. The
+        // pointers only feed the flags' data inputs, through a full cycle.
+        for (int r = 0; r < RINGS; r++) begin
+          lane_present[l][r] <= lane_present_next[l][r];
+          lane_after_present[l][r] <= lane_after_present_next[l][r];
+        end
+        lane_descriptor_valid[l] <= lane_valid_next[l];
+
         if (lane_advance[l]) begin
           lane_line[l] <= '0;
         end else if (lane_issue[l]) begin
@@ -402,9 +487,15 @@ module urm_uplink_reader
           lane_frame[l] <= lane_next_frame[l];
           lane_ring[l] <= lane_next_ring[l];
           lane_ring_known[l] <= lane_next_known[l];
-        end else if (!lane_ring_known[l] && (lane_frame[l] != frame_assign)) begin
-          lane_ring[l] <= frame_ring[lane_frame[l][FRAME_W-2:0]];
-          lane_ring_known[l] <= 1'b1;
+          lane_next_ring[l] <= lane_next_ring_if_next_frame[l];
+          lane_next_known[l] <= lane_next_known_if_next_frame[l];
+        end else begin
+          if (!lane_ring_known[l] && (lane_frame[l] != frame_assign)) begin
+            lane_ring[l] <= frame_ring[lane_frame[l][FRAME_W-2:0]];
+            lane_ring_known[l] <= 1'b1;
+          end
+          lane_next_ring[l] <= lane_next_ring_if_stay[l];
+          lane_next_known[l] <= lane_next_known_if_stay[l];
         end
 
         // The SRAM takes the address at the next edge and its data, which
@@ -423,10 +514,17 @@ module urm_uplink_reader
         ahead_head[l] <= ahead_index(ahead_head[l], lane_pop[l]);
         ahead_count[l] <= ahead_count[l] + AHEAD_COUNT_W'(read_captured[l]) - AHEAD_COUNT_W'(lane_pop[l]);
 
+        // reads in flight count against the queue
+        lane_in_flight[l] <= lane_in_flight[l] + AHEAD_COUNT_W'(lane_issue[l]) - AHEAD_COUNT_W'(lane_pop[l]);
+
         for (int r = 0; r < RINGS; r++) begin
           assert ((descriptor_lane[l][r] - descriptor_release[r]) <= descriptor_held[r]) else $error("lane fetcher outside its descriptor ring");
           assert ((descriptor_lane[l][r] == descriptor_write[r]) || (lane_head[l][r] == descriptor[r][descriptor_lane[l][r][DESCRIPTOR_W-2:0]])) else $error("lane head apart from its descriptor");
+          assert (lane_present[l][r] == (lane_written[l][r] != '0) && lane_after_present[l][r] == (lane_written[l][r] > DESCRIPTOR_W'(1))) else $error("lane flags apart from the walker's write pointer");
         end
+        assert (lane_descriptor_valid[l] == (lane_ring_known[l] && (descriptor_lane[l][lane_ring[l]] != descriptor_write[lane_ring[l]]))) else $error("lane valid flag apart from the write pointer");
+        assert (lane_next_known[l] == (lane_next_frame[l] != frame_assign) && lane_next_ring[l] == frame_ring[lane_next_frame[l][FRAME_W-2:0]]) else $error("lane's next ring apart from frame_ring");
+        assert (lane_in_flight[l] == (ahead_count[l] + AHEAD_COUNT_W'(ram_read_enable[l]) + AHEAD_COUNT_W'(read_arriving[l]) + AHEAD_COUNT_W'(read_captured[l]))) else $error("reads in flight apart from the queue");
         assert ((lane_frame[l] - frame_read) <= assign_lead) else $error("lane fetcher past frame_assign");
         assert (!lane_ring_known[l] || lane_ring[l] == frame_ring[lane_frame[l][FRAME_W-2:0]]) else $error("lane fetcher in the ring of another frame");
         assert (!(read_captured[l] && ahead_count[l] == AHEAD_COUNT_W'(AHEAD) && lane_pop[l] == '0)) else $error("read-ahead queue overflow");
