@@ -1257,6 +1257,37 @@ written. Rows A to C come from a second reading of the fixed plan.
      - make bench (every run's log as before, cycle for cycle), an assertion
        that each head equals its descriptor, make function, make synth and a
        slow-corner STA of its netlist, the next layout run
+   * - AF
+     - Place-16's placement (slow corner, ideal clocks, before timing
+       repair) misses by 4.331 ns from the walkers' write pointer
+       ``descriptor_write`` into a fetcher's ring flag, and by 3.608, 3.012,
+       2.681 and 0.353 ns into its ring-known flag, its frame (4
+       endpoints), its heads (28) and its ring positions (3). The pointer,
+       the heads and the positions are placed near y = 400 um, the ring
+       flags and
+       ``frame_ring`` near y = 1,450 um. The pointer's compare with the
+       lane's position gave the valid flag, which went north to meet the
+       credit, came back south for the advance and went north again into
+       the ring flag. 27 wire buffers took 8.91 ns of the path's 16.48 ns.
+     - serious
+     - Each fetcher keeps in flops a flag for a descriptor at its position
+       and one for a descriptor after it in each ring, its own valid flag,
+       the next frame's ring and walker flag, and its reads in flight. Each
+       next value is formed for every outcome of the walker's write and the
+       advance, which select last (see Uplink reader). The write pointer
+       only feeds the flags' data inputs. No cycle is added, nothing seen at
+       the ports changes and every bench log is the same as on commit
+       ccaac49. On make synth's netlist (slow corner, ideal clocks) the ring
+       flag goes from 5.146 ns of slack to 6.998 ns, the ring-known flag
+       from 5.227 to 6.974 and the frame from 5.647 to 6.938. The heads keep
+       5.670 ns (5.740 before), now from the ring flag, and the write
+       pointer's worst path into a fetcher register, through the walker's
+       step, has 6.601 ns. make
+       synth gives 90,181 cells of 748,413 um2 against 91,065 of 748,099.
+     - make bench (every run's log as before, cycle for cycle), assertions
+       that the flags, the valid flag, the next ring and the in-flight count
+       equal what they replace, make function, make synth and a slow-corner
+       STA of its netlist, the next layout run
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows
@@ -1277,7 +1308,7 @@ review of row U.3's change. Row W was found in the
 extracted setup report of route-13, rows V.1 and V.2 in route-13's
 placement estimate and a trial placement after it, and rows X, Y and Z in route-13's
 extracted report. Rows AA to AD were found in route-14's placement
-estimate, and row AE in route-15's placement. Rows FP to FP-12 come from the
+estimate, row AE in route-15's placement and row AF in place-16's. Rows FP to FP-12 come from the
 review of the
 redesigned floorplan and clock structure, and the figures in their
 fixes from the placement

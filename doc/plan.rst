@@ -1180,6 +1180,48 @@ cells of 238,266 um2 on commit e2a33e6. The flops cost about as much area as the
 save, since each read is now addressed by one ring's position register and
 not through the ring select.
 
+Nor does a fetcher compare its position with the walker's write pointer
+when it decides. For each ring it keeps two flags in flops, one for a
+descriptor written at its position (``lane_present``) and one for a
+descriptor after it (``lane_after_present``). A walker write into the ring
+and a move of the lane in that ring choose each flag's next value from the
+two flags and from whether more than two descriptors lie ahead. That test is
+the only use of the write pointer left in the fetcher, and it feeds only the
+flags' data inputs, so the pointer has the whole cycle to reach them. The
+valid flag of the lane's
+own descriptor (``lane_descriptor_valid``) is a flop as well. Its next value
+is formed for the lane staying put, moving on in its ring and moving to the
+next frame's ring, and the advance selects among the three last. The next
+frame's ring and whether that frame has a walker (``lane_next_ring``,
+``lane_next_known``) are looked up in ``frame_ring`` a cycle ahead, and a
+frame that a walker takes in that cycle gets its ring straight from the
+walker, as in the builder's ring registers. After a reset
+``lane_next_known`` is set, because frame 1 is not ``frame_assign``, and it
+is only read once the lane's own ring is known. The reads in flight are one
+count per lane (``lane_in_flight``, the queue level plus the reads in the
+three read stages), which the issue raises and the take lowers, so the
+credit is a compare of one register with 24.
+
+For example, the walker has written ring 0 up to position 7 and lane 2 is at
+position 7, so ``lane_present[2][0]`` is set and
+``lane_after_present[2][0]`` is clear. If the lane issues its last word of
+position 7 in a cycle without a walker write into ring 0, both flags and the
+valid flag are clear after the edge. If the walker writes position 8 in that
+same cycle, the present flag and the valid flag stay set and the head takes
+position 8 from the walker.
+
+These registers take the values that the logic they replace would give in
+the next cycle, so the fetchers make the same reads in the same cycles and
+every bench log is the same as before, cycle for cycle. The bench checks in
+every cycle that the flags agree with the distance from the lane's position
+to the write pointer, that the valid flag equals the compare it replaces,
+that the next frame's ring and flag equal the lookup, and that the in-flight
+count equals the queue level plus the three read stages (design review row
+AF). The change adds 48 flops to the four fetchers: 16 for the flags, 20 for
+the in-flight counts, 4 for the valid flags and 8 for the next rings.
+Synthesised alone with the flow's script, the reader has 26,302 cells of
+240,876 um2 against 26,211 cells of 238,558 um2 on commit ccaac49.
+
 The page presented to the pool is held in eight copies, passed to the pool as
 ``meta_page``. Copy ``c`` selects among pages 16c to 16c + 15 of the link,
 start lane and last word tables, and the copy whose upper three bits equal
@@ -3194,8 +3236,9 @@ the slice gives 4,044 cells of 44,575 um2. With that row the units add up to
        145,143 with decisions formed for both grants)
      - 108,547
    * - uplink reader (246,554 with the first free walker and rings of 32,
-       236,368 before the plan position flops, 238,266 with them and
-       238,558 with the fetchers' heads, synthesised alone)
+       236,368 before the plan position flops, 238,266 with them,
+       238,558 with the fetchers' heads and 240,876 with their descriptor
+       flags, synthesised alone)
      - 75,831
    * - asynchronous FIFO
      - 48,493
@@ -3225,7 +3268,9 @@ With review rows AC and AD (the oldest chain register in the pool and the
 ten turn outcomes of the completion queue) the flat netlist of ``make
 synth`` goes from 87,070 cells and 722,674 um2 on commit 70539c8 to
 87,915 cells and 728,072 um2, row AA included. The unit rows above were not
-synthesised again for these changes.
+synthesised again for these changes. With row AF (the fetchers' descriptor
+flags) it goes from 91,065 cells and 748,099 um2 on commit ccaac49 to
+90,181 cells and 748,413 um2.
 
 The same synthesis gives the width of every bus between units, counted in
 bits from driver to load. Those over 30 bits are listed. The widest buses
@@ -3694,15 +3739,17 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        page column into 32 flops a lane beside it, with no logic. The
        queue entries then have a full cycle from the read register.
    * - lane fetch
-     - one cycle from the fetcher's ring flag, heads, line and position
-       registers and its queue count, through the 2:1 head select, the
-       has-word and final compares, the credit, the issue and the advance,
-       into the fetcher's position, line, ring, frame and head registers and
-       the page read address. The 32:1 descriptor reads run from the
-       position registers into the heads beside it, with the advance as the
-       last select. make synth's netlist gives 6.36 ns from the ring flag on
-       ideal clocks at the slow corner, against 7.67 ns when the decision
-       read the ring itself
+     - one cycle from the fetcher's valid flag, ring flag, heads, line and
+       in-flight count, through the 2:1 head select, the has-word and final
+       compares, the credit, the issue and the advance, into the fetcher's
+       position, line, ring, frame, head and descriptor flag registers and
+       the page read address. The 32:1 descriptor reads, the next frame's
+       ring and the flag values for each outcome all start from flops, with
+       the advance as the last select. The walker's write pointers reach
+       only the flags' data inputs. On make synth's netlist (ideal clocks,
+       slow corner) the heads are the latest endpoints, at 5.670 ns of
+       slack from the ring flag, and the ring flag has 6.998 ns, against
+       5.146 ns from the write pointer before
    * - page walk
      - two cycles, each register to register. The first runs from the walk
        page copies through a 16:1 mux of 13 bits in each slice and the slice
