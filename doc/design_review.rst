@@ -1257,6 +1257,45 @@ written. Rows A to C come from a second reading of the fixed plan.
      - make bench (every run's log as before, cycle for cycle), an assertion
        that each head equals its descriptor, make function, make synth and a
        slow-corner STA of its netlist, the next layout run
+   * - AG
+     - Place-16's placement (slow corner, ideal clocks, before timing
+       repair) misses by 2.468 ns at 12 endpoints from the reader's
+       ``position_ring`` into ``plan_need``, by 2.462 ns from the position's
+       build pointer (named ``page_slot`` by synthesis) back into itself, by
+       2.101 and 2.061 ns into ``position_ring`` and the other position
+       flops, by 1.587 ns into ``beat_remaining_next`` and by 1.016 ns into
+       ``plan_index``. The ring flag fanned out through eight buffers in a
+       chain (5.1 ns) and the build pointer through five (3.9 ns) to the
+       selects of the four 32:1 descriptor reads of both rings. The
+       boundary chain followed, and then 2.2 ns of wire, because the rings
+       stand at the south edge (y 15 to 655 um) and the plan registers
+       beside the read-ahead queues (y about 1,490 um). From
+       ``read_gray_at_write`` through the FIFO's Gray decode, the full
+       compare and the take, the position missed by 1.300 ns.
+     - serious
+     - The start lane and last word of the four pages from the position
+       are held in flops (``position_page``), and the placement starts from
+       them. The 32:1 reads are made from registers, four slots past the
+       window in the position's ring and at the start of the next frame in
+       the other, and the window either moves along by the plan's step or
+       takes the other ring's read. A slot written by the walker in the
+       same cycle is taken from the walker. The FIFO's full flag compares
+       ``read_gray_at_write`` with a registered Gray value of the write
+       pointer less eight, so the take no longer waits for the decode. No
+       cycle is added and nothing seen at the ports changes. On make synth's
+       flat netlist (ideal clocks, no wires) the plan registers are reached
+       at 7.15 ns against 8.08 ns on commit ccaac49, the position flops at
+       8.06 against 8.37 ns, and ``read_gray_at_write`` reaches the reader at
+       7.52 against 8.37 ns. The descriptor flops no longer reach the plan
+       registers, and the worst path left is the placement itself, from the
+       position's word through the boundary chain and the step into the
+       window. make synth gives 91,969 cells of 753,767 um2 against 91,065
+       of 748,099 um2. The change was not placed.
+     - make bench (every run's log as before, cycle for cycle), assertions
+       that the window equals the ring at every written slot, moves only by
+       the plan's step and loads from the new position's slot, and that the
+       FIFO's full flag equals the decoded one, make function, make synth
+       and a slow-corner STA of its netlist, the next layout run
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows

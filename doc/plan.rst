@@ -1254,6 +1254,29 @@ cycle that the flops equal the position formed from the present state
 wherever the frame is present. No cycle is added, and the bench figures
 are the same cycle for cycle (see design review row AA).
 
+The placement does not read the ring either. The start lane and last word
+of the four pages from the position are held in flops (``position_page``,
+24 flops), and the word placement starts from them. Each ring is read four
+slots at a time from registers: the position's own ring at the four slots
+past the window, and the other ring where a frame in it would start, which
+is ``plan_next_build`` while the held plan is in that ring and the ring's
+build pointer otherwise. At the edge the window moves along its ring by the
+pages that the new plan used (none to four) and takes the slots it moves
+onto from the read, or, when the position goes to the other ring, it takes
+that ring's read whole. A slot that the walker writes in the same cycle is
+taken from the walker, since the ring holds it only from the next edge. For
+example, with the position at slot 9 of ring 0, the window holds slots 9 to
+12 and ring 0 is read at 13 to 16. A beat that ends inside slot 10 moves the
+window to slots 10 to 13, with slot 13 from the read. If instead the frame
+ends at the end of slot 10 and the next frame starts at slot 4 of ring 1,
+the window takes slots 4 to 7 of ring 1 from the other read. So the 32:1
+reads run beside the placement and meet it only at the window's last
+select. The plan registers take the same values in the same cycles as
+before. The bench checks by assertion that the window equals the ring at
+every slot the walker has written, that it moves along its ring only by the
+plan's step, and that a load from the other ring comes from the new
+position's slot (design review row AG).
+
 The builder writes one beat a cycle
 into the FIFO, and the next frame's first beat can follow in the next cycle. Each page goes back
 to the pool after its last word has been taken and every fetcher has moved
@@ -1341,6 +1364,15 @@ sees that entry free again takes about seven cycles: the Gray pointer
 register, two synchroniser stages on clk_up, the port registers and the
 MAC's acceptance, the read pointer register, and two synchroniser stages back
 on clk_core. So eight entries keep one beat a cycle flowing.
+
+The core side's full flag does not decode the synchronised read pointer. The
+FIFO is full when the read pointer is eight behind the write pointer, whose
+Gray code is the write pointer's with the top two bits inverted. A register
+(``full_gray``) is loaded with that value for the next write pointer at every
+edge, and the flag is a 4-bit compare of it with ``read_gray_at_write``. The
+flag is the same in every cycle as the top bit of the decoded difference,
+which an assertion checks, so the reader's take sees two flops and a
+compare instead of the Gray decode and a subtraction (design review row AG).
 
 Registers and counters
 ----------------------
@@ -3194,8 +3226,9 @@ the slice gives 4,044 cells of 44,575 um2. With that row the units add up to
        145,143 with decisions formed for both grants)
      - 108,547
    * - uplink reader (246,554 with the first free walker and rings of 32,
-       236,368 before the plan position flops, 238,266 with them and
-       238,558 with the fetchers' heads, synthesised alone)
+       236,368 before the plan position flops, 238,266 with them,
+       238,558 with the fetchers' heads and 242,999 with the page window,
+       synthesised alone)
      - 75,831
    * - asynchronous FIFO
      - 48,493
@@ -3713,13 +3746,15 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        gives a starting walker its first page, so the loop keeps its depth
    * - beat plan
      - one cycle from the plan position flops (ring, build pointer, word and
-       bytes left) through four 32:1 descriptor reads of that ring, the word
-       placement and the lane counts into the plan registers. The frame
-       change and the 3:1 start select come after the placement, as the
-       selects into the position flops for the next cycle. On ideal clocks
-       at the slow corner the reader's synthesised netlist reaches the plan
-       registers in 7.49 ns and the position flops in 7.16 ns, against
-       7.81 ns before the position flops
+       bytes left) and the page window, through the word placement and the
+       lane counts into the plan registers, and through the step select into
+       the window and the position flops. The frame change and the 3:1 start
+       select come after the placement, as the selects into the position
+       flops for the next cycle. The 32:1 reads of both rings run from
+       registers beside the placement and enter only the window's last
+       select. On ideal clocks at the slow corner make synth's flat netlist
+       reaches the plan registers in 7.15 ns and the position flops and the
+       window in 8.06 ns, against 8.08 and 8.37 ns on commit ccaac49
    * - beat build
      - one cycle from the plan registers, the head rows and the read-ahead
        words, through the 6:1 row mux, the 16:1 word select and the keep

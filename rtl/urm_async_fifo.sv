@@ -125,27 +125,45 @@ module urm_async_fifo
 
   // write pointer
   logic [POINTER_W-1:0] write_pointer;
+  logic [POINTER_W-1:0] write_pointer_next;
+  logic [POINTER_W-1:0] full_gray;
   logic [POINTER_W-1:0] read_pointer_at_write;
   logic [POINTER_W-1:0] write_used;
+  logic write_full;
   logic write_fire;
   logic write_clear;
 
-  assign read_pointer_at_write = from_gray(read_gray_at_write);
-  assign write_used = write_pointer - read_pointer_at_write;
-  assign write_ready = write_linked && !write_used[INDEX_W];
+  // The FIFO is full when the read pointer is eight behind, which in Gray
+  // code is the write pointer with its top two bits inverted. That value is
+  // kept in a register, so the reader's take sees a 4-bit compare of two
+  // flops instead of the Gray decode and the subtract.
+  assign write_full = (read_gray_at_write == full_gray);
+  assign write_ready = write_linked && !write_full;
   assign write_running = write_linked;
   assign write_fire = write_valid && write_ready;
   assign write_clear = write_stopped_seen || walk_arm;
 
+  always_comb begin
+    write_pointer_next = write_pointer;
+    if (write_clear) begin
+      write_pointer_next = '0;
+    end else if (write_fire) begin
+      write_pointer_next = write_pointer + 1'b1;
+    end
+  end
+
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_pointer <= '0;
-    end else if (write_clear) begin
-      write_pointer <= '0;
-    end else if (write_fire) begin
-      write_pointer <= write_pointer + 1'b1;
+      full_gray <= to_gray(POINTER_W'(DEPTH));
+    end else begin
+      write_pointer <= write_pointer_next;
+      full_gray <= to_gray(write_pointer_next ^ POINTER_W'(DEPTH));
     end
   end
+
+  assign read_pointer_at_write = from_gray(read_gray_at_write);
+  assign write_used = write_pointer - read_pointer_at_write;
 
   // The exported Gray pointer has no reset, so that a core reset cannot move
   // it under the up side. It is cleared only while the up side ignores it.
@@ -475,6 +493,8 @@ module urm_async_fifo
     end else begin
       assert (!write_linked || (write_used <= POINTER_W'(DEPTH)))
         else $error("async fifo: core side sees more than eight entries");
+      assert (!write_linked || (write_full == write_used[INDEX_W]))
+        else $error("async fifo: full flag apart from the pointer difference");
       assert (walk_count <= POINTER_W'(DEPTH))
         else $error("async fifo: lost frame walk longer than the FIFO");
     end

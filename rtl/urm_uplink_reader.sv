@@ -72,12 +72,22 @@ module urm_uplink_reader
     logic [3:0] last_word;
   } descriptor_t;
 
+  // the part of a descriptor that places words in a beat
+  typedef struct packed {
+    logic [1:0] start_lane;
+    logic [3:0] last_word;
+  } page_shape_t;
+
   typedef struct packed {
     logic single_beat;
     logic [BYTES_W-1:0] bytes;
     logic [1:0] channel;
     logic [CONTEXT_W-1:0] context_index;
   } frame_info_t;
+
+  function automatic page_shape_t shape_of(input descriptor_t page);
+    return {page.start_lane, page.last_word};
+  endfunction
 
   function automatic logic [AHEAD_W-1:0] ahead_index(input logic [AHEAD_W-1:0] base, input logic [2:0] offset);
     logic [AHEAD_W:0] sum;
@@ -594,8 +604,8 @@ module urm_uplink_reader
   assign beat_keep = beat_last ? ~(KEEP_W'('1) << position_remaining[4:0]) : '1;
 
   // word placement
-  logic [3:0][DESCRIPTOR_W-1:0] page_slot;
-  descriptor_t [3:0] page_descriptor;
+  page_shape_t [3:0] position_page;
+  logic [DESCRIPTOR_W-1:0] position_written;
   logic [3:0] page_present;
   logic [3:0] left_in_first;
   logic [2:0] first_boundary;
@@ -611,25 +621,25 @@ module urm_uplink_reader
   logic [3:0] end_offset;
   logic end_of_page;
   logic placement_valid;
+  logic [2:0] position_step;
   logic [DESCRIPTOR_W-1:0] beat_next_build;
   logic [3:0] beat_next_word;
   logic [BYTES_W-1:0] beat_remaining_next;
   logic beat_single_next;
 
   always_comb begin
+    position_written = descriptor_write[position_ring] - position_build;
     for (int d = 0; d < 4; d++) begin
-      page_slot[d] = position_build + DESCRIPTOR_W'(d);
-      page_descriptor[d] = descriptor[position_ring][page_slot[d][DESCRIPTOR_W-2:0]];
-      page_present[d] = ((descriptor_write[position_ring] - position_build) > DESCRIPTOR_W'(d));
+      page_present[d] = (position_written > DESCRIPTOR_W'(d));
     end
-    left_in_first = page_descriptor[0].last_word - position_word;
+    left_in_first = position_page[0].last_word - position_word;
   end
 
   // A beat can cross up to three page ends, so the word counts placed
   // through each page are capped at four.
   assign first_boundary = (left_in_first >= 4'd3) ? 3'd4 : 3'(left_in_first + 4'd1);
-  assign second_boundary = next_boundary(first_boundary, page_descriptor[1].last_word);
-  assign third_boundary = next_boundary(second_boundary, page_descriptor[2].last_word);
+  assign second_boundary = next_boundary(first_boundary, position_page[1].last_word);
+  assign third_boundary = next_boundary(second_boundary, position_page[2].last_word);
   assign boundary = {third_boundary, second_boundary, first_boundary, 3'd0};
 
   always_comb begin
@@ -640,7 +650,7 @@ module urm_uplink_reader
       end else begin
         word_offset[j] = 4'(3'(j) - boundary[word_page[j]]);
       end
-      word_lane[j] = 2'(page_descriptor[word_page[j]].start_lane + word_offset[j][1:0]);
+      word_lane[j] = 2'(position_page[word_page[j]].start_lane + word_offset[j][1:0]);
     end
 
     // two words of one lane in a beat take that lane's queue entries in order
@@ -664,20 +674,14 @@ module urm_uplink_reader
 
     end_page = word_page[beat_words - 3'd1];
     end_offset = word_offset[beat_words - 3'd1];
-    end_of_page = (end_offset == page_descriptor[end_page].last_word);
+    end_of_page = (end_offset == position_page[end_page].last_word);
     placement_valid = position_frame && page_present[end_page];
   end
 
-  // position after the beat
-  always_comb begin
-    if (end_of_page) begin
-      beat_next_build = position_build + DESCRIPTOR_W'(end_page) + 1'b1;
-      beat_next_word = '0;
-    end else begin
-      beat_next_build = position_build + DESCRIPTOR_W'(end_page);
-      beat_next_word = end_offset + 4'd1;
-    end
-  end
+  // position after the beat, position_step pages on
+  assign position_step = 3'(end_page) + 3'(end_of_page);
+  assign beat_next_build = position_build + DESCRIPTOR_W'(position_step);
+  assign beat_next_word = end_of_page ? 4'd0 : end_offset + 4'd1;
 
   assign beat_remaining_next = position_remaining - BYTES_W'(16);
   assign beat_single_next = (position_remaining <= BYTES_W'(32));
@@ -880,12 +884,85 @@ module urm_uplink_reader
     state_after.next_frame = frame_entry[next_slot_after];
   end
 
+  position_t position_after;
+
+  assign position_after = plan_position(state_after);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
     end else begin
-      position <= plan_position(state_after);
+      position <= position_after;
       assert (position.frame == position_now.frame && (!position.frame || position == position_now)) else $error("plan position apart from the builder state");
+    end
+  end
+
+  // Page window. The shapes of the four pages from the position are held in
+  // flops, so the placement starts from flops and not from the 32:1 ring
+  // reads. Each ring is read four slots at a time, the position's own ring
+  // just past the window and the other ring where a frame in it would start.
+  // The edge moves the window along its ring by the pages the new plan used,
+  // or loads it from the other ring when the position changes rings. A slot
+  // that the walker writes in the same cycle is taken from the walker.
+  logic placed;
+  logic [RINGS-1:0][DESCRIPTOR_W-1:0] window_slot;
+  page_shape_t [RINGS-1:0][3:0] window_read;
+  page_shape_t [7:0] window_along;
+  logic [2:0] window_shift;
+  page_shape_t [3:0] window_next;
+
+  assign placed = plan_update && placement_valid;
+
+  always_comb begin
+    for (int r = 0; r < RINGS; r++) begin
+      if (position_ring == 1'(r)) begin
+        window_slot[r] = position_build + DESCRIPTOR_W'(4);
+      end else if (plan_valid && (build_ring == 1'(r))) begin
+        window_slot[r] = plan_next_build;
+      end else begin
+        window_slot[r] = descriptor_build[r];
+      end
+
+      for (int i = 0; i < 4; i++) begin
+        logic [DESCRIPTOR_W-1:0] slot;
+        slot = window_slot[r] + DESCRIPTOR_W'(i);
+        if (walk_step && (turn == 1'(r)) && (descriptor_write[r] == slot)) begin
+          window_read[r][i] = shape_of(walk_descriptor);
+        end else begin
+          window_read[r][i] = shape_of(descriptor[r][slot[DESCRIPTOR_W-2:0]]);
+        end
+      end
+    end
+
+    for (int j = 0; j < 4; j++) begin
+      if (walk_step && (turn == position_ring) && (position_written == DESCRIPTOR_W'(j))) begin
+        window_along[j] = shape_of(walk_descriptor);
+      end else begin
+        window_along[j] = position_page[j];
+      end
+      window_along[j + 4] = window_read[position_ring][j];
+    end
+
+    window_shift = placed ? position_step : 3'd0;
+    for (int d = 0; d < 4; d++) begin
+      if (position_after.ring == position_ring) begin
+        window_next[d] = window_along[3'(d) + window_shift];
+      end else begin
+        window_next[d] = window_read[!position_ring][d];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_page <= '0;
+    end else begin
+      position_page <= window_next;
+      for (int d = 0; d < 4; d++) begin
+        assert (!page_present[d] || (position_page[d] == shape_of(descriptor[position_ring][(DESCRIPTOR_W - 1)'(position_build + DESCRIPTOR_W'(d))]))) else $error("page window apart from its ring");
+      end
+      assert ((position_after.ring != position_ring) || (position_after.build == position_build + DESCRIPTOR_W'(window_shift))) else $error("window moved along its ring by other than the plan");
+      assert ((position_after.ring == position_ring) || (position_after.build == window_slot[position_after.ring])) else $error("window loaded from another slot than the new position");
     end
   end
 
