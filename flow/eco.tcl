@@ -58,11 +58,10 @@ foreach net [$block getNets] {
 }
 
 # repair
-# The database keeps no state of the global router, so the incremental
-# global route starts empty and routes only the nets that change, with the
-# guides of every other net left as the detailed routes used them. The
-# repair takes the extracted parasitics for the nets that it leaves alone
-# and wire-load estimates for those it changes (EST-0027).
+# The incremental global route routes only the nets that the repair
+# changes, and every other net keeps the guides that its detailed route
+# used. The repair takes the extracted parasitics for the nets that it
+# leaves alone and wire-load estimates for those it changes (EST-0027).
 set_padding
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
@@ -131,15 +130,37 @@ foreach net [$block getNets] {
 }
 puts "ECO cells: [dict size $changed] new, resized or moved, $removed removed"
 puts "ECO nets to route again: $rerouted, $rerouted_clock of them clock nets"
-global_route -end_incremental
+
+# The global router destroys the wires of every net that it routes. Left to
+# clear the overflow of the new routes, it also ripped up every net through
+# the overflowing gcells (1,211 routed nets on route-13), so the overflow is
+# allowed and left to the detailed router, which has the 0.2 layer reserve.
+global_route -end_incremental -allow_congestion
+
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+    incr unwired
+  }
+}
+puts "ECO nets without wires after the global route: $unwired"
 
 # routing
 # The router keeps the routes that it finds and works only where wires are
 # missing or markers stand. A route that ends with markers stops the ECO,
 # and its routes are written as 6_1_eco_unfinished.odb to be looked at.
+# The reset nets keep their wires unless the router stops with DRT-1231 (a
+# reset pin without an access point, as in the diode round), and only then
+# are they all routed again.
 proc route_changes {report} {
-  unroute_reset_nets
-  detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+  if {[catch {detailed_route -output_drc $report -droute_end_iter 20 -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    puts "ECO router stopped with DRT-1231, reset nets routed again"
+    unroute_reset_nets
+    detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+  }
   set markers 0
   if {[file exists $report]} {
     set channel [open $report]
