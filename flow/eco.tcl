@@ -149,18 +149,13 @@ puts "ECO nets without wires after the global route: $unwired"
 # The router keeps the routes that it finds and works only where wires are
 # missing or markers stand. A route that ends with markers stops the ECO,
 # and its routes are written as 6_1_eco_unfinished.odb to be looked at.
-# The reset nets keep their wires unless the router stops with DRT-1231 (a
-# reset pin without an access point, as in the diode round), and only then
-# are they all routed again.
+# Every reset net is routed again with the changed nets. Kept with their
+# wires, they stopped the router with DRT-1231 (a reset pin without an
+# access point) in its third pass, and a second call of the router in the
+# same session then stood still at the markers of the stopped one.
 proc route_changes {report} {
-  if {[catch {detailed_route -output_drc $report -droute_end_iter 20 -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    puts "ECO router stopped with DRT-1231, reset nets routed again"
-    unroute_reset_nets
-    detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
-  }
+  unroute_reset_nets
+  detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
   set markers 0
   if {[file exists $report]} {
     set channel [open $report]
@@ -180,8 +175,11 @@ route_changes $build/reports/6_1_eco_drc.rpt
 # Diodes only for nets beyond those over the rule before the ECO. The
 # routed database keeps a few that diodes do not mend (4 on route-13), and
 # each round costs another pass of the router.
+# The diodes' guides allow the overflow that the global route above left.
+# Without that, the router stopped before its first pass with DRT-0352
+# (input route guides are congested).
 for {set round 0} {$round < 2 && [check_antennas] > $antenna_before} {incr round} {
-  repair_antennas
+  repair_antennas -allow_congestion
   route_changes $build/reports/6_1_eco_drc.rpt
 }
 set antenna_after [check_antennas -report_file $build/reports/6_1_eco_antenna.rpt]

@@ -400,6 +400,16 @@ the detailed router's markers. Cell area includes taps.
      - 6 after 21 passes (50,281 after the first)
      -
      - 16-eco-route-13.rst
+   * - eco-keep, second probe
+     - 54662c4 (routes), ECO of the eco-keep record
+     - the ECO on route-13's routed database at 3 threads with the incremental global route's overflow allowed; 2,457 nets to route instead of 3,645; 66 nets over the antenna rule after it, and the diode round stopped with DRT-0352, so no database
+     - -0.249 (resizer, estimate)
+     - -1.3
+     - 0.051 (resizer, both corners)
+     - 140 (incremental global route)
+     - 0 after 13 passes (27,719 after the first)
+     -
+     - 19-eco-keep.rst
    * - tree-5, tree and its repair
      - scripts of tree-5, not kept
      - route-13's stitched placement; context branches from a fifth root inverter, clkdlybuf4s15_2 at the page SRAM pins, the rule given by the tree stage; the repair after the tree
