@@ -59,11 +59,10 @@ foreach net [$block getNets] {
 }
 
 # repair
-# The database keeps no state of the global router, so the incremental
-# global route starts empty and routes only the nets that change, with the
-# guides of every other net left as the detailed routes used them. The
-# repair takes the extracted parasitics for the nets that it leaves alone
-# and wire-load estimates for those it changes (EST-0027).
+# The incremental global route routes only the nets that the repair
+# changes, and every other net keeps the guides that its detailed route
+# used. The repair takes the extracted parasitics for the nets that it
+# leaves alone and wire-load estimates for those it changes (EST-0027).
 set_padding
 global_route -start_incremental
 repair_design_at_pins -slew_margin 10 -cap_margin 10
@@ -132,12 +131,29 @@ foreach net [$block getNets] {
 }
 puts "ECO cells: [dict size $changed] new, resized or moved, $removed removed"
 puts "ECO nets to route again: $rerouted, $rerouted_clock of them clock nets"
-global_route -end_incremental
+
+# The global router destroys the wires of every net that it routes. Left to
+# clear the overflow of the new routes, it also ripped up every net through
+# the overflowing gcells (1,211 routed nets on route-13), so the overflow is
+# allowed and left to the detailed router, which has the 0.2 layer reserve.
+global_route -end_incremental -allow_congestion
+
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+    incr unwired
+  }
+}
+puts "ECO nets without wires after the global route: $unwired"
 
 # routing
 # The router keeps the routes that it finds and works only where wires are
 # missing or markers stand. A route that ends with markers stops the ECO,
 # and its routes are written as 6_1_eco_unfinished.odb to be looked at.
+# Every reset net is routed again with the changed nets. Kept with their
+# wires, they stopped the router with DRT-1231 (a reset pin without an
+# access point) in its third pass, and a second call of the router in the
+# same session then stood still at the markers of the stopped one.
 proc route_changes {report} {
   unroute_reset_nets
   detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
@@ -160,8 +176,11 @@ route_changes $build/reports/6_1_eco_drc.rpt
 # Diodes only for nets beyond those over the rule before the ECO. The
 # routed database keeps a few that diodes do not mend (4 on route-13), and
 # each round costs another pass of the router.
+# The diodes' guides allow the overflow that the global route above left.
+# Without that, the router stopped before its first pass with DRT-0352
+# (input route guides are congested).
 for {set round 0} {$round < 2 && [check_antennas] > $antenna_before} {incr round} {
-  repair_antennas
+  repair_antennas -allow_congestion
   route_changes $build/reports/6_1_eco_drc.rpt
 }
 set antenna_after [check_antennas -report_file $build/reports/6_1_eco_antenna.rpt]
