@@ -1347,7 +1347,7 @@ review of row U.3's change. Row W was found in the
 extracted setup report of route-13, rows V.1 and V.2 in route-13's
 placement estimate and a trial placement after it, and rows X, Y and Z in route-13's
 extracted report. Rows AA to AD were found in route-14's placement
-estimate, row AE in route-15's placement and row AF in place-16's. Rows FP to FP-12 come from the
+estimate, row AE in route-15's placement and rows AF and AG in place-16's. Rows FP to FP-12 come from the
 review of the
 redesigned floorplan and clock structure, and the figures in their
 fixes from the placement
