@@ -1327,6 +1327,35 @@ written. Rows A to C come from a second reading of the fixed plan.
        the plan's step and loads from the new position's slot, and that the
        FIFO's full flag equals the decoded one, make function, make synth
        and a slow-corner STA of its netlist, the next layout run
+   * - AI
+     - Place-17's placement (slow corner, ideal clocks, before timing
+       repair) misses by 2.265 ns from intake 3's ``slot_request`` into the
+       page writer's merge addresses (3 endpoints, lane 2) and by 0.100 ns
+       into its merge data (2). The request flop is placed inside intake 3
+       (y = 1,358 um), where the intake's own loads of the request hold it,
+       and reaches the writer's round-robin (y about 495 um) 1.77 ns after
+       the clock edge. The round-robin and the partner choice then take
+       3.4 ns in 15 cells beside the writer, the grant runs south to
+       y = 65 um and back (1.7 ns), and the lane address mux ends about
+       1,000 um west of the merge register at x = 1,901 um, through 13 wire
+       buffers (3.7 ns).
+     - serious
+     - Each intake loads its request into two flops from the same next
+       decision. The intake reads one, and the writer reads the other,
+       which has no other load, so it can be placed beside the round-robin.
+       Both carry the keep attribute, because Yosys merges the two
+       otherwise. No cycle is added and nothing seen at the ports changes.
+       On make synth's netlist (slow corner, ideal clocks, no wires) the
+       writer's copy reaches the merge registers with 5.390 ns of slack
+       through 25 cells, against 5.140 ns through 22 cells from the single
+       flop on commit f59e97c, so the gain lies in placement only. The
+       grant's detour and the wire from the address mux to the merge
+       register are not changed here. make synth gives 91,704 cells of
+       754,895 um2 against 91,657 of 754,555 um2.
+     - make bench (every run's log as before, cycle for cycle), an
+       assertion that both copies equal the decision's request, make
+       function, make synth and a slow-corner STA of its netlist, the next
+       layout run
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows
@@ -1347,7 +1376,8 @@ review of row U.3's change. Row W was found in the
 extracted setup report of route-13, rows V.1 and V.2 in route-13's
 placement estimate and a trial placement after it, and rows X, Y and Z in route-13's
 extracted report. Rows AA to AD were found in route-14's placement
-estimate, row AE in route-15's placement and rows AF and AG in place-16's. Rows FP to FP-12 come from the
+estimate, row AE in route-15's placement, rows AF and AG in place-16's and row AI
+in place-17's. Rows FP to FP-12 come from the
 review of the
 redesigned floorplan and clock structure, and the figures in their
 fixes from the placement

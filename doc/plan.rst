@@ -215,6 +215,13 @@ current state gives, and the page writer sees each intake's request and
 lanes straight from flops. An assertion in the intake compares the register
 with the decision formed from the current state in every cycle.
 
+The request is also loaded into two flops of its own from the same next
+decision. The intake's pops, loads and page closes read one of them, and the
+page writer reads the other, which has no other load and can therefore be
+placed beside the writer's round-robin. Both carry the keep attribute,
+because synthesis merges equal flops otherwise, and an assertion checks in
+every cycle that both equal the request bit of the decision register.
+
 Five inputs of the next state come late, and each enters near the register.
 The writer's grant comes back across the gap between the intakes and the
 writer, so every next state that the decision reads is formed twice, for the
@@ -3816,10 +3823,11 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        across the die into each intake's no_page, and through one more gate
        into its slot decision register
    * - write slot
-     - one cycle from the intake's slot decision register (request and
-       lanes) through the writer's grant and the lane merge into the merge
-       registers. The words and addresses come from the FIFO entries and the
-       page registers through the lane rotation only
+     - one cycle from the writer's copy of an intake's request and the
+       intake's slot decision register (lanes) through the writer's grant
+       and the lane merge into the merge registers. The words and
+       addresses come from the FIFO entries and the page registers through
+       the lane rotation only
    * - slot decision
      - one cycle from the slot decision register and the state registers,
        through the pop, the next FIFO count and window, and the decision

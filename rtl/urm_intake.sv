@@ -314,6 +314,7 @@ module urm_intake
   assign taken_end = |(own_take & word_last);
 
   // slot request and pops
+  logic requesting;
   logic slot_taken;
   logic drop_pop;
   logic popping;
@@ -321,8 +322,7 @@ module urm_intake
   logic cross_now;
   logic start_fragment;
 
-  assign slot_request = decision.request;
-  assign slot_taken = slot_request && slot_grant;
+  assign slot_taken = requesting && slot_grant;
   assign drop_pop = dropping && word_ok[0] && !(fragment_end && op_valid);
   assign popping = slot_taken || drop_pop;
   assign fragment_done = popping && taken_end;
@@ -336,7 +336,7 @@ module urm_intake
   logic [1:0] outcome_popping;
   logic [1:0] outcome_done;
 
-  assign outcome_taken = {slot_request, 1'b0};
+  assign outcome_taken = {requesting, 1'b0};
   assign outcome_popping = outcome_taken | {2{drop_pop}};
   assign outcome_done = outcome_popping & {2{taken_end}};
 
@@ -491,8 +491,8 @@ module urm_intake
   logic header_clk;
   logic progress_clk;
 
-  assign header_load = (!fragment_active && (slot_request || cut_now)) || (slot_request && carrying);
-  assign progress_load = slot_request || drop_pop || cut_now;
+  assign header_load = (!fragment_active && (requesting || cut_now)) || (requesting && carrying);
+  assign progress_load = requesting || drop_pop || cut_now;
 
   urm_clock_gate u_header_gate (
     .clk(clk),
@@ -706,7 +706,7 @@ module urm_intake
   logic op_load;
   logic op_clk;
 
-  assign op_load = (slot_request || drop_pop) && taken_end;
+  assign op_load = (requesting || drop_pop) && taken_end;
 
   always_comb begin
     op_next.context_index = fragment_active ? header.context_index : head_user[CONTEXT_W-1:0];
@@ -758,9 +758,9 @@ module urm_intake
   logic end_valid;
   page_close_t end_close;
 
-  assign leave_offer = (slot_request && (cross_now || cut_slot)) || (cut_now && fragment_active);
+  assign leave_offer = (requesting && (cross_now || cut_slot)) || (cut_now && fragment_active);
   assign leave_valid = (slot_taken && (cross_now || cut_slot)) || (cut_now && fragment_active);
-  assign end_offer = slot_request && !cut_slot && fragment_end;
+  assign end_offer = requesting && !cut_slot && fragment_end;
   assign end_valid = slot_taken && !cut_slot && fragment_end;
 
   always_comb begin
@@ -919,6 +919,28 @@ module urm_intake
     end
   end
 
+  // The writer reads a request flop that has no other load, so that it can
+  // be placed beside the writer's round-robin. Both copies keep, because
+  // synthesis merges equal flops otherwise. The decision's own request bit
+  // is read only by the check below.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      requesting <= 1'b0;
+    end else begin
+      requesting <= decision_next.request;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_request <= 1'b0;
+    end else begin
+      slot_request <= decision_next.request;
+    end
+  end
+
   // the decision that the current state gives, for the check below
   slot_state_t state_now;
   slot_decision_t decision_check;
@@ -958,6 +980,8 @@ module urm_intake
     assert property (@(posedge clk) disable iff (!rst_n) (fifo_count <= 4'(j)) || (window[j] == stored_flags[3'(read_pointer + 3'(j))]))
       else $error("intake: head window out of step with the FIFO");
   end
+  assert property (@(posedge clk) disable iff (!rst_n) (requesting == decision.request) && (slot_request == decision.request))
+    else $error("intake: a request copy differs from the decision");
   assert property (@(posedge clk) disable iff (!rst_n) !(slot_grant && !slot_request))
     else $error("intake: slot granted without a request");
 
