@@ -1327,6 +1327,33 @@ written. Rows A to C come from a second reading of the fixed plan.
        the plan's step and loads from the new position's slot, and that the
        FIFO's full flag equals the decoded one, make function, make synth
        and a slow-corner STA of its netlist, the next layout run
+   * - AJ
+     - Place-17's placement (slow corner, ideal clocks, before timing
+       repair) misses by 1.619 ns at 24 endpoints from the walker's
+       ``meta_q`` into ``position_page``, and by 0.301 ns into ``position``
+       (3 endpoints). The page's last word in ``meta_q`` crosses 1.0 ns of
+       wire to the walker's last-page compare, which decides whether a
+       walker starts a frame in this cycle. That picked the ring of a frame
+       that gets its walker in the same cycle, then the builder's ring after
+       the edge (at 9.54 ns), the new position's ring (10.56 ns), and the
+       ring compare fanned out to the 24 selects of the window (13.41 ns),
+       37 cells after the flop.
+     - serious
+     - The new position and the window's load decision are formed for both
+       outcomes of the last-page compare, and the compare only selects
+       between them. The logic is the same, so no cycle is added and
+       nothing seen at the ports changes. On make synth's flat netlist
+       (slow corner, ideal clocks, no wires) ``meta_q`` reaches the window
+       at 6.57 ns against 7.37 ns on commit acfba02 (22 cells after the flop
+       against 32) and the position at 6.15 against 7.13 ns. From
+       ``walk_left`` the figures are 6.41 against 7.62 ns and 5.98 against
+       7.38 ns. The worst path into the window is now the placement's own,
+       from the position's word through the boundary chain and the step
+       (7.94 against 7.80 ns). make synth gives 91,438 cells of 754,874 um2
+       against 91,657 of 754,555 um2. The change was not placed.
+     - make bench (every run's log as before, cycle for cycle), make
+       function, make synth and a slow-corner STA of its netlist, the next
+       layout run
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows

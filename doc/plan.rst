@@ -1317,7 +1317,11 @@ select. The plan registers take the same values in the same cycles as
 before. The bench checks by assertion that the window equals the ring at
 every slot the walker has written, that it moves along its ring only by the
 plan's step, and that a load from the other ring comes from the new
-position's slot (design review row AG).
+position's slot (design review row AG). Whether the window loads depends
+on the ring after the edge, and that waits on the walker's last-page compare
+of ``meta_q`` when a frame gets its walker in the same cycle. So the new
+position and the load decision are formed for both outcomes of that compare,
+and the compare only selects between them (design review row AJ).
 
 The builder writes one beat a cycle
 into the FIFO, and the next frame's first beat can follow in the next cycle. Each page goes back

@@ -152,6 +152,8 @@ module urm_uplink_reader
   logic walk_step;
   logic walk_last_page;
   logic walk_start;
+  logic walk_start_if_last;
+  logic walk_start_if_more;
   logic [PAGE_W-1:0] page_if_last;
   logic [PAGE_W-1:0] page_if_more;
   logic [PAGE_W-1:0] walk_page_next;
@@ -181,6 +183,8 @@ module urm_uplink_reader
   assign walk_step = walk_active[turn] && descriptor_room[turn];
   assign walk_last_page = (walk_left[turn][WORDS_W-1:4] == '0) && (walk_left[turn][3:0] <= meta_q.last_word);
   assign walk_start = frame_waiting && (!walk_active[turn] || (walk_step && walk_last_page));
+  assign walk_start_if_last = frame_waiting && (!walk_active[turn] || walk_step);
+  assign walk_start_if_more = frame_waiting && !walk_active[turn];
 
   // The chain read does not fit one cycle across the pool, so the metadata
   // is registered and each walker steps every second cycle. The walkers take
@@ -885,8 +889,8 @@ module urm_uplink_reader
   assign lead_kept = assign_lead + FRAME_W'(walk_start);
   assign lead_moved = lead_kept - 1'b1;
 
-  function automatic logic ring_after(input logic [FRAME_W-1:0] index);
-    if (walk_start && (index == frame_assign)) begin
+  function automatic logic ring_after(input logic [FRAME_W-1:0] index, input logic started);
+    if (started && (index == frame_assign)) begin
       return turn;
     end
     return frame_ring[index[FRAME_W-2:0]];
@@ -900,14 +904,14 @@ module urm_uplink_reader
       next_ring_known <= 1'b0;
     end else begin
       if (frame_advance) begin
-        build_ring <= ring_after(frame_read + FRAME_W'(1));
+        build_ring <= ring_after(frame_read + FRAME_W'(1), walk_start);
         build_ring_known <= (lead_moved != '0);
-        next_ring <= ring_after(frame_read + FRAME_W'(2));
+        next_ring <= ring_after(frame_read + FRAME_W'(2), walk_start);
         next_ring_known <= (lead_moved > FRAME_W'(1));
       end else begin
-        build_ring <= ring_after(frame_read);
+        build_ring <= ring_after(frame_read, walk_start);
         build_ring_known <= (lead_kept != '0);
-        next_ring <= ring_after(frame_read + FRAME_W'(1));
+        next_ring <= ring_after(frame_read + FRAME_W'(1), walk_start);
         next_ring_known <= (lead_kept > FRAME_W'(1));
       end
       assert (!build_ring_known || build_ring == frame_ring[frame_read[FRAME_W-2:0]]) else $error("builder in the ring of another frame");
@@ -917,7 +921,8 @@ module urm_uplink_reader
   end
 
   // Builder state now and after the edge. The rings after the edge are
-  // formed as the ring registers above load them. The frame entries are read
+  // filled in further down, once for each outcome of the walker's start, as
+  // the ring registers above load them. The frame entries are read
   // before the edge, so an entry written at the edge is missed, but it
   // belongs to a frame without a walker, whose position is not used.
   builder_state_t state_now;
@@ -958,17 +963,10 @@ module urm_uplink_reader
     state_after.plan_remaining_next = plan_update ? beat_remaining_next : plan_remaining_next;
     state_after.plan_single_next = plan_update ? beat_single_next : plan_single_next;
 
-    if (frame_advance) begin
-      state_after.build_ring = ring_after(frame_read + FRAME_W'(1));
-      state_after.build_ring_known = (lead_moved != '0);
-      state_after.next_ring = ring_after(frame_read + FRAME_W'(2));
-      state_after.next_ring_known = (lead_moved > FRAME_W'(1));
-    end else begin
-      state_after.build_ring = ring_after(frame_read);
-      state_after.build_ring_known = (lead_kept != '0);
-      state_after.next_ring = ring_after(frame_read + FRAME_W'(1));
-      state_after.next_ring_known = (lead_kept > FRAME_W'(1));
-    end
+    state_after.build_ring = build_ring;
+    state_after.build_ring_known = build_ring_known;
+    state_after.next_ring = next_ring;
+    state_after.next_ring_known = next_ring_known;
 
     state_after.descriptor_build = descriptor_build;
     if (take) begin
@@ -982,9 +980,36 @@ module urm_uplink_reader
     state_after.next_frame = frame_entry[next_slot_after];
   end
 
+  // The rings after the edge hang on whether the walker starts a frame,
+  // which waits on its last-page compare of meta_q. Both outcomes are
+  // formed ahead and the compare selects, because through the ring and the
+  // window select it was the longest path into position_page.
+  function automatic builder_state_t rings_after(input builder_state_t state, input logic started);
+    logic [FRAME_W-1:0] kept;
+    logic [FRAME_W-1:0] moved;
+    kept = assign_lead + FRAME_W'(started);
+    moved = kept - 1'b1;
+    if (frame_advance) begin
+      state.build_ring = ring_after(frame_read + FRAME_W'(1), started);
+      state.build_ring_known = (moved != '0);
+      state.next_ring = ring_after(frame_read + FRAME_W'(2), started);
+      state.next_ring_known = (moved > FRAME_W'(1));
+    end else begin
+      state.build_ring = ring_after(frame_read, started);
+      state.build_ring_known = (kept != '0);
+      state.next_ring = ring_after(frame_read + FRAME_W'(1), started);
+      state.next_ring_known = (kept > FRAME_W'(1));
+    end
+    return state;
+  endfunction
+
+  position_t position_if_last;
+  position_t position_if_more;
   position_t position_after;
 
-  assign position_after = plan_position(state_after);
+  assign position_if_last = plan_position(rings_after(state_after, walk_start_if_last));
+  assign position_if_more = plan_position(rings_after(state_after, walk_start_if_more));
+  assign position_after = walk_last_page ? position_if_last : position_if_more;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1007,6 +1032,7 @@ module urm_uplink_reader
   page_shape_t [RINGS-1:0][3:0] window_read;
   page_shape_t [7:0] window_along;
   logic [2:0] window_shift;
+  logic window_load;
   page_shape_t [3:0] window_next;
 
   assign placed = plan_update && placement_valid;
@@ -1042,11 +1068,12 @@ module urm_uplink_reader
     end
 
     window_shift = placed ? position_step : 3'd0;
+    window_load = walk_last_page ? (position_if_last.ring != position_ring) : (position_if_more.ring != position_ring);
     for (int d = 0; d < 4; d++) begin
-      if (position_after.ring == position_ring) begin
-        window_next[d] = window_along[3'(d) + window_shift];
-      end else begin
+      if (window_load) begin
         window_next[d] = window_read[!position_ring][d];
+      end else begin
+        window_next[d] = window_along[3'(d) + window_shift];
       end
     end
   end
