@@ -1354,6 +1354,31 @@ written. Rows A to C come from a second reading of the fixed plan.
        754,895 um2 against 91,657 of 754,555 um2.
      - make bench (every run's log as before, cycle for cycle), an
        assertion that both copies equal the decision's request, make
+   * - AJ
+     - Place-17's placement (slow corner, ideal clocks, before timing
+       repair) misses by 1.619 ns at 24 endpoints from the walker's
+       ``meta_q`` into ``position_page``, and by 0.301 ns into ``position``
+       (3 endpoints). The page's last word in ``meta_q`` crosses 1.0 ns of
+       wire to the walker's last-page compare, which decides whether a
+       walker starts a frame in this cycle. That picked the ring of a frame
+       that gets its walker in the same cycle, then the builder's ring after
+       the edge (at 9.54 ns), the new position's ring (10.56 ns), and the
+       ring compare fanned out to the 24 selects of the window (13.41 ns),
+       37 cells after the flop.
+     - serious
+     - The new position and the window's load decision are formed for both
+       outcomes of the last-page compare, and the compare only selects
+       between them. The logic is the same, so no cycle is added and
+       nothing seen at the ports changes. On make synth's flat netlist
+       (slow corner, ideal clocks, no wires) ``meta_q`` reaches the window
+       at 6.57 ns against 7.37 ns on commit acfba02 (22 cells after the flop
+       against 32) and the position at 6.15 against 7.13 ns. From
+       ``walk_left`` the figures are 6.41 against 7.62 ns and 5.98 against
+       7.38 ns. The worst path into the window is now the placement's own,
+       from the position's word through the boundary chain and the step
+       (7.94 against 7.80 ns). make synth gives 91,438 cells of 754,874 um2
+       against 91,657 of 754,555 um2. The change was not placed.
+     - make bench (every run's log as before, cycle for cycle), make
        function, make synth and a slow-corner STA of its netlist, the next
        layout run
 
@@ -1376,8 +1401,8 @@ review of row U.3's change. Row W was found in the
 extracted setup report of route-13, rows V.1 and V.2 in route-13's
 placement estimate and a trial placement after it, and rows X, Y and Z in route-13's
 extracted report. Rows AA to AD were found in route-14's placement
-estimate, row AE in route-15's placement, rows AF and AG in place-16's and row AI
-in place-17's. Rows FP to FP-12 come from the
+estimate, row AE in route-15's placement, rows AF and AG in place-16's and rows AI
+and AJ in place-17's. Rows FP to FP-12 come from the
 review of the
 redesigned floorplan and clock structure, and the figures in their
 fixes from the placement
