@@ -1327,6 +1327,24 @@ written. Rows A to C come from a second reading of the fixed plan.
        the plan's step and loads from the new position's slot, and that the
        FIFO's full flag equals the decoded one, make function, make synth
        and a slow-corner STA of its netlist, the next layout run
+   * - AH
+     - Place-16's placement (slow corner, ideal clocks, before timing
+       repair) misses by 2.348 ns from an intake's ``op_valid`` into its
+       slot request, by 1.453 ns at 113 endpoints in the banks' B0
+       registers, by 1.277 ns at 29 bits of the context read address and by
+       1.781 ns from ``no_page`` into the slot decision. Channel 0's
+       ``op_valid`` stood 1,200 um from the crossbar's logic, and its path
+       spent 0.8 ns on that wire and 5.9 ns in the arbitration.
+     - serious
+     - Open. A change that put each channel's operation in a register of
+       its own beside the crossbar, held the words popped in the slot
+       decision register and gave the writer its own request flop was
+       placed as place-18 and not taken: the operation's path into B0 was
+       still -1.391 ns from the new registers, the decision loop came out
+       at -2.088 ns from the FIFO read pointer, and every operation took a
+       cycle more (last beat in to first uplink beat 20.93 of 21 cycles).
+       Only the request copy was kept, as row AI.
+     - place-18 (runs/21-place-17.rst)
    * - AI
      - Place-17's placement (slow corner, ideal clocks, before timing
        repair) misses by 2.265 ns from intake 3's ``slot_request`` into the
@@ -1401,7 +1419,7 @@ review of row U.3's change. Row W was found in the
 extracted setup report of route-13, rows V.1 and V.2 in route-13's
 placement estimate and a trial placement after it, and rows X, Y and Z in route-13's
 extracted report. Rows AA to AD were found in route-14's placement
-estimate, row AE in route-15's placement, rows AF and AG in place-16's and rows AI
+estimate, row AE in route-15's placement, rows AF to AH in place-16's and rows AI
 and AJ in place-17's. Rows FP to FP-12 come from the
 review of the
 redesigned floorplan and clock structure, and the figures in their
