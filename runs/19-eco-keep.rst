@@ -147,7 +147,8 @@ The probes
    * - third
      - this record's commit
      - 2,457
-     - stopped by hand, see below
+     - 0 markers after 13 passes, two diode rounds of 8 passes each, 1 net
+       over the antenna rule; 81 min in all, fill included
 
 Router markers by pass (each probe's own log, markers after the pass):
 
@@ -215,7 +216,23 @@ cause, and the diode round now passes the flag. The 66 nets were not
 looked at. Route-13's antenna step found that routing the reset nets again
 makes new nets over the rule, and they may be among them.
 
-THIRD_PROBE
+The third probe ran the ECO with that flag, and both diode rounds routed
+to 0 markers:
+
+::
+
+   [INFO GRT-0015] Inserted 112 diodes.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 8 net violations.
+   [INFO GRT-0015] Inserted 27 diodes.
+   [INFO DRT-0199]   Number of violations = 0.
+   nets over the antenna rule after the ECO: 1
+
+Its first route repeated the second probe's pass for pass. Each round
+routed the 628 reset nets again with the diodes' nets, starting at 13,650
+and 12,654 markers and taking about 24 and 21 minutes. eco.tcl ran for
+4,834 s and route_fill.tcl for 55 s more, at 3 threads, so the stage fits
+the Makefile's ECO_TIMEOUT of 2 hours here. The ECO wrote 6_1_eco.odb.
 
 Timing by the resizer, before and after the repair, is the same in every
 session:
@@ -235,9 +252,9 @@ session:
    * - hold, worst
      - -0.217 ns
      - +0.051 ns
-   * - nets over the antenna rule
+   * - nets over the antenna rule (third probe)
      - 4
-     - 66 after the second probe's route, before diodes
+     - 66 after the route, 8 after one diode round, 1 after two
 
 The nets without wires have wire-load estimates after the repair
 (EST-0027), so that column is not an extracted figure.
@@ -246,8 +263,8 @@ Not run or not checked
 ======================
 
 * The ECO at the flow's 14 routing threads, and the stage through make.
-  Each probe ran eco.tcl by hand with the Makefile's environment, and
-  route_fill.tcl was never reached.
+  Each probe ran eco.tcl by hand with the Makefile's environment, and the
+  third also route_fill.tcl.
 * Why the routed reset pins lose their access points (DRT-1231). Only the
   pin of the first probe was seen, and no smaller set of reset nets to
   route again has been tried.
@@ -255,9 +272,5 @@ Not run or not checked
   detailed router more passes than the 1,211 extra nets did. They were not
   located.
 * The four nets that the global router routed in B without a changed cell.
-* A finished ECO. No probe got past its diode round, so no database was
-  written, and fill, the extraction of the ECO's routes and sign-off on
-  them were not reached. The timing after the ECO is the resizer's
-  estimate only.
-* Whether repair_antennas -allow_congestion clears DRT-0352, and how many
-  nets one diode round leaves over the rule.
+* The extraction of the third probe's routes and sign-off on them. The
+  timing after the ECO is the resizer's estimate only.

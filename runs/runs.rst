@@ -410,6 +410,16 @@ the detailed router's markers. Cell area includes taps.
      - 0 after 13 passes (27,719 after the first)
      -
      - 19-eco-keep.rst
+   * - eco-keep, third probe
+     - 54662c4 (routes), 9f2e105 (ECO)
+     - the ECO finished at 3 threads in 81 minutes with fill: 0 markers after the route and after each of two diode rounds, 1 net over the antenna rule (4 before); its routes were not extracted
+     - -0.249 (resizer, estimate)
+     - -1.3
+     - 0.051 (resizer, both corners)
+     - 140 (incremental global route)
+     - 0
+     -
+     - 19-eco-keep.rst
    * - tree-5, tree and its repair
      - scripts of tree-5, not kept
      - route-13's stitched placement; context branches from a fifth root inverter, clkdlybuf4s15_2 at the page SRAM pins, the rule given by the tree stage; the repair after the tree

@@ -87,9 +87,9 @@ Open, with their figures in signoff/pending (route-13) and runs/17:
 * The clock tree: on route-14's global routes the latest clk_core sink is
   3.589 ns and the skew 0.848 ns at ss. Tree-5 tried the review's fixes and
   was not kept (runs/18); review rows CT-1 to CT-9 are open.
-* The ECO stage runs in `make signoff`, but on route-13's routes its router
-  ended at 6 markers after 21 passes, so it falls back to the routed
-  database (runs/16).
+* The ECO stage runs in `make signoff`. A probe on route-13's routes
+  finished at 0 markers with 1 net over the antenna rule, but its routes
+  have not been extracted or signed off (runs/19).
 * Slew, the SRAM load and antennas: the SRAM pin and antenna pin steps are
   in the flow but have run only on probes of route-13's databases.
 * Route-14's sign-off was not run, and no extracted figure exists for the
