@@ -500,3 +500,53 @@ the detailed router's markers. Cell area includes taps.
      -
      - 748,099 at synthesis (91,065 cells)
      - 17-route-14.rst
+   * - route-16
+     - 1a3a7da, flow of b10727a from the global route on
+     - place-16 carried through the tree, global and detailed routing, the diode round and into the ECO; no sign-off in its session
+     - -1.938 after the repair against the global routes
+     - -67.7
+     - +0.012 (estimate)
+     - 0
+     - 45 after 20 passes, 11 after the diode round
+     - 748,099 at synthesis (91,065 cells)
+     - 20-route-16.rst
+   * - place-17
+     - acfba02
+     - placement only (make reports) with rows AF and AG
+     - -2.265
+     - -112.8
+     -
+     -
+     -
+     - 754,555 at synthesis (91,657 cells)
+     - 21-place-17.rst
+   * - place-18
+     - acfba02 and an intake change not taken
+     - placement only (make reports)
+     - -4.204
+     - -336.8
+     -
+     -
+     -
+     - 762,819 at synthesis (92,528 cells)
+     - 21-place-17.rst
+   * - place-19
+     - a14e877
+     - placement only (make reports) with row AI
+     - -4.751
+     - -373.3
+     -
+     -
+     -
+     - 754,895 at synthesis (91,704 cells)
+     - 21-place-17.rst
+   * - place-20
+     - e6ecea3
+     - placement only (make reports) with rows AI and AJ
+     - -2.972
+     - -175.5
+     -
+     -
+     -
+     - 754,246 at synthesis (91,615 cells)
+     - 21-place-17.rst
