@@ -18,12 +18,13 @@ causes of its long paths, the reader gives each frame to the first free
 walker so that every legal traffic pattern in the bench reaches 8 Gb/s,
 shift mode holds the resets still as the scan protocol states, the clock
 tree is cut by load, and the flow has planned SRAM pin drivers, an antenna
-pin step and an ECO stage in `make signoff`. Route-14 ran the first half of
-these RTL changes (commit 1d4127e) from an empty build folder:
-placement gave -2.060 ns against route-13's -4.776 ns, the repair against the global routes -0.194 ns with no overflow, and its detailed routing was at 2,302 markers after twelve passes, still running, when this commit was made, so its sign-off has not run. The rest of the RTL (the beat builder split, the first free
-walker and the paths after them) has run only to placement, where it
-misses the placed-timing bar of -0.64 ns. No sign-off run exists for the
-present RTL, and release 1.1 is not made.
+pin step and an ECO stage in `make signoff`. Route-16 carried the placement
+of commit 1a3a7da through the tree, global and detailed routing and the
+diode round (-1.938 ns after the repair against the global routes, 11
+router markers after the diode round) but reached no sign-off. The present
+RTL (rows AF to AJ) has run only to placement, where its four runs gave
+-2.265 to -4.751 ns against the placed-timing bar of -0.64 ns. No sign-off
+run exists for the RTL since release 1.0, and release 1.1 is not made.
 
 ## Targets and results
 
@@ -42,21 +43,21 @@ are from `make function` on this commit.
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | make function (test=peak) |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; both survivors (the output slice's abort offer, the reader's beat register reset) are listed in the specification | make function |
 | coverage, lines and branches | 90% | 99.66% and 99.51% | make function |
-| size | planned about 36,000 instances | 91,065 cells, 748,099 um2 at synthesis (route-13: 88,383 and 698,700); the rings of 32 descriptors take most of the growth | make synth (place-16) |
-| placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | route-14 (1d4127e) -2.060 ns, TNS -89.0; place-15 (70539c8) -4.532 ns, led by the first free walker's lane fetchers; place-16 (1a3a7da) -4.445 ns, TNS -270.7; route-13 -4.776 ns | runs/17 |
-| setup after the repair against the global routes, ss | no negative slack | route-14 -0.194 ns (TNS -1.5), hold +0.093 ns at the estimate; route-13 -1.432 ns | runs/17 |
+| size | planned about 36,000 instances | 91,615 cells, 754,246 um2 at synthesis (route-13: 88,383 and 698,700); the rings of 32 descriptors take most of the growth | make synth (place-20) |
+| placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | place-20 (e6ecea3, this RTL) -2.972 ns, TNS -175.5; place-17 (acfba02) -2.265 ns; place-16 (1a3a7da) -4.445 ns; route-14 (1d4127e) -2.060 ns; route-13 -4.776 ns | runs/21, runs/17 |
+| setup after the repair against the global routes, ss | no negative slack | route-16 (1a3a7da) -1.938 ns (TNS -67.7), hold +0.012 ns at the estimate; route-14 -0.194 ns; route-13 -1.432 ns | runs/20, runs/17 |
 | setup, slow corner, extracted | no negative slack | route-13 -1.036 ns (TNS -143.8 ns, 902 endpoints) | route-13 sign-off |
 | hold, extracted | no negative slack | route-13 -0.051 ns at ss, tt and ff on one input path | route-13 sign-off |
 | shift mode | no negative slack | route-13 removal -0.512 ns into the reset synchronisers, now not timed because the scan protocol holds the resets inactive while scan_en is high | route-13 sign-off, constraints/shift.sdc |
-| insertion delay, clk_core and clk_up | at most 3.5 ns | route-14 on global routes: clk_core latest sink 3.589 ns at ss, 1.394 ns at ff (estimate); route-13 extracted 4.594 ns | runs/17, route-13 clock report |
-| skew outside the schedule | at most 0.6 ns | route-14 on global routes: 0.848 ns at ss, 0.313 ns at ff; route-13 extracted 1.751 ns | runs/17 |
-| context SRAM clocks against their plan | within 0.25 ns | route-14 on global routes: -0.207 ns at ss, -0.083 ns at ff (estimate) | runs/17 |
-| clk_cfg against the clk_core mean | within 0.2 ns | route-14 on global routes: +0.162 ns at ss, -0.002 ns at ff | runs/17 |
-| hold-buffer area | under 8% of cell area | route-14 0.09% on global routes; route-13 0.70% | runs/17 |
-| global route overflow | none | route-14 0, 46.8% of all tracks, 11.08 m of wire | runs/17 |
-| detailed routing markers | none | route-14: 189,765 after the first pass, 2,302 after twelve and still running; route-13: 0 after 19 passes | runs/17 |
-| antenna rule | no net over | route-13 4 nets; the antenna pin step cleared them on a probe of route-13's routes | route-13 sign-off, runs/15 |
-| slew at ss, limit 0.75 ns | no pin over | route-13 134 pins; the SRAM pin step clears the SRAM inputs at the estimate (probe) | route-13 sign-off, runs/15 |
+| insertion delay, clk_core and clk_up | at most 3.5 ns | route-16 on global routes: clk_core latest sink 3.752 ns at ss, 1.462 ns at ff (estimate); route-14 3.589 ns; route-13 extracted 4.594 ns | runs/20, route-13 clock report |
+| skew outside the schedule | at most 0.6 ns | route-16 on global routes: 1.035 ns at ss, 0.387 ns at ff; route-14 0.848 ns at ss; route-13 extracted 1.751 ns | runs/20, runs/17 |
+| context SRAM clocks against their plan | within 0.25 ns | route-16 on global routes: -0.176 ns at ss, -0.075 ns at ff (estimate) | runs/20 |
+| clk_cfg against the clk_core mean | within 0.2 ns | route-16 on global routes: +0.083 ns at ss, -0.031 ns at ff | runs/20 |
+| hold-buffer area | under 8% of cell area | route-16 0.08% on global routes; route-13 0.70% | runs/20 |
+| global route overflow | none | route-16 0, 53.8% of all tracks, 12.65 m of wire | runs/20 |
+| detailed routing markers | none | route-16: 45 after 20 passes, 11 after the diode round; route-13: 0 after 19 passes | runs/20 |
+| antenna rule | no net over | route-16 9 nets after the diode round (625 before it), the antenna pin step stopped with DRT-0206 on the clock nets; route-13 4 nets | runs/20, route-13 sign-off |
+| slew at ss, limit 0.75 ns | no pin over | route-13 134 pins; the SRAM pin step placed 406 input buffers and moved 98 output buffers in route-16, not yet extracted | route-13 sign-off, runs/20 |
 | DRC, the kit's deck; LVS | none; clean | route-13 0 errors (density not checked); clean | route-13 sign-off |
 | scan shift through every chain, with the resets held | every chain shifts | route-13's final netlist, all 8 chains pass with the new protocol | scan shift on route-13's netlist |
 | static IR drop, fed at the met5 strap ends | 3% per rail | route-13 0.50% on vccd1, 0.51% on vssd1 (estimate) | route-13 sign-off |
@@ -72,28 +73,27 @@ both modes with the scan protocol's resets, the edge-column floorplan, the
 planned clock structure, the scan chains, the hand-off views of release 1.0
 and a CI that runs in about 10 minutes.
 
-Open, with their figures in signoff/pending (route-13) and runs/17:
+Open, with their figures in signoff/pending (route-13) and runs/20 and runs/21:
 
-* Placed timing misses its bar on every run so far. Place-15's worst
-  classes (the first free walker's lane fetchers at -4.430 ns, the beat
-  plan, the pool's allocation into the intakes' slot decision, the intakes'
-  grant loop, the completion push and the release splice) have each been
-  changed at their cause since (review rows AA to AE), measured only on the
-  synthesised netlist. Place-16 of the present RTL gives -4.445 ns (TNS
-  -270.7, 339 endpoints), now led by the walkers' descriptor write pointers
-  into the lane fetchers (-4.331 ns) and the beat plan's position
-  (-2.468 ns). An intake's operation into B0 through
-  the crossbar (-2.460 ns on place-15) is still open.
-* The clock tree: on route-14's global routes the latest clk_core sink is
-  3.589 ns and the skew 0.848 ns at ss. Tree-5 tried the review's fixes and
+* Placed timing misses its bar on every run so far. Rows AF to AJ took
+  the walkers' write pointers out of the lane fetchers' decision, put the
+  beat plan on a window of flops and shortened the request into the page
+  writer. Place-17 to place-20 gave -2.265 to -4.751 ns, and the spread
+  between placements of nearly the same RTL is larger than any change
+  among them (runs/21). The loop through the beat plan's window, an
+  intake's operation into its request and into B0, and the request into
+  the writer's merge registers lead. Row AH is open.
+* The clock tree: on route-16's global routes the latest clk_core sink is
+  3.752 ns and the skew 1.035 ns at ss. Tree-5 tried the review's fixes and
   was not kept (runs/18); review rows CT-1 to CT-9 are open.
 * The ECO stage runs in `make signoff`. A probe on route-13's routes
   finished at 0 markers with 1 net over the antenna rule, but its routes
-  have not been extracted or signed off (runs/19).
-* Slew, the SRAM load and antennas: the SRAM pin and antenna pin steps are
-  in the flow but have run only on probes of route-13's databases.
-* Route-14's sign-off was not run, and no extracted figure exists for the
-  RTL since release 1.0.
+  have not been extracted or signed off (runs/19). Route-16 reached it
+  without finishing.
+* Antennas: the antenna pin step stopped with DRT-0206 (connectivity of the
+  clock nets that carry the non-default rule) on route-16; the SRAM pin
+  step ran in route-16, whose slews are not yet extracted.
+* No extracted figure exists for the RTL since release 1.0.
 * The completion queue still drops frames in the review's worst burst at
   32 entries (row CQ-1).
 
