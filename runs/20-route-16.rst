@@ -10,9 +10,9 @@ threads (10 for the detailed router) on the clone whose placement place-16
 made, with the flow of commit b10727a from the global route on, and the ECO
 script of runs/19-eco-keep.rst (its commit 9f2e105) merged in before the ECO
 stage began. The machine was shared with three placements and bench runs.
-It reached the ECO stage in this session. No sign-off, own checks or
-hand-off views were run on it, so every figure below is the flow's own
-estimate, with typical-only SRAM views.
+The ECO stopped and the flow went on with the routed database, as the
+Makefile intends, to the final database, GDS and sign-off. Figures before
+sign-off are the flow's own estimates, with typical-only SRAM views.
 
 The first global-route stage stopped with RSZ-3006 in its slew repair:
 
@@ -132,10 +132,86 @@ router runs on the same nets did not stop this way. The cause was not found
 in this session. The flow went on with the diode round's routes, as the
 Makefile intends, and the step stays open.
 
+The ECO
+=======
+
+The ECO read the parasitics extracted from the routed database at ss and
+ff. The resizer took setup from -1.752 ns (TNS -47.2) to -0.761 ns (TNS
+-1.5) by its own estimate, with hold at +0.119 ns, and changed 419 cells.
+The incremental global route of runs/19 left 1,103 nets without wires (the
+1,042 on changed cells, 21 of them clock nets, and the new ones), against
+about 2,400 on route-13's probe. The router came down from 39,261 markers
+to 6,181 in four passes and then stopped with the same DRT-0206 on the same
+clock nets as the antenna pin step:
+
+::
+
+  Error: checkConnectivity break, net clock_core_quadrant_0_net
+  ...
+  [ERROR DRT-0206] checkConnectivity error.
+  Error: eco.tcl, 174 DRT-0206
+
+So every run of the router on a database that the router had already
+finished, outside the diode round's session, stops on the nets with the
+non-default rule. The final database takes the routes before the ECO.
+
 Not run
 =======
 
-The ECO, the final database, sign-off, the own checks and the hand-off views
-were not reached before the session's runs ended, so there is no routed
-picture or extracted figure. The build folder keeps every database up to
-5_2_route.odb, from which a later session can go on.
+The own checks (scan shift, clock report on the extracted parasitics,
+four-state) and the hand-off views were not run in this session.
+
+Sign-off
+========
+
+`signoff run` on the final database (routes of the diode round, extracted):
+
+::
+
+  SIGNOFF FAIL urm (not signed off): 21 passed; failed: routing, drc, lvs, parasitics, clocks, record; open: antenna, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Route-16
+   * - routing, lvs, parasitics
+     - 21 nets open, every one a clock trunk, quadrant or pair net with the
+       non-default rule (clock_core_quadrant_0_net in 5 pieces), and one
+       short in the output slice (offer_beat[54] with entry[512], one of
+       the router's 11 markers)
+   * - drc
+     - 36 m3.6 and 14 m4.4a minimum-area errors, on the same clock nets
+   * - slack, setup at ss
+     - -1.768 ns from descriptor_write into lane_ring (the class of row
+       AF), 132 endpoints, TNS -50.35 ns
+   * - slack, hold in shift mode
+     - -0.294 ns at ss, -0.099 ns at ff, into the write pointer's
+       synchroniser in the asynchronous FIFO (7 endpoints)
+   * - electrical
+     - 446 pins over the slew limit at ss, worst 2.795 ns at diode pins,
+       4 over their load limit
+   * - antenna
+     - 4 nets
+   * - clocks
+     - every item passes but the pending row itself, which sign-off asks to
+       remove; with 21 clock nets open and partly extracted that figure is
+       not taken as a pass
+   * - record
+     - figures of runs/signoff.csv are release 1.0's and the new bench
+       figure is not listed; `--record` was not run for a failing run
+
+The open clock nets explain the DRT-0206 stops of the antenna pin step and
+the ECO: the router's connectivity check found the nets already broken.
+Where they were broken (the first detailed route, the diode round's
+reroutes with the reset nets unrouted, or the fill) was not found in this
+session; the detailed route's own report did not flag them. The worst slew
+pins are diodes on those nets. So the first thing for the next run is to
+keep the non-default-rule nets whole, checked after every router run, and
+the extracted timing of route-16 is not a fair figure for its clocks.
+
+Not run
+=======
+
+The own checks and the hand-off views. The build folder keeps every
+database of the run.

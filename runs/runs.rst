@@ -502,9 +502,9 @@ the detailed router's markers. Cell area includes taps.
      - 17-route-14.rst
    * - route-16
      - 1a3a7da, flow of b10727a from the global route on
-     - place-16 carried through the tree, global and detailed routing, the diode round and into the ECO; no sign-off in its session
-     - -1.938 after the repair against the global routes
-     - -67.7
+     - make signoff from place-16; ECO and antenna pin step stopped with DRT-0206; SIGNOFF FAIL with 21 clock nets open
+     - -1.768 extracted (-1.938 after the repair against the global routes)
+     - -50.35
      - +0.012 (estimate)
      - 0
      - 45 after 20 passes, 11 after the diode round

@@ -19,9 +19,10 @@ walker so that every legal traffic pattern in the bench reaches 8 Gb/s,
 shift mode holds the resets still as the scan protocol states, the clock
 tree is cut by load, and the flow has planned SRAM pin drivers, an antenna
 pin step and an ECO stage in `make signoff`. Route-16 carried the placement
-of commit 1a3a7da through the tree, global and detailed routing and the
-diode round (-1.938 ns after the repair against the global routes, 11
-router markers after the diode round) but reached no sign-off. The present
+of commit 1a3a7da through `make signoff` and gave SIGNOFF FAIL: setup
+-1.768 ns at ss extracted, and 21 clock nets with the non-default rule left
+open by the routing, which also stopped its antenna pin step and its ECO
+(runs/20). The present
 RTL (rows AF to AJ) has run only to placement, where its four runs gave
 -2.265 to -4.751 ns against the placed-timing bar of -0.64 ns. No sign-off
 run exists for the RTL since release 1.0, and release 1.1 is not made.
@@ -46,7 +47,7 @@ are from `make function` on this commit.
 | size | planned about 36,000 instances | 91,615 cells, 754,246 um2 at synthesis (route-13: 88,383 and 698,700); the rings of 32 descriptors take most of the growth | make synth (place-20) |
 | placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | place-20 (e6ecea3, this RTL) -2.972 ns, TNS -175.5; place-17 (acfba02) -2.265 ns; place-16 (1a3a7da) -4.445 ns; route-14 (1d4127e) -2.060 ns; route-13 -4.776 ns | runs/21, runs/17 |
 | setup after the repair against the global routes, ss | no negative slack | route-16 (1a3a7da) -1.938 ns (TNS -67.7), hold +0.012 ns at the estimate; route-14 -0.194 ns; route-13 -1.432 ns | runs/20, runs/17 |
-| setup, slow corner, extracted | no negative slack | route-13 -1.036 ns (TNS -143.8 ns, 902 endpoints) | route-13 sign-off |
+| setup, slow corner, extracted | no negative slack | route-16 (1a3a7da) -1.768 ns (TNS -50.35, 132 endpoints), with 21 clock nets open; route-13 -1.036 ns (TNS -143.8 ns, 902 endpoints) | runs/20, route-13 sign-off |
 | hold, extracted | no negative slack | route-13 -0.051 ns at ss, tt and ff on one input path | route-13 sign-off |
 | shift mode | no negative slack | route-13 removal -0.512 ns into the reset synchronisers, now not timed because the scan protocol holds the resets inactive while scan_en is high | route-13 sign-off, constraints/shift.sdc |
 | insertion delay, clk_core and clk_up | at most 3.5 ns | route-16 on global routes: clk_core latest sink 3.752 ns at ss, 1.462 ns at ff (estimate); route-14 3.589 ns; route-13 extracted 4.594 ns | runs/20, route-13 clock report |
@@ -93,7 +94,11 @@ Open, with their figures in signoff/pending (route-13) and runs/20 and runs/21:
 * Antennas: the antenna pin step stopped with DRT-0206 (connectivity of the
   clock nets that carry the non-default rule) on route-16; the SRAM pin
   step ran in route-16, whose slews are not yet extracted.
-* No extracted figure exists for the RTL since release 1.0.
+* The clock nets with the non-default rule came out open in route-16's
+  routes (21 nets, sign-off's routing, LVS and DRC), and every later run of
+  the router stopped on them (DRT-0206).
+* Route-16's sign-off is of the RTL before rows AF to AJ; no extracted
+  figure exists for the present RTL.
 * The completion queue still drops frames in the review's worst burst at
   32 entries (row CQ-1).
 
