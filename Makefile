@@ -110,7 +110,7 @@ $(BUILD)/4_2_repair.odb: $(BUILD)/4_1_clock.odb flow/clock_repair.tcl flow/sram_
 SRAM_ANTENNA_GATE_AREA := 0.06
 export SRAM_ANTENNA_GATE_AREA
 
-$(BUILD)/5_1_repaired.odb: $(BUILD)/4_2_repair.odb flow/global_route.tcl flow/clock_measure.tcl flow/route_layers.tcl flow/sram_antenna.tcl flow/pin_buffers.tcl
+$(BUILD)/5_1_repaired.odb: $(BUILD)/4_2_repair.odb flow/global_route.tcl flow/clock_measure.tcl flow/shift_hold.tcl flow/route_layers.tcl flow/sram_antenna.tcl flow/pin_buffers.tcl
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/5_1_groute.log
 
 $(BUILD)/5_1_groute.odb: $(BUILD)/5_1_repaired.odb flow/route_prepare.tcl flow/route_layers.tcl flow/sram_antenna.tcl

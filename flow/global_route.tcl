@@ -8,14 +8,16 @@ source flow/pin_buffers.tcl
 
 source flow/route_layers.tcl
 
-# Trunks and the upper two H-tree levels at twice the width and spacing on
-# met3 to met5, so that their routes keep off the signal nets and their
-# resistance halves. Their cells stay FIRM through the legalisations of this
-# stage, so that no repair reroutes these nets, since the global router can
-# stop with GRT-0183 (heap underflow) on clock nets with a rule during
-# repair. At the default width the quadrant net by the context column had
-# 0.19 ns of wire delay at ss on route-13's placement, 0.05 ns with the rule.
-create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6 met5 3.2} -width {met3 0.6 met4 0.6 met5 3.2}
+# Trunks and the upper two H-tree levels at twice the spacing on met3 to
+# met5, so that their routes keep off the signal nets. Their cells stay FIRM
+# through the legalisations of this stage, so that no repair reroutes these
+# nets, since the global router can stop with GRT-0183 (heap underflow) on
+# clock nets with a rule during repair. The rule has no width. Route-16 gave
+# these nets twice the width as well, and every router run after the first
+# one that read their wide wires back from the database cut them open (21
+# nets, DRT-0206 in the antenna pin step and the ECO); a probe on a small
+# block broke the same way, and its nets stayed whole with spacing alone.
+create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6 met5 3.2}
 set block [ord::get_db_block]
 set trunk_cells {}
 foreach net [$block getNets] {
@@ -84,7 +86,18 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # rst_up_n by 1.029 ns and hold into the FIFO's write-pointer synchroniser
 # by 0.714 ns at ss. No stage after this one repairs timing.
 source flow/clock_measure.tcl
+source flow/shift_hold.tcl
+estimate_parasitics -global_routing
+sta::worst_slack_cmd max
+set up_clock_pins [dict get [register_pins_by_clock slow] clk_up]
 balance_shift route_scan_delay {estimate_parasitics -global_routing} {
+  set_padding
+  global_route -start_incremental
+} {
+  detailed_placement
+  global_route -end_incremental
+}
+mend_shift_hold $up_clock_pins 0.15 shift_hold {estimate_parasitics -global_routing} {
   set_padding
   global_route -start_incremental
 } {

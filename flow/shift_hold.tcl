@@ -1,0 +1,62 @@
+# Hold in shift mode from clk_core registers into clk_up registers
+#
+# In shift every register runs on scan_clk, so the paths from clk_core into
+# clk_up (the FIFO's write pointer into its synchroniser, the entries into
+# the uplink registers) get a hold check that the functional mode, where the
+# two clocks are asynchronous, leaves out. The shift balance puts the domain
+# means together, but the late clk_core sinks still stand after the early
+# clk_up ones, and on route-16 the write pointer's synchroniser missed hold
+# in shift by 0.294 ns at ss. Each clk_up data pin that stands within the
+# margin gets a delay cell in front of it, the larger the further it misses.
+# The functional mode bounds these paths at one clk_up period, far above
+# what a delay cell adds.
+#
+# Called right after balance_shift, with scan_clk and test_mode still set,
+# and with the clk_up register clock pins read before scan_clk existed.
+set shift_hold_cells {dlygate4sd3_1 0.5 dlygate4sd1_1 0.25 buf_1 0.0}
+proc mend_shift_hold {up_clock_pins margin prefix estimate begin legalise} {
+  global shift_hold_cells
+  set block [ord::get_db_block]
+  set data_pins {}
+  foreach pin $up_clock_pins {
+    set inst [$block findInst [get_name [get_property $pin instance]]]
+    set data [$inst findITerm D]
+    if {$data ne "NULL"} {
+      lappend data_pins [get_pins [$inst getName]/D]
+    }
+  }
+  puts "shift hold: [llength $data_pins] clk_up data pins"
+
+  set added 0
+  for {set round 0} {$round < 4} {incr round} {
+    eval $estimate
+    set misses {}
+    foreach end [find_timing_paths -path_delay min -to $data_pins -slack_max $margin \
+                   -group_path_count 100000 -endpoint_path_count 1] {
+      lappend misses [get_full_name [[$end path] pin]] [sta::time_sta_ui [$end slack]]
+    }
+    puts "shift hold, round $round: [expr {[llength $misses] / 2}] data pins within $margin ns"
+    if {![llength $misses]} {
+      break
+    }
+    eval $begin
+    foreach {pin slack} $misses {
+      set gap [expr {$margin - $slack}]
+      foreach {cell delay} $shift_hold_cells {
+        if {$delay <= $gap} {
+          break
+        }
+      }
+      set name ${prefix}_$added
+      set iterm [$block findITerm $pin]
+      lassign [[$iterm getInst] getLocation] x y
+      insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins [get_pins $pin] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name $name -net_name ${name}_net
+      puts [format "shift hold: %s before %s (slack %.3f ns)" $cell $pin $slack]
+      incr added
+    }
+    eval $legalise
+  }
+  return $added
+}
