@@ -84,7 +84,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # buffered its branch to clk_up's mux (1.91 ns from the port against
 # 0.62 ns to clk_cfg's), and the extracted shift mode failed removal from
 # rst_up_n by 1.029 ns and hold into the FIFO's write-pointer synchroniser
-# by 0.714 ns at ss. No stage after this one repairs timing.
+# by 0.714 ns at ss.
 source flow/clock_measure.tcl
 source flow/shift_hold.tcl
 estimate_parasitics -global_routing
@@ -97,7 +97,10 @@ balance_shift route_scan_delay {estimate_parasitics -global_routing} {
   detailed_placement
   global_route -end_incremental
 }
-mend_shift_hold $up_clock_pins 0.15 shift_hold {estimate_parasitics -global_routing} {
+# Hold in shift into the clk_up registers, with 0.4 ns in hand at the
+# estimate: route-16's write pointer synchroniser missed by 0.294 ns once
+# extracted.
+mend_shift_hold $up_clock_pins 0.4 shift_hold {estimate_parasitics -global_routing} {
   set_padding
   global_route -start_incremental
 } {

@@ -19,10 +19,10 @@ proc mend_shift_hold {up_clock_pins margin prefix estimate begin legalise} {
   set block [ord::get_db_block]
   set data_pins {}
   foreach pin $up_clock_pins {
-    set inst [$block findInst [get_name [get_property $pin instance]]]
-    set data [$inst findITerm D]
-    if {$data ne "NULL"} {
-      lappend data_pins [get_pins [$inst getName]/D]
+    foreach data [get_pins -of_objects [get_cells -of_objects $pin]] {
+      if {[get_property $data lib_pin_name] eq "D"} {
+        lappend data_pins $data
+      }
     }
   }
   puts "shift hold: [llength $data_pins] clk_up data pins"
@@ -33,7 +33,7 @@ proc mend_shift_hold {up_clock_pins margin prefix estimate begin legalise} {
     set misses {}
     foreach end [find_timing_paths -path_delay min -to $data_pins -slack_max $margin \
                    -group_path_count 100000 -endpoint_path_count 1] {
-      lappend misses [get_full_name [[$end path] pin]] [sta::time_sta_ui [$end slack]]
+      lappend misses [[$end path] pin] [sta::time_sta_ui [$end slack]]
     }
     puts "shift hold, round $round: [expr {[llength $misses] / 2}] data pins within $margin ns"
     if {![llength $misses]} {
@@ -48,12 +48,13 @@ proc mend_shift_hold {up_clock_pins margin prefix estimate begin legalise} {
         }
       }
       set name ${prefix}_$added
-      set iterm [$block findITerm $pin]
-      lassign [[$iterm getInst] getLocation] x y
-      insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins [get_pins $pin] \
+      set pin_name [get_full_name $pin]
+      set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $pin_name]]]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins $pin \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
         -buffer_name $name -net_name ${name}_net
-      puts [format "shift hold: %s before %s (slack %.3f ns)" $cell $pin $slack]
+      puts [format "shift hold: %s before %s (slack %.3f ns)" $cell $pin_name $slack]
       incr added
     }
     eval $legalise
