@@ -97,10 +97,12 @@ balance_shift route_scan_delay {estimate_parasitics -global_routing} {
   detailed_placement
   global_route -end_incremental
 }
-# Hold in shift into the clk_up registers, with 0.4 ns in hand at the
-# estimate: route-16's write pointer synchroniser missed by 0.294 ns once
-# extracted.
-mend_shift_hold $up_clock_pins 0.4 shift_hold {estimate_parasitics -global_routing} {
+# Hold in shift into the clk_up registers, with 0.2 ns in hand at the
+# estimate. At 0.4 ns the step put 273 cells before the FIFO's output
+# registers in its first round and 121 in its second, whose incremental
+# global route then stopped with GRT-0232 (congestion too high) around the
+# FIFO; at 0.2 ns it takes only the six synchroniser inputs.
+mend_shift_hold $up_clock_pins 0.2 shift_hold {estimate_parasitics -global_routing} {
   set_padding
   global_route -start_incremental
 } {
