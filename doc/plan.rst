@@ -3625,10 +3625,14 @@ Routing the trees
 
 Clock nets are routed on met3 to met5. The trunks and the quadrant and pair
 nets, the long ones near the root, take a non-default rule of twice the
-width and spacing on those layers (0.6 um on met3 and met4, 3.2 um on met5)
-from the global route on. At the default width the global routes of route-13's
-placement gave the quadrant net by the context column 0.19 ns of wire delay
-at ss, and with the rule 0.05 ns. Their cells stay in place through the
+spacing on those layers (0.6 um on met3 and met4, 3.2 um on met5) from the
+global route on. The rule had twice the width as well until route-16, whose
+router cut all 21 of these nets open when it read their wide wires back
+from the database for a later pass (the clock rule probe in runs/). Spacing
+alone keeps them whole, at the cost of their resistance: at the default
+width the global routes of route-13's placement gave the quadrant net by the
+context column 0.19 ns of wire delay at ss, and with the wide rule 0.05 ns.
+Their cells stay in place through the
 legalisations after the repair of that stage, so that no repair reroutes a
 net with the rule incrementally. The global router's maze routing is known
 to stop with GRT-0183 on clock nets that carry a rule during repair. Note that the global router has no way to route
