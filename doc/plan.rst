@@ -3628,7 +3628,7 @@ nets, the long ones near the root, take a non-default rule of twice the
 spacing on those layers (0.6 um on met3 and met4, 3.2 um on met5) from the
 global route on. The rule had twice the width as well until route-16, whose
 router cut all 21 of these nets open when it read their wide wires back
-from the database for a later pass (the clock rule probe in runs/). Spacing
+from the database for a later pass (run record "Clock rule probe"). Spacing
 alone keeps them whole, at the cost of their resistance: at the default
 width the global routes of route-13's placement gave the quadrant net by the
 context column 0.19 ns of wire delay at ss, and with the wide rule 0.05 ns.
