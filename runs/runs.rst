@@ -550,3 +550,23 @@ the detailed router's markers. Cell area includes taps.
      -
      - 754,246 at synthesis (91,615 cells)
      - 21-place-17.rst
+   * - place-21
+     - d8a68d1 and a window-load change not taken
+     - placement only (make reports)
+     - -2.758
+     - -173.7
+     -
+     -
+     -
+     - 753,199 at synthesis (91,288 cells)
+     - 23-place-21.rst
+   * - place-22
+     - as place-21, the change kept through synthesis
+     - placement only (make reports)
+     - -2.629
+     - -181.5
+     -
+     -
+     -
+     - 755,591 at synthesis (91,925 cells)
+     - 23-place-21.rst
