@@ -229,9 +229,12 @@ proc build_level {items levels parent_net prefix} {
 # trunk_step apart, the first 10 um from the start. Returns the net at the
 # far end. In route-3 a mux drove the whole millimetre to the quadrant cells
 # with a 0.76 ns slew, and a buffer every 300 um made the quadrant level
-# 0.3 ns later still, so a buffer drives up to 900 um.
+# 0.3 ns later still, so a buffer drives up to 1,000 um. At 900 um the
+# clk_core trunk of route-17's placement (916 um) took a second clkbuf_16,
+# which added 0.51 ns at ss, and the one buffer of the plan brought every
+# clk_core sink 0.20 ns earlier at the placement estimate.
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
-set trunk_step 900.0
+set trunk_step 1000.0
 proc build_trunk {prefix net x0 y0 x1 y1 horizontal_first} {
   global trunk_cell trunk_step
   if {$horizontal_first} {
