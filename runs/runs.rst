@@ -570,3 +570,13 @@ the detailed router's markers. Cell area includes taps.
      -
      - 755,591 at synthesis (91,925 cells)
      - 23-place-21.rst
+   * - tree-6
+     - d8a68d1, route-17's placement, trunk step 1,000 um
+     - clock tree (placement estimate)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 24-tree-6.rst
