@@ -1,0 +1,109 @@
+=================================================
+Route-17: rows AF to AJ routed, whole clock nets
+=================================================
+
+Route-17 takes the present RTL (commit d8a68d1, rows AF to AJ, the same
+RTL as place-20) through the flow with the two fixes that route-16 called
+for: the clock_trunk rule with spacing only (run record "Clock rule
+probe") and a hold step for shift mode into the clk_up registers. It is
+`make clock` and then `make signoff` on a clean clone, at 6 threads to the
+tree, 8 after it and 13 for the router, with the flow of commit 477b0b3 from
+the global route on. The machine also ran place-21, place-22 and tree-6.
+Figures before sign-off are the flow's own estimates, with typical-only
+SRAM views.
+
+The shift hold step
+===================
+
+Shift mode times hold from the clk_core registers into the clk_up ones,
+since every register is then on scan_clk, while the functional mode does
+not (the clocks are asynchronous). Route-16's write pointer synchroniser
+missed it by 0.294 ns at ss. flow/shift_hold.tcl runs after the shift
+balance of the global route stage, in the same session, and puts a delay
+cell before each clk_up data pin within a margin at the global-route
+estimate. Its first run, at 0.4 ns, took 273 pins in its first round, most
+of them the FIFO's output registers at 0.26 to 0.29 ns, and 121 in its
+second, whose incremental global route stopped the stage:
+
+::
+
+  shift hold, round 0: 273 data pins within 0.4 ns
+  shift hold, round 1: 121 data pins within 0.4 ns
+  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+At 0.2 ns the step took the six synchroniser inputs (the write pointer's
+four bits, run and seen, 0.097 to 0.149 ns), five again in a second round,
+and none in the third.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (ss, clk_core, flow estimate)
+     - route-16
+     - route-17
+   * - synthesis
+     - 91,065 cells, 748,099 um2
+     - 91,615 cells, 754,246 um2
+   * - placement, ideal clocks
+     - -4.445 / TNS -270.7
+     - -2.972 / TNS -175.5
+   * - SRAM pin step
+     - 406 input buffers, 98 output buffers moved
+     - 397 input buffers, 101 output buffers moved
+   * - after the tree and its repair
+     - -1.403 / TNS -16.3, hold -0.013
+     - -0.244 / TNS -0.36, hold +0.052
+   * - global route
+     - 0 overflow, 53.8% of all tracks, 12.65 m
+     - 0 overflow, 52.2% of all tracks, 12.36 m
+   * - after the repair against the global routes
+     - -1.938 / TNS -67.7, hold +0.012
+     - -0.306 / TNS -3.64, hold +0.091
+   * - diodes before detailed routing
+     - 4,857 in five rounds with 5,488 jumpers, 13 nets left
+     - 3,876 with 5,438 jumpers, none left by check_antennas
+   * - detailed route
+     - 45 markers after 20 passes (1 h 55 min at 10 threads), 625 nets
+       over the antenna rule
+     - 25 markers after 18 passes (1 h 27 min at 13 threads), 574 nets
+       over the antenna rule
+
+The repair against the global routes came to within 0.31 ns on the same
+placement that missed by 2.97 ns with ideal clocks. Its worst paths are the
+intakes' operation into their slot decision and the request into the page
+writer's merge address:
+
+::
+
+  g_channel[0].u_intake.requesting$_DFF_PN0_/D (sky130_fd_sc_hd__sdfrtp_1)   15.146   15.452   -0.306 (VIOLATED)
+  u_page_writer.g_lane[2].merge_address[1]$_DFF_PN0_/D (sky130_fd_sc_hd__sdfrtp_1)   15.506   15.776   -0.271 (VIOLATED)
+  g_channel[0].u_intake.slot_request$_DFF_PN0_/D (sky130_fd_sc_hd__sdfrtp_2)   15.219   15.453   -0.234 (VIOLATED)
+  g_channel[2].u_intake.decision[1]$_DFF_PN0_/D (sky130_fd_sc_hd__sdfrtp_1)   15.543   15.774   -0.231 (VIOLATED)
+
+The congestion map of the repaired placement's global route
+(runs/congestion_route17.png) has no gcell over its capacity.
+
+Clocks
+======
+
+scripts/clock/clock_report.tcl on the global routes (5_1_groute.odb,
+estimated parasitics):
+
+::
+
+  clock       sinks  srams      min     mean      max     skew
+  clk_core    15008     16    2.658    3.493    3.929    0.813    (ss)
+  FAIL  insertion clk_core 3.929 ns at g_channel[1].u_intake.fifo_entries[122]$_DFF_PN0_/CLK, limit 3.500 ns
+  FAIL  skew clk_core 0.813 ns outside the schedule, limit 0.600 ns
+  PASS  schedule error -0.235 ns at u_context_ram.g_bank[3].u_sram/clk0, limit 0.250 ns
+  PASS  clk_cfg mean +0.188 ns from the clk_core mean, limit 0.200 ns
+  PASS  hold buffers 0.11 % of the standard cell area, limit 8.0 %
+
+At ff every item passes (clk_core 1.553 ns at its latest sink, 0.312 ns of
+skew). Against route-16 (3.752 ns and 1.035 ns) the latest sink is 0.18 ns
+later, as the narrower trunk wires predicted, and the skew 0.22 ns smaller.
+The trunk's second buffer, which the plan does not have, is the subject of
+tree-6.
