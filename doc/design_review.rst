@@ -1164,6 +1164,21 @@ written. Rows A to C come from a second reading of the fixed plan.
      - minor
      - Not in the flow (tree-5, below). Text and table corrected (Clock trees, Skew schedule).
      - specification only
+   * - CT-10
+     - On route-17's global routes the latest clk_core sink is 3.929 ns at
+       ss and the mean 3.493 ns. Its trunk is 916 um long, and the trunk
+       builder's step of 900 um put a second clkbuf_16 on it, 0.51 ns at ss
+       at the placement estimate, where the plan has one buffer driving the
+       whole trunk and the four quadrant inputs.
+     - serious
+     - The step is 1,000 um, so the clk_core trunk has its one buffer again
+       (tree-6). At the placement estimate every clk_core sink moves
+       0.20 ns earlier (latest 3.615 to 3.412 ns, mean 3.370 to 3.166 ns at
+       ss), the skew stays at 0.585 ns, and the trunk's slew is 0.49 ns.
+       Open: on the global routes the latest sink would still stand at
+       about 3.72 ns.
+     - clock report at both corners at the tree stage; the global-route and
+       extracted figures wait for the next layout run
    * - AB
      - Route-14's placement (ideal clocks, before timing repair) misses by
        1.814 ns from the pool's head register into an intake's slot request,
