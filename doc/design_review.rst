@@ -1448,7 +1448,7 @@ Rows CT-1 to CT-9 come from the review of the reworked clock structure
 wide rule on the nets near the roots), with the figures of their cases
 taken from the global-route estimate of route-13's placement at ss. The
 figures in their fixes come from the run record of tree-5 on the same
-placement. CT-1 stays open until an extracted run confirms the cap. Tree-5 made every fix in its scripts and ran
+placement. Row CT-10 was found in the clock stages of route-17's tree. CT-1 stays open until an extracted run confirms the cap. Tree-5 made every fix in its scripts and ran
 them on route-13's placement up to the diode stage, but its tree change left
 the latest sink at 3.421 ns, the skew at 0.618 ns, the context schedule at
 +0.348 ns and clk_cfg at +0.276 ns on global routes, worse than tree-4 on
