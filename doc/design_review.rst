@@ -1175,10 +1175,12 @@ written. Rows A to C come from a second reading of the fixed plan.
        (tree-6). At the placement estimate every clk_core sink moves
        0.20 ns earlier (latest 3.615 to 3.412 ns, mean 3.370 to 3.166 ns at
        ss), the skew stays at 0.585 ns, and the trunk's slew is 0.49 ns.
-       Open: on the global routes the latest sink would still stand at
-       about 3.72 ns.
-     - clock report at both corners at the tree stage; the global-route and
-       extracted figures wait for the next layout run
+       On the repaired global routes the latest sink is 3.586 ns against
+       3.929 ns and the skew 0.713 against 0.813 ns, and setup after the
+       repair -0.193 against -0.306 ns. Open: the cap by 0.086 ns and the
+       skew by 0.113 ns at ss, at the intakes' FIFO entries.
+     - clock report at both corners at the tree stage and on global routes
+       (tree-6); extracted figures wait for the next layout run
    * - AB
      - Route-14's placement (ideal clocks, before timing repair) misses by
        1.814 ns from the pool's head register into an intake's slot request,

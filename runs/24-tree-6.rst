@@ -67,12 +67,54 @@ both trees at the placement estimate, before the tree's repair:
 The whole of clk_core moves by 0.20 ns and the skew stays, since every
 sink passes the same trunk. clk_cfg's delay cells follow the new clk_core
 mean. The SRAM figures rest on the typical-only SRAM views and are
-estimates. On route-17 the latest sink rose by 0.31 ns from this estimate
-to the global routes, which would put tree-6 at about 3.72 ns there, so
-this change alone does not meet the cap.
+estimates.
+
+The tree's repair and the global route stage (flow/clock_repair.tcl and
+flow/global_route.tcl, the flow of route-17, at 3 threads) then ran on
+tree-6, and the clock report read the repaired global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (global routes, after the repair)
+     - route-17, ss
+     - tree-6, ss
+     - tree-6, ff
+   * - clk_core sinks, earliest / mean / latest (ns)
+     - 2.658 / 3.493 / 3.929
+     - 2.453 / 3.278 / 3.586
+     - 0.945 / 1.289 / 1.419
+   * - skew outside the schedule, clk_core (ns)
+     - 0.813
+     - 0.713
+     - 0.278
+   * - context SRAM schedule, worst error (ns)
+     - -0.235
+     - -0.226
+     - -0.094
+   * - clk_cfg mean against clk_core (ns)
+     - +0.188
+     - +0.066
+     - -0.049
+   * - setup after the repair, ss
+     - -0.306 / TNS -3.64
+     - -0.193 / TNS -1.89
+     -
+   * - hold after the repair, flow estimate
+     - +0.091
+     - +0.038
+     -
+   * - clock report
+     - FAIL (insertion, skew)
+     - FAIL (insertion 3.586 ns, skew 0.713 ns)
+     - PASS
+
+Tree-6 is better than route-17's tree on every item, and the flow takes it.
+It still misses the cap by 0.086 ns and the skew by 0.113 ns at ss on
+global routes, at the intakes' FIFO entries again, so rows CT-1 and CT-10
+stay open. The shift hold step took the same six synchroniser inputs.
 
 Not run
 =======
 
-Tree-6 was not routed. The repair and global route stage on its tree was
-started late in the session and its figures are not in this record.
+Tree-6 was not routed in detail or extracted.

@@ -572,11 +572,11 @@ the detailed router's markers. Cell area includes taps.
      - 23-place-21.rst
    * - tree-6
      - d8a68d1, route-17's placement, trunk step 1,000 um
-     - clock tree (placement estimate)
-     -
-     -
-     -
-     -
+     - global route and its repair
+     - -0.193
+     - -1.89
+     - +0.038 (estimate)
+     - 0
      -
      -
      - 24-tree-6.rst
