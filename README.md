@@ -21,11 +21,16 @@ tree is cut by load, and the flow has planned SRAM pin drivers, an antenna
 pin step and an ECO stage in `make signoff`. Route-16 carried the placement
 of commit 1a3a7da through `make signoff` and gave SIGNOFF FAIL: setup
 -1.768 ns at ss extracted, and 21 clock nets with the non-default rule left
-open by the routing, which also stopped its antenna pin step and its ECO
-(runs/20). The present
-RTL (rows AF to AJ) has run only to placement, where its four runs gave
--2.265 to -4.751 ns against the placed-timing bar of -0.64 ns. No sign-off
-run exists for the RTL since release 1.0, and release 1.1 is not made.
+open by the routing (runs/20). A probe traced the open nets to the rule's
+double width, which the router cuts when it reads saved wires back, so the
+rule now has double spacing only (runs/22). Route-17 took the present RTL
+(rows AF to AJ) from a clean clone through routing with that fix: setup
+-0.306 ns after the repair against the global routes, 6 router markers
+after the diode round, and the antenna pin step's router, which stopped on
+route-16's open clock nets, ended its first run at 0 markers (runs/25). Its sign-off is not in this commit. Tree-6 put the clk_core
+trunk back to the one buffer of the plan and took the latest sink on global
+routes from 3.929 to 3.586 ns (runs/24). The design is not signed off, and
+release 1.1 is not made.
 
 ## Targets and results
 
@@ -45,19 +50,19 @@ are from `make function` on this commit.
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; both survivors (the output slice's abort offer, the reader's beat register reset) are listed in the specification | make function |
 | coverage, lines and branches | 90% | 99.66% and 99.51% | make function |
 | size | planned about 36,000 instances | 91,615 cells, 754,246 um2 at synthesis (route-13: 88,383 and 698,700); the rings of 32 descriptors take most of the growth | make synth (place-20) |
-| placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | place-20 (e6ecea3, this RTL) -2.972 ns, TNS -175.5; place-17 (acfba02) -2.265 ns; place-16 (1a3a7da) -4.445 ns; route-14 (1d4127e) -2.060 ns; route-13 -4.776 ns | runs/21, runs/17 |
-| setup after the repair against the global routes, ss | no negative slack | route-16 (1a3a7da) -1.938 ns (TNS -67.7), hold +0.012 ns at the estimate; route-14 -0.194 ns; route-13 -1.432 ns | runs/20, runs/17 |
+| placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | route-17 (d8a68d1, this RTL) -2.972 ns, TNS -175.5, as place-20; place-21 and place-22 (a window-load change not taken) -2.758 and -2.629 ns; place-17 (acfba02) -2.265 ns; route-13 -4.776 ns | runs/25, runs/23, runs/21 |
+| setup after the repair against the global routes, ss | no negative slack | route-17 (d8a68d1) -0.306 ns (TNS -3.64), hold +0.091 ns at the estimate; tree-6 on the same placement -0.193 ns (TNS -1.89); route-16 -1.938 ns | runs/25, runs/24 |
 | setup, slow corner, extracted | no negative slack | route-16 (1a3a7da) -1.768 ns (TNS -50.35, 132 endpoints), with 21 clock nets open; route-13 -1.036 ns (TNS -143.8 ns, 902 endpoints) | runs/20, route-13 sign-off |
 | hold, extracted | no negative slack | route-13 -0.051 ns at ss, tt and ff on one input path | route-13 sign-off |
 | shift mode | no negative slack | route-13 removal -0.512 ns into the reset synchronisers, now not timed because the scan protocol holds the resets inactive while scan_en is high | route-13 sign-off, constraints/shift.sdc |
-| insertion delay, clk_core and clk_up | at most 3.5 ns | route-16 on global routes: clk_core latest sink 3.752 ns at ss, 1.462 ns at ff (estimate); route-14 3.589 ns; route-13 extracted 4.594 ns | runs/20, route-13 clock report |
-| skew outside the schedule | at most 0.6 ns | route-16 on global routes: 1.035 ns at ss, 0.387 ns at ff; route-14 0.848 ns at ss; route-13 extracted 1.751 ns | runs/20, runs/17 |
-| context SRAM clocks against their plan | within 0.25 ns | route-16 on global routes: -0.176 ns at ss, -0.075 ns at ff (estimate) | runs/20 |
-| clk_cfg against the clk_core mean | within 0.2 ns | route-16 on global routes: +0.083 ns at ss, -0.031 ns at ff | runs/20 |
-| hold-buffer area | under 8% of cell area | route-16 0.08% on global routes; route-13 0.70% | runs/20 |
-| global route overflow | none | route-16 0, 53.8% of all tracks, 12.65 m of wire | runs/20 |
-| detailed routing markers | none | route-16: 45 after 20 passes, 11 after the diode round; route-13: 0 after 19 passes | runs/20 |
-| antenna rule | no net over | route-16 9 nets after the diode round (625 before it), the antenna pin step stopped with DRT-0206 on the clock nets; route-13 4 nets | runs/20, route-13 sign-off |
+| insertion delay, clk_core and clk_up | at most 3.5 ns | on global routes at ss: tree-6 3.586 ns, route-17 3.929 ns, route-16 3.752 ns; at ff tree-6 1.419 ns; route-13 extracted 4.594 ns | runs/24, runs/25, route-13 clock report |
+| skew outside the schedule | at most 0.6 ns | on global routes at ss: tree-6 0.713 ns, route-17 0.813 ns, route-16 1.035 ns; at ff tree-6 0.278 ns; route-13 extracted 1.751 ns | runs/24, runs/25 |
+| context SRAM clocks against their plan | within 0.25 ns | on global routes: tree-6 -0.226 ns at ss, -0.094 ns at ff; route-17 -0.235 ns at ss (estimates) | runs/24, runs/25 |
+| clk_cfg against the clk_core mean | within 0.2 ns | on global routes: tree-6 +0.066 ns at ss, -0.049 ns at ff; route-17 +0.188 ns at ss | runs/24, runs/25 |
+| hold-buffer area | under 8% of cell area | tree-6 0.10% and route-17 0.11% on global routes; route-13 0.70% | runs/24, runs/25 |
+| global route overflow | none | route-17 0, 52.2% of all tracks, 12.36 m of wire; tree-6 0 | runs/25, runs/24 |
+| detailed routing markers | none | route-17: 25 after 18 passes, 6 after the diode round; route-16: 45 and 11 | runs/25, runs/20 |
+| antenna rule | no net over | route-17 574 nets after detailed routing, 58 and 15 after the first two diode rounds; route-16 9 nets after the diode round; route-13 4 nets | runs/25, runs/20 |
 | slew at ss, limit 0.75 ns | no pin over | route-13 134 pins; the SRAM pin step placed 406 input buffers and moved 98 output buffers in route-16, not yet extracted | route-13 sign-off, runs/20 |
 | DRC, the kit's deck; LVS | none; clean | route-13 0 errors (density not checked); clean | route-13 sign-off |
 | scan shift through every chain, with the resets held | every chain shifts | route-13's final netlist, all 8 chains pass with the new protocol | scan shift on route-13's netlist |
@@ -79,26 +84,21 @@ Open, with their figures in signoff/pending (route-13) and runs/20 and runs/21:
 * Placed timing misses its bar on every run so far. Rows AF to AJ took
   the walkers' write pointers out of the lane fetchers' decision, put the
   beat plan on a window of flops and shortened the request into the page
-  writer. Place-17 to place-20 gave -2.265 to -4.751 ns, and the spread
+  writer. Place-17 to place-22 gave -2.265 to -4.751 ns, and the spread
   between placements of nearly the same RTL is larger than any change
-  among them (runs/21). The loop through the beat plan's window, an
-  intake's operation into its request and into B0, and the request into
-  the writer's merge registers lead. Row AH is open.
-* The clock tree: on route-16's global routes the latest clk_core sink is
-  3.752 ns and the skew 1.035 ns at ss. Tree-5 tried the review's fixes and
-  was not kept (runs/18); review rows CT-1 to CT-9 are open.
+  among them (runs/21, runs/23). The repair against the global routes takes
+  route-17's placement to -0.306 ns, led by an intake's operation into its
+  slot decision and the request into the writer's merge registers. Row AH
+  is open.
+* The clock tree: on tree-6's global routes the latest clk_core sink is
+  3.586 ns and the skew 0.713 ns at ss, both at the intakes' FIFO entries;
+  rows CT-1 to CT-10 are open. Tree-6 has not been routed in detail.
 * The ECO stage runs in `make signoff`. A probe on route-13's routes
-  finished at 0 markers with 1 net over the antenna rule, but its routes
-  have not been extracted or signed off (runs/19). Route-16 reached it
-  without finishing.
-* Antennas: the antenna pin step stopped with DRT-0206 (connectivity of the
-  clock nets that carry the non-default rule) on route-16; the SRAM pin
-  step ran in route-16, whose slews are not yet extracted.
-* The clock nets with the non-default rule came out open in route-16's
-  routes (21 nets, sign-off's routing, LVS and DRC), and every later run of
-  the router stopped on them (DRT-0206).
-* Route-16's sign-off is of the RTL before rows AF to AJ; no extracted
-  figure exists for the present RTL.
+  finished at 0 markers with 1 net over the antenna rule (runs/19); no
+  run has yet been signed off from its output.
+* No extracted figure of the present RTL is in this commit. Route-17's
+  routes stand at 6 router markers after the diode round; the shift hold
+  step took the six synchroniser inputs of the FIFO's write side.
 * The completion queue still drops frames in the review's worst burst at
   32 entries (row CQ-1).
 
