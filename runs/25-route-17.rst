@@ -70,6 +70,15 @@ Stages
        over the antenna rule
      - 25 markers after 18 passes (1 h 27 min at 13 threads), 574 nets
        over the antenna rule
+   * - diode round
+     - 871, 90 and 18 diodes in three rounds; 48, then 9 nets over the
+       rule; 9, 10 and 11 markers
+     - 781, 76 and 15 diodes in three rounds (about 70 min); 58, 15, then 7
+       nets over the rule; 6 markers after each round
+   * - antenna pin step
+     - stopped with DRT-0206 on the 21 open clock nets
+     - 2 nets over the rule by its own check after its changes; its router
+       ended its first run at 0 markers
 
 The repair against the global routes came to within 0.31 ns on the same
 placement that missed by 2.97 ns with ideal clocks. Its worst paths are the
@@ -107,3 +116,11 @@ skew). Against route-16 (3.752 ns and 1.035 ns) the latest sink is 0.18 ns
 later, as the narrower trunk wires predicted, and the skew 0.22 ns smaller.
 The trunk's second buffer, which the plan does not have, is the subject of
 tree-6.
+
+The clock nets
+==============
+
+Every router run after the first detailed route (the three of the diode
+round and the antenna pin step's) read the routed clock trunk, quadrant and
+pair nets back from the database, which is where route-16's wide-rule nets
+were cut, and none stopped with DRT-0206.
