@@ -77,8 +77,8 @@ Stages
        nets over the rule; 6 markers after each round
    * - antenna pin step
      - stopped with DRT-0206 on the 21 open clock nets
-     - 2 nets over the rule by its own check after its changes; its router
-       ended its first run at 0 markers
+     - 14 diodes at the pins in three rounds, each followed by the
+       router; 0 nets left over the rule
 
 The repair against the global routes came to within 0.31 ns on the same
 placement that missed by 2.97 ns with ideal clocks. Its worst paths are the

@@ -26,8 +26,9 @@ double width, which the router cuts when it reads saved wires back, so the
 rule now has double spacing only (runs/22). Route-17 took the present RTL
 (rows AF to AJ) from a clean clone through routing with that fix: setup
 -0.306 ns after the repair against the global routes, 6 router markers
-after the diode round, and the antenna pin step's router, which stopped on
-route-16's open clock nets, ended its first run at 0 markers (runs/25). Its sign-off is not in this commit. Tree-6 put the clk_core
+after the diode round, and the antenna pin step, which stopped on
+route-16's open clock nets, ran its three rounds and left no net over the
+antenna rule (runs/25). Its sign-off is not in this commit. Tree-6 put the clk_core
 trunk back to the one buffer of the plan and took the latest sink on global
 routes from 3.929 to 3.586 ns (runs/24). The design is not signed off, and
 release 1.1 is not made.
@@ -62,7 +63,7 @@ are from `make function` on this commit.
 | hold-buffer area | under 8% of cell area | tree-6 0.10% and route-17 0.11% on global routes; route-13 0.70% | runs/24, runs/25 |
 | global route overflow | none | route-17 0, 52.2% of all tracks, 12.36 m of wire; tree-6 0 | runs/25, runs/24 |
 | detailed routing markers | none | route-17: 25 after 18 passes, 6 after the diode round; route-16: 45 and 11 | runs/25, runs/20 |
-| antenna rule | no net over | route-17 574 nets after detailed routing, 58 and 15 after the first two diode rounds; route-16 9 nets after the diode round; route-13 4 nets | runs/25, runs/20 |
+| antenna rule | no net over | route-17 574 nets after detailed routing, 7 after the diode round and 0 after the antenna pin step (flow check); route-16 9 nets after the diode round; route-13 4 nets | runs/25, runs/20 |
 | slew at ss, limit 0.75 ns | no pin over | route-13 134 pins; the SRAM pin step placed 406 input buffers and moved 98 output buffers in route-16, not yet extracted | route-13 sign-off, runs/20 |
 | DRC, the kit's deck; LVS | none; clean | route-13 0 errors (density not checked); clean | route-13 sign-off |
 | scan shift through every chain, with the resets held | every chain shifts | route-13's final netlist, all 8 chains pass with the new protocol | scan shift on route-13's netlist |
