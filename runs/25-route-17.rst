@@ -124,3 +124,85 @@ Every router run after the first detailed route (the three of the diode
 round and the antenna pin step's) read the routed clock trunk, quadrant and
 pair nets back from the database, which is where route-16's wide-rule nets
 were cut, and none stopped with DRT-0206.
+
+The ECO
+=======
+
+The ECO read the parasitics extracted from the routed database at ss and
+ff. They gave setup -0.968 ns (TNS -32.9) and hold -0.035 ns, and the
+resizer took them to -0.220 ns (TNS -0.53) and +0.034 ns by its own
+estimate, changing 289 cells. The incremental global route left 858 nets
+without wires (17 of them clock nets), the router finished them at 0
+markers, and no net was over the antenna rule before or after it:
+
+::
+
+  ECO cells: 289 new, resized or moved, 0 removed
+  ECO nets to route again: 800, 17 of them clock nets
+  ECO nets without wires after the global route: 858
+  router markers left: 0
+  nets over the antenna rule after the ECO: 0
+
+So the ECO ran to its end in `make signoff` for the first time. Its
+estimate did not hold once extracted, though (below).
+
+Sign-off
+========
+
+`make signoff` signed off the ECO's output. The routes before the ECO
+(5_2_route.odb, through `make signoff ROUTED=5_2_route` in a copy of the
+build folder) were signed off beside it for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Routes before the ECO
+     - ECO output (`make signoff`)
+   * - setup at ss
+     - -0.993 ns, 156 endpoints, TNS -37.5, from the writer's
+       ``first_channel`` into ``merge_address``
+     - -1.324 ns, 131 endpoints, TNS -28.3, from an intake's ``op_valid``
+       into a bank's ``b0_bytes`` (row AH)
+   * - output setup at ss
+     - -0.097 ns into scan_out[1]
+     - -0.100 ns into scan_out[1]
+   * - hold at ff, func and shift
+     - -0.026 ns, 3 endpoints, an intake FIFO entry's scan input
+     - passes
+   * - slew at ss
+     - 170 pins, worst 1.083 ns at clock_core_quadrant_0_pair_0/A
+     - 420 pins, worst 3.644 ns at _081310_/B; 19 pins over their load
+   * - port registers against the clk_core mean, ss
+     - 0.587 ns (at most 0.5), the intakes' FIFO entries at 4.083 ns
+       against a mean of 3.496 ns
+     - 0.586 ns
+   * - antenna
+     - no net over; only the pending row fails (remove the row)
+     - the same
+   * - routing, LVS, DRC
+     - LVS and DRC pass; the routing check's tool was killed (exit -9)
+       while the other sign-off ran beside it, so it is not judged
+     - routing and LVS pass
+   * - parasitics, IR, power, crossings, equivalence, gate-level bench
+     - pass
+     - pass
+   * - record
+     - fails: runs/signoff.csv holds release 1.0's figures
+     - the same
+
+Both runs give SIGNOFF FAIL. The clock nets are whole: LVS passes and the
+routing check finds no open net on the ECO's output. Shift-mode hold no
+longer fails into the synchronisers, so the shift hold step did its work.
+The slew misses before the ECO are led by the quadrant and bank inputs of
+clk_core quadrant 0, whose net lost its wide rule (the probe's fix), so the
+cost of the narrow wire shows here rather than in the arrival.
+
+The ECO made setup and slew worse. Its worst slew pin is a nand2 that the
+resizer upsized and moved 54 um: its input net, driven by a nand2_1, came
+back from the incremental global route at 230 fF, about a millimetre of
+wire, where the resizer had assumed a short wire (EST-0027). The global
+route runs with -allow_congestion, so a changed net can detour round the
+crowded FIFO region, and nothing after it checks the detour. The next ECO
+round has to judge its changes on the new routes (a second extraction and
+repair after the router) or keep changed nets on their old guides.
