@@ -201,8 +201,9 @@ cost of the narrow wire shows here rather than in the arrival.
 The ECO made setup and slew worse. Its worst slew pin is a nand2 that the
 resizer upsized and moved 54 um: its input net, driven by a nand2_1, came
 back from the incremental global route at 230 fF, about a millimetre of
-wire, where the resizer had assumed a short wire (EST-0027). The global
-route runs with -allow_congestion, so a changed net can detour round the
-crowded FIFO region, and nothing after it checks the detour. The next ECO
+wire, where the resizer had assumed a short wire (EST-0027). The likely
+cause is the incremental global route, which runs with -allow_congestion
+and can send a changed net round the crowded FIFO region; this was not
+traced further, and nothing after the route checks such a detour. The next ECO
 round has to judge its changes on the new routes (a second extraction and
 repair after the router) or keep changed nets on their old guides.
