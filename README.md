@@ -28,7 +28,11 @@ rule now has double spacing only (runs/22). Route-17 took the present RTL
 -0.306 ns after the repair against the global routes, 6 router markers
 after the diode round, and the antenna pin step, which stopped on
 route-16's open clock nets, ran its three rounds and left no net over the
-antenna rule (runs/25). Its sign-off is not in this commit. Tree-6 put the clk_core
+antenna rule (runs/25). Its ECO ran to its end for the first time, and
+its sign-off gave SIGNOFF FAIL with antennas, LVS, routing and shift hold
+passing, and setup (-1.324 ns at ss), slew, the port registers' clock and
+the record open. The ECO's own estimate (-0.220 ns) did not hold on its new
+routes, where the routes before it signed off at -0.993 ns. Tree-6 put the clk_core
 trunk back to the one buffer of the plan and took the latest sink on global
 routes from 3.929 to 3.586 ns (runs/24). The design is not signed off, and
 release 1.1 is not made.
@@ -53,9 +57,9 @@ are from `make function` on this commit.
 | size | planned about 36,000 instances | 91,615 cells, 754,246 um2 at synthesis (route-13: 88,383 and 698,700); the rings of 32 descriptors take most of the growth | make synth (place-20) |
 | placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | route-17 (d8a68d1, this RTL) -2.972 ns, TNS -175.5, as place-20; place-21 and place-22 (a window-load change not taken) -2.758 and -2.629 ns; place-17 (acfba02) -2.265 ns; route-13 -4.776 ns | runs/25, runs/23, runs/21 |
 | setup after the repair against the global routes, ss | no negative slack | route-17 (d8a68d1) -0.306 ns (TNS -3.64), hold +0.091 ns at the estimate; tree-6 on the same placement -0.193 ns (TNS -1.89); route-16 -1.938 ns | runs/25, runs/24 |
-| setup, slow corner, extracted | no negative slack | route-16 (1a3a7da) -1.768 ns (TNS -50.35, 132 endpoints), with 21 clock nets open; route-13 -1.036 ns (TNS -143.8 ns, 902 endpoints) | runs/20, route-13 sign-off |
-| hold, extracted | no negative slack | route-13 -0.051 ns at ss, tt and ff on one input path | route-13 sign-off |
-| shift mode | no negative slack | route-13 removal -0.512 ns into the reset synchronisers, now not timed because the scan protocol holds the resets inactive while scan_en is high | route-13 sign-off, constraints/shift.sdc |
+| setup, slow corner, extracted | no negative slack | route-17 (d8a68d1) ECO output -1.324 ns (TNS -28.3, 131 endpoints), its routes before the ECO -0.993 ns (TNS -37.5, 156); route-13 -1.036 ns (902 endpoints) | route-17 sign-off, runs/25 |
+| hold, extracted | no negative slack | route-17 ECO output passes; before the ECO -0.026 ns at ff on 3 intake FIFO scan inputs; route-13 -0.051 ns | route-17 sign-off |
+| shift mode | no negative slack | route-17 hold in shift passes on the ECO output (the shift hold step took the FIFO synchroniser inputs); resets are not timed because the scan protocol holds them inactive while scan_en is high | route-17 sign-off, constraints/shift.sdc |
 | insertion delay, clk_core and clk_up | at most 3.5 ns | on global routes at ss: tree-6 3.586 ns, route-17 3.929 ns, route-16 3.752 ns; at ff tree-6 1.419 ns; route-13 extracted 4.594 ns | runs/24, runs/25, route-13 clock report |
 | skew outside the schedule | at most 0.6 ns | on global routes at ss: tree-6 0.713 ns, route-17 0.813 ns, route-16 1.035 ns; at ff tree-6 0.278 ns; route-13 extracted 1.751 ns | runs/24, runs/25 |
 | context SRAM clocks against their plan | within 0.25 ns | on global routes: tree-6 -0.226 ns at ss, -0.094 ns at ff; route-17 -0.235 ns at ss (estimates) | runs/24, runs/25 |
@@ -63,9 +67,9 @@ are from `make function` on this commit.
 | hold-buffer area | under 8% of cell area | tree-6 0.10% and route-17 0.11% on global routes; route-13 0.70% | runs/24, runs/25 |
 | global route overflow | none | route-17 0, 52.2% of all tracks, 12.36 m of wire; tree-6 0 | runs/25, runs/24 |
 | detailed routing markers | none | route-17: 25 after 18 passes, 6 after the diode round; route-16: 45 and 11 | runs/25, runs/20 |
-| antenna rule | no net over | route-17 574 nets after detailed routing, 7 after the diode round and 0 after the antenna pin step (flow check); route-16 9 nets after the diode round; route-13 4 nets | runs/25, runs/20 |
-| slew at ss, limit 0.75 ns | no pin over | route-13 134 pins; the SRAM pin step placed 406 input buffers and moved 98 output buffers in route-16, not yet extracted | route-13 sign-off, runs/20 |
-| DRC, the kit's deck; LVS | none; clean | route-13 0 errors (density not checked); clean | route-13 sign-off |
+| antenna rule | no net over | route-17 none at sign-off (574 after detailed routing, 7 after the diode round, 0 after the antenna pin step); route-13 4 nets | route-17 sign-off, runs/25 |
+| slew at ss, limit 0.75 ns | no pin over | route-17 ECO output 420 pins (worst 3.644 ns on a net that the ECO rerouted) and 19 over their load; before the ECO 170 pins, led by clk_core quadrant 0; route-13 134 pins | route-17 sign-off |
+| DRC, the kit's deck; LVS | none; clean | route-17 LVS clean on the ECO output, DRC clean on the routes before the ECO; route-13 0 errors, clean | route-17 sign-off |
 | scan shift through every chain, with the resets held | every chain shifts | route-13's final netlist, all 8 chains pass with the new protocol | scan shift on route-13's netlist |
 | static IR drop, fed at the met5 strap ends | 3% per rail | route-13 0.50% on vccd1, 0.51% on vssd1 (estimate) | route-13 sign-off |
 | CI time | about 20 minutes | 8 min 48 s on a clean clone of 1a3a7da, beside layout runs | make ci |
@@ -94,12 +98,12 @@ Open, with their figures in signoff/pending (route-13) and runs/20 and runs/21:
 * The clock tree: on tree-6's global routes the latest clk_core sink is
   3.586 ns and the skew 0.713 ns at ss, both at the intakes' FIFO entries;
   rows CT-1 to CT-10 are open. Tree-6 has not been routed in detail.
-* The ECO stage runs in `make signoff`. A probe on route-13's routes
-  finished at 0 markers with 1 net over the antenna rule (runs/19); no
-  run has yet been signed off from its output.
-* No extracted figure of the present RTL is in this commit. Route-17's
-  routes stand at 6 router markers after the diode round; the shift hold
-  step took the six synchroniser inputs of the FIFO's write side.
+* The ECO worsens what it repairs once its changed nets are routed: on
+  route-17 setup went from -0.993 to -1.324 ns and the slew misses from
+  170 to 420 pins, led by a net that came back about a millimetre long
+  (runs/25).
+* The record check fails until a release writes runs/signoff.csv again
+  (`signoff run --release`); it holds release 1.0's figures.
 * The completion queue still drops frames in the review's worst burst at
   32 entries (row CQ-1).
 
