@@ -580,3 +580,13 @@ the detailed router's markers. Cell area includes taps.
      -
      -
      - 24-tree-6.rst
+   * - route-17
+     - d8a68d1
+     - make signoff, ECO output signed off (SIGNOFF FAIL); routes before the ECO -0.993 / -37.5
+     - -1.324
+     - -28.3
+     - passes
+     - 0
+     - 0 (6 after the diode round)
+     - 754,246 at synthesis (91,615 cells)
+     - 25-route-17.rst
