@@ -207,3 +207,6 @@ and can send a changed net round the crowded FIFO region; this was not
 traced further, and nothing after the route checks such a detour. The next ECO
 round has to judge its changes on the new routes (a second extraction and
 repair after the router) or keep changed nets on their old guides.
+
+The routed layout is runs/routed_route17.png and the worst setup paths of
+the sign-off are in runs/route17_worst_paths.txt.

@@ -9,7 +9,7 @@ sky130_fd_sc_hd with eight SRAM macros, running at 77.76 MHz (clk_core),
 38.88 MHz (clk_cfg, timed against clk_core) and 78.125 MHz (clk_up,
 asynchronous).
 
-![Routed layout of route-13, edge-column floorplan](runs/routed_route13.png)
+![Routed layout of route-17, edge-column floorplan](runs/routed_route17.png)
 
 The design is **not signed off**. Release 1.0 (tag v1.0, route-13, release
 notes in doc/release_notes.rst) gave SIGNOFF FAIL with setup, the clock
