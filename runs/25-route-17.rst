@@ -169,7 +169,7 @@ build folder) were signed off beside it for comparison.
      - -0.100 ns into scan_out[1]
    * - hold at ff, func and shift
      - -0.026 ns, 3 endpoints, an intake FIFO entry's scan input
-     - passes
+     - +0.005 ns
    * - slew at ss
      - 170 pins, worst 1.083 ns at clock_core_quadrant_0_pair_0/A
      - 420 pins, worst 3.644 ns at _081310_/B; 19 pins over their load
@@ -183,13 +183,19 @@ build folder) were signed off beside it for comparison.
    * - routing, LVS, DRC
      - LVS and DRC pass; the routing check's tool was killed (exit -9)
        while the other sign-off ran beside it, so it is not judged
-     - routing and LVS pass
+     - routing, LVS and DRC pass
    * - parasitics, IR, power, crossings, equivalence, gate-level bench
      - pass
      - pass
    * - record
      - fails: runs/signoff.csv holds release 1.0's figures
      - the same
+
+Both runs give SIGNOFF FAIL; the ECO output's line is
+
+::
+
+  SIGNOFF FAIL urm (not signed off): 25 passed; failed: antenna, record; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
 
 Both runs give SIGNOFF FAIL. The clock nets are whole: LVS passes and the
 routing check finds no open net on the ECO's output. Shift-mode hold no
