@@ -191,13 +191,13 @@ build folder) were signed off beside it for comparison.
      - fails: runs/signoff.csv holds release 1.0's figures
      - the same
 
-Both runs give SIGNOFF FAIL; the ECO output's line is
+The ECO output's sign-off line:
 
 ::
 
   SIGNOFF FAIL urm (not signed off): 25 passed; failed: antenna, record; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
 
-Both runs give SIGNOFF FAIL. The clock nets are whole: LVS passes and the
+The routes before the ECO also give SIGNOFF FAIL. The clock nets are whole: LVS passes and the
 routing check finds no open net on the ECO's output. Shift-mode hold no
 longer fails into the synchronisers, so the shift hold step did its work.
 The slew misses before the ECO are led by the quadrant and bank inputs of
