@@ -216,3 +216,32 @@ repair after the router) or keep changed nets on their old guides.
 
 The routed layout is runs/routed_route17.png and the worst setup paths of
 the sign-off are in runs/route17_worst_paths.txt.
+
+Own checks
+==========
+
+After the sign-off, `make signoff` ran the own checks on the final
+database and netlist (the ECO output):
+
+::
+
+  chain 0 core length 2498, bits compared   68, mismatches    0, X or Z    0  PASS
+  ...
+  chain 7 up   length  358, bits compared 2208, mismatches    0, X or Z    0  PASS
+  SCAN PASS
+  XCHECK PASS
+  clk_core    15008     16    2.696    3.675    4.296    1.086    (ss, extracted)
+  FAIL  insertion clk_core 4.296 ns at u_page_pool.close_queue[93]$_DFF_PN0_/CLK, limit 3.500 ns
+  FAIL  skew clk_core 1.086 ns outside the schedule, limit 0.600 ns
+  FAIL  schedule error -0.379 ns at u_context_ram.g_bank[3].u_sram/clk0, limit 0.250 ns
+  PASS  clk_cfg mean -0.111 ns from the clk_core mean, limit 0.200 ns
+  PASS  hold buffers 0.12 % of the standard cell area, limit 8.0 %
+  clk_core    15008     16    1.031    1.424    1.684    0.423    (ff, extracted)
+  CLOCK PASS
+
+Extracted at ss, clk_core rose by 0.37 ns at its latest sink and 0.18 ns at
+its mean from the global-route estimate (3.929 and 3.493 ns), close to
+route-13's rise, and the context SRAM schedule error grew from -0.235 to
+-0.379 ns (estimate, typical-only SRAM views). Route-17 has the trunk's
+second buffer that tree-6 removes. The clock report's schedule table and
+the hand-off skew schedule were not rewritten from this run.

@@ -60,17 +60,17 @@ are from `make function` on this commit.
 | setup, slow corner, extracted | no negative slack | route-17 (d8a68d1) ECO output -1.324 ns (TNS -28.3, 131 endpoints), its routes before the ECO -0.993 ns (TNS -37.5, 156); route-13 -1.036 ns (902 endpoints) | route-17 sign-off, runs/25 |
 | hold, extracted | no negative slack | route-17 ECO output +0.005 ns; before the ECO -0.026 ns at ff on 3 intake FIFO scan inputs; route-13 -0.051 ns | route-17 sign-off |
 | shift mode | no negative slack | route-17 hold in shift passes on the ECO output (the shift hold step took the FIFO synchroniser inputs); resets are not timed because the scan protocol holds them inactive while scan_en is high | route-17 sign-off, constraints/shift.sdc |
-| insertion delay, clk_core and clk_up | at most 3.5 ns | on global routes at ss: tree-6 3.586 ns, route-17 3.929 ns, route-16 3.752 ns; at ff tree-6 1.419 ns; route-13 extracted 4.594 ns | runs/24, runs/25, route-13 clock report |
-| skew outside the schedule | at most 0.6 ns | on global routes at ss: tree-6 0.713 ns, route-17 0.813 ns, route-16 1.035 ns; at ff tree-6 0.278 ns; route-13 extracted 1.751 ns | runs/24, runs/25 |
-| context SRAM clocks against their plan | within 0.25 ns | on global routes: tree-6 -0.226 ns at ss, -0.094 ns at ff; route-17 -0.235 ns at ss (estimates) | runs/24, runs/25 |
-| clk_cfg against the clk_core mean | within 0.2 ns | on global routes: tree-6 +0.066 ns at ss, -0.049 ns at ff; route-17 +0.188 ns at ss | runs/24, runs/25 |
-| hold-buffer area | under 8% of cell area | tree-6 0.10% and route-17 0.11% on global routes; route-13 0.70% | runs/24, runs/25 |
+| insertion delay, clk_core and clk_up | at most 3.5 ns | route-17 extracted: clk_core 4.296 ns at ss, 1.684 ns at ff; on global routes at ss tree-6 3.586 ns, route-17 3.929 ns; route-13 extracted 4.594 ns | route-17 clock report, runs/24, runs/25 |
+| skew outside the schedule | at most 0.6 ns | route-17 extracted: 1.086 ns at ss, 0.423 ns at ff; on global routes at ss tree-6 0.713 ns, route-17 0.813 ns; route-13 extracted 1.751 ns | route-17 clock report, runs/24, runs/25 |
+| context SRAM clocks against their plan | within 0.25 ns | route-17 extracted -0.379 ns at ss; tree-6 on global routes -0.226 ns at ss, -0.094 ns at ff (estimates) | route-17 clock report, runs/24 |
+| clk_cfg against the clk_core mean | within 0.2 ns | route-17 extracted -0.111 ns at ss, -0.070 ns at ff; tree-6 on global routes +0.066 ns at ss | route-17 clock report, runs/24 |
+| hold-buffer area | under 8% of cell area | route-17 extracted 0.12%; route-13 0.70% | route-17 clock report |
 | global route overflow | none | route-17 0, 52.2% of all tracks, 12.36 m of wire; tree-6 0 | runs/25, runs/24 |
 | detailed routing markers | none | route-17: 25 after 18 passes, 6 after the diode round; route-16: 45 and 11 | runs/25, runs/20 |
 | antenna rule | no net over | route-17 none at sign-off (574 after detailed routing, 7 after the diode round, 0 after the antenna pin step); route-13 4 nets | route-17 sign-off, runs/25 |
 | slew at ss, limit 0.75 ns | no pin over | route-17 ECO output 420 pins (worst 3.644 ns on a net that the ECO rerouted) and 19 over their load; before the ECO 170 pins, led by clk_core quadrant 0; route-13 134 pins | route-17 sign-off |
 | DRC, the kit's deck; LVS | none; clean | route-17 DRC and LVS clean on the ECO output and on the routes before it; route-13 0 errors, clean | route-17 sign-off |
-| scan shift through every chain, with the resets held | every chain shifts | route-13's final netlist, all 8 chains pass with the new protocol | scan shift on route-13's netlist |
+| scan shift through every chain, with the resets held | every chain shifts | route-17's final netlist (ECO output), all 8 chains pass; the four-state check passes too | make signoff own checks |
 | static IR drop, fed at the met5 strap ends | 3% per rail | route-13 0.50% on vccd1, 0.51% on vssd1 (estimate) | route-13 sign-off |
 | CI time | about 20 minutes | 8 min 48 s on a clean clone of 1a3a7da, beside layout runs | make ci |
 
