@@ -95,9 +95,11 @@ Open, with their figures in signoff/pending (route-13) and runs/20 and runs/21:
   route-17's placement to -0.306 ns, led by an intake's operation into its
   slot decision and the request into the writer's merge registers. Row AH
   is open.
-* The clock tree: on tree-6's global routes the latest clk_core sink is
-  3.586 ns and the skew 0.713 ns at ss, both at the intakes' FIFO entries;
-  rows CT-1 to CT-10 are open. Tree-6 has not been routed in detail.
+* The clock tree: route-17's extracted clk_core reaches 4.296 ns with
+  1.086 ns of skew at ss (ff passes). On tree-6's global routes the latest
+  clk_core sink is 3.586 ns and the skew 0.713 ns at ss, both at the
+  intakes' FIFO entries; rows CT-1 to CT-10 are open. Tree-6 has not been
+  routed in detail.
 * The ECO worsens what it repairs once its changed nets are routed: on
   route-17 setup went from -0.993 to -1.324 ns and the slew misses from
   170 to 420 pins, led by a net that came back about a millimetre long
