@@ -153,8 +153,10 @@ $(BUILD)/reports/congestion.png: $(BUILD)/4_2_repair.odb flow/congestion_map.tcl
 	python3 scripts/floorplan/congestion_png.py $(BUILD)/reports/congestion.csv $@
 
 # ECO round on the routed database against its own extracted parasitics.
-# The final database is built from its output unless ROUTED says otherwise
-# (make final ROUTED=5_2_route).
+# 6_1_eco.odb is the round's output when its own extracted figures beat
+# the input's, and the input otherwise (reports/eco.txt says which). The
+# final database is built from it unless ROUTED says otherwise (make final
+# ROUTED=5_2_route).
 ROUTED ?= 6_1_eco
 export ROUTED
 ECO_SPEF := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(BUILD)/eco/urm_$(corner).spef)
@@ -163,25 +165,11 @@ $(BUILD)/eco/urm_%.spef: $(BUILD)/5_2_route.odb flow/handoff/extract.tcl flow/ha
 	mkdir -p $(BUILD)/eco
 	HANDOFF=$(BUILD)/eco CORNER=$* DATABASE=$< $(OPENROAD) flow/handoff/extract.tcl 2>&1 | tee $(BUILD)/logs/eco_extract_$*.log
 
-# When the ECO fails, leaves router markers or more antenna nets than it
-# found, or runs past ECO_TIMEOUT, the flow goes on with the routed database
-# and eco.txt says why, so make signoff always ends. Fill runs in a session
-# of its own, as in the diode round.
 ECO_TIMEOUT ?= 2h
-$(BUILD)/6_1_eco.odb: $(BUILD)/5_2_route.odb $(ECO_SPEF) flow/eco.tcl flow/reset_nets.tcl flow/route_fill.tcl flow/fill.tcl flow/route_layers.tcl flow/sram_antenna.tcl flow/pin_buffers.tcl
-	rm -f $(BUILD)/6_1_eco_routes.odb $(BUILD)/logs/6_1_eco_fill.log
-	if SPEF_SLOW=$(word 1,$(ECO_SPEF)) SPEF_FAST=$(word 2,$(ECO_SPEF)) \
-			timeout --kill-after=1m $(ECO_TIMEOUT) $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/6_1_eco.log 2>&1 \
-		&& ROUTES=6_1_eco_routes FILLED=6_1_eco $(OPENROAD) flow/route_fill.tcl > $(BUILD)/logs/6_1_eco_fill.log 2>&1; then \
-		{ echo "ECO finished"; grep -E '^(ECO |router markers|nets over the antenna)' $(BUILD)/logs/6_1_eco.log || true; } > $(BUILD)/reports/eco.txt; \
-	else \
-		status=$$?; \
-		{ echo "ECO FAILED (exit $$status, 124 is the time limit of $(ECO_TIMEOUT)), the final database takes the routes before it:"; \
-		  cat $(BUILD)/logs/6_1_eco.log $(BUILD)/logs/6_1_eco_fill.log 2>/dev/null \
-		    | grep -E '\[(ERROR|WARNING) (DRT|ANT|GRT|DPL|RSZ)|^Error|^(ECO |router markers|nets over the antenna)' \
-		    | grep -v DRT-0349 | tail -n 20 || true; } > $(BUILD)/reports/eco.txt; \
-		cp $< $@; \
-	fi
+export ECO_TIMEOUT
+
+$(BUILD)/6_1_eco.odb: $(BUILD)/5_2_route.odb $(ECO_SPEF) flow/eco.sh flow/eco.tcl flow/eco_judge.tcl flow/eco_choice.py flow/handoff/extract.tcl flow/reset_nets.tcl flow/route_fill.tcl flow/fill.tcl flow/route_layers.tcl flow/sram_antenna.tcl flow/pin_buffers.tcl
+	SPEF_SLOW=$(word 1,$(ECO_SPEF)) SPEF_FAST=$(word 2,$(ECO_SPEF)) flow/eco.sh
 	cat $(BUILD)/reports/eco.txt
 
 .PHONY: eco
