@@ -17,6 +17,7 @@ module urm_context_bank
   input  logic sweep_enable,
   input  logic age_step,
   input  logic op_valid,
+  input  logic op_offered,
   input  fragment_op_t op,
   input  logic [1:0] op_channel,
   output logic stage_load,
@@ -45,7 +46,7 @@ module urm_context_bank
   logic sweep_insert;
   logic [BANK_ADDR_W-1:0] sweep_address;
 
-  assign sweep_insert = sweep_pending && sweep_enable && !op_valid;
+  assign sweep_insert = sweep_pending && sweep_enable && !op_offered;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,6 +76,13 @@ module urm_context_bank
 
   assign b0_load = op_valid || sweep_insert;
 
+  // The data of B0 is chosen by op_offered, which comes before the room
+  // count that op_valid waits for. The two differ only while B0 does not
+  // load, since a sweep step needs room for eight releases and the crossbar
+  // then grants every bank it offers.
+  assert property (@(posedge clk) disable iff (!rst_n) !b0_load || (op_offered == op_valid))
+    else $error("bank: offered operation differs from the grant at a B0 load");
+
   urm_clock_gate u_b0_gate (
     .clk(clk),
     .enable(b0_load),
@@ -94,9 +102,9 @@ module urm_context_bank
       b0_last_page <= '0;
       b0_bytes <= '0;
     end else begin
-      b0_sweep <= !op_valid;
+      b0_sweep <= !op_offered;
       b0_channel <= op_channel;
-      b0_address <= op_valid ? op.context_index[CONTEXT_W-1:2] : sweep_address;
+      b0_address <= op_offered ? op.context_index[CONTEXT_W-1:2] : sweep_address;
       b0_last_fragment <= op.last_fragment;
       b0_errored <= op.errored || op.truncated;
       b0_has_pages <= op.has_pages;

@@ -84,7 +84,7 @@ module urm_context_engine
   logic [4:0] reserved;
   logic [4:0] reserved_check;
   logic [5:0] available;
-  logic [2:0] grant_limit;
+  logic [BANKS-1:0] grant_room;
   logic sweep_enable;
 
   always_comb begin
@@ -140,15 +140,12 @@ module urm_context_engine
   // pushes at most one chain, so available never goes below zero.
   assign available = 6'(queue_free_seen) - 6'(reserved);
 
-  // The pool holds the crossbar while two or more page closes wait, so that
-  // every close reaches the link table before its operation leaves B3.
+  // Bit k of the room is set when k + 1 grants may be made. The pool holds
+  // the crossbar while two or more page closes wait, so that every close
+  // reaches the link table before its operation leaves B3.
   always_comb begin
-    if (!contexts_ready || close_hold) begin
-      grant_limit = '0;
-    end else if (available >= 6'd4) begin
-      grant_limit = 3'd4;
-    end else begin
-      grant_limit = available[2:0];
+    for (int grants = 0; grants < BANKS; grants++) begin
+      grant_room[grants] = contexts_ready && !close_hold && available > 6'(grants);
     end
   end
 
@@ -156,17 +153,19 @@ module urm_context_engine
 
   // crossbar
   logic [BANKS-1:0] bank_op_valid;
+  logic [BANKS-1:0] bank_op_offered;
   fragment_op_t [BANKS-1:0] bank_op;
   logic [BANKS-1:0][1:0] bank_op_channel;
 
   urm_context_crossbar u_crossbar (
     .clk(clk),
     .rst_n(rst_n),
-    .grant_limit(grant_limit),
+    .grant_room(grant_room),
     .op_valid(op_valid),
     .op(op),
     .op_ready(op_ready),
     .bank_valid(bank_op_valid),
+    .bank_offered(bank_op_offered),
     .bank_op(bank_op),
     .bank_channel(bank_op_channel)
   );
@@ -191,6 +190,7 @@ module urm_context_engine
       .sweep_enable(sweep_enable),
       .age_step(age_step),
       .op_valid(bank_op_valid[bank]),
+      .op_offered(bank_op_offered[bank] && grant_room[0]),
       .op(bank_op[bank]),
       .op_channel(bank_op_channel[bank]),
       .stage_load(stage_load[bank]),
