@@ -460,9 +460,30 @@ channel 1, while channel 2's operation is hidden and bank 2 grants nothing.
 In the next cycle channel 2 holds the slot and is granted, and bank 0 grants
 channel 1.
 
-The slot is decided from the LF bits of the intakes' operation registers, so
-it adds a four-way round-robin, a mask and a priority select in front of the
-banks' own round-robin, about four gate levels.
+The slot is decided from the LF bits of the intakes' operation registers.
+The grants go back to the intakes as op_ready, where they select the next
+slot decision, and they choose the operation that each bank's B0 registers
+take, both in the X cycle and across the die. The crossbar therefore keeps
+its pointers one-hot (the channel of the last LF grant, each bank's last
+winner and the first bank of the room count) and forms every grant as a
+flat sum of products, in which no bank or channel waits for the one before
+it:
+
+* the slot holder, from the LF operations waiting and the last LF grant;
+* each bank's round-robin among its other operations, which the holder
+  overrides at its own bank;
+* the room left for each bank, from the banks offered ahead of it.
+
+The engine gives the room as a thermometer code (``grant_room``), whose bit
+k is set when k + 1 grants may be made. B0's data and its address select
+follow the operation offered to the bank, which does not wait for the room.
+The offered and the granted operation differ only in cycles in which B0
+does not load, because a sweep step needs room for eight releases and the
+crossbar then grants every bank that it offers to. An assertion in the bank
+checks that the two agree at every B0 load. A reference arbiter in the
+crossbar steps through the rules above one channel and one bank at a time
+from encoded pointers, and an assertion compares every grant, every bank's
+channel and the next first bank with it in every cycle.
 
 .. list-table:: Bank pipeline
    :header-rows: 1
@@ -3848,10 +3869,10 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
    * - grant limit
      - one cycle from the room seen beside the crossbar, the count of
        operations in B0 to B3 and the pool's close hold (all registers),
-       through the subtraction and each bank's count of the requests ahead
-       of it, into the grants, the B0 valid and clock gate and the B0
-       address select. The operation data into B0 waits only for the LF
-       slot and the bank's round-robin
+       through the subtraction and each bank's count of the offers ahead
+       of it, into the grants, the B0 valid and clock gate. The operation
+       data and the address select into B0 wait only for the LF slot and
+       the bank's round-robin
    * - completion push
      - one cycle from the B3 registers through the state table, the full
        select and the per-channel select, across the die, into the queue's
