@@ -233,7 +233,7 @@ once more for no beat, a beat without tlast and a beat with tlast. That
 makes twelve copies of the decision. The writer's grant, the beat and the
 pool's grant select among them in that order. The pool's empty flag then
 reaches only the request and the two cut flags, one gate beyond the one that
-loads no_page. The crossbar's op_ready comes last of all. It changes only
+forms no_page_next. The crossbar's op_ready comes last of all. It changes only
 the request of a slot that ends a fragment, through the op register's next
 state, so the result is formed for both of its values and op_ready selects
 at the register. When the spare is
@@ -241,6 +241,17 @@ missing, the lanes leave out the words beyond the page whether or not the
 pool is empty, because without the spare a slot is offered only as a cut.
 So the lanes differ from the combinational ones only in cycles without a
 request, which the writer does not read.
+
+The same holds for the words that the slot or a drop pops, so the register
+also carries them and their counts, formed from the spare as the lanes are.
+In every cycle that pops they equal the words that the registered empty
+flag gives, which an assertion checks. The pops, the next FIFO count and
+window and the next decision therefore start from the register and not
+from the count adders behind the empty flag. On a synthesis of the intake
+alone (slow corner, ideal clocks) this took the worst path into the
+decision register from 7.09 to 5.79 ns. Before it, route-17's placement
+missed by 0.888 ns from no_page into the decision (30 endpoints), 41 cells
+within intake 3.
 
 For example, channel 0 holds three words of a fragment, and its fourth beat
 is on the port in cycle n - 1 and accepted at edge n. At edge n the register

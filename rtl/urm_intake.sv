@@ -191,6 +191,9 @@ module urm_intake
     logic [SLOT_WORDS-1:0] word_ok;
     logic [SLOT_WORDS-1:0] word_last;
     logic [SLOT_WORDS-1:0] next_ok;
+    logic [SLOT_WORDS-1:0] own_take;
+    logic [2:0] own_count;
+    logic [2:0] take_count;
     logic request;
     logic cut_in_slot;
     logic cut_without_slot;
@@ -210,7 +213,6 @@ module urm_intake
     logic carry;
     logic end_seen;
     logic next_open;
-    logic [SLOT_WORDS-1:0] own_take;
     logic [SLOT_WORDS-1:0] take;
     logic [1:0] word_index;
 
@@ -249,11 +251,14 @@ module urm_intake
     result.cut_in_slot = spare_missing && state.fragment_active && !state.beyond_page[0];
     result.cut_without_slot = spare_missing && !(state.fragment_active && !state.beyond_page[0]);
 
-    // The lanes leave out the words beyond the page whenever the spare is
-    // missing, not only when the pool is empty. Without the spare a slot is
-    // offered only as a cut, so the lanes differ only when nothing is asked.
-    own_take = result.word_ok & ~(state.beyond_page & {SLOT_WORDS{spare_missing}});
-    take = own_take | result.next_ok;
+    // The lanes and the words popped leave out the words beyond the page
+    // whenever the spare is missing, not only when the pool is empty.
+    // Without the spare a slot is offered only as a cut, so they differ only
+    // when nothing is asked or popped.
+    result.own_take = result.word_ok & ~(state.beyond_page & {SLOT_WORDS{spare_missing}});
+    take = result.own_take | result.next_ok;
+    result.own_count = 3'($countones(result.own_take));
+    result.take_count = 3'($countones(take));
     for (int lane = 0; lane < LANES; lane++) begin
       word_index = 2'(lane) - state.lane_pointer;
       result.lane_valid[lane] = take[word_index] && !state.dropping;
@@ -298,7 +303,9 @@ module urm_intake
   assign next_ok = decision.next_ok;
   assign carrying = |next_ok;
 
-  // words taken by the slot or the drop
+  // Words taken by the slot or the drop. Their counts come with the
+  // decision register, which keeps the count adders out of the pop and
+  // the next decision.
   logic [SLOT_WORDS-1:0] own_take;
   logic [SLOT_WORDS-1:0] take;
   logic [2:0] own_count;
@@ -306,11 +313,11 @@ module urm_intake
   logic [2:0] take_count;
   logic taken_end;
 
-  assign own_take = word_ok & ~(beyond_page & {SLOT_WORDS{no_page}});
+  assign own_take = decision.own_take;
   assign take = own_take | next_ok;
-  assign own_count = 3'(own_take[0]) + 3'(own_take[1]) + 3'(own_take[2]) + 3'(own_take[3]);
+  assign own_count = decision.own_count;
   assign next_count = 3'(next_ok[1]) + 3'(next_ok[2]) + 3'(next_ok[3]);
-  assign take_count = own_count + next_count;
+  assign take_count = decision.take_count;
   assign taken_end = |(own_take & word_last);
 
   // slot request and pops
@@ -600,10 +607,11 @@ module urm_intake
   assign outcome_spare_kept = {2{spare_valid}} & ~(outcome_taken & {2{!fragment_active || cross_now || carrying}});
   assign spare_valid_next = alloc_grant || outcome_spare_kept[slot_grant];
 
-  // The pool's empty flag comes from across the die. It is registered here
-  // together with the spare, and it reaches the slot decision's register
-  // through one gate, so that the cut and the slot request start from flops
-  // of this intake.
+  // The pool's empty flag comes from across the die. It reaches the slot
+  // decision's register through one gate, so that the cut and the slot
+  // request start from flops of this intake. Its registered copy (no_page)
+  // is read only by the checks, since the decision carries the words that a
+  // cut pops.
   logic no_page_next;
 
   assign no_page_next = !spare_valid_next && pool_empty_next;
@@ -982,6 +990,15 @@ module urm_intake
   end
   assert property (@(posedge clk) disable iff (!rst_n) (requesting == decision.request) && (slot_request == decision.request))
     else $error("intake: a request copy differs from the decision");
+
+  // the words popped as the empty flag gives them
+  logic [SLOT_WORDS-1:0] own_take_check;
+
+  assign own_take_check = word_ok & ~(beyond_page & {SLOT_WORDS{no_page}});
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(requesting || drop_pop)
+      || ((own_take == own_take_check) && (own_count == 3'($countones(own_take_check))) && (take_count == own_count + next_count)))
+    else $error("intake: words popped differ from the empty flag's");
   assert property (@(posedge clk) disable iff (!rst_n) !(slot_grant && !slot_request))
     else $error("intake: slot granted without a request");
 
