@@ -79,7 +79,6 @@ module urm_context_engine
   // release-queue reservation
   logic [BANKS-1:0] stage_load;
   logic [BANKS-1:0][3:0] stage_valid;
-  logic [2:0] loads;
   logic [2:0] retires;
   logic [4:0] reserved;
   logic [4:0] reserved_check;
@@ -88,11 +87,9 @@ module urm_context_engine
   logic sweep_enable;
 
   always_comb begin
-    loads = '0;
     retires = '0;
     reserved_check = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      loads = loads + 3'(stage_load[bank]);
       retires = retires + 3'(stage_valid[bank][3]);
       for (int stage = 0; stage < 4; stage++) begin
         reserved_check = reserved_check + 5'(stage_valid[bank][stage]);
@@ -102,11 +99,26 @@ module urm_context_engine
 
   // The operations in B0 to B3 are counted in a register, so the grant
   // decision sees two short compares instead of a popcount of sixteen valids.
+  // The loads come from this cycle's grants, so the next count is formed for
+  // each number of loads and the loads only select.
+  logic [BANKS:0][4:0] reserved_after;
+  logic [4:0] reserved_next;
+
+  always_comb begin
+    reserved_next = '0;
+    for (int count = 0; count <= BANKS; count++) begin
+      reserved_after[count] = reserved + 5'(count) - 5'(retires);
+      if ($countones(stage_load) == count) begin
+        reserved_next = reserved_next | reserved_after[count];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + 5'(loads) - 5'(retires);
+      reserved <= reserved_next;
       assert (reserved == reserved_check)
         else $error("reserved count differs from the operations in B0 to B3");
     end
