@@ -910,7 +910,10 @@ so it never overstates the room, and an assertion checks it against the
 pool's count. We define available as that room less the valid operations in
 B0 to B3 of all four banks, sweep operations included. The crossbar grants at most
 available operations in a cycle (at most four, one per bank), so the queue
-never overflows. When the limit holds back a bank that has a request, that
+never overflows. The count of operations in B0 to B3 is a register beside
+the crossbar. The operations entering B0 follow from the same cycle's
+grants, so its next value is formed for each number of them and their
+count only selects. When the limit holds back a bank that has a request, that
 bank is served first in the next cycle. A bank inserts an ageing sweep
 operation only when available is at least 8, so sweeps never take a grant
 from a channel.
@@ -3881,7 +3884,8 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
      - one cycle from the room seen beside the crossbar, the count of
        operations in B0 to B3 and the pool's close hold (all registers),
        through the subtraction and each bank's count of the offers ahead
-       of it, into the grants, the B0 valid and clock gate. The operation
+       of it, into the grants, the B0 valid and clock gate, and through
+       the number of B0 loads into the count of operations. The operation
        data and the address select into B0 wait only for the LF slot and
        the bank's round-robin
    * - completion push
