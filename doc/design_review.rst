@@ -1345,23 +1345,58 @@ written. Rows A to C come from a second reading of the fixed plan.
        FIFO's full flag equals the decoded one, make function, make synth
        and a slow-corner STA of its netlist, the next layout run
    * - AH
-     - Place-16's placement (slow corner, ideal clocks, before timing
-       repair) misses by 2.348 ns from an intake's ``op_valid`` into its
-       slot request, by 1.453 ns at 113 endpoints in the banks' B0
-       registers, by 1.277 ns at 29 bits of the context read address and by
-       1.781 ns from ``no_page`` into the slot decision. Channel 0's
-       ``op_valid`` stood 1,200 um from the crossbar's logic, and its path
-       spent 0.8 ns on that wire and 5.9 ns in the arbitration.
+     - Route-17's sign-off (extracted, ss) misses setup by 1.324 ns at 131
+       endpoints from an intake's ``op_valid`` and ``op`` into a bank's
+       ``b0_bytes``. Its placement (slow corner, ideal clocks, before
+       timing repair) misses by 2.043 ns from ``op`` into the slot
+       request, by 1.396 and 1.364 ns into B0 (``b0_has_pages``, 46 bits
+       of ``b0_bytes``), by 1.277 ns into the context read address (30)
+       and by 0.888 ns from ``no_page`` into the slot decision (30). On
+       the worst path the LF bit of channel 0's operation reaches the
+       crossbar at 1.60 ns and op_ready leaves it at 10.72 ns, after 31
+       cells in a row: the LF slot's search from an encoded pointer and
+       the requests (14), the bank order from ``first_bank`` (3), the
+       count of grants against the limit, bank by bank (9), and the
+       round-robin from each bank's encoded last winner (5). Into B0 the
+       bank's encoded channel came at about 10 ns and then drove the 4:1
+       select of 42 bits. The ``no_page`` path passes the count adders of
+       the words popped, the FIFO window and the slot decision, 41 cells
+       within intake 3. Place-18 put the operations in registers beside
+       the crossbar and missed by 1.391 ns from them into B0, with a
+       cycle more on every operation.
      - serious
-     - Open. A change that put each channel's operation in a register of
-       its own beside the crossbar, held the words popped in the slot
-       decision register and gave the writer its own request flop was
-       placed as place-18 and not taken: the operation's path into B0 was
-       still -1.391 ns from the new registers, the decision loop came out
-       at -2.088 ns from the FIFO read pointer, and every operation took a
-       cycle more (last beat in to first uplink beat 20.93 of 21 cycles).
-       Only the request copy was kept, as row AI.
-     - place-18 (runs/21-place-17.rst)
+     - The crossbar keeps one-hot pointers (last LF grant, each bank's
+       last winner, first bank), takes the room as a thermometer code and
+       forms the slot holder, each bank's round-robin, the room left
+       before each bank and the grants as flat sums of products. B0's
+       data and address follow the operation offered to the bank, which
+       differs from the granted one only when B0 does not load. The
+       intake's decision register carries the words popped and their
+       counts, and the engine forms the next count of operations in B0 to
+       B3 for each number of loads (see Context engine, Write slots and
+       the page writer, Release queue and its reservation). No cycle is
+       added and nothing seen at the ports changes. On make synth's
+       netlist (slow corner, ideal clocks, no wires) ``op`` reaches the
+       slot request at 6.70 ns through 28 cells against 7.70 ns through
+       39 on commit d8a68d1, B0 at 5.81 against 7.85 ns, the read address
+       at 5.02 against 7.89 ns, and the worst path into the slot decision
+       ends at 7.32 against 7.85 ns. make synth gives 91,342 cells of
+       757,141 um2 against 91,615 of 754,246 um2. Place-24 (all three
+       changes) has no class from ``op`` or ``no_page`` left and misses
+       by 2.009 ns (TNS -44.96, 35 endpoints) against 2.972 ns (TNS
+       -175.45, 231) on route-17's placement. Open: its worst intake class
+       is the pool's head into intake 3's slot request at -1.590 ns (-0.055
+       ns into cut_now on route-17's placement), whose logic is no longer
+       on make synth's netlist (6.05 against 6.14 ns) but whose placement
+       crosses the die twice, and survivor 107 of make function (see RTL
+       freeze).
+     - make bench (every run's log as before, cycle for cycle), assertions
+       that the grants, each bank's channel and the next first bank equal
+       a reference arbiter's, that B0's offered operation is the granted
+       one at every load and that the registered pops equal those of
+       ``no_page``, a trial outside the bench with the room cut to one to
+       four grants in turns, make function, make synth and a slow-corner
+       STA of its netlist, place-23 and place-24
    * - AI
      - Place-17's placement (slow corner, ideal clocks, before timing
        repair) misses by 2.265 ns from intake 3's ``slot_request`` into the
@@ -1437,7 +1472,9 @@ extracted setup report of route-13, rows V.1 and V.2 in route-13's
 placement estimate and a trial placement after it, and rows X, Y and Z in route-13's
 extracted report. Rows AA to AD were found in route-14's placement
 estimate, row AE in route-15's placement, rows AF to AH in place-16's and rows AI
-and AJ in place-17's. Rows FP to FP-12 come from the
+and AJ in place-17's. Row AH was taken up again from route-17's sign-off
+and placement, and its fix was placed as place-23 (the crossbar alone) and
+place-24. Rows FP to FP-12 come from the
 review of the
 redesigned floorplan and clock structure, and the figures in their
 fixes from the placement

@@ -3167,7 +3167,12 @@ mutant most likely changes only one copy, a case the episode does not
 reach. A second survivor in the control draw inverts the cut or fragment
 end term of the page room for a held slot (survivor 108). The same term was
 proved to change no output in a run before the op_ready select, so this may
-be a proof that ran out of time. Both stand as misses.
+be a proof that ran out of time. Both stand as misses. make function on
+commit c167fb5 proved the second to change no output, and on the RTL with
+design review row AH's fix it survives again, as survivor 107, in two runs.
+That fix takes the words popped from the decision register, which lies in
+the mutant's fan-out, so we cannot say whether the proof only ran out of
+time there.
 
 Two more survivors of make function on the present RTL lie outside the
 intake, and both stand as misses. In the uplink's output slice,

@@ -590,3 +590,23 @@ the detailed router's markers. Cell area includes taps.
      - 0 (6 after the diode round)
      - 754,246 at synthesis (91,615 cells)
      - 25-route-17.rst
+   * - place-23
+     - 1cec18a, the crossbar's flat grants (row AH)
+     - placement only (make placed reports)
+     - -1.625
+     - -49.02
+     -
+     -
+     -
+     - 755,460 at synthesis (91,701 cells)
+     - 26-place-23.rst
+   * - place-24
+     - 46d61ec, row AH's crossbar, intake pops and reservation count
+     - placement only (make placed reports)
+     - -2.009
+     - -44.96
+     -
+     -
+     -
+     - 757,141 at synthesis (91,342 cells)
+     - 26-place-23.rst

@@ -93,8 +93,13 @@ Open, with their figures in signoff/pending (route-13) and runs/20 and runs/21:
   between placements of nearly the same RTL is larger than any change
   among them (runs/21, runs/23). The repair against the global routes takes
   route-17's placement to -0.306 ns, led by an intake's operation into its
-  slot decision and the request into the writer's merge registers. Row AH
-  is open.
+  slot decision and the request into the writer's merge registers. Row AH's
+  fix (flat grants in the crossbar, the pops in the intake's decision
+  register) leaves no class from an operation register or no_page on
+  place-24, which misses by 2.009 ns (TNS -44.96, 35 endpoints) against
+  2.972 ns on route-17's placement. Its worst intake class is new, the
+  pool's head into intake 3 at -1.590 ns, and the fix has not been routed
+  (runs/26).
 * The clock tree: route-17's extracted clk_core reaches 4.296 ns with
   1.086 ns of skew at ss (ff passes). On tree-6's global routes the latest
   clk_core sink is 3.586 ns and the skew 0.713 ns at ss, both at the
