@@ -19,9 +19,8 @@ module urm_context_crossbar
   output logic [BANKS-1:0][1:0] bank_channel
 );
 
-  // Channels in round-robin order after a one-hot pointer: entry k of
-  // ahead[p][c] is the channel k places after p, for k below the distance
-  // from p to c.
+  // Places from a pointer to a channel in round-robin order, 1 for the
+  // channel after the pointer up to CHANNELS for the pointer's own.
   function automatic int distance(int from, int to);
     return ((to - from + CHANNELS - 1) % CHANNELS) + 1;
   endfunction
