@@ -1386,7 +1386,7 @@ written. Rows A to C come from a second reading of the fixed plan.
        by 2.009 ns (TNS -44.96, 35 endpoints) against 2.972 ns (TNS
        -175.45, 231) on route-17's placement. Open: its worst intake class
        is the pool's head into intake 3's slot request at -1.590 ns (-0.055
-       ns into cut_now on route-17's placement), whose logic is no longer
+       ns into cut_now on route-17's placement), whose logic did not grow
        on make synth's netlist (6.05 against 6.14 ns) but whose placement
        crosses the die twice, and survivor 107 of make function (see RTL
        freeze).

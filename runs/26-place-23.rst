@@ -90,7 +90,8 @@ The crossbar's old arbiter stays in its file as a reference for an
 assertion that compares every grant, bank channel and next first bank with
 it. That assertion and the new ones (one-hot pointers and selects, the room
 code, the offered operation at each B0 load, the registered pops) each
-fired once on a copy of the RTL with one fault put in, outside the bench.
+fired on a copy of the RTL with one fault put in, run outside the bench
+(the first bank's check on a copy whose room was also cut to two grants).
 To check the room count where it holds banks back, a copy with the room
 cut to one to four grants in turns of eight cycles ran all twelve runs.
 Every one ended BENCH PASS with no assertion failing.
