@@ -338,5 +338,7 @@ Not run
 No run went on to the tree or the routes, so none of the figures is
 extracted, and the sign-off figure of row AH was not measured again. The
 slot holder and the offers still come before the room count in the
-crossbar; forming the room for each possible holder's bank, with the
-holder selecting last, was not tried.
+crossbar. A synthesis of the crossbar alone with the room formed for each
+bank that the holder may sit at, and for no holder, with the holder's bank
+selecting last, gives op_ready at 3.81 against 4.30 ns (0.9 ns of input
+delay) for 133 cells more. That form is not in the RTL and was not placed.
