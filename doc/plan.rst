@@ -233,7 +233,7 @@ once more for no beat, a beat without tlast and a beat with tlast. That
 makes twelve copies of the decision. The writer's grant, the beat and the
 pool's grant select among them in that order. The pool's empty flag then
 reaches only the request and the two cut flags, one gate beyond the one that
-loads no_page. The crossbar's op_ready comes last of all. It changes only
+forms no_page_next. The crossbar's op_ready comes last of all. It changes only
 the request of a slot that ends a fragment, through the op register's next
 state, so the result is formed for both of its values and op_ready selects
 at the register. When the spare is
@@ -241,6 +241,17 @@ missing, the lanes leave out the words beyond the page whether or not the
 pool is empty, because without the spare a slot is offered only as a cut.
 So the lanes differ from the combinational ones only in cycles without a
 request, which the writer does not read.
+
+The same holds for the words that the slot or a drop pops, so the register
+also carries them and their counts, formed from the spare as the lanes are.
+In every cycle that pops they equal the words that the registered empty
+flag gives, which an assertion checks. The pops, the next FIFO count and
+window and the next decision therefore start from the register and not
+from the count adders behind the empty flag. On a synthesis of the intake
+alone (slow corner, ideal clocks) this took the worst path into the
+decision register from 7.09 to 5.79 ns. Before it, route-17's placement
+missed by 0.888 ns from no_page into the decision (30 endpoints), 41 cells
+within intake 3.
 
 For example, channel 0 holds three words of a fragment, and its fourth beat
 is on the port in cycle n - 1 and accepted at edge n. At edge n the register
@@ -460,9 +471,30 @@ channel 1, while channel 2's operation is hidden and bank 2 grants nothing.
 In the next cycle channel 2 holds the slot and is granted, and bank 0 grants
 channel 1.
 
-The slot is decided from the LF bits of the intakes' operation registers, so
-it adds a four-way round-robin, a mask and a priority select in front of the
-banks' own round-robin, about four gate levels.
+The slot is decided from the LF bits of the intakes' operation registers.
+The grants go back to the intakes as op_ready, where they select the next
+slot decision, and they choose the operation that each bank's B0 registers
+take, both in the X cycle and across the die. The crossbar therefore keeps
+its pointers one-hot (the channel of the last LF grant, each bank's last
+winner and the first bank of the room count) and forms every grant as a
+flat sum of products, in which no bank or channel waits for the one before
+it:
+
+* the slot holder, from the LF operations waiting and the last LF grant;
+* each bank's round-robin among its other operations, which the holder
+  overrides at its own bank;
+* the room left for each bank, from the banks offered ahead of it.
+
+The engine gives the room as a thermometer code (``grant_room``), whose bit
+k is set when k + 1 grants may be made. B0's data and its address select
+follow the operation offered to the bank, which does not wait for the room.
+The offered and the granted operation differ only in cycles in which B0
+does not load, because a sweep step needs room for eight releases and the
+crossbar then grants every bank that it offers to. An assertion in the bank
+checks that the two agree at every B0 load. A reference arbiter in the
+crossbar steps through the rules above one channel and one bank at a time
+from encoded pointers, and an assertion compares every grant, every bank's
+channel and the next first bank with it in every cycle.
 
 .. list-table:: Bank pipeline
    :header-rows: 1
@@ -878,7 +910,10 @@ so it never overstates the room, and an assertion checks it against the
 pool's count. We define available as that room less the valid operations in
 B0 to B3 of all four banks, sweep operations included. The crossbar grants at most
 available operations in a cycle (at most four, one per bank), so the queue
-never overflows. When the limit holds back a bank that has a request, that
+never overflows. The count of operations in B0 to B3 is a register beside
+the crossbar. The operations entering B0 follow from the same cycle's
+grants, so its next value is formed for each number of them and their
+count only selects. When the limit holds back a bank that has a request, that
 bank is served first in the next cycle. A bank inserts an ageing sweep
 operation only when available is at least 8, so sweeps never take a grant
 from a channel.
@@ -3132,7 +3167,12 @@ mutant most likely changes only one copy, a case the episode does not
 reach. A second survivor in the control draw inverts the cut or fragment
 end term of the page room for a held slot (survivor 108). The same term was
 proved to change no output in a run before the op_ready select, so this may
-be a proof that ran out of time. Both stand as misses.
+be a proof that ran out of time. Both stand as misses. make function on
+commit c167fb5 proved the second to change no output, and on the RTL with
+design review row AH's fix it survives again, as survivor 107, in two runs.
+That fix takes the words popped from the decision register, which lies in
+the mutant's fan-out, so we cannot say whether the proof only ran out of
+time there.
 
 Two more survivors of make function on the present RTL lie outside the
 intake, and both stand as misses. In the uplink's output slice,
@@ -3848,10 +3888,11 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
    * - grant limit
      - one cycle from the room seen beside the crossbar, the count of
        operations in B0 to B3 and the pool's close hold (all registers),
-       through the subtraction and each bank's count of the requests ahead
-       of it, into the grants, the B0 valid and clock gate and the B0
-       address select. The operation data into B0 waits only for the LF
-       slot and the bank's round-robin
+       through the subtraction and each bank's count of the offers ahead
+       of it, into the grants, the B0 valid and clock gate, and through
+       the number of B0 loads into the count of operations. The operation
+       data and the address select into B0 wait only for the LF slot and
+       the bank's round-robin
    * - completion push
      - one cycle from the B3 registers through the state table, the full
        select and the per-channel select, across the die, into the queue's

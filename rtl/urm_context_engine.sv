@@ -79,20 +79,17 @@ module urm_context_engine
   // release-queue reservation
   logic [BANKS-1:0] stage_load;
   logic [BANKS-1:0][3:0] stage_valid;
-  logic [2:0] loads;
   logic [2:0] retires;
   logic [4:0] reserved;
   logic [4:0] reserved_check;
   logic [5:0] available;
-  logic [2:0] grant_limit;
+  logic [BANKS-1:0] grant_room;
   logic sweep_enable;
 
   always_comb begin
-    loads = '0;
     retires = '0;
     reserved_check = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      loads = loads + 3'(stage_load[bank]);
       retires = retires + 3'(stage_valid[bank][3]);
       for (int stage = 0; stage < 4; stage++) begin
         reserved_check = reserved_check + 5'(stage_valid[bank][stage]);
@@ -102,11 +99,26 @@ module urm_context_engine
 
   // The operations in B0 to B3 are counted in a register, so the grant
   // decision sees two short compares instead of a popcount of sixteen valids.
+  // The loads come from this cycle's grants, so the next count is formed for
+  // each number of loads and the loads only select.
+  logic [BANKS:0][4:0] reserved_after;
+  logic [4:0] reserved_next;
+
+  always_comb begin
+    reserved_next = '0;
+    for (int count = 0; count <= BANKS; count++) begin
+      reserved_after[count] = reserved + 5'(count) - 5'(retires);
+      if ($countones(stage_load) == count) begin
+        reserved_next = reserved_next | reserved_after[count];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + 5'(loads) - 5'(retires);
+      reserved <= reserved_next;
       assert (reserved == reserved_check)
         else $error("reserved count differs from the operations in B0 to B3");
     end
@@ -140,15 +152,12 @@ module urm_context_engine
   // pushes at most one chain, so available never goes below zero.
   assign available = 6'(queue_free_seen) - 6'(reserved);
 
-  // The pool holds the crossbar while two or more page closes wait, so that
-  // every close reaches the link table before its operation leaves B3.
+  // Bit k of the room is set when k + 1 grants may be made. The pool holds
+  // the crossbar while two or more page closes wait, so that every close
+  // reaches the link table before its operation leaves B3.
   always_comb begin
-    if (!contexts_ready || close_hold) begin
-      grant_limit = '0;
-    end else if (available >= 6'd4) begin
-      grant_limit = 3'd4;
-    end else begin
-      grant_limit = available[2:0];
+    for (int grants = 0; grants < BANKS; grants++) begin
+      grant_room[grants] = contexts_ready && !close_hold && available > 6'(grants);
     end
   end
 
@@ -156,17 +165,19 @@ module urm_context_engine
 
   // crossbar
   logic [BANKS-1:0] bank_op_valid;
+  logic [BANKS-1:0] bank_op_offered;
   fragment_op_t [BANKS-1:0] bank_op;
   logic [BANKS-1:0][1:0] bank_op_channel;
 
   urm_context_crossbar u_crossbar (
     .clk(clk),
     .rst_n(rst_n),
-    .grant_limit(grant_limit),
+    .grant_room(grant_room),
     .op_valid(op_valid),
     .op(op),
     .op_ready(op_ready),
     .bank_valid(bank_op_valid),
+    .bank_offered(bank_op_offered),
     .bank_op(bank_op),
     .bank_channel(bank_op_channel)
   );
@@ -191,6 +202,7 @@ module urm_context_engine
       .sweep_enable(sweep_enable),
       .age_step(age_step),
       .op_valid(bank_op_valid[bank]),
+      .op_offered(bank_op_offered[bank] && grant_room[0]),
       .op(bank_op[bank]),
       .op_channel(bank_op_channel[bank]),
       .stage_load(stage_load[bank]),
