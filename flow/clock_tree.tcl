@@ -52,7 +52,7 @@ proc move_pins {iterms net} {
 }
 
 # Muxes. clk_core and clk_cfg sit under their ports at the north edge, over
-# the centre of the logic region, and a trunk buffer beside each drives the
+# the centre of the logic region, and a trunk cell beside each drives the
 # wire to the root. clk_up's mux stands at the root of its own tree, and
 # its port's wire comes to it as a buffered trunk, so that scan_clk's
 # branch from the north edge runs about 1,050 um to it and not 2,400 um
@@ -186,6 +186,16 @@ proc centre_of_items {items} {
 # load every cell keeps its fanout.
 set levels {{quadrant 2} {pair 1} {sub 2} {tap 2}}
 
+# clk_core's top level is eight clkbuf_16 at the root, one for each pair
+# cell, and its trunk is driven by an inverter, which keeps the polarity. A
+# clkbuf_16 input is 7.5 fF against 38.3 fF for a clkinv_16, and the far
+# end of the trunk is its most sensitive load: on route-17's placement two
+# more clkinv_16 there made every quadrant output 0.10 ns later at ss. With
+# four clkinv_16 quadrant cells, each driving two pair cells and the
+# branches of two banks, the south-west quadrant drove 351 fF of wire over
+# 1,538 um, and its intake FIFO entries were the latest sinks.
+set core_levels {{quadrant 3 sky130_fd_sc_hd__clkbuf_16} {pair 0} {sub 2} {tap 2}}
+
 # One level of a domain's tree under parent_net, then the levels below.
 # Returns the nets of the cells built, keyed by level.
 proc build_level {items levels parent_net prefix} {
@@ -194,7 +204,10 @@ proc build_level {items levels parent_net prefix} {
     move_pins [lmap item $items {lindex $item 2}] $parent_net
     return {}
   }
-  lassign [lindex $levels 0] level splits
+  lassign [lindex $levels 0] level splits cell
+  if {$cell eq ""} {
+    set cell $inverter_cell
+  }
   set groups [list $items]
   for {set cut 0} {$cut < $splits} {incr cut} {
     set next {}
@@ -215,7 +228,7 @@ proc build_level {items levels parent_net prefix} {
       lassign [centre_of_items $items] x y
     }
     set name ${prefix}_${level}_$index
-    set net [add_buffer $name $inverter_cell $x $y $parent_net]
+    set net [add_buffer $name $cell $x $y $parent_net]
     dict lappend built $level [list $x $y $net]
     dict for {below entries} [build_level $group [lrange $levels 1 end] $net $name] {
       dict lappend built $below {*}$entries
@@ -232,10 +245,12 @@ proc build_level {items levels parent_net prefix} {
 # 0.3 ns later still, so a buffer drives up to 1,000 um. At 900 um the
 # clk_core trunk of route-17's placement (916 um) took a second clkbuf_16,
 # which added 0.51 ns at ss, and the one buffer of the plan brought every
-# clk_core sink 0.20 ns earlier at the placement estimate.
+# clk_core sink 0.20 ns earlier at the placement estimate. first_cell
+# replaces the first buffer (clk_core's inverter), and any later ones stay
+# clkbuf_16, so that the trunk inverts once.
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_step 1000.0
-proc build_trunk {prefix net x0 y0 x1 y1 horizontal_first} {
+proc build_trunk {prefix net x0 y0 x1 y1 horizontal_first {first_cell ""}} {
   global trunk_cell trunk_step
   if {$horizontal_first} {
     set corners [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
@@ -260,7 +275,8 @@ proc build_trunk {prefix net x0 y0 x1 y1 horizontal_first} {
       set x [expr {$bx + ($cx - $bx) * $fraction}]
       set y [expr {$by + ($cy - $by) * $fraction}]
     }
-    set net [add_buffer ${prefix}_trunk_$index $trunk_cell $x $y $net]
+    set cell [expr {$index == 0 && $first_cell ne "" ? $first_cell : $trunk_cell}]
+    set net [add_buffer ${prefix}_trunk_$index $cell $x $y $net]
   }
   puts [format "%s: trunk of %d buffers over %.0f um" $prefix $count $length]
   return $net
@@ -335,49 +351,34 @@ foreach domain {core cfg up} {
   } else {
     place_at $mux $entry_x $entry_y
     dict set mux_places $domain [list $entry_x $entry_y]
-    set root [build_trunk clock_$domain [[$mux findITerm X] getNet] $entry_x $entry_y $centre_x $centre_y 0]
+    set first [expr {$domain eq "core" ? $inverter_cell : ""}]
+    set root [build_trunk clock_$domain [[$mux findITerm X] getNet] $entry_x $entry_y $centre_x $centre_y 0 $first]
   }
-  set tree_nets($domain) [build_level $pins $levels $root clock_$domain]
+  set tree_nets($domain) [build_level $pins [expr {$domain eq "core" ? $core_levels : $levels}] $root clock_$domain]
+  set tree_roots($domain) [list $root $centre_x $centre_y]
   puts "$domain: [llength $pins] level-A pins on [llength [dict get $tree_nets($domain) tap]] taps"
 }
 
 # Context SRAM branches. The context pins are scheduled early, so each bank
-# takes an inverter of its own on a quadrant net, which drives a clkbuf_8
-# at each of its two pins: two cells after the quadrant level where the
-# registers have four. Route-13 hung the pin buffers on the nearest pair
-# net, which then drove eleven loads and 603 fF of wire at ss extracted, and
-# banks 0 and 1 came 0.5 ns after their plan while banks 2 and 3 came
-# 0.4 ns before it.
-
-# The quadrant net whose pair cell is nearest to a point, among those that
-# feed fewer than two banks. The nearest alone put three banks on one
-# quadrant net, and its registers came 0.2 ns after the others.
-proc quadrant_net_near {x y} {
-  global tree_nets banks_on
-  set best {}
-  set best_distance 1e12
-  foreach entry [dict get $tree_nets(core) pair] {
-    lassign $entry pair_x pair_y pair_net
-    foreach iterm [$pair_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set quadrant_net [[[$iterm getInst] findITerm A] getNet]
-      }
-    }
-    if {[info exists banks_on($quadrant_net)] && $banks_on($quadrant_net) >= 2} {
-      continue
-    }
-    set distance [expr {abs($pair_x - $x) + abs($pair_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $quadrant_net
-      set best_distance $distance
-    }
+# takes an inverter of its own, which drives a clkbuf_8 at each of its two
+# pins: two cells after the top level where the registers have four. The
+# bank inverters hang on two clkbuf_16 bank roots at the clk_core root, one
+# for the banks south of it and one for those north of it. Route-13 hung
+# the pin buffers on the nearest pair net, which then drove eleven loads and
+# 603 fF of wire at ss extracted. Tree-6 hung two bank inverters on each
+# west quadrant net, and those quadrants' pair cells came 0.08 to 0.26 ns
+# after the east ones at the placement estimate. clkbuf_8 bank roots left
+# banks 0 and 1 0.22 ns after their plan at ss.
+lassign $tree_roots(core) core_trunk_net root_x root_y
+proc bank_root {side} {
+  global bank_roots core_trunk_net root_x root_y
+  if {![info exists bank_roots($side)]} {
+    set bank_roots($side) [add_buffer clock_core_bank_root_$side sky130_fd_sc_hd__clkbuf_16 $root_x $root_y $core_trunk_net]
   }
-  incr banks_on($best)
-  return $best
+  return $bank_roots($side)
 }
 
-# A clkinv_8 drives the 160 fF of a bank's branch in about 0.4 ns and puts
-# half the load of a clkinv_16 on the quadrant net.
+# A clkinv_8 drives the 160 fF of a bank's branch in about 0.4 ns.
 set index 0
 foreach inst $srams {
   if {![string match u_context_ram* [$inst getName]]} {
@@ -401,7 +402,7 @@ foreach inst $srams {
   }
   place_at $branch $x $y
   [$branch findITerm Y] connect $branch_net
-  [$branch findITerm A] connect [quadrant_net_near $x $y]
+  [$branch findITerm A] connect [bank_root [expr {$y < $root_y ? 0 : 1}]]
   incr index
 }
 
@@ -638,7 +639,10 @@ estimate_parasitics -placement
 # legalisation, with the parasitics estimated again at each step: measured
 # before them, the offset ended 0.43 ns late. A delay cell as the trunk's
 # own driver instead took the offset from -1.66 to +0.52 ns in one step
-# (both tried on route-3's placement).
+# (both tried on route-3's placement). Each step takes the largest cell of
+# the shift balance's table whose delay fits the gap. Thresholds on the gap
+# alone put a clkdlybuf4s15_1 (0.36 ns) into a gap of 0.16 ns under
+# tree-7's clk_core tree and left clk_cfg 0.26 ns late.
 set cfg_mux [$block findInst u_clock_mux_cfg.u_mux]
 lassign [dict get $mux_places cfg] delay_x delay_y
 for {set index 0} {$index < 8} {incr index} {
@@ -648,10 +652,16 @@ for {set index 0} {$index < 8} {incr index} {
   set cfg_mean [register_mean clk_cfg slow]
   set gap [expr {$core_mean - $cfg_mean}]
   puts [format "delay: clk_cfg registers %.3f ns, clk_core %.3f ns" $cfg_mean $core_mean]
-  if {$gap < 0.1} {
+  set cell ""
+  foreach {candidate delay} $scan_delay_cells {
+    if {$delay <= $gap} {
+      set cell $candidate
+      break
+    }
+  }
+  if {$gap < 0.1 || $cell eq ""} {
     break
   }
-  set cell [expr {$gap > 0.7 ? "clkdlybuf4s50_1" : $gap > 0.4 ? "clkdlybuf4s25_1" : "clkdlybuf4s15_1"}]
   # the new cell takes the mux output and drives the old mux net's loads
   set mux_net [[$cfg_mux findITerm X] getNet]
   set loads [lmap iterm [$mux_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
