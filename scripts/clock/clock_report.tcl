@@ -20,8 +20,9 @@ foreach {name variable value} $limits {
 }
 
 # Context SRAM clock pins, scheduled ahead of the clk_core mean. Their
-# branch leaves the tree two inverter levels above the taps, and the plan is
-# what those levels and level A take less the SRAM buffer, at each corner.
+# branch leaves the tree at the trunk's end through a bank root, beside the
+# top level, and the plan is what the three levels below it and level A
+# take less the bank inverter and the SRAM buffer, at each corner.
 set scheduled_pattern {^u_context_ram\.g_bank\[[0-3]\]\.u_sram/clk[01]$}
 set scheduled_count 8
 array set schedule_offset {slow -0.6 fast -0.25}

@@ -96,6 +96,9 @@ proc stage_of {name master} {
   if {[regexp {u_clock_mux_\w+\.u_mux$} $name]} {
     return mux
   }
+  if {[regexp {_bank_root_\d+$} $name]} {
+    return "bank root"
+  }
   foreach level {tap sub pair quadrant trunk bank delay} {
     if {[regexp "_${level}_\\d+$" $name]} {
       return $level
