@@ -190,7 +190,8 @@ set levels {{quadrant 2} {pair 1} {sub 2} {tap 2}}
 # cell, and its trunk is driven by an inverter, which keeps the polarity. A
 # clkbuf_16 input is 7.5 fF against 38.3 fF for a clkinv_16, and the far
 # end of the trunk is its most sensitive load: on route-17's placement two
-# more clkinv_16 there made every quadrant output 0.10 ns later at ss. With
+# more clkinv_16 there made the quadrant outputs 0.03 to 0.15 ns later at
+# ss. With
 # four clkinv_16 quadrant cells, each driving two pair cells and the
 # branches of two banks, the south-west quadrant drove 351 fF of wire over
 # 1,538 um, and its intake FIFO entries were the latest sinks.
