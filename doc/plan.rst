@@ -3455,21 +3455,25 @@ placement. Its sinks are these:
 
 A clk_core flop is reached through these stages:
 
-#. The test clock mux (mux2_8) and a clkbuf_16 10 um after it. The clk_core
-   and clk_cfg muxes stand at the north edge right under their ports, 20 um
-   inside the core, so both trees start from a point above the centre of
-   the logic region.
-#. A trunk of about 730 um from that buffer to the root, the centre of the
-   domain's level-A pins. The buffer drives the whole trunk and the four
-   quadrant inputs.
-#. An H-tree of clkinv_16 in four levels. Four quadrant cells stand together
-   at the root, each drives two pair cells, each pair cell drives four
+#. The test clock mux (mux2_8) and a trunk cell 10 um after it, a clkinv_16
+   for clk_core and a clkbuf_16 for clk_cfg. The clk_core and clk_cfg muxes
+   stand at the north edge right under their ports, 20 um inside the core,
+   so both trees start from a point above the centre of the logic region.
+#. A trunk from that cell to the root, the centre of the domain's level-A
+   pins (916 um for clk_core on route-17's placement). The cell drives the
+   whole trunk and the inputs at its end.
+#. An H-tree in four levels. At the top, clk_core has eight clkbuf_16
+   together at the root, one for each pair cell, and the other two clocks
+   have four clkinv_16 quadrant cells, each driving two pair cells. Below
+   the top every cell is a clkinv_16: each pair cell drives four
    sub-quadrant cells and each of those drives four taps. For clk_core that
    is 128 taps. Each level cuts its pins across their longer side where the
    two halves carry the same load, so every cell of a level drives about
-   the same load and keeps its fanout, and each cell below the quadrant
-   level stands at the centre of the pins that it serves. Four inverters
-   keep the polarity.
+   the same load and keeps its fanout, and each cell below the top level
+   stands at the centre of the pins that it serves. The trunk and the top
+   level invert once between them, so with the three inverter levels below
+   the polarity holds. The top-level cells keep the name quadrant in the
+   netlist.
 #. Level A, one cell directly above every register. That is the register's
    clock gate, or for an ungated register a leaf buffer. A gate drives at
    most 6 flops within 50 um, so a larger gated group gets copies of its
@@ -3543,12 +3547,66 @@ the level-A pins are spread evenly over the region inside the halos
      -
      - 3.51
 
-On route-13's placement the mux took 0.30 ns and the trunk buffer 0.51 ns at
-the placement estimate, 0.85 ns together against the 0.90 ns above. We also
-tried the mux at the root, with the port's wire buffered up to it. The
-mux2_8 then drove the four quadrant inputs itself and took 0.68 ns with a
-0.45 ns slew, and the quadrant inputs saw the edge 0.22 ns later, so the
-clk_core and clk_cfg muxes stay under their ports.
+The budget is that of the clkbuf_16 trunk and the four quadrant inverters,
+which clk_cfg and clk_up keep. On route-13's placement the mux took 0.30 ns
+and the trunk buffer 0.51 ns at the placement estimate, 0.85 ns together
+against the 0.90 ns above. We also tried the mux at the root, with the
+port's wire buffered up to it. The mux2_8 then drove the four quadrant
+inputs itself and took 0.68 ns with a 0.45 ns slew, and the quadrant inputs
+saw the edge 0.22 ns later, so the clk_core and clk_cfg muxes stay under
+their ports.
+
+The far end of the trunk is its most sensitive load, since the trunk cell
+drives it through about 900 um of wire. On route-17's placement two more
+clkinv_16 there (76.6 fF) made the quadrant outputs 0.03 to 0.15 ns later
+at ss. A clkbuf_16 input is 7.5 fF against 38.3 fF for a clkinv_16, so
+clk_core's eight top-level buffers and two bank roots put 75 fF on the end
+of its trunk where the four quadrant inverters put 153 fF. The trunk then
+needs an inverter, and the clkinv_16 drives it in 0.27 ns where the
+clkbuf_16 took 0.54 ns. The mux takes 0.09 ns longer for the inverter's
+input. Each top-level buffer drives one pair cell, so no top-level net
+carries two long branches. The stages at the placement
+estimate, ss, on route-17's placement (run record "Tree-7"):
+
+.. list-table:: clk_core arrival by stage, tree-7 at the placement estimate, ss (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Earliest sink
+     - Mean sink
+     - Latest sink
+   * - mux2_8
+     - 0.45
+     - 0.45
+     - 0.45
+   * - trunk clkinv_16, 916 um
+     - 0.72
+     - 0.72
+     - 0.72
+   * - top-level clkbuf_16
+     - 1.22
+     - 1.24
+     - 1.25
+   * - pair
+     - 1.56
+     - 1.64
+     - 1.65
+   * - sub-quadrant
+     - 1.91
+     - 2.01
+     - 2.05
+   * - tap
+     - 2.27
+     - 2.38
+     - 2.45
+   * - level A
+     - 2.59 (leaf)
+     - 2.81 (gate)
+     - 2.96 (gate)
+
+With the clkbuf_16 trunk and four quadrant inverters (tree-6) the same
+placement reached the quadrant outputs at 1.43 to 1.52 ns and the latest
+sink at 3.41 ns.
 
 A flop at the nominal depth uses the whole 3.5 ns cap with the derate, so
 the cap holds only if no net of the tree carries much more than its share.
@@ -3570,19 +3628,24 @@ about 1 mm of wire.
   The cuts by load then give it a tap with fewer registers, and it arrives
   with level A.
 * Each context SRAM has a clkinv_8 in the channel on the macro's east side,
-  level with the middle of its two pins, which drives both pin buffers. It
-  hangs on the quadrant net whose pair cell is nearest, with at most two
-  banks on one quadrant net. The context pins are therefore two cells
-  after the quadrant level where the registers have four, and that depth
-  gives their planned lead (Skew schedule). On route-13's placement the
-  bank inverter took 0.49 ns with about 170 fF of branch wire and the pin
-  buffer 0.34 ns, and the context pins came 0.67 to 0.72 ns before the
-  clk_core mean at the placement estimate.
+  level with the middle of its two pins, which drives both pin buffers.
+  For clk_core two clkbuf_16 bank roots stand at the root beside the top
+  level, one for the two banks south of the root and one for the two north
+  of it, and each drives its two bank inverters over about 1,200 to
+  1,500 um. The context pins are therefore two cells after the top level
+  where the registers have four, and that depth gives their planned lead
+  (Skew schedule). On route-17's placement the context pins came 0.65 to
+  0.76 ns before the clk_core mean at the placement estimate at ss.
 
 Route-13 took both kinds of branch from the H-tree's own nets, the context
 pins from the nearest pair net and the page pins from the nearest tap net.
 One pair net by the context column then drove eleven loads and 603 fF of
 wire, and the registers under it came up to 4.59 ns at ss extracted.
+Tree-6 hung two bank inverters on each west quadrant net. The south-west
+quadrant net then carried 351 fF of wire over 1,538 um, its pair cells
+came 0.16 to 0.26 ns after the east ones at the placement estimate, and
+the intake FIFO entries under it were the latest sinks. Bank roots of
+clkbuf_8 left banks 0 and 1 0.22 ns after their plan at ss.
 
 clk_cfg and clk_up
 ~~~~~~~~~~~~~~~~~~
@@ -3595,7 +3658,11 @@ only while the slew at its loads stays under 0.45 ns. Smaller inverters slow
 both corners alike, where added stages would not. What the slew floor leaves
 is taken up by clock delay cells between the mux and the trunk buffer, until
 the clk_cfg registers stand within 0.1 ns of the clk_core mean at the slow
-corner.
+corner. Each step takes the largest delay cell that fits what is left, by
+the delays of the shift balance's table. With tree-7's tree on route-17's
+placement that was a clkdlybuf4s50_1 and a clkbuf_1, where a choice by
+thresholds on the gap put in a clkdlybuf4s15_1 (0.36 ns) for the last
+0.16 ns and left clk_cfg 0.26 ns late.
 
 clk_up's mux stands at the root of its own tree, the centre of its sinks,
 west of the page column and about 1,350 um from its port. The port's wire
@@ -3623,8 +3690,9 @@ clkbuf_1 to clk_up.
 Routing the trees
 ~~~~~~~~~~~~~~~~~
 
-Clock nets are routed on met3 to met5. The trunks and the quadrant and pair
-nets, the long ones near the root, take a non-default rule of twice the
+Clock nets are routed on met3 to met5. The trunks, the quadrant and pair
+nets and clk_core's bank root nets, the long ones near the root, take a
+non-default rule of twice the
 spacing on those layers (0.6 um on met3 and met4, 3.2 um on met5) from the
 global route on. The rule had twice the width as well until route-16, whose
 router cut all 21 of these nets open when it read their wide wires back
@@ -3642,11 +3710,10 @@ like any other net.
 Arrivals at the placement estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from the clock-tree step run on route-13's stitched
-placement with this structure, taken with scripts/clock/clock_report.tcl on
-its database with wires estimated from placement, before repair and
-routing. The SRAM pins rest on the typical-only SRAM views and are
-estimates.
+These figures come from the clock-tree step of tree-7 run on route-17's
+stitched placement, taken with scripts/clock/clock_report.tcl on its
+database with wires estimated from placement, before repair and routing.
+The SRAM pins rest on the typical-only SRAM views and are estimates.
 
 .. list-table:: Clock arrivals at the placement estimate (ns)
    :header-rows: 1
@@ -3656,31 +3723,35 @@ estimates.
      - Slow corner
      - Fast corner
    * - clk_core flops and gates
-     - 2.74 to 3.28 (median 3.09, 10% at 2.91 or less, 90% at 3.22 or less)
-     - 1.09 to 1.28
+     - 2.59 to 2.96 (median 2.82, 10% at 2.73 or less, 90% at 2.89 or less)
+     - 1.03 to 1.16
    * - clk_core registers, mean
-     - 3.07
-     - 1.21
+     - 2.81
+     - 1.10
    * - clk_cfg registers, mean
-     - 3.16
-     - 1.18
+     - 2.86
+     - 1.08
    * - clk_up flops and gates
-     - 2.88 to 3.17
-     - 1.12 to 1.22
+     - 2.66 to 2.89
+     - 1.01 to 1.11
    * - context SRAM clock pins (estimate)
-     - 2.36 to 2.40
-     - 0.91 to 0.92
+     - 2.06 to 2.16
+     - 0.78 to 0.82
    * - page SRAM clock pins (estimate)
-     - 2.73 to 2.87
-     - 1.08 to 1.14
+     - 2.66 to 2.86
+     - 1.04 to 1.12
 
 Every sink is inside the cap at this estimate, the skew outside the schedule
-is 0.55 ns at the slow corner and 0.20 ns at the fast one, and clk_cfg
-stands 0.08 ns from the clk_core mean. The same step on route-13's tree gave
-2.17 to 4.17 ns at the slow corner, with a sixth of the clk_core sinks over
-3.5 ns. Extracted figures rise by about 0.2 ns over this estimate
-(route-13: mean 3.10 here, 3.29 extracted), which the 0.22 ns left under the
-cap by the latest sink has to cover.
+is 0.37 ns at the slow corner and 0.13 ns at the fast one, and clk_cfg
+stands 0.05 ns from the clk_core mean. Tree-6 on the same placement gave
+2.83 to 3.41 ns for the clk_core flops and gates at the slow corner, with a
+mean of 3.17 ns. On tree-7's global routes, before the repair of that stage,
+clk_core reached 2.89 ns on average and 3.03 ns at its latest sink, with a
+skew of 0.37 ns, and the context pins stood -0.177 to +0.003 ns from their
+plan. The latest sink rose by 0.07 ns from the placement estimate, where
+tree-6's rose by 0.17 ns to its repaired global routes. Route-17 rose by a
+further 0.37 ns at its latest sink and 0.18 ns at its mean once extracted,
+which the 0.47 ns left under the cap has to cover.
 
 SRAM pin drivers
 ----------------
@@ -3925,14 +3996,14 @@ measured against the B2 registers, which are ordinary clk_core sinks, and it
 moves with the tap that feeds each bank's B2 group.
 
 The offset comes from the branch depth. Each context SRAM's branch leaves
-the clk_core tree at a quadrant net, through an inverter of its own and a
-buffer at each pin, two cells where the registers pass four (SRAM branches,
-under Clock trees). It scales with cell delay, so the plan is stated per
-corner. The plans were fixed from the placement estimate and hold from then
-on. With the branch of its own, all eight pins came within 0.05 ns of each
-other at the placement estimate on route-13's placement, 0.07 to 0.12 ns
-before their plan at the slow corner and 0.03 to 0.05 ns before it at the
-fast one. Hung on the pair nets as before, they spread over 0.92 ns at ss
+the clk_core tree at a bank root beside the top level, through an inverter
+of its own and a buffer at each pin, two cells where the registers pass
+four (SRAM branches, under Clock trees). It scales with cell delay, so the
+plan is stated per corner. The plans were fixed from the placement estimate
+and hold from then on. With tree-7's bank roots on route-17's placement the
+eight pins came 0.05 to 0.16 ns before their plan at the slow corner and
+0.03 to 0.07 ns before it at the fast one, at the placement estimate.
+Hung on the pair nets in route-13, they spread over 0.92 ns at ss
 extracted, because one pair net carried the branches of two banks.
 
 .. list-table::
@@ -3948,22 +4019,22 @@ extracted, because one pair net carried the branches of two banks.
      - 0.6 ns before the clk_core mean
      - 0.25 ns before the clk_core mean
      - 0.25 ns
-     - 2.36 to 2.40 ns against 3.07 ns, 0.91 to 0.92 ns against 1.21 ns
+     - 2.06 to 2.16 ns against 2.81 ns, 0.78 to 0.82 ns against 1.10 ns
    * - clk_cfg registers
      - clk_core mean
      - clk_core mean
      - 0.2 ns
-     - mean 3.16 ns slow, 1.18 ns fast
+     - mean 2.86 ns slow, 1.08 ns fast
    * - page SRAM clk0 and clk1, 8 pins (estimate)
      - clk_core mean
      - clk_core mean
      - skew 0.6 ns
-     - 2.73 to 2.87 ns, 1.08 to 1.14 ns
+     - 2.66 to 2.86 ns, 1.04 to 1.12 ns
    * - every other clk_core and clk_up sink
      - its clock's mean
      - its clock's mean
      - skew 0.6 ns
-     - clk_core flops 2.74 to 3.28 ns slow
+     - clk_core flops 2.59 to 2.96 ns slow
 
 clk_cfg is planned at the clk_core mean because the paths between the two
 clocks are timed with hold, and an offset there would need hold delay on

@@ -580,6 +580,16 @@ the detailed router's markers. Cell area includes taps.
      -
      -
      - 24-tree-6.rst
+   * - tree-7
+     - d8a68d1, route-17's placement, clkinv_16 trunk, eight clkbuf_16 at the top, two bank roots
+     - global route repair; stopped by GRT-0116 in the shift hold step's incremental global route
+     - -0.339
+     - -1.72
+     - +0.031 (estimate)
+     - 0
+     -
+     -
+     - 26-tree-7.rst
    * - route-17
      - d8a68d1
      - make signoff, ECO output signed off (SIGNOFF FAIL); routes before the ECO -0.993 / -37.5
