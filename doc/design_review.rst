@@ -1181,6 +1181,39 @@ written. Rows A to C come from a second reading of the fixed plan.
        skew by 0.113 ns at ss, at the intakes' FIFO entries.
      - clock report at both corners at the tree stage and on global routes
        (tree-6); extracted figures wait for the next layout run
+   * - CT-11
+     - On tree-6's repaired global routes at ss the latest clk_core sinks
+       are channel 1's intake FIFO entries at 3.586 ns, 0.31 ns after the
+       mean of 3.278 ns (route-17 extracted: 4.084 against 3.498 ns, over
+       the 0.5 ns window of port registers). Their quadrant net, the
+       south-west one, drives two pair cells and the inverters of banks 0
+       and 1 over 1,538 um with 351 fF of wire, 0.244 ns of wire delay and
+       a 0.676 ns slew at its loads, and its pair cells come 0.23 to
+       0.37 ns after those of the east quadrants, which carry no bank.
+       Two more clkinv_16 on the trunk's end for the banks made the
+       quadrant outputs 0.03 to 0.15 ns later, so the banks cannot leave
+       the quadrant nets on cells of that kind.
+     - serious
+     - The clk_core trunk is driven by a clkinv_16, and the top level is
+       eight clkbuf_16 at the root, one for each pair cell, whose 7.5 fF
+       inputs put 75 fF on the trunk's end with two clkbuf_16 bank roots
+       beside them, against 153 fF for the four quadrant inverters. The
+       bank inverters hang on the bank roots, whose nets take the
+       clock_trunk rule, and the clk_cfg delay step takes the largest
+       delay cell that fits its gap (tree-7). At the placement estimate at
+       ss, clk_core outside the schedule is 2.590 / 2.813 / 2.962 ns
+       (tree-6 2.827 / 3.166 / 3.412 ns), the skew 0.372 ns (0.585 ns), the
+       schedule error at most -0.156 ns and clk_cfg +0.049 ns. On global
+       routes before the stage's repair it is 2.663 / 2.890 / 3.030 ns
+       with 0.367 ns of skew, the latest FIFO entry at 3.025 ns, the
+       schedule error at most -0.177 ns and clk_cfg +0.093 ns, and every
+       item passes at ff. Open: the repair left setup at -0.339 ns
+       (tree-6 -0.193 ns), and the stage stopped with GRT-0116 in the
+       shift hold step's incremental global route, so no repaired or
+       extracted figure exists.
+     - clock report at both corners at the tree stage and on global
+       routes (tree-7); the global route stage to its end and an
+       extracted run
    * - AB
      - Route-14's placement (ideal clocks, before timing repair) misses by
        1.814 ns from the pool's head register into an intake's slot request,
@@ -1450,7 +1483,8 @@ Rows CT-1 to CT-9 come from the review of the reworked clock structure
 wide rule on the nets near the roots), with the figures of their cases
 taken from the global-route estimate of route-13's placement at ss. The
 figures in their fixes come from the run record of tree-5 on the same
-placement. Row CT-10 was found in the clock stages of route-17's tree. CT-1 stays open until an extracted run confirms the cap. Tree-5 made every fix in its scripts and ran
+placement. Row CT-10 was found in the clock stages of route-17's tree, and row CT-11
+in those of tree-6's global routes. CT-1 stays open until an extracted run confirms the cap. Tree-5 made every fix in its scripts and ran
 them on route-13's placement up to the diode stage, but its tree change left
 the latest sink at 3.421 ns, the skew at 0.618 ns, the context schedule at
 +0.348 ns and clk_cfg at +0.276 ns on global routes, worse than tree-4 on
