@@ -353,6 +353,10 @@ Its incremental global route stopped the stage:
 
 So 5_1_repaired.odb was not written, and the clock report could not be run
 on the repaired global routes. The region that overflowed was not found.
+The five synchronisers stand at about (1,467 to 1,507, 1,376 to 1,387) um.
+The same five buf_1, put on the global routes before the repair with the
+same incremental route, routed without the error, so the overflow came
+with the changes of the repair.
 The figures on global routes above come from the first part of the same
 stage (the SRAM antenna values, the pin buffers, the routing layers, the
 clock rule and the global route with its congestion rounds) run again on
@@ -366,4 +370,5 @@ Not run
 
 The clock report on the repaired global routes, the routed stages, the
 extraction and sign-off were not run on tree-7. The congestion that stopped
-the shift hold step's incremental global route was not located.
+the shift hold step's incremental global route was not located, and the
+stage was not run again.
