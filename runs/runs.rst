@@ -589,7 +589,7 @@ the detailed router's markers. Cell area includes taps.
      - 0
      -
      -
-     - 26-tree-7.rst
+     - 27-tree-7.rst
    * - route-17
      - d8a68d1
      - make signoff, ECO output signed off (SIGNOFF FAIL); routes before the ECO -0.993 / -37.5
@@ -620,3 +620,23 @@ the detailed router's markers. Cell area includes taps.
      -
      - 757,141 at synthesis (91,342 cells)
      - 26-place-23.rst
+   * - eco-1
+     - d8a68d1, route-17's routes, ECO global route at full layer capacity
+     - ECO, stopped with one net over the antenna rule
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 28-eco-choice.rst
+   * - eco-2
+     - d8a68d1, route-17's routes, as eco-1 with three antenna rounds and the choice
+     - ECO output extracted and judged, input kept
+     - -4.049 (input -0.968)
+     - -71.0 (input -32.9)
+     - +0.033
+     -
+     - 0
+     -
+     - 28-eco-choice.rst
