@@ -640,3 +640,13 @@ the detailed router's markers. Cell area includes taps.
      - 0
      -
      - 28-eco-choice.rst
+   * - route-18
+     - d8a68d1, tree-6 (commit c167fb5)
+     - detailed route, extracted by the flow before the diode round
+     - -0.488
+     - -12.9
+     - -0.007
+     - 0
+     - 10
+     - as route-17
+     - 29-route-18.rst

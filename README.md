@@ -18,24 +18,19 @@ causes of its long paths, the reader gives each frame to the first free
 walker so that every legal traffic pattern in the bench reaches 8 Gb/s,
 shift mode holds the resets still as the scan protocol states, the clock
 tree is cut by load, and the flow has planned SRAM pin drivers, an antenna
-pin step and an ECO stage in `make signoff`. Route-16 carried the placement
-of commit 1a3a7da through `make signoff` and gave SIGNOFF FAIL: setup
--1.768 ns at ss extracted, and 21 clock nets with the non-default rule left
-open by the routing (runs/20). A probe traced the open nets to the rule's
-double width, which the router cuts when it reads saved wires back, so the
-rule now has double spacing only (runs/22). Route-17 took the present RTL
-(rows AF to AJ) from a clean clone through routing with that fix: setup
--0.306 ns after the repair against the global routes, 6 router markers
-after the diode round, and the antenna pin step, which stopped on
-route-16's open clock nets, ran its three rounds and left no net over the
-antenna rule (runs/25). Its ECO ran to its end for the first time, and
-its sign-off gave SIGNOFF FAIL with antennas, LVS, routing and shift hold
-passing, and setup (-1.324 ns at ss), slew, the port registers' clock and
-the record open. The ECO's own estimate (-0.220 ns) did not hold on its new
-routes, where the routes before it signed off at -0.993 ns. Tree-6 put the clk_core
-trunk back to the one buffer of the plan and took the latest sink on global
-routes from 3.929 to 3.586 ns (runs/24). The design is not signed off, and
-release 1.1 is not made.
+pin step and an ECO stage in `make signoff`. Route-17 (RTL of commit
+d8a68d1) gave SIGNOFF FAIL with setup at -1.324 ns on its ECO's output
+and -0.993 ns on the routes before it (runs/25). Route-18 routed the same
+RTL with tree-6: extracted after detailed routing, setup is -0.488 ns at
+ss and clk_core reaches its sinks 3.764 ns after the port with 0.864 ns
+of skew, against 4.296 and 1.086 ns on route-17 (runs/29). The ECO's own
+routes detour through the crowded regions, so the ECO stage now extracts
+its output again and keeps its input unless the output is better
+(runs/28). Row AH's change to the crossbar and the intakes takes the
+intakes' classes out of the placed report (place-24, runs/26), and
+tree-7 drives the clk_core trunk's end with eight light buffers, which
+brings the latest sink on global routes from 3.586 to 3.030 ns (runs/27).
+Neither change has been routed in detail. Release 1.1 is not made.
 
 ## Targets and results
 
@@ -57,18 +52,18 @@ are from `make function` on this commit.
 | size | planned about 36,000 instances | 91,615 cells, 754,246 um2 at synthesis (route-13: 88,383 and 698,700); the rings of 32 descriptors take most of the growth | make synth (place-20) |
 | placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | route-17 (d8a68d1, this RTL) -2.972 ns, TNS -175.5, as place-20; place-21 and place-22 (a window-load change not taken) -2.758 and -2.629 ns; place-17 (acfba02) -2.265 ns; route-13 -4.776 ns | runs/25, runs/23, runs/21 |
 | setup after the repair against the global routes, ss | no negative slack | route-17 (d8a68d1) -0.306 ns (TNS -3.64), hold +0.091 ns at the estimate; tree-6 on the same placement -0.193 ns (TNS -1.89); route-16 -1.938 ns | runs/25, runs/24 |
-| setup, slow corner, extracted | no negative slack | route-17 (d8a68d1) ECO output -1.324 ns (TNS -28.3, 131 endpoints), its routes before the ECO -0.993 ns (TNS -37.5, 156); route-13 -1.036 ns (902 endpoints) | route-17 sign-off, runs/25 |
-| hold, extracted | no negative slack | route-17 ECO output +0.005 ns; before the ECO -0.026 ns at ff on 3 intake FIFO scan inputs; route-13 -0.051 ns | route-17 sign-off |
+| setup, slow corner, extracted | no negative slack | route-18 (d8a68d1, tree-6) detailed routes before the diode round, flow extraction: -0.488 ns (TNS -12.9, 58 endpoints); route-17 (d8a68d1) ECO output -1.324 ns (TNS -28.3, 131 endpoints), its routes before the ECO -0.993 ns (TNS -37.5, 156); route-13 -1.036 ns (902 endpoints) | runs/29, route-17 sign-off, runs/25 |
+| hold, extracted | no negative slack | route-18 before the diode round -0.007 ns (scan_in[4]); route-17 ECO output +0.005 ns; before the ECO -0.026 ns at ff on 3 intake FIFO scan inputs; route-13 -0.051 ns | runs/29, route-17 sign-off |
 | shift mode | no negative slack | route-17 hold in shift passes on the ECO output (the shift hold step took the FIFO synchroniser inputs); resets are not timed because the scan protocol holds them inactive while scan_en is high | route-17 sign-off, constraints/shift.sdc |
-| insertion delay, clk_core and clk_up | at most 3.5 ns | route-17 extracted: clk_core 4.296 ns at ss, 1.684 ns at ff; on global routes at ss tree-6 3.586 ns, route-17 3.929 ns; route-13 extracted 4.594 ns | route-17 clock report, runs/24, runs/25 |
-| skew outside the schedule | at most 0.6 ns | route-17 extracted: 1.086 ns at ss, 0.423 ns at ff; on global routes at ss tree-6 0.713 ns, route-17 0.813 ns; route-13 extracted 1.751 ns | route-17 clock report, runs/24, runs/25 |
-| context SRAM clocks against their plan | within 0.25 ns | route-17 extracted -0.379 ns at ss; tree-6 on global routes -0.226 ns at ss, -0.094 ns at ff (estimates) | route-17 clock report, runs/24 |
-| clk_cfg against the clk_core mean | within 0.2 ns | route-17 extracted -0.111 ns at ss, -0.070 ns at ff; tree-6 on global routes +0.066 ns at ss | route-17 clock report, runs/24 |
+| insertion delay, clk_core and clk_up | at most 3.5 ns | route-18 extracted (tree-6): clk_core 3.764 ns at ss, 1.450 ns at ff; tree-7 on global routes 3.030 ns at ss; route-17 extracted: clk_core 4.296 ns at ss, 1.684 ns at ff; on global routes at ss tree-6 3.586 ns, route-17 3.929 ns; route-13 extracted 4.594 ns | runs/29, runs/27, runs/25 |
+| skew outside the schedule | at most 0.6 ns | route-18 extracted: 0.864 ns at ss, 0.323 ns at ff; tree-7 on global routes 0.367 ns at ss; route-17 extracted: 1.086 ns at ss, 0.423 ns at ff; on global routes at ss tree-6 0.713 ns, route-17 0.813 ns; route-13 extracted 1.751 ns | runs/29, runs/27, runs/25 |
+| context SRAM clocks against their plan | within 0.25 ns | route-18 extracted -0.298 ns at ss, -0.102 ns at ff; tree-7 on global routes -0.177 ns at ss; route-17 extracted -0.379 ns at ss; tree-6 on global routes -0.226 ns at ss, -0.094 ns at ff (estimates) | route-17 clock report, runs/24 |
+| clk_cfg against the clk_core mean | within 0.2 ns | route-18 extracted -0.181 ns at ss, -0.116 ns at ff; tree-7 on global routes +0.093 ns at ss; route-17 extracted -0.111 ns at ss, -0.070 ns at ff; tree-6 on global routes +0.066 ns at ss | route-17 clock report, runs/24 |
 | hold-buffer area | under 8% of cell area | route-17 extracted 0.12%; route-13 0.70% | route-17 clock report |
 | global route overflow | none | route-17 0, 52.2% of all tracks, 12.36 m of wire; tree-6 0 | runs/25, runs/24 |
-| detailed routing markers | none | route-17: 25 after 18 passes, 6 after the diode round; route-16: 45 and 11 | runs/25, runs/20 |
+| detailed routing markers | none | route-18: 10 after its passes; route-17: 25 after 18 passes, 6 after the diode round; route-16: 45 and 11 | runs/25, runs/20 |
 | antenna rule | no net over | route-17 none at sign-off (574 after detailed routing, 7 after the diode round, 0 after the antenna pin step); route-13 4 nets | route-17 sign-off, runs/25 |
-| slew at ss, limit 0.75 ns | no pin over | route-17 ECO output 420 pins (worst 3.644 ns on a net that the ECO rerouted) and 19 over their load; before the ECO 170 pins, led by clk_core quadrant 0; route-13 134 pins | route-17 sign-off |
+| slew at ss, limit 0.75 ns | no pin over | route-18 before the diode round 144 pins (flow extraction); route-17 ECO output 420 pins (worst 3.644 ns on a net that the ECO rerouted) and 19 over their load; before the ECO 170 pins, led by clk_core quadrant 0; route-13 134 pins | route-17 sign-off |
 | DRC, the kit's deck; LVS | none; clean | route-17 DRC and LVS clean on the ECO output and on the routes before it; route-13 0 errors, clean | route-17 sign-off |
 | scan shift through every chain, with the resets held | every chain shifts | route-17's final netlist (ECO output), all 8 chains pass; the four-state check passes too | make signoff own checks |
 | static IR drop, fed at the met5 strap ends | 3% per rail | route-13 0.50% on vccd1, 0.51% on vssd1 (estimate) | route-13 sign-off |
@@ -84,7 +79,7 @@ both modes with the scan protocol's resets, the edge-column floorplan, the
 planned clock structure, the scan chains, the hand-off views of release 1.0
 and a CI that runs in about 10 minutes.
 
-Open, with their figures in signoff/pending (route-13) and runs/20 and runs/21:
+Open, with their figures in signoff/pending and the run records:
 
 * Placed timing misses its bar on every run so far. Rows AF to AJ took
   the walkers' write pointers out of the lane fetchers' decision, put the
@@ -100,15 +95,20 @@ Open, with their figures in signoff/pending (route-13) and runs/20 and runs/21:
   2.972 ns on route-17's placement. Its worst intake class is new, the
   pool's head into intake 3 at -1.590 ns, and the fix has not been routed
   (runs/26).
-* The clock tree: route-17's extracted clk_core reaches 4.296 ns with
-  1.086 ns of skew at ss (ff passes). On tree-6's global routes the latest
-  clk_core sink is 3.586 ns and the skew 0.713 ns at ss, both at the
-  intakes' FIFO entries; rows CT-1 to CT-10 are open. Tree-6 has not been
-  routed in detail.
-* The ECO worsens what it repairs once its changed nets are routed: on
-  route-17 setup went from -0.993 to -1.324 ns and the slew misses from
-  170 to 420 pins, led by a net that came back about a millimetre long
-  (runs/25).
+* The clock tree: route-18's extracted clk_core (tree-6) reaches
+  3.764 ns with 0.864 ns of skew at ss, and context SRAM bank 3 is
+  0.298 ns early (ff passes), led by the intakes' FIFO entries (runs/29).
+  Tree-7 (row CT-11), now in the flow, drives the trunk's end with eight
+  clkbuf_16 and the banks from two roots of their own: 3.030 ns and
+  0.367 ns on global routes at ss, and it has not been routed in detail
+  (runs/27). Rows CT-1 to CT-11 are open.
+* The ECO gains nothing once its nets are routed: its changes in the
+  crowded regions come back from the incremental global route several
+  times their length. The stage now keeps its input unless its extracted
+  output is better; on route-17's routes it kept the input (runs/28).
+* Setup after detailed routing, route-18: -0.488 ns at ss, led by the
+  pool's close_read_pointer into the meta slices and the reader's
+  descriptor write pointer into position_page (runs/29).
 * The record check fails until a release writes runs/signoff.csv again
   (`signoff run --release`); it holds release 1.0's figures.
 * The completion queue still drops frames in the review's worst burst at
@@ -143,7 +143,7 @@ matches nothing, an illegal macro or an unconnected supply pin),
 |---|---|
 | `make synth`, `make floorplan`, `make place-first`, `make place`, `make placed` | flow stages into build/urm/, one database each |
 | `make stitched`, `make clock`, `make route`, `make final`, `make gds` | clock leaves and scan chains, clock trees and timing repair, global and detailed routing with diodes before and after it (when the round after detailed routing stops, the flow goes on without its diodes and build/urm/reports/diode_round.txt says why), the final database, DEF and netlist, and the GDS |
-| `make eco` | the ECO round on the routed database against its own extracted parasitics, which `make final` and `make signoff` build on; when it fails, the flow goes on from the routed database and build/urm/reports/eco.txt says why (`make final ROUTED=5_2_route` leaves it out) |
+| `make eco` | the ECO round on the routed database against its own extracted parasitics, which `make final` and `make signoff` build on; its output is extracted again and taken only when setup is better and hold, slew, load and antennas are no worse, and otherwise, or when the round fails, the flow goes on from the routed database; build/urm/reports/eco.txt says which (`make final ROUTED=5_2_route` leaves it out) |
 | `make signoff` | everything from a clean checkout to GDS, the full `signoff run signoff/urm.toml`, then the own checks below; fails if either fails |
 | `make scan-shift` | scan shift simulation through every chain of the final netlist (own check) |
 | `make clock-report` | insertion, skew, schedule and hold-buffer share at each corner of the final database, runs/clock_schedule.rst and the hand-off skew schedule doc/skew_schedule.rst (own check) |
