@@ -1526,9 +1526,9 @@ them on route-13's placement up to the diode stage, but its tree change left
 the latest sink at 3.421 ns, the skew at 0.618 ns, the context schedule at
 +0.348 ns and clk_cfg at +0.276 ns on global routes, worse than tree-4 on
 three of them, and setup after the repair at -0.881 ns against -0.503 ns.
-Its global route stage was not run again after its last fix. The flow
-therefore keeps tree-4, and every row stays open until a tree that meets
-them is run.
+Its global route stage was not run again after its last fix, and the flow
+kept tree-4 until tree-6 and then tree-7 replaced it. Every row stays open
+until a tree that meets them is routed and extracted.
 
 Two risks were raised without a failing case and were measured on the
 first clock tree. The 3.5 ns insertion cap, against an estimate of 3.1 to

@@ -47,9 +47,9 @@ are from `make function` on this commit.
 | last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run | make function |
 | last beat in to first uplink beat, idle | at most 21 clk_core cycles (20 in release 1.0; the page read register of row V adds one) | 20 at worst | make function (test=latency) |
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | make function (test=peak) |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; both survivors (the output slice's abort offer, the reader's beat register reset) are listed in the specification | make function |
-| coverage, lines and branches | 90% | 99.66% and 99.51% | make function |
-| size | planned about 36,000 instances | 91,615 cells, 754,246 um2 at synthesis (route-13: 88,383 and 698,700); the rings of 32 descriptors take most of the growth | make synth (place-20) |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the three survivors (the output slice's abort offer, the reader's beat register reset, and survivor 107 in the intake's page room term, which an earlier run proved equivalent) are listed in the specification as misses | make function |
+| coverage, lines and branches | 90% | 99.69% and 99.55% | make function |
+| size | planned about 36,000 instances | 91,342 cells, 757,141 um2 at synthesis (route-17: 91,615 and 754,246; route-13: 88,383 and 698,700); the rings of 32 descriptors take most of the growth | make synth (place-24) |
 | placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | route-17 (d8a68d1, this RTL) -2.972 ns, TNS -175.5, as place-20; place-21 and place-22 (a window-load change not taken) -2.758 and -2.629 ns; place-17 (acfba02) -2.265 ns; route-13 -4.776 ns | runs/25, runs/23, runs/21 |
 | setup after the repair against the global routes, ss | no negative slack | route-17 (d8a68d1) -0.306 ns (TNS -3.64), hold +0.091 ns at the estimate; tree-6 on the same placement -0.193 ns (TNS -1.89); route-16 -1.938 ns | runs/25, runs/24 |
 | setup, slow corner, extracted | no negative slack | route-18 (d8a68d1, tree-6) detailed routes before the diode round, flow extraction: -0.488 ns (TNS -12.9, 58 endpoints); route-17 (d8a68d1) ECO output -1.324 ns (TNS -28.3, 131 endpoints), its routes before the ECO -0.993 ns (TNS -37.5, 156); route-13 -1.036 ns (902 endpoints) | runs/29, route-17 sign-off, runs/25 |
