@@ -365,10 +365,58 @@ same slack of -1.397 and +0.049 ns. Tree-6 took setup to -0.193 ns (TNS
 -1.89) in the same repair, so tree-7's -0.339 ns at a bank's B0 byte count
 is worse at the worst path and better in total. Its cause was not traced.
 
+The stage run again
+===================
+
+With the shift hold step's incremental route allowed to leave its
+overflow to the detailed router (flow/global_route.tcl), the same stage
+ran to its end on tree-7's repaired tree database, at 8 threads, in
+78 minutes. The repair gave the same -0.339 ns (TNS -1.715) and hold
++0.031 ns, the shift hold step took the same five synchroniser inputs in
+its first round and none in its second, and the global route ended with
+three gcells over by one track each (two near (797, 849) um among
+intake 3's FIFO and operation nets, one near (542, 1,383) um). The clock report on the
+repaired global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - tree-6, repaired global routes, ss
+     - tree-7, repaired global routes, ss
+     - tree-7, ff
+   * - clk_core earliest / mean / latest (ns)
+     - 2.453 / 3.278 / 3.586
+     - 2.167 / 2.896 / 3.058
+     - 0.835 / 1.129 / 1.201
+   * - skew outside the schedule (ns)
+     - 0.713
+     - 0.388
+     - 0.164
+   * - context schedule, worst error (ns)
+     - -0.226
+     - -0.129 (bank 3)
+     - -0.044
+   * - clk_cfg mean against clk_core (ns)
+     - +0.066
+     - +0.087
+     - -0.012
+   * - hold buffers
+     - 0.10%
+     - 0.02%
+     - 0.02%
+   * - verdict
+     - FAIL (insertion, skew)
+     - PASS
+     - PASS
+
+The latest clk_core sink at ss is now an uplink FIFO entry
+(u_async_fifo.entry[207]) at 3.058 ns. Route-18 added 0.18 ns to the
+latest sink and 0.15 ns to the skew of tree-6 between the same estimate
+and extraction (runs/29), which would leave tree-7 inside both limits, but
+that has not been measured.
+
 Not run
 =======
 
-The clock report on the repaired global routes, the routed stages, the
-extraction and sign-off were not run on tree-7. The congestion that stopped
-the shift hold step's incremental global route was not located, and the
-stage was not run again.
+The routed stages, the extraction and sign-off were not run on tree-7.

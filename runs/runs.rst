@@ -582,7 +582,7 @@ the detailed router's markers. Cell area includes taps.
      - 24-tree-6.rst
    * - tree-7
      - d8a68d1, route-17's placement, clkinv_16 trunk, eight clkbuf_16 at the top, two bank roots
-     - global route repair; stopped by GRT-0116 in the shift hold step's incremental global route
+     - global route stage; stopped by GRT-0116 in the shift hold step's incremental global route, then run to its end with that overflow allowed (clock report passes at ss and ff)
      - -0.339
      - -1.72
      - +0.031 (estimate)

@@ -29,7 +29,8 @@ its output again and keeps its input unless the output is better
 (runs/28). Row AH's change to the crossbar and the intakes takes the
 intakes' classes out of the placed report (place-24, runs/26), and
 tree-7 drives the clk_core trunk's end with eight light buffers, which
-brings the latest sink on global routes from 3.586 to 3.030 ns (runs/27).
+passes the clock report at ss and ff on its repaired global routes, with
+the latest sink at 3.058 ns against tree-6's 3.586 ns (runs/27).
 Neither change has been routed in detail. Release 1.1 is not made.
 
 ## Targets and results
@@ -50,15 +51,15 @@ are from `make function` on this commit.
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the three survivors (the output slice's abort offer, the reader's beat register reset, and survivor 107 in the intake's page room term, which an earlier run proved equivalent) are listed in the specification as misses | make function |
 | coverage, lines and branches | 90% | 99.69% and 99.55% | make function |
 | size | planned about 36,000 instances | 91,342 cells, 757,141 um2 at synthesis (route-17: 91,615 and 754,246; route-13: 88,383 and 698,700); the rings of 32 descriptors take most of the growth | make synth (place-24) |
-| placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | route-17 (d8a68d1, this RTL) -2.972 ns, TNS -175.5, as place-20; place-21 and place-22 (a window-load change not taken) -2.758 and -2.629 ns; place-17 (acfba02) -2.265 ns; route-13 -4.776 ns | runs/25, runs/23, runs/21 |
+| placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | place-24 (46d61ec, the RTL of this commit, row AH) -2.009 ns, TNS -44.96, 35 endpoints, led by the reader's window loop; route-17 (d8a68d1) -2.972 ns, TNS -175.5, as place-20; place-21 and place-22 (a window-load change not taken) -2.758 and -2.629 ns; place-17 (acfba02) -2.265 ns; route-13 -4.776 ns | runs/26, runs/25, runs/23, runs/21 |
 | setup after the repair against the global routes, ss | no negative slack | route-17 (d8a68d1) -0.306 ns (TNS -3.64), hold +0.091 ns at the estimate; tree-6 on the same placement -0.193 ns (TNS -1.89); route-16 -1.938 ns | runs/25, runs/24 |
 | setup, slow corner, extracted | no negative slack | route-18 (d8a68d1, tree-6) detailed routes before the diode round, flow extraction: -0.488 ns (TNS -12.9, 58 endpoints); route-17 (d8a68d1) ECO output -1.324 ns (TNS -28.3, 131 endpoints), its routes before the ECO -0.993 ns (TNS -37.5, 156); route-13 -1.036 ns (902 endpoints) | runs/29, route-17 sign-off, runs/25 |
 | hold, extracted | no negative slack | route-18 before the diode round -0.007 ns (scan_in[4]); route-17 ECO output +0.005 ns; before the ECO -0.026 ns at ff on 3 intake FIFO scan inputs; route-13 -0.051 ns | runs/29, route-17 sign-off |
 | shift mode | no negative slack | route-17 hold in shift passes on the ECO output (the shift hold step took the FIFO synchroniser inputs); resets are not timed because the scan protocol holds them inactive while scan_en is high | route-17 sign-off, constraints/shift.sdc |
-| insertion delay, clk_core and clk_up | at most 3.5 ns | route-18 extracted (tree-6): clk_core 3.764 ns at ss, 1.450 ns at ff; tree-7 on global routes 3.030 ns at ss; route-17 extracted: clk_core 4.296 ns at ss, 1.684 ns at ff; on global routes at ss tree-6 3.586 ns, route-17 3.929 ns; route-13 extracted 4.594 ns | runs/29, runs/27, runs/25 |
-| skew outside the schedule | at most 0.6 ns | route-18 extracted: 0.864 ns at ss, 0.323 ns at ff; tree-7 on global routes 0.367 ns at ss; route-17 extracted: 1.086 ns at ss, 0.423 ns at ff; on global routes at ss tree-6 0.713 ns, route-17 0.813 ns; route-13 extracted 1.751 ns | runs/29, runs/27, runs/25 |
-| context SRAM clocks against their plan | within 0.25 ns | route-18 extracted -0.298 ns at ss, -0.102 ns at ff; tree-7 on global routes -0.177 ns at ss; route-17 extracted -0.379 ns at ss; tree-6 on global routes -0.226 ns at ss, -0.094 ns at ff (estimates) | route-17 clock report, runs/24 |
-| clk_cfg against the clk_core mean | within 0.2 ns | route-18 extracted -0.181 ns at ss, -0.116 ns at ff; tree-7 on global routes +0.093 ns at ss; route-17 extracted -0.111 ns at ss, -0.070 ns at ff; tree-6 on global routes +0.066 ns at ss | route-17 clock report, runs/24 |
+| insertion delay, clk_core and clk_up | at most 3.5 ns | route-18 extracted (tree-6): clk_core 3.764 ns at ss, 1.450 ns at ff; tree-7 on repaired global routes 3.058 ns at ss, 1.201 ns at ff; route-17 extracted: clk_core 4.296 ns at ss, 1.684 ns at ff; on global routes at ss tree-6 3.586 ns, route-17 3.929 ns; route-13 extracted 4.594 ns | runs/29, runs/27, runs/25 |
+| skew outside the schedule | at most 0.6 ns | route-18 extracted: 0.864 ns at ss, 0.323 ns at ff; tree-7 on repaired global routes 0.388 ns at ss, 0.164 ns at ff; route-17 extracted: 1.086 ns at ss, 0.423 ns at ff; on global routes at ss tree-6 0.713 ns, route-17 0.813 ns; route-13 extracted 1.751 ns | runs/29, runs/27, runs/25 |
+| context SRAM clocks against their plan | within 0.25 ns | route-18 extracted -0.298 ns at ss, -0.102 ns at ff; tree-7 on repaired global routes -0.129 ns at ss, -0.044 ns at ff; route-17 extracted -0.379 ns at ss; tree-6 on global routes -0.226 ns at ss, -0.094 ns at ff (estimates) | route-17 clock report, runs/24 |
+| clk_cfg against the clk_core mean | within 0.2 ns | route-18 extracted -0.181 ns at ss, -0.116 ns at ff; tree-7 on repaired global routes +0.087 ns at ss, -0.012 ns at ff; route-17 extracted -0.111 ns at ss, -0.070 ns at ff; tree-6 on global routes +0.066 ns at ss | route-17 clock report, runs/24 |
 | hold-buffer area | under 8% of cell area | route-17 extracted 0.12%; route-13 0.70% | route-17 clock report |
 | global route overflow | none | route-17 0, 52.2% of all tracks, 12.36 m of wire; tree-6 0 | runs/25, runs/24 |
 | detailed routing markers | none | route-18: 10 after its passes; route-17: 25 after 18 passes, 6 after the diode round; route-16: 45 and 11 | runs/25, runs/20 |
@@ -99,9 +100,9 @@ Open, with their figures in signoff/pending and the run records:
   3.764 ns with 0.864 ns of skew at ss, and context SRAM bank 3 is
   0.298 ns early (ff passes), led by the intakes' FIFO entries (runs/29).
   Tree-7 (row CT-11), now in the flow, drives the trunk's end with eight
-  clkbuf_16 and the banks from two roots of their own: 3.030 ns and
-  0.367 ns on global routes at ss, and it has not been routed in detail
-  (runs/27). Rows CT-1 to CT-11 are open.
+  clkbuf_16 and the banks from two roots of their own. On its repaired
+  global routes it passes at ss (3.058 ns, skew 0.388 ns) and ff, and it
+  has not been routed in detail (runs/27). Rows CT-1 to CT-11 are open.
 * The ECO gains nothing once its nets are routed: its changes in the
   crowded regions come back from the incremental global route several
   times their length. The stage now keeps its input unless its extracted
