@@ -650,3 +650,13 @@ the detailed router's markers. Cell area includes taps.
      - 10
      - as route-17
      - 29-route-18.rst
+   * - route-19
+     - 46d61ec (row AH) with tree-7, commit 13087d9
+     - clock tree and its repair; global route stage running
+     - -0.081
+     - -0.08
+     - -0.007 (estimate)
+     -
+     -
+     - 757,141 at synthesis (91,342 cells)
+     - 30-route-19.rst
