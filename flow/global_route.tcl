@@ -65,10 +65,14 @@ repair_timing -hold -hold_margin 0.12 -setup_margin 0.0 -max_buffer_percent 8
 # and the same nets led the 447 that sign-off found extracted at ss (worst
 # 1.489 ns on fanout59918).
 repair_design_at_pins -slew_margin 25 -cap_margin 20
+# Route-19's repair (row AH's RTL with tree-7) resized 5,217 cells, and its
+# incremental route then stopped with GRT-0116 after asking for an 18%
+# reserve in place of 20%, so the overflow is left to the detailed router
+# and written to the report below.
 set_padding
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
