@@ -67,12 +67,14 @@ repair_timing -hold -hold_margin 0.12 -setup_margin 0.0 -max_buffer_percent 8
 repair_design_at_pins -slew_margin 25 -cap_margin 20
 # Route-19's repair (row AH's RTL with tree-7) resized 5,217 cells, and its
 # incremental route then stopped with GRT-0116 after asking for an 18%
-# reserve in place of 20%, so the overflow is left to the detailed router
-# and written to the report below.
+# reserve in place of 20%. This route and the two in the shift steps below
+# therefore leave their overflow to the detailed router. Each writes its
+# gcells over capacity to reports/congestion.rpt, in place of the first
+# route's.
 set_padding
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
+global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -100,7 +102,7 @@ balance_shift route_scan_delay {estimate_parasitics -global_routing} {
   global_route -start_incremental
 } {
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
 }
 # Hold in shift into the clk_up registers, with 0.2 ns in hand at the
 # estimate. At 0.4 ns the step put 273 cells before the FIFO's output
@@ -108,9 +110,9 @@ balance_shift route_scan_delay {estimate_parasitics -global_routing} {
 # global route then stopped with GRT-0232 (congestion too high) around the
 # FIFO; at 0.2 ns it takes only the six synchroniser inputs. On tree-7's
 # repaired routes five such buffers stopped the stage with GRT-0116, though
-# the same five routed clean before the repair, so the overflow is left to
-# the detailed router. With that, tree-7's stage ended with three gcells
-# over by one track each (in reports/congestion.rpt).
+# the same five routed clean before the repair. With the overflow left to
+# the detailed router, tree-7's stage ended with three gcells over by one
+# track each.
 mend_shift_hold $up_clock_pins 0.2 shift_hold {estimate_parasitics -global_routing} {
   set_padding
   global_route -start_incremental
