@@ -1207,13 +1207,117 @@ written. Rows A to C come from a second reading of the fixed plan.
        routes before the stage's repair it is 2.663 / 2.890 / 3.030 ns
        with 0.367 ns of skew, the latest FIFO entry at 3.025 ns, the
        schedule error at most -0.177 ns and clk_cfg +0.093 ns, and every
-       item passes at ff. Open: the repair left setup at -0.339 ns
-       (tree-6 -0.193 ns), and the stage stopped with GRT-0116 in the
-       shift hold step's incremental global route, so no repaired or
-       extracted figure exists.
-     - clock report at both corners at the tree stage and on global
-       routes (tree-7); the global route stage to its end and an
-       extracted run
+       item passes at ff. On the repaired global routes, once the shift
+       hold step's incremental route left its overflow to the router, it
+       is 2.167 / 2.896 / 3.058 ns with 0.388 ns of skew, the schedule
+       error at most -0.129 ns and clk_cfg +0.087 ns, and ff passes.
+       Setup after the repair is -0.339 ns (tree-6 -0.193 ns). Not routed
+       in detail.
+     - clock report at both corners at the tree stage and on repaired
+       global routes (tree-7); an extracted run
+   * - CT-11.1
+     - The congestion report written when tree-7's stage stopped lists
+       three overflowing edges, and each carries a rule net
+       (clock_core_bank_root_1_net beside context bank 2's halo near
+       (542, 1,383) um, clock_core_quadrant_1_net and its pair net near
+       (797, 849) um), while the five shift hold buffers stand near
+       (1,487, 1,380) um. Tree-7 adds about 6,960 um of rule wire at the
+       top level and bank root nets of 1,528 and 1,175 um.
+     - serious
+     - Open. Move the bank inverters and the bank roots' vertical run
+       away from the halo, or trim the rule wire at the top level, and
+       run the stage again.
+     - global route stage with no overflow and no rule net in its
+       congestion reports
+   * - CT-11.2
+     - The three incremental routes of the global route stage now leave
+       their overflow to the detailed router (-allow_congestion), and no
+       step counts it, so the overflow passes without a figure.
+     - serious
+     - Open. Count the gcells over capacity after each incremental route
+       in the stage log and the run table, or fail the stage when any is
+       left.
+     - stage log and run table of the next global route stage
+   * - CT-11.3
+     - Every context SRAM pin is early at ss on tree-7 (-0.054 to -0.156
+       ns at the estimate, -0.129 ns on the repaired global routes).
+       Under tree-6 the worst pin moved from -0.226 ns on global routes
+       to -0.304 ns extracted (route-18), which would put tree-7 near the
+       0.25 ns limit. The north and south bank roots drive 1,175 and
+       1,528 um.
+     - serious
+     - Open. Centre the branch about 0.1 ns later at ss and make the two
+       roots' nets equal by placement, with ff kept inside its window.
+     - clock report schedule at ss and ff, on repaired global routes and
+       extracted
+   * - CT-11.4
+     - clk_cfg stands +0.087 ns from the clk_core mean on tree-7's
+       repaired global routes, and route-18 moved it by about -0.25 ns
+       from that estimate to extracted. The delay step stops when no
+       table cell fits the gap, which can leave clk_cfg up to 0.15 ns
+       early, the way extraction moves it.
+     - serious
+     - Open. Aim the step at a late target from the measured drift,
+       choose the cell that brings the gap nearest zero, and measure
+       after legalisation.
+     - clock report at ss and ff, extracted
+   * - CT-11.5
+     - In shift at ff the path from u_async_fifo.read_gray[2] (clk_up)
+       into u_sync_read_gray.stage_meta[2] (clk_core) has +0.021 ns of
+       hold on tree-7's estimate, and the shift hold step takes only
+       clk_up data pins. Route-18's sign-off failed this path by 0.018
+       ns.
+     - serious
+     - Open. Extend the step to the first stage of every synchroniser in
+       both directions, judged at ff.
+     - shift-mode hold at ff on global routes, extracted and at sign-off
+   * - CT-11.6
+     - clock_core_bank_root_0_net runs 1,528 um, and the bank inverters
+       see 0.508 ns of slew at ss at the estimate, above the flow's 0.45
+       ns floor.
+     - minor
+     - Open. Shorten the net or size its driver from the global-route
+       figure.
+     - slew at the bank inverter inputs on global routes and extracted
+   * - CT-11.7
+     - The clock report and the flow's arrival measure accept a rising
+       sink pin from either clock edge, so an inverted sink would pass
+       both. Polarity was checked by hand on tree-7 (every register and
+       SRAM clock pin in both modes).
+     - minor
+     - Open. Fail the report when a sink's rising edge comes from a
+       falling clock edge.
+     - clock report on every run, in both modes
+   * - CT-11.8
+     - A trunk over 1,000 um gets a second clkbuf_16 with only a log
+       line, and each bank root's side is chosen by the bank inverter's y
+       against the root's, with bank 2's inverter 80 um north of it.
+     - minor
+     - Open. Fail the tree stage when the clk_core trunk has more than
+       one cell or a bank root does not get two banks.
+     - tree stage log
+   * - CT-11.9
+     - The plan and the route-18 record compared tree-7's global routes
+       before its repair with tree-6's after it.
+     - minor
+     - The route-18 record and tree-7's record now give the repaired
+       figures (3.058 ns, 0.388 ns). The plan's sentence is open.
+     - clock report on the repaired global routes
+   * - CT-11.10
+     - The clock report's comment says the plan is computed from the
+       levels, while the code uses fixed offsets of -0.6 and -0.25 ns,
+       and the ff offset prints as -0.2.
+     - minor
+     - Open. Correct the comment and print two decimals.
+     - report at ff
+   * - CT-11.11
+     - Tree-7's eight top-level nets run 537 to 1,202 um, and the pair
+       inputs see the edge 1.236 to 1.352 ns after the port at ss, 0.116
+       ns of the 0.388 ns skew.
+     - minor
+     - Open. If the extracted skew passes 0.55 ns, size the buffers on
+       the short nets down.
+     - extracted skew at ss
    * - AB
      - Route-14's placement (ideal clocks, before timing repair) misses by
        1.814 ns from the pool's head register into an intake's slot request,
@@ -1521,7 +1625,9 @@ wide rule on the nets near the roots), with the figures of their cases
 taken from the global-route estimate of route-13's placement at ss. The
 figures in their fixes come from the run record of tree-5 on the same
 placement. Row CT-10 was found in the clock stages of route-17's tree, and row CT-11
-in those of tree-6's global routes. CT-1 stays open until an extracted run confirms the cap. Tree-5 made every fix in its scripts and ran
+in those of tree-6's global routes. Rows CT-11.1 to CT-11.11 are the
+findings of the review of tree-7 before its first routed run, made on its
+tree stage and global routes. CT-1 stays open until an extracted run confirms the cap. Tree-5 made every fix in its scripts and ran
 them on route-13's placement up to the diode stage, but its tree change left
 the latest sink at 3.421 ns, the skew at 0.618 ns, the context schedule at
 +0.348 ns and clk_cfg at +0.276 ns on global routes, worse than tree-4 on

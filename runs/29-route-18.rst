@@ -104,8 +104,55 @@ estimate of the same tree (3.586 and 0.713 ns, runs/24). Tree-7, which is
 now in the flow, starts from 3.030 ns and 0.367 ns on global routes
 (runs/27).
 
-Not run
-=======
+Sign-off
+========
 
-The diode round, the antenna pin step, the ECO and sign-off of route-18
-had not ended when this record was written.
+Route-18's diode round left no net over the antenna rule after the antenna
+pin step's three rounds (six pins took a diode). The flow's own ECO of
+this commit would have run without the choice of runs/28, which kept the
+input on route-17's routes, so the make was stopped before the ECO and
+`make signoff ROUTED=5_2_route` signed off the routes as they stood. It
+gave SIGNOFF FAIL with 25 checks passing, routing, LVS, DRC, antennas, IR,
+the gate-level bench and equivalence among them:
+
+::
+
+  SIGNOFF FAIL urm (not signed off): 25 passed; failed: clocks, record; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Route-17, routes before its ECO
+     - Route-18
+   * - setup at ss
+     - -0.993 ns, 156 endpoints, TNS -37.5
+     - -0.518 ns, 74 endpoints, TNS -14.77 (close_read_pointer into a meta slice)
+   * - scan_out[1] against its output budget
+     - -0.100 ns
+     - -0.215 ns
+   * - hold at ff
+     - -0.026 ns, 3 endpoints
+     - -0.024 ns, 1 endpoint (scan_in[4] into a reader register)
+   * - shift hold at ff
+     - passes
+     - -0.018 ns into the read pointer's synchroniser
+   * - slew pins over 0.75 ns at ss
+     - 170 (worst 1.083 ns, clk_core quadrant 0)
+     - 165 (worst 1.061 ns)
+   * - port registers' clock
+     - fails (0.586 ns from the mean)
+     - passes, so the check fails only on the pending row, now removed
+   * - record
+     - fails
+     - fails (runs/signoff.csv holds release 1.0's figures)
+
+The own checks: scan shift passes on all eight chains and the four-state
+check passes. The clock report fails at ss (clk_core latest 3.791 ns at an
+intake FIFO entry, skew 0.879 ns, bank 3's clock -0.304 ns from its plan,
+clk_cfg -0.197 ns from the clk_core mean) and passes at ff (1.483 ns,
+skew 0.344 ns). The routed picture is runs/routed_route18.png. The
+congestion map is route-17's (runs/congestion_route17.png), since the
+placement is the same and the first global route nearly so (12.36 m of
+wire, no overflow, in both). The worst setup path at ss is in
+runs/route18_worst_paths.txt.

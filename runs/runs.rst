@@ -642,10 +642,10 @@ the detailed router's markers. Cell area includes taps.
      - 28-eco-choice.rst
    * - route-18
      - d8a68d1, tree-6 (commit c167fb5)
-     - detailed route, extracted by the flow before the diode round
-     - -0.488
-     - -12.9
-     - -0.007
+     - make signoff ROUTED=5_2_route, no ECO (SIGNOFF FAIL); before the diode round -0.488 by the flow's extraction
+     - -0.518
+     - -14.77
+     - -0.024
      - 0
      - 10
      - as route-17

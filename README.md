@@ -9,7 +9,7 @@ sky130_fd_sc_hd with eight SRAM macros, running at 77.76 MHz (clk_core),
 38.88 MHz (clk_cfg, timed against clk_core) and 78.125 MHz (clk_up,
 asynchronous).
 
-![Routed layout of route-17, edge-column floorplan](runs/routed_route17.png)
+![Routed layout of route-18, edge-column floorplan](runs/routed_route18.png)
 
 The design is **not signed off**. Release 1.0 (tag v1.0, route-13, release
 notes in doc/release_notes.rst) gave SIGNOFF FAIL with setup, the clock
@@ -21,9 +21,11 @@ tree is cut by load, and the flow has planned SRAM pin drivers, an antenna
 pin step and an ECO stage in `make signoff`. Route-17 (RTL of commit
 d8a68d1) gave SIGNOFF FAIL with setup at -1.324 ns on its ECO's output
 and -0.993 ns on the routes before it (runs/25). Route-18 routed the same
-RTL with tree-6: extracted after detailed routing, setup is -0.488 ns at
-ss and clk_core reaches its sinks 3.764 ns after the port with 0.864 ns
-of skew, against 4.296 and 1.086 ns on route-17 (runs/29). The ECO's own
+RTL with tree-6 and signed off its routes without the ECO: SIGNOFF FAIL
+with 25 checks passing, setup -0.518 ns at ss, hold -0.024 ns at ff, 165
+slew pins, and the port registers' clock now within its window. Its
+clk_core reaches its sinks 3.791 ns after the port with 0.879 ns of skew
+at ss, against 4.296 and 1.086 ns on route-17 (runs/29). The ECO's own
 routes detour through the crowded regions, so the ECO stage now extracts
 its output again and keeps its input unless the output is better
 (runs/28). Row AH's change to the crossbar and the intakes takes the
@@ -53,20 +55,20 @@ are from `make function` on this commit.
 | size | planned about 36,000 instances | 91,342 cells, 757,141 um2 at synthesis (route-17: 91,615 and 754,246; route-13: 88,383 and 698,700); the rings of 32 descriptors take most of the growth | make synth (place-24) |
 | placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | place-24 (46d61ec, the RTL of this commit, row AH) -2.009 ns, TNS -44.96, 35 endpoints, led by the reader's window loop; route-17 (d8a68d1) -2.972 ns, TNS -175.5, as place-20; place-21 and place-22 (a window-load change not taken) -2.758 and -2.629 ns; place-17 (acfba02) -2.265 ns; route-13 -4.776 ns | runs/26, runs/25, runs/23, runs/21 |
 | setup after the repair against the global routes, ss | no negative slack | route-17 (d8a68d1) -0.306 ns (TNS -3.64), hold +0.091 ns at the estimate; tree-6 on the same placement -0.193 ns (TNS -1.89); route-16 -1.938 ns | runs/25, runs/24 |
-| setup, slow corner, extracted | no negative slack | route-18 (d8a68d1, tree-6) detailed routes before the diode round, flow extraction: -0.488 ns (TNS -12.9, 58 endpoints); route-17 (d8a68d1) ECO output -1.324 ns (TNS -28.3, 131 endpoints), its routes before the ECO -0.993 ns (TNS -37.5, 156); route-13 -1.036 ns (902 endpoints) | runs/29, route-17 sign-off, runs/25 |
-| hold, extracted | no negative slack | route-18 before the diode round -0.007 ns (scan_in[4]); route-17 ECO output +0.005 ns; before the ECO -0.026 ns at ff on 3 intake FIFO scan inputs; route-13 -0.051 ns | runs/29, route-17 sign-off |
-| shift mode | no negative slack | route-17 hold in shift passes on the ECO output (the shift hold step took the FIFO synchroniser inputs); resets are not timed because the scan protocol holds them inactive while scan_en is high | route-17 sign-off, constraints/shift.sdc |
-| insertion delay, clk_core and clk_up | at most 3.5 ns | route-18 extracted (tree-6): clk_core 3.764 ns at ss, 1.450 ns at ff; tree-7 on repaired global routes 3.058 ns at ss, 1.201 ns at ff; route-17 extracted: clk_core 4.296 ns at ss, 1.684 ns at ff; on global routes at ss tree-6 3.586 ns, route-17 3.929 ns; route-13 extracted 4.594 ns | runs/29, runs/27, runs/25 |
-| skew outside the schedule | at most 0.6 ns | route-18 extracted: 0.864 ns at ss, 0.323 ns at ff; tree-7 on repaired global routes 0.388 ns at ss, 0.164 ns at ff; route-17 extracted: 1.086 ns at ss, 0.423 ns at ff; on global routes at ss tree-6 0.713 ns, route-17 0.813 ns; route-13 extracted 1.751 ns | runs/29, runs/27, runs/25 |
-| context SRAM clocks against their plan | within 0.25 ns | route-18 extracted -0.298 ns at ss, -0.102 ns at ff; tree-7 on repaired global routes -0.129 ns at ss, -0.044 ns at ff; route-17 extracted -0.379 ns at ss; tree-6 on global routes -0.226 ns at ss, -0.094 ns at ff (estimates) | route-17 clock report, runs/24 |
-| clk_cfg against the clk_core mean | within 0.2 ns | route-18 extracted -0.181 ns at ss, -0.116 ns at ff; tree-7 on repaired global routes +0.087 ns at ss, -0.012 ns at ff; route-17 extracted -0.111 ns at ss, -0.070 ns at ff; tree-6 on global routes +0.066 ns at ss | route-17 clock report, runs/24 |
+| setup, slow corner, extracted | no negative slack | route-18 (d8a68d1, tree-6, no ECO) -0.518 ns (TNS -14.77, 74 endpoints), scan_out[1] -0.215 ns; route-17 (d8a68d1) ECO output -1.324 ns (TNS -28.3, 131 endpoints), its routes before the ECO -0.993 ns (TNS -37.5, 156); route-13 -1.036 ns (902 endpoints) | runs/29, route-17 sign-off, runs/25 |
+| hold, extracted | no negative slack | route-18 -0.024 ns at ff (scan_in[4], one endpoint); route-17 ECO output +0.005 ns; before the ECO -0.026 ns at ff on 3 intake FIFO scan inputs; route-13 -0.051 ns | runs/29, route-17 sign-off |
+| shift mode | no negative slack | route-18 hold in shift -0.018 ns at ff into the read pointer's synchroniser (review row CT-11.5); route-17 hold in shift passes on the ECO output (the shift hold step took the FIFO synchroniser inputs); resets are not timed because the scan protocol holds them inactive while scan_en is high | route-17 sign-off, constraints/shift.sdc |
+| insertion delay, clk_core and clk_up | at most 3.5 ns | route-18 extracted (tree-6): clk_core 3.791 ns at ss, 1.483 ns at ff; tree-7 on repaired global routes 3.058 ns at ss, 1.201 ns at ff; route-17 extracted: clk_core 4.296 ns at ss, 1.684 ns at ff; on global routes at ss tree-6 3.586 ns, route-17 3.929 ns; route-13 extracted 4.594 ns | runs/29, runs/27, runs/25 |
+| skew outside the schedule | at most 0.6 ns | route-18 extracted: 0.879 ns at ss, 0.344 ns at ff; tree-7 on repaired global routes 0.388 ns at ss, 0.164 ns at ff; route-17 extracted: 1.086 ns at ss, 0.423 ns at ff; on global routes at ss tree-6 0.713 ns, route-17 0.813 ns; route-13 extracted 1.751 ns | runs/29, runs/27, runs/25 |
+| context SRAM clocks against their plan | within 0.25 ns | route-18 extracted -0.304 ns at ss, -0.108 ns at ff; tree-7 on repaired global routes -0.129 ns at ss, -0.044 ns at ff; route-17 extracted -0.379 ns at ss; tree-6 on global routes -0.226 ns at ss, -0.094 ns at ff (estimates) | route-17 clock report, runs/24 |
+| clk_cfg against the clk_core mean | within 0.2 ns | route-18 extracted -0.197 ns at ss, -0.132 ns at ff; tree-7 on repaired global routes +0.087 ns at ss, -0.012 ns at ff; route-17 extracted -0.111 ns at ss, -0.070 ns at ff; tree-6 on global routes +0.066 ns at ss | route-17 clock report, runs/24 |
 | hold-buffer area | under 8% of cell area | route-17 extracted 0.12%; route-13 0.70% | route-17 clock report |
 | global route overflow | none | route-17 0, 52.2% of all tracks, 12.36 m of wire; tree-6 0 | runs/25, runs/24 |
 | detailed routing markers | none | route-18: 10 after its passes; route-17: 25 after 18 passes, 6 after the diode round; route-16: 45 and 11 | runs/25, runs/20 |
 | antenna rule | no net over | route-17 none at sign-off (574 after detailed routing, 7 after the diode round, 0 after the antenna pin step); route-13 4 nets | route-17 sign-off, runs/25 |
-| slew at ss, limit 0.75 ns | no pin over | route-18 before the diode round 144 pins (flow extraction); route-17 ECO output 420 pins (worst 3.644 ns on a net that the ECO rerouted) and 19 over their load; before the ECO 170 pins, led by clk_core quadrant 0; route-13 134 pins | route-17 sign-off |
+| slew at ss, limit 0.75 ns | no pin over | route-18 165 pins (worst 1.061 ns), none over their load; route-17 ECO output 420 pins (worst 3.644 ns on a net that the ECO rerouted) and 19 over their load; before the ECO 170 pins, led by clk_core quadrant 0; route-13 134 pins | route-17 sign-off |
 | DRC, the kit's deck; LVS | none; clean | route-17 DRC and LVS clean on the ECO output and on the routes before it; route-13 0 errors, clean | route-17 sign-off |
-| scan shift through every chain, with the resets held | every chain shifts | route-17's final netlist (ECO output), all 8 chains pass; the four-state check passes too | make signoff own checks |
+| scan shift through every chain, with the resets held | every chain shifts | route-18's final netlist, all 8 chains pass, and route-17's (ECO output); the four-state check passes too | make signoff own checks |
 | static IR drop, fed at the met5 strap ends | 3% per rail | route-13 0.50% on vccd1, 0.51% on vssd1 (estimate) | route-13 sign-off |
 | CI time | about 20 minutes | 8 min 48 s on a clean clone of 1a3a7da, beside layout runs | make ci |
 
@@ -97,8 +99,8 @@ Open, with their figures in signoff/pending and the run records:
   pool's head into intake 3 at -1.590 ns, and the fix has not been routed
   (runs/26).
 * The clock tree: route-18's extracted clk_core (tree-6) reaches
-  3.764 ns with 0.864 ns of skew at ss, and context SRAM bank 3 is
-  0.298 ns early (ff passes), led by the intakes' FIFO entries (runs/29).
+  3.791 ns with 0.879 ns of skew at ss, and context SRAM bank 3 is
+  0.304 ns early (ff passes), led by the intakes' FIFO entries (runs/29).
   Tree-7 (row CT-11), now in the flow, drives the trunk's end with eight
   clkbuf_16 and the banks from two roots of their own. On its repaired
   global routes it passes at ss (3.058 ns, skew 0.388 ns) and ff, and it
@@ -107,9 +109,10 @@ Open, with their figures in signoff/pending and the run records:
   crowded regions come back from the incremental global route several
   times their length. The stage now keeps its input unless its extracted
   output is better; on route-17's routes it kept the input (runs/28).
-* Setup after detailed routing, route-18: -0.488 ns at ss, led by the
-  pool's close_read_pointer into the meta slices and the reader's
-  descriptor write pointer into position_page (runs/29).
+* Setup at sign-off, route-18: -0.518 ns at ss, led by the pool's
+  close_read_pointer into the meta slices and the reader's descriptor
+  write pointer into position_page; hold misses by 0.024 ns at one scan
+  input and by 0.018 ns in shift mode (runs/29).
 * The record check fails until a release writes runs/signoff.csv again
   (`signoff run --release`); it holds release 1.0's figures.
 * The completion queue still drops frames in the review's worst burst at
