@@ -37,8 +37,34 @@ after the placement's own repair in both). Tree-7 on this placement comes
 0.42 ns earlier at the mean and 0.31 ns earlier at the latest register
 than tree-6 on route-18's, by the same estimate.
 
+The global route stage
+======================
+
+The first global route had no overflow (51.30% of the tracks, 12.17 m of
+wire), and setup before the repair was -1.232 ns with hold at -0.172 ns.
+The repair resized 5,217 cells and reached -0.219 ns (TNS -0.394 ns) with
+hold at -0.001 ns. The stage then stopped three times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt (commit)
+     - Where it stopped
+   * - 1 (30b6a20)
+     - GRT-0116 in the repair's incremental route, after GRT-0704 asked
+       for an 18% reserve in place of 20%
+   * - 2 (36be358, overflow allowed there)
+     - GRT-0116 in the shift balance's incremental route, two gcells over
+       by one track
+   * - 3 (overflow allowed there too)
+     - EST-0104 (inconsistent parasitics state) in the shift hold step,
+       after it found six synchroniser inputs within 0.2 ns
+
+So 5_1_repaired.odb was not written. The cause of EST-0104 was not traced.
+It appeared only after the shift balance's route was allowed to leave its
+overflow, so that change is the first suspect (design review row CT-11.2).
+
 Not run
 =======
 
-The global route stage had not ended when this record was written, and
-nothing after it was run.
+Nothing after the global route stage was run.

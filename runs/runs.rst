@@ -652,7 +652,7 @@ the detailed router's markers. Cell area includes taps.
      - 29-route-18.rst
    * - route-19
      - 46d61ec (row AH) with tree-7, commit 13087d9
-     - clock tree and its repair; global route stage running
+     - clock tree and its repair; the global route stage stopped three times (GRT-0116 twice, then EST-0104)
      - -0.081
      - -0.08
      - -0.007 (estimate)

@@ -33,7 +33,8 @@ intakes' classes out of the placed report (place-24, runs/26), and
 tree-7 drives the clk_core trunk's end with eight light buffers, which
 passes the clock report at ss and ff on its repaired global routes, with
 the latest sink at 3.058 ns against tree-6's 3.586 ns (runs/27).
-Neither change has been routed in detail. Release 1.1 is not made.
+Neither change has been routed in detail: route-19, which carries both,
+stopped in its global route stage (runs/30). Release 1.1 is not made.
 
 ## Targets and results
 
