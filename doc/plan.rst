@@ -2386,8 +2386,10 @@ each must finish within five minutes.
 The message model (``protocol/fragments.m``) has two channels and two
 contexts on one bank, and a pool of four pages (the anchor and three usable).
 Fragments take one or two pages and can be LF, errored, truncated or over
-length, with the largest frame at two pages. The completion queue holds one
-entry per channel and can be full, the release queue holds two entries and
+length, with the largest frame at two pages. Each channel's completion queue
+has room for as many frames as the pool has usable pages, and a push that
+finds it full is an error, so the model checks that the queue is never the
+limit. The release queue holds two entries and
 is spliced one chain at a time, the reader hands a frame's pages to the free
 list one at a time, a count pointer counts the free pages behind the
 appends, and ageing releases a frame after one idle visit. Every context starts STALE, with the source anywhere in a
@@ -2441,8 +2443,8 @@ finds the queue full, and that no link has two writers in a cycle.
      - States
      - Time (2 threads)
    * - fragments.m
-     - 1,170,362
-     - 72 s
+     - 1,462,282
+     - 103 s
    * - bank_pipeline.m
      - 680,804
      - 173 s
@@ -2450,8 +2452,9 @@ finds the queue full, and that no link has two writers in a cycle.
 Each model was seen to fail on a planted fault: the reset sweep writing IDLE
 (DR-3), a drop that releases the frame without linking the fragment, a walker
 that runs only when its queue is full, forwarding from B2 only or from B3
-first (DR-10), a reader or crossbar that ignores the reservation (DR-2), and a
-free list without the anchor page (DR-8). The release path of row D was
+first (DR-10), a reader or crossbar that ignores the reservation (DR-2), a
+free list without the anchor page (DR-8), and completion queues one frame
+shorter than the usable pages (the push finds a queue full). The release path of row D was
 checked the same way: a crossbar that ignores the reservation, a cycle with
 both appends that drops the link from the reader's page to the chain, a count
 pointer that stays behind when its page is allocated (both models), all

@@ -48,11 +48,17 @@ type
   end;
 
   completion_t: record
-    valid: boolean;
     head: page_t;
     bytes: 1..MAX_FRAME;
     context: context_t;
-    older: 0..1;
+    older: 0..PAGES-2;
+  end;
+
+  -- Each waiting frame holds a page of its own, so a channel never has more
+  -- than the usable pages waiting.
+  completion_queue_t: record
+    count: 0..PAGES-1;
+    entry: array [0..PAGES-2] of completion_t;
   end;
 
   chain_t: record
@@ -83,7 +89,7 @@ var
   source: array [context_t] of source_t;
   intake: array [channel_t] of op_t;
   context: array [context_t] of context_word_t;
-  completion: array [channel_t] of completion_t;
+  completion: array [channel_t] of completion_queue_t;
   reader: reader_t;
 
 -- page pool
@@ -202,13 +208,35 @@ begin
   end;
 end;
 
+function waits(c: channel_t; k: context_t): boolean;
+begin
+  return exists i: 0..PAGES-2 do
+    i < completion[c].count & completion[c].entry[i].context = k
+  end;
+end;
+
+function older_frames(c: channel_t; k: context_t): 0..PAGES-1;
+var
+  older: 0..PAGES-1;
+begin
+  older := 0;
+  for d: channel_t do
+    for i := 0 to PAGES-2 do
+      if d != c & i < completion[d].count & completion[d].entry[i].context = k then
+        older := older + 1;
+      end;
+    end;
+  end;
+  return older;
+end;
+
 -- A context moves to another channel only when nothing of it waits there.
 function movable(k: context_t; c: channel_t): boolean;
 begin
   return forall d: channel_t do
     d = c |
     (!(intake[d].valid & intake[d].context = k) &
-     !(completion[d].valid & completion[d].context = k))
+     !waits(d, k))
   end;
 end;
 
@@ -222,20 +250,14 @@ end;
 
 procedure complete(c: channel_t; k: context_t; head: page_t; last: page_t; bytes: 1..MAX_FRAME);
 begin
-  if completion[c].valid then
-    release(head, last);
-  else
-    completion[c].valid := true;
-    completion[c].head := head;
-    completion[c].bytes := bytes;
-    completion[c].context := k;
-    completion[c].older := 0;
-    for d: channel_t do
-      if d != c & completion[d].valid & completion[d].context = k then
-        completion[c].older := completion[c].older + 1;
-      end;
-    end;
+  assert completion[c].count < PAGES-1 "completion queue full";
+  alias slot: completion[c].entry[completion[c].count] do
+    slot.head := head;
+    slot.bytes := bytes;
+    slot.context := k;
+    slot.older := older_frames(c, k);
   end;
+  completion[c].count := completion[c].count + 1;
 end;
 
 procedure apply_op(c: channel_t);
@@ -383,8 +405,10 @@ begin
     if intake[c].valid & intake[c].has_pages then
       length := claim_chain(owners, intake[c].first, intake[c].last);
     end;
-    if completion[c].valid then
-      claim_count(owners, completion[c].head, completion[c].bytes);
+    for i := 0 to PAGES-2 do
+      if i < completion[c].count then
+        claim_count(owners, completion[c].entry[i].head, completion[c].entry[i].bytes);
+      end;
     end;
   end;
 
@@ -449,7 +473,7 @@ ruleset first_position: position_t; second_position: position_t do
     for c: channel_t do
       clear_op(c);
       undefine completion[c];
-      completion[c].valid := false;
+      completion[c].count := 0;
     end;
 
     for k: context_t do
@@ -502,26 +526,33 @@ end;
 
 ruleset c: channel_t do
   rule "reader takes frame"
-    !reader.busy & completion[c].valid
+    !reader.busy & completion[c].count > 0
   ==>
   begin
-    assert completion[c].older = 0 "frame overtakes an older frame of its context";
+    alias oldest: completion[c].entry[0] do
+      assert oldest.older = 0 "frame overtakes an older frame of its context";
 
-    reader.busy := true;
-    reader.page := completion[c].head;
-    reader.index := 0;
-    reader.bytes := completion[c].bytes;
-    reader.context := completion[c].context;
-    reader.parity := tag[completion[c].head].parity;
+      reader.busy := true;
+      reader.page := oldest.head;
+      reader.index := 0;
+      reader.bytes := oldest.bytes;
+      reader.context := oldest.context;
+      reader.parity := tag[oldest.head].parity;
+    end;
 
     for d: channel_t do
-      if d != c & completion[d].valid & completion[d].context = reader.context then
-        completion[d].older := completion[d].older - 1;
+      for i := 0 to PAGES-2 do
+        if d != c & i < completion[d].count & completion[d].entry[i].context = reader.context then
+          completion[d].entry[i].older := completion[d].entry[i].older - 1;
+        end;
       end;
     end;
 
-    undefine completion[c];
-    completion[c].valid := false;
+    for i := 1 to PAGES-2 do
+      completion[c].entry[i-1] := completion[c].entry[i];
+    end;
+    undefine completion[c].entry[PAGES-2];
+    completion[c].count := completion[c].count - 1;
   end;
 end;
 
