@@ -2226,6 +2226,7 @@ module urm_tb;
   `include "urm_tb_reset_writes.svh"
   `include "urm_tb_release_starve.svh"
   `include "urm_tb_interleave.svh"
+  `include "urm_tb_fragment_pool.svh"
 
   // Power-up
 
@@ -2309,6 +2310,7 @@ module urm_tb;
         test_release_starve();
       end
       "interleave": test_interleave();
+      "fragment_pool": test_fragment_pool();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     // The sign-off allows twelve runs, so the stall run also carries cq_share.
