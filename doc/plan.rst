@@ -2690,6 +2690,49 @@ bits or more with one enable are clocked through ``urm_clock_gate``, a
 sky130_fd_sc_hd__sdlclkp_2 whose SCE pin is scan_en. Kit cells are
 instantiated only inside these wrappers.
 
+The testbench also holds four cases of fragmented traffic that the pool and
+the reader do not carry yet, so no sign-off run uses them. They run as
+test=fragment_pool with +case=a to d, and make open-cases builds the bench
+as sign-off does and runs each case on its own. A case fails when a frame
+is lost or the uplink carries less than the offered rate less 0.5%, the
+margin that the workload allows between 8,040 and 8,000 Mb/s. The uplink is
+ready throughout, the weights are equal, MAX_FRAME is 2,000 and every
+fragment is whole words. The figures below were measured at commit 824caaf.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 52 12 30
+
+   * - Case
+     - Traffic
+     - Offered
+     - Measured
+   * - a
+     - channel 1 alone, one context, 2,000-byte frames of 125 fragments of
+       16 bytes
+     - 1,000 Mb/s
+     - 6 of 6 frames dropped, 0 Mb/s
+   * - b
+     - every channel sends four contexts in turn, one 20-byte fragment of
+       each, in 240-byte frames a quarter frame apart, lane pointers equal,
+       for about 4,000 cycles
+     - 7,990 Mb/s
+     - 54 of 228 frames dropped, 5,617 Mb/s
+   * - c
+     - lane pointers equal, every channel sends contexts A, X, B and Y in
+       turn in fragments of 20, 28, 20 and 28 bytes, 8-fragment frames that
+       all end in the same round, for about 4,000 cycles
+     - 7,990 Mb/s
+     - 17 of 272 frames dropped, 7,428 Mb/s
+   * - d
+     - 672-byte frames of 16-byte fragments on channels 0 and 2, channel 2
+       half a frame behind, and 64-byte frames of four 16-byte fragments on
+       channels 1 and 3, for about 6,700 cycles
+     - 7,990 Mb/s
+     - 5 of 737 frames dropped, 7,861 Mb/s
+
+Every dropped frame was counted in its channel's DROPS.
+
 
 Floorplan
 =========
