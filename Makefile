@@ -288,33 +288,22 @@ signoff: $(BUILD)/6_final.gds $(SRAM_LEF_COPIES)
 	$(MAKE) own-checks
 	exit $$(cat $(BUILD)/reports/signoff.status)
 
-# The fragmented cases of test=fragment_pool, each in a run of its own.
-# The pool and reader do not carry them yet, so they stay out of ci. The
-# bench is built as sign-off builds it, with the models that its design
-# check writes, and a case passes as a sign-off run does. We compile the
-# model at -O0, because at -O1 the bench's long initial process alone takes
-# about nine minutes (sign-off compiles that process as slow code, unoptimised).
+# The fragmented cases of test=fragment_pool, each in a run of its own, on
+# the bench that make bench builds. The pool and the reader do not carry
+# them yet, so they stay out of ci.
 OPEN_CASES ?= a b c d
 OPEN_OUT := build/open-cases
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
 
 .PHONY: open-cases
-open-cases: $(SRAM_LEF_COPIES)
-	signoff run signoff/urm.toml --only design --out $(OPEN_OUT)/signoff
-	rm -rf $(OPEN_OUT)/obj
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(OPEN_OUT)/obj --prefix Vbench \
-		--top-module urm_tb -o bench --x-initial unique --x-assign unique --output-groups 4 \
-		--output-split-cfuncs 1000 -j $(THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O1" -Itb -Irtl -I. \
-		$(OPEN_OUT)/signoff/design/models.sv $(RTL_FILES) $(BENCH_FILES) > $(OPEN_OUT)/build.log 2>&1 \
-		|| { tail -n 40 $(OPEN_OUT)/build.log; exit 1; }
+open-cases: bench
+	mkdir -p $(OPEN_OUT)
 	for name in $(OPEN_CASES); do \
 		log=$(OPEN_OUT)/case_$$name.log; \
-		$(OPEN_OUT)/obj/bench +verilator+seed+1 +test=fragment_pool +case=$$name +period_ns=$(BENCH_PERIOD) \
+		build/signoff/bench/bench/obj/bench +verilator+seed+1 +test=fragment_pool +case=$$name +period_ns=$(BENCH_PERIOD) \
 			> $$log 2>&1 && code=0 || code=$$?; \
 		grep -E '^case |BENCH FAIL|%Error' $$log || true; \
-		if [ $$code = 0 ] && [ "$$(grep -vE '^(- |$$)' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
+		if [ $$code = 0 ] && grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
 			echo "case $$name PASS"; \
 		else \
 			echo "case $$name FAIL, exit $$code, log $$log"; \

@@ -2695,8 +2695,8 @@ instantiated only inside these wrappers.
 
 The testbench also holds four cases of fragmented traffic that the pool and
 the reader do not carry yet, so no sign-off run uses them. They run as
-test=fragment_pool with +case=a to d, and make open-cases builds the bench
-as sign-off does and runs each case on its own. A case fails when a frame
+test=fragment_pool with +case=a to d, and make open-cases runs each case on
+its own on the bench that make bench builds. A case fails when a frame
 is lost or the uplink carries less than the offered rate less 0.5%, the
 margin that the workload allows between 8,040 and 8,000 Mb/s. The uplink is
 ready throughout, the weights are equal, MAX_FRAME is 2,000 and every
