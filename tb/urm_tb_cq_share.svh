@@ -45,6 +45,9 @@
     int running_drops;
     int stalled_total;
     int delivered_before;
+    int delivered_start [CHANNELS];
+    int burst_drops;
+    int burst_delivered;
     logic [31:0] levels;
     string misses;
     misses = "";
@@ -96,6 +99,45 @@
     if (running_drops != 0) begin
       misses = {misses, $sformatf(" %0d of %0d frames dropped with the uplink running;", running_drops,
                                   sent_count[0] - sent_before[0] + 3 * 2)};
+    end
+
+    // Running uplink, every channel at 2 Gb/s. Channels 1 to 3 start a
+    // 2,000-byte frame together and then send 64-byte frames, and channel 0
+    // joins with 64-byte frames as the long ones finish. About 75 short
+    // frames finish while the uplink sends the long ones, and each must wait.
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      prime(channel, 1004 + channel);
+    end
+    barrier(64);
+    read_drops(drops_before);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      delivered_start[channel] = delivered_count[channel];
+    end
+    for (int channel = 1; channel < CHANNELS; channel++) begin
+      request_fixed(channel, 1008 + channel, 1, {16'd0, 16'd0, 16'd0, 16'd2000}, 1'b1);
+      for (int frame = 0; frame < 22; frame++) begin
+        request_fixed(channel, 1004 + channel, 1, {16'd0, 16'd0, 16'd0, 16'd64}, 1'b1);
+      end
+    end
+    core_cycles(620);
+    for (int frame = 0; frame < 22; frame++) begin
+      request_fixed(0, 1004, 1, {16'd0, 16'd0, 16'd0, 16'd64}, 1'b1);
+    end
+    watch_levels(peak, peak_total);
+    barrier(100);
+    read_drops(drops_after);
+    burst_drops = 0;
+    burst_delivered = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      burst_drops = burst_drops + drops_after[channel] - drops_before[channel];
+      burst_delivered = burst_delivered + delivered_count[channel] - delivered_start[channel];
+    end
+    $display("long frames then short ones: %0d of %0d frames delivered, %0d dropped, QUEUE_LEVEL total %0d (sampled)",
+             burst_delivered, 3 + 4 * 22, burst_drops, peak_total);
+    $display("FIGURE cq_share_burst_drops %0d", burst_drops);
+    if (burst_drops != 0 || burst_delivered != 3 + 4 * 22) begin
+      misses = {misses, $sformatf(" %0d of %0d frames delivered and %0d dropped behind three long frames;",
+                                  burst_delivered, 3 + 4 * 22, burst_drops)};
     end
 
     // Stalled uplink, one channel. Every entry of the queue can hold that
