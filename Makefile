@@ -8,12 +8,10 @@ BUILD ?= build/urm
 THREADS ?= 8
 ROUTE_THREADS ?= 14
 
-# Completion queue entries, as the RTL sets them unless given (make CQ_DEPTH=40).
-CQ_DEPTH ?=
 MACRO_HALO ?= 10
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
-export BUILD THREADS ROUTE_THREADS CQ_DEPTH RTL_FILES MACRO_HALO
+export BUILD THREADS ROUTE_THREADS RTL_FILES MACRO_HALO
 
 # A stage is redone when the content of an input changes, not its date.
 FLOW_INPUTS := $(RTL_FILES) $(wildcard flow/* constraints/*.sdc scripts/*/*) design.json

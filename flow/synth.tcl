@@ -13,9 +13,6 @@ foreach master $sram_masters {
 
 # elaboration
 set slang_args [list -D SYNTHESIS --top urm --ignore-assertions]
-if {$::env(CQ_DEPTH) ne ""} {
-  lappend slang_args -G CQ_DEPTH=$::env(CQ_DEPTH)
-}
 foreach master [concat $sram_masters [list sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4]] {
   lappend slang_args --blackboxed-module $master
 }

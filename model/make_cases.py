@@ -79,7 +79,7 @@ class Case:
         return frame_key(channel, context, sequence)
 
     def fragment(self, channel, context, size, last, key, offset=0, errored=False,
-                 bad_keep=None, queue_full=False, may_swap=False, steady=False, pause=(0, 0), expect=None):
+                 bad_keep=None, may_swap=False, steady=False, pause=(0, 0), expect=None):
         beats = (size + 3) // 4
         words = [data_word(key, offset + index) for index in range(beats)]
         keeps = [0xF] * beats
@@ -97,7 +97,7 @@ class Case:
         lanes = self.lanes.fragment(channel, context, beats, last)
         if lanes is not None:
             self.frame_lanes.append(lanes)
-        outcome = self.model.fragment(piece, queue_full=queue_full, may_swap=may_swap)
+        outcome = self.model.fragment(piece, may_swap=may_swap)
         if expect is not None and outcome != expect:
             raise AssertionError(f"{self.name}: context {context} gave {outcome}, wanted {expect}")
         return outcome

@@ -11,7 +11,6 @@ MAX_FRAME_RESET = 2000
 MAX_FRAME_CAP = 4096
 BYTES_SATURATE = (1 << 14) - 1
 STREAMING_MARGIN = 32
-QUEUE_ENTRIES = 32
 BEAT_BYTES = 16
 
 IDLE = 0
@@ -312,16 +311,16 @@ class UrmModel:
 
     # fragment processing
 
-    def fragment(self, fragment, queue_full=False, may_swap=False):
+    def fragment(self, fragment, may_swap=False):
         """Applies one fragment; returns a short outcome label."""
-        outcome = self._fragment(fragment, queue_full, may_swap)
+        outcome = self._fragment(fragment, may_swap)
         if self.streaming:
             self.settle()
             if self.free < STREAMING_MARGIN:
                 raise TimingDependent("streaming traffic came near an empty pool")
         return outcome
 
-    def _fragment(self, fragment, queue_full, may_swap):
+    def _fragment(self, fragment, may_swap):
         channel = fragment.channel
         pages = 0
         truncated = False
@@ -382,10 +381,6 @@ class UrmModel:
             frame.alternate = bytearray().join(segments)
         self._clear(entry)
         entry.state = IDLE
-        if queue_full:
-            self._release(frame.pages)
-            self.drops[channel] += 1
-            return "queue full"
         self.queues[channel].append(frame)
         self.queued_pages += frame.pages
         return "complete"
@@ -450,14 +445,11 @@ class UrmModel:
 class CompletionQueue:
     """Finished frames per channel, in the order they were pushed.
 
-    Shared, every entry can hold any channel's frame and the queue is full
-    only when all entries are in use. Otherwise each channel has a FIFO of a
-    quarter of the entries, as the queue had before it was shared.
+    A frame waits at its head page, so the queue holds every frame that the
+    pool can hold and is never full. Frames are given by their byte counts.
     """
 
-    def __init__(self, entries=QUEUE_ENTRIES, shared=True):
-        self.entries = entries
-        self.shared = shared
+    def __init__(self):
         self.frames = [[] for _ in range(CHANNELS)]
 
     def levels(self):
@@ -466,19 +458,19 @@ class CompletionQueue:
     def used(self):
         return sum(self.levels())
 
-    def full(self, channel):
-        if self.shared:
-            return self.used() >= self.entries
-        return len(self.frames[channel]) >= self.entries // CHANNELS
+    def pages(self):
+        return sum(pages_of(size) for frames in self.frames for size in frames)
 
     def push(self, channel, frame):
-        if self.full(channel):
-            return False
         self.frames[channel].append(frame)
-        return True
 
     def pop(self, channel):
         return self.frames[channel].pop(0)
+
+
+def pages_of(size):
+    """Pages of a frame sent as one fragment."""
+    return (size + 4 * WORDS_PER_PAGE - 1) // (4 * WORDS_PER_PAGE)
 
 
 class WrrTurn:
@@ -508,35 +500,41 @@ def uplink_run(finishes, queue, weights=(1, 1, 1, 1)):
     """Frames pushed into the queue and sent one beat a cycle.
 
     finishes lists (cycle, channel, bytes) for every frame as its LF fragment
-    reaches B2. The MAC takes every beat, and the next frame's first beat
-    follows the last beat of the one before. A full queue is judged at the
-    start of the cycle, so a pop in the same cycle makes no room. The reader's
-    read-ahead into the next frame is left out. Returns the frames dropped
-    per channel and the most entries in use.
+    reaches B3. The MAC takes every beat, and the next frame's first beat
+    follows the last beat of the one before. A page of the frame being sent
+    is free once its last beat has left. The reader's read-ahead into the
+    next frame is left out. Returns the most frames waiting at once and the
+    most pages that the waiting frames and the frame being sent hold.
     """
     pending = sorted(finishes)
     turn = WrrTurn(weights)
-    dropped = [0] * CHANNELS
-    most = 0
+    most_frames = 0
+    most_pages = 0
     beats_left = 0
+    beats_sent = 0
+    sending_pages = 0
     cycle = 0
     index = 0
     while index < len(pending) or queue.used() or beats_left:
-        full_at_start = [queue.full(channel) for channel in range(CHANNELS)]
         if beats_left == 0:
             channel = turn.pick(queue.levels())
             if channel is not None:
-                beats_left = (queue.pop(channel) + BEAT_BYTES - 1) // BEAT_BYTES
+                size = queue.pop(channel)
+                beats_left = (size + BEAT_BYTES - 1) // BEAT_BYTES
+                beats_sent = 0
+                sending_pages = pages_of(size)
         while index < len(pending) and pending[index][0] <= cycle:
             _, channel, size = pending[index]
             index += 1
-            if full_at_start[channel] or not queue.push(channel, size):
-                dropped[channel] += 1
-        most = max(most, queue.used())
+            queue.push(channel, size)
+        sending = sending_pages - beats_sent // 4 if beats_left else 0
+        most_frames = max(most_frames, queue.used())
+        most_pages = max(most_pages, queue.pages() + sending)
         if beats_left:
             beats_left -= 1
+            beats_sent += 1
         cycle += 1
-    return dropped, most
+    return most_frames, most_pages
 
 
 # Page memory lanes and the reader's rate

@@ -3,9 +3,7 @@
 // frames, and the uplink reader sends finished frames to the MAC on clk_up.
 module urm
   import urm_pkg::*;
-#(
-  parameter int CQ_DEPTH = 32
-) (
+(
   // clocks and resets
   input  logic clk_core,
   input  logic clk_cfg,
@@ -241,7 +239,6 @@ module urm
   logic [BANKS-1:0][31:0] context_read_data;
   logic [CHANNELS-1:0] completion_valid;
   completion_t [CHANNELS-1:0] completion;
-  logic [CHANNELS-1:0] completion_full;
   logic [BANKS-1:0] bank_release_valid;
   release_t [BANKS-1:0] bank_release;
   logic [BANKS-1:0] bank_link_valid;
@@ -272,7 +269,6 @@ module urm
     .ram_read_data(context_read_data),
     .completion_valid(completion_valid),
     .completion(completion),
-    .completion_full(completion_full),
     .release_valid(bank_release_valid),
     .release_chain(bank_release),
     .link_valid(bank_link_valid),
@@ -332,15 +328,12 @@ module urm
   logic frame_pop;
   logic [CHANNELS-1:0][6:0] queue_level;
 
-  urm_completion_queue #(
-    .DEPTH(CQ_DEPTH)
-  ) u_completion_queue (
+  urm_completion_queue u_completion_queue (
     .scan_en(scan_en),
     .clk(core_clk),
     .rst_n(core_rst_n),
     .push_valid(completion_valid),
     .push(completion),
-    .full(completion_full),
     .weight(wrr_weight),
     .head_valid(frame_valid),
     .head(frame),

@@ -28,7 +28,6 @@ module urm_context_bank
   output logic ram_read_enable,
   output logic [BANK_ADDR_W-1:0] ram_read_address,
   input  logic [31:0] ram_read_data,
-  input  logic [CHANNELS-1:0] completion_full,
   output logic [1:0] event_channel,
   output logic completion_valid,
   output completion_t completion,
@@ -445,21 +444,16 @@ module urm_context_bank
   assign ram_write_address = b3_address;
   assign ram_write_data = b3_result;
 
-  // B3: completion, or release and drop when the completion queue is full
-  logic b3_complete;
-  logic queue_full;
-
-  assign b3_complete = b3_valid && result_complete;
-  assign queue_full = completion_full[b3_channel];
+  // B3: completion, or release and drop
   assign event_channel = b3_channel;
-  assign completion_valid = b3_complete && !queue_full;
+  assign completion_valid = b3_valid && result_complete;
   assign completion.head = b3_result.head;
   assign completion.bytes = b3_result.bytes;
   assign completion.context_index = {b3_address, bank_index};
-  assign release_valid = (b3_valid && result_release) || (b3_complete && queue_full);
+  assign release_valid = b3_valid && result_release;
   assign release_chain.head = b3_result.head;
   assign release_chain.tail = b3_result.tail;
-  assign drop = (b3_valid && result_drop) || (b3_complete && queue_full);
+  assign drop = b3_valid && result_drop;
   assign aged_drop = b3_valid && aged;
 
   // B3: link the old tail to the fragment

@@ -1670,13 +1670,14 @@ module urm_tb;
     end
     barrier(64);
 
-    // Completion queues fill behind a stalled uplink while errored bursts
-    // on every channel release chains.
+    // Finished frames wait behind a stalled uplink while errored bursts on
+    // every channel release chains. The pool has room for every good frame,
+    // so none of them may be dropped.
     uplink_mode = UPLINK_STALLED;
     set_pace(PACE_FULL, 0, 100, 0);
     for (int frame = 0; frame < 24; frame++) begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        request_random(channel, 400 + channel, 32, 64, 1, 1'b0, 1'b0);
+        request_random(channel, 400 + channel, 32, 64, 1, 1'b0, 1'b1);
         request_random(channel, 500 + channel, 16, 200, 4, 1'b1, 1'b0);
         request_random(channel, 600 + channel, 16, 64, 1, 1'b1, 1'b0);
       end
@@ -1686,9 +1687,9 @@ module urm_tb;
     read_register(REG_STATUS, status);
     $display("stalled: QUEUE_LEVEL %08h, free pages %0d", levels, status[7:0]);
     depth = int'(levels[6:0]) + int'(levels[14:8]) + int'(levels[22:16]) + int'(levels[30:24]);
-    if (depth != QUEUE_ENTRIES || levels[7:0] == '0 || levels[15:8] == '0 || levels[23:16] == '0
-        || levels[31:24] == '0) begin
-      fail($sformatf("QUEUE_LEVEL %08h with the uplink stalled: the queue should be full with every channel in it",
+    if (depth > 4 * 24 || depth + READER_HOLD < 4 * 24 || levels[7:0] == '0 || levels[15:8] == '0
+        || levels[23:16] == '0 || levels[31:24] == '0) begin
+      fail($sformatf("QUEUE_LEVEL %08h with the uplink stalled: every good frame should wait, on every channel",
                      levels));
     end
 

@@ -1,8 +1,5 @@
 // Completion queue shared by the channels
 
-  // CQ_DEPTH as urm sets it
-  localparam int QUEUE_ENTRIES = 32;
-
   task automatic read_drops(output int drops [CHANNELS]);
     logic [31:0] value;
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -46,6 +43,8 @@
     int stalled_total;
     int delivered_before;
     int delivered_start [CHANNELS];
+    int waited;
+    logic [31:0] status;
     int burst_drops;
     int burst_delivered;
     logic [31:0] levels;
@@ -140,52 +139,66 @@
                                   burst_delivered, 3 + 4 * 22, burst_drops)};
     end
 
-    // Stalled uplink, one channel. Every entry of the queue can hold that
-    // channel's frames, and only the frames beyond them are dropped.
+    // Stalled uplink, one channel. Its frames wait until the pool runs
+    // out, and the intake then truncates the rest.
     uplink_mode = UPLINK_STALLED;
     set_pace(PACE_FULL, 0, 100, 2);
+    read_drops(drops_before);
     delivered_before = delivered_count[0];
-    for (int frame = 0; frame < QUEUE_ENTRIES + 16; frame++) begin
+    for (int frame = 0; frame < 140; frame++) begin
       request_fixed(0, 1012, 1, {16'd0, 16'd0, 16'd0, 16'd64}, 1'b0);
     end
     barrier(200);
     read_register(REG_QUEUE_LEVEL, levels);
-    $display("stalled, channel 0 alone: QUEUE_LEVEL %08h", levels);
-    $display("FIGURE cq_share_one_channel_level %0d", levels[6:0]);
-    if (levels != 32'(QUEUE_ENTRIES)) begin
-      misses = {misses, $sformatf(" QUEUE_LEVEL %08h with channel 0 alone behind a stalled uplink, expected %08h;",
-                                  levels, 32'(QUEUE_ENTRIES))};
-    end
+    read_register(REG_STATUS, status);
     uplink_mode = UPLINK_READY;
     barrier(100);
-    if (delivered_count[0] - delivered_before < QUEUE_ENTRIES) begin
-      misses = {misses, $sformatf(" %0d of %0d frames of channel 0 delivered after the stall, expected %0d or more;",
-                                  delivered_count[0] - delivered_before, QUEUE_ENTRIES + 16, QUEUE_ENTRIES)};
+    read_drops(drops_after);
+    waited = delivered_count[0] - delivered_before;
+    $display("stalled, channel 0 alone: QUEUE_LEVEL %08h, free pages %0d, %0d of 140 frames delivered after the stall, %0d dropped",
+             levels, status[7:0], waited, drops_after[0] - drops_before[0]);
+    $display("FIGURE cq_share_one_channel_level %0d", levels[6:0]);
+    if (status[7:0] != 8'd0 || drops_after[0] == drops_before[0] || waited + drops_after[0] - drops_before[0] != 140
+        || levels[31:7] != '0 || int'(levels[6:0]) > waited || int'(levels[6:0]) + READER_HOLD < waited) begin
+      misses = {misses, $sformatf(" QUEUE_LEVEL %08h, free pages %0d, %0d frames delivered and %0d dropped with channel 0 alone behind a stalled uplink;",
+                                  levels, status[7:0], waited, drops_after[0] - drops_before[0])};
     end
 
-    // Stalled uplink, uneven load. The channels share the entries, so the
-    // levels add up to the queue's size whatever their split.
+    // Stalled uplink, uneven load. Every frame fits in the pool, so every
+    // frame waits whatever the split between the channels.
     uplink_mode = UPLINK_STALLED;
+    read_drops(drops_before);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      delivered_start[channel] = delivered_count[channel];
+    end
     for (int frame = 0; frame < 24; frame++) begin
-      request_fixed(0, 1008, 1, {16'd0, 16'd0, 16'd0, 16'd64}, 1'b0);
+      request_fixed(0, 1008, 1, {16'd0, 16'd0, 16'd0, 16'd64}, 1'b1);
       if (frame % 2 == 0) begin
-        request_fixed(1, 1009, 1, {16'd0, 16'd0, 16'd0, 16'd48}, 1'b0);
+        request_fixed(1, 1009, 1, {16'd0, 16'd0, 16'd0, 16'd48}, 1'b1);
       end
       if (frame % 4 == 0) begin
-        request_fixed(3, 1011, 1, {16'd0, 16'd0, 16'd0, 16'd100}, 1'b0);
+        request_fixed(3, 1011, 1, {16'd0, 16'd0, 16'd0, 16'd100}, 1'b1);
       end
     end
     barrier(200);
     read_register(REG_QUEUE_LEVEL, levels);
     stalled_total = int'(levels[6:0]) + int'(levels[14:8]) + int'(levels[22:16]) + int'(levels[30:24]);
-    $display("stalled, uneven load: QUEUE_LEVEL %08h, %0d entries in use", levels, stalled_total);
-    $display("FIGURE cq_share_stalled_total %0d", stalled_total);
-    if (stalled_total != QUEUE_ENTRIES || levels[23:16] != 8'd0) begin
-      misses = {misses, $sformatf(" QUEUE_LEVEL %08h with an uneven load behind a stalled uplink, expected %0d entries in use;",
-                                  levels, QUEUE_ENTRIES)};
-    end
     uplink_mode = UPLINK_READY;
     barrier(100);
+    read_drops(drops_after);
+    waited = 0;
+    burst_drops = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      waited = waited + delivered_count[channel] - delivered_start[channel];
+      burst_drops = burst_drops + drops_after[channel] - drops_before[channel];
+    end
+    $display("stalled, uneven load: QUEUE_LEVEL %08h, %0d frames waiting, %0d of 42 delivered after the stall, %0d dropped",
+             levels, stalled_total, waited, burst_drops);
+    $display("FIGURE cq_share_stalled_total %0d", stalled_total);
+    if (waited != 42 || burst_drops != 0 || levels[23:16] != 8'd0 || stalled_total + READER_HOLD < 42) begin
+      misses = {misses, $sformatf(" QUEUE_LEVEL %08h, %0d of 42 frames delivered and %0d dropped with an uneven load behind a stalled uplink;",
+                                  levels, waited, burst_drops)};
+    end
 
     // Every channel finishes a frame in the same cycle, on four banks. The LF
     // slot orders the four pushes.

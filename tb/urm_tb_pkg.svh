@@ -7,6 +7,11 @@ package urm_tb_pkg;
   localparam int USABLE_PAGES = 127;
   localparam int IDLE_FREE_PAGES = USABLE_PAGES - CHANNELS;
 
+  // Frames that the reader can hold behind a stalled uplink beyond
+  // QUEUE_LEVEL: its frame queue of eight, and frames of two beats or more
+  // wholly in the FIFO, its output slice and the beat register (11 beats).
+  localparam int READER_HOLD = 13;
+
   // Clock edge at which a port first takes a transfer after its reset pin
   // rises, edge 1 being the first edge after the release. Test mode bypasses
   // the two synchroniser flops.

@@ -117,11 +117,13 @@ class StateTableTest(unittest.TestCase):
         model.settle()
         self.assertEqual(model.free_pages(), 123)
 
-    def test_queue_full(self):
+    def test_queue_holds_what_the_pool_holds(self):
         model = ready_model()
-        self.assertEqual(model.fragment(fragment(0, 5, 64, True), queue_full=True), "queue full")
+        for _ in range(100):
+            self.assertEqual(model.fragment(fragment(0, 5, 64, True)), "complete")
+        self.assertEqual((len(model.queues[0]), model.free_pages()), (100, 23))
         model.settle()
-        self.assertEqual((model.frames[0], model.drops[0], model.free_pages()), (0, 2, 123))
+        self.assertEqual((model.frames[0], model.drops[0], model.free_pages()), (100, 1, 123))
 
     def test_swapped_pair(self):
         model = ready_model(contexts=(5,))
@@ -192,31 +194,27 @@ class CompletionQueueTest(unittest.TestCase):
         return finishes
 
     def test_short_frames_behind_long_ones(self):
-        self.assertEqual(uplink_run(self.short_behind_long(), CompletionQueue(shared=False)),
-                         ([10, 0, 0, 0], 9))
-        self.assertEqual(uplink_run(self.short_behind_long(), CompletionQueue()), ([0, 0, 0, 0], 18))
+        self.assertEqual(uplink_run(self.short_behind_long(), CompletionQueue()), (18, 97))
 
-    def test_running_uplink_can_still_overflow(self):
+    def test_every_channel_behind_long_frames(self):
         # 64-byte frames at 8 Gb/s on every channel after three 2,000-byte frames
         finishes = [(0, 1, 2000), (1, 2, 2000), (2, 3, 2000)]
         finishes += [(5 + 5 * channel + 20 * index, channel, 64) for channel in range(4) for index in range(100)]
-        dropped, most = uplink_run(finishes, CompletionQueue())
-        self.assertEqual((sum(dropped), most), (43, 32))
-        self.assertEqual(uplink_run(finishes, CompletionQueue(entries=123)), ([0, 0, 0, 0], 75))
+        self.assertEqual(uplink_run(finishes, CompletionQueue()), (75, 96))
 
-    def test_one_channel_fills_every_entry(self):
+    def test_long_frames_at_two_gigabits_a_channel(self):
+        # the cq_share run: each channel at 2 Gb/s, channels 1 to 3 start a
+        # 2,000-byte frame together, channel 0 joins as they finish
+        finishes = [(622, channel, 2000) for channel in (1, 2, 3)]
+        finishes += [(622 + 20 * (index + 1) + channel, channel, 64) for channel in (1, 2, 3) for index in range(22)]
+        finishes += [(620 + 20 * (index + 1), 0, 64) for index in range(22)]
+        self.assertEqual(uplink_run(finishes, CompletionQueue()), (74, 96))
+
+    def test_one_channel_takes_any_number(self):
         queue = CompletionQueue()
-        accepted = [queue.push(2, 64) for _ in range(40)]
-        self.assertEqual((accepted.count(True), queue.levels()), (32, [0, 0, 32, 0]))
-        self.assertFalse(queue.push(0, 64))
-        split = CompletionQueue(shared=False)
-        self.assertEqual([split.push(2, 64) for _ in range(9)].count(True), 8)
-        self.assertTrue(split.push(0, 64))
-
-    def test_full_is_judged_before_the_pop(self):
-        finishes = [(0, 0, 16)] * 32
-        self.assertEqual(uplink_run(finishes + [(1, 1, 16)], CompletionQueue()), ([0, 1, 0, 0], 32))
-        self.assertEqual(uplink_run(finishes + [(2, 1, 16)], CompletionQueue()), ([0, 0, 0, 0], 32))
+        for _ in range(123):
+            queue.push(2, 64)
+        self.assertEqual((queue.levels(), queue.pages()), ([0, 0, 123, 0], 123))
 
 
 class RegisterTest(unittest.TestCase):

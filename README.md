@@ -161,7 +161,7 @@ matches nothing, an illegal macro or an unconnected supply pin),
 | `make model` | the two Murphi models (not in CI) |
 
 Settings: `THREADS` (8), `ROUTE_THREADS` (14, detailed routing only),
-`CQ_DEPTH` (32), `BUILD` (build/urm), `ROUTED` (6_1_eco), `ECO_TIMEOUT` (2h). Results repeat
+`BUILD` (build/urm), `ROUTED` (6_1_eco), `ECO_TIMEOUT` (2h). Results repeat
 exactly at these thread counts. A stage is redone when the content of one of
 its inputs changes, not its date (scripts/restamp.py keeps the record in the
 build folder).
