@@ -279,7 +279,7 @@ written. Rows A to C come from a second reading of the fixed plan.
      - The CQ_DEPTH entries are shared, with a linked list per channel, and
        a frame is dropped only when every entry is in use. The crossbar
        grants one LF operation a cycle so that the queue takes one push a
-       cycle.
+       cycle. Row CQ-1 replaced the shared entries by one per page.
      - test=cq_share (no drops, 32 entries for one channel or an uneven load
        behind a stalled uplink), test=stall
    * - CQ-1
@@ -288,13 +288,17 @@ written. Rows A to C come from a second reading of the fixed plan.
        wait at once, so 43 are dropped at CQ_DEPTH 32, about 27 at 48 and 11
        at 64. The depth still decides drops on a running uplink.
      - serious
-     - Open. It conflicts with the requirement that queue depth sets only
-       how many frames wait on a stalled uplink. A store bounded by the pool
-       (frames chained through their last page's link, byte count and
-       context per head page, 3,072 flops) would cure it at three to four
-       times the old queue's flops. The specification states the case and
-       its figures.
-     - reference model (test_running_uplink_can_still_overflow); no bench run
+     - The queue keeps each waiting frame at its head page (byte count,
+       context and a 7-bit link per page, 128 entries), so it holds every
+       frame that the pool can hold and is never full. The banks' queue-full
+       drop and CQ_DEPTH are removed. The push is registered beside the
+       entries, and the head and link reads take the push register while
+       its write is pending, so no cycle is added. The queue alone goes from
+       1,273 flops and 50,680 um2 to 4,109 flops and 140,869 um2.
+     - test=cq_share (three 2,000-byte frames at 2 Gb/s a channel, then
+       22 frames of 64 bytes on every channel: 91 delivered, none dropped,
+       against 37 dropped before), test=stall, reference model
+       (test_long_frames_at_two_gigabits_a_channel)
    * - CQ-2
      - Four channels take the last word of one-fragment frames on four banks
        in one cycle. The LF slot serialises their grants, so the last push
@@ -350,7 +354,9 @@ written. Rows A to C come from a second reading of the fixed plan.
        use a registered index, and a registered copy of the current head
        index drives the head read (five levels, as before). Static timing
        of the synthesised netlist (ideal clocks, no wires) puts the queue's
-       worst path at 7.28 ns against about 12.2 ns required.
+       worst path at 7.28 ns against about 12.2 ns required. The queue by
+       head page of row CQ-1 has no spare, and its push register keeps the
+       page decode off the push path.
      - make synth with static timing of its netlist; placed timing of the
        next full pass
    * - CQ-7
@@ -366,16 +372,17 @@ written. Rows A to C come from a second reading of the fixed plan.
      - With 4-page frames on a stalled uplink, 32 frames need 128 pages, so
        the pool truncates first and QUEUE_LEVEL stops near 30.
      - minor
-     - The specification states that the queue fills for frames of up to
-       three pages. The test uses frames of one and two pages.
+     - Superseded by row CQ-1. The queue is never full, and frames wait
+       until the pool runs out.
      - test=cq_share
    * - CQ-9
      - CQ_DEPTH 32 was chosen before the shared queue was synthesised. At 48
        the burst of CQ-1 drops 27 frames instead of 43.
      - minor
-     - None. The trial synthesis gave 68,739 cells at 32 and 69,616 at 48,
-       the requirements accept 32 to 64 after it, and no depth in that range
-       cures CQ-1.
+     - None at the time. The trial synthesis gave 68,739 cells at 32 and
+       69,616 at 48, the requirements accept 32 to 64 after it, and no depth
+       in that range cures CQ-1. Superseded by row CQ-1, which removes the
+       depth.
      - make synth
    * - CQ-10
      - The protocol models do not state the LF slot, the queue's links or its
@@ -1617,7 +1624,7 @@ redesigned floorplan and clock structure, and the figures in their
 fixes from the placement
 estimate of the frozen RTL. Row R2 was fixed by a later change to the
 intake's write slots, and rows R2.1 to R2.5 are the findings of the review
-of that change. CQ-1, FP-1 and FP-7 are still open.
+of that change. FP-1 and FP-7 are still open.
 
 Rows CT-1 to CT-9 come from the review of the reworked clock structure
 (the tree cut by load, with SRAM and scan branches of their own and the

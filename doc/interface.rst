@@ -294,10 +294,10 @@ frames are delivered as they are.
 
 A frame is dropped, and counted in its channel's DROPS, when any of its
 fragments is errored, when it grows past MAX_FRAME bytes (a frame of exactly
-MAX_FRAME bytes passes), when the pool runs out of pages while it is being
-written (truncated), or when the completion queue is full as it completes.
-The queue is full only when all CQ_DEPTH entries (32) hold finished frames,
-whatever their channels. The rest of a dropped frame's fragments are accepted and
+MAX_FRAME bytes passes), or when the pool runs out of pages while it is
+being written (truncated). A frame that completes always waits in the
+completion queue, which holds every frame that the pool can hold. The rest
+of a dropped frame's fragments are accepted and
 discarded up to its LF fragment. Every page is returned.
 
 After a core reset every context is STALE. Its first fragments are accepted
@@ -376,7 +376,7 @@ Registers
      - QUEUE_LEVEL
      - RO
      - live
-     - byte n: [6:0] completion-queue entries held by channel n
+     - byte n: [6:0] frames of channel n waiting in the completion queue
    * - 0x01C
      - AGED_DROPS
      - RO
@@ -406,16 +406,18 @@ frees is registered once before it joins the free list, so the field can
 read low while pages return, and it is exact once none has come back for
 128 cycles. With the block idle after reset or
 traffic, no frame open and the uplink running, STATUS reads 0x0000037B (123
-free pages, because each intake holds a spare). The four levels of
-QUEUE_LEVEL add up to at most CQ_DEPTH (32, its setting), and one channel
-alone can hold all of them. With the uplink stalled they reach CQ_DEPTH in
-any split, for frames of up to three pages (192 bytes).
+free pages, because each intake holds a spare). Every waiting frame holds a
+page, so the four levels of QUEUE_LEVEL add up to at most 127, the usable
+pages, and one channel alone can hold all the frames that wait. Frames that
+the reader has already taken are not counted. With the uplink stalled,
+frames wait until the pool runs out, and the intakes then truncate the
+frames that follow.
 
 DROPS_n counts each frame once, from whichever of these events hit it:
-an errored, truncated or over-length fragment, a full completion queue, the
-first frame of a context after a core reset, a frame cut in the reader by an
-uplink reset, and a frame whose last beat was unread in the uplink FIFO when
-the uplink side stopped. A frame of the last kind was already counted in
+an errored, truncated or over-length fragment, the first frame of a context
+after a core reset, a frame cut in the reader by an uplink reset, and a
+frame whose last beat was unread in the uplink FIFO when the uplink side
+stopped. A frame of the last kind was already counted in
 FRAMES_n and BYTES_n when its last beat entered the FIFO, and it stays
 counted there. Frames released by ageing are counted only in AGED_DROPS,
 because the context holds no channel.
@@ -495,10 +497,6 @@ Where requests meet
        grant, by round-robin among those channels and ahead of its bank's
        other requests. The others wait, at most three such cycles each.
        Nothing is lost, and each channel's operations stay in order.
-   * - a completion into a full queue
-     - The frame is dropped and counted in its channel's DROPS_n, and its
-       pages are released. The queue is full only when every entry holds a
-       frame, and a pop in the same cycle does not make room.
    * - a push and a pop of one channel's only frame in one cycle
      - Both happen. The popped frame leaves, and the pushed frame becomes the
        channel's only frame.
@@ -714,12 +712,23 @@ Figures the testbench checks
      - test=peak
    * - frames dropped with the uplink running, 8 Gb/s in, equal weights,
        one channel's 64-byte frames behind three 2,000-byte frames
-     - 0 (8 a round with per-channel FIFOs)
+     - 0
      - test=cq_share, which the bench runs after test=stall
-   * - QUEUE_LEVEL behind a stalled uplink, one channel alone and an uneven
-       load of three channels
-     - 32 entries in use in both, with frames of up to three pages
-     - test=cq_share, which the bench runs after test=stall
+   * - frames dropped with the uplink running, every channel at 2 Gb/s,
+       channels 1 to 3 starting a 2,000-byte frame together, then 22
+       frames of 64 bytes on every channel, channel 0's from about cycle
+       620
+     - 0, and all 91 frames delivered
+     - test=cq_share
+   * - frames behind a stalled uplink, 140 frames of 64 bytes on one
+       channel, and 42 frames of one and two pages on three channels
+     - The one channel's frames wait until STATUS reads 0 free pages, and
+       the rest are truncated and counted. The 42 frames are all
+       delivered. In both, QUEUE_LEVEL is at most the frames delivered
+       after the stall and at most 13 below them, since the reader holds up
+       to eight frames it has taken and the frames of two beats or more
+       wholly inside the FIFO
+     - test=cq_share
    * - last beat accepted to completion in the queue, no contention
      - at most 9 clk_core cycles
      - test=latency, and an assertion in ``urm`` during every run

@@ -25,7 +25,7 @@ writer as one write slot. The writer puts the slot into the page memory, one
 intake sends one end-of-fragment operation to the context engine. The engine
 reads the context, links the fragment's pages onto the frame, and, on the last
 fragment of a frame, appends a completion to channel 2's list in the
-completion queue, whose entries every channel shares. The uplink reader picks
+completion queue, which keeps it at the frame's head page. The uplink reader picks
 frames from the four lists by weighted round-robin,
 reads their pages back four words a cycle, builds 128-bit beats and frees
 each page after its last word. The beats cross to clk_up in an asynchronous
@@ -66,8 +66,8 @@ FIFO.
      - 164,145
    * - ``urm_completion_queue``
      - core
-     - CQ_DEPTH entries shared by the channels, one linked list per
-       channel, weighted round-robin
+     - an entry at each frame's head page, one linked list per channel,
+       weighted round-robin
      - 4,145
      - 47,305
    * - ``urm_uplink_reader``
@@ -122,12 +122,12 @@ out about 4% smaller. The page pool, the reader's read-ahead and the intakes
 make up three quarters of it. The run records give each count with its
 commit.
 
-CQ_DEPTH is a parameter of ``urm``, the total number of completion-queue
-entries, a multiple of 4 from 32 to 64. It was planned at 48 and is set to 32,
-because the first synthesis came out far above the planned 36,000 instances
-(68,739 cells at 32 and 69,616 at 48) and 32 comes nearest. Any channel can
-use every entry. How far 32 entries cover a running uplink is derived under
-Completion queue capacity.
+The requirements plan the completion queue at 48 entries and accept 32 to
+64. No depth in that range keeps a running uplink from dropping frames
+(design review row CQ-1), so the queue keeps one entry per page instead and
+holds every frame that the pool can hold (see Completion queue capacity).
+Its row above is from the 32-entry queue. Synthesised alone, the queue by
+head page has 16,318 cells and 140,869 um2, about 90,000 um2 more.
 
 Memories
 --------
@@ -575,8 +575,8 @@ the fragment's last page.
 
 A fragment without pages (has_pages = 0, cut before its first word) releases
 nothing of its own, but a bad one still releases the frame it ends. Every
-operation sets age to 0. When a completion finds the completion queue full
-in B2, the bank releases the frame instead and counts a drop. A drop is counted
+operation sets age to 0. The completion queue takes every completion, so a
+frame that completes is never released by the bank. A drop is counted
 once per frame, against the channel of the fragment that caused it.
 
 After rst_core_n the sweep writes every context to STALE, all four banks in
@@ -950,34 +950,45 @@ Now the chain is spliced in one cycle beside the reader's page.
 Completion queue and weighted round-robin
 -----------------------------------------
 
-The completion queue has CQ_DEPTH entries, each holding one completion
-``{head page, byte count, context}`` of 31 bits, and every channel can use any
-of them. Each channel keeps its frames as a linked list through the entries,
-with a head index, a tail index and a frame count. Every entry also has a link
-to the next entry of its list and a vacant bit.
+A finished frame owns its head page until the reader takes it, and no other
+waiting frame has that page. The completion queue therefore keeps each
+waiting frame at its head page: for each of the 128 pages a byte count
+(14 bits), a context (10 bits) and a 7-bit link to the head page of the next
+frame of the same channel. Each channel keeps its frames as a list through
+these links, with a head page, a tail page and a frame count. A completion
+``{head page, byte count, context}`` needs no index of its own, because the
+head page is the index. The queue holds every frame that the pool can hold,
+so it has no vacant entries to search, no spare and no full condition.
 
-One entry is always set aside as the spare, taken from the vacant ones a cycle
-before it is needed. A push writes the completion into the spare. The spare
+A push writes the byte count and context at the frame's head page. The page
 becomes the head of an empty list or is written into the link of the list's
-tail, and it becomes the tail in both cases. In the same cycle the lowest
-vacant entry becomes the next spare. A pop takes the current channel's head,
-marks it vacant and moves the head to the head's link. When no entry is vacant
-and a pop and a push meet, the popped entry becomes the spare directly. The
-queue is full when it has no spare, which happens only when every entry holds
-a frame. Because the crossbar grants at most one LF operation a cycle, at most
-one push arrives in a cycle, and the reader pops at most one.
+tail, and it becomes the tail in both cases. A pop takes the current
+channel's head and moves the head to the head's link. Because the crossbar
+grants at most one LF operation a cycle, at most one push arrives in a
+cycle, and the reader pops at most one.
 
 When a channel's only frame is popped in the cycle in which the same channel
-pushes, the spare becomes the head at once, because the link that would lead
-to it is only being written in that cycle.
+pushes, the pushed page becomes the head at once, because the link that
+would lead to it is only being written in that cycle.
 
-For example, with the queue empty and entry 0 the spare, channel 0 finishes
-frames A and B, then channel 2 finishes C, then channel 0 finishes D. They
-take entries 0, 1, 2 and 3, and entry 4 is the spare. Channel 0's list is 0,
-1, 3 (links 0 to 1 and 1 to 3), channel 2's list is entry 2, and QUEUE_LEVEL
-reads 3 for channel 0 and 1 for channel 2. If the reader then takes A and C,
-entries 0 and 2 become vacant, and after the next push entry 0 is the spare
-again.
+The push comes from a bank's B3, across the die from the queue, so the queue
+registers it first (the push register, beside the entries) and writes the
+entry and the link from there in the next cycle. The page decode into the
+128 entries thus starts at registers. The list registers and the turn take
+the push in its own cycle, so the frame counts as queued at the same edge as
+before and can be popped in the next cycle. In that cycle its entry, or the
+link that leads to it, is still in the push register, so the head read and
+the link read take the register whenever its page is the current head page.
+Both selects are made from registers, and the head still reaches the
+reader's frame store from registers.
+
+For example, channel 0 finishes frames A and B on head pages 17 and 40,
+then channel 2 finishes C on page 5, then channel 0 finishes D on page 9.
+Channel 0's list is 17, 40, 9 (link 17 holds 40 and link 40 holds 9), channel
+2's list is page 5 alone, and QUEUE_LEVEL reads 3 for channel 0 and 1 for
+channel 2. If the reader takes A in the cycle after D is pushed, channel 0's
+head moves to 40 and its tail stays at 9, whose entry is written from the
+push register at the same edge.
 
 The weighted round-robin works by frame on the four lists. The current channel
 keeps the head for up to its weight in frames (a weight of 0 counts as 1), and
@@ -986,7 +997,7 @@ queued is skipped at once. With weights 3, 1, 1, 1 and all channels
 backlogged, channel 0 sends three of every six frames. Frames of one channel
 leave in the order they were pushed.
 
-.. list-table:: Queue state at CQ_DEPTH 32
+.. list-table:: Queue state
    :header-rows: 1
    :widths: 24 20 56
 
@@ -994,24 +1005,23 @@ leave in the order they were pushed.
      - Flops
      - Use
    * - entries
-     - 32 x 31
-     - completions, one clock gate per entry
+     - 128 x 24
+     - byte count and context at each head page, one clock gate per page,
+       no reset
    * - links
-     - 32 x 5
-     - next entry of the same list, written when a frame is appended behind
-   * - vacant
-     - 32
-     - entries without a frame and not the spare, set by reset but for
-       entry 0
-   * - spare
-     - 5 + 1
-     - entry for the next push, and whether there is one
+     - 128 x 7
+     - next head page of the same list, written when a frame is appended
+       behind, no reset
+   * - push register
+     - 2 + 7 + 7 + 24
+     - entry and link write pending, the pushed page, the tail it is linked
+       behind, and the entry
    * - head, tail
-     - 4 x 2 x 5
-     - each list's first and last entry
+     - 4 x 2 x 7
+     - each list's first and last page
    * - current head
-     - 5
-     - copy of the current channel's head index
+     - 7
+     - copy of the current channel's head page
    * - level
      - 4 x 7
      - frames in each list, read as QUEUE_LEVEL
@@ -1019,80 +1029,59 @@ leave in the order they were pushed.
      - 2 + 8
      - current channel and frames served in its turn
 
-The queue keeps the 992 entry flops and 32 clock gates of the four FIFOs it
-replaces and adds the links, the vacant bits and the list indices.
-Synthesised alone with the project's settings (CQ_DEPTH 32, slow corner, no
-scan), the old queue had 1,042 flops, 2,649 cells and 35,734 um2, and the
-shared one has 1,273 flops, 4,128 cells and 47,394 um2. Most of the extra
-cells are the enable muxes of the links and their write decode, which
-register groups of five bits get instead of clock gates. With ``make synth``
-the whole block goes from 67,565 cells and 525,490 um2 at RTL freeze to
-70,475 cells and 539,544 um2, 233 flops and 2.7% of the standard-cell area
-more, because the mapper also spends cells on the wider push and head
-fan-outs.
+The entries and links have no reset. A page's entry is written before its
+frame can be read, and its link before a frame behind it can be read, and
+the reset saves about 5 um2 a flop over 3,968 flops. Synthesised alone with
+the flow's settings (slow corner, no scan), the queue of 32 shared entries
+had 1,273 flops, 5,006 cells and 50,680 um2, and the queue by head page has
+4,109 flops, 129 clock gates, 16,318 cells and 140,869 um2. The flops take
+83,000 um2 of it, and most of the rest is the 128:1 reads of the head entry
+and its link and the links' enable muxes. Gating the links by page as well
+would save about 6,500 um2 for 128 more clock gates, and we keep the muxes,
+as for the other small register groups.
 
-No path of the queue comes near the cycle. We give the paths as we planned
-them (at about 1.2 ns a mux level) and as static timing finds them on the
-synthesised netlist at the slow corner, with ideal clocks and no wires, so
-the figures are estimates until placement. The required time is about
-12.2 ns.
+Static timing of those netlists (slow corner, ideal clocks, no wires, the
+queue's inputs arriving at the clock edge) gives the paths below, so the
+figures are estimates until placement. The required time is about 12.2 ns.
 
-.. list-table:: Queue paths, slow corner
+.. list-table:: Queue paths alone, slow corner (ns)
    :header-rows: 1
-   :widths: 46 30 12 12
+   :widths: 52 24 24
 
    * - Path
-     - Logic
-     - Frozen RTL (ns)
-     - Shared queue (ns)
-   * - B3 registers to an entry's data input (push)
-     - one-hot push select, fan-out to 32 entries
-     - 5.58
-     - 7.14
-   * - spare register to an entry's clock gate
-     - index decode
-     -
-     - 4.64
-   * - B3 registers to a link
-     - tail select, index compare, enable mux
-     -
-     - 6.10
-   * - vacant flops to the spare register
-     - find-first and encode
-     -
-     - 5.22
-   * - current head copy to itself (pop)
-     - 32:1 link read, pop select, select by the next current channel
-     -
-     - 7.28
-   * - current head copy to the reader's frame store
-     - 32:1 entry read
-     - 5.87
-     - 5.56
-   * - WRR turn
-     - pop, levels, next channel
-     - 6.69
-     - 6.56
-   * - intake operations to the crossbar and B0
-     - LF slot, mask and priority, bank round-robin
-     - 6.56
-     - 6.97
-
-At CQ_DEPTH 64 the find-first and the read muxes each gain a level, about
-1.2 ns by the plan's count. That depth has not been synthesised.
+     - 32 shared entries
+     - By head page
+   * - register to register
+     - 5.96
+     - 4.99
+   * - registers to the head outputs (reader's frame store)
+     - 4.87
+     - 5.12
+   * - push inputs to a register
+     - 3.70
+     - 2.72
+   * - push inputs to a clock gate enable
+     - 2.20 (an entry's)
+     - 0.93 (the push register's)
+   * - pop input to a register
+     - 3.11
+     - 2.63
 
 Route-14's placement missed by 1.254 ns into the current head copy and by
 0.932 ns into the current channel, from a bank's B3 valid. The push passed
 the state table, the full select and the per-channel select, crossed the
 die, and then went through the level's add and subtract, its zero test, the
-search for the next channel and the head select. The queue now works out
-the next channel, its head index and the frames served in its turn for each
-of the ten cases of pop (taken or not) and push (none, or to one of the four
-channels), from registers alone. The pop and the push select among the ten
-through a one-hot AND-OR at the end, so each passes about three gates in the
-queue. No cycle is added, and the 9-cycle completion budget stands as
-before. Static timing of the synthesised netlists (slow corner, ideal
-clocks, no wires, so estimates) gives the paths below.
+search for the next channel and the head select. The queue therefore works
+out the next channel, its head page and the frames served in its turn for
+each of the ten cases of pop (taken or not) and push (none, or to one of the
+four channels), from registers alone. The pop and the push select among the
+ten through a one-hot AND-OR at the end, so each passes about three gates in
+the queue. Where a push starts an empty list, the outcome takes the pushed
+head page straight from the push. No cycle is added, and the 9-cycle
+completion budget stands as before. Static timing of the synthesised
+netlists of the whole block, with the queue of 32 shared entries (slow
+corner, ideal clocks, no wires, so estimates), gave the paths below. The
+queue by head page has not been through the flow yet.
 
 .. list-table:: Turn paths of the completion queue, slack at the slow corner (ns)
    :header-rows: 1
@@ -2145,12 +2134,11 @@ beats in 149.3 cycles, so the reader has 29.3 cycles to spare.
    expects (row CQ-3), so the bench reports their rate and does not judge it.
    While one walker walks the long frame the other can walk only the seven
    frames queued behind it, and about 36 one-beat frames finish on channels
-   1 to 3 during the 60 cycles of the long frame's walk. The seven places in
-   the frame queue and the eight of each channel's completion queue cannot
-   hold them, so the completion queue drops frames and counts each drop. A
-   one-beat frame also takes about nine cycles from pop to beat, against a
-   frame queue of eight, so a run of them leaves at eight frames in nine
-   cycles at most.
+   1 to 3 during the 60 cycles of the long frame's walk. They wait in the
+   completion queue, and when the backlog holds the pool the intakes
+   truncate frames and count each drop. A one-beat frame also takes about
+   nine cycles from pop to beat, against a frame queue of eight, so a run of
+   them leaves at eight frames in nine cycles at most.
 
 For longer frames in step (the second pattern) the second frame also waits
 on its ring once ``p`` passes 32 plus the pages walked while the first is
@@ -2213,7 +2201,9 @@ each from pop to beat. The parity hand-out with that register, run outside
 make bench on the earlier workload of ten patterns, gave 6,834 Mb/s there.
 A lost frame takes its
 pages out of the walkers' load, which is why a pattern can carry more than
-its bound.
+its bound. With the completion queue indexed by head page, the one-beat
+pattern gives 7,626 Mb/s, and 30 frames are truncated when the backlog holds
+the pool, 8 of them channel 0's long frames.
 
 **Cost.** The rings of 32 add 16 descriptors of 14 bits to each ring, 448
 flops. Every descriptor read (the builder's four page descriptors, each
@@ -2303,57 +2293,29 @@ other channel takes 3 x 125 = 375 cycles. The figures here take frames of
 beat a cycle falls short of 8 Gb/s for some sizes (a 17-byte frame takes two
 beats, 5.3 Gb/s), and no queue depth helps.
 
-Take 8 Gb/s in, equal weights and m_axis_tready always high. Channel 0
-finishes a 64-byte frame every 20 cycles, and channels 1 to 3 each finish a
-2,000-byte frame just after channel 0's turn:
+Every waiting frame holds at least one page of its own, so no more frames
+can wait than the 127 usable pages, which QUEUE_LEVEL's seven bits hold. The queue is never
+the limit, with the uplink running or stalled, and a finished frame is
+never dropped for want of room in it. Only the pool limits what can wait.
 
-#. The WRR sends the three long frames first, for 375 cycles, and channel 0
-   finishes 18 or 19 frames in that time.
-#. With a FIFO of 8 entries per channel, about 10 of them found channel 0's
-   FIFO full and were dropped. The reference model gives 10, and the testbench
-   measured 8 a round (test=cq_share), because the reader had already taken
-   two frames ahead.
-#. With the shared queue, the model has at most 18 entries in use and no
-   drop, and the testbench measures none.
+Take 8 Gb/s in, equal weights and m_axis_tready always high, with every
+channel at 2 Gb/s. Channels 1 to 3 each finish a 2,000-byte frame at about
+cycle 622 and then a 64-byte frame every 20 cycles, and channel 0 finishes a
+64-byte frame every 20 cycles from about cycle 640, 22 short frames a
+channel. The WRR sends the three long frames first, for 375 cycles, while
+about 75 short frames finish. The reference model has at most 74 frames
+waiting at once and at most 96 pages held, by the three long frames at the
+start. test=cq_share sends this burst and delivers all 91 frames (the
+earlier queue of 32 shared entries dropped 37).
 
-The shared queue drops a frame with the uplink running only when more than
-CQ_DEPTH frames are finished and unsent at once. For the three long frames
-above, that takes more than 29 other frames finishing within 375 cycles, so
-the other traffic's frames must average below 375 x 12.86 / 29 = 166 bytes
-at 8 Gb/s (12.86 bytes a cycle). Such traffic exists. If all four channels
-send 64-byte frames at 8 Gb/s right after the three long frames finish, about
-75 frames wait at once, while the pages in use stay near 100:
-
-.. list-table:: Drops in that burst, reference model
-   :header-rows: 1
-
-   * - CQ_DEPTH
-     - Frames dropped
-   * - 32
-     - 43
-   * - 48
-     - about 27
-   * - 64
-     - about 11
-   * - 76 or more
-     - 0
-
-So with the uplink running, the depth still decides drops in this burst at
-every CQ_DEPTH that the requirements allow, which conflicts with the rule that
-queue depth sets only how many finished frames wait on a stalled uplink. It
-is listed as open in the design review. A queue is never the limit once it
-can hold every frame the pool can. One way is to chain each channel's finished
-frames through the unused link of each frame's last page and to keep the byte
-count and context per head page, 128 x 24 = 3,072 flops. A queue of 123
-entries with 7-bit links costs 123 x 39 = 4,797 flops. Both are three to four
-times the old queue, so we keep 32 entries until the requirement is settled.
-
-With the uplink stalled the queue fills to exactly CQ_DEPTH frames, in any
-split between the channels, as long as the pool does not run out first. That
-holds for frames of up to three pages (192 bytes). The 32 frames then take at
-most 96 pages, and up to 3 pages in the reader and 12 in the four intakes
-still fit in the 123. With 4-page frames the pool truncates first and
-QUEUE_LEVEL stops near 30.
+With the uplink stalled, frames wait until the pool runs out, and the
+intakes then truncate the frames that follow (see Pool capacity and the
+frame length cap). For example, channel 0 alone sends 140 frames of 64
+bytes. They take the 123 pages left for frames, the channel's own spare and
+the pages of the two frames that the reader has already moved into the
+FIFO, so 126 frames wait, 116 in QUEUE_LEVEL and 10 in the reader. The
+other 14 are truncated and counted in DROPS_0. Frames of more pages wait in
+proportionally smaller numbers.
 
 Pool capacity and the frame length cap
 --------------------------------------
@@ -2478,12 +2440,14 @@ by it; the testbench covers them. The crossbar's LF slot is not modelled
 either. A hidden LF operation waits in X exactly as if its intake had offered
 it a cycle later, and the models' channels may offer an operation in any
 cycle, so the slot adds no behaviour that they lack. The message model keeps
-one completion entry per channel, as the queue had before its entries were
-shared. A full shared queue drops a frame in the same way. The queue's links,
-spare and lone-frame bypass hold no page or context state, and the testbench
-checks them (test=cq_share checks every frame's content and order, and its
-last phase pops a lone frame in the cycle its successor is pushed three
-times with seed 1).
+one completion entry per channel and releases a frame that finds it taken.
+The RTL's queue is never full, so the model allows a drop that the RTL never
+makes, and it leaves out a second waiting frame of a channel. The queue's
+links, push register and lone-frame bypass hold no page or context state of
+their own, and the testbench checks them (test=cq_share checks every frame's
+content and order, and its last phase pops a lone frame in the cycle its
+successor is pushed three times with seed 1). An assertion in the queue
+also checks that no frame is pushed on a page that holds a waiting frame.
 
 What the models made us decide:
 
@@ -2495,9 +2459,6 @@ What the models made us decide:
 - A context's frames leave in order only while it stays on one channel. Once
   it moves, its frames sit in two channels' lists of the completion queue
   and the WRR order decides.
-- A full completion queue is judged at the start of the B3 cycle, so a pop
-  in the same cycle does not save the frame. The queue is full only when all
-  CQ_DEPTH entries are in use, whatever their channels.
 - A fragment without pages must be truncated, and a sweep writes back any
   context that is not IN_FRAME unchanged.
 - The count pointer never reads the link of the list's tail, and it steps
@@ -2589,8 +2550,8 @@ low, and in an uplink reset m_axis_tvalid is low.
        m_axis_tvalid is low. The reader aborts the frame in flight, releases
        its pages and counts a drop. Frames whose last beat was unread in the
        FIFO are counted as drops (lost_frame). Intake and engine go on, and
-       finished frames wait in the completion queue, where a full queue drops
-       and counts further frames. After the release the up side sends the
+       finished frames wait in the completion queue until the pool runs
+       out, after which the intakes truncate further frames. After the release the up side sends the
        abort beat first, and frames follow once the handshake with the core
        side is done.
    * - rst_cfg_n
@@ -2719,7 +2680,8 @@ OpenROAD's initialize_floorplan does, and starts at 45% at 1.3:1.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 688e358. Its synthesised netlist (CQ_DEPTH 32)
+The RTL is frozen at commit 688e358. Its synthesised netlist (a completion
+queue of 32 entries)
 has 67,565 standard cells of 525,490 um2 and the eight SRAMs of
 1,901,004 um2. At 45% utilisation and 1.3:1 that gives the outline below,
 which initialize_floorplan snaps to whole rows and sites.
@@ -2740,7 +2702,7 @@ which initialize_floorplan snaps to whole rows and sites.
 
 After freeze an RTL change needs a reason from a report, a review or a
 failing test. The release path changed after freeze to fix design review row
-D. Synthesis of the changed RTL (CQ_DEPTH 32) gives 70,808 cells of
+D. Synthesis of the changed RTL (the same queue) gives 70,808 cells of
 539,467 um2, 3,243 cells and 13,977 um2 more than the frozen netlist, mostly
 the second append's write port into the link table and the 16-entry release
 queue. The outline stays as above, and the layout runs in the run records
@@ -3174,8 +3136,10 @@ That fix takes the words popped from the decision register, which lies in
 the mutant's fan-out, so we cannot say whether the proof only ran out of
 time there.
 
-Two more survivors of make function on the present RTL lie outside the
-intake, and both stand as misses. In the uplink's output slice,
+Two more survivors of make function lie outside the intake, and both stand
+as misses. With the completion queue by head page, make function draws
+neither the intake's page room term nor the reader's beat register, and the
+output slice's abort offer below is the only survivor (survivor 27). In the uplink's output slice,
 ``'!abort_due' stuck at 1`` in the entry on offer differs only when an abort
 is due while the link is up and the holding register is empty, a state
 that we could not reach by working through the handshake, so no test was
@@ -3183,6 +3147,11 @@ written for it. In the reader, the beat register losing its reset
 (reported on ``u_async_fifo.write_beat``) is read only behind the reset
 valid flag and is loaded again with every beat sent, so no port shows it.
 The command's proof replaced neither.
+
+The completion queue by head page (design review row CQ-1) takes make synth
+from 91,342 cells of 757,141 um2 to 102,082 cells of 843,251 um2. With the
+frozen outline and the SRAMs, the utilisation at the floorplan goes from
+about 49.4% to 50.9%. No layout run has been made with it.
 
 SRAM columns
 ------------
@@ -3965,10 +3934,10 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
        data and the address select into B0 wait only for the LF slot and
        the bank's round-robin
    * - completion push
-     - one cycle from the B3 registers through the state table, the full
-       select and the per-channel select, across the die, into the queue's
-       entries and lists, and through the one-hot select of ten outcomes
-       into the current channel, its head copy and the turn count
+     - one cycle from the B3 registers through the state table and the
+       per-channel select, across the die, into the queue's push register
+       and lists, and through the one-hot select of ten outcomes into the
+       current channel, its head copy and the turn count
    * - last word in to completion queue
      - 9 clk_core cycles without contention (all 9 budgeted, see above)
    * - west ports
