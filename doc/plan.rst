@@ -2442,12 +2442,10 @@ model has one bank, so grants in several banks in one cycle are not covered
 by it; the testbench covers them. The crossbar's LF slot is not modelled
 either. A hidden LF operation waits in X exactly as if its intake had offered
 it a cycle later, and the models' channels may offer an operation in any
-cycle, so the slot adds no behaviour that they lack. The message model keeps
-one completion entry per channel and releases a frame that finds it taken.
-The RTL's queue is never full, so the model allows a drop that the RTL never
-makes, and it leaves out a second waiting frame of a channel. The queue's
-links, push register and lone-frame bypass hold no page or context state of
-their own, and the testbench checks them (test=cq_share checks every frame's
+cycle, so the slot adds no behaviour that they lack. The message model's
+completion queues keep frames in order per channel and are not indexed by
+page. The queue's links, push register and lone-frame bypass hold no page or
+context state of their own, and the testbench checks them (test=cq_share checks every frame's
 content and order, and its last phase pops a lone frame in the cycle its
 successor is pushed three times with seed 1). An assertion in the queue
 also checks that no frame is pushed on a page that holds a waiting frame.
