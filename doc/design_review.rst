@@ -1595,6 +1595,26 @@ written. Rows A to C come from a second reading of the fixed plan.
      - make bench (every run's log as before, cycle for cycle), make
        function, make synth and a slow-corner STA of its netlist, the next
        layout run
+   * - PK
+     - Legal fragmented traffic loses frames whose data fits the pool.
+       Channel 1 alone sends 2,000-byte frames as 125 fragments of 16 bytes
+       at 1 Gb/s, and every frame is truncated, because each fragment takes
+       a fresh page and 125 pages are more than the 123 left for frames.
+       Four interleaved contexts a channel in 20-byte fragments at
+       7,990 Mb/s lose 54 of 228 frames with about 3.8 KB open. Two
+       672-byte frames of 16-byte fragments half a frame apart need a page
+       a beat from the walkers, which step every second cycle on one frame,
+       so the uplink falls to 7,861 Mb/s and 5 frames are lost.
+     - serious
+     - Open. The cause is that every fragment starts a fresh page, and the
+       mend is for a fragment to continue in the page where its frame's
+       previous fragment ended, so that a frame's pages are full but its
+       last. That needs the partly filled page of each open frame to stay
+       with the intake that wrote it, a context word that says which
+       channel holds it, and rules for a context that moves to another
+       channel, for ageing and for drops while a page is held. These are
+       not yet designed, modelled or reviewed.
+     - test=fragment_pool, cases a to d (make open-cases, failing)
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows
@@ -1604,7 +1624,8 @@ freeze. Rows CQ to CQ-10 come from the review of the shared completion
 queue. Rows R to R6 come from a review of the reader's rate, R being the case
 that started it and R1 to R6 what the review of the revised derivation
 found. Row F was found when the interleave run failed on the RTL as Yosys
-reads it. Row G was found on the placement estimate of the RTL after the
+reads it. Row PK was found with directed runs of fragmented traffic whose
+data fits the pool. Row G was found on the placement estimate of the RTL after the
 release-path change. Row T was found in the setup report of route-5, the
 layout run with row G's fix. Rows H and U were found in the extracted
 setup report of route-10, and rows U.1 and U.2 in the bench runs of
