@@ -429,10 +429,12 @@ module urm_tb;
           s_tkeep[channel] <= fragment_keep(fragment, beat_index[channel]);
           s_tlast[channel] <= beat_index[channel] == beats - 1;
           s_tuser[channel] <= fragment.tuser;
-          // Context and errored bits count only on the first beat. LF stays
-          // put because the top-level latency assertion reads it on the last beat.
+          // tuser counts only on the first beat, so later beats may carry anything
           if (scramble_tuser && beat_index[channel] != 0) begin
-            s_tuser[channel] <= fragment.tuser ^ (12'($urandom) & 12'hBFF);
+            s_tuser[channel] <= fragment.tuser ^ 12'($urandom);
+          end
+          if (fragment.last_user_set && beat_index[channel] != 0 && beat_index[channel] == beats - 1) begin
+            s_tuser[channel] <= fragment.last_user;
           end
         end
       end
@@ -1187,6 +1189,8 @@ module urm_tb;
           fragment.steady = entry[27];
           fragment.pause_after = entry[23:16];
           fragment.pause_cycles = entry[15:8];
+          fragment.last_user_set = 1'b0;
+          fragment.last_user = '0;
           channel_queue[entry[117:116]].push_back(fragment);
         end
         OP_BARRIER: barrier(int'(entry[31:0]));
@@ -1339,7 +1343,8 @@ module urm_tb;
   endfunction
 
   function automatic void push_fragment(input int channel, input int context_index, input int size, input int offset,
-                                        input logic last, input logic errored, input logic [31:0] key);
+                                        input logic last, input logic errored, input logic [31:0] key,
+                                        input logic last_user_set = 1'b0, input logic [11:0] last_user = '0);
     fragment_t fragment;
     fragment.tuser = {errored, last, 10'(context_index)};
     fragment.size = 16'(size);
@@ -1350,6 +1355,8 @@ module urm_tb;
     fragment.steady = 1'b0;
     fragment.pause_after = '0;
     fragment.pause_cycles = '0;
+    fragment.last_user_set = last_user_set;
+    fragment.last_user = last_user;
     channel_queue[channel].push_back(fragment);
   endfunction
 
@@ -2144,7 +2151,63 @@ module urm_tb;
                        burst_beats, idle));
       end
     end
+    set_pace(PACE_FULL, 0, 100, 0);
+    latency_check_cases();
     accounting = ACCOUNT_EXACT;
+  endtask
+
+  // Waits until channel 1 has sent all it holds, then idles
+  task automatic channel_one_idle(input int cycles);
+    while (!channels_idle()) begin
+      @(posedge core_clock);
+    end
+    core_cycles(cycles);
+  endtask
+
+  // Legal inputs that the completion-latency assertion must pass, channel 1
+  // alone: LF set on the later beats of a fragment without it and clear on
+  // those of the fragment with it, an LF fragment that ends a discarded frame
+  // followed by an idle gap, and frames of 4-byte fragments.
+  task automatic latency_check_cases();
+    logic [31:0] key;
+    barrier(64);
+
+    // two 64-byte fragments a frame, LF read from the first beat only
+    for (int frame = 0; frame < 4; frame++) begin
+      key = next_key(1, 961);
+      register_frame(key, 1, 961, 128, 1'b0, 1'b1);
+      push_fragment(1, 961, 64, 0, 1'b0, 1'b0, key, 1'b1, {2'b01, 10'd961});
+      push_fragment(1, 961, 64, 16, 1'b1, 1'b0, key, 1'b1, {2'b00, 10'd961});
+    end
+    barrier(64);
+
+    // errored fragment, then the LF fragment on the discarded frame, with gaps
+    prime(1, 270);
+    barrier(64);
+    for (int frame = 0; frame < 2; frame++) begin
+      key = next_key(1, 270);
+      register_frame(key, 1, 270, 32, 1'b1, 1'b0);
+      push_fragment(1, 270, 16, 0, 1'b0, 1'b1, key, 1'b1, {2'b10, 10'd270});
+      channel_one_idle(20);
+      push_fragment(1, 270, 16, 4, 1'b1, 1'b0, key, 1'b1, {2'b01, 10'd270});
+      channel_one_idle(30);
+    end
+    barrier(64);
+
+    // eight 4-byte fragments a frame, back to back, the frames first apart
+    // and then back to back
+    for (int frame = 0; frame < 6; frame++) begin
+      key = next_key(1, 961);
+      register_frame(key, 1, 961, 32, 1'b0, 1'b1);
+      for (int index = 0; index < 8; index++) begin
+        push_fragment(1, 961, 4, index, index == 7, 1'b0, key);
+      end
+      if (frame < 3) begin
+        channel_one_idle(30);
+      end
+    end
+    barrier(64);
+    $display("latency check cases: 4 frames of two 64-byte fragments, 2 discarded frames on context 270, 6 frames of eight 4-byte fragments");
   endtask
 
   // Test mode with scan_en low: every domain on scan_clk, no reset synchronisers

@@ -68,6 +68,8 @@ package urm_tb_pkg;
     logic steady;
     logic [7:0] pause_after;
     logic [7:0] pause_cycles;
+    logic last_user_set;
+    logic [11:0] last_user;
   } fragment_t;
 
   // one frame that the uplink must deliver
