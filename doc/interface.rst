@@ -720,8 +720,10 @@ Figures the testbench checks
        load of three channels
      - 32 entries in use in both, with frames of up to three pages
      - test=cq_share, which the bench runs after test=stall
-   * - last beat accepted to completion in the queue, no contention
-     - at most 9 clk_core cycles
+   * - last beat of a frame accepted to its LF operation leaving B3 (a
+       completion, a drop or the end of a discarded frame), no contention,
+       in frames whose fragments are all 16 bytes or more
+     - at most 9 clk_core cycles (measured at most 6)
      - test=latency, and an assertion in ``urm`` during every run
    * - last beat accepted to the frame's first uplink beat, everything idle
      - at most 21 clk_core cycles (measured 19.16 to 19.93, by the clk_up

@@ -2286,8 +2286,21 @@ the page writer already spreads their last slots over several cycles, and
 the aligned rounds of test=cq_share took 5 to 9 cycles on the per-channel
 FIFOs and 5 to 10 with the LF slot (one completion of 77 at 10). Those
 figures were measured before the B2 read register, which adds one cycle to
-every completion. Without contention the bench now measures at most 6 on
-the assertion's count, against its limit of 9.
+every completion.
+
+An assertion in ``urm`` holds every bench run to this budget. It starts at
+the accepted last beat of a fragment whose first beat carried LF, since
+tuser counts on the first beat only, and stops when that LF operation
+leaves B3, whatever the bank does with it: a completion, a drop, or the end
+of a DISCARD or STALE frame. It counts only while no other channel offers
+data, a write slot or an operation. The budget assumes fragments of 16
+bytes or more, as the rate does. Shorter fragments are handled correctly,
+but their operations can wait behind each other (eight 4-byte fragments
+back to back took 13 cycles), so the check covers only frames of fragments
+of 16 bytes or more. It skips a frame when a fragment under 16 bytes has
+ended on the channel since the previous LF fragment, or when the channel's
+previous LF operation is still in the engine. Without contention the bench
+measures at most 6 on the assertion's count, against its limit of 9.
 
 Completion queue capacity
 -------------------------

@@ -253,6 +253,7 @@ module urm
   logic [PAGE_W-1:0] reader_release_page;
   logic [CHANNELS-1:0] engine_drop;
   logic [2:0] aged_drop_count;
+  logic [CHANNELS-1:0] frame_end_done;
 
   urm_context_engine u_context_engine (
     .scan_en(scan_en),
@@ -281,7 +282,8 @@ module urm
     .release_queue_free(release_queue_free),
     .close_hold(close_hold),
     .drop(engine_drop),
-    .aged_drop_count(aged_drop_count)
+    .aged_drop_count(aged_drop_count),
+    .frame_end_done(frame_end_done)
   );
 
   urm_context_ram u_context_ram (
@@ -473,16 +475,60 @@ module urm
   );
 
   // completion latency check
-  // Without contention the last word of a frame reaches the completion
-  // queue (or is dropped there) within 9 clk_core cycles. The check counts
-  // only while no other channel offers data, a write slot or an operation.
-  logic [CHANNELS-1:0] frame_end_accepted;
+  // Without contention the last word of a frame reaches the completion queue
+  // within 9 clk_core cycles. The check starts at the last beat of a fragment
+  // whose first beat carried LF, and ends when that LF operation leaves B3,
+  // whatever the bank does with it. It counts only while no other channel
+  // offers data, a write slot or an operation. Operations of fragments under
+  // 16 bytes can queue behind each other, so it skips a frame when such a
+  // fragment has ended on the channel since the previous LF fragment, or
+  // when the channel's previous LF operation is still in the engine.
+  logic [CHANNELS-1:0] latency_in_fragment;
+  logic [CHANNELS-1:0] latency_last_fragment;
+  logic [CHANNELS-1:0][4:0] latency_fragment_bytes;
+  logic [CHANNELS-1:0] latency_short;
+  logic [CHANNELS-1:0][4:0] latency_pending;
   logic [CHANNELS-1:0] latency_armed;
   logic [CHANNELS-1:0] latency_quiet;
   logic [CHANNELS-1:0][4:0] latency_cycles;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_latency
-    assign frame_end_accepted[channel] = axis_tvalid[channel] && axis_tready[channel] && axis_tlast[channel] && axis_tuser[channel][10];
+    logic beat_accepted;
+    logic beat_last_fragment;
+    logic [5:0] bytes_after;
+    logic fragment_end;
+    logic frame_end_accepted;
+    logic short_after;
+    logic others_busy;
+    logic earlier_pending;
+
+    assign beat_accepted = axis_tvalid[channel] && axis_tready[channel];
+    assign beat_last_fragment = latency_in_fragment[channel] ? latency_last_fragment[channel] : axis_tuser[channel][10];
+    assign bytes_after = 6'(latency_fragment_bytes[channel]) + 6'(axis_tkeep[channel][0]) + 6'(axis_tkeep[channel][1])
+                         + 6'(axis_tkeep[channel][2]) + 6'(axis_tkeep[channel][3]);
+    assign fragment_end = beat_accepted && axis_tlast[channel];
+    assign frame_end_accepted = fragment_end && beat_last_fragment;
+    assign short_after = latency_short[channel] || (fragment_end && bytes_after < 6'd16);
+    assign others_busy = ((axis_tvalid | slot_request | op_valid) & ~(CHANNELS'(1) << channel)) != '0;
+    assign earlier_pending = latency_pending[channel] != 5'(frame_end_done[channel]);
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        latency_in_fragment[channel] <= 1'b0;
+        latency_last_fragment[channel] <= 1'b0;
+        latency_fragment_bytes[channel] <= '0;
+        latency_short[channel] <= 1'b0;
+        latency_pending[channel] <= '0;
+      end else begin
+        if (beat_accepted) begin
+          latency_in_fragment[channel] <= !axis_tlast[channel];
+          latency_last_fragment[channel] <= beat_last_fragment;
+          latency_fragment_bytes[channel] <= axis_tlast[channel] ? 5'd0 : (bytes_after > 6'd16 ? 5'd16 : 5'(bytes_after));
+        end
+        latency_short[channel] <= short_after && !frame_end_accepted;
+        latency_pending[channel] <= latency_pending[channel] + 5'(frame_end_accepted) - 5'(frame_end_done[channel]);
+      end
+    end
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
@@ -490,14 +536,14 @@ module urm
         latency_quiet[channel] <= 1'b0;
         latency_cycles[channel] <= '0;
       end else if (!latency_armed[channel]) begin
-        latency_armed[channel] <= frame_end_accepted[channel];
-        latency_quiet[channel] <= ((axis_tvalid | slot_request | op_valid) & ~(CHANNELS'(1) << channel)) == '0;
+        latency_armed[channel] <= frame_end_accepted && !earlier_pending;
+        latency_quiet[channel] <= !others_busy && !short_after;
         latency_cycles[channel] <= 5'd1;
       end else begin
-        if (completion_valid[channel] || engine_drop[channel]) begin
+        if (frame_end_done[channel]) begin
           latency_armed[channel] <= 1'b0;
         end
-        if (((axis_tvalid | slot_request | op_valid) & ~(CHANNELS'(1) << channel)) != '0 || frame_end_accepted[channel]) begin
+        if (others_busy) begin
           latency_quiet[channel] <= 1'b0;
         end
         if (latency_cycles[channel] != 5'd31) begin
@@ -507,9 +553,13 @@ module urm
     end
 
     always_ff @(posedge core_clk) begin
-      if (core_rst_n && latency_armed[channel] && latency_quiet[channel] && (completion_valid[channel] || engine_drop[channel])) begin
+      if (core_rst_n && latency_armed[channel] && latency_quiet[channel] && frame_end_done[channel]) begin
         assert (latency_cycles[channel] <= 5'd9)
           else $error("channel %0d: last word to completion queue took %0d cycles", channel, latency_cycles[channel]);
+      end
+      if (core_rst_n) begin
+        assert (latency_pending[channel] != 5'd31)
+          else $error("channel %0d: LF operation count out of range", channel);
       end
     end
   end

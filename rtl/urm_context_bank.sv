@@ -38,7 +38,8 @@ module urm_context_bank
   output logic [PAGE_W-1:0] link_page,
   output logic [PAGE_W-1:0] link_next,
   output logic drop,
-  output logic aged_drop
+  output logic aged_drop,
+  output logic frame_end_done
 );
 
   // ageing sweep
@@ -461,6 +462,7 @@ module urm_context_bank
   assign release_chain.tail = b3_result.tail;
   assign drop = (b3_valid && result_drop) || (b3_complete && queue_full);
   assign aged_drop = b3_valid && aged;
+  assign frame_end_done = b3_valid && !b3_sweep && b3_last_fragment;
 
   // B3: link the old tail to the fragment
   assign link_valid = b3_valid && result_link;

@@ -33,7 +33,8 @@ module urm_context_engine
   input  logic [4:0] release_queue_free,
   input  logic close_hold,
   output logic [CHANNELS-1:0] drop,
-  output logic [2:0] aged_drop_count
+  output logic [2:0] aged_drop_count,
+  output logic [CHANNELS-1:0] frame_end_done
 );
 
   localparam logic [31:0] STALE_CONTEXT = {2'd0, CONTEXT_STALE, 28'd0};
@@ -191,6 +192,7 @@ module urm_context_engine
   completion_t [BANKS-1:0] bank_completion;
   logic [BANKS-1:0] bank_drop;
   logic [BANKS-1:0] bank_aged_drop;
+  logic [BANKS-1:0] bank_frame_end_done;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     urm_context_bank u_bank (
@@ -223,7 +225,8 @@ module urm_context_engine
       .link_page(link_page[bank]),
       .link_next(link_next[bank]),
       .drop(bank_drop[bank]),
-      .aged_drop(bank_aged_drop[bank])
+      .aged_drop(bank_aged_drop[bank]),
+      .frame_end_done(bank_frame_end_done[bank])
     );
   end
 
@@ -236,7 +239,7 @@ module urm_context_engine
     end
   end
 
-  // completions and drops by channel
+  // completions, drops and finished LF operations by channel
   logic [CHANNELS-1:0][2:0] completion_sources;
   logic [CHANNELS-1:0][2:0] drop_sources;
 
@@ -244,6 +247,7 @@ module urm_context_engine
     completion_valid = '0;
     completion = '0;
     drop = '0;
+    frame_end_done = '0;
     completion_sources = '0;
     drop_sources = '0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -254,6 +258,7 @@ module urm_context_engine
             completion[channel] = bank_completion[bank];
           end
           drop[channel] = drop[channel] || bank_drop[bank];
+          frame_end_done[channel] = frame_end_done[channel] || bank_frame_end_done[bank];
           completion_sources[channel] = completion_sources[channel] + 3'(bank_completion_valid[bank]);
           drop_sources[channel] = drop_sources[channel] + 3'(bank_drop[bank]);
         end
