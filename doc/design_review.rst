@@ -1588,6 +1588,58 @@ written. Rows A to C come from a second reading of the fixed plan.
      - make bench (every run's log as before, cycle for cycle), make
        function, make synth and a slow-corner STA of its netlist, the next
        layout run
+   * - AK
+     - Two cases of a reset asserted inside a clock edge's capture window.
+       (1) rst_core_n falls at a clk_core edge with write_fire at 1 and
+       write_pointer at 5. write_pointer, write_seen and the reader's beat
+       register clear and settle at different times while write_gray and
+       the entry clock gates, which have no reset, load. The entry decode
+       can pass through 4 and clock a partly cleared beat into entry 4,
+       which the up side has not read, and write_gray can take a code that
+       is neither the old pointer nor the next. If that beat carries tlast,
+       the MAC takes a wrong frame with no abort. (2) The MAC takes a FIFO
+       beat at a clk_up edge and rst_up_n falls inside its window.
+       read_gray loads to_gray(read_pointer + 1) of a partly cleared
+       read_pointer, the core side walks the lost frames from the wrong
+       entry, and DROPS_n and its channel are wrong.
+     - serious
+     - Each ``urm_reset_sync`` gives a clocked copy of its reset
+       (``stage_clocked``, loaded from ``stage_out``, no reset). The flops
+       that form the next state of write_gray, the entry clock-gate enables
+       and read_gray, before (async: cleared by the reset at once) and after
+       (edge: the clocked copy, none: no reset):
+
+       * write_gray: ``write_pointer`` async, now none. ``write_fire`` from
+         the reader's ``out_valid``, ``write_seen``,
+         ``read_run_at_write``, ``read_seen_at_write``,
+         ``read_gray_at_write`` and ``full_gray``, all async, now edge
+         (``read_gray_at_write`` and ``full_gray`` none). ``write_clear``
+         from ``write_run``, ``read_seen_at_write`` and ``walk_arm``, all
+         async, now ``write_run`` async and the others edge.
+       * entry enables: ``write_fire`` and ``write_pointer`` as above.
+         Entry data, the reader's ``out_beat``, async, now edge.
+       * read_gray: ``read_pointer`` async, now none. ``read_clear`` from
+         ``read_run``, ``write_run_at_read`` and ``write_seen_at_read``, all
+         async, now ``write_run_at_read`` edge. ``out_counts`` from
+         ``out_valid``, ``out_from_fifo``, ``read_seen`` and the two
+         synchronised flags, unchanged but for ``write_run_at_read``.
+
+       Two async flags remain, each only a select between the old code
+       and the next. ``write_run`` holds write_gray from the first edge
+       after a core reset, so that a beat that the edge-cleared beat
+       register caught partly cleared at the assertion edge is written only
+       into the next entry, which is never offered. ``out_valid`` is
+       m_axis_tvalid, which must fall at once, and says whether the MAC
+       took the beat. With ``write_run_at_read`` edge and
+       ``write_seen_at_read`` reset to the 1 that it holds while linked,
+       read_clear stays low through an up reset. Nothing seen at the ports
+       changes.
+     - make bench (test=reset_core, test=reset_up and test=reset_writes
+       unchanged, every other run passes), make function. Two-state
+       simulation clears every flop at once and cannot show either case,
+       so the path list stands in for a test. The crossings check takes
+       the pointer and entry crossings with their reasons but does not
+       judge reset domains.
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows
@@ -1609,7 +1661,8 @@ extracted setup report of route-13, rows V.1 and V.2 in route-13's
 placement estimate and a trial placement after it, and rows X, Y and Z in route-13's
 extracted report. Rows AA to AD were found in route-14's placement
 estimate, row AE in route-15's placement, rows AF to AH in place-16's and rows AI
-and AJ in place-17's. Row AH was taken up again from route-17's sign-off
+and AJ in place-17's. Row AK came from working a reset asserted inside a
+clock edge's capture window through the uplink FIFO. Row AH was taken up again from route-17's sign-off
 and placement, and its fix was placed as place-23 (the crossbar alone) and
 place-24. Rows FP to FP-12 come from the
 review of the

@@ -1432,8 +1432,23 @@ own reset a side raises its run flag only once the other side no longer
 reports it as seen, which shows that the other side has noticed the stop. The
 FIFO carries beats only while both sides run and report seen
 (uplink_running). The exported Gray pointers and the entries have no
-asynchronous reset, so a reset on one side can never change a value in the
-middle of the other side's sample.
+reset, so a reset on one side can never change a value in the middle of the
+other side's sample.
+
+A reset asserted inside a clock edge's capture window must not reach them
+through their own side's logic either, because flops that it clears settle
+at different times. So their next state is formed only from flops that
+change at clock edges. The binary write and read pointers and the core
+side's full compare have no reset and are cleared by the handshake, like
+the Gray pointers. The rest of the core side's handshake, its lost-frame
+walk, the up side's write_run synchroniser and the reader's beat register
+and its valid take the clocked copy of their domain's reset (see Resets).
+Two flags that a reset clears at once remain, and each only picks the old
+code or the next. write_run holds write_gray from the first edge after a
+core reset, so that a beat caught partly cleared at that edge and written
+into the next entry is never offered. On the up side the port valid
+(out_valid) must fall with rst_up_n, and it decides whether the MAC took
+the beat on offer.
 
 When the up side stops, the core side walks the unread entries, one a cycle,
 and pulses lost_frame once for each frame whose last beat was among them. The
@@ -2573,11 +2588,15 @@ Resets
 ======
 
 The three resets are active low, asserted asynchronously and released through
-a ``urm_reset_sync`` (two flops) in their own domain. test_mode bypasses the
-synchronisers. While a domain is in reset, no port that it serves accepts a
-transfer. In a core reset and through the sweep after it, every
-sN_axis_tready is low. In a cfg reset the AXI4-Lite readies and valids are
-low, and in an uplink reset m_axis_tvalid is low.
+a ``urm_reset_sync`` (two flops) in their own domain. Each synchroniser also
+gives a clocked copy of its reset from a third flop, which asserts at the
+first edge after the pin falls and releases one edge after the reset. Only
+the uplink FIFO and the reader's beat register use it (see Asynchronous FIFO
+and its reset handshake). test_mode bypasses the synchronisers and the copy.
+While a domain is in reset, no port that it serves accepts a transfer. In a
+core reset and through the sweep after it, every sN_axis_tready is low. In a
+cfg reset the AXI4-Lite readies and valids are low, and in an uplink reset
+m_axis_tvalid is low.
 
 .. list-table::
    :header-rows: 1

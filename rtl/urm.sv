@@ -112,28 +112,33 @@ module urm
 
   // resets
   logic core_rst_n;
+  logic core_rst_clocked_n;
   logic cfg_rst_n;
   logic up_rst_n;
+  logic up_rst_clocked_n;
 
   urm_reset_sync u_reset_sync_core (
     .clk(core_clk),
     .rst_in_n(rst_core_n),
     .test_mode(test_mode),
-    .rst_out_n(core_rst_n)
+    .rst_out_n(core_rst_n),
+    .rst_clocked_n(core_rst_clocked_n)
   );
 
   urm_reset_sync u_reset_sync_cfg (
     .clk(cfg_clk),
     .rst_in_n(rst_cfg_n),
     .test_mode(test_mode),
-    .rst_out_n(cfg_rst_n)
+    .rst_out_n(cfg_rst_n),
+    .rst_clocked_n()
   );
 
   urm_reset_sync u_reset_sync_up (
     .clk(up_clk),
     .rst_in_n(rst_up_n),
     .test_mode(test_mode),
-    .rst_out_n(up_rst_n)
+    .rst_out_n(up_rst_n),
+    .rst_clocked_n(up_rst_clocked_n)
   );
 
   // channel ports as arrays
@@ -366,6 +371,7 @@ module urm
     .scan_en(scan_en),
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .rst_clocked_n(core_rst_clocked_n),
     .frame_valid(frame_valid),
     .frame(frame),
     .frame_channel(frame_channel),
@@ -397,6 +403,7 @@ module urm
     .scan_en(scan_en),
     .write_clk(core_clk),
     .write_rst_n(core_rst_n),
+    .write_rst_clocked_n(core_rst_clocked_n),
     .write_valid(beat_valid),
     .write_beat(beat),
     .write_ready(beat_ready),
@@ -405,6 +412,7 @@ module urm
     .lost_frame_channel(lost_frame_channel),
     .read_clk(up_clk),
     .read_rst_n(up_rst_n),
+    .read_rst_clocked_n(up_rst_clocked_n),
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tready(m_axis_tready),
     .m_axis_tdata(m_axis_tdata),

@@ -13,6 +13,7 @@ module urm_async_fifo
   // core side
   input  logic write_clk,
   input  logic write_rst_n,
+  input  logic write_rst_clocked_n,
   input  logic write_valid,
   input  uplink_beat_t write_beat,
   output logic write_ready,
@@ -23,6 +24,7 @@ module urm_async_fifo
   // up side
   input  logic read_clk,
   input  logic read_rst_n,
+  input  logic read_rst_clocked_n,
   output logic m_axis_tvalid,
   input  logic m_axis_tready,
   output logic [BEAT_W-1:0] m_axis_tdata,
@@ -66,7 +68,7 @@ module urm_async_fifo
     .RESET_VALUE(1'b0)
   ) u_sync_read_run (
     .clk(write_clk),
-    .rst_n(write_rst_n),
+    .rst_n(write_rst_clocked_n),
     .d(read_run),
     .q(read_run_at_write)
   );
@@ -78,17 +80,18 @@ module urm_async_fifo
     .RESET_VALUE(1'b1)
   ) u_sync_read_seen (
     .clk(write_clk),
-    .rst_n(write_rst_n),
+    .rst_n(write_rst_clocked_n),
     .d(read_seen),
     .q(read_seen_at_write)
   );
 
+  // no reset, like the pointer it follows
   urm_sync #(
     .WIDTH(POINTER_W),
     .RESET_VALUE('0)
   ) u_sync_read_gray (
     .clk(write_clk),
-    .rst_n(write_rst_n),
+    .rst_n(1'b1),
     .d(read_gray),
     .q(read_gray_at_write)
   );
@@ -109,15 +112,24 @@ module urm_async_fifo
   assign read_lost = write_linked_q && !write_linked;
   assign walk_busy = walk_arm || (walk_count != '0);
 
+  // write_run falls at once in a core reset, so that the up side stops as
+  // early as it can, and it holds write_gray from the next edge on. The rest
+  // of the core side takes the clocked reset.
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_run <= 1'b0;
+    end else begin
+      write_run <= write_run || write_restart;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge write_rst_clocked_n) begin
+    if (!write_rst_clocked_n) begin
       write_restart <= 1'b0;
       write_seen <= 1'b0;
       write_linked_q <= 1'b0;
     end else begin
       write_restart <= write_stopped_seen;
-      write_run <= write_run || write_restart;
       write_seen <= write_run && read_run_at_write && !read_lost && !walk_busy;
       write_linked_q <= write_linked;
     end
@@ -152,14 +164,12 @@ module urm_async_fifo
     end
   end
 
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      write_pointer <= '0;
-      full_gray <= to_gray(POINTER_W'(DEPTH));
-    end else begin
-      write_pointer <= write_pointer_next;
-      full_gray <= to_gray(write_pointer_next ^ POINTER_W'(DEPTH));
-    end
+  // No reset, so that a core reset never moves the pointer that write_gray
+  // and the entry enables are formed from. The handshake clears it before
+  // the FIFO carries beats again, as it does write_gray.
+  always_ff @(posedge write_clk) begin
+    write_pointer <= write_pointer_next;
+    full_gray <= to_gray(write_pointer_next ^ POINTER_W'(DEPTH));
   end
 
   assign read_pointer_at_write = from_gray(read_gray_at_write);
@@ -167,10 +177,15 @@ module urm_async_fifo
 
   // The exported Gray pointer has no reset, so that a core reset cannot move
   // it under the up side. It is cleared only while the up side ignores it.
+  // A core reset can catch a partly cleared beat in the reader's beat
+  // register, which the FIFO may then write, so write_run holds the pointer
+  // from the first edge after the assertion. At that edge itself write_run
+  // only picks the old code or the next, and every other input comes from
+  // flops that change at clock edges.
   always_ff @(posedge write_clk) begin
     if (write_clear) begin
       write_gray <= '0;
-    end else if (write_fire) begin
+    end else if (write_fire && write_run) begin
       write_gray <= to_gray(write_pointer + 1'b1);
     end
   end
@@ -208,8 +223,8 @@ module urm_async_fifo
   // lost frame walk
   // The read pointer is sampled one cycle after the loss is seen because its
   // synchroniser can trail the run flag's by a cycle.
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
+  always_ff @(posedge write_clk or negedge write_rst_clocked_n) begin
+    if (!write_rst_clocked_n) begin
       walk_arm <= 1'b0;
       walk_index <= '0;
       walk_count <= '0;
@@ -241,7 +256,7 @@ module urm_async_fifo
     .RESET_VALUE(1'b0)
   ) u_sync_write_run (
     .clk(read_clk),
-    .rst_n(read_rst_n),
+    .rst_n(read_rst_clocked_n),
     .d(write_run),
     .q(write_run_at_read)
   );
@@ -336,12 +351,10 @@ module urm_async_fifo
   assign read_gray_kept = read_clear ? '0 : read_gray;
   assign read_gray_taken = read_clear ? '0 : (out_counts ? to_gray(read_pointer + 1'b1) : read_gray);
 
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
-    if (!read_rst_n) begin
-      read_pointer <= '0;
-    end else begin
-      read_pointer <= m_axis_tready ? read_pointer_taken : read_pointer_kept;
-    end
+  // No reset, so that an up reset never moves the pointer that read_gray is
+  // formed from. The handshake clears both before the up side reads again.
+  always_ff @(posedge read_clk) begin
+    read_pointer <= m_axis_tready ? read_pointer_taken : read_pointer_kept;
   end
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
@@ -354,7 +367,12 @@ module urm_async_fifo
     end
   end
 
-  // no reset, for the same reason as the core side's Gray pointer
+  // No reset, for the same reason as the core side's Gray pointer. An up
+  // reset clears out_valid and read_seen at once, but these only pick the
+  // old code or the next. read_pointer changes only at clock edges, and
+  // read_clear stays low through the assertion: write_run_at_read, on the
+  // clocked reset, holds its term off while read_run falls, and
+  // write_seen_at_read is reset to the 1 it already holds.
   always_ff @(posedge read_clk) begin
     read_gray <= m_axis_tready ? read_gray_taken : read_gray_kept;
   end

@@ -13,6 +13,7 @@ module urm_uplink_reader
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_clocked_n,
   input  logic scan_en,
 
   // finished frames
@@ -1163,8 +1164,10 @@ module urm_uplink_reader
     .gated_clk(out_clk)
   );
 
-  always_ff @(posedge out_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The beat register and its valid take the clocked reset, so that an
+  // assertion of rst_core_n never changes them while the FIFO samples them.
+  always_ff @(posedge out_clk or negedge rst_clocked_n) begin
+    if (!rst_clocked_n) begin
       out_beat <= '0;
       out_bytes <= '0;
     end else begin
@@ -1176,8 +1179,8 @@ module urm_uplink_reader
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_clocked_n) begin
+    if (!rst_clocked_n) begin
       out_valid <= 1'b0;
     end else begin
       if (abort_event) begin
