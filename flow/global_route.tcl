@@ -112,7 +112,9 @@ balance_shift route_scan_delay {estimate_parasitics -global_routing} {
 # repaired routes five such buffers stopped the stage with GRT-0116, though
 # the same five routed clean before the repair. With the overflow left to
 # the detailed router, tree-7's stage ended with three gcells over by one
-# track each.
+# track each. The delay cells are made in OpenDB, as the shift balance makes
+# its own, because insert_buffer inside the incremental route stopped
+# route-19's stage with EST-0104 (inconsistent parasitics state).
 mend_shift_hold $up_clock_pins 0.2 shift_hold {estimate_parasitics -global_routing} {
   set_padding
   global_route -start_incremental

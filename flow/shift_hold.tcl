@@ -50,10 +50,16 @@ proc mend_shift_hold {up_clock_pins margin prefix estimate begin legalise} {
       set name ${prefix}_$added
       set pin_name [get_full_name $pin]
       set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $pin_name]]]
-      lassign [$inst getLocation] x y
-      insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins $pin \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name $name -net_name ${name}_net
+      set data [$inst findITerm [get_property $pin lib_pin_name]]
+      set input_net [$data getNet]
+      set delay_cell [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$cell] $name]
+      $delay_cell setLocation {*}[$inst getLocation]
+      $delay_cell setPlacementStatus PLACED
+      set output_net [odb::dbNet_create $block ${name}_net]
+      $data disconnect
+      $data connect $output_net
+      [$delay_cell findITerm A] connect $input_net
+      [$delay_cell findITerm X] connect $output_net
       puts [format "shift hold: %s before %s (slack %.3f ns)" $cell $pin_name $slack]
       incr added
     }
