@@ -145,6 +145,50 @@ module urm_completion_queue
     end
   end
 
+  // head read by slice
+  // One head register would select in all 128 entries and links through a
+  // deep buffer tree, so each slice of 16 pages reads with a copy of its own.
+  // The keep attribute stops synthesis from merging the copies.
+  localparam int SLICES = 8;
+  localparam int SLICE_PAGES = PAGES / SLICES;
+  localparam int SLICE_W = $clog2(SLICE_PAGES);
+
+  logic [SLICES-1:0][PAGE_W-1:0] current_copy;
+  logic [SLICES-1:0] slice_hit;
+  entry_t [SLICES-1:0] slice_entry;
+  logic [SLICES-1:0][PAGE_W-1:0] slice_link;
+  entry_t entry_read;
+  logic [PAGE_W-1:0] link_read;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+    logic [SLICE_W-1:0] offset;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        current_copy[slice] <= '0;
+      end else begin
+        current_copy[slice] <= current_first_next;
+      end
+    end
+
+    assign offset = current_copy[slice][SLICE_W-1:0];
+    assign slice_hit[slice] = (current_copy[slice][PAGE_W-1:SLICE_W] == (PAGE_W - SLICE_W)'(slice));
+    assign slice_entry[slice] = entry[slice * SLICE_PAGES + int'(offset)];
+    assign slice_link[slice] = link[slice * SLICE_PAGES + int'(offset)];
+  end
+
+  always_comb begin
+    entry_read = '0;
+    link_read = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (slice_hit[slice]) begin
+        entry_read = entry_read | slice_entry[slice];
+        link_read = link_read | slice_link[slice];
+      end
+    end
+  end
+
   // head and its link, from the push register while its write is pending
   logic entry_pending;
   logic link_pending;
@@ -153,8 +197,8 @@ module urm_completion_queue
 
   assign entry_pending = pending_valid && (pending_page == current_first);
   assign link_pending = pending_link && (pending_last == current_first);
-  assign head_entry = entry_pending ? pending_entry : entry[current_first];
-  assign head_link = link_pending ? pending_page : link[current_first];
+  assign head_entry = entry_pending ? pending_entry : entry_read;
+  assign head_link = link_pending ? pending_page : link_read;
 
   assign head_valid = (count[current] != '0);
   assign head.head = current_first;
@@ -315,6 +359,9 @@ module urm_completion_queue
       assert (!head_valid || waiting[current_first]) else $error("head page %0d holds no waiting frame", current_first);
       assert (in_use == $countones(waiting)) else $error("queue levels add up to %0d, pages in use %0d", in_use, $countones(waiting));
       assert (current_first == first[current]) else $error("current head copy differs");
+      for (int slice = 0; slice < SLICES; slice++) begin
+        assert (current_copy[slice] == current_first) else $error("head copy of slice %0d differs from the current head", slice);
+      end
     end
   end
 
