@@ -213,8 +213,8 @@ module urm_completion_queue
       count_next[c] = count[c] + COUNT_W'(push_valid[c]) - COUNT_W'(pop_from[c]);
       level[c] = count[c];
 
-      // The link of a lone frame is being written in this cycle, so a push
-      // that finds the list empty after its pop takes the head directly.
+      // A lone frame popped as its channel pushes has no link to the new
+      // frame yet, so the pushed page becomes the head and no link is written.
       empty_behind[c] = (count[c] == '0) || ((count[c] == COUNT_W'(1)) && pop_from[c]);
       if (push_valid[c] && empty_behind[c]) begin
         first_next[c] = push[c].head;

@@ -2018,9 +2018,9 @@ module urm_tb;
       base[channel] = requested[channel] - delivered_total[channel];
     end
 
-    // At most ten frames of a channel are out at a time. The reader takes
-    // eight of the 40 whenever it has room, so the queue's 32 shared entries
-    // never overflow, and the queue still holds a run of every channel.
+    // At most ten frames of a channel are out at a time, and the reader
+    // takes eight of the 40 whenever it has room, so the queue still holds
+    // a run of every channel.
     set_pace(PACE_FULL, 0, 100, 0);
     uplink_mode = UPLINK_RANDOM;
     uplink_percent = 25;
