@@ -982,6 +982,16 @@ the link read take the register whenever its page is the current head page.
 Both selects are made from registers, and the head still reaches the
 reader's frame store from registers.
 
+The current head page selects one of 128 entries and links, 31 bits in all,
+for the head and for the link that the next head comes from. The queue keeps
+eight copies of it, one for each slice of 16 pages, as the reader does for
+the pool's page tables. Each copy selects in its own slice, the slice whose
+number equals the copy's upper three bits gives the entry and link, and the
+eight results are ORed. A single head register would fan out to every entry
+and link bit (figures below). The copies carry the keep attribute so that
+synthesis leaves them apart, and an assertion checks in every cycle that
+each equals the current head.
+
 For example, channel 0 finishes frames A and B on head pages 17 and 40,
 then channel 2 finishes C on page 5, then channel 0 finishes D on page 9.
 Channel 0's list is 17, 40, 9 (link 17 holds 40 and link 40 holds 9), channel
@@ -1020,8 +1030,9 @@ leave in the order they were pushed.
      - 4 x 2 x 7
      - each list's first and last page
    * - current head
-     - 7
-     - copy of the current channel's head page
+     - 7 + 8 x 7
+     - copy of the current channel's head page, and one more for each slice
+       of 16 pages for the entry and link reads
    * - level
      - 4 x 7
      - frames in each list, read as QUEUE_LEVEL
@@ -1032,40 +1043,98 @@ leave in the order they were pushed.
 The entries and links have no reset. A page's entry is written before its
 frame can be read, and its link before a frame behind it can be read, and
 the reset saves about 5 um2 a flop over 3,968 flops. Synthesised alone with
-the flow's settings (slow corner, no scan), the queue of 32 shared entries
-had 1,273 flops, 5,006 cells and 50,680 um2, and the queue by head page has
-4,109 flops, 129 clock gates, 16,318 cells and 140,869 um2. The flops take
-83,000 um2 of it, and most of the rest is the 128:1 reads of the head entry
-and its link and the links' enable muxes. Gating the links by page as well
-would save about 6,500 um2 for 128 more clock gates, and we keep the muxes,
-as for the other small register groups.
+the flow's settings (slow corner, no scan), the queue by head page has 4,158
+flops, 129 clock gates, 16,202 cells and 141,110 um2. The flops take about
+83,000 um2 of it, and most of the rest is the reads of the head entry and its
+link and the links' enable muxes. Gating the links by page as well would
+save about 6,500 um2 for 128 more clock gates, and we keep the muxes, as for
+the other small register groups.
 
-Static timing of those netlists (slow corner, ideal clocks, no wires, the
-queue's inputs arriving at the clock edge) gives the paths below, so the
-figures are estimates until placement. The required time is about 12.2 ns.
+Static timing of the queue's netlist alone (slow corner, ideal clocks, no
+wires, a buf_1 driving each input at the clock edge and 5 fF on each output,
+as for the flow's ABC mapping) gives the paths below. They are estimates
+until placement, and the required time is about 12.2 ns. The first column,
+from an earlier run of the same kind, is the queue of 32 shared entries that
+the queue by head page replaced. The second is the queue by head page with one head register (commit 48a229e),
+the third the present queue with a head copy for each slice (commit
+ad4fc87), and the last a trial in which a one-hot copy of the head is read
+through an AND-OR tree, as the pool reads link[head].
 
 .. list-table:: Queue paths alone, slow corner (ns)
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 36 16 16 16 16
 
-   * - Path
+   * - Path or figure
      - 32 shared entries
-     - By head page
+     - One head register
+     - Head copies by slice
+     - One-hot head (trial)
    * - register to register
      - 5.96
-     - 4.99
+     - 4.92
+     - 5.24
+     - 5.58
+   * - head select to a register
+     -
+     - 4.83
+     - 4.75
+     - 5.08
    * - registers to the head outputs (reader's frame store)
      - 4.87
-     - 5.12
+     - 5.00
+     - 4.86
+     - 4.06
    * - push inputs to a register
      - 3.70
      - 2.72
+     - 2.88
+     - 3.56
    * - push inputs to a clock gate enable
      - 2.20 (an entry's)
-     - 0.93 (the push register's)
+     - 0.92 (the push register's)
+     - 1.00
+     - 0.99
    * - pop input to a register
      - 3.11
-     - 2.63
+     - 2.62
+     - 2.89
+     - 3.29
+   * - loads behind head bit 0 (buffers)
+     -
+     - 3,971 (442)
+     - 496 (56) for each copy
+     - 31 (0)
+   * - flops
+     - 1,273
+     - 4,109
+     - 4,158
+     - 4,237
+   * - cells
+     - 5,006
+     - 16,318
+     - 16,202
+     - 16,493
+   * - area (um2)
+     - 50,680
+     - 140,869
+     - 141,110
+     - 143,974
+
+With one head register, bit 0 of the head fanned out to 3,971 loads through
+442 buffers, on the loop from the head through the link read and the
+ten-outcome select back to the head, and on the head path to the reader. On
+route-14's placement the pool's head lost 3.95 ns to the buffers that fanned
+it out to its 128:1 link mux (see RTL freeze). The copies cut the largest
+tree to 496 loads under 56 buffers, which stay within their slice. Without
+wires they change the paths by -0.14 to +0.32 ns, about the spread of the
+mapping itself (the same RTL with its statements in another order gives
+5.04 ns register to register and 2.75 ns from the push). The worst path is
+still the turn logic into the head, now with the eight copies on its end.
+The one-hot trial shortens the head outputs by 0.9 ns, but its next value
+has to be decoded from the head's sources (each list's head, the link read
+and the push), and the select among them fans out to all 128 bits after the
+late pop and push. That lengthens the push path by 0.8 ns and the worst path
+by 0.7 ns, so we keep the copies by slice.
 
 Route-14's placement missed by 1.254 ns into the current head copy and by
 0.932 ns into the current channel, from a bank's B3 valid. The push passed
@@ -3193,9 +3262,10 @@ valid flag and is loaded again with every beat sent, so no port shows it.
 The command's proof replaced neither.
 
 The completion queue by head page (design review row CQ-1) takes make synth
-from 91,342 cells of 757,141 um2 to 102,082 cells of 843,251 um2. With the
-frozen outline and the SRAMs, the utilisation at the floorplan goes from
-about 49.4% to 50.9%. No layout run has been made with it.
+from 91,342 cells of 757,141 um2 to 102,082 cells of 843,251 um2, and its
+head copies by slice (commit ad4fc87) to 102,220 cells of 845,393 um2. With
+the frozen outline and the SRAMs, the utilisation at the floorplan goes from
+about 49.4% to 51.0%. No layout run has been made with it.
 
 SRAM columns
 ------------
