@@ -3569,12 +3569,12 @@ Clock trees
 -----------
 
 Each functional clock has a planned tree, built by the flow on the detailed
-placement. Its sinks are these:
+placement. Its sinks in the synthesis of commit ad4fc87 are these:
 
-* clk_core: 2,543 ungated flops, 151 clock gates of 13 to 171 flops (about
-  6,900 flops in all) and the 16 SRAM clock pins.
+* clk_core: 5,348 ungated flops, 356 clock gates of 13 to 171 flops (17,925
+  flops in all) and the 16 SRAM clock pins.
 * clk_cfg: 67 flops and one gate of 33.
-* clk_up: 43 flops and one gate of 158.
+* clk_up: 49 flops and two gates of 158.
 
 A clk_core flop is reached through these stages:
 
@@ -3605,6 +3605,10 @@ A clk_core flop is reached through these stages:
 
 The load of a group of pins is their input capacitance and an estimate of
 the wire that reaches them, sqrt(n x area) plus half the box at 0.19 fF/um.
+By the rules of level A alone, clk_core's sinks above need at least 2,577
+level-A pins (2,234 gate copies, 335 leaves and the 8 page SRAM pin
+buffers), about 20 for each of the 128 taps, and splitting groups that span
+more than 50 um adds more on a placement.
 For example, a tap over the dense asynchronous FIFO takes 47 pins within a
 215 um box, and one by the page pool takes 27 pins within 396 um, and both
 drive about 300 fF. Cutting by count gave every tap about 35 pins, and the
@@ -3654,21 +3658,21 @@ the level-A pins are spread evenly over the region inside the halos
      - 0.36
      - 0.01
      - 2.59
-   * - tap inverter, about 17 level-A pins
-     - 155
-     - 0.26
+   * - tap inverter, about 20 level-A pins within a 173 x 127 um box
+     - 235
+     - 0.31
      - 0.00
-     - 2.85
+     - 2.90
    * - sdlclkp_4, 8 flops within 80 um
      - 48
-     - 0.49
+     - 0.51
      - 0.00
-     - 3.34
+     - 3.41
    * - 5% OCV derate
      -
      -
      -
-     - 3.51
+     - 3.58
 
 The budget is that of the clkbuf_16 trunk and the four quadrant inverters,
 which clk_cfg and clk_up keep. On route-13's placement the mux took 0.30 ns
@@ -3731,13 +3735,14 @@ With the clkbuf_16 trunk and four quadrant inverters (tree-6) the same
 placement reached the quadrant outputs at 1.43 to 1.52 ns and the latest
 sink at 3.41 ns.
 
-A flop at the nominal depth uses the whole 3.5 ns cap with the derate, so
-the cap holds only if no net of the tree carries much more than its share.
-That is why the cuts balance load and the SRAM branches below stay off the
-H-tree's nets. The depth is at its minimum for the load. An odd number of
-inverter levels would invert the clock, and with two levels the mux would
-have to drive about 47 clkinv_16 inputs (1.8 pF) and each of them about 47
-level-A pins.
+With the derate a flop at the nominal depth takes 3.58 ns, 0.08 ns over the
+3.5 ns cap, where tree-7 reached level A by 2.96 ns at the placement estimate
+(above). The cap therefore holds only if no net of the tree carries much more
+than its share. That is why the cuts balance load and the SRAM branches below
+stay off the H-tree's nets. The depth is at its minimum for the load. An odd
+number of inverter levels would invert the clock, and with two levels the mux
+would have to drive about 51 clkinv_16 inputs (2.0 pF) and each of them about
+51 level-A pins.
 
 SRAM branches
 ~~~~~~~~~~~~~
