@@ -2354,13 +2354,16 @@ Completion queue capacity
 The queue holds frames that have finished but have not yet been taken by the
 reader. While the MAC takes a beat every cycle, a frame waits only for the
 frames ahead of it in the WRR order, its own channel's included. Every frame
-ahead holds pages, at most four beats a page, and 123 pages are left for
-frames, so no frame waits more than (123 - 1) x 4 = 488 cycles. With equal
+ahead holds pages, at most four beats a page. Frames can hold all 127 usable
+pages, because an intake that has used its spare gets no other while the
+free list is empty, and the waiting frame holds at least one of them. So no
+frame waits more than (127 - 1) x 4 = 504 cycles. With equal
 weights and MAX_FRAME at its reset value of 2,000 bytes, one frame of each
 other channel takes 3 x 125 = 375 cycles. The figures here take frames of
 64 bytes or more, as the interface document expects. Below that the reader's
 beat a cycle falls short of 8 Gb/s for some sizes (a 17-byte frame takes two
-beats, 5.3 Gb/s), and no queue depth helps.
+beats, 5.3 Gb/s), and no queue depth helps. There the design departs from
+the requirements' rate at any frame size.
 
 Every waiting frame holds at least one page of its own, so no more frames
 can wait than the 127 usable pages, which QUEUE_LEVEL's seven bits hold. The queue is never
