@@ -44,49 +44,49 @@ FIFO.
      - core
      - 8-word input FIFO, fragment byte count and error flag, one spare page,
        lane rotation, write slots, page close, end-of-fragment operation
-     - 17,100
-     - 126,185
+     - 21,553
+     - 150,362
    * - ``urm_page_writer``
      - core
      - round-robin of the four channels' slots onto the page memory write
        port, with lane merging
-     - 1,818
-     - 15,994
+     - 2,155
+     - 17,190
    * - ``urm_context_engine``
      - core
      - ``urm_context_crossbar``, four ``urm_context_bank`` pipelines, reset
        sweep, ageing, release-queue reservation
-     - 7,283
-     - 55,824
+     - 7,348
+     - 68,021
    * - ``urm_page_pool``
      - core
      - page links and metadata in flops, free list and its count pointer,
        release queue, page close and bank link queues
-     - 24,588
-     - 164,145
+     - 24,296
+     - 166,271
    * - ``urm_completion_queue``
      - core
      - an entry at each frame's head page, one linked list per channel,
        weighted round-robin
-     - 4,145
-     - 47,305
+     - 16,106
+     - 141,245
    * - ``urm_uplink_reader``
      - core
      - page walk, per-lane fetch and 24-word read-ahead, beat building, page
        release
-     - 20,178
-     - 194,567
+     - 28,310
+     - 249,762
    * - ``urm_async_fifo``
      - core, up
      - 8 beats of 158 bits, Gray pointers, run handshake, ``m_axis_`` output
        register, abort beat
-     - 4,049
-     - 44,137
+     - 4,473
+     - 48,852
    * - ``urm_registers``, ``urm_counters``
      - cfg, core
      - AXI4-Lite slave, configuration, status, frame, byte and drop counters
-     - 4,426
-     - 30,976
+     - 4,466
+     - 31,237
    * - wrappers
      -
      - ``urm_context_ram``, ``urm_page_ram``, ``urm_clock_gate``,
@@ -96,38 +96,36 @@ FIFO.
    * - total, unit by unit
      -
      -
-     - 86,663
-     - 676,197
+     - 108,752
+     - 873,229
    * - total, flat netlist of the flow
      -
      -
-     - 82,549
-     - 653,996
+     - 102,220
+     - 845,393
 
 The planned size was about 36,000 instances. The full-size design
 synthesises to the figures above, which replace that plan. The unit rows
 come from a synthesis that keeps the hierarchy
-(scripts/floorplan/unit_measure.tcl, with the flow's ABC script), both on
-the RTL of commit bdb49d5, except the page pool's, which comes from the RTL
-with the queued link writes (see Link table write ports), and the reader's.
-The reader's row is from the same synthesis of commit a97b120, with the head
-rows of design review row Z. On commit d153e7b, just before them, it gives
-the reader 23,752 cells and 205,308 um2, so the head rows save 3,574 cells
-and 10,741 um2. In the run of a97b120 the page writer, the pool and the
-completion queue, whose RTL did not change, came out up to 337 cells larger
-than in the run of d153e7b, so the saving is known to about that much. The
-totals are still those of bdb49d5. The flow's own
-netlist is flat, where synthesis shares logic across the units, and comes
-out about 4% smaller. The page pool, the reader's read-ahead and the intakes
-make up three quarters of it. The run records give each count with its
-commit.
+(scripts/floorplan/unit_measure.tcl, with the flow's ABC script, summed by
+scripts/floorplan/unit_flow.py) and the last row from make synth, both on
+the RTL of commit ad4fc87. The flow's own netlist is flat, where synthesis
+shares logic across the units, and comes out about 3% smaller. The uplink
+reader, the page pool, the intakes and the completion queue make up four
+fifths of it. In the same kind of synthesis the head rows of design review
+row Z took the reader from 23,752 cells and 205,308 um2 on commit d153e7b to
+20,178 cells and 194,567 um2 on commit a97b120. The run records give each
+count with its commit.
 
 The requirements plan the completion queue at 48 entries and accept 32 to
-64. No depth in that range keeps a running uplink from dropping frames
-(design review row CQ-1), so the queue keeps one entry per page instead and
-holds every frame that the pool can hold (see Completion queue capacity).
-Its row above is from the 32-entry queue. Synthesised alone, the queue by
-head page has 16,318 cells and 140,869 um2, about 90,000 um2 more.
+64, and they say that the depth sets only how many finished frames wait on
+a stalled uplink. The two cannot both hold, because no depth in that range
+keeps a running uplink from dropping frames (design review row CQ-1). We
+keep the rule that no frame is dropped while the uplink runs, and depart
+from the planned depth: the queue keeps one entry per page, 128 in all, and
+holds every frame that the pool can hold (see Completion queue capacity). It is
+about 94,000 um2 larger than the queue of 32 shared entries, which had
+4,145 cells and 47,305 um2 in the unit synthesis of commit bdb49d5.
 
 Memories
 --------
@@ -968,8 +966,9 @@ grants at most one LF operation a cycle, at most one push arrives in a
 cycle, and the reader pops at most one.
 
 When a channel's only frame is popped in the cycle in which the same channel
-pushes, the pushed page becomes the head at once, because the link that
-would lead to it is only being written in that cycle.
+pushes, the pushed page becomes the head at once and no link is written. The
+popped frame leaves the list, and its link to the new frame could not have
+been read in the cycle in which it was written.
 
 The push comes from a bank's B3, across the die from the queue, so the queue
 registers it first (the push register, beside the entries) and writes the
@@ -1985,7 +1984,7 @@ become usable about three cycles later than with a walker of one cycle a
 page.
 With four entries the reader could not keep up with 32-byte frames of two
 16-byte fragments offered at 7,955 Mb/s (test=release_starve), and the
-completion queue dropped eight of them. Each read-ahead queue is built as four banks of six entries, entry
+completion queue of 32 shared entries then dropped eight of them. Each read-ahead queue is built as four banks of six entries, entry
 ``e`` in bank ``e mod 4``, so that its four oldest entries lie in four banks
 and need a 6:1 row select in each bank rather than four 24:1 muxes. The rows
 are held in flops (see Uplink reader).
@@ -2516,8 +2515,10 @@ either. A hidden LF operation waits in X exactly as if its intake had offered
 it a cycle later, and the models' channels may offer an operation in any
 cycle, so the slot adds no behaviour that they lack. The message model's
 completion queues keep frames in order per channel and are not indexed by
-page. The queue's links, push register and lone-frame bypass hold no page or
-context state of their own, and the testbench checks them (test=cq_share checks every frame's
+page. The queue keeps each frame's byte count, context and link at its head
+page, but it owns no page and changes no context, so the models' checks of
+page owners and contexts do not depend on how it is built. The testbench
+checks its links, push register and lone-frame case (test=cq_share checks every frame's
 content and order, and its last phase pops a lone frame in the cycle its
 successor is pushed three times with seed 1). An assertion in the queue
 also checks that no frame is pushed on a page that holds a waiting frame.
