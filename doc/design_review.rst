@@ -280,8 +280,8 @@ written. Rows A to C come from a second reading of the fixed plan.
        a frame is dropped only when every entry is in use. The crossbar
        grants one LF operation a cycle so that the queue takes one push a
        cycle. Row CQ-1 replaced the shared entries by one per page.
-     - test=cq_share (no drops, 32 entries for one channel or an uneven load
-       behind a stalled uplink), test=stall
+     - test=cq_share (no drops with the uplink running, 116 frames of one
+       channel and an uneven load behind a stalled uplink), test=stall
    * - CQ-1
      - With the uplink running, three 2,000-byte frames finish together and
        then all four channels send 64-byte frames at 8 Gb/s. About 75 frames
@@ -294,11 +294,78 @@ written. Rows A to C come from a second reading of the fixed plan.
        drop and CQ_DEPTH are removed. The push is registered beside the
        entries, and the head and link reads take the push register while
        its write is pending, so no cycle is added. The queue alone goes from
-       1,273 flops and 50,680 um2 to 4,109 flops and 140,869 um2.
+       1,273 flops and 50,680 um2 to 4,109 flops and 140,869 um2. This
+       departs from the requirements, which plan 48 entries, accept 32 to
+       64, and say that the depth sets only how many finished frames wait on
+       a stalled uplink. Those two statements cannot both hold, and we chose
+       the rule that no frame is dropped while the uplink runs, so the pool
+       and not the queue sets how many frames wait.
      - test=cq_share (three 2,000-byte frames at 2 Gb/s a channel, then
        22 frames of 64 bytes on every channel: 91 delivered, none dropped,
        against 37 dropped before), test=stall, reference model
        (test_long_frames_at_two_gigabits_a_channel)
+   * - CQ-1.1
+     - The requirements plan 48 entries and accept 32 to 64, and say that
+       the depth sets only how many finished frames wait on a stalled
+       uplink. The queue by head page has 128 entries and the pool sets how
+       many frames wait, which the specification did not record as a
+       departure.
+     - medium
+     - Row CQ-1 and the specification's unit section state the departure
+       and why it was chosen, and the README's targets list the entries
+       against the requirement.
+     - specification only
+   * - CQ-1.2
+     - The 7-bit head register selects in the 128 entries and links, 31
+       bits, on the loop from the head through the link read and the
+       ten-outcome select back to the head and on the head path to the
+       reader. Bit 0 reaches 3,971 loads through 442 buffers in a synthesis
+       of the queue alone, and on route-14's placement the pool's 128:1 link
+       read lost 3.95 ns to such buffers.
+     - medium
+     - Eight copies of the head, one for each slice of 16 pages, with the
+       keep attribute, and an assertion that each equals the head in every
+       cycle. The largest tree is 496 loads under 56 buffers. The queue
+       alone (slow corner, ideal clocks, no wires) goes from 4,109 to 4,158
+       flops, 16,318 to 16,202 cells and 140,869 to 141,110 um2, register
+       to register from 4.92 to 5.24 ns (5.04 ns for the same RTL in
+       another statement order), head select to a register from 4.83 to
+       4.75 ns and to the head outputs from 5.00 to 4.86 ns. A one-hot head
+       read through an AND-OR tree gave 5.58 ns and lengthened the push path
+       by 0.8 ns, so it was not taken.
+     - the copy assertion in every run; every bench log unchanged
+   * - CQ-1.3
+     - The sink counts of the specification's clock trees (2,543 ungated
+       clk_core flops, 151 gates) predate the queue by head page, which adds
+       about 97 clock gates and 736 ungated link flops, and much other
+       growth.
+     - minor
+     - Recounted from the synthesis of commit ad4fc87: 5,348 ungated flops
+       and 356 gates on clk_core, at least 2,577 level-A pins, about 20 a
+       tap. The tap stage of the insertion budget becomes 235 fF and
+       0.31 ns, and a flop at the nominal depth takes 3.58 ns with the
+       derate, 0.08 ns over the cap.
+     - specification only
+   * - CQ-1.4
+     - The capacity section bounded a frame's wait at (123 - 1) x 4 = 488
+       cycles as if every intake held a spare, but the intakes use their
+       spares when the free list is empty, and waiting frames can then hold
+       all 127 usable pages.
+     - minor
+     - The bound is (127 - 1) x 4 = 504 cycles, in the capacity section
+       and in row CQ-5.
+     - specification only
+   * - CQ-1.5
+     - Stale text: the queue's unit row still gave 4,145 cells and 47,305
+       um2, row CQ still said 32 entries for one channel, a testbench
+       comment counted on 32 shared entries, the specification said the
+       lone-frame case writes its link in that cycle where the RTL writes
+       none, and row CQ-10 said the queue holds no page or context state.
+     - minor
+     - The unit rows and totals come from the synthesis of commit ad4fc87
+       (16,106 cells and 141,245 um2 for the queue), and each statement now
+       says what the RTL does.
+     - specification only
    * - CQ-2
      - Four channels take the last word of one-fragment frames on four banks
        in one cycle. The LF slot serialises their grants, so the last push
@@ -319,11 +386,11 @@ written. Rows A to C come from a second reading of the fixed plan.
      - minor
      - None in the design. The interface document expects frames of 64
        bytes or more, where the worst size (65 bytes) needs 8.09 Gb/s of
-       beats. The capacity section now states this range. The requirement's
-       "any frame size" is listed with CQ-1 for the owner of the
-       requirements. The workload's pattern of 16-byte one-beat frames is
-       below this range, so its rate is reported and only its accounting
-       judged (row U.3.4).
+       beats. The capacity section now states this range. The requirements'
+       rate at "any frame size" is therefore not met below 64 bytes, a
+       departure that the capacity section records. The workload's pattern
+       of 16-byte one-beat frames is below this range, so its rate is
+       reported and only its accounting judged (row U.3.4).
      - test=workload (65-byte frames, and the one-beat pattern's
        accounting)
    * - CQ-4
@@ -342,8 +409,9 @@ written. Rows A to C come from a second reading of the fixed plan.
        123, and its "one frame of each other channel" ignored a frame's own
        channel.
      - minor
-     - The wait is bounded by the pool, (123 - 1) x 4 = 488 cycles, and
-       counts every frame ahead.
+     - The wait is bounded by the pool, (127 - 1) x 4 = 504 cycles, since
+       waiting frames can hold every usable page once the intakes have used
+       their spares, and counts every frame ahead.
      - specification only
    * - CQ-6
      - The new entry's index went through the find-first and a binary encode
@@ -390,8 +458,10 @@ written. Rows A to C come from a second reading of the fixed plan.
        Sweeps might compete for a bank.
      - minor
      - A hidden LF operation waits as if offered a cycle later, which the
-       models already allow, and the queue holds no page or context state,
-       which the specification now says. Sweeps take only cycles in which
+       models already allow. The queue keeps each frame's byte count,
+       context and link at its head page but owns no page and changes no
+       context, so the models' checks do not depend on it, which the
+       specification now says. Sweeps take only cycles in which
        their bank gets no grant. The crossbar asserts the three-cycle bound,
        and test=cq_share pops a lone frame as its successor is pushed.
      - test=cq_share, LF wait assertion
@@ -1621,7 +1691,7 @@ protocol models. Its fix changed the release path after RTL freeze, and rows
 D.1 to D.9 are the findings of the review of that change. Row E came from a
 directed test of register writes across a reset of each domain after the RTL
 freeze. Rows CQ to CQ-10 come from the review of the shared completion
-queue. Rows R to R6 come from a review of the reader's rate, R being the case
+queue, and rows CQ-1.1 to CQ-1.5 from the review of the queue by head page. Rows R to R6 come from a review of the reader's rate, R being the case
 that started it and R1 to R6 what the review of the revised derivation
 found. Row F was found when the interleave run failed on the RTL as Yosys
 reads it. Row PK was found with directed runs of fragmented traffic whose
