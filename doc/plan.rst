@@ -3254,9 +3254,10 @@ the mutant's fan-out, so we cannot say whether the proof only ran out of
 time there.
 
 Two more survivors of make function lie outside the intake, and both stand
-as misses. With the completion queue by head page, make function draws
-neither the intake's page room term nor the reader's beat register, and the
-output slice's abort offer below is the only survivor (survivor 27). In the uplink's output slice,
+as misses. With the completion queue's head copies (commit ad4fc87), make
+function draws the reader's beat register but not the intake's page room
+term, and the survivors are the output slice's abort offer (survivor 26)
+and the beat register (survivor 30). In the uplink's output slice,
 ``'!abort_due' stuck at 1`` in the entry on offer differs only when an abort
 is due while the link is up and the holding register is empty, a state
 that we could not reach by working through the handshake, so no test was

@@ -52,7 +52,7 @@ are from `make function` on this commit.
 | last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run | make function |
 | last beat in to first uplink beat, idle | at most 21 clk_core cycles (20 in release 1.0; the page read register of row V adds one) | 20 at worst | make function (test=latency) |
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | make function (test=peak) |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the one survivor (the output slice's abort offer) is listed in the specification as a miss | make function |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the two survivors (the output slice's abort offer and the reader's beat register without its reset) are listed in the specification as misses | make function |
 | coverage, lines and branches | 90% | 99.69% and 99.55% | make function |
 | size | planned about 36,000 instances | 102,220 cells, 845,393 um2 at synthesis with the completion queue by head page and its head copies (commit ad4fc87; 102,082 and 843,251 with one head register; 91,342 and 757,141 before it, as placed in place-24; route-17: 91,615 and 754,246; route-13: 88,383 and 698,700); the queue and the rings of 32 descriptors take most of the growth | make synth (place-24) |
 | placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | place-24 (46d61ec, the RTL before the completion queue by head page, row AH) -2.009 ns, TNS -44.96, 35 endpoints, led by the reader's window loop; route-17 (d8a68d1) -2.972 ns, TNS -175.5, as place-20; place-21 and place-22 (a window-load change not taken) -2.758 and -2.629 ns; place-17 (acfba02) -2.265 ns; route-13 -4.776 ns | runs/26, runs/25, runs/23, runs/21 |
