@@ -44,49 +44,49 @@ FIFO.
      - core
      - 8-word input FIFO, fragment byte count and error flag, one spare page,
        lane rotation, write slots, page close, end-of-fragment operation
-     - 17,100
-     - 126,185
+     - 21,553
+     - 150,362
    * - ``urm_page_writer``
      - core
      - round-robin of the four channels' slots onto the page memory write
        port, with lane merging
-     - 1,818
-     - 15,994
+     - 2,155
+     - 17,190
    * - ``urm_context_engine``
      - core
      - ``urm_context_crossbar``, four ``urm_context_bank`` pipelines, reset
        sweep, ageing, release-queue reservation
-     - 7,283
-     - 55,824
+     - 7,348
+     - 68,021
    * - ``urm_page_pool``
      - core
      - page links and metadata in flops, free list and its count pointer,
        release queue, page close and bank link queues
-     - 24,588
-     - 164,145
+     - 24,296
+     - 166,271
    * - ``urm_completion_queue``
      - core
      - an entry at each frame's head page, one linked list per channel,
        weighted round-robin
-     - 4,145
-     - 47,305
+     - 16,106
+     - 141,245
    * - ``urm_uplink_reader``
      - core
      - page walk, per-lane fetch and 24-word read-ahead, beat building, page
        release
-     - 20,178
-     - 194,567
+     - 28,310
+     - 249,762
    * - ``urm_async_fifo``
      - core, up
      - 8 beats of 158 bits, Gray pointers, run handshake, ``m_axis_`` output
        register, abort beat
-     - 4,049
-     - 44,137
+     - 4,473
+     - 48,852
    * - ``urm_registers``, ``urm_counters``
      - cfg, core
      - AXI4-Lite slave, configuration, status, frame, byte and drop counters
-     - 4,426
-     - 30,976
+     - 4,466
+     - 31,237
    * - wrappers
      -
      - ``urm_context_ram``, ``urm_page_ram``, ``urm_clock_gate``,
@@ -96,38 +96,36 @@ FIFO.
    * - total, unit by unit
      -
      -
-     - 86,663
-     - 676,197
+     - 108,752
+     - 873,229
    * - total, flat netlist of the flow
      -
      -
-     - 82,549
-     - 653,996
+     - 102,220
+     - 845,393
 
 The planned size was about 36,000 instances. The full-size design
 synthesises to the figures above, which replace that plan. The unit rows
 come from a synthesis that keeps the hierarchy
-(scripts/floorplan/unit_measure.tcl, with the flow's ABC script), both on
-the RTL of commit bdb49d5, except the page pool's, which comes from the RTL
-with the queued link writes (see Link table write ports), and the reader's.
-The reader's row is from the same synthesis of commit a97b120, with the head
-rows of design review row Z. On commit d153e7b, just before them, it gives
-the reader 23,752 cells and 205,308 um2, so the head rows save 3,574 cells
-and 10,741 um2. In the run of a97b120 the page writer, the pool and the
-completion queue, whose RTL did not change, came out up to 337 cells larger
-than in the run of d153e7b, so the saving is known to about that much. The
-totals are still those of bdb49d5. The flow's own
-netlist is flat, where synthesis shares logic across the units, and comes
-out about 4% smaller. The page pool, the reader's read-ahead and the intakes
-make up three quarters of it. The run records give each count with its
-commit.
+(scripts/floorplan/unit_measure.tcl, with the flow's ABC script, summed by
+scripts/floorplan/unit_flow.py) and the last row from make synth, both on
+the RTL of commit ad4fc87. The flow's own netlist is flat, where synthesis
+shares logic across the units, and comes out about 3% smaller. The uplink
+reader, the page pool, the intakes and the completion queue make up four
+fifths of it. In the same kind of synthesis the head rows of design review
+row Z took the reader from 23,752 cells and 205,308 um2 on commit d153e7b to
+20,178 cells and 194,567 um2 on commit a97b120. The run records give each
+count with its commit.
 
 The requirements plan the completion queue at 48 entries and accept 32 to
-64. No depth in that range keeps a running uplink from dropping frames
-(design review row CQ-1), so the queue keeps one entry per page instead and
-holds every frame that the pool can hold (see Completion queue capacity).
-Its row above is from the 32-entry queue. Synthesised alone, the queue by
-head page has 16,318 cells and 140,869 um2, about 90,000 um2 more.
+64, and they say that the depth sets only how many finished frames wait on
+a stalled uplink. The two cannot both hold, because no depth in that range
+keeps a running uplink from dropping frames (design review row CQ-1). We
+keep the rule that no frame is dropped while the uplink runs, and depart
+from the planned depth: the queue keeps one entry per page, 128 in all, and
+holds every frame that the pool can hold (see Completion queue capacity). It is
+about 94,000 um2 larger than the queue of 32 shared entries, which had
+4,145 cells and 47,305 um2 in the unit synthesis of commit bdb49d5.
 
 Memories
 --------
@@ -968,8 +966,9 @@ grants at most one LF operation a cycle, at most one push arrives in a
 cycle, and the reader pops at most one.
 
 When a channel's only frame is popped in the cycle in which the same channel
-pushes, the pushed page becomes the head at once, because the link that
-would lead to it is only being written in that cycle.
+pushes, the pushed page becomes the head at once and no link is written. The
+popped frame leaves the list, and its link to the new frame could not have
+been read in the cycle in which it was written.
 
 The push comes from a bank's B3, across the die from the queue, so the queue
 registers it first (the push register, beside the entries) and writes the
@@ -981,6 +980,16 @@ link that leads to it, is still in the push register, so the head read and
 the link read take the register whenever its page is the current head page.
 Both selects are made from registers, and the head still reaches the
 reader's frame store from registers.
+
+The current head page selects one of 128 entries and links, 31 bits in all,
+for the head and for the link that the next head comes from. The queue keeps
+eight copies of it, one for each slice of 16 pages, as the reader does for
+the pool's page tables. Each copy selects in its own slice, the slice whose
+number equals the copy's upper three bits gives the entry and link, and the
+eight results are ORed. A single head register would fan out to every entry
+and link bit (figures below). The copies carry the keep attribute so that
+synthesis leaves them apart, and an assertion checks in every cycle that
+each equals the current head.
 
 For example, channel 0 finishes frames A and B on head pages 17 and 40,
 then channel 2 finishes C on page 5, then channel 0 finishes D on page 9.
@@ -1020,8 +1029,9 @@ leave in the order they were pushed.
      - 4 x 2 x 7
      - each list's first and last page
    * - current head
-     - 7
-     - copy of the current channel's head page
+     - 7 + 8 x 7
+     - copy of the current channel's head page, and one more for each slice
+       of 16 pages for the entry and link reads
    * - level
      - 4 x 7
      - frames in each list, read as QUEUE_LEVEL
@@ -1032,40 +1042,98 @@ leave in the order they were pushed.
 The entries and links have no reset. A page's entry is written before its
 frame can be read, and its link before a frame behind it can be read, and
 the reset saves about 5 um2 a flop over 3,968 flops. Synthesised alone with
-the flow's settings (slow corner, no scan), the queue of 32 shared entries
-had 1,273 flops, 5,006 cells and 50,680 um2, and the queue by head page has
-4,109 flops, 129 clock gates, 16,318 cells and 140,869 um2. The flops take
-83,000 um2 of it, and most of the rest is the 128:1 reads of the head entry
-and its link and the links' enable muxes. Gating the links by page as well
-would save about 6,500 um2 for 128 more clock gates, and we keep the muxes,
-as for the other small register groups.
+the flow's settings (slow corner, no scan), the queue by head page has 4,158
+flops, 129 clock gates, 16,202 cells and 141,110 um2. The flops take about
+83,000 um2 of it, and most of the rest is the reads of the head entry and its
+link and the links' enable muxes. Gating the links by page as well would
+save about 6,500 um2 for 128 more clock gates, and we keep the muxes, as for
+the other small register groups.
 
-Static timing of those netlists (slow corner, ideal clocks, no wires, the
-queue's inputs arriving at the clock edge) gives the paths below, so the
-figures are estimates until placement. The required time is about 12.2 ns.
+Static timing of the queue's netlist alone (slow corner, ideal clocks, no
+wires, a buf_1 driving each input at the clock edge and 5 fF on each output,
+as for the flow's ABC mapping) gives the paths below. They are estimates
+until placement, and the required time is about 12.2 ns. The first column,
+from an earlier run of the same kind, is the queue of 32 shared entries that
+the queue by head page replaced. The second is the queue by head page with one head register (commit 48a229e),
+the third the present queue with a head copy for each slice (commit
+ad4fc87), and the last a trial in which a one-hot copy of the head is read
+through an AND-OR tree, as the pool reads link[head].
 
 .. list-table:: Queue paths alone, slow corner (ns)
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 36 16 16 16 16
 
-   * - Path
+   * - Path or figure
      - 32 shared entries
-     - By head page
+     - One head register
+     - Head copies by slice
+     - One-hot head (trial)
    * - register to register
      - 5.96
-     - 4.99
+     - 4.92
+     - 5.24
+     - 5.58
+   * - head select to a register
+     -
+     - 4.83
+     - 4.75
+     - 5.08
    * - registers to the head outputs (reader's frame store)
      - 4.87
-     - 5.12
+     - 5.00
+     - 4.86
+     - 4.06
    * - push inputs to a register
      - 3.70
      - 2.72
+     - 2.88
+     - 3.56
    * - push inputs to a clock gate enable
      - 2.20 (an entry's)
-     - 0.93 (the push register's)
+     - 0.92 (the push register's)
+     - 1.00
+     - 0.99
    * - pop input to a register
      - 3.11
-     - 2.63
+     - 2.62
+     - 2.89
+     - 3.29
+   * - loads behind head bit 0 (buffers)
+     -
+     - 3,971 (442)
+     - 496 (56) for each copy
+     - 31 (0)
+   * - flops
+     - 1,273
+     - 4,109
+     - 4,158
+     - 4,237
+   * - cells
+     - 5,006
+     - 16,318
+     - 16,202
+     - 16,493
+   * - area (um2)
+     - 50,680
+     - 140,869
+     - 141,110
+     - 143,974
+
+With one head register, bit 0 of the head fanned out to 3,971 loads through
+442 buffers, on the loop from the head through the link read and the
+ten-outcome select back to the head, and on the head path to the reader. On
+route-14's placement the pool's head lost 3.95 ns to the buffers that fanned
+it out to its 128:1 link mux (see RTL freeze). The copies cut the largest
+tree to 496 loads under 56 buffers, which stay within their slice. Without
+wires they change the paths by -0.14 to +0.32 ns, about the spread of the
+mapping itself (the same RTL with its statements in another order gives
+5.04 ns register to register and 2.75 ns from the push). The worst path is
+still the turn logic into the head, now with the eight copies on its end.
+The one-hot trial shortens the head outputs by 0.9 ns, but its next value
+has to be decoded from the head's sources (each list's head, the link read
+and the push), and the select among them fans out to all 128 bits after the
+late pop and push. That lengthens the push path by 0.8 ns and the worst path
+by 0.7 ns, so we keep the copies by slice.
 
 Route-14's placement missed by 1.254 ns into the current head copy and by
 0.932 ns into the current channel, from a bank's B3 valid. The push passed
@@ -1931,7 +1999,7 @@ become usable about three cycles later than with a walker of one cycle a
 page.
 With four entries the reader could not keep up with 32-byte frames of two
 16-byte fragments offered at 7,955 Mb/s (test=release_starve), and the
-completion queue dropped eight of them. Each read-ahead queue is built as four banks of six entries, entry
+completion queue of 32 shared entries then dropped eight of them. Each read-ahead queue is built as four banks of six entries, entry
 ``e`` in bank ``e mod 4``, so that its four oldest entries lie in four banks
 and need a 6:1 row select in each bank rather than four 24:1 muxes. The rows
 are held in flops (see Uplink reader).
@@ -2313,13 +2381,16 @@ Completion queue capacity
 The queue holds frames that have finished but have not yet been taken by the
 reader. While the MAC takes a beat every cycle, a frame waits only for the
 frames ahead of it in the WRR order, its own channel's included. Every frame
-ahead holds pages, at most four beats a page, and 123 pages are left for
-frames, so no frame waits more than (123 - 1) x 4 = 488 cycles. With equal
+ahead holds pages, at most four beats a page. Frames can hold all 127 usable
+pages, because an intake that has used its spare gets no other while the
+free list is empty, and the waiting frame holds at least one of them. So no
+frame waits more than (127 - 1) x 4 = 504 cycles. With equal
 weights and MAX_FRAME at its reset value of 2,000 bytes, one frame of each
 other channel takes 3 x 125 = 375 cycles. The figures here take frames of
 64 bytes or more, as the interface document expects. Below that the reader's
 beat a cycle falls short of 8 Gb/s for some sizes (a 17-byte frame takes two
-beats, 5.3 Gb/s), and no queue depth helps.
+beats, 5.3 Gb/s), and no queue depth helps. There the design departs from
+the requirements' rate at any frame size.
 
 Every waiting frame holds at least one page of its own, so no more frames
 can wait than the 127 usable pages, which QUEUE_LEVEL's seven bits hold. The queue is never
@@ -2472,8 +2543,10 @@ either. A hidden LF operation waits in X exactly as if its intake had offered
 it a cycle later, and the models' channels may offer an operation in any
 cycle, so the slot adds no behaviour that they lack. The message model's
 completion queues keep frames in order per channel and are not indexed by
-page. The queue's links, push register and lone-frame bypass hold no page or
-context state of their own, and the testbench checks them (test=cq_share checks every frame's
+page. The queue keeps each frame's byte count, context and link at its head
+page, but it owns no page and changes no context, so the models' checks of
+page owners and contexts do not depend on how it is built. The testbench
+checks its links, push register and lone-frame case (test=cq_share checks every frame's
 content and order, and its last phase pops a lone frame in the cycle its
 successor is pushed three times with seed 1). An assertion in the queue
 also checks that no frame is pushed on a page that holds a waiting frame.
@@ -3213,9 +3286,10 @@ the mutant's fan-out, so we cannot say whether the proof only ran out of
 time there.
 
 Two more survivors of make function lie outside the intake, and both stand
-as misses. With the completion queue by head page, make function draws
-neither the intake's page room term nor the reader's beat register, and the
-output slice's abort offer below is the only survivor (survivor 27). In the uplink's output slice,
+as misses. With the completion queue's head copies (commit ad4fc87), make
+function draws the reader's beat register but not the intake's page room
+term, and the survivors are the output slice's abort offer (survivor 26)
+and the beat register (survivor 30). In the uplink's output slice,
 ``'!abort_due' stuck at 1`` in the entry on offer differs only when an abort
 is due while the link is up and the holding register is empty, a state
 that we could not reach by working through the handshake, so no test was
@@ -3225,9 +3299,10 @@ valid flag and is loaded again with every beat sent, so no port shows it.
 The command's proof replaced neither.
 
 The completion queue by head page (design review row CQ-1) takes make synth
-from 91,342 cells of 757,141 um2 to 102,082 cells of 843,251 um2. With the
-frozen outline and the SRAMs, the utilisation at the floorplan goes from
-about 49.4% to 50.9%. No layout run has been made with it.
+from 91,342 cells of 757,141 um2 to 102,082 cells of 843,251 um2, and its
+head copies by slice (commit ad4fc87) to 102,220 cells of 845,393 um2. With
+the frozen outline and the SRAMs, the utilisation at the floorplan goes from
+about 49.4% to 51.0%. No layout run has been made with it.
 
 SRAM columns
 ------------
@@ -3531,12 +3606,12 @@ Clock trees
 -----------
 
 Each functional clock has a planned tree, built by the flow on the detailed
-placement. Its sinks are these:
+placement. Its sinks in the synthesis of commit ad4fc87 are these:
 
-* clk_core: 2,543 ungated flops, 151 clock gates of 13 to 171 flops (about
-  6,900 flops in all) and the 16 SRAM clock pins.
+* clk_core: 5,348 ungated flops, 356 clock gates of 13 to 171 flops (17,925
+  flops in all) and the 16 SRAM clock pins.
 * clk_cfg: 67 flops and one gate of 33.
-* clk_up: 43 flops and one gate of 158.
+* clk_up: 49 flops and two gates of 158.
 
 A clk_core flop is reached through these stages:
 
@@ -3567,6 +3642,10 @@ A clk_core flop is reached through these stages:
 
 The load of a group of pins is their input capacitance and an estimate of
 the wire that reaches them, sqrt(n x area) plus half the box at 0.19 fF/um.
+By the rules of level A alone, clk_core's sinks above need at least 2,577
+level-A pins (2,234 gate copies, 335 leaves and the 8 page SRAM pin
+buffers), about 20 for each of the 128 taps, and splitting groups that span
+more than 50 um adds more on a placement.
 For example, a tap over the dense asynchronous FIFO takes 47 pins within a
 215 um box, and one by the page pool takes 27 pins within 396 um, and both
 drive about 300 fF. Cutting by count gave every tap about 35 pins, and the
@@ -3616,21 +3695,21 @@ the level-A pins are spread evenly over the region inside the halos
      - 0.36
      - 0.01
      - 2.59
-   * - tap inverter, about 17 level-A pins
-     - 155
-     - 0.26
+   * - tap inverter, about 20 level-A pins within a 173 x 127 um box
+     - 235
+     - 0.31
      - 0.00
-     - 2.85
+     - 2.90
    * - sdlclkp_4, 8 flops within 80 um
      - 48
-     - 0.49
+     - 0.51
      - 0.00
-     - 3.34
+     - 3.41
    * - 5% OCV derate
      -
      -
      -
-     - 3.51
+     - 3.58
 
 The budget is that of the clkbuf_16 trunk and the four quadrant inverters,
 which clk_cfg and clk_up keep. On route-13's placement the mux took 0.30 ns
@@ -3693,13 +3772,14 @@ With the clkbuf_16 trunk and four quadrant inverters (tree-6) the same
 placement reached the quadrant outputs at 1.43 to 1.52 ns and the latest
 sink at 3.41 ns.
 
-A flop at the nominal depth uses the whole 3.5 ns cap with the derate, so
-the cap holds only if no net of the tree carries much more than its share.
-That is why the cuts balance load and the SRAM branches below stay off the
-H-tree's nets. The depth is at its minimum for the load. An odd number of
-inverter levels would invert the clock, and with two levels the mux would
-have to drive about 47 clkinv_16 inputs (1.8 pF) and each of them about 47
-level-A pins.
+With the derate a flop at the nominal depth takes 3.58 ns, 0.08 ns over the
+3.5 ns cap, where tree-7 reached level A by 2.96 ns at the placement estimate
+(above). The cap therefore holds only if no net of the tree carries much more
+than its share. That is why the cuts balance load and the SRAM branches below
+stay off the H-tree's nets. The depth is at its minimum for the load. An odd
+number of inverter levels would invert the clock, and with two levels the mux
+would have to drive about 51 clkinv_16 inputs (2.0 pF) and each of them about
+51 level-A pins.
 
 SRAM branches
 ~~~~~~~~~~~~~
