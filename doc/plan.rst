@@ -3297,6 +3297,9 @@ written for it. In the reader, the beat register losing its reset
 (reported on ``u_async_fifo.write_beat``) is read only behind the reset
 valid flag and is loaded again with every beat sent, so no port shows it.
 The command's proof replaced neither.
+On commit 1fa3797, where the beat register takes the clocked reset of the
+uplink FIFO's mend (design review row AK), make function's draw leaves only
+the abort offer (survivor 26).
 
 The completion queue by head page (design review row CQ-1) takes make synth
 from 91,342 cells of 757,141 um2 to 102,082 cells of 843,251 um2, and its

@@ -13,35 +13,34 @@ asynchronous).
 
 The design is **not signed off**. Release 1.0 (tag v1.0, route-13, release
 notes in doc/release_notes.rst) gave SIGNOFF FAIL with setup, the clock
-tree, slew and antennas open. Since then the RTL has been changed at the
-causes of its long paths, the reader gives each frame to the first free
-walker so that every legal traffic pattern in the bench reaches 8 Gb/s,
-shift mode holds the resets still as the scan protocol states, the clock
-tree is cut by load, and the flow has planned SRAM pin drivers, an antenna
-pin step and an ECO stage in `make signoff`. Route-17 (RTL of commit
-d8a68d1) gave SIGNOFF FAIL with setup at -1.324 ns on its ECO's output
-and -0.993 ns on the routes before it (runs/25). Route-18 routed the same
-RTL with tree-6 and signed off its routes without the ECO: SIGNOFF FAIL
-with 25 checks passing, setup -0.518 ns at ss, hold -0.024 ns at ff, 165
-slew pins, and the port registers' clock now within its window. Its
-clk_core reaches its sinks 3.791 ns after the port with 0.879 ns of skew
-at ss, against 4.296 and 1.086 ns on route-17 (runs/29). The ECO's own
-routes detour through the crowded regions, so the ECO stage now extracts
-its output again and keeps its input unless the output is better
-(runs/28). Row AH's change to the crossbar and the intakes takes the
-intakes' classes out of the placed report (place-24, runs/26), and
-tree-7 drives the clk_core trunk's end with eight light buffers, which
-passes the clock report at ss and ff on its repaired global routes, with
-the latest sink at 3.058 ns against tree-6's 3.586 ns (runs/27).
-Neither change has been routed in detail: route-19, which carries both,
-stopped in its global route stage (runs/30). Release 1.1 is not made.
+tree, slew and antennas open. The latest sign-off is route-18's (RTL of
+commit d8a68d1 with tree-6, no ECO): SIGNOFF FAIL with 25 checks passing,
+setup -0.518 ns at ss, hold -0.024 ns at ff and 165 slew pins, with
+clk_core reaching its sinks 3.791 ns after the port (runs/29).
+
+The RTL on main has changed since any layout. Row AH's crossbar and intake
+change takes the intakes' classes out of the placed report (place-24,
+runs/26). The completion queue keeps each waiting frame at its head page,
+so no frame is dropped with the uplink running (row CQ-1), at the cost of
+about 86,000 um2. The completion-latency check arms on a fragment's first
+beat and ends on every outcome of its LF operation. The uplink FIFO forms
+its pointers and entry enables only from flops that change at clock edges,
+so a reset asserted at an edge cannot write a partly cleared beat or move a
+pointer to a code that is neither old nor next (row AK). Legal fragmented
+traffic whose data fits the pool is still lost, because every fragment
+starts a fresh page (row PK, four failing cases in `make open-cases`). These
+RTL changes are to be laid out together once row PK is mended.
+
+On the flow side, tree-7 drives the clk_core trunk's end with eight light
+buffers and passes the clock report at ss and ff on its repaired global
+routes (runs/27), and the global route stage now completes on row AH's RTL
+with tree-7, where route-19 stopped (runs/31). Release 1.1 is not made.
 
 ## Targets and results
 
 Figures name the run and the commit that made them; runs/runs.rst has the
-table of runs and runs/ a record of each. Route-13 is the last run with a
-sign-off; its figures come from the flow of commit 54662c4. Bench figures
-are from `make function` on this commit.
+table of runs and runs/ a record of each. Bench figures are from `make
+function` on this commit, and layout figures from runs of earlier RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -49,11 +48,12 @@ are from `make function` on this commit.
 | frames dropped with the uplink running, completion queue cases | none | 0 in both bursts (91 of 91 frames behind three 2,000-byte frames at 2 Gb/s a channel, row CQ-1) | make function (test=stall +cq_share) |
 | completion queue entries | 48 planned, 32 to 64 accepted | 128, one per page, so that no frame is dropped with the uplink running (the requirements' two statements conflict; see row CQ-1) | make function |
 | longest crossbar stop, release case | within what the intake FIFOs absorb | 0 cycles beyond one | make function (test=stall,release_starve) |
-| last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run | make function |
+| last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run, in frames whose fragments are all 16 bytes or more; at most 6 measured | make function |
+| legal fragmented traffic whose data fits the pool | no frame lost, the offered rate carried | not met: 2,000-byte frames of 16-byte fragments are all truncated, four interleaved contexts in 20-byte fragments lose 54 of 228 frames at 5,617 Mb/s of 7,990, and two cases more lose 17 and 5 (row PK) | make open-cases |
 | last beat in to first uplink beat, idle | at most 21 clk_core cycles (20 in release 1.0; the page read register of row V adds one) | 20 at worst | make function (test=latency) |
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | make function (test=peak) |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the two survivors (the output slice's abort offer and the reader's beat register without its reset) are listed in the specification as misses | make function |
-| coverage, lines and branches | 90% | 99.69% and 99.55% | make function |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the one survivor (the output slice's abort offer) is listed in the specification as a miss | make function |
+| coverage, lines and branches | 90% | 99.69% and 99.41% | make function |
 | size | planned about 36,000 instances | 102,220 cells, 845,393 um2 at synthesis with the completion queue by head page and its head copies (commit ad4fc87; 102,082 and 843,251 with one head register; 91,342 and 757,141 before it, as placed in place-24; route-17: 91,615 and 754,246; route-13: 88,383 and 698,700); the queue and the rings of 32 descriptors take most of the growth | make synth (place-24) |
 | placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | place-24 (46d61ec, the RTL before the completion queue by head page, row AH) -2.009 ns, TNS -44.96, 35 endpoints, led by the reader's window loop; route-17 (d8a68d1) -2.972 ns, TNS -175.5, as place-20; place-21 and place-22 (a window-load change not taken) -2.758 and -2.629 ns; place-17 (acfba02) -2.265 ns; route-13 -4.776 ns | runs/26, runs/25, runs/23, runs/21 |
 | setup after the repair against the global routes, ss | no negative slack | route-17 (d8a68d1) -0.306 ns (TNS -3.64), hold +0.091 ns at the estimate; tree-6 on the same placement -0.193 ns (TNS -1.89); route-16 -1.938 ns | runs/25, runs/24 |
@@ -115,6 +115,11 @@ Open, with their figures in signoff/pending and the run records:
   close_read_pointer into the meta slices and the reader's descriptor
   write pointer into position_page; hold misses by 0.024 ns at one scan
   input and by 0.018 ns in shift mode (runs/29).
+* Row PK: legal fragmented traffic whose data fits the pool loses frames,
+  and long frames of 16-byte fragments outrun the walkers. `make
+  open-cases` runs the four cases, which fail. The mend (a fragment that
+  continues in its frame's last page) is not yet designed.
+* The RTL changes above have not been placed or routed.
 * The record check fails until a release writes runs/signoff.csv again
   (`signoff run --release`); it holds release 1.0's figures.
 
@@ -157,6 +162,7 @@ matches nothing, an illegal macro or an unconnected supply pin),
 | `make reports` | placed timing, size and the layout picture |
 | `make check-floorplan`, `make early` | the floorplan check and `signoff run --early` on the detailed placement (CI gives them the first global placement) |
 | `make bench`, `make function` | the sign-off command's lock, design and bench checks, then mutants and coverage too |
+| `make open-cases` | the four fragment_pool cases of row PK on the bench that `make bench` builds, each in a run of its own (not in CI; they fail until row PK is mended) |
 | `make model` | the two Murphi models (not in CI) |
 
 Settings: `THREADS` (8), `ROUTE_THREADS` (14, detailed routing only),
