@@ -1,0 +1,71 @@
+======================================================
+Route-20: the global route stage completes on tree-7
+======================================================
+
+Route-20 is route-19 again, row AH's RTL (46d61ec) with tree-7, built
+with `make` on commit 535a75e at 8 threads from synthesis to the global
+route stage, whose RTL and flow up to the tree equal route-19's. The stage
+stopped as route-19's last attempt did, and then ran with the fix below
+(commit 7e55d4c) from the same tree database. Figures are the flow's own
+estimates at ss with typical-only SRAM views.
+
+The stop
+========
+
+The synthesis, placement, tree and first global route repeated route-19's
+exactly: 91,342 cells, no overflow after the congestion rounds (51.30% of
+the tracks, 12.17 m of wire), -1.232 ns before the repair and -0.219 ns
+(TNS -0.394 ns) with hold at -0.001 ns after it. The shift balance added
+one clkbuf_1 to clk_up's scan branch, and its incremental route left its
+overflow to the detailed router. Then::
+
+    shift hold, round 0: 6 data pins within 0.2 ns
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: global_route.tcl, 122 EST-0104
+
+The shift hold step put its delay cells in with insert_buffer, a command
+of the resizer, between the incremental route's start and end. The shift
+balance, which runs inside the same kind of incremental route a step
+earlier, makes its cells in OpenDB and never stopped. The cause inside the
+tool was not traced.
+
+The fix
+=======
+
+The shift hold step now makes its delay cells in OpenDB as the shift
+balance does: a cell beside the register, a new net to its data pin, and
+the old net to the cell's input. The incremental route then routes both
+nets. On the same tree database the stage ran through:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - shift balance
+     - clk_core registers 3.432 ns, clk_cfg 3.307 ns, clk_up 3.270 ns
+       before and 3.441 ns after one clkbuf_1 in clk_up's scan branch
+   * - shift hold, round 0
+     - six synchroniser inputs within 0.2 ns (0.139 to 0.197 ns), a buf_1
+       before each
+   * - shift hold, round 1
+     - one, u_sync_write_seen's (0.195 ns), a buf_1 before it
+   * - shift hold, round 2
+     - none
+   * - last incremental route
+     - GRT-0115, one gcell over by one track (vertical, capacity 12,
+       usage 13), on nets that include clock_up_quadrant_0 and its pair 1,
+       which carry the clock_trunk rule
+
+The congestion report holds only the last incremental route's gcells, so
+the one gcell is what the stage leaves to the detailed router. The
+overflow of the repair's own incremental route was not recorded
+(design review row CT-11.2).
+
+Not run
+=======
+
+Route preparation and detailed routing were started on the stage's
+database, outside make. They are not part of this record. The RTL on main
+has changed since (the completion queue by head page, the latency check
+and the uplink FIFO's clocked reset), so route-20 will not be signed off.
