@@ -11,6 +11,12 @@
 # The functional mode bounds these paths at one clk_up period, far above
 # what a delay cell adds.
 #
+# The paths from clk_up into the first stages of the clk_core side's
+# synchronisers get the same check in shift: route-18's sign-off missed hold
+# by 0.018 ns at ff from read_gray[2] into u_sync_read_gray's first stage.
+# The estimate of both corners is loaded, so each path is judged at the
+# corner where its hold is least, which for these is ff.
+#
 # Called right after balance_shift, with scan_clk and test_mode still set,
 # and with the clk_up register clock pins read before scan_clk existed.
 set shift_hold_cells {dlygate4sd3_1 0.5 dlygate4sd1_1 0.25 buf_1 0.0}
@@ -18,14 +24,22 @@ proc mend_shift_hold {up_clock_pins margin prefix estimate begin legalise} {
   global shift_hold_cells
   set block [ord::get_db_block]
   set data_pins {}
-  foreach pin $up_clock_pins {
-    foreach data [get_pins -of_objects [get_cells -of_objects $pin]] {
+  set cells [get_cells -of_objects $up_clock_pins]
+  set up_count [llength $cells]
+  # first stages of the synchronisers into clk_core
+  foreach cell [get_cells -quiet {u_async_fifo.u_sync_*.stage_meta*}] {
+    if {[lsearch -exact $cells $cell] < 0} {
+      lappend cells $cell
+    }
+  }
+  foreach cell $cells {
+    foreach data [get_pins -of_objects $cell] {
       if {[get_property $data lib_pin_name] eq "D"} {
         lappend data_pins $data
       }
     }
   }
-  puts "shift hold: [llength $data_pins] clk_up data pins"
+  puts "shift hold: [llength $data_pins] data pins, $up_count clk_up registers and [expr {[llength $cells] - $up_count}] clk_core synchroniser first stages"
 
   set added 0
   for {set round 0} {$round < 4} {incr round} {
