@@ -1345,8 +1345,11 @@ written. Rows A to C come from a second reading of the fixed plan.
        clk_up data pins. Route-18's sign-off failed this path by 0.018
        ns.
      - serious
-     - Open. Extend the step to the first stage of every synchroniser in
-       both directions, judged at ff.
+     - The step also takes the first stage of each synchroniser on the
+       clk_core side, judged at the corner where hold is least. On
+       route-20's tree database it buffered read_gray's four first stages
+       (0.045 to 0.140 ns at the estimate) until every data pin had 0.2 ns.
+       Open until a routed run is extracted.
      - shift-mode hold at ff on global routes, extracted and at sign-off
    * - CT-11.6
      - clock_core_bank_root_0_net runs 1,528 um, and the bank inverters

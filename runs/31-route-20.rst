@@ -62,6 +62,21 @@ the one gcell is what the stage leaves to the detailed router. The
 overflow of the repair's own incremental route was not recorded
 (design review row CT-11.2).
 
+Synchronisers into clk_core
+===========================
+
+Design review row CT-11.5 found that the step takes only clk_up data pins,
+while route-18's sign-off missed shift hold at ff by 0.018 ns into
+u_sync_read_gray's first stage. The step now also takes the first stage of
+each synchroniser on the clk_core side (six flops). On the same tree
+database (the flow of commit bfae19c, at 4 threads), round 0 found 12 data pins
+within 0.2 ns, among them read_gray's first stages at 0.045, 0.055, 0.066
+and 0.140 ns and read_seen's and read_run's at 0.142 and 0.188 ns. Rounds 1
+and 2 buffered read_gray's again (five and three pins, each a buf_1), and
+round 3 found none. The last incremental route left the same gcell over by
+one track. Whether the buffers hold at ff once extracted is not known
+until a routed run.
+
 Not run
 =======
 
