@@ -1,4 +1,4 @@
-# Murphi models of context reassembly and the bank pipeline
+# Murphi models of context reassembly, the bank pipeline and held pages
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 MODEL_BUILD ?= ../build/model
 MODEL_THREADS ?= 2
-MODELS := fragments bank_pipeline
+MODELS := fragments bank_pipeline page_hold
 
 .PHONY: model $(MODELS)
 
