@@ -1682,8 +1682,9 @@ written. Rows A to C come from a second reading of the fixed plan.
        last. That needs the partly filled page of each open frame to stay
        with the intake that wrote it, a context word that says which
        channel holds it, and rules for a context that moves to another
-       channel, for ageing and for drops while a page is held. These are
-       not yet designed, modelled or reviewed.
+       channel, for ageing and for drops while a page is held. These rules
+       are checked in the held-page model (see Protocol models), but the
+       change has no RTL yet and has not been reviewed.
      - test=fragment_pool, cases a to d (make open-cases, failing)
    * - AK
      - Two cases of a reset asserted inside a clock edge's capture window.

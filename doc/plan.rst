@@ -2441,8 +2441,9 @@ Protocol models
 ===============
 
 We checked the message protocol and the bank pipeline with two Murphi models
-(rumur) before the RTL was written. ``make model`` runs them outside CI, and
-each must finish within five minutes.
+(rumur) before the RTL was written. ``make model`` runs them, and the
+held-page model described at the end of this section, outside CI, and each
+must finish within five minutes.
 
 The message model (``protocol/fragments.m``) has two channels and two
 contexts on one bank, and a pool of four pages (the anchor and three usable).
@@ -2509,6 +2510,9 @@ finds the queue full, and that no link has two writers in a cycle.
    * - bank_pipeline.m
      - 680,804
      - 173 s
+   * - page_hold.m
+     - 2,710,518
+     - 216 s
 
 Each model was seen to fail on a planted fault: the reset sweep writing IDLE
 (DR-3), a drop that releases the frame without linking the fragment, a walker
@@ -2570,6 +2574,54 @@ What the models made us decide:
 A short run of the earlier reservation rule at full size found the
 starvation case described under Release queue and its reservation (design
 review row D). The release path was changed after RTL freeze to remove it.
+
+The held-page model (``protocol/page_hold.m``) is of the planned change of
+design review row PK, which the RTL does not have yet. A fragment continues
+in the page where its frame's previous fragment ended. Each intake keeps one
+hold slot, and a non-LF fragment that ends in a partly filled page keeps
+that page there and hands the bank only its other pages. The context word
+records which channel holds the frame's last words (held_by). The next
+fragment of the context on that channel continues in the held page, and
+before a fragment of another context the intake sends a flush that hands
+the page to the frame. An operation from another channel drops the frame.
+A flush or continued operation that finds held_by is not its own channel
+releases its pages, so a page still held after a drop, ageing or a move
+comes back later through its own channel.
+
+The model has two channels on one bank and four pages (the anchor and three
+usable) of two words. Context 4 sends fragments of one or two words, LF or
+not, errored or not, in frames of up to three words. Context 8 sends only
+good one-word frames, which take pages and make the intakes flush. The
+release queue, count pointer, ageing, STALE start and completion queues are
+as in the message model, and the intakes may flush at any time. It makes
+the checks of the other two models, with words in place of pages and the
+hold slots as owners, and it also checks that a continued or flushed page
+is the one the frame holds and that a page short of full in mid-frame was
+put there by a flush. Frame lengths are counted in words. It leaves out
+lanes, write slots, more than one hold slot an intake, pages of more than
+two words, the encoding of held_by in the context word, drop counters, and
+fragmented or errored traffic on context 8. With more kinds of fragment on
+context 8 it did not finish within five minutes.
+
+The model made us change the protocol in two places:
+
+- A flush leaves a partly filled page in mid-frame. In the first trace,
+  context 4 holds a word at channel 1, its LF then comes on channel 0,
+  channel 1 flushes, and both operations are appended. The reader reads each
+  page's words 0 to last, so this costs capacity only, but a frame's pages
+  are full but its last only while no flush reaches it. With one hold slot,
+  a channel that interleaves contexts flushes at every change.
+- A continued operation that finds held_by is not its own channel is a bad
+  fragment (the frame is dropped, IDLE with LF, else DISCARD). Releasing
+  only its pages lost the start of the next frame: a page held in a STALE
+  frame at channel 1 took the first word of the context's next frame, the
+  page was released, and the frame left without that word.
+
+It was seen to fail on three planted faults, each by the page-owner
+invariant: a bank that appends another channel's operation (with the
+invariant off, the reader finds the held word missing), a flush that
+releases nothing when held_by is another channel, and an intake that keeps
+its slot after the flush.
 
 
 Clocks
