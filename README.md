@@ -163,7 +163,7 @@ matches nothing, an illegal macro or an unconnected supply pin),
 | `make check-floorplan`, `make early` | the floorplan check and `signoff run --early` on the detailed placement (CI gives them the first global placement) |
 | `make bench`, `make function` | the sign-off command's lock, design and bench checks, then mutants and coverage too |
 | `make open-cases` | the four fragment_pool cases of row PK on the bench that `make bench` builds, each in a run of its own (not in CI; they fail until row PK is mended) |
-| `make model` | the two Murphi models (not in CI) |
+| `make model` | the three Murphi models, the third of row PK's planned held pages (not in CI) |
 
 Settings: `THREADS` (8), `ROUTE_THREADS` (14, detailed routing only),
 `BUILD` (build/urm), `ROUTED` (6_1_eco), `ECO_TIMEOUT` (2h). Results repeat
@@ -178,7 +178,7 @@ build folder).
 | rtl/ | SystemVerilog, one module per file, top `urm` |
 | tb/ | the top-level testbench `urm_tb` and its directed tests |
 | model/ | the Python reference model and the generator of tests/cases/ |
-| protocol/ | Murphi models of the fragment protocol and the bank pipeline |
+| protocol/ | Murphi models of the fragment protocol, the bank pipeline and the planned held pages |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | Yosys and OpenROAD stages, OpenDB scripts for macros, pins, fanout trees, clock leaves, scan replacement and stitching, and the hand-off views (flow/handoff/) |
 | scripts/ | own checks (floorplan, scan shift, clock arrivals, four-state netlist) with their shared gate-level set-up, the unit and congestion measurements, the IR feed-point generator and the stage record |
