@@ -670,3 +670,13 @@ the detailed router's markers. Cell area includes taps.
      -
      - 757,141 at synthesis (91,342 cells)
      - 31-route-20.rst
+   * - place-25
+     - 3fd0447, the completion queue by head page, the latency check's and the uplink FIFO's mends
+     - placement only (make reports)
+     - -2.846
+     - -40.05
+     -
+     -
+     -
+     - 844,816 at synthesis (101,865 cells)
+     - 32-place-25.rst
