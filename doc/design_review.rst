@@ -332,8 +332,11 @@ written. Rows A to C come from a second reading of the fixed plan.
        another statement order), head select to a register from 4.83 to
        4.75 ns and to the head outputs from 5.00 to 4.86 ns. A one-hot head
        read through an AND-OR tree gave 5.58 ns and lengthened the push path
-       by 0.8 ns, so it was not taken.
-     - the copy assertion in every run; every bench log unchanged
+       by 0.8 ns, so it was not taken. Place-25 misses by 0.435 ns at 24
+       endpoints of the copies, from the reader's frame store and the push
+       register's gate, so the row stays open.
+     - the copy assertion in every run; every bench log unchanged;
+       place-25
    * - CQ-1.3
      - The sink counts of the specification's clock trees (2,543 ungated
        clk_core flops, 151 gates) predate the queue by head page, which adds
