@@ -77,10 +77,38 @@ round 3 found none. The last incremental route left the same gcell over by
 one track. Whether the buffers hold at ff once extracted is not known
 until a routed run.
 
+Detailed routing
+================
+
+Route preparation and detailed routing ran on the stage's database with the
+flow's scripts by hand, outside make, at 10 threads beside other runs.
+Route preparation inserted 3,320 and then 335 diodes. The router's markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers
+     - Elapsed
+   * - first route
+     - 225,128
+     - 31 min
+   * - optimisation 1
+     - 168,990 (114,985 met1 shorts)
+     - 30 min
+   * - optimisation 2
+     - 163,952
+     - 28 min
+   * - optimisation 3
+     - 43,633 (24,160 met1 shorts)
+     - 37 min
+
+The router was still running when this record was written.
+
 Not run
 =======
 
-Route preparation and detailed routing were started on the stage's
-database, outside make. They are not part of this record. The RTL on main
-has changed since (the completion queue by head page, the latency check
-and the uplink FIFO's clocked reset), so route-20 will not be signed off.
+The diode round, the antenna pin step, the ECO and sign-off. The RTL on
+main has changed since (the completion queue by head page, the latency
+check and the uplink FIFO's clocked reset), so route-20 will not be signed
+off.
