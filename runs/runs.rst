@@ -662,12 +662,12 @@ the detailed router's markers. Cell area includes taps.
      - 30-route-19.rst
    * - route-20
      - 46d61ec (row AH) with tree-7, commit 535a75e; global route stage on 7e55d4c
-     - global route stage, completed with the shift hold cells made in OpenDB
+     - global route stage, completed with the shift hold cells made in OpenDB; detailed routing by hand, still running
      - -0.219 (estimate)
      - -0.394
      - -0.001 (estimate)
      - 0 after the first route; one gcell over by one track after the last incremental route
-     -
+     - 43,633 after three optimisation passes
      - 757,141 at synthesis (91,342 cells)
      - 31-route-20.rst
    * - place-25
