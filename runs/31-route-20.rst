@@ -102,6 +102,12 @@ Route preparation inserted 3,320 and then 335 diodes. The router's markers:
    * - optimisation 3
      - 43,633 (24,160 met1 shorts)
      - 37 min
+   * - optimisation 4
+     - 19,148
+     - 15 min
+   * - optimisation 5
+     - 12,247
+     - 12 min
 
 The router was still running when this record was written.
 

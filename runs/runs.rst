@@ -667,7 +667,7 @@ the detailed router's markers. Cell area includes taps.
      - -0.394
      - -0.001 (estimate)
      - 0 after the first route; one gcell over by one track after the last incremental route
-     - 43,633 after three optimisation passes
+     - 12,247 after five optimisation passes
      - 757,141 at synthesis (91,342 cells)
      - 31-route-20.rst
    * - place-25
