@@ -165,16 +165,126 @@ lane ``S``, and word ``k`` of the page lies in lane ``(S + k) mod 4``, line
 ``k / 4``. The pool keeps each page's metadata in flops: next page [6:0],
 start lane [1:0] and last word index [3:0] (words in the page minus one).
 
-A fragment always starts on a fresh page, so no context lookup is needed
-before its data is written. Every channel has a lane pointer that continues
-from its previous word across fragments and frames, and only rst_core_n
-returns it to 0. A new page's start lane is the channel's lane pointer, so
-four consecutive words of a channel always fall in four different lanes.
+A fragment starts either on a fresh page or in the page that its context's
+previous fragment on the same channel left part-filled (see Held pages
+below). Every channel has a lane pointer that gives the lane of its next
+word, and only rst_core_n returns it to 0. A fresh page's start lane is
+the channel's lane pointer, and a fragment that continues a held page sets
+the pointer to the lane of the page's next word. Every page that a fragment
+moves on to keeps the start lane of the page before it, so four
+consecutive words of a fragment always fall in four different lanes.
 
 For example, if channel 1's pointer is at lane 2 and a 24-byte fragment
 arrives, its six words go to lanes 2, 3, 0, 1, 2 and 3 of a new page with
 start lane 2. The page's last word index is 5, and the channel's pointer
 moves on to lane 0.
+
+Held pages
+----------
+
+A frame sent in short fragments would take a page for every fragment if
+each fragment started a fresh page, so a 2,000-byte frame of 16-byte
+fragments would need 125 pages. Instead, a fragment that ends a non-LF
+fragment in a part-filled page leaves that page with its intake, which
+holds it for the context's next fragment on the same channel. That fragment
+goes on writing where the previous one stopped, so a frame's pages are full
+except its last, and the reader walks a page for every 16 words.
+
+Each intake has a hold table of four entries. An entry holds a context, the
+held page, its start lane, its fill (the position of the next word, 1 to
+15), up to three words that are not yet written (the buffered words, which
+are the page's last words) and a recent flag. A held page is owned by its
+entry. It is not in any frame's chain, and its metadata is not written
+until the page is closed.
+
+**Lookup.** When a fragment's first word reaches the head of the FIFO with
+no fragment active, the intake compares its context with the four entries
+and registers the result. The fragment starts in the cycle after that, two
+cycles after its first word reached the head, so the comparison never
+reaches the slot decision. On a hit the fragment starts in the held page:
+its first page and current page are the held page, its position is the
+fill, the lane pointer is the lane of the next word, and the entry is freed.
+On a miss it starts on the spare page as before. A fragment of four words or
+more that arrives at one word a cycle is still written in the cycle that
+its words allow, because its remaining words arrive during the lookup.
+
+**Buffered words.** The first slot of a continued fragment writes the
+entry's buffered words ahead of its own, in the lanes before the lane
+pointer, and takes at most four minus that many words from the FIFO, so
+the slot is full whenever the fragment has enough words.
+
+**End of a fragment.** A fragment holds its last page when it is not LF, it
+is not being dropped after a cut, its last page is not full, and the hold
+table has a free entry (a continued fragment always finds the one it
+freed). Its last words are then handled by the slot that would end it:
+
+- If that slot would write fewer than four words (buffered words included)
+  and stays in the page, nothing is written. The slot's words, buffered
+  ones included, become the entry's buffered words, and the FIFO pops them
+  without a grant.
+- Otherwise the slot is written as usual, and the entry keeps no buffered
+  words.
+
+The held page is not closed, and the fragment's operation hands the bank
+only its other pages, from its first page to the page before the held one,
+with has_pages clear when there are none. Every other fragment end is as
+before: the slot is written, the last page is closed and every page is
+handed on.
+
+**Carrying.** A slot carries the next fragment's first words (see Write
+slots and the page writer) only while the hold table is empty and the slot
+has no buffered words. The next fragment then cannot be held anywhere, and
+the fragment that ends did not hold, or the slot would not have been
+written. Traffic of one-fragment frames keeps the table empty and carries
+as before.
+
+**Flush.** Each ageing pass (see Ageing of abandoned frames) marks the end
+of a period. An entry that has not been filled or continued since the end
+of the previous period is flushed at the end of the next one, so a hold
+lives one to two passes without use. A flush waits until no fragment is
+active and no lookup is under way. It writes the buffered words as a slot,
+closes the page with its last word at fill - 1, and sends a flush
+operation {context, page} through the crossbar like any other operation.
+With AGE_TICK at 0 there are no passes and nothing is flushed. rst_core_n
+clears the table together with the pool.
+
+For example, channel 1 sends context 12 in 20-byte fragments A, B, C and D,
+with the lane pointer at 0. A's first slot writes words 0 to 3 of a fresh
+page P (start lane 0). Its fifth word would end it in a slot of one word,
+so that word is buffered, and the entry holds P with fill 5. A's operation
+has no pages. B hits, and its first slot writes A's word 4 in lane 0 and
+B's first three words in lanes 1 to 3. B's last two words are buffered
+(fill 10). C's first slot writes them and C's first two words, and its
+last three are buffered (fill 15). D's first slot writes them and D's
+first word, which fills P. D's next slot moves on to the spare page Q with
+start lane 0, and with four words D ends in a full slot at Q's position 4.
+D holds Q, and its operation hands P alone.
+
+**At the bank.** A context word records the channel of the frame's
+fragments and whether the frame has a linked page yet, and an operation
+says whether its first page was held (continued) and whether it is a
+flush. A frame's fragments must come on one channel, and a fragment from
+another channel drops the frame, because the frame's last words may sit in
+the first channel's hold table. A continued operation is good only when
+its context has a frame open on its own channel. Any other continued
+operation is stale, its held page having outlived the frame, and it is
+treated as a bad fragment. A flush of an open frame on its own channel
+appends the page. Any other flush releases its page and changes nothing
+else, so a stale entry never drops a frame that another channel has
+opened since.
+
+A stale entry therefore costs one more frame in one case only. When a frame
+moves from channel 1 to channel 2 and is dropped, channel 1 may still hold
+its page. If the context's next fragment on channel 1 comes before that
+entry is flushed, it continues the page and its frame is dropped as well.
+
+**Capacity.** Held pages count against the pool like spares, up to four per
+intake, but each of them belongs to an open frame and is full but for up
+to 15 words. A frame of MAX_FRAME bytes (4,096 at most) in fragments of any
+size takes at most 65 pages, plus one part-filled page for each time its
+entry was flushed. The table serves four open frames a channel. A fifth
+context interleaved on the same channel finds no free entry until one of
+the four ends its frame, and its fragments start fresh pages as before.
 
 Write slots and the page writer
 -------------------------------
@@ -537,12 +647,22 @@ macro's late output. The register costs one cycle between the read and the
 write-back, which the completion latency budget had spare, and one more word
 of forwarding.
 
-A context word is head page [6:0], tail page [13:7], byte count [27:14], state
-[29:28] and age [31:30]. The states are IDLE (0), IN_FRAME (1), DISCARD (2)
-and STALE (3). In the table, bytes is the context's count plus the fragment's
-bytes, a fragment is bad when it is errored or truncated or bytes exceeds
-MAX_FRAME, and releasing the frame means the chain from the context's head to
-the fragment's last page.
+A context word is head page [6:0], tail page [13:7], word count [24:14],
+linked [25], channel [27:26], state [29:28] and age [31:30]. The states are
+IDLE (0), IN_FRAME (1), DISCARD (2) and STALE (3). Every fragment before a
+frame's LF fragment is whole words, so the count of an open frame is kept
+in words, and a kept frame never exceeds 4,096 bytes (1,024 words). Linked
+is set once the frame has a page in its chain. Until then its words are all
+in a held page, and head and tail mean nothing. Channel is the channel of
+the frame's fragments.
+
+In the table, bytes is the context's count in bytes plus the fragment's
+bytes. A fragment is bad when it is errored or truncated, when bytes
+exceeds MAX_FRAME, when it is continued and its context is not IN_FRAME,
+or when its context is IN_FRAME on another channel. Adding the fragment's
+pages means head = first when the frame is not linked, else a link from the
+old tail to first, and then tail = last and linked set. Releasing the frame
+means the frame's chain (when linked) together with the fragment's pages.
 
 .. list-table:: Context state table
    :header-rows: 1
@@ -553,11 +673,12 @@ the fragment's last page.
      - Action and next state
    * - IDLE
      - good
-     - head = first, tail = last, count = bytes. With LF push a completion
-       and stay IDLE, else go to IN_FRAME.
+     - linked clear, then add the fragment's pages (if any), count = bytes,
+       channel = the fragment's. With LF push a completion and stay IDLE,
+       else go to IN_FRAME.
    * - IN_FRAME
      - good
-     - link old tail to first, tail = last, count = bytes. With LF push a
+     - add the fragment's pages (if any), count = bytes. With LF push a
        completion and go to IDLE.
    * - IDLE or IN_FRAME
      - bad
@@ -570,12 +691,20 @@ the fragment's last page.
      - any
      - release the fragment's pages. With LF count a drop and go to IDLE,
        else stay.
+   * - IN_FRAME on the flush's channel
+     - flush
+     - add the flushed page.
+   * - any other
+     - flush
+     - release the flushed page, nothing else changes.
 
-A fragment without pages (has_pages = 0, cut before its first word) releases
-nothing of its own, but a bad one still releases the frame it ends. Every
-operation sets age to 0. The completion queue takes every completion, so a
-frame that completes is never released by the bank. A drop is counted
-once per frame, against the channel of the fragment that caused it.
+A fragment without pages releases nothing of its own, but a bad one still
+releases the frame it ends. A good fragment without pages is one whose
+words all went into the page that its intake holds. Every operation but a
+flush of another channel sets age to 0. The completion queue takes every
+completion, so a frame that completes is never released by the bank. A
+drop is counted once per frame, against the channel of the fragment that
+caused it.
 
 After rst_core_n the sweep writes every context to STALE, all four banks in
 parallel over 256 cycles, and contexts_ready rises after it. XGEM has no
@@ -1578,7 +1707,10 @@ gives it none, visiting its 256 contexts in address order. A sweep operation
 on an IN_FRAME context with age 3 releases the frame, counts an aged drop and
 sets the context to DISCARD. On IN_FRAME with a lower age it writes age + 1,
 and it writes every other state back unchanged. Sweep operations go through
-B0 to B3 and forwarding like any other.
+B0 to B3 and forwarding like any other. An aged frame that is not linked
+releases nothing at the bank, and its held page comes back with the flush
+of its intake's entry. Bank 0's sweep operation at address 255 ends a pass,
+and the engine sends that pulse to the intakes' hold tables.
 
 A frame is thus released between three and four full passes after its last
 fragment. At the reset value of AGE_TICK (1,024 cycles) a pass takes
