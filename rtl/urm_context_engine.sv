@@ -36,7 +36,7 @@ module urm_context_engine
   output logic [CHANNELS-1:0] frame_end_done
 );
 
-  localparam logic [31:0] STALE_CONTEXT = {2'd0, CONTEXT_STALE, 28'd0};
+  localparam context_word_t STALE_CONTEXT = '{state: CONTEXT_STALE, default: '0};
 
   // reset sweep
   logic reset_sweep_active;

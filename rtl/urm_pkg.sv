@@ -23,6 +23,7 @@ package urm_pkg;
 
   // byte counts
   localparam int BYTES_W = 14;
+  localparam int FRAME_WORDS_W = 11;
   localparam int MAX_FRAME_CAP = 4096;
   localparam int MAX_FRAME_RESET = 2000;
 
@@ -42,17 +43,21 @@ package urm_pkg;
   typedef struct packed {
     logic [1:0] age;
     context_state_e state;
-    logic [BYTES_W-1:0] bytes;
+    logic [1:0] channel;
+    logic linked;
+    logic [FRAME_WORDS_W-1:0] words;
     logic [PAGE_W-1:0] tail;
     logic [PAGE_W-1:0] head;
   } context_word_t;
 
-  // end-of-fragment operation, intake to context engine
+  // end-of-fragment or flush operation, intake to context engine
   typedef struct packed {
     logic [CONTEXT_W-1:0] context_index;
+    logic flush;
     logic last_fragment;
     logic errored;
     logic truncated;
+    logic continued;
     logic has_pages;
     logic [PAGE_W-1:0] first_page;
     logic [PAGE_W-1:0] last_page;
