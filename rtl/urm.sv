@@ -177,6 +177,7 @@ module urm
   fragment_op_t [CHANNELS-1:0] op;
   logic [CHANNELS-1:0] op_ready;
   logic contexts_ready;
+  logic age_pass;
 
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_channel
     urm_intake u_intake (
@@ -264,6 +265,7 @@ module urm
     .contexts_ready(contexts_ready),
     .max_frame_bytes(max_frame_bytes),
     .age_tick(age_tick),
+    .age_pass(age_pass),
     .op_valid(op_valid),
     .op(op),
     .op_ready(op_ready),

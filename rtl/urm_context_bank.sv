@@ -16,6 +16,7 @@ module urm_context_bank
   input  logic [12:0] max_frame_bytes,
   input  logic sweep_enable,
   input  logic age_step,
+  output logic pass_end,
   input  logic op_valid,
   input  logic op_offered,
   input  fragment_op_t op,
@@ -47,6 +48,7 @@ module urm_context_bank
   logic [BANK_ADDR_W-1:0] sweep_address;
 
   assign sweep_insert = sweep_pending && sweep_enable && !op_offered;
+  assign pass_end = sweep_insert && sweep_address == '1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -13,6 +13,7 @@ module urm_context_engine
   output logic contexts_ready,
   input  logic [12:0] max_frame_bytes,
   input  logic [15:0] age_tick,
+  output logic age_pass,
   input  logic [CHANNELS-1:0] op_valid,
   input  fragment_op_t [CHANNELS-1:0] op,
   output logic [CHANNELS-1:0] op_ready,
@@ -192,6 +193,7 @@ module urm_context_engine
   logic [BANKS-1:0] bank_drop;
   logic [BANKS-1:0] bank_aged_drop;
   logic [BANKS-1:0] bank_frame_end_done;
+  logic [BANKS-1:0] pass_end;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     urm_context_bank u_bank (
@@ -202,6 +204,7 @@ module urm_context_engine
       .max_frame_bytes(max_frame_bytes),
       .sweep_enable(sweep_enable),
       .age_step(age_step),
+      .pass_end(pass_end[bank]),
       .op_valid(bank_op_valid[bank]),
       .op_offered(bank_op_offered[bank] && grant_room[0]),
       .op(bank_op[bank]),
@@ -226,6 +229,16 @@ module urm_context_engine
       .aged_drop(bank_aged_drop[bank]),
       .frame_end_done(bank_frame_end_done[bank])
     );
+  end
+
+  // The intakes stand across the die, so the end of a pass leaves from a
+  // flop, a cycle after bank 0 inserts its sweep step at address 255.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_pass <= 1'b0;
+    end else begin
+      age_pass <= pass_end[0];
+    end
   end
 
   // context memory writes, the reset sweep first
