@@ -185,6 +185,7 @@ module urm
       .clk(core_clk),
       .rst_n(core_rst_n),
       .accept_enable(contexts_ready),
+      .age_pass(age_pass),
       .s_axis_tvalid(axis_tvalid[channel]),
       .s_axis_tready(axis_tready[channel]),
       .s_axis_tdata(axis_tdata[channel]),

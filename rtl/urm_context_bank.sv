@@ -407,8 +407,9 @@ module urm_context_bank
     end else if (b3_flush_release) begin
       result_release = 1'b1;
     end else begin
-      // pages onto the chain
-      b3_result.age = 2'd0;
+      // pages onto the chain. A flush is no sign of life from the source,
+      // so it leaves the age alone.
+      b3_result.age = b3_flush ? b3_current.age : 2'd0;
       b3_result.head = open_chain ? b3_current.head : b3_first_page;
       b3_result.tail = (open_chain && !b3_has_pages) ? b3_current.tail : b3_last_page;
       b3_result.linked = open_chain || b3_has_pages;

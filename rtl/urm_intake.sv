@@ -1,11 +1,18 @@
 // One channel intake. Beats enter an 8-word FIFO, and the head words leave
 // as write slots of up to four words that continue the channel's lane
-// rotation and may straddle two pages of a fragment. A slot that ends a
-// fragment also carries the next fragment's first words when they are in the
-// FIFO and the spare page is at hand. A fragment starts on the spare page and
-// is cut, with the rest of it dropped, when no page is left. The last slot
-// loads the end-of-fragment op, and we close each page towards the pool when
-// it is left full or when the fragment ends in it.
+// rotation and may straddle two pages of a fragment. A non-LF fragment that
+// ends short of a full page keeps the page open (held) while the channel's
+// next fragment is of the same context, and that fragment goes on writing
+// in it. A fragment of another context starts on the spare as usual, and the
+// held page is then closed and handed on with a flush op, as it is when an
+// ageing pass finds it unused. A
+// slot that ends a fragment also carries the next fragment's first words
+// when they are of another context, are in the FIFO and the spare page is at
+// hand. A fresh fragment starts on the spare page and is cut, with the rest
+// of it dropped, when no page is left. The last slot loads the
+// end-of-fragment op, and we close each page towards the pool when it is
+// left full, when a fragment ends in it without holding it, or when its hold
+// ends in a flush.
 module urm_intake
   import urm_pkg::*;
 (
@@ -13,6 +20,7 @@ module urm_intake
   input  logic rst_n,
   input  logic scan_en,
   input  logic accept_enable,
+  input  logic age_pass,
 
   // channel input
   input  logic s_axis_tvalid,
@@ -48,6 +56,8 @@ module urm_intake
 
   typedef struct packed {
     logic [11:0] user;
+    logic same_context;
+    logic fragment_lf;
     logic last;
     logic keep_error;
     logic [2:0] byte_count;
@@ -56,6 +66,7 @@ module urm_intake
 
   // per-word fields needed before the grant
   typedef struct packed {
+    logic fragment_lf;
     logic last;
     logic keep_error;
     logic [2:0] byte_count;
@@ -67,6 +78,7 @@ module urm_intake
     logic last_fragment;
     logic [PAGE_W-1:0] first_page;
     logic [1:0] start_lane;
+    logic continued;
   } fragment_header_t;
 
   // fragment fields that move with every word taken
@@ -80,12 +92,19 @@ module urm_intake
   logic accept;
   logic input_in_fragment;
   logic input_last_fragment;
+  logic input_seen;
+  logic [CONTEXT_W-1:0] input_context;
+  logic beat_same_context;
   logic beat_last_fragment;
   logic beat_keep_ok;
   fifo_entry_t input_entry;
 
   assign accept = s_axis_tvalid && s_axis_tready;
   assign beat_last_fragment = input_in_fragment ? input_last_fragment : s_axis_tuser[10];
+
+  // A first beat of the context of the channel's previous fragment may
+  // continue that fragment's held page.
+  assign beat_same_context = !input_in_fragment && input_seen && (s_axis_tuser[CONTEXT_W-1:0] == input_context);
 
   always_comb begin
     if (s_axis_tlast && beat_last_fragment) begin
@@ -97,6 +116,8 @@ module urm_intake
 
   always_comb begin
     input_entry.user = s_axis_tuser;
+    input_entry.same_context = beat_same_context;
+    input_entry.fragment_lf = beat_last_fragment;
     input_entry.last = s_axis_tlast;
     input_entry.keep_error = !beat_keep_ok;
     input_entry.byte_count = 3'(s_axis_tkeep[0]) + 3'(s_axis_tkeep[1]) + 3'(s_axis_tkeep[2]) + 3'(s_axis_tkeep[3]);
@@ -107,10 +128,14 @@ module urm_intake
     if (!rst_n) begin
       input_in_fragment <= 1'b0;
       input_last_fragment <= 1'b0;
+      input_seen <= 1'b0;
+      input_context <= '0;
     end else if (accept) begin
       input_in_fragment <= !s_axis_tlast;
       if (!input_in_fragment) begin
         input_last_fragment <= s_axis_tuser[10];
+        input_seen <= 1'b1;
+        input_context <= s_axis_tuser[CONTEXT_W-1:0];
       end
     end
   end
@@ -155,6 +180,35 @@ module urm_intake
   fragment_header_t header;
   fragment_progress_t progress;
 
+  // The page of the channel's last fragment, kept for its next fragment of
+  // the same context. The page, its position and the lane pointer stay
+  // where the fragment left them.
+  logic held;
+  logic held_recent;
+  logic flush_pending;
+  logic [CONTEXT_W-1:0] held_context;
+  logic [PAGE_W-1:0] held_page;
+  logic [1:0] held_start_lane;
+
+  // A released hold waits here for the close port and the op register.
+  logic owed;
+  logic [CONTEXT_W-1:0] owed_context;
+  page_close_t owed_close;
+  logic release_idle;
+  logic flush_go;
+  logic op_load;
+
+  // pages the current fragment has left, for the op of a fragment that
+  // keeps its last page
+  logic crossed;
+  logic [PAGE_W-1:0] previous_page;
+
+  // Same-context flags of the five head words. A beat's flag is formed from
+  // the port, so it is marked unknown to the slot decision for the cycle
+  // after it arrives.
+  logic [SLOT_WORDS:0] window_same;
+  logic [SLOT_WORDS:0] window_known;
+
   // head words of the current fragment
   logic [11:0] head_user;
   logic [SLOT_WORDS-1:0] word_ok;
@@ -172,13 +226,16 @@ module urm_intake
   logic [4:0] position;
   logic [SLOT_WORDS-1:0] beyond_page;
 
-  assign position = fragment_active ? progress.page_words : 5'd0;
 
   // slot decision inputs
   typedef struct packed {
     logic [3:0] count;
     logic [SLOT_WORDS-1:0] last;
+    logic [SLOT_WORDS-1:0] lf;
+    logic [SLOT_WORDS:0] same;
+    logic [SLOT_WORDS:0] known;
     logic fragment_active;
+    logic held;
     logic dropping;
     logic [SLOT_WORDS-1:0] beyond_page;
     logic spare_valid;
@@ -195,6 +252,8 @@ module urm_intake
     logic [2:0] own_count;
     logic [2:0] take_count;
     logic request;
+    logic continuing;
+    logic continue_carry;
     logic cut_in_slot;
     logic cut_without_slot;
     logic [LANES-1:0] lane_valid;
@@ -215,29 +274,45 @@ module urm_intake
     logic next_open;
     logic [SLOT_WORDS-1:0] take;
     logic [1:0] word_index;
+    logic has_page;
+    logic next_same;
+    logic held_head;
+
+    // With a page held, the head word continues it when it is of the same
+    // context, and any other starts on the spare and releases the held page.
+    // A word that has just arrived waits a cycle for its flag, because a
+    // fragment of the held context must not overtake the flush.
+    held_head = !state.fragment_active && state.held && (state.count != 4'd0);
+    result.continuing = held_head && state.known[0] && state.same[0];
+    has_page = state.fragment_active || result.continuing;
 
     // words of the current fragment
     no_last_before = 1'b1;
     for (int j = 0; j < SLOT_WORDS; j++) begin
-      result.word_ok[j] = no_last_before && (state.count > 4'(j));
+      result.word_ok[j] = no_last_before && (state.count > 4'(j)) && !(held_head && !state.known[0]);
       no_last_before = no_last_before && !state.last[j];
     end
     result.word_last = result.word_ok & state.last;
     fragment_end = |result.word_last;
+    next_same = |({result.word_last, 1'b0} & state.known & state.same) && !(|(result.word_last & state.lf));
 
     // spare page
-    crossing = |(result.word_ok & state.beyond_page);
-    spare_missing = result.word_ok[0] && !state.dropping && (!state.fragment_active || crossing) && !state.spare_valid;
+    crossing = has_page && (|(result.word_ok & state.beyond_page));
+    spare_missing = result.word_ok[0] && !state.dropping && (!has_page || crossing) && !state.spare_valid;
 
-    // The next fragment can follow the end in the same slot only while the
-    // spare is free for it, so not when the ending fragment opened a page in
-    // this slot or started in it. Its own last word always waits for a later
-    // slot, which keeps one op per slot.
-    carry = fragment_end && state.fragment_active && !state.dropping && !crossing && state.spare_valid;
+    // The next fragment can follow the end in the same slot when the ending
+    // fragment was under way before this slot and opened no page in it. One
+    // known to be of the same context goes on in the ending fragment's page
+    // as far as the page reaches. Any other takes the spare, which must be
+    // free. Its own last word always waits for a later slot, which keeps one
+    // op per slot.
+    result.continue_carry = fragment_end && state.fragment_active && !state.dropping && !crossing && next_same;
+    carry = fragment_end && state.fragment_active && !state.dropping && !crossing && (next_same || state.spare_valid);
     end_seen = 1'b0;
     next_open = 1'b1;
     for (int j = 0; j < SLOT_WORDS; j++) begin
-      result.next_ok[j] = carry && end_seen && next_open && (state.count > 4'(j)) && !state.last[j];
+      result.next_ok[j] = carry && end_seen && next_open && (state.count > 4'(j)) && !state.last[j]
+          && !(result.continue_carry && state.beyond_page[j]);
       if (end_seen && state.last[j]) begin
         next_open = 1'b0;
       end
@@ -248,8 +323,8 @@ module urm_intake
     // of the fragment is dropped. A cut at a fragment start or on a full
     // page writes nothing, so it takes effect without a slot.
     result.request = result.word_ok[0] && !state.dropping && !spare_missing && (result.word_ok[3] || fragment_end || state.input_gap);
-    result.cut_in_slot = spare_missing && state.fragment_active && !state.beyond_page[0];
-    result.cut_without_slot = spare_missing && !(state.fragment_active && !state.beyond_page[0]);
+    result.cut_in_slot = spare_missing && has_page && !state.beyond_page[0];
+    result.cut_without_slot = spare_missing && !(has_page && !state.beyond_page[0]);
 
     // The lanes and the words popped leave out the words beyond the page
     // whenever the spare is missing, not only when the pool is empty.
@@ -282,9 +357,23 @@ module urm_intake
   // page writer sees the request and its lanes straight from flops.
   slot_decision_t decision;
 
+  assign position = (fragment_active || (held && decision.continuing)) ? progress.page_words : 5'd0;
+
   assign word_ok = decision.word_ok;
   assign word_last = decision.word_last;
   assign fragment_end = |word_last;
+
+  logic [SLOT_WORDS-1:0] window_lf;
+  logic [SLOT_WORDS:0] window_present;
+
+  always_comb begin
+    for (int j = 0; j < SLOT_WORDS; j++) begin
+      window_lf[j] = window[j].fragment_lf;
+    end
+    for (int j = 0; j <= SLOT_WORDS; j++) begin
+      window_present[j] = fifo_count > 4'(j);
+    end
+  end
 
   // spare page and cut
   logic crossing;
@@ -300,8 +389,15 @@ module urm_intake
   logic [SLOT_WORDS-1:0] next_ok;
   logic carrying;
 
+  // A carried start of the same context stays in the ending fragment's
+  // page, and any other takes the spare.
+  logic spare_carrying;
+  logic passing;
+
   assign next_ok = decision.next_ok;
   assign carrying = |next_ok;
+  assign spare_carrying = carrying && !decision.continue_carry;
+  assign passing = carrying && decision.continue_carry;
 
   // Words taken by the slot or the drop. Their counts come with the
   // decision register, which keeps the count adders out of the pop and
@@ -329,6 +425,11 @@ module urm_intake
   logic cross_now;
   logic start_fragment;
 
+  // A fragment with no page of its own that does not continue the held
+  // page starts on the spare.
+  logic fresh;
+
+  assign fresh = !fragment_active && !(held && decision.continuing);
   assign slot_taken = requesting && slot_grant;
   assign drop_pop = dropping && word_ok[0] && !(fragment_end && op_valid);
   assign popping = slot_taken || drop_pop;
@@ -359,10 +460,10 @@ module urm_intake
       logic [PAGE_W-1:0] lane_page;
       word_index = 2'(lane) - lane_pointer;
       page_line = 3'((position + 5'(word_index)) >> 2);
-      if (decision.lane_carried[lane]) begin
+      if (decision.lane_carried[lane] && !decision.continue_carry) begin
         page_line = 3'd0;
       end
-      if (!fragment_active || page_line[2] || decision.lane_carried[lane]) begin
+      if (fresh || page_line[2] || (decision.lane_carried[lane] && !decision.continue_carry)) begin
         lane_page = spare_page;
       end else begin
         lane_page = current_page;
@@ -379,11 +480,29 @@ module urm_intake
 
   assign page_words_after_slot = cross_now ? {1'b0, new_position[3:0]} : new_position;
 
+  logic [SLOT_WORDS-1:0] beyond_after_carry;
+
   always_comb begin
     for (int j = 0; j < SLOT_WORDS; j++) begin
       beyond_after_slot[j] = (page_words_after_slot + 5'(j)) >= 5'd16;
+      beyond_after_carry[j] = (new_position + 5'(next_count) + 5'(j)) >= 5'd16;
     end
   end
+
+  // A written slot that ends a non-LF fragment keeps its page when the
+  // page has room left and the word after the end is absent or of the same
+  // context. A fragment that starts and ends in a slot that releases the
+  // held page keeps nothing, so that a hold never waits behind a flush.
+  logic end_lf;
+  logic next_present;
+  logic next_other;
+  logic keep;
+
+  assign end_lf = |(word_last & window_lf);
+  assign next_present = |({word_last, 1'b0} & window_present);
+  assign next_other = |({word_last, 1'b0} & ~window_same);
+  assign keep = requesting && fragment_end && !end_lf && !dropping && !cut_slot && !carrying && !(held && fresh)
+      && (page_words_after_slot < 5'd16) && !(next_present && next_other);
 
   logic [1:0][SLOT_WORDS-1:0] outcome_beyond_page;
   logic [SLOT_WORDS-1:0] beyond_page_next;
@@ -392,8 +511,12 @@ module urm_intake
     for (int outcome = 0; outcome < 2; outcome++) begin
       outcome_beyond_page[outcome] = beyond_page;
       if (outcome_taken[outcome]) begin
-        outcome_beyond_page[outcome] = (fragment_active && !cut_slot && !taken_end) ? beyond_after_slot : '0;
-      end else if (cut_now || outcome_done[outcome]) begin
+        if (passing) begin
+          outcome_beyond_page[outcome] = beyond_after_carry;
+        end else begin
+          outcome_beyond_page[outcome] = (!fresh && !cut_slot && (!taken_end || keep)) ? beyond_after_slot : '0;
+        end
+      end else if (cut_now || outcome_done[outcome] || release_idle) begin
         outcome_beyond_page[outcome] = '0;
       end
     end
@@ -486,7 +609,7 @@ module urm_intake
     if (slot_taken && carrying) begin
       progress_next.bytes = BYTES_W'(next_bytes);
       progress_next.errored = next_user[11] || next_keep_error;
-      progress_next.page_words = 5'(next_count);
+      progress_next.page_words = decision.continue_carry ? (new_position + 5'(next_count)) : 5'(next_count);
     end
   end
 
@@ -520,16 +643,29 @@ module urm_intake
   always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       header <= '0;
+    end else if (!fragment_active && held && decision.continuing) begin
+      header.context_index <= head_user[CONTEXT_W-1:0];
+      header.last_fragment <= head_user[10];
+      header.first_page <= held_page;
+      header.start_lane <= held_start_lane;
+      header.continued <= 1'b1;
     end else if (!fragment_active) begin
       header.context_index <= head_user[CONTEXT_W-1:0];
       header.last_fragment <= head_user[10];
       header.first_page <= spare_page;
       header.start_lane <= lane_pointer;
+      header.continued <= 1'b0;
+    end else if (slot_grant && carrying && decision.continue_carry) begin
+      header.context_index <= next_user[CONTEXT_W-1:0];
+      header.last_fragment <= next_user[10];
+      header.first_page <= current_page;
+      header.continued <= 1'b1;
     end else if (slot_grant && carrying) begin
       header.context_index <= next_user[CONTEXT_W-1:0];
       header.last_fragment <= next_user[10];
       header.first_page <= spare_page;
       header.start_lane <= lane_pointer + 2'(own_count);
+      header.continued <= 1'b0;
     end
   end
 
@@ -589,9 +725,94 @@ module urm_intake
       if (start_fragment) begin
         has_pages <= !cut_now;
       end
-      if (slot_taken && (!fragment_active || cross_now || carrying)) begin
+      if (slot_taken && (fresh || cross_now || spare_carrying)) begin
         current_page <= spare_page;
       end
+    end
+  end
+
+  // pages left by the current fragment
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crossed <= 1'b0;
+      previous_page <= '0;
+    end else if (slot_taken && cross_now) begin
+      crossed <= 1'b1;
+      previous_page <= current_page;
+    end else if (start_fragment || (slot_taken && carrying)) begin
+      crossed <= 1'b0;
+    end
+  end
+
+  // Held page. An ageing pass marks it when it was not kept or continued
+  // since the pass before. A marked page, or one that the next fragment
+  // does not continue, is released: its close and flush op wait in the owed
+  // registers until the close port and the op register are free, and a
+  // fragment end waits for them.
+  logic [1:0] outcome_held;
+  logic [1:0] outcome_flush_pending;
+  logic [1:0] outcome_release;
+  logic [1:0] outcome_owed;
+  logic age_pass_seen;
+  logic release_now;
+  logic owed_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_pass_seen <= 1'b0;
+    end else begin
+      age_pass_seen <= age_pass;
+    end
+  end
+
+  assign release_idle = held && !fragment_active && flush_pending && (fifo_count == 4'd0);
+
+  always_comb begin
+    for (int outcome = 0; outcome < 2; outcome++) begin
+      outcome_release[outcome] = release_idle
+          || (held && !fragment_active && !decision.continuing && (outcome_taken[outcome] || cut_now));
+      outcome_held[outcome] = held && !outcome_release[outcome] && !(outcome_taken[outcome] && decision.continuing);
+      outcome_flush_pending[outcome] = outcome_held[outcome] && (flush_pending || (age_pass_seen && !held_recent));
+      if (outcome_taken[outcome] && keep) begin
+        outcome_held[outcome] = 1'b1;
+        outcome_flush_pending[outcome] = 1'b0;
+      end
+      outcome_owed[outcome] = (owed && !flush_go) || outcome_release[outcome];
+    end
+  end
+
+  assign release_now = outcome_release[slot_grant];
+  assign owed_next = outcome_owed[slot_grant];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+      held_recent <= 1'b0;
+      flush_pending <= 1'b0;
+      owed <= 1'b0;
+    end else begin
+      held <= outcome_held[slot_grant];
+      flush_pending <= outcome_flush_pending[slot_grant];
+      owed <= outcome_owed[slot_grant];
+      if (slot_taken && keep) begin
+        held_recent <= 1'b1;
+      end else if (age_pass_seen) begin
+        held_recent <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed_context <= '0;
+      owed_close <= '0;
+    end else if (release_now) begin
+      owed_context <= held_context;
+      owed_close.page <= held_page;
+      owed_close.start_lane <= held_start_lane;
+      owed_close.last_word <= 4'(progress.page_words - 5'd1);
+      owed_close.link_valid <= 1'b0;
+      owed_close.next <= '0;
     end
   end
 
@@ -602,9 +823,9 @@ module urm_intake
   logic [1:0] outcome_spare_kept;
   logic spare_valid_next;
 
-  assign spare_used = slot_taken && (!fragment_active || cross_now || carrying);
+  assign spare_used = slot_taken && (fresh || cross_now || spare_carrying);
   assign alloc_request = !spare_valid;
-  assign outcome_spare_kept = {2{spare_valid}} & ~(outcome_taken & {2{!fragment_active || cross_now || carrying}});
+  assign outcome_spare_kept = {2{spare_valid}} & ~(outcome_taken & {2{fresh || cross_now || spare_carrying}});
   assign spare_valid_next = alloc_grant || outcome_spare_kept[slot_grant];
 
   // The pool's empty flag comes from across the die. It reaches the slot
@@ -642,12 +863,12 @@ module urm_intake
   word_flags_t [SLOT_WORDS-1:0] window_kept;
   word_flags_t [SLOT_WORDS-1:0] window_after_pop;
 
-  assign input_flags = {input_entry.last, input_entry.keep_error, input_entry.byte_count};
+  assign input_flags = {input_entry.fragment_lf, input_entry.last, input_entry.keep_error, input_entry.byte_count};
   assign input_offset = write_pointer - read_pointer;
 
   always_comb begin
     for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
-      stored_flags[entry] = {fifo_entries[entry].last, fifo_entries[entry].keep_error, fifo_entries[entry].byte_count};
+      stored_flags[entry] = {fifo_entries[entry].fragment_lf, fifo_entries[entry].last, fifo_entries[entry].keep_error, fifo_entries[entry].byte_count};
     end
     for (int k = 0; k < FIFO_DEPTH; k++) begin
       rotated_flags[k] = stored_flags[3'(read_pointer + 3'(k))];
@@ -673,6 +894,45 @@ module urm_intake
       window <= window_after_pop;
     end else begin
       window <= window_kept;
+    end
+  end
+
+  logic [FIFO_DEPTH-1:0] rotated_same;
+  logic [SLOT_WORDS:0] same_kept;
+  logic [SLOT_WORDS:0] same_after_pop;
+  logic [SLOT_WORDS:0] known_kept;
+  logic [SLOT_WORDS:0] known_after_pop;
+
+  always_comb begin
+    for (int k = 0; k < FIFO_DEPTH; k++) begin
+      rotated_same[k] = fifo_entries[3'(read_pointer + 3'(k))].same_context;
+    end
+    for (int j = 0; j <= SLOT_WORDS; j++) begin
+      same_kept[j] = rotated_same[j];
+      known_kept[j] = 1'b1;
+      if (accept && (input_offset == 3'(j))) begin
+        same_kept[j] = input_entry.same_context;
+        known_kept[j] = 1'b0;
+      end
+      same_after_pop[j] = rotated_same[3'(take_count + 3'(j))];
+      known_after_pop[j] = 1'b1;
+      if (accept && (input_offset == 3'(take_count + 3'(j)))) begin
+        same_after_pop[j] = input_entry.same_context;
+        known_after_pop[j] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_same <= '0;
+      window_known <= '0;
+    end else if (popping) begin
+      window_same <= same_after_pop;
+      window_known <= known_after_pop;
+    end else begin
+      window_same <= same_kept;
+      window_known <= known_kept;
     end
   end
 
@@ -711,29 +971,53 @@ module urm_intake
 
   // end-of-fragment op
   fragment_op_t op_next;
-  logic op_load;
   logic op_clk;
 
   assign op_load = (requesting || drop_pop) && taken_end;
 
+  // A fragment that keeps its last page hands on only the pages before it,
+  // and a flush hands on the held page alone.
   always_comb begin
     op_next.context_index = fragment_active ? header.context_index : head_user[CONTEXT_W-1:0];
     op_next.last_fragment = fragment_active ? header.last_fragment : head_user[10];
     op_next.errored = errored_total;
     op_next.truncated = dropping;
+    op_next.continued = fragment_active ? header.continued : !fresh;
+    op_next.flush = 1'b0;
     op_next.has_pages = fragment_active ? has_pages : 1'b1;
-    op_next.first_page = fragment_active ? header.first_page : spare_page;
-    if (!dropping && (!fragment_active || cross_now)) begin
+    if (fragment_active) begin
+      op_next.first_page = header.first_page;
+    end else if (!fresh) begin
+      op_next.first_page = current_page;
+    end else begin
+      op_next.first_page = spare_page;
+    end
+    if (!dropping && (fresh || cross_now)) begin
       op_next.last_page = spare_page;
     end else begin
       op_next.last_page = current_page;
     end
     op_next.bytes = bytes_total;
+    if (keep || passing) begin
+      op_next.has_pages = (fragment_active && crossed) || cross_now;
+      op_next.last_page = cross_now ? current_page : previous_page;
+    end
+  end
+
+  fragment_op_t flush_op;
+
+  always_comb begin
+    flush_op = '0;
+    flush_op.context_index = owed_context;
+    flush_op.flush = 1'b1;
+    flush_op.has_pages = 1'b1;
+    flush_op.first_page = owed_close.page;
+    flush_op.last_page = owed_close.page;
   end
 
   urm_clock_gate u_op_gate (
     .clk(clk),
-    .enable(op_load),
+    .enable(op_load || flush_go),
     .test_enable(scan_en),
     .gated_clk(op_clk)
   );
@@ -741,6 +1025,8 @@ module urm_intake
   always_ff @(posedge op_clk or negedge rst_n) begin
     if (!rst_n) begin
       op <= '0;
+    end else if (flush_go) begin
+      op <= flush_op;
     end else begin
       op <= op_next;
     end
@@ -748,7 +1034,7 @@ module urm_intake
 
   logic op_valid_next;
 
-  assign op_valid_next = fragment_done || (op_valid && !op_ready);
+  assign op_valid_next = fragment_done || flush_go || (op_valid && !op_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -768,21 +1054,42 @@ module urm_intake
 
   assign leave_offer = (requesting && (cross_now || cut_slot)) || (cut_now && fragment_active);
   assign leave_valid = (slot_taken && (cross_now || cut_slot)) || (cut_now && fragment_active);
-  assign end_offer = requesting && !cut_slot && fragment_end;
-  assign end_valid = slot_taken && !cut_slot && fragment_end;
+  assign end_offer = requesting && !cut_slot && fragment_end && !keep && !passing;
+  assign end_valid = slot_taken && !cut_slot && fragment_end && !keep && !passing;
 
   always_comb begin
     leave_close.page = current_page;
-    leave_close.start_lane = header.start_lane;
+    leave_close.start_lane = fragment_active ? header.start_lane : held_start_lane;
     leave_close.last_word = 4'd15;
     leave_close.link_valid = cross_now;
     leave_close.next = spare_page;
 
-    end_close.page = (!fragment_active || cross_now) ? spare_page : current_page;
-    end_close.start_lane = fragment_active ? header.start_lane : lane_pointer;
+    end_close.page = (fresh || cross_now) ? spare_page : current_page;
+    if (fresh) begin
+      end_close.start_lane = lane_pointer;
+    end else if (fragment_active) begin
+      end_close.start_lane = header.start_lane;
+    end else begin
+      end_close.start_lane = held_start_lane;
+    end
     end_close.last_word = 4'(new_position - 5'd1);
     end_close.link_valid = 1'b0;
     end_close.next = '0;
+  end
+
+  // The header loads on a request, so an ungranted slot of another
+  // fragment may overwrite it while the page is held. The held page's own
+  // fields are kept here.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_context <= '0;
+      held_page <= '0;
+      held_start_lane <= 2'd0;
+    end else if (slot_taken && keep) begin
+      held_context <= op_next.context_index;
+      held_page <= end_close.page;
+      held_start_lane <= end_close.start_lane;
+    end
   end
 
   // A slot that leaves a full page and ends the fragment in the next one
@@ -799,8 +1106,9 @@ module urm_intake
   logic close_out_clk;
   logic pending_clk;
 
-  assign close_out_valid = pending_valid || leave_valid || end_valid;
-  assign close_out_load = pending_valid || leave_offer || end_offer;
+  assign flush_go = owed && !op_valid && !op_load && !pending_valid && !leave_offer && !end_offer;
+  assign close_out_valid = pending_valid || leave_valid || end_valid || flush_go;
+  assign close_out_load = pending_valid || leave_offer || end_offer || flush_go;
   assign pending_load = leave_offer && end_offer;
 
   always_comb begin
@@ -808,6 +1116,8 @@ module urm_intake
       close_out_next = pending_close;
     end else if (leave_offer) begin
       close_out_next = leave_close;
+    end else if (flush_go) begin
+      close_out_next = owed_close;
     end else begin
       close_out_next = end_close;
     end
@@ -872,9 +1182,15 @@ module urm_intake
         slot_state_t base;
         for (int j = 0; j < SLOT_WORDS; j++) begin
           base.last[j] = outcome_popping[outcome] ? stored_after_pop[j].last : stored_kept[j].last;
+          base.lf[j] = outcome_popping[outcome] ? stored_after_pop[j].fragment_lf : stored_kept[j].fragment_lf;
         end
+        for (int j = 0; j <= SLOT_WORDS; j++) begin
+          base.same[j] = outcome_popping[outcome] ? rotated_same[3'(take_count + 3'(j))] : rotated_same[j];
+        end
+        base.known = '1;
         base.count = outcome_popping[outcome] ? fifo_count - 4'(take_count) : fifo_count;
         base.fragment_active = outcome_active[outcome];
+        base.held = outcome_held[outcome];
         base.dropping = outcome_dropping[outcome];
         base.beyond_page = outcome_beyond_page[outcome];
         base.spare_valid = (page == 1) || outcome_spare_kept[outcome];
@@ -890,6 +1206,14 @@ module urm_intake
           if (base.count == 4'(j + 1)) begin
             state_formed[outcome][page][1].last[j] = 1'b0;
             state_formed[outcome][page][2].last[j] = 1'b1;
+            state_formed[outcome][page][1].lf[j] = input_last_fragment;
+            state_formed[outcome][page][2].lf[j] = input_last_fragment;
+          end
+        end
+        for (int j = 0; j <= SLOT_WORDS; j++) begin
+          if (base.count == 4'(j + 1)) begin
+            state_formed[outcome][page][1].known[j] = 1'b0;
+            state_formed[outcome][page][2].known[j] = 1'b0;
           end
         end
 
@@ -913,9 +1237,9 @@ module urm_intake
     // op_ready is the latest of all, so both of its values are applied and
     // it selects at the register.
     if (op_ready) begin
-      decision_next = finish_decision(decision_by_page[alloc_grant], no_page_next, fragment_done);
+      decision_next = finish_decision(decision_by_page[alloc_grant], no_page_next, fragment_done || flush_go || owed_next);
     end else begin
-      decision_next = finish_decision(decision_by_page[alloc_grant], no_page_next, fragment_done || op_valid);
+      decision_next = finish_decision(decision_by_page[alloc_grant], no_page_next, fragment_done || flush_go || owed_next || op_valid);
     end
   end
 
@@ -956,15 +1280,19 @@ module urm_intake
   always_comb begin
     for (int j = 0; j < SLOT_WORDS; j++) begin
       state_now.last[j] = window[j].last;
+      state_now.lf[j] = window[j].fragment_lf;
     end
+    state_now.same = window_same;
+    state_now.known = window_known;
     state_now.count = fifo_count;
     state_now.fragment_active = fragment_active;
+    state_now.held = held;
     state_now.dropping = dropping;
     state_now.beyond_page = beyond_page;
     state_now.spare_valid = spare_valid;
     state_now.input_gap = input_gap;
     state_now.lane_pointer = lane_pointer;
-    decision_check = finish_decision(decide_slot(state_now), no_page, op_valid);
+    decision_check = finish_decision(decide_slot(state_now), no_page, op_valid || owed);
   end
 
   // invariants
@@ -981,7 +1309,7 @@ module urm_intake
   assert property (@(posedge clk) disable iff (!rst_n) !(accept && (fifo_count == 4'(FIFO_DEPTH))))
     else $error("intake: FIFO overflow");
   for (genvar j = 0; j < SLOT_WORDS; j++) begin : g_beyond_check
-    assert property (@(posedge clk) disable iff (!rst_n) beyond_page[j] == (fragment_active && !dropping && ((position + 5'(j)) >= 5'd16)))
+    assert property (@(posedge clk) disable iff (!rst_n) beyond_page[j] == ((fragment_active || held) && !dropping && ((progress.page_words + 5'(j)) >= 5'd16)))
       else $error("intake: page room flags out of step");
   end
   for (genvar j = 0; j < SLOT_WORDS; j++) begin : g_window_check
@@ -1001,5 +1329,21 @@ module urm_intake
     else $error("intake: words popped differ from the empty flag's");
   assert property (@(posedge clk) disable iff (!rst_n) !(slot_grant && !slot_request))
     else $error("intake: slot granted without a request");
+
+  // held page
+  assert property (@(posedge clk) disable iff (!rst_n) !(held && (fragment_active || dropping)))
+    else $error("intake: page held beside an active fragment");
+  assert property (@(posedge clk) disable iff (!rst_n) !(held && (progress.page_words == 5'd0 || progress.page_words >= 5'd16)))
+    else $error("intake: held page empty or full");
+  assert property (@(posedge clk) disable iff (!rst_n) !(keep && carrying))
+    else $error("intake: carry beside a kept page");
+  assert property (@(posedge clk) disable iff (!rst_n) !(release_now && owed))
+    else $error("intake: hold released while a flush is owed");
+  assert property (@(posedge clk) disable iff (!rst_n) !(keep && owed))
+    else $error("intake: page kept while a flush is owed");
+  for (genvar j = 0; j <= SLOT_WORDS; j++) begin : g_same_check
+    assert property (@(posedge clk) disable iff (!rst_n) (fifo_count <= 4'(j)) || (window_same[j] == fifo_entries[3'(read_pointer + 3'(j))].same_context))
+      else $error("intake: same-context flags out of step with the FIFO");
+  end
 
 endmodule
