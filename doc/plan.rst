@@ -184,107 +184,92 @@ Held pages
 
 A frame sent in short fragments would take a page for every fragment if
 each fragment started a fresh page, so a 2,000-byte frame of 16-byte
-fragments would need 125 pages. Instead, a fragment that ends a non-LF
-fragment in a part-filled page leaves that page with its intake, which
-holds it for the context's next fragment on the same channel. That fragment
-goes on writing where the previous one stopped, so a frame's pages are full
-except its last, and the reader walks a page for every 16 words.
+fragments would need 125 pages. Instead, a non-LF fragment that ends in a
+part-filled page leaves that page open with its intake (held), and the
+channel's next fragment goes on writing in it when it is of the same
+context. A frame whose fragments follow each other on one channel therefore
+has all its pages full but its last, and the reader walks a page for every
+16 words.
 
-Each intake has a hold table of four entries. An entry holds a context, the
-held page, its start lane, its fill (the position of the next word, 1 to
-15), up to three words that are not yet written (the buffered words, which
-are the page's last words) and a recent flag. A held page is owned by its
-entry. It is not in any frame's chain, and its metadata is not written
-until the page is closed.
+Each intake holds at most one page, the page of the channel's last
+fragment. The page, its fill, the lane pointer and the start lane stay
+where the fragment left them, so the next fragment's words take the next
+lanes exactly as if the fragment had gone on. A held page is owned by its
+intake, is not in any frame's chain, and its metadata is written only when
+it is closed.
 
-**Lookup.** When a fragment's first word reaches the head of the FIFO with
-no fragment active, the intake compares its context with the four entries
-and registers the result. The fragment starts in the cycle after that, two
-cycles after its first word reached the head, so the comparison never
-reaches the slot decision. On a hit the fragment starts in the held page:
-its first page and current page are the held page, its position is the
-fill, the lane pointer is the lane of the next word, and the entry is freed.
-On a miss it starts on the spare page as before. A fragment of four words or
-more that arrives at one word a cycle is still written in the cycle that
-its words allow, because its remaining words arrive during the lookup.
+**Same context.** Each beat that starts a fragment is compared at the port
+with the context of the channel's previous fragment, and the result is
+stored with the word in the FIFO. The compare ends late in the cycle, so the
+slot decision treats a word that arrived at the last edge as unknown for
+one cycle.
 
-**Buffered words.** The first slot of a continued fragment writes the
-entry's buffered words ahead of its own, in the lanes before the lane
-pointer, and takes at most four minus that many words from the FIFO, so
-the slot is full whenever the fragment has enough words.
+**End of a fragment.** A slot that ends a fragment F keeps F's last page
+when F is not LF, is not being dropped after a cut, carries nothing, and
+leaves room in the page, unless the word after F's end is already in the
+FIFO and belongs to another context. The page is not closed, and F's
+operation hands the bank only F's other pages, from its first page to the
+page before the held one, with has_pages clear when there are none.
 
-**End of a fragment.** A fragment holds its last page when it is not LF, it
-is not being dropped after a cut, its last page is not full, and the hold
-table has a free entry (a continued fragment always finds the one it
-freed). Its last words are then handled by the slot that would end it:
+**Carrying.** When the word after F's end is known to be of F's context,
+the slot carries the next fragment G's first words as before, but in F's
+page, at the positions after F's last word and as far as the page reaches.
+Nothing is closed, F's operation hands on its other pages as above, and G
+starts with F's page as its first page. When the word after the end is of
+another context, or not yet known, G is carried on the spare page as
+before, and F's page is closed.
 
-- If that slot would write fewer than four words (buffered words included)
-  and stays in the page, nothing is written. The slot's words, buffered
-  ones included, become the entry's buffered words, and the FIFO pops them
-  without a grant.
-- Otherwise the slot is written as usual, and the entry keeps no buffered
-  words.
+**Continuing.** With a page held and no fragment active, a head word known
+to be of the held context starts its fragment in the held page, without
+the spare. A word of another context starts on the spare as any fragment
+does and releases the held page. A word not yet known waits a cycle, so
+that a fragment of the held context never starts on the spare ahead of the
+held page's flush.
 
-The held page is not closed, and the fragment's operation hands the bank
-only its other pages, from its first page to the page before the held one,
-with has_pages clear when there are none. Every other fragment end is as
-before: the slot is written, the last page is closed and every page is
-handed on.
+**Flush.** A released page is closed with its last word at fill - 1 and
+handed on with a flush operation {context, page}. The close and the
+operation wait in registers of their own until the close port and the op
+register are free, and every fragment end of the channel waits for them,
+so the flush reaches the engine before any later operation of the channel.
+Each ageing pass (see Ageing of abandoned frames) ends a period. A held
+page that was neither kept nor continued since the end of the previous
+period is released at the end of the next one, once the channel's FIFO is
+empty, so a hold lives one to two passes without use. With AGE_TICK at 0
+there are no passes, and a held page stays until the channel's next
+fragment. rst_core_n clears the held page together with the pool.
 
-**Carrying.** A slot carries the next fragment's first words (see Write
-slots and the page writer) only while the hold table is empty and the slot
-has no buffered words. The next fragment then cannot be held anywhere, and
-the fragment that ends did not hold, or the slot would not have been
-written. Traffic of one-fragment frames keeps the table empty and carries
-as before.
-
-**Flush.** Each ageing pass (see Ageing of abandoned frames) marks the end
-of a period. An entry that has not been filled or continued since the end
-of the previous period is flushed at the end of the next one, so a hold
-lives one to two passes without use. A flush waits until no fragment is
-active and no lookup is under way. It writes the buffered words as a slot,
-closes the page with its last word at fill - 1, and sends a flush
-operation {context, page} through the crossbar like any other operation.
-With AGE_TICK at 0 there are no passes and nothing is flushed. rst_core_n
-clears the table together with the pool.
-
-For example, channel 1 sends context 12 in 20-byte fragments A, B, C and D,
+For example, channel 1 sends context 12 in 20-byte fragments A, B, C and D
 with the lane pointer at 0. A's first slot writes words 0 to 3 of a fresh
-page P (start lane 0). Its fifth word would end it in a slot of one word,
-so that word is buffered, and the entry holds P with fill 5. A's operation
-has no pages. B hits, and its first slot writes A's word 4 in lane 0 and
-B's first three words in lanes 1 to 3. B's last two words are buffered
-(fill 10). C's first slot writes them and C's first two words, and its
-last three are buffered (fill 15). D's first slot writes them and D's
-first word, which fills P. D's next slot moves on to the spare page Q with
-start lane 0, and with four words D ends in a full slot at Q's position 4.
-D holds Q, and its operation hands P alone.
+page P with start lane 0. If B's first word is in the FIFO when A's fifth
+word goes out, that slot carries B's first three words into P (positions 5
+to 7, lanes 1 to 3); otherwise A's fifth word goes out alone, P is held
+with fill 5, and B's first slot starts at position 5 in lane 1. Either way
+A's operation hands no page, and D's slots move on to the spare page Q when
+P is full at position 16. D holds Q, and its operation hands P.
 
 **At the bank.** A context word records the channel of the frame's
 fragments and whether the frame has a linked page yet, and an operation
 says whether its first page was held (continued) and whether it is a
 flush. A frame's fragments must come on one channel, and a fragment from
 another channel drops the frame, because the frame's last words may sit in
-the first channel's hold table. A continued operation is good only when
-its context has a frame open on its own channel. Any other continued
-operation is stale, its held page having outlived the frame, and it is
-treated as a bad fragment. A flush of an open frame on its own channel
-appends the page. Any other flush releases its page and changes nothing
-else, so a stale entry never drops a frame that another channel has
-opened since.
+the first channel's held page. A continued operation is good only when its
+context has a frame open on its own channel. Any other continued operation
+is stale, its held page having outlived the frame, and it is treated as a
+bad fragment. A flush of an open frame on its own channel appends the page.
+Any other flush releases its page and changes nothing else, so a stale
+hold never drops a frame that another channel has opened since.
 
-A stale entry therefore costs one more frame in one case only. When a frame
+A stale hold therefore costs one more frame in one case only. When a frame
 moves from channel 1 to channel 2 and is dropped, channel 1 may still hold
 its page. If the context's next fragment on channel 1 comes before that
-entry is flushed, it continues the page and its frame is dropped as well.
+page is flushed, it continues the page and its frame is dropped as well.
 
-**Capacity.** Held pages count against the pool like spares, up to four per
-intake, but each of them belongs to an open frame and is full but for up
-to 15 words. A frame of MAX_FRAME bytes (4,096 at most) in fragments of any
-size takes at most 65 pages, plus one part-filled page for each time its
-entry was flushed. The table serves four open frames a channel. A fifth
-context interleaved on the same channel finds no free entry until one of
-the four ends its frame, and its fragments start fresh pages as before.
+**What it does not cover.** The hold serves one context a channel. A
+channel that interleaves fragments of several contexts releases its held
+page at every change, so every fragment starts a fresh page as before, and
+such traffic is still limited by the pool (design review row PK, cases b
+and c). Held pages count against the pool like spares, one per intake, and
+each belongs to an open frame.
 
 Write slots and the page writer
 -------------------------------
@@ -701,7 +686,7 @@ means the frame's chain (when linked) together with the fragment's pages.
 A fragment without pages releases nothing of its own, but a bad one still
 releases the frame it ends. A good fragment without pages is one whose
 words all went into the page that its intake holds. Every operation but a
-flush of another channel sets age to 0. The completion queue takes every
+flush sets age to 0, because a flush says nothing of the source. The completion queue takes every
 completion, so a frame that completes is never released by the bank. A
 drop is counted once per frame, against the channel of the fragment that
 caused it.
@@ -1708,9 +1693,9 @@ on an IN_FRAME context with age 3 releases the frame, counts an aged drop and
 sets the context to DISCARD. On IN_FRAME with a lower age it writes age + 1,
 and it writes every other state back unchanged. Sweep operations go through
 B0 to B3 and forwarding like any other. An aged frame that is not linked
-releases nothing at the bank, and its held page comes back with the flush
-of its intake's entry. Bank 0's sweep operation at address 255 ends a pass,
-and the engine sends that pulse to the intakes' hold tables.
+releases nothing at the bank, and its held page comes back with its
+intake's flush. Bank 0's sweep operation at address 255 ends a pass,
+and the engine sends that pulse to the intakes.
 
 A frame is thus released between three and four full passes after its last
 fragment. At the reset value of AGE_TICK (1,024 cycles) a pass takes
