@@ -315,6 +315,9 @@ frame's last beat, where it is contiguous from bit 0 and covers the remaining
 channel that delivered the frame's LF fragment, and abort = 0 on every beat
 of a good frame. Frames of one channel leave in the order they completed.
 Between channels the order follows the weighted round-robin, by frame.
+When a turn ends and no other channel holds a frame, the same channel starts
+a new turn. When no channel holds a frame, the first channel to get one
+starts a new turn.
 
 An abort beat has tlast = 1, tuser[12] = 1, tkeep = 0 and tdata = 0. The MAC
 must discard any frame that an abort beat ends, and ignore an abort beat when
@@ -351,7 +354,8 @@ Registers
      - RW
      - 0x000007D0
      - [12:0] maximum frame length in bytes (2,000 at reset). A write whose
-       value after the byte strobes exceeds 4,096 stores 4,096.
+       32-bit value after the byte strobes exceeds 4,096 stores 4,096
+       (0x00012010 stores 4,096).
    * - 0x008
      - WRR_WEIGHT
      - RW
@@ -361,7 +365,9 @@ Registers
      - AGE_TICK
      - RW
      - 0x00000400
-     - [15:0] cycles between ageing steps of each bank, 0 turns ageing off
+     - [15:0] cycles between ageing steps of each bank, 0 turns ageing off.
+       AGE_TICK 1 gives a step about every 1.7 cycles (a pass of about 425
+       cycles).
    * - 0x010
      - CONTROL
      - WO
@@ -436,8 +442,8 @@ AXI4-Lite behaviour
   Read data is the register's value at that edge.
 * One write and one read can be outstanding at once, and they are
   independent.
-* wstrb selects the bytes written. For MAX_FRAME the cap applies to the
-  value after the strobes are merged with the old value.
+* wstrb selects the bytes written. For MAX_FRAME the cap applies to all 32
+  bits after the strobes are merged with the old value.
 * The mapped addresses are 0x000 to 0x01C, and 0x100 + 0x10 n + {0x0, 0x4,
   0x8} for n = 0 to 3. Any other address answers SLVERR, a write there
   changes nothing and a read returns 0.
@@ -526,9 +532,11 @@ Where requests meet
        taken. Later frames wait in the completion queue and are delivered
        once the uplink runs.
    * - core reset and a frame in flight on the uplink
-     - A beat already valid on the port is held until taken. If the MAC has
-       part of the frame, an abort beat follows. Unread beats are discarded.
-       Counters restart from 0.
+     - A beat already valid on the port is held until taken. Beats that the
+       uplink takes from the FIFO before the reset has crossed to clk_up, up
+       to three clk_up edges after the assertion, are still sent, and the
+       rest are discarded. If the MAC then has part of the frame, an abort
+       beat follows. Counters restart from 0.
 
 
 Resets at the ports
@@ -623,7 +631,11 @@ mode only its order is fixed. In test mode both sides run on scan_clk and
 the handshake takes a fixed number of edges. The up side raises its run flag
 at edge 4, the core side sees the link after edge 7 and the reader writes
 the first beat into the FIFO at edge 9. The write pointer has crossed after
-edge 11, and the port registers load the beat at edge 12.
+edge 11, and the port registers load the beat at edge 12. These edges hold
+when the reset lost no FIFO beat and cut no frame in the reader. Otherwise the
+core side first walks the lost FIFO beats, one an edge, and the reader
+releases the frame that the reset cut, so the first frame beat follows that
+clean-up and only its order is fixed, as in functional mode.
 
 
 Test mode
@@ -734,7 +746,8 @@ Figures the testbench checks
        in frames whose fragments are all 16 bytes or more
      - at most 9 clk_core cycles (measured at most 6)
      - test=latency, and an assertion in ``urm`` during every run
-   * - last beat accepted to the frame's first uplink beat, everything idle
+   * - last beat accepted to the frame's first uplink beat, everything
+       idle, in frames whose fragments are all 16 bytes or more
      - at most 21 clk_core cycles (measured 19.16 to 19.93, by the clk_up
        crossing's phase). Release 1.0 gave at most 20 (18.7 to 19.9). The
        reader's read register on the page SRAM data adds the cycle.

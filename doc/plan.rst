@@ -1002,9 +1002,11 @@ push register at the same edge.
 The weighted round-robin works by frame on the four lists. The current channel
 keeps the head for up to its weight in frames (a weight of 0 counts as 1), and
 then the next channel holding a frame takes over. A channel with nothing
-queued is skipped at once. With weights 3, 1, 1, 1 and all channels
-backlogged, channel 0 sends three of every six frames. Frames of one channel
-leave in the order they were pushed.
+queued is skipped at once. When a turn ends and no other channel holds a
+frame, the same channel starts a new turn. When no channel holds a frame, the
+first channel to get one starts a new turn. With weights 3, 1, 1, 1 and all
+channels backlogged, channel 0 sends three of every six frames. Frames of
+one channel leave in the order they were pushed.
 
 .. list-table:: Queue state
    :header-rows: 1
@@ -1581,9 +1583,13 @@ and it writes every other state back unchanged. Sweep operations go through
 B0 to B3 and forwarding like any other.
 
 A frame is thus released between three and four full passes after its last
-fragment. At the reset value of AGE_TICK (1,024 cycles) a pass takes
-256 x 1,024 = 262,144 cycles, or 3.37 ms, so an abandoned frame is freed
-after 10.1 to 13.5 ms. AGE_TICK = 0 turns ageing off.
+fragment. From AGE_TICK 2 up a pass takes 256 x AGE_TICK cycles on an idle
+block, so at the reset value (1,024 cycles) it takes 262,144 cycles, or
+3.37 ms, and an abandoned frame is freed after 10.1 to 13.5 ms. At AGE_TICK 1
+a step also waits for available to reach 8 (see Release queue and its
+reservation), and the four banks' own steps in B0 to B3 take that room, so
+each bank steps three times in five cycles and a pass takes about 425
+cycles. AGE_TICK = 0 turns ageing off.
 
 
 Rates, latency and capacity
@@ -2311,7 +2317,8 @@ Completion latency
 ------------------
 
 A frame's last word must reach the completion queue within 9 clk_core cycles
-when nothing else contends. We give each step a budget, counting from the
+when nothing else contends, for frames whose fragments are all 16 bytes or
+more, as the rate assumes. We give each step a budget, counting from the
 edge at which the last beat is accepted (edge 0):
 
 .. list-table::
@@ -2366,14 +2373,13 @@ the accepted last beat of a fragment whose first beat carried LF, since
 tuser counts on the first beat only, and stops when that LF operation
 leaves B3, whatever the bank does with it: a completion, a drop, or the end
 of a DISCARD or STALE frame. It counts only while no other channel offers
-data, a write slot or an operation. The budget assumes fragments of 16
-bytes or more, as the rate does. Shorter fragments are handled correctly,
-but their operations can wait behind each other (eight 4-byte fragments
-back to back took 13 cycles), so the check covers only frames of fragments
-of 16 bytes or more. It skips a frame when a fragment under 16 bytes has
-ended on the channel since the previous LF fragment, or when the channel's
-previous LF operation is still in the engine. Without contention the bench
-measures at most 6 on the assertion's count, against its limit of 9.
+data, a write slot or an operation. Fragments under 16 bytes are handled
+correctly, but their operations can wait behind each other (eight 4-byte
+fragments back to back took 13 cycles), so the check skips a frame when a
+fragment under 16 bytes has ended on the channel since the previous LF
+fragment, or when the channel's previous LF operation is still in the
+engine. Without contention the bench measures at most 6 on the assertion's
+count, against its limit of 9.
 
 Completion queue capacity
 -------------------------
