@@ -2643,8 +2643,8 @@ finds the queue full, and that no link has two writers in a cycle.
      - 680,804
      - 173 s
    * - page_hold.m
-     - 2,710,518
-     - 216 s
+     - 2,787,114
+     - 204 s
 
 Each model was seen to fail on a planted fault: the reset sweep writing IDLE
 (DR-3), a drop that releases the frame without linking the fragment, a walker
@@ -2707,53 +2707,95 @@ A short run of the earlier reservation rule at full size found the
 starvation case described under Release queue and its reservation (design
 review row D). The release path was changed after RTL freeze to remove it.
 
-The held-page model (``protocol/page_hold.m``) is of the planned change of
-design review row PK, which the RTL does not have yet. A fragment continues
-in the page where its frame's previous fragment ended. Each intake keeps one
-hold slot, and a non-LF fragment that ends in a partly filled page keeps
-that page there and hands the bank only its other pages. The context word
-records which channel holds the frame's last words (held_by). The next
-fragment of the context on that channel continues in the held page, and
-before a fragment of another context the intake sends a flush that hands
-the page to the frame. An operation from another channel drops the frame.
-A flush or continued operation that finds held_by is not its own channel
-releases its pages, so a page still held after a drop, ageing or a move
-comes back later through its own channel.
+The held-page model (``protocol/page_hold.m``) checks the protocol of the
+held pages (see Held pages, and the Context state table under Context
+engine). A non-LF fragment that ends in a partly filled page leaves that
+page in its intake's hold entry and hands the bank only its other pages,
+or none when all its words went into the held page. The context's next
+fragment on that channel goes on in the held page, and its operation is
+continued. Before a fragment of another context the intake flushes the
+entry, which hands the page to the bank. The context word keeps the
+channel of the frame's fragments and the linked flag. A fragment from
+another channel drops an open frame, and a continued operation is a bad
+fragment unless its context is IN_FRAME on the operation's own channel. A
+flush is appended only to a frame open on its own channel, and any other
+flush releases its page and changes nothing else. Ageing a frame that is
+not linked releases nothing, and its held page comes back with the flush.
 
-The model has two channels on one bank and four pages (the anchor and three
-usable) of two words. Context 4 sends fragments of one or two words, LF or
-not, errored or not, in frames of up to three words. Context 8 sends only
-good one-word frames, which take pages and make the intakes flush. The
-release queue, count pointer, ageing, STALE start and completion queues are
-as in the message model, and the intakes may flush at any time. It makes
-the checks of the other two models, with words in place of pages and the
-hold slots as owners, and it also checks that a continued or flushed page
-is the one the frame holds and that a page short of full in mid-frame was
-put there by a flush. Frame lengths are counted in words. It leaves out
-lanes, write slots, more than one hold slot an intake, pages of more than
-two words, the encoding of held_by in the context word, drop counters, and
-fragmented or errored traffic on context 8. With more kinds of fragment on
-context 8 it did not finish within five minutes.
+The model has two channels on one bank and four pages (the anchor and
+three usable) of two words, and each intake has one hold entry. Context 4
+sends fragments of one or two words, LF or not, errored or not, in frames
+of up to three words. Context 8 sends only good one-word frames, which take
+pages and make the intakes flush. The release queue, count pointer,
+ageing, STALE start and completion queues are as in the message model. An
+intake may flush whenever its operation register is empty, which covers a
+flush at any point of an ageing pass. The model makes the checks of the
+other two with words in place of pages and the hold entries as owners, and
+counts frame lengths in words. It also checks that a page short of full in
+mid-frame was put there by a flush. A ghost copy of the page that the
+frame's channel holds, which the bank never reads, lets it check that a
+continued or flushed page is the one that the frame holds and that no
+fragment of the frame passes over it.
 
-The model made us change the protocol in two places:
+It leaves out lanes, write slots and buffered words, the lookup and its
+timing, more than one hold entry an intake (and so a full table), the
+period of the ageing pass and the recent flag, drop counters, and
+fragmented or errored traffic on context 8. Because a page has two words,
+a held page has one word and a continued fragment always fills it, so a
+continued operation without pages never occurs in the model. Copies with
+three-word pages, in which it does, did not finish on two threads. With
+fragments of up to two words, one had explored 23.8 million states
+without an error when it was stopped after 15 minutes. With one-word
+fragments, one explored 16.3 million states without an error in 551 s, and
+its liveness proof was still running at ten minutes. An earlier version
+with more kinds of fragment on context 8 did not finish within five
+minutes either.
 
-- A flush leaves a partly filled page in mid-frame. In the first trace,
-  context 4 holds a word at channel 1, its LF then comes on channel 0,
-  channel 1 flushes, and both operations are appended. The reader reads each
-  page's words 0 to last, so this costs capacity only, but a frame's pages
-  are full but its last only while no flush reaches it. With one hold slot,
-  a channel that interleaves contexts flushes at every change.
-- A continued operation that finds held_by is not its own channel is a bad
-  fragment (the frame is dropped, IDLE with LF, else DISCARD). Releasing
-  only its pages lost the start of the next frame: a page held in a STALE
-  frame at channel 1 took the first word of the context's next frame, the
-  page was released, and the frame left without that word.
+The model found two things that the protocol must allow for:
 
-It was seen to fail on three planted faults, each by the page-owner
-invariant: a bank that appends another channel's operation (with the
-invariant off, the reader finds the held word missing), a flush that
-releases nothing when held_by is another channel, and an intake that keeps
-its slot after the flush.
+- A flush can append a partly filled page in mid-frame. With the flush
+  exception taken out of the reader's check, the model fails in one second.
+  Channel 1 holds the first word of a frame of context 4 and flushes it
+  into the open frame, and the LF fragment then starts a fresh page. The
+  reader reads each page's words 0 to last, so this costs capacity only,
+  but a frame's pages are full but its last only while no flush reaches
+  it. With one hold entry, a channel that interleaves contexts flushes at
+  every change.
+- A stale continued operation must be a bad fragment. Channel 1 holds a
+  word of a STALE frame, the frame's LF comes on channel 0 and ends it, and
+  the context's next frame comes on channel 1 as one LF word. That word
+  continues the held page, so if the bank took it as a new frame, the
+  frame's page would hold the old word in front of its own.
+
+It was seen to fail on each of the planted faults below within two seconds.
+With the ghost checks removed, each fault still breaks the page-owner
+invariant, which also requires a completed frame's pages to hold exactly
+its count of words.
+
+.. list-table:: Planted faults in the held-page model
+   :header-rows: 1
+   :widths: 34 26 40
+
+   * - Fault
+     - Check that fails
+     - Trace
+   * - The bank takes a continued operation from another channel as the
+       frame's own
+     - continued page not the frame's
+     - Channel 1 holds a word of a STALE frame, the LF on channel 0 ends
+       it, channel 0 opens a frame, and channel 1's next fragment continues
+       its old page into that frame.
+   * - A flush that does not find its frame open on its own channel is
+       appended to the open frame
+     - flushed page not the frame's
+     - As above, but channel 1's flush reaches the bank after channel 0
+       has opened the frame.
+   * - Such a flush releases nothing
+     - page-owner invariant
+     - Channel 1 holds a word of a STALE frame and flushes it.
+   * - A stale continued operation is not a bad fragment
+     - continued page not the frame's
+     - As in the second case above.
 
 
 Clocks

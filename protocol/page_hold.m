@@ -38,12 +38,10 @@ type
     errored: boolean;
     truncated: boolean;
     continued: boolean;
-    held: boolean;
     has_pages: boolean;
     first: page_t;
     last: page_t;
     words: 1..FRAGMENT_WORDS;
-    held_page: page_t;
   end;
 
   hold_t: record
@@ -52,16 +50,16 @@ type
     page: page_t;
   end;
 
-  -- held_page is a ghost copy of the holder's page.
+  -- held_page is a ghost copy of the page that the frame's channel holds for
+  -- it. The bank never reads it.
   context_word_t: record
     state: state_t;
     linked: boolean;
+    channel: channel_t;
     head: page_t;
     tail: page_t;
     words: 1..MAX_FRAME;
     age: 0..AGE_LIMIT;
-    held: boolean;
-    holder: channel_t;
     held_page: page_t;
   end;
 
@@ -220,7 +218,6 @@ begin
     op.errored := errored;
     op.truncated := false;
     op.continued := hold[c].valid;
-    op.held := false;
     op.has_pages := false;
     op.words := length;
 
@@ -273,8 +270,6 @@ begin
     end;
 
     if !last_fragment & !errored & !op.truncated & fill[op.last] < PAGE_WORDS then
-      op.held := true;
-      op.held_page := op.last;
       hold[c].valid := true;
       hold[c].context := k;
       hold[c].page := op.last;
@@ -360,8 +355,8 @@ end;
 procedure apply_flush(c: channel_t);
 begin
   alias op: intake[c]; word: context[intake[c].context] do
-    if word.state = IN_FRAME & word.held & word.holder = c then
-      assert op.first = word.held_page "flush links a page the frame does not own";
+    if word.state = IN_FRAME & word.channel = c then
+      assert !isundefined(word.held_page) & op.first = word.held_page "flush appends a page the frame does not hold";
       flushed[op.first] := true;
       if word.linked then
         link[word.tail] := op.first;
@@ -370,8 +365,7 @@ begin
         word.linked := true;
       end;
       word.tail := op.first;
-      word.held := false;
-      undefine word.holder;
+      word.age := 0;
       undefine word.held_page;
     else
       release(op.first, op.first);
@@ -379,19 +373,21 @@ begin
   end;
 end;
 
--- A frame whose last words another channel holds is dropped, and so is a
--- fragment that went on in a page the frame does not hold there.
+-- A frame takes its fragments from one channel. A continued fragment is
+-- stale unless its frame is open on that channel, because its page may have
+-- outlived the frame that filled it.
 procedure apply_fragment(c: channel_t);
 var
   total: 0..MAX_FRAME+FRAGMENT_WORDS;
-  mine: boolean;
+  own: boolean;
   bad: boolean;
+  continued_page: page_t;
 begin
   alias op: intake[c]; word: context[intake[c].context] do
-    assert op.has_pages | op.held | op.truncated "fragment without pages, hold or truncation";
+    assert op.has_pages | hold[c].valid | op.truncated "fragment without pages, hold or truncation";
 
-    mine := word.state = IN_FRAME & word.held & word.holder = c;
-    assert op.continued | !mine "fragment passes over the page its channel holds";
+    own := word.state = IN_FRAME & word.channel = c;
+    assert op.continued | !own | isundefined(word.held_page) "fragment passes over the page its channel holds";
 
     switch word.state
     case IDLE, IN_FRAME:
@@ -401,8 +397,8 @@ begin
         total := word.words + op.words;
       end;
       bad := op.errored | op.truncated | total > MAX_FRAME |
-             (word.state = IN_FRAME & word.held & word.holder != c) |
-             (op.continued & !mine);
+             (word.state = IN_FRAME & word.channel != c) |
+             (op.continued & !own);
 
       if bad then
         if word.state = IN_FRAME & word.linked then
@@ -422,9 +418,16 @@ begin
         end;
 
       else
+        -- ghost checks of the held page
         if op.continued then
-          assert op.first = word.held_page "continued fragment links a page the frame does not own";
+          if op.has_pages then
+            continued_page := op.first;
+          else
+            continued_page := hold[c].page;
+          end;
+          assert !isundefined(word.held_page) & continued_page = word.held_page "continued fragment links a page the frame does not hold";
         end;
+
         if op.has_pages then
           if word.state = IN_FRAME & word.linked then
             link[word.tail] := op.first;
@@ -437,16 +440,18 @@ begin
         if word.state = IDLE then
           word.linked := op.has_pages;
         end;
+        word.channel := c;
         word.words := total;
         word.age := 0;
-        word.held := op.held;
-        if op.held then
-          word.holder := c;
-          word.held_page := op.held_page;
+
+        -- An intake changes its hold only when no op of its own waits, so
+        -- the hold still belongs to this op.
+        if hold[c].valid then
+          word.held_page := hold[c].page;
         else
-          undefine word.holder;
           undefine word.held_page;
         end;
+
         if op.last_fragment then
           complete(c, op.context, word.head, total);
           end_frame(op.context, IDLE);
