@@ -365,7 +365,6 @@ begin
         word.linked := true;
       end;
       word.tail := op.first;
-      word.age := 0;
       undefine word.held_page;
     else
       release(op.first, op.first);
