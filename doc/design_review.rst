@@ -1682,16 +1682,67 @@ written. Rows A to C come from a second reading of the fixed plan.
        a beat from the walkers, which step every second cycle on one frame,
        so the uplink falls to 7,861 Mb/s and 5 frames are lost.
      - serious
-     - Open. The cause is that every fragment starts a fresh page, and the
-       mend is for a fragment to continue in the page where its frame's
-       previous fragment ended, so that a frame's pages are full but its
-       last. That needs the partly filled page of each open frame to stay
-       with the intake that wrote it, a context word that says which
-       channel holds it, and rules for a context that moves to another
-       channel, for ageing and for drops while a page is held. These rules
-       are checked in the held-page model (see Protocol models), but the
-       change has no RTL yet and has not been reviewed.
-     - test=fragment_pool, cases a to d (make open-cases, failing)
+     - Cases a and d are mended by held pages (see Held pages). Each intake
+       keeps the part-filled page of its channel's last non-LF fragment,
+       one page a channel, and the context's next fragment on that channel
+       goes on in it, so a frame whose fragments follow each other on one
+       channel fills its pages. Seed 1 on commit a609ccc: case a delivers
+       6 of 6 frames at 1,000 Mb/s, and case d drops none and carries
+       7,992 Mb/s against 7,990 offered. Cases b and c stay open. Their
+       contexts interleave on every channel, each change flushes the held
+       page, and every fragment still starts a fresh page (b drops 63 of
+       228 frames, c 16 of 272). A hold table of several entries a channel,
+       for interleaved contexts, was specified and reviewed first and
+       dropped. A continued fragment's lanes follow its own page, so the
+       slot that ends one context cannot carry the next context's words,
+       and with a lookup before each fragment start the write port idled
+       (row PK.5).
+     - test=fragment_pool +case=a,d in the CI bench, cases b and c in make
+       open-cases (failing)
+   * - PK.1
+     - Held pages make interface statements false or incomplete: fragments
+       of one context from two channels were both appended and the frame
+       belonged to the channel of its LF fragment, STATUS at idle ignored
+       held pages, AGE_TICK 0 did not say that held pages stay, and the
+       causes of DROPS_n lacked a frame dropped for its channel.
+     - medium
+     - Fixed in the interface document (Channel fragments, Registers, Where
+       requests meet).
+     - interface document only
+   * - PK.2
+     - One context sent on two channels at a frame boundary. Channel 2's
+       first fragment of the next frame is granted before channel 1's LF
+       fragment, so the complete frame of channel 1 is dropped, and the
+       next frame can be delivered without its first fragment.
+     - medium
+     - Open. Accepted as the outcome of sending one context on two channels
+       at once, which the interface document states (Where requests meet).
+     - interface document only
+   * - PK.3
+     - A flush reset the frame's age, so a frame abandoned with a page held
+       lived 4 to 6 ageing passes instead of 3 to 4.
+     - medium
+     - Fixed. A flush leaves the age alone, in the bank and in the
+       held-page model.
+     - page_hold.m. No bench run times the passes.
+   * - PK.4
+     - With AGE_TICK at 0 a held page stays until its channel's next
+       fragment.
+     - minor
+     - Accepted, because it is one page a channel, and stated in the
+       interface document (Registers).
+     - interface document only
+   * - PK.5
+     - The hold table's write-port and peak-burst regressions. In an RTL
+       trial of the lookup before each fragment start, test=peak's in-step
+       burst lowered tready 14 cycles in, against the 27 of Peak burst
+       before tready falls, and a cycle model of the plan put the page
+       writer at 99% busy for 20, 20 and 25-byte fragments at 8,040 Mb/s.
+     - serious
+     - The table was dropped for one held page a channel, which needs no
+       lookup (row PK). With it test=peak measures 28 cycles and
+       test=workload passes (seed 1, RTL of commit a609ccc).
+     - test=peak, test=workload
    * - AK
      - Two cases of a reset asserted inside a clock edge's capture window.
        (1) rst_core_n falls at a clk_core edge with write_fire at 1 and
@@ -1754,8 +1805,9 @@ queue, and rows CQ-1.1 to CQ-1.5 from the review of the queue by head page. Rows
 that started it and R1 to R6 what the review of the revised derivation
 found. Row F was found when the interleave run failed on the RTL as Yosys
 reads it. Row PK was found with directed runs of fragmented traffic whose
-data fits the pool. Row G was found on the placement estimate of the RTL after the
-release-path change. Row T was found in the setup report of route-5, the
+data fits the pool, and rows PK.1 to PK.5 come from the review of the
+first held-page plan and its RTL trial. Row G was found on the placement
+estimate of the RTL after the release-path change. Row T was found in the setup report of route-5, the
 layout run with row G's fix. Rows H and U were found in the extracted
 setup report of route-10, and rows U.1 and U.2 in the bench runs of
 row U's first fixes, and row V in the same report. Row U.3 came from

@@ -275,9 +275,9 @@ Channel fragments
 
 A fragment is one AXI4-Stream packet, tlast on its last beat. Its context and
 flags are taken from tuser on the first beat. A frame is a run of fragments
-of one context ending with a fragment that has LF set. XGEM has no
-first-fragment flag, so a fragment on a context with no frame open simply
-starts one.
+of one context ending with a fragment that has LF set, and all fragments of
+a frame must come on one channel. XGEM has no first-fragment flag, so a
+fragment on a context with no frame open simply starts one.
 
 Each beat carries four bytes. tkeep must be 4'b1111 on every beat except the
 last beat of an LF fragment, where it must be 4'b0001, 4'b0011, 4'b0111 or
@@ -292,13 +292,26 @@ handled correctly, with tready falling when they come faster than the engine
 takes them. Frames are expected to be 64 bytes up to MAX_FRAME. Shorter
 frames are delivered as they are.
 
+The block stores frames in pages of 64 bytes. A channel keeps the
+part-filled page of its last non-LF fragment (a held page), and a fragment
+that follows one of its own context on the channel goes on in that page, so
+such fragments share pages. A fragment that follows one of another context
+starts a new page, so short fragments of contexts interleaved on a channel
+take a page each.
+
 A frame is dropped, and counted in its channel's DROPS, when any of its
 fragments is errored, when it grows past MAX_FRAME bytes (a frame of exactly
 MAX_FRAME bytes passes), or when the pool runs out of pages while it is
-being written (truncated). A frame that completes always waits in the
-completion queue, which holds every frame that the pool can hold. The rest
-of a dropped frame's fragments are accepted and
-discarded up to its LF fragment. Every page is returned.
+being written (truncated). A fragment of a frame that is open on another
+channel drops that frame, and the drop is counted in the DROPS of the
+fragment's channel. Either channel may still hold a page of the dropped
+frame. A frame whose first fragment comes on such a channel before the
+channel has sent a fragment of another context, or before an ageing pass
+has released the page, starts in that page and is dropped too, counted in
+that channel's DROPS. A frame that completes always waits in the completion
+queue, which holds every frame that the pool can hold. The rest of a dropped
+frame's fragments are accepted and discarded up to its LF fragment. Every
+page is returned.
 
 After a core reset every context is STALE. Its first fragments are accepted
 and discarded, and its first LF fragment ends a frame that is dropped and
@@ -312,7 +325,7 @@ A frame leaves as beats of 16 bytes. Byte ``16k + i`` of the frame is in beat
 ``k`` at tdata[8i+7:8i], marked by tkeep[i]. tkeep is all ones except on the
 frame's last beat, where it is contiguous from bit 0 and covers the remaining
 1 to 16 bytes. tlast marks the last beat. tuser carries the context, the
-channel that delivered the frame's LF fragment, and abort = 0 on every beat
+channel that delivered the frame's fragments, and abort = 0 on every beat
 of a good frame. Frames of one channel leave in the order they completed.
 Between channels the order follows the weighted round-robin, by frame.
 When a turn ends and no other channel holds a frame, the same channel starts
@@ -365,7 +378,8 @@ Registers
      - AGE_TICK
      - RW
      - 0x00000400
-     - [15:0] cycles between ageing steps of each bank, 0 turns ageing off.
+     - [15:0] cycles between ageing steps of each bank, 0 turns ageing off
+       and keeps a held page until its channel's next fragment.
        AGE_TICK 1 gives a step about every 1.7 cycles (a pass of about 425
        cycles).
    * - 0x010
@@ -411,8 +425,12 @@ comes back, one cycle more than before because a page that the uplink side
 frees is registered once before it joins the free list, so the field can
 read low while pages return, and it is exact once none has come back for
 128 cycles. With the block idle after reset or
-traffic, no frame open and the uplink running, STATUS reads 0x0000037B (123
-free pages, because each intake holds a spare). Every waiting frame holds a
+traffic, no frame open, the uplink running and the last fragment of every
+channel an LF fragment, STATUS reads 0x0000037B (123 free pages, because
+each intake holds a spare). A channel whose last fragment was not LF and
+ended inside a page holds that page, one free page fewer, until the
+channel's next fragment or until an ageing pass releases it, one to two
+passes after the fragment. Every waiting frame holds a
 page, so the four levels of QUEUE_LEVEL add up to at most 127, the usable
 pages, and one channel alone can hold all the frames that wait. Frames that
 the reader has already taken are not counted. With the uplink stalled,
@@ -420,13 +438,14 @@ frames wait until the pool runs out, and the intakes then truncate the
 frames that follow.
 
 DROPS_n counts each frame once, from whichever of these events hit it:
-an errored, truncated or over-length fragment, the first frame of a context
-after a core reset, a frame cut in the reader by an uplink reset, and a
-frame whose last beat was unread in the uplink FIFO when the uplink side
+an errored, truncated or over-length fragment, a fragment on channel n of a
+frame open on another channel, a frame that starts in a page that
+channel n held from a frame dropped that way (see Channel fragments), the
+first frame of a context after a core reset, a frame cut in the reader by
+an uplink reset, and a frame whose last beat was unread in the uplink FIFO when the uplink side
 stopped. A frame of the last kind was already counted in
 FRAMES_n and BYTES_n when its last beat entered the FIFO, and it stays
-counted there. Frames released by ageing are counted only in AGED_DROPS,
-because the context holds no channel.
+counted there. Frames released by ageing are counted only in AGED_DROPS.
 
 A counter adds an event two clk_core edges after the block's internal event
 pulse. Up to three drops of one channel can be counted in one cycle.
@@ -470,9 +489,14 @@ Where requests meet
    * - fragments of one context from two channels
      - Both go to one bank, which serialises them by round-robin. Each
        channel's own fragments stay in order, and between the two channels
-       the order is the grant order. The later one sees the earlier one's
-       update through forwarding, so both are appended, in grant order. The
-       frame belongs to the channel of its LF fragment.
+       the order is the grant order. A frame is kept only while its
+       fragments come on one channel, and a fragment from the other channel
+       drops it (see Channel fragments). When one context is sent on two
+       channels at once, frames are therefore dropped, and a frame can also
+       be delivered without its first fragments. For example, if channel 2's
+       first fragment of the context's next frame is granted before channel
+       1's LF fragment, the frame of channel 1 is dropped, and the next
+       frame is dropped as well or delivered without its first fragments.
    * - end-of-fragment operations of two channels on one bank in one cycle
      - The bank grants one by round-robin and the other waits a cycle. Its
        intake holds the operation and holds back its next fragment's last

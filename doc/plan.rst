@@ -169,8 +169,9 @@ A fragment starts either on a fresh page or in the page that its context's
 previous fragment on the same channel left part-filled (see Held pages
 below). Every channel has a lane pointer that gives the lane of its next
 word, and only rst_core_n returns it to 0. A fresh page's start lane is
-the channel's lane pointer, and a fragment that continues a held page sets
-the pointer to the lane of the page's next word. Every page that a fragment
+the channel's lane pointer. A fragment that continues a held page keeps
+that page's start lane, and its first word takes the page's next position,
+in the lane where the pointer already stands. Every page that a fragment
 moves on to keeps the start lane of the page before it, so four
 consecutive words of a fragment always fall in four different lanes.
 
@@ -365,16 +366,18 @@ FIFO, up to four words in all, if all of these hold:
 #. The slot takes no new page for F, that is, none of F's words in it lies
    beyond F's current page.
 #. F is not being dropped after a cut.
-#. The intake holds its spare page.
+#. The intake holds its spare page, unless G stays in F's page (below).
 
 The slot never takes G's last word, so that it never holds two ends. Since a
 fragment of 16 bytes or more has four words or more, this matters only for
 shorter ones. If a condition fails, the slot stops at F's end, and G starts
 in a later slot as any fragment does.
 
-G starts on the spare page. Its start lane is the lane after F's last word,
-where the lane pointer stands anyway, and its carried words lie on line 0 of
-that page. The slot's lane addresses then point into two pages, the line of
+When F is not LF and G is known to be of F's context, G stays in F's page
+as far as the page reaches, and nothing is closed (see Held pages,
+Carrying). Any other G starts on the spare page. Its start lane is the lane
+after F's last word, where the lane pointer stands anyway, and its carried
+words lie on line 0 of that page. The slot's lane addresses then point into two pages, the line of
 F's last word and G's first line. When the slot is granted the intake books
 both fragments:
 
@@ -399,10 +402,10 @@ The conditions come from what an intake holds. It has one spare page, so a
 slot cannot open a page for F and another for G, and one operation register,
 so one end per slot. The other cases stay as they were:
 
-- Without a spare, F's end slot carries nothing. G's first slot then waits
-  for the spare as a fragment start always has, and with the pool empty G is
-  cut at its start, writes nothing, and its beats are dropped with tready
-  high.
+- Without a spare, F's end slot carries only a G that stays in F's page.
+  Any other G's first slot then waits for the spare as a fragment start
+  always has, and with the pool empty G is cut at its start, writes
+  nothing, and its beats are dropped with tready high.
 - An errored F (tuser[11] or a bad tkeep) is written as usual and may carry
   G, and the bank drops F's frame when the operation arrives. An errored G is
   flagged from its first beat as before.
@@ -1455,11 +1458,13 @@ cycle 11, and in cycle 12 walker 0 writes page 37's descriptor into ring 0
 and loads its next page, which is presented in cycle 13.
 
 A walker needs two cycles a page, and the pages of a frame are not all full.
-Every fragment starts a fresh page, so a frame of 16-byte fragments has a
-page for every beat, and a single walker stepping every second cycle would
-read it at half a beat a cycle (the interleave run measured 6,220 Mb/s that
-way). A fragment of ``w`` words (four or more) takes ``ceil(w / 16)`` pages,
-never more than ``w / 4``, so no frame has more pages than beats. A frame of
+A fragment that follows one of another context on its channel starts a
+fresh page (see Held pages), so a frame of 16-byte fragments interleaved
+with other contexts has a page for every beat, and a single walker stepping
+every second cycle would read it at half a beat a cycle (the interleave run
+measured 6,220 Mb/s that way). A fragment of ``w`` words (four or more)
+takes at most ``ceil(w / 16)`` new pages, never more than ``w / 4``, so no
+frame has more pages than beats. A frame of
 ``p`` pages takes its walker ``2 p`` cycles, and the reader keeps up as long
 as the pages that the builder needs next are spread over both walkers. When
 frames went to the walkers by parity, two long frames of 16-byte fragments
@@ -2069,9 +2074,9 @@ period the two runs of ``n``-fragment frames need ``32 n - 2 D`` cycles
 against ``29.9 n``, that is ``D >= 1.07 n``.
 
 **Longest run.** Longer frames make longer runs, and the pool bounds them,
-because every fragment holds its own page until its frame is read. Take the
-four-context pattern with frames of ``n`` fragments and the contexts of each
-channel a quarter frame apart, so that each quarter period one context of
+because every fragment of an interleaved context holds its own page until
+its frame is read. Take the four-context pattern with frames of ``n``
+fragments and the contexts of each channel a quarter frame apart, so that each quarter period one context of
 every channel ends a frame.
 
 #. When a run's four frames are complete, each channel holds its run frame
@@ -2242,9 +2247,12 @@ limit.
 **Page walk.** A walker walks a page every second cycle, so the two give the
 builder a page a cycle only while both have a frame to walk, and every frame
 is walked by one walker alone. A frame of 16-byte fragments needs a page a
-beat and a 64-byte frame of one fragment a page for four beats. At 8 Gb/s the
-builder has 1.244 cycles a beat on average and can send a beat every cycle
-while frames wait, so it has 0.244 cycles a beat to spare. We take a long
+beat when fragments of other contexts come between its own on its channel
+(see Held pages), and a page for four beats, as a frame of one fragment
+does, when they follow each other. The derivation below takes the first
+case for every frame of 16-byte fragments. At 8 Gb/s the builder has
+1.244 cycles a beat on average and can send a beat every cycle while frames
+wait, so it has 0.244 cycles a beat to spare. We take a long
 frame of ``p`` pages of 16-byte fragments, with ``k`` of its pages walked
 when the builder reaches it. Its walker needs ``2 (p - k)`` more cycles, and
 the last page's words reach the read-ahead about four cycles after its
@@ -2544,21 +2552,36 @@ Pool capacity and the frame length cap
 
 The page memory is four lanes of 512 words, 8 KiB, or 128 pages of 64 bytes.
 The anchor page leaves 127 usable, and each of the four intakes holds a spare,
-so 123 pages (7,872 bytes) are left for frames. With no frame open and
-nothing waiting, the free-page count in STATUS reads 123.
+so 123 pages (7,872 bytes) are left for frames. With no frame open, nothing
+waiting and no page held, the free-page count in STATUS reads 123. Each
+intake can also hold one page, the part-filled page of its channel's last
+non-LF fragment.
 
-A frame takes one page per 64 bytes of each fragment, rounded up, because
-every fragment starts a fresh page. A 2,000-byte frame sent as one fragment
-takes 32 pages, but sent as 125 fragments of 16 bytes it takes 125, more than
-the pool holds. That is why an intake truncates instead of waiting, so
-heavily fragmented frames are dropped and the pool never locks up.
+The fragments of a frame that follow each other on its channel fill its
+pages in turn (see Held pages). Such a run of ``w`` words takes
+``ceil(w / 16)`` pages however it is cut, so a 2,000-byte frame takes 32
+pages whether it comes as one fragment or as 125 of 16 bytes. Each break in
+the run leaves one part-filled page in the frame: a fragment of another
+context on the channel, an ageing flush of the held page, or a next
+fragment carried in the ending slot before its first word was known to be
+of the same context. A frame whose fragments alternate with those of other
+contexts on its channel therefore still takes one page per 64 bytes of each
+fragment, rounded up, and a 2,000-byte frame of 16-byte fragments
+interleaved that way takes 125 pages, more than the pool holds. That is why
+an intake truncates instead of waiting, so such frames are dropped and the
+pool never locks up.
 
-MAX_FRAME is capped at 4,096 bytes. A frame of that length written in
-fragments that fill their pages takes 64 pages, which leaves 59 for the other
-channels and the frames waiting in the queues. A frame above 123 pages could
-never be stored at all. The 14-bit byte count saturates at 16,383, far above
-any frame the pool can hold, so over-length is always detected.
-
+MAX_FRAME is capped at 4,096 bytes, or 1,024 words. An unbroken run puts
+16 words in every page but the last, so a frame of that length takes 64
+pages plus one for each break, which leaves at most 59 for the other
+channels and the frames waiting in the queues. The largest frame that can
+be stored at all has 124 pages. With no other frame in the pool, the free
+list holds 123 pages and the other three intakes keep their spares. The
+frame's own intake writes its first page on its spare and then takes all
+123 from the list, so a frame of 124 pages is stored and delivered, and one
+of 125 is cut where it needs its 125th page and dropped. The 14-bit byte
+count saturates at 16,383, far above any frame the pool can hold, so
+over-length is always detected.
 
 Protocol models
 ===============
@@ -2701,37 +2724,37 @@ review row D). The release path was changed after RTL freeze to remove it.
 The held-page model (``protocol/page_hold.m``) checks the protocol of the
 held pages (see Held pages, and the Context state table under Context
 engine). A non-LF fragment that ends in a partly filled page leaves that
-page in its intake's hold entry and hands the bank only its other pages,
-or none when all its words went into the held page. The context's next
-fragment on that channel goes on in the held page, and its operation is
-continued. Before a fragment of another context the intake flushes the
-entry, which hands the page to the bank. The context word keeps the
+page held by its intake and hands the bank only its other pages, or none
+when all its words went into the held page. The context's next fragment
+on that channel goes on in the held page, and its operation is continued.
+Before a fragment of another context the intake flushes the held page,
+which hands it to the bank. The context word keeps the
 channel of the frame's fragments and the linked flag. A fragment from
 another channel drops an open frame, and a continued operation is a bad
 fragment unless its context is IN_FRAME on the operation's own channel. A
-flush is appended only to a frame open on its own channel, and any other
-flush releases its page and changes nothing else. Ageing a frame that is
-not linked releases nothing, and its held page comes back with the flush.
+flush is appended only to a frame open on its own channel, and leaves its
+age alone. Any other flush releases its page and changes nothing else.
+Ageing a frame that is not linked releases nothing, and its held page
+comes back with the flush.
 
 The model has two channels on one bank and four pages (the anchor and
-three usable) of two words, and each intake has one hold entry. Context 4
-sends fragments of one or two words, LF or not, errored or not, in frames
-of up to three words. Context 8 sends only good one-word frames, which take
+three usable) of two words, and each intake holds at most one page, as in
+the RTL. Context 4 sends fragments of one or two words, LF or not, errored
+or not, in frames of up to three words. Context 8 sends only good one-word frames, which take
 pages and make the intakes flush. The release queue, count pointer,
 ageing, STALE start and completion queues are as in the message model. An
 intake may flush whenever its operation register is empty, which covers a
 flush at any point of an ageing pass. The model makes the checks of the
-other two with words in place of pages and the hold entries as owners, and
-counts frame lengths in words. It also checks that a page short of full in
+other two with words in place of pages and the intakes as owners of their
+held pages, and counts frame lengths in words. It also checks that a page short of full in
 mid-frame was put there by a flush. A ghost copy of the page that the
 frame's channel holds, which the bank never reads, lets it check that a
 continued or flushed page is the one that the frame holds and that no
 fragment of the frame passes over it.
 
-It leaves out lanes, write slots and buffered words, the lookup and its
-timing, more than one hold entry an intake (and so a full table), the
-period of the ageing pass and the recent flag, drop counters, and
-fragmented or errored traffic on context 8. Because a page has two words,
+It leaves out lanes, write slots and buffered words, the context compare
+at the port and its timing, the period of the ageing pass and the recent
+flag, drop counters, and fragmented or errored traffic on context 8. Because a page has two words,
 a held page has one word and a continued fragment always fills it, so a
 continued operation without pages never occurs in the model. Copies with
 three-word pages, in which it does, did not finish on two threads. With
@@ -2750,8 +2773,7 @@ The model found two things that the protocol must allow for:
   into the open frame, and the LF fragment then starts a fresh page. The
   reader reads each page's words 0 to last, so this costs capacity only,
   but a frame's pages are full but its last only while no flush reaches
-  it. With one hold entry, a channel that interleaves contexts flushes at
-  every change.
+  it.
 - A stale continued operation must be a bad fragment. Channel 1 holds a
   word of a STALE frame, the frame's LF comes on channel 0 and ends it, and
   the context's next frame comes on channel 1 as one LF word. That word
@@ -2974,14 +2996,18 @@ bits or more with one enable are clocked through ``urm_clock_gate``, a
 sky130_fd_sc_hd__sdlclkp_2 whose SCE pin is scan_en. Kit cells are
 instantiated only inside these wrappers.
 
-The testbench also holds four cases of fragmented traffic that the pool and
-the reader do not carry yet, so no sign-off run uses them. They run as
-test=fragment_pool with +case=a to d, and make open-cases runs each case on
-its own on the bench that make bench builds. A case fails when a frame
-is lost or the uplink carries less than the offered rate less 0.5%, the
-margin that the workload allows between 8,040 and 8,000 Mb/s. The uplink is
-ready throughout, the weights are equal, MAX_FRAME is 2,000 and every
-fragment is whole words. The figures below were measured at commit 824caaf.
+The testbench holds four cases of fragmented traffic as test=fragment_pool
+with +case=a to d. Cases a and d, whose contexts each keep to one channel,
+run in the CI bench as test=fragment_pool +case=a,d. Cases b and c
+interleave four contexts on every channel, which held pages do not pack
+(design review row PK). They fail and stay out of CI. make open-cases runs
+each of the four cases on its own on the bench that make bench builds. A
+case fails when a frame is lost or the uplink carries less than
+the offered rate less 0.5%, the margin that the workload allows between
+8,040 and 8,000 Mb/s. The uplink is ready throughout, the weights are
+equal, MAX_FRAME is 2,000 and every fragment is whole words. The figures
+below come from runs of each case alone with seed 1 on the RTL and bench
+of commit a609ccc.
 
 .. list-table::
    :header-rows: 1
@@ -2995,25 +3021,25 @@ fragment is whole words. The figures below were measured at commit 824caaf.
      - channel 1 alone, one context, 2,000-byte frames of 125 fragments of
        16 bytes
      - 1,000 Mb/s
-     - 6 of 6 frames dropped, 0 Mb/s
+     - 6 of 6 frames delivered, 1,000 Mb/s
    * - b
      - every channel sends four contexts in turn, one 20-byte fragment of
        each, in 240-byte frames a quarter frame apart, lane pointers equal,
        for about 4,000 cycles
      - 7,990 Mb/s
-     - 54 of 228 frames dropped, 5,617 Mb/s
+     - 63 of 228 frames dropped (15 to 17 a channel), 5,493 Mb/s
    * - c
      - lane pointers equal, every channel sends contexts A, X, B and Y in
        turn in fragments of 20, 28, 20 and 28 bytes, 8-fragment frames that
        all end in the same round, for about 4,000 cycles
      - 7,990 Mb/s
-     - 17 of 272 frames dropped, 7,428 Mb/s
+     - 16 of 272 frames dropped (3 to 6 a channel), 7,498 Mb/s
    * - d
      - 672-byte frames of 16-byte fragments on channels 0 and 2, channel 2
        half a frame behind, and 64-byte frames of four 16-byte fragments on
        channels 1 and 3, for about 6,700 cycles
      - 7,990 Mb/s
-     - 5 of 737 frames dropped, 7,861 Mb/s
+     - none of 737 frames dropped, 7,992 Mb/s
 
 Every dropped frame was counted in its channel's DROPS.
 
