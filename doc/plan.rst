@@ -189,8 +189,9 @@ fragments would need 125 pages. Instead, a non-LF fragment that ends in a
 part-filled page leaves that page open with its intake (held), and the
 channel's next fragment goes on writing in it when it is of the same
 context. A frame whose fragments follow each other on one channel therefore
-has all its pages full but its last, and the reader walks a page for every
-16 words.
+has all its pages full but its last, except where a carry was made before
+the next fragment's context was known (below), and the reader walks a page
+for every 16 words.
 
 Each intake holds at most one page, the page of the channel's last
 fragment. The page, its fill, the lane pointer and the start lane stay
@@ -241,8 +242,8 @@ fragment. rst_core_n clears the held page together with the pool.
 
 For example, channel 1 sends context 12 in 20-byte fragments A, B, C and D
 with the lane pointer at 0. A's first slot writes words 0 to 3 of a fresh
-page P with start lane 0. If B's first word is in the FIFO when A's fifth
-word goes out, that slot carries B's first three words into P (positions 5
+page P with start lane 0. If B's first word is in the FIFO and known when
+A's fifth word goes out, that slot carries B's first three words into P (positions 5
 to 7, lanes 1 to 3); otherwise A's fifth word goes out alone, P is held
 with fill 5, and B's first slot starts at position 5 in lane 1. Either way
 A's operation hands no page, and D's slots move on to the spare page Q when
@@ -269,8 +270,9 @@ page is flushed, it continues the page and its frame is dropped as well.
 channel that interleaves fragments of several contexts releases its held
 page at every change, so every fragment starts a fresh page as before, and
 such traffic is still limited by the pool (design review row PK, cases b
-and c). Held pages count against the pool like spares, one per intake, and
-each belongs to an open frame.
+and c). Held pages count against the pool like spares, one per intake. A
+held page belongs to an open frame, or to a dropped one until its stale
+hold is flushed or continued.
 
 Write slots and the page writer
 -------------------------------
