@@ -3,9 +3,9 @@
 // rotation and may straddle two pages of a fragment. A non-LF fragment that
 // ends short of a full page keeps the page open (held) while the channel's
 // next fragment is of the same context, and that fragment goes on writing
-// in it. A fragment of another context starts on the spare as usual, and the
-// held page is then closed and handed on with a flush op, as it is when an
-// ageing pass finds it unused. A
+// in it. Before a fragment of another context starts, the held page is
+// closed and handed on with a flush op, as it is when an ageing pass finds it
+// unused. A
 // slot that ends a fragment also carries the next fragment's first words
 // when they are of another context, are in the FIFO and the spare page is at
 // hand. A fresh fragment starts on the spare page and is cut, with the rest
@@ -189,13 +189,6 @@ module urm_intake
   logic [CONTEXT_W-1:0] held_context;
   logic [PAGE_W-1:0] held_page;
   logic [1:0] held_start_lane;
-
-  // A released hold waits here for the close port and the op register.
-  logic owed;
-  logic [CONTEXT_W-1:0] owed_context;
-  page_close_t owed_close;
-  logic release_idle;
-  logic flush_go;
   logic op_load;
 
   // pages the current fragment has left, for the op of a fragment that
@@ -236,6 +229,7 @@ module urm_intake
     logic [SLOT_WORDS:0] known;
     logic fragment_active;
     logic held;
+    logic flush_pending;
     logic dropping;
     logic [SLOT_WORDS-1:0] beyond_page;
     logic spare_valid;
@@ -254,6 +248,7 @@ module urm_intake
     logic request;
     logic continuing;
     logic continue_carry;
+    logic flush_now;
     logic cut_in_slot;
     logic cut_without_slot;
     logic [LANES-1:0] lane_valid;
@@ -279,17 +274,19 @@ module urm_intake
     logic held_head;
 
     // With a page held, the head word continues it when it is of the same
-    // context, and any other starts on the spare and releases the held page.
-    // A word that has just arrived waits a cycle for its flag, because a
-    // fragment of the held context must not overtake the flush.
+    // context. A word of another context waits while the held page is
+    // flushed, and so does the flush of a page that an ageing pass found
+    // unused. A word that has just arrived waits a cycle for its flag.
     held_head = !state.fragment_active && state.held && (state.count != 4'd0);
     result.continuing = held_head && state.known[0] && state.same[0];
+    result.flush_now = !state.fragment_active && state.held && !result.continuing
+        && ((held_head && state.known[0]) || (state.flush_pending && !held_head));
     has_page = state.fragment_active || result.continuing;
 
     // words of the current fragment
     no_last_before = 1'b1;
     for (int j = 0; j < SLOT_WORDS; j++) begin
-      result.word_ok[j] = no_last_before && (state.count > 4'(j)) && !(held_head && !state.known[0]);
+      result.word_ok[j] = no_last_before && (state.count > 4'(j)) && !(held_head && !result.continuing);
       no_last_before = no_last_before && !state.last[j];
     end
     result.word_last = result.word_ok & state.last;
@@ -348,6 +345,7 @@ module urm_intake
     slot_decision_t result;
     result = formed;
     result.request = (formed.request && !((|formed.word_last) && op_waiting)) || (formed.cut_in_slot && page_missing);
+    result.flush_now = formed.flush_now && !op_waiting;
     result.cut_in_slot = formed.cut_in_slot && page_missing;
     result.cut_without_slot = formed.cut_without_slot && page_missing;
     return result;
@@ -381,7 +379,9 @@ module urm_intake
   logic cut_slot;
   logic cut_now;
 
-  assign crossing = |(word_ok & beyond_page);
+  // beyond_page holds a held page's room while no fragment is active, which
+  // only a fragment that continues that page may cross.
+  assign crossing = (fragment_active || (held && decision.continuing)) && (|(word_ok & beyond_page));
   assign cut_slot = decision.cut_in_slot;
   assign cut_now = decision.cut_without_slot;
 
@@ -425,11 +425,10 @@ module urm_intake
   logic cross_now;
   logic start_fragment;
 
-  // A fragment with no page of its own that does not continue the held
-  // page starts on the spare.
+  // A fragment with no page of its own and none held starts on the spare.
   logic fresh;
 
-  assign fresh = !fragment_active && !(held && decision.continuing);
+  assign fresh = !fragment_active && !held;
   assign slot_taken = requesting && slot_grant;
   assign drop_pop = dropping && word_ok[0] && !(fragment_end && op_valid);
   assign popping = slot_taken || drop_pop;
@@ -491,8 +490,7 @@ module urm_intake
 
   // A written slot that ends a non-LF fragment keeps its page when the
   // page has room left and the word after the end is absent or of the same
-  // context. A fragment that starts and ends in a slot that releases the
-  // held page keeps nothing, so that a hold never waits behind a flush.
+  // context.
   logic end_lf;
   logic next_present;
   logic next_other;
@@ -501,7 +499,7 @@ module urm_intake
   assign end_lf = |(word_last & window_lf);
   assign next_present = |({word_last, 1'b0} & window_present);
   assign next_other = |({word_last, 1'b0} & ~window_same);
-  assign keep = requesting && fragment_end && !end_lf && !dropping && !cut_slot && !carrying && !(held && fresh)
+  assign keep = requesting && fragment_end && !end_lf && !dropping && !cut_slot && !carrying
       && (page_words_after_slot < 5'd16) && !(next_present && next_other);
 
   logic [1:0][SLOT_WORDS-1:0] outcome_beyond_page;
@@ -516,7 +514,7 @@ module urm_intake
         end else begin
           outcome_beyond_page[outcome] = (!fresh && !cut_slot && (!taken_end || keep)) ? beyond_after_slot : '0;
         end
-      end else if (cut_now || outcome_done[outcome] || release_idle) begin
+      end else if (cut_now || outcome_done[outcome] || decision.flush_now) begin
         outcome_beyond_page[outcome] = '0;
       end
     end
@@ -745,17 +743,11 @@ module urm_intake
   end
 
   // Held page. An ageing pass marks it when it was not kept or continued
-  // since the pass before. A marked page, or one that the next fragment
-  // does not continue, is released: its close and flush op wait in the owed
-  // registers until the close port and the op register are free, and a
-  // fragment end waits for them.
+  // since the pass before, and a marked page is flushed once no word of its
+  // context waits.
   logic [1:0] outcome_held;
   logic [1:0] outcome_flush_pending;
-  logic [1:0] outcome_release;
-  logic [1:0] outcome_owed;
   logic age_pass_seen;
-  logic release_now;
-  logic owed_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -765,54 +757,30 @@ module urm_intake
     end
   end
 
-  assign release_idle = held && !fragment_active && flush_pending && (fifo_count == 4'd0);
-
   always_comb begin
     for (int outcome = 0; outcome < 2; outcome++) begin
-      outcome_release[outcome] = release_idle
-          || (held && !fragment_active && !decision.continuing && (outcome_taken[outcome] || cut_now));
-      outcome_held[outcome] = held && !outcome_release[outcome] && !(outcome_taken[outcome] && decision.continuing);
+      outcome_held[outcome] = held && !decision.flush_now && !outcome_taken[outcome];
       outcome_flush_pending[outcome] = outcome_held[outcome] && (flush_pending || (age_pass_seen && !held_recent));
       if (outcome_taken[outcome] && keep) begin
         outcome_held[outcome] = 1'b1;
         outcome_flush_pending[outcome] = 1'b0;
       end
-      outcome_owed[outcome] = (owed && !flush_go) || outcome_release[outcome];
     end
   end
-
-  assign release_now = outcome_release[slot_grant];
-  assign owed_next = outcome_owed[slot_grant];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= 1'b0;
       held_recent <= 1'b0;
       flush_pending <= 1'b0;
-      owed <= 1'b0;
     end else begin
       held <= outcome_held[slot_grant];
       flush_pending <= outcome_flush_pending[slot_grant];
-      owed <= outcome_owed[slot_grant];
       if (slot_taken && keep) begin
         held_recent <= 1'b1;
       end else if (age_pass_seen) begin
         held_recent <= 1'b0;
       end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      owed_context <= '0;
-      owed_close <= '0;
-    end else if (release_now) begin
-      owed_context <= held_context;
-      owed_close.page <= held_page;
-      owed_close.start_lane <= held_start_lane;
-      owed_close.last_word <= 4'(progress.page_words - 5'd1);
-      owed_close.link_valid <= 1'b0;
-      owed_close.next <= '0;
     end
   end
 
@@ -1008,16 +976,16 @@ module urm_intake
 
   always_comb begin
     flush_op = '0;
-    flush_op.context_index = owed_context;
+    flush_op.context_index = held_context;
     flush_op.flush = 1'b1;
     flush_op.has_pages = 1'b1;
-    flush_op.first_page = owed_close.page;
-    flush_op.last_page = owed_close.page;
+    flush_op.first_page = held_page;
+    flush_op.last_page = held_page;
   end
 
   urm_clock_gate u_op_gate (
     .clk(clk),
-    .enable(op_load || flush_go),
+    .enable(op_load || decision.flush_now),
     .test_enable(scan_en),
     .gated_clk(op_clk)
   );
@@ -1025,7 +993,7 @@ module urm_intake
   always_ff @(posedge op_clk or negedge rst_n) begin
     if (!rst_n) begin
       op <= '0;
-    end else if (flush_go) begin
+    end else if (decision.flush_now) begin
       op <= flush_op;
     end else begin
       op <= op_next;
@@ -1034,7 +1002,7 @@ module urm_intake
 
   logic op_valid_next;
 
-  assign op_valid_next = fragment_done || flush_go || (op_valid && !op_ready);
+  assign op_valid_next = fragment_done || decision.flush_now || (op_valid && !op_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1051,6 +1019,7 @@ module urm_intake
   logic end_offer;
   logic end_valid;
   page_close_t end_close;
+  page_close_t flush_close;
 
   assign leave_offer = (requesting && (cross_now || cut_slot)) || (cut_now && fragment_active);
   assign leave_valid = (slot_taken && (cross_now || cut_slot)) || (cut_now && fragment_active);
@@ -1075,6 +1044,12 @@ module urm_intake
     end_close.last_word = 4'(new_position - 5'd1);
     end_close.link_valid = 1'b0;
     end_close.next = '0;
+
+    flush_close.page = held_page;
+    flush_close.start_lane = held_start_lane;
+    flush_close.last_word = 4'(progress.page_words - 5'd1);
+    flush_close.link_valid = 1'b0;
+    flush_close.next = '0;
   end
 
   // The header loads on a request, so an ungranted slot of another
@@ -1106,9 +1081,8 @@ module urm_intake
   logic close_out_clk;
   logic pending_clk;
 
-  assign flush_go = owed && !op_valid && !op_load && !pending_valid && !leave_offer && !end_offer;
-  assign close_out_valid = pending_valid || leave_valid || end_valid || flush_go;
-  assign close_out_load = pending_valid || leave_offer || end_offer || flush_go;
+  assign close_out_valid = pending_valid || leave_valid || end_valid || decision.flush_now;
+  assign close_out_load = pending_valid || leave_offer || end_offer || decision.flush_now;
   assign pending_load = leave_offer && end_offer;
 
   always_comb begin
@@ -1116,8 +1090,8 @@ module urm_intake
       close_out_next = pending_close;
     end else if (leave_offer) begin
       close_out_next = leave_close;
-    end else if (flush_go) begin
-      close_out_next = owed_close;
+    end else if (decision.flush_now) begin
+      close_out_next = flush_close;
     end else begin
       close_out_next = end_close;
     end
@@ -1191,6 +1165,7 @@ module urm_intake
         base.count = outcome_popping[outcome] ? fifo_count - 4'(take_count) : fifo_count;
         base.fragment_active = outcome_active[outcome];
         base.held = outcome_held[outcome];
+        base.flush_pending = outcome_flush_pending[outcome];
         base.dropping = outcome_dropping[outcome];
         base.beyond_page = outcome_beyond_page[outcome];
         base.spare_valid = (page == 1) || outcome_spare_kept[outcome];
@@ -1237,9 +1212,9 @@ module urm_intake
     // op_ready is the latest of all, so both of its values are applied and
     // it selects at the register.
     if (op_ready) begin
-      decision_next = finish_decision(decision_by_page[alloc_grant], no_page_next, fragment_done || flush_go || owed_next);
+      decision_next = finish_decision(decision_by_page[alloc_grant], no_page_next, fragment_done || decision.flush_now);
     end else begin
-      decision_next = finish_decision(decision_by_page[alloc_grant], no_page_next, fragment_done || flush_go || owed_next || op_valid);
+      decision_next = finish_decision(decision_by_page[alloc_grant], no_page_next, fragment_done || decision.flush_now || op_valid);
     end
   end
 
@@ -1287,12 +1262,13 @@ module urm_intake
     state_now.count = fifo_count;
     state_now.fragment_active = fragment_active;
     state_now.held = held;
+    state_now.flush_pending = flush_pending;
     state_now.dropping = dropping;
     state_now.beyond_page = beyond_page;
     state_now.spare_valid = spare_valid;
     state_now.input_gap = input_gap;
     state_now.lane_pointer = lane_pointer;
-    decision_check = finish_decision(decide_slot(state_now), no_page, op_valid || owed);
+    decision_check = finish_decision(decide_slot(state_now), no_page, op_valid);
   end
 
   // invariants
@@ -1337,10 +1313,10 @@ module urm_intake
     else $error("intake: held page empty or full");
   assert property (@(posedge clk) disable iff (!rst_n) !(keep && carrying))
     else $error("intake: carry beside a kept page");
-  assert property (@(posedge clk) disable iff (!rst_n) !(release_now && owed))
-    else $error("intake: hold released while a flush is owed");
-  assert property (@(posedge clk) disable iff (!rst_n) !(keep && owed))
-    else $error("intake: page kept while a flush is owed");
+  assert property (@(posedge clk) disable iff (!rst_n) !(decision.flush_now && (requesting || popping || pending_valid)))
+    else $error("intake: flush beside a slot or a close");
+  assert property (@(posedge clk) disable iff (!rst_n) !(leave_valid && fresh))
+    else $error("intake: page left by a fragment that owns none");
   for (genvar j = 0; j <= SLOT_WORDS; j++) begin : g_same_check
     assert property (@(posedge clk) disable iff (!rst_n) (fifo_count <= 4'(j)) || (window_same[j] == fifo_entries[3'(read_pointer + 3'(j))].same_context))
       else $error("intake: same-context flags out of step with the FIFO");
