@@ -223,20 +223,21 @@ before, and F's page is closed.
 
 **Continuing.** With a page held and no fragment active, a head word known
 to be of the held context starts its fragment in the held page, without
-the spare. A word of another context starts on the spare as any fragment
-does and releases the held page. A word not yet known waits a cycle, so
-that a fragment of the held context never starts on the spare ahead of the
-held page's flush.
+the spare. Before a word of another context starts its fragment, the held
+page is flushed, and the word then starts on the spare as any fragment
+does. A word not yet known waits a cycle for its flag.
 
-**Flush.** A released page is closed with its last word at fill - 1 and
-handed on with a flush operation {context, page}. The close and the
-operation wait in registers of their own until the close port and the op
-register are free, and every fragment end of the channel waits for them,
-so the flush reaches the engine before any later operation of the channel.
-Each ageing pass (see Ageing of abandoned frames) ends a period. A held
+**Flush.** A flush closes the held page with its last word at fill - 1 and
+loads a flush operation {context, page} into the op register in one cycle,
+without a slot, and waits only for the op register to be free. No fragment
+of the channel is active then, so the close port is free, and the flush
+reaches the engine before any later operation of the channel. The held
+page is the intake's current page until then, so an intake still has at
+most three pages that it has not closed into the queue (see Link table
+write ports). Each ageing pass (see Ageing of abandoned frames) ends a period. A held
 page that was neither kept nor continued since the end of the previous
-period is released at the end of the next one, once the channel's FIFO is
-empty, so a hold lives one to two passes without use. With AGE_TICK at 0
+period is flushed at the end of the next one, unless a word of its context
+is at the head, so a hold lives one to two passes without use. With AGE_TICK at 0
 there are no passes, and a held page stays until the channel's next
 fragment. rst_core_n clears the held page together with the pool.
 
@@ -246,7 +247,10 @@ page P with start lane 0. If B's first word is in the FIFO and known when
 A's fifth word goes out, that slot carries B's first three words into P (positions 5
 to 7, lanes 1 to 3); otherwise A's fifth word goes out alone, P is held
 with fill 5, and B's first slot starts at position 5 in lane 1. Either way
-A's operation hands no page, and D's slots move on to the spare page Q when
+A's operation hands no page. Only when B's first word arrives at the edge
+that A's fifth word goes out, so that its flag is not yet known, is B
+carried on the spare, P closed with five words and handed on by A's
+operation. Otherwise D's slots move on to the spare page Q when
 P is full at position 16. D holds Q, and its operation hands P.
 
 **At the bank.** A context word records the channel of the frame's
