@@ -1686,12 +1686,12 @@ written. Rows A to C come from a second reading of the fixed plan.
        keeps the part-filled page of its channel's last non-LF fragment,
        one page a channel, and the context's next fragment on that channel
        goes on in it, so a frame whose fragments follow each other on one
-       channel fills its pages. Seed 1 on commit a609ccc: case a delivers
+       channel fills its pages. Seed 1 on commit 60cbb42: case a delivers
        6 of 6 frames at 1,000 Mb/s, and case d drops none and carries
        7,992 Mb/s against 7,990 offered. Cases b and c stay open. Their
        contexts interleave on every channel, each change flushes the held
-       page, and every fragment still starts a fresh page (b drops 63 of
-       228 frames, c 16 of 272). A hold table of several entries a channel,
+       page, and every fragment still starts a fresh page (b drops 50 of
+       228 frames, c 17 of 272). A hold table of several entries a channel,
        for interleaved contexts, was specified and reviewed first and
        dropped. A continued fragment's lanes follow its own page, so the
        slot that ends one context cannot carry the next context's words,
@@ -1741,7 +1741,7 @@ written. Rows A to C come from a second reading of the fixed plan.
      - serious
      - The table was dropped for one held page a channel, which needs no
        lookup (row PK). With it test=peak measures 28 cycles and
-       test=workload passes (seed 1, RTL of commit a609ccc).
+       test=workload passes (seed 1, RTL of commit 60cbb42).
      - test=peak, test=workload
    * - AK
      - Two cases of a reset asserted inside a clock edge's capture window.

@@ -3013,7 +3013,7 @@ the offered rate less 0.5%, the margin that the workload allows between
 8,040 and 8,000 Mb/s. The uplink is ready throughout, the weights are
 equal, MAX_FRAME is 2,000 and every fragment is whole words. The figures
 below come from runs of each case alone with seed 1 on the RTL and bench
-of commit a609ccc.
+of commit 60cbb42.
 
 .. list-table::
    :header-rows: 1
@@ -3033,13 +3033,13 @@ of commit a609ccc.
        each, in 240-byte frames a quarter frame apart, lane pointers equal,
        for about 4,000 cycles
      - 7,990 Mb/s
-     - 63 of 228 frames dropped (15 to 17 a channel), 5,493 Mb/s
+     - 50 of 228 frames dropped (10 to 14 a channel), 6,304 Mb/s
    * - c
      - lane pointers equal, every channel sends contexts A, X, B and Y in
        turn in fragments of 20, 28, 20 and 28 bytes, 8-fragment frames that
        all end in the same round, for about 4,000 cycles
      - 7,990 Mb/s
-     - 16 of 272 frames dropped (3 to 6 a channel), 7,498 Mb/s
+     - 17 of 272 frames dropped (2 to 8 a channel), 7,394 Mb/s
    * - d
      - 672-byte frames of 16-byte fragments on channels 0 and 2, channel 2
        half a frame behind, and 64-byte frames of four 16-byte fragments on

@@ -26,10 +26,14 @@ about 86,000 um2. The completion-latency check arms on a fragment's first
 beat and ends on every outcome of its LF operation. The uplink FIFO forms
 its pointers and entry enables only from flops that change at clock edges,
 so a reset asserted at an edge cannot write a partly cleared beat or move a
-pointer to a code that is neither old nor next (row AK). Legal fragmented
-traffic whose data fits the pool is still lost, because every fragment
-starts a fresh page (row PK, four failing cases in `make open-cases`). These
-RTL changes are to be laid out together once row PK is mended.
+pointer to a code that is neither old nor next (row AK). A non-LF fragment
+that ends in a part-filled page now leaves the page with its intake, and the
+channel's next fragment of the same context goes on writing in it, so a
+frame sent in short fragments on one channel fills its pages (row PK). A
+frame's fragments must therefore come on one channel. Two of row PK's four
+cases pass; the two with several contexts interleaved on each channel still
+lose frames, because each fragment of those still starts a fresh page. None
+of these RTL changes has been laid out.
 
 On the flow side, tree-7 drives the clk_core trunk's end with eight light
 buffers and passes the clock report at ss and ff on its repaired global
@@ -49,7 +53,7 @@ function` on this commit, and layout figures from runs of earlier RTL.
 | completion queue entries | 48 planned, 32 to 64 accepted | 128, one per page, so that no frame is dropped with the uplink running (the requirements' two statements conflict; see row CQ-1) | make function |
 | longest crossbar stop, release case | within what the intake FIFOs absorb | 0 cycles beyond one | make function (test=stall,release_starve) |
 | last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run, in frames whose fragments are all 16 bytes or more; at most 6 measured | make function |
-| legal fragmented traffic whose data fits the pool | no frame lost, the offered rate carried | not met: 2,000-byte frames of 16-byte fragments are all truncated, four interleaved contexts in 20-byte fragments lose 54 of 228 frames at 5,617 Mb/s of 7,990, and two cases more lose 17 and 5 (row PK) | make open-cases |
+| legal fragmented traffic whose data fits the pool | no frame lost, the offered rate carried | partly met (row PK): 2,000-byte frames of 16-byte fragments on one channel, 6 of 6 delivered at 1,000 Mb/s (case a), and two channels of 672-byte frames of 16-byte fragments among short frames, none lost at 7,992 Mb/s (case d); not met with four contexts interleaved on every channel: 50 of 228 frames lost at 6,304 Mb/s of 7,990 (case b) and 17 of 272 at 7,394 Mb/s (case c) | make function (cases a, d), make open-cases (b, c), seed 1, RTL of commit 60cbb42 |
 | last beat in to first uplink beat, idle | at most 21 clk_core cycles (20 in release 1.0; the page read register of row V adds one) | 20 at worst | make function (test=latency) |
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | make function (test=peak) |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the one survivor (the output slice's abort offer) is listed in the specification as a miss | make function |
@@ -115,10 +119,12 @@ Open, with their figures in signoff/pending and the run records:
   close_read_pointer into the meta slices and the reader's descriptor
   write pointer into position_page; hold misses by 0.024 ns at one scan
   input and by 0.018 ns in shift mode (runs/29).
-* Row PK: legal fragmented traffic whose data fits the pool loses frames,
-  and long frames of 16-byte fragments outrun the walkers. `make
-  open-cases` runs the four cases, which fail. The mend (a fragment that
-  continues in its frame's last page) is not yet designed.
+* Row PK, cases b and c: a channel that interleaves fragments of several
+  contexts gets no packing, since an intake holds one page, so such
+  traffic still loses frames when its open data would fit the pool.
+  `make open-cases` runs them, and they fail. A hold table of several pages
+  a channel was specified, reviewed and tried in the RTL, and dropped
+  because it starved the page writer (rows PK and PK.5).
 * The RTL changes above have been placed once (place-25, runs/32: -2.846 ns,
   led by the pool's head into the intakes) but not routed.
 * The record check fails until a release writes runs/signoff.csv again
@@ -163,8 +169,8 @@ matches nothing, an illegal macro or an unconnected supply pin),
 | `make reports` | placed timing, size and the layout picture |
 | `make check-floorplan`, `make early` | the floorplan check and `signoff run --early` on the detailed placement (CI gives them the first global placement) |
 | `make bench`, `make function` | the sign-off command's lock, design and bench checks, then mutants and coverage too |
-| `make open-cases` | the four fragment_pool cases of row PK on the bench that `make bench` builds, each in a run of its own (not in CI; they fail until row PK is mended) |
-| `make model` | the three Murphi models, the third of row PK's planned held pages (not in CI) |
+| `make open-cases` | the fragment_pool cases of row PK on the bench that `make bench` builds, each in a run of its own (not in CI; cases b and c fail) |
+| `make model` | the three Murphi models, the third of row PK's held pages (not in CI) |
 
 Settings: `THREADS` (8), `ROUTE_THREADS` (14, detailed routing only),
 `BUILD` (build/urm), `ROUTED` (6_1_eco), `ECO_TIMEOUT` (2h). Results repeat
@@ -179,7 +185,7 @@ build folder).
 | rtl/ | SystemVerilog, one module per file, top `urm` |
 | tb/ | the top-level testbench `urm_tb` and its directed tests |
 | model/ | the Python reference model and the generator of tests/cases/ |
-| protocol/ | Murphi models of the fragment protocol, the bank pipeline and the planned held pages |
+| protocol/ | Murphi models of the fragment protocol, the bank pipeline and held pages |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | Yosys and OpenROAD stages, OpenDB scripts for macros, pins, fanout trees, clock leaves, scan replacement and stitching, and the hand-off views (flow/handoff/) |
 | scripts/ | own checks (floorplan, scan shift, clock arrivals, four-state netlist) with their shared gate-level set-up, the unit and congestion measurements, the IR feed-point generator and the stage record |
