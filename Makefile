@@ -287,8 +287,9 @@ signoff: $(BUILD)/6_final.gds $(SRAM_LEF_COPIES)
 	exit $$(cat $(BUILD)/reports/signoff.status)
 
 # The fragmented cases of test=fragment_pool, each in a run of its own, on
-# the bench that make bench builds. The pool and the reader do not carry
-# them yet, so they stay out of ci.
+# the bench that make bench builds. Cases a and d are also in the CI bench.
+# Cases b and c interleave four contexts on every channel, which an intake
+# holding one page does not pack, and they fail, so they stay out of ci.
 OPEN_CASES ?= a b c d
 OPEN_OUT := build/open-cases
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)

@@ -80,12 +80,12 @@
       "+test=errors",
       "+test=exhaust",
       "+test=stall,release_starve +cq_share",
-      "+test=reset_core",
-      "+test=reset_up",
+      "+test=latency,reset_up,reset_core",
       "+test=reset_writes",
       "+test=registers",
       "+test=ageing",
-      "+test=latency"
+      "+test=held_pages",
+      "+test=fragment_pool +case=a,d"
     ]
   },
   "spec": "doc/plan.rst",

@@ -49,7 +49,7 @@ def record(opcode, **fields):
         "mask": (32, 32), "data": (0, 32), "mode": (116, 4), "rate": (96, 16),
         "percent": (88, 8), "gap": (80, 8), "cycles": (0, 32),
         "context": (104, 12), "abort": (100, 4), "frame_size": (84, 16),
-        "crc": (32, 32), "alternate": (0, 32), "start": (88, 1),
+        "crc": (32, 32), "start": (88, 1),
         "expected0": (0, 16), "expected1": (16, 16), "expected2": (32, 16), "expected3": (48, 16),
     }
     value = opcode << 120
@@ -79,7 +79,7 @@ class Case:
         return frame_key(channel, context, sequence)
 
     def fragment(self, channel, context, size, last, key, offset=0, errored=False,
-                 bad_keep=None, may_swap=False, steady=False, pause=(0, 0), expect=None):
+                 bad_keep=None, steady=False, pause=(0, 0), expect=None):
         beats = (size + 3) // 4
         words = [data_word(key, offset + index) for index in range(beats)]
         keeps = [0xF] * beats
@@ -97,7 +97,7 @@ class Case:
         lanes = self.lanes.fragment(channel, context, beats, last)
         if lanes is not None:
             self.frame_lanes.append(lanes)
-        outcome = self.model.fragment(piece, may_swap=may_swap)
+        outcome = self.model.fragment(piece)
         if expect is not None and outcome != expect:
             raise AssertionError(f"{self.name}: context {context} gave {outcome}, wanted {expect}")
         return outcome
@@ -172,9 +172,7 @@ class Case:
         for channel in range(CHANNELS):
             for frame in self.model.delivered[channel]:
                 records.append(record(0x01, channel=channel, context=frame.context,
-                                      abort=int(frame.abort), frame_size=len(frame.data),
-                                      crc=frame.crc,
-                                      alternate=0 if frame.alternate is None else frame.alternate_crc))
+                                      abort=int(frame.abort), frame_size=len(frame.data), crc=frame.crc))
         return records
 
     def write_files(self, directory):
@@ -348,7 +346,7 @@ def workload(seed):
     case.read_counters()
     case.read_status()
 
-    # Long frames of 16-byte fragments, 30 pages and 30 beats each, among
+    # Long frames of 16-byte fragments, 8 pages and 30 beats each, among
     # 64-byte frames of one page. A reader that falls behind on them fills the
     # pool and loses frames, so they come after the counter reads and the
     # bench still measures every window. Each runs for about 7,400 cycles.
@@ -369,7 +367,7 @@ def workload(seed):
                         1: [(singles[1][0], one_page)] * 15, 3: [(singles[3][0], one_page)] * 15}, rounds)
     measured(case, 960, rounds, 3)
 
-    # the same with the 64-byte frames in 16-byte fragments, a page a beat
+    # the same with the 64-byte frames in four 16-byte fragments
     paced_frames(case, {0: [(singles[0][0], long_frame)] * 2, 2: [(singles[2][0], long_frame)] * 2,
                         1: [(singles[1][0], four_pages)] * 15, 3: [(singles[3][0], four_pages)] * 15}, rounds)
     measured(case, 960, rounds, 3)
@@ -389,7 +387,7 @@ def workload(seed):
         measured(case, 32 * len(staggered_frame), rounds, 3)
 
     # long frames on all four channels, each a quarter frame behind the one
-    # before, at the longest size that the pool carries with a margin
+    # before
     rounds = 40
     four_frame = [16] * 34
     for channel in range(CHANNELS):
@@ -453,31 +451,51 @@ def same_context(seed):
     case.barrier()
     case.read_status()
 
-    # Two channels: both send a fragment of one context at the same time, so
-    # either may be granted first. The frame then holds both in either order.
-    # With the pairs on neighbouring channels the round-robin mostly grants
-    # the two back to back, and with the pairs interleaved the other pair's
+    # Two channels: every channel sends a one-fragment frame of a shared
+    # context at the same time, so the operations of a pair meet at the bank
+    # in either order. Each frame completes whichever comes first. With the
+    # pairs on neighbouring channels the round-robin mostly grants the two
+    # back to back, and with the pairs interleaved the other pair's
     # operation falls between them.
     case.pace(PACE_FULL)
-    # pair of each channel, and the channel of each pair that sends LF
-    pairings = (((0, 0, 1, 1), (0, 2)), ((0, 1, 0, 1), (0, 1)))
+    pairings = ((0, 0, 1, 1), (0, 1, 0, 1))
     for bank in banks:
-        for pairing, leaders in pairings:
+        for pairing in pairings:
             for _ in range(6):
                 if case.random.random() < 0.5:
-                    sizes = [case.random.choice((4, 8, 16, 20, 24))] * CHANNELS
+                    sizes = [case.random.choice((4, 13, 16, 20, 24, 41))] * CHANNELS
                 else:
-                    sizes = [case.random.choice((4, 8, 16, 20, 24)) for _ in range(CHANNELS)]
+                    sizes = [case.random.choice((4, 13, 16, 20, 24, 41)) for _ in range(CHANNELS)]
                 for channel in range(CHANNELS):
-                    context = shared[bank][pairing[channel]]
-                    case.fragment(channel, context, sizes[channel], False, case.new_key(channel, context), 0,
-                                  may_swap=channel not in leaders)
+                    case.frame(channel, shared[bank][pairing[channel]], [sizes[channel]], expect="complete")
                 case.barrier(16)
-                for channel in leaders:
-                    context = shared[bank][pairing[channel]]
-                    case.fragment(channel, context, 17, True, case.new_key(channel, context), 0,
-                                  expect="complete")
+
+    # A frame moves to another channel. The fragment from the second channel
+    # drops it, counted there. The first channel still holds the frame's
+    # last page unless its fragment filled the page, and the context's next
+    # frame on that channel continues the page and is dropped as well.
+    for bank in banks:
+        for step in range(6):
+            context = shared[bank][step % 2]
+            first = (bank + step) % CHANNELS
+            second = (first + 1 + step % 3) % CHANNELS
+            size = case.random.choice((4, 20, 28, 64, 100))
+            key = case.new_key(first, context)
+            case.fragment(first, context, size, False, key, 0, expect="open")
+            case.barrier(16)
+            key = case.new_key(second, context)
+            if step % 2:
+                case.fragment(second, context, 24, True, key, 0, expect="moved")
+            else:
+                case.fragment(second, context, 24, False, key, 0, expect="moved")
                 case.barrier(16)
+                case.fragment(second, context, 17, True, key, 6, expect="discard end")
+            case.barrier(16)
+            outcome = "discard end" if size % 64 else "complete"
+            case.frame(first, context, [20, 17], expect=outcome)
+            case.barrier(16)
+            case.frame(second, context, [8, 24], expect="complete")
+            case.barrier(16)
 
     case.barrier(100)
     case.read_counters()

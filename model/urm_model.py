@@ -87,10 +87,6 @@ class Fragment:
     def bad_input(self):
         return self.errored or self.keep_error
 
-    @property
-    def pages_needed(self):
-        return (self.beats + WORDS_PER_PAGE - 1) // WORDS_PER_PAGE
-
     def payload(self):
         data = bytearray()
         for word, keep in zip(self.words, self.keeps):
@@ -106,18 +102,11 @@ class Frame:
     context: int
     data: bytearray
     abort: bool = False
-    alternate: bytearray = None
     pages: int = 0
 
     @property
     def crc(self):
         return frame_crc(self.data)
-
-    @property
-    def alternate_crc(self):
-        if self.alternate is None:
-            return self.crc
-        return frame_crc(self.alternate)
 
 
 @dataclass
@@ -125,9 +114,21 @@ class Context:
     state: int = STALE
     byte_count: int = 0
     pages: int = 0
+    channel: int = 0
     segments: list = field(default_factory=list)
-    swap_point: int = None
     touched: bool = True
+
+    @property
+    def linked(self):
+        return self.pages > 0
+
+
+@dataclass
+class Hold:
+    """A channel's held page: its context and the words already in it."""
+    context: int
+    fill: int
+    recent: bool = True
 
 
 # Register map
@@ -230,7 +231,7 @@ class Registers:
 # The block
 
 class UrmModel:
-    """Context state table, page accounting, counters and completion order.
+    """Context state table, held pages, page accounting, counters and completion order.
 
     The model is fed fragments in the order in which the bench offers them.
     Fragments of different channels may meet in any order inside the block, so
@@ -238,7 +239,14 @@ class UrmModel:
     page allocation that may or may not find the free list empty. Pages come
     back at settle(), which stands for the bench waiting until the block is
     idle. With streaming set, frames leave and pages return at once, which
-    stands for an uplink that keeps up with the input.
+    stands for an uplink that keeps up with the input. Ageing passes happen
+    only where the case calls age_pass(), so a case must use a held page
+    within a pass, or call it.
+
+    A fragment of another context releases its channel's held page before
+    it starts. The intake may instead close that page at the end of the
+    fragment before, when the next word is already there, but the page then
+    joins or leaves the same frame, so the model does not tell them apart.
     """
 
     def __init__(self):
@@ -256,6 +264,7 @@ class UrmModel:
         self.aged_drops = 0
         self.queues = [[] for _ in range(CHANNELS)]
         self.delivered = [[] for _ in range(CHANNELS)]
+        self.holds = [None] * CHANNELS
         self.free = USABLE_PAGES - CHANNELS
         self.released = 0
         self.queued_pages = 0
@@ -279,6 +288,9 @@ class UrmModel:
 
     def free_pages(self):
         return self.free
+
+    def held_pages(self):
+        return sum(hold is not None for hold in self.holds)
 
     # page accounting
 
@@ -311,24 +323,49 @@ class UrmModel:
 
     # fragment processing
 
-    def fragment(self, fragment, may_swap=False):
+    def fragment(self, fragment):
         """Applies one fragment; returns a short outcome label."""
-        outcome = self._fragment(fragment, may_swap)
+        outcome = self._fragment(fragment)
         if self.streaming:
             self.settle()
             if self.free < STREAMING_MARGIN:
                 raise TimingDependent("streaming traffic came near an empty pool")
         return outcome
 
-    def _fragment(self, fragment, may_swap):
+    def _intake(self, fragment):
+        """The intake's side: the held page, new pages and the next hold.
+
+        Returns (continued, truncated, pages handed to the bank).
+        """
         channel = fragment.channel
-        pages = 0
+        hold = self.holds[channel]
+        if hold is not None and hold.context != fragment.context:
+            self.flush(channel)
+            hold = None
+        self.holds[channel] = None
+        continued = hold is not None
+        position = hold.fill if continued else 0
+
+        # A fresh fragment opens its first page, a continued one starts in the held page.
+        end = position + fragment.beats
+        opens = (end + WORDS_PER_PAGE - 1) // WORDS_PER_PAGE - int(continued)
+        pages = int(continued)
         truncated = False
-        for _ in range(fragment.pages_needed):
+        for _ in range(opens):
             if self._allocate(channel) is None:
                 truncated = True
                 break
             pages += 1
+
+        fill = end % WORDS_PER_PAGE
+        if not fragment.last_fragment and not truncated and fill != 0:
+            self.holds[channel] = Hold(fragment.context, fill)
+            pages -= 1
+        return continued, truncated, pages
+
+    def _fragment(self, fragment):
+        channel = fragment.channel
+        continued, truncated, pages = self._intake(fragment)
 
         entry = self.context(fragment.context)
         entry.touched = True
@@ -336,7 +373,9 @@ class UrmModel:
         if entry.state == IDLE:
             new_count = fragment.byte_count
         over = new_count > self.registers.max_frame
-        bad = fragment.bad_input or truncated or over
+        moved = entry.state == IN_FRAME and entry.channel != channel
+        stale_hold = continued and entry.state != IN_FRAME
+        bad = fragment.bad_input or truncated or over or moved or stale_hold
 
         if entry.state == STALE or entry.state == DISCARD:
             self._release(pages)
@@ -350,21 +389,22 @@ class UrmModel:
             return outcome
 
         if bad:
-            held = entry.pages if entry.state == IN_FRAME else 0
-            self._release(held + pages)
+            frame_pages = entry.pages if entry.state == IN_FRAME else 0
+            self._release(frame_pages + pages)
             self.drops[channel] += 1
             self._clear(entry)
             entry.state = IDLE if fragment.last_fragment else DISCARD
             if truncated:
                 return "truncated"
-            return "over length" if over else "errored"
+            if over:
+                return "over length"
+            if fragment.bad_input:
+                return "errored"
+            return "moved" if moved else "stale hold"
 
         if entry.state == IDLE:
             self._clear(entry)
-        if may_swap:
-            if entry.state != IN_FRAME or fragment.last_fragment:
-                raise ValueError("only a non-final fragment of an open frame may swap")
-            entry.swap_point = len(entry.segments) - 1
+            entry.channel = channel
         entry.byte_count = new_count
         entry.pages += pages
         entry.segments.append(fragment.payload())
@@ -374,11 +414,6 @@ class UrmModel:
             return "open"
 
         frame = Frame(channel, fragment.context, bytearray().join(entry.segments), pages=entry.pages)
-        if entry.swap_point is not None:
-            segments = list(entry.segments)
-            point = entry.swap_point
-            segments[point], segments[point + 1] = segments[point + 1], segments[point]
-            frame.alternate = bytearray().join(segments)
         self._clear(entry)
         entry.state = IDLE
         self.queues[channel].append(frame)
@@ -390,16 +425,45 @@ class UrmModel:
         entry.byte_count = 0
         entry.pages = 0
         entry.segments = []
-        entry.swap_point = None
 
-    # ageing
+    # hold flushes and ageing
+
+    def flush(self, channel):
+        """Releases a channel's held page; returns True when it joined its frame.
+
+        A flush leaves the frame's age alone.
+        """
+        context = self.holds[channel].context
+        self.holds[channel] = None
+        entry = self.context(context)
+        if entry.state == IN_FRAME and entry.channel == channel:
+            entry.pages += 1
+            return True
+        self._release(1)
+        return False
+
+    def age_pass(self):
+        """The end of an ageing pass: held pages unused since the one before are flushed."""
+        flushed = 0
+        for channel, hold in enumerate(self.holds):
+            if hold is None:
+                continue
+            if hold.recent:
+                hold.recent = False
+            else:
+                self.flush(channel)
+                flushed += 1
+        return flushed
 
     def age_mark(self):
         for entry in self.contexts.values():
             entry.touched = False
 
     def age_expire(self):
-        """Frames left open since the mark are released and counted."""
+        """Frames left open since the mark are released and counted.
+
+        A held page stays with its intake, and its flush releases it later.
+        """
         count = 0
         for entry in self.contexts.values():
             if entry.state == IN_FRAME and not entry.touched:
@@ -469,7 +533,7 @@ class CompletionQueue:
 
 
 def pages_of(size):
-    """Pages of a frame sent as one fragment."""
+    """Pages of a frame whose fragments filled its pages, as one fragment does."""
     return (size + 4 * WORDS_PER_PAGE - 1) // (4 * WORDS_PER_PAGE)
 
 
@@ -545,9 +609,10 @@ LANES = 4
 class LanePlacement:
     """Lanes of each frame's words, as the channels' lane pointers put them.
 
-    Every fragment starts a page at its channel's lane pointer, and the
-    pointer moves on by the fragment's words, so the lanes of a frame depend
-    on what its channel sent between its fragments.
+    A fragment starts at its channel's lane pointer, and the pointer moves on
+    by the fragment's words. A fragment that continues the held page starts
+    there too, since the page was left by the channel's last fragment, so the
+    lanes of a frame depend on what its channel sent between its fragments.
     """
 
     def __init__(self):
@@ -567,12 +632,14 @@ class LanePlacement:
 def write_slots(fragments):
     """Words of each write slot of one channel whose FIFO never runs short.
 
-    fragments gives each fragment's words in the channel's order. A slot
-    takes up to four words and holds at most one fragment end. After an end
-    it carries the next fragment's words, but never that fragment's last one,
-    unless the ending fragment started in the slot or opened a page in it,
-    where its spare page is taken. The spare is taken to be back for every
-    other carry, so this is the port's load when the writer is saturated.
+    fragments gives each fragment's words in the channel's order, each the
+    LF fragment of a frame of its own, so that nothing is held and every
+    fragment starts a page. A slot takes up to four words and holds at
+    most one fragment end. After an end it carries the next fragment's
+    words, but never that fragment's last one, unless the ending fragment
+    started in the slot or opened a page in it, where its spare page is
+    taken. The spare is taken to be back for every other carry, so this is
+    the port's load when the writer is saturated.
     """
     slots = []
     words = 0

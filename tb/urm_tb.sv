@@ -290,7 +290,25 @@ module urm_tb;
     for (int index = 0; index < 1024; index++) begin
       stale[index] = 1'b1;
     end
+    lanes_reset();
   end
+
+  // Each channel's lane pointer, followed fragment by fragment as the
+  // intake keeps it. A fresh page starts at the pointer, and a fragment that
+  // continues its channel's held page goes on where the channel's last
+  // fragment stopped, so the pointer simply moves on by every fragment's
+  // words.
+  int lane_pointer [CHANNELS];
+
+  function automatic void lanes_reset();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      lane_pointer[channel] = 0;
+    end
+  endfunction
+
+  function automatic void lanes_fragment_taken(input int channel, input fragment_t fragment);
+    lane_pointer[channel] = (lane_pointer[channel] + fragment_beats(fragment)) % 4;
+  endfunction
 
   // A fragment's last beat was taken
   function automatic void fragment_taken(input int channel, input fragment_t fragment);
@@ -337,6 +355,7 @@ module urm_tb;
       for (int channel = 0; channel < CHANNELS; channel++) begin
         sent_count[channel] = 0;
       end
+      lanes_reset();
     end
 
     // no port takes data in reset or during the context sweep
@@ -395,6 +414,7 @@ module urm_tb;
         if (beat_index[channel] == fragment_beats(current[channel])) begin
           loaded[channel] = 1'b0;
           gap_left[channel] = pace_gap;
+          lanes_fragment_taken(channel, current[channel]);
           fragment_taken(channel, current[channel]);
         end else if (beat_index[channel] == int'(current[channel].pause_after)) begin
           gap_left[channel] = int'(current[channel].pause_cycles);
@@ -537,7 +557,7 @@ module urm_tb;
   function automatic logic file_frame_matches(input expected_frame_t expected, input logic [9:0] context_index,
                                               input int size, input logic [31:0] crc);
     return expected.context_index == context_index && int'(expected.size) == size && !expected.aborted
-           && (crc == expected.crc || (expected.alternate != '0 && crc == expected.alternate));
+           && crc == expected.crc;
   endfunction
 
   // whole frame checked against the case file
@@ -578,8 +598,7 @@ module urm_tb;
       fail($sformatf("channel %0d frame %0d: context %0d, %0d bytes; expected context %0d, %0d bytes",
                      channel, delivered_total[channel], context_index, size, expected.context_index, expected.size));
     end
-    // a non-zero alternate is the CRC of the frame with two fragments of different channels swapped
-    if (crc != expected.crc && (expected.alternate == '0 || crc != expected.alternate)) begin
+    if (crc != expected.crc) begin
       fail($sformatf("channel %0d frame %0d (context %0d): data CRC %08h, expected %08h",
                      channel, delivered_total[channel], context_index, crc, expected.crc));
     end
@@ -1070,7 +1089,6 @@ module urm_tb;
       expected.aborted = entry[100];
       expected.size = entry[99:84];
       expected.crc = entry[63:32];
-      expected.alternate = entry[31:0];
       expected_queue[entry[117:116]].push_back(expected);
       count = count + 1;
     end
@@ -1509,7 +1527,8 @@ module urm_tb;
     end
 
     // 20-byte fragments at one word a cycle with no header gap, all channels
-    // in step. Each fragment end carries the next fragment's start, so every
+    // in step, four to a frame. Each fragment end carries the next
+    // fragment's start, in the same page while the frame goes on, so every
     // slot is full, the writer takes the four words of each cycle and tready
     // stays high. A slot that carried a word less would need a cycle more.
     set_pace(PACE_FULL, 0, 100, 0);
@@ -1547,8 +1566,9 @@ module urm_tb;
     end
 
     // Channels 0 and 1 interleave two 2,000-byte frames each, in 16-byte
-    // fragments. Each fragment takes a page, so the pool runs dry while
-    // channels 2 and 3 carry ordinary frames.
+    // fragments. The contexts change at every fragment, so each fragment
+    // takes a page and the pool runs dry while channels 2 and 3 carry
+    // ordinary frames.
     set_pace(PACE_FULL, 0, 100, 0);
     for (int round = 0; round < 2; round++) begin
       for (int index = 0; index < 4; index++) begin
@@ -1733,6 +1753,7 @@ module urm_tb;
   endfunction
 
   // Release queue kept near full while every bank has operations in flight
+
   task automatic release_burst();
     int long_context;
     int discard_context;
@@ -2291,6 +2312,7 @@ module urm_tb;
   `include "urm_tb_release_starve.svh"
   `include "urm_tb_interleave.svh"
   `include "urm_tb_fragment_pool.svh"
+  `include "urm_tb_held_pages.svh"
 
   // Power-up
 
@@ -2317,37 +2339,19 @@ module urm_tb;
     core_cycles(32);
   endtask
 
-  initial begin : main
-    if ($value$plusargs("test=%s", test_name)) begin
-    end
-    if ($value$plusargs("seed=%d", seed)) begin
-    end
-    // the workload's patterns together run for about 1,050 us
-    if (test_name == "workload") begin
-      watchdog_us = 1500.0;
-    end
-    if ($value$plusargs("period_ns=%f", core_period)) begin
-    end
-    if ($value$plusargs("cases=%s", cases_dir)) begin
-    end
-    if ($value$plusargs("watchdog_us=%f", watchdog_us)) begin
-    end
-    trace_uplink = $test$plusargs("trace");
-    void'($urandom(seed));
-    $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
-    options_ready = 1'b1;
-
-    power_up();
-    check_generated = 1'b1;
+  // Runs one test. A test added with +and or +cq_share keeps the tuser
+  // scrambling of the test before it.
+  task automatic run_test(input string name, input logic follows);
     // After a core reset the rest of a cut fragment opens a fragment of its
     // own and its tuser counts, so reset_core keeps tuser as the TC block does.
-    scramble_tuser = test_name != "workload" && test_name != "peak" && test_name != "reset_core";
-    response_backpressure = 1'b1;
-
-    case (test_name)
+    if (!follows) begin
+      scramble_tuser = name != "workload" && name != "peak" && name != "reset_core";
+    end
+    check_generated = 1'b1;
+    case (name)
       "workload", "same_context", "errors", "ageing": begin
         check_generated = 1'b0;
-        run_script(test_name);
+        run_script(name);
       end
       "registers": begin
         check_generated = 1'b0;
@@ -2368,31 +2372,88 @@ module urm_tb;
       "latency": test_latency();
       "cq_share": test_cq_share();
       "release_starve": test_release_starve();
-      // The bench is limited to twelve runs, so the two release-queue tests share one.
-      "stall,release_starve": begin
-        test_stall();
-        test_release_starve();
-      end
       "interleave": test_interleave();
       "fragment_pool": test_fragment_pool();
-      default: fail($sformatf("unknown test %s", test_name));
+      "held_pages": test_held_pages();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    // The sign-off allows twelve runs, so the stall run also carries cq_share.
-    if ($test$plusargs("cq_share")) begin
-      test_cq_share();
-    end
-
-    // The sign-off bench allows twelve runs, so a run may carry a second test.
-    if ($value$plusargs("and=%s", second_test)) begin
-      case (second_test)
-        "interleave": test_interleave();
-        default: fail($sformatf("unknown test %s", second_test));
-      endcase
-    end
-
     if (accounting != ACCOUNT_NONE) begin
       check_accounting();
+      accounting = ACCOUNT_NONE;
     end
+  endtask
+
+  // names of a comma-separated list
+  function automatic void split_list(input string list, ref string names [$]);
+    int start;
+    start = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        if (index > start) begin
+          names.push_back(list.substr(start, index - 1));
+        end
+        start = index + 1;
+      end
+    end
+  endfunction
+
+  initial begin : main
+    string tests [$];
+    string cases [$];
+    string case_list;
+    int first_count;
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+    end
+    if ($value$plusargs("cases=%s", cases_dir)) begin
+    end
+
+    // The sign-off bench allows twelve runs, so a run may carry several
+    // tests, one after the other, each with its own accounting. The
+    // workload's patterns together run for about 1,050 us and each
+    // fragmented case for up to 110 us.
+    split_list(test_name, tests);
+    first_count = tests.size();
+    if ($test$plusargs("cq_share")) begin
+      tests.push_back("cq_share");
+    end
+    if ($value$plusargs("and=%s", second_test)) begin
+      tests.push_back(second_test);
+    end
+    watchdog_us = 0.0;
+    foreach (tests[index]) begin
+      if (tests[index] == "workload") begin
+        watchdog_us = watchdog_us + 1500.0;
+      end else if (tests[index] == "fragment_pool") begin
+        case_list = "";
+        if ($value$plusargs("case=%s", case_list)) begin
+        end
+        split_list(case_list, cases);
+        watchdog_us = watchdog_us + 200.0 * real'(cases.size() > 0 ? cases.size() : 1);
+      end else begin
+        watchdog_us = watchdog_us + 400.0;
+      end
+    end
+    if ($value$plusargs("watchdog_us=%f", watchdog_us)) begin
+    end
+    trace_uplink = $test$plusargs("trace");
+    void'($urandom(seed));
+    $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
+    options_ready = 1'b1;
+
+    power_up();
+    response_backpressure = 1'b1;
+    if (first_count == 0) begin
+      fail("no test named in +test");
+    end
+    // run_test has one caller, since each caller gets a copy of the task
+    foreach (tests[index]) begin
+      run_test(tests[index], index >= first_count);
+    end
+
     if (abort_release_mark != up_release_count) begin
       fail("no abort beat after the last release of rst_up_n");
     end

@@ -111,7 +111,7 @@
     barrier(64);
     if (in_step) begin
       for (int channel = 1; channel < CHANNELS; channel++) begin
-        if (((channel_words[channel] - channel_words[0]) & 3) != 0) begin
+        if (lane_pointer[channel] != lane_pointer[0]) begin
           fail($sformatf("case %s: channel %0d lane pointer is not in step with channel 0", name, channel));
         end
       end
@@ -186,13 +186,21 @@
     accounting = ACCOUNT_EXACT;
   endtask
 
-  // +case selects one of the four patterns
+  // +case selects the patterns, one or a list (+case=a,b,c,d), run in turn
   task automatic test_fragment_pool();
-    string name;
-    name = "";
-    if (!$value$plusargs("case=%s", name)) begin
-      fail("test=fragment_pool needs +case=a, b, c or d");
+    string list;
+    string names [$];
+    list = "";
+    if (!$value$plusargs("case=%s", list)) begin
+      fail("test=fragment_pool needs +case=a, b, c or d, or a list of them");
     end
+    split_list(list, names);
+    foreach (names[index]) begin
+      fragment_pool_case(names[index]);
+    end
+  endtask
+
+  task automatic fragment_pool_case(input string name);
     case (name)
       // Channel 1 alone sends 2,000-byte frames of 125 fragments of 16
       // bytes, 32 pages of data.

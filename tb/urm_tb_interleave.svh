@@ -6,21 +6,12 @@
   localparam int INTERLEAVE_INPUT_MBPS = 8040;
   localparam int INTERLEAVE_GOAL_MBPS = 8000;
 
-  // Cycles with a beat held back, for the window, and the words each channel
-  // has sent since the last core reset, which give its lane pointer.
+  // cycles with a beat held back, for the window
   longint interleave_held_cycles = 0;
-  longint channel_words [CHANNELS];
 
   always @(posedge core_clock) begin : interleave_counts
     if ((s_tvalid & ~s_tready) != '0) begin
       interleave_held_cycles = interleave_held_cycles + 1;
-    end
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (!rst_core_n) begin
-        channel_words[channel] = 0;
-      end else if (s_tvalid[channel] && s_tready[channel]) begin
-        channel_words[channel] = channel_words[channel] + 1;
-      end
     end
   end
 
@@ -31,12 +22,13 @@
   endfunction
 
   // Every channel sends one 20-byte fragment of each of its four contexts in
-  // turn, so a context's fragments always start in the same lane and hold
-  // two of their five words there. A frame is frame_fragments fragments.
-  // With stagger, the first frames are shortened so that each quarter period
-  // one context of every channel ends a frame, all crowded in the same lane,
-  // and the reader gets them back to back. With apart, channel c first sends
-  // a one-fragment frame that moves its lane pointer to c. The one-word ends
+  // turn, so each fragment flushes the page that the one before it held, a
+  // context's fragments always start in the same lane and hold two of their
+  // five words there. A frame is frame_fragments fragments. With stagger,
+  // the first frames are shortened so that each quarter period one context
+  // of every channel ends a frame, all crowded in the same lane, and the
+  // reader gets them back to back. With apart, channel c first sends a
+  // one-fragment frame that moves its lane pointer to c. The one-word ends
   // of the channels' fragments then reach the page writer in different lanes
   // and can share a cycle however the channels line up in time.
   task automatic interleave_pattern(input string name, input int frame_fragments, input logic stagger,
@@ -65,10 +57,10 @@
     // in that quarter.
     open = '0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      lead_words = 4 + int'((longint'(channel) - channel_words[channel]) & 3);
+      lead_words = 4 + (channel - lane_pointer[channel] + 4) % 4;
       if (apart) begin
         push_frame(channel, interleave_context(channel, 4), 4 * lead_words, 1, 0, -1, 1'b1);
-      end else if (((channel_words[channel] - channel_words[0]) & 3) != 0) begin
+      end else if (lane_pointer[channel] != lane_pointer[0]) begin
         fail($sformatf("channel %0d lane pointer is not in step with channel 0", channel));
       end
       for (int index = 0; index < INTERLEAVE_CONTEXTS; index++) begin

@@ -83,7 +83,6 @@ package urm_tb_pkg;
     logic aborted;
     logic [15:0] size;
     logic [31:0] crc;
-    logic [31:0] alternate;
   } expected_frame_t;
 
   // a frame sent by a generated test

@@ -11,6 +11,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import make_cases  # noqa: E402
 from urm_model import (  # noqa: E402
     DISCARD, IDLE, IN_FRAME, STALE, CompletionQueue, Fragment, LanePlacement, TimingDependent,
+
     UrmModel, busiest_lane, data_word, frame_key, reader_cycles, uplink_run, write_slots, wrr_order,
     REG_AGED_DROPS, REG_CONTROL, REG_DROPS, REG_FRAMES, REG_ID, REG_MAX_FRAME, REG_STATUS,
     REG_WRR_WEIGHT, RESP_OKAY, RESP_SLVERR,
@@ -125,36 +126,178 @@ class StateTableTest(unittest.TestCase):
         model.settle()
         self.assertEqual((model.frames[0], model.drops[0], model.free_pages()), (100, 1, 123))
 
-    def test_swapped_pair(self):
-        model = ready_model(contexts=(5,))
-        first = fragment(0, 5, 16, False, key=frame_key(0, 5, 1))
-        second = fragment(1, 5, 8, False, key=frame_key(1, 5, 0))
-        last = fragment(0, 5, 17, True, key=frame_key(0, 5, 2))
-        model.fragment(first)
-        model.fragment(second, may_swap=True)
-        model.fragment(last)
+
+
+class HeldPageTest(unittest.TestCase):
+    def test_fragments_fill_their_frame_pages(self):
+        model = ready_model()
+        key = frame_key(0, 5, 1)
+        pieces = [fragment(0, 5, 16, index == 124, key=key, offset=4 * index) for index in range(125)]
+        for piece in pieces[:124]:
+            self.assertEqual(model.fragment(piece), "open")
+        # 496 words fill 31 pages exactly, so nothing is held
+        self.assertEqual((model.free_pages(), model.held_pages()), (92, 0))
+        self.assertEqual(model.fragment(pieces[124]), "complete")
         model.settle()
         frame = model.delivered[0][-1]
-        self.assertEqual(bytes(frame.alternate), bytes(second.payload() + first.payload() + last.payload()))
-        self.assertNotEqual(frame.crc, frame.alternate_crc)
+        self.assertEqual((frame.pages, len(frame.data)), (32, 2000))
+        self.assertEqual(bytes(frame.data), b"".join(bytes(piece.payload()) for piece in pieces))
+        self.assertEqual(model.free_pages(), 123)
+
+    def test_held_page_is_not_linked_but_used(self):
+        model = ready_model()
+        self.assertEqual(model.fragment(fragment(0, 5, 20, False)), "open")
+        self.assertEqual((model.contexts[5].linked, model.holds[0].fill), (False, 5))
+        self.assertEqual(model.free_pages(), 122)
+        # the next fragment fills the page to 15 words and holds it again
+        model.fragment(fragment(0, 5, 40, False, offset=5))
+        self.assertEqual((model.contexts[5].linked, model.holds[0].fill), (False, 15))
+        # and this one moves on to a second page, which it holds
+        model.fragment(fragment(0, 5, 8, False, offset=15))
+        self.assertEqual((model.contexts[5].pages, model.holds[0].fill, model.free_pages()), (1, 1, 121))
+
+    def test_lf_fragment_that_ends_a_page(self):
+        model = ready_model()
+        model.fragment(fragment(0, 5, 20, False))
+        self.assertEqual(model.fragment(fragment(0, 5, 44, True, offset=5)), "complete")
+        self.assertIsNone(model.holds[0])
+        model.settle()
+        self.assertEqual((model.delivered[0][-1].pages, model.free_pages()), (1, 123))
+
+    def test_fragment_from_another_channel_drops_the_frame(self):
+        model = ready_model(contexts=(5, 6))
+        self.assertEqual(model.fragment(fragment(1, 5, 20, False)), "open")
+        self.assertEqual(model.fragment(fragment(2, 5, 24, True)), "moved")
+        self.assertEqual(model.drops, [2, 0, 1, 0])
+        self.assertEqual(model.fragment(fragment(2, 5, 20, False)), "open")
+        self.assertEqual(model.fragment(fragment(2, 5, 20, True, offset=5)), "complete")
+        model.settle()
+        self.assertEqual((model.frames[2], model.free_pages()), (1, 122))
+        # channel 1 still holds the first frame's page, and the next frame there continues it
+        self.assertEqual(model.fragment(fragment(1, 5, 20, False)), "stale hold")
+        self.assertEqual(model.fragment(fragment(1, 5, 20, True, offset=5)), "discard end")
+        self.assertEqual(model.drops, [2, 1, 1, 0])
+        model.settle()
+        self.assertEqual(model.free_pages(), 123)
+        # a frame that filled its page leaves nothing held
+        model.fragment(fragment(1, 6, 64, False))
+        self.assertEqual(model.fragment(fragment(3, 6, 16, False)), "moved")
+        self.assertEqual(model.fragment(fragment(3, 6, 16, True, offset=4)), "discard end")
+        self.assertEqual(model.fragment(fragment(1, 6, 16, True)), "complete")
+
+    def test_flush_joins_the_open_frame(self):
+        model = ready_model()
+        first = fragment(0, 5, 20, False)
+        last = fragment(0, 5, 44, True, offset=5)
+        model.fragment(first)
+        self.assertEqual(model.age_pass(), 0)
+        self.assertEqual(model.age_pass(), 1)
+        self.assertEqual((model.contexts[5].pages, model.free_pages()), (1, 122))
+        # the rest starts a fresh page behind the part-filled one
+        self.assertEqual(model.fragment(last), "complete")
+        model.settle()
+        frame = model.delivered[0][-1]
+        self.assertEqual((frame.pages, bytes(frame.data)), (2, bytes(first.payload() + last.payload())))
+        self.assertEqual(model.free_pages(), 123)
+
+    def test_use_keeps_an_entry(self):
+        model = ready_model()
+        model.fragment(fragment(0, 5, 20, False))
+        model.age_pass()
+        model.fragment(fragment(0, 5, 20, False, offset=5))
+        self.assertEqual(model.age_pass(), 0)
+        self.assertEqual(model.age_pass(), 1)
+
+    def test_flush_after_a_move_releases_the_page(self):
+        model = ready_model(contexts=(5,))
+        model.fragment(fragment(1, 5, 20, False))
+        model.fragment(fragment(2, 5, 20, True))
+        model.age_pass()
+        model.age_pass()
+        model.settle()
+        self.assertEqual((model.held_pages(), model.free_pages()), (0, 123))
+        self.assertEqual(model.fragment(fragment(1, 5, 20, False)), "open")
+        self.assertEqual(model.fragment(fragment(1, 5, 20, True, offset=5)), "complete")
+        self.assertEqual(model.drops, [1, 0, 1, 0])
+
+    def test_another_context_releases_the_held_page(self):
+        contexts = (5, 6, 7)
+        model = ready_model(contexts=contexts)
+        for context in contexts:
+            model.fragment(fragment(0, context, 20, False))
+        # each fragment's page went to its frame when the next context came
+        self.assertEqual(model.holds[0].context, 7)
+        self.assertEqual([model.contexts[context].pages for context in contexts], [1, 1, 0])
+        self.assertEqual(model.free_pages(), 120)
+        for context in contexts:
+            model.fragment(fragment(0, context, 20, False, offset=5))
+        self.assertEqual([model.contexts[context].pages for context in contexts], [2, 2, 1])
+        self.assertEqual(model.free_pages(), 117)
+        # the same context again goes on in the held page
+        model.fragment(fragment(0, 7, 20, False, offset=10))
+        self.assertEqual((model.holds[0].fill, model.contexts[7].pages, model.free_pages()), (10, 1, 117))
+
+    def test_ageing_a_frame_that_is_not_linked(self):
+        model = ready_model()
+        model.fragment(fragment(0, 5, 20, False))
+        model.age_mark()
+        self.assertEqual(model.age_expire(), 1)
+        model.settle()
+        self.assertEqual((model.aged_drops, model.drops[0], model.free_pages()), (1, 1, 122))
+        model.age_pass()
+        self.assertEqual(model.age_pass(), 1)
+        model.settle()
+        self.assertEqual((model.contexts[5].state, model.free_pages()), (DISCARD, 123))
+
+    def test_continued_bad_fragments(self):
+        model = ready_model(contexts=(5, 6, 7))
+        model.fragment(fragment(0, 5, 20, False))
+        self.assertEqual(model.fragment(fragment(0, 5, 20, False, errored=True)), "errored")
+        self.assertEqual(model.holds[0].fill, 10)
+        self.assertEqual(model.fragment(fragment(0, 5, 20, True)), "discard end")
+        model.registers.write(REG_MAX_FRAME, 256, 0xF, model)
+        for index in range(12):
+            self.assertEqual(model.fragment(fragment(0, 6, 20, False, offset=5 * index)), "open")
+            model.fragment(fragment(0, 7, 20, False, offset=5 * index))
+        self.assertEqual(model.fragment(fragment(0, 6, 16, True, offset=60)), "complete")
+        self.assertEqual(model.fragment(fragment(0, 7, 17, True, offset=60)), "over length")
+        model.settle()
+        self.assertEqual((model.drops[0], model.free_pages()), (5, 123))
+        self.assertEqual(len(model.delivered[0][-1].data), 256)
+
+    def test_truncated_fragment_holds_nothing(self):
+        model = ready_model(contexts=(5, 6, 7))
+        model.registers.write(REG_MAX_FRAME, 4096, 0xF, model)
+        for index in range(61):
+            model.fragment(fragment(0, 5, 64, False))
+            model.fragment(fragment(2, 7, 64, False))
+        model.fragment(fragment(1, 6, 20, False))
+        self.assertEqual(model.fragment(fragment(1, 6, 128, False, offset=5)), "truncated")
+        self.assertIsNone(model.holds[1])
+        model.settle()
+        self.assertEqual(model.free_pages(), 1)
 
 
 class PoolTest(unittest.TestCase):
     def test_truncation_when_the_pool_is_empty(self):
         model = ready_model(contexts=(5, 6, 7))
-        for _ in range(123):
-            model.fragment(fragment(0, 5, 16, False))
+        model.registers.write(REG_MAX_FRAME, 4096, 0xF, model)
+        for index in range(123):
+            model.fragment(fragment(2 * (index % 2), 5 + 2 * (index % 2), 64, False))
         self.assertEqual(model.free_pages(), 0)
         self.assertEqual(model.fragment(fragment(1, 6, 16, False)), "open")
-        self.assertEqual(model.fragment(fragment(1, 6, 16, False)), "truncated")
+        # the held page has room for 12 more words
+        self.assertEqual(model.fragment(fragment(1, 6, 48, False)), "open")
+        self.assertEqual(model.fragment(fragment(1, 6, 8, False)), "truncated")
         self.assertEqual(model.contexts[6].state, DISCARD)
         model.settle()
         self.assertEqual((model.free_pages(), model.spare[1]), (0, True))
 
     def test_refuses_a_race_with_a_release(self):
-        model = ready_model(contexts=(5, 6))
-        for _ in range(122):
-            model.fragment(fragment(0, 5, 16, False))
+        model = ready_model(contexts=(5, 6, 7))
+        model.registers.write(REG_MAX_FRAME, 4096, 0xF, model)
+        for index in range(122):
+            model.fragment(fragment(2 * (index % 2), 5 + 2 * (index % 2), 64, False))
         model.fragment(fragment(1, 6, 16, True))
         with self.assertRaises(TimingDependent):
             model.fragment(fragment(1, 6, 128, True))
@@ -338,6 +481,9 @@ def slots_a_cycle(sizes, repeats=40):
 
 
 class WritePortTest(unittest.TestCase):
+    """Slots of fragments that each start a page, as the specification's
+    table of the write port load counts them."""
+
     def test_a_whole_65_byte_frame_cannot_carry(self):
         # word 16 opens the frame's second page, so its end slot holds it alone
         self.assertEqual(write_slots([17] * 3), [4, 4, 4, 4, 1] * 3)

@@ -1,0 +1,353 @@
+// Held pages, their flush and the one-channel rule
+
+  localparam int HELD_MOVE = 640;
+  localparam int HELD_PAUSED = 641;
+  localparam int HELD_EXAMPLE = 650;
+  localparam int HELD_GAP = 720;
+  localparam int HELD_FIVE = 660;
+  localparam int HELD_AGED = 670;
+  localparam int HELD_BAD = 680;
+  localparam int HELD_EDGE = 690;
+  localparam int HELD_ALL_PHASES = 6;
+
+  int held_drops [CHANNELS];
+
+  // A frame in fragments of the given sizes on one channel. A fragment may
+  // be errored (tuser[11]), carry a bad tkeep on its second beat or pause
+  // after its second beat.
+  function automatic logic [31:0] held_frame(input int channel, input int context_index, input int sizes [$],
+                                             input logic must_drop, input int errored_at = -1,
+                                             input int bad_keep_at = -1, input int pause_at = -1,
+                                             input int pause_cycles = 3);
+    logic [31:0] key;
+    fragment_t fragment;
+    int total;
+    int offset;
+    total = 0;
+    foreach (sizes[index]) begin
+      total = total + sizes[index];
+    end
+    key = next_key(channel, context_index);
+    register_frame(key, channel, context_index, total, must_drop, !must_drop);
+    offset = 0;
+    foreach (sizes[index]) begin
+      fragment = '0;
+      fragment.tuser = {index == errored_at, index == sizes.size() - 1, 10'(context_index)};
+      fragment.size = 16'(sizes[index]);
+      fragment.offset = 16'(offset);
+      fragment.key = key;
+      fragment.bad_beat = index == bad_keep_at ? 8'd1 : NO_BAD_BEAT;
+      fragment.bad_keep = 4'h7;
+      fragment.pause_after = index == pause_at ? 8'd2 : 8'd0;
+      fragment.pause_cycles = 8'(pause_cycles);
+      channel_queue[channel].push_back(fragment);
+      offset = offset + (sizes[index] + 3) / 4;
+    end
+    return key;
+  endfunction
+
+  task automatic held_expect_drops(input int added [CHANNELS], input string what);
+    int drops [CHANNELS];
+    read_drops(drops);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (drops[channel] - held_drops[channel] != added[channel]) begin
+        fail($sformatf("%s: DROPS_%0d rose by %0d, expected %0d", what, channel, drops[channel] - held_drops[channel],
+                       added[channel]));
+      end
+    end
+    held_drops = drops;
+  endtask
+
+  // STATUS is exact once no page has come back for 128 cycles
+  task automatic held_expect_free(input int pages, input string what);
+    barrier(150);
+    expect_register(REG_STATUS, 32'h300 | 32'(pages), 32'h3FF, what);
+  endtask
+
+  // The lead-in frame that puts a channel's lane pointer at a lane
+  task automatic held_lane(input int channel, input int context_index, input int lane);
+    void'(held_frame(channel, context_index, '{4 * (4 + (lane - lane_pointer[channel] + 4) % 4)}, 1'b0));
+    barrier(16);
+    if (lane_pointer[channel] != lane) begin
+      fail($sformatf("channel %0d lane pointer at %0d, not %0d", channel, lane_pointer[channel], lane));
+    end
+  endtask
+
+  // (a) A frame opened on channel 1 moves to channel 2 and is dropped there.
+  // Channel 1 still holds its page, so the context's next frame on channel 1
+  // continues that page and is dropped too. A whole frame on channel 2 in
+  // between is delivered.
+  task automatic held_move();
+    logic [31:0] key;
+    key = next_key(2, HELD_MOVE);
+    register_frame(key, 2, HELD_MOVE, 44, 1'b1, 1'b0);
+    push_fragment(1, HELD_MOVE, 20, 0, 1'b0, 1'b0, key);
+    barrier(16);
+    push_fragment(2, HELD_MOVE, 24, 5, 1'b1, 1'b0, key);
+    held_expect_free(IDLE_FREE_PAGES - 1, "(a) channel 1 holds the moved frame's page");
+    held_expect_drops('{0, 0, 1, 0}, "(a) frame moved from channel 1 to channel 2");
+
+    void'(held_frame(2, HELD_MOVE, '{20, 44}, 1'b0));
+    held_expect_free(IDLE_FREE_PAGES - 1, "(a) whole frame on channel 2 after the move");
+    held_expect_drops('{0, 0, 0, 0}, "(a) whole frame on channel 2 after the move");
+
+    void'(held_frame(1, HELD_MOVE, '{20, 20}, 1'b1));
+    held_expect_free(IDLE_FREE_PAGES, "(a) next frame on channel 1 released the stale page");
+    held_expect_drops('{0, 1, 0, 0}, "(a) next frame on channel 1 continued the stale page");
+  endtask
+
+  // (a, b) With AGE_TICK at 2 a pass takes 512 cycles, a hold unused for two
+  // passes is surely flushed, and an open frame is aged three passes after
+  // its last operation at the earliest. Frames on three channels stop after
+  // a first fragment that leaves words in a held page and go on after two
+  // and a half passes, when their flushed pages sit mid-frame. Channel 1
+  // meanwhile holds a moved frame's page, which the flush releases, so the
+  // context's next frame there is delivered.
+  task automatic held_flush();
+    logic [31:0] keys [4];
+    longint mark;
+    logic [31:0] key;
+    write_register(REG_AGE_TICK, 32'd2);
+
+    key = next_key(2, HELD_MOVE);
+    register_frame(key, 2, HELD_MOVE, 44, 1'b1, 1'b0);
+    push_fragment(1, HELD_MOVE, 20, 0, 1'b0, 1'b0, key);
+    barrier(16);
+    push_fragment(2, HELD_MOVE, 24, 5, 1'b1, 1'b0, key);
+    barrier(16);
+
+    // 5 words, 7 words, and a full page and a word
+    keys[0] = next_key(0, HELD_PAUSED);
+    register_frame(keys[0], 0, HELD_PAUSED, 64, 1'b0, 1'b1);
+    push_fragment(0, HELD_PAUSED, 20, 0, 1'b0, 1'b0, keys[0]);
+    keys[1] = next_key(3, HELD_PAUSED + 1);
+    register_frame(keys[1], 3, HELD_PAUSED + 1, 64, 1'b0, 1'b1);
+    push_fragment(3, HELD_PAUSED + 1, 28, 0, 1'b0, 1'b0, keys[1]);
+    keys[2] = next_key(2, HELD_PAUSED + 2);
+    register_frame(keys[2], 2, HELD_PAUSED + 2, 105, 1'b0, 1'b1);
+    push_fragment(2, HELD_PAUSED + 2, 68, 0, 1'b0, 1'b0, keys[2]);
+    barrier(16);
+    mark = core_cycle;
+    core_cycles(150);
+    expect_register(REG_STATUS, 32'h300 | 32'(IDLE_FREE_PAGES - 5), 32'h3FF,
+                    "(b) held and linked pages of the paused frames before the flush");
+    held_expect_drops('{0, 0, 1, 0}, "(a) second moved frame");
+    while (core_cycle < mark + 1200) begin
+      @(posedge core_clock);
+    end
+    expect_register(REG_STATUS, 32'h300 | 32'(IDLE_FREE_PAGES - 4), 32'h3FF,
+                    "(a, b) flushes: the moved frame's page released, the paused frames' pages kept");
+    expect_register(REG_AGED_DROPS, 32'h0, 32'hFFFFFFFF, "(b) no paused frame aged");
+
+    push_fragment(0, HELD_PAUSED, 44, 5, 1'b1, 1'b0, keys[0]);
+    push_fragment(3, HELD_PAUSED + 1, 36, 7, 1'b1, 1'b0, keys[1]);
+    push_fragment(2, HELD_PAUSED + 2, 20, 17, 1'b0, 1'b0, keys[2]);
+    push_fragment(2, HELD_PAUSED + 2, 17, 22, 1'b1, 1'b0, keys[2]);
+    void'(held_frame(1, HELD_MOVE, '{20, 20}, 1'b0));
+    held_expect_free(IDLE_FREE_PAGES, "(b) paused frames delivered");
+    held_expect_drops('{0, 0, 0, 0}, "(a, b) frames after the flushes");
+    expect_register(REG_AGED_DROPS, 32'h0, 32'hFFFFFFFF, "(b) no paused frame aged");
+    write_register(REG_AGE_TICK, 32'd0);
+  endtask
+
+  // (c) The worked example of 20-byte fragments A to D of
+  // one context, then an LF fragment, from lane pointers 0 and 2, at full
+  // rate and with gaps. D leaves its frame's first page full and holds the
+  // second. Then frames of 16-byte fragments whose slots an input gap shifts
+  // by two words, in the first fragment and in a later one.
+  task automatic held_example();
+    logic [31:0] key;
+    for (int round = 0; round < 4; round++) begin
+      if (round == 2) begin
+        set_pace(PACE_RANDOM, 0, 60, 0);
+      end
+      held_lane(1, HELD_EXAMPLE + 3, round % 2 == 0 ? 0 : 2);
+      key = next_key(1, HELD_EXAMPLE);
+      register_frame(key, 1, HELD_EXAMPLE, 100, 1'b0, 1'b1);
+      for (int index = 0; index < 4; index++) begin
+        push_fragment(1, HELD_EXAMPLE, 20, 5 * index, 1'b0, 1'b0, key);
+      end
+      held_expect_free(IDLE_FREE_PAGES - 2, "(c) fragments A to D fill one page and hold a second");
+      push_fragment(1, HELD_EXAMPLE, 20, 20, 1'b1, 1'b0, key);
+      barrier(16);
+    end
+    set_pace(PACE_FULL, 0, 100, 0);
+
+    for (int gap = 0; gap < 3; gap++) begin
+      void'(held_frame(gap + 1, HELD_GAP + gap + 1, '{16, 16, 16, 16, 16, 16, 16, 16, 16, 16, 16, 17}, 1'b0,
+                       -1, -1, 0, 1 + gap));
+      void'(held_frame(gap, HELD_GAP + 4 + gap, '{16, 16, 16, 16, 16, 16, 16, 16, 16, 16, 16, 16, 16}, 1'b0,
+                       -1, -1, 4));
+    end
+    held_expect_free(IDLE_FREE_PAGES, "(c) every page back after the worked example");
+    held_expect_drops('{0, 0, 0, 0}, "(c) worked example");
+  endtask
+
+  // (d) Five contexts interleaved on channel 2 in 20-byte fragments. Each
+  // fragment flushes the page that the one before it held, so every
+  // fragment takes a page of its own and only the last one is held. Then
+  // the first context's frames are shorter, so that the frames end at
+  // different rounds.
+  task automatic held_five();
+    logic [31:0] keys [5];
+    int fragments [5];
+    for (int context_index = 0; context_index < 5; context_index++) begin
+      keys[context_index] = next_key(2, HELD_FIVE + context_index);
+      register_frame(keys[context_index], 2, HELD_FIVE + context_index, 120, 1'b0, 1'b1);
+    end
+    for (int round = 0; round < 6; round++) begin
+      for (int context_index = 0; context_index < 5; context_index++) begin
+        push_fragment(2, HELD_FIVE + context_index, 20, 5 * round, round == 5, 1'b0, keys[context_index]);
+      end
+      if (round == 0) begin
+        held_expect_free(IDLE_FREE_PAGES - 5, "(d) a page a fragment, the last one held");
+      end else if (round == 1) begin
+        held_expect_free(IDLE_FREE_PAGES - 10, "(d) interleaved contexts continue no page");
+      end
+    end
+    held_expect_free(IDLE_FREE_PAGES, "(d) five interleaved frames delivered");
+
+    // the first context in frames of 2, the others of 7
+    for (int context_index = 0; context_index < 5; context_index++) begin
+      fragments[context_index] = 0;
+    end
+    set_pace(PACE_RANDOM, 0, 80, 0);
+    for (int round = 0; round < 14; round++) begin
+      for (int context_index = 0; context_index < 5; context_index++) begin
+        if (fragments[context_index] == 0) begin
+          keys[context_index] = next_key(2, HELD_FIVE + context_index);
+          register_frame(keys[context_index], 2, HELD_FIVE + context_index, context_index == 0 ? 40 : 140, 1'b0,
+                         1'b1);
+        end
+        push_fragment(2, HELD_FIVE + context_index, 20, 5 * fragments[context_index],
+                      fragments[context_index] + 1 == (context_index == 0 ? 2 : 7), 1'b0, keys[context_index]);
+        fragments[context_index] = (fragments[context_index] + 1) % (context_index == 0 ? 2 : 7);
+      end
+    end
+    set_pace(PACE_FULL, 0, 100, 0);
+    held_expect_free(IDLE_FREE_PAGES, "(d) staggered five-context frames delivered");
+    held_expect_drops('{0, 0, 0, 0}, "(d) five interleaved contexts");
+  endtask
+
+  // (f) Errored and over-length fragments that continue a held page, and LF
+  // fragments that continue one and end on a page boundary
+  task automatic held_bad_and_edges();
+    void'(held_frame(0, HELD_BAD, '{20, 20, 20}, 1'b1, 1));
+    void'(held_frame(1, HELD_BAD + 1, '{20, 20}, 1'b1, 1));
+    void'(held_frame(2, HELD_BAD + 2, '{20, 20, 24}, 1'b1, -1, 1));
+    void'(held_frame(3, HELD_BAD + 3, '{28, 36}, 1'b1, -1, 1));
+    held_expect_free(IDLE_FREE_PAGES, "(f) errored fragments on held pages");
+    held_expect_drops('{1, 1, 1, 1}, "(f) errored fragments on held pages");
+
+    // exactly MAX_FRAME passes, a byte more is dropped, at the LF fragment
+    // and at a continued fragment before it
+    write_register(REG_MAX_FRAME, 32'd256);
+    void'(held_frame(0, HELD_BAD, '{20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 16}, 1'b0));
+    void'(held_frame(1, HELD_BAD + 1, '{20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 17}, 1'b1));
+    void'(held_frame(2, HELD_BAD + 2, '{20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 16}, 1'b1));
+    held_expect_free(IDLE_FREE_PAGES, "(f) over-length on held pages");
+    held_expect_drops('{0, 1, 1, 0}, "(f) over-length on held pages");
+    write_register(REG_MAX_FRAME, 32'd2000);
+
+    void'(held_frame(0, HELD_EDGE, '{20, 44}, 1'b0));
+    void'(held_frame(1, HELD_EDGE + 1, '{28, 100}, 1'b0));
+    void'(held_frame(2, HELD_EDGE + 2, '{20, 41}, 1'b0));
+    void'(held_frame(3, HELD_EDGE + 3, '{4, 4, 4, 52}, 1'b0));
+    void'(held_frame(0, HELD_EDGE + 4, '{68, 60}, 1'b0));
+    void'(held_frame(1, HELD_EDGE + 5, '{60, 4}, 1'b0));
+    held_expect_free(IDLE_FREE_PAGES, "(f) LF fragments that end on a page boundary");
+    held_expect_drops('{0, 0, 0, 0}, "(f) LF fragments that end on a page boundary");
+  endtask
+
+  // (e) Frames whose words all sit in a held page are aged out, with AGE_TICK
+  // at 1 (a pass of 256 cycles). Channel 0 then idles, and channel 3 sends
+  // whole frames at full rate, which may hold the flush back. Either way the
+  // frame goes within seven passes and its page comes back.
+  task automatic held_aged();
+    logic [31:0] keys [2];
+    logic [31:0] aged;
+    longint mark;
+    for (int index = 0; index < 2; index++) begin
+      keys[index] = frame_key(3 * index, HELD_AGED + index, 0);
+      push_fragment(3 * index, HELD_AGED + index, 20, 0, 1'b0, 1'b0, keys[index]);
+    end
+    held_expect_free(IDLE_FREE_PAGES - 2, "(e) two frames in held pages");
+    write_register(REG_AGE_TICK, 32'd1);
+    mark = core_cycle;
+    for (int frame = 0; frame < 120; frame++) begin
+      request_fixed(3, HELD_AGED + 2, 1, {16'd0, 16'd0, 16'd0, 16'd64}, 1'b1);
+    end
+    drain_requests();
+    while (!channels_idle()) begin
+      @(posedge core_clock);
+    end
+    while (core_cycle < mark + 2000) begin
+      @(posedge core_clock);
+    end
+    core_cycles(768);
+    write_register(REG_AGE_TICK, 32'h0400);
+    read_register(REG_AGED_DROPS, aged);
+    $display("(e) AGED_DROPS %0d after %0d cycles", aged, core_cycle - mark);
+    if (aged != 32'd2) begin
+      fail($sformatf("(e) AGED_DROPS %0d, expected the 2 frames left in held pages", aged));
+    end
+    held_expect_free(IDLE_FREE_PAGES, "(e) held pages back after ageing");
+    for (int index = 0; index < 2; index++) begin
+      push_fragment(3 * index, HELD_AGED + index, 16, 5, 1'b1, 1'b0, keys[index]);
+    end
+    held_expect_free(IDLE_FREE_PAGES, "(e) ends of the aged frames discarded");
+    held_expect_drops('{0, 0, 0, 0}, "(e) aged frames count in AGED_DROPS only");
+
+    // Ageing is out of the bench's accounting, so the counters start afresh.
+    write_register(REG_CONTROL, 32'h1);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      sent_count[channel] = 0;
+      delivered_count[channel] = 0;
+      delivered_bytes[channel] = 0;
+    end
+    read_drops(held_drops);
+  endtask
+
+  // +phase=a,b,... picks phases: a move, b flush, c example, d five, f bad
+  // and edges, e aged; all by default
+  task automatic test_held_pages();
+    string list;
+    string phases [$];
+    list = "a,b,c,d,f,e";
+    if ($value$plusargs("phase=%s", list)) begin
+    end
+    split_list(list, phases);
+
+    prime(1, HELD_MOVE);
+    for (int index = 0; index < 3; index++) begin
+      prime(index, HELD_PAUSED + index);
+      prime(index, HELD_EXAMPLE + index);
+      prime(index, HELD_AGED + index);
+    end
+    prime(0, HELD_EXAMPLE + 3);
+    for (int index = 0; index < 8; index++) begin
+      prime(index % CHANNELS, HELD_GAP + index);
+    end
+    for (int index = 0; index < 10; index++) begin
+      prime(index % CHANNELS, HELD_FIVE + index);
+      prime(index % CHANNELS, HELD_BAD + index);
+      prime(index % CHANNELS, HELD_EDGE + index);
+    end
+    barrier(64);
+    read_drops(held_drops);
+    set_pace(PACE_FULL, 0, 100, 0);
+
+    foreach (phases[index]) begin
+      $display("held pages: phase %s from %0.1f ns", phases[index], $realtime);
+      case (phases[index])
+        "a": held_move();
+        "b": held_flush();
+        "c": held_example();
+        "d": held_five();
+        "e": held_aged();
+        "f": held_bad_and_edges();
+        default: fail($sformatf("unknown phase %s of test=held_pages", phases[index]));
+      endcase
+    end
+    accounting = ACCOUNT_EXACT;
+  endtask
