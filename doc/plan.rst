@@ -3002,6 +3002,13 @@ bits or more with one enable are clocked through ``urm_clock_gate``, a
 sky130_fd_sc_hd__sdlclkp_2 whose SCE pin is scan_en. Kit cells are
 instantiated only inside these wrappers.
 
+test=held_pages checks the held pages and the one-channel rule from the
+ports: a frame moved to another channel and its stale hold, the ageing
+flush of a paused frame's page, the worked example of Held pages at full
+rate and with input gaps, five contexts interleaved on one channel, errored
+and over-length fragments on a held page, LF fragments that end a page, and
+ageing of a frame whose words are all in a held page.
+
 The testbench holds four cases of fragmented traffic as test=fragment_pool
 with +case=a to d. Cases a and d, whose contexts each keep to one channel,
 run in the CI bench as test=fragment_pool +case=a,d. Cases b and c
