@@ -8,7 +8,8 @@
   localparam int HELD_AGED = 670;
   localparam int HELD_BAD = 680;
   localparam int HELD_EDGE = 690;
-  localparam int HELD_ALL_PHASES = 6;
+  localparam int HELD_SHORT = 700;
+  localparam int HELD_IDLE_FLUSH = 710;
 
   int held_drops [CHANNELS];
 
@@ -308,12 +309,84 @@
     read_drops(held_drops);
   endtask
 
+  // (g) Short fragments on all four channels at full rate, so that the FIFOs
+  // fill and a slot meets the next fragment's words. A fragment that starts
+  // and ends in one slot cannot carry, and with the next fragment of its
+  // context waiting it keeps its page, so seven 8-byte fragments fill one
+  // held page a channel. Then contexts A, A, B in turn in 8-byte fragments,
+  // where the same-context flag differs between neighbouring words, frames
+  // of 20-byte fragments, whose carries in the page reach its end, and
+  // frames of a one-beat and a 12-byte fragment.
+  task automatic held_short();
+    logic [31:0] keys [CHANNELS];
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      keys[channel] = next_key(channel, HELD_SHORT + channel);
+      register_frame(keys[channel], channel, HELD_SHORT + channel, 64, 1'b0, 1'b1);
+      for (int index = 0; index < 7; index++) begin
+        push_fragment(channel, HELD_SHORT + channel, 8, 2 * index, 1'b0, 1'b0, keys[channel]);
+      end
+    end
+    held_expect_free(IDLE_FREE_PAGES - CHANNELS, "(g) 8-byte fragments of one context fill one held page a channel");
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      push_fragment(channel, HELD_SHORT + channel, 8, 14, 1'b1, 1'b0, keys[channel]);
+    end
+    held_expect_free(IDLE_FREE_PAGES, "(g) one-page frames of 8-byte fragments delivered");
+
+    for (int round = 0; round < 6; round++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        void'(held_frame(channel, HELD_SHORT + channel, '{8, 8, 8, 8}, 1'b0));
+        void'(held_frame(channel, HELD_SHORT + 4 + channel, '{8, 8}, 1'b0));
+      end
+    end
+    for (int round = 0; round < 4; round++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        void'(held_frame(channel, HELD_SHORT + channel, '{20, 20, 20, 20, 20, 20, 20, 20}, 1'b0));
+      end
+    end
+
+    // Frames of a one-beat fragment and a 12-byte LF fragment, two contexts
+    // in turn. The LF operations of the four channels take the crossbar's LF
+    // slot every cycle, so the one-beat fragment's slot waits until the LF
+    // fragment's first words are known to be of its context and carries
+    // them in the same page.
+    for (int round = 0; round < 8; round++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        void'(held_frame(channel, HELD_SHORT + channel, '{4, 12}, 1'b0));
+        void'(held_frame(channel, HELD_SHORT + 4 + channel, '{4, 12}, 1'b0));
+      end
+    end
+    held_expect_free(IDLE_FREE_PAGES, "(g) short and 20-byte fragments delivered");
+    held_expect_drops('{0, 0, 0, 0}, "(g) short fragments");
+  endtask
+
+  // (h) A stale hold flushed while its context is idle. Channel 1 holds the
+  // page of a frame that then moves to channel 2 and is dropped there, and
+  // channel 2 ends it. Another context on channel 1 flushes the held page,
+  // which must only be released, so the context's next frame on channel 1
+  // starts clean.
+  task automatic held_idle_flush();
+    logic [31:0] key;
+    key = next_key(2, HELD_IDLE_FLUSH);
+    register_frame(key, 2, HELD_IDLE_FLUSH, 40, 1'b1, 1'b0);
+    push_fragment(1, HELD_IDLE_FLUSH, 20, 0, 1'b0, 1'b0, key);
+    barrier(16);
+    push_fragment(2, HELD_IDLE_FLUSH, 20, 5, 1'b0, 1'b0, key);
+    barrier(16);
+    void'(held_frame(2, HELD_IDLE_FLUSH, '{20}, 1'b1));
+    held_expect_drops('{0, 0, 1, 0}, "(h) frame moved from channel 1 to channel 2");
+    void'(held_frame(1, HELD_IDLE_FLUSH + 1, '{20, 20}, 1'b0));
+    held_expect_free(IDLE_FREE_PAGES, "(h) stale page released by the flush");
+    void'(held_frame(1, HELD_IDLE_FLUSH, '{20, 44}, 1'b0));
+    held_expect_free(IDLE_FREE_PAGES, "(h) next frame on channel 1 delivered");
+    held_expect_drops('{0, 0, 0, 0}, "(h) after the flush");
+  endtask
+
   // +phase=a,b,... picks phases: a move, b flush, c example, d five, f bad
-  // and edges, e aged; all by default
+  // and edges, e aged, g short fragments, h idle flush; all by default
   task automatic test_held_pages();
     string list;
     string phases [$];
-    list = "a,b,c,d,f,e";
+    list = "a,b,c,d,f,e,g,h";
     if ($value$plusargs("phase=%s", list)) begin
     end
     split_list(list, phases);
@@ -328,6 +401,11 @@
     for (int index = 0; index < 8; index++) begin
       prime(index % CHANNELS, HELD_GAP + index);
     end
+    for (int index = 0; index < 8; index++) begin
+      prime(index % CHANNELS, HELD_SHORT + index);
+    end
+    prime(1, HELD_IDLE_FLUSH);
+    prime(1, HELD_IDLE_FLUSH + 1);
     for (int index = 0; index < 10; index++) begin
       prime(index % CHANNELS, HELD_FIVE + index);
       prime(index % CHANNELS, HELD_BAD + index);
@@ -346,6 +424,8 @@
         "d": held_five();
         "e": held_aged();
         "f": held_bad_and_edges();
+        "g": held_short();
+        "h": held_idle_flush();
         default: fail($sformatf("unknown phase %s of test=held_pages", phases[index]));
       endcase
     end
