@@ -680,3 +680,13 @@ the detailed router's markers. Cell area includes taps.
      -
      - 844,816 at synthesis (101,865 cells)
      - 32-place-25.rst
+   * - place-26
+     - 60cbb42, held pages (row PK) on place-25's RTL
+     - placement only (make reports)
+     - -1.674
+     - -182.6
+     -
+     -
+     -
+     - 874,621 at synthesis (107,155 cells)
+     - 33-place-26.rst
