@@ -51,8 +51,8 @@ placed database at ss:
   -0.355   2  g_channel[*].u_intake.op_valid -> g_channel[*].u_intake.slot_request
   -0.289   2  g_channel[*].u_intake.spare_valid -> g_channel[*].u_intake.slot_request
 
-(The request copies' and spare classes count two endpoints each after the
-paths into requesting, 1 to 2 more.)
+The list leaves out the classes into the intakes' requesting copies, which
+mirror those into slot_request.
 
 The pool's head into the intakes' decisions, place-25's leading class at
 -2.846 ns, no longer misses. The intakes' own classes are the decision
