@@ -312,8 +312,8 @@
   // (g) Short fragments on all four channels at full rate, so that the FIFOs
   // fill and a slot meets the next fragment's words. A fragment that starts
   // and ends in one slot cannot carry, and with the next fragment of its
-  // context waiting it keeps its page, so seven 8-byte fragments fill one
-  // held page a channel. Then contexts A, A, B in turn in 8-byte fragments,
+  // context waiting it keeps its page, so seven 8-byte fragments, or fifteen
+  // one-beat ones, fill one held page a channel. Then contexts A, A, B in turn in 8-byte fragments,
   // where the same-context flag differs between neighbouring words, frames
   // of 20-byte fragments, whose carries in the page reach its end, and
   // frames of a one-beat and a 12-byte fragment.
@@ -331,6 +331,20 @@
       push_fragment(channel, HELD_SHORT + channel, 8, 14, 1'b1, 1'b0, keys[channel]);
     end
     held_expect_free(IDLE_FREE_PAGES, "(g) one-page frames of 8-byte fragments delivered");
+
+    // the same in one-beat fragments, one operation a cycle a channel
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      keys[channel] = next_key(channel, HELD_SHORT + channel);
+      register_frame(keys[channel], channel, HELD_SHORT + channel, 64, 1'b0, 1'b1);
+      for (int index = 0; index < 15; index++) begin
+        push_fragment(channel, HELD_SHORT + channel, 4, index, 1'b0, 1'b0, keys[channel]);
+      end
+    end
+    held_expect_free(IDLE_FREE_PAGES - CHANNELS, "(g) one-beat fragments of one context fill one held page a channel");
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      push_fragment(channel, HELD_SHORT + channel, 4, 15, 1'b1, 1'b0, keys[channel]);
+    end
+    held_expect_free(IDLE_FREE_PAGES, "(g) one-page frames of one-beat fragments delivered");
 
     for (int round = 0; round < 6; round++) begin
       for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -364,21 +378,26 @@
   // channel 2 ends it. Another context on channel 1 flushes the held page,
   // which must only be released, so the context's next frame on channel 1
   // starts clean.
+  // It is done on a context of each bank.
   task automatic held_idle_flush();
     logic [31:0] key;
-    key = next_key(2, HELD_IDLE_FLUSH);
-    register_frame(key, 2, HELD_IDLE_FLUSH, 40, 1'b1, 1'b0);
-    push_fragment(1, HELD_IDLE_FLUSH, 20, 0, 1'b0, 1'b0, key);
-    barrier(16);
-    push_fragment(2, HELD_IDLE_FLUSH, 20, 5, 1'b0, 1'b0, key);
-    barrier(16);
-    void'(held_frame(2, HELD_IDLE_FLUSH, '{20}, 1'b1));
-    held_expect_drops('{0, 0, 1, 0}, "(h) frame moved from channel 1 to channel 2");
-    void'(held_frame(1, HELD_IDLE_FLUSH + 1, '{20, 20}, 1'b0));
-    held_expect_free(IDLE_FREE_PAGES, "(h) stale page released by the flush");
-    void'(held_frame(1, HELD_IDLE_FLUSH, '{20, 44}, 1'b0));
-    held_expect_free(IDLE_FREE_PAGES, "(h) next frame on channel 1 delivered");
-    held_expect_drops('{0, 0, 0, 0}, "(h) after the flush");
+    int context_index;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      context_index = HELD_IDLE_FLUSH + bank;
+      key = next_key(2, context_index);
+      register_frame(key, 2, context_index, 40, 1'b1, 1'b0);
+      push_fragment(1, context_index, 20, 0, 1'b0, 1'b0, key);
+      barrier(16);
+      push_fragment(2, context_index, 20, 5, 1'b0, 1'b0, key);
+      barrier(16);
+      void'(held_frame(2, context_index, '{20}, 1'b1));
+      held_expect_drops('{0, 0, 1, 0}, "(h) frame moved from channel 1 to channel 2");
+      void'(held_frame(1, HELD_IDLE_FLUSH + 4, '{20, 20}, 1'b0));
+      held_expect_free(IDLE_FREE_PAGES, "(h) stale page released by the flush");
+      void'(held_frame(1, context_index, '{20, 44}, 1'b0));
+      held_expect_free(IDLE_FREE_PAGES, "(h) next frame on channel 1 delivered");
+      held_expect_drops('{0, 0, 0, 0}, "(h) after the flush");
+    end
   endtask
 
   // +phase=a,b,... picks phases: a move, b flush, c example, d five, f bad
@@ -404,8 +423,9 @@
     for (int index = 0; index < 8; index++) begin
       prime(index % CHANNELS, HELD_SHORT + index);
     end
-    prime(1, HELD_IDLE_FLUSH);
-    prime(1, HELD_IDLE_FLUSH + 1);
+    for (int index = 0; index < 5; index++) begin
+      prime(1, HELD_IDLE_FLUSH + index);
+    end
     for (int index = 0; index < 10; index++) begin
       prime(index % CHANNELS, HELD_FIVE + index);
       prime(index % CHANNELS, HELD_BAD + index);
