@@ -10,6 +10,7 @@
   localparam int HELD_EDGE = 690;
   localparam int HELD_SHORT = 700;
   localparam int HELD_IDLE_FLUSH = 710;
+  localparam int HELD_NEAR_FULL = 730;
 
   int held_drops [CHANNELS];
 
@@ -400,12 +401,33 @@
     end
   endtask
 
+  // (i) A held page 13 words full, then a fragment of another context
+  // whose first slot would reach past that page's end. The new fragment owns
+  // only the spare, so it must not close the held page as if it had left it.
+  task automatic held_near_full();
+    logic [31:0] first_keys [CHANNELS];
+    logic [31:0] second_keys [CHANNELS];
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      first_keys[channel] = next_key(channel, HELD_NEAR_FULL + channel);
+      second_keys[channel] = next_key(channel, HELD_NEAR_FULL + 4 + channel);
+      register_frame(first_keys[channel], channel, HELD_NEAR_FULL + channel, 64, 1'b0, 1'b1);
+      register_frame(second_keys[channel], channel, HELD_NEAR_FULL + 4 + channel, 40, 1'b0, 1'b1);
+      push_fragment(channel, HELD_NEAR_FULL + channel, 52, 0, 1'b0, 1'b0, first_keys[channel]);
+      push_fragment(channel, HELD_NEAR_FULL + 4 + channel, 20, 0, 1'b0, 1'b0, second_keys[channel]);
+      push_fragment(channel, HELD_NEAR_FULL + channel, 12, 13, 1'b1, 1'b0, first_keys[channel]);
+      push_fragment(channel, HELD_NEAR_FULL + 4 + channel, 20, 5, 1'b1, 1'b0, second_keys[channel]);
+    end
+    held_expect_free(IDLE_FREE_PAGES, "(i) held page beside a fragment of another context");
+    held_expect_drops('{0, 0, 0, 0}, "(i) held page beside a fragment of another context");
+  endtask
+
   // +phase=a,b,... picks phases: a move, b flush, c example, d five, f bad
-  // and edges, e aged, g short fragments, h idle flush; all by default
+  // and edges, e aged, g short fragments, h idle flush, i near-full held
+  // page; all by default
   task automatic test_held_pages();
     string list;
     string phases [$];
-    list = "a,b,c,d,f,e,g,h";
+    list = "a,b,c,d,f,e,g,h,i";
     if ($value$plusargs("phase=%s", list)) begin
     end
     split_list(list, phases);
@@ -425,6 +447,9 @@
     end
     for (int index = 0; index < 5; index++) begin
       prime(1, HELD_IDLE_FLUSH + index);
+    end
+    for (int index = 0; index < 8; index++) begin
+      prime(index % CHANNELS, HELD_NEAR_FULL + index);
     end
     for (int index = 0; index < 10; index++) begin
       prime(index % CHANNELS, HELD_FIVE + index);
@@ -446,6 +471,7 @@
         "f": held_bad_and_edges();
         "g": held_short();
         "h": held_idle_flush();
+        "i": held_near_full();
         default: fail($sformatf("unknown phase %s of test=held_pages", phases[index]));
       endcase
     end
