@@ -1743,6 +1743,46 @@ written. Rows A to C come from a second reading of the fixed plan.
        lookup (row PK). With it test=peak measures 28 cycles and
        test=workload passes (seed 1, RTL of commit 60cbb42).
      - test=peak, test=workload
+   * - PK.6
+     - A fragment of another context made its first slot while a page was
+       held, and the intake's crossing flag read the held page's room. With
+       13 words held and a 20-byte fragment of another context, that slot
+       closed the held page as if it had left it and handed it to the new
+       frame as well, so the page went to two frames (a random test of the
+       intake alone against a page and bank model failed within 20,000
+       cycles on every seed).
+     - serious
+     - The crossing flag counts only for a fragment that owns or continues
+       the page, an assertion checks that only such a fragment leaves a
+       page, and a fragment of another context now waits for the held
+       page's flush, so it never starts beside a held page. The same random
+       test passes 20 seeds of 50,000 cycles (commit 60cbb42).
+     - test=held_pages phase i, the intake's assertions
+   * - PK.7
+     - A flush that waited in registers of its own while the next fragment
+       went on kept a fourth page an intake out of the close queue, its
+       current page, spare and close register besides, so the close queue's
+       bound of 13 no longer held.
+     - moderate
+     - The flush goes first, closing the held page and loading its
+       operation in one cycle once the op register is free, so the held
+       page is the intake's current page until then.
+     - the pool's close-queue assertion in every run
+   * - PK.8
+     - The worked example of Held pages said that A's operation hands no
+       page either way, which is false when B's first word arrives at the
+       edge that A's last word goes out.
+     - minor
+     - The example states that case.
+     - none (document)
+   * - PK.9
+     - The completion latency table has no row for the wait of a fragment
+       of another context behind the held page's flush.
+     - minor
+     - The flush takes one cycle once the op register is free, and a
+       fragment of 16 bytes or more is still arriving then, so its end is
+       not moved. The latency assertion holds in every run.
+     - the latency assertion in every run
    * - AK
      - Two cases of a reset asserted inside a clock edge's capture window.
        (1) rst_core_n falls at a clk_core edge with write_fire at 1 and
@@ -1805,8 +1845,9 @@ queue, and rows CQ-1.1 to CQ-1.5 from the review of the queue by head page. Rows
 that started it and R1 to R6 what the review of the revised derivation
 found. Row F was found when the interleave run failed on the RTL as Yosys
 reads it. Row PK was found with directed runs of fragmented traffic whose
-data fits the pool, and rows PK.1 to PK.5 come from the review of the
-first held-page plan and its RTL trial. Row G was found on the placement
+data fits the pool, rows PK.1 to PK.5 come from the review of the
+first held-page plan and its RTL trial, and rows PK.6 to PK.9 from the
+review of the built change. Row G was found on the placement
 estimate of the RTL after the release-path change. Row T was found in the setup report of route-5, the
 layout run with row G's fix. Rows H and U were found in the extracted
 setup report of route-10, and rows U.1 and U.2 in the bench runs of
