@@ -3557,6 +3557,28 @@ On commit 1fa3797, where the beat register takes the clocked reset of the
 uplink FIFO's mend (design review row AK), make function's draw leaves only
 the abort offer (survivor 26).
 
+With held pages (the RTL of commit 60cbb42 and its bench), make function
+leaves four survivors in the draw over all modules, 26 of 30 caught, and
+none in the control draw once test=held_pages had its short-fragment and
+idle-flush phases, which caught the two it had left there (a page closed
+while its next fragment waited, and a flush taken for a fragment). They
+stand as misses:
+
+- the abort offer, as before (survivor 29);
+- ``fragment_end && state.fragment_active && !state.dropping`` stuck at 1
+  in the same-context carry (survivor 26). The carry that it gates also
+  needs the ending fragment to be under way, so the mutant changes a
+  decision bit that nothing reads without the carry, and no port can show
+  it;
+- a bit of the FIFO entry index of the same-context flags stuck at 0 in
+  intake 3 (survivor 19). The flag of a word is read twice, by the window
+  register and by its check, and on the RTL the same fault is caught by the
+  check, which the mutated netlist leaves out;
+- the page room after a carry in the page compared with 17 instead of 16
+  in intake 0 (survivor 31). The bench's carries in the page do not end
+  exactly at the page's end on that channel, and on the RTL the room check
+  catches it.
+
 The completion queue by head page (design review row CQ-1) takes make synth
 from 91,342 cells of 757,141 um2 to 102,082 cells of 843,251 um2, and its
 head copies by slice (commit ad4fc87) to 102,220 cells of 845,393 um2. With

@@ -56,8 +56,8 @@ function` on this commit, and layout figures from runs of earlier RTL.
 | legal fragmented traffic whose data fits the pool | no frame lost, the offered rate carried | partly met (row PK): 2,000-byte frames of 16-byte fragments on one channel, 6 of 6 delivered at 1,000 Mb/s (case a), and two channels of 672-byte frames of 16-byte fragments among short frames, none lost at 7,992 Mb/s (case d); not met with four contexts interleaved on every channel: 50 of 228 frames lost at 6,304 Mb/s of 7,990 (case b) and 17 of 272 at 7,394 Mb/s (case c) | make function (cases a, d), make open-cases (b, c), seed 1, RTL of commit 60cbb42 |
 | last beat in to first uplink beat, idle | at most 21 clk_core cycles (20 in release 1.0; the page read register of row V adds one) | 20 at worst | make function (test=latency) |
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | make function (test=peak) |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the one survivor (the output slice's abort offer) is listed in the specification as a miss | make function |
-| coverage, lines and branches | 90% | 99.69% and 99.41% | make function |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; the four survivors (the abort offer, a same-context carry term that nothing reads without the carry, an index bit of the same-context flags and the page room after a carry in the page) are listed in the specification as misses | make function |
+| coverage, lines and branches | 90% | 99.62% and 99.32% | make function |
 | size | planned about 36,000 instances | 107,155 cells, 874,621 um2 at synthesis of commit 60cbb42 (place-26, held pages; the size check's ceiling is 108,000); 101,865 cells, 844,816 um2 at synthesis of commit 3fd0447 (place-25); 102,220 cells, 845,393 um2 with the completion queue by head page and its head copies alone (commit ad4fc87; 102,082 and 843,251 with one head register; 91,342 and 757,141 before it, as placed in place-24; route-17: 91,615 and 754,246; route-13: 88,383 and 698,700); the queue and the rings of 32 descriptors take most of the growth | make synth (place-24) |
 | placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | place-26 (60cbb42, held pages) -1.674 ns, TNS -182.6, 267 endpoints, led by the reader's position into its page select and the completion queue's head copies against the reader's frame store; place-25 (3fd0447, the completion queue by head page and the FIFO's mend) -2.846 ns, TNS -40.05, 48 endpoints, led by the pool's head into the intakes' decisions; place-24 (46d61ec, the RTL before the completion queue by head page, row AH) -2.009 ns, TNS -44.96, 35 endpoints, led by the reader's window loop; route-17 (d8a68d1) -2.972 ns, TNS -175.5, as place-20; place-21 and place-22 (a window-load change not taken) -2.758 and -2.629 ns; place-17 (acfba02) -2.265 ns; route-13 -4.776 ns | runs/33, runs/32, runs/26, runs/25, runs/23, runs/21 |
 | setup after the repair against the global routes, ss | no negative slack | route-17 (d8a68d1) -0.306 ns (TNS -3.64), hold +0.091 ns at the estimate; tree-6 on the same placement -0.193 ns (TNS -1.89); route-16 -1.938 ns | runs/25, runs/24 |
