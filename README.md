@@ -48,7 +48,7 @@ function` on this commit, and layout figures from runs of earlier RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| uplink payload rate, slowest judged workload pattern | at least 8,000 Mb/s | 8,038 Mb/s over twelve judged patterns, long frames of 16-byte fragments in step, staggered and on four channels included; the one-beat 16-byte-frame pattern, below the interface's 64-byte frames, is reported at 7,626 Mb/s with every lost frame counted | make function |
+| uplink payload rate, slowest judged workload pattern | at least 8,000 Mb/s | 8,029 Mb/s over twelve judged patterns, long frames of 16-byte fragments in step, staggered and on four channels included; the one-beat 16-byte-frame pattern, below the interface's 64-byte frames, is reported at 8,040 Mb/s with every lost frame counted | make function |
 | frames dropped with the uplink running, completion queue cases | none | 0 in both bursts (91 of 91 frames behind three 2,000-byte frames at 2 Gb/s a channel, row CQ-1) | make function (test=stall +cq_share) |
 | completion queue entries | 48 planned, 32 to 64 accepted | 128, one per page, so that no frame is dropped with the uplink running (the requirements' two statements conflict; see row CQ-1) | make function |
 | longest crossbar stop, release case | within what the intake FIFOs absorb | 0 cycles beyond one | make function (test=stall,release_starve) |
