@@ -1783,6 +1783,23 @@ written. Rows A to C come from a second reading of the fixed plan.
        fragment of 16 bytes or more is still arriving then, so its end is
        not moved. The latency assertion holds in every run.
      - the latency assertion in every run
+   * - PK.10
+     - test=release_starve no longer makes every fragment take and release
+       a page of its own, because its frames of one context now pack into
+       held pages, so it no longer loads the release queue as its text
+       says. With traffic that alternates two dropped contexts a channel,
+       so that every fragment releases its own page again, the RTL of
+       commit 60cbb42 lowers tready for up to 3 cycles where ageing meets
+       the releases (1,145 of 4,721 operations in that window are flushes,
+       and the close queue holds the crossbar for 4 cycles) and for 2
+       cycles at full rate on one bank, where a flush waits behind a bank
+       that grants every cycle. The same traffic on the RTL before held
+       pages gives no refusal.
+     - moderate
+     - Open. The flush operations of interleaved contexts are not counted
+       in the crossbar-stop analysis. The bench's run keeps its old traffic,
+       and the README's 0 cycles beyond one comes from it.
+     - test=release_starve with the alternating traffic (not in the bench)
    * - AK
      - Two cases of a reset asserted inside a clock edge's capture window.
        (1) rst_core_n falls at a clk_core edge with write_fire at 1 and
@@ -1847,7 +1864,8 @@ found. Row F was found when the interleave run failed on the RTL as Yosys
 reads it. Row PK was found with directed runs of fragmented traffic whose
 data fits the pool, rows PK.1 to PK.5 come from the review of the
 first held-page plan and its RTL trial, and rows PK.6 to PK.9 from the
-review of the built change. Row G was found on the placement
+review of the built change (PK.10 from the bench's release run with its
+traffic made to release a page a fragment again). Row G was found on the placement
 estimate of the RTL after the release-path change. Row T was found in the setup report of route-5, the
 layout run with row G's fix. Rows H and U were found in the extracted
 setup report of route-10, and rows U.1 and U.2 in the bench runs of

@@ -51,7 +51,7 @@ function` on this commit, and layout figures from runs of earlier RTL.
 | uplink payload rate, slowest judged workload pattern | at least 8,000 Mb/s | 8,029 Mb/s over twelve judged patterns, long frames of 16-byte fragments in step, staggered and on four channels included; the one-beat 16-byte-frame pattern, below the interface's 64-byte frames, is reported at 8,040 Mb/s with every lost frame counted | make function |
 | frames dropped with the uplink running, completion queue cases | none | 0 in both bursts (91 of 91 frames behind three 2,000-byte frames at 2 Gb/s a channel, row CQ-1) | make function (test=stall +cq_share) |
 | completion queue entries | 48 planned, 32 to 64 accepted | 128, one per page, so that no frame is dropped with the uplink running (the requirements' two statements conflict; see row CQ-1) | make function |
-| longest crossbar stop, release case | within what the intake FIFOs absorb | 0 cycles beyond one | make function (test=stall,release_starve) |
+| longest crossbar stop, release case | within what the intake FIFOs absorb | 0 cycles beyond one in the bench's run, whose frames now pack into held pages and release fewer pages; with traffic that releases a page a fragment, tready falls for up to 3 cycles (row PK.10, open) | make function (test=stall,release_starve) |
 | last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run, in frames whose fragments are all 16 bytes or more; at most 6 measured | make function |
 | legal fragmented traffic whose data fits the pool | no frame lost, the offered rate carried | partly met (row PK): 2,000-byte frames of 16-byte fragments on one channel, 6 of 6 delivered at 1,000 Mb/s (case a), and two channels of 672-byte frames of 16-byte fragments among short frames, none lost at 7,992 Mb/s (case d); not met with four contexts interleaved on every channel: 50 of 228 frames lost at 6,304 Mb/s of 7,990 (case b) and 17 of 272 at 7,394 Mb/s (case c) | make function (cases a, d), make open-cases (b, c), seed 1, RTL of commit 60cbb42 |
 | last beat in to first uplink beat, idle | at most 21 clk_core cycles (20 in release 1.0; the page read register of row V adds one) | 20 at worst | make function (test=latency) |
