@@ -2371,7 +2371,10 @@ module urm_tb;
       "reset_writes": test_reset_writes();
       "latency": test_latency();
       "cq_share": test_cq_share();
-      "release_starve": test_release_starve();
+      "release_starve", "release_alternate": begin
+        starve_alternate = name == "release_alternate";
+        test_release_starve();
+      end
       "interleave": test_interleave();
       "fragment_pool": test_fragment_pool();
       "held_pages": test_held_pages();
