@@ -286,26 +286,33 @@ signoff: $(BUILD)/6_final.gds $(SRAM_LEF_COPIES)
 	$(MAKE) own-checks
 	exit $$(cat $(BUILD)/reports/signoff.status)
 
-# The fragmented cases of test=fragment_pool, each in a run of its own, on
-# the bench that make bench builds. Cases a and d are also in the CI bench.
-# Cases b and c interleave four contexts on every channel, which an intake
-# holding one page does not pack, and they fail, so they stay out of ci.
+# The listed misses outside CI, each in a run of its own on the bench that
+# make bench builds. First the fragmented cases of test=fragment_pool; cases
+# a and d are also in the CI bench. Cases b and c interleave four contexts on
+# every channel, which an intake holding one page does not pack, and they
+# fail, so they stay out of ci. Then test=release_alternate, the release
+# traffic of row PK.10 that makes every fragment release a page again, which
+# fails where tready falls.
 OPEN_CASES ?= a b c d
+OPEN_TESTS ?= release_alternate
 OPEN_OUT := build/open-cases
+OPEN_BENCH := build/signoff/bench/bench/obj/bench
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
 
 .PHONY: open-cases
 open-cases: bench
 	mkdir -p $(OPEN_OUT)
-	for name in $(OPEN_CASES); do \
-		log=$(OPEN_OUT)/case_$$name.log; \
-		build/signoff/bench/bench/obj/bench +verilator+seed+1 +test=fragment_pool +case=$$name +period_ns=$(BENCH_PERIOD) \
+	for run in $(addprefix case:,$(OPEN_CASES)) $(addprefix test:,$(OPEN_TESTS)); do \
+		kind=$${run%%:*}; name=$${run#*:}; \
+		if [ $$kind = case ]; then args="+test=fragment_pool +case=$$name"; else args="+test=$$name"; fi; \
+		log=$(OPEN_OUT)/$${kind}_$$name.log; \
+		$(OPEN_BENCH) +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) \
 			> $$log 2>&1 && code=0 || code=$$?; \
-		grep -E '^case |BENCH FAIL|%Error' $$log || true; \
+		grep -E '^case |^miss: |BENCH FAIL|%Error' $$log || true; \
 		if [ $$code = 0 ] && grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
-			echo "case $$name PASS"; \
+			echo "$$kind $$name PASS"; \
 		else \
-			echo "case $$name FAIL, exit $$code, log $$log"; \
+			echo "$$kind $$name FAIL, exit $$code, log $$log"; \
 			status=1; \
 		fi; \
 	done; \
