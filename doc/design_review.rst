@@ -1798,8 +1798,12 @@ written. Rows A to C come from a second reading of the fixed plan.
      - moderate
      - Open. The flush operations of interleaved contexts are not counted
        in the crossbar-stop analysis. The bench's run keeps its old traffic,
-       and the README's 0 cycles beyond one comes from it.
-     - test=release_starve with the alternating traffic (not in the bench)
+       and the README's 0 cycles beyond one comes from it. The alternating
+       traffic is in the bench as test=release_alternate, out of CI, and
+       fails as listed: make open-cases, seed 1, RTL of commit 60cbb42,
+       tready falls for up to 3 cycles beside ageing and up to 2 at full
+       rate, with no frame or page lost, and none at the sustained rate.
+     - test=release_alternate in make open-cases (failing)
    * - AK
      - Two cases of a reset asserted inside a clock edge's capture window.
        (1) rst_core_n falls at a clk_core edge with write_fire at 1 and

@@ -1988,6 +1988,18 @@ miscounted frame.
        full-rate part)
      - none
 
+With held pages the frames of one context pack into their channel's held
+page, so test=release_starve's fragments no longer each release a page
+(design review row PK.10). test=release_alternate runs the same parts with
+each channel's frames in alternating pairs of contexts on one bank, so that
+every fragment of the dropped frames releases a page of its own again and
+every backlog fragment takes one. It goes on after a miss, checks the
+counters and fails once with all its misses. It fails and stays out of CI,
+and make open-cases runs it. Seed 1 on the RTL of commit 60cbb42, tready
+falls for up to 3 cycles beside ageing and for up to 2 at full rate; at the
+sustained rate nothing is refused and the input rate is 7,955 Mb/s, and no
+frame or page is lost.
+
 Reader rate
 -----------
 
@@ -3014,13 +3026,14 @@ with +case=a to d. Cases a and d, whose contexts each keep to one channel,
 run in the CI bench as test=fragment_pool +case=a,d. Cases b and c
 interleave four contexts on every channel, which held pages do not pack
 (design review row PK). They fail and stay out of CI. make open-cases runs
-each of the four cases on its own on the bench that make bench builds. A
-case fails when a frame is lost or the uplink carries less than
-the offered rate less 0.5%, the margin that the workload allows between
-8,040 and 8,000 Mb/s. The uplink is ready throughout, the weights are
-equal, MAX_FRAME is 2,000 and every fragment is whole words. The figures
-below come from runs of each case alone with seed 1 on the RTL and bench
-of commit 60cbb42.
+each of the four cases on its own on the bench that make bench builds, and
+then test=release_alternate (row PK.10, see Crossbar stops and the intake
+FIFOs), which fails too. A case fails when a frame is lost or the uplink
+carries less than the offered rate less 0.5%, the margin that the workload
+allows between 8,040 and 8,000 Mb/s. The uplink is ready throughout, the
+weights are equal, MAX_FRAME is 2,000 and every fragment is whole words.
+The figures below come from runs of each case alone with seed 1 on the RTL
+and bench of commit 60cbb42.
 
 .. list-table::
    :header-rows: 1
