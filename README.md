@@ -51,7 +51,7 @@ function` on this commit, and layout figures from runs of earlier RTL.
 | uplink payload rate, slowest judged workload pattern | at least 8,000 Mb/s | 8,029 Mb/s over twelve judged patterns, long frames of 16-byte fragments in step, staggered and on four channels included; the one-beat 16-byte-frame pattern, below the interface's 64-byte frames, is reported at 8,040 Mb/s with every lost frame counted | make function |
 | frames dropped with the uplink running, completion queue cases | none | 0 in both bursts (91 of 91 frames behind three 2,000-byte frames at 2 Gb/s a channel, row CQ-1) | make function (test=stall +cq_share) |
 | completion queue entries | 48 planned, 32 to 64 accepted | 128, one per page, so that no frame is dropped with the uplink running (the requirements' two statements conflict; see row CQ-1) | make function |
-| longest crossbar stop, release case | within what the intake FIFOs absorb | 0 cycles beyond one in the bench's run, whose frames now pack into held pages and release fewer pages; with traffic that releases a page a fragment, tready falls for up to 3 cycles (row PK.10, open) | make function (test=stall,release_starve) |
+| longest crossbar stop, release case | within what the intake FIFOs absorb | 0 cycles beyond one in the bench's run, whose frames now pack into held pages and release fewer pages; with traffic that releases a page a fragment (test=release_alternate), tready falls for up to 3 cycles beside ageing and 2 at full rate (row PK.10, open, a listed miss) | make function (test=stall,release_starve); make open-cases (test=release_alternate), seed 1, RTL of commit 60cbb42 |
 | last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run, in frames whose fragments are all 16 bytes or more; at most 6 measured | make function |
 | legal fragmented traffic whose data fits the pool | no frame lost, the offered rate carried | partly met (row PK): 2,000-byte frames of 16-byte fragments on one channel, 6 of 6 delivered at 1,000 Mb/s (case a), and two channels of 672-byte frames of 16-byte fragments among short frames, none lost at 7,992 Mb/s (case d); not met with four contexts interleaved on every channel: 50 of 228 frames lost at 6,304 Mb/s of 7,990 (case b) and 17 of 272 at 7,394 Mb/s (case c) | make function (cases a, d), make open-cases (b, c), seed 1, RTL of commit 60cbb42 |
 | last beat in to first uplink beat, idle | at most 21 clk_core cycles (20 in release 1.0; the page read register of row V adds one) | 20 at worst | make function (test=latency) |
@@ -125,6 +125,10 @@ Open, with their figures in signoff/pending and the run records:
   `make open-cases` runs them, and they fail. A hold table of several pages
   a channel was specified, reviewed and tried in the RTL, and dropped
   because it starved the page writer (rows PK and PK.5).
+* Row PK.10: with traffic that makes every fragment release a page again,
+  tready falls for up to 3 cycles beside ageing and 2 at full rate.
+  test=release_alternate sends it, `make open-cases` runs it, and it
+  fails; the RTL is not changed for it now.
 * The RTL changes above have been placed (place-26, runs/33: -1.674 ns,
   TNS -182.6 ns, led by the reader and the completion queue's head copies)
   but not routed. Synthesis is within 1% of the size check's ceiling.
@@ -170,7 +174,7 @@ matches nothing, an illegal macro or an unconnected supply pin),
 | `make reports` | placed timing, size and the layout picture |
 | `make check-floorplan`, `make early` | the floorplan check and `signoff run --early` on the detailed placement (CI gives them the first global placement) |
 | `make bench`, `make function` | the sign-off command's lock, design and bench checks, then mutants and coverage too |
-| `make open-cases` | the fragment_pool cases of row PK on the bench that `make bench` builds, each in a run of its own (not in CI; cases b and c fail) |
+| `make open-cases` | the listed misses on the bench that `make bench` builds, each in a run of its own (not in CI): the fragment_pool cases of row PK (b and c fail) and test=release_alternate of row PK.10 (fails) |
 | `make model` | the three Murphi models, the third of row PK's held pages (not in CI) |
 
 Settings: `THREADS` (8), `ROUTE_THREADS` (14, detailed routing only),
