@@ -4150,21 +4150,22 @@ Routing the trees
 ~~~~~~~~~~~~~~~~~
 
 Clock nets are routed on met3 to met5. The trunks, the quadrant and pair
-nets and clk_core's bank root nets, the long ones near the root, take a
-non-default rule of twice the
-spacing on those layers (0.6 um on met3 and met4, 3.2 um on met5) from the
-global route on. The rule had twice the width as well until route-16, whose
-router cut all 21 of these nets open when it read their wide wires back
-from the database for a later pass (run record "Clock rule probe"). Spacing
-alone keeps them whole, at the cost of their resistance: at the default
-width the global routes of route-13's placement gave the quadrant net by the
-context column 0.19 ns of wire delay at ss, and with the wide rule 0.05 ns.
-Their cells stay in place through the
-legalisations after the repair of that stage, so that no repair reroutes a
-net with the rule incrementally. The global router's maze routing is known
-to stop with GRT-0183 on clock nets that carry a rule during repair. Note that the global router has no way to route
-these nets ahead of the signal nets, so they take their share of the tracks
-like any other net.
+nets and clk_core's bank root nets, the long ones near the root, keep their
+cells in place through the legalisations after the repair of the global
+route stage, so that no repair reroutes them incrementally. The global
+router's maze routing is known to stop with GRT-0183 on clock nets that
+carry a rule during repair.
+
+Up to route-20 these nets had a non-default rule of twice the spacing on
+those layers (0.6 um on met3 and met4, 3.2 um on met5). Route-16's rule of
+twice the width as well was dropped because its router cut all 21 nets open
+when it read their wide wires back from the database (run record "Clock
+rule probe"). On the held-page RTL the corner beside page lane 3 overflows,
+and the global router then took the spacing rule off one of these nets
+after each round of 30 congestion iterations, so route-21 routes them at
+the default spacing. The global router has no way to route these nets ahead
+of the signal nets, so they take their share of the tracks like any other
+net.
 
 Arrivals at the placement estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

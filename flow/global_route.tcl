@@ -8,22 +8,18 @@ source flow/pin_buffers.tcl
 
 source flow/route_layers.tcl
 
-# Trunks, the upper two H-tree levels and the context bank roots at twice
-# the spacing on met3 to met5, so that their routes keep off the signal
-# nets. Their cells stay FIRM through the legalisations of this stage, so
-# that no repair reroutes these nets, since the global router can stop with
-# GRT-0183 (heap underflow) on clock nets with a rule during repair. The
-# rule has no width. Route-16 gave these nets twice the width as well, and
-# every router run after the first one that read their wide wires back from
-# the database cut them open (21 nets, DRT-0206 in the antenna pin step and
-# the ECO); a probe on a small block broke the same way, and its nets stayed
-# whole with spacing alone.
-create_ndr -name clock_trunk -spacing {met3 0.6 met4 0.6 met5 3.2}
+# Trunks, the upper two H-tree levels and the context bank roots keep their
+# cells FIRM through the legalisations of this stage, so that no repair
+# reroutes these nets, since the global router can stop with GRT-0183 (heap
+# underflow) on clock nets during repair. Up to route-20 these nets also had
+# twice the spacing on met3 to met5. With held pages the corner beside page
+# lane 3 overflows, and the router then took that rule off one net per round
+# of 30 congestion iterations (route-21), so the nets now route at the
+# default spacing.
 set block [ord::get_db_block]
 set trunk_cells {}
 foreach net [$block getNets] {
   if {[regexp {^clock_(core|cfg|up)_(trunk_\d+|quadrant_\d+|quadrant_\d+_pair_\d+|bank_root_\d+)_net$} [$net getName]]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -33,9 +29,11 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "[llength [lsort -unique $trunk_cells]] cells held on nets with the clock_trunk rule"
+puts "[llength [lsort -unique $trunk_cells]] cells held on the trunk nets"
 
-global_route -congestion_iterations 30 \
+# Overflow that the congestion iterations leave goes to the detailed router,
+# and congestion.rpt lists its gcells.
+global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $build/reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
