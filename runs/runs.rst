@@ -690,3 +690,13 @@ the detailed router's markers. Cell area includes taps.
      -
      - 874,621 at synthesis (107,155 cells)
      - 33-place-26.rst
+   * - route-21
+     - 60cbb42 (held pages), place-26's placement with tree-7; global route stage on bc5873f
+     - global route, overflowed; detailed routing not started
+     - -2.071 after the tree's repair; -46.719 at the global route, before its repair (estimates)
+     - -118.2 after the tree's repair
+     - -0.019 after the tree's repair; -0.118 at the global route (estimates)
+     - 6,815 after 30 congestion iterations (61.19% of the tracks)
+     -
+     - 874,621 at synthesis (107,155 cells)
+     - 34-route-21.rst

@@ -33,7 +33,11 @@ frame sent in short fragments on one channel fills its pages (row PK). A
 frame's fragments must therefore come on one channel. Two of row PK's four
 cases pass; the two with several contexts interleaved on each channel still
 lose frames, because each fragment of those still starts a fresh page. None
-of these RTL changes has been laid out.
+of these RTL changes has been routed in detail. Route-21 took their
+placement (place-26) through the clock tree to the global route, which
+overflowed by 6,815 in the corner beside page lane 3, where the completion
+queue's entries and the reader's lane registers meet, so detailed routing
+was not started (runs/34).
 
 On the flow side, tree-7 drives the clk_core trunk's end with eight light
 buffers and passes the clock report at ss and ff on its repaired global
@@ -69,7 +73,7 @@ function` on this commit, and layout figures from runs of earlier RTL.
 | context SRAM clocks against their plan | within 0.25 ns | route-18 extracted -0.304 ns at ss, -0.108 ns at ff; tree-7 on repaired global routes -0.129 ns at ss, -0.044 ns at ff; route-17 extracted -0.379 ns at ss; tree-6 on global routes -0.226 ns at ss, -0.094 ns at ff (estimates) | route-17 clock report, runs/24 |
 | clk_cfg against the clk_core mean | within 0.2 ns | route-18 extracted -0.197 ns at ss, -0.132 ns at ff; tree-7 on repaired global routes +0.087 ns at ss, -0.012 ns at ff; route-17 extracted -0.111 ns at ss, -0.070 ns at ff; tree-6 on global routes +0.066 ns at ss | route-17 clock report, runs/24 |
 | hold-buffer area | under 8% of cell area | route-17 extracted 0.12%; route-13 0.70% | route-17 clock report |
-| global route overflow | none | route-17 0, 52.2% of all tracks, 12.36 m of wire; tree-6 0 | runs/25, runs/24 |
+| global route overflow | none | route-21 (60cbb42, held pages) 6,815 after 30 congestion iterations, 61.2% of all tracks, 14.78 m of wire, half of it over page lane 3's SRAM; route-17 0, 52.2% of all tracks, 12.36 m of wire; tree-6 0 | runs/34, runs/25, runs/24 |
 | detailed routing markers | none | route-18: 10 after its passes; route-17: 25 after 18 passes, 6 after the diode round; route-16: 45 and 11 | runs/25, runs/20 |
 | antenna rule | no net over | route-17 none at sign-off (574 after detailed routing, 7 after the diode round, 0 after the antenna pin step); route-13 4 nets | route-17 sign-off, runs/25 |
 | slew at ss, limit 0.75 ns | no pin over | route-18 165 pins (worst 1.061 ns), none over their load; route-17 ECO output 420 pins (worst 3.644 ns on a net that the ECO rerouted) and 19 over their load; before the ECO 170 pins, led by clk_core quadrant 0; route-13 134 pins | route-17 sign-off |
@@ -129,9 +133,15 @@ Open, with their figures in signoff/pending and the run records:
   tready falls for up to 3 cycles beside ageing and 2 at full rate.
   test=release_alternate sends it, `make open-cases` runs it, and it
   fails; the RTL is not changed for it now.
-* The RTL changes above have been placed (place-26, runs/33: -1.674 ns,
-  TNS -182.6 ns, led by the reader and the completion queue's head copies)
-  but not routed. Synthesis is within 1% of the size check's ceiling.
+* The RTL changes above do not route in the frozen outline. Place-26
+  (runs/33) misses placed timing by 1.674 ns, led by the reader and the
+  completion queue's head copies. Route-21 (runs/34) took that placement
+  through the tree, where the legalisation after the SRAM pin drivers left
+  -2.071 ns, to a global route with 6,815 of overflow, half of it over page
+  lane 3's SRAM and the rest in the logic corner beside it. The wire there,
+  led by the completion queue's 128 entries and the reader's lane
+  registers, has to come down in the RTL before another layout. Synthesis
+  is within 1% of the size check's ceiling.
 * The record check fails until a release writes runs/signoff.csv again
   (`signoff run --release`); it holds release 1.0's figures.
 
