@@ -18,7 +18,7 @@ commit d8a68d1 with tree-6, no ECO): SIGNOFF FAIL with 25 checks passing,
 setup -0.518 ns at ss, hold -0.024 ns at ff and 165 slew pins, with
 clk_core reaching its sinks 3.791 ns after the port (runs/29).
 
-The RTL on main has changed since any layout. Row AH's crossbar and intake
+The RTL on main has changed since the last routed layout. Row AH's crossbar and intake
 change takes the intakes' classes out of the placed report (place-24,
 runs/26). The completion queue keeps each waiting frame at its head page,
 so no frame is dropped with the uplink running (row CQ-1), at the cost of
@@ -42,7 +42,9 @@ was not started (runs/34).
 On the flow side, tree-7 drives the clk_core trunk's end with eight light
 buffers and passes the clock report at ss and ff on its repaired global
 routes (runs/27), and the global route stage now completes on row AH's RTL
-with tree-7, where route-19 stopped (runs/31). Release 1.1 is not made.
+with tree-7, where route-19 stopped (runs/31). Since route-21 the trunks
+route at the default spacing, and the stage goes on with whatever overflow
+its congestion iterations leave (runs/34). Release 1.1 is not made.
 
 ## Targets and results
 
