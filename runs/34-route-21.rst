@@ -117,9 +117,16 @@ registers and the uplink FIFO's entries (454).
 Cells in the corner (x 1,500 to 1,934 um, y 1,750 um to the top) fill
 68.5% of it against 61% over the region, and of the named flops there the
 reader holds 35,593 um2 and the completion queue 25,187 um2. The
-placement's own estimate already saw this: its weighted routing congestion
-stayed between 1.48 and 1.24 over the routability rounds of place-26's
-global placement, while the target density rose from 0.53 to 0.64.
+placement's own estimate already saw this. Over the 13 routability rounds
+of place-26's global placement the weighted routing congestion fell only
+from 1.48 to 1.21, with 36.9% of its tiles over capacity in the last
+round, while the inflation raised the target density from 0.53 to 0.74::
+
+  [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+  [INFO GPL-1005] Routability final weighted congestion: 1.1858
+
+So placement settings cannot cure it. The demand is over the supply across
+much of the region, not only in one corner.
 
 Synthesis gives the completion queue 4,153 flops (128 entries of byte count
 and context, and a link for each page) and the reader 5,017. Both sit
