@@ -133,6 +133,22 @@ and context, and a link for each page) and the reader 5,017. Both sit
 beside the page column, where the reader's lane registers meet the page
 SRAMs' outputs and the uplink FIFO's path to the east pins.
 
+Half-perimeter wire by unit on the tree repair's database
+(scripts/floorplan/wire_by_unit.py, 9.278 m in all), by the unit of the
+register that a net feeds and of the register that feeds it, against
+route-10's figures (runs/11)::
+
+  unit                    feeding it        fed by it        route-10, feeding / fed by
+  u_uplink_reader         2.271 m  24.5%    2.336 m  25.2%   0.333 m / 0.873 m
+  intake                  1.211 m  13.1%    1.420 m  15.3%   0.447 m / 2.047 m
+  pool tables             1.211 m  13.1%    0.513 m   5.5%   2.758 m / 0.454 m (with the link)
+  u_completion_queue      0.682 m   7.4%    0.867 m   9.4%   0.107 m / 0.116 m
+  top:beat                0.732 m   7.9%    0.032 m   0.3%   0.618 m / 0.033 m
+  u_page_writer           0.529 m   5.7%    0.019 m   0.2%   0.482 m / 0.041 m
+
+The reader and the completion queue have grown from under 0.5 m of wire
+to about 3 m since route-10, and they are the east half's units.
+
 What follows
 ============
 
@@ -141,7 +157,7 @@ at synthesis, against route-20's 91,342, and 133,529 placed after the
 tree's repair bring more wire to the corner beside page lane 3 than it has tracks for, and the
 timing there is lost in the legalisation. Detailed routing is only started
 with no overflow and timing nearly met, so route-21 ends here. The wire in
-that corner has to come down in the RTL, above all in the completion
-queue's entries and the reader's lane registers, before another layout.
+the east half has to come down in the RTL, above all in the reader and the
+completion queue's entries, before another layout.
 
 Not run: detailed routing, the diode round, sign-off and the own checks.
