@@ -147,7 +147,9 @@ route-10's figures (runs/11)::
   u_page_writer           0.529 m   5.7%    0.019 m   0.2%   0.482 m / 0.041 m
 
 The reader and the completion queue have grown from under 0.5 m of wire
-to about 3 m since route-10, and they are the east half's units.
+to about 3 m since route-10, and they are the east half's units. Of the
+reader's 5,017 flops, 3,072 are its read-ahead (24 words a lane, held as
+ahead_entry) and 896 its descriptor rings.
 
 What follows
 ============
