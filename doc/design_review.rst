@@ -1856,6 +1856,25 @@ written. Rows A to C come from a second reading of the fixed plan.
        so the path list stands in for a test. The crossings check takes
        the pointer and entry crossings with their reasons but does not
        judge reset domains.
+   * - RT
+     - The RTL after the completion queue by head page and held pages
+       (107,155 cells at synthesis) does not route in the frozen outline.
+       Route-21 took place-26's placement through the tree: the
+       legalisation after the SRAM pin drivers moved cells out of the full
+       corner beside page lane 3 by up to 221 um (-2.071 ns), and the global
+       route left 6,815 of overflow after 30 iterations, half of it over
+       lane 3's SRAM, with routes sent round it giving -46.7 ns through the
+       queue's read mux. Place-26's own routability rounds ended with 36.9%
+       of their tiles over capacity. The reader (2.27 m of 9.28 m of
+       half-perimeter wire, 3,072 flops of read-ahead and 896 of descriptor
+       rings) and the completion queue (0.68 m, 128 entries) grew from under
+       0.5 m since route-10, and both lie in the east half.
+     - serious
+     - Open. Placement settings cannot cure it, and the outline is fixed,
+       so the east half's wire has to come down in the RTL, above all in
+       the reader's read-ahead and the queue's entries, with the reader
+       rate (rows R to R6) and the queue capacity (row CQ-1) held.
+     - route-21 (runs/34)
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows
@@ -1882,7 +1901,8 @@ placement estimate and a trial placement after it, and rows X, Y and Z in route-
 extracted report. Rows AA to AD were found in route-14's placement
 estimate, row AE in route-15's placement, rows AF to AH in place-16's and rows AI
 and AJ in place-17's. Row AK came from working a reset asserted inside a
-clock edge's capture window through the uplink FIFO. Row AH was taken up again from route-17's sign-off
+clock edge's capture window through the uplink FIFO. Row RT was found in
+route-21's global route. Row AH was taken up again from route-17's sign-off
 and placement, and its fix was placed as place-23 (the crossbar alone) and
 place-24. Rows FP to FP-12 come from the
 review of the
