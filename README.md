@@ -135,7 +135,7 @@ Open, with their figures in signoff/pending and the run records:
   tready falls for up to 3 cycles beside ageing and 2 at full rate.
   test=release_alternate sends it, `make open-cases` runs it, and it
   fails; the RTL is not changed for it now.
-* The RTL changes above do not route in the frozen outline. Place-26
+* Row RT: the RTL changes above do not route in the frozen outline. Place-26
   (runs/33) misses placed timing by 1.674 ns, led by the reader and the
   completion queue's head copies. Route-21 (runs/34) took that placement
   through the tree, where the legalisation after the SRAM pin drivers left
