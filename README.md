@@ -35,9 +35,9 @@ cases pass; the two with several contexts interleaved on each channel still
 lose frames, because each fragment of those still starts a fresh page. None
 of these RTL changes has been routed in detail. Route-21 took their
 placement (place-26) through the clock tree to the global route, which
-overflowed by 6,815 in the corner beside page lane 3, where the completion
-queue's entries and the reader's lane registers meet, so detailed routing
-was not started (runs/34).
+overflowed by 6,815 in the corner beside page lane 3, where the reader's
+read-ahead and the completion queue's entries lie, so detailed routing was
+not started (runs/34, row RT).
 
 On the flow side, tree-7 drives the clk_core trunk's end with eight light
 buffers and passes the clock report at ss and ff on its repaired global
@@ -140,10 +140,10 @@ Open, with their figures in signoff/pending and the run records:
   completion queue's head copies. Route-21 (runs/34) took that placement
   through the tree, where the legalisation after the SRAM pin drivers left
   -2.071 ns, to a global route with 6,815 of overflow, half of it over page
-  lane 3's SRAM and the rest in the logic corner beside it. The wire there,
-  led by the completion queue's 128 entries and the reader's lane
-  registers, has to come down in the RTL before another layout. Synthesis
-  is within 1% of the size check's ceiling.
+  lane 3's SRAM and the rest in the logic corner beside it. The east
+  half's wire, led by the reader's read-ahead and the completion queue's
+  128 entries, has to come down in the RTL before another layout.
+  Synthesis is within 1% of the size check's ceiling.
 * The record check fails until a release writes runs/signoff.csv again
   (`signoff run --release`); it holds release 1.0's figures.
 
