@@ -4156,16 +4156,13 @@ route stage, so that no repair reroutes them incrementally. The global
 router's maze routing is known to stop with GRT-0183 on clock nets that
 carry a rule during repair.
 
-Up to route-20 these nets had a non-default rule of twice the spacing on
-those layers (0.6 um on met3 and met4, 3.2 um on met5). Route-16's rule of
-twice the width as well was dropped because its router cut all 21 nets open
-when it read their wide wires back from the database (run record "Clock
-rule probe"). On the held-page RTL the corner beside page lane 3 overflows,
-and the global router then took the spacing rule off one of these nets
-after each round of 30 congestion iterations, so route-21 routes them at
-the default spacing. The global router has no way to route these nets ahead
-of the signal nets, so they take their share of the tracks like any other
-net.
+These nets route at the default spacing. A rule of twice the spacing on
+met3 to met5 made the global router take it off one net after each round of
+30 congestion iterations on the overflowing held-page placement (route-21),
+and twice the width made the detailed router cut the nets open when it read
+their wide wires back (run record "Clock rule probe"). The global router
+has no way to route these nets ahead of the signal nets, so they take their
+share of the tracks like any other net.
 
 Arrivals at the placement estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

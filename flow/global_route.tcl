@@ -11,11 +11,9 @@ source flow/route_layers.tcl
 # Trunks, the upper two H-tree levels and the context bank roots keep their
 # cells FIRM through the legalisations of this stage, so that no repair
 # reroutes these nets, since the global router can stop with GRT-0183 (heap
-# underflow) on clock nets during repair. Up to route-20 these nets also had
-# twice the spacing on met3 to met5. With held pages the corner beside page
-# lane 3 overflows, and the router then took that rule off one net per round
-# of 30 congestion iterations (route-21), so the nets now route at the
-# default spacing.
+# underflow) on clock nets during repair. They take no spacing rule, since
+# on an overflowing placement the router drops such a rule one net per round
+# of 30 congestion iterations (route-21).
 set block [ord::get_db_block]
 set trunk_cells {}
 foreach net [$block getNets] {
