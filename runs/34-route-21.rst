@@ -149,7 +149,21 @@ route-10's figures (runs/11)::
 The reader and the completion queue have grown from under 0.5 m of wire
 to about 3 m since route-10, and they are the east half's units. Of the
 reader's 5,017 flops, 3,072 are its read-ahead (24 words a lane, held as
-ahead_entry) and 896 its descriptor rings.
+ahead_entry) and 896 its descriptor rings. Split by register group (SPLIT
+set to the reader and the queue), the same database gives::
+
+  group                               feeding it        fed by it
+  u_uplink_reader ahead_entry[*]      0.250 m   2.7%    0.546 m   5.9%
+  u_uplink_reader descriptor[*]       0.294 m   3.2%    0.422 m   4.6%
+  u_completion_queue entry[*]         0.283 m   3.1%    0.406 m   4.4%
+  u_uplink_reader lane_head[*]        0.494 m   5.3%    0.014 m   0.1%
+  u_uplink_reader frame_entry[*]      0.385 m   4.2%    0.032 m   0.3%
+  u_uplink_reader descriptor_lane[*]  0.038 m   0.4%    0.333 m   3.6%
+  u_uplink_reader meta_q[*]           0.201 m   2.2%    0.067 m   0.7%
+
+The descriptor rings with the 32:1 reads into the fetchers' heads
+(lane_head), the read-ahead and the queue's entries with their 128:1 read
+are the largest groups.
 
 What follows
 ============

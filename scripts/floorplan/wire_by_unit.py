@@ -7,7 +7,9 @@ combinational cell takes the unit of the nearest register that it feeds
 (through combinational cells only), and, in the second column, of the
 nearest register that feeds it. A net's wire counts to its driver's unit.
 Pool registers are split by table, since the pool's tables are what the
-figure is for."""
+figure is for. SPLIT names further units to split by register group:
+
+    SPLIT="u_uplink_reader u_completion_queue" DATABASE=... openroad -python ..."""
 import collections
 import os
 import re
@@ -17,6 +19,7 @@ from openroad import Design, Tech
 
 SEQUENTIAL = re.compile(r"__(s?df|s?dl|edf|sdlclkp|dlclkp|conb)")
 SUPPLY_OR_CLOCK = ("POWER", "GROUND", "CLOCK")
+split_units = os.environ.get("SPLIT", "").split()
 
 tech = Tech()
 design = Design(tech)
@@ -34,6 +37,8 @@ def unit_of(name):
     if unit == "u_page_pool":
         table = re.sub(r"[\[\]\d$_].*$", "", rest)
         return "pool tables" if table == "g" else "pool " + table
+    if unit in split_units:
+        return unit + " " + re.sub(r"\[\d+\]", "[*]", rest.split("$")[0])
     return unit
 
 
