@@ -1278,8 +1278,8 @@ written. Rows A to C come from a second reading of the fixed plan.
        eight clkbuf_16 at the root, one for each pair cell, whose 7.5 fF
        inputs put 75 fF on the trunk's end with two clkbuf_16 bank roots
        beside them, against 153 fF for the four quadrant inverters. The
-       bank inverters hang on the bank roots, whose nets take the
-       clock_trunk rule, and the clk_cfg delay step takes the largest
+       bank inverters hang on the bank roots, whose nets took the
+       clock_trunk rule up to route-20, and the clk_cfg delay step takes the largest
        delay cell that fits its gap (tree-7). At the placement estimate at
        ss, clk_core outside the schedule is 2.590 / 2.813 / 2.962 ns
        (tree-6 2.827 / 3.166 / 3.412 ns), the skew 0.372 ns (0.585 ns), the
