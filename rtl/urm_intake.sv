@@ -4,15 +4,14 @@
 // ends short of a full page keeps the page open (held) while the channel's
 // next fragment is of the same context, and that fragment goes on writing
 // in it. Before a fragment of another context starts, the held page is
-// closed and handed on with a flush op, as it is when an ageing pass finds it
-// unused. A
-// slot that ends a fragment also carries the next fragment's first words
-// when they are of another context, are in the FIFO and the spare page is at
-// hand. A fresh fragment starts on the spare page and is cut, with the rest
-// of it dropped, when no page is left. The last slot loads the
+// handed on, folded into the kept fragment's op while that op still waits
+// and otherwise with a flush op, as it is when an ageing pass finds it
+// unused. A slot that ends a fragment also carries the next fragment's first
+// words when they are of another context, are in the FIFO and the spare page
+// is at hand. A fresh fragment starts on the spare page and is cut, with the
+// rest of it dropped, when no page is left. The last slot loads the
 // end-of-fragment op, and we close each page towards the pool when it is
-// left full, when a fragment ends in it without holding it, or when its hold
-// ends in a flush.
+// left full or when a fragment ends in it, held or not.
 module urm_intake
   import urm_pkg::*;
 (
@@ -190,6 +189,7 @@ module urm_intake
   logic [PAGE_W-1:0] held_page;
   logic [1:0] held_start_lane;
   logic op_load;
+  logic op_loaded;
 
   // pages the current fragment has left, for the op of a fragment that
   // keeps its last page
@@ -249,6 +249,7 @@ module urm_intake
     logic continuing;
     logic continue_carry;
     logic flush_now;
+    logic fold_now;
     logic cut_in_slot;
     logic cut_without_slot;
     logic [LANES-1:0] lane_valid;
@@ -340,12 +341,16 @@ module urm_intake
   endfunction
 
   // A fragment end waits while the op register is full. A cut slot never
-  // takes its fragment's last word, so the wait leaves it alone.
-  function automatic slot_decision_t finish_decision(slot_decision_t formed, logic page_missing, logic op_waiting);
+  // takes its fragment's last word, so the wait leaves it alone. A flush
+  // that finds the op of the fragment that kept the page still waiting
+  // folds the page into that op instead of waiting for the register.
+  function automatic slot_decision_t finish_decision(slot_decision_t formed, logic page_missing, logic op_waiting,
+                                                     logic op_foldable);
     slot_decision_t result;
     result = formed;
     result.request = (formed.request && !((|formed.word_last) && op_waiting)) || (formed.cut_in_slot && page_missing);
     result.flush_now = formed.flush_now && !op_waiting;
+    result.fold_now = formed.flush_now && op_waiting && op_foldable;
     result.cut_in_slot = formed.cut_in_slot && page_missing;
     result.cut_without_slot = formed.cut_without_slot && page_missing;
     return result;
@@ -430,7 +435,7 @@ module urm_intake
 
   assign fresh = !fragment_active && !held;
   assign slot_taken = requesting && slot_grant;
-  assign drop_pop = dropping && word_ok[0] && !(fragment_end && op_valid);
+  assign drop_pop = dropping && word_ok[0] && !(fragment_end && op_loaded);
   assign popping = slot_taken || drop_pop;
   assign fragment_done = popping && taken_end;
   assign cross_now = crossing && !cut_slot;
@@ -514,7 +519,7 @@ module urm_intake
         end else begin
           outcome_beyond_page[outcome] = (!fresh && !cut_slot && (!taken_end || keep)) ? beyond_after_slot : '0;
         end
-      end else if (cut_now || outcome_done[outcome] || decision.flush_now) begin
+      end else if (cut_now || outcome_done[outcome] || decision.flush_now || decision.fold_now) begin
         outcome_beyond_page[outcome] = '0;
       end
     end
@@ -759,7 +764,7 @@ module urm_intake
 
   always_comb begin
     for (int outcome = 0; outcome < 2; outcome++) begin
-      outcome_held[outcome] = held && !decision.flush_now && !outcome_taken[outcome];
+      outcome_held[outcome] = held && !decision.flush_now && !decision.fold_now && !outcome_taken[outcome];
       outcome_flush_pending[outcome] = outcome_held[outcome] && (flush_pending || (age_pass_seen && !held_recent));
       if (outcome_taken[outcome] && keep) begin
         outcome_held[outcome] = 1'b1;
@@ -985,7 +990,7 @@ module urm_intake
 
   urm_clock_gate u_op_gate (
     .clk(clk),
-    .enable(op_load || decision.flush_now),
+    .enable(op_load || decision.flush_now || decision.fold_now),
     .test_enable(scan_en),
     .gated_clk(op_clk)
   );
@@ -995,36 +1000,56 @@ module urm_intake
       op <= '0;
     end else if (decision.flush_now) begin
       op <= flush_op;
+    end else if (decision.fold_now) begin
+      // the op that the fragment would have made without keeping the page
+      op.has_pages <= 1'b1;
+      op.last_page <= held_page;
+      if (!op.has_pages) begin
+        op.first_page <= held_page;
+      end
     end else begin
       op <= op_next;
     end
   end
 
+  // The op register holds the op of the fragment that kept the held page
+  // until the crossbar takes it (op_owns_hold). A fold rewrites it, so it is
+  // not offered in the fold's cycle, and op_valid is the offer while
+  // op_loaded says that the register is full.
   logic op_valid_next;
+  logic op_owns_hold;
+  logic op_owns_hold_next;
 
-  assign op_valid_next = fragment_done || decision.flush_now || (op_valid && !op_ready);
+  assign op_valid_next = fragment_done || decision.flush_now || (op_loaded && !op_ready);
+  assign op_owns_hold_next = (slot_taken && keep) || (op_owns_hold && op_loaded && !op_ready && !decision.fold_now);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      op_loaded <= 1'b0;
       op_valid <= 1'b0;
+      op_owns_hold <= 1'b0;
     end else begin
-      op_valid <= op_valid_next;
+      op_loaded <= op_valid_next;
+      op_valid <= op_valid_next && !decision_next.fold_now;
+      op_owns_hold <= op_owns_hold_next;
     end
   end
 
-  // page closes offered and made in this cycle
+  // Page closes offered and made in this cycle. A kept page is closed at
+  // its fragment's end like any other, and a later fragment that goes on in
+  // it closes it again, so a flush or a fold closes nothing. The closes then
+  // come one per fragment end, as without held pages.
   logic leave_offer;
   logic leave_valid;
   page_close_t leave_close;
   logic end_offer;
   logic end_valid;
   page_close_t end_close;
-  page_close_t flush_close;
 
   assign leave_offer = (requesting && (cross_now || cut_slot)) || (cut_now && fragment_active);
   assign leave_valid = (slot_taken && (cross_now || cut_slot)) || (cut_now && fragment_active);
-  assign end_offer = requesting && !cut_slot && fragment_end && !keep && !passing;
-  assign end_valid = slot_taken && !cut_slot && fragment_end && !keep && !passing;
+  assign end_offer = requesting && !cut_slot && fragment_end && !passing;
+  assign end_valid = slot_taken && !cut_slot && fragment_end && !passing;
 
   always_comb begin
     leave_close.page = current_page;
@@ -1044,12 +1069,6 @@ module urm_intake
     end_close.last_word = 4'(new_position - 5'd1);
     end_close.link_valid = 1'b0;
     end_close.next = '0;
-
-    flush_close.page = held_page;
-    flush_close.start_lane = held_start_lane;
-    flush_close.last_word = 4'(progress.page_words - 5'd1);
-    flush_close.link_valid = 1'b0;
-    flush_close.next = '0;
   end
 
   // The header loads on a request, so an ungranted slot of another
@@ -1081,8 +1100,8 @@ module urm_intake
   logic close_out_clk;
   logic pending_clk;
 
-  assign close_out_valid = pending_valid || leave_valid || end_valid || decision.flush_now;
-  assign close_out_load = pending_valid || leave_offer || end_offer || decision.flush_now;
+  assign close_out_valid = pending_valid || leave_valid || end_valid;
+  assign close_out_load = pending_valid || leave_offer || end_offer;
   assign pending_load = leave_offer && end_offer;
 
   always_comb begin
@@ -1090,8 +1109,6 @@ module urm_intake
       close_out_next = pending_close;
     end else if (leave_offer) begin
       close_out_next = leave_close;
-    end else if (decision.flush_now) begin
-      close_out_next = flush_close;
     end else begin
       close_out_next = end_close;
     end
@@ -1212,9 +1229,12 @@ module urm_intake
     // op_ready is the latest of all, so both of its values are applied and
     // it selects at the register.
     if (op_ready) begin
-      decision_next = finish_decision(decision_by_page[alloc_grant], no_page_next, fragment_done || decision.flush_now);
+      decision_next = finish_decision(decision_by_page[alloc_grant], no_page_next, fragment_done || decision.flush_now,
+                                      slot_taken && keep);
     end else begin
-      decision_next = finish_decision(decision_by_page[alloc_grant], no_page_next, fragment_done || decision.flush_now || op_valid);
+      decision_next = finish_decision(decision_by_page[alloc_grant], no_page_next,
+                                      fragment_done || decision.flush_now || op_loaded,
+                                      (slot_taken && keep) || (op_owns_hold && op_loaded && !decision.fold_now));
     end
   end
 
@@ -1268,7 +1288,7 @@ module urm_intake
     state_now.spare_valid = spare_valid;
     state_now.input_gap = input_gap;
     state_now.lane_pointer = lane_pointer;
-    decision_check = finish_decision(decide_slot(state_now), no_page, op_valid);
+    decision_check = finish_decision(decide_slot(state_now), no_page, op_loaded, op_owns_hold);
   end
 
   // invariants
@@ -1276,7 +1296,7 @@ module urm_intake
     else $error("intake: slot decision out of step with the FIFO");
   assert property (@(posedge clk) disable iff (!rst_n) !(pending_valid && (leave_offer || end_offer)))
     else $error("intake: page close while one is pending");
-  assert property (@(posedge clk) disable iff (!rst_n) !(op_load && op_valid))
+  assert property (@(posedge clk) disable iff (!rst_n) !(op_load && op_loaded))
     else $error("intake: op register overwritten");
   assert property (@(posedge clk) disable iff (!rst_n) !(alloc_grant && spare_valid))
     else $error("intake: page granted while a spare is held");
@@ -1313,7 +1333,7 @@ module urm_intake
     else $error("intake: held page empty or full");
   assert property (@(posedge clk) disable iff (!rst_n) !(keep && carrying))
     else $error("intake: carry beside a kept page");
-  assert property (@(posedge clk) disable iff (!rst_n) !(decision.flush_now && (requesting || popping || pending_valid)))
+  assert property (@(posedge clk) disable iff (!rst_n) !((decision.flush_now || decision.fold_now) && (requesting || popping || pending_valid)))
     else $error("intake: flush beside a slot or a close");
   assert property (@(posedge clk) disable iff (!rst_n) !(leave_valid && fresh))
     else $error("intake: page left by a fragment that owns none");
