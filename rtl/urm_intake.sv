@@ -359,6 +359,7 @@ module urm_intake
   // The decision is registered from the next state (below), so that the
   // page writer sees the request and its lanes straight from flops.
   slot_decision_t decision;
+  slot_decision_t decision_next;
 
   assign position = (fragment_active || (held && decision.continuing)) ? progress.page_words : 5'd0;
 
@@ -1164,7 +1165,6 @@ module urm_intake
   slot_state_t state_formed [2][2][3];
   slot_decision_t decision_formed [2][2][3];
   slot_decision_t decision_by_page [2];
-  slot_decision_t decision_next;
   logic [1:0] beat_kind;
 
   always_comb begin
