@@ -299,6 +299,23 @@ begin
   clear_hold(c);
 end;
 
+-- The held page joins the waiting op of the fragment that kept it, which
+-- then hands it as it would have without the hold.
+procedure fold_hold(c: channel_t);
+begin
+  alias op: intake[c] do
+    if op.has_pages then
+      link[op.last] := hold[c].page;
+    else
+      op.first := hold[c].page;
+      op.has_pages := true;
+    end;
+    op.last := hold[c].page;
+    flushed[hold[c].page] := true;
+  end;
+  clear_hold(c);
+end;
+
 function waits(c: channel_t; k: context_t): boolean;
 begin
   return exists i: 0..PAGES-2 do
@@ -443,8 +460,8 @@ begin
         word.words := total;
         word.age := 0;
 
-        -- An intake changes its hold only when no op of its own waits, so
-        -- the hold still belongs to this op.
+        -- While an op of its own waits, an intake changes its hold only by
+        -- folding it into that op, so a hold left here belongs to this op.
         if hold[c].valid then
           word.held_page := hold[c].page;
         else
@@ -665,12 +682,20 @@ ruleset c: channel_t do
   end;
 
   -- The intake flushes before a fragment of another context, and may do so
-  -- at any other time.
+  -- at any other time. While the op of the fragment that kept the page
+  -- waits, the page is folded into that op instead.
   rule "intake flushes held page"
     !intake[c].valid & hold[c].valid
   ==>
   begin
     send_flush(c);
+  end;
+
+  rule "intake folds held page into its op"
+    intake[c].valid & !intake[c].flush & hold[c].valid
+  ==>
+  begin
+    fold_hold(c);
   end;
 
   -- The bank takes an op only when its release has a place to go.
@@ -740,8 +765,8 @@ ruleset c: channel_t do
 end;
 
 -- The reader reads a page's words 0 to last and hands the page straight to
--- the free list. A flush links a partly filled page into its frame, so only
--- that page may be short in mid-frame.
+-- the free list. A flush or a fold links a partly filled page into its
+-- frame, so only that page may be short in mid-frame.
 rule "reader sends page"
   reader.busy
 ==>
