@@ -287,14 +287,14 @@ signoff: $(BUILD)/6_final.gds $(SRAM_LEF_COPIES)
 	exit $$(cat $(BUILD)/reports/signoff.status)
 
 # The listed misses outside CI, each in a run of its own on the bench that
-# make bench builds. First the fragmented cases of test=fragment_pool; cases
-# a and d are also in the CI bench. Cases b and c interleave four contexts on
+# make bench builds: the fragmented cases of test=fragment_pool. Cases a and
+# d are also in the CI bench. Cases b and c interleave four contexts on
 # every channel, which an intake holding one page does not pack, and they
-# fail, so they stay out of ci. Then test=release_alternate, the release
-# traffic of row PK.10 that makes every fragment release a page again, which
-# fails where tready falls.
+# fail, so they stay out of ci. OPEN_TESTS names whole tests to run the same
+# way (make open-cases OPEN_TESTS=release_alternate). Row PK.10's
+# test=release_alternate is in the CI bench.
 OPEN_CASES ?= a b c d
-OPEN_TESTS ?= release_alternate
+OPEN_TESTS ?=
 OPEN_OUT := build/open-cases
 OPEN_BENCH := build/signoff/bench/bench/obj/bench
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)

@@ -84,7 +84,7 @@
       "+test=reset_writes",
       "+test=registers",
       "+test=ageing",
-      "+test=held_pages",
+      "+test=held_pages,release_alternate",
       "+test=fragment_pool +case=a,d"
     ]
   },
