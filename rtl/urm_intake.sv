@@ -1335,6 +1335,9 @@ module urm_intake
     else $error("intake: carry beside a kept page");
   assert property (@(posedge clk) disable iff (!rst_n) !((decision.flush_now || decision.fold_now) && (requesting || popping || pending_valid)))
     else $error("intake: flush beside a slot or a close");
+  assert property (@(posedge clk) disable iff (!rst_n) !(decision.fold_now && (op_valid || !op_loaded || !op_owns_hold
+                                                                            || op.context_index != held_context)))
+    else $error("intake: fold into an op that is offered or is not the keeping fragment's");
   assert property (@(posedge clk) disable iff (!rst_n) !(leave_valid && fresh))
     else $error("intake: page left by a fragment that owns none");
   for (genvar j = 0; j <= SLOT_WORDS; j++) begin : g_same_check
