@@ -197,8 +197,10 @@ Each intake holds at most one page, the page of the channel's last
 fragment. The page, its fill, the lane pointer and the start lane stay
 where the fragment left them, so the next fragment's words take the next
 lanes exactly as if the fragment had gone on. A held page is owned by its
-intake, is not in any frame's chain, and its metadata is written only when
-it is closed.
+intake and is not in any frame's chain. Its metadata is written when the
+fragment that keeps it ends, as for any page that a fragment ends in, and
+again by each fragment that goes on in it, so the last write holds the
+page's final fill.
 
 **Same context.** Each beat that starts a fragment is compared at the port
 with the context of the channel's previous fragment, and the result is
@@ -209,9 +211,11 @@ one cycle.
 **End of a fragment.** A slot that ends a fragment F keeps F's last page
 when F is not LF, is not being dropped after a cut, carries nothing, and
 leaves room in the page, unless the word after F's end is already in the
-FIFO and belongs to another context. The page is not closed, and F's
-operation hands the bank only F's other pages, from its first page to the
-page before the held one, with has_pages clear when there are none.
+FIFO and belongs to another context. The page is closed as at any
+fragment end, with its last word at fill - 1, but it stays with the
+intake, and F's operation hands the bank only F's other pages, from its
+first page to the page before the held one, with has_pages clear when
+there are none.
 
 **Carrying.** When the word after F's end is known to be of F's context,
 the slot carries the next fragment G's first words as before, but in F's
@@ -227,14 +231,17 @@ the spare. Before a word of another context starts its fragment, the held
 page is flushed, and the word then starts on the spare as any fragment
 does. A word not yet known waits a cycle for its flag.
 
-**Flush.** A flush closes the held page with its last word at fill - 1 and
-loads a flush operation {context, page} into the op register in one cycle,
-without a slot, and waits only for the op register to be free. No fragment
-of the channel is active then, so the close port is free, and the flush
-reaches the engine before any later operation of the channel. The held
-page is the intake's current page until then, so an intake still has at
-most three pages that it has not closed into the queue (see Link table
-write ports). Each ageing pass (see Ageing of abandoned frames) ends a period. A held
+**Flush.** A flush hands the held page to the bank in one cycle, without
+a slot, and writes nothing to the pool, because the page was closed when F
+ended. When F's operation still waits in the op register, the flush folds
+the page into it: the operation gets has_pages, the held page as its last
+page, and as its first page too when it had none, which is the operation
+that F would have made without keeping the page. The op register is not
+offered to the crossbar in the cycle of the fold, so the crossbar never
+takes a half-changed operation. Otherwise the flush loads a flush
+operation {context, page} into the op register and waits only for the
+register to be free. Either way the page reaches the engine before any
+later operation of the channel. Each ageing pass (see Ageing of abandoned frames) ends a period. A held
 page that was neither kept nor continued since the end of the previous
 period is flushed at the end of the next one, unless a word of its context
 is at the head, so a hold lives one to two passes without use. With AGE_TICK at 0
@@ -252,6 +259,14 @@ that A's fifth word goes out, so that its flag is not yet known, is B
 carried on the spare, P closed with five words and handed on by A's
 operation. Otherwise D's slots move on to the spare page Q when
 P is full at position 16. D holds Q, and its operation hands P.
+
+If B is of context 13 instead and its first word arrives a cycle after A's
+fifth word went out, P is held with fill 5 and closed with five words. B's
+first word is known a cycle later, and if A's operation is still waiting
+then, the flush folds P into it and A's operation hands P, as it would have
+without the hold. If the crossbar took A's operation in the cycle after
+A's end, the flush loads a flush operation for P, and B's end slot waits
+for its grant.
 
 **At the bank.** A context word records the channel of the frame's
 fragments and whether the frame has a linked page yet, and an operation
@@ -271,8 +286,8 @@ its page. If the context's next fragment on channel 1 comes before that
 page is flushed, it continues the page and its frame is dropped as well.
 
 **What it does not cover.** The hold serves one context a channel. A
-channel that interleaves fragments of several contexts releases its held
-page at every change, so every fragment starts a fresh page as before, and
+channel that interleaves fragments of several contexts hands its held
+page on at every change, so every fragment starts a fresh page as before, and
 such traffic is still limited by the pool (design review row PK, cases b
 and c). Held pages count against the pool like spares, one per intake. A
 held page belongs to an open frame, or to a dropped one until its stale
@@ -334,9 +349,10 @@ makes twelve copies of the decision. The writer's grant, the beat and the
 pool's grant select among them in that order. The pool's empty flag then
 reaches only the request and the two cut flags, one gate beyond the one that
 forms no_page_next. The crossbar's op_ready comes last of all. It changes only
-the request of a slot that ends a fragment, through the op register's next
-state, so the result is formed for both of its values and op_ready selects
-at the register. When the spare is
+the request of a slot that ends a fragment and whether a flush folds into
+the waiting operation or loads one of its own, through the op register's
+next state, so the result is formed for both of its values and op_ready
+selects at the register. When the spare is
 missing, the lanes leave out the words beyond the page whether or not the
 pool is empty, because without the spare a slot is offered only as a cut.
 So the lanes differ from the combinational ones only in cycles without a
@@ -543,8 +559,9 @@ the fragment continues. A carried start closes no page, because G's carried
 words fill at most three words of its first page. When the fragment's last
 slot has been granted, the intake offers the operation ``{context, LF,
 errored, truncated, has_pages, first page, last page, bytes}`` and holds it
-until the crossbar takes it. Only one operation waits per intake, so a
-channel's operations stay in order.
+until the crossbar takes it. The offer is a flop of its own beside the op
+register, low only in the cycle of a fold (see Held pages, Flush). Only one
+operation waits per intake, so a channel's operations stay in order.
 
 Context engine
 --------------
@@ -862,7 +879,11 @@ holds more than four.
 
 Page closes. An intake pushes a close in the cycle after the slot that
 leaves a page full or ends the fragment in it, or after a cut, and a slot
-that ends the fragment makes its operation valid in that same cycle. A slot
+that ends the fragment makes its operation valid in that same cycle. This
+holds for a page that the fragment keeps (see Held pages) as for any
+other. A fragment that goes on in a kept page closes it again, and a flush
+or a fold closes nothing, so the kept page's close is in the queue before
+any operation that hands the page is offered. A slot
 that leaves one page and ends the fragment in the next pushes the second
 close a cycle later. That pending close writes no link and is never the
 fragment's first page. So every close of an operation's pages is pushed by
@@ -1941,9 +1962,30 @@ the FIFO absorbs, but with all four channels on one bank a channel can lose
 three in a row, more than the two cycles. No bench run has shown that,
 because channels that lose a conflict fall out of step and then take turns.
 
+A channel can also have more operations than fragments. A fragment F that
+keeps its page and is followed by a fragment of another context hands the
+page on with a flush (see Held pages). While F's operation still waits,
+the flush folds the page into it and adds no operation. Otherwise the flush
+is an operation of its own, one per fragment at most, and the next
+fragment's end slot waits for its grant too. At full rate with 16-byte
+fragments, F's end slot goes out in cycle n, the next fragment's first word
+arrives at n + 1 and is known at n + 2, and when F's operation was granted
+at n + 1 the flush operation is offered at n + 3. The next end slot is due
+at n + 4, so the flush must be granted at once, as F's operation was. At
+the sustained rate the last word comes about a cycle later, so the flush
+may wait that cycle, and the FIFO still has the two cycles of step 3. A
+flush operation therefore follows only an operation that the crossbar
+granted before the next fragment's first word was known. Where the
+crossbar or the bank is busy, F's operation is still waiting when the
+change of context is seen, and the flush folds. With all four channels on one bank at full rate
+the bank grants every cycle and has no grant to spare, so a flush
+operation there would lower tready; in test=release_alternate's one-bank
+part 45 of 46 flushes fold (seed 1, below).
+
 The pool also holds the crossbar while two or more page closes are queued
 (see Link table write ports). With 16-byte fragments every fragment closes
-one page. If all four channels end fragments in step, the writer grants two
+one page. A kept page is closed at its fragment's end and a flush closes
+nothing, so every close follows a granted slot or a cut. If all four channels end fragments in step, the writer grants two
 end slots in one cycle and two in the next, the queue holds two, three and
 two closes at the start of the following three cycles, and the operations
 of the second pair wait three cycles, one more than step 3 allows when the
@@ -1992,13 +2034,62 @@ With held pages the frames of one context pack into their channel's held
 page, so test=release_starve's fragments no longer each release a page
 (design review row PK.10). test=release_alternate runs the same parts with
 each channel's frames in alternating pairs of contexts on one bank, so that
-every fragment of the dropped frames releases a page of its own again and
-every backlog fragment takes one. It goes on after a miss, checks the
-counters and fails once with all its misses. It fails and stays out of CI,
-and make open-cases runs it. Seed 1 on the RTL of commit 60cbb42, tready
-falls for up to 3 cycles beside ageing and for up to 2 at full rate; at the
-sustained rate nothing is refused and the input rate is 7,955 Mb/s, and no
-frame or page is lost.
+every fragment of the dropped frames releases a page of its own again,
+every backlog fragment takes one, and a change of context follows nearly
+every fragment. It goes on after a miss, checks the counters and fails
+once with all its misses. It runs in the CI bench after test=held_pages.
+
+On the RTL of commit 60cbb42 it failed. A flush then also closed the held
+page, and that close followed no slot. Four channels that changed context
+in the same cycle pushed four closes at once, and a flush's close beside
+another channel's end close made two in a cycle, so the pool held the
+crossbar for up to six cycles beside ageing while every channel's
+operation waited. At the start of the ageing part, for example, the held
+pages of all four channels were flushed in one cycle, the queue held four
+closes, and the hold lasted six cycles. Channel 1's operation waited
+through them, its flush and the flush's operation took two more cycles,
+and its FIFO reached eight words. At full rate on one bank, a flush
+operation waited four cycles behind the bank's round-robin. Commit bc05225
+closes the kept page at its fragment's end and folds the flush into the
+waiting operation, with the results below (seed 1; the operations, flushes
+and holds were counted once, outside the flow, on a copy of the bench with
+counters added). Seeds 2 to 4 pass too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 26 26
+
+   * - test=release_alternate, seed 1
+     - RTL of commit 60cbb42
+     - RTL of commit 13b2d68
+   * - longest refusal beside ageing
+     - 3 cycles
+     - 0
+   * - cycles beside ageing, operations, flush operations
+     - 3,822, 3,986, 922
+     - 4,459, 4,668, 1,088
+   * - cycles held by the close queue beside ageing, longest hold
+     - 1,516, 6 cycles
+     - 0
+   * - longest refusal and input rate at 8,000 Mb/s
+     - 0, 7,955 Mb/s
+     - 0, 7,955 Mb/s
+   * - longest refusal at full rate
+     - 2 cycles
+     - 0
+   * - flushes at full rate on one bank, as operations and folded
+     - 2 and 0
+     - 1 and 45
+
+The ageing part runs until every aged frame is counted, which took seven
+rounds of traffic on the new RTL and six on the old, so its cycles differ.
+Without the fold (a copy of the RTL, once) the ageing part passes and full
+rate still refuses for one cycle, and without the earlier close it is 2
+cycles beside ageing and 1 at full rate, so both parts of the change are
+needed. The change lowers tready nowhere else in the bench. test=workload's
+windows 4 and 5, which refused 249 and 213 beats on commit 60cbb42, refuse
+none on commit 9e9bacc, and its slowest judged window rises from 8,029 to
+8,038 Mb/s (make function, seed 1).
 
 Reader rate
 -----------
@@ -2675,8 +2766,8 @@ finds the queue full, and that no link has two writers in a cycle.
      - 680,804
      - 173 s
    * - page_hold.m
-     - 2,787,114
-     - 204 s
+     - 2,834,896
+     - 227 s
 
 Each model was seen to fail on a planted fault: the reset sweep writing IDLE
 (DR-3), a drop that releases the frame without linking the fragment, a walker
@@ -2746,7 +2837,8 @@ page held by its intake and hands the bank only its other pages, or none
 when all its words went into the held page. The context's next fragment
 on that channel goes on in the held page, and its operation is continued.
 Before a fragment of another context the intake flushes the held page,
-which hands it to the bank. The context word keeps the
+which hands it to the bank, or folds it into the waiting operation of the
+fragment that kept it. The context word keeps the
 channel of the frame's fragments and the linked flag. A fragment from
 another channel drops an open frame, and a continued operation is a bad
 fragment unless its context is IN_FRAME on the operation's own channel. A
@@ -2762,10 +2854,12 @@ or not, in frames of up to three words. Context 8 sends only good one-word frame
 pages and make the intakes flush. The release queue, count pointer,
 ageing, STALE start and completion queues are as in the message model. An
 intake may flush whenever its operation register is empty, which covers a
-flush at any point of an ageing pass. The model makes the checks of the
+flush at any point of an ageing pass, and may fold its held page into its
+waiting operation whenever that operation is not a flush. The model makes
+the checks of the
 other two with words in place of pages and the intakes as owners of their
 held pages, and counts frame lengths in words. It also checks that a page short of full in
-mid-frame was put there by a flush. A ghost copy of the page that the
+mid-frame was put there by a flush or a fold. A ghost copy of the page that the
 frame's channel holds, which the bank never reads, lets it check that a
 continued or flushed page is the one that the frame holds and that no
 fragment of the frame passes over it.
@@ -2785,7 +2879,7 @@ minutes either.
 
 The model found two things that the protocol must allow for:
 
-- A flush can append a partly filled page in mid-frame. With the flush
+- A flush or a fold can append a partly filled page in mid-frame. With the flush
   exception taken out of the reader's check, the model fails in one second.
   Channel 1 holds the first word of a frame of context 4 and flushes it
   into the open frame, and the LF fragment then starts a fresh page. The
@@ -2827,6 +2921,17 @@ its count of words.
    * - A stale continued operation is not a bad fragment
      - continued page not the frame's
      - As in the second case above.
+   * - A fold that does not link the held page behind the operation's
+       other pages
+     - page-owner invariant (a link read undefined)
+     - Channel 1 holds a word of context 4, continues it with two words,
+       which fill it and hold a fresh page, and folds that page into its
+       operation (653 states).
+   * - A fold that does not mark the page as short in mid-frame
+     - page in mid-frame not full
+     - Channel 1 holds the first word of a frame, folds it into its
+       operation, and the LF word starts a fresh page, which the reader
+       reaches after the short one (42,844 states).
 
 
 Clocks
@@ -3026,14 +3131,13 @@ with +case=a to d. Cases a and d, whose contexts each keep to one channel,
 run in the CI bench as test=fragment_pool +case=a,d. Cases b and c
 interleave four contexts on every channel, which held pages do not pack
 (design review row PK). They fail and stay out of CI. make open-cases runs
-each of the four cases on its own on the bench that make bench builds, and
-then test=release_alternate (row PK.10, see Crossbar stops and the intake
-FIFOs), which fails too. A case fails when a frame is lost or the uplink
+each of the four cases on its own on the bench that make bench builds. A
+case fails when a frame is lost or the uplink
 carries less than the offered rate less 0.5%, the margin that the workload
 allows between 8,040 and 8,000 Mb/s. The uplink is ready throughout, the
 weights are equal, MAX_FRAME is 2,000 and every fragment is whole words.
 The figures below come from runs of each case alone with seed 1 on the RTL
-and bench of commit 60cbb42.
+of commit 9e9bacc, with those of commit 60cbb42 where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -3053,13 +3157,15 @@ and bench of commit 60cbb42.
        each, in 240-byte frames a quarter frame apart, lane pointers equal,
        for about 4,000 cycles
      - 7,990 Mb/s
-     - 50 of 228 frames dropped (10 to 14 a channel), 6,304 Mb/s
+     - 54 of 228 frames dropped (11 to 16 a channel), 5,871 Mb/s; on
+       60cbb42 50 (10 to 14), 6,304 Mb/s
    * - c
      - lane pointers equal, every channel sends contexts A, X, B and Y in
        turn in fragments of 20, 28, 20 and 28 bytes, 8-fragment frames that
        all end in the same round, for about 4,000 cycles
      - 7,990 Mb/s
-     - 17 of 272 frames dropped (2 to 8 a channel), 7,394 Mb/s
+     - 17 of 272 frames dropped (3 to 5 a channel), 7,390 Mb/s; on
+       60cbb42 17 (2 to 8), 7,394 Mb/s
    * - d
      - 672-byte frames of 16-byte fragments on channels 0 and 2, channel 2
        half a frame behind, and 64-byte frames of four 16-byte fragments on
@@ -3068,6 +3174,15 @@ and bench of commit 60cbb42.
      - none of 737 frames dropped, 7,992 Mb/s
 
 Every dropped frame was counted in its channel's DROPS.
+
+The losses of case b depend on when the pool runs dry, and they move with
+small changes of timing. Both RTLs use the same pages (2,623 and 2,619
+allocations in case b), yet with clk_core at 12.80, 12.83, 12.86, 12.89,
+12.92 and 12.95 ns case b drops 44, 54, 50, 52, 50 and 44 frames on
+commit 60cbb42 and 49, 60, 54, 55, 40 and 48 on commit 13b2d68. Case c
+drops 17 at each of these periods on 60cbb42, and 17 at all but 12.95 ns
+(18) on 13b2d68. These runs used a copy of the bench with counters added,
+once, outside the flow, and the seed does not change the cases' traffic.
 
 
 Floorplan
