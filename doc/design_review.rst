@@ -1691,12 +1691,12 @@ written. Rows A to C come from a second reading of the fixed plan.
        7,992 Mb/s against 7,990 offered. Cases b and c stay open. Their
        contexts interleave on every channel, each change flushes the held
        page, and every fragment still starts a fresh page (b drops 50 of
-       228 frames, c 17 of 272). A hold table of several entries a channel,
-       for interleaved contexts, was specified and reviewed first and
-       dropped. A continued fragment's lanes follow its own page, so the
-       slot that ends one context cannot carry the next context's words,
-       and with a lookup before each fragment start the write port idled
-       (row PK.5).
+       228 frames, c 17 of 272; 54 and 17 on commit 9e9bacc, row PK.10).
+       A hold table of several entries a channel, for interleaved
+       contexts, was specified and reviewed first and dropped. A continued
+       fragment's lanes follow its own page, so the slot that ends one
+       context cannot carry the next context's words, and with a lookup
+       before each fragment start the write port idled (row PK.5).
      - test=fragment_pool +case=a,d in the CI bench, cases b and c in make
        open-cases (failing)
    * - PK.1
@@ -1796,14 +1796,24 @@ written. Rows A to C come from a second reading of the fixed plan.
        that grants every cycle. The same traffic on the RTL before held
        pages gives no refusal.
      - moderate
-     - Open. The flush operations of interleaved contexts are not counted
-       in the crossbar-stop analysis. The bench's run keeps its old traffic,
-       and the README's 0 cycles beyond one comes from it. The alternating
-       traffic is in the bench as test=release_alternate, out of CI, and
-       fails as listed: make open-cases, seed 1, RTL of commit 60cbb42,
-       tready falls for up to 3 cycles beside ageing and up to 2 at full
-       rate, with no frame or page lost, and none at the sustained rate.
-     - test=release_alternate in make open-cases (failing)
+     - Fixed. A flush also closed the held page, and that close followed
+       no slot. Four channels that changed context in one cycle pushed four
+       closes, and a flush's close beside another channel's end close made
+       two, so beside ageing the close queue held the crossbar in 1,516 of
+       3,822 cycles, for up to six at a time, while the channels'
+       operations waited. At full rate on one bank a flush operation waited
+       four cycles behind the bank's round-robin. The kept page is now
+       closed at its fragment's end, so every close follows a slot or a
+       cut, and a flush folds the page into the kept fragment's operation
+       while that still waits, which then hands the page as an unkept end
+       would and adds no operation. The crossbar-stop analysis counts the
+       flush operations that remain. Seed 1 on commit 9e9bacc: no refusal
+       beside ageing, at 8,000 Mb/s or at full rate, no close hold beside
+       ageing, and 45 of 46 flushes folded at full rate on one bank. Seeds
+       2 to 4 pass. Case b of row PK now drops 54 of 228 frames against 50
+       (see Test in the specification).
+     - test=release_alternate in the CI bench (make function, after
+       test=held_pages), page_hold.m for the fold
    * - AK
      - Two cases of a reset asserted inside a clock edge's capture window.
        (1) rst_core_n falls at a clk_core edge with write_fire at 1 and
