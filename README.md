@@ -32,7 +32,10 @@ channel's next fragment of the same context goes on writing in it, so a
 frame sent in short fragments on one channel fills its pages (row PK). A
 frame's fragments must therefore come on one channel. Two of row PK's four
 cases pass; the two with several contexts interleaved on each channel still
-lose frames, because each fragment of those still starts a fresh page. None
+lose frames, because each fragment of those still starts a fresh page. A
+kept page is closed at its fragment's end, and the flush before another
+context folds it into the waiting operation, so traffic that changes
+context at every fragment no longer holds the crossbar (row PK.10). None
 of these RTL changes has been laid out.
 
 On the flow side, tree-7 drives the clk_core trunk's end with eight light
@@ -48,17 +51,17 @@ function` on this commit, and layout figures from runs of earlier RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| uplink payload rate, slowest judged workload pattern | at least 8,000 Mb/s | 8,029 Mb/s over twelve judged patterns, long frames of 16-byte fragments in step, staggered and on four channels included; the one-beat 16-byte-frame pattern, below the interface's 64-byte frames, is reported at 8,040 Mb/s with every lost frame counted | make function |
+| uplink payload rate, slowest judged workload pattern | at least 8,000 Mb/s | 8,038 Mb/s over twelve judged patterns, long frames of 16-byte fragments in step, staggered and on four channels included; the one-beat 16-byte-frame pattern, below the interface's 64-byte frames, is reported at 8,040 Mb/s with every lost frame counted | make function |
 | frames dropped with the uplink running, completion queue cases | none | 0 in both bursts (91 of 91 frames behind three 2,000-byte frames at 2 Gb/s a channel, row CQ-1) | make function (test=stall +cq_share) |
 | completion queue entries | 48 planned, 32 to 64 accepted | 128, one per page, so that no frame is dropped with the uplink running (the requirements' two statements conflict; see row CQ-1) | make function |
-| longest crossbar stop, release case | within what the intake FIFOs absorb | 0 cycles beyond one in the bench's run, whose frames now pack into held pages and release fewer pages; with traffic that releases a page a fragment (test=release_alternate), tready falls for up to 3 cycles beside ageing and 2 at full rate (row PK.10, open, a listed miss) | make function (test=stall,release_starve); make open-cases (test=release_alternate), seed 1, RTL of commit 60cbb42 |
+| longest crossbar stop, release case | within what the intake FIFOs absorb | 0 cycles beyond one in the bench's run, whose frames pack into held pages and release fewer pages, and 0 with traffic that releases a page a fragment and changes context at nearly every fragment (test=release_alternate: no refusal beside ageing, at 8,000 Mb/s or at full rate; 3 and 2 cycles on commit 60cbb42, row PK.10) | make function (test=stall,release_starve and test=held_pages,release_alternate), seed 1 |
 | last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run, in frames whose fragments are all 16 bytes or more; at most 6 measured | make function |
-| legal fragmented traffic whose data fits the pool | no frame lost, the offered rate carried | partly met (row PK): 2,000-byte frames of 16-byte fragments on one channel, 6 of 6 delivered at 1,000 Mb/s (case a), and two channels of 672-byte frames of 16-byte fragments among short frames, none lost at 7,992 Mb/s (case d); not met with four contexts interleaved on every channel: 50 of 228 frames lost at 6,304 Mb/s of 7,990 (case b) and 17 of 272 at 7,394 Mb/s (case c) | make function (cases a, d), make open-cases (b, c), seed 1, RTL of commit 60cbb42 |
+| legal fragmented traffic whose data fits the pool | no frame lost, the offered rate carried | partly met (row PK): 2,000-byte frames of 16-byte fragments on one channel, 6 of 6 delivered at 1,000 Mb/s (case a), and two channels of 672-byte frames of 16-byte fragments among short frames, none lost at 7,992 Mb/s (case d); not met with four contexts interleaved on every channel: 54 of 228 frames lost at 5,871 Mb/s of 7,990 (case b; 50 at 6,304 Mb/s on commit 60cbb42, and 40 to 60 with clk_core between 12.80 and 12.95 ns, 44 to 54 on 60cbb42) and 17 of 272 at 7,390 Mb/s (case c; 7,394 on 60cbb42) | make function (cases a, d), make open-cases (b, c), seed 1 |
 | last beat in to first uplink beat, idle | at most 21 clk_core cycles (20 in release 1.0; the page read register of row V adds one) | 20 at worst | make function (test=latency) |
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | make function (test=peak) |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; the four survivors (the abort offer, a same-context carry term that nothing reads without the carry, an index bit of the same-context flags and the page room after a carry in the page) are listed in the specification as misses | make function |
-| coverage, lines and branches | 90% | 99.62% and 99.32% | make function |
-| size | planned about 36,000 instances | 107,155 cells, 874,621 um2 at synthesis of commit 60cbb42 (place-26, held pages; the size check's ceiling is 108,000); 101,865 cells, 844,816 um2 at synthesis of commit 3fd0447 (place-25); 102,220 cells, 845,393 um2 with the completion queue by head page and its head copies alone (commit ad4fc87; 102,082 and 843,251 with one head register; 91,342 and 757,141 before it, as placed in place-24; route-17: 91,615 and 754,246; route-13: 88,383 and 698,700); the queue and the rings of 32 descriptors take most of the growth | make synth (place-24) |
+| coverage, lines and branches | 90% | 99.72% and 99.33% | make function |
+| size | planned about 36,000 instances | 107,710 cells, 875,538 um2 at synthesis of commit 9e9bacc (row PK.10's fold; the size check's ceiling is 108,000); 107,155 cells, 874,621 um2 at synthesis of commit 60cbb42 (place-26, held pages); 101,865 cells, 844,816 um2 at synthesis of commit 3fd0447 (place-25); 102,220 cells, 845,393 um2 with the completion queue by head page and its head copies alone (commit ad4fc87; 102,082 and 843,251 with one head register; 91,342 and 757,141 before it, as placed in place-24; route-17: 91,615 and 754,246; route-13: 88,383 and 698,700); the queue and the rings of 32 descriptors take most of the growth | make synth (place-24) |
 | placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | place-26 (60cbb42, held pages) -1.674 ns, TNS -182.6, 267 endpoints, led by the reader's position into its page select and the completion queue's head copies against the reader's frame store; place-25 (3fd0447, the completion queue by head page and the FIFO's mend) -2.846 ns, TNS -40.05, 48 endpoints, led by the pool's head into the intakes' decisions; place-24 (46d61ec, the RTL before the completion queue by head page, row AH) -2.009 ns, TNS -44.96, 35 endpoints, led by the reader's window loop; route-17 (d8a68d1) -2.972 ns, TNS -175.5, as place-20; place-21 and place-22 (a window-load change not taken) -2.758 and -2.629 ns; place-17 (acfba02) -2.265 ns; route-13 -4.776 ns | runs/33, runs/32, runs/26, runs/25, runs/23, runs/21 |
 | setup after the repair against the global routes, ss | no negative slack | route-17 (d8a68d1) -0.306 ns (TNS -3.64), hold +0.091 ns at the estimate; tree-6 on the same placement -0.193 ns (TNS -1.89); route-16 -1.938 ns | runs/25, runs/24 |
 | setup, slow corner, extracted | no negative slack | route-18 (d8a68d1, tree-6, no ECO) -0.518 ns (TNS -14.77, 74 endpoints), scan_out[1] -0.215 ns; route-17 (d8a68d1) ECO output -1.324 ns (TNS -28.3, 131 endpoints), its routes before the ECO -0.993 ns (TNS -37.5, 156); route-13 -1.036 ns (902 endpoints) | runs/29, route-17 sign-off, runs/25 |
@@ -125,10 +128,6 @@ Open, with their figures in signoff/pending and the run records:
   `make open-cases` runs them, and they fail. A hold table of several pages
   a channel was specified, reviewed and tried in the RTL, and dropped
   because it starved the page writer (rows PK and PK.5).
-* Row PK.10: with traffic that makes every fragment release a page again,
-  tready falls for up to 3 cycles beside ageing and 2 at full rate.
-  test=release_alternate sends it, `make open-cases` runs it, and it
-  fails; the RTL is not changed for it now.
 * The RTL changes above have been placed (place-26, runs/33: -1.674 ns,
   TNS -182.6 ns, led by the reader and the completion queue's head copies)
   but not routed. Synthesis is within 1% of the size check's ceiling.
@@ -174,7 +173,7 @@ matches nothing, an illegal macro or an unconnected supply pin),
 | `make reports` | placed timing, size and the layout picture |
 | `make check-floorplan`, `make early` | the floorplan check and `signoff run --early` on the detailed placement (CI gives them the first global placement) |
 | `make bench`, `make function` | the sign-off command's lock, design and bench checks, then mutants and coverage too |
-| `make open-cases` | the listed misses on the bench that `make bench` builds, each in a run of its own (not in CI): the fragment_pool cases of row PK (b and c fail) and test=release_alternate of row PK.10 (fails) |
+| `make open-cases` | the listed misses on the bench that `make bench` builds, each in a run of its own (not in CI): the fragment_pool cases of row PK (b and c fail); `OPEN_TESTS=...` runs whole tests the same way |
 | `make model` | the three Murphi models, the third of row PK's held pages (not in CI) |
 
 Settings: `THREADS` (8), `ROUTE_THREADS` (14, detailed routing only),
