@@ -700,3 +700,13 @@ the detailed router's markers. Cell area includes taps.
      -
      - 874,621 at synthesis (107,155 cells)
      - 34-route-21.rst
+   * - place-27
+     - 9e9bacc, row PK.10's fold on place-26's RTL
+     - placement only (make reports)
+     - -1.223
+     - -31.60
+     -
+     -
+     -
+     - 875,538 at synthesis (107,710 cells)
+     - 35-place-27.rst
