@@ -46,8 +46,8 @@ placed database at ss::
 
 The intake's FIFO read pointer into its decision register now leads, at
 -1.223 ns against -0.476 ns (7 endpoints) on place-26. The fold adds terms
-to that register's next state, which may account for it, but place-to-place
-spread on this RTL has been larger than that before (runs/23), so the
+to that register's next state, which may account for it, but placements of nearly
+the same RTL have differed by more than that before (runs/23), so the
 change has not been shown to be the cause. The reader's and the queue's
 classes that led place-26 fell to -0.706 ns and below, with no change to
 either unit.
