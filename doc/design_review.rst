@@ -1812,8 +1812,10 @@ written. Rows A to C come from a second reading of the fixed plan.
        ageing, and 45 of 46 flushes folded at full rate on one bank. Seeds
        2 to 4 pass. Case b of row PK now drops 54 of 228 frames against 50
        (see Test in the specification). The op offer's next state now
-       reads the fold, which op_ready selects late in the cycle, and the
-       change has not been placed.
+       reads the fold, which op_ready selects late in the cycle. Placed as
+       place-27, the intake's FIFO read pointer into its decision register
+       leads at -1.223 ns (-0.476 ns on place-26), not yet traced to the
+       fold.
      - test=release_alternate in the CI bench (make function, after
        test=held_pages), page_hold.m for the fold
    * - AK
