@@ -786,7 +786,8 @@ Figures the testbench checks
      - the edges in First transfer after reset release
      - every run at power-up, test=reset_core, test=reset_up,
        test=reset_cfg, test=reset_writes, test=registers (test mode)
-   * - STATUS when idle after traffic
+   * - STATUS when idle after traffic, with the last fragment of every
+       channel an LF fragment (a held page reads one fewer, see Registers)
      - 0x0000037B (123 free pages)
      - test=exhaust, test=stall, test=registers (test mode)
    * - tready at 8,000 Mb/s in 16-byte fragments, while a 10-page chain is
