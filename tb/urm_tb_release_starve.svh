@@ -23,8 +23,7 @@
 
   // test=release_alternate sends the same parts with the frames of each
   // channel in alternating pairs, so that every fragment releases a page of
-  // its own although a channel holds one page. It is a listed miss (design
-  // review row PK.10), run by make open-cases and not in CI.
+  // its own although a channel holds one page.
   logic starve_alternate = 1'b0;
   string starve_misses = "";
 

@@ -5,7 +5,8 @@
 The flat netlist keeps unit names only on registers and macros, so each
 combinational cell takes the unit of the nearest register that it feeds
 (through combinational cells only), and, in the second column, of the
-nearest register that feeds it. A net's wire counts to its driver's unit.
+nearest register that feeds it. A net's wire counts to its driver's unit,
+and a cell counts to the unit of the register that it feeds.
 Pool registers are split by table, since the pool's tables are what the
 figure is for. SPLIT names further units to split by register group:
 
@@ -115,8 +116,20 @@ for net in block.getNets():
     by_feeding[feeding.get(drivers[0], "(feeds no register)")] += wire
     by_fed_from[fed_from.get(drivers[0], "(fed by no register)")] += wire
 
-print(f"total {total / 1e6:.3f} m")
-print(f"{'unit':30s} {'feeding it':>16s} {'fed by it':>16s}")
+cells = collections.Counter()
+flops = collections.Counter()
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock() or re.search(r"__(tap|fill|decap)", master.getName()):
+        continue
+    unit = feeding.get(inst.getName(), "(feeds no register)")
+    cells[unit] += 1
+    if SEQUENTIAL.search(master.getName()):
+        flops[unit] += 1
+
+print(f"total {total / 1e6:.3f} m, {sum(cells.values())} cells")
+print(f"{'unit':30s} {'feeding it':>16s} {'fed by it':>16s} {'cells':>7s} {'flops':>6s}")
 for unit in sorted(set(by_feeding) | set(by_fed_from), key=lambda key: -by_feeding[key] - by_fed_from[key])[:25]:
     print(f"{unit:30s} {by_feeding[unit] / 1e6:8.3f} m {100 * by_feeding[unit] / total:5.1f}%"
-          f" {by_fed_from[unit] / 1e6:8.3f} m {100 * by_fed_from[unit] / total:5.1f}%")
+          f" {by_fed_from[unit] / 1e6:8.3f} m {100 * by_fed_from[unit] / total:5.1f}%"
+          f" {cells[unit]:7d} {flops[unit]:6d}")
