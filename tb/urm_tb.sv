@@ -2313,6 +2313,7 @@ module urm_tb;
   `include "urm_tb_interleave.svh"
   `include "urm_tb_fragment_pool.svh"
   `include "urm_tb_held_pages.svh"
+  `include "urm_tb_one_bank.svh"
 
   // Power-up
 
@@ -2378,6 +2379,7 @@ module urm_tb;
       "interleave": test_interleave();
       "fragment_pool": test_fragment_pool();
       "held_pages": test_held_pages();
+      "one_bank_release": test_one_bank_release();
       default: fail($sformatf("unknown test %s", name));
     endcase
     if (accounting != ACCOUNT_NONE) begin

@@ -1,0 +1,273 @@
+// One bank: every channel's stream on bank 3 at 8,000 Mb/s beside a chain release and ageing
+
+  localparam int ONE_BANK_RATE_MBPS = 8000;
+  localparam int ONE_BANK_BACKLOG_FRAMES = 8;
+  localparam int ONE_BANK_OPEN_CONTEXT = 835;
+  localparam int ONE_BANK_OPEN_FRAGMENTS = 10;
+  localparam int ONE_BANK_ABANDONED_FIRST = 740;
+  localparam int ONE_BANK_CHAIN_FRAMES = 500;
+  localparam int ONE_BANK_AGEING_FRAMES = 370;
+  localparam int ONE_BANK_LISTED = 8;
+  localparam int ONE_BANK_AGEING_LIMIT = 4000;
+
+  logic one_bank_measure = 1'b0;
+  longint one_bank_start = 0;
+  longint one_bank_bytes = 0;
+  int one_bank_refused [CHANNELS];
+  int one_bank_refused_cycles = 0;
+  string one_bank_listed = "";
+  string one_bank_misses = "";
+
+  // Refusals at the ports, by channel, with the first few cycles listed
+  always @(posedge core_clock) begin : one_bank_monitor
+    string channels;
+    if (one_bank_measure) begin
+      channels = "";
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (s_tvalid[channel] && s_tready[channel]) begin
+          one_bank_bytes = one_bank_bytes + longint'(keep_bytes({12'h0, s_tkeep[channel]}));
+        end
+        if (s_tvalid[channel] && !s_tready[channel]) begin
+          if (channels != "") begin
+            channels = {channels, ","};
+          end
+          channels = {channels, $sformatf("%0d", channel)};
+          one_bank_refused[channel] = one_bank_refused[channel] + 1;
+        end
+      end
+      if (channels != "") begin
+        one_bank_refused_cycles = one_bank_refused_cycles + 1;
+        if (one_bank_refused_cycles <= ONE_BANK_LISTED) begin
+          one_bank_listed = {one_bank_listed, $sformatf(" %0d (+%0d, %s)", core_cycle, core_cycle - one_bank_start,
+                                                        channels)};
+        end
+      end
+    end
+  end
+
+  function automatic void one_bank_miss(input string what);
+    $display("miss: %s", what);
+    one_bank_misses = {one_bank_misses, what, "; "};
+  endfunction
+
+  // A frame of two 16-byte fragments, LF on the second
+  function automatic void one_bank_frame(input int channel, input int context_index);
+    logic [31:0] key;
+    key = next_key(channel, context_index);
+    register_frame(key, channel, context_index, 32, 1'b0, 1'b1);
+    push_fragment(channel, context_index, 16, 0, 1'b0, 1'b0, key);
+    push_fragment(channel, context_index, 16, 4, 1'b1, 1'b0, key);
+  endfunction
+
+  // Every channel's frames on its bank 3 context, paced at the sustained
+  // rate from one cycle, so that the channels end their fragments together.
+  // The window runs until the last beat is taken.
+  task automatic one_bank_stream(input string step, input int contexts [CHANNELS], input int frames,
+                                 input logic [31:0] open_key);
+    longint window_cycles;
+    longint offered_bytes;
+    real input_mbps;
+    string counts;
+
+    @(posedge core_clock);
+    set_pace(PACE_RATE, ONE_BANK_RATE_MBPS, 100, 0);
+    offered_bytes = longint'(CHANNELS * frames * 32);
+    if (open_key != '0) begin
+      push_fragment(0, ONE_BANK_OPEN_CONTEXT, 16, 4 * ONE_BANK_OPEN_FRAGMENTS, 1'b1, 1'b1, open_key);
+      offered_bytes = offered_bytes + 16;
+    end
+    for (int frame = 0; frame < frames; frame++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        one_bank_frame(channel, contexts[channel]);
+      end
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      credit[channel] = 0.0;
+      one_bank_refused[channel] = 0;
+    end
+    one_bank_refused_cycles = 0;
+    one_bank_listed = "";
+    one_bank_bytes = 0;
+    one_bank_start = core_cycle;
+    one_bank_measure = 1'b1;
+    while (!channels_idle()) begin
+      @(posedge core_clock);
+    end
+    @(posedge core_clock);
+    one_bank_measure = 1'b0;
+
+    window_cycles = core_cycle - one_bank_start;
+    input_mbps = real'(one_bank_bytes) * 8.0e3 / (real'(window_cycles) * core_period);
+    counts = "";
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      counts = {counts, $sformatf(" %0d", one_bank_refused[channel])};
+    end
+    $display("%s: cycles %0d to %0d, %0d of %0d bytes, %0.0f Mb/s in", step, one_bank_start, core_cycle,
+             one_bank_bytes, offered_bytes, input_mbps);
+    if (one_bank_refused_cycles == 0) begin
+      $display("%s: refused cycles by channel%s, none", step, counts);
+    end else begin
+      $display("%s: refused cycles by channel%s, %0d cycles with a refusal, the first at cycle (offset, channels)%s",
+               step, counts, one_bank_refused_cycles, one_bank_listed);
+    end
+    if (one_bank_refused_cycles != 0) begin
+      one_bank_miss($sformatf("%s: tready low with a beat offered in %0d cycles (by channel%s) at %0d Mb/s", step,
+                              one_bank_refused_cycles, counts, ONE_BANK_RATE_MBPS));
+    end
+    if (one_bank_bytes != offered_bytes) begin
+      one_bank_miss($sformatf("%s: %0d bytes taken, %0d offered", step, one_bank_bytes, offered_bytes));
+    end
+    if (input_mbps < real'(ONE_BANK_RATE_MBPS) * 0.99) begin
+      one_bank_miss($sformatf("%s: input rate %0.0f Mb/s, below %0.0f", step, input_mbps,
+                              real'(ONE_BANK_RATE_MBPS) * 0.99));
+    end
+  endtask
+
+  task automatic test_one_bank_release();
+    int contexts [CHANNELS];
+    logic [31:0] open_key;
+    logic [31:0] key;
+    logic [31:0] value;
+    logic [31:0] frames_before [CHANNELS];
+    logic [31:0] bytes_before [CHANNELS];
+    logic [31:0] drops_before [CHANNELS];
+    logic [31:0] aged_before;
+    int sent_before [CHANNELS];
+    int delivered_before [CHANNELS];
+    longint delivered_bytes_before [CHANNELS];
+    int sent;
+    int delivered;
+    int dropped;
+    longint delivered_bytes_added;
+    int missing;
+    longint mark;
+
+    contexts = '{771, 787, 803, 819};
+    write_register(REG_MAX_FRAME, 32'd2000);
+    write_register(REG_WRR_WEIGHT, 32'h01010101);
+    write_register(REG_AGE_TICK, 32'h0400);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      prime(channel, contexts[channel]);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        prime(channel, ONE_BANK_ABANDONED_FIRST + 4 * channel + bank);
+      end
+    end
+    prime(0, ONE_BANK_OPEN_CONTEXT);
+    barrier(64);
+
+    one_bank_misses = "";
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      read_register(REG_FRAMES + 12'(16 * channel), frames_before[channel]);
+      read_register(REG_BYTES + 12'(16 * channel), bytes_before[channel]);
+      read_register(REG_DROPS + 12'(16 * channel), drops_before[channel]);
+      sent_before[channel] = sent_count[channel];
+      delivered_before[channel] = delivered_count[channel];
+      delivered_bytes_before[channel] = delivered_bytes[channel];
+    end
+    read_register(REG_AGED_DROPS, aged_before);
+
+    // Step 1: backlog behind a stalled uplink, and an open frame on channel 0
+    uplink_mode = UPLINK_STALLED;
+    set_pace(PACE_FULL, 0, 100, 0);
+    for (int frame = 0; frame < ONE_BANK_BACKLOG_FRAMES; frame++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        one_bank_frame(channel, contexts[channel]);
+      end
+    end
+    open_key = next_key(0, ONE_BANK_OPEN_CONTEXT);
+    register_frame(open_key, 0, ONE_BANK_OPEN_CONTEXT, 16 * (ONE_BANK_OPEN_FRAGMENTS + 1), 1'b1, 1'b0);
+    for (int index = 0; index < ONE_BANK_OPEN_FRAGMENTS; index++) begin
+      push_fragment(0, ONE_BANK_OPEN_CONTEXT, 16, 4 * index, 1'b0, 1'b0, open_key);
+    end
+    barrier(64);
+
+    // Step 2: the uplink runs, the open frame is dropped and its chain
+    // released, beside every channel's stream
+    uplink_mode = UPLINK_READY;
+    one_bank_stream("step 2, chain release", contexts, ONE_BANK_CHAIN_FRAMES, open_key);
+    barrier(100);
+
+    // Step 3: sixteen frames left open, one per bank on every channel
+    write_register(REG_AGE_TICK, 32'd1);
+    set_pace(PACE_FULL, 0, 100, 0);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        key = next_key(channel, ONE_BANK_ABANDONED_FIRST + 4 * channel + bank);
+        register_frame(key, channel, ONE_BANK_ABANDONED_FIRST + 4 * channel + bank, 64, 1'b1, 1'b0);
+        push_fragment(channel, ONE_BANK_ABANDONED_FIRST + 4 * channel + bank, 64, 0, 1'b0, 1'b0, key);
+      end
+    end
+    while (!channels_idle()) begin
+      @(posedge core_clock);
+    end
+
+    // Step 4: the streams again while ageing releases them
+    one_bank_stream("step 4, ageing releases", contexts, ONE_BANK_AGEING_FRAMES, '0);
+    read_register(REG_AGED_DROPS, value);
+    $display("step 4: AGED_DROPS +%0d at the end of the window", value - aged_before);
+
+    // Passes are slower under traffic, so the last frames may age out after the window.
+    mark = core_cycle;
+    while (value - aged_before < 32'(4 * BANKS) && core_cycle - mark < ONE_BANK_AGEING_LIMIT) begin
+      core_cycles(50);
+      read_register(REG_AGED_DROPS, value);
+    end
+    $display("AGED_DROPS +%0d %0d cycles after the window", value - aged_before, core_cycle - mark);
+    barrier(200);
+    write_register(REG_AGE_TICK, 32'h0400);
+
+    // counters against what the bench sent and saw
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      sent = sent_count[channel] - sent_before[channel];
+      delivered = delivered_count[channel] - delivered_before[channel];
+      delivered_bytes_added = delivered_bytes[channel] - delivered_bytes_before[channel];
+      read_register(REG_FRAMES + 12'(16 * channel), value);
+      if (int'(value - frames_before[channel]) != delivered) begin
+        one_bank_miss($sformatf("FRAMES_%0d +%0d, %0d frames delivered", channel, value - frames_before[channel],
+                                delivered));
+      end
+      read_register(REG_BYTES + 12'(16 * channel), value);
+      if (longint'(value - bytes_before[channel]) != delivered_bytes_added) begin
+        one_bank_miss($sformatf("BYTES_%0d +%0d, %0d bytes delivered", channel, value - bytes_before[channel],
+                                delivered_bytes_added));
+      end
+      read_register(REG_DROPS + 12'(16 * channel), value);
+      dropped = channel == 0 ? 1 : 0;
+      if (int'(value - drops_before[channel]) != dropped || sent - delivered != dropped) begin
+        one_bank_miss($sformatf("channel %0d: DROPS +%0d, %0d frames ended and %0d delivered, expected %0d dropped",
+                                channel, value - drops_before[channel], sent, delivered, dropped));
+      end
+      $display("channel %0d: %0d frames ended, %0d delivered (%0d bytes), DROPS +%0d", channel, sent, delivered,
+               delivered_bytes_added, value - drops_before[channel]);
+    end
+    read_register(REG_AGED_DROPS, value);
+    $display("AGED_DROPS +%0d", value - aged_before);
+    if (value - aged_before != 32'(4 * BANKS)) begin
+      one_bank_miss($sformatf("AGED_DROPS +%0d, expected the %0d abandoned frames", value - aged_before, 4 * BANKS));
+    end
+    read_register(REG_STATUS, value);
+    if (value[9:0] != (10'h300 | 10'(IDLE_FREE_PAGES))) begin
+      one_bank_miss($sformatf("STATUS %08h once idle, expected %03h", value, 10'h300 | 10'(IDLE_FREE_PAGES)));
+    end
+    missing = 0;
+    foreach (sent_frames[index]) begin
+      if (sent_frames[index].must_deliver && !sent_frames[index].seen) begin
+        missing = missing + 1;
+      end
+    end
+    if (missing != 0) begin
+      one_bank_miss($sformatf("%0d frames that had to be delivered never arrived", missing));
+    end
+
+    // Ageing is out of the bench's accounting, so the counters start afresh.
+    write_register(REG_CONTROL, 32'h1);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      sent_count[channel] = 0;
+      delivered_count[channel] = 0;
+      delivered_bytes[channel] = 0;
+    end
+    if (one_bank_misses != "") begin
+      fail(one_bank_misses.substr(0, one_bank_misses.len() - 3));
+    end
+    accounting = ACCOUNT_EXACT;
+  endtask
