@@ -294,9 +294,11 @@ signoff: $(BUILD)/6_final.gds $(SRAM_LEF_COPIES)
 # way (make open-cases OPEN_TESTS=release_alternate). Row PK.10's
 # test=release_alternate is in the CI bench. test=one_bank_release sends
 # every channel's frames to bank 3 at 8,000 Mb/s beside a chain release and
-# ageing, and is not in CI. Run alone, with every lane pointer at 0, it
-# passes. After test=held_pages, which leaves the lane pointers apart,
-# tready falls in it.
+# ageing, in four rounds that first set the lane pointers to 0,0,0,0,
+# 2,1,3,0, 0,0,1,1 and 0,2,1,0. It is a listed miss and stays out of CI, as
+# tready falls in every round with the pointers apart. The refused cycles in
+# the chain release and ageing windows are 0 and 0, 9 and 9, 6 and 15, and
+# 167 and 70.
 OPEN_CASES ?= a b c d
 OPEN_TESTS ?= one_bank_release
 OPEN_OUT := build/open-cases

@@ -2438,6 +2438,8 @@ module urm_tb;
         end
         split_list(case_list, cases);
         watchdog_us = watchdog_us + 200.0 * real'(cases.size() > 0 ? cases.size() : 1);
+      end else if (tests[index] == "one_bank_release") begin
+        watchdog_us = watchdog_us + 250.0 * real'(ONE_BANK_ROUNDS);
       end else begin
         watchdog_us = watchdog_us + 400.0;
       end

@@ -1,14 +1,17 @@
-// One bank: every channel's stream on bank 3 at 8,000 Mb/s beside a chain release and ageing
+// One bank: every channel on bank 3 at 8,000 Mb/s beside chain and aged releases, by lane arrangement
 
   localparam int ONE_BANK_RATE_MBPS = 8000;
   localparam int ONE_BANK_BACKLOG_FRAMES = 8;
   localparam int ONE_BANK_OPEN_CONTEXT = 835;
   localparam int ONE_BANK_OPEN_FRAGMENTS = 10;
-  localparam int ONE_BANK_ABANDONED_FIRST = 740;
+  localparam int ONE_BANK_ABANDONED_FIRST = 900;
   localparam int ONE_BANK_CHAIN_FRAMES = 500;
   localparam int ONE_BANK_AGEING_FRAMES = 370;
   localparam int ONE_BANK_LISTED = 8;
   localparam int ONE_BANK_AGEING_LIMIT = 4000;
+  localparam int ONE_BANK_ROUNDS = 4;
+  localparam int ONE_BANK_LANES [ONE_BANK_ROUNDS][CHANNELS] = '{'{0, 0, 0, 0}, '{2, 1, 3, 0}, '{0, 0, 1, 1},
+                                                                '{0, 2, 1, 0}};
 
   logic one_bank_measure = 1'b0;
   longint one_bank_start = 0;
@@ -59,14 +62,34 @@
     push_fragment(channel, context_index, 16, 4, 1'b1, 1'b0, key);
   endfunction
 
+  // A one-fragment frame of 16 + 4k bytes on the channel's own context, which
+  // moves its lane pointer on by k
+  task automatic one_bank_lanes(input int contexts [CHANNELS], input int lanes [CHANNELS]);
+    logic [31:0] key;
+    int words;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      words = (lanes[channel] - lane_pointer[channel] + 4) % 4;
+      if (words != 0) begin
+        key = next_key(channel, contexts[channel]);
+        register_frame(key, channel, contexts[channel], 16 + 4 * words, 1'b0, 1'b1);
+        push_fragment(channel, contexts[channel], 16 + 4 * words, 0, 1'b1, 1'b0, key);
+      end
+    end
+    barrier(16);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (lane_pointer[channel] != lanes[channel]) begin
+        fail($sformatf("channel %0d lane pointer at %0d, not %0d", channel, lane_pointer[channel], lanes[channel]));
+      end
+    end
+  endtask
+
   // Every channel's frames on its bank 3 context, paced at the sustained
   // rate from one cycle, so that the channels end their fragments together.
   // The window runs until the last beat is taken.
   task automatic one_bank_stream(input string step, input int contexts [CHANNELS], input int frames,
-                                 input logic [31:0] open_key);
+                                 input logic [31:0] open_key, output int refused_cycles, output real input_mbps);
     longint window_cycles;
     longint offered_bytes;
-    real input_mbps;
     string counts;
 
     @(posedge core_clock);
@@ -97,6 +120,7 @@
     one_bank_measure = 1'b0;
 
     window_cycles = core_cycle - one_bank_start;
+    refused_cycles = one_bank_refused_cycles;
     input_mbps = real'(one_bank_bytes) * 8.0e3 / (real'(window_cycles) * core_period);
     counts = "";
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -123,8 +147,17 @@
     end
   endtask
 
-  task automatic test_one_bank_release();
-    int contexts [CHANNELS];
+  // Every round abandons frames on contexts of its own, because an aged
+  // context stays in DISCARD until an LF fragment reaches it.
+  function automatic int one_bank_abandoned(input int round, input int channel, input int bank);
+    return ONE_BANK_ABANDONED_FIRST + 16 * round + 4 * channel + bank;
+  endfunction
+
+  // One round of steps 1 to 4 with the lane pointers at the given lanes,
+  // checked against the counters read at its start
+  task automatic one_bank_round(input int round, input int contexts [CHANNELS], output int refused_chain,
+                                output real mbps_chain, output int refused_ageing, output real mbps_ageing);
+    string name;
     logic [31:0] open_key;
     logic [31:0] key;
     logic [31:0] value;
@@ -139,23 +172,10 @@
     int delivered;
     int dropped;
     longint delivered_bytes_added;
-    int missing;
     longint mark;
 
-    contexts = '{771, 787, 803, 819};
-    write_register(REG_MAX_FRAME, 32'd2000);
-    write_register(REG_WRR_WEIGHT, 32'h01010101);
-    write_register(REG_AGE_TICK, 32'h0400);
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      prime(channel, contexts[channel]);
-      for (int bank = 0; bank < BANKS; bank++) begin
-        prime(channel, ONE_BANK_ABANDONED_FIRST + 4 * channel + bank);
-      end
-    end
-    prime(0, ONE_BANK_OPEN_CONTEXT);
-    barrier(64);
-
-    one_bank_misses = "";
+    name = $sformatf("round %0d (lanes %0d,%0d,%0d,%0d)", round + 1, ONE_BANK_LANES[round][0],
+                     ONE_BANK_LANES[round][1], ONE_BANK_LANES[round][2], ONE_BANK_LANES[round][3]);
     for (int channel = 0; channel < CHANNELS; channel++) begin
       read_register(REG_FRAMES + 12'(16 * channel), frames_before[channel]);
       read_register(REG_BYTES + 12'(16 * channel), bytes_before[channel]);
@@ -165,6 +185,12 @@
       delivered_bytes_before[channel] = delivered_bytes[channel];
     end
     read_register(REG_AGED_DROPS, aged_before);
+
+    // lane pointers
+    uplink_mode = UPLINK_READY;
+    set_pace(PACE_FULL, 0, 100, 0);
+    one_bank_lanes(contexts, ONE_BANK_LANES[round]);
+    $display("%s: lane pointers set", name);
 
     // Step 1: backlog behind a stalled uplink, and an open frame on channel 0
     uplink_mode = UPLINK_STALLED;
@@ -184,7 +210,8 @@
     // Step 2: the uplink runs, the open frame is dropped and its chain
     // released, beside every channel's stream
     uplink_mode = UPLINK_READY;
-    one_bank_stream("step 2, chain release", contexts, ONE_BANK_CHAIN_FRAMES, open_key);
+    one_bank_stream({name, ", step 2, chain release"}, contexts, ONE_BANK_CHAIN_FRAMES, open_key, refused_chain,
+                    mbps_chain);
     barrier(100);
 
     // Step 3: sixteen frames left open, one per bank on every channel
@@ -192,9 +219,9 @@
     set_pace(PACE_FULL, 0, 100, 0);
     for (int channel = 0; channel < CHANNELS; channel++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        key = next_key(channel, ONE_BANK_ABANDONED_FIRST + 4 * channel + bank);
-        register_frame(key, channel, ONE_BANK_ABANDONED_FIRST + 4 * channel + bank, 64, 1'b1, 1'b0);
-        push_fragment(channel, ONE_BANK_ABANDONED_FIRST + 4 * channel + bank, 64, 0, 1'b0, 1'b0, key);
+        key = next_key(channel, one_bank_abandoned(round, channel, bank));
+        register_frame(key, channel, one_bank_abandoned(round, channel, bank), 64, 1'b1, 1'b0);
+        push_fragment(channel, one_bank_abandoned(round, channel, bank), 64, 0, 1'b0, 1'b0, key);
       end
     end
     while (!channels_idle()) begin
@@ -202,9 +229,13 @@
     end
 
     // Step 4: the streams again while ageing releases them
-    one_bank_stream("step 4, ageing releases", contexts, ONE_BANK_AGEING_FRAMES, '0);
+    one_bank_stream({name, ", step 4, ageing releases"}, contexts, ONE_BANK_AGEING_FRAMES, '0, refused_ageing,
+                    mbps_ageing);
     read_register(REG_AGED_DROPS, value);
-    $display("step 4: AGED_DROPS +%0d at the end of the window", value - aged_before);
+    $display("%s, step 4: AGED_DROPS +%0d at the end of the window", name, value - aged_before);
+    if (value == aged_before) begin
+      one_bank_miss($sformatf("%s, step 4: no frame aged in the window", name));
+    end
 
     // Passes are slower under traffic, so the last frames may age out after the window.
     mark = core_cycle;
@@ -212,7 +243,7 @@
       core_cycles(50);
       read_register(REG_AGED_DROPS, value);
     end
-    $display("AGED_DROPS +%0d %0d cycles after the window", value - aged_before, core_cycle - mark);
+    $display("%s: AGED_DROPS +%0d %0d cycles after the window", name, value - aged_before, core_cycle - mark);
     barrier(200);
     write_register(REG_AGE_TICK, 32'h0400);
 
@@ -223,32 +254,65 @@
       delivered_bytes_added = delivered_bytes[channel] - delivered_bytes_before[channel];
       read_register(REG_FRAMES + 12'(16 * channel), value);
       if (int'(value - frames_before[channel]) != delivered) begin
-        one_bank_miss($sformatf("FRAMES_%0d +%0d, %0d frames delivered", channel, value - frames_before[channel],
-                                delivered));
+        one_bank_miss($sformatf("%s: FRAMES_%0d +%0d, %0d frames delivered", name, channel,
+                                value - frames_before[channel], delivered));
       end
       read_register(REG_BYTES + 12'(16 * channel), value);
       if (longint'(value - bytes_before[channel]) != delivered_bytes_added) begin
-        one_bank_miss($sformatf("BYTES_%0d +%0d, %0d bytes delivered", channel, value - bytes_before[channel],
-                                delivered_bytes_added));
+        one_bank_miss($sformatf("%s: BYTES_%0d +%0d, %0d bytes delivered", name, channel,
+                                value - bytes_before[channel], delivered_bytes_added));
       end
       read_register(REG_DROPS + 12'(16 * channel), value);
       dropped = channel == 0 ? 1 : 0;
       if (int'(value - drops_before[channel]) != dropped || sent - delivered != dropped) begin
-        one_bank_miss($sformatf("channel %0d: DROPS +%0d, %0d frames ended and %0d delivered, expected %0d dropped",
-                                channel, value - drops_before[channel], sent, delivered, dropped));
+        one_bank_miss($sformatf("%s, channel %0d: DROPS +%0d, %0d frames ended and %0d delivered, expected %0d dropped",
+                                name, channel, value - drops_before[channel], sent, delivered, dropped));
       end
-      $display("channel %0d: %0d frames ended, %0d delivered (%0d bytes), DROPS +%0d", channel, sent, delivered,
-               delivered_bytes_added, value - drops_before[channel]);
+      $display("%s, channel %0d: %0d frames ended, %0d delivered (%0d bytes), DROPS +%0d", name, channel, sent,
+               delivered, delivered_bytes_added, value - drops_before[channel]);
     end
     read_register(REG_AGED_DROPS, value);
-    $display("AGED_DROPS +%0d", value - aged_before);
+    $display("%s: AGED_DROPS +%0d", name, value - aged_before);
     if (value - aged_before != 32'(4 * BANKS)) begin
-      one_bank_miss($sformatf("AGED_DROPS +%0d, expected the %0d abandoned frames", value - aged_before, 4 * BANKS));
+      one_bank_miss($sformatf("%s: AGED_DROPS +%0d, expected the %0d abandoned frames", name, value - aged_before,
+                              4 * BANKS));
     end
     read_register(REG_STATUS, value);
     if (value[9:0] != (10'h300 | 10'(IDLE_FREE_PAGES))) begin
-      one_bank_miss($sformatf("STATUS %08h once idle, expected %03h", value, 10'h300 | 10'(IDLE_FREE_PAGES)));
+      one_bank_miss($sformatf("%s: STATUS %08h once idle, expected %03h", name, value,
+                              10'h300 | 10'(IDLE_FREE_PAGES)));
     end
+  endtask
+
+  task automatic test_one_bank_release();
+    int contexts [CHANNELS];
+    int refused_chain [ONE_BANK_ROUNDS];
+    int refused_ageing [ONE_BANK_ROUNDS];
+    real mbps_chain [ONE_BANK_ROUNDS];
+    real mbps_ageing [ONE_BANK_ROUNDS];
+    int missing;
+
+    contexts = '{771, 787, 803, 819};
+    write_register(REG_MAX_FRAME, 32'd2000);
+    write_register(REG_WRR_WEIGHT, 32'h01010101);
+    write_register(REG_AGE_TICK, 32'h0400);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      prime(channel, contexts[channel]);
+      for (int round = 0; round < ONE_BANK_ROUNDS; round++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          prime(channel, one_bank_abandoned(round, channel, bank));
+        end
+      end
+    end
+    prime(0, ONE_BANK_OPEN_CONTEXT);
+    barrier(64);
+
+    one_bank_misses = "";
+    for (int round = 0; round < ONE_BANK_ROUNDS; round++) begin
+      one_bank_round(round, contexts, refused_chain[round], mbps_chain[round], refused_ageing[round],
+                     mbps_ageing[round]);
+    end
+
     missing = 0;
     foreach (sent_frames[index]) begin
       if (sent_frames[index].must_deliver && !sent_frames[index].seen) begin
@@ -257,6 +321,14 @@
     end
     if (missing != 0) begin
       one_bank_miss($sformatf("%0d frames that had to be delivered never arrived", missing));
+    end
+
+    // summary
+    $display("lanes    | step 2 refused, Mb/s | step 4 refused, Mb/s");
+    for (int round = 0; round < ONE_BANK_ROUNDS; round++) begin
+      $display("%0d,%0d,%0d,%0d  | %6d %8.0f       | %6d %8.0f", ONE_BANK_LANES[round][0], ONE_BANK_LANES[round][1],
+               ONE_BANK_LANES[round][2], ONE_BANK_LANES[round][3], refused_chain[round], mbps_chain[round],
+               refused_ageing[round], mbps_ageing[round]);
     end
 
     // Ageing is out of the bench's accounting, so the counters start afresh.
