@@ -174,6 +174,7 @@ module urm
   logic [CHANNELS-1:0] page_close_valid;
   page_close_t [CHANNELS-1:0] page_close;
   logic [CHANNELS-1:0] op_valid;
+  logic [CHANNELS-1:0] op_waiting;
   fragment_op_t [CHANNELS-1:0] op;
   logic [CHANNELS-1:0] op_ready;
   logic contexts_ready;
@@ -202,6 +203,7 @@ module urm
       .page_close_valid(page_close_valid[channel]),
       .page_close(page_close[channel]),
       .op_valid(op_valid[channel]),
+      .op_waiting(op_waiting[channel]),
       .op(op[channel]),
       .op_ready(op_ready[channel])
     );
@@ -268,6 +270,7 @@ module urm
     .age_tick(age_tick),
     .age_pass(age_pass),
     .op_valid(op_valid),
+    .op_waiting(op_waiting),
     .op(op),
     .op_ready(op_ready),
     .ram_write_enable(context_write_enable),

@@ -46,6 +46,7 @@ module urm_intake
 
   // end of fragment
   output logic op_valid,
+  output logic op_waiting,
   output fragment_op_t op,
   input  logic op_ready
 );
@@ -1036,6 +1037,8 @@ module urm_intake
     end
   end
 
+  assign op_waiting = op_loaded;
+
   // Page closes offered and made in this cycle. A kept page is closed at
   // its fragment's end like any other, and a later fragment that goes on in
   // it closes it again, so a flush or a fold closes nothing. The closes then
@@ -1298,6 +1301,14 @@ module urm_intake
     else $error("intake: page close while one is pending");
   assert property (@(posedge clk) disable iff (!rst_n) !(op_load && op_loaded))
     else $error("intake: op register overwritten");
+
+  // The crossbar ages an op from the cycle in which op_waiting rises, so it
+  // must fall for a cycle after every grant. The next op's last slot or
+  // flush is decided in the grant cycle at the earliest and made in the
+  // cycle after, at whose end the op register loads.
+  assert property (@(posedge clk) disable iff (!rst_n) op_loaded && op_ready |=> !op_loaded)
+    else $error("intake: op loaded in the cycle after a grant");
+
   assert property (@(posedge clk) disable iff (!rst_n) !(alloc_grant && spare_valid))
     else $error("intake: page granted while a spare is held");
   assert property (@(posedge clk) disable iff (!rst_n) !(spare_used && !spare_valid))
