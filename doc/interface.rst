@@ -487,7 +487,7 @@ Where requests meet
    * - Case
      - Outcome
    * - fragments of one context from two channels
-     - Both go to one bank, which serialises them by round-robin. Each
+     - Both go to one bank, which grants the older first. Each
        channel's own fragments stay in order, and between the two channels
        the order is the grant order. A frame is kept only while its
        fragments come on one channel, and a fragment from the other channel
@@ -498,9 +498,10 @@ Where requests meet
        1's LF fragment, the frame of channel 1 is dropped, and the next
        frame is dropped as well or delivered without its first fragments.
    * - end-of-fragment operations of two channels on one bank in one cycle
-     - The bank grants one by round-robin and the other waits a cycle. Its
-       intake holds the operation and holds back its next fragment's last
-       slot until it is taken. Nothing is lost.
+     - The bank grants the one that its intake loaded first, or the lower
+       channel's when both were loaded in the same cycle, and the other
+       waits a cycle. Its intake holds the operation and holds back its next
+       fragment's last slot until it is taken. Nothing is lost.
    * - write slots of several channels in one cycle
      - One is granted by round-robin, plus at most one more whose lanes do
        not overlap. The rest wait, and their FIFOs fill (see the peak burst
@@ -518,15 +519,15 @@ Where requests meet
        in the same cycle by the oldest chain in the queue, whole.
    * - failing fragments on every channel while the release queue is busy
      - The crossbar grants no more operations than the queue has room for
-       beyond the releases already in the bank pipelines, and a bank held
-       back goes first in the next cycle. It grants nothing for one cycle at
+       beyond the releases already in the bank pipelines, and gives the
+       room to the oldest operations. It grants nothing for one cycle at
        most. The intakes hold their operations, and at 8 Gb/s their FIFOs
        absorb the wait. The reader never waits.
    * - LF operations of several channels in one cycle, on any banks
-     - Exactly one is granted in every cycle in which all four banks may
-       grant, by round-robin among those channels and ahead of its bank's
-       other requests. The others wait, at most three such cycles each.
-       Nothing is lost, and each channel's operations stay in order.
+     - Only the oldest is offered to its bank, where it is granted unless
+       an older operation targets the same bank. The others wait, at most
+       three cycles each in which all four banks may grant. Nothing is lost,
+       and each channel's operations stay in order.
    * - a push and a pop of one channel's only frame in one cycle
      - Both happen. The popped frame leaves, and the pushed frame becomes the
        channel's only frame.

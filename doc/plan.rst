@@ -567,42 +567,59 @@ Context engine
 --------------
 
 The crossbar sends each operation to bank context[1:0]. Each bank takes one
-operation a cycle and grants by round-robin among the channels that target
-it. A conflict costs the loser one cycle. Every bank runs the same pipeline.
+operation a cycle, and every grant goes to the oldest operation that competes
+for it, so an operation is never passed by one that its intake loaded later.
+Every bank runs the same pipeline.
+
+An operation's age counts from the cycle in which its intake loads it, when
+the intake's ``op_waiting`` rises. The intake keeps ``op_waiting`` low for at
+least one cycle after each grant, so every new operation is seen to arrive.
+The crossbar keeps the order of the waiting operations in a pairwise matrix
+(``older[i][j]`` for channels i < j), set when an operation arrives against
+every operation already waiting. Of two operations that arrive in the same
+cycle, the lower channel's is older. A fold rewrites a waiting operation
+without changing its age, because ``op_valid`` is low in the fold's cycle but
+``op_waiting`` stays high.
 
 At most one LF operation is granted per cycle over all four banks, so that
-the completion queue gets at most one push a cycle. This LF slot goes by
-round-robin among the channels whose waiting operation has LF set, starting
-after the channel whose LF operation was granted last. The holder's operation
-is granted ahead of its bank's round-robin, and the other channels' LF
-operations are hidden from their banks for that cycle, so those banks can
-still grant a non-LF operation. Every cycle in which grants are enabled and
-an LF operation waits therefore grants exactly one, and an LF operation waits
-at most three cycles, one for each other channel ahead of it. A non-LF
-operation can lose its bank to the holder as well as to the round-robin.
-Sweep operations take only cycles in which the crossbar gives their bank
-nothing, so they never compete for a grant.
+the completion queue gets at most one push a cycle. The oldest waiting LF
+operation holds this LF slot, and the other LF operations are hidden from
+their banks for that cycle, so those banks can still grant a non-LF
+operation. Each bank picks the oldest of its requests, which are its non-LF
+operations and the holder when the holder targets it. The room that the
+engine gives goes to the oldest picks, since a bank grants when fewer older
+picks stand in other banks than there is room for. Sweep operations take
+only cycles in which the crossbar gives their bank nothing, so they never
+compete for a grant.
+
+In a cycle in which all four banks may grant, an operation that is offered
+and not granted always sees an older one granted: its bank's pick, the
+holder, or the pick at the holder's bank. No more than three operations are
+older than it, so it waits at most three such cycles. A non-LF operation can
+lose its bank to an older holder, and the holder can lose its bank to an
+older non-LF operation, in which case no LF operation is granted in that
+cycle.
 
 For example, channels 0 and 2 both wait with LF operations on banks 0 and 2,
-channel 1 waits with a non-LF operation on bank 0, and channel 3 had the last
-LF grant. Channel 0 holds the slot and is granted at bank 0 ahead of
-channel 1, while channel 2's operation is hidden and bank 2 grants nothing.
-In the next cycle channel 2 holds the slot and is granted, and bank 0 grants
-channel 1.
+channel 1 waits with a non-LF operation on bank 0, and the three operations
+arrived in the order 1, 2, 0. Channel 2 holds the slot and is granted at
+bank 2, and bank 0 grants channel 1, while channel 0's operation is hidden.
+In the next cycle channel 0 holds the slot and is granted at bank 0. With
+room for one grant only, channel 1 would go first and bank 2 would wait a
+cycle.
 
-The slot is decided from the LF bits of the intakes' operation registers.
-The grants go back to the intakes as op_ready, where they select the next
-slot decision, and they choose the operation that each bank's B0 registers
-take, both in the X cycle and across the die. The crossbar therefore keeps
-its pointers one-hot (the channel of the last LF grant, each bank's last
-winner and the first bank of the room count) and forms every grant as a
-flat sum of products, in which no bank or channel waits for the one before
-it:
+The order, the slot and the picks are decided from the intakes' operation
+registers and the crossbar's own flops. The grants go back to the intakes as
+op_ready, where they select the next slot decision, and they choose the
+operation that each bank's B0 registers take, both in the X cycle and across
+the die. The crossbar therefore forms every grant as a flat sum of products,
+in which no bank or channel waits for the one before it:
 
-* the slot holder, from the LF operations waiting and the last LF grant;
-* each bank's round-robin among its other operations, which the holder
-  overrides at its own bank;
-* the room left for each bank, from the banks offered ahead of it.
+* the order of two waiting operations, from the crossbar's flops alone (an
+  operation not seen waiting in the cycle before is the younger);
+* the slot holder, from the LF operations offered and their order;
+* each bank's pick, from its requests and their order;
+* the room left for each pick, from the older picks in other banks.
 
 The engine gives the room as a thermometer code (``grant_room``), whose bit
 k is set when k + 1 grants may be made. B0's data and its address select
@@ -611,9 +628,12 @@ The offered and the granted operation differ only in cycles in which B0
 does not load, because a sweep step needs room for eight releases and the
 crossbar then grants every bank that it offers to. An assertion in the bank
 checks that the two agree at every B0 load. A reference arbiter in the
-crossbar steps through the rules above one channel and one bank at a time
-from encoded pointers, and an assertion compares every grant, every bank's
-channel and the next first bank with it in every cycle.
+crossbar stamps each operation with the cycle of its arrival and takes the
+channels one at a time in order of stamp, and an assertion compares every
+grant and every bank's offer and channel with it in every cycle. Other
+assertions check that the order is transitive and that no operation waits
+more than three cycles in which all four banks may grant, and the intake
+checks that ``op_waiting`` falls after every grant.
 
 .. list-table:: Bank pipeline
    :header-rows: 1
@@ -1958,9 +1978,35 @@ leave the FIFO while the operation waits.
 An operation waits for three reasons. A crossbar stop lasts two cycles at
 most, and it needs sixteen releases queued or in flight, which only ageing
 sweeps beside heavy releases can bring. A bank conflict costs one cycle, which
-the FIFO absorbs, but with all four channels on one bank a channel can lose
-three in a row, more than the two cycles. No bench run has shown that,
-because channels that lose a conflict fall out of step and then take turns.
+the FIFO absorbs, but with all four channels on one bank an operation can
+wait for the three older ones, more than the two cycles. Because no later
+operation passes it (see Context engine), it never waits longer.
+
+test=one_bank_release sends every channel's frames of two 16-byte fragments
+to bank 3 at 8,000 Mb/s, beside a chain release and then beside ageing. Run
+after test=held_pages or test=exhaust, which leave the channels' lane
+pointers apart, it refused beats while the banks granted by round-robin and
+the LF slot passed by its own round-robin. In one refusal channel 0's LF
+operation waited six cycles while bank 3 granted channels 3, 2, 3 and 1, so
+channel 3's later operation went ahead of it twice. Oldest-first grants
+leave no refusal (seed 1, clk_core at 12.86 ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - test=one_bank_release, cycles with a refusal
+     - RTL of commit 2d0eeb3
+     - RTL of commit 38482e1
+   * - alone
+     - 0
+     - 0
+   * - after test=held_pages
+     - 18 (9 beside the chain release, 9 beside ageing)
+     - 0
+   * - after test=exhaust
+     - 56 (46 and 10)
+     - 0
 
 A channel can also have more operations than fragments. A fragment F that
 keeps its page and is followed by a fragment of another context hands the
@@ -2590,10 +2636,10 @@ edge at which the last beat is accepted (edge 0):
 That is 9 cycles at most, exactly the limit, since the read register took the
 cycle that was spare (see Context engine). A step may take less, but none
 may take more. The second slot cycle is for a last word that arrives behind a
-full slot of the same fragment. Other channels' LF operations waiting for the
-crossbar's LF slot count as contention, as other channels' slots at the page
-writer do, and so does the pool's hold on the crossbar while page closes are
-queued. The hold needs two closes queued at the start of a cycle, which one
+full slot of the same fragment. Other channels' operations waiting for the
+crossbar count as contention, because an older one goes first, as other
+channels' slots at the page writer do, and so does the pool's hold on the
+crossbar while page closes are queued. The hold needs two closes queued at the start of a cycle, which one
 channel alone never leaves, because it pushes at most one close a cycle and
 the queue writes one a cycle. When four channels finish frames of one size in the same cycle,
 the page writer already spreads their last slots over several cycles, and
@@ -4491,11 +4537,11 @@ the fast corner (ff, 1.95 V, -40 C) with 50 ps uncertainty.
    * - grant limit
      - one cycle from the room seen beside the crossbar, the count of
        operations in B0 to B3 and the pool's close hold (all registers),
-       through the subtraction and each bank's count of the offers ahead
-       of it, into the grants, the B0 valid and clock gate, and through
-       the number of B0 loads into the count of operations. The operation
-       data and the address select into B0 wait only for the LF slot and
-       the bank's round-robin
+       through the subtraction and each pick's count of the older picks,
+       into the grants, the B0 valid and clock gate, and through the
+       number of B0 loads into the count of operations. The operation data
+       and the address select into B0 wait only for the LF slot and the
+       bank's pick, both from the age order's flops
    * - completion push
      - one cycle from the B3 registers through the state table and the
        per-channel select, across the die, into the queue's push register
