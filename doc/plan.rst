@@ -1983,30 +1983,38 @@ wait for the three older ones, more than the two cycles. Because no later
 operation passes it (see Context engine), it never waits longer.
 
 test=one_bank_release sends every channel's frames of two 16-byte fragments
-to bank 3 at 8,000 Mb/s, beside a chain release and then beside ageing. Run
-after test=held_pages or test=exhaust, which leave the channels' lane
-pointers apart, it refused beats while the banks granted by round-robin and
-the LF slot passed by its own round-robin. In one refusal channel 0's LF
-operation waited six cycles while bank 3 granted channels 3, 2, 3 and 1, so
-channel 3's later operation went ahead of it twice. Oldest-first grants
-leave no refusal (seed 1, clk_core at 12.86 ns):
+to bank 3 at 8,000 Mb/s, beside a chain release and then beside ageing, in
+four rounds that first set the channels' lane pointers. While each bank
+granted by round-robin and the LF slot passed by a round-robin of its own,
+a waiting operation could be passed again and again by later ones, and the
+test refused beats in every round with the pointers apart, and in all four
+after test=exhaust. With oldest-first grants no round refuses a beat (seed
+1, and seeds 2 to 4 after test=held_pages and after test=exhaust):
 
-.. list-table::
+.. list-table:: test=one_bank_release, cycles with a refusal beside the chain release and beside ageing
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 22 26 26 26
 
-   * - test=one_bank_release, cycles with a refusal
+   * - Lane pointers
      - RTL of commit 2d0eeb3
-     - RTL of commit 38482e1
-   * - alone
-     - 0
-     - 0
-   * - after test=held_pages
-     - 18 (9 beside the chain release, 9 beside ageing)
-     - 0
-   * - after test=exhaust
-     - 56 (46 and 10)
-     - 0
+     - Same, after test=exhaust
+     - RTL of commit 38482e1, either way
+   * - 0, 0, 0, 0
+     - 0 and 0
+     - 22 and 4
+     - 0 and 0
+   * - 2, 1, 3, 0
+     - 9 and 9
+     - 38 and 6
+     - 0 and 0
+   * - 0, 0, 1, 1
+     - 6 and 15
+     - 194 and 126
+     - 0 and 0
+   * - 0, 2, 1, 0
+     - 167 and 70
+     - 46 and 10
+     - 0 and 0
 
 A channel can also have more operations than fragments. A fragment F that
 keeps its page and is followed by a fragment of another context hands the
