@@ -1887,8 +1887,17 @@ written. Rows A to C come from a second reading of the fixed plan.
      - Open. Placement settings cannot cure it, and the outline is fixed,
        so the east half's wire has to come down in the RTL, above all in
        the reader's read-ahead and the queue's entries, with the reader
-       rate (rows R to R6) and the queue capacity (row CQ-1) held.
-     - route-21 (runs/34)
+       rate (rows R to R6) and the queue capacity (row CQ-1) held. Counted
+       by the register that each cell feeds, place-27 gives the reader with
+       its beat builder 40,885 of 125,749 placed cells and 32% of the cell
+       area, the queue 10,910 cells and 12%, the intakes 21,162 and the
+       pool's tables 13,875, and the reader, the beat builder, the page
+       writer, the queue's entries and the uplink FIFO fill the logic
+       between 1,250 and 2,000 um from the west edge, beside the page
+       column. Synthesis for area (place-28) takes 18% of the cells but 4%
+       of the area, and the placer's congestion estimate moves from 1.175
+       to 1.157, so the mapping is no cure.
+     - route-21 (runs/34), place-28 (runs/36)
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows

@@ -710,3 +710,13 @@ the detailed router's markers. Cell area includes taps.
      -
      - 875,538 at synthesis (107,710 cells)
      - 35-place-27.rst
+   * - place-28
+     - 9e9bacc with ABC's area mapper (``amap``) in place of ``map -B 0.9``
+     - placement only (make reports); mapping not taken
+     - -38.217
+     - -12,525
+     -
+     -
+     -
+     - 842,126 at synthesis (88,285 cells)
+     - 36-place-28.rst
