@@ -292,13 +292,9 @@ signoff: $(BUILD)/6_final.gds $(SRAM_LEF_COPIES)
 # every channel, which an intake holding one page does not pack, and they
 # fail, so they stay out of ci. OPEN_TESTS names whole tests to run the same
 # way (make open-cases OPEN_TESTS=release_alternate). Row PK.10's
-# test=release_alternate is in the CI bench. test=one_bank_release sends
-# every channel's frames to bank 3 at 8,000 Mb/s beside a chain release and
-# ageing, in four rounds that first set the lane pointers to 0,0,0,0,
-# 2,1,3,0, 0,0,1,1 and 0,2,1,0. It is not in CI. With the crossbar granting
-# oldest first, it refuses in no cycle of any round (seeds 1 to 4).
+# test=release_alternate is in the CI bench.
 OPEN_CASES ?= a b c d
-OPEN_TESTS ?= one_bank_release
+OPEN_TESTS ?=
 OPEN_OUT := build/open-cases
 OPEN_BENCH := build/signoff/bench/bench/obj/bench
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)

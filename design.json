@@ -83,7 +83,7 @@
       "+test=latency,reset_up,reset_core",
       "+test=reset_writes",
       "+test=registers",
-      "+test=ageing",
+      "+test=ageing,one_bank_release",
       "+test=held_pages,release_alternate",
       "+test=fragment_pool +case=a,d"
     ]
