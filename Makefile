@@ -322,6 +322,34 @@ open-cases: bench
 	done; \
 	exit $${status:-0}
 
+# test=one_bank_release's sweep, outside CI and on the bench that make bench
+# builds, one run a seed: every lane arrangement beside a chain release, in
+# step with 16, 20 and 24-byte fragments on one bank and on two and with
+# random start offsets on one bank, then 28 arrangements beside ageing. A
+# seed takes about ten minutes. SWEEP_ARGS passes options to the bench
+# (SWEEP_ARGS=+one_bank_random=0 drops the random-offset rounds). It fails:
+# seeds 1 and 2 refuse beats in 14 and 7 of the 2,332 rounds, up to 32
+# cycles a round, all of them with random offsets.
+SWEEP_SEEDS ?= 1 2
+SWEEP_ARGS ?=
+
+.PHONY: one-bank-sweep
+one-bank-sweep: bench
+	mkdir -p $(OPEN_OUT)
+	for seed in $(SWEEP_SEEDS); do \
+		log=$(OPEN_OUT)/one_bank_sweep_$$seed.log; \
+		$(OPEN_BENCH) +verilator+seed+$$seed +seed=$$seed +test=one_bank_release +one_bank_sweep $(SWEEP_ARGS) \
+			+period_ns=$(BENCH_PERIOD) > $$log 2>&1 && code=0 || code=$$?; \
+		grep -E '^sweep: |^  round |^miss: |BENCH FAIL|%Error' $$log || true; \
+		if [ $$code = 0 ] && grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error' $$log; then \
+			echo "one_bank_sweep seed $$seed PASS"; \
+		else \
+			echo "one_bank_sweep seed $$seed FAIL, exit $$code, log $$log"; \
+			status=1; \
+		fi; \
+	done; \
+	exit $${status:-0}
+
 # four-state check of a netlist: no control output unknown after reset
 NETLIST ?= $(BUILD)/1_synth.v
 .PHONY: xcheck

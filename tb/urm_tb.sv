@@ -2314,6 +2314,7 @@ module urm_tb;
   `include "urm_tb_fragment_pool.svh"
   `include "urm_tb_held_pages.svh"
   `include "urm_tb_one_bank.svh"
+  `include "urm_tb_one_bank_sweep.svh"
 
   // Power-up
 
@@ -2379,7 +2380,13 @@ module urm_tb;
       "interleave": test_interleave();
       "fragment_pool": test_fragment_pool();
       "held_pages": test_held_pages();
-      "one_bank_release": test_one_bank_release();
+      "one_bank_release": begin
+        if ($test$plusargs("one_bank_sweep")) begin
+          test_one_bank_sweep();
+        end else begin
+          test_one_bank_release();
+        end
+      end
       default: fail($sformatf("unknown test %s", name));
     endcase
     if (accounting != ACCOUNT_NONE) begin
@@ -2438,6 +2445,8 @@ module urm_tb;
         end
         split_list(case_list, cases);
         watchdog_us = watchdog_us + 200.0 * real'(cases.size() > 0 ? cases.size() : 1);
+      end else if (tests[index] == "one_bank_release" && $test$plusargs("one_bank_sweep")) begin
+        watchdog_us = watchdog_us + SWEEP_ROUND_US * real'(sweep_round_count());
       end else if (tests[index] == "one_bank_release") begin
         watchdog_us = watchdog_us + 250.0 * real'(ONE_BANK_ROUNDS);
       end else begin

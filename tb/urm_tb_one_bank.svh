@@ -53,13 +53,13 @@
     one_bank_misses = {one_bank_misses, what, "; "};
   endfunction
 
-  // A frame of two 16-byte fragments, LF on the second
-  function automatic void one_bank_frame(input int channel, input int context_index);
+  // A frame of two 16-byte fragments (or of the given whole-word size), LF on the second
+  function automatic void one_bank_frame(input int channel, input int context_index, input int size = 16);
     logic [31:0] key;
     key = next_key(channel, context_index);
-    register_frame(key, channel, context_index, 32, 1'b0, 1'b1);
-    push_fragment(channel, context_index, 16, 0, 1'b0, 1'b0, key);
-    push_fragment(channel, context_index, 16, 4, 1'b1, 1'b0, key);
+    register_frame(key, channel, context_index, 2 * size, 1'b0, 1'b1);
+    push_fragment(channel, context_index, size, 0, 1'b0, 1'b0, key);
+    push_fragment(channel, context_index, size, size / 4, 1'b1, 1'b0, key);
   endfunction
 
   // A one-fragment frame of 16 + 4k bytes on the channel's own context, which
