@@ -1898,6 +1898,36 @@ written. Rows A to C come from a second reading of the fixed plan.
        of the area, and the placer's congestion estimate moves from 1.175
        to 1.157, so the mapping is no cure.
      - route-21 (runs/34), place-28 (runs/36)
+   * - XB
+     - Every channel's contexts in one bank, frames of two 16-byte fragments
+       at 8,000 Mb/s with the channels in step, beside a chain release and
+       then beside ageing releases. With the channels' lane pointers apart
+       (0, 2, 1, 0), tready falls with a beat offered in 167 and 70 cycles
+       of the two windows, and no frame is lost. In one trace channel 0's
+       operation waited six cycles while bank 3 granted channels 3, 2, 3
+       and 1: the LF slot's holder went ahead of its bank's round-robin and
+       the slot passed by a round-robin of its own, so a waiting operation
+       was passed again and again by later ones.
+     - moderate
+     - Open, partly fixed. The crossbar grants oldest first: each intake
+       shows when its operation was loaded (op_waiting), the crossbar keeps
+       the order in an age matrix, the oldest LF operation holds the slot,
+       each bank grants its oldest request and the room goes to the oldest
+       picks. No operation is passed by a later one, and none waits more
+       than three cycles in which all four banks may grant (asserted). No
+       round of test=one_bank_release refuses a beat, nor after
+       test=exhaust (up to 194 and 126 before). The writer's pairing, the
+       close hold and a release stop in the same cycles could still add up
+       to a cycle more than the FIFO holds (see Crossbar stops and the
+       intake FIFOs in the specification), and a sweep of the same traffic
+       with the channels up to four cycles apart still refuses beats in 14
+       of its 768 such rounds (up to 32 cycles a round, seed 1): an
+       operation waits two cycles in the close hold and three behind older
+       ones, and the next slot loses twice at the writer. So the row stays
+       open. The intake must absorb the longest wait, or the wait must come
+       down, within the size check's 286 cells of margin.
+     - test=one_bank_release in the CI bench (after test=ageing); make
+       one-bank-sweep, a listed miss
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows
@@ -1925,7 +1955,8 @@ extracted report. Rows AA to AD were found in route-14's placement
 estimate, row AE in route-15's placement, rows AF to AH in place-16's and rows AI
 and AJ in place-17's. Row AK came from working a reset asserted inside a
 clock edge's capture window through the uplink FIFO. Row RT was found in
-route-21's global route. Row AH was taken up again from route-17's sign-off
+route-21's global route, and row XB with a directed run of every channel on
+one bank beside releases. Row AH was taken up again from route-17's sign-off
 and placement, and its fix was placed as place-23 (the crossbar alone) and
 place-24. Rows FP to FP-12 come from the
 review of the

@@ -795,7 +795,8 @@ Figures the testbench checks
        released and the reader frees a page every cycle, and beside ageing
        releases in every bank
      - never low with a beat offered, input at least 7,920 Mb/s
-     - test=release_starve (run as test=stall,release_starve)
+     - test=release_starve (run as test=stall,release_starve), and with
+       every channel on one bank test=one_bank_release
    * - tready at full rate with every 16-byte fragment released, channels on
        four banks and on one
      - never low with a beat offered

@@ -1977,10 +1977,10 @@ leave the FIFO while the operation waits.
 
 An operation waits for three reasons. A crossbar stop lasts two cycles at
 most, and it needs sixteen releases queued or in flight, which only ageing
-sweeps beside heavy releases can bring. A bank conflict costs one cycle, which
-the FIFO absorbs, but with all four channels on one bank an operation can
-wait for the three older ones, more than the two cycles. Because no later
-operation passes it (see Context engine), it never waits longer.
+sweeps beside heavy releases can bring. The older operations that compete
+with it go first, three at most, because no later operation passes it (see
+Context engine). The pool's hold while page closes are queued stops every
+grant (see below, where the three are added up).
 
 test=one_bank_release sends every channel's frames of two 16-byte fragments
 to bank 3 at 8,000 Mb/s, beside a chain release and then beside ageing, in
@@ -2039,15 +2039,49 @@ part 45 of 46 flushes fold (seed 1, below).
 The pool also holds the crossbar while two or more page closes are queued
 (see Link table write ports). With 16-byte fragments every fragment closes
 one page. A kept page is closed at its fragment's end and a flush closes
-nothing, so every close follows a granted slot or a cut. If all four channels end fragments in step, the writer grants two
-end slots in one cycle and two in the next, the queue holds two, three and
-two closes at the start of the following three cycles, and the operations
-of the second pair wait three cycles, one more than step 3 allows when the
-writer has also made their slots wait three cycles. So the hold may lower
-tready at the sustained rate when the channels stay exactly in step, which
-we have not ruled out. No bench run has shown it: test=release_starve sends
-16-byte fragments at 8,000 Mb/s and at full rate without a refusal, and
-test=workload carries its 16-byte pattern in step at full uplink rate.
+nothing, so every close follows a granted slot or a cut, and the writer
+grants at most two slots a cycle.
+
+The waits add up as follows. Take a fragment F and the channel's next
+fragment G, both of four words. G's last slot must leave within five
+cycles of G's last word, since by then the FIFO holds G's words and four
+more. That slot waits for F's operation and then for the writer, and G
+takes about five cycles to arrive after F, so the writer's wait for F's
+slot, F's operation wait and the writer's wait for G's slot may add up to
+eight cycles. With both slots waiting three cycles that leaves two for the
+operation, as in step 3 above.
+
+* When the writer takes four channels' slots one a cycle, each waits up to
+  three cycles, but their operations and closes then arrive one a cycle,
+  so no operation waits for an older one and the close queue never holds
+  two. That adds up to 3 + 0 + 3 = 6.
+* When it pairs them, two in one cycle and two in the next, each slot waits
+  a cycle at most. The close queue then holds two, three and two closes at
+  the start of the next three cycles, and the last operation waits for
+  those three and for the two older ones after them, five cycles. The
+  channels' next slots follow their staggered grants, so G's slot waits a
+  cycle at most, and the sum is 1 + 5 + 1 = 7.
+* A crossbar stop of two cycles in the same cycles as that hold would make
+  nine, one more than the FIFO holds. It needs sixteen releases queued or
+  in flight just when the four channels end fragments in exact step and
+  in pairs.
+
+These are the worst cases that we have worked, and they are not a bound.
+``make one-bank-sweep`` runs a stress mode of test=one_bank_release outside
+CI, 2,332 rounds a seed: every lane-pointer arrangement beside a chain
+release, in step with 16-, 20- and 24-byte fragments on one bank and on
+two, three rounds an arrangement of 16-byte fragments on one bank with the
+channels started up to four cycles apart, and 28 arrangements beside
+ageing. Only rounds of the third kind refuse beats, 14 of the 768 with seed
+1 and 7 with seed 2, in up to 32 cycles a round, about every 214 cycles,
+with nothing lost. In the worst, one channel's operation waits five
+cycles, two in the close hold and three behind older operations, and its
+next slot then loses twice at the writer, one more cycle than the FIFO
+holds. So tready can still fall at the sustained rate when the channels
+are a few cycles out of step on one bank. The CI bench's runs show no
+refusal: test=one_bank_release above, test=release_starve with 16-byte
+fragments at 8,000 Mb/s and at full rate, and test=workload with its
+16-byte pattern in step at full uplink rate.
 
 test=release_starve drives the row D case. A stalled uplink queues 32
 frames, so that when it runs again the reader frees a page every cycle, while
