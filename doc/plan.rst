@@ -2883,8 +2883,8 @@ The models leave out the real sizes (128 pages, four channels and banks,
 1,024 contexts, a 16-entry release queue), count bytes in whole pages and use
 an age limit of 1. Lane rotation, write slots, the intake FIFO, the
 asynchronous FIFO, uplink resets, counters and the initialisation sweep are
-not modelled, and round-robin and WRR choices are left free. The pipeline
-model has one bank, so grants in several banks in one cycle are not covered
+not modelled, and the crossbar's and the WRR choices are left free. The
+pipeline model has one bank, so grants in several banks in one cycle are not covered
 by it; the testbench covers them. The crossbar's LF slot is not modelled
 either. A hidden LF operation waits in X exactly as if its intake had offered
 it a cycle later, and the models' channels may offer an operation in any
