@@ -1896,8 +1896,17 @@ written. Rows A to C come from a second reading of the fixed plan.
        between 1,250 and 2,000 um from the west edge, beside the page
        column. Synthesis for area (place-28) takes 18% of the cells but 4%
        of the area, and the placer's congestion estimate moves from 1.175
-       to 1.157, so the mapping is no cure.
-     - route-21 (runs/34), place-28 (runs/36)
+       to 1.157, so the mapping is no cure. Four reductions that keep every
+       size and rate (read-ahead data without reset, the queue's links and
+       the rings clock-gated, 13-bit byte counts) take 4.2% of the cells
+       and 4.8% of the pins with the bench unchanged (place-30). The
+       placer's estimate moves no more than between runs of one RTL, but
+       that estimate ended over its target on route-3 too, which then
+       routed, so only a global route after the tree can judge them. Two
+       of them turn choices of the specification around and need review
+       first.
+     - route-21 (runs/34), place-28 (runs/36), place-29 and place-30
+       (runs/37)
    * - XB
      - Every channel's contexts in one bank, frames of two 16-byte fragments
        at 8,000 Mb/s with the channels in step, beside a chain release and

@@ -720,3 +720,23 @@ the detailed router's markers. Cell area includes taps.
      -
      - 842,126 at synthesis (88,285 cells)
      - 36-place-28.rst
+   * - place-29
+     - 06f3e1a, oldest-first grants
+     - placement only (make place)
+     - -1.486
+     -
+     -
+     -
+     -
+     - 875,445 at synthesis (107,714 cells)
+     - 37-place-29-30.rst
+   * - place-30
+     - 06f3e1a with four reader and queue reductions, not in the tree
+     - placement only (make place)
+     - -2.185
+     -
+     -
+     -
+     -
+     - 841,160 at synthesis (103,166 cells)
+     - 37-place-29-30.rst

@@ -147,7 +147,10 @@ Open, with their figures in signoff/pending and the run records:
   register, and the placer's routability estimate ends over capacity as
   on place-26. Synthesis is within 1% of the size check's ceiling, and
   mapping for area (place-28, runs/36) takes 18% of the cells but only 4%
-  of the area and misses clk_core by 38 ns, so it is no cure.
+  of the area and misses clk_core by 38 ns, so it is no cure. Four
+  reductions in the reader and the queue that keep every size and rate
+  take 4.2% of the cells and 4.8% of the pins (place-30, runs/37, not in
+  the tree); they await review and a global route after the tree.
 * Row XB: with every channel's contexts in one bank at 8,000 Mb/s, a
   waiting end-of-fragment operation was passed again and again by later
   ones and tready fell. The crossbar now grants oldest first, and
