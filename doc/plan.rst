@@ -1115,7 +1115,7 @@ Completion queue and weighted round-robin
 A finished frame owns its head page until the reader takes it, and no other
 waiting frame has that page. The completion queue therefore keeps each
 waiting frame at its head page: for each of the 128 pages a byte count
-(14 bits), a context (10 bits) and a 7-bit link to the head page of the next
+(13 bits, since a kept frame is at most 4,096 bytes), a context (10 bits) and a 7-bit link to the head page of the next
 frame of the same channel. Each channel keeps its frames as a list through
 these links, with a head page, a tail page and a frame count. A completion
 ``{head page, byte count, context}`` needs no index of its own, because the
@@ -1180,17 +1180,17 @@ one channel leave in the order they were pushed.
      - Flops
      - Use
    * - entries
-     - 128 x 24
+     - 128 x 23
      - byte count and context at each head page, one clock gate per page,
        no reset
    * - links
      - 128 x 7
      - next head page of the same list, written when a frame is appended
-       behind, no reset
+       behind, one clock gate per page, no reset
    * - push register
      - 2 + 7 + 7 + 24
      - entry and link write pending, the pushed page, the tail it is linked
-       behind, and the entry
+       behind, and the entry (23 bits)
    * - head, tail
      - 4 x 2 x 7
      - each list's first and last page
@@ -1211,9 +1211,17 @@ the reset saves about 5 um2 a flop over 3,968 flops. Synthesised alone with
 the flow's settings (slow corner, no scan), the queue by head page has 4,158
 flops, 129 clock gates, 16,202 cells and 141,110 um2. The flops take about
 83,000 um2 of it, and most of the rest is the reads of the head entry and its
-link and the links' enable muxes. Gating the links by page as well would
-save about 6,500 um2 for 128 more clock gates, and we keep the muxes, as for
-the other small register groups.
+link and the links' enable muxes. Those figures are of the queue with
+14-bit counts and the links behind enable muxes. The links now have a clock
+gate per page as the entries have, and the count is 13 bits; with the
+reader's two changes below (its read-ahead without reset, its descriptor
+slots gated) the block's synthesis falls from 107,714 to 103,166 cells and
+from 875,445 to 841,160 um2 (place-29 and place-30 in the run records).
+Row RT is why: the block did not route in its outline, and the queue and
+the reader fill the congested corner. Each link gate serves 7 flops and so
+gets two copies at level A of the clock tree (Clock trees, below), 256 more
+level-A pins for clk_core, against 896 enable muxes and 56 leaf buffers
+fewer.
 
 Static timing of the queue's netlist alone (slow corner, ideal clocks, no
 wires, a buf_1 driving each input at the clock edge and 5 fF on each output,
@@ -1617,7 +1625,15 @@ When the uplink side stops (uplink_running low), the reader writes no more
 beats, aborts the frame in flight, releases its remaining pages and counts one
 drop for it. The following frames stay in the frame and completion queues
 until the uplink runs again. A core reset clears every queue of the reader,
-and the free list gets all its pages back.
+and the free list gets all its pages back. Clearing a queue empties it: its
+pointers and counts take the reset. The read-ahead entries and each lane's
+read register, 3,200 flops, have no reset, as the completion queue's
+entries have none. The builder counts a word only after the word has been
+written into its entry, and a word of an unwritten entry reaches only bytes
+that the beat's keep mask clears, so no port shows their value. The
+descriptor slots keep their reset and have a clock gate each, 64 gates of
+14 flops, in place of an enable mux in front of every slot. A frame queue
+entry stores its byte count in 13 bits, as the completion queue does.
 
 Asynchronous FIFO and its reset handshake
 -----------------------------------------

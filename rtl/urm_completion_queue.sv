@@ -27,8 +27,11 @@ module urm_completion_queue
 
   localparam int COUNT_W = 7;
 
+  // a completed frame is at most MAX_FRAME_CAP bytes
+  localparam int KEPT_BYTES_W = $clog2(MAX_FRAME_CAP) + 1;
+
   typedef struct packed {
-    logic [BYTES_W-1:0] bytes;
+    logic [KEPT_BYTES_W-1:0] bytes;
     logic [CONTEXT_W-1:0] context_index;
   } entry_t;
 
@@ -100,7 +103,7 @@ module urm_completion_queue
     end else begin
       pending_page <= push_data.head;
       pending_last <= push_last;
-      pending_entry.bytes <= push_data.bytes;
+      pending_entry.bytes <= push_data.bytes[KEPT_BYTES_W-1:0];
       pending_entry.context_index <= push_data.context_index;
     end
   end
@@ -138,10 +141,17 @@ module urm_completion_queue
 
   // links, written behind each list's tail
   for (genvar page = 0; page < PAGES; page++) begin : g_link
-    always_ff @(posedge clk) begin
-      if (pending_link && (pending_last == PAGE_W'(page))) begin
-        link[page] <= pending_page;
-      end
+    logic link_clk;
+
+    urm_clock_gate u_link_gate (
+      .clk(clk),
+      .enable(pending_link && (pending_last == PAGE_W'(page))),
+      .test_enable(scan_en),
+      .gated_clk(link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
+      link[page] <= pending_page;
     end
   end
 
@@ -202,7 +212,7 @@ module urm_completion_queue
 
   assign head_valid = (count[current] != '0);
   assign head.head = current_first;
-  assign head.bytes = head_entry.bytes;
+  assign head.bytes = BYTES_W'(head_entry.bytes);
   assign head.context_index = head_entry.context_index;
   assign head_channel = current;
 

@@ -1,9 +1,8 @@
-// Page memory write port. Each cycle one requesting channel is chosen by
-// round-robin, and a second channel whose slot uses none of the first one's
-// lanes is added, taking the first such channel after the primary in the
-// round-robin order. Both are granted in the cycle of the request. Their lane
-// writes are registered here and once more beside the four lane SRAMs, which
-// takes them to port 0 a cycle later.
+// Page memory write port. Each cycle the oldest requesting channel is
+// chosen, and a second channel whose slot uses none of the first one's lanes
+// is added, the oldest such channel. Both are granted in the cycle of the
+// request. Their lane writes are registered here and once more beside the
+// four lane SRAMs, which takes them to port 0 a cycle later.
 module urm_page_writer
   import urm_pkg::*;
 (
@@ -22,45 +21,64 @@ module urm_page_writer
   output logic [LANES-1:0][31:0] ram_write_data
 );
 
-  // primary by round-robin
-  logic [1:0] first_channel;
-  logic primary_found;
-  logic [1:0] primary;
+  // Age order
+  // An intake can raise its next slot in the cycle after a grant with
+  // slot_request still high, so a request counts as waiting only while it
+  // goes ungranted. Otherwise a channel streaming slots would stay oldest and
+  // shut the others out. A newcomer is younger than every waiting request.
+  // Of two newcomers, one granted in the previous cycle is the younger, so
+  // that a channel streaming slots gives way to one that has just raised
+  // its first; otherwise the lower channel is older.
+  logic [CHANNELS-1:0] seen;
+  logic [CHANNELS-1:0] served;
+  logic [CHANNELS-1:0][CHANNELS-1:0] older;
+  logic [CHANNELS-1:0][CHANNELS-1:0] age;
+
+  always_comb begin
+    for (int first = 0; first < CHANNELS; first++) begin
+      age[first][first] = 1'b0;
+      for (int second = first + 1; second < CHANNELS; second++) begin
+        age[first][second] = seen[first] ? (!seen[second] || older[first][second])
+                                         : (!seen[second] && (!served[first] || served[second]));
+        age[second][first] = !age[first][second];
+      end
+    end
+  end
+
+  // oldest request as primary
   logic [CHANNELS-1:0] primary_grant;
 
   always_comb begin
-    primary_found = 1'b0;
-    primary = first_channel;
-    for (int step = CHANNELS - 1; step >= 0; step--) begin
-      if (slot_request[2'(first_channel + 2'(step))]) begin
-        primary_found = 1'b1;
-        primary = 2'(first_channel + 2'(step));
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      primary_grant[channel] = slot_request[channel];
+      for (int other = 0; other < CHANNELS; other++) begin
+        if (other != channel) begin
+          primary_grant[channel] = primary_grant[channel] && (!slot_request[other] || age[channel][other]);
+        end
       end
     end
-    primary_grant = '0;
-    primary_grant[primary] = primary_found;
   end
 
   // Partners are chosen for every possible primary in parallel, and the
-  // round-robin result selects among them at the end.
+  // primary grant selects among them at the end.
   logic [CHANNELS-1:0][CHANNELS-1:0] lanes_free;
   logic [CHANNELS-1:0][CHANNELS-1:0] partner_grant;
 
   always_comb begin
     for (int owner = 0; owner < CHANNELS; owner++) begin
       for (int other = 0; other < CHANNELS; other++) begin
-        lanes_free[owner][other] = slot_request[other] && ((slot[owner].lane_valid & slot[other].lane_valid) == '0);
+        lanes_free[owner][other] = other != owner && slot_request[other]
+                                   && ((slot[owner].lane_valid & slot[other].lane_valid) == '0);
       end
     end
-    // The index stays an int. A size cast of owner + step is signed, so
-    // Yosys read channels 2 and 3 as -2 and -1, out of range, and never took
-    // them as partners, while the simulator did.
     for (int owner = 0; owner < CHANNELS; owner++) begin
-      partner_grant[owner] = '0;
-      for (int step = CHANNELS - 1; step >= 1; step--) begin
-        if (lanes_free[owner][(owner + step) % CHANNELS]) begin
-          partner_grant[owner] = '0;
-          partner_grant[owner][(owner + step) % CHANNELS] = 1'b1;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        partner_grant[owner][channel] = lanes_free[owner][channel];
+        for (int other = 0; other < CHANNELS; other++) begin
+          if (other != channel) begin
+            partner_grant[owner][channel] = partner_grant[owner][channel]
+                                            && (!lanes_free[owner][other] || age[channel][other]);
+          end
         end
       end
     end
@@ -77,9 +95,17 @@ module urm_page_writer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_channel <= 2'd0;
-    end else if (primary_found) begin
-      first_channel <= primary + 2'd1;
+      seen <= '0;
+      served <= '0;
+      older <= '0;
+    end else begin
+      seen <= slot_request & ~slot_grant;
+      served <= slot_grant;
+      for (int first = 0; first < CHANNELS; first++) begin
+        for (int second = first + 1; second < CHANNELS; second++) begin
+          older[first][second] <= age[first][second];
+        end
+      end
     end
   end
 

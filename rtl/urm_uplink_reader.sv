@@ -268,17 +268,25 @@ module urm_uplink_reader
     end
   end
 
-  // descriptors are 14 bits, below the size that gets its own clock gate
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int r = 0; r < RINGS; r++) begin
-        for (int d = 0; d < DESCRIPTORS; d++) begin
+  // Each descriptor slot has its own clock gate, in place of a 14-bit enable
+  // mux in front of every slot's flops.
+  for (genvar r = 0; r < RINGS; r++) begin : g_ring
+    for (genvar d = 0; d < DESCRIPTORS; d++) begin : g_slot
+      logic slot_clk;
+
+      urm_clock_gate u_slot_gate (
+        .clk(clk),
+        .enable(walk_step && (turn == 1'(r)) && (descriptor_write[r][DESCRIPTOR_W-2:0] == (DESCRIPTOR_W - 1)'(d))),
+        .test_enable(scan_en),
+        .gated_clk(slot_clk)
+      );
+
+      always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
           descriptor[r][d] <= '0;
+        end else begin
+          descriptor[r][d] <= walk_descriptor;
         end
-      end
-    end else begin
-      if (walk_step) begin
-        descriptor[turn][descriptor_write[turn][DESCRIPTOR_W-2:0]] <= walk_descriptor;
       end
     end
   end
@@ -295,21 +303,29 @@ module urm_uplink_reader
 
     frame_info_t stored;
     logic [PAGE_W-1:0] stored_page;
+    logic [$clog2(MAX_FRAME_CAP):0] stored_bytes;
 
     always_ff @(posedge frame_clk or negedge rst_n) begin
       if (!rst_n) begin
         stored <= '0;
+        stored_bytes <= '0;
         stored_page <= '0;
       end else begin
         stored.single_beat <= (frame.bytes <= BYTES_W'(16));
-        stored.bytes <= frame.bytes;
+        // a kept frame is at most MAX_FRAME_CAP bytes, so the count is
+        // stored in $clog2(MAX_FRAME_CAP) + 1 bits
+        stored.bytes <= '0;
+        stored_bytes <= frame.bytes[$clog2(MAX_FRAME_CAP):0];
         stored.channel <= frame_channel;
         stored.context_index <= frame.context_index;
         stored_page <= frame.head;
       end
     end
 
-    assign frame_entry[f] = stored;
+    always_comb begin
+      frame_entry[f] = stored;
+      frame_entry[f].bytes = BYTES_W'(stored_bytes);
+    end
     assign frame_first_page[f] = stored_page;
   end
 
@@ -559,12 +575,12 @@ module urm_uplink_reader
       .gated_clk(read_clk)
     );
 
-    always_ff @(posedge read_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        read_word <= '0;
-      end else begin
-        read_word <= ram_read_data[l];
-      end
+    // The read register and the read-ahead entries have no reset, as the
+    // completion queue's entries: the builder counts a word only after it
+    // has been written, and a word from an unwritten entry reaches only
+    // bytes that the beat's keep mask clears.
+    always_ff @(posedge read_clk) begin
+      read_word <= ram_read_data[l];
     end
 
     for (genvar e = 0; e < AHEAD; e++) begin : g_entry
@@ -579,12 +595,8 @@ module urm_uplink_reader
 
       logic [31:0] stored;
 
-      always_ff @(posedge entry_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          stored <= '0;
-        end else begin
-          stored <= read_word;
-        end
+      always_ff @(posedge entry_clk) begin
+        stored <= read_word;
       end
 
       assign ahead_entry[l][e % 4][e / 4] = stored;
