@@ -324,7 +324,7 @@ open-cases: bench
 # random start offsets on one bank, then 28 arrangements beside ageing. A
 # seed takes about ten minutes. SWEEP_ARGS passes options to the bench
 # (SWEEP_ARGS=+one_bank_random=0 drops the random-offset rounds). It fails:
-# seeds 1 and 2 refuse beats in 14 and 7 of the 2,332 rounds, up to 32
+# seeds 1 and 2 refuse beats in 4 and 7 of the 2,332 rounds, up to 6
 # cycles a round, all of them with random offsets.
 SWEEP_SEEDS ?= 1 2
 SWEEP_ARGS ?=

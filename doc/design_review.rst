@@ -1691,7 +1691,8 @@ written. Rows A to C come from a second reading of the fixed plan.
        7,992 Mb/s against 7,990 offered. Cases b and c stay open. Their
        contexts interleave on every channel, each change flushes the held
        page, and every fragment still starts a fresh page (b drops 50 of
-       228 frames, c 17 of 272; 54 and 17 on commit 9e9bacc, row PK.10).
+       228 frames, c 17 of 272; 54 and 17 on commit 9e9bacc, row PK.10; 41
+       and 17 on commit 58976c1, whose writer grants the oldest slot first).
        A hold table of several entries a channel, for interleaved
        contexts, was specified and reviewed first and dropped. A continued
        fragment's lanes follow its own page, so the slot that ends one
@@ -1903,8 +1904,14 @@ written. Rows A to C come from a second reading of the fixed plan.
        placer's estimate moves no more than between runs of one RTL, but
        that estimate ended over its target on route-3 too, which then
        routed, so only a global route after the tree can judge them. Two
-       of them turn choices of the specification around and need review
-       first.
+       of them turn choices of the specification around: the links' enable
+       muxes, kept for the clock tree's sake, give way to 128 gates with
+       two copies each at level A (256 more level-A pins for 896 muxes and
+       56 leaf buffers fewer), and a core reset no longer clears the
+       read-ahead data, which no port can show (Completion queue and
+       weighted round-robin, and Uplink reader, in the specification).
+       They are in the RTL of commit 58976c1, with the writer's
+       oldest-first grants (row XB): 102,411 cells at synthesis.
      - route-21 (runs/34), place-28 (runs/36), place-29 and place-30
        (runs/37)
    * - XB
@@ -1928,13 +1935,15 @@ written. Rows A to C come from a second reading of the fixed plan.
        test=exhaust (up to 194 and 126 before). The writer's pairing, the
        close hold and a release stop in the same cycles could still add up
        to a cycle more than the FIFO holds (see Crossbar stops and the
-       intake FIFOs in the specification), and a sweep of the same traffic
-       with the channels up to four cycles apart still refuses beats in 14
-       of its 768 such rounds (up to 32 cycles a round, seed 1): an
-       operation waits two cycles in the close hold and three behind older
-       ones, and the next slot loses twice at the writer. So the row stays
-       open. The intake must absorb the longest wait, or the wait must come
-       down, within the size check's 286 cells of margin.
+       intake FIFOs in the specification). A sweep of the same traffic
+       with the channels up to four cycles apart refused beats in 14 of its
+       768 such rounds (up to 32 cycles a round, seed 1) with the writer's
+       round-robin: an operation waited two cycles in the close hold and
+       three behind older ones, and the next slot lost twice at the writer.
+       The writer now grants the oldest slot first, and the sweep refuses
+       in 4 and 7 of the 768 (seeds 1 and 2, up to 6 cycles a round). So the row
+       stays open: the intake must absorb the longest wait, or the wait
+       must come down.
      - test=one_bank_release in the CI bench (after test=ageing); make
        one-bank-sweep, a listed miss
 

@@ -48,7 +48,7 @@ FIFO.
      - 150,362
    * - ``urm_page_writer``
      - core
-     - round-robin of the four channels' slots onto the page memory write
+     - oldest-first grants of the four channels' slots onto the page memory write
        port, with lane merging
      - 2,155
      - 17,190
@@ -529,10 +529,15 @@ registered at the same edge and the completion latency budget below is
 unchanged. Carrying adds no cycle to F, and it moves G's first words out
 earlier.
 
-Each cycle the writer picks one requesting channel by round-robin and adds at
-most one more whose lanes do not overlap the first one's, taking the first
-such channel after it in round-robin order. Both are granted in the cycle of
-the request. A slot is partial after an input gap, at a fragment end that
+Each cycle the writer picks the oldest requesting channel and adds at most
+one more whose lanes do not overlap the first one's, the oldest such
+channel. Both are granted in the cycle of the request. A request counts as
+waiting only while it goes ungranted, since an intake can raise its next
+slot in the cycle after a grant with its request still high. A request that
+has just been raised is younger than every waiting one. Of two raised in
+the same cycle, one whose channel was granted in the cycle before is the
+younger, so that a channel streaming slots gives way to one that raises its
+first, and otherwise the lower channel is the older. A slot is partial after an input gap, at a fragment end that
 the next fragment's words have not reached, and at an end that cannot carry,
 so merging mostly pairs the short slots of channels that have caught up.
 
@@ -1791,10 +1796,11 @@ payload bytes, as the testbench measures it, which is 12.86 bytes a cycle
 over the four channels and 3.215 bytes a cycle on each, and give the 8-byte
 XGEM header no time (the stricter reading, see Reader rate).
 
-#. The writer grants a requesting channel within three cycles, because every
-   grant moves the round-robin pointer past the channel granted. A channel
-   that keeps a slot waiting is therefore granted at least once in every four
-   cycles, whatever the other channels do.
+#. The writer grants a requesting channel within three cycles, because a
+   waiting request can only be passed by the requests older than it, at
+   most three, and each of those is granted before it. A channel that keeps
+   a slot waiting is therefore granted at least once in every four cycles,
+   whatever the other channels do.
 #. A slot that waits holds four words as soon as four are in the FIFO. It
    stops short of four only at a fragment end that cannot carry, or before
    the next fragment's end, which needs a fragment under 16 bytes.
@@ -1809,7 +1815,7 @@ XGEM header no time (the stricter reading, see Reader rate).
    earliest, so an end slot of the same channel in the very next cycle
    finds none.
 #. The second reason needs the channel to be granted in two cycles running.
-   As the round-robin's pick, a channel is granted again in the next cycle
+   As the oldest request, a channel is granted again in the next cycle
    only when no other channel asks in it, so nobody waits and the writer has
    room. As a partner, its slot was partial, which means that it emptied
    the FIFO or stopped at an end that could not carry. An emptied FIFO holds
@@ -1904,9 +1910,10 @@ channel's tready is low in a cycle that starts with 8 words in its FIFO.
    4 words of headroom, so its tready falls when one of its 4-word slots waits
    4 cycles.
 #. The four channels offer their slots in the same cycle and the writer grants
-   one a cycle. The round-robin pointer moves to the channel after the one
-   granted, so the order stays 0, 1, 2, 3 and channel 3 waits 3 cycles for
-   every slot. Its FIFO peaks at 7 words in the first frame.
+   one a cycle. Of requests raised together the lower channel is the older,
+   and a channel that raises its next slot after a grant is younger than
+   those still waiting, so the order stays 0, 1, 2, 3 and channel 3 waits 3
+   cycles for every slot. Its FIFO peaks at 7 words in the first frame.
 #. The 4-word slots keep the writer exactly busy during the 17 words of a
    frame. The four 1-word slots at the frame ends all fall in the same lane,
    because the lane pointers are equal, so none can merge. Word 16 opens the
@@ -1921,11 +1928,11 @@ channel's tready is low in a cycle that starts with 8 words in its FIFO.
 So the intake FIFOs absorb about 27 cycles, one frame and eight words, of
 peak input from an aligned start. The testbench measures 28 (test=peak) and
 fails below 27. The plan's first estimate of about 150 cycles took the whole
-FIFO as headroom, but the round-robin already keeps up to 7 words in a
+FIFO as headroom, but the writer's order already keeps up to 7 words in a
 streaming channel's FIFO. This figure assumes the slot timing above,
 and each extra cycle between a word's acceptance and its slot request takes
-one word of headroom. When the channels start out of step the round-robin
-wait is shorter. When their lane pointers differ, the 1-word slots of two
+one word of headroom. When the channels start out of step the wait is
+shorter. When their lane pointers differ, the 1-word slots of two
 channels can share a cycle, which brings the need down to 19 or 18 slots per
 19 cycles, and then the FIFOs may never fill. After tready falls the input
 runs at one slot a cycle, which for this frame size is also the reader's one
@@ -1936,7 +1943,7 @@ follows.
 The same 65-byte frames in step at 8 Gb/s bring 0.84 words a cycle to each
 channel and keep the writer busy in about 99% of cycles. The four channels
 offer their 4-word slots in the same cycle, so the channel that is last in
-the round-robin order waits three cycles for each of its five slots, as in
+the writer's order waits three cycles for each of its five slots, as in
 the peak burst. A frame's 17 words arrive in 20.2 cycles, and its five slots
 take 20, so the last channel's FIFO reaches eight words once or twice a
 frame, and tready is low for a cycle each time. The rate holds, because the
@@ -1960,7 +1967,7 @@ slot that carried one word less than it could would cost a cycle. On a copy
 of the intake that drops the fourth carried word when the next fragment's
 last beat lands beyond the head window, tready falls 35 cycles into the
 burst with the change on channel 2 and 20 cycles in with it on channel 3,
-the two that wait longest in the round-robin. Channels 0 and 1 never meet
+the two that wait longest in the writer's order. Channels 0 and 1 never meet
 that case in this burst.
 
 Crossbar stops and the intake FIFOs
@@ -2088,12 +2095,15 @@ CI, 2,332 rounds a seed: every lane-pointer arrangement beside a chain
 release, in step with 16-, 20- and 24-byte fragments on one bank and on
 two, three rounds an arrangement of 16-byte fragments on one bank with the
 channels started up to four cycles apart, and 28 arrangements beside
-ageing. Only rounds of the third kind refuse beats, 14 of the 768 with seed
-1 and 7 with seed 2, in up to 32 cycles a round, about every 214 cycles,
-with nothing lost. In the worst, one channel's operation waits five
+ageing. Only rounds of the third kind refuse beats, with nothing lost. On
+the RTL of commit 58976c1, whose writer grants the oldest slot first, 4 of
+the 768 refuse with seed 1 and 7 with seed 2, in up to 6 cycles a round, one cycle
+about every 214. With the writer's round-robin (commit 06f3e1a) 14 and 7
+refused, in up to 32 cycles a round: one channel's operation waited five
 cycles, two in the close hold and three behind older operations, and its
-next slot then loses twice at the writer, one more cycle than the FIFO
-holds. So tready can still fall at the sustained rate when the channels
+next slot then lost twice at the writer, one more cycle than the FIFO
+holds. Oldest-first slot grants take the second loss away in most of those
+rounds but not in all. So tready can still fall at the sustained rate when the channels
 are a few cycles out of step on one bank. The CI bench's runs show no
 refusal: test=one_bank_release above, test=release_starve with 16-byte
 fragments at 8,000 Mb/s and at full rate, and test=workload with its
@@ -3241,7 +3251,8 @@ carries less than the offered rate less 0.5%, the margin that the workload
 allows between 8,040 and 8,000 Mb/s. The uplink is ready throughout, the
 weights are equal, MAX_FRAME is 2,000 and every fragment is whole words.
 The figures below come from runs of each case alone with seed 1 on the RTL
-of commit 9e9bacc, with those of commit 60cbb42 where they differ.
+of commit 58976c1 (oldest-first slot grants), with those of commits 9e9bacc
+and 60cbb42 where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -3261,21 +3272,22 @@ of commit 9e9bacc, with those of commit 60cbb42 where they differ.
        each, in 240-byte frames a quarter frame apart, lane pointers equal,
        for about 4,000 cycles
      - 7,990 Mb/s
-     - 54 of 228 frames dropped (11 to 16 a channel), 5,871 Mb/s; on
-       60cbb42 50 (10 to 14), 6,304 Mb/s
+     - 41 of 228 frames dropped (8 to 12 a channel), 6,242 Mb/s; on
+       9e9bacc 54 (11 to 16), 5,871 Mb/s; on 60cbb42 50 (10 to 14),
+       6,304 Mb/s
    * - c
      - lane pointers equal, every channel sends contexts A, X, B and Y in
        turn in fragments of 20, 28, 20 and 28 bytes, 8-fragment frames that
        all end in the same round, for about 4,000 cycles
      - 7,990 Mb/s
-     - 17 of 272 frames dropped (3 to 5 a channel), 7,390 Mb/s; on
-       60cbb42 17 (2 to 8), 7,394 Mb/s
+     - 17 of 272 frames dropped (1 to 9 a channel), 7,428 Mb/s; on
+       9e9bacc 17 (3 to 5), 7,390 Mb/s; on 60cbb42 17 (2 to 8), 7,394 Mb/s
    * - d
      - 672-byte frames of 16-byte fragments on channels 0 and 2, channel 2
        half a frame behind, and 64-byte frames of four 16-byte fragments on
        channels 1 and 3, for about 6,700 cycles
      - 7,990 Mb/s
-     - none of 737 frames dropped, 7,992 Mb/s
+     - none of 737 frames dropped, 7,989 Mb/s (7,992 on 9e9bacc)
 
 Every dropped frame was counted in its channel's DROPS.
 

@@ -60,14 +60,14 @@ function` on this commit, and layout figures from runs of earlier RTL.
 | uplink payload rate, slowest judged workload pattern | at least 8,000 Mb/s | 8,037 Mb/s over twelve judged patterns, long frames of 16-byte fragments in step, staggered and on four channels included; the one-beat 16-byte-frame pattern, below the interface's 64-byte frames, is reported at 8,040 Mb/s with every lost frame counted | make function |
 | frames dropped with the uplink running, completion queue cases | none | 0 in both bursts (91 of 91 frames behind three 2,000-byte frames at 2 Gb/s a channel, row CQ-1) | make function (test=stall +cq_share) |
 | completion queue entries | 48 planned, 32 to 64 accepted | 128, one per page, so that no frame is dropped with the uplink running (the requirements' two statements conflict; see row CQ-1) | make function |
-| longest crossbar stop, release case | within what the intake FIFOs absorb | 0 cycles beyond one in the bench's run, whose frames pack into held pages and release fewer pages, and 0 with traffic that releases a page a fragment and changes context at nearly every fragment (test=release_alternate: no refusal beside ageing, at 8,000 Mb/s or at full rate; 3 and 2 cycles on commit 60cbb42, row PK.10); with every channel's frames of 16-byte fragments on one bank, in step, beside a chain release and beside ageing, in four lane-pointer rounds, no refusal (test=one_bank_release; up to 167 refused cycles a round before oldest-first grants), but not met with the channels started a few cycles apart: 14 of 768 such rounds refuse, up to 32 cycles a round (make one-bank-sweep, seed 1, row XB) | make function (test=stall,release_starve, test=held_pages,release_alternate and test=ageing,one_bank_release), make one-bank-sweep, seed 1 |
+| longest crossbar stop, release case | within what the intake FIFOs absorb | 0 cycles beyond one in the bench's run, whose frames pack into held pages and release fewer pages, and 0 with traffic that releases a page a fragment and changes context at nearly every fragment (test=release_alternate: no refusal beside ageing, at 8,000 Mb/s or at full rate; 3 and 2 cycles on commit 60cbb42, row PK.10); with every channel's frames of 16-byte fragments on one bank, in step, beside a chain release and beside ageing, in four lane-pointer rounds, no refusal (test=one_bank_release; up to 167 refused cycles a round before oldest-first grants), but not met with the channels started a few cycles apart: 4 and 7 of 768 such rounds refuse, up to 6 cycles a round, with oldest-first slot grants in the page writer (14 and 7, up to 32 cycles, with its round-robin on commit 06f3e1a; make one-bank-sweep, seeds 1 and 2, row XB) | make function (test=stall,release_starve, test=held_pages,release_alternate and test=ageing,one_bank_release), make one-bank-sweep, seeds 1 and 2 |
 | last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run, in frames whose fragments are all 16 bytes or more; at most 6 measured | make function |
-| legal fragmented traffic whose data fits the pool | no frame lost, the offered rate carried | partly met (row PK): 2,000-byte frames of 16-byte fragments on one channel, 6 of 6 delivered at 1,000 Mb/s (case a), and two channels of 672-byte frames of 16-byte fragments among short frames, none lost at 7,992 Mb/s (case d); not met with four contexts interleaved on every channel: 54 of 228 frames lost at 5,871 Mb/s of 7,990 (case b; 50 at 6,304 Mb/s on commit 60cbb42, and 40 to 60 with clk_core between 12.80 and 12.95 ns, 44 to 54 on 60cbb42) and 17 of 272 at 7,390 Mb/s (case c; 7,394 on 60cbb42) | make function (cases a, d), make open-cases (b, c), seed 1 |
+| legal fragmented traffic whose data fits the pool | no frame lost, the offered rate carried | partly met (row PK): 2,000-byte frames of 16-byte fragments on one channel, 6 of 6 delivered at 1,000 Mb/s (case a), and two channels of 672-byte frames of 16-byte fragments among short frames, none lost at 7,989 Mb/s (case d); not met with four contexts interleaved on every channel: 41 of 228 frames lost at 6,242 Mb/s of 7,990 (case b; 54 at 5,871 Mb/s on commit 9e9bacc and 50 at 6,304 Mb/s on 60cbb42, and 40 to 60 with clk_core between 12.80 and 12.95 ns, 44 to 54 on 60cbb42) and 17 of 272 at 7,428 Mb/s (case c; 7,390 on 9e9bacc) | make function (cases a, d), make open-cases (b, c), seed 1 |
 | last beat in to first uplink beat, idle | at most 21 clk_core cycles (20 in release 1.0; the page read register of row V adds one) | 20 at worst | make function (test=latency) |
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | make function (test=peak) |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; the four survivors (the abort offer, a same-context carry term that nothing reads without the carry, an index bit of the same-context flags and the page room after a carry in the page) are listed in the specification as misses | make function |
 | coverage, lines and branches | 90% | 99.71% and 99.32% | make function |
-| size | planned about 36,000 instances | 107,714 cells, 875,445 um2 at synthesis of commit 4579ce6 (oldest-first grants, the RTL of this commit; the size check's ceiling is 108,000); 107,710 cells, 875,538 um2 at synthesis of commit 9e9bacc (row PK.10's fold); 88,285 cells, 842,126 um2 with ABC's area mapper on 9e9bacc's RTL, not taken (place-28, runs/36); 107,155 cells, 874,621 um2 at synthesis of commit 60cbb42 (place-26, held pages); 101,865 cells, 844,816 um2 at synthesis of commit 3fd0447 (place-25); 102,220 cells, 845,393 um2 with the completion queue by head page and its head copies alone (commit ad4fc87; 102,082 and 843,251 with one head register; 91,342 and 757,141 before it, as placed in place-24; route-17: 91,615 and 754,246; route-13: 88,383 and 698,700); the queue and the rings of 32 descriptors take most of the growth | make synth (place-24) |
+| size | planned about 36,000 instances | 102,411 cells, 839,272 um2 at synthesis of commit 58976c1 (the reader's and the queue's reductions and oldest-first slot grants, the RTL of this commit; the size check's ceiling is 108,000); 107,714 cells, 875,445 um2 at synthesis of commit 4579ce6 (oldest-first crossbar grants); 107,710 cells, 875,538 um2 at synthesis of commit 9e9bacc (row PK.10's fold); 88,285 cells, 842,126 um2 with ABC's area mapper on 9e9bacc's RTL, not taken (place-28, runs/36); 107,155 cells, 874,621 um2 at synthesis of commit 60cbb42 (place-26, held pages); 101,865 cells, 844,816 um2 at synthesis of commit 3fd0447 (place-25); 102,220 cells, 845,393 um2 with the completion queue by head page and its head copies alone (commit ad4fc87; 102,082 and 843,251 with one head register; 91,342 and 757,141 before it, as placed in place-24; route-17: 91,615 and 754,246; route-13: 88,383 and 698,700); the queue and the rings of 32 descriptors take most of the growth | make synth (place-24) |
 | placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | place-27 (9e9bacc, row PK.10's fold) -1.223 ns, TNS -31.60, 109 endpoints, led by the intake's FIFO read pointer into its decision register; place-26 (60cbb42, held pages) -1.674 ns, TNS -182.6, 267 endpoints, led by the reader's position into its page select and the completion queue's head copies against the reader's frame store; place-25 (3fd0447, the completion queue by head page and the FIFO's mend) -2.846 ns, TNS -40.05, 48 endpoints, led by the pool's head into the intakes' decisions; place-24 (46d61ec, the RTL before the completion queue by head page, row AH) -2.009 ns, TNS -44.96, 35 endpoints, led by the reader's window loop; route-17 (d8a68d1) -2.972 ns, TNS -175.5, as place-20; place-21 and place-22 (a window-load change not taken) -2.758 and -2.629 ns; place-17 (acfba02) -2.265 ns; route-13 -4.776 ns | runs/35, runs/33, runs/32, runs/26, runs/25, runs/23, runs/21 |
 | setup after the repair against the global routes, ss | no negative slack | route-17 (d8a68d1) -0.306 ns (TNS -3.64), hold +0.091 ns at the estimate; tree-6 on the same placement -0.193 ns (TNS -1.89); route-16 -1.938 ns | runs/25, runs/24 |
 | setup, slow corner, extracted | no negative slack | route-18 (d8a68d1, tree-6, no ECO) -0.518 ns (TNS -14.77, 74 endpoints), scan_out[1] -0.215 ns; route-17 (d8a68d1) ECO output -1.324 ns (TNS -28.3, 131 endpoints), its routes before the ECO -0.993 ns (TNS -37.5, 156); route-13 -1.036 ns (902 endpoints) | runs/29, route-17 sign-off, runs/25 |
@@ -149,16 +149,20 @@ Open, with their figures in signoff/pending and the run records:
   mapping for area (place-28, runs/36) takes 18% of the cells but only 4%
   of the area and misses clk_core by 38 ns, so it is no cure. Four
   reductions in the reader and the queue that keep every size and rate
-  take 4.2% of the cells and 4.8% of the pins (place-30, runs/37, not in
-  the tree); they await review and a global route after the tree.
+  (read-ahead data without reset, the queue's links and the descriptor
+  slots clock-gated, 13-bit byte counts) are now in the RTL; with the
+  writer's oldest-first grants synthesis gives 102,411 cells against
+  107,714.
 * Row XB: with every channel's contexts in one bank at 8,000 Mb/s, a
   waiting end-of-fragment operation was passed again and again by later
   ones and tready fell. The crossbar now grants oldest first, and
-  test=one_bank_release, in the CI bench, refuses no beat. A sweep of the
-  same traffic with the channels started up to four cycles apart still
-  refuses beats in 14 of 768 such rounds (seed 1, `make one-bank-sweep`,
-  a listed miss), because the close hold, the older operations and the
-  writer's waits can add up to more than an intake's FIFO holds. The remaining mend needs room under the size check.
+  test=one_bank_release, in the CI bench, refuses no beat. The page
+  writer grants the oldest slot first too. A sweep of the same traffic
+  with the channels started up to four cycles apart still refuses beats
+  in 4 and 7 of 768 such rounds, up to 6 cycles a round (seeds 1 and 2,
+  `make one-bank-sweep`, a listed miss), because the close hold, the older
+  operations and the writer's waits can add up to more than an intake's
+  FIFO holds.
   This RTL has not been laid out.
 * The record check fails until a release writes runs/signoff.csv again
   (`signoff run --release`); it holds release 1.0's figures.
