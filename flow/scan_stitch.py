@@ -132,11 +132,33 @@ def along_leaves(flops):
     return ordered
 
 
-# Chain 7 runs on clk_up, whose period leaves its north scan ports about
-# 2 ns inside the block in the functional mode, while its flops stand along
-# the east side over the full height. It runs down the western half of its
-# leaves and back up the eastern half, so that both ends lie near the
-# north edge.
+# Each leaf's flops in nearest-neighbour order from the chain's last flop,
+# so that a leaf is entered at its flop nearest the one before.
+def nearest_first(insts, start):
+    left = list(insts)
+    ordered = []
+    x, y = start
+    while left:
+        best = min(left, key=lambda inst: abs(centre(inst)[0] - x) + abs(centre(inst)[1] - y))
+        left.remove(best)
+        ordered.append(best)
+        x, y = centre(best)
+    return ordered
+
+
+# A core chain runs down the western half of its stripe's leaves and back up
+# the eastern half, so that both ends lie near the north edge with the scan
+# ports; chain 7, on clk_up, does the same over the flops along the east side.
+# Each half is walked in bands of lane_height across its width, west to east
+# and east to west in turn. Sorting a half's leaves by height alone, as
+# before, joined leaves up to the half's width apart: on route-21's
+# placement the chains' hops averaged 32 um and added 0.69 m of global
+# route. For leaves spread at a density d, a band of height h gives hops of
+# about h / 3 + 1 / (d h), least at h = sqrt(3 / d), about 40 um for the 5,500
+# leaves over the logic region.
+lane_height = 40.0
+
+
 def down_and_up(flops):
     leaves = {}
     for inst, net in flops:
@@ -146,11 +168,22 @@ def down_and_up(flops):
         points = [centre(inst) for inst in insts]
         centres[name] = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
     by_x = sorted(leaves, key=lambda name: centres[name][0])
-    west = sorted(by_x[:len(by_x) // 2], key=lambda name: -centres[name][1])
-    east = sorted(by_x[len(by_x) // 2:], key=lambda name: centres[name][1])
+
+    def lanes(names, downward):
+        def key(name):
+            x, y = centres[name]
+            band = int(y // lane_height)
+            rank = -band if downward else band
+            return rank, x if band % 2 == 0 else -x
+        return sorted(names, key=key)
+
+    west = lanes(by_x[:len(by_x) // 2], True)
+    east = lanes(by_x[len(by_x) // 2:], False)
     ordered = []
+    position = centres[west[0]] if west else centres[east[0]]
     for name in west + east:
-        ordered += serpentine(leaves[name], centre)
+        ordered += nearest_first(leaves[name], position)
+        position = centre(ordered[-1])
     return ordered
 
 
