@@ -7,6 +7,7 @@
     "rtl/urm_sync.sv",
     "rtl/urm_reset_sync.sv",
     "rtl/urm_intake.sv",
+    "rtl/urm_age_order.sv",
     "rtl/urm_page_writer.sv",
     "rtl/urm_page_ram.sv",
     "rtl/urm_context_crossbar.sv",

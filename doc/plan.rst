@@ -87,10 +87,12 @@ FIFO.
      - AXI4-Lite slave, configuration, status, frame, byte and drop counters
      - 4,466
      - 31,237
-   * - wrappers
+   * - wrappers and shared parts
      -
      - ``urm_context_ram``, ``urm_page_ram``, ``urm_clock_gate``,
-       ``urm_clock_mux``, ``urm_sync``, ``urm_reset_sync``
+       ``urm_clock_mux``, ``urm_sync``, ``urm_reset_sync``, and
+       ``urm_age_order``, the age order that the crossbar and the page
+       writer grant by (its cells are counted in theirs)
      - 45
      - 288
    * - total, unit by unit

@@ -44,19 +44,15 @@ module urm_context_crossbar
   // older[i][j] (i < j) orders two of them. A newcomer is younger than every
   // operation seen, and of two newcomers the lower channel is older. A fold
   // leaves op_waiting high, so the operation keeps its place.
-  logic [CHANNELS-1:0] seen;
-  logic [CHANNELS-1:0][CHANNELS-1:0] older;
   logic [CHANNELS-1:0][CHANNELS-1:0] age;
 
-  always_comb begin
-    for (int first = 0; first < CHANNELS; first++) begin
-      age[first][first] = 1'b0;
-      for (int second = first + 1; second < CHANNELS; second++) begin
-        age[first][second] = !seen[second] || (seen[first] && older[first][second]);
-        age[second][first] = !age[first][second];
-      end
-    end
-  end
+  urm_age_order u_age_order (
+    .clk(clk),
+    .rst_n(rst_n),
+    .waiting(op_waiting),
+    .junior_next('0),
+    .age(age)
+  );
 
   // LF slot
   // The completion queue takes one push a cycle, so only the oldest LF
@@ -131,20 +127,6 @@ module urm_context_crossbar
           bank_channel[bank] = bank_channel[bank] | 2'(channel);
         end
         bank_op[bank] = bank_op[bank] | (op[channel] & {$bits(fragment_op_t){select[bank][channel]}});
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      seen <= '0;
-      older <= '0;
-    end else begin
-      seen <= op_waiting;
-      for (int first = 0; first < CHANNELS; first++) begin
-        for (int second = first + 1; second < CHANNELS; second++) begin
-          older[first][second] <= age[first][second];
-        end
       end
     end
   end

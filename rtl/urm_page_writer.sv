@@ -29,21 +29,15 @@ module urm_page_writer
   // Of two newcomers, one granted in the previous cycle is the younger, so
   // that a channel streaming slots gives way to one that has just raised
   // its first; otherwise the lower channel is older.
-  logic [CHANNELS-1:0] seen;
-  logic [CHANNELS-1:0] served;
-  logic [CHANNELS-1:0][CHANNELS-1:0] older;
   logic [CHANNELS-1:0][CHANNELS-1:0] age;
 
-  always_comb begin
-    for (int first = 0; first < CHANNELS; first++) begin
-      age[first][first] = 1'b0;
-      for (int second = first + 1; second < CHANNELS; second++) begin
-        age[first][second] = seen[first] ? (!seen[second] || older[first][second])
-                                         : (!seen[second] && (!served[first] || served[second]));
-        age[second][first] = !age[first][second];
-      end
-    end
-  end
+  urm_age_order u_age_order (
+    .clk(clk),
+    .rst_n(rst_n),
+    .waiting(slot_request & ~slot_grant),
+    .junior_next(slot_grant),
+    .age(age)
+  );
 
   // oldest request as primary
   logic [CHANNELS-1:0] primary_grant;
@@ -89,22 +83,6 @@ module urm_page_writer
     for (int owner = 0; owner < CHANNELS; owner++) begin
       if (primary_grant[owner]) begin
         slot_grant = slot_grant | partner_grant[owner];
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      seen <= '0;
-      served <= '0;
-      older <= '0;
-    end else begin
-      seen <= slot_request & ~slot_grant;
-      served <= slot_grant;
-      for (int first = 0; first < CHANNELS; first++) begin
-        for (int second = first + 1; second < CHANNELS; second++) begin
-          older[first][second] <= age[first][second];
-        end
       end
     end
   end
