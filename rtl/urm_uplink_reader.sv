@@ -268,25 +268,19 @@ module urm_uplink_reader
     end
   end
 
-  // Each descriptor slot has its own clock gate, in place of a 14-bit enable
-  // mux in front of every slot's flops.
-  for (genvar r = 0; r < RINGS; r++) begin : g_ring
-    for (genvar d = 0; d < DESCRIPTORS; d++) begin : g_slot
-      logic slot_clk;
-
-      urm_clock_gate u_slot_gate (
-        .clk(clk),
-        .enable(walk_step && (turn == 1'(r)) && (descriptor_write[r][DESCRIPTOR_W-2:0] == (DESCRIPTOR_W - 1)'(d))),
-        .test_enable(scan_en),
-        .gated_clk(slot_clk)
-      );
-
-      always_ff @(posedge slot_clk or negedge rst_n) begin
-        if (!rst_n) begin
+  // Descriptors keep an enable mux in front of each slot. A clock gate a
+  // slot saves the muxes, but the placement spreads each descriptor's bits
+  // towards their readers, so the gates split into about 12 copies each.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int r = 0; r < RINGS; r++) begin
+        for (int d = 0; d < DESCRIPTORS; d++) begin
           descriptor[r][d] <= '0;
-        end else begin
-          descriptor[r][d] <= walk_descriptor;
         end
+      end
+    end else begin
+      if (walk_step) begin
+        descriptor[turn][descriptor_write[turn][DESCRIPTOR_W-2:0]] <= walk_descriptor;
       end
     end
   end
