@@ -1910,8 +1910,10 @@ written. Rows A to C come from a second reading of the fixed plan.
        56 leaf buffers fewer), and a core reset no longer clears the
        read-ahead data, which no port can show (Completion queue and
        weighted round-robin, and Uplink reader, in the specification).
-       They are in the RTL of commit 58976c1, with the writer's
-       oldest-first grants (row XB): 102,411 cells at synthesis.
+       The first three are in the RTL, with the writer's oldest-first
+       grants (row XB). The descriptor slots' gates (commit 58976c1,
+       102,411 cells at synthesis) split into 741 copies for 896 flops at
+       route-22's clock leaves, so the slots keep their enable muxes.
      - route-21 (runs/34), place-28 (runs/36), place-29 and place-30
        (runs/37)
    * - XB

@@ -1220,10 +1220,11 @@ flops, 129 clock gates, 16,202 cells and 141,110 um2. The flops take about
 83,000 um2 of it, and most of the rest is the reads of the head entry and its
 link and the links' enable muxes. Those figures are of the queue with
 14-bit counts and the links behind enable muxes. The links now have a clock
-gate per page as the entries have, and the count is 13 bits; with the
-reader's two changes below (its read-ahead without reset, its descriptor
-slots gated) the block's synthesis falls from 107,714 to 103,166 cells and
-from 875,445 to 841,160 um2 (place-29 and place-30 in the run records).
+gate per page as the entries have, and the count is 13 bits. With the
+reader's read-ahead without reset (below) and, in that trial, its
+descriptor slots gated as well, the block's synthesis fell from 107,714 to
+103,166 cells and from 875,445 to 841,160 um2 (place-29 and place-30 in the
+run records).
 Row RT is why: the block did not route in its outline, and the queue and
 the reader fill the congested corner. Each link gate serves 7 flops and so
 gets two copies at level A of the clock tree (Clock trees, below), 256 more
@@ -1638,9 +1639,12 @@ read register, 3,200 flops, have no reset, as the completion queue's
 entries have none. The builder counts a word only after the word has been
 written into its entry, and a word of an unwritten entry reaches only bytes
 that the beat's keep mask clears, so no port shows their value. The
-descriptor slots keep their reset and have a clock gate each, 64 gates of
-14 flops, in place of an enable mux in front of every slot. A frame queue
-entry stores its byte count in 13 bits, as the completion queue does.
+descriptor slots keep their reset and an enable mux each. A clock gate a
+slot was tried: route-22's clock leaves split the 64 gates into 741 copies
+for 896 flops, because the placement spreads each descriptor's bits
+towards their readers, so the gates cost more clock and enable wire than
+the muxes that they saved. A frame queue entry stores its byte count in 13
+bits, as the completion queue does.
 
 Asynchronous FIFO and its reset handshake
 -----------------------------------------

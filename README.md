@@ -149,10 +149,10 @@ Open, with their figures in signoff/pending and the run records:
   mapping for area (place-28, runs/36) takes 18% of the cells but only 4%
   of the area and misses clk_core by 38 ns, so it is no cure. Four
   reductions in the reader and the queue that keep every size and rate
-  (read-ahead data without reset, the queue's links and the descriptor
-  slots clock-gated, 13-bit byte counts) are now in the RTL; with the
-  writer's oldest-first grants synthesis gives 102,411 cells against
-  107,714.
+  were measured; three of them (read-ahead data without reset, the
+  queue's links clock-gated, 13-bit byte counts) are now in the RTL. The
+  fourth, a clock gate for each descriptor slot, split into 741 gate
+  copies for 896 flops at route-22's clock leaves and was taken back.
 * Row XB: with every channel's contexts in one bank at 8,000 Mb/s, a
   waiting end-of-fragment operation was passed again and again by later
   ones and tready fell. The crossbar now grants oldest first, and
