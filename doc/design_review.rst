@@ -1914,8 +1914,15 @@ written. Rows A to C come from a second reading of the fixed plan.
        grants (row XB). The descriptor slots' gates (commit 58976c1,
        102,411 cells at synthesis) split into 741 copies for 896 flops at
        route-22's clock leaves, so the slots keep their enable muxes.
+       Route-22 (commit 432dd4e) reached the global route with 209 of
+       overflow at 56.5% of the tracks and none in the corner beside lane
+       3, the scan chains now stitched in 40 um bands. Route-23 (commit
+       e8dc21c) overflowed by 8,581 at 61.2%, at the uplink FIFO, which its
+       placement packed against the page column's middle channel in 60% of
+       the height that route-22's gave it. The FIFO's density beside the
+       uplink pins is the next cause to treat.
      - route-21 (runs/34), place-28 (runs/36), place-29 and place-30
-       (runs/37)
+       (runs/37), route-22 (runs/38), route-23 (runs/39)
    * - XB
      - Every channel's contexts in one bank, frames of two 16-byte fragments
        at 8,000 Mb/s with the channels in step, beside a chain release and

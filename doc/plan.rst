@@ -3829,6 +3829,13 @@ stand as misses:
   exactly at the page's end on that channel, and on the RTL the room check
   catches it.
 
+On the RTL of commit e8dc21c, with the age order in its own module, the
+draw changes: make function catches 27 of 30 and 20 of 20 in control, and
+the three survivors are the abort offer (survivor 30), the same-context
+carry term (survivor 27) and the FIFO entry index bit of the same-context
+flags (survivor 4), each as above. The page room mutant is not drawn, and
+it stays a miss.
+
 The completion queue by head page (design review row CQ-1) takes make synth
 from 91,342 cells of 757,141 um2 to 102,082 cells of 843,251 um2, and its
 head copies by slice (commit ad4fc87) to 102,220 cells of 845,393 um2. With

@@ -740,3 +740,23 @@ the detailed router's markers. Cell area includes taps.
      -
      - 841,160 at synthesis (103,166 cells)
      - 37-place-29-30.rst
+   * - route-22
+     - 432dd4e, the reader's and queue's reductions, oldest-first slot grants, scan chains in 40 um bands
+     - global route stage (make reports, make clock, 5_1_repaired); its repair stopped
+     - -0.255 after the tree's repair; -1.349 at the global route, before its repair (estimates)
+     -
+     - -0.036 after the tree's repair; -0.043 at the global route (estimates)
+     - 209 after 30 congestion iterations (56.54% of the tracks)
+     -
+     - 839,272 at synthesis (102,411 cells)
+     - 38-route-22.rst
+   * - route-23
+     - e8dc21c, route-22's RTL with the descriptor slots on their enable muxes
+     - global route stage, overflowed; its repair stopped
+     - -0.369 after the tree's repair; -27.988 at the global route, before its repair (estimates)
+     -
+     - -0.005 after the tree's repair; -0.029 at the global route (estimates)
+     - 8,581 after 30 congestion iterations (61.15% of the tracks)
+     -
+     - 848,300 at synthesis (104,762 cells)
+     - 39-route-23.rst

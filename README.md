@@ -35,12 +35,22 @@ cases pass; the two with several contexts interleaved on each channel still
 lose frames, because each fragment of those still starts a fresh page. A
 kept page is closed at its fragment's end, and the flush before another
 context folds it into the waiting operation, so traffic that changes
-context at every fragment no longer holds the crossbar (row PK.10). None
+context at every fragment no longer holds the crossbar (row PK.10). The
+crossbar and the page writer grant the oldest request first (row XB). None
 of these RTL changes has been routed in detail. Route-21 took the
 placement of the RTL before row PK.10's mend (place-26) through the clock
 tree to the global route, which overflowed by 6,815 in the corner beside
 page lane 3, where the reader's read-ahead and the completion queue's
-entries lie, so detailed routing was not started (runs/34, row RT).
+entries lie (runs/34, row RT). The reader and the queue have since given up
+about 3% of the cells (read-ahead data without reset, the queue's links
+clock-gated, 13-bit byte counts), and the scan chains are stitched in
+40 um bands. Route-22, on the RTL of commit 432dd4e, reached the global
+route with 209 of overflow at 56.5% of the tracks, none of it in that
+corner, and setup at -1.349 ns at the route's estimate (runs/38).
+Route-23, on this commit's RTL (that of commit e8dc21c, whose descriptor slots keep
+their enable muxes), overflowed by 8,581 at 61.2%, because its placement
+packed the uplink FIFO against the page column's middle channel in front
+of the uplink pins (runs/39). Detailed routing was not started on either.
 
 On the flow side, tree-7 drives the clk_core trunk's end with eight light
 buffers and passes the clock report at ss and ff on its repaired global
@@ -57,7 +67,7 @@ function` on this commit, and layout figures from runs of earlier RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| uplink payload rate, slowest judged workload pattern | at least 8,000 Mb/s | 8,037 Mb/s over twelve judged patterns, long frames of 16-byte fragments in step, staggered and on four channels included; the one-beat 16-byte-frame pattern, below the interface's 64-byte frames, is reported at 8,040 Mb/s with every lost frame counted | make function |
+| uplink payload rate, slowest judged workload pattern | at least 8,000 Mb/s | 8,038 Mb/s over twelve judged patterns, long frames of 16-byte fragments in step, staggered and on four channels included; the one-beat 16-byte-frame pattern, below the interface's 64-byte frames, is reported at 8,040 Mb/s with every lost frame counted | make function |
 | frames dropped with the uplink running, completion queue cases | none | 0 in both bursts (91 of 91 frames behind three 2,000-byte frames at 2 Gb/s a channel, row CQ-1) | make function (test=stall +cq_share) |
 | completion queue entries | 48 planned, 32 to 64 accepted | 128, one per page, so that no frame is dropped with the uplink running (the requirements' two statements conflict; see row CQ-1) | make function |
 | longest crossbar stop, release case | within what the intake FIFOs absorb | 0 cycles beyond one in the bench's run, whose frames pack into held pages and release fewer pages, and 0 with traffic that releases a page a fragment and changes context at nearly every fragment (test=release_alternate: no refusal beside ageing, at 8,000 Mb/s or at full rate; 3 and 2 cycles on commit 60cbb42, row PK.10); with every channel's frames of 16-byte fragments on one bank, in step, beside a chain release and beside ageing, in four lane-pointer rounds, no refusal (test=one_bank_release; up to 167 refused cycles a round before oldest-first grants), but not met with the channels started a few cycles apart: 4 and 7 of 768 such rounds refuse, up to 6 cycles a round, with oldest-first slot grants in the page writer (14 and 7, up to 32 cycles, with its round-robin on commit 06f3e1a; make one-bank-sweep, seeds 1 and 2, row XB) | make function (test=stall,release_starve, test=held_pages,release_alternate and test=ageing,one_bank_release), make one-bank-sweep, seeds 1 and 2 |
@@ -65,10 +75,10 @@ function` on this commit, and layout figures from runs of earlier RTL.
 | legal fragmented traffic whose data fits the pool | no frame lost, the offered rate carried | partly met (row PK): 2,000-byte frames of 16-byte fragments on one channel, 6 of 6 delivered at 1,000 Mb/s (case a), and two channels of 672-byte frames of 16-byte fragments among short frames, none lost at 7,989 Mb/s (case d); not met with four contexts interleaved on every channel: 41 of 228 frames lost at 6,242 Mb/s of 7,990 (case b; 54 at 5,871 Mb/s on commit 9e9bacc and 50 at 6,304 Mb/s on 60cbb42, and 40 to 60 with clk_core between 12.80 and 12.95 ns, 44 to 54 on 60cbb42) and 17 of 272 at 7,428 Mb/s (case c; 7,390 on 9e9bacc) | make function (cases a, d), make open-cases (b, c), seed 1 |
 | last beat in to first uplink beat, idle | at most 21 clk_core cycles (20 in release 1.0; the page read register of row V adds one) | 20 at worst | make function (test=latency) |
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | make function (test=peak) |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20; the four survivors (the abort offer, a same-context carry term that nothing reads without the carry, an index bit of the same-context flags and the page room after a carry in the page) are listed in the specification as misses | make function |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors (the abort offer, a same-context carry term that nothing reads without the carry and an index bit of the same-context flags) and the page room after a carry in the page, which survived the draw of earlier commits, are listed in the specification as misses | make function |
 | coverage, lines and branches | 90% | 99.71% and 99.32% | make function |
-| size | planned about 36,000 instances | 102,411 cells, 839,272 um2 at synthesis of commit 58976c1 (the reader's and the queue's reductions and oldest-first slot grants, the RTL of this commit; the size check's ceiling is 108,000); 107,714 cells, 875,445 um2 at synthesis of commit 4579ce6 (oldest-first crossbar grants); 107,710 cells, 875,538 um2 at synthesis of commit 9e9bacc (row PK.10's fold); 88,285 cells, 842,126 um2 with ABC's area mapper on 9e9bacc's RTL, not taken (place-28, runs/36); 107,155 cells, 874,621 um2 at synthesis of commit 60cbb42 (place-26, held pages); 101,865 cells, 844,816 um2 at synthesis of commit 3fd0447 (place-25); 102,220 cells, 845,393 um2 with the completion queue by head page and its head copies alone (commit ad4fc87; 102,082 and 843,251 with one head register; 91,342 and 757,141 before it, as placed in place-24; route-17: 91,615 and 754,246; route-13: 88,383 and 698,700); the queue and the rings of 32 descriptors take most of the growth | make synth (place-24) |
-| placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | place-27 (9e9bacc, row PK.10's fold) -1.223 ns, TNS -31.60, 109 endpoints, led by the intake's FIFO read pointer into its decision register; place-26 (60cbb42, held pages) -1.674 ns, TNS -182.6, 267 endpoints, led by the reader's position into its page select and the completion queue's head copies against the reader's frame store; place-25 (3fd0447, the completion queue by head page and the FIFO's mend) -2.846 ns, TNS -40.05, 48 endpoints, led by the pool's head into the intakes' decisions; place-24 (46d61ec, the RTL before the completion queue by head page, row AH) -2.009 ns, TNS -44.96, 35 endpoints, led by the reader's window loop; route-17 (d8a68d1) -2.972 ns, TNS -175.5, as place-20; place-21 and place-22 (a window-load change not taken) -2.758 and -2.629 ns; place-17 (acfba02) -2.265 ns; route-13 -4.776 ns | runs/35, runs/33, runs/32, runs/26, runs/25, runs/23, runs/21 |
+| size | planned about 36,000 instances | 104,762 cells, 848,300 um2 at synthesis of commit e8dc21c (the reader's and the queue's reductions and oldest-first slot grants, the RTL of this commit; the size check's ceiling is 108,000); 102,411 cells, 839,272 um2 with the descriptor slots clock-gated as well (commit 58976c1, route-22); 107,714 cells, 875,445 um2 at synthesis of commit 4579ce6 (oldest-first crossbar grants); 107,710 cells, 875,538 um2 at synthesis of commit 9e9bacc (row PK.10's fold); 88,285 cells, 842,126 um2 with ABC's area mapper on 9e9bacc's RTL, not taken (place-28, runs/36); 107,155 cells, 874,621 um2 at synthesis of commit 60cbb42 (place-26, held pages); 101,865 cells, 844,816 um2 at synthesis of commit 3fd0447 (place-25); 102,220 cells, 845,393 um2 with the completion queue by head page and its head copies alone (commit ad4fc87; 102,082 and 843,251 with one head register; 91,342 and 757,141 before it, as placed in place-24; route-17: 91,615 and 754,246; route-13: 88,383 and 698,700); the queue and the rings of 32 descriptors take most of the growth | make synth (place-24) |
+| placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | route-23 (e8dc21c, this RTL) -1.622 ns, TNS -104.4, 187 endpoints, led by the same class; route-22 (432dd4e) -3.157 ns, TNS -72.0, 133 endpoints, led by the pool's close_read_pointer into the meta slices' links; place-27 (9e9bacc, row PK.10's fold) -1.223 ns, TNS -31.60, 109 endpoints, led by the intake's FIFO read pointer into its decision register; place-26 (60cbb42, held pages) -1.674 ns, TNS -182.6, 267 endpoints, led by the reader's position into its page select and the completion queue's head copies against the reader's frame store; place-25 (3fd0447, the completion queue by head page and the FIFO's mend) -2.846 ns, TNS -40.05, 48 endpoints, led by the pool's head into the intakes' decisions; place-24 (46d61ec, the RTL before the completion queue by head page, row AH) -2.009 ns, TNS -44.96, 35 endpoints, led by the reader's window loop; route-17 (d8a68d1) -2.972 ns, TNS -175.5, as place-20; place-21 and place-22 (a window-load change not taken) -2.758 and -2.629 ns; place-17 (acfba02) -2.265 ns; route-13 -4.776 ns | runs/39, runs/38, runs/35, runs/33, runs/32, runs/26, runs/25, runs/23, runs/21 |
 | setup after the repair against the global routes, ss | no negative slack | route-17 (d8a68d1) -0.306 ns (TNS -3.64), hold +0.091 ns at the estimate; tree-6 on the same placement -0.193 ns (TNS -1.89); route-16 -1.938 ns | runs/25, runs/24 |
 | setup, slow corner, extracted | no negative slack | route-18 (d8a68d1, tree-6, no ECO) -0.518 ns (TNS -14.77, 74 endpoints), scan_out[1] -0.215 ns; route-17 (d8a68d1) ECO output -1.324 ns (TNS -28.3, 131 endpoints), its routes before the ECO -0.993 ns (TNS -37.5, 156); route-13 -1.036 ns (902 endpoints) | runs/29, route-17 sign-off, runs/25 |
 | hold, extracted | no negative slack | route-18 -0.024 ns at ff (scan_in[4], one endpoint); route-17 ECO output +0.005 ns; before the ECO -0.026 ns at ff on 3 intake FIFO scan inputs; route-13 -0.051 ns | runs/29, route-17 sign-off |
@@ -78,14 +88,14 @@ function` on this commit, and layout figures from runs of earlier RTL.
 | context SRAM clocks against their plan | within 0.25 ns | route-18 extracted -0.304 ns at ss, -0.108 ns at ff; tree-7 on repaired global routes -0.129 ns at ss, -0.044 ns at ff; route-17 extracted -0.379 ns at ss; tree-6 on global routes -0.226 ns at ss, -0.094 ns at ff (estimates) | route-17 clock report, runs/24 |
 | clk_cfg against the clk_core mean | within 0.2 ns | route-18 extracted -0.197 ns at ss, -0.132 ns at ff; tree-7 on repaired global routes +0.087 ns at ss, -0.012 ns at ff; route-17 extracted -0.111 ns at ss, -0.070 ns at ff; tree-6 on global routes +0.066 ns at ss | route-17 clock report, runs/24 |
 | hold-buffer area | under 8% of cell area | route-17 extracted 0.12%; route-13 0.70% | route-17 clock report |
-| global route overflow | none | route-21 (60cbb42, held pages) 6,815 after 30 congestion iterations, 61.2% of all tracks, 14.78 m of wire, half of it over page lane 3's SRAM; route-17 0, 52.2% of all tracks, 12.36 m of wire; tree-6 0 | runs/34, runs/25, runs/24 |
+| global route overflow | none | route-23 (e8dc21c, this RTL) 8,581 after 30 congestion iterations, 61.2% of all tracks, 14.70 m of wire, at the uplink FIFO beside the page column's middle channel; route-22 (432dd4e, the reader's and queue's reductions) 209 after 30 congestion iterations, 56.5% of all tracks, 13.55 m of wire; route-21 (60cbb42, held pages) 6,815 after 30 congestion iterations, 61.2% of all tracks, 14.78 m of wire, half of it over page lane 3's SRAM; route-17 0, 52.2% of all tracks, 12.36 m of wire; tree-6 0 | runs/39, runs/38, runs/34, runs/25, runs/24 |
 | detailed routing markers | none | route-18: 10 after its passes; route-17: 25 after 18 passes, 6 after the diode round; route-16: 45 and 11 | runs/25, runs/20 |
 | antenna rule | no net over | route-17 none at sign-off (574 after detailed routing, 7 after the diode round, 0 after the antenna pin step); route-13 4 nets | route-17 sign-off, runs/25 |
 | slew at ss, limit 0.75 ns | no pin over | route-18 165 pins (worst 1.061 ns), none over their load; route-17 ECO output 420 pins (worst 3.644 ns on a net that the ECO rerouted) and 19 over their load; before the ECO 170 pins, led by clk_core quadrant 0; route-13 134 pins | route-17 sign-off |
 | DRC, the kit's deck; LVS | none; clean | route-17 DRC and LVS clean on the ECO output and on the routes before it; route-13 0 errors, clean | route-17 sign-off |
 | scan shift through every chain, with the resets held | every chain shifts | route-18's final netlist, all 8 chains pass, and route-17's (ECO output); the four-state check passes too | make signoff own checks |
 | static IR drop, fed at the met5 strap ends | 3% per rail | route-13 0.50% on vccd1, 0.51% on vssd1 (estimate) | route-13 sign-off |
-| CI time | about 20 minutes | 19 min 14 s on a clean clone of commit e80d42b, beside the Murphi models; 18 min 58 s on ecc7caf, beside a placement and the models; 8 min 48 s on 1a3a7da | make ci |
+| CI time | about 20 minutes | 28 min 17 s on a clean clone of commit 1bc323e, beside two layout runs and a bench run; 19 min 14 s on a clean clone of commit e80d42b, beside the Murphi models; 18 min 58 s on ecc7caf, beside a placement and the models; 8 min 48 s on 1a3a7da | make ci |
 
 ## What is closed and what is open
 
@@ -134,25 +144,29 @@ Open, with their figures in signoff/pending and the run records:
   `make open-cases` runs them, and they fail. A hold table of several pages
   a channel was specified, reviewed and tried in the RTL, and dropped
   because it starved the page writer (rows PK and PK.5).
-* Row RT: the RTL changes above do not route in the frozen outline. Place-26
-  (runs/33) misses placed timing by 1.674 ns, led by the reader and the
-  completion queue's head copies. Route-21 (runs/34) took that placement
-  through the tree, where the legalisation after the SRAM pin drivers left
-  -2.071 ns, to a global route with 6,815 of overflow, half of it over page
-  lane 3's SRAM and the rest in the logic corner beside it. The east
-  half's wire, led by the reader's read-ahead and the completion queue's
-  128 entries, has to come down in the RTL before another layout. Row
-  PK.10's mend adds 555 cells. Its placement (place-27, runs/35) misses
-  by 1.223 ns, led by the intake's FIFO read pointer into its decision
-  register, and the placer's routability estimate ends over capacity as
-  on place-26. Synthesis is within 1% of the size check's ceiling, and
-  mapping for area (place-28, runs/36) takes 18% of the cells but only 4%
-  of the area and misses clk_core by 38 ns, so it is no cure. Four
+* Row RT: the RTL did not route in the frozen outline. Route-21 (runs/34,
+  RTL of commit 60cbb42) reached a global route with 6,815 of overflow,
+  most of it in the corner beside page lane 3 where the completion queue's
+  entries and the reader's read-ahead lie. A routability probe on each of
+  its stages (scripts/floorplan/route_probe.tcl) shows that its placement
+  routed (12 of overflow at 49.5% of the tracks), and that the clock leaves,
+  the scan chains, the trees and above all the repair after the trees,
+  whose legalisation moved cells by up to 222 um in that corner, took it
+  over. Mapping for area (place-28, runs/36) takes 18% of the cells but
+  only 4% of the area and misses clk_core by 38 ns, so it is no cure. Three
   reductions in the reader and the queue that keep every size and rate
-  were measured; three of them (read-ahead data without reset, the
-  queue's links clock-gated, 13-bit byte counts) are now in the RTL. The
-  fourth, a clock gate for each descriptor slot, split into 741 gate
-  copies for 896 flops at route-22's clock leaves and was taken back.
+  (read-ahead data without reset, the queue's links clock-gated, 13-bit
+  byte counts) are now in the RTL, and the scan chains are stitched in
+  40 um bands. Route-22 (runs/38, RTL of commit 432dd4e, which also gated
+  each descriptor slot) reached the global route with 209 of overflow at
+  56.5%, none of it in that corner. A clock gate a descriptor slot split
+  into 741 gate copies for 896 flops there, so the slots keep their enable
+  muxes. Route-23 (runs/39) laid out that RTL, and its global route
+  overflowed by 8,581 at the uplink FIFO, which its placement packed into
+  60% of the height that route-22's gave it, against the page column's
+  middle channel. So the placement's spread decides between the two, and
+  the FIFO's density beside the uplink pins is the next cause to treat
+  before another layout.
 * Row XB: with every channel's contexts in one bank at 8,000 Mb/s, a
   waiting end-of-fragment operation was passed again and again by later
   ones and tready fell. The crossbar now grants oldest first, and
@@ -163,7 +177,6 @@ Open, with their figures in signoff/pending and the run records:
   `make one-bank-sweep`, a listed miss), because the close hold, the older
   operations and the writer's waits can add up to more than an intake's
   FIFO holds.
-  This RTL has not been laid out.
 * The record check fails until a release writes runs/signoff.csv again
   (`signoff run --release`); it holds release 1.0's figures.
 
@@ -226,7 +239,7 @@ build folder).
 | protocol/ | Murphi models of the fragment protocol, the bank pipeline and held pages |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | Yosys and OpenROAD stages, OpenDB scripts for macros, pins, fanout trees, clock leaves, scan replacement and stitching, and the hand-off views (flow/handoff/) |
-| scripts/ | own checks (floorplan, scan shift, clock arrivals, four-state netlist) with their shared gate-level set-up, the unit and congestion measurements, the IR feed-point generator and the stage record |
+| scripts/ | own checks (floorplan, scan shift, clock arrivals, four-state netlist) with their shared gate-level set-up, the unit and congestion measurements with the routability probe and its overflow map, the age order's equivalence proof (scripts/equiv/, run by hand), the IR feed-point generator and the stage record |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, design review, integration notes, skew schedule, release notes |
 | runs/ | run table, run records, layout pictures, congestion maps and report excerpts |
