@@ -155,8 +155,8 @@ module urm_context_engine
   assign available = 6'(queue_free_seen) - 6'(reserved);
 
   // Bit k of the room is set when k + 1 grants may be made. The pool holds
-  // the crossbar while two or more page closes wait, so that every close
-  // reaches the link table before its operation leaves B3.
+  // the crossbar while eleven or more page closes wait, so that every close
+  // reaches the page tables before the pages can be read.
   always_comb begin
     for (int grants = 0; grants < BANKS; grants++) begin
       grant_room[grants] = contexts_ready && !close_hold && available > 6'(grants);

@@ -39,8 +39,9 @@ module urm_page_pool
   localparam int QUEUE_DEPTH = 16;
   localparam int CLOSE_DEPTH = 16;
   localparam int CLOSE_BOUND = 3 * CHANNELS + 1;
+  localparam int CLOSE_HOLD = 11;
   localparam int LINK_DEPTH = 4;
-  localparam int LINK_PORTS = 5;
+  localparam int LINK_PORTS = 6;
 
   typedef struct packed {
     logic [PAGE_W-1:0] page;
@@ -198,7 +199,7 @@ module urm_page_pool
   // pages were outside it, so the flag needs no compare with the next tail.
   assign pool_empty_next = !append_valid && (alloc_taken ? head_link == free_tail : pool_empty);
 
-  // page close queue, pushed in channel order, one close written a cycle
+  // page close queue, pushed in channel order, two closes written a cycle
   page_close_t close_queue [CLOSE_DEPTH];
   logic [3:0] close_write_pointer;
   logic [3:0] close_read_pointer;
@@ -208,9 +209,13 @@ module urm_page_pool
   logic [2:0] close_push_count;
   logic [1:0] close_pushes_low;
   logic [1:0] close_pushes_high;
+  logic [1:0] close_pops;
   logic [4:0] close_count_after_pop;
+  logic [3:0] close_second_pointer;
   logic close_pop;
+  logic close_pop_second;
   page_close_t close_head;
+  page_close_t close_second;
 
   always_comb begin
     close_push_count = '0;
@@ -223,10 +228,13 @@ module urm_page_pool
   // The count adds the pushes as a two-level sum onto a value formed from
   // registers, so that the close valids from the intakes pass few gates.
   assign close_pop = close_count != '0;
+  assign close_pop_second = close_count >= 5'd2;
+  assign close_pops = {close_pop_second, close_pop && !close_pop_second};
   assign close_head = close_queue[close_read_pointer];
+  assign close_second = close_queue[close_second_pointer];
   assign close_pushes_low = 2'(page_close_valid[0]) + 2'(page_close_valid[1]);
   assign close_pushes_high = 2'(page_close_valid[2]) + 2'(page_close_valid[3]);
-  assign close_count_after_pop = close_count - 5'(close_pop);
+  assign close_count_after_pop = close_count - 5'(close_pops);
   assign close_count_next = close_count_after_pop + 5'(close_pushes_low) + 5'(close_pushes_high);
 
   for (genvar entry = 0; entry < CLOSE_DEPTH; entry++) begin : g_close_entry
@@ -264,46 +272,42 @@ module urm_page_pool
     assign close_queue[entry] = stored;
   end
 
-  // A close waits at most until its operation has passed B3, because the
-  // crossbar grants nothing while two or more closes are queued. The hold
-  // is formed from the count and the pushes directly, without the count's
-  // adder, since the close valids come from the intakes across the die.
-  logic close_any_push;
-  logic close_two_pushes;
+  // The crossbar grants nothing while CLOSE_HOLD or more closes wait at the
+  // start of a cycle. A grant that finds ten still gets its operation's
+  // closes written before their pages can be read, and one that found eleven
+  // would not. The hold is formed from the count and the pushes directly,
+  // without the count's adder, since the close valids come from the intakes
+  // across the die.
+  logic [4:0] close_hold_need;
+  logic [4:0] close_push_total;
   logic close_hold_next;
 
-  always_comb begin
-    close_two_pushes = 1'b0;
-    for (int first = 0; first < CHANNELS; first++) begin
-      for (int second = first + 1; second < CHANNELS; second++) begin
-        if (page_close_valid[first] && page_close_valid[second]) begin
-          close_two_pushes = 1'b1;
-        end
-      end
-    end
-  end
-
-  assign close_any_push = page_close_valid != '0;
+  assign close_hold_need = 5'(CLOSE_HOLD + 2) - close_count;
+  assign close_push_total = 5'(close_pushes_low) + 5'(close_pushes_high);
 
   always_comb begin
-    if (close_count >= 5'd3) begin
+    if (close_count >= 5'(CLOSE_HOLD + 2)) begin
       close_hold_next = 1'b1;
-    end else if (close_count == 5'd2) begin
-      close_hold_next = close_any_push;
+    end else if (close_count >= 5'(CLOSE_HOLD + 2 - CHANNELS)) begin
+      close_hold_next = close_push_total >= close_hold_need;
     end else begin
-      close_hold_next = close_two_pushes;
+      close_hold_next = 1'b0;
     end
   end
 
+  // The second head has a read pointer of its own, so that neither head's
+  // 16:1 read waits for an adder.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_write_pointer <= '0;
       close_read_pointer <= '0;
+      close_second_pointer <= 4'd1;
       close_count <= '0;
       close_hold <= 1'b0;
     end else begin
       close_write_pointer <= close_write_pointer + 4'(close_pushes_low) + 4'(close_pushes_high);
-      close_read_pointer <= close_read_pointer + 4'(close_pop);
+      close_read_pointer <= close_read_pointer + 4'(close_pops);
+      close_second_pointer <= close_second_pointer + 4'(close_pops);
       close_count <= close_count_next;
       close_hold <= close_hold_next;
     end
@@ -348,7 +352,7 @@ module urm_page_pool
     end
   end
 
-  // link writers: page close, two bank links, tail append, reader page
+  // link writers: two page closes, two bank links, tail append, reader page
   logic [LINK_PORTS-1:0] link_port_valid;
   logic [LINK_PORTS-1:0][PAGE_W-1:0] link_port_page;
   logic [LINK_PORTS-1:0][PAGE_W-1:0] link_port_next;
@@ -357,24 +361,28 @@ module urm_page_pool
     link_port_valid[0] = close_pop && close_head.link_valid;
     link_port_page[0] = close_head.page;
     link_port_next[0] = close_head.next;
-    link_port_valid[1] = link_pops != '0;
-    link_port_page[1] = link_queue[link_read_pointer].page;
-    link_port_next[1] = link_queue[link_read_pointer].next;
-    link_port_valid[2] = link_pops == 3'd2;
-    link_port_page[2] = link_queue[link_second].page;
-    link_port_next[2] = link_queue[link_second].next;
-    link_port_valid[3] = append_valid;
-    link_port_page[3] = free_tail;
-    link_port_next[3] = append_first;
-    link_port_valid[4] = reader_valid && splice_valid;
-    link_port_page[4] = reader_page;
-    link_port_next[4] = splice_chain.head;
+    link_port_valid[1] = close_pop_second && close_second.link_valid;
+    link_port_page[1] = close_second.page;
+    link_port_next[1] = close_second.next;
+    link_port_valid[2] = link_pops != '0;
+    link_port_page[2] = link_queue[link_read_pointer].page;
+    link_port_next[2] = link_queue[link_read_pointer].next;
+    link_port_valid[3] = link_pops == 3'd2;
+    link_port_page[3] = link_queue[link_second].page;
+    link_port_next[3] = link_queue[link_second].next;
+    link_port_valid[4] = append_valid;
+    link_port_page[4] = free_tail;
+    link_port_next[4] = append_first;
+    link_port_valid[5] = reader_valid && splice_valid;
+    link_port_page[5] = reader_page;
+    link_port_next[5] = splice_chain.head;
   end
 
-  // write decode, one writer per page at a time
+  // write decode, one link writer per page at a time
   logic [PAGES-1:0] link_write;
   logic [PAGES-1:0][PAGE_W-1:0] link_value;
-  logic [PAGES-1:0] meta_write;
+  logic [PAGES-1:0] meta_write_head;
+  logic [PAGES-1:0] meta_write_second;
 
   always_comb begin
     for (int page = 0; page < PAGES; page++) begin
@@ -386,7 +394,8 @@ module urm_page_pool
           link_value[page] = link_value[page] | link_port_next[port];
         end
       end
-      meta_write[page] = close_pop && close_head.page == PAGE_W'(page);
+      meta_write_head[page] = close_pop && close_head.page == PAGE_W'(page);
+      meta_write_second[page] = close_pop_second && close_second.page == PAGE_W'(page);
     end
   end
 
@@ -410,8 +419,14 @@ module urm_page_pool
       start_lane <= '0;
       last_word <= '0;
     end else begin
+      // A kept page can be closed at one fragment's end and again by the
+      // next slot, so both closes may leave the queue together. The second
+      // is the later and wins.
       for (int page = 0; page < PAGES; page++) begin
-        if (meta_write[page]) begin
+        if (meta_write_second[page]) begin
+          start_lane[page] <= close_second.start_lane;
+          last_word[page] <= close_second.last_word;
+        end else if (meta_write_head[page]) begin
           start_lane[page] <= close_head.start_lane;
           last_word[page] <= close_head.last_word;
         end
@@ -565,8 +580,10 @@ module urm_page_pool
         else $error("one-hot head out of step with the head");
       assert (close_count_next <= 5'(CLOSE_BOUND))
         else $error("page close queue beyond its bound");
-      assert (close_hold_next == (close_count_next >= 5'd2))
+      assert (close_hold_next == (close_count_next >= 5'(CLOSE_HOLD)))
         else $error("crossbar hold out of step with the page close queue");
+      assert (close_second_pointer == close_read_pointer + 4'd1)
+        else $error("second close head out of step with the first");
       assert (4'(link_count) + 4'(link_push_count) - 4'(link_pops) <= 4'(LINK_DEPTH))
         else $error("bank link queue overflow");
       assert (!(alloc_taken && link_waiting(free_head)))
