@@ -323,9 +323,9 @@ open-cases: bench
 # step with 16, 20 and 24-byte fragments on one bank and on two and with
 # random start offsets on one bank, then 28 arrangements beside ageing. A
 # seed takes about ten minutes. SWEEP_ARGS passes options to the bench
-# (SWEEP_ARGS=+one_bank_random=0 drops the random-offset rounds). It fails:
-# seeds 1 and 2 refuse beats in 4 and 7 of the 2,332 rounds, up to 6
-# cycles a round, all of them with random offsets.
+# (SWEEP_ARGS=+one_bank_random=0 drops the random-offset rounds). No round
+# refuses a beat with seeds 1 to 3. The CI bench runs 128 of the
+# random-offset rounds after test=one_bank_release (+one_bank_offsets).
 SWEEP_SEEDS ?= 1 2
 SWEEP_ARGS ?=
 

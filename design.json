@@ -84,7 +84,7 @@
       "+test=latency,reset_up,reset_core",
       "+test=reset_writes",
       "+test=registers",
-      "+test=ageing,one_bank_release",
+      "+test=ageing,one_bank_release +one_bank_offsets=128 +one_bank_offset_seed=2",
       "+test=held_pages,release_alternate",
       "+test=fragment_pool +case=a,d"
     ]

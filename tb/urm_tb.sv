@@ -2448,7 +2448,7 @@ module urm_tb;
       end else if (tests[index] == "one_bank_release" && $test$plusargs("one_bank_sweep")) begin
         watchdog_us = watchdog_us + SWEEP_ROUND_US * real'(sweep_round_count());
       end else if (tests[index] == "one_bank_release") begin
-        watchdog_us = watchdog_us + 250.0 * real'(ONE_BANK_ROUNDS);
+        watchdog_us = watchdog_us + 250.0 * real'(ONE_BANK_ROUNDS) + SWEEP_ROUND_US * real'(one_bank_offset_count());
       end else begin
         watchdog_us = watchdog_us + 400.0;
       end

@@ -323,6 +323,11 @@
       one_bank_miss($sformatf("%0d frames that had to be delivered never arrived", missing));
     end
 
+    // random start offsets, each round checked on its own
+    if (one_bank_offset_count() != 0) begin
+      one_bank_offset_rounds(one_bank_offset_count());
+    end
+
     // summary
     $display("lanes    | step 2 refused, Mb/s | step 4 refused, Mb/s");
     for (int round = 0; round < ONE_BANK_ROUNDS; round++) begin

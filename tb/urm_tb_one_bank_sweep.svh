@@ -257,6 +257,40 @@
     sweep_record(name, refused_cycles, counts, mbps, misses);
   endtask
 
+  // Lane pointers, then the streams with no release but the reader's
+  task automatic sweep_plain_round(input int lanes [CHANNELS], input int offsets [CHANNELS]);
+    string name;
+    string misses;
+    string counts;
+    int contexts [CHANNELS];
+    int sent_before [CHANNELS];
+    int delivered_before [CHANNELS];
+    longint delivered_bytes_before [CHANNELS];
+    int refused_cycles;
+    int frames;
+    real mbps;
+
+    name = $sformatf("reader only, lanes %s, offsets %s, 16 bytes, banks 3,3,3,3", sweep_list(lanes),
+                     sweep_list(offsets));
+    misses = "";
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      contexts[channel] = sweep_context(channel, 3);
+      sent_before[channel] = sent_count[channel];
+      delivered_before[channel] = delivered_count[channel];
+      delivered_bytes_before[channel] = delivered_bytes[channel];
+    end
+
+    uplink_mode = UPLINK_READY;
+    set_pace(PACE_FULL, 0, 100, 0);
+    one_bank_lanes(contexts, lanes);
+    frames = int'(real'(SWEEP_WINDOW_CYCLES) * real'(ONE_BANK_RATE_MBPS) * 1.0e6 / real'(CHANNELS) * core_period
+                  * 1.0e-9 / 8.0 / 32.0);
+    sweep_stream(contexts, 16, frames, offsets, '0, misses, refused_cycles, mbps, counts);
+    barrier(32);
+    sweep_check(-1, 0, sent_before, delivered_before, delivered_bytes_before, misses);
+    sweep_record(name, refused_cycles, counts, mbps, misses);
+  endtask
+
   // Lane pointers, sixteen frames left open with AGE_TICK 1, then the
   // streams in step on bank 3 while ageing releases them
   task automatic sweep_ageing_round(input int round, input int lanes [CHANNELS]);
@@ -317,6 +351,73 @@
     write_register(REG_AGE_TICK, 32'h0400);
     sweep_check(-1, 4 * BANKS, sent_before, delivered_before, delivered_bytes_before, misses);
     sweep_record(name, refused_cycles, counts, mbps, misses);
+  endtask
+
+  // The random-offset rounds alone, after test=one_bank_release
+  // (+one_bank_offsets=N): round k takes arrangement k mod 256 and draw
+  // k / 256 of the sweep, with the offsets of +one_bank_offset_seed. Every
+  // round's misses are kept and the caller fails once with all of them.
+  function automatic int one_bank_offset_count();
+    int count;
+    count = 0;
+    if ($value$plusargs("one_bank_offsets=%d", count)) begin
+    end
+    return count;
+  endfunction
+
+  task automatic one_bank_offset_rounds(input int count);
+    int lanes [CHANNELS];
+    int offsets [CHANNELS];
+    int one_bank [CHANNELS];
+    int arrangement;
+    int draw;
+    int refusing;
+    int failing;
+
+    sweep_seed = 1;
+    if ($value$plusargs("one_bank_offset_seed=%d", sweep_seed)) begin
+    end
+    $display("offset rounds: %0d, seed %0d", count, sweep_seed);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      one_bank[channel] = 3;
+      read_register(REG_FRAMES + 12'(16 * channel), sweep_frames[channel]);
+      read_register(REG_BYTES + 12'(16 * channel), sweep_bytes[channel]);
+      read_register(REG_DROPS + 12'(16 * channel), sweep_drops[channel]);
+    end
+    read_register(REG_AGED_DROPS, sweep_aged);
+
+    // Channel 0 a cycle ahead of the others with these pointers refused
+    // beats when the close queue wrote one close a cycle.
+    sweep_plain_round('{2, 1, 1, 3}, '{0, 1, 1, 1});
+
+    for (int round = 0; round < count; round++) begin
+      arrangement = round % SWEEP_ARRANGEMENTS;
+      draw = round / SWEEP_ARRANGEMENTS;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        lanes[channel] = (arrangement >> (2 * (CHANNELS - 1 - channel))) % 4;
+        offsets[channel] = sweep_offset(arrangement, draw, channel);
+      end
+      sweep_chain_round(lanes, offsets, 16, one_bank);
+    end
+
+    refusing = 0;
+    failing = 0;
+    foreach (sweep_names[round]) begin
+      if (sweep_refused_cycles[round] != 0) begin
+        refusing = refusing + 1;
+      end
+      if (sweep_misses[round] != "") begin
+        failing = failing + 1;
+        if (failing <= SWEEP_LISTED_MISSES) begin
+          one_bank_miss($sformatf("offset round %0d, %s%s", round + 1, sweep_names[round],
+                                  sweep_misses[round]));
+        end
+      end
+    end
+    $display("offset rounds: %0d run, %0d with a refusal, %0d with a miss", sweep_names.size(), refusing, failing);
+    if (failing > SWEEP_LISTED_MISSES) begin
+      one_bank_miss($sformatf("%0d more offset rounds missed", failing - SWEEP_LISTED_MISSES));
+    end
   endtask
 
   // Every lane arrangement beside a chain release: in step with 16, 20 and
