@@ -201,6 +201,7 @@ module urm_page_pool
 
   // page close queue, pushed in channel order, two closes written a cycle
   page_close_t close_queue [CLOSE_DEPTH];
+  page_close_t close_queue_after [CLOSE_DEPTH];
   logic [3:0] close_write_pointer;
   logic [3:0] close_read_pointer;
   logic [4:0] close_count;
@@ -211,7 +212,6 @@ module urm_page_pool
   logic [1:0] close_pushes_high;
   logic [1:0] close_pops;
   logic [4:0] close_count_after_pop;
-  logic [3:0] close_second_pointer;
   logic close_pop;
   logic close_pop_second;
   page_close_t close_head;
@@ -230,12 +230,16 @@ module urm_page_pool
   assign close_pop = close_count != '0;
   assign close_pop_second = close_count >= 5'd2;
   assign close_pops = {close_pop_second, close_pop && !close_pop_second};
-  assign close_head = close_queue[close_read_pointer];
-  assign close_second = close_queue[close_second_pointer];
   assign close_pushes_low = 2'(page_close_valid[0]) + 2'(page_close_valid[1]);
   assign close_pushes_high = 2'(page_close_valid[2]) + 2'(page_close_valid[3]);
   assign close_count_after_pop = close_count - 5'(close_pops);
   assign close_count_next = close_count_after_pop + 5'(close_pushes_low) + 5'(close_pushes_high);
+
+  // The second head is read from the entries turned by one place, so that
+  // both heads' 16:1 reads share the read pointer's select lines and neither
+  // waits for an adder.
+  assign close_head = close_queue[close_read_pointer];
+  assign close_second = close_queue_after[close_read_pointer];
 
   for (genvar entry = 0; entry < CLOSE_DEPTH; entry++) begin : g_close_entry
     logic entry_load;
@@ -270,6 +274,7 @@ module urm_page_pool
     end
 
     assign close_queue[entry] = stored;
+    assign close_queue_after[(entry + CLOSE_DEPTH - 1) % CLOSE_DEPTH] = stored;
   end
 
   // The crossbar grants nothing while CLOSE_HOLD or more closes wait at the
@@ -295,19 +300,15 @@ module urm_page_pool
     end
   end
 
-  // The second head has a read pointer of its own, so that neither head's
-  // 16:1 read waits for an adder.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_write_pointer <= '0;
       close_read_pointer <= '0;
-      close_second_pointer <= 4'd1;
       close_count <= '0;
       close_hold <= 1'b0;
     end else begin
       close_write_pointer <= close_write_pointer + 4'(close_pushes_low) + 4'(close_pushes_high);
       close_read_pointer <= close_read_pointer + 4'(close_pops);
-      close_second_pointer <= close_second_pointer + 4'(close_pops);
       close_count <= close_count_next;
       close_hold <= close_hold_next;
     end
@@ -582,8 +583,6 @@ module urm_page_pool
         else $error("page close queue beyond its bound");
       assert (close_hold_next == (close_count_next >= 5'(CLOSE_HOLD)))
         else $error("crossbar hold out of step with the page close queue");
-      assert (close_second_pointer == close_read_pointer + 4'd1)
-        else $error("second close head out of step with the first");
       assert (4'(link_count) + 4'(link_push_count) - 4'(link_pops) <= 4'(LINK_DEPTH))
         else $error("bank link queue overflow");
       assert (!(alloc_taken && link_waiting(free_head)))
