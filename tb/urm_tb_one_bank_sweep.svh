@@ -386,8 +386,7 @@
     end
     read_register(REG_AGED_DROPS, sweep_aged);
 
-    // Channel 0 a cycle ahead of the others with these pointers refused
-    // beats when the close queue wrote one close a cycle.
+    // channel 0 a cycle ahead, no chain release
     sweep_plain_round('{2, 1, 1, 3}, '{0, 1, 1, 1});
 
     for (int round = 0; round < count; round++) begin
