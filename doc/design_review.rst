@@ -1934,27 +1934,32 @@ written. Rows A to C come from a second reading of the fixed plan.
        the slot passed by a round-robin of its own, so a waiting operation
        was passed again and again by later ones.
      - moderate
-     - Open, partly fixed. The crossbar grants oldest first: each intake
-       shows when its operation was loaded (op_waiting), the crossbar keeps
-       the order in an age matrix, the oldest LF operation holds the slot,
-       each bank grants its oldest request and the room goes to the oldest
-       picks. No operation is passed by a later one, and none waits more
-       than three cycles in which all four banks may grant (asserted). No
-       round of test=one_bank_release refuses a beat, nor after
-       test=exhaust (up to 194 and 126 before). The writer's pairing, the
-       close hold and a release stop in the same cycles could still add up
-       to a cycle more than the FIFO holds (see Crossbar stops and the
-       intake FIFOs in the specification). A sweep of the same traffic
-       with the channels up to four cycles apart refused beats in 14 of its
-       768 such rounds (up to 32 cycles a round, seed 1) with the writer's
-       round-robin: an operation waited two cycles in the close hold and
-       three behind older ones, and the next slot lost twice at the writer.
-       The writer now grants the oldest slot first, and the sweep refuses
-       in 4 and 7 of the 768 (seeds 1 and 2, up to 6 cycles a round). So the row
-       stays open: the intake must absorb the longest wait, or the wait
-       must come down.
-     - test=one_bank_release in the CI bench (after test=ageing); make
-       one-bank-sweep, a listed miss
+     - Fixed. The crossbar grants oldest first: each intake shows when its
+       operation was loaded (op_waiting), the crossbar keeps the order in an
+       age matrix, the oldest LF operation holds the slot, each bank grants
+       its oldest request and the room goes to the oldest picks, so no
+       operation is passed by a later one. The page writer grants the oldest
+       slot first. The pool's close queue writes two closes a cycle, and
+       the crossbar is held only while eleven or more wait, the most that
+       still lets every close land before its page is read. With one close
+       a cycle and the hold from two, two end slots granted in one cycle
+       held the crossbar, holds a few cycles apart chained, and with the
+       channels a cycle or a few apart bank 3 could grant about 17
+       operations in 24 cycles against 19 brought. Fragments of 16 bytes or
+       more now never queue more than eight closes, so the crossbar is not
+       held in that traffic, and an operation finds at most two older ones
+       when it is offered. A fragment's slot wait, its operation's wait and
+       the next fragment's slot wait then add up to eight cycles at most,
+       all of the margin that step 3 of Crossbar stops and the intake FIFOs
+       in the specification gives, so a crossbar stop in the same cycles
+       could still lower tready.
+       make one-bank-sweep refused in 4 and 7 of its 768 offset rounds
+       (seeds 1 and 2) on the RTL of commit 1a8beb5 and refuses in none of
+       its 2,332 rounds with seeds 1, 2 and 3 on commit 84f4520. The CI
+       run's 129 offset rounds refuse in 2 on commit 1a8beb5's RTL (11
+       cycles) and in none on commit 84f4520 (make function).
+     - test=one_bank_release with 129 offset rounds in the CI bench (after
+       test=ageing); make one-bank-sweep outside CI
 
 Row D came from checking the reservation rule at full size beside the
 protocol models. Its fix changed the release path after RTL freeze, and rows

@@ -837,10 +837,11 @@ cycles.
 Link table write ports
 ----------------------
 
-The link table has five write ports and the metadata tables one. The free
+The link table has six write ports and the metadata tables two. The free
 list writes its own links directly, while the intakes' page closes and the
 banks' links wait in two queues inside the pool and are written from their
-heads. Every port therefore starts from a register beside the table.
+two oldest entries. Every port therefore starts from a register beside the
+table.
 
 .. list-table:: Writers of the page tables
    :header-rows: 1
@@ -850,10 +851,10 @@ heads. Every port therefore starts from a register beside the table.
      - Pushed by
      - Writes
      - Written
-   * - close queue head (16 entries)
+   * - close queue, two heads (16 entries)
      - any intake's page close, in channel order
      - start lane and last word, and the link when a page is left full
-     - one a cycle, see below
+     - two a cycle, see below
    * - bank link queue, two heads (4 entries)
      - any bank in B3, in bank order
      - link of the old tail to the fragment's first page
@@ -914,52 +915,67 @@ any operation that hands the page is offered. A slot
 that leaves one page and ends the fragment in the next pushes the second
 close a cycle later. That pending close writes no link and is never the
 fragment's first page. So every close of an operation's pages is pushed by
-its first valid cycle, or one cycle after it for a pending close. The queue
-writes one close a cycle, and while it holds two or more closes at the start
-of a cycle the pool holds the crossbar (``close_hold``, a register), which
-then grants nothing. Take an operation granted in cycle ``g``, so that
-``m = g + 4``:
+its first valid cycle, or one cycle after it for a pending close.
 
-#. Its closes pushed before ``g`` are within the one entry at most that the
-   queue holds in ``g``, which is written at the end of ``g``. This covers a
-   pending close when the operation waited.
-#. A close pushed in ``g`` has at most three closes of the same cycle ahead
-   of it and is written by the end of ``g + 4``, which is ``m``.
-#. A pending close pushed in ``g + 1`` finds at most four entries from ``g``,
-   of which one is written in ``g + 1``, and at most three others of its own
-   cycle. It is written by the end of ``g + 8``, which is ``m + 4``.
+The queue writes its two oldest closes in every cycle, and while it holds
+eleven or more at the start of a cycle the pool holds the crossbar
+(``close_hold``, a register), which then grants nothing. Each intake pushes
+at most one close a cycle, so a close has at most three of its own cycle
+ahead of it. Take an operation granted in cycle ``g``, so that ``m = g +
+4``. At most ten closes wait at the start of ``g``:
 
-A hold threshold of three would let the pending close land at ``m + 5``, a
-cycle late for the second page's walk, so the crossbar is held from two. The
-queue holds at most 13 closes. Each intake holds at most three pages that it
-has not yet closed into the queue (its spare, its current page and the page
-in its close register, or the pending close in place of the current page),
-and a page is allocated, one a cycle, before it can be closed again. While
-the queue is not empty it writes one close a cycle, so the closes queued and
-the pages held together grow only from a cycle in which the queue starts
-empty, and then to 12 + 1 at most.
+#. Its closes pushed before ``g`` are among those ten and are written by
+   the end of ``g + 4``, which is ``m``. This covers a pending close when
+   the operation waited.
+#. A close pushed in ``g`` finds at most eight of the ten left after the
+   two written in ``g``, and three of its own cycle. It is at most twelfth
+   at the start of ``g + 1`` and is written by the end of ``g + 6``, which
+   is ``m + 2``.
+#. A pending close pushed in ``g + 1`` finds at most ten of those twelve
+   left, and three of its own cycle. It is at most fourteenth at the start
+   of ``g + 2`` and is written by the end of ``g + 8``, which is ``m + 4``.
+
+Ten is therefore the most that a grant may find. With eleven, a close
+pushed in the grant cycle could land in ``m + 3``, a cycle late for the
+walk of a frame's first page, so the crossbar is held from eleven. The
+hold's next value is formed from the count and the close valids of the
+cycle, without the count's adder, because the valids come from the intakes
+across the die. Traffic of 16-byte or longer fragments never queues more
+than eight closes (see Crossbar stops and the intake FIFOs), so it is never
+held.
+
+A kept page is closed at its fragment's end and again when the next slot
+fills it, so the two heads can name the same page in one cycle. The second
+is the later close, and its start lane and last word are the ones written.
+Only a close that leaves a page full writes a link, and a page is left full
+once before it is allocated again, so the two heads never write one link.
+
+The queue holds at most 13 closes. Each intake holds at most three pages
+that it has not yet closed into the queue (its spare, its current page and
+the page in its close register, or the pending close in place of the
+current page), and a page is allocated, one a cycle, before it can be
+closed again. While the queue is not empty it writes at least one close a
+cycle, so the closes queued and the pages held together grow only from a
+cycle in which the queue starts empty, and then to 12 + 1 at most.
 
 For example, channels 0 and 2 each take a slot in cycle 10 that leaves a
 page and ends the fragment in the next, and channels 1 and 3 such a slot in
-cycle 11. The queue takes the first closes of 0 and 2 in cycle 11, the
-pending closes of 0 and 2 with the first closes of 1 and 3 in cycle 12, and
-the pending closes of 1 and 3 in cycle 13. The operations of 0 and 2 are
-offered in cycle 11 with the queue empty and granted at once, so ``m`` is 15
-for both, and their pending closes are written at the end of cycles 14 and
-16. From cycle 12 the queue holds two closes or more, so the operations of 1
-and 3 wait until cycle 19, when one close is left, and the crossbar is held
-for seven cycles.
+cycle 11. The queue takes the first closes of 0 and 2 in cycle 11 and writes
+both in cycle 12. In cycle 12 it takes the pending closes of 0 and 2 and the
+first closes of 1 and 3, in channel order, and writes them in cycles 13 and
+14. The pending closes of 1 and 3 come in cycle 13 and are written in cycle
+15. The queue never holds more than four, so the crossbar grants
+throughout. The operations of 0 and 2 are offered and granted in cycle 11,
+so ``m`` is 15 for both, and their pending closes land in cycles 13 and 14.
+Those of 1 and 3 are offered in cycle 12, and their closes are all written
+by cycle 15.
 
 Assertions in the pool check, in every bench run, that no allocation, count
 pointer step or walker step takes a link or metadata whose write is still
 queued, that no direct write lands on a page with a queued write, that no
-bank link waits more than two cycles and that the close queue never holds
-more than 13. The crossbar's stop check leaves out the held cycles.
-
-A copy of the RTL with counters added to the pool (run once outside the
-flow, all twelve bench runs, seed 1) gives the figures below. No bench
-figure moved with the change, test=workload's uplink rate and
-test=release_starve's input rate included.
+bank link waits more than two cycles, that the close queue never holds
+more than 13 and that the hold register follows the count. The crossbar's
+stop check leaves out the held cycles.
 
 Static timing of the synthesised netlists (OpenSTA, slow corner, ideal
 clocks, no wires, so estimates) gives the paths into and out of the pool
@@ -1030,24 +1046,35 @@ link entry, and this placement spread the table further from the queue.
 Route-14 showed it at -1.016 ns, and the splice now starts from a register
 of the oldest chain (see Release queue and its reservation).
 
+The second close head adds a port to every entry's write decode. On the
+netlist of ``make synth`` (OpenSTA once outside the flow, slow corner, ideal
+clocks, no wires), the worst path into the link entries stays at 5.18 ns
+and the worst into the start lane and last word entries goes from 5.47 to
+4.96 ns, both from the close queue's read pointer (commit 84f4520 against
+commit 1a8beb5). Route-18's worst setup path started there too.
+
+A copy of the RTL of commit 2a6aef8 with counters added to the pool (run
+once outside the flow, all twelve bench runs and the CI run's offset rounds,
+seed 1) gives the figures below. No run reaches the hold, so the
+assertions above check the two heads and the deadlines but not the hold
+itself.
+
 .. list-table:: Queues and hold in the bench
    :header-rows: 1
    :widths: 64 36
 
    * - Figure
      - Worst over the runs
-   * - closes queued at once
-     - 4 (bound 13)
-   * - bank links queued at once
-     - 2 (bound 4)
+   * - closes queued at the start of a cycle
+     - 3 (bound 13, hold from 11)
+   * - bank links queued at the start of a cycle
+     - 3 (bound 4)
    * - closes pushed in one cycle
      - 3
-   * - cycles held, test=workload
-     - 1,202 of 27,439
-   * - longest hold
-     - 6 cycles (test=workload, test=errors)
+   * - cycles held
+     - 0 (test=workload: 0 of 81,759)
    * - fewest cycles from a close's write to a read of its page
-     - 5
+     - 6
    * - fewest cycles from a bank link's write to a read of its page
      - 2
 
@@ -1992,9 +2019,10 @@ depth and the input rate:
    cycles (see the peak burst above) and meanwhile takes 3 x 0.804 = 2.4
    more words. So a streaming channel's FIFO can hold 6.4 of its 8 words
    when the slot is written.
-#. The 1.6 words left last 1.6 / 0.804 = 2.0 cycles. So an operation may
-   wait two cycles beyond its usual grant without tready falling at the
-   sustained rate.
+#. The 1.6 words left last 1.6 / 0.804 = 1.99 cycles. So an operation may
+   wait about two cycles beyond its usual grant before tready falls at the
+   sustained rate, and whether the second cycle is absorbed depends on where
+   the beats fall within their cycles.
 #. At the 9.95 Gb/s peak a channel brings a word every cycle, the FIFO holds
    7 words when the last slot is written, and no extra wait is absorbed.
 
@@ -2004,12 +2032,14 @@ the sustained rate and stops of three lower it, and at full rate a stop of
 one cycle lowers it. Longer fragments do better, because their earlier slots
 leave the FIFO while the operation waits.
 
-An operation waits for three reasons. A crossbar stop lasts two cycles at
-most, and it needs sixteen releases queued or in flight, which only ageing
-sweeps beside heavy releases can bring. The older operations that compete
-with it go first, three at most, because no later operation passes it (see
-Context engine). The pool's hold while page closes are queued stops every
-grant (see below, where the three are added up).
+An operation waits for older operations and for crossbar stops. A crossbar
+stop lasts two cycles at most, and it needs sixteen releases queued or in
+flight, which only ageing sweeps beside heavy releases can bring. The older
+operations that compete with it go first, because no later operation passes
+it (see Context engine), and at most two of them are left when it is
+offered. The pool's hold while eleven or more page closes are queued would
+stop every grant as well, but 16-byte or longer fragments never queue that
+many. Both are shown below, where the waits are added up.
 
 test=one_bank_release sends every channel's frames of two 16-byte fragments
 to bank 3 at 8,000 Mb/s, beside a chain release and then beside ageing, in
@@ -2065,55 +2095,111 @@ the bank grants every cycle and has no grant to spare, so a flush
 operation there would lower tready; in test=release_alternate's one-bank
 part 45 of 46 flushes fold (seed 1, below).
 
-The pool also holds the crossbar while two or more page closes are queued
-(see Link table write ports). With 16-byte fragments every fragment closes
-one page. A kept page is closed at its fragment's end and a flush closes
-nothing, so every close follows a granted slot or a cut, and the writer
-grants at most two slots a cycle.
+The pool holds the crossbar only while eleven or more page closes are
+queued (see Link table write ports). A close follows a granted slot that
+leaves a page full or ends a fragment in it, since a kept page is closed at
+its fragment's end and a flush closes nothing. A slot that does both pushes
+its second close a cycle later, and a cut pushes one in place of its
+fragment's end. So the closes pushed in any run of ``w`` cycles come from
+the slots of ``w + 1`` cycles. On each channel every fragment end in those
+slots but the first needs a whole fragment of four words or more written in
+them, and every page left full but the first needs 16 words. The writer
+writes at most four words a cycle, so the run brings at most ``4 + (w + 1)``
+ends and ``4 + (w + 1) / 4`` full pages, ``9.25 + 1.25 w`` closes in all,
+and never more than four in one cycle. The queue writes two a cycle, so at
+the start of a cycle it holds at most the largest excess of the closes of
+the last ``w`` cycles over ``2 (w - 1)``:
+
+.. list-table:: Closes queued with fragments of 16 bytes or more
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Cycles ``w``
+     - Closes pushed, at most
+     - Written in those cycles
+     - Queued after them, at most
+   * - 1
+     - 4
+     - 0
+     - 4
+   * - 2
+     - 8
+     - 2
+     - 6
+   * - 3
+     - 12
+     - 4
+     - 8
+   * - 4
+     - 14
+     - 6
+     - 8
+   * - 5
+     - 15
+     - 8
+     - 7
+
+Longer runs leave fewer, so such traffic never queues more than eight
+closes and is never held. Shorter fragments are not bounded this way,
+because two slots of one cycle can both end fragments while pages still
+fill, and for them the hold keeps the deadlines.
 
 The waits add up as follows. Take a fragment F and the channel's next
-fragment G, both of four words. G's last slot must leave within five
-cycles of G's last word, since by then the FIFO holds G's words and four
-more. That slot waits for F's operation and then for the writer, and G
-takes about five cycles to arrive after F, so the writer's wait for F's
-slot, F's operation wait and the writer's wait for G's slot may add up to
-eight cycles. With both slots waiting three cycles that leaves two for the
-operation, as in step 3 above.
+fragment G, both of four words. F's slot is first requested in cycle ``r``
+and waits ``a`` cycles at the writer. Its operation is offered from the next
+cycle and waits ``b`` cycles, G's end slot is requested from the cycle after
+that grant, and it waits ``c`` cycles. G's slot leaves by cycle ``r + a + b
++ c + 2``, and G's last word arrives about five cycles after F's. G's slot
+must leave within about five cycles of it, so the three waits may add up
+to about eight, as in step 3 above.
 
-* When the writer takes four channels' slots one a cycle, each waits up to
-  three cycles, but their operations and closes then arrive one a cycle,
-  so no operation waits for an older one and the close queue never holds
-  two. That adds up to 3 + 0 + 3 = 6.
-* When it pairs them, two in one cycle and two in the next, each slot waits
-  a cycle at most. The close queue then holds two, three and two closes at
-  the start of the next three cycles, and the last operation waits for
-  those three and for the two older ones after them, five cycles. The
-  channels' next slots follow their staggered grants, so G's slot waits a
-  cycle at most, and the sum is 1 + 5 + 1 = 7.
-* A crossbar stop of two cycles in the same cycles as that hold would make
-  nine, one more than the FIFO holds. It needs sixteen releases queued or
-  in flight just when the four channels end fragments in exact step and
-  in pairs.
+* The writer grants the oldest request in every cycle, and a channel has
+  one request at a time, so ``a`` and ``c`` are at most three. A request
+  finds three older ones only when the other three channels raise theirs in
+  its own cycle, each older by the tie rule (see Write slots and the page
+  writer), with none of them waiting in the cycle before. Had any waited,
+  the writer would have granted one then, and that channel's next request
+  would be younger.
+* In every cycle with room the crossbar grants the oldest waiting operation
+  (see Context engine), and a channel has one operation at a time. In the
+  cycle of F's slot, a channel whose operation waits or is granted cannot
+  load another, because its end slot is not offered then. Only the slot
+  granted beside F's, on a lower channel, loads an operation older than
+  F's. If the other three channels all have operations waiting in that
+  cycle, one is granted and two are left when F's is offered. Otherwise at
+  most two were waiting, one is granted, and the slot beside F's adds one at
+  most. So ``b`` is at most two.
+* The pool does not hold the crossbar in this traffic (above).
 
-These are the worst cases that we have worked, and they are not a bound.
+The sum is therefore at most 3 + 2 + 3 = 8, for any start offsets, lane
+pointers and banks of the channels' contexts. Eight uses all of step 3's margin, in which the last 1.6 words
+take 1.99 cycles, so no cycle is left for a crossbar stop. A stop inside
+F's wait adds its cycles to ``b``, and it needs sixteen releases queued or
+in flight. A flush operation is loaded without a slot, so in the cycle of
+F's slot it can add one operation older than F's, and ``b`` can reach three
+when a channel changes context as described above.
+
 ``make one-bank-sweep`` runs a stress mode of test=one_bank_release outside
 CI, 2,332 rounds a seed: every lane-pointer arrangement beside a chain
 release, in step with 16-, 20- and 24-byte fragments on one bank and on
 two, three rounds an arrangement of 16-byte fragments on one bank with the
 channels started up to four cycles apart, and 28 arrangements beside
-ageing. Only rounds of the third kind refuse beats, with nothing lost. On
-the RTL of commit 58976c1, whose writer grants the oldest slot first, 4 of
-the 768 refuse with seed 1 and 7 with seed 2, in up to 6 cycles a round, one cycle
-about every 214. With the writer's round-robin (commit 06f3e1a) 14 and 7
-refused, in up to 32 cycles a round: one channel's operation waited five
-cycles, two in the close hold and three behind older operations, and its
-next slot then lost twice at the writer, one more cycle than the FIFO
-holds. Oldest-first slot grants take the second loss away in most of those
-rounds but not in all. So tready can still fall at the sustained rate when the channels
-are a few cycles out of step on one bank. The CI bench's runs show no
-refusal: test=one_bank_release above, test=release_starve with 16-byte
-fragments at 8,000 Mb/s and at full rate, and test=workload with its
-16-byte pattern in step at full uplink rate.
+ageing. No round refuses a beat with seeds 1, 2 and 3 (commit 84f4520).
+While the close queue wrote one close a cycle and held the crossbar from
+two, rounds of the third kind refused beats, 4 of the 768 with seed 1 and 7
+with seed 2 (RTL of commit 1a8beb5), in up to 6 cycles a round. Holds a few
+cycles apart then chained, and bank 3 could grant about 17 operations in 24
+cycles against the 19 that the channels brought.
+
+The CI bench runs 129 of these rounds after test=one_bank_release
+(``+one_bank_offsets=128 +one_bank_offset_seed=2``): first channel 0 a
+cycle ahead of the others with the lane pointers at 2, 1, 1 and 3 and no
+release but the reader's, then arrangements 0 to 127 with their first draw
+of offsets. None refuses on commit 84f4520, and on the RTL of commit
+1a8beb5 2 of the 129 refuse, in 11 cycles, and the run fails. The other CI
+runs show no refusal either: test=one_bank_release above,
+test=release_starve with 16-byte fragments at 8,000 Mb/s and at full rate,
+and test=workload with its 16-byte pattern in step at full uplink rate.
 
 test=release_starve drives the row D case. A stalled uplink queues 32
 frames, so that when it runs again the reader frees a page every cycle, while
@@ -2713,9 +2799,9 @@ may take more. The second slot cycle is for a last word that arrives behind a
 full slot of the same fragment. Other channels' operations waiting for the
 crossbar count as contention, because an older one goes first, as other
 channels' slots at the page writer do, and so does the pool's hold on the
-crossbar while page closes are queued. The hold needs two closes queued at the start of a cycle, which one
-channel alone never leaves, because it pushes at most one close a cycle and
-the queue writes one a cycle. When four channels finish frames of one size in the same cycle,
+crossbar while page closes are queued. The hold needs eleven closes queued
+at the start of a cycle, which one channel alone never leaves, because it
+pushes at most one close a cycle and the queue writes two a cycle. When four channels finish frames of one size in the same cycle,
 the page writer already spreads their last slots over several cycles, and
 the aligned rounds of test=cq_share took 5 to 9 cycles on the per-channel
 FIFOs and 5 to 10 with the LF slot (one completion of 77 at 10). Those
@@ -3995,8 +4081,8 @@ the slice gives 4,044 cells of 44,575 um2. With that row the units add up to
    * - registers (AXI4-Lite)
      - 7,109
 
-The link table has five write ports since RTL freeze (see Link table write
-ports). On the same hierarchical synthesis the pool went from 28,721 cells
+The page tables' writes have been queued since RTL freeze (see Link table
+write ports). On the same hierarchical synthesis the pool went from 28,721 cells
 and 183,236 um2 on commit 31332ac to 24,588 cells and 164,145 um2 with the
 queues, 19,091 um2 (10.4%) less. Its flops grew by 421 (the close queue's
 336, the link queue's 56, the reader's page register and the queues'
