@@ -1,17 +1,19 @@
 // One channel intake. Beats enter an 8-word FIFO, and the head words leave
 // as write slots of up to four words that continue the channel's lane
 // rotation and may straddle two pages of a fragment. A non-LF fragment that
-// ends short of a full page keeps the page open (held) while the channel's
-// next fragment is of the same context, and that fragment goes on writing
-// in it. Before a fragment of another context starts, the held page is
-// handed on, folded into the kept fragment's op while that op still waits
-// and otherwise with a flush op, as it is when an ageing pass finds it
-// unused. A slot that ends a fragment also carries the next fragment's first
-// words when they are of another context, are in the FIFO and the spare page
-// is at hand. A fresh fragment starts on the spare page and is cut, with the
-// rest of it dropped, when no page is left. The last slot loads the
-// end-of-fragment op, and we close each page towards the pool when it is
-// left full or when a fragment ends in it, held or not.
+// ends short of a full page keeps the page open (held) for the next fragment
+// of its context. A fragment of another context parks the held page in a
+// small table, and a later fragment of a parked context brings its page
+// back into the hold and moves the lane pointer to the page's next position.
+// With the table full, the held page is handed on instead, folded into the
+// kept fragment's op while that op still waits and otherwise with a flush
+// op, as held and parked pages are when an ageing pass finds them unused. A
+// slot that ends a fragment also carries the next fragment's first words
+// when they are in the FIFO and the spare page is at hand, onto the spare
+// only while nothing is parked. A fresh fragment starts on the spare page
+// and is cut, with the rest of it dropped, when no page is left. The last
+// slot loads the end-of-fragment op, and we close each page towards the
+// pool when it is left full or when a fragment ends in it, held or not.
 module urm_intake
   import urm_pkg::*;
 (
@@ -53,6 +55,7 @@ module urm_intake
 
   localparam int FIFO_DEPTH = 8;
   localparam int SLOT_WORDS = 4;
+  localparam int PARKED = 3;
 
   typedef struct packed {
     logic [11:0] user;
@@ -192,6 +195,55 @@ module urm_intake
   logic op_load;
   logic op_loaded;
 
+  // Parked holds, each a page of an open frame that a fragment of another
+  // context moved out of the hold. A context is held or parked at most once.
+  logic [PARKED-1:0] parked_valid;
+  logic [PARKED-1:0] parked_recent;
+  logic [PARKED-1:0] parked_pending;
+  logic [PARKED-1:0][CONTEXT_W-1:0] parked_context;
+  logic [PARKED-1:0][PAGE_W-1:0] parked_page;
+  logic [PARKED-1:0][1:0] parked_start_lane;
+  logic [PARKED-1:0][3:0] parked_fill;
+
+  // The head word's compare with the parked contexts, registered. It holds
+  // for the current head and table only while parked_known is set, which
+  // takes a cycle after the head or an entry changes.
+  logic [PARKED-1:0] parked_hit;
+  logic parked_known;
+
+  // The held page was brought back for the head word, which continues it.
+  logic restored;
+
+  // The decision's view of the head word: known to have no parked entry.
+  logic head_clear;
+
+  // park, swap, restore and the flush of an entry
+  logic head_waiting;
+  logic other_head;
+  logic [PARKED-1:0] head_match;
+  logic hit_any;
+  logic head_clear_now;
+  logic park_now;
+  logic swap_now;
+  logic restore_now;
+  logic [PARKED-1:0] free_select;
+  logic [PARKED-1:0] age_ready;
+  logic [PARKED-1:0] age_select;
+  logic parked_flush_now;
+  logic [PARKED-1:0] flush_mask;
+  logic [PARKED-1:0] parked_valid_next;
+  logic [1:0] outcome_restored;
+  logic [1:0] outcome_head_clear;
+
+  // the parked entry that the head word hits
+  logic [CONTEXT_W-1:0] restore_context;
+  logic [PAGE_W-1:0] restore_page;
+  logic [1:0] restore_start_lane;
+  logic [3:0] restore_fill;
+  logic restore_recent;
+  logic [SLOT_WORDS-1:0] restore_beyond;
+  fragment_op_t parked_flush_op;
+
   // pages the current fragment has left, for the op of a fragment that
   // keeps its last page
   logic crossed;
@@ -236,6 +288,10 @@ module urm_intake
     logic spare_valid;
     logic input_gap;
     logic [1:0] lane_pointer;
+    logic restored;
+    logic head_clear;
+    logic parked_empty;
+    logic parked_full;
   } slot_state_t;
 
   // slot decision
@@ -276,19 +332,23 @@ module urm_intake
     logic held_head;
 
     // With a page held, the head word continues it when it is of the same
-    // context. A word of another context waits while the held page is
-    // flushed, and so does the flush of a page that an ageing pass found
-    // unused. A word that has just arrived waits a cycle for its flag.
+    // context or the page was brought back for it. A word of another
+    // context waits while the held page is parked or swapped, which is done
+    // beside the decision, or flushed when the table is full and the word
+    // has no entry. The flush of a page that an ageing pass found unused
+    // waits too. A word that has just arrived waits a cycle for its flag.
     held_head = !state.fragment_active && state.held && (state.count != 4'd0);
-    result.continuing = held_head && state.known[0] && state.same[0];
+    result.continuing = held_head && ((state.known[0] && state.same[0]) || state.restored);
     result.flush_now = !state.fragment_active && state.held && !result.continuing
-        && ((held_head && state.known[0]) || (state.flush_pending && !held_head));
+        && ((held_head && state.known[0] && state.head_clear && state.parked_full) || (state.flush_pending && !held_head));
     has_page = state.fragment_active || result.continuing;
 
-    // words of the current fragment
+    // words of the current fragment; a fresh start waits until its context
+    // is known to have no parked page
     no_last_before = 1'b1;
     for (int j = 0; j < SLOT_WORDS; j++) begin
-      result.word_ok[j] = no_last_before && (state.count > 4'(j)) && !(held_head && !result.continuing);
+      result.word_ok[j] = no_last_before && (state.count > 4'(j)) && !(held_head && !result.continuing)
+          && !(!state.fragment_active && !state.held && !state.head_clear);
       no_last_before = no_last_before && !state.last[j];
     end
     result.word_last = result.word_ok & state.last;
@@ -303,10 +363,12 @@ module urm_intake
     // fragment was under way before this slot and opened no page in it. One
     // known to be of the same context goes on in the ending fragment's page
     // as far as the page reaches. Any other takes the spare, which must be
-    // free. Its own last word always waits for a later slot, which keeps one
-    // op per slot.
+    // free, and only while nothing is parked, since its context may have a
+    // parked page. Its own last word always waits for a later slot, which
+    // keeps one op per slot.
     result.continue_carry = fragment_end && state.fragment_active && !state.dropping && !crossing && next_same;
-    carry = fragment_end && state.fragment_active && !state.dropping && !crossing && (next_same || state.spare_valid);
+    carry = fragment_end && state.fragment_active && !state.dropping && !crossing
+        && (next_same || (state.spare_valid && state.parked_empty));
     end_seen = 1'b0;
     next_open = 1'b1;
     for (int j = 0; j < SLOT_WORDS; j++) begin
@@ -521,8 +583,10 @@ module urm_intake
         end else begin
           outcome_beyond_page[outcome] = (!fresh && !cut_slot && (!taken_end || keep)) ? beyond_after_slot : '0;
         end
-      end else if (cut_now || outcome_done[outcome] || decision.flush_now || decision.fold_now) begin
+      end else if (cut_now || outcome_done[outcome] || decision.flush_now || decision.fold_now || park_now) begin
         outcome_beyond_page[outcome] = '0;
+      end else if (restore_now || swap_now) begin
+        outcome_beyond_page[outcome] = restore_beyond;
       end
     end
   end
@@ -616,6 +680,9 @@ module urm_intake
       progress_next.errored = next_user[11] || next_keep_error;
       progress_next.page_words = decision.continue_carry ? (new_position + 5'(next_count)) : 5'(next_count);
     end
+    if (restore_now || swap_now) begin
+      progress_next.page_words = 5'(restore_fill);
+    end
   end
 
   // Register groups behind clock gates load on the request rather than on
@@ -627,7 +694,7 @@ module urm_intake
   logic progress_clk;
 
   assign header_load = (!fragment_active && (requesting || cut_now)) || (requesting && carrying);
-  assign progress_load = requesting || drop_pop || cut_now;
+  assign progress_load = requesting || drop_pop || cut_now || restore_now || swap_now;
 
   urm_clock_gate u_header_gate (
     .clk(clk),
@@ -708,6 +775,8 @@ module urm_intake
       outcome_lane_pointer[outcome] = lane_pointer;
       if (outcome_taken[outcome]) begin
         outcome_lane_pointer[outcome] = lane_pointer + 2'(take_count);
+      end else if (restore_now || swap_now) begin
+        outcome_lane_pointer[outcome] = restore_start_lane + restore_fill[1:0];
       end
     end
   end
@@ -732,6 +801,8 @@ module urm_intake
       end
       if (slot_taken && (fresh || cross_now || spare_carrying)) begin
         current_page <= spare_page;
+      end else if (restore_now || swap_now) begin
+        current_page <= restore_page;
       end
     end
   end
@@ -766,8 +837,10 @@ module urm_intake
 
   always_comb begin
     for (int outcome = 0; outcome < 2; outcome++) begin
-      outcome_held[outcome] = held && !decision.flush_now && !decision.fold_now && !outcome_taken[outcome];
-      outcome_flush_pending[outcome] = outcome_held[outcome] && (flush_pending || (age_pass_seen && !held_recent));
+      outcome_held[outcome] = (held && !decision.flush_now && !decision.fold_now && !outcome_taken[outcome] && !park_now)
+          || restore_now;
+      outcome_flush_pending[outcome] = outcome_held[outcome] && !restore_now && !swap_now
+          && (flush_pending || (age_pass_seen && !held_recent));
       if (outcome_taken[outcome] && keep) begin
         outcome_held[outcome] = 1'b1;
         outcome_flush_pending[outcome] = 1'b0;
@@ -785,8 +858,165 @@ module urm_intake
       flush_pending <= outcome_flush_pending[slot_grant];
       if (slot_taken && keep) begin
         held_recent <= 1'b1;
+      end else if (restore_now || swap_now) begin
+        held_recent <= restore_recent && !age_pass_seen;
       end else if (age_pass_seen) begin
         held_recent <= 1'b0;
+      end
+    end
+  end
+
+  // Parked holds. A head word of another context moves the held page into
+  // a free entry, or swaps it with the entry of its own context, and a head
+  // word with an entry and no held page brings that entry back. Neither
+  // makes an op, because the page was closed at its fragment's end. Each
+  // waits for the registered compare, so that no late input reaches the
+  // decision. An entry that an ageing pass finds unused is flushed through
+  // the op register like the held page.
+  assign head_waiting = !fragment_active && (fifo_count != 4'd0);
+  assign other_head = head_waiting && held && !restored && window_known[0] && !window_same[0];
+  assign hit_any = parked_known && (|parked_hit);
+  assign head_clear_now = !(|parked_valid) || (parked_known && !(|parked_hit));
+  assign restore_now = head_waiting && !held && hit_any;
+  assign swap_now = other_head && hit_any;
+  assign park_now = other_head && head_clear_now && !(&parked_valid);
+
+  always_comb begin
+    free_select = '0;
+    for (int entry = PARKED - 1; entry >= 0; entry--) begin
+      if (!parked_valid[entry]) begin
+        free_select = PARKED'(1) << entry;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < PARKED; entry++) begin
+      head_match[entry] = parked_valid[entry] && (head_user[CONTEXT_W-1:0] == parked_context[entry]);
+    end
+  end
+
+  always_comb begin
+    restore_context = '0;
+    restore_page = '0;
+    restore_start_lane = '0;
+    restore_fill = '0;
+    restore_recent = 1'b0;
+    for (int entry = 0; entry < PARKED; entry++) begin
+      if (parked_hit[entry]) begin
+        restore_context = restore_context | parked_context[entry];
+        restore_page = restore_page | parked_page[entry];
+        restore_start_lane = restore_start_lane | parked_start_lane[entry];
+        restore_fill = restore_fill | parked_fill[entry];
+        restore_recent = restore_recent | parked_recent[entry];
+      end
+    end
+    for (int j = 0; j < SLOT_WORDS; j++) begin
+      restore_beyond[j] = (5'(restore_fill) + 5'(j)) >= 5'd16;
+    end
+  end
+
+  // An entry is flushed only when no head word may be of its context, so
+  // that a flush never meets the restore of the same page.
+  always_comb begin
+    for (int entry = 0; entry < PARKED; entry++) begin
+      age_ready[entry] = parked_valid[entry] && parked_pending[entry]
+          && (fragment_active || (fifo_count == 4'd0) || (parked_known && !parked_hit[entry]));
+    end
+    age_select = '0;
+    for (int entry = PARKED - 1; entry >= 0; entry--) begin
+      if (age_ready[entry]) begin
+        age_select = PARKED'(1) << entry;
+      end
+    end
+    parked_flush_op = '0;
+    parked_flush_op.flush = 1'b1;
+    parked_flush_op.has_pages = 1'b1;
+    for (int entry = 0; entry < PARKED; entry++) begin
+      if (age_select[entry]) begin
+        parked_flush_op.context_index = parked_flush_op.context_index | parked_context[entry];
+        parked_flush_op.first_page = parked_flush_op.first_page | parked_page[entry];
+        parked_flush_op.last_page = parked_flush_op.last_page | parked_page[entry];
+      end
+    end
+  end
+
+  assign parked_flush_now = (|age_ready) && !op_loaded && !op_load && !decision.flush_now && !decision.fold_now
+      && !park_now && !swap_now && !restore_now;
+  assign flush_mask = age_select & {PARKED{parked_flush_now}};
+
+  always_comb begin
+    for (int entry = 0; entry < PARKED; entry++) begin
+      parked_valid_next[entry] = (parked_valid[entry] && !flush_mask[entry] && !(restore_now && parked_hit[entry]))
+          || (park_now && free_select[entry]);
+    end
+    for (int outcome = 0; outcome < 2; outcome++) begin
+      outcome_restored[outcome] = restore_now || swap_now || (restored && !outcome_taken[outcome] && !cut_now);
+      outcome_head_clear[outcome] = !(|parked_valid_next)
+          || (parked_known && !(|(parked_hit & ~flush_mask)) && (fifo_count != 4'd0) && !outcome_popping[outcome]
+              && !restore_now && !swap_now);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parked_hit <= '0;
+      parked_known <= 1'b0;
+      restored <= 1'b0;
+      head_clear <= 1'b1;
+    end else begin
+      parked_hit <= head_match & ~flush_mask;
+      parked_known <= (fifo_count != 4'd0) && !popping && !restore_now && !swap_now;
+      restored <= outcome_restored[slot_grant];
+      head_clear <= outcome_head_clear[slot_grant];
+    end
+  end
+
+  for (genvar entry = 0; entry < PARKED; entry++) begin : g_parked
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = (park_now && free_select[entry]) || (swap_now && parked_hit[entry]);
+
+    urm_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(entry_load),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        parked_context[entry] <= '0;
+        parked_page[entry] <= '0;
+        parked_start_lane[entry] <= 2'd0;
+        parked_fill[entry] <= 4'd0;
+      end else begin
+        parked_context[entry] <= held_context;
+        parked_page[entry] <= held_page;
+        parked_start_lane[entry] <= held_start_lane;
+        parked_fill[entry] <= progress.page_words[3:0];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        parked_valid[entry] <= 1'b0;
+        parked_recent[entry] <= 1'b0;
+        parked_pending[entry] <= 1'b0;
+      end else if (entry_load) begin
+        parked_valid[entry] <= 1'b1;
+        parked_recent[entry] <= held_recent && !age_pass_seen;
+        parked_pending[entry] <= flush_pending || (age_pass_seen && !held_recent);
+      end else begin
+        parked_valid[entry] <= parked_valid_next[entry];
+        if (!parked_valid_next[entry]) begin
+          parked_recent[entry] <= 1'b0;
+          parked_pending[entry] <= 1'b0;
+        end else if (age_pass_seen) begin
+          parked_recent[entry] <= 1'b0;
+          parked_pending[entry] <= parked_pending[entry] || !parked_recent[entry];
+        end
       end
     end
   end
@@ -992,7 +1222,7 @@ module urm_intake
 
   urm_clock_gate u_op_gate (
     .clk(clk),
-    .enable(op_load || decision.flush_now || decision.fold_now),
+    .enable(op_load || decision.flush_now || decision.fold_now || parked_flush_now),
     .test_enable(scan_en),
     .gated_clk(op_clk)
   );
@@ -1002,6 +1232,8 @@ module urm_intake
       op <= '0;
     end else if (decision.flush_now) begin
       op <= flush_op;
+    end else if (parked_flush_now) begin
+      op <= parked_flush_op;
     end else if (decision.fold_now) begin
       // the op that the fragment would have made without keeping the page
       op.has_pages <= 1'b1;
@@ -1022,8 +1254,9 @@ module urm_intake
   logic op_owns_hold;
   logic op_owns_hold_next;
 
-  assign op_valid_next = fragment_done || decision.flush_now || (op_loaded && !op_ready);
-  assign op_owns_hold_next = (slot_taken && keep) || (op_owns_hold && op_loaded && !op_ready && !decision.fold_now);
+  assign op_valid_next = fragment_done || decision.flush_now || parked_flush_now || (op_loaded && !op_ready);
+  assign op_owns_hold_next = (slot_taken && keep)
+      || (op_owns_hold && op_loaded && !op_ready && !decision.fold_now && !park_now && !swap_now);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1087,6 +1320,10 @@ module urm_intake
       held_context <= op_next.context_index;
       held_page <= end_close.page;
       held_start_lane <= end_close.start_lane;
+    end else if (restore_now || swap_now) begin
+      held_context <= restore_context;
+      held_page <= restore_page;
+      held_start_lane <= restore_start_lane;
     end
   end
 
@@ -1191,6 +1428,10 @@ module urm_intake
         base.spare_valid = (page == 1) || outcome_spare_kept[outcome];
         base.input_gap = 1'b1;
         base.lane_pointer = outcome_lane_pointer[outcome];
+        base.restored = outcome_restored[outcome];
+        base.head_clear = outcome_head_clear[outcome];
+        base.parked_empty = !(|parked_valid_next);
+        base.parked_full = &parked_valid_next;
         state_formed[outcome][page][0] = base;
 
         base.count = base.count + 4'd1;
@@ -1232,12 +1473,13 @@ module urm_intake
     // op_ready is the latest of all, so both of its values are applied and
     // it selects at the register.
     if (op_ready) begin
-      decision_next = finish_decision(decision_by_page[alloc_grant], no_page_next, fragment_done || decision.flush_now,
-                                      slot_taken && keep);
+      decision_next = finish_decision(decision_by_page[alloc_grant], no_page_next,
+                                      fragment_done || decision.flush_now || parked_flush_now, slot_taken && keep);
     end else begin
       decision_next = finish_decision(decision_by_page[alloc_grant], no_page_next,
-                                      fragment_done || decision.flush_now || op_loaded,
-                                      (slot_taken && keep) || (op_owns_hold && op_loaded && !decision.fold_now));
+                                      fragment_done || decision.flush_now || parked_flush_now || op_loaded,
+                                      (slot_taken && keep) || (op_owns_hold && op_loaded && !decision.fold_now
+                                                               && !park_now && !swap_now));
     end
   end
 
@@ -1291,6 +1533,10 @@ module urm_intake
     state_now.spare_valid = spare_valid;
     state_now.input_gap = input_gap;
     state_now.lane_pointer = lane_pointer;
+    state_now.restored = restored;
+    state_now.head_clear = head_clear;
+    state_now.parked_empty = !(|parked_valid);
+    state_now.parked_full = &parked_valid;
     decision_check = finish_decision(decide_slot(state_now), no_page, op_loaded, op_owns_hold);
   end
 
@@ -1351,6 +1597,45 @@ module urm_intake
     else $error("intake: fold into an op that is offered or is not the keeping fragment's");
   assert property (@(posedge clk) disable iff (!rst_n) !(leave_valid && fresh))
     else $error("intake: page left by a fragment that owns none");
+  assert property (@(posedge clk) disable iff (!rst_n) !held || ((current_page == held_page)
+                                                                 && (lane_pointer == held_start_lane + 2'(progress.page_words))))
+    else $error("intake: held page out of step with the current page or the lane pointer");
+
+  // parked holds
+  function automatic logic [PARKED-1:0] parked_match(logic [CONTEXT_W-1:0] context_index);
+    logic [PARKED-1:0] result;
+    for (int entry = 0; entry < PARKED; entry++) begin
+      result[entry] = parked_context[entry] == context_index;
+    end
+    return result;
+  endfunction
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(slot_taken && (fresh || spare_carrying)
+      && (|(parked_valid & parked_match(fresh ? head_user[CONTEXT_W-1:0] : next_user[CONTEXT_W-1:0])))))
+    else $error("intake: fragment started on the spare while its context has a parked page");
+  assert property (@(posedge clk) disable iff (!rst_n) !(cut_now && fresh && (|head_match)))
+    else $error("intake: fragment cut at its start while its context has a parked page");
+  assert property (@(posedge clk) disable iff (!rst_n) !parked_known || (parked_hit == head_match))
+    else $error("intake: registered parked compare out of step with the head word");
+  assert property (@(posedge clk) disable iff (!rst_n) !(head_clear && !fragment_active && (|head_match)))
+    else $error("intake: head word taken as clear of the parked pages while it has one");
+  assert property (@(posedge clk) disable iff (!rst_n) !restored || (held && !fragment_active))
+    else $error("intake: restored flag without a held page");
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(parked_hit) && $onehot0(park_now || swap_now || restore_now))
+    else $error("intake: parked compare hits twice, or two table moves at once");
+  assert property (@(posedge clk) disable iff (!rst_n) !(parked_flush_now && (op_loaded || op_load)))
+    else $error("intake: parked flush beside a waiting op");
+  for (genvar entry = 0; entry < PARKED; entry++) begin : g_parked_check
+    assert property (@(posedge clk) disable iff (!rst_n) !parked_valid[entry] || ((parked_fill[entry] != 4'd0)
+        && !(held && (parked_context[entry] == held_context))))
+      else $error("intake: parked page empty, or its context also held");
+    for (genvar other = entry + 1; other < PARKED; other++) begin : g_pair
+      assert property (@(posedge clk) disable iff (!rst_n) !(parked_valid[entry] && parked_valid[other]
+                                                             && (parked_context[entry] == parked_context[other])))
+        else $error("intake: context parked twice");
+    end
+  end
+
   for (genvar j = 0; j <= SLOT_WORDS; j++) begin : g_same_check
     assert property (@(posedge clk) disable iff (!rst_n) (fifo_count <= 4'(j)) || (window_same[j] == fifo_entries[3'(read_pointer + 3'(j))].same_context))
       else $error("intake: same-context flags out of step with the FIFO");

@@ -296,8 +296,11 @@ module urm_tb;
   // Each channel's lane pointer, followed fragment by fragment as the
   // intake keeps it. A fresh page starts at the pointer, and a fragment that
   // continues its channel's held page goes on where the channel's last
-  // fragment stopped, so the pointer simply moves on by every fragment's
-  // words.
+  // fragment stopped, so the pointer moves on by every fragment's words. A
+  // fragment that brings back a parked page moves the pointer to that
+  // page's next position, which the model does not follow, because whether
+  // a page was kept can depend on timing. The tests that set lanes from the
+  // model therefore bring back no parked page before they do.
   int lane_pointer [CHANNELS];
 
   function automatic void lanes_reset();

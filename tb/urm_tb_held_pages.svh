@@ -185,11 +185,13 @@
     held_expect_drops('{0, 0, 0, 0}, "(c) worked example");
   endtask
 
-  // (d) Five contexts interleaved on channel 2 in 20-byte fragments. Each
-  // fragment flushes the page that the one before it held, so every
-  // fragment takes a page of its own and only the last one is held. Then
-  // the first context's frames are shorter, so that the frames end at
-  // different rounds.
+  // (d) Five contexts interleaved on channel 2 in 20-byte fragments. The
+  // first round takes a page a fragment: three are parked, the fourth is
+  // flushed when the fifth finds the table full, and the fifth is held.
+  // From then on four contexts a round go on in their own pages and one
+  // starts a fresh page, so the second round adds one page. Then the first
+  // context's frames are shorter, so that the frames end at different
+  // rounds.
   task automatic held_five();
     logic [31:0] keys [5];
     int fragments [5];
@@ -202,9 +204,9 @@
         push_fragment(2, HELD_FIVE + context_index, 20, 5 * round, round == 5, 1'b0, keys[context_index]);
       end
       if (round == 0) begin
-        held_expect_free(IDLE_FREE_PAGES - 5, "(d) a page a fragment, the last one held");
+        held_expect_free(IDLE_FREE_PAGES - 5, "(d) a page a fragment, three parked and one held");
       end else if (round == 1) begin
-        held_expect_free(IDLE_FREE_PAGES - 10, "(d) interleaved contexts continue no page");
+        held_expect_free(IDLE_FREE_PAGES - 6, "(d) four interleaved contexts continue their pages");
       end
     end
     held_expect_free(IDLE_FREE_PAGES, "(d) five interleaved frames delivered");
@@ -376,9 +378,11 @@
 
   // (h) A stale hold flushed while its context is idle. Channel 1 holds the
   // page of a frame that then moves to channel 2 and is dropped there, and
-  // channel 2 ends it. Another context on channel 1 flushes the held page,
-  // which must only be released, so the context's next frame on channel 1
-  // starts clean.
+  // channel 2 ends it. A frame of another context on channel 1 parks the
+  // held page, and ageing flushes it from the table with AGE_TICK at 2,
+  // within two passes of 512 cycles and the wait for the op register. The
+  // flush must only release the page, so the context's next frame on
+  // channel 1 starts clean.
   // It is done on a context of each bank.
   task automatic held_idle_flush();
     logic [31:0] key;
@@ -394,7 +398,11 @@
       void'(held_frame(2, context_index, '{20}, 1'b1));
       held_expect_drops('{0, 0, 1, 0}, "(h) frame moved from channel 1 to channel 2");
       void'(held_frame(1, HELD_IDLE_FLUSH + 4, '{20, 20}, 1'b0));
-      held_expect_free(IDLE_FREE_PAGES, "(h) stale page released by the flush");
+      held_expect_free(IDLE_FREE_PAGES - 1, "(h) stale page parked");
+      write_register(REG_AGE_TICK, 32'd2);
+      core_cycles(1600);
+      write_register(REG_AGE_TICK, 32'h0400);
+      held_expect_free(IDLE_FREE_PAGES, "(h) stale page released by the flush of its parked entry");
       void'(held_frame(1, context_index, '{20, 44}, 1'b0));
       held_expect_free(IDLE_FREE_PAGES, "(h) next frame on channel 1 delivered");
       held_expect_drops('{0, 0, 0, 0}, "(h) after the flush");
