@@ -286,15 +286,15 @@ signoff: $(BUILD)/6_final.gds $(SRAM_LEF_COPIES)
 	$(MAKE) own-checks
 	exit $$(cat $(BUILD)/reports/signoff.status)
 
-# The listed misses outside CI, each in a run of its own on the bench that
-# make bench builds: the fragmented cases of test=fragment_pool. Cases a and
-# d are also in the CI bench. Cases b and c interleave four contexts on
-# every channel, which an intake holding one page does not pack, and they
-# fail, so they stay out of ci. OPEN_TESTS names whole tests to run the same
-# way (make open-cases OPEN_TESTS=release_alternate). Row PK.10's
-# test=release_alternate is in the CI bench.
-OPEN_CASES ?= a b c d
+# Cases of test=fragment_pool and whole tests, each in a run of its own on
+# the bench that make bench builds, for misses kept outside CI and for runs
+# with another seed (make open-cases OPEN_CASES="b c" OPEN_SEED=2). Every
+# case of test=fragment_pool is also in the CI bench, and so is row PK.10's
+# test=release_alternate. OPEN_TESTS names whole tests to run the same way
+# (make open-cases OPEN_TESTS=release_alternate).
+OPEN_CASES ?= a d
 OPEN_TESTS ?=
+OPEN_SEED ?= 1
 OPEN_OUT := build/open-cases
 OPEN_BENCH := build/signoff/bench/bench/obj/bench
 BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
@@ -305,8 +305,8 @@ open-cases: bench
 	for run in $(addprefix case:,$(OPEN_CASES)) $(addprefix test:,$(OPEN_TESTS)); do \
 		kind=$${run%%:*}; name=$${run#*:}; \
 		if [ $$kind = case ]; then args="+test=fragment_pool +case=$$name"; else args="+test=$$name"; fi; \
-		log=$(OPEN_OUT)/$${kind}_$$name.log; \
-		$(OPEN_BENCH) +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) \
+		log=$(OPEN_OUT)/$${kind}_$${name}_seed$(OPEN_SEED).log; \
+		$(OPEN_BENCH) +verilator+seed+$(OPEN_SEED) +seed=$(OPEN_SEED) $$args +period_ns=$(BENCH_PERIOD) \
 			> $$log 2>&1 && code=0 || code=$$?; \
 		grep -E '^case |^miss: |BENCH FAIL|%Error' $$log || true; \
 		if [ $$code = 0 ] && grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL|%Error' $$log; then \

@@ -83,10 +83,10 @@
       "+test=stall,release_starve +cq_share",
       "+test=latency,reset_up,reset_core",
       "+test=reset_writes",
-      "+test=registers",
+      "+test=registers,fragment_pool +case=c",
       "+test=ageing,one_bank_release",
       "+test=held_pages,release_alternate",
-      "+test=fragment_pool +case=a,d"
+      "+test=fragment_pool +case=b,a,d"
     ]
   },
   "spec": "doc/plan.rst",
