@@ -1682,24 +1682,36 @@ written. Rows A to C come from a second reading of the fixed plan.
        a beat from the walkers, which step every second cycle on one frame,
        so the uplink falls to 7,861 Mb/s and 5 frames are lost.
      - serious
-     - Cases a and d are mended by held pages (see Held pages). Each intake
-       keeps the part-filled page of its channel's last non-LF fragment,
-       one page a channel, and the context's next fragment on that channel
-       goes on in it, so a frame whose fragments follow each other on one
-       channel fills its pages. Seed 1 on commit 60cbb42: case a delivers
-       6 of 6 frames at 1,000 Mb/s, and case d drops none and carries
-       7,992 Mb/s against 7,990 offered. Cases b and c stay open. Their
-       contexts interleave on every channel, each change flushes the held
-       page, and every fragment still starts a fresh page (b drops 50 of
-       228 frames, c 17 of 272; 54 and 17 on commit 9e9bacc, row PK.10; 41
-       and 17 on commit 58976c1, whose writer grants the oldest slot first).
-       A hold table of several entries a channel, for interleaved
-       contexts, was specified and reviewed first and dropped. A continued
-       fragment's lanes follow its own page, so the slot that ends one
-       context cannot carry the next context's words, and with a lookup
-       before each fragment start the write port idled (row PK.5).
-     - test=fragment_pool +case=a,d in the CI bench, cases b and c in make
-       open-cases (failing)
+     - Fixed by held and parked pages (see Held pages). Each intake keeps
+       the part-filled page of its channel's last non-LF fragment in a hold
+       register, and a fragment of another context parks that page in a
+       table of three entries, or swaps it with the entry of its own
+       context, without an operation. A page brought back moves the lane
+       pointer to the page's next position, so the fragments of up to four
+       contexts a channel go on in their frames' pages. The head word's
+       compare with the table is registered and the slot decision reads a
+       flag formed from it, so the decision gets no new late input, and a
+       fragment is never carried onto the spare while a page is parked.
+       With the table full the held page is flushed as before, so a fifth
+       context on a channel still costs a page a round. Seed 1, make
+       function on commit b12756e (RTL of commit d9c8638): case a delivers
+       6 of 6 frames at 1,000 Mb/s, case b none of 228 dropped at
+       7,993 Mb/s, case c none of 272 at 7,973 Mb/s, case d none of 737 at
+       7,989 Mb/s, against 7,990 offered. Seeds 2 and 3 give the same for b
+       and c (make open-cases OPEN_CASES="b c" OPEN_SEED=2). The same runs
+       on the RTL of commit 1a8beb5 drop 41 of 228 frames in case b at
+       6,242 Mb/s and 17 of 272 in case c at 7,428 Mb/s. A hold table was
+       first specified and dropped for row PK.5's regressions, which the
+       registered compare and the carry while nothing is parked avoid
+       (test=peak 28 cycles, test=workload 8,037 Mb/s on the same run).
+       test=interleave, whose contexts interleave on every channel, now
+       holds a beat back for up to 25 cycles a round with its input still
+       at 8,040 Mb/s (see Write port load), and no CI run reaches a fold any
+       more. make synth gives 107,872 cells and 869,334 um2 on commit
+       b12756e, against 104,762 and 848,300 um2 on commit 1a8beb5.
+     - test=fragment_pool, cases b, a and d in one CI run and case c after
+       test=registers, test=held_pages phases d and h, the intake's
+       assertions
    * - PK.1
      - Held pages make interface statements false or incomplete: fragments
        of one context from two channels were both appended and the frame
@@ -1730,8 +1742,8 @@ written. Rows A to C come from a second reading of the fixed plan.
      - With AGE_TICK at 0 a held page stays until its channel's next
        fragment.
      - minor
-     - Accepted, because it is one page a channel, and stated in the
-       interface document (Registers).
+     - Accepted, because it is at most four pages a channel, and stated in
+       the interface document (Registers).
      - interface document only
    * - PK.5
      - The hold table's write-port and peak-burst regressions. In an RTL
@@ -1741,8 +1753,10 @@ written. Rows A to C come from a second reading of the fixed plan.
        writer at 99% busy for 20, 20 and 25-byte fragments at 8,040 Mb/s.
      - serious
      - The table was dropped for one held page a channel, which needs no
-       lookup (row PK). With it test=peak measures 28 cycles and
-       test=workload passes (seed 1, RTL of commit 60cbb42).
+       lookup. With it test=peak measures 28 cycles and test=workload
+       passes (seed 1, RTL of commit 60cbb42). The parked table of row PK
+       looks up only while pages are parked, from registers, and keeps the
+       same two figures.
      - test=peak, test=workload
    * - PK.6
      - A fragment of another context made its first slot while a page was
@@ -1755,8 +1769,9 @@ written. Rows A to C come from a second reading of the fixed plan.
      - serious
      - The crossing flag counts only for a fragment that owns or continues
        the page, an assertion checks that only such a fragment leaves a
-       page, and a fragment of another context now waits for the held
-       page's flush, so it never starts beside a held page. The same random
+       page, and a fragment of another context now waits until the held
+       page is parked, swapped or flushed, so it never starts beside a held
+       page. The same random
        test passes 20 seeds of 50,000 cycles (commit 60cbb42).
      - test=held_pages phase i, the intake's assertions
    * - PK.7

@@ -293,11 +293,13 @@ takes them. Frames are expected to be 64 bytes up to MAX_FRAME. Shorter
 frames are delivered as they are.
 
 The block stores frames in pages of 64 bytes. A channel keeps the
-part-filled page of its last non-LF fragment (a held page), and a fragment
-that follows one of its own context on the channel goes on in that page, so
-such fragments share pages. A fragment that follows one of another context
-starts a new page, so short fragments of contexts interleaved on a channel
-take a page each.
+part-filled page of the last non-LF fragment of each of up to four contexts
+(held pages), and the context's next fragment on the channel goes on in
+that page, so the fragments of up to four contexts interleaved on a channel
+share their frames' pages. With a fifth context the page of the last
+fragment is handed on, and the context's next fragment starts a new page,
+so short fragments of many contexts interleaved on a channel take a page
+each.
 
 A frame is dropped, and counted in its channel's DROPS, when any of its
 fragments is errored, when it grows past MAX_FRAME bytes (a frame of exactly
@@ -305,10 +307,10 @@ MAX_FRAME bytes passes), or when the pool runs out of pages while it is
 being written (truncated). A fragment of a frame that is open on another
 channel drops that frame, and the drop is counted in the DROPS of the
 fragment's channel. Either channel may still hold a page of the dropped
-frame. A frame whose first fragment comes on such a channel before the
-channel has sent a fragment of another context, or before an ageing pass
-has released the page, starts in that page and is dropped too, counted in
-that channel's DROPS. A frame that completes always waits in the completion
+frame. A frame whose first fragment comes on such a channel while the
+channel still holds that page, which it does until an ageing pass releases
+it or the page is handed on for a fifth context, starts in that page and is
+dropped too, counted in that channel's DROPS. A frame that completes always waits in the completion
 queue, which holds every frame that the pool can hold. The rest of a dropped
 frame's fragments are accepted and discarded up to its LF fragment. Every
 page is returned.
@@ -379,7 +381,8 @@ Registers
      - RW
      - 0x00000400
      - [15:0] cycles between ageing steps of each bank, 0 turns ageing off
-       and keeps a held page until its channel's next fragment.
+       and keeps each held page until its context's next fragment on
+       the channel.
        AGE_TICK 1 gives a step about every 1.7 cycles (a pass of about 425
        cycles).
    * - 0x010
@@ -426,11 +429,12 @@ frees is registered once before it joins the free list, so the field can
 read low while pages return, and it is exact once none has come back for
 128 cycles. With the block idle after reset or
 traffic, no frame open, the uplink running and the last fragment of every
-channel an LF fragment, STATUS reads 0x0000037B (123 free pages, because
-each intake holds a spare). A channel whose last fragment was not LF and
-ended inside a page holds that page, one free page fewer, until the
-channel's next fragment or until an ageing pass releases it, one to two
-passes after the fragment. Every waiting frame holds a
+context on each channel an LF fragment, STATUS reads 0x0000037B (123 free pages, because
+each intake holds a spare). A channel holds the page of each context whose
+last fragment on it was not LF and ended inside a page, up to four, one free
+page fewer each, until the context's next fragment, until the page is
+handed on for a fifth context, or until an ageing pass releases it, one to
+two passes after the fragment. Every waiting frame holds a
 page, so the four levels of QUEUE_LEVEL add up to at most 127, the usable
 pages, and one channel alone can hold all the frames that wait. Frames that
 the reader has already taken are not counted. With the uplink stalled,
@@ -788,7 +792,8 @@ Figures the testbench checks
      - every run at power-up, test=reset_core, test=reset_up,
        test=reset_cfg, test=reset_writes, test=registers (test mode)
    * - STATUS when idle after traffic, with the last fragment of every
-       channel an LF fragment (a held page reads one fewer, see Registers)
+       context an LF fragment (each held page reads one fewer, see
+       Registers)
      - 0x0000037B (123 free pages)
      - test=exhaust, test=stall, test=registers (test mode)
    * - tready at 8,000 Mb/s in 16-byte fragments, while a 10-page chain is

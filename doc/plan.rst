@@ -43,7 +43,8 @@ FIFO.
    * - ``urm_intake`` x4
      - core
      - 8-word input FIFO, fragment byte count and error flag, one spare page,
-       lane rotation, write slots, page close, end-of-fragment operation
+       a held page and three parked ones, lane rotation, write slots, page
+       close, end-of-fragment operation
      - 21,553
      - 150,362
    * - ``urm_page_writer``
@@ -170,10 +171,12 @@ start lane [1:0] and last word index [3:0] (words in the page minus one).
 A fragment starts either on a fresh page or in the page that its context's
 previous fragment on the same channel left part-filled (see Held pages
 below). Every channel has a lane pointer that gives the lane of its next
-word, and only rst_core_n returns it to 0. A fresh page's start lane is
-the channel's lane pointer. A fragment that continues a held page keeps
-that page's start lane, and its first word takes the page's next position,
-in the lane where the pointer already stands. Every page that a fragment
+word. It moves on by one lane a word, rst_core_n returns it to 0, and a
+fragment that brings back a parked page moves it to that page's next
+position. A fresh page's start lane is the channel's lane pointer. A
+fragment that continues a held page keeps that page's start lane, and its
+first word takes the page's next position, in the lane where the pointer
+then stands. Every page that a fragment
 moves on to keeps the start lane of the page before it, so four
 consecutive words of a fragment always fall in four different lanes.
 
@@ -189,20 +192,22 @@ A frame sent in short fragments would take a page for every fragment if
 each fragment started a fresh page, so a 2,000-byte frame of 16-byte
 fragments would need 125 pages. Instead, a non-LF fragment that ends in a
 part-filled page leaves that page open with its intake (held), and the
-channel's next fragment goes on writing in it when it is of the same
-context. A frame whose fragments follow each other on one channel therefore
-has all its pages full but its last, except where a carry was made before
-the next fragment's context was known (below), and the reader walks a page
-for every 16 words.
+context's next fragment on the channel goes on writing in it. A fragment of
+another context in between moves the held page into a small table of
+parked pages and brings it back for the context's next fragment. So a
+frame whose channel carries up to four contexts at a time has all its pages
+full but its last, except where the breaks listed under What it does not
+cover occur, and the reader walks a page for every 16 words.
 
-Each intake holds at most one page, the page of the channel's last
-fragment. The page, its fill, the lane pointer and the start lane stay
-where the fragment left them, so the next fragment's words take the next
-lanes exactly as if the fragment had gone on. A held page is owned by its
-intake and is not in any frame's chain. Its metadata is written when the
-fragment that keeps it ends, as for any page that a fragment ends in, and
-again by each fragment that goes on in it, so the last write holds the
-page's final fill.
+Each intake has one hold register, for the page of the channel's last
+fragment, and a table of three parked pages (``PARKED``), so it keeps the
+pages of up to four contexts. The held page, its fill, the lane pointer
+and the start lane stay where the fragment left them, so the next
+fragment's words take the next lanes exactly as if the fragment had gone
+on. A held or parked page is owned by its intake and is not in any frame's
+chain. Its metadata is written when the fragment that keeps it ends, as for
+any page that a fragment ends in, and again by each fragment that goes on
+in it, so the last write holds the page's final fill.
 
 **Same context.** Each beat that starts a fragment is compared at the port
 with the context of the channel's previous fragment, and the result is
@@ -225,13 +230,54 @@ page, at the positions after F's last word and as far as the page reaches.
 Nothing is closed, F's operation hands on its other pages as above, and G
 starts with F's page as its first page. When the word after the end is of
 another context, or not yet known, G is carried on the spare page as
-before, and F's page is closed.
+before, and F's page is closed. G is carried on the spare only while no
+page is parked, because G's context could have a parked page, and G's
+frame would then get a fresh page ahead of it.
 
 **Continuing.** With a page held and no fragment active, a head word known
 to be of the held context starts its fragment in the held page, without
-the spare. Before a word of another context starts its fragment, the held
-page is flushed, and the word then starts on the spare as any fragment
-does. A word not yet known waits a cycle for its flag.
+the spare. A word not yet known waits a cycle for its flag. A word of
+another context first parks the held page or swaps it with its own
+(below), and only when the table is full and the word has no entry is
+the held page flushed. The word then starts on the spare as any fragment
+does.
+
+**Parked pages.** An entry holds what the hold register holds: context,
+page, start lane, fill in words (1 to 15) and the recent flag, with a
+valid bit and a flag for a pending ageing flush. A context is held or
+parked at most once on a channel. With no fragment active and a head word
+whose context is known, one of three moves is made in a cycle of its own,
+and none of them makes an operation or touches the pool, since the page
+was closed when its fragment ended:
+
+- Park. A page is held, the word is of another context, it has no entry,
+  and an entry is free. The held page moves into the lowest free entry.
+- Swap. A page is held and the word's context has an entry. The held page
+  and the entry change places.
+- Restore. No page is held and the word's context has an entry. The entry
+  moves into the hold register.
+
+A swap and a restore load the page's fill and set the lane pointer to
+(start lane + fill) mod 4, so the word takes the page's next position,
+where it would have gone had its fragment followed at once, and the
+fragment then goes on in the held page as any continuing fragment does. A
+flag (``restored``) tells the slot decision that the head word continues
+the held page, since its same-context flag compares it with the previous
+fragment and not with the page that was brought back.
+
+The head word's context is compared with the three entries from the FIFO
+entry and the table, both flops, and the result is registered with a
+flag that says it holds for the current head and table (``parked_hit``,
+``parked_known``). The flag is clear for a cycle after the head word
+changes and after a swap or a restore. The moves read these registers,
+and the slot decision reads a flag of its own that is formed from them
+for the next state (``head_clear``: the word is known to have no entry,
+or the table is empty), so no new late input reaches the decision
+register. A fresh fragment starts only when ``head_clear`` is set. With the
+table empty a word starts as before, and while pages are parked its first
+slot comes two cycles later than that. A swap or a restore gives the word
+its slot in the second cycle after it reaches the head, one cycle after a
+word of the held context would have it.
 
 **Flush.** A flush hands the held page to the bank in one cycle, without
 a slot, and writes nothing to the pool, because the page was closed when F
@@ -246,9 +292,16 @@ register to be free. Either way the page reaches the engine before any
 later operation of the channel. Each ageing pass (see Ageing of abandoned frames) ends a period. A held
 page that was neither kept nor continued since the end of the previous
 period is flushed at the end of the next one, unless a word of its context
-is at the head, so a hold lives one to two passes without use. With AGE_TICK at 0
-there are no passes, and a held page stays until the channel's next
-fragment. rst_core_n clears the held page together with the pool.
+is at the head, so a hold lives one to two passes without use. Parked
+pages age in the same way, and a parked page keeps the recent and pending
+flags that it had in the hold register. An entry due for its flush loads
+a flush operation {context, page} once the op register is free and no
+end slot is being loaded, one entry at a time, and only while no fragment
+start can be of its context: a fragment is active, the FIFO is empty, or
+the registered compare says that the head word is of another context. With
+AGE_TICK at 0 there are no passes, and held and parked pages stay until
+their context's next fragment on the channel. rst_core_n clears the hold
+register and the table together with the pool.
 
 For example, channel 1 sends context 12 in 20-byte fragments A, B, C and D
 with the lane pointer at 0. A's first slot writes words 0 to 3 of a fresh
@@ -264,11 +317,16 @@ P is full at position 16. D holds Q, and its operation hands P.
 
 If B is of context 13 instead and its first word arrives a cycle after A's
 fifth word went out, P is held with fill 5 and closed with five words. B's
-first word is known a cycle later, and if A's operation is still waiting
-then, the flush folds P into it and A's operation hands P, as it would have
-without the hold. If the crossbar took A's operation in the cycle after
-A's end, the flush loads a flush operation for P, and B's end slot waits
-for its grant.
+first word is known a cycle later, nothing is parked, and P is parked in
+entry 0 in that cycle, while B starts on the spare in the next. When C of
+context 12 follows B, B's page is held, and C's first word swaps it with
+entry 0. The lane pointer moves to lane 1, and C's five words go to
+positions 5 to 9 of P. Had four pages been held or parked already, with
+none of context 13, P would have been flushed instead. If A's operation
+is still waiting then, the flush folds P into it and A's operation hands
+P, as it would have without the hold. If the crossbar took A's operation
+in the cycle after A's end, the flush loads a flush operation for P, and
+B's end slot waits for its grant.
 
 **At the bank.** A context word records the channel of the frame's
 fragments and whether the frame has a linked page yet, and an operation
@@ -287,13 +345,28 @@ moves from channel 1 to channel 2 and is dropped, channel 1 may still hold
 its page. If the context's next fragment on channel 1 comes before that
 page is flushed, it continues the page and its frame is dropped as well.
 
-**What it does not cover.** The hold serves one context a channel. A
-channel that interleaves fragments of several contexts hands its held
-page on at every change, so every fragment starts a fresh page as before, and
-such traffic is still limited by the pool (design review row PK, cases b
-and c). Held pages count against the pool like spares, one per intake. A
-held page belongs to an open frame, or to a dropped one until its stale
-hold is flushed or continued.
+The bank needs no change for parked pages. Each context still sees the
+operations that it would see alone on its channel: continued operations
+for the fragments that go on in its page, and a flush only when its page
+is handed on without its next fragment, by ageing or with the table full.
+
+**What it does not cover.** A frame still gets a part-filled page in
+mid-frame at these breaks:
+
+- a fifth context on the channel while four pages are held and parked,
+  which flushes the held page,
+- an ageing flush of the held page or a parked one,
+- an end slot that finds the next fragment's first word of another context
+  in the FIFO, where the page is not kept, as before parked pages,
+- a next fragment carried in the ending slot before its first word was
+  known to be of the same context.
+
+A channel that sends five or more contexts in turn therefore flushes a page
+in every round, and a fresh page for every fragment is the limit again
+when many contexts interleave. Held and parked pages count against the
+pool like spares, up to four per intake (see Pool capacity and the frame
+length cap). A held or parked page belongs to an open frame, or to a
+dropped one until its stale hold is flushed or continued.
 
 Write slots and the page writer
 -------------------------------
@@ -390,7 +463,8 @@ FIFO, up to four words in all, if all of these hold:
 #. The slot takes no new page for F, that is, none of F's words in it lies
    beyond F's current page.
 #. F is not being dropped after a cut.
-#. The intake holds its spare page, unless G stays in F's page (below).
+#. The intake holds its spare page and has no page parked, unless G stays
+   in F's page (below).
 
 The slot never takes G's last word, so that it never holds two ends. Since a
 fragment of 16 bytes or more has four words or more, this matters only for
@@ -1521,9 +1595,10 @@ cycle 11, and in cycle 12 walker 0 writes page 37's descriptor into ring 0
 and loads its next page, which is presented in cycle 13.
 
 A walker needs two cycles a page, and the pages of a frame are not all full.
-A fragment that follows one of another context on its channel starts a
-fresh page (see Held pages), so a frame of 16-byte fragments interleaved
-with other contexts has a page for every beat, and a single walker stepping
+A fragment that follows one of another context on its channel can still
+start a fresh page (see Held pages, What it does not cover), so a frame of
+16-byte fragments interleaved with other contexts can have a page for
+every beat, and a single walker stepping
 every second cycle would read it at half a beat a cycle (the interleave run
 measured 6,220 Mb/s that way). A fragment of ``w`` words (four or more)
 takes at most ``ceil(w / 16)`` new pages, never more than ``w / 4``, so no
@@ -1774,8 +1849,8 @@ on an IN_FRAME context with age 3 releases the frame, counts an aged drop and
 sets the context to DISCARD. On IN_FRAME with a lower age it writes age + 1,
 and it writes every other state back unchanged. Sweep operations go through
 B0 to B3 and forwarding like any other. An aged frame that is not linked
-releases nothing at the bank, and its held page comes back with its
-intake's flush. Bank 0's sweep operation at address 255 ends a pass,
+releases nothing at the bank, and its held or parked page comes back with
+its intake's flush. Bank 0's sweep operation at address 255 ends a pass,
 and the engine sends that pulse to the intakes.
 
 A frame is thus released between three and four full passes after its last
@@ -1890,6 +1965,21 @@ A fragment of ``w`` words then took ``w / 4`` slots rounded up, and a
 20-byte fragment two slots for five words, 1.29 slots a cycle with the
 channels in step (see Reader rate, Write port). That rule is what the
 design review's row R2 records.
+
+Parked pages bring that rule back for a channel while any of its pages is
+parked, because an end slot then carries only a fragment of its own
+context (see The next fragment in the same slot). The rows above for
+contexts in turn hold only while the table is empty, and steps 3 to 6 do
+not cover a channel with pages parked. What the bench measures instead:
+test=fragment_pool case b, which is the second row's traffic in 240-byte
+frames with the channels in step, keeps its input at the offered
+7,990 Mb/s, and so does case c. A restore moves the lane pointer to its
+page's next position, so the channels' 1-word end slots fall in
+different lanes and merge, which is the likely reason, but it has not been
+derived. test=interleave holds a beat back now: for 20, 10 and 25 cycles
+in its rounds in step, apart and worst, with its input at 8,040 Mb/s in
+each and 8,021 Mb/s on the uplink (make function on commit b12756e, seed
+1). The RTL before parked pages held none back and carried 8,038 Mb/s.
 
 At the 9.95 Gb/s peak (4 x 32 bits x 77.76 MHz) with FEC off, each channel
 carries one word a cycle except during the 8-byte XGEM header, which the TC
@@ -2158,6 +2248,13 @@ every fragment of the dropped frames releases a page of its own again,
 every backlog fragment takes one, and a change of context follows nearly
 every fragment. It goes on after a miss, checks the counters and fails
 once with all its misses. It runs in the CI bench after test=held_pages.
+With parked pages the two contexts of a pair pack into their own pages
+too, so the run no longer loads the release queue as that text says. On
+a copy of commit d9c8638 with display lines in the intake, run once
+outside the flow (seed 1), its intakes restored a parked page 827 times and
+flushed 9 pages, and the bench's figures did not change (7,955 Mb/s in, no refused
+cycle). A version with five or more contexts a channel would load the
+queue again, and it has not been written.
 
 On the RTL of commit 60cbb42 it failed. A flush then also closed the held
 page, and that close followed no slot. Four channels that changed context
@@ -2783,22 +2880,24 @@ The page memory is four lanes of 512 words, 8 KiB, or 128 pages of 64 bytes.
 The anchor page leaves 127 usable, and each of the four intakes holds a spare,
 so 123 pages (7,872 bytes) are left for frames. With no frame open, nothing
 waiting and no page held, the free-page count in STATUS reads 123. Each
-intake can also hold one page, the part-filled page of its channel's last
-non-LF fragment.
+intake can also hold up to four pages, held and parked, each the
+part-filled last page of an open frame (or of a dropped one until its stale
+hold goes). These are frames' pages like any other, only not yet linked,
+so the 123 pages left for frames, the cut and the count of 124 pages for
+the largest frame below are unchanged.
 
 The fragments of a frame that follow each other on its channel fill its
 pages in turn (see Held pages). Such a run of ``w`` words takes
 ``ceil(w / 16)`` pages however it is cut, so a 2,000-byte frame takes 32
-pages whether it comes as one fragment or as 125 of 16 bytes. Each break in
-the run leaves one part-filled page in the frame: a fragment of another
-context on the channel, an ageing flush of the held page, or a next
-fragment carried in the ending slot before its first word was known to be
-of the same context. A frame whose fragments alternate with those of other
-contexts on its channel therefore still takes one page per 64 bytes of each
-fragment, rounded up, and a 2,000-byte frame of 16-byte fragments
-interleaved that way takes 125 pages, more than the pool holds. That is why
-an intake truncates instead of waiting, so such frames are dropped and the
-pool never locks up.
+pages whether it comes as one fragment or as 125 of 16 bytes. With up to
+four contexts on the channel the run is not broken by the others'
+fragments. Each break listed under Held pages, What it does not cover,
+leaves one part-filled page in the frame. A frame whose fragments
+alternate with those of four or more other contexts on its channel can
+therefore still take one page per 64 bytes of each fragment, rounded up,
+and a 2,000-byte frame of 16-byte fragments interleaved that way takes 125
+pages, more than the pool holds. That is why an intake truncates instead
+of waiting, so such frames are dropped and the pool never locks up.
 
 MAX_FRAME is capped at 4,096 bytes, or 1,024 words. An unbroken run puts
 16 words in every page but the last, so a frame of that length takes 64
@@ -2958,7 +3057,8 @@ when all its words went into the held page. The context's next fragment
 on that channel goes on in the held page, and its operation is continued.
 Before a fragment of another context the intake flushes the held page,
 which hands it to the bank, or folds it into the waiting operation of the
-fragment that kept it. The context word keeps the
+fragment that kept it. The RTL does so only with its table of parked pages
+full, and parks the page otherwise. The context word keeps the
 channel of the frame's fragments and the linked flag. A fragment from
 another channel drops an open frame, and a continued operation is a bad
 fragment unless its context is IN_FRAME on the operation's own channel. A
@@ -2968,8 +3068,11 @@ Ageing a frame that is not linked releases nothing, and its held page
 comes back with the flush.
 
 The model has two channels on one bank and four pages (the anchor and
-three usable) of two words, and each intake holds at most one page, as in
-the RTL. Context 4 sends fragments of one or two words, LF or not, errored
+three usable) of two words, and each intake holds at most one page, as the
+RTL's hold register does. The parked table is left out. It sends no
+operation of its own but ageing flushes, which the model's flush at any
+time covers, so each context still sees the operations that it would see
+alone on its channel. Context 4 sends fragments of one or two words, LF or not, errored
 or not, in frames of up to three words. Context 8 sends only good one-word frames, which take
 pages and make the intakes flush. The release queue, count pointer,
 ageing, STALE start and completion queues are as in the message model. An
@@ -3240,25 +3343,30 @@ sky130_fd_sc_hd__sdlclkp_2 whose SCE pin is scan_en. Kit cells are
 instantiated only inside these wrappers.
 
 test=held_pages checks the held pages and the one-channel rule from the
-ports: a frame moved to another channel and its stale hold, the ageing
-flush of a paused frame's page, the worked example of Held pages at full
+ports: a frame moved to another channel and its stale hold, which is then
+parked and flushed from the table by ageing, the ageing flush of a paused
+frame's page, the worked example of Held pages at full
 rate and with input gaps, five contexts interleaved on one channel, errored
 and over-length fragments on a held page, LF fragments that end a page, and
 ageing of a frame whose words are all in a held page.
 
 The testbench holds four cases of fragmented traffic as test=fragment_pool
-with +case=a to d. Cases a and d, whose contexts each keep to one channel,
-run in the CI bench as test=fragment_pool +case=a,d. Cases b and c
-interleave four contexts on every channel, which held pages do not pack
-(design review row PK). They fail and stay out of CI. make open-cases runs
-each of the four cases on its own on the bench that make bench builds. A
-case fails when a frame is lost or the uplink
-carries less than the offered rate less 0.5%, the margin that the workload
-allows between 8,040 and 8,000 Mb/s. The uplink is ready throughout, the
-weights are equal, MAX_FRAME is 2,000 and every fragment is whole words.
-The figures below come from runs of each case alone with seed 1 on the RTL
-of commit 58976c1 (oldest-first slot grants), with those of commits 9e9bacc
-and 60cbb42 where they differ.
+with +case=a to d, and all four run in the CI bench. Cases a and d keep each
+context to one channel. Cases b and c interleave four contexts on every
+channel, which held and parked pages pack (design review row PK), and each
+starts with the bench's lane model exact: case b first in its run
+(+case=b,a,d), and case c after test=registers, whose core reset leaves
+every lane pointer at 0. make open-cases runs a case on its own on the
+bench that make bench builds, with the seed in OPEN_SEED. A case fails when
+a frame is lost or the uplink carries less than the offered rate less
+0.5%, the margin that the workload allows between 8,040 and 8,000 Mb/s.
+The uplink is ready throughout, the weights are equal, MAX_FRAME is 2,000
+and every fragment is whole words. The figures of cases a and d come from
+runs of each case alone with seed 1 on the RTL of commit 58976c1
+(oldest-first slot grants), with those of commit 9e9bacc where they differ,
+and those of cases b and c from make function on commit b12756e (seed
+1). Seeds 2 and 3 give the same figures, since the seed does not change
+the cases' traffic.
 
 .. list-table::
    :header-rows: 1
@@ -3278,16 +3386,13 @@ and 60cbb42 where they differ.
        each, in 240-byte frames a quarter frame apart, lane pointers equal,
        for about 4,000 cycles
      - 7,990 Mb/s
-     - 41 of 228 frames dropped (8 to 12 a channel), 6,242 Mb/s; on
-       9e9bacc 54 (11 to 16), 5,871 Mb/s; on 60cbb42 50 (10 to 14),
-       6,304 Mb/s
+     - none of 228 frames dropped, 7,993 Mb/s
    * - c
      - lane pointers equal, every channel sends contexts A, X, B and Y in
        turn in fragments of 20, 28, 20 and 28 bytes, 8-fragment frames that
        all end in the same round, for about 4,000 cycles
      - 7,990 Mb/s
-     - 17 of 272 frames dropped (1 to 9 a channel), 7,428 Mb/s; on
-       9e9bacc 17 (3 to 5), 7,390 Mb/s; on 60cbb42 17 (2 to 8), 7,394 Mb/s
+     - none of 272 frames dropped, 7,973 Mb/s
    * - d
      - 672-byte frames of 16-byte fragments on channels 0 and 2, channel 2
        half a frame behind, and 64-byte frames of four 16-byte fragments on
@@ -3295,16 +3400,7 @@ and 60cbb42 where they differ.
      - 7,990 Mb/s
      - none of 737 frames dropped, 7,989 Mb/s (7,992 on 9e9bacc)
 
-Every dropped frame was counted in its channel's DROPS.
-
-The losses of case b depend on when the pool runs dry, and they move with
-small changes of timing. Both RTLs use the same pages (2,623 and 2,619
-allocations in case b), yet with clk_core at 12.80, 12.83, 12.86, 12.89,
-12.92 and 12.95 ns case b drops 44, 54, 50, 52, 50 and 44 frames on
-commit 60cbb42 and 49, 60, 54, 55, 40 and 48 on commit 13b2d68. Case c
-drops 17 at each of these periods on 60cbb42, and 17 at all but 12.95 ns
-(18) on 13b2d68. These runs used a copy of the bench with counters added,
-once, outside the flow, and the seed does not change the cases' traffic.
+Every dropped frame is counted in its channel's DROPS.
 
 
 Floorplan
