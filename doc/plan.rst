@@ -3932,6 +3932,17 @@ carry term (survivor 27) and the FIFO entry index bit of the same-context
 flags (survivor 4), each as above. The page room mutant is not drawn, and
 it stays a miss.
 
+With parked pages (make function on commit b12756e) the draw catches 28 of
+30 and 20 of 20 in control. The survivors are the FIFO entry index bit of
+the same-context flags (survivor 4), as above, and ``junior[1]`` stuck at 1
+in ``!junior[first]`` in the crossbar's age order (survivor 9), a module
+that parked pages leave alone. The second has not been traced, and both
+stand as misses. Coverage falls to 99.50% of lines and 99.08% of branches,
+because no run folds a held page into its waiting operation any more: a
+fold now needs the table full, a head word of a fifth context and the kept
+fragment's operation still waiting, and test=held_pages' five contexts
+find the operation granted.
+
 The completion queue by head page (design review row CQ-1) takes make synth
 from 91,342 cells of 757,141 um2 to 102,082 cells of 843,251 um2, and its
 head copies by slice (commit ad4fc87) to 102,220 cells of 845,393 um2. With
