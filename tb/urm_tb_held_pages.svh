@@ -11,6 +11,7 @@
   localparam int HELD_SHORT = 700;
   localparam int HELD_IDLE_FLUSH = 710;
   localparam int HELD_NEAR_FULL = 730;
+  localparam int HELD_FOLD = 740;
 
   int held_drops [CHANNELS];
 
@@ -429,13 +430,47 @@
     held_expect_drops('{0, 0, 0, 0}, "(i) held page beside a fragment of another context");
   endtask
 
+  // (j) Five contexts on every channel, all twenty on bank 0, in 20-byte
+  // fragments with random gaps. The gaps let fragments keep their pages
+  // rather than carry the next one, and the four channels' ops wait for the
+  // one bank, so the fifth context's first word often finds the table full
+  // while the op of the fragment that kept the held page still waits, and
+  // the held page is folded into that op.
+  function automatic int held_fold_context(input int channel, input int index);
+    return HELD_FOLD + 4 * (5 * channel + index);
+  endfunction
+
+  task automatic held_fold();
+    logic [31:0] keys [CHANNELS][5];
+    set_pace(PACE_RANDOM, 0, 70, 0);
+    for (int frame = 0; frame < 10; frame++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        for (int index = 0; index < 5; index++) begin
+          keys[channel][index] = next_key(channel, held_fold_context(channel, index));
+          register_frame(keys[channel][index], channel, held_fold_context(channel, index), 80, 1'b0, 1'b1);
+        end
+      end
+      for (int round = 0; round < 4; round++) begin
+        for (int index = 0; index < 5; index++) begin
+          for (int channel = 0; channel < CHANNELS; channel++) begin
+            push_fragment(channel, held_fold_context(channel, index), 20, 5 * round, round == 3, 1'b0,
+                          keys[channel][index]);
+          end
+        end
+      end
+    end
+    held_expect_free(IDLE_FREE_PAGES, "(j) five contexts a channel on one bank delivered");
+    set_pace(PACE_FULL, 0, 100, 0);
+    held_expect_drops('{0, 0, 0, 0}, "(j) five contexts a channel on one bank");
+  endtask
+
   // +phase=a,b,... picks phases: a move, b flush, c example, d five, f bad
   // and edges, e aged, g short fragments, h idle flush, i near-full held
-  // page; all by default
+  // page, j folds; all by default
   task automatic test_held_pages();
     string list;
     string phases [$];
-    list = "a,b,c,d,f,e,g,h,i";
+    list = "a,b,c,d,f,e,g,h,i,j";
     if ($value$plusargs("phase=%s", list)) begin
     end
     split_list(list, phases);
@@ -459,6 +494,9 @@
     for (int index = 0; index < 8; index++) begin
       prime(index % CHANNELS, HELD_NEAR_FULL + index);
     end
+    for (int index = 0; index < 5 * CHANNELS; index++) begin
+      prime(index / 5, held_fold_context(index / 5, index % 5));
+    end
     for (int index = 0; index < 10; index++) begin
       prime(index % CHANNELS, HELD_FIVE + index);
       prime(index % CHANNELS, HELD_BAD + index);
@@ -480,6 +518,7 @@
         "g": held_short();
         "h": held_idle_flush();
         "i": held_near_full();
+        "j": held_fold();
         default: fail($sformatf("unknown phase %s of test=held_pages", phases[index]));
       endcase
     end
