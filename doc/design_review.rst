@@ -1706,11 +1706,12 @@ written. Rows A to C come from a second reading of the fixed plan.
        (test=peak 28 cycles, test=workload 8,037 Mb/s on the same run).
        test=interleave, whose contexts interleave on every channel, now
        holds a beat back for up to 25 cycles a round with its input still
-       at 8,040 Mb/s (see Write port load), and no CI run reaches a fold any
-       more. make synth gives 107,872 cells and 869,334 um2 on commit
+       at 8,040 Mb/s (see Write port load), and a fold needs a fifth context
+       with the table full, which test=held_pages phase j sends. make synth
+       gives 107,872 cells and 869,334 um2 on commit
        b12756e, against 104,762 and 848,300 um2 on commit e8dc21c.
      - test=fragment_pool, cases b, a and d in one CI run and case c after
-       test=registers, test=held_pages phases d and h, the intake's
+       test=registers, test=held_pages phases d, h and j, the intake's
        assertions
    * - PK.1
      - Held pages make interface statements false or incomplete: fragments

@@ -3347,8 +3347,10 @@ ports: a frame moved to another channel and its stale hold, which is then
 parked and flushed from the table by ageing, the ageing flush of a paused
 frame's page, the worked example of Held pages at full
 rate and with input gaps, five contexts interleaved on one channel, errored
-and over-length fragments on a held page, LF fragments that end a page, and
-ageing of a frame whose words are all in a held page.
+and over-length fragments on a held page, LF fragments that end a page,
+ageing of a frame whose words are all in a held page, and five contexts on
+every channel, all on one bank, with random gaps, where the full table
+makes the intakes fold held pages into their waiting operations.
 
 The testbench holds four cases of fragmented traffic as test=fragment_pool
 with +case=a to d, and all four run in the CI bench. Cases a and d keep each
@@ -3932,16 +3934,15 @@ carry term (survivor 27) and the FIFO entry index bit of the same-context
 flags (survivor 4), each as above. The page room mutant is not drawn, and
 it stays a miss.
 
-With parked pages (make function on commit b12756e) the draw catches 28 of
+With parked pages (make function on commit bbd2048) the draw catches 28 of
 30 and 20 of 20 in control. The survivors are the FIFO entry index bit of
 the same-context flags (survivor 4), as above, and ``junior[1]`` stuck at 1
 in ``!junior[first]`` in the crossbar's age order (survivor 9), a module
 that parked pages leave alone. The second has not been traced, and both
-stand as misses. Coverage falls to 99.50% of lines and 99.08% of branches,
-because no run folds a held page into its waiting operation any more: a
-fold now needs the table full, a head word of a fifth context and the kept
-fragment's operation still waiting, and test=held_pages' five contexts
-find the operation granted.
+stand as misses. Coverage is 99.73% of lines and 99.34% of branches. A fold
+now needs the table full, a head word of a fifth context and the kept
+fragment's operation still waiting, which only test=held_pages phase j
+meets, and no run folds into an operation that has pages of its own.
 
 The completion queue by head page (design review row CQ-1) takes make synth
 from 91,342 cells of 757,141 um2 to 102,082 cells of 843,251 um2, and its
