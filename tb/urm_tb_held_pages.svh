@@ -11,6 +11,7 @@
   localparam int HELD_SHORT = 700;
   localparam int HELD_IDLE_FLUSH = 710;
   localparam int HELD_NEAR_FULL = 730;
+  localparam int HELD_FOLD = 740;
 
   int held_drops [CHANNELS];
 
@@ -185,11 +186,13 @@
     held_expect_drops('{0, 0, 0, 0}, "(c) worked example");
   endtask
 
-  // (d) Five contexts interleaved on channel 2 in 20-byte fragments. Each
-  // fragment flushes the page that the one before it held, so every
-  // fragment takes a page of its own and only the last one is held. Then
-  // the first context's frames are shorter, so that the frames end at
-  // different rounds.
+  // (d) Five contexts interleaved on channel 2 in 20-byte fragments. The
+  // first round takes a page a fragment: three are parked, the fourth is
+  // flushed when the fifth finds the table full, and the fifth is held.
+  // From then on four contexts a round go on in their own pages and one
+  // starts a fresh page, so the second round adds one page. Then the first
+  // context's frames are shorter, so that the frames end at different
+  // rounds.
   task automatic held_five();
     logic [31:0] keys [5];
     int fragments [5];
@@ -202,9 +205,9 @@
         push_fragment(2, HELD_FIVE + context_index, 20, 5 * round, round == 5, 1'b0, keys[context_index]);
       end
       if (round == 0) begin
-        held_expect_free(IDLE_FREE_PAGES - 5, "(d) a page a fragment, the last one held");
+        held_expect_free(IDLE_FREE_PAGES - 5, "(d) a page a fragment, three parked and one held");
       end else if (round == 1) begin
-        held_expect_free(IDLE_FREE_PAGES - 10, "(d) interleaved contexts continue no page");
+        held_expect_free(IDLE_FREE_PAGES - 6, "(d) four interleaved contexts continue their pages");
       end
     end
     held_expect_free(IDLE_FREE_PAGES, "(d) five interleaved frames delivered");
@@ -376,9 +379,11 @@
 
   // (h) A stale hold flushed while its context is idle. Channel 1 holds the
   // page of a frame that then moves to channel 2 and is dropped there, and
-  // channel 2 ends it. Another context on channel 1 flushes the held page,
-  // which must only be released, so the context's next frame on channel 1
-  // starts clean.
+  // channel 2 ends it. A frame of another context on channel 1 parks the
+  // held page, and ageing flushes it from the table with AGE_TICK at 2,
+  // within two passes of 512 cycles and the wait for the op register. The
+  // flush must only release the page, so the context's next frame on
+  // channel 1 starts clean.
   // It is done on a context of each bank.
   task automatic held_idle_flush();
     logic [31:0] key;
@@ -394,7 +399,11 @@
       void'(held_frame(2, context_index, '{20}, 1'b1));
       held_expect_drops('{0, 0, 1, 0}, "(h) frame moved from channel 1 to channel 2");
       void'(held_frame(1, HELD_IDLE_FLUSH + 4, '{20, 20}, 1'b0));
-      held_expect_free(IDLE_FREE_PAGES, "(h) stale page released by the flush");
+      held_expect_free(IDLE_FREE_PAGES - 1, "(h) stale page parked");
+      write_register(REG_AGE_TICK, 32'd2);
+      core_cycles(1600);
+      write_register(REG_AGE_TICK, 32'h0400);
+      held_expect_free(IDLE_FREE_PAGES, "(h) stale page released by the flush of its parked entry");
       void'(held_frame(1, context_index, '{20, 44}, 1'b0));
       held_expect_free(IDLE_FREE_PAGES, "(h) next frame on channel 1 delivered");
       held_expect_drops('{0, 0, 0, 0}, "(h) after the flush");
@@ -421,13 +430,47 @@
     held_expect_drops('{0, 0, 0, 0}, "(i) held page beside a fragment of another context");
   endtask
 
+  // (j) Five contexts on every channel, all twenty on bank 0, in 20-byte
+  // fragments with random gaps. The gaps let fragments keep their pages
+  // rather than carry the next one, and the four channels' ops wait for the
+  // one bank, so the fifth context's first word often finds the table full
+  // while the op of the fragment that kept the held page still waits, and
+  // the held page is folded into that op.
+  function automatic int held_fold_context(input int channel, input int index);
+    return HELD_FOLD + 4 * (5 * channel + index);
+  endfunction
+
+  task automatic held_fold();
+    logic [31:0] keys [CHANNELS][5];
+    set_pace(PACE_RANDOM, 0, 70, 0);
+    for (int frame = 0; frame < 10; frame++) begin
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        for (int index = 0; index < 5; index++) begin
+          keys[channel][index] = next_key(channel, held_fold_context(channel, index));
+          register_frame(keys[channel][index], channel, held_fold_context(channel, index), 80, 1'b0, 1'b1);
+        end
+      end
+      for (int round = 0; round < 4; round++) begin
+        for (int index = 0; index < 5; index++) begin
+          for (int channel = 0; channel < CHANNELS; channel++) begin
+            push_fragment(channel, held_fold_context(channel, index), 20, 5 * round, round == 3, 1'b0,
+                          keys[channel][index]);
+          end
+        end
+      end
+    end
+    held_expect_free(IDLE_FREE_PAGES, "(j) five contexts a channel on one bank delivered");
+    set_pace(PACE_FULL, 0, 100, 0);
+    held_expect_drops('{0, 0, 0, 0}, "(j) five contexts a channel on one bank");
+  endtask
+
   // +phase=a,b,... picks phases: a move, b flush, c example, d five, f bad
   // and edges, e aged, g short fragments, h idle flush, i near-full held
-  // page; all by default
+  // page, j folds; all by default
   task automatic test_held_pages();
     string list;
     string phases [$];
-    list = "a,b,c,d,f,e,g,h,i";
+    list = "a,b,c,d,f,e,g,h,i,j";
     if ($value$plusargs("phase=%s", list)) begin
     end
     split_list(list, phases);
@@ -451,6 +494,9 @@
     for (int index = 0; index < 8; index++) begin
       prime(index % CHANNELS, HELD_NEAR_FULL + index);
     end
+    for (int index = 0; index < 5 * CHANNELS; index++) begin
+      prime(index / 5, held_fold_context(index / 5, index % 5));
+    end
     for (int index = 0; index < 10; index++) begin
       prime(index % CHANNELS, HELD_FIVE + index);
       prime(index % CHANNELS, HELD_BAD + index);
@@ -472,6 +518,7 @@
         "g": held_short();
         "h": held_idle_flush();
         "i": held_near_full();
+        "j": held_fold();
         default: fail($sformatf("unknown phase %s of test=held_pages", phases[index]));
       endcase
     end
