@@ -19,8 +19,32 @@ read_flow_constraints
 # while the cells are still spread out, ended up in chains on short wires
 # (eight buf_2 on one input path, 2.8 ns), so none is kept and the repair
 # after placement buffers the final wires.
+
+# The uplink pins stand in front of the page column's middle channels, and
+# the placer packed the uplink FIFO against lane 2's face between them, at
+# about twice the density of the logic around it, so the global route after
+# the clock tree overflowed there by 8,581 (route-23). A partial blockage
+# caps the cells in front of lane 2 and the two channels beside it at 30% of
+# the area while the placer runs. The legaliser takes any blockage as a hard
+# one, so it is removed before the database is written.
+set block [ord::get_db_block]
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_page_ram.* [$inst getName]]} {
+    lappend lanes [$inst getBBox]
+  }
+}
+set lanes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $lanes]
+set units [$block getDbUnitsPerMicron]
+set fifo_guard [odb::dbBlockage_create $block \
+  [expr {[[lindex $lanes 2] xMin] - round(430 * $units)}] [[lindex $lanes 1] yMax] \
+  [[lindex $lanes 2] xMin] [expr {[[lindex $lanes 3] yMin] + round(70 * $units)}]]
+$fifo_guard setMaxDensity 30.0
+
 global_placement -timing_driven -timing_driven_net_reweight_overflow {30} \
   -keep_resize_below_overflow 0 -routability_driven -density 0.35 -pad_left 1 -pad_right 1
+
+odb::dbBlockage_destroy $fifo_guard
 
 # supplies of the buffers that placement kept
 global_connect

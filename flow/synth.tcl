@@ -42,6 +42,10 @@ set file [open $constraints w]
 puts $file "set_driving_cell sky130_fd_sc_hd__buf_1"
 puts $file "set_load 5"
 close $file
+# ABC maps for delay and sizes the gates but adds no buffers. Its buffers
+# were about 7,400 cells on the RTL with parked pages and two close heads,
+# which took the netlist over the size check's 108,000, and the placement
+# repair buffers the placed wires in any case.
 abc -script flow/abc.script -liberty $lib {*}$dont_use_args -constr $constraints
 setundef -zero
 splitnets
