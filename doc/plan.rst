@@ -4030,6 +4030,16 @@ now needs the table full, a head word of a fifth context and the kept
 fragment's operation still waiting, which only test=held_pages phase j
 meets, and no run folds into an operation that has pages of its own.
 
+With parked pages and the two close heads together (make function on
+commit 85dacc6) the draw catches 27 of 30 and 20 of 20 in control.
+Survivors 4 and 9 are those above. Survivor 25 inverts bit 3 of the FIFO
+count in the parked pages' head flag (``fifo_count != 4'd0`` in
+``head_waiting``), which reads a full FIFO as empty. It shows only when a
+head word waits to bring its page back with all eight words in the FIFO,
+where the intake would then wait for good, and no run fills the FIFO at
+that point. It stands as a miss. Coverage is 99.32% of lines and 98.54% of
+branches.
+
 The completion queue by head page (design review row CQ-1) takes make synth
 from 91,342 cells of 757,141 um2 to 102,082 cells of 843,251 um2, and its
 head copies by slice (commit ad4fc87) to 102,220 cells of 845,393 um2. With

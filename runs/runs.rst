@@ -760,3 +760,13 @@ the detailed router's markers. Cell area includes taps.
      -
      - 848,300 at synthesis (104,762 cells)
      - 39-route-23.rst
+   * - route-24
+     - e8dc21c, route-23's RTL, with a partial blockage (30%) in front of page lane 2 through the global placement
+     - tree repair; routability probe after it
+     - -3.494 after the tree's repair (estimate)
+     - -285.8 after the tree's repair
+     - +0.038 after the tree's repair (estimate)
+     - 20,234 in the probe's 10 congestion iterations (61.55% of the tracks)
+     -
+     - 848,300 at synthesis (104,762 cells)
+     - 40-route-24.rst
