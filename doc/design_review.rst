@@ -1901,8 +1901,10 @@ written. Rows A to C come from a second reading of the fixed plan.
        rings) and the completion queue (0.68 m, 128 entries) grew from under
        0.5 m since route-10, and both lie in the east half.
      - serious
-     - Open. Placement settings cannot cure it, and the outline is fixed,
-       so the east half's wire has to come down in the RTL, above all in
+     - Fixed as far as the global route by synthesis without ABC's
+       buffers (below); detailed routing and sign-off are open. Placement
+       settings did not cure it, and the outline is fixed, so the east
+       half's wire was brought down in the RTL first, above all in
        the reader's read-ahead and the queue's entries, with the reader
        rate (rows R to R6) and the queue capacity (row CQ-1) held. Counted
        by the register that each cell feeds, place-27 gives the reader with
@@ -1935,10 +1937,32 @@ written. Rows A to C come from a second reading of the fixed plan.
        3, the scan chains now stitched in 40 um bands. Route-23 (commit
        e8dc21c) overflowed by 8,581 at 61.2%, at the uplink FIFO, which its
        placement packed against the page column's middle channel in 60% of
-       the height that route-22's gave it. The FIFO's density beside the
-       uplink pins is the next cause to treat.
+       the height that route-22's gave it. A partial blockage at 30% in
+       front of lane 2 through the global placement (route-24) spread the
+       FIFO to half that density and cleared lane 2's face, but the reader
+       moved north and the queue was pressed against the north edge, where
+       the probe after the tree's repair found 20,234 of overflow. Each cap
+       on one area moves the packing to the next unit that the pins pull
+       towards an edge. Synthesis without ABC's
+       buffer step (route-25, commit 217b6fe) cured it as far as the
+       global route. ABC buffered each net by its fanout before anything was
+       placed, and we take those buffers, which sat between sinks that the
+       placer then pulled apart, to be the cause, though the RTL changed
+       between route-23 and route-25 as well. Without them the placer's
+       routability rounds inflate the cells by 3.9% in place of
+       about a third, the probe after the tree's repair uses 46.2% of the
+       tracks with 36 of overflow, and the global route stage's route has
+       none at 46.1%. The blockage no longer decides (route-26, the same
+       without it, 25 in that probe). The cost is placed timing, -5.860 ns
+       before repair against -1.622 ns on route-23, since ABC no longer
+       buffers for delay; the repair after the tree reaches -0.195 ns.
+       Route-25's global route stage
+       found no overflow, and its setup pass reached -0.204 ns at the
+       route's estimate; detailed routing had not started when this row was
+       written.
      - route-21 (runs/34), place-28 (runs/36), place-29 and place-30
-       (runs/37), route-22 (runs/38), route-23 (runs/39)
+       (runs/37), route-22 (runs/38), route-23 (runs/39), route-24
+       (runs/40), route-25 and route-26 (runs/41)
    * - XB
      - Every channel's contexts in one bank, frames of two 16-byte fragments
        at 8,000 Mb/s with the channels in step, beside a chain release and

@@ -120,6 +120,17 @@ row Z took the reader from 23,752 cells and 205,308 um2 on commit d153e7b to
 20,178 cells and 194,567 um2 on commit a97b120. The run records give each
 count with its commit.
 
+The flow maps with ABC for delay but leaves buffering to the placement
+repair. ABC's own buffer step put about 7,400 buffers into the netlist of
+commit 217b6fe (parked pages and two close heads), 110,842 cells against
+the size check's limit of 1.5 times the planned 72,000 cells. Without it
+make synth gives 103,461 cells and 853,635 um2. The placement then
+inflated the cells for routability by 3.9%, where route-23's, on the RTL
+before parked pages and with ABC's buffers, inflated them by about a third,
+and the probe after the tree's repair used 46% of the tracks against 59%
+(route-25 in the run records). The RTL differs between the two runs too,
+so that comparison does not isolate the buffers.
+
 The requirements plan the completion queue at 48 entries and accept 32 to
 64, and they say that the depth sets only how many finished frames wait on
 a stalled uplink. The two cannot both hold, because no depth in that range

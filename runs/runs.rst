@@ -770,3 +770,23 @@ the detailed router's markers. Cell area includes taps.
      -
      - 848,300 at synthesis (104,762 cells)
      - 40-route-24.rst
+   * - route-26
+     - 217b6fe (parked pages, two close heads, ABC without buffers), without the FIFO's blockage
+     - tree repair; routability probe after it
+     - -6.285 after the placement repair; -0.232 after the tree's repair (estimates)
+     - -1,214.8 after the placement repair; -6.45 after the tree's repair
+     - +0.005 after the tree's repair (estimate)
+     - 25 in the probe's 10 congestion iterations (45.69% of the tracks)
+     -
+     - 853,635 at synthesis (103,461 cells)
+     - 41-route-25.rst
+   * - route-25
+     - 217b6fe (parked pages, two close heads, ABC without buffers), with the FIFO's blockage
+     - global route stage, in its second slew repair when recorded
+     - -5.860 placed; -0.195 after the tree's repair; -2.170 at the global route, -0.204 after its setup pass (estimates)
+     - -1,543.9 placed; -5.62 after the tree's repair
+     - +0.002 after the tree's repair; +0.014 after its hold pass (estimate)
+     - 36 in the probe after the tree's repair (46.15% of the tracks); 0 at the global route stage after 30 congestion iterations (46.08%)
+     -
+     - 853,635 at synthesis (103,461 cells)
+     - 41-route-25.rst

@@ -18,46 +18,68 @@ commit d8a68d1 with tree-6, no ECO): SIGNOFF FAIL with 25 checks passing,
 setup -0.518 ns at ss, hold -0.024 ns at ff and 165 slew pins, with
 clk_core reaching its sinks 3.791 ns after the port (runs/29).
 
-The RTL on main has changed since the last routed layout. Row AH's crossbar and intake
-change takes the intakes' classes out of the placed report (place-24,
-runs/26). The completion queue keeps each waiting frame at its head page,
-so no frame is dropped with the uplink running (row CQ-1), at the cost of
-about 86,000 um2. The completion-latency check arms on a fragment's first
-beat and ends on every outcome of its LF operation. The uplink FIFO forms
-its pointers and entry enables only from flops that change at clock edges,
-so a reset asserted at an edge cannot write a partly cleared beat or move a
-pointer to a code that is neither old nor next (row AK). A non-LF fragment
-that ends in a part-filled page now leaves the page with its intake, and the
-channel's next fragment of the same context goes on writing in it, so a
-frame sent in short fragments on one channel fills its pages (row PK). A
-frame's fragments must therefore come on one channel. Two of row PK's four
-cases pass; the two with several contexts interleaved on each channel still
-lose frames, because each fragment of those still starts a fresh page. A
-kept page is closed at its fragment's end, and the flush before another
-context folds it into the waiting operation, so traffic that changes
-context at every fragment no longer holds the crossbar (row PK.10). The
-crossbar and the page writer grant the oldest request first (row XB). None
-of these RTL changes has been routed in detail. Route-21 took the
-placement of the RTL before row PK.10's mend (place-26) through the clock
-tree to the global route, which overflowed by 6,815 in the corner beside
-page lane 3, where the reader's read-ahead and the completion queue's
-entries lie (runs/34, row RT). The reader and the queue have since given up
-about 3% of the cells (read-ahead data without reset, the queue's links
-clock-gated, 13-bit byte counts), and the scan chains are stitched in
-40 um bands. Route-22, on the RTL of commit 432dd4e, reached the global
-route with 209 of overflow at 56.5% of the tracks, none of it in that
-corner, and setup at -1.349 ns at the route's estimate (runs/38).
-Route-23, on this commit's RTL (that of commit e8dc21c, whose descriptor slots keep
-their enable muxes), overflowed by 8,581 at 61.2%, because its placement
-packed the uplink FIFO against the page column's middle channel in front
-of the uplink pins (runs/39). Detailed routing was not started on either.
+The RTL on main has changed since route-18, and no layout of it has been
+routed in detail or signed off. The changes, each with its review row:
+
+* Row AH: flat grants in the crossbar and the pops in the intake's decision
+  register take the intakes' classes out of the placed report (place-24,
+  runs/26).
+* Row CQ-1: the completion queue keeps each waiting frame at its head page,
+  so no frame is dropped with the uplink running, at the cost of about
+  86,000 um2.
+* The completion-latency check arms on a fragment's first beat and ends on
+  every outcome of its LF operation.
+* Row AK: the uplink FIFO forms its pointers and entry enables only from
+  flops that change at clock edges, so a reset asserted at an edge cannot
+  write a partly cleared beat or move a pointer to a code that is neither
+  old nor next.
+* Row PK: a non-LF fragment that ends in a part-filled page keeps it with
+  its intake, and a fragment of another context parks it in a table of
+  three entries an intake. A later fragment of a parked context brings its
+  page back and moves the lane pointer to the page's next position, so the
+  fragments of up to four contexts a channel pack into their frames'
+  pages. A frame's fragments must therefore come on one channel. All four
+  of row PK's cases now deliver every frame in make function. A fifth
+  context on a channel still costs a page a round, and while a page is
+  parked an end slot carries only the next fragment of its own context.
+* Row XB: the crossbar and the page writer grant the oldest request first,
+  and the page pool writes two page closes a cycle and holds the crossbar
+  only from eleven queued closes. An operation then finds at most two
+  older ones, and a fragment's waits add up to at most the eight cycles
+  that an intake FIFO absorbs, so tready holds in every offset round of
+  the sweep.
+* Row RT: the reader's read-ahead data has no reset, the queue's links are
+  clock-gated and the byte counts are 13 bits wide.
 
 On the flow side, tree-7 drives the clk_core trunk's end with eight light
 buffers and passes the clock report at ss and ff on its repaired global
-routes (runs/27), and the global route stage now completes on row AH's RTL
-with tree-7, where route-19 stopped (runs/31). Since route-21 the trunks
-route at the default spacing, and the stage goes on with whatever overflow
-its congestion iterations leave (runs/34). Release 1.1 is not made.
+routes (runs/27). The trunks route at the default spacing, the global route
+stage goes on with whatever overflow its congestion iterations leave
+(runs/34), and the scan chains are stitched in 40 um bands. ABC now adds no
+buffers in synthesis, which keeps this RTL at 103,461 cells against the
+size check's 108,000. Route-22 (RTL of commit 432dd4e) reached the global
+route with 209 of overflow (runs/38), and route-23 (RTL of commit e8dc21c)
+with 8,581, where its placement packed the uplink FIFO against page lane 2
+in front of the uplink pins (runs/39). A partial blockage there spread the
+FIFO but pressed the completion queue against the north edge, and the probe
+after the tree's repair found 20,234 of overflow there (route-24, runs/40).
+Route-25 (runs/41) is the layout of commit 217b6fe, whose RTL and flow this
+commit keeps. Without ABC's buffers the placer's routability rounds inflate
+the cells by 3.9% in place of about a third, and the routability probe
+after the tree's repair uses 46% of the tracks with 36 of overflow
+(route-23: 59% and 6,441). Route-26, the same without the FIFO's blockage,
+gave 25 in that probe, so the blockage no longer decides; the flow keeps it
+because route-25 was placed with it. Route-25's setup at the tree repair's
+estimate is -0.195 ns and its hold +0.002 ns, though the placed timing
+before repair misses by 5.860 ns, because ABC no longer buffers for delay.
+Its global route stage routed with no overflow after 30
+congestion iterations, at 46.1% of the tracks and 11.44 m of wire. At that
+route's estimate setup stood at -2.170 ns before the stage's repair and at
+-0.204 ns (TNS -63.1 ns) after its setup pass, led by an intake's decision
+register, with hold at +0.014 ns. The stage was in its second slew repair
+when this commit was made, and detailed routing had not started. Route-25 has not been routed in detail or signed off, so
+the last layout that finished is still route-18, the layout of commit
+c167fb5 (RTL of commit d8a68d1). Release 1.1 is not made.
 
 ## Targets and results
 
@@ -70,15 +92,15 @@ function` on this commit, and layout figures from runs of earlier RTL.
 | uplink payload rate, slowest judged workload pattern | at least 8,000 Mb/s | 8,038 Mb/s over twelve judged patterns, long frames of 16-byte fragments in step, staggered and on four channels included; the one-beat 16-byte-frame pattern, below the interface's 64-byte frames, is reported at 8,040 Mb/s with every lost frame counted | make function |
 | frames dropped with the uplink running, completion queue cases | none | 0 in both bursts (91 of 91 frames behind three 2,000-byte frames at 2 Gb/s a channel, row CQ-1) | make function (test=stall +cq_share) |
 | completion queue entries | 48 planned, 32 to 64 accepted | 128, one per page, so that no frame is dropped with the uplink running (the requirements' two statements conflict; see row CQ-1) | make function |
-| longest crossbar stop, release case | within what the intake FIFOs absorb | 0 cycles beyond one in the bench's run, whose frames pack into held pages and release fewer pages, and 0 with traffic that releases a page a fragment and changes context at nearly every fragment (test=release_alternate: no refusal beside ageing, at 8,000 Mb/s or at full rate; 3 and 2 cycles on commit 60cbb42, row PK.10); with every channel's frames of 16-byte fragments on one bank, in step, beside a chain release and beside ageing, in four lane-pointer rounds, no refusal (test=one_bank_release; up to 167 refused cycles a round before oldest-first grants), but not met with the channels started a few cycles apart: 4 and 7 of 768 such rounds refuse, up to 6 cycles a round, with oldest-first slot grants in the page writer (14 and 7, up to 32 cycles, with its round-robin on commit 06f3e1a; make one-bank-sweep, seeds 1 and 2, row XB) | make function (test=stall,release_starve, test=held_pages,release_alternate and test=ageing,one_bank_release), make one-bank-sweep, seeds 1 and 2 |
+| longest crossbar stop, release case | within what the intake FIFOs absorb | no refusal in the bench, whose frames pack into held pages and release fewer pages, nor with traffic that releases a page a fragment and changes context at nearly every fragment (test=release_alternate); with every channel's frames of 16-byte fragments on one bank beside a chain release and beside ageing, no refusal in the four lane-pointer rounds in step nor in 129 rounds with the channels started up to four cycles apart (test=one_bank_release +one_bank_offsets=128; on the RTL of commit 1a8beb5, 2 of those 129 rounds refuse, 11 cycles in all); none in any of the sweep's 2,332 rounds on seeds 1, 2 and 3 (make one-bank-sweep on the RTL of commit 85dacc6; 4 and 7 rounds refused on seeds 1 and 2 before the two close heads); the bound of eight cycles of waits leaves no margin for a crossbar stop in the same cycles (row XB) | make function (test=stall,release_starve, test=held_pages,release_alternate and test=ageing,one_bank_release), make one-bank-sweep |
 | last word in to completion queue, no contention | at most 9 clk_core cycles | held by an assertion in every run, in frames whose fragments are all 16 bytes or more; at most 6 measured | make function |
-| legal fragmented traffic whose data fits the pool | no frame lost, the offered rate carried | partly met (row PK): 2,000-byte frames of 16-byte fragments on one channel, 6 of 6 delivered at 1,000 Mb/s (case a), and two channels of 672-byte frames of 16-byte fragments among short frames, none lost at 7,989 Mb/s (case d); not met with four contexts interleaved on every channel: 41 of 228 frames lost at 6,242 Mb/s of 7,990 (case b; 54 at 5,871 Mb/s on commit 9e9bacc and 50 at 6,304 Mb/s on 60cbb42, and 40 to 60 with clk_core between 12.80 and 12.95 ns, 44 to 54 on 60cbb42) and 17 of 272 at 7,428 Mb/s (case c; 7,390 on 9e9bacc) | make function (cases a, d), make open-cases (b, c), seed 1 |
+| legal fragmented traffic whose data fits the pool | no frame lost, the offered rate carried | met in row PK's four cases, seed 1: 2,000-byte frames of 16-byte fragments on one channel, 6 of 6 delivered at 1,000 Mb/s (case a); four contexts interleaved on every channel in 20-byte fragments, 228 of 228 frames at 7,981 Mb/s with 7,989 taken in (case b; 41 of 228 lost at 6,242 Mb/s on the RTL of commit 1a8beb5); four contexts of 20 and 28-byte fragments interleaved with equal lane pointers, 272 of 272 at 7,998 Mb/s (case c; 17 lost at 7,428 Mb/s before); two channels of 672-byte frames among short frames, 737 of 737 at 7,989 Mb/s (case d); seeds 2 and 3 of cases b and c give the same on the parked-page RTL alone (make open-cases); a fifth context on a channel still takes a page a round, and test=interleave now holds a beat back in 20, 7 and 28 cycles of its three rounds with its input at 8,040 Mb/s (none before), since an end slot carries another context's words only while nothing is parked | make function (test=fragment_pool, cases a to d, and test=peak +and=interleave) |
 | last beat in to first uplink beat, idle | at most 21 clk_core cycles (20 in release 1.0; the page read register of row V adds one) | 20 at worst | make function (test=latency) |
 | peak burst before tready falls, aligned start | at least 27 cycles (derived) | 28 cycles | make function (test=peak) |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors (the abort offer, a same-context carry term that nothing reads without the carry and an index bit of the same-context flags) and the page room after a carry in the page, which survived the draw of earlier commits, are listed in the specification as misses | make function |
-| coverage, lines and branches | 90% | 99.71% and 99.32% | make function |
-| size | planned about 36,000 instances | 104,762 cells, 848,300 um2 at synthesis of commit e8dc21c (the reader's and the queue's reductions and oldest-first slot grants, the RTL of this commit; the size check's ceiling is 108,000); 102,411 cells, 839,272 um2 with the descriptor slots clock-gated as well (commit 58976c1, route-22); 107,714 cells, 875,445 um2 at synthesis of commit 4579ce6 (oldest-first crossbar grants); 107,710 cells, 875,538 um2 at synthesis of commit 9e9bacc (row PK.10's fold); 88,285 cells, 842,126 um2 with ABC's area mapper on 9e9bacc's RTL, not taken (place-28, runs/36); 107,155 cells, 874,621 um2 at synthesis of commit 60cbb42 (place-26, held pages); 101,865 cells, 844,816 um2 at synthesis of commit 3fd0447 (place-25); 102,220 cells, 845,393 um2 with the completion queue by head page and its head copies alone (commit ad4fc87; 102,082 and 843,251 with one head register; 91,342 and 757,141 before it, as placed in place-24; route-17: 91,615 and 754,246; route-13: 88,383 and 698,700); the queue and the rings of 32 descriptors take most of the growth | make synth (place-24) |
-| placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | route-23 (e8dc21c, this RTL) -1.622 ns, TNS -104.4, 187 endpoints, led by the same class; route-22 (432dd4e) -3.157 ns, TNS -72.0, 133 endpoints, led by the pool's close_read_pointer into the meta slices' links; place-27 (9e9bacc, row PK.10's fold) -1.223 ns, TNS -31.60, 109 endpoints, led by the intake's FIFO read pointer into its decision register; place-26 (60cbb42, held pages) -1.674 ns, TNS -182.6, 267 endpoints, led by the reader's position into its page select and the completion queue's head copies against the reader's frame store; place-25 (3fd0447, the completion queue by head page and the FIFO's mend) -2.846 ns, TNS -40.05, 48 endpoints, led by the pool's head into the intakes' decisions; place-24 (46d61ec, the RTL before the completion queue by head page, row AH) -2.009 ns, TNS -44.96, 35 endpoints, led by the reader's window loop; route-17 (d8a68d1) -2.972 ns, TNS -175.5, as place-20; place-21 and place-22 (a window-load change not taken) -2.758 and -2.629 ns; place-17 (acfba02) -2.265 ns; route-13 -4.776 ns | runs/39, runs/38, runs/35, runs/33, runs/32, runs/26, runs/25, runs/23, runs/21 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20; the three survivors (an index bit of the same-context flags, a junior term of the crossbar's age order and a bit of the FIFO count in the parked pages' head flag) and the page room after a carry in the page and the abort offer, which survived the draws of earlier commits, are listed in the specification as misses | make function |
+| coverage, lines and branches | 90% | 99.32% and 98.54% | make function |
+| size | planned about 36,000 instances | 103,461 cells, 853,635 um2 at synthesis of this RTL, ABC adding no buffers (the size check's ceiling is 108,000); 110,842 cells, 885,472 um2 with ABC's buffers; 104,762 cells, 848,300 um2 at synthesis of commit e8dc21c, before parked pages and the two close heads, with ABC's buffers; 107,714 cells, 875,445 um2 at synthesis of commit 4579ce6 (oldest-first crossbar grants); 101,865 cells, 844,816 um2 at synthesis of commit 3fd0447 (place-25); 91,615 and 754,246 on route-17, 88,383 and 698,700 on route-13; the queue and the rings of 32 descriptors take most of the growth | make synth |
+| placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | route-25 (217b6fe, this commit's RTL, ABC without buffers) -5.860 ns, TNS -1,543.9, 1,463 endpoints, led by the reader's plan_need into its position_page through nets that ABC no longer buffers; the repair after the tree takes it to -0.195 ns (TNS -5.62) at its estimate; route-24 (e8dc21c with the FIFO's blockage) -1.356 ns after the placement repair; route-23 (e8dc21c) -1.622 ns, TNS -104.4, 187 endpoints, led by the same class; route-22 (432dd4e) -3.157 ns, TNS -72.0, 133 endpoints, led by the pool's close_read_pointer into the meta slices' links; place-27 (9e9bacc, row PK.10's fold) -1.223 ns, TNS -31.60, 109 endpoints, led by the intake's FIFO read pointer into its decision register; place-26 (60cbb42, held pages) -1.674 ns, TNS -182.6, 267 endpoints, led by the reader's position into its page select and the completion queue's head copies against the reader's frame store; place-25 (3fd0447, the completion queue by head page and the FIFO's mend) -2.846 ns, TNS -40.05, 48 endpoints, led by the pool's head into the intakes' decisions; place-24 (46d61ec, the RTL before the completion queue by head page, row AH) -2.009 ns, TNS -44.96, 35 endpoints, led by the reader's window loop; route-17 (d8a68d1) -2.972 ns, TNS -175.5, as place-20; place-21 and place-22 (a window-load change not taken) -2.758 and -2.629 ns; place-17 (acfba02) -2.265 ns; route-13 -4.776 ns | runs/41, runs/40, runs/39, runs/38, runs/35, runs/33, runs/32, runs/26, runs/25, runs/23, runs/21 |
 | setup after the repair against the global routes, ss | no negative slack | route-17 (d8a68d1) -0.306 ns (TNS -3.64), hold +0.091 ns at the estimate; tree-6 on the same placement -0.193 ns (TNS -1.89); route-16 -1.938 ns | runs/25, runs/24 |
 | setup, slow corner, extracted | no negative slack | route-18 (d8a68d1, tree-6, no ECO) -0.518 ns (TNS -14.77, 74 endpoints), scan_out[1] -0.215 ns; route-17 (d8a68d1) ECO output -1.324 ns (TNS -28.3, 131 endpoints), its routes before the ECO -0.993 ns (TNS -37.5, 156); route-13 -1.036 ns (902 endpoints) | runs/29, route-17 sign-off, runs/25 |
 | hold, extracted | no negative slack | route-18 -0.024 ns at ff (scan_in[4], one endpoint); route-17 ECO output +0.005 ns; before the ECO -0.026 ns at ff on 3 intake FIFO scan inputs; route-13 -0.051 ns | runs/29, route-17 sign-off |
@@ -88,14 +110,14 @@ function` on this commit, and layout figures from runs of earlier RTL.
 | context SRAM clocks against their plan | within 0.25 ns | route-18 extracted -0.304 ns at ss, -0.108 ns at ff; tree-7 on repaired global routes -0.129 ns at ss, -0.044 ns at ff; route-17 extracted -0.379 ns at ss; tree-6 on global routes -0.226 ns at ss, -0.094 ns at ff (estimates) | route-17 clock report, runs/24 |
 | clk_cfg against the clk_core mean | within 0.2 ns | route-18 extracted -0.197 ns at ss, -0.132 ns at ff; tree-7 on repaired global routes +0.087 ns at ss, -0.012 ns at ff; route-17 extracted -0.111 ns at ss, -0.070 ns at ff; tree-6 on global routes +0.066 ns at ss | route-17 clock report, runs/24 |
 | hold-buffer area | under 8% of cell area | route-17 extracted 0.12%; route-13 0.70% | route-17 clock report |
-| global route overflow | none | route-23 (e8dc21c, this RTL) 8,581 after 30 congestion iterations, 61.2% of all tracks, 14.70 m of wire, at the uplink FIFO beside the page column's middle channel; route-22 (432dd4e, the reader's and queue's reductions) 209 after 30 congestion iterations, 56.5% of all tracks, 13.55 m of wire; route-21 (60cbb42, held pages) 6,815 after 30 congestion iterations, 61.2% of all tracks, 14.78 m of wire, half of it over page lane 3's SRAM; route-17 0, 52.2% of all tracks, 12.36 m of wire; tree-6 0 | runs/39, runs/38, runs/34, runs/25, runs/24 |
+| global route overflow | none | route-25 (217b6fe, this commit's RTL and flow) 0 after 30 congestion iterations, 46.1% of all tracks, 11.44 m of wire, and 36 in the routability probe after the tree's repair; route-26 (the same without the FIFO's blockage) 25 in that probe; route-24 (e8dc21c with a partial blockage at the FIFO) 20,234 in the routability probe after the tree's repair, 61.55% of all tracks, along the north edge at the completion queue; route-23 (e8dc21c) 8,581 after 30 congestion iterations, 61.2% of all tracks, 14.70 m of wire, at the uplink FIFO beside the page column's middle channel; route-22 (432dd4e, the reader's and queue's reductions) 209 after 30 congestion iterations, 56.5% of all tracks, 13.55 m of wire; route-21 (60cbb42, held pages) 6,815 after 30 congestion iterations, 61.2% of all tracks, 14.78 m of wire, half of it over page lane 3's SRAM; route-17 0, 52.2% of all tracks, 12.36 m of wire; tree-6 0 | runs/41, runs/40, runs/39, runs/38, runs/34, runs/25, runs/24 |
 | detailed routing markers | none | route-18: 10 after its passes; route-17: 25 after 18 passes, 6 after the diode round; route-16: 45 and 11 | runs/25, runs/20 |
 | antenna rule | no net over | route-17 none at sign-off (574 after detailed routing, 7 after the diode round, 0 after the antenna pin step); route-13 4 nets | route-17 sign-off, runs/25 |
 | slew at ss, limit 0.75 ns | no pin over | route-18 165 pins (worst 1.061 ns), none over their load; route-17 ECO output 420 pins (worst 3.644 ns on a net that the ECO rerouted) and 19 over their load; before the ECO 170 pins, led by clk_core quadrant 0; route-13 134 pins | route-17 sign-off |
 | DRC, the kit's deck; LVS | none; clean | route-17 DRC and LVS clean on the ECO output and on the routes before it; route-13 0 errors, clean | route-17 sign-off |
 | scan shift through every chain, with the resets held | every chain shifts | route-18's final netlist, all 8 chains pass, and route-17's (ECO output); the four-state check passes too | make signoff own checks |
 | static IR drop, fed at the met5 strap ends | 3% per rail | route-13 0.50% on vccd1, 0.51% on vssd1 (estimate) | route-13 sign-off |
-| CI time | about 20 minutes | 21 min 21 s on a clean clone of commit a198fce, beside a congestion map; 28 min 17 s on a clean clone of commit 1bc323e, beside two layout runs and a bench run; 19 min 14 s on a clean clone of commit e80d42b, beside the Murphi models; 18 min 58 s on ecc7caf, beside a placement and the models; 8 min 48 s on 1a3a7da | make ci |
+| CI time | about 20 minutes | 18 min 55 s on a clean clone of commit 217b6fe, beside two layout runs; 21 min 21 s on a clean clone of commit a198fce, beside a congestion map; 28 min 17 s on a clean clone of commit 1bc323e, beside two layout runs and a bench run; 19 min 14 s on a clean clone of commit e80d42b, beside the Murphi models; 18 min 58 s on ecc7caf, beside a placement and the models; 8 min 48 s on 1a3a7da | make ci |
 
 ## What is closed and what is open
 
@@ -138,45 +160,30 @@ Open, with their figures in signoff/pending and the run records:
   close_read_pointer into the meta slices and the reader's descriptor
   write pointer into position_page; hold misses by 0.024 ns at one scan
   input and by 0.018 ns in shift mode (runs/29).
-* Row PK, cases b and c: a channel that interleaves fragments of several
-  contexts gets no packing, since an intake holds one page, so such
-  traffic still loses frames when its open data would fit the pool.
-  `make open-cases` runs them, and they fail. A hold table of several pages
-  a channel was specified, reviewed and tried in the RTL, and dropped
-  because it starved the page writer (rows PK and PK.5).
-* Row RT: the RTL did not route in the frozen outline. Route-21 (runs/34,
-  RTL of commit 60cbb42) reached a global route with 6,815 of overflow,
-  most of it in the corner beside page lane 3 where the completion queue's
-  entries and the reader's read-ahead lie. A routability probe on each of
-  its stages (scripts/floorplan/route_probe.tcl) shows that its placement
-  routed (12 of overflow at 49.5% of the tracks), and that the clock leaves,
-  the scan chains, the trees and above all the repair after the trees,
-  whose legalisation moved cells by up to 222 um in that corner, took it
-  over. Mapping for area (place-28, runs/36) takes 18% of the cells but
-  only 4% of the area and misses clk_core by 38 ns, so it is no cure. Three
-  reductions in the reader and the queue that keep every size and rate
-  (read-ahead data without reset, the queue's links clock-gated, 13-bit
-  byte counts) are now in the RTL, and the scan chains are stitched in
-  40 um bands. Route-22 (runs/38, RTL of commit 432dd4e, which also gated
-  each descriptor slot) reached the global route with 209 of overflow at
-  56.5%, none of it in that corner. A clock gate a descriptor slot split
-  into 741 gate copies for 896 flops there, so the slots keep their enable
-  muxes. Route-23 (runs/39) laid out that RTL, and its global route
-  overflowed by 8,581 at the uplink FIFO, which its placement packed into
-  60% of the height that route-22's gave it, against the page column's
-  middle channel. So the placement's spread decides between the two, and
-  the FIFO's density beside the uplink pins is the next cause to treat
-  before another layout.
-* Row XB: with every channel's contexts in one bank at 8,000 Mb/s, a
-  waiting end-of-fragment operation was passed again and again by later
-  ones and tready fell. The crossbar now grants oldest first, and
-  test=one_bank_release, in the CI bench, refuses no beat. The page
-  writer grants the oldest slot first too. A sweep of the same traffic
-  with the channels started up to four cycles apart still refuses beats
-  in 4 and 7 of 768 such rounds, up to 6 cycles a round (seeds 1 and 2,
-  `make one-bank-sweep`, a listed miss), because the close hold, the older
-  operations and the writer's waits can add up to more than an intake's
-  FIFO holds.
+* Row PK: with a page parked, the slot that ends a fragment carries the
+  next fragment's first words only when they are of its own context, so
+  test=interleave, whose four contexts interleave on every channel, now
+  holds a beat back in 20, 7 and 28 cycles of its three rounds at
+  8,040 Mb/s, where the RTL before parked pages held none back; its rate
+  is met. A fifth context on a channel still takes a page a round.
+* Row RT: the RTL has not routed in the frozen outline since route-17.
+  Route-21 (runs/34) overflowed by 6,815 beside page lane 3, where the
+  queue's entries and the reader's read-ahead lie; the routability probe
+  (scripts/floorplan/route_probe.tcl) showed that its placement routed and
+  that the clock leaves, the scan chains, the trees and above all the
+  repair after the trees took it over. Mapping for area (place-28,
+  runs/36) takes 18% of the cells but only 4% of the area and misses
+  clk_core by 38 ns. After the reader's and the queue's reductions,
+  route-22 (runs/38) reached the global route with 209 of overflow, and
+  route-23 (runs/39), on nearly the same netlist, with 8,581 at the uplink
+  FIFO, which its placement packed against page lane 2. Capping the
+  density there (route-24, runs/40) moved the packing to the completion
+  queue along the north edge. So the placement's spread between near-equal
+  netlists decides, and no layout since route-17 has a margin.
+* Row XB: the offset rounds hold, but the bound of eight cycles of waits
+  uses all of an intake FIFO's room, so a crossbar stop or a flush
+  operation in the same cycles is not covered by it; no sweep round shows
+  one.
 * The record check fails until a release writes runs/signoff.csv again
   (`signoff run --release`); it holds release 1.0's figures.
 
@@ -219,8 +226,8 @@ matches nothing, an illegal macro or an unconnected supply pin),
 | `make reports` | placed timing, size and the layout picture |
 | `make check-floorplan`, `make early` | the floorplan check and `signoff run --early` on the detailed placement (CI gives them the first global placement) |
 | `make bench`, `make function` | the sign-off command's lock, design and bench checks, then mutants and coverage too |
-| `make open-cases` | the listed misses on the bench that `make bench` builds, each in a run of its own (not in CI): the fragment_pool cases of row PK (b and c fail); `OPEN_TESTS=...` runs whole tests the same way |
-| `make one-bank-sweep` | test=one_bank_release's sweep over every lane-pointer arrangement and start offsets, a seed a run (`SWEEP_SEEDS`), about ten minutes each (not in CI); it fails, row XB |
+| `make open-cases` | row PK's fragment_pool cases and whole tests, each in a run of its own on the bench that `make bench` builds (not in CI): `OPEN_CASES` (a and d), `OPEN_TESTS=...`, `OPEN_SEED` |
+| `make one-bank-sweep` | test=one_bank_release's sweep over every lane-pointer arrangement and start offsets, a seed a run (`SWEEP_SEEDS`), about ten minutes each (not in CI) |
 | `make model` | the three Murphi models, the third of row PK's held pages (not in CI) |
 
 Settings: `THREADS` (8), `ROUTE_THREADS` (14, detailed routing only),
