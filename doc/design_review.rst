@@ -1957,9 +1957,8 @@ written. Rows A to C come from a second reading of the fixed plan.
        before repair against -1.622 ns on route-23, since ABC no longer
        buffers for delay; the repair after the tree reaches -0.195 ns.
        Route-25's global route stage
-       found no overflow, and its setup pass reached -0.204 ns at the
-       route's estimate; detailed routing had not started when this row was
-       written.
+       found no overflow and ended at -0.452 ns of setup at the route's
+       estimate; detailed routing was running when this row was written.
      - route-21 (runs/34), place-28 (runs/36), place-29 and place-30
        (runs/37), route-22 (runs/38), route-23 (runs/39), route-24
        (runs/40), route-25 and route-26 (runs/41)

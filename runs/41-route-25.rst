@@ -109,8 +109,22 @@ short of its 0.12 ns margin at 118 endpoints::
   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
   [INFO RSZ-0032] Inserted 67 hold buffers.
 
-The stage was in its second slew repair when this record was written, so
-its database (5_1_repaired.odb) was not yet saved.
+The second slew repair found 112 pins over the margins, resized 70 cells
+and put in 9 buffers. After the incremental route and the shift steps
+(11 delay cells before the FIFO's synchronisers) the stage ended in about
+30 minutes in all::
+
+  worst slack max -0.452
+  worst slack min 0.012
+  tns max -15.939
+
+The worst endpoints are intake 0's and intake 2's decision registers
+(-0.452 ns into g_channel[0].u_intake.decision[7]), whose decision the
+parked pages lengthen, then scan_out[0] to [3] against their output
+budget (-0.040 ns), and 5 pins stay over the 0.75 ns slew limit at the
+estimate (worst 0.86 ns, into context bank 0's read register). Route
+preparation followed, and detailed routing was running when this record
+was written.
 
 .. image:: congestion_route25.png
    :width: 600
@@ -121,5 +135,5 @@ database, drawn as route-22's, and the placement is below.
 .. image:: placed_route25.png
    :width: 600
 
-Not run: the rest of the global route stage, detailed routing, the diode
-round, sign-off and the own checks.
+Not finished: detailed routing. Not run: the diode round, sign-off and the
+own checks.

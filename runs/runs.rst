@@ -782,10 +782,10 @@ the detailed router's markers. Cell area includes taps.
      - 41-route-25.rst
    * - route-25
      - 217b6fe (parked pages, two close heads, ABC without buffers), with the FIFO's blockage
-     - global route stage, in its second slew repair when recorded
-     - -5.860 placed; -0.195 after the tree's repair; -2.170 at the global route, -0.204 after its setup pass (estimates)
-     - -1,543.9 placed; -5.62 after the tree's repair
-     - +0.002 after the tree's repair; +0.014 after its hold pass (estimate)
+     - global route stage finished; detailed routing running when recorded
+     - -5.860 placed; -0.195 after the tree's repair; -2.170 at the global route, -0.452 after its repair (estimates)
+     - -1,543.9 placed; -5.62 after the tree's repair; -15.94 after the global route stage
+     - +0.002 after the tree's repair; +0.012 after the global route stage (estimate)
      - 36 in the probe after the tree's repair (46.15% of the tracks); 0 at the global route stage after 30 congestion iterations (46.08%)
      -
      - 853,635 at synthesis (103,461 cells)

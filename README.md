@@ -76,8 +76,12 @@ Its global route stage routed with no overflow after 30
 congestion iterations, at 46.1% of the tracks and 11.44 m of wire. At that
 route's estimate setup stood at -2.170 ns before the stage's repair and at
 -0.204 ns (TNS -63.1 ns) after its setup pass, led by an intake's decision
-register, with hold at +0.014 ns. The stage was in its second slew repair
-when this commit was made, and detailed routing had not started. Route-25 has not been routed in detail or signed off, so
+register, with hold at +0.014 ns. After the stage's second slew repair
+and its incremental route, setup is -0.452 ns (TNS -15.94 ns), led by the
+intakes' decision registers, which the parked pages lengthen, hold is
++0.012 ns and 5 pins are over the slew limit, all at the route's
+estimate. Detailed routing started from that database and was running
+when this commit was made. Route-25 has not been routed in detail or signed off, so
 the last layout that finished is still route-18, the layout of commit
 c167fb5 (RTL of commit d8a68d1). Release 1.1 is not made.
 
@@ -101,7 +105,7 @@ function` on this commit, and layout figures from runs of earlier RTL.
 | coverage, lines and branches | 90% | 99.32% and 98.54% | make function |
 | size | planned about 36,000 instances | 103,461 cells, 853,635 um2 at synthesis of this RTL, ABC adding no buffers (the size check's ceiling is 108,000); 110,842 cells, 885,472 um2 with ABC's buffers; 104,762 cells, 848,300 um2 at synthesis of commit e8dc21c, before parked pages and the two close heads, with ABC's buffers; 107,714 cells, 875,445 um2 at synthesis of commit 4579ce6 (oldest-first crossbar grants); 101,865 cells, 844,816 um2 at synthesis of commit 3fd0447 (place-25); 91,615 and 754,246 on route-17, 88,383 and 698,700 on route-13; the queue and the rings of 32 descriptors take most of the growth | make synth |
 | placed timing, ss, ideal clocks, before timing repair | clk_core WNS -0.64 ns or better (5% of the period) | route-25 (217b6fe, this commit's RTL, ABC without buffers) -5.860 ns, TNS -1,543.9, 1,463 endpoints, led by the reader's plan_need into its position_page through nets that ABC no longer buffers; the repair after the tree takes it to -0.195 ns (TNS -5.62) at its estimate; route-24 (e8dc21c with the FIFO's blockage) -1.356 ns after the placement repair; route-23 (e8dc21c) -1.622 ns, TNS -104.4, 187 endpoints, led by the same class; route-22 (432dd4e) -3.157 ns, TNS -72.0, 133 endpoints, led by the pool's close_read_pointer into the meta slices' links; place-27 (9e9bacc, row PK.10's fold) -1.223 ns, TNS -31.60, 109 endpoints, led by the intake's FIFO read pointer into its decision register; place-26 (60cbb42, held pages) -1.674 ns, TNS -182.6, 267 endpoints, led by the reader's position into its page select and the completion queue's head copies against the reader's frame store; place-25 (3fd0447, the completion queue by head page and the FIFO's mend) -2.846 ns, TNS -40.05, 48 endpoints, led by the pool's head into the intakes' decisions; place-24 (46d61ec, the RTL before the completion queue by head page, row AH) -2.009 ns, TNS -44.96, 35 endpoints, led by the reader's window loop; route-17 (d8a68d1) -2.972 ns, TNS -175.5, as place-20; place-21 and place-22 (a window-load change not taken) -2.758 and -2.629 ns; place-17 (acfba02) -2.265 ns; route-13 -4.776 ns | runs/41, runs/40, runs/39, runs/38, runs/35, runs/33, runs/32, runs/26, runs/25, runs/23, runs/21 |
-| setup after the repair against the global routes, ss | no negative slack | route-17 (d8a68d1) -0.306 ns (TNS -3.64), hold +0.091 ns at the estimate; tree-6 on the same placement -0.193 ns (TNS -1.89); route-16 -1.938 ns | runs/25, runs/24 |
+| setup after the repair against the global routes, ss | no negative slack | route-25 (217b6fe, this commit's RTL and flow) -0.452 ns (TNS -15.94), led by the intakes' decision registers, hold +0.012 ns and 5 pins over the slew limit at the estimate; route-17 (d8a68d1) -0.306 ns (TNS -3.64), hold +0.091 ns at the estimate; tree-6 on the same placement -0.193 ns (TNS -1.89); route-16 -1.938 ns | runs/41, runs/25, runs/24 |
 | setup, slow corner, extracted | no negative slack | route-18 (d8a68d1, tree-6, no ECO) -0.518 ns (TNS -14.77, 74 endpoints), scan_out[1] -0.215 ns; route-17 (d8a68d1) ECO output -1.324 ns (TNS -28.3, 131 endpoints), its routes before the ECO -0.993 ns (TNS -37.5, 156); route-13 -1.036 ns (902 endpoints) | runs/29, route-17 sign-off, runs/25 |
 | hold, extracted | no negative slack | route-18 -0.024 ns at ff (scan_in[4], one endpoint); route-17 ECO output +0.005 ns; before the ECO -0.026 ns at ff on 3 intake FIFO scan inputs; route-13 -0.051 ns | runs/29, route-17 sign-off |
 | shift mode | no negative slack | route-18 hold in shift -0.018 ns at ff into the read pointer's synchroniser (review row CT-11.5); route-17 hold in shift passes on the ECO output (the shift hold step took the FIFO synchroniser inputs); resets are not timed because the scan protocol holds them inactive while scan_en is high | route-17 sign-off, constraints/shift.sdc |
