@@ -112,7 +112,7 @@ short of its 0.12 ns margin at 118 endpoints::
 The second slew repair found 112 pins over the margins, resized 70 cells
 and put in 9 buffers. After the incremental route and the shift steps
 (11 delay cells before the FIFO's synchronisers) the stage ended in about
-30 minutes in all::
+35 minutes in all::
 
   worst slack max -0.452
   worst slack min 0.012
