@@ -123,8 +123,15 @@ The worst endpoints are intake 0's and intake 2's decision registers
 parked pages lengthen, then scan_out[0] to [3] against their output
 budget (-0.040 ns), and 5 pins stay over the 0.75 ns slew limit at the
 estimate (worst 0.86 ns, into context bank 0's read register). Route
-preparation followed, and detailed routing was running when this record
-was written.
+preparation followed. The detailed router's first pass, at 14 threads,
+left 192,357 markers after 21 minutes (route-20's left 225,128 after 31
+minutes and came down to 12,247 after five optimisation passes)::
+
+  [INFO DRT-0199]   Number of violations = 192357.
+  Short                0     25 116171    241  29525      6   2717     31    332    118    211
+
+and the router was in its first optimisation pass when this record was
+written.
 
 .. image:: congestion_route25.png
    :width: 600
