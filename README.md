@@ -122,7 +122,7 @@ function` on this commit, and layout figures from runs of earlier RTL.
 | DRC, the kit's deck; LVS | none; clean | route-17 DRC and LVS clean on the ECO output and on the routes before it; route-13 0 errors, clean | route-17 sign-off |
 | scan shift through every chain, with the resets held | every chain shifts | route-18's final netlist, all 8 chains pass, and route-17's (ECO output); the four-state check passes too | make signoff own checks |
 | static IR drop, fed at the met5 strap ends | 3% per rail | route-13 0.50% on vccd1, 0.51% on vssd1 (estimate) | route-13 sign-off |
-| CI time | about 20 minutes | 18 min 55 s on a clean clone of commit 217b6fe, beside two layout runs; 21 min 21 s on a clean clone of commit a198fce, beside a congestion map; 28 min 17 s on a clean clone of commit 1bc323e, beside two layout runs and a bench run; 19 min 14 s on a clean clone of commit e80d42b, beside the Murphi models; 18 min 58 s on ecc7caf, beside a placement and the models; 8 min 48 s on 1a3a7da | make ci |
+| CI time | about 20 minutes | 23 min 42 s on a clean clone of commit 9983163, beside detailed routing; 18 min 55 s on a clean clone of commit 217b6fe, beside two layout runs; 21 min 21 s on a clean clone of commit a198fce, beside a congestion map; 28 min 17 s on a clean clone of commit 1bc323e, beside two layout runs and a bench run; 19 min 14 s on a clean clone of commit e80d42b, beside the Murphi models; 18 min 58 s on ecc7caf, beside a placement and the models; 8 min 48 s on 1a3a7da | make ci |
 
 ## What is closed and what is open
 
