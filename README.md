@@ -149,7 +149,10 @@ Open, with their figures in signoff/pending and the run records:
   place-24, which misses by 2.009 ns (TNS -44.96, 35 endpoints) against
   2.972 ns on route-17's placement. Its worst intake class is new, the
   pool's head into intake 3 at -1.590 ns, and the fix has not been routed
-  (runs/26).
+  (runs/26). Without ABC's buffers, route-25's placement misses by
+  5.860 ns before repair, and the global route stage's repair leaves
+  -0.452 ns at its estimate, led by the intakes' decision registers
+  (runs/41).
 * The clock tree: route-18's extracted clk_core (tree-6) reaches
   3.791 ns with 0.879 ns of skew at ss, and context SRAM bank 3 is
   0.304 ns early (ff passes), led by the intakes' FIFO entries (runs/29).
@@ -183,8 +186,10 @@ Open, with their figures in signoff/pending and the run records:
   route-23 (runs/39), on nearly the same netlist, with 8,581 at the uplink
   FIFO, which its placement packed against page lane 2. Capping the
   density there (route-24, runs/40) moved the packing to the completion
-  queue along the north edge. So the placement's spread between near-equal
-  netlists decides, and no layout since route-17 has a margin.
+  queue along the north edge. Route-25 (runs/41), on this RTL synthesised
+  without ABC's buffers, reached the global route with no overflow at
+  46.1% of the tracks, so the routing has a margin again; its detailed
+  routing and sign-off are open.
 * Row XB: the offset rounds hold, but the bound of eight cycles of waits
   uses all of an intake FIFO's room, so a crossbar stop or a flush
   operation in the same cycles is not covered by it; no sweep round shows
