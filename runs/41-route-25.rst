@@ -130,8 +130,8 @@ minutes and came down to 12,247 after five optimisation passes)::
   [INFO DRT-0199]   Number of violations = 192357.
   Short                0     25 116171    241  29525      6   2717     31    332    118    211
 
-and the router was in its first optimisation pass when this record was
-written.
+The first optimisation pass took it to 137,540 markers (route-20:
+168,990), and the router was in its second when this record was written.
 
 .. image:: congestion_route25.png
    :width: 600

@@ -787,6 +787,6 @@ the detailed router's markers. Cell area includes taps.
      - -1,543.9 placed; -5.62 after the tree's repair; -15.94 after the global route stage
      - +0.002 after the tree's repair; +0.012 after the global route stage (estimate)
      - 36 in the probe after the tree's repair (46.15% of the tracks); 0 at the global route stage after 30 congestion iterations (46.08%)
-     - 192,357 after the router's first pass
+     - 192,357 after the router's first pass, 137,540 after its first optimisation pass
      - 853,635 at synthesis (103,461 cells)
      - 41-route-25.rst

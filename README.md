@@ -81,8 +81,9 @@ and its incremental route, setup is -0.452 ns (TNS -15.94 ns), led by the
 intakes' decision registers, which the parked pages lengthen, hold is
 +0.012 ns and 5 pins are over the slew limit, all at the route's
 estimate. Detailed routing started from that database, and its first
-pass left 192,357 markers, mostly met1 shorts, after 21 minutes; it was in
-its optimisation passes when this commit was made. Route-25 has not been routed in detail or signed off, so
+pass left 192,357 markers, mostly met1 shorts, after 21 minutes, and its
+first optimisation pass 137,540; it was in its second when this commit was
+made. Route-25 has not been routed in detail or signed off, so
 the last layout that finished is still route-18, the layout of commit
 c167fb5 (RTL of commit d8a68d1). Release 1.1 is not made.
 
